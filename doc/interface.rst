@@ -1,0 +1,206 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and host protocol
+.. ============================================================================
+
+====================================
+pipers-vio Interface Specification
+====================================
+
+1. Ports
+========
+
+The top level (pipers_vio_top) has the ports below. Pins, banks and I/O
+standards are given in the pin and bank plan.
+
+==================  =====  =====  ==========================================
+Port                Dir    Width  Function
+==================  =====  =====  ==========================================
+clk_ref             in     1      25 MHz reference for PLL0_UL
+rst_n               in     1      board reset, active low
+camN_d              in     10     pixel data of camera N (N = 0 .. 3)
+camN_pclk           in     1      pixel clock, 36 MHz nominal
+camN_fv             in     1      frame valid, active high
+camN_lv             in     1      line valid, active high
+camN_trig           out    1      frame trigger, active high
+imu_sclk            out    1      SPI clock, idle low (mode 0)
+imu_mosi            out    1      SPI data to the sensor
+imu_miso            in     1      SPI data from the sensor
+imu_cs_n            out    1      SPI chip select
+imu_int             in     1      data-ready interrupt, rising edge
+imu_fsync           out    1      frame trigger copy for the sensor
+sdX_dq              inout  32     SDRAM data, channel X = a, b
+sdX_a               out    12     SDRAM address
+sdX_ba              out    2      SDRAM bank address
+sdX_dqm             out    1      byte mask, one net to all four lanes
+sdX_clk             out    1      SDRAM clock, 125 MHz
+sdX_cke             out    1      clock enable
+sdX_ras_n           out    1      row address strobe
+sdX_cas_n           out    1      column address strobe
+sdX_we_n            out    1      write enable
+usb_clk             in     1      100 MHz FIFO clock from the FT601
+usb_data            inout  32     FIFO data
+usb_be              inout  4      byte enables
+usb_txe_n           in     1      transmit FIFO has room
+usb_rxf_n           in     1      receive FIFO has data
+usb_wr_n            out    1      write strobe
+usb_rd_n            out    1      read strobe
+usb_oe_n            out    1      bus turnaround, FT601 drives when low
+usb_reset_n         out    1      FT601 reset, released after pix reset
+usb_wakeup_n        out    1      held high
+usb_siwu_n          out    1      held high
+led                 out    2      led[0] PLLs locked, led[1] any camera lost
+==================  =====  =====  ==========================================
+
+2. Registers
+============
+
+The registers live in the pix domain. Addresses are byte addresses of 32-bit
+registers. A write to a read-only or unmapped address is ignored. A read of an
+unmapped address returns 0. Values are given in hexadecimal unless marked.
+
+=======  ==================  ======  ============  ==============================
+Address  Name                Access  Reset         Content
+=======  ==================  ======  ============  ==============================
+0x000    ID                  RO      5056494F      "PVIO"
+0x004    VERSION             RO      00010000      major 1, minor 0
+0x008    CONTROL             RW      0000001F      [3:0] trigger enable per
+                                                   camera, [4] IMU enable
+0x00C    STATUS              RO      --            [3:0] camera lost, [4] PLL0_UL
+                                                   locked, [5] PLL0_LR locked
+0x010    TRIG_PERIOD         RW      11111 (dec)   trigger period, us
+0x014    TRIG_WIDTH          RW      100 (dec)     trigger pulse width, us
+0x018    EXPOSURE_OFFSET     RW      0             added to trigger time, us
+0x01C    TIME_US             RO      --            current timebase
+0x020    HARRIS_THRESHOLD    RW      see below     corner response threshold
+0x024    LK_CAP              RW      10 (dec)      iteration cap, 1 .. 10
+0x028    LK_EPSILON          RW      3 (dec)       convergence threshold, Q.8 px
+0x02C    LK_MIN_TRACE        RW      256 (dec)     singular-tensor floor
+0x030    IMU_CONFIG          RW      000C0222      [7:0] first register, [12:8]
+                                                   burst bytes 1 .. 16, [23:16]
+                                                   SCLK divider
+0x034    CMD_ERRORS          RO      0             malformed command words
+0x040    CAM0_FRAMES         RO      0             frames with rows, camera 0
+0x044    CAM1_FRAMES         RO      0             likewise camera 1
+0x048    CAM2_FRAMES         RO      0             likewise camera 2
+0x04C    CAM3_FRAMES         RO      0             likewise camera 3
+=======  ==================  ======  ============  ==============================
+
+A write of 0 to LK_CAP stores 1 and a write above 10 stores 10, because the
+cycle budget allows no more than 10 iterations. TRIG_PERIOD below 1000 is
+stored as 1000. The SCLK frequency is pix / (2 (divider + 1)), 8.33 MHz by
+default. The reset value of HARRIS_THRESHOLD is set by the bit-exact model's
+tuning on the synthetic scenes and is given in the model's documentation.
+
+A register write and a read of the same address never meet, because the
+register port executes one command at a time in arrival order. A register
+write that arrives before trigger N takes effect for frame N (specification,
+section 7.6).
+
+3. Host to Device Commands
+==========================
+
+Commands arrive as 32-bit words with all four byte enables set. A command word
+holds the opcode in bits 31 to 24, zero in bits 23 to 16 and the register
+address in bits 15 to 0.
+
+======  ========  ==================================================
+Opcode  Command   Words
+======  ========  ==================================================
+0x57    write     command word, then the data word
+0x52    read      command word; the reply is a register read packet
+======  ========  ==================================================
+
+A word that is not a valid command word, or that has a byte enable cleared, is
+dropped and counted in CMD_ERRORS, and the next word is taken as a command
+word. Commands are executed in arrival order, one at a time.
+
+4. Device to Host Packets
+=========================
+
+4.1 Packet word
+---------------
+
+Every packet starts with a packet word. The FT601 sends bits 7 to 0 of a word
+first. Packets never interleave on the bus. The two sources, the core stream
+(headers and track records) and the pix stream (IMU samples and register read
+data), are served packet by packet in turn, so the order between the two
+sources is free and the order within each source is kept.
+
+=======  =============================================================
+Bits     Field
+=======  =============================================================
+31:28    sync, always 0xA
+27:24    type: 1 header, 2 track record, 3 IMU sample, 4 register read
+23:16    payload length in words
+15:0     type-specific field
+=======  =============================================================
+
+4.2 Frame header (type 1, 4 payload words)
+------------------------------------------
+
+Four headers, cameras 0 to 3 in order, leave at every trigger. The flags of
+frame N - 1 ride in the header of frame N because they are only known once
+frame N - 1 has closed, which trigger N forces at the latest.
+
+========  ========  =========================================================
+Word      Bits      Field
+========  ========  =========================================================
+packet    15:14     camera
+packet    7:0       header flags: [0] LOST_NOW (camera lost at the trigger)
+P0        31:0      frame number N
+P1        31:0      exposure timestamp of frame N, us
+P2        31:16     event frame, low 16 bits of N - 1
+P2        15:8      event flags of frame N - 1: [0] LOST, [1] SHORT,
+                    [2] LONG_FRAME, [3] LONG_LINE, [4] SHORT_LINE,
+                    [5] NO_FRAME, [6] UNTRIGGERED
+P3        31:16     track records dropped since the previous header, saturating
+P3        15:8      headers dropped since the previous header, saturating
+========  ========  =========================================================
+
+4.3 Track record (type 2, 6 payload words)
+------------------------------------------
+
+========  ========  =========================================================
+Word      Bits      Field
+========  ========  =========================================================
+packet    15:14     camera
+packet    11:8      status (specification, section 7.2)
+packet    7:0       cell index of the track in this frame
+P0        31:0      frame number
+P1        31:16     track id
+P1        15:8      age in frames
+P1        3:0       iterations run at level 0
+P2        31:0      x, signed, 8 fractional bits, level-0 pixels
+P3        31:0      y, likewise
+P4        31:16     residual; for a new detection, min(65535, R >> 16)
+P5        31:0      exposure timestamp of the frame, us
+========  ========  =========================================================
+
+Unused bits are 0. Records of one camera and frame leave in completion order.
+The records of frame N follow its header. Records of frame N - 1 can follow
+the header of frame N, which is why every record names its frame.
+
+4.4 IMU sample (type 3)
+-----------------------
+
+The packet field holds the sample sequence number in bits 15 to 8 and the byte
+count n in bits 7 to 0. P0 is the time of the imu_int rising edge in us.
+P1 onwards hold the n bytes, byte i in bits 8 (i mod 4) + 7 to 8 (i mod 4) of
+word i / 4, padded with zeros. A sample that finds no room in the pix stream
+is dropped, and the host sees the gap in the sequence number.
+
+4.5 Register read (type 4, 1 payload word)
+------------------------------------------
+
+The packet field holds the register address and P0 the data.
+
+5. Flow Control
+===============
+
+The bridge writes only while usb_txe_n is low and reads only while usb_rxf_n is
+low. When the host stops draining, the core stream backs up into its FIFO and
+the packer drops whole records and headers that find no room, counting them
+for the next header. A stopped usb clock has the same effect. Register
+commands are not taken from the FT601 while the pix domain or the crossing
+behind the bridge is in reset.

@@ -1,0 +1,450 @@
+.. ============================================================================
+.. specification.rst
+.. pipers-vio functional specification
+.. ============================================================================
+
+==========================================
+pipers-vio Tracking Module FPGA Image
+==========================================
+
+1. Design
+=========
+
+The image tracks corner features for four synchronized 640x480 cameras at
+90 frames per second on an LFE5U-85F-8BG554. Each camera stream is captured,
+crossed into the shared pixel clock and fed to its own Harris detector and
+pyramid builder. The pyramids are written to two SDR SDRAM channels, cameras 0
+and 1 on channel A and cameras 2 and 3 on channel B. Four Lucas-Kanade engines,
+one per camera, fetch template and search patches from SDRAM and refine every
+track. The track manager keeps the track tables, predicts positions, reserves
+grid cells and schedules the engines. The host bridge sends frame headers,
+track records, inertial samples and register read data over a 32-bit
+synchronous USB FIFO and takes register commands from it.
+
+The units and their clocks are listed in the following table.
+
+=====================  ======  ====================  =========================================
+Unit                   Copies  Clock                 Function
+=====================  ======  ====================  =========================================
+cam_capture            4       pclk[n], pix          capture, frame sequencing, clock monitor
+harris_detector        4       pix                   corner response, NMS, cell winners
+pyramid_builder        4       pix                   8-bit level 0, levels 1 and 2
+lk_engine              4       core                  two step lanes per camera
+track_manager          1       core                  tables, prediction, merge, dispatch
+mem_arbiter            1       core                  commit state, patch reads, pyramid writes
+sdram_ctrl             2       core, mem_ph          one per channel
+track_packer           1       core                  headers and track records
+host_bridge            1       usb                   FT601 245 synchronous FIFO master
+reg_bus                1       pix                   register file
+imu_port, timebase     1       pix                   SPI master, microsecond time, triggers
+=====================  ======  ====================  =========================================
+
+Every figure in this document that verification needs is given once. The
+fixed-point rules of sections 3 to 6 are implemented exactly by the bit-exact
+model (model/), and the RTL must match the model bit for bit.
+
+2. Sensor Mode, Frames and Timebase
+===================================
+
+2.1 Sensor mode
+---------------
+
+The sensors run in external-trigger mode with 640x480 active pixels of 10
+bits, 800 PCLK per line and 495 lines per frame. At a nominal 36.0 MHz PCLK a
+sensor frame takes 11.00 ms. These are assumptions about the sensor. Every
+pixel clock input is constrained at 40 MHz.
+
+2.2 Timebase and triggers
+-------------------------
+
+The timebase counts microseconds in the pix domain (a 50-cycle prescaler on
+the 50 MHz pix clock) in a 32-bit counter (TIME_US) that starts at 0 when the
+pix reset is released. The first trigger is issued when TIME_US reaches 1000,
+and every following trigger TRIG_PERIOD microseconds after the previous one
+(11111 by default, 90.0 fps). A trigger asserts camN_trig of every enabled
+camera and imu_fsync for TRIG_WIDTH microseconds.
+
+Triggers are numbered from 0 after each pix reset. Trigger N opens frame N for
+every camera, and the frame number of every header and record is this trigger
+number. The exposure timestamp of frame N is the trigger time plus
+EXPOSURE_OFFSET, on the same microsecond timebase that stamps IMU samples.
+
+2.3 Frame sequencing
+--------------------
+
+Frame N of a camera is the first sensor frame whose FV rises after trigger N
+and before trigger N+1. A frame is closed at the first of these events:
+
+- the end of its 480th row, after which further rows are dropped and the
+  frame is flagged LONG_FRAME if FV stays high past the next LV;
+- FV falling before the 480th row, which flags SHORT;
+- trigger N+1 arriving while frame N is still open, which flags SHORT;
+- the camera being marked lost, which flags LOST.
+
+A trigger that is followed by no frame start before the next trigger gives a
+frame with zero rows, flagged NO_FRAME. A frame start that is not preceded by
+an unused trigger is dropped whole and flagged UNTRIGGERED. Pixels beyond 640
+in a line are dropped and flag LONG_LINE. A line shorter than 640 pixels is
+padded to 640 by repeating its last pixel and flags SHORT_LINE. Every frame
+therefore delivers whole rows, from 0 to 480 of them, and every frame number
+is opened and closed exactly once for every camera, whether the camera is
+running or not.
+
+The flags of frame N are latched in the pix domain and reported in the frame
+header of frame N+1 (interface, section 4.2), together with the number of the
+frame they belong to. The header of frame N itself leaves at trigger N and
+cannot carry them.
+
+2.4 Lost camera
+---------------
+
+A camera whose PCLK shows no edge for more than 64 pix cycles is marked lost.
+Its capture domain and the crossing behind it are held in reset, its open
+frame is closed with the LOST flag, and every pending track of the camera ends
+with status camera-lost. While the camera is lost, its frames are opened and
+closed with zero rows and the LOST flag, and its headers carry LOST_NOW. When
+PCLK returns, the capture domain leaves reset after 16 PCLK edges and the
+camera rejoins at the first frame whose FV rises after a trigger. It rejoins
+with an empty track table, so its first tracks are new detections. The other
+three cameras are not affected.
+
+3. Harris Detector
+==================
+
+3.1 Response
+------------
+
+The detector works on the 10-bit pixels I(x, y) of every row. All shifts are
+arithmetic shifts towards minus infinity.
+
+==========  ============================================================  =====================
+Step        Definition                                                    Range
+==========  ============================================================  =====================
+Smoothing   G = (sum of [1 2 1]x[1 2 1] weighted I over 3x3 + 8) >> 4     0 .. 1023
+Gradients   Ix = G(x+1, y) - G(x-1, y), Iy = G(x, y+1) - G(x, y-1)       -1023 .. 1023
+Products    pxx = (Ix*Ix) >> 4, pyy = (Iy*Iy) >> 4, pxy = (Ix*Iy) >> 4    pxy signed 17 bits
+Window      Sxx, Syy, Sxy = sums of pxx, pyy, pxy over the 7x7 window      Sxx < 2^22
+Scaling     a = Sxx >> 5, b = Syy >> 5, c = Sxy >> 5                        a, b < 2^17
+Response    R = a*b - c*c - ((a + b)*(a + b) >> 4)                          signed 40 bits
+==========  ============================================================  =====================
+
+R is defined for 5 <= x <= 634 and 5 <= y <= 474, where every input of the
+chain lies inside the image. No border extension is used.
+
+3.2 Non-maximum suppression and candidates
+-------------------------------------------
+
+A pixel is a candidate when 8 <= x <= 631, 8 <= y <= 471, R > HARRIS_THRESHOLD
+(the frame's value, compared as a signed 40-bit number) and R beats its 24
+neighbours in the 5x5 window. R must be greater than or equal to a neighbour
+that comes earlier in raster order and strictly greater than a neighbour that
+comes later, so exactly one pixel of an equal plateau survives.
+
+3.3 Grid cells and reporting
+----------------------------
+
+The image is divided into a 16x12 grid of 40x40 cells. The cell of pixel
+(x, y) is column x / 40, row y / 40, and index 16 * row + column (0 to 191).
+The detector keeps the strongest candidate of every cell of the current grid
+row, the earlier one in raster order on equal R. When the last image row of
+grid row g (row 40g + 39) has passed non-maximum suppression, the detector
+takes the reserved-cell mask of grid row g for its frame (section 7.4) and
+reports, in cell order, the winner of every cell that has a candidate and is
+not reserved, followed by a grid-row-done marker. A reserved cell's candidate
+is discarded. Grid row 11 is reported when the frame closes at 480 rows. A
+short frame reports the grid rows completed before its close, then markers for
+the remaining grid rows with no detections.
+
+If the mask of grid row g has not arrived when it is due, the detector holds
+the finished candidates and keeps accumulating the next grid row in its
+second candidate set. The outcome does not change, only the report time.
+
+4. Pyramid
+==========
+
+Level 0 is the 8-bit image L0 = min(255, (I + 2) >> 2). Level n+1 is
+L(n+1)(x, y) = (sum of w(i) w(j) Ln(2x + j, 2y + i) + 8) >> 4 with w = [1 2 1]
+for i, j in -1 .. 1, and coordinates clamped into level n. The levels are
+640x480, 320x240 and 160x120 pixels, and a level-(n+1) pixel sits exactly on
+the level-n pixel (2x, 2y).
+
+A frame closed with R level-0 rows commits R rows of level 0, R >> 1 rows of
+level 1 and R >> 2 rows of level 2. A level-1 row r is written once level-0 row
+min(2r + 1, 479) has arrived, and a level-2 row likewise from level 1.
+
+5. Memory Organization and Commit Protocol
+==========================================
+
+5.1 Map
+-------
+
+Each channel holds two cameras, each with two pyramid buffers. Frame N of a
+camera is written to buffer N mod 2. Image row r of every level is stored in
+SDRAM bank r mod 4 so that consecutive patch rows overlap their activates.
+Each image row occupies the start of its own SDRAM row.
+
+============  ======================================================
+Field         Value
+============  ======================================================
+Bank          r mod 4
+SDRAM row     2048 * camera_in_channel + 1024 * buffer + base + (r >> 2)
+Base          level 0: 0, level 1: 128, level 2: 192
+Column        word index in the image row (4 pixels per word)
+Byte order    pixel 4w + k in bits 8k + 7 .. 8k of word w
+============  ======================================================
+
+A level-0 row is 160 words, a level-1 row 80 and a level-2 row 40.
+
+5.2 Per-frame readiness
+-----------------------
+
+The arbiter keeps, for each camera and each buffer, the frame number it holds,
+the highest row of each level whose writes have been issued (started), the
+highest committed row of each level, the closed flag, and, for the frame that
+the buffer held before (the old frame), the number of rows of each level that
+were committed when that frame closed. A row is committed when the last write
+command of the row has been issued to the SDRAM. Reads and writes of one
+channel are issued in one command stream, so a read issued after a commit
+returns the committed data.
+
+A search read of frame F, level l, row r is answered as follows.
+
+================================================  ============================
+Buffer F mod 2 state                              Outcome
+================================================  ============================
+holds F, r committed                              read
+holds F, open, r not committed                    wait, no other request held
+holds F, closed, r beyond committed, flag LOST    error camera-lost
+holds F, closed, r beyond committed               error short-frame
+holds F - 2 (frame F not yet started)             wait
+================================================  ============================
+
+A template read of frame F - 1 is answered as follows.
+
+================================================  ============================
+Buffer (F - 1) mod 2 state                        Outcome
+================================================  ============================
+holds F - 1, r committed                          read
+holds F - 1, open, r not committed                wait
+holds F - 1, closed, r beyond committed           error template-lost
+holds F + 1, r not started by F + 1 and below
+the committed count that F - 1 closed with        read
+any other state                                   error template-lost
+================================================  ============================
+
+The state check and the issue of the read row are one atomic step of the
+arbiter. A row write that is granted in the same cycle as a read is ordered
+first and updates the started row before the read's check (bypass). Waiting
+requests never hold back another port.
+
+5.3 Patch fetch sizes
+---------------------
+
+A template source patch is 18 rows of 6 words, a search patch 25 rows of 7
+words, so a track reads at most 3 x (18 x 24 + 25 x 28) = 3,396 bytes.
+
+6. Lucas-Kanade Engine
+======================
+
+6.1 Formats
+-----------
+
+Positions are signed 20-bit numbers with 8 fractional bits (Q11.8) in the
+coordinates of their level, with pixel centres on integers. A level-l position
+is the level-0 position shifted right by l. Interpolated intensities are
+unsigned Q8.4 (12 bits).
+
+6.2 Bilinear sample
+-------------------
+
+A sample at (x, y) in Q11.8 takes ix = x >> 8, fx = x & 255 and likewise iy
+and fy. The columns ix and ix + 1 and the rows iy and iy + 1 are each clamped
+into the level, giving the pixels p00, p01 (row iy) and p10, p11 (row iy + 1).
+
+::
+
+   top = (p00 << 8) + fx * (p01 - p00)
+   bot = (p10 << 8) + fx * (p11 - p10)
+   val = (top << 8) + fy * (bot - top)
+   S   = (val + 2048) >> 12
+
+6.3 Patches
+-----------
+
+For every level l the template centre is u = P >> l, where P is the track's
+position in the previous frame, and the template source origin is
+tx = clamp((u_x >> 8) - 8, 0, W_l - 18), ty likewise with H_l. The template
+T(i, j), i and j from 0 to 16, is the sample of the previous frame at
+(u_x + 256 (j - 8), u_y + 256 (i - 8)).
+
+The search patch of level l is fetched around the level's start estimate q,
+with origin sx = clamp((q_x >> 8) - 12, 0, W_l - 25) and sy likewise. The
+level-2 search patch is fetched with the template patches before the track
+starts. The level-1 and level-0 search patches are fetched when the coarser
+level finishes, centred on its result, while the template pass of the finer
+level runs.
+
+6.4 Template pass
+-----------------
+
+::
+
+   gx(i, j) = T(i, j + 1) - T(i, j - 1)        for i, j in 1 .. 15
+   gy(i, j) = T(i + 1, j) - T(i - 1, j)
+   Sxx = sum gx*gx,  Syy = sum gy*gy,  Sxy = sum gx*gy
+   sh  = smallest s >= 0 with (max(Sxx, Syy) >> s) < 2^17
+   a = Sxx >> sh,  c = Syy >> sh,  e = Sxy >> sh
+   det = a*c - e*e,  tr = a + c
+
+The tensor is singular when (Sxx + Syy) >> 8 < LK_MIN_TRACE, when det <= 0, or
+when (det << 6) < tr * tr. A singular tensor ends the track with status
+singular. Otherwise, with m the index of the highest set bit of det and
+q = m - 17, the normalized determinant is dn = det >> q (det << -q for negative
+q) and the reciprocal is recip = floor(2^35 / dn).
+
+6.5 Iteration
+-------------
+
+The estimate at level 2 starts at q = Q >> 2, where Q is the predicted
+position. At each finer level it starts at q = 2 q' from the coarser result q'.
+Each iteration first checks the window. With the columns
+clamp((q_x >> 8) - 7) and clamp((q_x >> 8) + 8) and the same for rows, every
+sample must lie inside the search patch (sx to sx + 24, sy to sy + 24);
+otherwise the track ends with status out-of-patch. Then:
+
+::
+
+   J(i, j) = sample of the current frame at (q_x + 256 (j - 8), q_y + 256 (i - 8))
+   d(i, j) = T(i, j) - J(i, j)                               for i, j in 1 .. 15
+   bx = sum d*gx,  by = sum d*gy
+   bxs = sat18(bx >> sh),  bys = sat18(by >> sh)
+   nx = c*bxs - e*bys,  ny = a*bys - e*bxs
+   s  = 26 + q
+   eta_x = sat16((nx*recip + 2^(s-1)) >> s),  eta_y likewise
+   q = q + eta
+
+sat18 and sat16 saturate to signed 18 and 16 bits. The level converges when
+|eta_x| <= LK_EPSILON and |eta_y| <= LK_EPSILON after the update. A level
+stops when it converges or after LK_CAP iterations. The final position is the
+level-0 estimate. The residual is the sum of |d| over the window of the last
+level-0 iteration, shifted right by 4 and saturated to 16 bits.
+
+6.6 Cycle budget
+----------------
+
+A lane issues one interpolated sample per core cycle. A level costs 289
+template samples and up to LK_CAP iterations of 225 samples plus at most 22
+cycles of loop latency, so a track at the cap of 10 costs at most
+3 x (289 + 10 x 247) = 8,277 cycles, plus the part of each late search fetch
+that the template pass does not hide. The measured figure is reported in the
+run records.
+
+7. Track Manager
+================
+
+7.1 Tracks
+----------
+
+A track of a camera is identified to the host by a 16-bit track id, assigned
+from a per-camera counter to every new detection in report order. In frame N
+it occupies one cell of the frame's track table, the cell of its predicted
+position, so a frame has at most 192 tracks per camera. Each entry holds the
+id, the age in frames (saturating at 255), the position P in frame N - 1 (the
+template centre), the predicted position Q in frame N and the cell the track
+occupied in frame N - 1.
+
+7.2 Statuses
+------------
+
+Every track record carries one of the statuses below.
+
+======  ===============  ====================================================
+Code    Status           Meaning and effect
+======  ===============  ====================================================
+0       new              detection in an unreserved cell, tracked next frame
+1       converged        level 0 converged, predicted into the next frame
+2       cap reached      level 0 hit LK_CAP, predicted into the next frame
+3       out-of-patch     window left the search patch, or prediction left
+                         the image; track ends
+4       singular         singular tensor at some level; track ends
+5       template-lost    template rows overwritten or never committed; ends
+6       short-frame      search rows never committed; track ends
+7       camera-lost      camera lost while the track was pending; ends
+8       merged           lost a cell to an older track; ends
+======  ===============  ====================================================
+
+7.3 Prediction and merge
+------------------------
+
+A track that ends frame N converged or at the cap, at position p, is predicted
+to p + clamp(p - P, -48 px, +48 px), with each component clamped alone. A new
+detection at d is predicted to d with age 0 and P = d. A prediction whose
+integer part falls outside the image ends the track with status out-of-patch
+in frame N + 1. A track that is predicted keeps its id and gains one in age.
+
+When two predictions fall into one cell, the older track (higher age) is kept.
+On equal age the track whose frame-N cell index is lower is kept. The other
+ends with status merged in frame N + 1, reported at its predicted position.
+The outcome depends only on the two tracks, so the order in which predictions
+arrive is free.
+
+7.4 Reservation and masks
+-------------------------
+
+The reserved-cell mask of grid row g of frame N + 1 holds the cells of grid row
+g that frame N + 1's table occupies. It is final once every frame-N track
+dispatched from grid rows up to min(g + 3, 11) has finished and the frame-N
+detector has reported grid row g. The manager then sends it to the detector of
+its camera. With the 48-pixel clamp and the patch reach no later track can
+land in grid row g, so the masks are exact, not a timing race.
+
+7.5 Scheduling
+--------------
+
+The tracks of frame N of a camera are dispatched to its engine in cell order,
+grid row by grid row. Grid row h is dispatched once its table row is final
+(section 7.4). Both lanes take tracks from the same ordered list. Patch reads
+wait in the arbiter until their rows are committed, so dispatch itself does
+not wait for the pyramid. Records of one frame and camera leave in completion
+order, which is free.
+
+7.6 Configuration banking
+-------------------------
+
+HARRIS_THRESHOLD, LK_CAP, LK_EPSILON, LK_MIN_TRACE and EXPOSURE_OFFSET are
+sampled at every trigger and travel with the trigger event, so a write that
+arrives before trigger N takes effect for frame N, and a frame's tail keeps
+the values of its own frame.
+
+8. Resets
+=========
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously, from rst_n, the lock of its PLL and, for the capture and usb
+domains, its clock monitor. Every crossing has a joint reset that is asserted
+when either side enters reset and released only when both clocks run and both
+sides have left reset. Both FIFO pointers restart together. Both ends of a
+toggle handshake are cleared to 0 by the joint reset and the receiver starts
+from 0, so a toggle raised in the first cycle after release is seen as an
+edge. No port accepts a transfer while the logic behind it is in reset.
+
+The effect of a reset of one domain alone is given in the following table.
+
+========  ====================================================================
+Domain    Effect of its reset alone
+========  ====================================================================
+pclk[n]   the camera is lost (section 2.4); nothing else changes
+pix       registers return to their defaults, TIME_US and trigger numbering
+          restart, every open frame is closed SHORT, every detector and pyramid
+          builder restarts, register commands waiting in the bridge are held
+          and sent again after release
+core      track tables, commit state and the SDRAM controllers restart (the
+          SDRAM is initialized again), pending tracks are lost without records,
+          and processing resumes at the first trigger after release
+usb       the bridge restarts, the packer drops and counts track records and
+          headers, IMU samples and register read data are dropped
+========  ====================================================================
+
+A loss of lock of PLL0_UL resets pix, core and mem_ph together. A loss of lock
+of PLL0_LR resets the usb domain. A stopped usb clock is detected by the usb
+clock monitor and resets the usb domain.

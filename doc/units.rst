@@ -1,0 +1,192 @@
+.. ============================================================================
+.. units.rst
+.. Unit boundaries and internal buses
+.. ============================================================================
+
+==============================
+pipers-vio Unit Interfaces
+==============================
+
+1. Conventions
+==============
+
+Every unit has one reset per clock, active low, named rst_<domain>_n. A
+valid/ready pair transfers on a rising edge with both high. Positions are
+signed Q11.8 in 20 bits (specification, section 6.1). Frame numbers inside the
+design are the low 16 bits of the trigger number.
+
+2. Pixel Stream (pix domain, per camera)
+========================================
+
+cam_capture delivers whole rows of 640 pixels and frame markers to the
+harris_detector and the pyramid_builder of its camera.
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+px_valid           1      pixel present this cycle
+px_data            10     pixel value
+px_col             10     column 0 .. 639
+px_row             9      row 0 .. 479
+px_frame           16     frame number, stable from px_sof to px_eof
+px_sof             1      frame opened (one cycle, before its first pixel)
+px_eof             1      frame closed (one cycle, after its last pixel)
+px_rows            10     rows delivered, valid with px_eof (0 .. 480)
+px_flags           8      event flags of the frame, valid with px_eof
+=================  =====  ===================================================
+
+px_sof and px_eof occur for every frame number, also for frames with no rows.
+A pixel is never presented in the cycle of px_sof or px_eof. Pixels arrive at
+most one per cycle and at least two cycles apart on average, at 36 MHz into
+50 MHz, so no unit may stall the stream.
+
+3. Mask Query (pix domain, per camera)
+======================================
+
+The harris_detector asks the pix side of mask_xfer for the mask of one grid
+row of one frame.
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+mask_query_frame   16     frame asked for (detector output)
+mask_query_row     4      grid row asked for (detector output)
+mask_query_ready   1      the row is present (mask_xfer output)
+mask_query_bits    16     reserved cells, bit k for grid column k
+=================  =====  ===================================================
+
+mask_query_ready and mask_query_bits answer the query held in the previous
+cycle.
+
+4. Detections (pix domain, per camera)
+======================================
+
+harris_detector reports the winners of a grid row and then a marker. The
+consumer (the pix-to-core event FIFO) has room for 17 entries per grid row per
+camera at any time, so det_valid has no ready.
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+det_valid          1      entry present
+det_marker         1      1: grid row done marker, 0: detection
+det_frame          16     frame number
+det_cell           8      cell index; for a marker, 16 * grid row
+det_x              10     column of the corner
+det_y              9      row of the corner
+det_strength       16     min(65535, R >> 16)
+=================  =====  ===================================================
+
+5. Pyramid Words (pix to core, per camera)
+==========================================
+
+pyramid_builder writes 36-bit entries into its camera's asynchronous FIFO. The
+core side is read by mem_arbiter.
+
+=======  =====================================================================
+Tag      Entry (bits 33 .. 0)
+=======  =====================================================================
+00       data word, 4 pixels (specification, section 5.1)
+01       row start: [10:9] level, [8:0] row; data words of the row follow
+10       frame start: [15:0] frame number
+11       frame close: [8:0] level-0 rows, [16:9] level-1 rows, [23:17] level-2
+         rows, [31:24] event flags (px_flags)
+=======  =====================================================================
+
+The tag is in bits 35 and 34. A frame start is followed by the rows of the
+frame in the order they are produced and then the frame close.
+
+6. Track Dispatch and Result (core domain, per engine)
+======================================================
+
+track_manager hands tracks to lk_engine and takes results back.
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+trk_valid/ready    1      handshake
+trk_frame          16     frame searched (templates come from trk_frame - 1)
+trk_cell           8      cell of the track in this frame
+trk_prev_x/y       20     P, template centre, level 0, Q11.8
+trk_pred_x/y       20     Q, prediction, level 0, Q11.8
+trk_cap            4      LK_CAP of the frame
+trk_epsilon        8      LK_EPSILON of the frame
+trk_min_trace      32     LK_MIN_TRACE of the frame
+res_valid/ready    1      handshake
+res_frame          16     as dispatched
+res_cell           8      as dispatched
+res_status         4      specification, section 7.2
+res_x/res_y        20     final or last position, level 0, Q11.8
+res_residual       16     residual (section 6.5), 0 when not reached
+res_iterations     4      iterations run at level 0
+=================  =====  ===================================================
+
+A track that ends before level 0 reports its last estimate shifted to level 0.
+
+7. Patch Reads (core domain, per lane and per queue)
+====================================================
+
+Every lane has two read ports into mem_arbiter: port pf for prefetch
+(templates and the level-2 search patch of the next track) and port rf for the
+late level-1 and level-0 search patches of the current track. A request that
+waits on one port never holds the other.
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+rq_valid/ready     1      handshake
+rq_template        1      1: template read of rq_frame - 1, 0: search read
+rq_frame           16     frame of the track
+rq_level           2      level
+rq_row             9      image row of the level
+rq_word            8      first word of the row
+rq_count           3      words, 1 .. 7
+rs_valid           1      response beat
+rs_data            32     word
+rs_last            1      last beat of the response
+rs_error           2      0 ok, 1 short-frame, 2 template-lost, 3 camera-lost
+=================  =====  ===================================================
+
+Every request gets one response, in request order per port: rq_count data
+beats, or a single beat with rs_error set and rs_last high. A port accepts a
+new request only after the response of the previous one has finished.
+
+8. Frame Events (pix to core)
+=============================
+
+One asynchronous FIFO carries trigger snapshots, detections, grid-row-done
+markers and camera lost and rejoin events from the pix domain to the core
+domain. Its entry format is internal to the pix-side event multiplexer and the
+track manager.
+
+8.1 Event entries
+-----------------
+
+The event FIFO is 72 bits wide. Bits 71 to 68 hold the kind and bits 67 and
+66 the camera where one applies. A trigger writes three entries in a row,
+kinds 1, 2 and 3.
+
+====  ===========  ============================================================
+Kind  Name         Payload
+====  ===========  ============================================================
+1     TRIG         [63:32] trigger number, [31:0] exposure timestamp
+2     TRIG_CFG     [63:32] LK_MIN_TRACE, [31:28] LK_CAP, [27:20] LK_EPSILON,
+                   [3:0] LOST_NOW per camera
+3     TRIG_EVENTS  [63:48] event frame (trigger number - 1, low 16 bits),
+                   [31:0] event flags of that frame, camera n in [8n+7:8n]
+4     DETECTION    [65:50] frame, [49:42] cell, [41:32] x, [31:23] y,
+                   [15:0] strength
+5     ROW_DONE     [65:50] frame, [3:0] grid row
+6     CAM_LOST     [65:50] frame open when the camera was lost
+7     CAM_REJOIN   [65:50] first frame of the camera after it rejoined
+====  ===========  ============================================================
+
+9. Host Streams
+===============
+
+The core stream (track_packer to host_bridge) and the pix stream (IMU samples
+and register read data to host_bridge) are asynchronous FIFOs of 36-bit
+entries. Bits 31 to 0 hold a packet word and bit 32 marks the last word of a
+packet. A writer puts a packet into a FIFO only when the whole packet fits.
+Register commands cross from usb to pix as a 48-bit word (opcode, address,
+data) held stable under a toggle handshake, acknowledged by a toggle back.
