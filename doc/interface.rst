@@ -76,7 +76,7 @@ Address  Name                Access  Reset         Content
 0x024    LK_CAP              RW      10 (dec)      iteration cap, 1 .. 10
 0x028    LK_EPSILON          RW      3 (dec)       convergence threshold, Q.8 px
 0x02C    LK_MIN_TRACE        RW      256 (dec)     singular-tensor floor
-0x030    IMU_CONFIG          RW      000C0222      [7:0] first register, [12:8]
+0x030    IMU_CONFIG          RW      00020C22      [7:0] first register, [12:8]
                                                    burst bytes 1 .. 16, [23:16]
                                                    SCLK divider
 0x034    CMD_ERRORS          RO      0             malformed command words

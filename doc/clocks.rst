@@ -1,0 +1,273 @@
+.. ============================================================================
+.. clocks.rst
+.. Clock and reset plan of pipers-vio
+.. ============================================================================
+
+=================================
+pipers-vio Clock and Reset Plan
+=================================
+
+1. Clocks
+=========
+
+One PLL at the upper-left corner (PLL0_UL) makes the internal clocks from the
+25 MHz oscillator on clk_ref. A second PLL at the lower-right corner (PLL0_LR)
+deskews the 100 MHz clock of the FT601. The four pixel clocks come from the
+sensors and are used as they arrive on the PCLKT pins. Every clock that the
+design uses is listed in the following table.
+
+==========  ==========  ====================================  ============================================
+Clock       Frequency   Source                                Used by
+==========  ==========  ====================================  ============================================
+pclk[n]     36 MHz      camN_pclk on PCLKT pin, constrained   capture write side of camera n
+            nominal     40 MHz
+clk_pix     50 MHz      PLL0_UL CLKOS3 (VCO / 15)             capture read side, detectors, pyramids, IMU,
+                                                              timebase, registers, clock monitors
+clk_core    125 MHz     PLL0_UL CLKOP (VCO / 6)               LK engines, track manager, SDRAM
+                                                              controllers, arbiter
+clk_mem_ph  125 MHz     PLL0_UL CLKOS (VCO / 6), 5.50 ns      ODDRX1F of sda_clk and sdb_clk only
+                        after clk_core
+clk_usb     100 MHz     usb_clk through PLL0_LR CLKOP         host bridge
+==========  ==========  ====================================  ============================================
+
+Clocks of one PLL are crossed as asynchronous clocks. clk_mem_ph clocks no
+register of the core logic, so the only paths it has are inside the two
+ODDRX1F cells.
+
+2. PLL Settings
+===============
+
+2.1 PLL0_UL
+-----------
+
+The reference enters on A2 (ULC_GPLL1T_IN), the dedicated input of the
+upper-left PLL. The VCO runs at 750 MHz, so every output is an integer
+division. The feedback is taken from CLKOP through the primary clock network
+(FEEDBK_PATH = CLKOP with CLKFB on clk_core), so clk_core at the registers is
+aligned with clk_ref at its pin. The settings are given in the following
+table.
+
+=================  ========  ==================================================
+Parameter          Value     Result
+=================  ========  ==================================================
+CLKI_DIV           1         phase detector at 25 MHz
+CLKFB_DIV          5         CLKOP = 25 MHz x 5 / 1 = 125 MHz
+FEEDBK_PATH        CLKOP     feedback through the clk_core network
+CLKOP_DIV          6         VCO = 125 MHz x 6 = 750 MHz, clk_core 125 MHz
+CLKOP_CPHASE       5         0 degrees (CPHASE = DIV - 1)
+CLKOP_FPHASE       0
+CLKOS_DIV          6         clk_mem_ph 125 MHz
+CLKOS_CPHASE       9         4 coarse steps of 1.333 ns
+CLKOS_FPHASE       1         1 fine step of 0.167 ns, 5.50 ns or 247.5 degrees
+CLKOS2_ENABLE      DISABLED  spare output, VCO / n free for a later clock
+CLKOS3_DIV         15        clk_pix 50 MHz
+CLKOS3_CPHASE      14        0 degrees
+CLKOS3_FPHASE      0
+ICP_CURRENT        12        loop filter as used for this VCO range
+LPF_RESISTOR       8
+=================  ========  ==================================================
+
+The phase of an output is (CPHASE - (DIV - 1)) coarse steps of one VCO period
+(1.333 ns) plus FPHASE fine steps of one eighth of that period. The clk_mem_ph
+phase is derived in the interface timing budgets (section 2) and must not be
+changed without that budget.
+
+2.2 PLL0_LR
+-----------
+
+usb_clk enters on W25 (LRC_GPLL0T_IN), the dedicated input of the lower-right
+PLL. The PLL multiplies by one with its feedback from CLKOP through the clk_usb
+network, which removes the clock tree delay from the FT601 interface. The
+settings are given in the following table.
+
+=================  ========  ==================================================
+Parameter          Value     Result
+=================  ========  ==================================================
+CLKI_DIV           1         phase detector at 100 MHz
+CLKFB_DIV          1         CLKOP = 100 MHz
+FEEDBK_PATH        CLKOP     feedback through the clk_usb network
+CLKOP_DIV          6         VCO = 600 MHz, clk_usb 100 MHz
+CLKOP_CPHASE       5         0 degrees
+CLKOS, CLKOS2,     DISABLED  spare outputs
+CLKOS3
+=================  ========  ==================================================
+
+2.3 Check in place and route
+----------------------------
+
+rtl/top/clock_reset.v was placed and routed with nextpnr-ecp5 0.11.1
+(--85k --package CABGA554 --speed 8) in a test top that carries all 215 ports
+of constraints/pipers_vio.lpf. nextpnr placed the PLLs at EHXPLL_UL and
+EHXPLL_LR and, with the FREQUENCY NET lines removed, derived the internal
+constraints from the PLL settings alone:
+
+::
+
+   Info:     Derived frequency constraint of 100.0 MHz for net clk_usb
+   Info:     Derived frequency constraint of 125.0 MHz for net clk_core
+   Info:     Derived frequency constraint of 125.0 MHz for net clk_mem_ph
+   Info:     Derived frequency constraint of 50.0 MHz for net clk_pix
+
+nextpnr accepts FREQUENCY NET lines on these nets and then uses them instead
+of the derived figures. A FREQUENCY NET line whose net does not exist is
+ignored with a warning, so the top level must keep the net names clk_core,
+clk_mem_ph, clk_pix and clk_usb. The same run packed a bitstream with ecppack.
+
+3. Resets
+=========
+
+3.1 Domain resets
+-----------------
+
+Every domain has its own active-low reset, asserted asynchronously and
+released synchronously by a chain of flip-flops in its own clock
+(reset_sync). The sources of each domain reset are listed in the following
+table.
+
+==========  =====================================  ======  =====================
+Domain      Asserted while                         Stages  Generated in
+==========  =====================================  ======  =====================
+pix         rst_n low or PLL0_UL unlocked          3       clock_reset
+core        rst_n low or PLL0_UL unlocked          3       clock_reset
+usb         rst_n low, PLL0_LR unlocked or the     3       clock_reset
+            usb clock monitor reports no clock
+pclk[n]     rst_pix_n low or camera n lost         16      cam_capture
+mem_ph      no reset                               --      --
+==========  =====================================  ======  =====================
+
+The mem_ph domain holds only the two ODDRX1F cells, whose RST input is tied
+low, so the SDRAM clocks run whenever PLL0_UL runs. The usb clock monitor
+lives in the pix domain, so the usb domain also stays in reset while pix is in
+reset. The raw lock outputs pll_locked and usb_pll_locked are asynchronous and
+are read as status only through sync_bit (STATUS bits 4 and 5, led[0]).
+
+3.2 Joint resets of crossings
+-----------------------------
+
+Every crossing has its own joint reset (joint_reset), with one output for each
+side. Both outputs are asserted asynchronously as soon as either domain reset
+is asserted. Each side then runs a three-stage release chain in its own clock
+and waits, through a two-flop synchronizer, until it has seen the chain of the
+other side finish. Neither side can therefore leave reset before both clocks
+have run since the last assertion, and a stopped clock holds both sides in
+reset. The two sides leave reset a few cycles apart and in either order. Each
+side is released no earlier than four cycles of its own clock after the later
+of the two domain resets is released.
+
+The logic of a crossing obeys three rules under this reset:
+
+- Both FIFO pointers, binary and Gray, and the pointer synchronizers of each
+  side are cleared by the joint reset of that side, so the pointers restart
+  together and no stale entry is replayed or lost. A side released first sees
+  the other side at pointer 0 until it is released.
+- Both ends of a toggle handshake are cleared to 0 by the joint reset, and the
+  receiver keeps its last-seen level at 0. A toggle raised by the sender in the
+  first cycle after its release is therefore seen as an edge, even if the
+  receiver leaves reset later.
+- A port whose side is in joint reset accepts no transfer, so a domain reset
+  drops what was in flight across its crossings and nothing more.
+
+4. Clock Monitors
+=================
+
+4.1 Camera clock monitor
+------------------------
+
+Each camera has a free-running two-bit counter in its pclk[n] domain. It has
+no reset and starts from its configuration value 0, so it keeps running while
+the capture domain is held in reset. Its upper bit toggles every two PCLK
+cycles (55.6 ns at 36 MHz) and is brought into pix by sync_bit. A pix counter
+of cycles since the last change of that bit marks the camera lost when it
+passes 64. Because the divided bit changes every two PCLK cycles, a camera is
+marked lost between 61 and 64 pix cycles after its last PCLK edge, plus the two
+synchronizer cycles. The lost flag asynchronously asserts the capture reset of
+the camera and the joint reset of the crossing behind it.
+
+The lost flag clears at the first change of the divided bit that pix sees.
+The capture reset is then released by a 16-stage chain clocked by PCLK, so the
+capture domain leaves reset after 16 PCLK edges. The rejoin at the next frame
+start after a trigger is described in the specification (section 2.4).
+
+4.2 usb clock monitor
+---------------------
+
+The usb domain has a free-running four-bit counter without reset. Its upper
+bit toggles every eight usb cycles (80 ns, four pix cycles) and is brought into
+pix by sync_bit. The monitor, part of the host bridge in the pix domain,
+drives usb_monitor_ok low when the bit has not changed for 64 pix cycles, and
+high again after 16 changes in a row without a time-out. usb_monitor_ok is
+low while pix is in reset. It enters clock_reset as an asynchronous reset term
+of the usb domain, so a stopped usb clock resets the usb domain and, through
+the joint resets, the usb side of every crossing.
+
+Both monitor counters have no reset by design. Simulations start them from 0
+through their declaration, which synthesis turns into the configuration value.
+
+5. Crossings
+============
+
+Every crossing is one of three kinds: an asynchronous FIFO with Gray-coded
+pointers, a dual-clock EBR or held register handed over by a toggle
+handshake, or a two-flop synchronizer on a single quasi-static bit. No counter
+that restarts crosses a clock in Gray code. The crossings are listed in the
+following table. The reset column names the two domain resets that feed the
+joint reset of the crossing.
+
+===================================  ======================  ==================  ===============  =========
+Crossing                             Kind                    Synchronizer        Reset            Bound
+===================================  ======================  ==================  ===============  =========
+pclk[n] to pix: pixels, frame        async FIFO per camera,  2 flops on Gray     pclk[n], pix     20 ns,
+markers                              at least one line deep  pointers each way                    25 ns
+                                     (1024 entries)
+pix to core: pyramid words           async FIFO per camera   2 flops on Gray     pix, core        8 ns,
+                                                             pointers each way                    20 ns
+pix to core: detections, frame       async FIFO              2 flops on Gray     pix, core        8 ns,
+events, trigger snapshots                                    pointers each way                    20 ns
+core to pix: reserved-cell mask per  dual-clock EBR with     2 flops on each     core, pix        20 ns,
+grid row                             toggle handshake        toggle                               8 ns
+core to usb: frame headers, track    async FIFO in the       2 flops on Gray     core, usb        10 ns,
+records                              packer                  pointers each way                    8 ns
+pix to usb: IMU samples, register    async FIFO              2 flops on Gray     pix, usb         10 ns,
+read data                                                    pointers each way                    20 ns
+usb to pix: register commands        toggle handshake with   2 flops on each     usb, pix         20 ns,
+                                     held data               toggle                               10 ns
+pix to core: configuration           inside the trigger      as above            pix, core        as above
+                                     snapshot entries of
+                                     the event FIFO
+camera lost[n] to core               quasi-static bit        sync_bit            core             8 ns
+PLL0_UL and PLL0_LR lock to pix      quasi-static bit        sync_bit            pix              20 ns
+pclk[n] divided bit to pix           monitor bit             sync_bit            pix              20 ns
+usb divided bit to pix               monitor bit             sync_bit            pix              20 ns
+usb clock alive to usb               reset term              usb release chain   --               --
+===================================  ======================  ==================  ===============  =========
+
+The bound is the routed delay that the flow must check on every path of the
+crossing after routing. It is one period of the destination clock: the first
+figure applies to paths into the receiving side, the second to the return
+pointer or acknowledge toggle. For the pixel FIFO the return path ends in the
+pclk domain, which is constrained at 40 MHz. Bounding every Gray pointer bit
+and toggle to one destination period also bounds the skew between pointer
+bits below one period, which keeps a sampled pointer within one step of a
+value that was really held. FIFO storage and held data are read only after
+the pointer or toggle that covers them has crossed, so the same bound on
+their paths leaves at least one destination period of margin. nextpnr 0.11.1
+has no LPF constraint for such a bound, so the flow checks the cross-domain
+"Max delay" lines of the nextpnr report against this table. Reset nets of the
+release chains and joint resets are asynchronous by design and carry no bound.
+
+Configuration that affects tracking (HARRIS_THRESHOLD, LK_CAP, LK_EPSILON,
+LK_MIN_TRACE and EXPOSURE_OFFSET) is sampled at each trigger and travels in the
+trigger snapshot entry of the pix to core event FIFO, so it is banked per frame
+without a crossing of its own. The register command handshake holds the command
+word stable from its toggle until the acknowledge toggle returns, so the word
+is sampled in pix without synchronizers on its bits.
+
+6. Reset of One Domain
+======================
+
+The effect at the ports and registers of a reset of one domain alone is given
+in the specification (section 8). In terms of this plan, a reset of any domain
+asserts the joint reset of every crossing that touches it, so both sides of
+those crossings restart together while the crossings between the other
+domains keep running. A loss of lock of PLL0_UL resets pix and core at once,
+and with them every crossing, because each crossing has a pix or core side.
