@@ -61,7 +61,8 @@ The timebase counts microseconds in the pix domain (a 50-cycle prescaler on
 the 50 MHz pix clock) in a 32-bit counter (TIME_US) that starts at 0 when the
 pix reset is released. The first trigger is issued when TIME_US reaches 1000,
 and every following trigger TRIG_PERIOD microseconds after the previous one
-(11111 by default, 90.0 fps). A trigger asserts camN_trig of every enabled
+(11111 by default, 90.0 fps). The interval from trigger N to trigger N+1 is
+the TRIG_PERIOD in effect at trigger N. A trigger asserts camN_trig of every enabled
 camera and imu_fsync for TRIG_WIDTH microseconds.
 
 Triggers are numbered from 0 after each pix reset. Trigger N opens frame N for
@@ -151,9 +152,11 @@ grid row g (row 40g + 39) has passed non-maximum suppression, the detector
 takes the reserved-cell mask of grid row g for its frame (section 7.4) and
 reports, in cell order, the winner of every cell that has a candidate and is
 not reserved, followed by a grid-row-done marker. A reserved cell's candidate
-is discarded. Grid row 11 is reported when the frame closes at 480 rows. A
-short frame reports the grid rows completed before its close, then markers for
-the remaining grid rows with no detections.
+is discarded. A grid row g below 11 is reported once the frame has at least
+40g + 47 rows, which is what non-maximum suppression of row 40g + 39 needs.
+Grid row 11 needs all 480 rows. A frame closed early, whether short or by a
+camera loss, reports the grid rows it completed and then markers for the
+remaining grid rows with no detections.
 
 If the mask of grid row g has not arrived when it is due, the detector holds
 the finished candidates and keeps accumulating the next grid row in its
@@ -240,8 +243,10 @@ requests never hold back another port.
 5.3 Patch fetch sizes
 ---------------------
 
-A template source patch is 18 rows of 6 words, a search patch 25 rows of 7
-words, so a track reads at most 3 x (18 x 24 + 25 x 28) = 3,396 bytes.
+A template source patch is 18 rows of the words (tx >> 2) to ((tx + 17) >> 2),
+five or six words, and a search patch 25 rows of the seven words (sx >> 2) to
+((sx + 24) >> 2), so a track reads at most 3 x (18 x 24 + 25 x 28) = 3,396
+bytes. Every read therefore stays inside its image row.
 
 6. Lucas-Kanade Engine
 ======================
@@ -299,8 +304,8 @@ level runs.
 The tensor is singular when (Sxx + Syy) >> 8 < LK_MIN_TRACE, when det <= 0, or
 when (det << 6) < tr * tr. A singular tensor ends the track with status
 singular. Otherwise, with m the index of the highest set bit of det and
-q = m - 17, the normalized determinant is dn = det >> q (det << -q for negative
-q) and the reciprocal is recip = floor(2^35 / dn).
+k = m - 17, the normalized determinant is dn = det >> k (det << -k for negative
+k) and the reciprocal is recip = floor(2^35 / dn).
 
 6.5 Iteration
 -------------
@@ -319,17 +324,40 @@ otherwise the track ends with status out-of-patch. Then:
    bx = sum d*gx,  by = sum d*gy
    bxs = sat18(bx >> sh),  bys = sat18(by >> sh)
    nx = c*bxs - e*bys,  ny = a*bys - e*bxs
-   s  = 26 + q
+   s  = 26 + k
    eta_x = sat16((nx*recip + 2^(s-1)) >> s),  eta_y likewise
    q = q + eta
 
-sat18 and sat16 saturate to signed 18 and 16 bits. The level converges when
-|eta_x| <= LK_EPSILON and |eta_y| <= LK_EPSILON after the update. A level
-stops when it converges or after LK_CAP iterations. The final position is the
-level-0 estimate. The residual is the sum of |d| over the window of the last
-level-0 iteration, shifted right by 4 and saturated to 16 bits.
+sat18 and sat16 saturate to signed 18 and 16 bits. Positions wrap at 20 bits.
+The level converges when |eta_x| <= LK_EPSILON and |eta_y| <= LK_EPSILON after
+the update. A level stops when it converges or after LK_CAP iterations, and
+the window check is then applied once more to its final estimate, so a level
+never ends outside its search patch. The final position is the level-0
+estimate, and a final position whose integer part lies outside the image ends
+the track out-of-patch. The residual is the sum of |d| over the window of the
+last completed level-0 iteration, shifted right by 4 and saturated to 16 bits,
+and 0 when no level-0 iteration completed. The iteration count is the number
+of completed level-0 iterations.
 
-6.6 Cycle budget
+6.6 Order of outcomes
+---------------------
+
+A patch read fails when any of its rows is at or beyond the committed count
+of its frame (section 5.2). The outcome of a track is decided in this order:
+
+1. The prefetch group (three template patches and the level-2 search patch).
+   A failed template read ends the track template-lost, ahead of a failed
+   search read, which ends it short-frame, or camera-lost when the frame was
+   closed by a camera loss.
+2. For each level from 2 to 0: a singular tensor, then a failed late search
+   read (levels 1 and 0), then the window check before each iteration and
+   after the last one.
+
+A track that ends before its first level-2 iteration reports Q exactly. A
+track that ends later reports its last estimate q shifted left by its level.
+For out-of-patch this is the estimate whose window failed.
+
+6.7 Cycle budget
 ----------------
 
 A lane issues one interpolated sample per core cycle. A level costs 289
@@ -384,9 +412,16 @@ in frame N + 1. A track that is predicted keeps its id and gains one in age.
 
 When two predictions fall into one cell, the older track (higher age) is kept.
 On equal age the track whose frame-N cell index is lower is kept. The other
-ends with status merged in frame N + 1, reported at its predicted position.
-The outcome depends only on the two tracks, so the order in which predictions
-arrive is free.
+ends with status merged in frame N + 1, reported at its predicted position in
+the contested cell. The outcome depends only on the two tracks, so the order
+in which predictions arrive is free.
+
+A prediction is formed in 21 bits. A record of a track that ends by merge or by
+an out-of-image prediction carries the incremented age and zero residual and
+iterations. The out-of-image record carries cell 255 and the unclamped
+prediction. Track ids come from a 16-bit counter per camera that wraps and is
+not cleared by a camera loss. The header of frame 0 carries event frame 0xFFFF
+and no event flags.
 
 7.4 Reservation and masks
 -------------------------

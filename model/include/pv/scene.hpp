@@ -1,0 +1,100 @@
+// ============================================================================
+// scene.hpp
+// Scene descriptions and synthetic frame rendering
+// ============================================================================
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "pv/image.hpp"
+
+namespace pv {
+
+struct Motion {
+  std::string type = "translation";
+  double vx = 0, vy = 0;
+  double vx_amp = 0, vy_amp = 0;
+  double period = 16;
+  double rotation = 0;
+  double zoom = 1.0;
+  double cx = (kWidth - 1) / 2.0;
+  double cy = (kHeight - 1) / 2.0;
+};
+
+struct CameraScene {
+  uint64_t seed = 1;
+  double noise = 0;
+  Motion motion;
+};
+
+// Frame events, applied by the model to the rendered frames
+struct SceneEvent {
+  std::string kind;
+  int camera = 0;
+  int frame = 0;
+  int rows = 0;
+  int until = 0;
+  int row = 0;
+  int length = 0;
+};
+
+struct RegisterWrite {
+  int frame = 0;
+  uint32_t address = 0;
+  uint32_t value = 0;
+};
+
+struct Scene {
+  int width = kWidth;
+  int height = kHeight;
+  int frames = 1;
+  CameraScene camera[kCameras];
+  std::vector<SceneEvent> events;
+  std::vector<RegisterWrite> writes;
+};
+
+bool parse_scene(const std::string& text, Scene& scene, std::string& error);
+bool load_scene(const std::string& path, Scene& scene, std::string& error);
+bool register_address(const std::string& name, uint32_t& address);
+const char* register_name(uint32_t address);
+
+// Image-to-texture map of one frame, X = A x + b in pixels
+struct Affine {
+  double a11 = 1, a12 = 0, a21 = 0, a22 = 1, bx = 0, by = 0;
+};
+
+Affine camera_transform(const Scene& scene, int camera, int frame);
+void map_point(const Affine& from, const Affine& to, double x, double y, double& out_x,
+               double& out_y);
+
+class Texture {
+ public:
+  static constexpr int kPeriod = 1024;
+  static constexpr int kScale = 2;
+
+  void build(uint64_t seed);
+  double sample(double x, double y) const;
+
+ private:
+  int size_ = kPeriod * kScale;
+  std::vector<float> texels_;
+};
+
+Frame render_frame(const Scene& scene, const Texture& texture, int camera, int frame);
+
+// Portable generator so that scenes render alike on every host
+class Random {
+ public:
+  explicit Random(uint64_t seed) : state_(seed) {}
+  uint64_t next();
+  double uniform();
+  double uniform(double low, double high) { return low + (high - low) * uniform(); }
+  double gaussian();
+
+ private:
+  uint64_t state_;
+};
+
+}  // namespace pv

@@ -1,0 +1,36 @@
+// ============================================================================
+// status.hpp
+// Track statuses and tracking configuration
+// ============================================================================
+#pragma once
+
+#include <cstdint>
+
+namespace pv {
+
+enum Status : int {
+  kNew = 0,
+  kConverged = 1,
+  kCapReached = 2,
+  kOutOfPatch = 3,
+  kSingular = 4,
+  kTemplateLost = 5,
+  kShortFrame = 6,
+  kCameraLost = 7,
+  kMerged = 8,
+};
+
+const char* status_name(int status);
+int status_from_name(const char* name);
+
+// Values of the configuration bank of one frame
+struct FrameConfig {
+  uint32_t harris_threshold = 0;
+  int lk_cap = 10;
+  int lk_epsilon = 3;
+  uint32_t lk_min_trace = 256;
+  uint32_t exposure_offset = 0;
+  uint32_t trig_period = 11111;
+};
+
+}  // namespace pv

@@ -1,0 +1,80 @@
+// ============================================================================
+// stream.hpp
+// Device-to-host packets, packing and decoding
+// ============================================================================
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace pv {
+
+enum EventFlag : uint8_t {
+  kFlagLost = 0x01,
+  kFlagShort = 0x02,
+  kFlagLongFrame = 0x04,
+  kFlagLongLine = 0x08,
+  kFlagShortLine = 0x10,
+  kFlagNoFrame = 0x20,
+  kFlagUntriggered = 0x40,
+};
+
+enum PacketType { kPacketHeader = 1, kPacketRecord = 2, kPacketImu = 3, kPacketRegister = 4 };
+
+constexpr int kNoCell = 255;
+
+struct Header {
+  int camera = 0;
+  bool lost_now = false;
+  uint32_t frame = 0;
+  uint32_t timestamp = 0;
+  uint32_t event_frame = 0;
+  uint8_t event_flags = 0;
+  uint32_t records_dropped = 0;
+  uint32_t headers_dropped = 0;
+};
+
+struct Record {
+  int camera = 0;
+  int status = 0;
+  int cell = 0;
+  uint32_t frame = 0;
+  uint32_t id = 0;
+  int age = 0;
+  int iterations = 0;
+  int32_t x = 0, y = 0;
+  int residual = 0;
+  uint32_t timestamp = 0;
+};
+
+struct ImuSample {
+  int sequence = 0;
+  uint32_t time = 0;
+  std::vector<uint8_t> bytes;
+};
+
+struct RegisterRead {
+  uint32_t address = 0;
+  uint32_t data = 0;
+};
+
+struct Packet {
+  int type = 0;
+  Header header;
+  Record record;
+  ImuSample imu;
+  RegisterRead reg;
+};
+
+void pack_header(const Header& header, std::vector<uint32_t>& words);
+void pack_record(const Record& record, std::vector<uint32_t>& words);
+std::vector<uint8_t> words_to_bytes(const std::vector<uint32_t>& words);
+
+// Stops at the first malformed packet and names it in `error`
+bool decode_stream(const std::vector<uint8_t>& bytes, std::vector<Packet>& packets,
+                   std::string& error);
+
+std::string format_packet(const Packet& packet);
+
+}  // namespace pv

@@ -1,0 +1,27 @@
+// ============================================================================
+// status.cpp
+// Status names
+// ============================================================================
+#include "pv/status.hpp"
+
+#include <cstring>
+
+namespace pv {
+
+static const char* const kStatusNames[] = {
+    "new",       "converged",     "cap-reached", "out-of-patch", "singular",
+    "template-lost", "short-frame", "camera-lost", "merged",
+};
+
+const char* status_name(int status) {
+  if (status < 0 || status > 8) return "invalid";
+  return kStatusNames[status];
+}
+
+int status_from_name(const char* name) {
+  for (int i = 0; i <= 8; ++i)
+    if (std::strcmp(name, kStatusNames[i]) == 0) return i;
+  return -1;
+}
+
+}  // namespace pv

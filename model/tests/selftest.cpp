@@ -1,0 +1,303 @@
+// ============================================================================
+// selftest.cpp
+// Hand-derived checks of the model arithmetic
+// ============================================================================
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <string>
+#include <vector>
+
+#include "pv/harris.hpp"
+#include "pv/lk_fixed.hpp"
+#include "pv/manager.hpp"
+#include "pv/pyramid.hpp"
+#include "pv/stream.hpp"
+
+using namespace pv;
+
+namespace {
+
+int passed = 0;
+int failed = 0;
+
+void check(bool condition, const std::string& name) {
+  if (condition) {
+    ++passed;
+  } else {
+    ++failed;
+    std::printf("FAIL: %s\n", name.c_str());
+  }
+}
+
+Plane small_plane(int width, int height, const std::vector<int>& values) {
+  Plane plane;
+  plane.width = width;
+  plane.height = height;
+  for (int v : values) plane.pixels.push_back(static_cast<uint8_t>(v));
+  return plane;
+}
+
+Frame constant_frame(uint16_t value) {
+  Frame frame = make_frame(kWidth, kHeight);
+  for (uint16_t& p : frame.pixels) p = value;
+  return frame;
+}
+
+// Smooth blob pattern, shifted by (dx, dy) pixels
+Frame blob_frame(double dx, double dy) {
+  Frame frame = make_frame(kWidth, kHeight);
+  for (int y = 0; y < kHeight; ++y) {
+    for (int x = 0; x < kWidth; ++x) {
+      double u = x - dx;
+      double v = y - dy;
+      double value = 512;
+      for (int k = 0; k < 6; ++k) {
+        double cx = 280 + 17 * k;
+        double cy = 220 + 11 * ((k * 5) % 7);
+        double r2 = (u - cx) * (u - cx) + (v - cy) * (v - cy);
+        value += (k % 2 ? -300 : 300) * std::exp(-r2 / (2 * 9.0 * 9.0));
+      }
+      frame.pixels[static_cast<size_t>(y) * kWidth + x] = static_cast<uint16_t>(value + 0.5);
+    }
+  }
+  return frame;
+}
+
+void test_bilinear() {
+  Plane plane = small_plane(2, 2, {10, 20, 30, 50});
+  check(bilinear_sample(plane, 0, 0) == (10 << 4), "bilinear at fx=fy=0 returns p00<<4");
+  check(bilinear_sample(plane, 256, 256) == (50 << 4), "bilinear on the last pixel clamps to p11");
+  check(bilinear_sample(plane, 128, 0) == 240, "bilinear half way between 10 and 20 gives 15.0");
+  check(bilinear_sample(plane, 128, 128) == 440, "bilinear centre of four pixels gives 27.5");
+  check(bilinear_sample(plane, -5 * 256, -3 * 256) == (10 << 4), "bilinear left of the image clamps");
+  check(bilinear_sample(plane, 64, 0) == 200, "bilinear quarter step gives 12.5");
+}
+
+void test_pyramid() {
+  check(level0_pixel(1023) == 255 && level0_pixel(1021) == 255, "level 0 saturates at 255");
+  check(level0_pixel(1) == 0 && level0_pixel(2) == 1 && level0_pixel(5) == 1 && level0_pixel(6) == 2,
+        "level 0 rounds (I + 2) >> 2");
+  Pyramid pyramid = build_pyramid(constant_frame(800), kHeight, false);
+  bool constant = true;
+  for (int l = 0; l < kLevels; ++l)
+    for (uint8_t p : pyramid.level[l].pixels) constant = constant && p == 200;
+  check(constant, "pyramid of a constant image is constant on every level");
+  check(pyramid.level[1].width == 320 && pyramid.level[2].height == 120, "level sizes");
+  Pyramid short_pyramid = build_pyramid(constant_frame(800), 301, false);
+  check(short_pyramid.rows[0] == 301 && short_pyramid.rows[1] == 150 && short_pyramid.rows[2] == 75,
+        "short frame commits R, R>>1, R>>2 rows");
+
+  // Level-1 pixel (0, 0) sees rows -1, 0, 1 clamped to 0, 0, 1
+  Frame step = constant_frame(0);
+  for (int x = 0; x < kWidth; ++x) step.pixels[kWidth + x] = 400;
+  Pyramid stepped = build_pyramid(step, kHeight, false);
+  check(stepped.level[1].at(0, 0) == 25 && stepped.level[1].at(0, 1) == 25, "reduction clamps the top row");
+}
+
+void test_harris() {
+  std::vector<int64_t> response(static_cast<size_t>(kWidth) * kHeight, 0);
+  auto set = [&](int x, int y, int64_t v) { response[static_cast<size_t>(y) * kWidth + x] = v; };
+  set(20, 20, 100);
+  set(21, 20, 100);
+  set(20, 21, 100);
+  set(21, 21, 100);
+  int peaks = 0;
+  for (int y = 18; y <= 23; ++y)
+    for (int x = 18; x <= 23; ++x) peaks += harris_is_peak(response, x, y);
+  check(peaks == 1 && harris_is_peak(response, 21, 21), "NMS keeps the last pixel of a plateau");
+  set(22, 22, 101);
+  check(!harris_is_peak(response, 21, 21) && harris_is_peak(response, 22, 22), "NMS drops a smaller neighbour");
+
+  std::vector<int64_t> flat;
+  harris_response(constant_frame(300), flat);
+  bool zero = true;
+  for (int64_t r : flat) zero = zero && r == 0;
+  check(zero, "response of a constant image is 0");
+
+  check(harris_grid_row_complete(0, 47) && !harris_grid_row_complete(0, 46), "grid row 0 needs 47 rows");
+  check(!harris_grid_row_complete(11, 479) && harris_grid_row_complete(11, 480), "grid row 11 needs 480 rows");
+  check(detection_strength(int64_t{1} << 40) == 65535 && detection_strength(0x30000) == 3, "strength");
+
+  uint16_t masks[kGridRows] = {};
+  masks[5] = 0xFFFF;
+  uint16_t open[kGridRows] = {};
+  HarrisResult all = harris_detect(blob_frame(0, 0), kHeight, 0, open);
+  HarrisResult found = harris_detect(blob_frame(0, 0), kHeight, 0, masks);
+  bool masked = true;
+  for (const Detection& d : found.detections) masked = masked && d.cell / kGridColumns != 5;
+  int in_row = 0;
+  for (const Detection& d : all.detections) in_row += d.cell / kGridColumns == 5;
+  check(in_row > 0 && masked && found.detections.size() + in_row == all.detections.size(),
+        "reserved grid row gives no detections");
+  HarrisResult strict = harris_detect(blob_frame(0, 0), kHeight, 0x100000, open);
+  check(strict.detections.empty(), "weak blobs stay below the default threshold");
+}
+
+void test_lk_arithmetic() {
+  check(wrap20(0x80000) == -524288 && wrap20(-524289) == 524287 && wrap20(1000) == 1000, "wrap20");
+  check(sat_bits(40000, 16) == 32767 && sat_bits(-40000, 16) == -32768 && sat_bits(-5, 16) == -5, "sat16");
+  check(sat_bits(1 << 20, 18) == 131071 && sat_bits(-(1 << 20), 18) == -131072, "sat18");
+  check(normal_shift((1 << 17) - 1, 5) == 0 && normal_shift(1 << 17, 0) == 1 && normal_shift(0, 1 << 20) == 4,
+        "sh normalisation");
+  int s = 26 - 3;
+  int64_t half = int64_t{1} << (s - 1);
+  check(round_shift(-3 * half, s) == -1, "eta -1.5 rounds to -1");
+  check(round_shift(-5 * half, s) == -2, "eta -2.5 rounds to -2");
+  check(round_shift(-half, s) == 0 && round_shift(-half - 1, s) == -1, "eta -0.5 rounds to 0");
+  check(round_shift(3 * half, s) == 2, "eta 1.5 rounds to 2");
+}
+
+void test_lk_tracks() {
+  LkConfig config;
+  Pyramid flat = build_pyramid(constant_frame(500), kHeight, false);
+  LkResult result = lk_fixed_track(flat, flat, 320 << 8, 240 << 8, 320 << 8, 240 << 8, config, nullptr);
+  check(result.status == kSingular && result.x == (320 << 8), "constant image is singular at level 2");
+
+  Frame edge = constant_frame(100);
+  for (int y = 0; y < kHeight; ++y)
+    for (int x = 320; x < kWidth; ++x) edge.pixels[static_cast<size_t>(y) * kWidth + x] = 900;
+  Pyramid edged = build_pyramid(edge, kHeight, false);
+  LkTrace trace;
+  result = lk_fixed_track(edged, edged, 320 << 8, 240 << 8, 320 << 8, 240 << 8, config, &trace);
+  check(result.status == kSingular && trace.level[2].det <= 0, "straight edge has det <= 0");
+
+  Pyramid before = build_pyramid(blob_frame(0, 0), kHeight, false);
+  Pyramid after = build_pyramid(blob_frame(2.5, -1.75), kHeight, false);
+  result = lk_fixed_track(before, after, 300 << 8, 240 << 8, 300 << 8, 240 << 8, config, nullptr);
+  double ex = result.x / 256.0 - 302.5;
+  double ey = result.y / 256.0 - 238.25;
+  check(result.status == kConverged && ex * ex + ey * ey < 0.1 * 0.1, "blob shift of (2.5, -1.75) is found");
+  check(result.iterations >= 1 && result.iterations <= config.cap && result.residual > 0, "level 0 counters");
+
+  Pyramid short_before = build_pyramid(blob_frame(0, 0), 100, false);
+  Pyramid short_after = build_pyramid(blob_frame(0, 0), 100, false);
+  Pyramid lost_after = build_pyramid(blob_frame(0, 0), 100, true);
+  result = lk_fixed_track(short_before, after, 300 << 8, 240 << 8, 300 << 8, 240 << 8, config, nullptr);
+  check(result.status == kTemplateLost && result.x == (300 << 8), "template rows never committed");
+  result = lk_fixed_track(before, short_after, 300 << 8, 240 << 8, 300 << 8, 240 << 8, config, nullptr);
+  check(result.status == kShortFrame, "search rows never committed");
+  result = lk_fixed_track(before, lost_after, 300 << 8, 240 << 8, 300 << 8, 240 << 8, config, nullptr);
+  check(result.status == kCameraLost, "search rows of a lost frame");
+  result = lk_fixed_track(short_before, short_after, 300 << 8, 240 << 8, 300 << 8, 240 << 8, config, nullptr);
+  check(result.status == kTemplateLost, "template loss takes precedence over a short frame");
+  result = lk_fixed_track(before, after, 300 << 8, 60 << 8, 300 << 8, 60 << 8, config, nullptr);
+  check(result.status != kShortFrame && result.status != kTemplateLost, "rows above the frame end read fine");
+}
+
+void test_manager() {
+  TrackEntry older, younger;
+  older.age = 5;
+  older.prev_cell = 90;
+  younger.age = 4;
+  younger.prev_cell = 3;
+  check(keeps_cell(older, younger) && !keeps_cell(younger, older), "higher age keeps the cell");
+  TrackEntry low = older, high = older;
+  low.prev_cell = 17;
+  high.prev_cell = 18;
+  check(keeps_cell(low, high) && !keeps_cell(high, low), "equal age, lower frame-N cell keeps the cell");
+
+  int64_t px = 0, py = 0;
+  predict(100 << 8, 100 << 8, 40 << 8, 130 << 8, px, py);
+  check(px == (148 << 8) && py == (70 << 8), "velocity clamp of 48 px per component");
+  predict(630 << 8, 10 << 8, 620 << 8, 10 << 8, px, py);
+  check(!inside_image(px, py) && inside_image(639 << 8 | 255, 479 << 8), "prediction leaving the image");
+  check(!inside_image(-1, 0), "negative fraction is outside");
+
+  RegisterFile registers;
+  std::string error;
+  registers.write(0x024, 0, error);
+  check(registers.config().lk_cap == 1, "LK_CAP 0 stores 1");
+  registers.write(0x024, 11, error);
+  check(registers.config().lk_cap == 10, "LK_CAP above 10 stores 10");
+  registers.write(0x010, 10, error);
+  registers.write(0x028, 0x104, error);
+  check(registers.config().trig_period == 1000 && registers.config().lk_epsilon == 4, "TRIG_PERIOD and LK_EPSILON");
+  registers.write(0x000, 7, error);
+  check(registers.read(0x000) == 0x5056494F && registers.read(0x100) == 0, "read-only and unmapped");
+}
+
+void test_stream(const std::string& build) {
+  Header h;
+  h.camera = 2;
+  h.lost_now = true;
+  h.frame = 77;
+  h.timestamp = 856347;
+  h.event_frame = 76;
+  h.event_flags = kFlagShort | kFlagLongLine;
+  Record r;
+  r.camera = 3;
+  r.status = kCapReached;
+  r.cell = 191;
+  r.frame = 77;
+  r.id = 65535;
+  r.age = 255;
+  r.iterations = 10;
+  r.x = -1234;
+  r.y = 479 * 256 + 255;
+  r.residual = 4321;
+  r.timestamp = 856347;
+  std::vector<uint32_t> words;
+  pack_header(h, words);
+  pack_record(r, words);
+  check(words.size() == 12 && words[0] == 0xA1048001u && words[3] == 0x004C0A00u, "header words");
+  check(words[5] == 0xA206C2BFu && words[7] == 0xFFFFFF0Au && words[8] == 0xFFFFFB2Eu, "record words");
+  std::vector<uint8_t> bytes = words_to_bytes(words);
+  check(bytes[0] == 0x01 && bytes[3] == 0xA1, "little-endian byte order");
+  std::vector<Packet> packets;
+  std::string error;
+  bool ok = decode_stream(bytes, packets, error);
+  check(ok && packets.size() == 2 && packets[1].record.x == -1234 && packets[1].record.id == 65535 &&
+            packets[0].header.event_flags == (kFlagShort | kFlagLongLine),
+        "stream round trip");
+
+  // Corrupted streams must be reported
+  std::vector<uint8_t> bad = bytes;
+  bad[3] = 0xB1;
+  packets.clear();
+  check(!decode_stream(bad, packets, error) && error.find("sync") != std::string::npos, "bad sync is reported");
+  bad = bytes;
+  bad.resize(bytes.size() - 4);
+  packets.clear();
+  check(!decode_stream(bad, packets, error), "truncated packet is reported");
+  bad = bytes;
+  bad[21] = static_cast<uint8_t>((bad[21] & 0xF0) | 0x09);
+  packets.clear();
+  check(!decode_stream(bad, packets, error), "status above 8 is reported");
+
+  // The decoder tool itself must fail on the corrupted file
+  std::string path = build + "/selftest_corrupt.bin";
+  FILE* file = std::fopen(path.c_str(), "wb");
+  bad = bytes;
+  bad[23] = 0x52;
+  if (file) {
+    std::fwrite(bad.data(), 1, bad.size(), file);
+    std::fclose(file);
+  }
+  std::string command = build + "/pv_decode " + path + " > /dev/null 2>&1";
+  int status = std::system(command.c_str());
+  check(file && status != 0 && status != -1, "pv_decode exits non-zero on a corrupted stream");
+  std::string good_path = build + "/selftest_good.bin";
+  file = std::fopen(good_path.c_str(), "wb");
+  if (file) {
+    std::fwrite(bytes.data(), 1, bytes.size(), file);
+    std::fclose(file);
+  }
+  command = build + "/pv_decode " + good_path + " > /dev/null 2>&1";
+  check(file && std::system(command.c_str()) == 0, "pv_decode accepts the good stream");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  std::string build = argc > 1 ? argv[1] : ".";
+  test_bilinear();
+  test_pyramid();
+  test_harris();
+  test_lk_arithmetic();
+  test_lk_tracks();
+  test_manager();
+  test_stream(build);
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
