@@ -72,7 +72,7 @@ Address  Name                Access  Reset         Content
 0x014    TRIG_WIDTH          RW      100 (dec)     trigger pulse width, us
 0x018    EXPOSURE_OFFSET     RW      0             added to trigger time, us
 0x01C    TIME_US             RO      --            current timebase
-0x020    HARRIS_THRESHOLD    RW      see below     corner response threshold
+0x020    HARRIS_THRESHOLD    RW      00100000      corner response threshold
 0x024    LK_CAP              RW      10 (dec)      iteration cap, 1 .. 10
 0x028    LK_EPSILON          RW      3 (dec)       convergence threshold, Q.8 px
 0x02C    LK_MIN_TRACE        RW      256 (dec)     singular-tensor floor
@@ -89,8 +89,9 @@ Address  Name                Access  Reset         Content
 A write of 0 to LK_CAP stores 1 and a write above 10 stores 10, because the
 cycle budget allows no more than 10 iterations. TRIG_PERIOD below 1000 is
 stored as 1000. The SCLK frequency is pix / (2 (divider + 1)), 8.33 MHz by
-default. The reset value of HARRIS_THRESHOLD is set by the bit-exact model's
-tuning on the synthetic scenes and is given in the model's documentation.
+default. The reset value of HARRIS_THRESHOLD fills 185 to 188 of the 192 cells
+of a frame of the synthetic scenes. HARRIS_THRESHOLD is unsigned and is
+compared zero-extended with the signed response.
 
 A register write and a read of the same address never meet, because the
 register port executes one command at a time in arrival order. A register

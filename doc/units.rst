@@ -188,5 +188,8 @@ The core stream (track_packer to host_bridge) and the pix stream (IMU samples
 and register read data to host_bridge) are asynchronous FIFOs of 36-bit
 entries. Bits 31 to 0 hold a packet word and bit 32 marks the last word of a
 packet. A writer puts a packet into a FIFO only when the whole packet fits.
-Register commands cross from usb to pix as a 48-bit word (opcode, address,
-data) held stable under a toggle handshake, acknowledged by a toggle back.
+Register commands cross from usb to pix as a 50-bit word held stable under a
+toggle handshake and acknowledged by a toggle back: a 2-bit kind (1 write,
+2 read, 3 add one to CMD_ERRORS), the 16-bit address and the 32-bit data.
+Malformed words are counted on the usb side and sent as kind 3 in arrival
+order.

@@ -1,0 +1,370 @@
+// ============================================================================
+// host_bridge.v
+// FT601 245 synchronous FIFO master
+// ============================================================================
+
+module host_bridge (
+    input  wire        clk_usb,
+    input  wire        rst_usb_n,
+    input  wire        clk_pix,
+    input  wire        rst_pix_n,
+
+    inout  wire [31:0] usb_data,
+    inout  wire [3:0]  usb_be,
+    input  wire        usb_txe_n,
+    input  wire        usb_rxf_n,
+    output wire        usb_wr_n,
+    output wire        usb_rd_n,
+    output wire        usb_oe_n,
+    output reg         usb_reset_n,
+    output wire        usb_wakeup_n,
+    output wire        usb_siwu_n,
+    output reg  [1:0]  led,
+
+    input  wire        pll_locked,
+    input  wire        usb_pll_locked,
+    input  wire [3:0]  cam_lost,
+
+    output wire        cs_rd_en,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [35:0] cs_rd_data,
+    input  wire        cs_rd_empty,
+    input  wire        cs_up,
+    output wire        ps_rd_en,
+    input  wire [35:0] ps_rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire        ps_rd_empty,
+    input  wire        ps_up,
+
+    output wire        cmd_valid,
+    input  wire        cmd_ready,
+    output wire [1:0]  cmd_kind,
+    output wire [15:0] cmd_address,
+    output wire [31:0] cmd_data
+);
+
+    localparam [1:0] CMD_WRITE  = 2'd1;
+    localparam [1:0] CMD_READ   = 2'd2;
+    localparam [1:0] CMD_ERRORS = 2'd3;
+
+    assign usb_wakeup_n = 1'b1;
+    assign usb_siwu_n   = 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Board outputs (pix)
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk_pix or negedge rst_pix_n) begin
+        if (!rst_pix_n) begin
+            usb_reset_n <= 1'b0;
+            led         <= 2'b00;
+        end else begin
+            usb_reset_n <= 1'b1;
+            led         <= {|cam_lost, pll_locked & usb_pll_locked};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // I/O cells
+    // ------------------------------------------------------------------------
+
+    reg         drive;
+    reg  [31:0] data_out;
+    reg         wr_n;
+    reg         rd_n;
+    reg         oe_n;
+    wire [31:0] data_in;
+    wire [3:0]  be_in;
+    wire        txe_n_in;
+    wire        rxf_n_in;
+
+    usb_io pins (
+        .clk_usb   (clk_usb),
+        .rst_usb_n (rst_usb_n),
+        .usb_data  (usb_data),
+        .usb_be    (usb_be),
+        .usb_txe_n (usb_txe_n),
+        .usb_rxf_n (usb_rxf_n),
+        .usb_wr_n  (usb_wr_n),
+        .usb_rd_n  (usb_rd_n),
+        .usb_oe_n  (usb_oe_n),
+        .drive     (drive),
+        .data_out  (data_out),
+        .wr_n      (wr_n),
+        .rd_n      (rd_n),
+        .oe_n      (oe_n),
+        .data_in   (data_in),
+        .be_in     (be_in),
+        .txe_n_in  (txe_n_in),
+        .rxf_n_in  (rxf_n_in)
+    );
+
+    // ------------------------------------------------------------------------
+    // Command crossing
+    // ------------------------------------------------------------------------
+
+    wire        usb_side_n;
+    wire        pix_side_n;
+    reg         cmd_up;
+    reg         cmd_pending;
+    reg         cmd_issued;
+    reg  [49:0] cmd_word;
+    wire        src_ready;
+
+    joint_reset #(.STAGES(3)) crossing_reset (
+        .clk_a     (clk_usb),
+        .rst_a_n   (rst_usb_n),
+        .clk_b     (clk_pix),
+        .rst_b_n   (rst_pix_n),
+        .joint_a_n (usb_side_n),
+        .joint_b_n (pix_side_n)
+    );
+
+    toggle_xfer #(.WIDTH(50)) commands (
+        .src_clk   (clk_usb),
+        .src_rst_n (usb_side_n),
+        .src_valid (cmd_pending & ~cmd_issued),
+        .src_ready (src_ready),
+        .src_data  (cmd_word),
+        .dst_clk   (clk_pix),
+        .dst_rst_n (pix_side_n),
+        .dst_valid (cmd_valid),
+        .dst_ready (cmd_ready),
+        .dst_data  ({cmd_kind, cmd_address, cmd_data})
+    );
+
+    always @(posedge clk_usb or negedge usb_side_n) begin
+        if (!usb_side_n)
+            cmd_up <= 1'b0;
+        else
+            cmd_up <= 1'b1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Host words and command parser
+    // ------------------------------------------------------------------------
+
+    wire        rx_empty;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        rx_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [35:0] rx_head;
+    wire        rx_push;
+    wire        rx_pop;
+
+    event_buffer #(.WIDTH(36), .DEPTH_LOG2(3)) host_words (
+        .clk       (clk_usb),
+        .rst_n     (rst_usb_n),
+        .flush     (1'b0),
+        .push      (rx_push),
+        .push_data ({be_in, data_in}),
+        .pop       (rx_pop),
+        .pop_data  (rx_head),
+        .empty     (rx_empty),
+        .full      (rx_full)
+    );
+
+    reg         expect_data;
+    reg  [15:0] write_address;
+    reg  [15:0] errors;
+
+    wire [31:0] word       = rx_head[31:0];
+    wire        whole      = (rx_head[35:32] == 4'hF);
+    wire        is_write   = (word[31:24] == 8'h57) && (word[23:16] == 8'h00);
+    wire        is_read    = (word[31:24] == 8'h52) && (word[23:16] == 8'h00);
+
+    // errors are reported before the next command, to keep arrival order
+    assign rx_pop = !rx_empty && !cmd_pending && (errors == 16'd0);
+
+    // A command caught by a reset of the crossing before its acknowledge
+    // returned is sent again after release.
+    always @(posedge clk_usb or negedge rst_usb_n) begin
+        if (!rst_usb_n) begin
+            cmd_pending   <= 1'b0;
+            cmd_issued    <= 1'b0;
+            cmd_word      <= 50'd0;
+            expect_data   <= 1'b0;
+            write_address <= 16'd0;
+            errors        <= 16'd0;
+        end else begin
+            if (!cmd_up)
+                cmd_issued <= 1'b0;
+            else if (cmd_pending && !cmd_issued && src_ready)
+                cmd_issued <= 1'b1;
+            else if (cmd_issued && src_ready) begin
+                cmd_issued  <= 1'b0;
+                cmd_pending <= 1'b0;
+            end
+
+            if (rx_pop) begin
+                if (expect_data) begin
+                    expect_data <= 1'b0;
+                    if (whole) begin
+                        cmd_pending <= 1'b1;
+                        cmd_word    <= {CMD_WRITE, write_address, word};
+                    end else if (errors != 16'hFFFF) begin
+                        errors <= errors + 16'd1;
+                    end
+                end else if (whole && is_write) begin
+                    expect_data   <= 1'b1;
+                    write_address <= word[15:0];
+                end else if (whole && is_read) begin
+                    cmd_pending <= 1'b1;
+                    cmd_word    <= {CMD_READ, word[15:0], 32'd0};
+                end else if (errors != 16'hFFFF) begin
+                    errors <= errors + 16'd1;
+                end
+            end else if (!cmd_pending && errors != 16'd0 && !(cmd_issued && src_ready)) begin
+                cmd_pending <= 1'b1;
+                cmd_word    <= {CMD_ERRORS, 16'd0, 16'd0, errors};
+                errors      <= 16'd0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bus sequencer
+    // ------------------------------------------------------------------------
+
+    localparam M_IDLE  = 3'd0;
+    localparam M_OPEN  = 3'd1;
+    localparam M_READ  = 3'd2;
+    localparam M_DRAIN = 3'd3;
+    localparam M_TURN  = 3'd4;
+    localparam M_WRITE = 3'd5;
+
+    reg  [2:0]  mode;
+    reg  [1:0]  settle;
+    reg         read_sent_1;
+    reg         read_sent_2;
+    reg  [3:0]  rx_count;
+    reg         prefer_read;
+
+    // packet state survives a switch to reading
+    reg         in_packet;
+    reg         from_pix;
+    reg         word_held;
+    reg         word_last;
+    reg  [31:0] held;
+    reg         write_sent_1;
+    reg         write_sent_2;
+
+    // reads, with the RXF_N sampled at the edge of each word
+    wire [3:0] promised  = rx_count + {3'd0, read_sent_1} + {3'd0, read_sent_2};
+    wire       read_room = (promised < 4'd8);
+    wire       read_want = !rxf_n_in && cmd_up && read_room;
+    assign     rx_push   = read_sent_2 && !rxf_n_in;
+
+    // writes, with the TXE_N sampled at the edge of each word
+    wire       accepted    = write_sent_2 && !txe_n_in;
+    wire       packet_open = in_packet && !(accepted && word_last);
+    wire       pick_pix    = !ps_rd_empty && (!from_pix || cs_rd_empty);
+    wire       sel_pix     = packet_open ? from_pix : pick_pix;
+    wire       sel_empty   = sel_pix ? ps_rd_empty : cs_rd_empty;
+    wire       sel_up      = sel_pix ? ps_up : cs_up;
+    wire [32:0] sel_head   = sel_pix ? ps_rd_data[32:0] : cs_rd_data[32:0];
+    wire       quiet       = !write_sent_1 && !write_sent_2;
+    wire       take_word   = (mode == M_WRITE) && (!word_held || accepted) && !sel_empty && sel_up;
+    wire       present     = (mode == M_WRITE) && word_held && quiet && !txe_n_in;
+    wire       write_want  = !txe_n_in && (word_held || !sel_empty);
+
+    assign cs_rd_en = take_word && !sel_pix;
+    assign ps_rd_en = take_word && sel_pix;
+
+    always @(*) begin
+        rd_n     = !((mode == M_READ) && read_want);
+        wr_n     = !present;
+        data_out = held;
+    end
+
+    always @(posedge clk_usb or negedge rst_usb_n) begin
+        if (!rst_usb_n) begin
+            mode         <= M_IDLE;
+            settle       <= 2'd0;
+            read_sent_1  <= 1'b0;
+            read_sent_2  <= 1'b0;
+            rx_count     <= 4'd0;
+            prefer_read  <= 1'b1;
+            in_packet    <= 1'b0;
+            from_pix     <= 1'b0;
+            word_held    <= 1'b0;
+            word_last    <= 1'b0;
+            held         <= 32'd0;
+            write_sent_1 <= 1'b0;
+            write_sent_2 <= 1'b0;
+            drive        <= 1'b0;
+            oe_n         <= 1'b1;
+        end else begin
+            read_sent_1  <= !rd_n;
+            read_sent_2  <= read_sent_1;
+            write_sent_1 <= present;
+            write_sent_2 <= write_sent_1;
+            rx_count     <= rx_count + {3'd0, rx_push} - {3'd0, rx_pop};
+
+            if (accepted) begin
+                word_held <= 1'b0;
+                if (word_last)
+                    in_packet <= 1'b0;
+            end
+
+            // a source reset in mid-packet ends the packet short
+            if (in_packet && !word_held && !(from_pix ? ps_up : cs_up))
+                in_packet <= 1'b0;
+
+            if (take_word) begin
+                word_held <= 1'b1;
+                word_last <= sel_head[32];
+                held      <= sel_head[31:0];
+                from_pix  <= sel_pix;
+                in_packet <= 1'b1;
+            end
+
+            case (mode)
+                M_IDLE: begin
+                    if (read_want && (prefer_read || !write_want)) begin
+                        oe_n        <= 1'b0;
+                        mode        <= M_OPEN;
+                        prefer_read <= 1'b0;
+                    end else if (write_want) begin
+                        drive       <= 1'b1;
+                        mode        <= M_WRITE;
+                        prefer_read <= 1'b1;
+                    end
+                end
+
+                // OE_N reaches the pin one cycle before RD_N
+                M_OPEN: mode <= M_READ;
+
+                M_READ: begin
+                    if (!read_want) begin
+                        settle <= 2'd2;
+                        mode   <= M_DRAIN;
+                    end
+                end
+
+                M_DRAIN: begin
+                    settle <= settle - 2'd1;
+                    if (settle == 2'd0) begin
+                        oe_n <= 1'b1;
+                        mode <= M_TURN;
+                    end
+                end
+
+                M_TURN: mode <= M_IDLE;
+
+                // The next word goes out only once the TXE_N sampled with the
+                // previous one is known, so a refused word is simply repeated.
+                M_WRITE: begin
+                    if (quiet && !present && !take_word &&
+                        ((!word_held && (!packet_open || read_want)) || (txe_n_in && read_want))) begin
+                        drive <= 1'b0;
+                        mode  <= M_TURN;
+                    end
+                end
+
+                default: mode <= M_IDLE;
+            endcase
+        end
+    end
+
+endmodule
