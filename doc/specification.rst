@@ -202,13 +202,15 @@ A level-0 row is 160 words, a level-1 row 80 and a level-2 row 40.
 -----------------------
 
 The arbiter keeps, for each camera and each buffer, the frame number it holds,
-the highest row of each level whose writes have been issued (started), the
-highest committed row of each level, the closed flag, and, for the frame that
-the buffer held before (the old frame), the number of rows of each level that
-were committed when that frame closed. A row is committed when the last write
-command of the row has been issued to the SDRAM. Reads and writes of one
-channel are issued in one command stream, so a read issued after a commit
-returns the committed data.
+the highest row of each level whose writes have started, the number of
+committed rows of each level, the closed flag with the row counts of the close
+entry, and, for the frame that the buffer held before (the old frame), those
+closed row counts. A row is committed when the last write command of the row
+has been issued to the SDRAM. A frame closes with the row counts of its close
+entry, not with the rows committed at that moment, so a row below the count
+that is still in flight waits instead of being refused. Reads and writes of
+one channel are issued in one command stream, so a read issued after a commit
+returns the committed data. Frame numbers are compared modulo 2^16.
 
 A search read of frame F, level l, row r is answered as follows.
 
@@ -216,10 +218,13 @@ A search read of frame F, level l, row r is answered as follows.
 Buffer F mod 2 state                              Outcome
 ================================================  ============================
 holds F, r committed                              read
-holds F, open, r not committed                    wait, no other request held
-holds F, closed, r beyond committed, flag LOST    error camera-lost
-holds F, closed, r beyond committed               error short-frame
-holds F - 2 (frame F not yet started)             wait
+holds F, r below the close count or F open,
+r not committed                                   wait, no other request held
+holds F, closed, r at or beyond the close count,
+flag LOST                                         error camera-lost
+holds F, closed, r at or beyond the close count   error short-frame
+empty, or holds a frame older than F              wait
+holds F + 2                                       as a template read of F
 ================================================  ============================
 
 A template read of frame F - 1 is answered as follows.
@@ -228,17 +233,24 @@ A template read of frame F - 1 is answered as follows.
 Buffer (F - 1) mod 2 state                        Outcome
 ================================================  ============================
 holds F - 1, r committed                          read
-holds F - 1, open, r not committed                wait
-holds F - 1, closed, r beyond committed           error template-lost
+holds F - 1, r below the close count or F - 1
+open, r not committed                             wait
+holds F - 1, closed, r at or beyond the close
+count                                             error template-lost
 holds F + 1, r not started by F + 1 and below
-the committed count that F - 1 closed with        read
+the close count of F - 1                          read
+holds F + 1, any other row                        error template-lost
+empty, or holds a frame older than F - 1          wait
 any other state                                   error template-lost
 ================================================  ============================
 
-The state check and the issue of the read row are one atomic step of the
-arbiter. A row write that is granted in the same cycle as a read is ordered
-first and updates the started row before the read's check (bypass). Waiting
-requests never hold back another port.
+The check and the issue of a read row behave as one atomic step: commands are
+issued in grant order, and the check sees the write grants of its own cycle. A
+row write that is granted in the same cycle as a read is ordered first, and
+its started row is set at the grant of its first write command and visible in
+the next cycle (bypass). A buffer remembers only the frame it held before, so
+a read two rotations late is refused. Waiting requests never hold back another
+port. These rules are model-checked (protocol model document).
 
 5.3 Patch fetch sizes
 ---------------------
