@@ -193,3 +193,19 @@ toggle handshake and acknowledged by a toggle back: a 2-bit kind (1 write,
 2 read, 3 add one to CMD_ERRORS), the 16-bit address and the 32-bit data.
 Malformed words are counted on the usb side and sent as kind 3 in arrival
 order.
+
+10. Frame Progress (core domain, per channel)
+=============================================
+
+mem_channel reports the frames it processes to track_manager.
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+close_valid        1      a frame close entry has been processed
+close_camera       2      camera (0 .. 3)
+close_frame        16     frame closed
+close_flags        8      event flags of the close entry
+start_frame        32     last frame started, camera k in [16k+15:16k]
+start_valid        2      camera k has started a frame since reset
+=================  =====  ===================================================
