@@ -105,7 +105,16 @@ frame is closed with the LOST flag, and every pending track of the camera ends
 with status camera-lost. While the camera is lost, its frames are opened and
 closed with zero rows and the LOST flag, and its headers carry LOST_NOW. When
 PCLK returns, the capture domain leaves reset after 16 PCLK edges and the
-camera rejoins at the first frame whose FV rises after a trigger. It rejoins
+camera rejoins at the first frame whose FV rises after a trigger.
+
+The loss is carried by a CAM_LOST event that names the frame A that was open.
+Tracks of frame A that have all their rows may still finish normally,
+depending on when the loss is seen, and the others end camera-lost. Every
+track that frame A carries forward (a converged or cap-reached track, or a
+new detection of frame A) ends camera-lost in frame A + 1 at its prediction,
+with its cell (255 outside the image) and its incremented age, and no merge
+is made. A camera lost before trigger A (zero rows) ends every track of frame
+A camera-lost at its prediction. It rejoins
 with an empty track table, so its first tracks are new detections. The other
 three cameras are not affected.
 

@@ -136,9 +136,37 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
     next_id_ = (next_id_ + 1) & 0xFFFF;
   }
 
-  // A frame closed by camera loss leaves an empty table
+  // A frame closed by camera loss leaves an empty table, and every track it
+  // carried forward ends camera-lost in the next frame
   TrackEntry next[kCells];
-  if (!input.closed_by_loss) {
+  if (input.closed_by_loss) {
+    for (int cell = 0; cell < kCells; ++cell) {
+      const TrackEntry& e = table_[cell];
+      const LkResult& result = results[cell];
+      if (!e.valid || (result.status != kConverged && result.status != kCapReached)) continue;
+      int64_t pred_x = 0, pred_y = 0;
+      predict(result.x, result.y, e.prev_x, e.prev_y, pred_x, pred_y);
+      Record r;
+      r.status = kCameraLost;
+      r.cell = inside_image(pred_x, pred_y) ? cell_of(static_cast<int>(pred_x >> 8), static_cast<int>(pred_y >> 8))
+                                             : kNoCell;
+      r.id = e.id;
+      r.age = std::min(255, e.age + 1);
+      r.x = static_cast<int32_t>(pred_x);
+      r.y = static_cast<int32_t>(pred_y);
+      carried_.push_back(r);
+    }
+    for (const TrackEntry& e : fresh) {
+      Record r;
+      r.status = kCameraLost;
+      r.cell = e.prev_cell;
+      r.id = e.id;
+      r.age = e.age;
+      r.x = e.pred_x;
+      r.y = e.pred_y;
+      carried_.push_back(r);
+    }
+  } else {
     std::vector<std::pair<int, TrackEntry>> claims;
     for (int cell = 0; cell < kCells; ++cell) {
       const TrackEntry& e = table_[cell];
@@ -212,7 +240,7 @@ RegisterFile::RegisterFile() {
   values_[0x024 / 4] = 10;
   values_[0x028 / 4] = 3;
   values_[0x02C / 4] = 256;
-  values_[0x030 / 4] = 0x000C0222;
+  values_[0x030 / 4] = 0x00020C22;
 }
 
 bool RegisterFile::write(uint32_t address, uint32_t value, std::string& error) {
