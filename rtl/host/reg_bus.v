@@ -40,7 +40,8 @@ module reg_bus #(
     input  wire         rst_usb_n,
     input  wire         ps_rd_en,
     output wire [35:0]  ps_rd_data,
-    output wire         ps_rd_empty
+    output wire         ps_rd_empty,
+    output wire         ps_up
 );
 
     localparam [1:0] CMD_WRITE  = 2'd1;
@@ -52,7 +53,9 @@ module reg_bus #(
     // ------------------------------------------------------------------------
 
     wire        pix_side_n;
+    /* verilator lint_off SYNCASYNCNET */
     wire        usb_side_n;
+    /* verilator lint_on SYNCASYNCNET */
     wire        ps_full;
     wire [9:0]  ps_level;
     wire        ps_wr_en;
@@ -67,6 +70,8 @@ module reg_bus #(
         .joint_a_n (pix_side_n),
         .joint_b_n (usb_side_n)
     );
+
+    assign ps_up = usb_side_n;
 
     async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) pix_stream (
         .wr_clk   (clk_pix),

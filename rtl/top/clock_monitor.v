@@ -19,7 +19,9 @@ module clock_monitor #(
 
     // No reset: the divider must keep counting while the watched domain is
     // held in reset, because that reset is released by this monitor.
+    /* verilator lint_off PROCASSINIT */
     reg [DIVIDE_LOG2-1:0] divider = {DIVIDE_LOG2{1'b0}};
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk_watched)
         divider <= divider + 1'b1;

@@ -1,0 +1,838 @@
+// ============================================================================
+// pipers_vio_top.v
+// Tracking module image top level
+// ============================================================================
+
+module pipers_vio_top (
+    input  wire        clk_ref,
+    input  wire        rst_n,
+
+    input  wire [9:0]  cam0_d,
+    input  wire        cam0_pclk,
+    input  wire        cam0_fv,
+    input  wire        cam0_lv,
+    output wire        cam0_trig,
+    input  wire [9:0]  cam1_d,
+    input  wire        cam1_pclk,
+    input  wire        cam1_fv,
+    input  wire        cam1_lv,
+    output wire        cam1_trig,
+    input  wire [9:0]  cam2_d,
+    input  wire        cam2_pclk,
+    input  wire        cam2_fv,
+    input  wire        cam2_lv,
+    output wire        cam2_trig,
+    input  wire [9:0]  cam3_d,
+    input  wire        cam3_pclk,
+    input  wire        cam3_fv,
+    input  wire        cam3_lv,
+    output wire        cam3_trig,
+
+    output wire        imu_sclk,
+    output wire        imu_mosi,
+    input  wire        imu_miso,
+    output wire        imu_cs_n,
+    input  wire        imu_int,
+    output wire        imu_fsync,
+
+    inout  wire [31:0] sda_dq,
+    output wire [11:0] sda_a,
+    output wire [1:0]  sda_ba,
+    output wire        sda_dqm,
+    output wire        sda_clk,
+    output wire        sda_cke,
+    output wire        sda_ras_n,
+    output wire        sda_cas_n,
+    output wire        sda_we_n,
+
+    inout  wire [31:0] sdb_dq,
+    output wire [11:0] sdb_a,
+    output wire [1:0]  sdb_ba,
+    output wire        sdb_dqm,
+    output wire        sdb_clk,
+    output wire        sdb_cke,
+    output wire        sdb_ras_n,
+    output wire        sdb_cas_n,
+    output wire        sdb_we_n,
+
+    input  wire        usb_clk,
+    inout  wire [31:0] usb_data,
+    inout  wire [3:0]  usb_be,
+    input  wire        usb_txe_n,
+    input  wire        usb_rxf_n,
+    output wire        usb_wr_n,
+    output wire        usb_rd_n,
+    output wire        usb_oe_n,
+    output wire        usb_reset_n,
+    output wire        usb_wakeup_n,
+    output wire        usb_siwu_n,
+    output wire [1:0]  led
+);
+
+    localparam [31:0] HARRIS_THRESHOLD_RESET = 32'h0010_0000;
+
+    // ------------------------------------------------------------------------
+    // Clocks and resets
+    // ------------------------------------------------------------------------
+
+    wire clk_pix;
+    wire clk_core;
+    wire clk_mem_ph;
+    wire clk_usb;
+    wire rst_pix_n;
+    wire rst_core_n;
+    wire rst_usb_n;
+    wire pll_locked;
+    wire usb_pll_locked;
+    wire usb_running;
+
+    clock_reset u_clock_reset (
+        .clk_ref        (clk_ref),
+        .usb_clk        (usb_clk),
+        .rst_n          (rst_n),
+        .usb_monitor_ok (usb_running),
+        .clk_pix        (clk_pix),
+        .clk_core       (clk_core),
+        .clk_mem_ph     (clk_mem_ph),
+        .clk_usb        (clk_usb),
+        .rst_pix_n      (rst_pix_n),
+        .rst_core_n     (rst_core_n),
+        .rst_usb_n      (rst_usb_n),
+        .pll_locked     (pll_locked),
+        .usb_pll_locked (usb_pll_locked)
+    );
+
+    clock_monitor #(.DIVIDE_LOG2(3), .TIMEOUT(64)) u_usb_monitor (
+        .clk_watched (clk_usb),
+        .clk_ref     (clk_pix),
+        .rst_ref_n   (rst_pix_n),
+        .running     (usb_running)
+    );
+
+    // pix and core sides of the pyramid FIFOs and mask crossings
+    wire pix_core_pix_n;
+    wire pix_core_core_n;
+
+    joint_reset #(.STAGES(3)) u_pix_core_reset (
+        .clk_a     (clk_pix),
+        .rst_a_n   (rst_pix_n),
+        .clk_b     (clk_core),
+        .rst_b_n   (rst_core_n),
+        .joint_a_n (pix_core_pix_n),
+        .joint_b_n (pix_core_core_n)
+    );
+
+    // core stream to the bridge
+    wire core_usb_core_n;
+    /* verilator lint_off SYNCASYNCNET */
+    wire core_usb_usb_n;
+    /* verilator lint_on SYNCASYNCNET */
+
+    joint_reset #(.STAGES(3)) u_core_usb_reset (
+        .clk_a     (clk_core),
+        .rst_a_n   (rst_core_n),
+        .clk_b     (clk_usb),
+        .rst_b_n   (rst_usb_n),
+        .joint_a_n (core_usb_core_n),
+        .joint_b_n (core_usb_usb_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Registers and timebase
+    // ------------------------------------------------------------------------
+
+    wire        cmd_valid;
+    wire        cmd_ready;
+    wire [1:0]  cmd_kind;
+    wire [15:0] cmd_address;
+    wire [31:0] cmd_data;
+
+    wire         imu_pkt_valid;
+    wire         imu_pkt_ready;
+    wire [2:0]   imu_pkt_words;
+    wire [191:0] imu_pkt_data;
+
+    wire [3:0]  cam_lost;
+    wire [3:0]  cam_frame_done;
+
+    wire [4:0]  control;
+    wire [31:0] trig_period;
+    wire [31:0] trig_width;
+    wire [31:0] exposure_offset;
+    wire [31:0] harris_threshold_reg;
+    wire [3:0]  lk_cap_reg;
+    wire [7:0]  lk_epsilon_reg;
+    wire [31:0] lk_min_trace_reg;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] imu_config;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire        ps_rd_en;
+    wire [35:0] ps_rd_data;
+    wire        ps_rd_empty;
+    wire        ps_up;
+
+    wire [31:0] time_us;
+
+    reg_bus #(.HARRIS_THRESHOLD_RESET(HARRIS_THRESHOLD_RESET)) u_reg_bus (
+        .clk_pix          (clk_pix),
+        .rst_pix_n        (rst_pix_n),
+        .cmd_valid        (cmd_valid),
+        .cmd_ready        (cmd_ready),
+        .cmd_kind         (cmd_kind),
+        .cmd_address      (cmd_address),
+        .cmd_data         (cmd_data),
+        .imu_pkt_valid    (imu_pkt_valid),
+        .imu_pkt_ready    (imu_pkt_ready),
+        .imu_pkt_words    (imu_pkt_words),
+        .imu_pkt_data     (imu_pkt_data),
+        .cam_lost         (cam_lost),
+        .cam_frame_done   (cam_frame_done),
+        .pll_locked       (pll_locked),
+        .usb_pll_locked   (usb_pll_locked),
+        .time_us          (time_us),
+        .control          (control),
+        .trig_period      (trig_period),
+        .trig_width       (trig_width),
+        .exposure_offset  (exposure_offset),
+        .harris_threshold (harris_threshold_reg),
+        .lk_cap           (lk_cap_reg),
+        .lk_epsilon       (lk_epsilon_reg),
+        .lk_min_trace     (lk_min_trace_reg),
+        .imu_config       (imu_config),
+        .clk_usb          (clk_usb),
+        .rst_usb_n        (rst_usb_n),
+        .ps_rd_en         (ps_rd_en),
+        .ps_rd_data       (ps_rd_data),
+        .ps_rd_empty      (ps_rd_empty),
+        .ps_up            (ps_up)
+    );
+
+    wire        trigger;
+    wire [31:0] trigger_number;
+    wire [31:0] exposure_time;
+    wire [31:0] harris_threshold;
+    wire [3:0]  lk_cap;
+    wire [7:0]  lk_epsilon;
+    wire [31:0] lk_min_trace;
+    wire [3:0]  cam_trig;
+
+    timebase u_timebase (
+        .clk_pix              (clk_pix),
+        .rst_pix_n            (rst_pix_n),
+        .trig_enable          (control[3:0]),
+        .trig_period          (trig_period),
+        .trig_width           (trig_width),
+        .exposure_offset      (exposure_offset),
+        .harris_threshold_reg (harris_threshold_reg),
+        .lk_cap_reg           (lk_cap_reg),
+        .lk_epsilon_reg       (lk_epsilon_reg),
+        .lk_min_trace_reg     (lk_min_trace_reg),
+        .time_us              (time_us),
+        .trigger              (trigger),
+        .trigger_number       (trigger_number),
+        .exposure_time        (exposure_time),
+        .harris_threshold     (harris_threshold),
+        .lk_cap               (lk_cap),
+        .lk_epsilon           (lk_epsilon),
+        .lk_min_trace         (lk_min_trace),
+        .cam_trig             (cam_trig),
+        .imu_fsync            (imu_fsync)
+    );
+
+    assign cam0_trig = cam_trig[0];
+    assign cam1_trig = cam_trig[1];
+    assign cam2_trig = cam_trig[2];
+    assign cam3_trig = cam_trig[3];
+
+    imu_port u_imu_port (
+        .clk_pix        (clk_pix),
+        .rst_pix_n      (rst_pix_n),
+        .enable         (control[4]),
+        .first_register (imu_config[7:0]),
+        .burst_bytes    (imu_config[12:8]),
+        .sclk_divider   (imu_config[23:16]),
+        .time_us        (time_us),
+        .imu_sclk       (imu_sclk),
+        .imu_mosi       (imu_mosi),
+        .imu_miso       (imu_miso),
+        .imu_cs_n       (imu_cs_n),
+        .imu_int        (imu_int),
+        .pkt_valid      (imu_pkt_valid),
+        .pkt_ready      (imu_pkt_ready),
+        .pkt_words      (imu_pkt_words),
+        .pkt_data       (imu_pkt_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Pixel pipelines
+    // ------------------------------------------------------------------------
+
+    wire [39:0] cam_d    = {cam3_d, cam2_d, cam1_d, cam0_d};
+    wire [3:0]  cam_pclk = {cam3_pclk, cam2_pclk, cam1_pclk, cam0_pclk};
+    wire [3:0]  cam_fv   = {cam3_fv, cam2_fv, cam1_fv, cam0_fv};
+    wire [3:0]  cam_lv   = {cam3_lv, cam2_lv, cam1_lv, cam0_lv};
+
+    wire [3:0]  trig_done;
+    wire [31:0] prev_flags;
+    wire [3:0]  cam_event_valid;
+    wire [3:0]  cam_event_rejoin;
+    wire [63:0] cam_event_frame;
+
+    wire [3:0]  det_valid;
+    wire [3:0]  det_marker;
+    wire [63:0] det_frame;
+    wire [31:0] det_cell;
+    wire [39:0] det_x;
+    wire [35:0] det_y;
+    wire [63:0] det_strength;
+
+    wire [3:0]  pyr_rd_en;
+    wire [143:0] pyr_rd_data;
+    wire [3:0]  pyr_rd_empty;
+
+    // overflow and drop flags are not reported to the host yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]  pyr_overflow;
+    wire [3:0]  det_dropped;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [3:0]  mx_valid;
+    wire [3:0]  mx_ready;
+    wire [63:0] mx_frame;
+    wire [15:0] mx_row;
+    wire [63:0] mx_bits;
+
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_camera
+            wire        px_valid;
+            wire [9:0]  px_data;
+            wire [9:0]  px_col;
+            wire [8:0]  px_row;
+            wire [15:0] px_frame;
+            wire        px_sof;
+            wire        px_eof;
+            wire [9:0]  px_rows;
+            wire [7:0]  px_flags;
+
+            cam_capture u_capture (
+                .cam_pclk         (cam_pclk[n]),
+                .cam_d            (cam_d[10*n +: 10]),
+                .cam_fv           (cam_fv[n]),
+                .cam_lv           (cam_lv[n]),
+                .clk_pix          (clk_pix),
+                .rst_pix_n        (rst_pix_n),
+                .trigger          (trigger),
+                .trigger_frame    (trigger_number[15:0]),
+                .px_valid         (px_valid),
+                .px_data          (px_data),
+                .px_col           (px_col),
+                .px_row           (px_row),
+                .px_frame         (px_frame),
+                .px_sof           (px_sof),
+                .px_eof           (px_eof),
+                .px_rows          (px_rows),
+                .px_flags         (px_flags),
+                .frame_with_rows  (cam_frame_done[n]),
+                .trig_done        (trig_done[n]),
+                .prev_flags       (prev_flags[8*n +: 8]),
+                .lost             (cam_lost[n]),
+                .cam_event_valid  (cam_event_valid[n]),
+                .cam_event_rejoin (cam_event_rejoin[n]),
+                .cam_event_frame  (cam_event_frame[16*n +: 16])
+            );
+
+            wire [15:0] mask_query_frame;
+            wire [3:0]  mask_query_row;
+            wire        mask_query_ready;
+            wire [15:0] mask_query_bits;
+
+            harris_detector u_harris (
+                .clk_pix          (clk_pix),
+                .rst_pix_n        (rst_pix_n),
+                .px_valid         (px_valid),
+                .px_data          (px_data),
+                .px_col           (px_col),
+                .px_row           (px_row),
+                .px_flags         (px_flags),
+                .px_frame         (px_frame),
+                .px_sof           (px_sof),
+                .px_eof           (px_eof),
+                .px_rows          (px_rows),
+                .threshold        (harris_threshold),
+                .mask_query_frame (mask_query_frame),
+                .mask_query_row   (mask_query_row),
+                .mask_query_ready (mask_query_ready),
+                .mask_query_bits  (mask_query_bits),
+                .det_valid        (det_valid[n]),
+                .det_marker       (det_marker[n]),
+                .det_frame        (det_frame[16*n +: 16]),
+                .det_cell         (det_cell[8*n +: 8]),
+                .det_x            (det_x[10*n +: 10]),
+                .det_y            (det_y[9*n +: 9]),
+                .det_strength     (det_strength[16*n +: 16])
+            );
+
+            mask_xfer u_mask (
+                .clk_core         (clk_core),
+                .rst_core_n       (pix_core_core_n),
+                .mx_valid         (mx_valid[n]),
+                .mx_ready         (mx_ready[n]),
+                .mx_frame         (mx_frame[16*n +: 16]),
+                .mx_row           (mx_row[4*n +: 4]),
+                .mx_bits          (mx_bits[16*n +: 16]),
+                .clk_pix          (clk_pix),
+                .rst_pix_n        (pix_core_pix_n),
+                .mask_query_frame (mask_query_frame),
+                .mask_query_row   (mask_query_row),
+                .mask_query_ready (mask_query_ready),
+                .mask_query_bits  (mask_query_bits)
+            );
+
+            wire        pyr_wr_en;
+            wire [35:0] pyr_wr_data;
+            wire        pyr_wr_full;
+
+            pyramid_builder u_pyramid (
+                .clk_pix      (clk_pix),
+                .rst_pix_n    (rst_pix_n),
+                .px_valid     (px_valid),
+                .px_data      (px_data),
+                .px_col       (px_col),
+                .px_row       (px_row),
+                .px_frame     (px_frame),
+                .px_sof       (px_sof),
+                .px_eof       (px_eof),
+                .px_rows      (px_rows),
+                .px_flags     (px_flags),
+                .pyr_wr_en    (pyr_wr_en),
+                .pyr_wr_data  (pyr_wr_data),
+                .pyr_wr_full  (pyr_wr_full),
+                .pyr_overflow (pyr_overflow[n])
+            );
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_pyramid_fifo (
+                .wr_clk   (clk_pix),
+                .wr_rst_n (pix_core_pix_n),
+                .wr_en    (pyr_wr_en),
+                .wr_data  (pyr_wr_data),
+                .wr_full  (pyr_wr_full),
+                .wr_level (),
+                .rd_clk   (clk_core),
+                .rd_rst_n (pix_core_core_n),
+                .rd_en    (pyr_rd_en[n]),
+                .rd_data  (pyr_rd_data[36*n +: 36]),
+                .rd_empty (pyr_rd_empty[n])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Pix-to-core events
+    // ------------------------------------------------------------------------
+
+    wire        evt_rd_en;
+    wire [71:0] evt_rd_data;
+    wire        evt_rd_empty;
+
+    event_mux u_event_mux (
+        .clk_pix          (clk_pix),
+        .rst_pix_n        (rst_pix_n),
+        .trigger          (trigger),
+        .trigger_number   (trigger_number),
+        .exposure_time    (exposure_time),
+        .lk_min_trace     (lk_min_trace),
+        .lk_cap           (lk_cap),
+        .lk_epsilon       (lk_epsilon),
+        .cam_lost         (cam_lost),
+        .trig_done        (trig_done),
+        .prev_flags       (prev_flags),
+        .cam_event_valid  (cam_event_valid),
+        .cam_event_rejoin (cam_event_rejoin),
+        .cam_event_frame  (cam_event_frame),
+        .det_valid        (det_valid),
+        .det_marker       (det_marker),
+        .det_frame        (det_frame),
+        .det_cell         (det_cell),
+        .det_x            (det_x),
+        .det_y            (det_y),
+        .det_strength     (det_strength),
+        .det_dropped      (det_dropped),
+        .clk_core         (clk_core),
+        .rst_core_n       (rst_core_n),
+        .evt_rd_en        (evt_rd_en),
+        .evt_rd_data      (evt_rd_data),
+        .evt_rd_empty     (evt_rd_empty)
+    );
+
+    // ------------------------------------------------------------------------
+    // Memory channels
+    // ------------------------------------------------------------------------
+
+    // lane ports: 4 per engine, l0_pf, l0_rf, l1_pf, l1_rf
+    wire [15:0]  rq_valid;
+    wire [15:0]  rq_ready;
+    wire [15:0]  rq_template;
+    wire [255:0] rq_frame;
+    wire [31:0]  rq_level;
+    wire [143:0] rq_row;
+    wire [127:0] rq_word;
+    wire [47:0]  rq_count;
+    wire [15:0]  rs_valid;
+    wire [511:0] rs_data;
+    wire [15:0]  rs_last;
+    wire [31:0]  rs_error;
+
+    wire         close_a_valid;
+    wire [1:0]   close_a_camera;
+    wire [15:0]  close_a_frame;
+    wire [7:0]   close_a_flags;
+    wire         close_b_valid;
+    wire [1:0]   close_b_camera;
+    wire [15:0]  close_b_frame;
+    wire [7:0]   close_b_flags;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mem_channel #(.CAMERA_BASE(2'd0)) u_channel_a (
+        .clk_core     (clk_core),
+        .clk_mem_ph   (clk_mem_ph),
+        .rst_core_n   (rst_core_n),
+        .pyr_rd_en    (pyr_rd_en[1:0]),
+        .pyr_rd_data  (pyr_rd_data[71:0]),
+        .pyr_rd_empty (pyr_rd_empty[1:0]),
+        .rq_valid     (rq_valid[7:0]),
+        .rq_ready     (rq_ready[7:0]),
+        .rq_template  (rq_template[7:0]),
+        .rq_frame     (rq_frame[127:0]),
+        .rq_level     (rq_level[15:0]),
+        .rq_row       (rq_row[71:0]),
+        .rq_word      (rq_word[63:0]),
+        .rq_count     (rq_count[23:0]),
+        .rs_valid     (rs_valid[7:0]),
+        .rs_data      (rs_data[255:0]),
+        .rs_last      (rs_last[7:0]),
+        .rs_error     (rs_error[15:0]),
+        .close_valid  (close_a_valid),
+        .close_camera (close_a_camera),
+        .close_frame  (close_a_frame),
+        .close_flags  (close_a_flags),
+        .start_frame  (),
+        .start_valid  (),
+        .sd_dq        (sda_dq),
+        .sd_a         (sda_a),
+        .sd_ba        (sda_ba),
+        .sd_dqm       (sda_dqm),
+        .sd_clk       (sda_clk),
+        .sd_cke       (sda_cke),
+        .sd_ras_n     (sda_ras_n),
+        .sd_cas_n     (sda_cas_n),
+        .sd_we_n      (sda_we_n)
+    );
+
+    mem_channel #(.CAMERA_BASE(2'd2)) u_channel_b (
+        .clk_core     (clk_core),
+        .clk_mem_ph   (clk_mem_ph),
+        .rst_core_n   (rst_core_n),
+        .pyr_rd_en    (pyr_rd_en[3:2]),
+        .pyr_rd_data  (pyr_rd_data[143:72]),
+        .pyr_rd_empty (pyr_rd_empty[3:2]),
+        .rq_valid     (rq_valid[15:8]),
+        .rq_ready     (rq_ready[15:8]),
+        .rq_template  (rq_template[15:8]),
+        .rq_frame     (rq_frame[255:128]),
+        .rq_level     (rq_level[31:16]),
+        .rq_row       (rq_row[143:72]),
+        .rq_word      (rq_word[127:64]),
+        .rq_count     (rq_count[47:24]),
+        .rs_valid     (rs_valid[15:8]),
+        .rs_data      (rs_data[511:256]),
+        .rs_last      (rs_last[15:8]),
+        .rs_error     (rs_error[31:16]),
+        .close_valid  (close_b_valid),
+        .close_camera (close_b_camera),
+        .close_frame  (close_b_frame),
+        .close_flags  (close_b_flags),
+        .start_frame  (),
+        .start_valid  (),
+        .sd_dq        (sdb_dq),
+        .sd_a         (sdb_a),
+        .sd_ba        (sdb_ba),
+        .sd_dqm       (sdb_dqm),
+        .sd_clk       (sdb_clk),
+        .sd_cke       (sdb_cke),
+        .sd_ras_n     (sdb_ras_n),
+        .sd_cas_n     (sdb_cas_n),
+        .sd_we_n      (sdb_we_n)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // frame closes of both channels, one stream
+    wire        close_valid;
+    wire [1:0]  close_camera;
+    wire [15:0] close_frame;
+    wire [7:0]  close_flags;
+
+    close_merge u_close_merge (
+        .clk          (clk_core),
+        .rst_n        (rst_core_n),
+        .a_valid      (close_a_valid),
+        .a_data       ({close_a_camera, close_a_frame, close_a_flags}),
+        .b_valid      (close_b_valid),
+        .b_data       ({close_b_camera, close_b_frame, close_b_flags}),
+        .out_valid    (close_valid),
+        .out_data     ({close_camera, close_frame, close_flags})
+    );
+
+    // ------------------------------------------------------------------------
+    // Lucas-Kanade engines
+    // ------------------------------------------------------------------------
+
+    wire [3:0]   trk_valid;
+    wire [3:0]   trk_ready;
+    wire [63:0]  trk_frame;
+    wire [31:0]  trk_cell;
+    wire [79:0]  trk_prev_x;
+    wire [79:0]  trk_prev_y;
+    wire [79:0]  trk_pred_x;
+    wire [79:0]  trk_pred_y;
+    wire [15:0]  trk_cap;
+    wire [31:0]  trk_epsilon;
+    wire [127:0] trk_min_trace;
+    wire [3:0]   res_valid;
+    wire [3:0]   res_ready;
+    wire [63:0]  res_frame;
+    wire [31:0]  res_cell;
+    wire [15:0]  res_status;
+    wire [79:0]  res_x;
+    wire [79:0]  res_y;
+    wire [63:0]  res_residual;
+    wire [15:0]  res_iterations;
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_engine
+            lk_engine u_engine (
+                .clk_core          (clk_core),
+                .rst_core_n        (rst_core_n),
+                .trk_valid         (trk_valid[e]),
+                .trk_ready         (trk_ready[e]),
+                .trk_frame         (trk_frame[16*e +: 16]),
+                .trk_cell          (trk_cell[8*e +: 8]),
+                .trk_prev_x        (trk_prev_x[20*e +: 20]),
+                .trk_prev_y        (trk_prev_y[20*e +: 20]),
+                .trk_pred_x        (trk_pred_x[20*e +: 20]),
+                .trk_pred_y        (trk_pred_y[20*e +: 20]),
+                .trk_cap           (trk_cap[4*e +: 4]),
+                .trk_epsilon       (trk_epsilon[8*e +: 8]),
+                .trk_min_trace     (trk_min_trace[32*e +: 32]),
+                .res_valid         (res_valid[e]),
+                .res_ready         (res_ready[e]),
+                .res_frame         (res_frame[16*e +: 16]),
+                .res_cell          (res_cell[8*e +: 8]),
+                .res_status        (res_status[4*e +: 4]),
+                .res_x             (res_x[20*e +: 20]),
+                .res_y             (res_y[20*e +: 20]),
+                .res_residual      (res_residual[16*e +: 16]),
+                .res_iterations    (res_iterations[4*e +: 4]),
+                .l0_pf_rq_valid    (rq_valid[4*e + 0]),
+                .l0_pf_rq_ready    (rq_ready[4*e + 0]),
+                .l0_pf_rq_template (rq_template[4*e + 0]),
+                .l0_pf_rq_frame    (rq_frame[16*(4*e + 0) +: 16]),
+                .l0_pf_rq_level    (rq_level[2*(4*e + 0) +: 2]),
+                .l0_pf_rq_row      (rq_row[9*(4*e + 0) +: 9]),
+                .l0_pf_rq_word     (rq_word[8*(4*e + 0) +: 8]),
+                .l0_pf_rq_count    (rq_count[3*(4*e + 0) +: 3]),
+                .l0_pf_rs_valid    (rs_valid[4*e + 0]),
+                .l0_pf_rs_data     (rs_data[32*(4*e + 0) +: 32]),
+                .l0_pf_rs_last     (rs_last[4*e + 0]),
+                .l0_pf_rs_error    (rs_error[2*(4*e + 0) +: 2]),
+                .l0_rf_rq_valid    (rq_valid[4*e + 1]),
+                .l0_rf_rq_ready    (rq_ready[4*e + 1]),
+                .l0_rf_rq_template (rq_template[4*e + 1]),
+                .l0_rf_rq_frame    (rq_frame[16*(4*e + 1) +: 16]),
+                .l0_rf_rq_level    (rq_level[2*(4*e + 1) +: 2]),
+                .l0_rf_rq_row      (rq_row[9*(4*e + 1) +: 9]),
+                .l0_rf_rq_word     (rq_word[8*(4*e + 1) +: 8]),
+                .l0_rf_rq_count    (rq_count[3*(4*e + 1) +: 3]),
+                .l0_rf_rs_valid    (rs_valid[4*e + 1]),
+                .l0_rf_rs_data     (rs_data[32*(4*e + 1) +: 32]),
+                .l0_rf_rs_last     (rs_last[4*e + 1]),
+                .l0_rf_rs_error    (rs_error[2*(4*e + 1) +: 2]),
+                .l1_pf_rq_valid    (rq_valid[4*e + 2]),
+                .l1_pf_rq_ready    (rq_ready[4*e + 2]),
+                .l1_pf_rq_template (rq_template[4*e + 2]),
+                .l1_pf_rq_frame    (rq_frame[16*(4*e + 2) +: 16]),
+                .l1_pf_rq_level    (rq_level[2*(4*e + 2) +: 2]),
+                .l1_pf_rq_row      (rq_row[9*(4*e + 2) +: 9]),
+                .l1_pf_rq_word     (rq_word[8*(4*e + 2) +: 8]),
+                .l1_pf_rq_count    (rq_count[3*(4*e + 2) +: 3]),
+                .l1_pf_rs_valid    (rs_valid[4*e + 2]),
+                .l1_pf_rs_data     (rs_data[32*(4*e + 2) +: 32]),
+                .l1_pf_rs_last     (rs_last[4*e + 2]),
+                .l1_pf_rs_error    (rs_error[2*(4*e + 2) +: 2]),
+                .l1_rf_rq_valid    (rq_valid[4*e + 3]),
+                .l1_rf_rq_ready    (rq_ready[4*e + 3]),
+                .l1_rf_rq_template (rq_template[4*e + 3]),
+                .l1_rf_rq_frame    (rq_frame[16*(4*e + 3) +: 16]),
+                .l1_rf_rq_level    (rq_level[2*(4*e + 3) +: 2]),
+                .l1_rf_rq_row      (rq_row[9*(4*e + 3) +: 9]),
+                .l1_rf_rq_word     (rq_word[8*(4*e + 3) +: 8]),
+                .l1_rf_rq_count    (rq_count[3*(4*e + 3) +: 3]),
+                .l1_rf_rs_valid    (rs_valid[4*e + 3]),
+                .l1_rf_rs_data     (rs_data[32*(4*e + 3) +: 32]),
+                .l1_rf_rs_last     (rs_last[4*e + 3]),
+                .l1_rf_rs_error    (rs_error[2*(4*e + 3) +: 2])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Track manager and packer
+    // ------------------------------------------------------------------------
+
+    wire        pk_valid;
+    wire        pk_ready;
+    wire [1:0]  pk_kind;
+    wire [1:0]  pk_camera;
+    wire [31:0] pk_frame;
+    wire [31:0] pk_timestamp;
+    wire [3:0]  pk_status;
+    wire [7:0]  pk_cell;
+    wire [15:0] pk_id;
+    wire [7:0]  pk_age;
+    wire [3:0]  pk_iterations;
+    wire [20:0] pk_x;
+    wire [20:0] pk_y;
+    wire [15:0] pk_residual;
+    wire        pk_lost_now;
+    wire [15:0] pk_event_frame;
+    wire [7:0]  pk_event_flags;
+
+    track_manager u_track_manager (
+        .clk_core       (clk_core),
+        .rst_core_n     (rst_core_n),
+        .ev_rd_en       (evt_rd_en),
+        .ev_rd_data     (evt_rd_data),
+        .ev_rd_empty    (evt_rd_empty),
+        .close_valid    (close_valid),
+        .close_camera   (close_camera),
+        .close_frame    (close_frame),
+        .close_flags    (close_flags),
+        .trk_valid      (trk_valid),
+        .trk_ready      (trk_ready),
+        .trk_frame      (trk_frame),
+        .trk_cell       (trk_cell),
+        .trk_prev_x     (trk_prev_x),
+        .trk_prev_y     (trk_prev_y),
+        .trk_pred_x     (trk_pred_x),
+        .trk_pred_y     (trk_pred_y),
+        .trk_cap        (trk_cap),
+        .trk_epsilon    (trk_epsilon),
+        .trk_min_trace  (trk_min_trace),
+        .res_valid      (res_valid),
+        .res_ready      (res_ready),
+        .res_frame      (res_frame),
+        .res_cell       (res_cell),
+        .res_status     (res_status),
+        .res_x          (res_x),
+        .res_y          (res_y),
+        .res_residual   (res_residual),
+        .res_iterations (res_iterations),
+        .mx_valid       (mx_valid),
+        .mx_ready       (mx_ready),
+        .mx_frame       (mx_frame),
+        .mx_row         (mx_row),
+        .mx_bits        (mx_bits),
+        .pk_valid       (pk_valid),
+        .pk_ready       (pk_ready),
+        .pk_kind        (pk_kind),
+        .pk_camera      (pk_camera),
+        .pk_frame       (pk_frame),
+        .pk_timestamp   (pk_timestamp),
+        .pk_status      (pk_status),
+        .pk_cell        (pk_cell),
+        .pk_id          (pk_id),
+        .pk_age         (pk_age),
+        .pk_iterations  (pk_iterations),
+        .pk_x           (pk_x),
+        .pk_y           (pk_y),
+        .pk_residual    (pk_residual),
+        .pk_lost_now    (pk_lost_now),
+        .pk_event_frame (pk_event_frame),
+        .pk_event_flags (pk_event_flags)
+    );
+
+    wire        cs_rd_en;
+    wire [35:0] cs_rd_data;
+    wire        cs_rd_empty;
+
+    track_packer u_track_packer (
+        .clk_core          (clk_core),
+        .rst_core_n        (rst_core_n),
+        .pk_valid          (pk_valid),
+        .pk_ready          (pk_ready),
+        .pk_kind           (pk_kind),
+        .pk_camera         (pk_camera),
+        .pk_frame          (pk_frame),
+        .pk_timestamp      (pk_timestamp),
+        .pk_status         (pk_status),
+        .pk_cell           (pk_cell),
+        .pk_id             (pk_id),
+        .pk_age            (pk_age),
+        .pk_iterations     (pk_iterations),
+        .pk_x              (pk_x),
+        .pk_y              (pk_y),
+        .pk_residual       (pk_residual),
+        .pk_lost_now       (pk_lost_now),
+        .pk_event_frame    (pk_event_frame),
+        .pk_event_flags    (pk_event_flags),
+        .rst_stream_core_n (core_usb_core_n),
+        .clk_usb           (clk_usb),
+        .rst_stream_usb_n  (core_usb_usb_n),
+        .stream_rd_en      (cs_rd_en),
+        .stream_rd_data    (cs_rd_data),
+        .stream_rd_empty   (cs_rd_empty)
+    );
+
+    // ------------------------------------------------------------------------
+    // Host bridge
+    // ------------------------------------------------------------------------
+
+    host_bridge u_host_bridge (
+        .clk_usb        (clk_usb),
+        .rst_usb_n      (rst_usb_n),
+        .clk_pix        (clk_pix),
+        .rst_pix_n      (rst_pix_n),
+        .usb_data       (usb_data),
+        .usb_be         (usb_be),
+        .usb_txe_n      (usb_txe_n),
+        .usb_rxf_n      (usb_rxf_n),
+        .usb_wr_n       (usb_wr_n),
+        .usb_rd_n       (usb_rd_n),
+        .usb_oe_n       (usb_oe_n),
+        .usb_reset_n    (usb_reset_n),
+        .usb_wakeup_n   (usb_wakeup_n),
+        .usb_siwu_n     (usb_siwu_n),
+        .led            (led),
+        .pll_locked     (pll_locked),
+        .usb_pll_locked (usb_pll_locked),
+        .cam_lost       (cam_lost),
+        .cs_rd_en       (cs_rd_en),
+        .cs_rd_data     (cs_rd_data),
+        .cs_rd_empty    (cs_rd_empty),
+        .cs_up          (core_usb_usb_n),
+        .ps_rd_en       (ps_rd_en),
+        .ps_rd_data     (ps_rd_data),
+        .ps_rd_empty    (ps_rd_empty),
+        .ps_up          (ps_up),
+        .cmd_valid      (cmd_valid),
+        .cmd_ready      (cmd_ready),
+        .cmd_kind       (cmd_kind),
+        .cmd_address    (cmd_address),
+        .cmd_data       (cmd_data)
+    );
+
+endmodule
