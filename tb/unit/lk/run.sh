@@ -1,0 +1,88 @@
+#!/bin/sh
+# ============================================================================
+# run.sh
+# Lucas-Kanade engine unit test against the model
+# ============================================================================
+# Usage: run.sh [--all]. With --all every track of the model's dump runs
+# instead of the subset that the case file limits.
+set -u
+HERE=$(cd "$(dirname "$0")" && pwd)
+ROOT=$(cd "$HERE/../../.." && pwd)
+OUT=${OUT:-$ROOT/build/unittest/lk}
+MODEL=$ROOT/build/unittest/model
+ALL=""
+[ "${1:-}" = "--all" ] && ALL="--all"
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+finish() {
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+    exit $?
+}
+abort() {
+    echo "ERROR: $1"
+    failed=$((failed + 1))
+    finish
+}
+tally() {
+    line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1)
+    [ -n "$line" ] || { failed=$((failed + 1)); return; }
+    passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+}
+
+[ -f "$ROOT/rtl/lk/lk_engine.v" ] || abort "rtl/lk/lk_engine.v is missing"
+
+# model, frames and vectors
+flock "$ROOT/build/unittest/.model.lock" make -s -C "$ROOT/model" BUILD="$MODEL" -j 3 all \
+    > "$OUT/model_build.log" 2>&1 || abort "model build failed, see $OUT/model_build.log"
+rm -rf "$OUT/frames" "$OUT/vectors"
+"$MODEL/pv_scene" "$ROOT/tests/cases/unit_frames.txt" "$OUT/frames" -j 3 > "$OUT/scene.log" \
+    || abort "pv_scene failed"
+"$MODEL/pv_model" "$OUT/frames" --out "$OUT/model" --dump "$OUT/vectors" --dump-frames 0:5 --dump-pyramid \
+    --dump-lk > "$OUT/pv_model.log" || abort "pv_model failed"
+
+# bench
+verilator --cc --exe --build -j 3 -O2 -Wno-fatal --top-module lk_engine -Mdir "$OUT/obj" \
+    -CFLAGS "-O2 -std=c++17 -I$ROOT/model/include" \
+    $(ls "$ROOT"/rtl/lk/*.v) "$HERE/lk_tb.cpp" "$MODEL/libpv.a" > "$OUT/verilator.log" 2>&1 \
+    || abort "verilator build failed, see $OUT/verilator.log"
+
+"$OUT/obj/Vlk_engine" --case "$ROOT/tests/cases/unit_lk.txt" --vectors "$OUT/vectors" --listing "$OUT/model.txt" \
+    $ALL > "$OUT/run.log" 2>&1
+status=$?
+cat "$OUT/run.log"
+tally "$OUT/run.log"
+[ $status -ne 0 ] && [ "$failed" -eq 0 ] && failed=1
+
+# negative check: one model result changed in a copy of the vectors
+rm -rf "$OUT/bad"
+mkdir -p "$OUT/bad"
+ln -s "$OUT"/vectors/pyramid_c0_* "$OUT/bad/"
+python3 - "$OUT/vectors/lk_c0.txt" "$OUT/bad/lk_c0.txt" <<'PY' || abort "cannot plant the bad vector"
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+for i, line in enumerate(lines):
+    if line.startswith("result status=converged"):
+        fields = line.split(" ")
+        for k, field in enumerate(fields):
+            if field.startswith("y="):
+                fields[k] = "y=%d" % (int(field[2:]) + 1)
+        lines[i] = " ".join(fields)
+        break
+open(sys.argv[2], "w").write("\n".join(lines))
+PY
+printf 'tracks camera=0 frame=1 limit=4\n' > "$OUT/negative_case.txt"
+"$OUT/obj/Vlk_engine" --case "$OUT/negative_case.txt" --vectors "$OUT/bad" --listing "$OUT/model.txt" \
+    > "$OUT/negative.log" 2>&1
+if [ $? -ne 0 ] && grep -q "^mixed: model camera 0 frame 1 .* got .* model" "$OUT/negative.log"; then
+    echo "PASS negative: changed model result is caught"
+    passed=$((passed + 1))
+else
+    echo "FAIL negative: changed model result went unnoticed"
+    failed=$((failed + 1))
+fi
+
+finish
