@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile
+# Build, test and implementation targets of pipers-vio
+# ============================================================================
+
+BUILD      ?= build
+JOBS       ?= 4
+SEEDS      ?= 1 2 3 4
+DESIGN_SEED = 1
+PYTHON     ?= python3
+
+.PHONY: ci test lint model synth pack pnr bitstream full clean-build
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci test:
+	@mkdir -p $(BUILD)
+	$(PYTHON) tools/run_tests.py tests/suite.txt --jobs $(JOBS) --logs $(BUILD)/logs
+
+lint:
+	$(PYTHON) tools/run_tests.py tests/suite.txt --only lint --logs $(BUILD)/logs
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C formal/murphi BUILD=$(abspath $(BUILD))/murphi all
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+synth:
+	$(PYTHON) tools/stage.py synth --in-list flow/rtl.f --in flow/synth.sh tools/synth_summary.py \
+	  --out $(BUILD)/synth/pipers_vio.json -- flow/synth.sh $(BUILD)/synth
+
+pack: synth
+	flow/pack.sh $(BUILD)/synth/pipers_vio.json $(BUILD)/pack
+
+pnr: synth
+	$(PYTHON) tools/stage.py pnr --in $(BUILD)/synth/pipers_vio.json constraints/pipers_vio.lpf flow/pnr.sh \
+	  --out $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/exit_status) -- \
+	  bash -c 'for s in $(SEEDS); do flow/pnr.sh $$s $(BUILD)/synth/pipers_vio.json & done; wait'
+	$(PYTHON) tools/pnr_report.py --design-seed $(DESIGN_SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(DESIGN_SEED)/pipers_vio.config $(BUILD)/pipers_vio.bit
+
+# ----------------------------------------------------------------------------
+# Full-size sign-off runs (outside CI)
+# ----------------------------------------------------------------------------
+
+full: model pnr bitstream
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model all
+	$(PYTHON) tools/run_tests.py tests/full.txt --jobs $(JOBS) --logs $(BUILD)/logs_full
+
+clean-build:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr

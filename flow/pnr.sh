@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr.sh
+# Place and route the image on one seed
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+seed=$1
+json=${2:-build/synth/pipers_vio.json}
+out=build/pnr/seed$seed
+mkdir -p "$out"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$json" --lpf constraints/pipers_vio.lpf \
+  --placer static --seed "$seed" \
+  --textcfg "$out/pipers_vio.config" \
+  --report "$out/report.json" --detailed-timing-report \
+  --write "$out/routed.json" \
+  --log "$out/pnr.log"
+status=$?
+echo "$status" > "$out/exit_status"
+exit 0

@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+# ============================================================================
+# synth_summary.py
+# Resource summary of a synth_ecp5 statistics report
+# ============================================================================
+"""Usage: synth_summary.py STAT_TXT
+
+Prints the LUT, flip-flop, EBR and multiplier totals of the top module. LUT
+counts include the two LUTs of every CCU2C carry cell and the LUTs that back
+distributed RAM. An unreadable report is an error.
+"""
+import re
+import sys
+
+LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
+
+
+def main():
+    text = open(sys.argv[1]).read()
+    blocks = re.split(r"^=== (\S+) ===$", text, flags=re.M)
+    if len(blocks) < 3:
+        sys.exit("synth_summary.py: no module statistics found")
+    cells = {}
+    for line in blocks[-1].splitlines():
+        match = re.match(r"^\s+(\d+)\s+([A-Z][A-Z0-9_]+)\s*$", line)
+        if match:
+            cells[match.group(2)] = cells.get(match.group(2), 0) + int(match.group(1))
+    if not cells:
+        sys.exit("synth_summary.py: no cell counts found")
+    luts = sum(LUT_WEIGHT.get(name, 0) * count for name, count in cells.items())
+    ebr = cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0)
+    print(f"module      {blocks[-2]}")
+    print(f"LUT4 equiv  {luts:>7}  of 83640")
+    print(f"TRELLIS_FF  {cells.get('TRELLIS_FF', 0):>7}  of 83640")
+    print(f"EBR         {ebr:>7}  of 208")
+    print(f"MULT18X18D  {cells.get('MULT18X18D', 0):>7}  of 156")
+    for name in sorted(cells):
+        print(f"  {name:<18} {cells[name]:>7}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
