@@ -100,3 +100,99 @@ Some report lines of the last runs follow.
    Info:               DP16KD:       1/    208     0%
    Info:           TRELLIS_FF:     433/  83640     0%
    Info:         TRELLIS_COMB:     705/  83640     0%
+
+5. Camera Loss, In-Flight State and Pipelining
+==============================================
+
+The bit-exact track test failed two cases (lost_camera with 39 mismatches,
+lost_at_trigger with 143). A CAM_LOST event killed from the frame being
+dispatched, not from the frame it names, so tracks of the frame before a loss
+at a trigger never ran. A merge into the frame after a cut frame was reported
+merged or camera-lost depending on whether the event had arrived, and an
+out-of-image prediction into that frame was reported out-of-patch.
+
+The loss now follows the specification (section 2.4) without any dependence
+on event timing. A frame whose trigger carries LOST_NOW for the camera ends
+every table entry camera-lost at dispatch. A CAM_LOST event marks the frame
+after the named one, and the mark counts only if the LOST flag of the named
+frame arrives with the next trigger. Insertions into that frame use the
+ordinary merge rule, and every record that the frame receives by merge, by an
+out-of-image prediction or at dispatch is reported camera-lost. Such a record
+has the same cell, age and position as the model gives it, so the outcome does
+not depend on which of two tracks arrives first. The status is chosen when the
+record leaves, which is always after the trigger of its frame. The mark is
+dropped at the fourth trigger after the event.
+
+A table entry now stays in place until the result of its track has been
+handled, which follows from the mask rule of section 7.4. The 32 in-flight
+slots with their tag compares, and the 96 pending counters, are replaced by
+one in-flight bit per cell beside the occupied bit, in one DP16KD (128 rows of
+32 bits). Readiness of a mask reads one busy bit per grid row. Mask offers are
+read by the main sequence, so the second distributed copy of the occupancy is
+gone. The packer items are driven straight from the emit registers, and the
+held-back records are released through the same path as the others.
+
+Dispatch takes nine states. The camera's frame and pointer are copied first,
+the occupancy row is read from block RAM two cycles later, the next occupied
+cell is found in a state of its own, and the table entry is registered once
+more after the DP16KD. Insertion and result handling got the same register
+stages, the prediction is split into clamp, sum and cell steps, the clamp is
+decided on the top bits instead of two comparator chains, and row writes land
+one cycle after their state. A track costs about 8,300 engine cycles, so the
+added cycles do not matter.
+
+The figures of the new track_manager follow. LUT equivalents count a CCU2C as
+two LUT4.
+
+===========================  ===========================  ===========================
+Figure                       Before                       After
+===========================  ===========================  ===========================
+LUT4                         5,911                        3,643
+CCU2C                        548                          343
+LUT4 equivalents             7,007                        4,329
+TRELLIS_FF                   4,564                        3,196
+DP16KD                       12                           13
+TRELLIS_DPR16X4              96                           0
+MULT18X18D                   2                            2
+Fmax core, seeds 1, 2, 3     68.1 (one seed)              118.4, 109.8, 117.7
+===========================  ===========================  ===========================
+
+The run used the HeAP placer. The static placer was tried on an intermediate
+netlist of this change with three seeds and diverged (the overlap penalty
+passed 1,000 after 1,500 iterations), so it was stopped. The track test passes
+all six cases and rejects the spoiled result, and the smoke test passes.
+
+::
+
+   Info: Max frequency for clock 'clk_core': 118.39 MHz (FAIL at 167.00 MHz)
+   Info: 2.96 ns logic, 5.48 ns routing
+   Info:               DP16KD:      13/    208     6%
+   Info:           TRELLIS_FF:    3196/  83640     3%
+   Info:         TRELLIS_COMB:    4507/  83640     5%
+
+6. Open Points of the Restructured Manager
+==========================================
+
+track_manager still misses 167 MHz and the 140 MHz floor. The three worst
+paths of the last runs are routing-bound (65 to 78% of the delay): the frame
+compare of the dispatch readiness across four cameras, the idle decision
+(result, mask, held-back record, event, dispatch) driving the enables of the
+wide result and emit registers, and the check of a held-back record against
+the trigger number feeding its release. Registering the idle decision one
+cycle ahead and computing the readiness of one camera per cycle are the next
+steps.
+
+The area is 4,329 LUT4 equivalents against an aim of 4,000. The remaining bulk
+is the four-way result capture (88 bits), the three sources of the emit
+registers, the four dispatch offers with their configuration, and the
+per-camera frame arithmetic of the mask and dispatch readiness. The row memory
+costs a thirteenth DP16KD.
+
+The loss handling relies on the CAM_LOST event of a frame reaching the manager
+before the next trigger, which holds for a loss found inside the frame. The
+capture unit names the last opened frame in its event, so a camera lost between
+the close of frame A and trigger A + 1 names frame A. The LOST flag check keeps
+that case from being taken for a cut frame, and trigger A + 1 then carries
+LOST_NOW. If a camera rejoins at the frame right after a cut frame, the masks
+of that frame that leave before the event arrives still show the reserved
+cells.

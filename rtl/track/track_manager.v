@@ -3,24 +3,23 @@
 // Track tables, prediction, masks and engine dispatch
 // ============================================================================
 
-// The tables of a camera are double-buffered by frame parity. An entry is
-// copied into an in-flight slot when it is dispatched, so the table cell is
-// free from that moment on. Frame D is dispatched only after frame D - 1 has
-// been dispatched whole, and a mask row of frame D + 1 is final only after
-// the frame-D rows up to three below it have been dispatched. Every write
-// into the buffer shared by frames D and D + 2 therefore lands in a row whose
-// frame-D entries have all left the table:
-//   - a result of frame D + 1 exists only once frame D + 1 dispatches, which
-//     follows the last dispatch of frame D;
-//   - a detection of frame D + 1 in grid row g follows the mask of row g of
-//     frame D + 1, which waits until rows 0 to min(g + 3, 11) of frame D have
-//     been dispatched and finished.
+// The tables of a camera are double-buffered by frame parity, and a table
+// entry stays in place until the result of its track has been handled, so a
+// result finds its template centre, id and age at the address given by its
+// own frame and cell. Each table row has an occupied bit per cell, cleared at
+// dispatch, and an in-flight bit per cell, set at dispatch and cleared once
+// the result and its prediction are done. A write into the buffer shared by
+// frames D and D + 2 only reaches grid rows whose frame-D tracks have
+// finished:
+//   - a result of frame D + 1 in grid row h exists only once row h of frame
+//     D + 1 dispatches, which waits for its mask, so frame-D rows up to h + 3
+//     have finished, and the clamp keeps its prediction within three rows;
+//   - a detection of frame D + 1 in grid row g follows the mask of that row,
+//     which waits for the same frame-D rows up to g + 3.
 // A prediction that reaches a cell the dispatcher has already passed in the
-// frame being dispatched cannot be refined any more, so it ends merged (or
-// camera-lost in a lost frame) instead of being written.
+// frame being dispatched cannot be refined any more, so it ends merged.
 
 module track_manager #(
-    parameter SLOT_LOG2  = 3,
     parameter DEFER_LOG2 = 9
 ) (
     input  wire           clk_core,
@@ -71,28 +70,27 @@ module track_manager #(
     // items to track_packer
     output reg            pk_valid,
     input  wire           pk_ready,
-    output reg  [1:0]     pk_kind,
-    output reg  [1:0]     pk_camera,
-    output reg  [31:0]    pk_frame,
-    output reg  [31:0]    pk_timestamp,
-    output reg  [3:0]     pk_status,
-    output reg  [7:0]     pk_cell,
-    output reg  [15:0]    pk_id,
-    output reg  [7:0]     pk_age,
-    output reg  [3:0]     pk_iterations,
-    output reg  [20:0]    pk_x,
-    output reg  [20:0]    pk_y,
-    output reg  [15:0]    pk_residual,
-    output reg            pk_lost_now,
-    output reg  [15:0]    pk_event_frame,
-    output reg  [7:0]     pk_event_flags
+    output wire [1:0]     pk_kind,
+    output wire [1:0]     pk_camera,
+    output wire [31:0]    pk_frame,
+    output wire [31:0]    pk_timestamp,
+    output wire [3:0]     pk_status,
+    output wire [7:0]     pk_cell,
+    output wire [15:0]    pk_id,
+    output wire [7:0]     pk_age,
+    output wire [3:0]     pk_iterations,
+    output wire [20:0]    pk_x,
+    output wire [20:0]    pk_y,
+    output wire [15:0]    pk_residual,
+    output wire           pk_lost_now,
+    output wire [15:0]    pk_event_frame,
+    output wire [7:0]     pk_event_flags
 );
 
     // ------------------------------------------------------------------------
     // Constants
     // ------------------------------------------------------------------------
 
-    localparam SLOTS      = 1 << SLOT_LOG2;
     localparam DEFER_SIZE = 1 << DEFER_LOG2;
 
     localparam [1:0] ITEM_RECORD = 2'd0;
@@ -112,28 +110,50 @@ module track_manager #(
     localparam [3:0] EV_DETECTION  = 4'd4;
     localparam [3:0] EV_ROW_DONE   = 4'd5;
     localparam [3:0] EV_CAM_LOST   = 4'd6;
-    localparam [3:0] EV_CAM_REJOIN = 4'd7;
 
     localparam signed [20:0] CLAMP = 21'sd12288;
 
-    localparam [4:0] S_IDLE      = 5'd0;
-    localparam [4:0] S_GAP       = 5'd1;
-    localparam [4:0] S_RES_LOOK  = 5'd2;
-    localparam [4:0] S_RES_READ  = 5'd3;
-    localparam [4:0] S_RES_PRED  = 5'd4;
-    localparam [4:0] S_RES_CELL  = 5'd5;
-    localparam [4:0] S_RES_NEXT  = 5'd6;
-    localparam [4:0] S_TRIG      = 5'd8;
-    localparam [4:0] S_HDR       = 5'd9;
-    localparam [4:0] S_HDR_NEXT  = 5'd10;
-    localparam [4:0] S_INS       = 5'd11;
-    localparam [4:0] S_INS_WAIT  = 5'd12;
-    localparam [4:0] S_INS_CMP   = 5'd13;
-    localparam [4:0] S_DEFER     = 5'd14;
-    localparam [4:0] S_EMIT      = 5'd15;
-    localparam [4:0] S_DSP_SCAN  = 5'd16;
-    localparam [4:0] S_DSP_WAIT  = 5'd17;
-    localparam [4:0] S_DSP_FILL  = 5'd18;
+    localparam [5:0] S_IDLE      = 6'd0;
+    localparam [5:0] S_GAP       = 6'd1;
+    localparam [5:0] S_RES_A     = 6'd2;
+    localparam [5:0] S_RES_W     = 6'd3;
+    localparam [5:0] S_RES_B     = 6'd4;
+    localparam [5:0] S_RES_C     = 6'd5;
+    localparam [5:0] S_RES_PRED  = 6'd6;
+    localparam [5:0] S_RES_CELL  = 6'd7;
+    localparam [5:0] S_RES_NEXT  = 6'd8;
+    localparam [5:0] S_TRIG      = 6'd9;
+    localparam [5:0] S_HDR       = 6'd10;
+    localparam [5:0] S_HDR_NEXT  = 6'd11;
+    localparam [5:0] S_INS_A     = 6'd12;
+    localparam [5:0] S_INS_W     = 6'd13;
+    localparam [5:0] S_INS_B     = 6'd14;
+    localparam [5:0] S_INS_C     = 6'd15;
+    localparam [5:0] S_INS_D     = 6'd16;
+    localparam [5:0] S_INS_E     = 6'd17;
+    localparam [5:0] S_DEFER     = 6'd18;
+    localparam [5:0] S_EMIT_PREP = 6'd19;
+    localparam [5:0] S_EMIT      = 6'd20;
+    localparam [5:0] S_DONE      = 6'd21;
+    localparam [5:0] S_FIN_A     = 6'd22;
+    localparam [5:0] S_FIN_W     = 6'd23;
+    localparam [5:0] S_FIN_B     = 6'd24;
+    localparam [5:0] S_FIN_C     = 6'd25;
+    localparam [5:0] S_DSP_A     = 6'd26;
+    localparam [5:0] S_DSP_B     = 6'd27;
+    localparam [5:0] S_DSP_W     = 6'd28;
+    localparam [5:0] S_DSP_C     = 6'd29;
+    localparam [5:0] S_DSP_D     = 6'd30;
+    localparam [5:0] S_DSP_E     = 6'd31;
+    localparam [5:0] S_DSP_F     = 6'd32;
+    localparam [5:0] S_DSP_G     = 6'd33;
+    localparam [5:0] S_DSP_H     = 6'd34;
+    localparam [5:0] S_MSK_A     = 6'd35;
+    localparam [5:0] S_MSK_W     = 6'd36;
+    localparam [5:0] S_MSK_B     = 6'd37;
+    localparam [5:0] S_MSK_C     = 6'd38;
+    localparam [5:0] S_RES_SUM   = 6'd39;
+    localparam [5:0] S_RES_DIV   = 6'd40;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -182,19 +202,23 @@ module track_manager #(
     // State
     // ------------------------------------------------------------------------
 
-    reg [4:0]   state;
-    reg [4:0]   emit_return;
+    reg [5:0]   state;
+    reg [5:0]   emit_return;
     reg [1:0]   cam;
 
     // trigger history, indexed by frame[1:0]
     reg         started;
     reg [31:0]  trig_number;
+    reg [15:0]  trig_high_less;
+    reg [15:0]  trig_next;
     reg [15:0]  start_frame;
     reg [31:0]  hist_number    [0:3];
     reg [31:0]  hist_time      [0:3];
     reg [31:0]  hist_min_trace [0:3];
     reg [3:0]   hist_cap       [0:3];
     reg [7:0]   hist_epsilon   [0:3];
+    reg [3:0]   hist_lost_now  [0:3];
+    reg [3:0]   hist_cut_before[0:3];
 
     // trigger being assembled
     reg         tr_have;
@@ -216,26 +240,11 @@ module track_manager #(
     reg [15:0]  det_frame  [0:3];
     reg [3:0]   det_row    [0:3];
     reg [15:0]  id_counter [0:3];
-    reg [3:0]   kill_active;
-    reg [3:0]   rejoin_known;
-    reg [15:0]  kill_from    [0:3];
-    reg [15:0]  rejoin_frame [0:3];
 
-    // unfinished tracks, index {camera, frame parity, grid row}
-    reg [4:0]   pending [0:127];
-    reg [6:0]   pend_index;
-    reg [4:0]   pend_count;
-
-    // occupancy rows, index {camera, parity, grid row}, valid while live
-    reg [15:0]  occ_ram      [0:127];
-    reg [15:0]  occ_mask_ram [0:127];
-    reg [11:0]  occ_live     [0:7];
-
-    // in-flight slots, engine in the upper index bits
-    reg [4*SLOTS-1:0] slot_valid;
-    reg [15:0]  slot_frame [0:4*SLOTS-1];
-    reg [7:0]   slot_cell  [0:4*SLOTS-1];
-    reg [63:0]  slot_data  [0:4*SLOTS-1];
+    // frame after a frame cut by a camera loss
+    reg [3:0]   cut_valid;
+    reg [15:0]  cut_frame [0:3];
+    reg [1:0]   cut_age   [0:3];
 
     // dispatch offers
     reg [3:0]   trk_valid_r;
@@ -255,6 +264,9 @@ module track_manager #(
     reg [3:0]   mx_row_r   [0:3];
     reg [15:0]  mx_bits_r  [0:3];
     reg [3:0]   mask_cool;
+    reg [1:0]   rr_mask;
+    reg [1:0]   mask_pick;
+    reg         mask_any;
     reg [3:0]   mask_final;
     reg [3:0]   disp_ready;
 
@@ -267,14 +279,13 @@ module track_manager #(
     reg [15:0]  r_residual;
     reg [3:0]   r_iterations;
     reg         r_hit;
-    reg         r_finish;
-    reg [SLOT_LOG2-1:0] r_slot;
-    reg [19:0]  l_px;
-    reg [19:0]  l_py;
-    reg [15:0]  l_id;
-    reg [7:0]   l_age;
-    reg [20:0]  q_x;
-    reg [20:0]  q_y;
+    reg         fin_pending;
+    reg [12:0]  q_ix;
+    reg [12:0]  q_iy;
+    reg [20:0]  c_x_q;
+    reg [20:0]  c_y_q;
+    reg [3:0]   q_col_q;
+    reg [3:0]   q_row_q;
     reg [14:0]  q_dx;
     reg [14:0]  q_dy;
     reg         q_inside;
@@ -290,6 +301,13 @@ module track_manager #(
     reg [19:0]  ins_py;
     reg [14:0]  ins_dx;
     reg [14:0]  ins_dy;
+    reg         ins_inside;
+    reg         ins_window;
+    reg         ins_late;
+
+    // copies of the current camera's progress
+    reg [15:0]  c_disp_frame;
+    reg [7:0]   c_disp_ptr;
 
     // deferred record request
     reg [95:0]  defer_entry;
@@ -305,10 +323,15 @@ module track_manager #(
     reg [20:0]  e_x;
     reg [20:0]  e_y;
     reg [15:0]  e_residual;
+    reg [31:0]  e_frame32;
+    reg [31:0]  e_time;
 
     // dispatch scratch
+    reg [15:0]  d_frame;
+    reg [7:0]   d_ptr;
     reg [7:0]   d_cell;
-    reg [SLOT_LOG2-1:0] d_slot;
+    reg         d_found;
+    reg         d_kill;
     reg [1:0]   rr_res;
     reg [1:0]   rr_disp;
 
@@ -320,25 +343,86 @@ module track_manager #(
     reg [101:0] table_mem [0:1535];
     reg [10:0]  table_raddr;
     reg [101:0] table_rdata;
+    reg [101:0] table_q;
     reg         table_we;
     reg [10:0]  table_waddr;
-    reg [101:0] table_wdata;
+    wire [101:0] table_wdata = {ins_id, ins_age, ins_prev_cell, ins_px, ins_py, ins_dx, ins_dy};
 
     always @(posedge clk_core) begin
         if (table_we)
             table_mem[table_waddr] <= table_wdata;
         table_rdata <= table_mem[table_raddr];
+        table_q     <= table_rdata;
     end
 
-    wire [15:0] t_id        = table_rdata[101:86];
-    wire [7:0]  t_age       = table_rdata[85:78];
-    wire [7:0]  t_prev_cell = table_rdata[77:70];
-    wire [19:0] t_px        = table_rdata[69:50];
-    wire [19:0] t_py        = table_rdata[49:30];
-    wire [14:0] t_dx        = table_rdata[29:15];
-    wire [14:0] t_dy        = table_rdata[14:0];
+    wire [15:0] t_id        = table_q[101:86];
+    wire [7:0]  t_age       = table_q[85:78];
+    wire [7:0]  t_prev_cell = table_q[77:70];
+    wire [19:0] t_px        = table_q[69:50];
+    wire [19:0] t_py        = table_q[49:30];
+    wire [14:0] t_dx        = table_q[29:15];
+    wire [14:0] t_dy        = table_q[14:0];
     wire [20:0] t_qx        = {t_px[19], t_px} + {{6{t_dx[14]}}, t_dx};
     wire [20:0] t_qy        = {t_py[19], t_py} + {{6{t_dy[14]}}, t_dy};
+
+    wire [20:0] ins_qx      = {ins_px[19], ins_px} + {{6{ins_dx[14]}}, ins_dx};
+    wire [20:0] ins_qy      = {ins_py[19], ins_py} + {{6{ins_dy[14]}}, ins_dy};
+
+    // ------------------------------------------------------------------------
+    // Table rows: occupied and in-flight bits
+    // ------------------------------------------------------------------------
+
+    // Index {camera, parity, grid row}. A row counts only while its live bit
+    // is set, so a restart clears every row at once.
+    (* ram_style = "block" *)
+    reg [31:0]  row_ram      [0:127];
+    reg [31:0]  row_q;
+    reg         row_live_q;
+    reg [11:0]  row_live     [0:7];
+    reg [11:0]  busy         [0:7];
+    reg [6:0]   row_addr;
+    reg [15:0]  row_occ;
+    reg [15:0]  row_flight;
+    reg         row_we;
+    reg [31:0]  row_wdata;
+    reg         row_we_q;
+    reg [6:0]   row_waddr_q;
+    reg [31:0]  row_wdata_q;
+
+    wire [11:0] row_addr_live = row_live[row_addr[6:4]];
+    wire [31:0] row_read      = row_live_q ? row_q : 32'd0;
+
+    always @(*) begin
+        row_we    = 1'b0;
+        row_wdata = {row_flight, row_occ};
+        case (state)
+        S_INS_C: begin
+            row_we    = ins_window && !ins_late && !row_occ[ins_cell[3:0]];
+            row_wdata = {row_flight, row_occ | (16'd1 << ins_cell[3:0])};
+        end
+        S_DSP_E: begin
+            row_we    = d_found;
+            row_wdata = {row_flight | (d_kill ? 16'd0 : (16'd1 << d_cell[3:0])),
+                         row_occ & ~(16'd1 << d_cell[3:0])};
+        end
+        S_FIN_C: begin
+            row_we    = 1'b1;
+            row_wdata = {row_flight & ~(16'd1 << r_cell[3:0]), row_occ};
+        end
+        default: ;
+        endcase
+    end
+
+    // Writes land one cycle after their state, and a row is read two
+    // cycles after its address is set, so no sequence sees a stale row.
+    always @(posedge clk_core) begin
+        row_waddr_q <= row_addr;
+        row_wdata_q <= row_wdata;
+        if (row_we_q)
+            row_ram[row_waddr_q] <= row_wdata_q;
+        row_q      <= row_ram[row_addr];
+        row_live_q <= row_addr_live[row_addr[3:0]];
+    end
 
     // ------------------------------------------------------------------------
     // Deferred records
@@ -351,11 +435,14 @@ module track_manager #(
     reg [DEFER_LOG2:0]  defer_rptr;
     reg [95:0]          defer_head;
     reg                 defer_head_valid;
+    reg                 head_ready;
 
     wire [DEFER_LOG2:0] defer_count = defer_wptr - defer_rptr;
     wire                defer_full  = defer_count == DEFER_SIZE[DEFER_LOG2:0];
-    wire                defer_push  = (state == S_DEFER) && !defer_full;
+    wire                defer_direct;
+    wire                defer_push  = (state == S_DEFER) && !defer_direct && !defer_full;
     wire                defer_take;
+    wire                idle_head;
 
     always @(posedge clk_core) begin
         if (defer_push)
@@ -364,9 +451,12 @@ module track_manager #(
             defer_head <= defer_mem[defer_rptr[DEFER_LOG2-1:0]];
     end
 
-    wire [15:0] defer_head_frame = defer_head[93:78];
-    wire        defer_release    = defer_head_valid && started &&
-                                   serial_ge(trig_number[15:0], defer_head_frame);
+    wire [15:0] defer_frame = defer_entry[93:78];
+    wire [3:0]  defer_cuts  = hist_cut_before[defer_frame[1:0]];
+    assign defer_direct = started && serial_ge(trig_number[15:0], defer_frame);
+    wire        defer_cut   = cut_valid[cam] && cut_frame[cam] == defer_frame && defer_cuts[cam];
+
+    wire [15:0] head_frame  = defer_head[93:78];
 
     // ------------------------------------------------------------------------
     // Result and event selection
@@ -376,8 +466,6 @@ module track_manager #(
     reg       res_any;
     integer   k;
     integer   kd;
-    integer   kf;
-    integer   kh;
 
     always @(*) begin
         res_pick = rr_res;
@@ -403,7 +491,8 @@ module track_manager #(
     end
 
     wire idle_res   = (state == S_IDLE) && res_any;
-    wire idle_event = (state == S_IDLE) && !res_any && !ev_rd_empty;
+    assign idle_head = (state == S_IDLE) && !res_any && !mask_any && head_ready;
+    wire idle_event = (state == S_IDLE) && !res_any && !mask_any && !head_ready && !ev_rd_empty;
 
     assign res_ready = idle_res ? (4'd1 << res_pick) : 4'd0;
     assign ev_rd_en  = idle_event;
@@ -413,84 +502,27 @@ module track_manager #(
     wire [15:0] ev_frame  = ev_rd_data[65:50];
 
     // ------------------------------------------------------------------------
-    // Combinational views of the current camera
+    // Prediction
     // ------------------------------------------------------------------------
 
-    wire [15:0] cur_disp_frame = disp_frame[cam];
-    wire [7:0]  cur_disp_ptr   = disp_ptr[cam];
-    // one occupancy row at a time for the sequence
-    reg  [6:0]  occ_addr;
-    reg         occ_we;
-    reg  [15:0] occ_wdata;
-
-    always @(*) begin
-        case (state)
-        S_DSP_SCAN: occ_addr = {cam, cur_disp_frame[0], cur_disp_ptr[7:4]};
-        S_DSP_FILL: occ_addr = {cam, cur_disp_frame[0], d_cell[7:4]};
-        default:    occ_addr = {cam, ins_frame[0], ins_cell[7:4]};
-        endcase
-    end
-
-    wire [11:0] occ_addr_live = occ_live[occ_addr[6:4]];
-    wire [15:0] occ_row       = occ_addr_live[occ_addr[3:0]] ? occ_ram[occ_addr] : 16'd0;
-    wire [15:0] cur_row_bits  = occ_row;
-    wire [15:0] cur_row_rest   = cur_row_bits & (16'hffff << cur_disp_ptr[3:0]);
-    wire [7:0]  cur_next_cell  = {cur_disp_ptr[7:4], first_set16(cur_row_rest)};
-
-    wire         ins_occupied  = occ_row[ins_cell[3:0]];
-    wire [15:0]  ins_offset    = ins_frame - cur_disp_frame;
-    wire         ins_window    = ins_offset <= 16'd2;
-    wire         ins_late      = (ins_offset == 16'd0) && (ins_cell < cur_disp_ptr);
-
-    function killed;
-        input [1:0]  camera;
-        input [15:0] frame;
-        begin
-            killed = kill_active[camera] && serial_ge(frame, kill_from[camera]) &&
-                     (!rejoin_known[camera] || serial_ge(rejoin_frame[camera], frame));
-        end
-    endfunction
-
-    // free slot of the current engine
-    reg [SLOT_LOG2-1:0] free_slot;
-
-    always @(*) begin
-        free_slot = {SLOT_LOG2{1'b0}};
-        for (kf = SLOTS - 1; kf >= 0; kf = kf - 1)
-            if (!slot_valid[cam * SLOTS + kf])
-                free_slot = kf[SLOT_LOG2-1:0];
-    end
-
-    // slot lookup for the latched result
-    reg [SLOT_LOG2-1:0] hit_slot;
-    reg                 hit_any;
-
-    always @(*) begin
-        hit_slot = {SLOT_LOG2{1'b0}};
-        hit_any  = 1'b0;
-        for (kh = SLOTS - 1; kh >= 0; kh = kh - 1)
-            if (slot_valid[cam * SLOTS + kh] &&
-                slot_frame[cam * SLOTS + kh] == r_frame &&
-                slot_cell[cam * SLOTS + kh] == r_cell) begin
-                hit_slot = kh[SLOT_LOG2-1:0];
-                hit_any  = 1'b1;
-            end
-    end
-
-    // prediction
     wire signed [20:0] p_x     = {r_x[19], r_x};
     wire signed [20:0] p_y     = {r_y[19], r_y};
-    wire signed [20:0] v_x     = p_x - {l_px[19], l_px};
-    wire signed [20:0] v_y     = p_y - {l_py[19], l_py};
-    wire signed [20:0] c_x     = (v_x > CLAMP) ? CLAMP : (v_x < -CLAMP) ? -CLAMP : v_x;
-    wire signed [20:0] c_y     = (v_y > CLAMP) ? CLAMP : (v_y < -CLAMP) ? -CLAMP : v_y;
+    wire signed [20:0] v_x     = p_x - {t_px[19], t_px};
+    wire signed [20:0] v_y     = p_y - {t_py[19], t_py};
+    // clamp against +-12288 by the top bits, without a comparator chain
+    wire        over_x         = !v_x[20] && (|v_x[19:14] || (&v_x[13:12] && |v_x[11:0]));
+    wire        under_x        = v_x[20] && (!(&v_x[19:14]) || v_x[13:12] == 2'b00);
+    wire        over_y         = !v_y[20] && (|v_y[19:14] || (&v_y[13:12] && |v_y[11:0]));
+    wire        under_y        = v_y[20] && (!(&v_y[19:14]) || v_y[13:12] == 2'b00);
+    wire signed [20:0] c_x     = over_x ? CLAMP : under_x ? -CLAMP : v_x;
+    wire signed [20:0] c_y     = over_y ? CLAMP : under_y ? -CLAMP : v_y;
 
     // cell of the prediction, x / 40 as (x * 205) >> 13 for x < 640
-    wire signed [12:0] q_ix    = q_x[20:8];
-    wire signed [12:0] q_iy    = q_y[20:8];
-    wire        q_in_x         = !q_ix[12] && (q_ix < 13'sd640);
-    wire        q_in_y         = !q_iy[12] && (q_iy < 13'sd480);
+    wire        q_in_x         = q_ix[12:10] == 3'd0 && !(q_ix[9] && (q_ix[8] || q_ix[7]));
+    wire        q_in_y         = q_iy[12:9] == 4'd0 && !(&q_iy[8:5]);
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [20:0] q_sum_x        = p_x + c_x_q;
+    wire [20:0] q_sum_y        = p_y + c_y_q;
     wire [16:0] q_col_product  = {7'd0, q_ix[9:0]} * 17'd205;
     wire [16:0] q_row_product  = {8'd0, q_iy[8:0]} * 17'd205;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -498,83 +530,32 @@ module track_manager #(
     wire [3:0]  q_row          = q_row_product[16:13];
 
     // age of a predicted track
-    wire [7:0]  next_age = (l_age == 8'd255) ? 8'd255 : l_age + 8'd1;
+    wire [7:0]  next_age = (t_age == 8'd255) ? 8'd255 : t_age + 8'd1;
 
     // ------------------------------------------------------------------------
     // Packer item output
     // ------------------------------------------------------------------------
 
-    wire        emit_now    = (state == S_EMIT) && !pk_valid;
-    wire        defer_now   = !emit_now && (state != S_EMIT) && !pk_valid && defer_release;
+    // The head is refilled only once it is empty, which keeps the pointer
+    // update out of the idle decision.
+    assign defer_take = !defer_head_valid && (defer_count != 0);
 
-    assign defer_take = (!defer_head_valid || defer_now) && (defer_count != 0);
-
-    wire [15:0] src_frame   = emit_now ? e_frame : defer_head_frame;
-    wire [31:0] src_number  = hist_number[src_frame[1:0]];
-    wire        src_known   = src_number[15:0] == src_frame;
-    wire [15:0] src_back    = trig_number[15:0] - src_frame;
-    wire [31:0] src_frame32 = src_known ? src_number : trig_number - {16'd0, src_back};
-    wire [31:0] src_time    = src_known ? hist_time[src_frame[1:0]] : 32'd0;
-
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            pk_valid       <= 1'b0;
-            pk_kind        <= 2'd0;
-            pk_camera      <= 2'd0;
-            pk_frame       <= 32'd0;
-            pk_timestamp   <= 32'd0;
-            pk_status      <= 4'd0;
-            pk_cell        <= 8'd0;
-            pk_id          <= 16'd0;
-            pk_age         <= 8'd0;
-            pk_iterations  <= 4'd0;
-            pk_x           <= 21'd0;
-            pk_y           <= 21'd0;
-            pk_residual    <= 16'd0;
-            pk_lost_now    <= 1'b0;
-            pk_event_frame <= 16'd0;
-            pk_event_flags <= 8'd0;
-        end else begin
-            if (pk_valid && pk_ready)
-                pk_valid <= 1'b0;
-
-            if (emit_now) begin
-                pk_valid       <= 1'b1;
-                pk_kind        <= e_kind;
-                pk_camera      <= cam;
-                pk_frame       <= (e_kind == ITEM_HEADER) ? tr_number : src_frame32;
-                pk_timestamp   <= (e_kind == ITEM_HEADER) ? tr_time : src_time;
-                pk_status      <= e_status;
-                pk_cell        <= e_cell;
-                pk_id          <= e_id;
-                pk_age         <= e_age;
-                pk_iterations  <= e_iterations;
-                pk_x           <= e_x;
-                pk_y           <= e_y;
-                pk_residual    <= e_residual;
-                pk_lost_now    <= tr_lost_now[cam];
-                pk_event_frame <= tr_event_frame;
-                pk_event_flags <= tr_event_flags[{cam, 3'd0} +: 8];
-            end else if (defer_now) begin
-                pk_valid       <= 1'b1;
-                pk_kind        <= ITEM_RECORD;
-                pk_camera      <= defer_head[95:94];
-                pk_frame       <= src_frame32;
-                pk_timestamp   <= src_time;
-                pk_status      <= defer_head[69:66];
-                pk_cell        <= defer_head[77:70];
-                pk_id          <= defer_head[65:50];
-                pk_age         <= defer_head[49:42];
-                pk_iterations  <= 4'd0;
-                pk_x           <= defer_head[41:21];
-                pk_y           <= defer_head[20:0];
-                pk_residual    <= 16'd0;
-                pk_lost_now    <= 1'b0;
-                pk_event_frame <= 16'd0;
-                pk_event_flags <= 8'd0;
-            end
-        end
-    end
+    // The item is held in the emit registers until the packer takes it.
+    assign pk_kind        = e_kind;
+    assign pk_camera      = cam;
+    assign pk_frame       = e_frame32;
+    assign pk_timestamp   = e_time;
+    assign pk_status      = e_status;
+    assign pk_cell        = e_cell;
+    assign pk_id          = e_id;
+    assign pk_age         = e_age;
+    assign pk_iterations  = e_iterations;
+    assign pk_x           = e_x;
+    assign pk_y           = e_y;
+    assign pk_residual    = e_residual;
+    assign pk_lost_now    = tr_lost_now[cam];
+    assign pk_event_frame = tr_event_frame;
+    assign pk_event_flags = tr_event_flags[{cam, 3'd0} +: 8];
 
     // ------------------------------------------------------------------------
     // Readiness of masks and dispatch, one cycle behind the state
@@ -583,7 +564,7 @@ module track_manager #(
     reg [11:0]  busy_prev   [0:3];
     reg [11:0]  upto        [0:3];
     reg [3:0]   mask_last   [0:3];
-    reg [15:0]  mask_before [0:3];
+    reg [15:0]  det_ahead   [0:3];
     reg [3:0]   ready_now;
     reg [3:0]   final_now;
     integer     ci;
@@ -593,33 +574,29 @@ module track_manager #(
 
     always @(*) begin
         for (ci = 0; ci < 4; ci = ci + 1) begin
-            mask_before[ci] = mask_frame[ci] - 16'd1;
+            det_ahead[ci]   = det_frame[ci] - mask_frame[ci];
             mask_last[ci]   = (mask_row[ci] >= 4'd8) ? 4'd11 : mask_row[ci] + 4'd3;
-            for (ri = 0; ri < 12; ri = ri + 1) begin
-                busy_prev[ci][ri] = pending[ci * 32 + (mask_before[ci][0] ? 16 : 0) + ri] != 5'd0;
-                upto[ci][ri]      = ri <= mask_last[ci];
-            end
+            busy_prev[ci]   = busy[{ci[1:0], !mask_frame[ci][0]}];
+            for (ri = 0; ri < 12; ri = ri + 1)
+                upto[ci][ri] = ri <= mask_last[ci];
             final_now[ci] = started &&
                 ((mask_frame[ci] == disp_frame[ci]) || (disp_ptr[ci][7:4] > mask_last[ci])) &&
-                (serial_gt(det_frame[ci], mask_before[ci]) ||
-                 (det_frame[ci] == mask_before[ci] && det_row[ci] > mask_row[ci])) &&
+                (!det_ahead[ci][15] || (&det_ahead[ci] && det_row[ci] > mask_row[ci])) &&
                 ((busy_prev[ci] & upto[ci]) == 12'd0);
         end
     end
 
-
+    // The dispatcher moves to frame F + 1 only after dispatching frame F,
+    // which needs trigger F, so its frame is never past the next trigger.
     always @(*) begin
         for (cd = 0; cd < 4; cd = cd + 1) begin
-            ready_now[cd] = started &&
+            ready_now[cd] = started && !trk_valid_r[cd] &&
                 ((mask_frame[cd] != disp_frame[cd]) || (mask_row[cd] > disp_ptr[cd][7:4])) &&
-                serial_ge(trig_number[15:0], disp_frame[cd]);
+                (disp_frame[cd] != trig_next);
         end
     end
 
     // one mask offer loaded per cycle, round robin
-    reg [1:0]   rr_mask;
-    reg [1:0]   mask_pick;
-    reg         mask_any;
     integer     km;
 
     always @(*) begin
@@ -634,9 +611,7 @@ module track_manager #(
             end
     end
 
-    wire [6:0]  mask_addr     = {mask_pick, mask_frame[mask_pick][0], mask_row[mask_pick]};
-    wire [11:0] mask_live     = occ_live[mask_addr[6:4]];
-    wire [15:0] mask_row_bits = mask_live[mask_addr[3:0]] ? occ_mask_ram[mask_addr] : 16'd0;
+    reg         m_cut;
 
     // ------------------------------------------------------------------------
     // Main sequence
@@ -649,6 +624,8 @@ module track_manager #(
             cam              <= 2'd0;
             started          <= 1'b0;
             trig_number      <= 32'd0;
+            trig_high_less   <= 16'd0;
+            trig_next        <= 16'd0;
             start_frame      <= 16'd0;
             tr_have          <= 1'b0;
             tr_number        <= 32'd0;
@@ -660,9 +637,7 @@ module track_manager #(
             tr_event_frame   <= 16'd0;
             tr_event_flags   <= 32'd0;
             hdr_cam          <= 2'd0;
-            kill_active      <= 4'd0;
-            rejoin_known     <= 4'd0;
-            slot_valid       <= {4*SLOTS{1'b0}};
+            cut_valid        <= 4'd0;
             trk_valid_r      <= 4'd0;
             mx_valid_r       <= 4'd0;
             mask_cool        <= 4'd0;
@@ -673,11 +648,17 @@ module track_manager #(
             rr_mask          <= 2'd0;
             table_we         <= 1'b0;
             table_waddr      <= 11'd0;
-            table_wdata      <= 102'd0;
             table_raddr      <= 11'd0;
+            row_addr         <= 7'd0;
+            row_occ          <= 16'd0;
+            row_flight       <= 16'd0;
+            row_we_q         <= 1'b0;
             defer_wptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_rptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_head_valid <= 1'b0;
+            head_ready       <= 1'b0;
+            pk_valid         <= 1'b0;
+            m_cut            <= 1'b0;
             defer_entry      <= 96'd0;
             r_frame          <= 16'd0;
             r_cell           <= 8'd0;
@@ -687,16 +668,13 @@ module track_manager #(
             r_residual       <= 16'd0;
             r_iterations     <= 4'd0;
             r_hit            <= 1'b0;
-            r_finish         <= 1'b0;
-            pend_index       <= 7'd0;
-            pend_count       <= 5'd0;
-            r_slot           <= {SLOT_LOG2{1'b0}};
-            l_px             <= 20'd0;
-            l_py             <= 20'd0;
-            l_id             <= 16'd0;
-            l_age            <= 8'd0;
-            q_x              <= 21'd0;
-            q_y              <= 21'd0;
+            fin_pending      <= 1'b0;
+            q_ix             <= 13'd0;
+            q_iy             <= 13'd0;
+            c_x_q            <= 21'd0;
+            c_y_q            <= 21'd0;
+            q_col_q          <= 4'd0;
+            q_row_q          <= 4'd0;
             q_dx             <= 15'd0;
             q_dy             <= 15'd0;
             q_inside         <= 1'b0;
@@ -710,6 +688,11 @@ module track_manager #(
             ins_py           <= 20'd0;
             ins_dx           <= 15'd0;
             ins_dy           <= 15'd0;
+            ins_inside       <= 1'b0;
+            ins_window       <= 1'b0;
+            ins_late         <= 1'b0;
+            c_disp_frame     <= 16'd0;
+            c_disp_ptr       <= 8'd0;
             e_kind           <= ITEM_RECORD;
             e_frame          <= 16'd0;
             e_status         <= 4'd0;
@@ -720,8 +703,13 @@ module track_manager #(
             e_x              <= 21'd0;
             e_y              <= 21'd0;
             e_residual       <= 16'd0;
+            e_frame32        <= 32'd0;
+            e_time           <= 32'd0;
+            d_frame          <= 16'd0;
+            d_ptr            <= 8'd0;
             d_cell           <= 8'd0;
-            d_slot           <= {SLOT_LOG2{1'b0}};
+            d_found          <= 1'b0;
+            d_kill           <= 1'b0;
             for (c = 0; c < 4; c = c + 1) begin
                 disp_frame[c]   <= 16'd0;
                 disp_ptr[c]     <= 8'd0;
@@ -730,16 +718,18 @@ module track_manager #(
                 det_frame[c]    <= 16'd0;
                 det_row[c]      <= 4'd0;
                 id_counter[c]   <= 16'd0;
-                kill_from[c]    <= 16'd0;
-                rejoin_frame[c] <= 16'd0;
+                cut_frame[c]    <= 16'd0;
+                cut_age[c]      <= 2'd0;
                 mx_frame_r[c]   <= 16'd0;
                 mx_row_r[c]     <= 4'd0;
                 mx_bits_r[c]    <= 16'd0;
-                hist_number[c]    <= 32'd0;
-                hist_time[c]      <= 32'd0;
-                hist_min_trace[c] <= 32'd0;
-                hist_cap[c]       <= 4'd0;
-                hist_epsilon[c]   <= 8'd0;
+                hist_number[c]     <= 32'd0;
+                hist_time[c]       <= 32'd0;
+                hist_min_trace[c]  <= 32'd0;
+                hist_cap[c]        <= 4'd0;
+                hist_epsilon[c]    <= 8'd0;
+                hist_lost_now[c]   <= 4'd0;
+                hist_cut_before[c] <= 4'd0;
                 trk_frame_r[c]     <= 16'd0;
                 trk_cell_r[c]      <= 8'd0;
                 trk_prev_x_r[c]    <= 20'd0;
@@ -750,13 +740,9 @@ module track_manager #(
                 trk_epsilon_r[c]   <= 8'd0;
                 trk_min_trace_r[c] <= 32'd0;
             end
-            for (c = 0; c < 8; c = c + 1)
-                occ_live[c] <= 12'd0;
-            for (c = 0; c < 128; c = c + 1)
-                pending[c] <= 5'd0;
-            for (c = 0; c < 4 * SLOTS; c = c + 1) begin
-                slot_frame[c] <= 16'd0;
-                slot_cell[c]  <= 8'd0;
+            for (c = 0; c < 8; c = c + 1) begin
+                row_live[c] <= 12'd0;
+                busy[c]     <= 12'd0;
             end
         end else begin
             table_we    <= 1'b0;
@@ -764,13 +750,22 @@ module track_manager #(
             disp_ready  <= ready_now;
             mask_cool   <= 4'd0;
 
-            // deferred head
+            // row bookkeeping
+            row_we_q <= row_we;
+            if (row_we_q) begin
+                row_live[row_waddr_q[6:4]][row_waddr_q[3:0]] <= 1'b1;
+                busy[row_waddr_q[6:4]][row_waddr_q[3:0]]     <= row_wdata_q[31:16] != 16'd0;
+            end
+
+            // deferred head, judged one cycle ahead of its release
             if (defer_take) begin
                 defer_head_valid <= 1'b1;
                 defer_rptr       <= defer_rptr + 1'b1;
-            end else if (defer_now) begin
+            end else if (idle_head) begin
                 defer_head_valid <= 1'b0;
             end
+            head_ready <= defer_head_valid && !idle_head && started &&
+                          serial_ge(trig_number[15:0], head_frame);
 
             // engine handshakes
             for (c = 0; c < 4; c = c + 1)
@@ -790,12 +785,6 @@ module track_manager #(
                             mask_row[c] <= mask_row[c] + 4'd1;
                         end
                     end
-                end else if (mask_any && mask_pick == c[1:0]) begin
-                    mx_valid_r[c] <= 1'b1;
-                    mx_frame_r[c] <= mask_frame[c];
-                    mx_row_r[c]   <= mask_row[c];
-                    mx_bits_r[c]  <= killed(c[1:0], mask_frame[c]) ? 16'd0 : mask_row_bits;
-                    rr_mask       <= mask_pick + 2'd1;
                 end
             end
 
@@ -803,6 +792,7 @@ module track_manager #(
 
             // ----------------------------------------------------------------
             S_IDLE: begin
+                fin_pending <= 1'b0;
                 if (res_any) begin
                     cam          <= res_pick;
                     rr_res       <= res_pick + 2'd1;
@@ -813,7 +803,16 @@ module track_manager #(
                     r_y          <= res_y[res_pick * 20 +: 20];
                     r_residual   <= res_residual[res_pick * 16 +: 16];
                     r_iterations <= res_iterations[res_pick * 4 +: 4];
-                    state        <= S_RES_LOOK;
+                    state        <= S_RES_A;
+                end else if (mask_any) begin
+                    cam     <= mask_pick;
+                    rr_mask <= mask_pick + 2'd1;
+                    state   <= S_MSK_A;
+                end else if (head_ready) begin
+                    // a held-back record whose header has gone out
+                    cam         <= defer_head[95:94];
+                    defer_entry <= defer_head;
+                    state       <= S_DEFER;
                 end else if (!ev_rd_empty) begin
                     cam <= ev_cam;
                     case (ev_kind)
@@ -858,8 +857,9 @@ module track_manager #(
                             ins_py        <= {3'd0, ev_rd_data[31:23], 8'd0};
                             ins_dx        <= 15'd0;
                             ins_dy        <= 15'd0;
-                            emit_return   <= S_INS;
-                            state         <= S_EMIT;
+                            ins_inside    <= 1'b1;
+                            emit_return   <= S_INS_A;
+                            state         <= S_EMIT_PREP;
                         end else begin
                             state <= S_GAP;
                         end
@@ -881,21 +881,10 @@ module track_manager #(
                         state <= S_GAP;
                     end
                     EV_CAM_LOST: begin
-                        if (!kill_active[ev_cam])
-                            kill_from[ev_cam] <= disp_frame[ev_cam];
-                        kill_active[ev_cam]  <= started;
-                        rejoin_known[ev_cam] <= 1'b0;
-                        state <= S_GAP;
-                    end
-                    EV_CAM_REJOIN: begin
-                        if (kill_active[ev_cam]) begin
-                            if (serial_gt(disp_frame[ev_cam], ev_frame)) begin
-                                kill_active[ev_cam] <= 1'b0;
-                            end else begin
-                                rejoin_known[ev_cam] <= 1'b1;
-                                rejoin_frame[ev_cam] <= ev_frame;
-                            end
-                        end
+                        // the frame after the named one carries no track on
+                        cut_valid[ev_cam] <= started;
+                        cut_frame[ev_cam] <= ev_frame + 16'd1;
+                        cut_age[ev_cam]   <= 2'd0;
                         state <= S_GAP;
                     end
                     default: state <= S_GAP;
@@ -903,38 +892,41 @@ module track_manager #(
                 end else if (disp_any) begin
                     cam     <= disp_pick;
                     rr_disp <= disp_pick + 2'd1;
-                    state   <= S_DSP_SCAN;
+                    state   <= S_DSP_A;
                 end
             end
 
-            // A result counts as finished only here, after its prediction
-            // has been written, so no mask can go out without it.
-            S_GAP: begin
-                r_finish <= 1'b0;
-                if (r_finish && pend_count != 5'd0)
-                    pending[pend_index] <= pend_count - 5'd1;
-                state <= S_IDLE;
-            end
+            S_GAP: state <= S_IDLE;
 
             // ----------------------------------------------------------------
             // Trigger: history, restart when the numbering jumps, headers
             // ----------------------------------------------------------------
             S_TRIG: begin
                 tr_have <= 1'b0;
-                hist_number[tr_number[1:0]]    <= tr_number;
-                hist_time[tr_number[1:0]]      <= tr_time;
-                hist_min_trace[tr_number[1:0]] <= tr_min_trace;
-                hist_cap[tr_number[1:0]]       <= tr_cap;
-                hist_epsilon[tr_number[1:0]]   <= tr_epsilon;
+                hist_number[tr_number[1:0]]     <= tr_number;
+                hist_time[tr_number[1:0]]       <= tr_time;
+                hist_min_trace[tr_number[1:0]]  <= tr_min_trace;
+                hist_cap[tr_number[1:0]]        <= tr_cap;
+                hist_epsilon[tr_number[1:0]]    <= tr_epsilon;
+                hist_lost_now[tr_number[1:0]]   <= tr_lost_now;
+                hist_cut_before[tr_number[1:0]] <= {tr_event_flags[24], tr_event_flags[16],
+                                                    tr_event_flags[8], tr_event_flags[0]};
+                for (c = 0; c < 4; c = c + 1)
+                    if (cut_valid[c]) begin
+                        cut_age[c] <= cut_age[c] + 2'd1;
+                        if (cut_age[c] == 2'd3)
+                            cut_valid[c] <= 1'b0;
+                    end
                 if (!started || tr_number != trig_number + 32'd1) begin
                     // Frame tr_number - 1 is treated as empty, finished and
                     // reported, so both frames' masks go out empty at once.
                     started     <= 1'b1;
                     start_frame <= tr_number[15:0];
-                    kill_active <= 4'd0;
+                    cut_valid   <= 4'd0;
                     mask_cool   <= 4'hf;
                     defer_rptr  <= defer_wptr;
                     defer_head_valid <= 1'b0;
+                    head_ready  <= 1'b0;
                     for (c = 0; c < 4; c = c + 1) begin
                         disp_frame[c] <= tr_number[15:0] - 16'd1;
                         disp_ptr[c]   <= 8'd0;
@@ -943,10 +935,10 @@ module track_manager #(
                         det_frame[c]  <= tr_number[15:0];
                         det_row[c]    <= 4'd0;
                     end
-                    for (c = 0; c < 8; c = c + 1)
-                        occ_live[c] <= 12'd0;
-                    for (c = 0; c < 128; c = c + 1)
-                        pending[c] <= 5'd0;
+                    for (c = 0; c < 8; c = c + 1) begin
+                        row_live[c] <= 12'd0;
+                        busy[c]     <= 12'd0;
+                    end
                 end
                 hdr_cam <= 2'd0;
                 state   <= S_HDR;
@@ -955,14 +947,19 @@ module track_manager #(
             S_HDR: begin
                 cam         <= hdr_cam;
                 e_kind      <= ITEM_HEADER;
+                e_frame32   <= tr_number;
+                e_time      <= tr_time;
+                pk_valid    <= 1'b1;
                 emit_return <= S_HDR_NEXT;
                 state       <= S_EMIT;
             end
 
             S_HDR_NEXT: begin
                 if (hdr_cam == 2'd3) begin
-                    trig_number <= tr_number;
-                    state       <= S_GAP;
+                    trig_number    <= tr_number;
+                    trig_high_less <= tr_number[31:16] - 16'd1;
+                    trig_next      <= tr_number[15:0] + 16'd1;
+                    state          <= S_GAP;
                 end else begin
                     hdr_cam <= hdr_cam + 2'd1;
                     state   <= S_HDR;
@@ -970,110 +967,132 @@ module track_manager #(
             end
 
             // ----------------------------------------------------------------
-            // Result: slot lookup, record, prediction
+            // Result: table entry and in-flight bit, record, prediction
             // ----------------------------------------------------------------
-            S_RES_LOOK: begin
-                r_hit  <= hit_any;
-                r_slot <= hit_slot;
-                state  <= S_RES_READ;
+            S_RES_A: begin
+                row_addr    <= {cam, r_frame[0], r_cell[7:4]};
+                table_raddr <= table_address(cam, r_frame[0], r_cell);
+                state       <= S_RES_W;
             end
 
-            S_RES_READ: begin
-                {l_px, l_py, l_id, l_age} <= slot_data[{cam, r_slot}];
-                if (r_hit) begin
-                    slot_valid[{cam, r_slot}] <= 1'b0;
-                    r_finish <= r_frame == disp_frame[cam] || r_frame == disp_frame[cam] - 16'd1;
-                end
-                pend_index <= {cam, r_frame[0], r_cell[7:4]};
-                state <= S_RES_PRED;
+            S_RES_W: state <= S_RES_B;
+
+            S_RES_B: begin
+                row_occ    <= row_read[15:0];
+                row_flight <= row_read[31:16];
+                state      <= S_RES_C;
+            end
+
+            S_RES_C: begin
+                r_hit       <= row_flight[r_cell[3:0]];
+                fin_pending <= row_flight[r_cell[3:0]];
+                state       <= S_RES_PRED;
             end
 
             S_RES_PRED: begin
-                pend_count <= pending[pend_index];
-                q_x   <= p_x + c_x;
-                q_y   <= p_y + c_y;
-                q_dx  <= c_x[14:0];
-                q_dy  <= c_y[14:0];
-                state <= S_RES_CELL;
+                c_x_q <= c_x;
+                c_y_q <= c_y;
+                state <= S_RES_SUM;
+            end
+
+            S_RES_SUM: begin
+                q_ix  <= q_sum_x[20:8];
+                q_iy  <= q_sum_y[20:8];
+                q_dx  <= c_x_q[14:0];
+                q_dy  <= c_y_q[14:0];
+                state <= S_RES_DIV;
+            end
+
+            S_RES_DIV: begin
+                q_col_q <= q_col;
+                q_row_q <= q_row;
+                state   <= S_RES_CELL;
             end
 
             S_RES_CELL: begin
                 q_inside     <= q_in_x && q_in_y;
-                q_cell       <= {q_row, q_col};
+                q_cell       <= {q_row_q, q_col_q};
                 e_kind       <= ITEM_RECORD;
                 e_frame      <= r_frame;
                 e_status     <= r_status;
                 e_cell       <= r_cell;
-                e_id         <= r_hit ? l_id : 16'd0;
-                e_age        <= r_hit ? l_age : 8'd0;
+                e_id         <= r_hit ? t_id : 16'd0;
+                e_age        <= r_hit ? t_age : 8'd0;
                 e_iterations <= r_iterations;
                 e_x          <= {r_x[19], r_x};
                 e_y          <= {r_y[19], r_y};
                 e_residual   <= r_residual;
                 emit_return  <= S_RES_NEXT;
-                state        <= S_EMIT;
+                state        <= S_EMIT_PREP;
             end
 
             S_RES_NEXT: begin
-                if (r_hit && (r_status == ST_CONVERGED || r_status == ST_CAP)) begin
-                    if (!q_inside) begin
-                        defer_entry <= {cam, r_frame + 16'd1, 8'hff, ST_OUT, l_id, next_age, q_x, q_y};
-                        state       <= S_DEFER;
-                    end else begin
-                        ins_frame     <= r_frame + 16'd1;
-                        ins_cell      <= q_cell;
-                        ins_id        <= l_id;
-                        ins_age       <= next_age;
-                        ins_prev_cell <= r_cell;
-                        ins_px        <= r_x;
-                        ins_py        <= r_y;
-                        ins_dx        <= q_dx;
-                        ins_dy        <= q_dy;
-                        state         <= S_INS;
-                    end
-                end else begin
-                    state <= S_GAP;
-                end
+                ins_frame     <= r_frame + 16'd1;
+                ins_cell      <= q_cell;
+                ins_id        <= t_id;
+                ins_age       <= next_age;
+                ins_prev_cell <= r_cell;
+                ins_px        <= r_x;
+                ins_py        <= r_y;
+                ins_dx        <= q_dx;
+                ins_dy        <= q_dy;
+                ins_inside    <= q_inside;
+                if (r_hit && (r_status == ST_CONVERGED || r_status == ST_CAP))
+                    state <= S_INS_A;
+                else
+                    state <= S_DONE;
             end
 
             // ----------------------------------------------------------------
             // Insertion into the table of ins_frame, with merge
             // ----------------------------------------------------------------
-            S_INS: begin
-                table_raddr <= table_address(cam, ins_frame[0], ins_cell);
-                if (!ins_window) begin
-                    state <= S_GAP;
-                end else if (killed(cam, ins_frame) || ins_late) begin
-                    defer_entry <= {cam, ins_frame, ins_cell,
-                                    killed(cam, ins_frame) ? ST_CAM_LOST : ST_MERGED,
-                                    ins_id, ins_age,
-                                    {ins_px[19], ins_px} + {{6{ins_dx[14]}}, ins_dx},
-                                    {ins_py[19], ins_py} + {{6{ins_dy[14]}}, ins_dy}};
-                    state <= S_DEFER;
-                end else if (!ins_occupied) begin
-                    table_we    <= 1'b1;
-                    table_waddr <= table_address(cam, ins_frame[0], ins_cell);
-                    table_wdata <= {ins_id, ins_age, ins_prev_cell, ins_px, ins_py, ins_dx, ins_dy};
-                    occ_live[{cam, ins_frame[0]}][ins_cell[7:4]] <= 1'b1;
-                    state <= S_GAP;
+            S_INS_A: begin
+                row_addr     <= {cam, ins_frame[0], ins_cell[7:4]};
+                table_raddr  <= table_address(cam, ins_frame[0], ins_cell);
+                c_disp_frame <= disp_frame[cam];
+                c_disp_ptr   <= disp_ptr[cam];
+                if (!ins_inside) begin
+                    defer_entry <= {cam, ins_frame, 8'hff, ST_OUT, ins_id, ins_age, ins_qx, ins_qy};
+                    state       <= S_DEFER;
                 end else begin
-                    state <= S_INS_WAIT;
+                    state <= S_INS_W;
                 end
             end
 
-            S_INS_WAIT: state <= S_INS_CMP;
+            S_INS_W: state <= S_INS_B;
 
-            S_INS_CMP: begin
+            S_INS_B: begin
+                row_occ    <= row_read[15:0];
+                row_flight <= row_read[31:16];
+                ins_window <= (ins_frame - c_disp_frame) <= 16'd2;
+                ins_late   <= (ins_frame == c_disp_frame) && (ins_cell < c_disp_ptr);
+                state      <= S_INS_C;
+            end
+
+            S_INS_C: begin
+                table_waddr <= table_raddr;
+                if (!ins_window) begin
+                    state <= S_DONE;
+                end else if (ins_late) begin
+                    defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, ins_id, ins_age, ins_qx, ins_qy};
+                    state       <= S_DEFER;
+                end else if (!row_occ[ins_cell[3:0]]) begin
+                    table_we <= 1'b1;
+                    state    <= S_DONE;
+                end else begin
+                    state <= S_INS_D;
+                end
+            end
+
+            S_INS_D: state <= S_INS_E;
+
+            S_INS_E: begin
                 // older track kept, lower previous cell on equal age
                 if (ins_age > t_age || (ins_age == t_age && ins_prev_cell < t_prev_cell)) begin
                     table_we    <= 1'b1;
-                    table_waddr <= table_address(cam, ins_frame[0], ins_cell);
-                    table_wdata <= {ins_id, ins_age, ins_prev_cell, ins_px, ins_py, ins_dx, ins_dy};
                     defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, t_id, t_age, t_qx, t_qy};
                 end else begin
-                    defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, ins_id, ins_age,
-                                    {ins_px[19], ins_px} + {{6{ins_dx[14]}}, ins_dx},
-                                    {ins_py[19], ins_py} + {{6{ins_dy[14]}}, ins_dy}};
+                    defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, ins_id, ins_age, ins_qx, ins_qy};
                 end
                 state <= S_DEFER;
             end
@@ -1082,11 +1101,11 @@ module track_manager #(
             // Record of a later frame held back, counted as a drop when full
             // ----------------------------------------------------------------
             S_DEFER: begin
-                if (started && serial_ge(trig_number[15:0], defer_entry[93:78])) begin
+                if (defer_direct) begin
                     // header already out, no need to wait
                     e_kind       <= ITEM_RECORD;
-                    e_frame      <= defer_entry[93:78];
-                    e_status     <= defer_entry[69:66];
+                    e_frame      <= defer_frame;
+                    e_status     <= defer_cut ? ST_CAM_LOST : defer_entry[69:66];
                     e_cell       <= defer_entry[77:70];
                     e_id         <= defer_entry[65:50];
                     e_age        <= defer_entry[49:42];
@@ -1094,126 +1113,159 @@ module track_manager #(
                     e_x          <= defer_entry[41:21];
                     e_y          <= defer_entry[20:0];
                     e_residual   <= 16'd0;
-                    emit_return  <= S_GAP;
-                    state        <= S_EMIT;
+                    emit_return  <= S_DONE;
+                    state        <= S_EMIT_PREP;
                 end else if (!defer_full) begin
-                    defer_wptr  <= defer_wptr + 1'b1;
-                    state       <= S_GAP;
+                    defer_wptr <= defer_wptr + 1'b1;
+                    state      <= S_DONE;
                 end else begin
                     e_kind      <= ITEM_DROP;
-                    emit_return <= S_GAP;
-                    state       <= S_EMIT;
+                    emit_return <= S_DONE;
+                    state       <= S_EMIT_PREP;
                 end
             end
 
-            S_EMIT: begin
-                if (!pk_valid)
-                    state <= emit_return;
+            S_EMIT_PREP: begin
+                e_frame32 <= {(e_frame > trig_number[15:0]) ? trig_high_less : trig_number[31:16],
+                              e_frame};
+                e_time    <= (hist_number[e_frame[1:0]][15:0] == e_frame) ?
+                             hist_time[e_frame[1:0]] : 32'd0;
+                pk_valid  <= 1'b1;
+                state     <= S_EMIT;
             end
+
+            S_EMIT: begin
+                if (pk_ready) begin
+                    pk_valid <= 1'b0;
+                    state    <= emit_return;
+                end
+            end
+
+            // A result counts as finished only once its in-flight bit is
+            // cleared, after its prediction has been written, so no mask can
+            // go out without it.
+            S_DONE: state <= fin_pending ? S_FIN_A : S_GAP;
+
+            S_FIN_A: begin
+                fin_pending <= 1'b0;
+                row_addr    <= {cam, r_frame[0], r_cell[7:4]};
+                state       <= S_FIN_W;
+            end
+
+            S_FIN_W: state <= S_FIN_B;
+
+            S_FIN_B: begin
+                row_occ    <= row_read[15:0];
+                row_flight <= row_read[31:16];
+                state      <= S_FIN_C;
+            end
+
+            S_FIN_C: state <= S_GAP;
 
             // ----------------------------------------------------------------
             // Dispatch: next occupied cell of the current row, or next row
             // ----------------------------------------------------------------
-            S_DSP_SCAN: begin
-                if (cur_row_rest == 16'd0) begin
-                    if (cur_disp_ptr[7:4] == 4'd11) begin
+            S_DSP_A: begin
+                d_frame <= disp_frame[cam];
+                d_ptr   <= disp_ptr[cam];
+                state   <= S_DSP_B;
+            end
+
+            // Tracks of a frame lost at its trigger, and of the frame after a
+            // frame cut by a loss, end camera-lost at their prediction.
+            S_DSP_B: begin
+                row_addr <= {cam, d_frame[0], d_ptr[7:4]};
+                d_kill   <= hist_lost_now[d_frame[1:0]][cam] ||
+                            (cut_valid[cam] && cut_frame[cam] == d_frame &&
+                             hist_cut_before[d_frame[1:0]][cam]);
+                state    <= S_DSP_W;
+            end
+
+            S_DSP_W: state <= S_DSP_C;
+
+            S_DSP_C: begin
+                row_occ    <= row_read[15:0];
+                row_flight <= row_read[31:16];
+                state      <= S_DSP_D;
+            end
+
+            S_DSP_D: begin
+                d_found <= (row_occ & (16'hffff << d_ptr[3:0])) != 16'd0;
+                d_cell  <= {d_ptr[7:4], first_set16(row_occ & (16'hffff << d_ptr[3:0]))};
+                state   <= S_DSP_E;
+            end
+
+            S_DSP_E: begin
+                if (!d_found) begin
+                    if (d_ptr[7:4] == 4'd11) begin
                         disp_ptr[cam]   <= 8'd0;
-                        disp_frame[cam] <= cur_disp_frame + 16'd1;
-                        if (kill_active[cam] && rejoin_known[cam] &&
-                            cur_disp_frame == rejoin_frame[cam])
-                            kill_active[cam] <= 1'b0;
+                        disp_frame[cam] <= d_frame + 16'd1;
                     end else begin
-                        disp_ptr[cam] <= {cur_disp_ptr[7:4] + 4'd1, 4'd0};
+                        disp_ptr[cam] <= {d_ptr[7:4] + 4'd1, 4'd0};
                     end
                     state <= S_GAP;
-                end else if (!killed(cam, cur_disp_frame) &&
-                             (trk_valid_r[cam] || &slot_valid[cam * SLOTS +: SLOTS])) begin
-                    // engine busy, try again later
-                    state <= S_GAP;
                 end else begin
-                    d_cell      <= cur_next_cell;
-                    d_slot      <= free_slot;
-                    pend_index  <= {cam, cur_disp_frame[0], cur_next_cell[7:4]};
-                    table_raddr <= table_address(cam, cur_disp_frame[0], cur_next_cell);
-                    state       <= S_DSP_WAIT;
+                    table_raddr <= table_address(cam, d_frame[0], d_cell);
+                    if (d_cell == 8'd191) begin
+                        disp_ptr[cam]   <= 8'd0;
+                        disp_frame[cam] <= d_frame + 16'd1;
+                    end else begin
+                        disp_ptr[cam] <= d_cell + 8'd1;
+                    end
+                    state <= S_DSP_F;
                 end
             end
 
-            S_DSP_WAIT: begin
-                pend_count <= pending[pend_index];
-                state      <= S_DSP_FILL;
-            end
+            S_DSP_F: state <= S_DSP_G;
 
-            S_DSP_FILL: begin
-                if (d_cell == 8'd191) begin
-                    disp_ptr[cam]   <= 8'd0;
-                    disp_frame[cam] <= cur_disp_frame + 16'd1;
-                    if (kill_active[cam] && rejoin_known[cam] &&
-                        cur_disp_frame == rejoin_frame[cam])
-                        kill_active[cam] <= 1'b0;
-                end else begin
-                    disp_ptr[cam] <= d_cell + 8'd1;
-                end
-                if (killed(cam, cur_disp_frame)) begin
-                    e_kind       <= ITEM_RECORD;
-                    e_frame      <= cur_disp_frame;
-                    e_status     <= ST_CAM_LOST;
-                    e_cell       <= d_cell;
-                    e_id         <= t_id;
-                    e_age        <= t_age;
-                    e_iterations <= 4'd0;
-                    e_x          <= t_qx;
-                    e_y          <= t_qy;
-                    e_residual   <= 16'd0;
-                    emit_return  <= S_GAP;
-                    state        <= S_EMIT;
+            S_DSP_G: state <= S_DSP_H;
+
+            S_DSP_H: begin
+                if (d_kill) begin
+                    defer_entry <= {cam, d_frame, d_cell, ST_CAM_LOST, t_id, t_age, t_qx, t_qy};
+                    state       <= S_DEFER;
                 end else begin
                     trk_valid_r[cam]     <= 1'b1;
-                    trk_frame_r[cam]     <= cur_disp_frame;
+                    trk_frame_r[cam]     <= d_frame;
                     trk_cell_r[cam]      <= d_cell;
                     trk_prev_x_r[cam]    <= t_px;
                     trk_prev_y_r[cam]    <= t_py;
                     trk_pred_x_r[cam]    <= t_qx[19:0];
                     trk_pred_y_r[cam]    <= t_qy[19:0];
-                    trk_cap_r[cam]       <= hist_cap[cur_disp_frame[1:0]];
-                    trk_epsilon_r[cam]   <= hist_epsilon[cur_disp_frame[1:0]];
-                    trk_min_trace_r[cam] <= hist_min_trace[cur_disp_frame[1:0]];
-                    slot_valid[{cam, d_slot}] <= 1'b1;
-                    slot_frame[{cam, d_slot}] <= cur_disp_frame;
-                    slot_cell[{cam, d_slot}]  <= d_cell;
-                    pending[pend_index] <= pend_count + 5'd1;
+                    trk_cap_r[cam]       <= hist_cap[d_frame[1:0]];
+                    trk_epsilon_r[cam]   <= hist_epsilon[d_frame[1:0]];
+                    trk_min_trace_r[cam] <= hist_min_trace[d_frame[1:0]];
                     state <= S_GAP;
                 end
+            end
+
+            // ----------------------------------------------------------------
+            // Mask offer of the next final grid row
+            // ----------------------------------------------------------------
+            S_MSK_A: begin
+                row_addr <= {cam, mask_frame[cam][0], mask_row[cam]};
+                m_cut    <= cut_valid[cam] && (cut_frame[cam] == mask_frame[cam]);
+                state    <= S_MSK_W;
+            end
+
+            S_MSK_W: state <= S_MSK_B;
+
+            S_MSK_B: begin
+                row_occ <= row_read[15:0];
+                state   <= S_MSK_C;
+            end
+
+            S_MSK_C: begin
+                mx_valid_r[cam] <= 1'b1;
+                mx_frame_r[cam] <= mask_frame[cam];
+                mx_row_r[cam]   <= mask_row[cam];
+                mx_bits_r[cam]  <= m_cut ? 16'd0 : row_occ;
+                state           <= S_GAP;
             end
 
             default: state <= S_IDLE;
             endcase
         end
-    end
-
-    always @(*) begin
-        occ_we    = 1'b0;
-        occ_wdata = occ_row;
-        if (state == S_INS && ins_window && !killed(cam, ins_frame) && !ins_late && !ins_occupied) begin
-            occ_we    = 1'b1;
-            occ_wdata = occ_row | (16'd1 << ins_cell[3:0]);
-        end else if (state == S_DSP_FILL) begin
-            occ_we    = 1'b1;
-            occ_wdata = occ_row & ~(16'd1 << d_cell[3:0]);
-        end
-    end
-
-    always @(posedge clk_core) begin
-        if (occ_we) begin
-            occ_ram[occ_addr]      <= occ_wdata;
-            occ_mask_ram[occ_addr] <= occ_wdata;
-        end
-    end
-
-    // in-flight data, written at dispatch
-    always @(posedge clk_core) begin
-        if (state == S_DSP_FILL && !killed(cam, cur_disp_frame))
-            slot_data[{cam, d_slot}] <= {t_px, t_py, t_id, t_age};
     end
 
     // ------------------------------------------------------------------------
