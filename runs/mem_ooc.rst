@@ -179,3 +179,188 @@ smoke runs was 41 entries, with words entering at 0.5 per core cycle.
 - The smoke SDRAM model is behavioural with fixed delays (phase 5.5 ns, tAC
   5.4 ns, tOH 2.5 ns, no board flight time).
 - No reset of the core domain in mid-traffic was simulated.
+
+8. Timing and Area Closure
+==========================
+
+The channel was reworked to meet 167 MHz out of context and to cut its LUT
+count, with the same flow as in section 1 and three placement seeds side by
+side. The figures before and after are given in the following table. The
+"before" column is the design of sections 2 and 3.
+
+=============================  ===========================  ===========================
+Figure                         Before                       After
+=============================  ===========================  ===========================
+TRELLIS_COMB                   3,341                        1,752, with 36 of LUT RAM
+TRELLIS_FF                     1,686                        1,335
+TRELLIS_RAMW                   0                            6
+DP16KD                         2                            2
+Fmax, seed 1                   145.3 MHz                    173.5 MHz
+Fmax, seed 2                   148.9 MHz                    173.4 MHz
+Fmax, seed 3                   149.3 MHz                    173.0 MHz
+Fmax, default seed             141.9 MHz                    172.2 MHz
+=============================  ===========================  ===========================
+
+Every seed now meets 167 MHz, with 3.6% margin on the worst one. The LUT count
+is 48% lower but still 40% above the share of about 1,250 per channel.
+
+::
+
+   Info: Max frequency for clock 'clk': 173.49 MHz (PASS at 167.00 MHz)
+   Info: Max frequency for clock 'clk': 173.40 MHz (PASS at 167.00 MHz)
+   Info: Max frequency for clock 'clk': 172.95 MHz (PASS at 167.00 MHz)
+   Info:         TRELLIS_COMB:    1752/  83640     2%
+
+8.1 Shared read check
+---------------------
+
+The eight per-port checks are replaced by one check unit that the ports use
+in turn, one port a cycle. A free-running turn counter selects the port.
+The unit has four stages: the port fields, a sample of the registered buffer
+state, the comparisons, and the outcome written to the port. A port keeps a
+read or error outcome until the slot it reads changes (row write grant, frame
+start or close). A change between the sample and the write voids the outcome,
+and so does any change while it is held. The port is then checked again at
+its next turn. The grant uses the held outcome only, and a read is never
+granted in a cycle with a write grant. A read therefore sees the state as it
+is at its grant, which is the order that the write-first bypass of the
+specification gives. This rule replaces the two-cycle discard of step 5 in
+section 3.
+
+A request is now checked 4 to 11 cycles after it is taken (2 cycles before),
+and a voided outcome waits up to 11 cycles for its new check. The slot change
+is applied to each port outcome as the last LUT, formed from the chosen write
+and the access-free term, so the write grant stays off the deep logic.
+
+8.2 Buffer state
+----------------
+
+The row counts moved into two 16 x 9 LUT memories, one per frame
+generation, addressed by slot and level. A frame start turns its slot to the
+other memory, and the counts of the frame before stay in place as the old
+counts. A flag per slot and level marks a level with no row committed yet, so
+a start clears three flags instead of 27 count bits. The old-frame match of a
+start (held frame equal to the new frame minus two) uses a precomputed
+frame-minus-two register, and its result only sets a flag, so it no longer
+feeds the count registers.
+
+8.3 Controller decision
+-----------------------
+
+The priority of refresh, ACTIVE of the current access, ACTIVE of the next
+access and column command is written without the terms that exclude each
+other. A column needs the current row open, which rules out its ACTIVE and a
+refresh, and a refresh needs a refresh owed and no open row, which rules out
+both ACTIVE candidates. Only the two ACTIVE candidates, and the next ACTIVE
+against the column, are left to resolve. The at-zero flags of the bank, tRRD
+and turnaround timers are formed from the decision directly instead of from
+the next counter values. A column step and the load of the next access share
+one enable, with the loaded values chosen by registers alone. The init_done
+register replaces the phase compare. Replayed against the previous controller
+in the directed run and in 30,000 cycles of the saturated run, the command,
+address, bank, DQM and write data pins and all lane port signals were
+identical in every cycle.
+
+8.4 Other paths
+---------------
+
+Yosys had placed collision logic around the staging EBR because a read and a
+write of one address in one cycle would have been undefined. A slot is never
+filled while it drains, so this cannot occur, and the memory is marked
+no_rw_check. The path from the EBR output to the write-data register became
+one LUT. The length, last word, count and line of a staged row are derived
+from its level and row number instead of being kept per slot. The SDRAM row of
+a read is formed after the pick multiplexer instead of being kept per port.
+The pick is also kept one-hot.
+
+8.5 Closure steps
+-----------------
+
+Each step below was placed with seeds 1, 2 and 3.
+
+=====  ====================================================  ======  =========================
+Step   Change                                                LUTs    Fmax, seeds 1 / 2 / 3
+=====  ====================================================  ======  =========================
+9      shared check unit, held outcomes                      2,221   151.1 / 155.6 / 152.0
+10     controller decision, last-word flag of staged rows    2,210   156.2 / 158.4 / 159.2
+11     no_rw_check on staging EBR, one-hot pick, run flag    2,152   158.4 / 157.1 / 166.7
+12     slot change applied to held outcomes, frame minus 2   2,187   170.9 / 162.4 / 173.2
+13     old counts kept whole, old_valid flag                 2,066   168.8 / 175.7 / 174.3
+14     row counts in LUT memories per generation             1,888   176.3 / 179.5 / 179.0
+15     staged row geometry and read line derived             1,767   177.7 / 175.6 / 160.8
+16     slot change term formed last at each port             1,752   173.5 / 173.4 / 173.0
+=====  ====================================================  ======  =========================
+
+A launch order that skips ports which already hold an outcome was tried after
+step 16. It gained about 1% of read bandwidth in the saturated cases and
+nothing at the cap rate, for 98 more LUTs, and was not kept.
+
+The critical paths left are the grants (access free through the write or
+read grant into the port registers, six LUT levels) and the pick (candidates
+to the one-hot pick through a carry chain), with about 4.3 ns of the 5.8 ns in
+routing.
+
+8.6 Bandwidth and latency
+-------------------------
+
+The smoke cases of section 5 give the following figures before and after.
+
+===================================  ==========  ==========  ==========  ==========
+Case                                 Reads MB/s  Bus busy    Worst read  Worst track
+                                                             latency     (cycles)
+===================================  ==========  ==========  ==========  ==========
+Cap rate, before                     205.4       55.6%       753         5,219
+Cap rate, after                      205.3       55.6%       746         5,414
+Lanes saturated with writes, before  347.8       84.1%       775         5,537
+Lanes saturated with writes, after   341.0       82.8%       715         5,453
+Reads alone, before                  406.1       81.2%       668         4,972
+Reads alone, after                   405.8       81.2%       218         4,405
+===================================  ==========  ==========  ==========  ==========
+
+Pyramid writes stay at 72.8 MB/s and the FIFO peaks at 41 entries in the
+cases with writes. At the cap rate every track finished within 5,414 of its 8,300 cycles,
+so the added check latency is within the margin. Saturated reads lost 2% of
+their rate, which is of no consequence for the 125 MB/s patch load. The worst
+request latency still comes from requests behind the row writes of both
+cameras.
+
+8.7 Smoke cases
+---------------
+
+All nine cases ran as expected. Two were added. Case overwrite reads
+templates of frame 0 at the write front of frame 2, which overwrites them in
+the same buffer, while the camera 1 ports keep the access register busy. Every
+read must return frame 0 data or template-lost. The negative case bad_void
+forces the slot change term of the ports to zero and must fail. Without it, a
+read that has passed its check and waits behind the overwriting row write is
+granted and returns a frame 2 word. The existing directed race did not catch
+either a missing void or a missing sample-to-write void, because its reads
+rarely wait across a row write. Case overwrite catches both, and the design
+before this rework passes it.
+
+8.8 Protocol model
+------------------
+
+The pipeline model (protocol model document) still describes the check and
+issue as one step per cycle with the same-cycle bypass. The runs pipeline and
+pipeline_no_bypass were made again and gave the expected results (20,427
+states, pass, and the counterexample in 2,655 states). The held outcome of the
+RTL is used only when its slot has not changed since the sample and never in
+a cycle with a write grant. It therefore equals the check that the model
+makes in the grant cycle. This refinement is argued, not model-checked.
+
+8.9 Not run or not met
+----------------------
+
+- LUTs: 1,752 against a share of about 1,250. The largest parts left are the
+  two eight-way port multiplexers (check launch and read access), about 280
+  LUTs together, and the controller, about 390 LUTs. Taking one request per
+  cycle into a LUT memory would remove both multiplexers, but rq_ready could
+  then be held for up to seven cycles.
+- Only the wrapper without sdram_io was placed, as before. The whole
+  mem_channel was synthesized, not placed.
+- The smoke cases ran under Icarus only. No Verilator run and no hold
+  analysis were made.
+- On the SDRAM pins, only the command timing of reads depends on this rework,
+  through the changed grant order. No check compares the command stream with
+  that of the earlier arbiter.

@@ -79,9 +79,11 @@ module mem_arbiter #(
     wire [63:0]  held_frame_q;
     wire [3:0]   closed_q;
     wire [3:0]   lost_q;
-    wire [107:0] rows_q;
-    wire [107:0] old_rows_q;
+    wire [3:0]   generation_q;
+    wire [11:0]  empty_q;
+    wire [11:0]  old_empty_q;
     wire [3:0]   old_lost_q;
+    wire [3:0]   old_valid_q;
 
     reg  [1:0]   cur_open;
     reg  [31:0]  cur_frame;
@@ -104,11 +106,8 @@ module mem_arbiter #(
     reg  [3:0]   slot_full;
     reg  [3:0]   slot_granted;
     reg  [1:0]   slot_level  [0:3];
-    reg  [1:0]   slot_bank   [0:3];
+    reg  [8:0]   slot_row    [0:3];
     reg  [3:0]   slot_buffer;
-    reg  [7:0]   slot_length [0:3];
-    reg  [8:0]   slot_count  [0:3];
-    reg  [9:0]   slot_line   [0:3];
     reg  [1:0]   drain_slot;
 
     wire [3:0]   slot_busy = slot_full | slot_granted;
@@ -141,6 +140,7 @@ module mem_arbiter #(
     reg  [1:0]   apply_start;
     reg  [1:0]   apply_close;
     reg  [15:0]  apply_frame [0:1];
+    reg  [15:0]  apply_before [0:1];
     reg  [7:0]   apply_flags [0:1];
     reg  [1:0]   apply_lost;
     wire [1:0]   marker_pending = apply_start | apply_close;
@@ -209,11 +209,8 @@ module mem_arbiter #(
     reg          write_ready;
     reg  [1:0]   write_index;
     reg  [1:0]   write_level;
-    reg  [1:0]   write_bank;
+    reg  [8:0]   write_row;
     reg          write_buffer;
-    reg  [8:0]   commit_count;
-    reg  [7:0]   write_length;
-    reg  [9:0]   write_line;
 
     wire         access_free  = ~acc_valid | acc_ready;
     wire         write_go     = access_free & write_ready;
@@ -229,42 +226,66 @@ module mem_arbiter #(
 
     wire         camera_next = (want_next == 2'b10) | ((want_next == 2'b11) & turn_next);
     wire [1:0]   index_next  = {camera_next, drain_next[camera_next]};
-    wire [1:0]   level_next  = slot_level[index_next];
-    wire [1:0]   bank_next   = slot_bank[index_next];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ready  <= 1'b0;
             write_index  <= 2'd0;
             write_level  <= 2'd0;
-            write_bank   <= 2'd0;
+            write_row    <= 9'd0;
             write_buffer <= 1'b0;
-            commit_count <= 9'd0;
-            write_length <= 8'd0;
-            write_line   <= 10'd0;
         end else begin
             write_ready  <= (want_next != 2'b00) & ~write_go;
             write_index  <= index_next;
-            write_level  <= level_next;
-            write_bank   <= bank_next;
+            write_level  <= slot_level[index_next];
+            write_row    <= slot_row[index_next];
             write_buffer <= slot_buffer[index_next];
-            commit_count <= slot_count[index_next];
-            write_length <= slot_length[index_next];
-            write_line   <= slot_line[index_next];
         end
     end
+
+    // row geometry of the chosen write (specification, memory map)
+    reg  [7:0]   write_length;
+    reg  [9:0]   write_base;
+
+    always @(*) begin
+        case (write_level)
+            2'd0:    begin write_length = 8'd160; write_base = 10'd0;   end
+            2'd1:    begin write_length = 8'd80;  write_base = 10'd128; end
+            default: begin write_length = 8'd40;  write_base = 10'd192; end
+        endcase
+    end
+
+    wire [1:0]   write_bank   = write_row[1:0];
+    wire [8:0]   commit_count = write_row + 9'd1;
+    wire [9:0]   write_line   = write_base + {3'd0, write_row[8:2]};
 
     // ------------------------------------------------------------------------
     // Buffer state updates
     // ------------------------------------------------------------------------
 
-    // The read checks use the registered state and their results are used
-    // one cycle later. A slot whose state changes in the cycle of a check
-    // (row write grant, frame start or close) is marked, and the results of
-    // its ports are discarded for that cycle and computed again. A read is
-    // therefore never issued on a state older than the last write granted
-    // before it, which is the order of the write-first bypass.
+    // slot_event marks a change of a slot (row write grant, frame start or
+    // close) in the cycle it is made, changed the same one cycle later. The
+    // shared read check uses both to void outcomes taken from an older state.
     reg  [3:0] changed;
+    wire [3:0] slot_event;
+    wire [3:0] slot_marker;
+
+    // Row counts, one LUT memory per generation at address {slot, level}.
+    // Rows of a level arrive in order, so the last row committed is the
+    // highest, and a commit writes the count of its slot's generation.
+    reg  [8:0]  count_memory_0 [0:15];
+    reg  [8:0]  count_memory_1 [0:15];
+
+    wire [1:0]  commit_slot       = {write_camera, write_buffer};
+    wire [3:0]  commit_address    = {commit_slot, write_level};
+    wire        commit_generation = generation_q[commit_slot];
+
+    always @(posedge clk) begin
+        if (write_go & ~commit_generation)
+            count_memory_0[commit_address] <= commit_count;
+        if (write_go & commit_generation)
+            count_memory_1[commit_address] <= commit_count;
+    end
 
     genvar gs, gl;
     generate
@@ -278,19 +299,26 @@ module mem_arbiter #(
             reg        closed;
             reg        lost;
             reg        old_lost;
+            reg        old_valid;
 
             // a row write handed to the command stream is started and
             // committed at once, because reads behind it see its data
             wire commit  = write_go & (write_camera == CAM_BIT) & (write_buffer == BUF_BIT);
             wire close   = apply_close[CAM] & (cur_frame[16*CAM] == BUF_BIT);
             wire start   = apply_start[CAM] & (apply_frame[CAM][0] == BUF_BIT);
-            wire inherit = held_valid & closed & (held_frame == apply_frame[CAM] - 16'd2);
+            wire inherit = held_valid & closed & (held_frame == apply_before[CAM]);
 
+            // The old counts and lost flag are kept whole at a start, and
+            // old_valid tells whether they belong to the frame two before.
+            // This keeps the frame compare off the count state.
+            assign slot_event[gs]            = commit | close | start;
+            assign slot_marker[gs]           = close | start;
             assign held_valid_q[gs]          = held_valid;
             assign held_frame_q[16*gs +: 16] = held_frame;
             assign closed_q[gs]              = closed;
             assign lost_q[gs]                = lost;
             assign old_lost_q[gs]            = old_lost;
+            assign old_valid_q[gs]           = old_valid;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -299,15 +327,17 @@ module mem_arbiter #(
                     closed      <= 1'b0;
                     lost        <= 1'b0;
                     old_lost    <= 1'b0;
+                    old_valid   <= 1'b0;
                     changed[gs] <= 1'b0;
                 end else begin
-                    changed[gs] <= commit | close | start;
+                    changed[gs] <= slot_event[gs];
                     if (start) begin
                         held_valid <= 1'b1;
                         held_frame <= apply_frame[CAM];
                         closed     <= 1'b0;
                         lost       <= 1'b0;
-                        old_lost   <= inherit & lost;
+                        old_lost   <= lost;
+                        old_valid  <= inherit;
                     end else if (close) begin
                         closed <= 1'b1;
                         lost   <= apply_lost[CAM];
@@ -315,24 +345,36 @@ module mem_arbiter #(
                 end
             end
 
+            // a start turns the slot to the other count memory, and the
+            // counts of the frame before stay in place as the old counts
+            reg generation;
+
+            assign generation_q[gs] = generation;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    generation <= 1'b0;
+                else if (start)
+                    generation <= ~generation;
+            end
+
+            // a level reads as zero rows until its first commit in the frame
             for (gl = 0; gl < 3; gl = gl + 1) begin : level
-                reg [8:0] count;
-                reg [8:0] old_count;
+                reg empty;
+                reg old_empty;
 
-                assign rows_q[9*(3*gs + gl) +: 9]     = count;
-                assign old_rows_q[9*(3*gs + gl) +: 9] = old_count;
+                assign empty_q[3*gs + gl]     = empty;
+                assign old_empty_q[3*gs + gl] = old_empty;
 
-                // rows of a level arrive in order, so the last row written
-                // is the highest
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
-                        count     <= 9'd0;
-                        old_count <= 9'd0;
+                        empty     <= 1'b1;
+                        old_empty <= 1'b1;
                     end else if (start) begin
-                        count     <= 9'd0;
-                        old_count <= inherit ? count : 9'd0;
+                        empty     <= 1'b1;
+                        old_empty <= empty;
                     end else if (commit & (write_level == gl))
-                        count <= commit_count;
+                        empty <= 1'b0;
                 end
             end
         end
@@ -346,19 +388,29 @@ module mem_arbiter #(
     reg  [8:0]  row_number [0:1];
     reg  [1:0]  row_level  [0:1];
     reg  [7:0]  row_length [0:1];
-    reg  [9:0]  row_base   [0:1];
 
     always @(*) begin
         for (c = 0; c < 2; c = c + 1) begin
             row_number[c] = head[c][8:0];
             row_level[c]  = head[c][10:9];
             case (row_level[c])
-                2'd0:    begin row_length[c] = 8'd160; row_base[c] = 10'd0;   row_ok[c] = (row_number[c] < 9'd480); end
-                2'd1:    begin row_length[c] = 8'd80;  row_base[c] = 10'd128; row_ok[c] = (row_number[c] < 9'd240); end
-                2'd2:    begin row_length[c] = 8'd40;  row_base[c] = 10'd192; row_ok[c] = (row_number[c] < 9'd120); end
-                default: begin row_length[c] = 8'd40;  row_base[c] = 10'd192; row_ok[c] = 1'b0; end
+                2'd0:    begin row_length[c] = 8'd160; row_ok[c] = (row_number[c] < 9'd480); end
+                2'd1:    begin row_length[c] = 8'd80;  row_ok[c] = (row_number[c] < 9'd240); end
+                2'd2:    begin row_length[c] = 8'd40;  row_ok[c] = (row_number[c] < 9'd120); end
+                default: begin row_length[c] = 8'd40;  row_ok[c] = 1'b0; end
             endcase
         end
+    end
+
+    // last word of the row being drained
+    reg  drain_last;
+
+    always @(*) begin
+        case (slot_level[wd_tag[1:0]])
+            2'd0:    drain_last = (wd_index == 8'd159);
+            2'd1:    drain_last = (wd_index == 8'd79);
+            default: drain_last = (wd_index == 8'd39);
+        endcase
     end
 
     integer k;
@@ -382,14 +434,12 @@ module mem_arbiter #(
                 fill_count[k]  <= 8'd0;
                 fill_length[k] <= 8'd0;
                 apply_frame[k] <= 16'd0;
+                apply_before[k] <= 16'd0;
                 apply_flags[k] <= 8'd0;
             end
             for (k = 0; k < 4; k = k + 1) begin
                 slot_level[k]  <= 2'd0;
-                slot_bank[k]   <= 2'd0;
-                slot_length[k] <= 8'd0;
-                slot_count[k]  <= 9'd0;
-                slot_line[k]   <= 10'd0;
+                slot_row[k]    <= 9'd0;
             end
             close_valid  <= 1'b0;
             close_camera <= 2'd0;
@@ -402,6 +452,7 @@ module mem_arbiter #(
             close_valid <= 1'b0;
             for (c = 0; c < 2; c = c + 1) begin
                 apply_frame[c] <= head[c][15:0];
+                apply_before[c] <= head[c][15:0] - 16'd2;
                 apply_flags[c] <= (head_tag[c] == TAG_CLOSE) ? head[c][31:24] : FLAG_SHORT;
                 apply_lost[c]  <= (head_tag[c] == TAG_CLOSE) & head[c][24];
                 if (apply_close[c]) begin
@@ -430,11 +481,8 @@ module mem_arbiter #(
                     fill_count[c]   <= 8'd0;
                     fill_length[c]  <= row_length[c];
                     slot_level[2*c + fill_slot[c]]  <= row_level[c];
-                    slot_bank[2*c + fill_slot[c]]   <= row_number[c][1:0];
+                    slot_row[2*c + fill_slot[c]]    <= row_number[c];
                     slot_buffer[2*c + fill_slot[c]] <= cur_frame[16*c];
-                    slot_length[2*c + fill_slot[c]] <= row_length[c];
-                    slot_count[2*c + fill_slot[c]]  <= row_number[c] + 9'd1;
-                    slot_line[2*c + fill_slot[c]]   <= row_base[c] + {3'd0, row_number[c][8:2]};
                 end
 
                 if (take_word[c]) begin
@@ -456,7 +504,7 @@ module mem_arbiter #(
                 drain_slot[write_camera]  <= ~drain_slot[write_camera];
                 write_turn                <= ~write_camera;
             end
-            if (wd_request & (wd_tag[3:2] == 2'b10) & (wd_index == slot_length[wd_tag[1:0]] - 8'd1))
+            if (wd_request & (wd_tag[3:2] == 2'b10) & drain_last)
                 slot_granted[wd_tag[1:0]] <= 1'b0;
         end
     end
@@ -498,16 +546,17 @@ module mem_arbiter #(
 
     reg  [1:0]  port_state  [0:7];
     reg  [7:0]  port_template;
-    reg  [15:0] port_target [0:7];
+    reg  [7:0]  port_buffer;
+    // toggles with every request taken, so that an outcome checked for the
+    // request before is dropped
+    reg  [7:0]  port_epoch;
+    reg  [15:0] port_frame  [0:7];
     reg  [1:0]  port_level  [0:7];
     reg  [8:0]  port_row    [0:7];
     reg  [7:0]  port_word   [0:7];
     reg  [2:0]  port_count  [0:7];
-    reg  [11:0] port_line   [0:7];
-    reg  [7:0]  port_checked;
-    reg  [7:0]  port_compared;
-    reg  [7:0]  port_read;
-    reg  [7:0]  port_error;
+    reg  [7:0]  port_ready;
+    reg  [7:0]  port_fail;
     reg  [1:0]  port_code   [0:7];
 
     reg  [7:0]  rs_valid_q;
@@ -520,90 +569,191 @@ module mem_arbiter #(
     assign rs_error = rs_error_q;
     assign rs_data  = {8{rs_data_q}};
 
+    // A change of the slot that each port reads, in this cycle. The write
+    // grant term is formed from the chosen write and access_free last, so
+    // that the grant decision stays one LUT away from the port outcomes.
+    wire [7:0]  port_event;
+
     genvar p;
     generate
-        for (p = 0; p < 8; p = p + 1) begin : port_ready
-            assign rq_ready[p] = (port_state[p] == PORT_IDLE);
+        for (p = 0; p < 8; p = p + 1) begin : port_wires
+            localparam [0:0] CAM_BIT = (p >= 4);
+
+            wire hit = write_ready & (write_camera == CAM_BIT) & (write_buffer == port_buffer[p]);
+
+            assign rq_ready[p]   = (port_state[p] == PORT_IDLE);
+            assign port_event[p] = (hit & access_free) | slot_marker[{CAM_BIT, port_buffer[p]}];
         end
     endgenerate
 
-    // Read check of every port against the registered buffer state, in two
-    // register stages: the selected counts are compared first, and the
-    // outcome is formed from the comparisons. The results of a slot are
-    // discarded for two cycles after it changes.
-    wire [7:0]  check_read;
-    wire [7:0]  check_error;
-    wire [15:0] check_code;
-    reg  [3:0]  changed_before;
-    wire [3:0]  stale = changed | changed_before;
+    // ------------------------------------------------------------------------
+    // Shared read check
+    // ------------------------------------------------------------------------
+
+    // The ports take turns at one check unit, one port a cycle. The unit
+    // samples the registered buffer state in its second stage and writes an
+    // outcome to the port in its fourth. A port holds a read or error
+    // outcome only until the slot it reads changes (row write grant, frame
+    // start or close), so a read is never granted on a state older than the
+    // last write granted before it, which is the order of the write-first
+    // bypass. A change between sampling and the write voids the outcome,
+    // and the port is checked again at its next turn.
+    reg  [2:0]  check_turn;
+
+    // port fields
+    reg         s1_valid;
+    reg  [2:0]  s1_port;
+    reg         s1_epoch;
+    reg         s1_template;
+    reg  [15:0] s1_frame;
+    reg  [1:0]  s1_level;
+    reg  [8:0]  s1_row;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_turn <= 3'd0;
+            s1_valid   <= 1'b0;
+        end else begin
+            check_turn <= check_turn + 3'd1;
+            s1_valid   <= (port_state[check_turn] == PORT_PENDING);
+        end
+    end
+
+    always @(posedge clk) begin
+        s1_port     <= check_turn;
+        s1_epoch    <= port_epoch[check_turn];
+        s1_template <= port_template[check_turn];
+        s1_frame    <= port_frame[check_turn];
+        s1_level    <= port_level[check_turn];
+        s1_row      <= port_row[check_turn];
+    end
+
+    // state sample
+    wire [1:0]  s1_slot       = {s1_port[2], s1_frame[0] ^ s1_template};
+    wire [3:0]  s1_address    = {s1_slot, s1_level};
+    wire [8:0]  s1_count_0    = count_memory_0[s1_address];
+    wire [8:0]  s1_count_1    = count_memory_1[s1_address];
+    wire        s1_generation = generation_q[s1_slot];
+    wire [8:0]  s1_count      = s1_generation ? s1_count_1 : s1_count_0;
+    wire [8:0]  s1_old        = s1_generation ? s1_count_0 : s1_count_1;
+    wire [2:0]  s1_empty      = empty_q[3*s1_slot +: 3];
+    wire [2:0]  s1_old_empty  = old_empty_q[3*s1_slot +: 3];
+
+    // level 3 has no rows
+    reg         s1_rows_valid;
+    reg         s1_old_rows_valid;
+
+    always @(*) begin
+        case (s1_level)
+            2'd0:    begin s1_rows_valid = ~s1_empty[0]; s1_old_rows_valid = ~s1_old_empty[0]; end
+            2'd1:    begin s1_rows_valid = ~s1_empty[1]; s1_old_rows_valid = ~s1_old_empty[1]; end
+            2'd2:    begin s1_rows_valid = ~s1_empty[2]; s1_old_rows_valid = ~s1_old_empty[2]; end
+            default: begin s1_rows_valid = 1'b0;         s1_old_rows_valid = 1'b0;             end
+        endcase
+    end
+
+    reg         s2_valid;
+    reg  [2:0]  s2_port;
+    reg         s2_epoch;
+    reg         s2_template;
+    reg  [1:0]  s2_slot;
+    reg  [15:0] s2_target;
+    reg  [8:0]  s2_row;
+    reg         s2_held_valid;
+    reg  [15:0] s2_held_frame;
+    reg         s2_closed;
+    reg         s2_lost;
+    reg         s2_old_lost;
+    reg  [8:0]  s2_count;
+    reg  [8:0]  s2_old;
+    reg         s2_count_valid;
+    reg         s2_old_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            changed_before <= 4'd0;
+            s2_valid <= 1'b0;
         else
-            changed_before <= changed;
+            s2_valid <= s1_valid;
     end
 
-    generate
-        for (p = 0; p < 8; p = p + 1) begin : check
-            localparam CAM = p / 4;
+    always @(posedge clk) begin
+        s2_port        <= s1_port;
+        s2_epoch       <= s1_epoch;
+        s2_template    <= s1_template;
+        s2_slot        <= s1_slot;
+        s2_target      <= s1_frame - {15'd0, s1_template};
+        s2_row         <= s1_row;
+        s2_held_valid  <= held_valid_q[s1_slot];
+        s2_held_frame  <= held_frame_q[16*s1_slot +: 16];
+        s2_closed      <= closed_q[s1_slot];
+        s2_lost        <= lost_q[s1_slot];
+        s2_old_lost    <= old_lost_q[s1_slot] & old_valid_q[s1_slot];
+        s2_count_valid <= s1_rows_valid;
+        s2_old_valid   <= old_valid_q[s1_slot] & s1_old_rows_valid;
+        s2_count       <= s1_count;
+        s2_old         <= s1_old;
+    end
 
-            wire        buffer_bit = port_target[p][0];
-            wire [1:0]  level      = port_level[p];
-            wire [8:0]  rows_even  = (level == 2'd0) ? rows_q[9*(6*CAM)     +: 9] :
-                                     (level == 2'd1) ? rows_q[9*(6*CAM + 1) +: 9] :
-                                                       rows_q[9*(6*CAM + 2) +: 9];
-            wire [8:0]  rows_odd   = (level == 2'd0) ? rows_q[9*(6*CAM + 3) +: 9] :
-                                     (level == 2'd1) ? rows_q[9*(6*CAM + 4) +: 9] :
-                                                       rows_q[9*(6*CAM + 5) +: 9];
-            wire [8:0]  old_even   = (level == 2'd0) ? old_rows_q[9*(6*CAM)     +: 9] :
-                                     (level == 2'd1) ? old_rows_q[9*(6*CAM + 1) +: 9] :
-                                                       old_rows_q[9*(6*CAM + 2) +: 9];
-            wire [8:0]  old_odd    = (level == 2'd0) ? old_rows_q[9*(6*CAM + 3) +: 9] :
-                                     (level == 2'd1) ? old_rows_q[9*(6*CAM + 4) +: 9] :
-                                                       old_rows_q[9*(6*CAM + 5) +: 9];
-            wire [8:0]  count      = (level == 2'd3) ? 9'd0 : buffer_bit ? rows_odd : rows_even;
-            wire [8:0]  old        = (level == 2'd3) ? 9'd0 : buffer_bit ? old_odd : old_even;
-            wire [1:0]  slot       = {CAM[0], buffer_bit};
-            wire [15:0] distance   = held_frame_q[16*slot +: 16] - port_target[p];
+    // comparisons
+    wire [15:0] s2_distance = s2_held_frame - s2_target;
 
-            // first stage
-            reg not_started;
-            reg same;
-            reg after;
-            reg below;
-            reg below_old;
-            reg closed;
-            reg lost;
-            reg old_lost;
+    reg         s3_valid;
+    reg  [2:0]  s3_port;
+    reg         s3_epoch;
+    reg         s3_template;
+    reg  [1:0]  s3_slot;
+    reg         s3_dirty;
+    reg         s3_not_started;
+    reg         s3_same;
+    reg         s3_after;
+    reg         s3_below;
+    reg         s3_below_old;
+    reg         s3_closed;
+    reg         s3_lost;
+    reg         s3_old_lost;
 
-            always @(posedge clk) begin
-                not_started <= ~held_valid_q[slot] | distance[15];
-                same        <= (distance == 16'd0);
-                after       <= (distance == 16'd2);
-                below       <= port_row[p] < count;
-                below_old   <= port_row[p] < old;
-                closed      <= closed_q[slot];
-                lost        <= lost_q[slot];
-                old_lost    <= old_lost_q[slot];
-            end
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s3_valid <= 1'b0;
+        else
+            s3_valid <= s2_valid;
+    end
 
-            // frame not started: wait; frame held: read, wait or end; the
-            // buffer taken by the frame two later: read rows it has not reached
-            assign check_read[p]  = ~not_started & ((same & below) | (after & below_old & ~below));
-            assign check_error[p] = ~not_started & ((same & ~below & closed) |
-                                                   (after & ~(below_old & ~below)) |
-                                                   (~same & ~after));
-            assign check_code[2*p +: 2] =
-                (port_template[p] | (after & below_old) | (~same & ~after)) ? ERR_TEMPLATE :
-                (same ? lost : old_lost) ? ERR_LOST : ERR_SHORT;
-        end
-    endgenerate
+    always @(posedge clk) begin
+        s3_port        <= s2_port;
+        s3_epoch       <= s2_epoch;
+        s3_template    <= s2_template;
+        s3_slot        <= s2_slot;
+        s3_dirty       <= changed[s2_slot];
+        s3_not_started <= ~s2_held_valid | s2_distance[15];
+        s3_same        <= (s2_distance == 16'd0);
+        s3_after       <= (s2_distance == 16'd2);
+        s3_below       <= s2_count_valid & (s2_row < s2_count);
+        s3_below_old   <= s2_old_valid & (s2_row < s2_old);
+        s3_closed      <= s2_closed;
+        s3_lost        <= s2_lost;
+        s3_old_lost    <= s2_old_lost;
+    end
 
-    // Read grant: writes first. A port is picked two cycles ahead, first
-    // among ports on another bank than the last access, then round robin,
-    // and the pick is granted only if the port is still eligible then. The
-    // two stages keep the eight-way choice off the grant path.
+    // outcome: frame not started, wait; frame held, read, wait or end; the
+    // buffer taken by the frame two later, read rows it has not reached
+    wire        check_read  = ~s3_not_started & ((s3_same & s3_below) | (s3_after & s3_below_old & ~s3_below));
+    wire        check_error = ~s3_not_started & ((s3_same & ~s3_below & s3_closed) |
+                                                 (s3_after & ~(s3_below_old & ~s3_below)) |
+                                                 (~s3_same & ~s3_after));
+    wire [1:0]  check_code  = (s3_template | (s3_after & s3_below_old) | (~s3_same & ~s3_after)) ? ERR_TEMPLATE :
+                              (s3_same ? s3_lost : s3_old_lost) ? ERR_LOST : ERR_SHORT;
+    // the change in the cycle of the write is applied per port below
+    wire        check_fresh = ~(s3_dirty | changed[s3_slot]);
+
+    // ------------------------------------------------------------------------
+    // Read grant
+    // ------------------------------------------------------------------------
+
+    // Writes first. A port is picked two cycles ahead, first among ports on
+    // another bank than the last access, then round robin, and the pick is
+    // granted only if the port is still eligible then. The two stages keep
+    // the eight-way choice off the grant path.
     integer q;
     reg  [7:0]  eligible;
     reg  [7:0]  preferred;
@@ -612,16 +762,14 @@ module mem_arbiter #(
     reg  [7:0]  chosen;
     reg  [2:0]  turn;
     reg  [7:0]  turn_mask;
-    reg         pick_valid;
+    reg  [7:0]  pick;
     reg  [2:0]  pick_port;
     reg  [2:0]  first_port;
 
     always @(*) begin
         for (q = 0; q < 8; q = q + 1) begin
-            eligible[q]  = (port_state[q] == PORT_PENDING) & port_checked[q] & port_read[q] &
-                           ~stale[{q[2], port_target[q][0]}];
-            preferred[q] = eligible[q] & (port_row[q][1:0] != last_bank) &
-                           ~(pick_valid & (pick_port == q[2:0]));
+            eligible[q]  = port_ready[q];
+            preferred[q] = eligible[q] & (port_row[q][1:0] != last_bank) & ~pick[q];
         end
 
         upper  = candidates & turn_mask;
@@ -632,23 +780,30 @@ module mem_arbiter #(
                 first_port = q[2:0];
     end
 
-    wire read_go = access_free & ~write_go & pick_valid & eligible[pick_port];
+    // the pick is kept one-hot as well, to keep the grant shallow
+    wire read_go = access_free & ~write_ready & ((eligible & pick) != 8'd0);
     wire [2:0] read_port = pick_port;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidates <= 8'd0;
-            pick_valid <= 1'b0;
+            pick       <= 8'd0;
             pick_port  <= 3'd0;
             turn_mask  <= 8'hff;
         end else begin
-            candidates <= (preferred != 8'd0) ? preferred :
-                          eligible & ~({7'd0, pick_valid} << pick_port);
-            pick_valid <= (candidates != 8'd0);
+            candidates <= (preferred != 8'd0) ? preferred : eligible & ~pick;
+            pick       <= chosen & (~chosen + 8'd1);
             pick_port  <= first_port;
             turn_mask  <= 8'hff << turn;
         end
     end
+
+    // SDRAM row line of the picked read (specification, memory map)
+    wire [1:0]  read_level = port_level[read_port];
+    wire [8:0]  read_row   = port_row[read_port];
+    wire [9:0]  read_base  = (read_level == 2'd0) ? 10'd0 :
+                             (read_level == 2'd1) ? 10'd128 : 10'd192;
+    wire [9:0]  read_line  = read_base + {3'd0, read_row[8:2]};
 
     // access register towards the controller; the grant is the point at
     // which the access takes its place in the command stream
@@ -671,8 +826,8 @@ module mem_arbiter #(
                 acc_count  <= write_length;
                 acc_tag    <= {2'b10, write_index};
             end else begin
-                acc_bank   <= port_row[read_port][1:0];
-                acc_row    <= port_line[read_port];
+                acc_bank   <= read_row[1:0];
+                acc_row    <= {read_port[2], port_buffer[read_port], read_line};
                 acc_column <= port_word[read_port];
                 acc_count  <= {5'd0, port_count[read_port]};
                 acc_tag    <= {1'b0, read_port};
@@ -680,39 +835,38 @@ module mem_arbiter #(
         end
     end
 
-    // request decode
-    reg  [15:0] request_target [0:7];
-    reg  [9:0]  request_base   [0:7];
+    // ------------------------------------------------------------------------
+    // Port state
+    // ------------------------------------------------------------------------
+
     reg  [1:0]  request_level  [0:7];
     reg  [8:0]  request_row    [0:7];
+    reg  [7:0]  request_buffer;
 
     always @(*) begin
         for (q = 0; q < 8; q = q + 1) begin
             request_level[q]  = rq_level[2*q +: 2];
             request_row[q]    = rq_row[9*q +: 9];
-            request_target[q] = rq_frame[16*q +: 16] - {15'd0, rq_template[q]};
-            request_base[q]   = (request_level[q] == 2'd0) ? 10'd0 :
-                                (request_level[q] == 2'd1) ? 10'd128 : 10'd192;
+            request_buffer[q] = rq_frame[16*q] ^ rq_template[q];
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (q = 0; q < 8; q = q + 1) begin
-                port_state[q]  <= PORT_IDLE;
-                port_target[q] <= 16'd0;
-                port_level[q]  <= 2'd0;
-                port_row[q]    <= 9'd0;
-                port_word[q]   <= 8'd0;
-                port_count[q]  <= 3'd0;
-                port_line[q]   <= 12'd0;
-                port_code[q]   <= 2'd0;
+                port_state[q] <= PORT_IDLE;
+                port_frame[q] <= 16'd0;
+                port_level[q] <= 2'd0;
+                port_row[q]   <= 9'd0;
+                port_word[q]  <= 8'd0;
+                port_count[q] <= 3'd0;
+                port_code[q]  <= 2'd0;
             end
             port_template <= 8'd0;
-            port_checked  <= 8'd0;
-            port_compared <= 8'd0;
-            port_read     <= 8'd0;
-            port_error    <= 8'd0;
+            port_buffer   <= 8'd0;
+            port_epoch    <= 8'd0;
+            port_ready    <= 8'd0;
+            port_fail     <= 8'd0;
             rs_valid_q    <= 8'd0;
             rs_last_q     <= 8'd0;
             rs_error_q    <= 16'd0;
@@ -725,50 +879,63 @@ module mem_arbiter #(
             if (write_go)
                 last_bank <= write_bank;
             else if (read_go)
-                last_bank <= port_row[read_port][1:0];
+                last_bank <= read_row[1:0];
 
             rs_valid_q <= 8'd0;
             rs_last_q  <= 8'd0;
             rs_data_q  <= rd_data;
 
             for (q = 0; q < 8; q = q + 1) begin
-                port_read[q]  <= check_read[q];
-                port_error[q] <= check_error[q];
-                port_code[q]  <= check_code[2*q +: 2];
-
                 case (port_state[q])
                     PORT_IDLE: begin
-                        port_checked[q]  <= 1'b0;
-                        port_compared[q] <= 1'b0;
+                        port_ready[q] <= 1'b0;
+                        port_fail[q]  <= 1'b0;
                         if (rq_valid[q]) begin
                             port_state[q]    <= PORT_PENDING;
+                            port_epoch[q]    <= ~port_epoch[q];
                             port_template[q] <= rq_template[q];
-                            port_target[q]   <= request_target[q];
+                            port_buffer[q]   <= request_buffer[q];
+                            port_frame[q]    <= rq_frame[16*q +: 16];
                             port_level[q]    <= request_level[q];
                             port_row[q]      <= request_row[q];
                             port_word[q]     <= rq_word[8*q +: 8];
                             port_count[q]    <= rq_count[3*q +: 3];
-                            port_line[q]     <= {q[2], request_target[q][0],
-                                                 request_base[q] + {3'd0, request_row[q][8:2]}};
                         end
                     end
                     PORT_PENDING: begin
-                        port_compared[q] <= 1'b1;
-                        port_checked[q]  <= port_compared[q];
-                        if (port_checked[q] & port_error[q] & ~stale[{q[2], port_target[q][0]}]) begin
-                            port_state[q]      <= PORT_ISSUED;
-                            rs_valid_q[q]      <= 1'b1;
-                            rs_last_q[q]       <= 1'b1;
+                        // outcome of the shared check, or the held one, voided
+                        // by a change of the slot in this cycle
+                        if (s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q])) begin
+                            port_ready[q] <= check_fresh & check_read & ~port_event[q];
+                            port_fail[q]  <= check_fresh & check_error & ~port_event[q];
+                            port_code[q]  <= check_code;
+                        end else begin
+                            port_ready[q] <= port_ready[q] & ~port_event[q];
+                            port_fail[q]  <= port_fail[q] & ~port_event[q];
+                        end
+
+                        // an outcome is never used twice
+                        if (port_fail[q]) begin
+                            port_state[q]        <= PORT_ISSUED;
+                            port_ready[q]        <= 1'b0;
+                            port_fail[q]         <= 1'b0;
+                            rs_valid_q[q]        <= 1'b1;
+                            rs_last_q[q]         <= 1'b1;
                             rs_error_q[2*q +: 2] <= port_code[q];
-                        end else if (read_go & (read_port == q[2:0]))
+                        end else if (read_go & pick[q]) begin
                             port_state[q] <= PORT_ISSUED;
+                            port_ready[q] <= 1'b0;
+                            port_fail[q]  <= 1'b0;
+                        end
                     end
                     default: begin
+                        port_ready[q] <= 1'b0;
+                        port_fail[q]  <= 1'b0;
                         if (rs_valid_q[q] & rs_last_q[q])
                             port_state[q] <= PORT_IDLE;
                         if (rd_valid & ~rd_tag[3] & (rd_tag[2:0] == q[2:0])) begin
-                            rs_valid_q[q]      <= 1'b1;
-                            rs_last_q[q]       <= rd_last;
+                            rs_valid_q[q]        <= 1'b1;
+                            rs_last_q[q]         <= rd_last;
                             rs_error_q[2*q +: 2] <= 2'd0;
                         end
                     end

@@ -112,6 +112,7 @@ module sdram_ctrl #(
     reg  [11:0]          nxt_row;
     reg  [7:0]           nxt_column;
     reg  [7:0]           nxt_count;
+    reg                  nxt_single;
     reg  [TAG_WIDTH-1:0] nxt_tag;
     reg                  nxt_act;
     reg  [3:0]           nxt_rcd;
@@ -130,26 +131,29 @@ module sdram_ctrl #(
     reg  [11:0]          refresh_timer;
     reg  [2:0]           refresh_owed;
 
-    assign acc_ready = ~nxt_valid & (phase == RUN);
+    // init_done is set in the cycle in which the phase becomes RUN and is a
+    // register, so it stands in for the phase compare on the short paths
+    assign acc_ready = ~nxt_valid & init_done;
 
     // ------------------------------------------------------------------------
     // Decision
     // ------------------------------------------------------------------------
 
-    wire cur_open = cur_valid & cur_act;
-    wire nxt_open = nxt_valid & nxt_act;
+    wire run        = init_done;
+    wire cur_open   = cur_valid & cur_act;
+    wire nxt_open   = nxt_valid & nxt_act;
     wire banks_idle = &bank_ok;
+    wire owed       = (refresh_owed != 3'd0);
+    wire same_bank  = (nxt_bank == cur_bank);
 
-    wire refresh_go = (refresh_owed != 3'd0) & ~cur_open & ~nxt_open & banks_idle;
+    wire refresh_go = owed & ~cur_open & ~nxt_open & banks_idle;
 
     // a refresh in waiting stops new rows unless a later access is already open
-    wire cur_act_go = cur_valid & ~cur_act & bank_ok[cur_bank] &
-                      rrd_ok & ((refresh_owed == 3'd0) | nxt_open) &
-                      ~(nxt_open & (nxt_bank == cur_bank));
+    wire cur_act_go = cur_valid & ~cur_act & bank_ok[cur_bank] & rrd_ok &
+                      (~owed | nxt_open) & ~(nxt_open & same_bank);
 
-    wire nxt_act_go = nxt_valid & ~nxt_act & bank_ok[nxt_bank] &
-                      rrd_ok & (refresh_owed == 3'd0) &
-                      ~(cur_valid & (cur_bank == nxt_bank));
+    wire nxt_act_go = nxt_valid & ~nxt_act & bank_ok[nxt_bank] & rrd_ok & ~owed &
+                      ~(cur_valid & same_bank);
 
     // auto-precharge may not start before tRAS has run
     wire ras_ok = cur_write ? (cur_ras <= T_WR) : (cur_ras <= 4'd1);
@@ -157,13 +161,21 @@ module sdram_ctrl #(
     wire column_go = cur_open & (cur_rcd == 4'd0) & (~cur_write | turn_ok) &
                      (~cur_last | ras_ok);
 
-    wire do_refresh = (phase == RUN) & refresh_go;
-    wire do_cur_act = (phase == RUN) & ~refresh_go & cur_act_go;
-    wire do_nxt_act = (phase == RUN) & ~refresh_go & ~cur_act_go & nxt_act_go;
-    wire do_column  = (phase == RUN) & ~refresh_go & ~cur_act_go & ~nxt_act_go & column_go;
+    // The priority is refresh, ACTIVE of the current access, ACTIVE of the
+    // next access, column command. Only the two ACTIVE candidates and the
+    // column can meet: a column needs the current row open, which excludes
+    // its ACTIVE and a refresh, and a refresh needs a refresh owed and no row
+    // open, which excludes both ACTIVE candidates. The selects below are
+    // written without the excluded terms to keep them shallow.
+    wire do_refresh = run & refresh_go;
+    wire do_cur_act = run & cur_act_go;
+    wire do_nxt_act = run & nxt_act_go & ~cur_act_go;
+    wire do_column  = run & column_go & ~nxt_act_go;
+    wire do_act     = run & (cur_act_go | nxt_act_go);
 
     wire cur_done   = do_column & cur_last;
-    wire move       = nxt_valid & (~cur_valid | cur_done);
+    wire load_empty = nxt_valid & ~cur_valid;
+    wire move       = load_empty | (nxt_valid & cur_done);
 
     // ------------------------------------------------------------------------
     // Command stage 1
@@ -199,6 +211,17 @@ module sdram_ctrl #(
         end
     end
 
+    // address of the command taken, in the same priority; a NOP keeps the
+    // last address
+    wire [11:0] column_a   = {1'b0, cur_last, 2'b00, cur_column};
+    wire        c1_load    = ~run | refresh_go | cur_act_go | nxt_act_go | do_column;
+    wire [11:0] c1_a_next  = ~run       ? init_a  :
+                             cur_act_go ? cur_row :
+                             nxt_act_go ? nxt_row :
+                             refresh_go ? 12'd0   : column_a;
+    wire [1:0]  c1_ba_next = (~run | refresh_go)       ? 2'd0     :
+                             (nxt_act_go & ~cur_act_go) ? nxt_bank : cur_bank;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             c1_cmd     <= CMD_NOP;
@@ -217,30 +240,19 @@ module sdram_ctrl #(
             wd_request <= do_column & cur_write;
             wd_index   <= cur_index;
             wd_tag     <= cur_tag;
-            if (phase != RUN) begin
+            if (!run)
                 c1_cmd <= init_cmd;
-                c1_a   <= init_a;
-                c1_ba  <= 2'd0;
-            end else if (do_refresh) begin
+            else if (refresh_go)
                 c1_cmd <= CMD_REFRESH;
-                c1_a   <= 12'd0;
-                c1_ba  <= 2'd0;
-            end else if (do_cur_act) begin
+            else if (cur_act_go | nxt_act_go)
                 c1_cmd <= CMD_ACTIVE;
-                c1_a   <= cur_row;
-                c1_ba  <= cur_bank;
-            end else if (do_nxt_act) begin
-                c1_cmd <= CMD_ACTIVE;
-                c1_a   <= nxt_row;
-                c1_ba  <= nxt_bank;
-            end else if (do_column) begin
+            else if (do_column)
                 c1_cmd <= cur_write ? CMD_WRITE : CMD_READ;
-                c1_a   <= {1'b0, cur_last, 2'b00, cur_column};
-                c1_ba  <= cur_bank;
-            end else begin
+            else
                 c1_cmd <= CMD_NOP;
-                c1_a   <= c1_a;
-                c1_ba  <= c1_ba;
+            if (c1_load) begin
+                c1_a  <= c1_a_next;
+                c1_ba <= c1_ba_next;
             end
         end
     end
@@ -335,6 +347,30 @@ module sdram_ctrl #(
             turn_next = 4'd0;
     end
 
+    // at-zero flags of the next cycle, taken from the decision directly
+    localparam [0:0] RFC_ZERO = (T_RFC <= 1);
+    localparam [0:0] RC_ZERO  = (T_RC <= 1);
+    localparam [0:0] RRD_ZERO = (T_RRD <= 1);
+    localparam [0:0] PW_ZERO_WRITE = (T_WR + T_RP <= 1);
+    localparam [0:0] PW_ZERO_READ  = (T_RP <= 0);
+
+    wire refresh_any = do_refresh | ((phase != RUN) & (init_cmd == CMD_REFRESH));
+
+    reg [3:0] bank_ok_next;
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            if (refresh_any)
+                bank_ok_next[b] = RFC_ZERO;
+            else if ((do_cur_act & (cur_bank == b[1:0])) | (do_nxt_act & (nxt_bank == b[1:0])))
+                bank_ok_next[b] = RC_ZERO;
+            else if (cur_done & (cur_bank == b[1:0]))
+                bank_ok_next[b] = (bank_wait[b] <= precharge_wait + 5'd1) &
+                                  (cur_write ? PW_ZERO_WRITE : PW_ZERO_READ);
+            else
+                bank_ok_next[b] = (bank_wait[b] <= 5'd1);
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (b = 0; b < 4; b = b + 1)
@@ -345,14 +381,13 @@ module sdram_ctrl #(
             turn_wait <= 4'd0;
             turn_ok   <= 1'b1;
         end else begin
-            for (b = 0; b < 4; b = b + 1) begin
+            for (b = 0; b < 4; b = b + 1)
                 bank_wait[b] <= bank_next[b];
-                bank_ok[b]   <= (bank_next[b] == 5'd0);
-            end
+            bank_ok   <= bank_ok_next;
             rrd_wait  <= rrd_next;
-            rrd_ok    <= (rrd_next == 4'd0);
+            rrd_ok    <= do_act ? RRD_ZERO : (rrd_wait <= 4'd1);
             turn_wait <= turn_next;
-            turn_ok   <= (turn_next == 4'd0);
+            turn_ok   <= (do_column & ~cur_write) ? 1'b0 : (turn_wait <= 4'd1);
         end
     end
 
@@ -389,42 +424,48 @@ module sdram_ctrl #(
             nxt_row       <= 12'd0;
             nxt_column    <= 8'd0;
             nxt_count     <= 8'd0;
+            nxt_single    <= 1'b0;
             nxt_tag       <= {TAG_WIDTH{1'b0}};
             nxt_act       <= 1'b0;
             nxt_rcd       <= 4'd0;
             nxt_ras       <= 4'd0;
         end else begin
-            // current access
+            // current access; a column step and a load share one enable,
+            // and the load is chosen by registers alone
             if (move) begin
-                cur_valid     <= 1'b1;
-                cur_write     <= nxt_write;
-                cur_bank      <= nxt_bank;
-                cur_row       <= nxt_row;
-                cur_column    <= nxt_column;
-                cur_remaining <= nxt_count;
-                cur_last      <= (nxt_count == 8'd1);
-                cur_index     <= 8'd0;
-                cur_tag       <= nxt_tag;
-                cur_act       <= nxt_act_now;
-                cur_rcd       <= nxt_rcd_now;
-                cur_ras       <= nxt_ras_now;
-            end else begin
-                if (cur_done)
-                    cur_valid <= 1'b0;
-                if (do_cur_act) begin
-                    cur_act <= 1'b1;
-                    cur_rcd <= T_RCD - 1;
-                    cur_ras <= T_RAS - 1;
+                cur_write <= nxt_write;
+                cur_bank  <= nxt_bank;
+                cur_row   <= nxt_row;
+                cur_tag   <= nxt_tag;
+            end
+            if (cur_done)
+                cur_valid <= nxt_valid;
+            else if (load_empty)
+                cur_valid <= 1'b1;
+            if (do_column | load_empty) begin
+                if (cur_last | ~cur_valid) begin
+                    cur_column    <= nxt_column;
+                    cur_remaining <= nxt_count;
+                    cur_last      <= nxt_single;
+                    cur_index     <= 8'd0;
                 end else begin
-                    cur_rcd <= rcd_step_cur;
-                    cur_ras <= ras_step_cur;
-                end
-                if (do_column) begin
                     cur_column    <= cur_column + 8'd1;
                     cur_remaining <= cur_remaining - 8'd1;
                     cur_last      <= (cur_remaining == 8'd2);
                     cur_index     <= cur_index + 8'd1;
                 end
+            end
+            if (move) begin
+                cur_act <= nxt_act_now;
+                cur_rcd <= nxt_rcd_now;
+                cur_ras <= nxt_ras_now;
+            end else if (do_cur_act) begin
+                cur_act <= 1'b1;
+                cur_rcd <= T_RCD - 1;
+                cur_ras <= T_RAS - 1;
+            end else begin
+                cur_rcd <= rcd_step_cur;
+                cur_ras <= ras_step_cur;
             end
 
             // next access
@@ -435,6 +476,7 @@ module sdram_ctrl #(
                 nxt_row    <= acc_row;
                 nxt_column <= acc_column;
                 nxt_count  <= (acc_count == 8'd0) ? 8'd1 : acc_count;
+                nxt_single <= (acc_count <= 8'd1);
                 nxt_tag    <= acc_tag;
                 nxt_act    <= 1'b0;
                 nxt_rcd    <= 4'd0;

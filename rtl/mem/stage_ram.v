@@ -13,6 +13,9 @@ module stage_ram (
     output reg  [31:0] read_data
 );
 
+    // A slot is never filled while it drains, so a read never meets a write
+    // of its own address, and no collision logic is needed around the EBR.
+    (* no_rw_check *)
     reg [31:0] memory [0:511];
 
     always @(posedge clk) begin

@@ -35,11 +35,14 @@ CASES = {
     "bandwidth":     ({"MODE": 1, "CYCLES": 100000}, True, 900, False),
     "saturated":     ({"MODE": 2, "CYCLES": 100000}, True, 900, False),
     "reads_only":    ({"MODE": 3, "CYCLES": 50000}, True, 900, False),
+    "overwrite":     ({"MODE": 4}, True, 300, False),
     "bandwidth_long": ({"MODE": 1, "CYCLES": 600000}, True, 3600, True),
-    # negative cases: the checks must catch a wrong capture latency and a
-    # controller that violates tRCD
+    # negative cases: the checks must catch a wrong capture latency, a
+    # controller that violates tRCD and read outcomes that outlive a change
+    # of their slot
     "bad_latency":   ({"MODE": 0, "READ_LATENCY": 4}, False, 300, False),
     "bad_trcd":      ({"MODE": 0, "CTRL_T_RCD": 2}, False, 300, False),
+    "bad_void":      ({"MODE": 4, "BREAK_VOID": 1}, False, 300, False),
 }
 
 

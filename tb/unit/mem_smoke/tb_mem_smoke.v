@@ -8,7 +8,8 @@
 module tb_mem_smoke;
 
     // 0 directed outcomes, 1 bandwidth at the cap rate, 2 saturated reads
-    // with pyramid writes, 3 saturated reads alone
+    // with pyramid writes, 3 saturated reads alone, 4 template reads at the
+    // write front of the frame that overwrites them
     parameter MODE          = 0;
     parameter READ_LATENCY  = 5;
     parameter real PHASE_NS = 5.5;
@@ -16,6 +17,8 @@ module tb_mem_smoke;
     parameter LANE_PERIOD   = 8300;
     parameter FAST_GAP      = 2;
     parameter CTRL_T_RCD    = 3;
+    // negative case: held read outcomes are not voided by a change of their slot
+    parameter BREAK_VOID    = 0;
 
     // ------------------------------------------------------------------------
     // Clocks and reset
@@ -639,6 +642,113 @@ module tb_mem_smoke;
     endtask
 
     // ------------------------------------------------------------------------
+    // Overwrite race: templates of frame 0 read at the write front of frame 2
+    // ------------------------------------------------------------------------
+
+    localparam OVERWRITE_ROWS = 24;
+
+    integer write_front    = 0;
+    integer overwrite_done = 0;
+    integer overwrite_data = 0;
+    integer overwrite_lost = 0;
+
+    // level-0 rows of frame 2, camera 0, in order
+    task automatic front_pusher;
+        integer r;
+        begin
+            for (r = 0; r < OVERWRITE_ROWS; r = r + 1) begin
+                write_front = r;
+                push_row(0, 16'd2, 2'd0, r[8:0], FAST_GAP);
+            end
+            write_front    = OVERWRITE_ROWS;
+            overwrite_done = 1;
+        end
+    endtask
+
+    // Every read must return frame 0 data or template-lost. Camera 0 ports
+    // read the row that frame 2 writes next, and camera 1 ports, whose
+    // frame 2 writes no rows, keep the access register busy with reads, so
+    // that a read that has passed its check waits behind the row write that
+    // overwrites it.
+    task automatic front_reader;
+        input integer port;
+        integer n, row, outcome;
+        begin
+            n = 0;
+            while (overwrite_done == 0) begin
+                if (port < 4)
+                    row = write_front;
+                else
+                    row = n % 6;
+                if (row >= OVERWRITE_ROWS)
+                    row = OVERWRITE_ROWS - 1;
+                lane_read(port, 1'b1, 16'd1, 2'd0, row[8:0], 8'd0, 3'd6, -1, outcome);
+                if (outcome == 0)
+                    overwrite_data = overwrite_data + 1;
+                else
+                    overwrite_lost = overwrite_lost + 1;
+                n = n + 1;
+            end
+        end
+    endtask
+
+    integer overwrite_port, overwrite_outcome;
+
+    task automatic overwrite;
+        begin
+            push_start(0, 16'd0);
+            push_start(1, 16'd0);
+            fork
+                push_rows(0, 16'd0, 0, OVERWRITE_ROWS, FAST_GAP, 0);
+                push_rows(1, 16'd0, 0, OVERWRITE_ROWS, FAST_GAP, 0);
+            join
+            push_close(0, OVERWRITE_ROWS, 8'h00);
+            push_close(1, OVERWRITE_ROWS, 8'h00);
+            push_start(0, 16'd1);
+            push_start(1, 16'd1);
+            fork
+                push_rows(0, 16'd1, 0, OVERWRITE_ROWS, FAST_GAP, 0);
+                push_rows(1, 16'd1, 0, OVERWRITE_ROWS, FAST_GAP, 0);
+            join
+            push_close(0, OVERWRITE_ROWS, 8'h00);
+            push_close(1, OVERWRITE_ROWS, 8'h00);
+            wait_drained;
+
+            push_start(0, 16'd2);
+            push_start(1, 16'd2);
+            fork
+                front_pusher;
+                front_reader(0);
+                front_reader(1);
+                front_reader(2);
+                front_reader(3);
+                front_reader(4);
+                front_reader(5);
+                front_reader(6);
+                front_reader(7);
+            join
+            wait_drained;
+
+            // every row of camera 0 has been started by frame 2 now, and
+            // none of camera 1
+            for (overwrite_port = 0; overwrite_port < 8; overwrite_port = overwrite_port + 1)
+                lane_read(overwrite_port, 1'b1, 16'd1, 2'd0, overwrite_port * 3, 8'd0, 3'd6,
+                          (overwrite_port < 4) ? 2 : 0, overwrite_outcome);
+
+            $display("RESULT overwrite reads_data %0d reads_lost %0d", overwrite_data, overwrite_lost);
+            if (overwrite_data == 0 || overwrite_lost == 0)
+                fail("overwrite race not exercised");
+        end
+    endtask
+
+    // negative case only
+    generate
+        if (BREAK_VOID != 0) begin : break_void
+            initial force dut.arbiter.port_event = 8'd0;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -650,6 +760,8 @@ module tb_mem_smoke;
 
         if (MODE == 0)
             directed;
+        else if (MODE == 4)
+            overwrite;
         else
             bandwidth;
 
