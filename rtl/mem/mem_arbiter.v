@@ -145,8 +145,8 @@ module mem_arbiter #(
     reg  [1:0]   apply_lost;
     wire [1:0]   marker_pending = apply_start | apply_close;
 
-    integer c;
-    always @(*) begin
+    always @(*) begin : fifo_take
+        integer c;
         for (c = 0; c < 2; c = c + 1) begin
             take_word[c]      = 1'b0;
             take_row[c]       = 1'b0;
@@ -389,7 +389,8 @@ module mem_arbiter #(
     reg  [1:0]  row_level  [0:1];
     reg  [7:0]  row_length [0:1];
 
-    always @(*) begin
+    always @(*) begin : row_fields
+        integer c;
         for (c = 0; c < 2; c = c + 1) begin
             row_number[c] = head[c][8:0];
             row_level[c]  = head[c][10:9];
@@ -413,8 +414,8 @@ module mem_arbiter #(
         endcase
     end
 
-    integer k;
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : frame_state
+        integer c, k;
         if (!rst_n) begin
             cur_open     <= 2'd0;
             cur_frame    <= 32'd0;
@@ -754,7 +755,6 @@ module mem_arbiter #(
     // another bank than the last access, then round robin, and the pick is
     // granted only if the port is still eligible then. The two stages keep
     // the eight-way choice off the grant path.
-    integer q;
     reg  [7:0]  eligible;
     reg  [7:0]  preferred;
     reg  [7:0]  candidates;
@@ -766,7 +766,8 @@ module mem_arbiter #(
     reg  [2:0]  pick_port;
     reg  [2:0]  first_port;
 
-    always @(*) begin
+    always @(*) begin : port_pick
+        integer q;
         for (q = 0; q < 8; q = q + 1) begin
             eligible[q]  = port_ready[q];
             preferred[q] = eligible[q] & (port_row[q][1:0] != last_bank) & ~pick[q];
@@ -843,7 +844,8 @@ module mem_arbiter #(
     reg  [8:0]  request_row    [0:7];
     reg  [7:0]  request_buffer;
 
-    always @(*) begin
+    always @(*) begin : request_fields
+        integer q;
         for (q = 0; q < 8; q = q + 1) begin
             request_level[q]  = rq_level[2*q +: 2];
             request_row[q]    = rq_row[9*q +: 9];
@@ -851,7 +853,8 @@ module mem_arbiter #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : port_states
+        integer q;
         if (!rst_n) begin
             for (q = 0; q < 8; q = q + 1) begin
                 port_state[q] <= PORT_IDLE;

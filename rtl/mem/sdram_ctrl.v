@@ -316,8 +316,8 @@ module sdram_ctrl #(
     reg [3:0] rrd_next;
     reg [3:0] turn_next;
 
-    integer b;
-    always @(*) begin
+    always @(*) begin : bank_timers
+        integer b;
         for (b = 0; b < 4; b = b + 1) begin
             if (do_refresh | ((phase != RUN) & (init_cmd == CMD_REFRESH)))
                 bank_next[b] = T_RFC - 1;
@@ -357,7 +357,8 @@ module sdram_ctrl #(
     wire refresh_any = do_refresh | ((phase != RUN) & (init_cmd == CMD_REFRESH));
 
     reg [3:0] bank_ok_next;
-    always @(*) begin
+    always @(*) begin : bank_ready
+        integer b;
         for (b = 0; b < 4; b = b + 1) begin
             if (refresh_any)
                 bank_ok_next[b] = RFC_ZERO;
@@ -371,7 +372,8 @@ module sdram_ctrl #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : bank_registers
+        integer b;
         if (!rst_n) begin
             for (b = 0; b < 4; b = b + 1)
                 bank_wait[b] <= 5'd0;
@@ -542,8 +544,8 @@ module sdram_ctrl #(
     reg [PIPE-1:0]  pipe_last;
     reg [TAG_WIDTH-1:0] pipe_tag [0:PIPE-1];
 
-    integer k;
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : read_pipe
+        integer k;
         if (!rst_n) begin
             pipe_valid <= {PIPE{1'b0}};
             pipe_last  <= {PIPE{1'b0}};
