@@ -32,73 +32,73 @@ exist or does not yet pass.
      - blocker
      - Two step lanes per engine at 125 MHz. The tail is counted from when
        each grid row becomes ready.
-     - open
+     - open: top-level scenario worst_case_tail (tb/top) not yet run on the RTL
    * - 2
      - 8,000 cycles per track left out the three 17x17 template passes and
        allowed under 13 cycles of loop latency per iteration.
      - serious
      - Budget 3 x (289 + 10 x 247) = 8,277 cycles with at most 22 cycles of
        loop latency.
-     - open
+     - unit_lk cap case: 8,211 cycles per track at the cap against 8,277
    * - 3
      - Predicting all of frame N+1 before it starts uses stale positions,
        because frame N's tail is still running 1.2 ms after frame N ends.
      - serious
      - Prediction and reservation one grid row at a time, with the dependency
        rule of the specification, section 7.4.
-     - open
+     - unit_track (masks checked bit for bit against the model with frame tails overlapping the next frame); top-level scenario fast_vertical open
    * - 4
      - Gray-coded committed-row counters restarted at every buffer rotation,
        so Gray(479) to Gray(0) could be read as 511.
      - serious
      - The tracker and memory share the core clock. No restarting counter is
        crossed in Gray code.
-     - open
+     - crossing list in the clock and reset plan, section 5; Murphi models (protocol model document)
    * - 5
      - Readiness kept per buffer strands about 25 tail tracks per camera once
        frame N+1 starts writing the buffer of frame N-1.
      - serious
      - Readiness kept per frame (specification, section 5.2).
-     - open
+     - Murphi message model and its per-buffer variant, which must fail; top-level tail-template case open
    * - 6
      - A reset of one domain alone replayed old packer records, repeated the
        last register write, or handed over a half-filled patch buffer.
      - serious
      - Joint reset per crossing, pointers restart together.
-     - open
+     - periph_smoke (FIFO and toggle crossings reset alone in mid-traffic, access in the first cycle after release); top-level scenario reset_each open
    * - 7
      - A short frame left tracks waiting for rows that never commit, and a
        long frame wrote past the level-0 area.
      - serious
      - FV fall closes the frame. Waiting tracks end short-frame, surplus rows
        and pixels are dropped and flagged.
-     - open
+     - unit_pyramid and unit_harris (short and zero-row frames), periph_smoke (long frame, long and short lines), unit_track ci_short (short frame)
    * - 8
      - A configuration change reached the tracker while the previous frame's
        tail was queued, so those tracks differed from the model.
      - serious
      - Tracking configuration is banked per frame and travels with the
        trigger event.
-     - open
+     - unit_track ci_short (LK_CAP and LK_EPSILON written during a frame tail, records bit exact)
    * - 9
      - A camera that stopped mid-frame produced no further header, and its
        engine waited for rows forever.
      - serious
      - Headers come from the trigger schedule. A lost camera's tracks end
        camera-lost.
-     - open
+     - unit_track lost_camera and lost_at_trigger, periph_smoke (PCLK stop and rejoin in cam_capture); top-level scenario lost_camera open
    * - 10
      - A sensor frame of 800 x 500 PCLK filled the 90 Hz period exactly, so a
        sensor oscillator 30 ppm slow missed triggers.
      - serious
      - Sensor frame of 495 lines (11.00 ms).
-     - open
+     - open: top-level scenario clock_drift (100 ppm slow and fast) not yet run
    * - 11
      - Pix clock headroom misstated, no crossing listed for the cell mask,
        bank 8 pins not kept clear of the configuration flash.
      - minor
      - Figures corrected, mask crossing added, flash pins excluded.
-     - open
+     - lpf_check (tools/check_lpf.py against the Trellis package database, with 13 bad variants that must fail)
 
 2. Second Review
 ================
@@ -123,7 +123,7 @@ A second reading of the plan against the requirements raised the cases below.
      - The level-1 and level-0 search patches are fetched when the coarser
        level finishes, centred on its result, while the finer template pass
        runs (specification, section 6.3).
-     - open
+     - unit_lk (late level-1 and level-0 reads, error injection), model accuracy run (runs/accuracy.rst)
    * - 13
      - A register command accepted by the usb side in its first cycle after a
        joint reset flipped its toggle before the slower pix side left reset.
@@ -132,7 +132,7 @@ A second reading of the plan against the requirements raised the cases below.
      - serious
      - Both toggles are cleared to 0 by the joint reset and the receiver
        starts from 0, so the early toggle is an edge.
-     - open
+     - periph_smoke toggle_xfer case (usb side out of reset 400 ns before pix, word in the first cycle, one delivery)
    * - 14
      - After a short frame, a template of the next frame could need rows the
        short frame never wrote, which still held frame N-2, and the track
@@ -140,7 +140,7 @@ A second reading of the plan against the requirements raised the cases below.
      - serious
      - Committed counts are kept when a frame closes. A template row beyond
        them ends the track template-lost.
-     - open
+     - Murphi variant without kept counts, which must fail; unit_lk template-lost injection; unit_track ci_short; top-level directed case open
    * - 15
      - A header that leaves at the trigger cannot carry a short, long or lost
        event that happens later in its frame, and a brief PCLK stop between
@@ -148,4 +148,46 @@ A second reading of the plan against the requirements raised the cases below.
      - serious
      - The header leaves at the trigger. Events are latched and reported in
        the next header with the number of the frame they belong to.
-     - open
+     - unit_track (event flags of frame N-1 in header N, bit exact); periph_smoke (flags latched per frame in cam_capture)
+
+3. Findings During the Design
+=============================
+
+Building the model and the protocol models raised the cases below, which
+were corrected in the specification.
+
+.. list-table:: Cases found while building the model and the protocol models
+   :header-rows: 1
+   :widths: 4 40 9 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - No window check followed the last update of a level, and an update can
+       reach 128 px, so a cap-reached track could land in a grid row whose
+       mask had already been sent. The masks would then depend on timing.
+     - serious
+     - The window check is applied after the last update of every level, and
+       a final position outside the image ends the track out-of-patch
+       (specification, section 6.5).
+     - model accuracy run (runs/accuracy.rst), unit_lk, unit_track
+   * - 17
+     - A template fetch of six words from word tx >> 2 ran past the end of
+       the image row for tx near the right edge.
+     - minor
+     - The fetch covers words (tx >> 2) to ((tx + 17) >> 2) only
+       (specification, section 5.3).
+     - unit_lk (edge tracks)
+   * - 18
+     - A frame closed at the rows committed at that moment refused a row
+       still in flight, a template read that arrived before its frame's start
+       entry was refused, and a very late search read had no rule.
+     - serious
+     - A frame closes with its close-entry counts, empty or older buffers
+       make a read wait, and a late search read is answered like a template
+       read (specification, section 5.2).
+     - Murphi variants message_early_template and
+       pipeline_close_by_committed, which must fail
