@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+# ============================================================================
+# prepare.py
+# Scenario description to testbench settings
+# ============================================================================
+"""Turns tests/cases/top_<name>.txt into the files that the testbench, the
+model and the comparator read. Usage: prepare.py SCENARIO OUTDIR FRAMEDIR."""
+
+import hashlib
+import os
+import sys
+
+REGISTERS = {
+    "ID": 0x000, "VERSION": 0x004, "CONTROL": 0x008, "STATUS": 0x00C,
+    "TRIG_PERIOD": 0x010, "TRIG_WIDTH": 0x014, "EXPOSURE_OFFSET": 0x018,
+    "TIME_US": 0x01C, "HARRIS_THRESHOLD": 0x020, "LK_CAP": 0x024,
+    "LK_EPSILON": 0x028, "LK_MIN_TRACE": 0x02C, "IMU_CONFIG": 0x030,
+    "CMD_ERRORS": 0x034, "CAM0_FRAMES": 0x040, "CAM1_FRAMES": 0x044,
+    "CAM2_FRAMES": 0x048, "CAM3_FRAMES": 0x04C,
+}
+
+# Reset values of the interface specification, section 2; None is not predictable
+DEFAULTS = {
+    0x000: 0x5056494F, 0x004: 0x00010000, 0x008: 0x1F, 0x00C: None,
+    0x010: 11111, 0x014: 100, 0x018: 0, 0x01C: None, 0x020: 0x100000,
+    0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0,
+    0x040: None, 0x044: None, 0x048: None, 0x04C: None,
+}
+
+TRIGGER_US = 1000.0
+PERIOD_US = 11111.0
+TAIL_US = 10900.0
+START_US = 600.0
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def number(text):
+    return int(text, 0)
+
+
+def fields(tokens, line_number):
+    result = {}
+    for token in tokens:
+        if "=" not in token:
+            raise ScenarioError(f"line {line_number}: expected key=value, got '{token}'")
+        key, value = token.split("=", 1)
+        result[key] = value
+    return result
+
+
+def register(name, line_number):
+    if name.upper() in REGISTERS:
+        return REGISTERS[name.upper()]
+    try:
+        return number(name)
+    except ValueError:
+        raise ScenarioError(f"line {line_number}: unknown register '{name}'") from None
+
+
+def stored(address, value):
+    """Value a register holds after a write, or None where the specification is silent."""
+    if address == 0x010:
+        return max(value, 1000)
+    if address == 0x024:
+        return min(max(value, 1), 10)
+    if address in (0x008, 0x014, 0x018, 0x020, 0x02C, 0x030):
+        return value
+    if address == 0x028:
+        # the width of LK_EPSILON is not specified; only its low byte is predictable
+        return value & 0xFF
+    return "ignored"
+
+
+def main(argv):
+    if len(argv) != 4:
+        print(__doc__, file=sys.stderr)
+        return 2
+    scenario_path, out_dir, frame_root = argv[1], argv[2], argv[3]
+    with open(scenario_path) as handle:
+        lines = handle.read().splitlines()
+
+    section = None
+    scene_lines = []
+    bench = []
+    for line_number, raw in enumerate(lines, 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        if line in ("[scene]", "[bench]"):
+            section = line[1:-1]
+            continue
+        if section == "scene":
+            scene_lines.append((line_number, line))
+        elif section == "bench":
+            bench.append((line_number, line))
+        else:
+            raise ScenarioError(f"line {line_number}: text outside [scene] or [bench]")
+    if not scene_lines:
+        raise ScenarioError("no [scene] section")
+
+    # ------------------------------------------------------------------------
+    # Scene: events and writes that the model applies too
+    # ------------------------------------------------------------------------
+
+    frames = None
+    events = []
+    writes = []
+    for line_number, line in scene_lines:
+        key, _, value = line.partition("=")
+        key = key.strip()
+        value = value.strip()
+        if key == "frames":
+            frames = int(value)
+        elif key == "event":
+            tokens = value.split()
+            item = fields(tokens[1:], line_number)
+            item["kind"] = tokens[0]
+            events.append(item)
+        elif key == "write":
+            item = fields(value.split(), line_number)
+            writes.append((int(item["frame"]), register(item["register"], line_number), number(item["value"])))
+    if frames is None:
+        raise ScenarioError("scene has no frame count")
+
+    # ------------------------------------------------------------------------
+    # Bench settings
+    # ------------------------------------------------------------------------
+
+    cameras = [{"ppm": 0.0, "drift": 0.0} for _ in range(4)]
+    usb = {"ppm": 20.0, "stall_percent": 0, "stall_max": 16, "seed": 1}
+    imu = {"period_us": 1000.0, "first_us": 1500.0, "pulse_us": 20.0}
+    end_offset_us = 2600.0
+    end_trigger = frames
+    deadline_ms = None
+    write_at_us = TAIL_US
+    commands = []
+    stalls = []
+    clock_stops = []
+    resets = []
+    lost_restart = {}
+    compare_extra = []
+    limit_ms = None
+    for line_number, line in bench:
+        tokens = line.split()
+        head = tokens[0]
+        item = fields(tokens[1:], line_number) if head != "compare" else {}
+        if head.startswith("camera") and head[6:].isdigit():
+            camera = int(head[6:])
+            for key in item:
+                if key not in ("ppm", "drift"):
+                    raise ScenarioError(f"line {line_number}: unknown camera setting '{key}'")
+                cameras[camera][key] = float(item[key])
+        elif head == "usb":
+            for key, value in item.items():
+                if key not in usb:
+                    raise ScenarioError(f"line {line_number}: unknown usb setting '{key}'")
+                usb[key] = float(value) if key == "ppm" else int(value)
+        elif head == "imu":
+            for key, value in item.items():
+                if key not in imu:
+                    raise ScenarioError(f"line {line_number}: unknown imu setting '{key}'")
+                imu[key] = float(value)
+        elif head == "end":
+            end_offset_us = float(item["after_us"])
+            end_trigger = int(item.get("trigger", frames))
+        elif head == "limit":
+            limit_ms = float(item["ms"])
+        elif head == "deadline":
+            deadline_ms = float(item["ms"])
+        elif head == "write_at":
+            write_at_us = float(item["us"])
+        elif head in ("read", "write", "raw"):
+            trigger = int(item.get("trigger", -1))
+            at_us = float(item["at_us"])
+            entry = {"kind": head, "trigger": trigger, "at_us": at_us, "line": line_number}
+            if head == "raw":
+                entry["word"] = number(item["word"])
+                entry["be"] = number(item.get("be", "0xF"))
+                entry["expect_error"] = True
+            else:
+                entry["address"] = register(item["register"], line_number)
+                if head == "write":
+                    entry["value"] = number(item["value"])
+                elif "expect" in item:
+                    entry["expect"] = number(item["expect"])
+            commands.append(entry)
+        elif head == "stall":
+            stalls.append((int(item.get("trigger", -1)), float(item["at_us"]), float(item["for_us"])))
+        elif head == "clock_stop":
+            clock_stops.append((int(item.get("trigger", -1)), float(item["at_us"]), float(item["for_us"])))
+        elif head == "reset":
+            resets.append((item["kind"], int(item.get("trigger", -1)), float(item["at_us"]), float(item["for_us"])))
+        elif head == "lost":
+            lost_restart[int(item["camera"])] = (float(item["restart_us"]), item.get("mode", "resume"))
+        elif head == "compare":
+            compare_extra.extend(tokens[1:])
+        else:
+            raise ScenarioError(f"line {line_number}: unknown bench line '{head}'")
+
+    # Scene writes go out in the tail of the frame before the one they apply to
+    for frame, address, value in writes:
+        trigger = frame - 1
+        at_us = write_at_us if trigger >= 0 else START_US
+        commands.append({"kind": "write", "trigger": trigger, "at_us": at_us, "address": address,
+                         "value": value, "line": 0})
+
+    def nominal(entry):
+        base = 0.0 if entry["trigger"] < 0 else TRIGGER_US + PERIOD_US * entry["trigger"]
+        return base + entry["at_us"]
+
+    commands.sort(key=nominal)
+
+    # ------------------------------------------------------------------------
+    # Output files
+    # ------------------------------------------------------------------------
+
+    os.makedirs(out_dir, exist_ok=True)
+    scene_text = "\n".join(line for _, line in scene_lines) + "\n"
+    with open(os.path.join(out_dir, "scene.scene"), "w") as handle:
+        handle.write(scene_text)
+    frame_dir = os.path.join(frame_root, hashlib.sha256(scene_text.encode()).hexdigest()[:16])
+    with open(os.path.join(out_dir, "frame_dir"), "w") as handle:
+        handle.write(frame_dir + "\n")
+    with open(os.path.join(out_dir, "frames"), "w") as handle:
+        handle.write(f"{frames}\n")
+
+    # cameras
+    camera_events = [[] for _ in range(4)]
+    lost = []
+    for event in events:
+        camera = int(event["camera"])
+        frame = int(event["frame"])
+        kind = event["kind"]
+        if kind == "short":
+            camera_events[camera].append(f"event {frame} short {int(event['rows'])} 0 0")
+        elif kind == "long_frame":
+            camera_events[camera].append(f"event {frame} long_frame 4 0 0")
+        elif kind == "long_line":
+            camera_events[camera].append(f"event {frame} long_line 7 12 0")
+        elif kind == "short_line":
+            camera_events[camera].append(f"event {frame} short_line {int(event['row'])} {int(event['length'])} 0")
+        elif kind == "no_frame":
+            camera_events[camera].append(f"event {frame} no_frame 0 0 0")
+        elif kind == "untriggered":
+            camera_events[camera].append(f"event {frame} untriggered 0 0 0")
+        elif kind == "lost":
+            rows = int(event["rows"])
+            until = int(event["until"])
+            if camera not in lost_restart:
+                raise ScenarioError(f"camera {camera} is lost in the scene but the bench has no 'lost' line")
+            restart_us, mode = lost_restart[camera]
+            stop_kind = "stop" if mode == "resume" else "stop_abort"
+            # a loss at the trigger is a stop at the end of the previous frame
+            if rows == 0:
+                camera_events[camera].append(f"event {frame - 1} {stop_kind} 480 {until - 1} {int(restart_us)}")
+            else:
+                camera_events[camera].append(f"event {frame} {stop_kind} {rows} {until - 1} {int(restart_us)}")
+            lost.append(f"{camera}:{frame}:{until}")
+        else:
+            raise ScenarioError(f"scene event '{kind}' has no camera fault")
+    for camera in range(4):
+        with open(os.path.join(out_dir, f"cam{camera}.cfg"), "w") as handle:
+            handle.write(f"frames_dir {frame_dir}\nframes {frames}\n")
+            handle.write(f"ppm {cameras[camera]['ppm']}\ndrift {cameras[camera]['drift']}\n")
+            handle.write("trig_delay 64\n")
+            for line in camera_events[camera]:
+                handle.write(line + "\n")
+
+    # host, with the expected register reads
+    shadow = dict(DEFAULTS)
+    reset_times = sorted((TRIGGER_US + PERIOD_US * t if t >= 0 else 0.0) + at for kind, t, at, _ in resets
+                         if kind in ("pix", "board"))
+    expected_reads = []
+    command_errors = 0
+    with open(os.path.join(out_dir, "ft601.cfg"), "w") as handle:
+        for key, value in usb.items():
+            handle.write(f"{key} {value}\n")
+        for entry in commands:
+            when = nominal(entry)
+            while reset_times and reset_times[0] <= when:
+                reset_times.pop(0)
+                shadow = dict(DEFAULTS)
+                command_errors = 0
+            trigger, at_us = entry["trigger"], entry["at_us"]
+            if entry["kind"] == "write":
+                address = entry["address"]
+                handle.write(f"cmd {trigger} {at_us} {0x57000000 | address:08x} f\n")
+                handle.write(f"cmd {trigger} {at_us} {entry['value'] & 0xFFFFFFFF:08x} f\n")
+                if address in shadow:
+                    value = stored(address, entry["value"])
+                    if value != "ignored":
+                        shadow[address] = value
+            elif entry["kind"] == "read":
+                address = entry["address"]
+                handle.write(f"cmd {trigger} {at_us} {0x52000000 | address:08x} f\n")
+                if "expect" in entry:
+                    expected, mask = entry["expect"], 0xFFFFFFFF
+                elif address == 0x034:
+                    expected, mask = command_errors, 0xFFFFFFFF
+                elif address in shadow and shadow[address] is not None:
+                    expected, mask = shadow[address], 0xFFFFFFFF
+                    if address == 0x028 and expected > 0xFF:
+                        expected, mask = expected & 0xFF, 0xFF
+                elif address in shadow or address >= 0x80 or address & 3:
+                    expected, mask = (0, 0) if address in shadow else (0, 0xFFFFFFFF)
+                else:
+                    expected, mask = 0, 0xFFFFFFFF
+                expected_reads.append(f"0x{address:03X} 0x{expected:08X} 0x{mask:08X}")
+            else:
+                handle.write(f"cmd {trigger} {at_us} {entry['word']:08x} {entry['be']:x}\n")
+                command_errors += 1
+        for trigger, at_us, for_us in stalls:
+            handle.write(f"stall {trigger} {at_us} {for_us}\n")
+        for trigger, at_us, for_us in clock_stops:
+            handle.write(f"clock_stop {trigger} {at_us} {for_us}\n")
+    with open(os.path.join(out_dir, "reads.txt"), "w") as handle:
+        for line in expected_reads:
+            handle.write(line + "\n")
+
+    with open(os.path.join(out_dir, "imu.cfg"), "w") as handle:
+        for key, value in imu.items():
+            handle.write(f"{key} {value}\n")
+        handle.write(f"first_register {DEFAULTS[0x030] & 0xFF:x}\n")
+
+    with open(os.path.join(out_dir, "bench.cfg"), "w") as handle:
+        handle.write(f"end {end_trigger} {end_offset_us}\n")
+        if limit_ms is None:
+            limit_ms = (TRIGGER_US + PERIOD_US * (frames + 1) + end_offset_us) / 1000.0 * 1.2 + 5.0
+        handle.write(f"limit_ms {limit_ms}\n")
+        for kind, trigger, at_us, for_us in resets:
+            handle.write(f"reset {kind} {trigger} {at_us} {for_us}\n")
+
+    # comparator options
+    if compare_extra == ["skip"]:
+        with open(os.path.join(out_dir, "compare.args"), "w") as handle:
+            handle.write("skip\n")
+        return 0
+    options = [f"--frames 0:{frames - 1}"]
+    if deadline_ms is not None:
+        options.append(f"--deadline-ms {deadline_ms}")
+    for item in lost:
+        options.append(f"--lost {item}")
+    options.extend(compare_extra)
+    with open(os.path.join(out_dir, "compare.args"), "w") as handle:
+        handle.write(" ".join(options) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv))
+    except (ScenarioError, KeyError, ValueError, OSError) as error:
+        print(f"prepare.py: {error}", file=sys.stderr)
+        sys.exit(1)

@@ -1,0 +1,173 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Build and run one top-level testbench scenario
+# ============================================================================
+#
+# usage: [DUT=rtl|standin] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] tb/top/run.sh SCENARIO
+
+set -euo pipefail
+
+if [ $# -ne 1 ]; then
+    echo "usage: tb/top/run.sh SCENARIO" >&2
+    exit 2
+fi
+scenario=$1
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=$(mkdir -p "${BUILD:-build/toptb}" && cd "${BUILD:-build/toptb}" && pwd)
+dut=${DUT:-rtl}
+sim=${SIM:-verilator}
+case_file=tests/cases/top_${scenario}.txt
+
+fail() {
+    echo "run.sh: $*" >&2
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Tools and inputs
+# ----------------------------------------------------------------------------
+
+for tool in python3 make g++ sha256sum flock; do
+    command -v "$tool" >/dev/null || fail "$tool not found"
+done
+if [ "$sim" = verilator ]; then
+    command -v verilator >/dev/null || fail "verilator not found"
+else
+    command -v iverilog >/dev/null || fail "iverilog not found"
+    command -v vvp >/dev/null || fail "vvp not found"
+fi
+[ -f "$case_file" ] || fail "no scenario $case_file"
+
+# ----------------------------------------------------------------------------
+# Model tools
+# ----------------------------------------------------------------------------
+
+make -s -C model BUILD="$build/model" "$build/model/pv_scene" "$build/model/pv_model" \
+    || fail "model build failed"
+
+# ----------------------------------------------------------------------------
+# Scenario files, frames and model stream
+# ----------------------------------------------------------------------------
+
+run=$build/run/$scenario
+rm -rf "$run"
+mkdir -p "$run"
+python3 tb/top/prepare.py "$case_file" "$run" "$build/frames" || fail "scenario $case_file not understood"
+frame_dir=$(cat "$run/frame_dir")
+frames=$(cat "$run/frames")
+if [ ! -f "$frame_dir/done" ]; then
+    rm -rf "$frame_dir"
+    mkdir -p "$frame_dir"
+    "$build/model/pv_scene" "$run/scene.scene" "$frame_dir" -j 3 || fail "pv_scene failed"
+    touch "$frame_dir/done"
+fi
+"$build/model/pv_model" "$frame_dir" --scene "$run/scene.scene" --out "$run/model" > "$run/model.log" \
+    || { cat "$run/model.log"; fail "pv_model failed"; }
+cat "$run/model.log"
+
+# ----------------------------------------------------------------------------
+# Bench build
+# ----------------------------------------------------------------------------
+
+models="tb/models/ehxplll_sim.v tb/models/camera_model.v tb/models/sdram_model.v tb/models/ft601_host.v
+        tb/models/imu_spi.v"
+defines=()
+if [ "$dut" = standin ]; then
+    design="rtl/top/clock_reset.v rtl/common/reset_sync.v tb/top/standin_top.v"
+    defines+=(-DSTANDIN -DCR_PATH=dut.u_clock_reset)
+else
+    rtl_list=${RTL_LIST:-flow/rtl.f}
+    [ -f "$rtl_list" ] || fail "$rtl_list missing, the top level is not integrated"
+    [ -f rtl/top/pipers_vio_top.v ] || fail "rtl/top/pipers_vio_top.v missing"
+    design=$(grep -v '^\s*#' "$rtl_list" | grep -v 'ecp5_stubs' | tr '\n' ' ')
+    for file in $design; do
+        [ -f "$file" ] || fail "$rtl_list names $file, which does not exist"
+    done
+    instance=$(sed -n 's/^\s*clock_reset\s\+\(#\s*(.*)\s*\)\?\([A-Za-z_][A-Za-z0-9_]*\)\s*(.*/\2/p' \
+        rtl/top/pipers_vio_top.v | head -n 1)
+    [ -n "$instance" ] || fail "no clock_reset instance found in rtl/top/pipers_vio_top.v"
+    defines+=(-DCR_PATH=dut.$instance)
+fi
+
+# every ECP5 stub except the PLL, which the simulation model replaces
+stubs=$build/ecp5_sim_stubs.v
+awk '/^module EHXPLLL/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
+    tb/models/ecp5_stubs.v > "$stubs.tmp"
+if cmp -s "$stubs.tmp" "$stubs"; then rm "$stubs.tmp"; else mv "$stubs.tmp" "$stubs"; fi
+
+sources="$design $models $stubs tb/top/tb_top.sv"
+key=$( (echo "$sim ${defines[*]}"; cat $sources) | sha256sum | cut -c1-16)
+obj=$build/obj_${sim}_${dut}
+
+# one build at a time per folder, other scenarios wait for it
+exec 9> "$obj.lock"
+flock 9
+if [ "$sim" = verilator ]; then
+    binary=$obj/Vtb_top
+    if [ ! -x "$binary" ] || [ "$(cat "$obj/key" 2>/dev/null)" != "$key" ]; then
+        rm -rf "$obj"
+        mkdir -p "$obj"
+        echo "run.sh: building the bench in $obj"
+        verilator --binary --timing -O3 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+            -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps "${defines[@]}" \
+            --Mdir "$obj" -o Vtb_top $sources > "$obj/build.log" 2>&1 \
+            || { tail -n 40 "$obj/build.log"; fail "verilator build failed"; }
+        echo "$key" > "$obj/key"
+    fi
+    command=("$binary" "+tb_dir=$run")
+else
+    binary=$obj/tb_top.vvp
+    if [ ! -f "$binary" ] || [ "$(cat "$obj/key" 2>/dev/null)" != "$key" ]; then
+        rm -rf "$obj"
+        mkdir -p "$obj"
+        iverilog -g2012 -s tb_top "${defines[@]}" -o "$binary" $sources > "$obj/build.log" 2>&1 \
+            || { tail -n 40 "$obj/build.log"; fail "iverilog build failed"; }
+        echo "$key" > "$obj/key"
+    fi
+    command=(vvp -n "$binary" "+tb_dir=$run")
+fi
+flock -u 9
+if [ "$dut" = standin ]; then
+    command+=("+standin_stream=$run/model.bin")
+fi
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+start=$(date +%s.%N)
+status=0
+"${command[@]}" > "$run/sim.log" 2>&1 || status=$?
+finish=$(date +%s.%N)
+grep -v '^bench: trigger' "$run/sim.log" | tail -n 40
+grep -q '^result PASS' "$run/summary.txt" 2>/dev/null || status=1
+sim_ns=$(sed -n 's/^sim_time_ns //p' "$run/summary.txt" 2>/dev/null || echo 0)
+python3 - "$start" "$finish" "${sim_ns:-0}" <<'EOF' | tee "$run/speed.txt"
+import sys
+start, finish, sim_ns = float(sys.argv[1]), float(sys.argv[2]), float(sys.argv[3])
+wall = finish - start
+cycles = sim_ns * 0.125
+print(f"run.sh: {sim_ns / 1e6:.2f} ms simulated in {wall:.1f} s, "
+      f"{cycles / wall if wall > 0 else 0:.0f} core cycles per second")
+EOF
+[ $status -eq 0 ] || fail "simulation failed (see $run/sim.log)"
+
+# ----------------------------------------------------------------------------
+# Comparison with the model
+# ----------------------------------------------------------------------------
+
+if [ "$(cat "$run/compare.args")" = skip ]; then
+    echo "run.sh: scenario $scenario has no stream comparison, bench checks only: passed"
+    exit 0
+fi
+
+python3 tools/compare_stream.py --expected "$run/model.bin" --actual "$run/capture.bin" \
+    --times "$run/capture_times.txt" --bench-log "$run/bench.log" --imu-log "$run/imu.log" \
+    --reads "$run/reads.txt" \
+    --camera-log "0:$run/cam0.log" --camera-log "1:$run/cam1.log" \
+    --camera-log "2:$run/cam2.log" --camera-log "3:$run/cam3.log" \
+    $(cat "$run/compare.args") | tee "$run/compare.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || fail "stream comparison failed"
+echo "run.sh: scenario $scenario passed"

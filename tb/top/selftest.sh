@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# selftest.sh
+# Bench self-test on the stand-in with planted faults
+# ============================================================================
+#
+# The clean run must pass the bench and the comparison. Each planted fault
+# of the stand-in must then make the bench fail with the error of its check.
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=${BUILD:-build/toptb}
+passed=0
+failed=0
+
+if DUT=standin tb/top/run.sh standin_smoke > "$build/selftest_clean.log" 2>&1; then
+    echo "ok    clean stand-in run passes"
+    passed=$((passed + 1))
+else
+    echo "FAIL  clean stand-in run"
+    tail -n 20 "$build/selftest_clean.log"
+    failed=$((failed + 1))
+fi
+
+run=$build/run/standin_smoke
+binary=$build/obj_verilator_standin/Vtb_top
+sed -i 's/^end .*/end 0 600/' "$run/bench.cfg"
+
+check() {
+    local fault=$1 message=$2
+    "$binary" "+tb_dir=$run" "+standin_stream=$run/model.bin" "+standin_fault=$fault" > "$run/fault$fault.log" 2>&1
+    if grep -q '^result FAIL' "$run/summary.txt" && grep -q "$message" "$run/fault$fault.log"; then
+        echo "ok    fault $fault caught: $message"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  fault $fault not caught: $message"
+        failed=$((failed + 1))
+    fi
+}
+
+[ -x "$binary" ] || { echo "FAIL  no stand-in bench binary"; echo "$passed passed, $((failed + 1)) failed"; exit 1; }
+check 1 "READ or WRITE within tRCD of ACTIVE"
+check 2 "8 x tREFI"
+check 3 "command before the 100 us power-up wait"
+check 4 "device word with a byte enable cleared"
+check 5 "SCLK above 10 MHz"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,446 @@
+// ============================================================================
+// tb_top.sv
+// Self-checking top-level testbench of pipers-vio
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// Path of the clock_reset instance whose domain resets are watched and
+// forced. run.sh finds it in the top level and passes it as a define.
+`ifndef CR_PATH
+`define CR_PATH dut.u_clock_reset
+`endif
+
+module tb_top;
+
+    localparam MAX_RESETS = 32;
+
+    // ------------------------------------------------------------------------
+    // Board nets
+    // ------------------------------------------------------------------------
+
+    reg         clk_ref = 1'b0;
+    reg         rst_n = 1'b0;
+
+    wire [9:0]  cam_d    [0:3];
+    wire [3:0]  cam_pclk;
+    wire [3:0]  cam_fv;
+    wire [3:0]  cam_lv;
+    wire [3:0]  cam_trig;
+    wire [31:0] cam_errors [0:3];
+
+    wire        imu_sclk, imu_mosi, imu_miso, imu_cs_n, imu_int, imu_fsync;
+
+    wire [31:0] sda_dq, sdb_dq;
+    wire [11:0] sda_a, sdb_a;
+    wire [1:0]  sda_ba, sdb_ba;
+    wire        sda_dqm, sda_clk, sda_cke, sda_ras_n, sda_cas_n, sda_we_n;
+    wire        sdb_dqm, sdb_clk, sdb_cke, sdb_ras_n, sdb_cas_n, sdb_we_n;
+
+    wire        usb_clk;
+    wire [31:0] usb_data;
+    wire [3:0]  usb_be;
+    wire        usb_txe_n, usb_rxf_n, usb_wr_n, usb_rd_n, usb_oe_n;
+    wire        usb_reset_n, usb_wakeup_n, usb_siwu_n;
+    wire [1:0]  led;
+
+    wire [31:0] sda_errors, sdb_errors, usb_errors, imu_errors;
+    wire [31:0] usb_words_in, usb_words_out;
+
+    // 25 MHz reference, exact
+    always #20 clk_ref = ~clk_ref;
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+
+`ifdef STANDIN
+    standin_top dut (
+`else
+    pipers_vio_top dut (
+`endif
+        .clk_ref      (clk_ref),
+        .rst_n        (rst_n),
+        .cam0_d       (cam_d[0]),
+        .cam0_pclk    (cam_pclk[0]),
+        .cam0_fv      (cam_fv[0]),
+        .cam0_lv      (cam_lv[0]),
+        .cam0_trig    (cam_trig[0]),
+        .cam1_d       (cam_d[1]),
+        .cam1_pclk    (cam_pclk[1]),
+        .cam1_fv      (cam_fv[1]),
+        .cam1_lv      (cam_lv[1]),
+        .cam1_trig    (cam_trig[1]),
+        .cam2_d       (cam_d[2]),
+        .cam2_pclk    (cam_pclk[2]),
+        .cam2_fv      (cam_fv[2]),
+        .cam2_lv      (cam_lv[2]),
+        .cam2_trig    (cam_trig[2]),
+        .cam3_d       (cam_d[3]),
+        .cam3_pclk    (cam_pclk[3]),
+        .cam3_fv      (cam_fv[3]),
+        .cam3_lv      (cam_lv[3]),
+        .cam3_trig    (cam_trig[3]),
+        .imu_sclk     (imu_sclk),
+        .imu_mosi     (imu_mosi),
+        .imu_miso     (imu_miso),
+        .imu_cs_n     (imu_cs_n),
+        .imu_int      (imu_int),
+        .imu_fsync    (imu_fsync),
+        .sda_dq       (sda_dq),
+        .sda_a        (sda_a),
+        .sda_ba       (sda_ba),
+        .sda_dqm      (sda_dqm),
+        .sda_clk      (sda_clk),
+        .sda_cke      (sda_cke),
+        .sda_ras_n    (sda_ras_n),
+        .sda_cas_n    (sda_cas_n),
+        .sda_we_n     (sda_we_n),
+        .sdb_dq       (sdb_dq),
+        .sdb_a        (sdb_a),
+        .sdb_ba       (sdb_ba),
+        .sdb_dqm      (sdb_dqm),
+        .sdb_clk      (sdb_clk),
+        .sdb_cke      (sdb_cke),
+        .sdb_ras_n    (sdb_ras_n),
+        .sdb_cas_n    (sdb_cas_n),
+        .sdb_we_n     (sdb_we_n),
+        .usb_clk      (usb_clk),
+        .usb_data     (usb_data),
+        .usb_be       (usb_be),
+        .usb_txe_n    (usb_txe_n),
+        .usb_rxf_n    (usb_rxf_n),
+        .usb_wr_n     (usb_wr_n),
+        .usb_rd_n     (usb_rd_n),
+        .usb_oe_n     (usb_oe_n),
+        .usb_reset_n  (usb_reset_n),
+        .usb_wakeup_n (usb_wakeup_n),
+        .usb_siwu_n   (usb_siwu_n),
+        .led          (led)
+    );
+
+    // domain resets inside the device
+    wire clk_pix    = `CR_PATH.clk_pix;
+    wire clk_core   = `CR_PATH.clk_core;
+    wire clk_usb    = `CR_PATH.clk_usb;
+    wire rst_pix_n  = `CR_PATH.rst_pix_n;
+    wire rst_core_n = `CR_PATH.rst_core_n;
+    wire rst_usb_n  = `CR_PATH.rst_usb_n;
+
+    // ------------------------------------------------------------------------
+    // Models
+    // ------------------------------------------------------------------------
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : camera
+            camera_model #(.CAMERA(c)) model (
+                .trig   (cam_trig[c]),
+                .pclk   (cam_pclk[c]),
+                .fv     (cam_fv[c]),
+                .lv     (cam_lv[c]),
+                .d      (cam_d[c]),
+                .errors (cam_errors[c])
+            );
+        end
+    endgenerate
+
+    sdram_model #(.CHANNEL("A")) sdram_a (
+        .clk      (sda_clk),
+        .cke      (sda_cke),
+        .ras_n    (sda_ras_n),
+        .cas_n    (sda_cas_n),
+        .we_n     (sda_we_n),
+        .ba       (sda_ba),
+        .a        (sda_a),
+        .dqm      (sda_dqm),
+        .dq       (sda_dq),
+        .in_reset (!rst_core_n),
+        .errors   (sda_errors)
+    );
+
+    sdram_model #(.CHANNEL("B")) sdram_b (
+        .clk      (sdb_clk),
+        .cke      (sdb_cke),
+        .ras_n    (sdb_ras_n),
+        .cas_n    (sdb_cas_n),
+        .we_n     (sdb_we_n),
+        .ba       (sdb_ba),
+        .a        (sdb_a),
+        .dqm      (sdb_dqm),
+        .dq       (sdb_dq),
+        .in_reset (!rst_core_n),
+        .errors   (sdb_errors)
+    );
+
+    wire any_trigger = |cam_trig | imu_fsync;
+
+    ft601_host host (
+        .usb_clk      (usb_clk),
+        .data         (usb_data),
+        .be           (usb_be),
+        .txe_n        (usb_txe_n),
+        .rxf_n        (usb_rxf_n),
+        .wr_n         (usb_wr_n),
+        .rd_n         (usb_rd_n),
+        .oe_n         (usb_oe_n),
+        .reset_n      (usb_reset_n),
+        .trigger      (any_trigger),
+        .pix_in_reset (!rst_pix_n),
+        .usb_in_reset (!rst_usb_n),
+        .errors       (usb_errors),
+        .words_in     (usb_words_in),
+        .words_out    (usb_words_out)
+    );
+
+    imu_spi imu (
+        .sclk         (imu_sclk),
+        .mosi         (imu_mosi),
+        .miso         (imu_miso),
+        .cs_n         (imu_cs_n),
+        .int_out      (imu_int),
+        .pix_in_reset (!rst_pix_n),
+        .errors       (imu_errors)
+    );
+
+    // ------------------------------------------------------------------------
+    // Bench settings
+    // ------------------------------------------------------------------------
+
+    reg [8*256:1] bench_dir;
+    reg [8*256:1] path;
+    reg [8*32:1]  keyword;
+    reg [8*32:1]  kind_name;
+    integer end_trigger = 4;
+    real    end_offset_us = 2500.0;
+    real    limit_ms = 1000.0;
+    real    release_us = 5.0;
+    integer reset_count = 0;
+    integer reset_kind  [0:MAX_RESETS-1];
+    integer reset_trig  [0:MAX_RESETS-1];
+    real    reset_at    [0:MAX_RESETS-1];
+    real    reset_len   [0:MAX_RESETS-1];
+    integer cfg, status, value_k;
+    real    value_o, value_d;
+    integer log_file;
+    integer bench_errors = 0;
+    integer messages = 0;
+
+    task fail(input [8*96:1] text);
+        begin
+            bench_errors = bench_errors + 1;
+            if (messages < 20)
+                $display("bench error at %0.3f ns: %0s", $realtime, text);
+            messages = messages + 1;
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("tb_dir=%s", bench_dir)) begin
+            $display("bench error: +tb_dir not given");
+            $finish;
+        end
+        $sformat(path, "%0s/bench.cfg", bench_dir);
+        cfg = $fopen(path, "r");
+        if (cfg == 0) begin
+            $display("bench error: cannot open %0s", path);
+            $finish;
+        end
+        status = $fscanf(cfg, "%s", keyword);
+        while (status == 1) begin
+            if (keyword == "end") begin
+                status = $fscanf(cfg, "%d %f", end_trigger, value_o);
+                end_offset_us = value_o;
+            end else if (keyword == "limit_ms") begin
+                status = $fscanf(cfg, "%f", value_o);
+                limit_ms = value_o;
+            end else if (keyword == "release_us") begin
+                status = $fscanf(cfg, "%f", value_o);
+                release_us = value_o;
+            end else if (keyword == "reset") begin
+                status = $fscanf(cfg, "%s %d %f %f", kind_name, value_k, value_o, value_d);
+                reset_kind[reset_count] = (kind_name == "board") ? 0 : (kind_name == "pix") ? 1 :
+                                          (kind_name == "core") ? 2 : (kind_name == "usb") ? 3 : -1;
+                if (reset_kind[reset_count] < 0)
+                    fail("unknown reset kind");
+                reset_trig[reset_count] = value_k;
+                reset_at[reset_count] = value_o;
+                reset_len[reset_count] = value_d;
+                reset_count = reset_count + 1;
+            end else begin
+                fail("unknown setting in bench.cfg");
+            end
+            status = $fscanf(cfg, "%s", keyword);
+        end
+        $fclose(cfg);
+        $sformat(path, "%0s/bench.log", bench_dir);
+        log_file = $fopen(path, "w");
+    end
+
+    // ------------------------------------------------------------------------
+    // Trigger log
+    // ------------------------------------------------------------------------
+
+    integer trig_count = 0;
+    real    trig_time [0:4095];
+
+    always @(posedge any_trigger) begin
+        trig_time[trig_count % 4096] = $realtime;
+        $fwrite(log_file, "trigger %0d %0.3f\n", trig_count, $realtime);
+        $display("bench: trigger %0d at %0.3f ms, %0d words to the host", trig_count, $realtime / 1.0e6,
+                 usb_words_out);
+        trig_count = trig_count + 1;
+        $fflush(log_file);
+        $fflush();
+    end
+
+    task wait_until(input integer k, input real offset_us);
+        real target;
+        begin
+            if (k >= 0) begin
+                wait (trig_count > k);
+                target = trig_time[k % 4096] + offset_us * 1000.0;
+            end else begin
+                target = offset_us * 1000.0;
+            end
+            if (target > $realtime)
+                #(target - $realtime);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Board reset and domain resets
+    // ------------------------------------------------------------------------
+
+    // A forced domain reset is released just after an edge of its own clock,
+    // as its reset_sync would release it.
+    integer reset_index;
+
+    initial begin
+        #(release_us * 1000.0);
+        rst_n = 1'b1;
+        $fwrite(log_file, "release board %0.3f\n", $realtime);
+        for (reset_index = 0; reset_index < reset_count; reset_index = reset_index + 1) begin
+            wait_until(reset_trig[reset_index], reset_at[reset_index]);
+            case (reset_kind[reset_index])
+                0: begin
+                    $fwrite(log_file, "assert board %0.3f\n", $realtime);
+                    rst_n = 1'b0;
+                    #(reset_len[reset_index] * 1000.0);
+                    rst_n = 1'b1;
+                    $fwrite(log_file, "release board %0.3f\n", $realtime);
+                end
+                1: begin
+                    $fwrite(log_file, "assert pix %0.3f\n", $realtime);
+                    force `CR_PATH.rst_pix_n = 1'b0;
+                    #(reset_len[reset_index] * 1000.0);
+                    @(posedge clk_pix);
+                    #0.1;
+                    release `CR_PATH.rst_pix_n;
+                    $fwrite(log_file, "release pix %0.3f\n", $realtime);
+                end
+                2: begin
+                    $fwrite(log_file, "assert core %0.3f\n", $realtime);
+                    force `CR_PATH.rst_core_n = 1'b0;
+                    #(reset_len[reset_index] * 1000.0);
+                    @(posedge clk_core);
+                    #0.1;
+                    release `CR_PATH.rst_core_n;
+                    $fwrite(log_file, "release core %0.3f\n", $realtime);
+                end
+                3: begin
+                    $fwrite(log_file, "assert usb %0.3f\n", $realtime);
+                    force `CR_PATH.rst_usb_n = 1'b0;
+                    #(reset_len[reset_index] * 1000.0);
+                    @(posedge clk_usb);
+                    #0.1;
+                    release `CR_PATH.rst_usb_n;
+                    $fwrite(log_file, "release usb %0.3f\n", $realtime);
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ports of logic in reset
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk_ref) begin
+        if (rst_n && !rst_pix_n && (|cam_trig || imu_fsync))
+            fail("trigger output high while the pix domain is in reset");
+    end
+
+    // no unknown control output once every domain has left reset
+    always @(posedge clk_ref) begin
+        if (rst_n && rst_pix_n === 1'b1 && rst_core_n === 1'b1 && rst_usb_n === 1'b1 &&
+            ^{cam_trig, imu_sclk, imu_cs_n, imu_fsync, sda_cke, sda_ras_n, sda_cas_n, sda_we_n, sda_dqm,
+              sdb_cke, sdb_ras_n, sdb_cas_n, sdb_we_n, sdb_dqm, usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n,
+              usb_wakeup_n, usb_siwu_n, led} === 1'bx)
+            fail("unknown control output after reset");
+    end
+
+    // transfers on usb_clk, whose edges are those of clk_usb
+    always @(posedge usb_clk) begin
+        if (!rst_usb_n && !usb_wr_n && !usb_txe_n)
+            fail("word written while the usb domain is in reset");
+        if ((!rst_usb_n || !rst_pix_n) && !usb_rd_n && !usb_rxf_n)
+            fail("command word read while the pix or usb domain is in reset");
+    end
+
+    // ------------------------------------------------------------------------
+    // End of run
+    // ------------------------------------------------------------------------
+
+    integer total;
+    integer summary;
+
+    task finish_run;
+        begin
+            camera[0].model.report;
+            camera[1].model.report;
+            camera[2].model.report;
+            camera[3].model.report;
+            sdram_a.report;
+            sdram_b.report;
+            host.report;
+            imu.report;
+            total = bench_errors + cam_errors[0] + cam_errors[1] + cam_errors[2] + cam_errors[3] + sda_errors +
+                    sdb_errors + usb_errors + imu_errors;
+            $sformat(path, "%0s/summary.txt", bench_dir);
+            summary = $fopen(path, "w");
+            $fwrite(summary, "sim_time_ns %0.1f\n", $realtime);
+            $fwrite(summary, "triggers %0d\n", trig_count);
+            $fwrite(summary, "words_to_host %0d\n", usb_words_out);
+            $fwrite(summary, "words_from_host %0d\n", usb_words_in);
+            $fwrite(summary, "errors bench %0d camera %0d %0d %0d %0d sdram %0d %0d ft601 %0d imu %0d\n",
+                    bench_errors, cam_errors[0], cam_errors[1], cam_errors[2], cam_errors[3], sda_errors,
+                    sdb_errors, usb_errors, imu_errors);
+            $fwrite(summary, "sdram_a %0d reads %0d writes %0d activates %0d refreshes\n", sdram_a.reads,
+                    sdram_a.writes, sdram_a.activates, sdram_a.refreshes_total);
+            $fwrite(summary, "sdram_b %0d reads %0d writes %0d activates %0d refreshes\n", sdram_b.reads,
+                    sdram_b.writes, sdram_b.activates, sdram_b.refreshes_total);
+            $fwrite(summary, "result %0s\n", total == 0 ? "PASS" : "FAIL");
+            $fclose(summary);
+            $fclose(log_file);
+            $display("bench: %0d errors, %0s", total, total == 0 ? "PASS" : "FAIL");
+            if (total != 0)
+                $fatal(1, "bench: model errors");
+            $finish;
+        end
+    endtask
+
+    initial begin
+        #1;
+        wait_until(end_trigger, end_offset_us);
+        finish_run;
+    end
+
+    initial begin
+        #1;
+        #(limit_ms * 1.0e6);
+        fail("simulation time limit reached");
+        finish_run;
+    end
+
+endmodule

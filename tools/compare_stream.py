@@ -1,0 +1,477 @@
+#!/usr/bin/env python3
+# ============================================================================
+# compare_stream.py
+# Captured device stream against the bit-exact model
+# ============================================================================
+"""usage: compare_stream.py --expected MODEL.bin --actual CAPTURE.bin [options]"""
+
+import argparse
+import os
+import struct
+import sys
+
+HEADER, RECORD, IMU, REGISTER = 1, 2, 3, 4
+STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
+                "short-frame", "camera-lost", "merged"]
+CAMERA_LOST = 7
+FLAG_LOST = 0x01
+NO_CELL = 255
+
+
+class StreamError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Parsing
+# ----------------------------------------------------------------------------
+
+def read_words(path):
+    with open(path, "rb") as handle:
+        data = handle.read()
+    if len(data) % 4:
+        raise StreamError(f"{path}: length {len(data)} is not a whole number of words")
+    return list(struct.unpack(f"<{len(data) // 4}I", data))
+
+
+def parse(words, name):
+    """List of packets; each a dict with the word index of its first and last word."""
+    packets = []
+    at = 0
+    while at < len(words):
+        head = words[at]
+        where = f"{name}: word {at} (0x{head:08X})"
+        if head >> 28 != 0xA:
+            raise StreamError(f"{where}: bad sync")
+        kind = (head >> 24) & 0xF
+        length = (head >> 16) & 0xFF
+        field = head & 0xFFFF
+        if at + 1 + length > len(words):
+            raise StreamError(f"{where}: packet truncated, {length} payload words announced, "
+                              f"{len(words) - at - 1} left")
+        payload = words[at + 1:at + 1 + length]
+        packet = {"type": kind, "first": at, "last": at + length, "words": words[at:at + 1 + length]}
+        if kind == HEADER:
+            if length != 4:
+                raise StreamError(f"{where}: header length {length}, not 4")
+            if field & 0x3F00 or field & 0xFE or payload[2] & 0xFF or payload[3] & 0xFF:
+                raise StreamError(f"{where}: header has unused bits set")
+            if (payload[2] >> 8) & 0x80:
+                raise StreamError(f"{where}: undefined event flag")
+            packet.update(camera=field >> 14, lost_now=field & 1, frame=payload[0], timestamp=payload[1],
+                          event_frame=payload[2] >> 16, event_flags=(payload[2] >> 8) & 0xFF,
+                          records_dropped=payload[3] >> 16, headers_dropped=(payload[3] >> 8) & 0xFF)
+        elif kind == RECORD:
+            if length != 6:
+                raise StreamError(f"{where}: record length {length}, not 6")
+            if field & 0x3000 or payload[1] & 0xF0 or payload[4] & 0xFFFF:
+                raise StreamError(f"{where}: record has unused bits set")
+            status = (field >> 8) & 0xF
+            cell = field & 0xFF
+            if status >= len(STATUS_NAMES):
+                raise StreamError(f"{where}: undefined status {status}")
+            if cell >= 192 and cell != NO_CELL:
+                raise StreamError(f"{where}: cell {cell} out of range")
+            packet.update(camera=field >> 14, status=status, cell=cell, frame=payload[0],
+                          id=payload[1] >> 16, age=(payload[1] >> 8) & 0xFF, iterations=payload[1] & 0xF,
+                          x=payload[2], y=payload[3], residual=payload[4] >> 16, timestamp=payload[5])
+        elif kind == IMU:
+            count = field & 0xFF
+            if count < 1 or count > 16 or length != 1 + (count + 3) // 4:
+                raise StreamError(f"{where}: IMU sample length {length} does not fit {count} bytes")
+            data = [(payload[1 + i // 4] >> (8 * (i % 4))) & 0xFF for i in range(count)]
+            pad = [(payload[1 + i // 4] >> (8 * (i % 4))) & 0xFF for i in range(count, 4 * (length - 1))]
+            if any(pad):
+                raise StreamError(f"{where}: IMU sample padding is not zero")
+            packet.update(sequence=field >> 8, time=payload[0], data=data)
+        elif kind == REGISTER:
+            if length != 1:
+                raise StreamError(f"{where}: register read length {length}, not 1")
+            packet.update(address=field, data=payload[0])
+        else:
+            raise StreamError(f"{where}: unknown packet type {kind}")
+        packets.append(packet)
+        at += 1 + length
+    return packets
+
+
+# ----------------------------------------------------------------------------
+# Logs of the testbench
+# ----------------------------------------------------------------------------
+
+def read_times(path):
+    with open(path) as handle:
+        return [float(line) for line in handle if line.strip()]
+
+
+def read_camera_log(path):
+    frames = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if parts and parts[0] == "frame":
+                values = dict(zip(parts[2::2], parts[3::2]))
+                frames[int(parts[1])] = (int(values["rows"]), float(values["last_row"]))
+    return frames
+
+
+def read_bench_log(path):
+    triggers, releases, asserts = [], [], []
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if not parts:
+                continue
+            if parts[0] == "trigger":
+                triggers.append(float(parts[2]))
+            elif parts[0] == "release" and parts[1] in ("board", "pix"):
+                releases.append(float(parts[2]))
+            elif parts[0] == "assert":
+                asserts.append((parts[1], float(parts[2])))
+    return triggers, releases, asserts
+
+
+def read_imu_log(path):
+    interrupts, bursts = [], {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if not parts:
+                continue
+            if parts[0] == "int":
+                interrupts.append((int(parts[1]), float(parts[2])))
+            elif parts[0] == "burst":
+                count = int(parts[4])
+                bursts.setdefault(int(parts[1]), [int(byte, 16) for byte in parts[5:5 + count]])
+    return interrupts, bursts
+
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+HEADER_FIELDS = ["lost_now", "frame", "timestamp", "event_frame", "event_flags", "records_dropped",
+                 "headers_dropped"]
+RECORD_FIELDS = ["age", "iterations", "x", "y", "residual", "timestamp"]
+
+
+def describe(packet):
+    if packet["type"] == HEADER:
+        return (f"header cam={packet['camera']} frame={packet['frame']} lost_now={packet['lost_now']} "
+                f"time={packet['timestamp']} event_frame={packet['event_frame']} "
+                f"flags=0x{packet['event_flags']:02X} dropped={packet['records_dropped']}/"
+                f"{packet['headers_dropped']}")
+    if packet["type"] == RECORD:
+        return (f"record cam={packet['camera']} frame={packet['frame']} cell={packet['cell']} "
+                f"status={STATUS_NAMES[packet['status']]} id={packet['id']} age={packet['age']} "
+                f"iter={packet['iterations']} x={packet['x']} y={packet['y']} residual={packet['residual']} "
+                f"time={packet['timestamp']}")
+    return str(packet)
+
+
+class Comparison:
+    def __init__(self, limit):
+        self.mismatches = []
+        self.notes = []
+        self.dropped = 0
+        self.limit = limit
+
+    def mismatch(self, text):
+        self.mismatches.append(text)
+
+
+def compare_headers(result, expected, actual, frames, allow_drops):
+    for camera in range(4):
+        want = [p for p in expected if p["type"] == HEADER and p["camera"] == camera and p["frame"] in frames]
+        got = [p for p in actual if p["type"] == HEADER and p["camera"] == camera and p["frame"] in frames]
+        for index in range(max(len(want), len(got))):
+            if index >= len(got):
+                result.mismatch(f"missing {describe(want[index])}")
+                continue
+            if index >= len(want):
+                result.mismatch(f"extra {describe(got[index])}")
+                continue
+            fields = HEADER_FIELDS[:-2] if allow_drops else HEADER_FIELDS
+            different = [name for name in fields if want[index][name] != got[index][name]]
+            if different:
+                result.mismatch(f"header cam={camera} #{index} differs in {', '.join(different)}: "
+                                f"model {describe(want[index])} / device {describe(got[index])}")
+
+    # the four headers of a trigger leave in camera order
+    last = {}
+    for packet in actual:
+        if packet["type"] != HEADER:
+            continue
+        frame = packet["frame"]
+        if frame in last and packet["camera"] <= last[frame]:
+            result.mismatch(f"header cam={packet['camera']} frame={frame} out of camera order")
+        last[frame] = packet["camera"]
+
+
+def record_key(packet):
+    return (packet["cell"], packet["status"], packet["id"])
+
+
+def compare_records(result, expected, actual, frames, lost, allow_drops):
+    groups_want, groups_got = {}, {}
+    for packet in expected:
+        if packet["type"] == RECORD and packet["frame"] in frames:
+            groups_want.setdefault((packet["camera"], packet["frame"]), []).append(packet)
+    for packet in actual:
+        if packet["type"] == RECORD and packet["frame"] in frames:
+            groups_got.setdefault((packet["camera"], packet["frame"]), []).append(packet)
+
+    for group in sorted(set(groups_want) | set(groups_got)):
+        camera, frame = group
+        want = {}
+        for packet in groups_want.get(group, []):
+            want.setdefault(record_key(packet), []).append(packet)
+        got = {}
+        for packet in groups_got.get(group, []):
+            got.setdefault(record_key(packet), []).append(packet)
+        loss_frame = any(camera == c and frame == f for c, f, _ in lost)
+        for key in sorted(want):
+            for packet in want[key]:
+                if got.get(key):
+                    other = got[key].pop(0)
+                    different = [name for name in RECORD_FIELDS if packet[name] != other[name]]
+                    if different:
+                        result.mismatch(f"record differs in {', '.join(different)}: model {describe(packet)} / "
+                                        f"device {describe(other)}")
+                    continue
+                # a track pending when its camera was lost may end camera-lost
+                substitute = (packet["cell"], CAMERA_LOST, packet["id"])
+                if loss_frame and packet["status"] not in (0, 8) and got.get(substitute):
+                    other = got[substitute].pop(0)
+                    if other["age"] != packet["age"] or other["timestamp"] != packet["timestamp"]:
+                        result.mismatch(f"camera-lost record differs in age or time: model {describe(packet)} / "
+                                        f"device {describe(other)}")
+                    else:
+                        result.notes.append(f"camera-lost in place of {describe(packet)}")
+                    continue
+                if allow_drops:
+                    result.dropped += 1
+                else:
+                    result.mismatch(f"missing {describe(packet)}")
+        for key in sorted(got):
+            for packet in got[key]:
+                result.mismatch(f"extra {describe(packet)}")
+
+
+def compare_order(result, actual):
+    seen = set()
+    for packet in actual:
+        if packet["type"] == HEADER:
+            seen.add((packet["camera"], packet["frame"]))
+        elif packet["type"] == RECORD and (packet["camera"], packet["frame"]) not in seen:
+            result.mismatch(f"record before its header: {describe(packet)}")
+
+
+def check_deadline(result, expected, actual, frames, times, camera_logs, deadline_ms):
+    if len(times) < max(p["last"] for p in actual) + 1:
+        result.mismatch("capture time log is shorter than the stream")
+        return
+    flags = {}
+    for packet in expected:
+        if packet["type"] == HEADER and packet["frame"] >= 1:
+            flags[(packet["camera"], packet["frame"] - 1)] = packet["event_flags"]
+    latest = {}
+    for packet in actual:
+        if packet["type"] == RECORD and packet["frame"] in frames:
+            key = (packet["camera"], packet["frame"])
+            latest[key] = max(latest.get(key, 0.0), times[packet["last"]])
+    worst = {}
+    for (camera, frame), when in sorted(latest.items()):
+        log = camera_logs.get(camera, {})
+        if frame not in log or log[frame][0] == 0 or flags.get((camera, frame), 0) & FLAG_LOST:
+            continue
+        delay_ms = (when - log[frame][1]) / 1.0e6
+        worst[camera] = max(worst.get(camera, -1e9), delay_ms)
+        if deadline_ms is not None and delay_ms > deadline_ms:
+            result.mismatch(f"cam={camera} frame={frame}: last record {delay_ms:.3f} ms after the last row, "
+                            f"limit {deadline_ms} ms")
+    for camera in sorted(worst):
+        result.notes.append(f"cam={camera}: last record at most {worst[camera]:.3f} ms after the last row")
+    if deadline_ms is not None and not worst:
+        result.mismatch("deadline asked for but no frame had records and a logged last row")
+
+
+def check_imu(result, actual, times, triggers, releases, interrupts, bursts, allow_gaps):
+    samples = [p for p in actual if p["type"] == IMU]
+    if not samples:
+        result.mismatch("no IMU samples in the stream")
+        return
+    if not triggers:
+        result.mismatch("no trigger in the bench log, IMU times cannot be placed")
+        return
+
+    # TIME_US is 1000 at the first trigger after each pix or board reset release
+    def origin(capture_time):
+        release = max((r for r in releases if r <= capture_time), default=0.0)
+        after = [t for t in triggers if t >= release]
+        return (after[0] - 1.0e6) if after else None
+
+    previous = None
+    used = set()
+    for packet in samples:
+        captured = times[packet["first"]] if times else None
+        zero = origin(captured if captured is not None else float("inf"))
+        if zero is None:
+            result.mismatch(f"IMU seq={packet['sequence']}: no trigger to place its time")
+            continue
+        at = zero + packet["time"] * 1000.0
+        index, when = min(interrupts, key=lambda item: abs(item[1] - at)) if interrupts else (None, None)
+        if index is None or abs(when - at) > 2000.0:
+            result.mismatch(f"IMU seq={packet['sequence']} time={packet['time']}: no interrupt within 2 us")
+            continue
+        if index in used:
+            result.mismatch(f"IMU seq={packet['sequence']}: interrupt {index} reported twice")
+        used.add(index)
+        if bursts.get(index) != packet["data"]:
+            want = " ".join(f"{b:02X}" for b in bursts.get(index, []))
+            got = " ".join(f"{b:02X}" for b in packet["data"])
+            result.mismatch(f"IMU seq={packet['sequence']}: bytes {got}, sensor sent {want or 'no burst'}")
+        if previous is not None:
+            step = (packet["sequence"] - previous[0]) % 256
+            if step != (index - previous[1]) % 256 and zero == previous[2]:
+                result.mismatch(f"IMU seq={packet['sequence']}: sequence step {step} for "
+                                f"{index - previous[1]} interrupts")
+            if step != 1 and not allow_gaps and zero == previous[2]:
+                result.mismatch(f"IMU seq={packet['sequence']}: gap of {step - 1} samples")
+        previous = (packet["sequence"], index, zero)
+
+    # every interrupt between the first sample and the end of the capture has its sample
+    if used and times and not allow_gaps:
+        first = min(when for index, when in interrupts if index in used)
+        for index, when in interrupts:
+            if first <= when <= times[-1] - 100000.0 and index not in used:
+                result.mismatch(f"IMU interrupt {index} at {when / 1e6:.3f} ms has no sample")
+    result.notes.append(f"{len(samples)} IMU samples checked")
+
+
+def check_reads(result, actual, path):
+    with open(path) as handle:
+        wanted = [line.split() for line in handle if line.strip()]
+    got = [p for p in actual if p["type"] == REGISTER]
+    if len(got) != len(wanted):
+        result.mismatch(f"{len(got)} register reads in the stream, {len(wanted)} expected")
+    for index, (packet, want) in enumerate(zip(got, wanted)):
+        address, value, mask = (int(item, 0) for item in want)
+        if packet["address"] != address:
+            result.mismatch(f"register read #{index}: address 0x{packet['address']:03X}, expected 0x{address:03X}")
+        elif (packet["data"] ^ value) & mask:
+            result.mismatch(f"register read #{index} of 0x{address:03X}: 0x{packet['data']:08X}, expected "
+                            f"0x{value:08X} under mask 0x{mask:08X}")
+
+
+def frame_range(text):
+    first, _, last = text.partition(":")
+    return range(int(first), int(last) + 1)
+
+
+def lost_spec(text):
+    camera, frame, until = (int(item) for item in text.split(":"))
+    return camera, frame, until
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Compare the captured device stream with the model stream.")
+    parser.add_argument("--expected", required=True, help="stream of the bit-exact model")
+    parser.add_argument("--actual", required=True, help="stream captured by the FT601 model")
+    parser.add_argument("--frames", type=frame_range, help="frames compared, A:B (default every model frame)")
+    parser.add_argument("--times", help="capture time of every word, ns")
+    parser.add_argument("--camera-log", action="append", default=[], help="CAMERA:PATH of a camera model log")
+    parser.add_argument("--deadline-ms", type=float, help="limit from a frame's last row to its last record")
+    parser.add_argument("--bench-log", help="trigger and reset log of the bench")
+    parser.add_argument("--imu-log", help="interrupt and burst log of the IMU model")
+    parser.add_argument("--allow-imu-gaps", action="store_true", help="IMU samples may be dropped")
+    parser.add_argument("--reads", help="expected register reads: address, value, mask per line")
+    parser.add_argument("--lost", type=lost_spec, action="append", default=[],
+                        help="CAMERA:FRAME:UNTIL, camera lost in FRAME and back at UNTIL")
+    parser.add_argument("--allow-drops", action="store_true", help="records may be dropped and counted")
+    parser.add_argument("--stop-at-reset", help="comma-separated reset kinds (board, pix, core, usb); headers "
+                        "and records captured after the first such reset are not compared")
+    parser.add_argument("--limit", type=int, default=60, help="mismatches printed")
+    args = parser.parse_args(argv[1:])
+
+    result = Comparison(args.limit)
+    try:
+        for path in [args.expected, args.actual, args.times, args.bench_log, args.imu_log, args.reads] + \
+                [item.partition(":")[2] for item in args.camera_log]:
+            if path is not None and not os.path.isfile(path):
+                raise StreamError(f"missing file {path}")
+        expected = parse(read_words(args.expected), "model")
+        actual = parse(read_words(args.actual), "device")
+        if not actual:
+            raise StreamError("the device stream is empty")
+        if not expected:
+            raise StreamError("the model stream is empty")
+        frames = args.frames
+        if frames is None:
+            frames = range(0, max(p["frame"] for p in expected if p["type"] == HEADER) + 1)
+        frames = set(frames)
+
+        times = read_times(args.times) if args.times else None
+        compared = actual
+        if args.stop_at_reset:
+            if not times or not args.bench_log:
+                raise StreamError("--stop-at-reset needs --times and --bench-log")
+            kinds = set(args.stop_at_reset.split(","))
+            cuts = [when for kind, when in read_bench_log(args.bench_log)[2] if kind in kinds]
+            if not cuts:
+                raise StreamError(f"no reset of kind {args.stop_at_reset} in the bench log")
+            cut = min(cuts)
+            compared = [p for p in actual if times[p["first"]] < cut]
+            triggers = read_bench_log(args.bench_log)[0]
+            frames = {f for f in frames if f + 1 < len(triggers) and triggers[f + 1] + 2.6e6 < cut}
+            if not frames:
+                raise StreamError("no frame ends before the first reset")
+            result.notes.append(f"{len(actual) - len(compared)} packets after the reset at "
+                                f"{cut / 1e6:.3f} ms not compared")
+
+        compare_headers(result, expected, compared, frames, args.allow_drops)
+        compare_records(result, expected, compared, frames, args.lost, args.allow_drops)
+        compare_order(result, actual)
+        if args.allow_drops:
+            counted = sum(p["records_dropped"] for p in actual if p["type"] == HEADER)
+            result.notes.append(f"{result.dropped} model records missing, {counted} counted as dropped")
+            if result.dropped > counted:
+                result.mismatch(f"{result.dropped} records missing but only {counted} counted as dropped")
+        if args.deadline_ms is not None or (times and args.camera_log):
+            if not times or not args.camera_log:
+                raise StreamError("the deadline needs --times and --camera-log")
+            logs = {}
+            for item in args.camera_log:
+                camera, _, path = item.partition(":")
+                logs[int(camera)] = read_camera_log(path)
+            check_deadline(result, expected, compared, frames, times, logs, args.deadline_ms)
+
+        if args.imu_log:
+            if not args.bench_log:
+                raise StreamError("the IMU check needs --bench-log")
+            triggers, releases, _ = read_bench_log(args.bench_log)
+            interrupts, bursts = read_imu_log(args.imu_log)
+            check_imu(result, actual, times, triggers, releases, interrupts, bursts, args.allow_imu_gaps)
+        if args.reads:
+            check_reads(result, actual, args.reads)
+    except (StreamError, OSError, ValueError, KeyError) as error:
+        print(f"compare_stream: {error}")
+        print("FAIL")
+        return 1
+
+    counts = {kind: sum(1 for p in actual if p["type"] == kind) for kind in (HEADER, RECORD, IMU, REGISTER)}
+    print(f"compare_stream: device stream {counts[HEADER]} headers, {counts[RECORD]} records, {counts[IMU]} IMU "
+          f"samples, {counts[REGISTER]} register reads; frames {min(frames)} to {max(frames)} compared")
+    for note in result.notes[:args.limit]:
+        print(f"  note: {note}")
+    for text in result.mismatches[:args.limit]:
+        print(f"  mismatch: {text}")
+    if len(result.mismatches) > args.limit:
+        print(f"  ... {len(result.mismatches) - args.limit} more mismatches")
+    print(f"compare_stream: {len(result.mismatches)} mismatches")
+    print("PASS" if not result.mismatches else "FAIL")
+    return 0 if not result.mismatches else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
