@@ -142,6 +142,7 @@ module cam_capture (
     reg       fv_last;
     reg       lv_last;
     reg       aligned;
+    reg       sampled;
 
     always @(posedge cam_pclk)
         d_in <= cam_d;
@@ -157,14 +158,18 @@ module cam_capture (
     end
 
     // Nothing is forwarded until FV has been seen low, so a restart in the
-    // middle of a sensor frame never looks like a frame start.
+    // middle of a sensor frame never looks like a frame start. The reset
+    // value of fv_in is not a sample, so the first cycle after release is
+    // skipped.
     always @(posedge cam_pclk or negedge pclk_side_n) begin
         if (!pclk_side_n) begin
+            sampled <= 1'b0;
             aligned <= 1'b0;
             fv_last <= 1'b0;
             lv_last <= 1'b0;
         end else begin
-            aligned <= aligned | ~fv_in;
+            sampled <= 1'b1;
+            aligned <= aligned | (sampled & ~fv_in);
             fv_last <= aligned & fv_in;
             lv_last <= aligned & lv_in;
         end

@@ -769,7 +769,8 @@ module pipers_vio_top (
     wire [35:0] cs_rd_data;
     wire        cs_rd_empty;
 
-    track_packer u_track_packer (
+    // deep enough for the records held back until a header, at 133 MB/s
+    track_packer #(.DEPTH_LOG2(11)) u_track_packer (
         .clk_core          (clk_core),
         .rst_core_n        (rst_core_n),
         .pk_valid          (pk_valid),
