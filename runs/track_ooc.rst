@@ -196,3 +196,91 @@ that case from being taken for a cut frame, and trigger A + 1 then carries
 LOST_NOW. If a camera rejoins at the frame right after a cut frame, the masks
 of that frame that leave before the event arrives still show the reserved
 cells.
+
+7. Pipelined Decisions of the Manager
+=====================================
+
+The routing-bound paths of section 6 all ended in a decision taken in the
+same cycle as its wide load. The idle decision is now registered one cycle
+ahead. The sources are judged in the last of three gap states (or in an idle
+cycle without a choice), and the idle state then acts on one flip-flop per
+source (go_res, go_mask, go_head, go_event, go_det, go_disp), so the result
+capture, the detection record and the insertion request load on a single
+enable. The event checks (start frame, detector row advance) are computed in
+two stages, and an entry is taken only once it has been at the FIFO head for
+a cycle. The emit registers load from res_emit, defer_direct and the dispatch
+offers from dsp_load, all set one cycle ahead.
+
+The frame compares of the readiness (mask frame against dispatch frame,
+detector lead, dispatch frame against the next trigger, last final row) are
+registered every cycle. Readiness therefore lags the counters by up to three
+cycles. The three gap states cover this after the main sequence has run, and
+a three-cycle cool-down covers a mask acceptance. The acceptance itself uses a
+flag that is set when an offer is loaded and cleared by a restart, instead of
+comparing the offer with the mask position.
+
+The block RAM outputs had 4.1 ns of clock-to-output delay, so every logic
+level behind them failed. The held-back record is copied out of its RAM
+before the trigger check, the table is split by hand into three banks of 512
+whose outputs are registered before the bank select, and a row that is not
+live is cleared by the RAM output reset, which is registered one state
+ahead. The reads that can meet a write are never used, so the table, row and
+held-back memories carry no_rw_check. This removed the collision logic that
+synthesis had added to the table and row memories (about 270 flip-flops and
+their multiplexers). The release check, the restart compare, the merge
+compare and the frame selection of the emit stage are registered one state
+before use. The emit return now has constant targets, so synthesis extracts
+the sequence and encodes it one-hot.
+
+Each result, insertion, mask and dispatch takes a few cycles more (three gap
+states, one more RAM wait, one more table stage), which the spare cycles of
+section 5 absorb.
+
+The figures are given below (yosys statistics, HeAP placer, same flow as
+section 1 apart from the placer).
+
+===========================  ====================  ====================
+Figure                       Before                After
+===========================  ====================  ====================
+LUT4                         3,643                 3,597
+CCU2C                        343                   334
+LUT4 equivalents             4,329                 4,265
+TRELLIS_FF                   3,196                 3,540
+DP16KD                       13                    13
+MULT18X18D                   2                     2
+Fmax core, seed 1 (MHz)      118.4                 161.5
+Fmax core, seed 2 (MHz)      109.8                 161.6
+Fmax core, seed 3 (MHz)      117.7                 166.0
+Routing share, seeds 1 to 3  65, 78, 71 %          66, 66, 32 %
+===========================  ====================  ====================
+
+The static placer converged on the final netlist (seed 1) and gave
+160.2 MHz. The track test passes all six cases and rejects the spoiled
+result, and the smoke test passes.
+
+::
+
+   Info: Max frequency for clock 'clk_core': 161.50 MHz (FAIL at 167.00 MHz)
+   Info: 2.10 ns logic, 4.09 ns routing
+   Info: Max frequency for clock 'clk_core': 166.03 MHz (FAIL at 167.00 MHz)
+   Info: 4.10 ns logic, 1.92 ns routing
+
+8. Open Points of the Pipelined Manager
+=======================================
+
+track_manager still misses 167 MHz by 1 to 5 MHz. It passes the 140 MHz
+floor on every seed. Two paths remain:
+
+- The prediction clamp (subtract, range check and select into c_x_q) needs
+  6.2 ns. Splitting it over two states (S_RES_PRED and a clamp state) removes
+  it, but the one trial run placed worse (158.9, 151.8 and 161.0 MHz), with a
+  route to the enable of the one-hot state register as the worst path, so
+  that change was not kept.
+- A DP16KD output needs 4.1 to 4.3 ns before any routing, which leaves 1.7 ns
+  for the route to its fabric register. Seed 3 misses by that route alone.
+  The ECP5 block RAM mapping of yosys always sets REGMODE to NOREG, so the
+  RAM output register cannot be used without instantiating DP16KD directly.
+
+The readiness pipeline depends on the gap and cool-down lengths matching its
+depth. A change that adds a register stage to the readiness must lengthen
+both.

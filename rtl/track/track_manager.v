@@ -154,6 +154,16 @@ module track_manager #(
     localparam [5:0] S_MSK_C     = 6'd38;
     localparam [5:0] S_RES_SUM   = 6'd39;
     localparam [5:0] S_RES_DIV   = 6'd40;
+    localparam [5:0] S_GAP2      = 6'd41;
+    localparam [5:0] S_GAP3      = 6'd42;
+    localparam [5:0] S_DEFER_GO  = 6'd43;
+    localparam [5:0] S_EMIT_LOAD = 6'd44;
+    localparam [5:0] S_DSP_I     = 6'd45;
+    localparam [5:0] S_RES_V     = 6'd46;
+    localparam [5:0] S_INS_V     = 6'd47;
+    localparam [5:0] S_FIN_V     = 6'd48;
+    localparam [5:0] S_DSP_V     = 6'd49;
+    localparam [5:0] S_MSK_V     = 6'd50;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -182,8 +192,17 @@ module track_manager #(
         input       parity;
         input [7:0] cell_index;
         begin
-            table_address = {camera, 9'd0} - {2'd0, camera, 7'd0}
-                          + (parity ? 11'd192 : 11'd0) + {3'd0, cell_index};
+            case ({camera, parity})
+            3'd0:    table_address = 11'd0;
+            3'd1:    table_address = 11'd192;
+            3'd2:    table_address = 11'd384;
+            3'd3:    table_address = 11'd576;
+            3'd4:    table_address = 11'd768;
+            3'd5:    table_address = 11'd960;
+            3'd6:    table_address = 11'd1152;
+            default: table_address = 11'd1344;
+            endcase
+            table_address = table_address + {3'd0, cell_index};
         end
     endfunction
 
@@ -202,6 +221,8 @@ module track_manager #(
     // State
     // ------------------------------------------------------------------------
 
+    // one-hot keeps the state decode off the wide load enables
+    (* fsm_encoding = "one-hot" *)
     reg [5:0]   state;
     reg [5:0]   emit_return;
     reg [1:0]   cam;
@@ -264,6 +285,12 @@ module track_manager #(
     reg [3:0]   mx_row_r   [0:3];
     reg [15:0]  mx_bits_r  [0:3];
     reg [3:0]   mask_cool;
+    reg [3:0]   mask_cool2;
+    reg [3:0]   mask_cool3;
+    // An offer is current while mask_frame and mask_row still equal its
+    // frame and row. Only its own acceptance and a restart move them, so
+    // the flag replaces a wide compare in the handshake.
+    reg [3:0]   mx_current;
     reg [1:0]   rr_mask;
     reg [1:0]   mask_pick;
     reg         mask_any;
@@ -339,20 +366,51 @@ module track_manager #(
     // Table memory
     // ------------------------------------------------------------------------
 
-    // entry: id, age, previous cell, P, Q - P
-    reg [101:0] table_mem [0:1535];
+    // Entry: id, age, previous cell, P, Q - P. The table is split into
+    // three banks of 512 by hand so that each block RAM output is registered
+    // before the bank select, because the RAM output is slow. A read is
+    // valid three cycles after its address. Reads that meet a write are
+    // never used, so the collision behaviour is left open.
+    (* no_rw_check *)
+    reg [101:0] table_bank0 [0:511];
+    (* no_rw_check *)
+    reg [101:0] table_bank1 [0:511];
+    (* no_rw_check *)
+    reg [101:0] table_bank2 [0:511];
     reg [10:0]  table_raddr;
-    reg [101:0] table_rdata;
+    reg [101:0] bank_rdata0;
+    reg [101:0] bank_rdata1;
+    reg [101:0] bank_rdata2;
+    reg [101:0] bank_q0;
+    reg [101:0] bank_q1;
+    reg [101:0] bank_q2;
+    reg [1:0]   bank_sel;
+    reg [1:0]   bank_sel_q;
     reg [101:0] table_q;
     reg         table_we;
     reg [10:0]  table_waddr;
     wire [101:0] table_wdata = {ins_id, ins_age, ins_prev_cell, ins_px, ins_py, ins_dx, ins_dy};
 
     always @(posedge clk_core) begin
-        if (table_we)
-            table_mem[table_waddr] <= table_wdata;
-        table_rdata <= table_mem[table_raddr];
-        table_q     <= table_rdata;
+        if (table_we && table_waddr[10:9] == 2'd0)
+            table_bank0[table_waddr[8:0]] <= table_wdata;
+        if (table_we && table_waddr[10:9] == 2'd1)
+            table_bank1[table_waddr[8:0]] <= table_wdata;
+        if (table_we && table_waddr[10:9] == 2'd2)
+            table_bank2[table_waddr[8:0]] <= table_wdata;
+        bank_rdata0 <= table_bank0[table_raddr[8:0]];
+        bank_rdata1 <= table_bank1[table_raddr[8:0]];
+        bank_rdata2 <= table_bank2[table_raddr[8:0]];
+        bank_q0     <= bank_rdata0;
+        bank_q1     <= bank_rdata1;
+        bank_q2     <= bank_rdata2;
+        bank_sel    <= table_raddr[10:9];
+        bank_sel_q  <= bank_sel;
+        case (bank_sel_q)
+        2'd0:    table_q <= bank_q0;
+        2'd1:    table_q <= bank_q1;
+        default: table_q <= bank_q2;
+        endcase
     end
 
     wire [15:0] t_id        = table_q[101:86];
@@ -374,10 +432,10 @@ module track_manager #(
 
     // Index {camera, parity, grid row}. A row counts only while its live bit
     // is set, so a restart clears every row at once.
-    (* ram_style = "block" *)
+    (* ram_style = "block", no_rw_check *)
     reg [31:0]  row_ram      [0:127];
     reg [31:0]  row_q;
-    reg         row_live_q;
+    reg         row_dead;
     reg [11:0]  row_live     [0:7];
     reg [11:0]  busy         [0:7];
     reg [6:0]   row_addr;
@@ -390,7 +448,7 @@ module track_manager #(
     reg [31:0]  row_wdata_q;
 
     wire [11:0] row_addr_live = row_live[row_addr[6:4]];
-    wire [31:0] row_read      = row_live_q ? row_q : 32'd0;
+    wire [31:0] row_read      = row_q;
 
     always @(*) begin
         row_we    = 1'b0;
@@ -413,15 +471,20 @@ module track_manager #(
         endcase
     end
 
-    // Writes land one cycle after their state, and a row is read two
-    // cycles after its address is set, so no sequence sees a stale row.
+    // Writes land one cycle after their state, and a row is read three
+    // cycles after its address is set, so no sequence sees a stale row. A
+    // row that is not live reads as zero by the RAM output reset, which is
+    // registered one cycle ahead because the live lookup is wide.
     always @(posedge clk_core) begin
         row_waddr_q <= row_addr;
         row_wdata_q <= row_wdata;
+        row_dead    <= !row_addr_live[row_addr[3:0]];
         if (row_we_q)
             row_ram[row_waddr_q] <= row_wdata_q;
-        row_q      <= row_ram[row_addr];
-        row_live_q <= row_addr_live[row_addr[3:0]];
+        if (row_dead)
+            row_q <= 32'd0;
+        else
+            row_q <= row_ram[row_addr];
     end
 
     // ------------------------------------------------------------------------
@@ -430,6 +493,7 @@ module track_manager #(
 
     // Ends decided ahead of their frame's header (merges, predictions out of
     // the image, lost-camera ends) wait here until the header has been sent.
+    (* no_rw_check *)
     reg [95:0]          defer_mem [0:DEFER_SIZE-1];
     reg [DEFER_LOG2:0]  defer_wptr;
     reg [DEFER_LOG2:0]  defer_rptr;
@@ -439,22 +503,31 @@ module track_manager #(
 
     wire [DEFER_LOG2:0] defer_count = defer_wptr - defer_rptr;
     wire                defer_full  = defer_count == DEFER_SIZE[DEFER_LOG2:0];
-    wire                defer_direct;
-    wire                defer_push  = (state == S_DEFER) && !defer_direct && !defer_full;
+    reg                 defer_direct;
+    reg                 defer_cut;
+    reg                 defer_full_q;
+    reg [95:0]          defer_rdata;
+    reg                 defer_fill;
     wire                defer_take;
     wire                idle_head;
 
+    // defer_full_q equals defer_full in S_DEFER_GO, so a write never meets
+    // a read of the same entry and the RAM needs no collision logic.
+    wire                defer_push  = (state == S_DEFER_GO) && !defer_direct && !defer_full_q;
+
+    // The head is copied out of the block RAM before any compare, because
+    // the RAM output is slow. The RAM is read every cycle and the copy is
+    // taken the cycle after defer_take.
     always @(posedge clk_core) begin
         if (defer_push)
             defer_mem[defer_wptr[DEFER_LOG2-1:0]] <= defer_entry;
-        if (defer_take)
-            defer_head <= defer_mem[defer_rptr[DEFER_LOG2-1:0]];
+        defer_rdata <= defer_mem[defer_rptr[DEFER_LOG2-1:0]];
+        if (defer_fill)
+            defer_head <= defer_rdata;
     end
 
     wire [15:0] defer_frame = defer_entry[93:78];
     wire [3:0]  defer_cuts  = hist_cut_before[defer_frame[1:0]];
-    assign defer_direct = started && serial_ge(trig_number[15:0], defer_frame);
-    wire        defer_cut   = cut_valid[cam] && cut_frame[cam] == defer_frame && defer_cuts[cam];
 
     wire [15:0] head_frame  = defer_head[93:78];
 
@@ -490,16 +563,35 @@ module track_manager #(
             end
     end
 
-    wire idle_res   = (state == S_IDLE) && res_any;
-    assign idle_head = (state == S_IDLE) && !res_any && !mask_any && head_ready;
-    wire idle_event = (state == S_IDLE) && !res_any && !mask_any && !head_ready && !ev_rd_empty;
+    // The idle decision is registered in the cycle before the idle state
+    // acts on it, so only one flip-flop drives each wide load enable. Every
+    // source stays asserted until it is served, and the three gap states
+    // let the readiness flags settle after the main sequence ran.
+    reg       go_res;
+    reg       go_mask;
+    reg       go_head;
+    reg       go_event;
+    reg       go_det;
+    reg       go_disp;
+    reg [1:0] go_pick;
+    reg       ev_row_advance;
+    reg       ev_keep;
+    reg       ev_held;
+    reg [15:0] ev_frame_q;
+    reg [3:0] ev_row_q;
+    reg [15:0] ev_det_frame;
+    reg [3:0] ev_det_row;
+    wire      go_any    = go_res || go_mask || go_head || go_event || go_disp;
+    wire      next_idle = (state == S_GAP3) || (state == S_IDLE && !go_any);
 
-    assign res_ready = idle_res ? (4'd1 << res_pick) : 4'd0;
-    assign ev_rd_en  = idle_event;
+    assign idle_head = go_head;
+    assign res_ready = go_res ? (4'd1 << go_pick) : 4'd0;
+    assign ev_rd_en  = go_event;
 
     wire [3:0]  ev_kind   = ev_rd_data[71:68];
     wire [1:0]  ev_cam    = ev_rd_data[67:66];
     wire [15:0] ev_frame  = ev_rd_data[65:50];
+    wire [3:0]  ev_row    = ev_rd_data[3:0];
 
     // ------------------------------------------------------------------------
     // Prediction
@@ -538,7 +630,7 @@ module track_manager #(
 
     // The head is refilled only once it is empty, which keeps the pointer
     // update out of the idle decision.
-    assign defer_take = !defer_head_valid && (defer_count != 0);
+    assign defer_take = !defer_head_valid && !defer_fill && (defer_wptr != defer_rptr);
 
     // The item is held in the emit registers until the packer takes it.
     assign pk_kind        = e_kind;
@@ -571,6 +663,39 @@ module track_manager #(
     integer     ri;
     integer     cd;
     integer     c;
+    integer     cf;
+
+    // Frame compares are registered every cycle, so the readiness lags
+    // the counters by up to three cycles. The gap states and the
+    // three-cycle mask cool-down cover that lag.
+    reg [3:0]   same_frame;
+    reg [3:0]   det_ok;
+    reg [3:0]   at_trigger;
+    reg [3:0]   mask_last_q [0:3];
+    reg [15:0]  det_ahead_q [0:3];
+    reg [3:0]   det_later;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            same_frame <= 4'd0;
+            det_ok     <= 4'd0;
+            at_trigger <= 4'd0;
+            det_later  <= 4'd0;
+            for (cf = 0; cf < 4; cf = cf + 1) begin
+                mask_last_q[cf] <= 4'd0;
+                det_ahead_q[cf] <= 16'd0;
+            end
+        end else begin
+            for (cf = 0; cf < 4; cf = cf + 1) begin
+                same_frame[cf]  <= mask_frame[cf] == disp_frame[cf];
+                det_ahead_q[cf] <= det_ahead[cf];
+                det_later[cf]   <= det_row[cf] > mask_row[cf];
+                det_ok[cf]      <= !det_ahead_q[cf][15] || (&det_ahead_q[cf] && det_later[cf]);
+                at_trigger[cf]  <= disp_frame[cf] == trig_next;
+                mask_last_q[cf] <= mask_last[cf];
+            end
+        end
+    end
 
     always @(*) begin
         for (ci = 0; ci < 4; ci = ci + 1) begin
@@ -578,10 +703,10 @@ module track_manager #(
             mask_last[ci]   = (mask_row[ci] >= 4'd8) ? 4'd11 : mask_row[ci] + 4'd3;
             busy_prev[ci]   = busy[{ci[1:0], !mask_frame[ci][0]}];
             for (ri = 0; ri < 12; ri = ri + 1)
-                upto[ci][ri] = ri <= mask_last[ci];
+                upto[ci][ri] = ri <= mask_last_q[ci];
             final_now[ci] = started &&
-                ((mask_frame[ci] == disp_frame[ci]) || (disp_ptr[ci][7:4] > mask_last[ci])) &&
-                (!det_ahead[ci][15] || (&det_ahead[ci] && det_row[ci] > mask_row[ci])) &&
+                (same_frame[ci] || (disp_ptr[ci][7:4] > mask_last_q[ci])) &&
+                det_ok[ci] &&
                 ((busy_prev[ci] & upto[ci]) == 12'd0);
         end
     end
@@ -591,8 +716,8 @@ module track_manager #(
     always @(*) begin
         for (cd = 0; cd < 4; cd = cd + 1) begin
             ready_now[cd] = started && !trk_valid_r[cd] &&
-                ((mask_frame[cd] != disp_frame[cd]) || (mask_row[cd] > disp_ptr[cd][7:4])) &&
-                (disp_frame[cd] != trig_next);
+                (!same_frame[cd] || (mask_row[cd] > disp_ptr[cd][7:4])) &&
+                !at_trigger[cd];
         end
     end
 
@@ -605,13 +730,67 @@ module track_manager #(
         for (km = 3; km >= 0; km = km - 1)
             if (!mx_valid_r[(rr_mask + km[1:0]) & 2'd3] &&
                 mask_final[(rr_mask + km[1:0]) & 2'd3] &&
-                !mask_cool[(rr_mask + km[1:0]) & 2'd3]) begin
+                !mask_cool[(rr_mask + km[1:0]) & 2'd3] &&
+                !mask_cool2[(rr_mask + km[1:0]) & 2'd3] &&
+                !mask_cool3[(rr_mask + km[1:0]) & 2'd3]) begin
                 mask_pick = (rr_mask + km[1:0]) & 2'd3;
                 mask_any  = 1'b1;
             end
     end
 
     reg         m_cut;
+    reg         emit_wrap;
+    reg         keep_new;
+    reg         res_emit;
+    reg [3:0]   dsp_load;
+    reg         trig_restart;
+    reg [15:0]  tr_before;
+    reg         emit_hit;
+
+    // idle decision
+    wire pass_res  = !res_any && !mask_any;
+    wire take_head = pass_res && head_ready;
+    wire take_ev   = pass_res && !head_ready && !ev_rd_empty && ev_held;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            go_res         <= 1'b0;
+            go_mask        <= 1'b0;
+            go_head        <= 1'b0;
+            go_event       <= 1'b0;
+            go_det         <= 1'b0;
+            go_disp        <= 1'b0;
+            go_pick        <= 2'd0;
+            ev_row_advance <= 1'b0;
+            ev_keep        <= 1'b0;
+            ev_held        <= 1'b0;
+            ev_frame_q     <= 16'd0;
+            ev_row_q       <= 4'd0;
+            ev_det_frame   <= 16'd0;
+            ev_det_row     <= 4'd0;
+        end else begin
+            go_res   <= next_idle && res_any;
+            go_mask  <= next_idle && !res_any && mask_any;
+            go_head  <= next_idle && take_head;
+            go_event <= next_idle && take_ev;
+            go_det   <= next_idle && take_ev && ev_kind == EV_DETECTION && ev_keep;
+            go_disp  <= next_idle && pass_res && !head_ready && ev_rd_empty && disp_any;
+            go_pick  <= res_any ? res_pick : mask_any ? mask_pick : disp_pick;
+            // The event checks take two stages, so an entry is taken only
+            // once it has been at the FIFO head for a cycle (ev_held).
+            ev_held        <= !ev_rd_empty && !ev_rd_en;
+            ev_keep        <= started && serial_ge(ev_frame, start_frame);
+            ev_frame_q     <= ev_frame;
+            ev_row_q       <= ev_row;
+            ev_det_frame   <= det_frame[ev_cam];
+            ev_det_row     <= det_row[ev_cam];
+            if (ev_row_q >= 4'd11)
+                ev_row_advance <= serial_gt(ev_frame_q + 16'd1, ev_det_frame);
+            else
+                ev_row_advance <= serial_gt(ev_frame_q, ev_det_frame) ||
+                                  (ev_frame_q == ev_det_frame && ev_row_q >= ev_det_row);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Main sequence
@@ -641,6 +820,9 @@ module track_manager #(
             trk_valid_r      <= 4'd0;
             mx_valid_r       <= 4'd0;
             mask_cool        <= 4'd0;
+            mask_cool2       <= 4'd0;
+            mask_cool3       <= 4'd0;
+            mx_current       <= 4'd0;
             mask_final       <= 4'd0;
             disp_ready       <= 4'd0;
             rr_res           <= 2'd0;
@@ -656,9 +838,20 @@ module track_manager #(
             defer_wptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_rptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_head_valid <= 1'b0;
+            defer_fill       <= 1'b0;
             head_ready       <= 1'b0;
             pk_valid         <= 1'b0;
             m_cut            <= 1'b0;
+            emit_wrap        <= 1'b0;
+            keep_new         <= 1'b0;
+            res_emit         <= 1'b0;
+            dsp_load         <= 4'd0;
+            trig_restart     <= 1'b0;
+            tr_before        <= 16'd0;
+            emit_hit         <= 1'b0;
+            defer_direct     <= 1'b0;
+            defer_cut        <= 1'b0;
+            defer_full_q     <= 1'b0;
             defer_entry      <= 96'd0;
             r_frame          <= 16'd0;
             r_cell           <= 8'd0;
@@ -749,6 +942,12 @@ module track_manager #(
             mask_final  <= final_now;
             disp_ready  <= ready_now;
             mask_cool   <= 4'd0;
+            mask_cool2  <= mask_cool;
+            mask_cool3  <= mask_cool2;
+
+            // restart check of the next trigger, ready long before S_TRIG
+            trig_restart <= !started || tr_number != trig_number + 32'd1;
+            tr_before    <= tr_number[15:0] - 16'd1;
 
             // row bookkeeping
             row_we_q <= row_we;
@@ -758,12 +957,13 @@ module track_manager #(
             end
 
             // deferred head, judged one cycle ahead of its release
-            if (defer_take) begin
+            defer_fill <= defer_take;
+            if (defer_take)
+                defer_rptr <= defer_rptr + 1'b1;
+            if (defer_fill)
                 defer_head_valid <= 1'b1;
-                defer_rptr       <= defer_rptr + 1'b1;
-            end else if (idle_head) begin
+            else if (idle_head)
                 defer_head_valid <= 1'b0;
-            end
             head_ready <= defer_head_valid && !idle_head && started &&
                           serial_ge(trig_number[15:0], head_frame);
 
@@ -777,7 +977,7 @@ module track_manager #(
                 if (mx_valid_r[c] && mx_ready[c]) begin
                     mx_valid_r[c] <= 1'b0;
                     mask_cool[c]  <= 1'b1;
-                    if (mx_frame_r[c] == mask_frame[c] && mx_row_r[c] == mask_row[c]) begin
+                    if (mx_current[c]) begin
                         if (mask_row[c] == 4'd11) begin
                             mask_row[c]   <= 4'd0;
                             mask_frame[c] <= mask_frame[c] + 16'd1;
@@ -788,32 +988,103 @@ module track_manager #(
                 end
             end
 
+            // Wide loads, each enabled by one flip-flop set the cycle
+            // before. defer_direct and res_emit are true for one cycle only.
+            defer_direct <= 1'b0;
+            dsp_load     <= 4'd0;
+            res_emit     <= state == S_RES_DIV;
+
+            if (res_emit) begin
+                e_kind       <= ITEM_RECORD;
+                e_frame      <= r_frame;
+                e_status     <= r_status;
+                e_cell       <= r_cell;
+                e_id         <= r_hit ? t_id : 16'd0;
+                e_age        <= r_hit ? t_age : 8'd0;
+                e_iterations <= r_iterations;
+                e_x          <= {r_x[19], r_x};
+                e_y          <= {r_y[19], r_y};
+                e_residual   <= r_residual;
+            end
+            if (defer_direct) begin
+                e_kind       <= ITEM_RECORD;
+                e_frame      <= defer_frame;
+                e_status     <= defer_cut ? ST_CAM_LOST : defer_entry[69:66];
+                e_cell       <= defer_entry[77:70];
+                e_id         <= defer_entry[65:50];
+                e_age        <= defer_entry[49:42];
+                e_iterations <= 4'd0;
+                e_x          <= defer_entry[41:21];
+                e_y          <= defer_entry[20:0];
+                e_residual   <= 16'd0;
+            end
+            for (c = 0; c < 4; c = c + 1)
+                if (dsp_load[c]) begin
+                    trk_valid_r[c]     <= 1'b1;
+                    trk_frame_r[c]     <= d_frame;
+                    trk_cell_r[c]      <= d_cell;
+                    trk_prev_x_r[c]    <= t_px;
+                    trk_prev_y_r[c]    <= t_py;
+                    trk_pred_x_r[c]    <= t_qx[19:0];
+                    trk_pred_y_r[c]    <= t_qy[19:0];
+                    trk_cap_r[c]       <= hist_cap[d_frame[1:0]];
+                    trk_epsilon_r[c]   <= hist_epsilon[d_frame[1:0]];
+                    trk_min_trace_r[c] <= hist_min_trace[d_frame[1:0]];
+                end
+
+            if (go_res) begin
+                r_frame      <= res_frame[go_pick * 16 +: 16];
+                r_cell       <= res_cell[go_pick * 8 +: 8];
+                r_status     <= res_status[go_pick * 4 +: 4];
+                r_x          <= res_x[go_pick * 20 +: 20];
+                r_y          <= res_y[go_pick * 20 +: 20];
+                r_residual   <= res_residual[go_pick * 16 +: 16];
+                r_iterations <= res_iterations[go_pick * 4 +: 4];
+            end
+            if (go_det) begin
+                e_kind        <= ITEM_RECORD;
+                e_frame       <= ev_frame;
+                e_status      <= ST_NEW;
+                e_cell        <= ev_rd_data[49:42];
+                e_id          <= id_counter[ev_cam];
+                e_age         <= 8'd0;
+                e_iterations  <= 4'd0;
+                e_x           <= {3'd0, ev_rd_data[41:32], 8'd0};
+                e_y           <= {4'd0, ev_rd_data[31:23], 8'd0};
+                e_residual    <= ev_rd_data[15:0];
+                emit_return   <= S_INS_A;
+                id_counter[ev_cam] <= id_counter[ev_cam] + 16'd1;
+                ins_frame     <= ev_frame + 16'd1;
+                ins_cell      <= ev_rd_data[49:42];
+                ins_id        <= id_counter[ev_cam];
+                ins_age       <= 8'd0;
+                ins_prev_cell <= ev_rd_data[49:42];
+                ins_px        <= {2'd0, ev_rd_data[41:32], 8'd0};
+                ins_py        <= {3'd0, ev_rd_data[31:23], 8'd0};
+                ins_dx        <= 15'd0;
+                ins_dy        <= 15'd0;
+                ins_inside    <= 1'b1;
+            end
+
             case (state)
 
             // ----------------------------------------------------------------
             S_IDLE: begin
                 fin_pending <= 1'b0;
-                if (res_any) begin
-                    cam          <= res_pick;
-                    rr_res       <= res_pick + 2'd1;
-                    r_frame      <= res_frame[res_pick * 16 +: 16];
-                    r_cell       <= res_cell[res_pick * 8 +: 8];
-                    r_status     <= res_status[res_pick * 4 +: 4];
-                    r_x          <= res_x[res_pick * 20 +: 20];
-                    r_y          <= res_y[res_pick * 20 +: 20];
-                    r_residual   <= res_residual[res_pick * 16 +: 16];
-                    r_iterations <= res_iterations[res_pick * 4 +: 4];
-                    state        <= S_RES_A;
-                end else if (mask_any) begin
-                    cam     <= mask_pick;
-                    rr_mask <= mask_pick + 2'd1;
+                if (go_res) begin
+                    cam    <= go_pick;
+                    rr_res <= go_pick + 2'd1;
+                    state  <= S_RES_A;
+                end else if (go_mask) begin
+                    cam     <= go_pick;
+                    rr_mask <= go_pick + 2'd1;
                     state   <= S_MSK_A;
-                end else if (head_ready) begin
+                end else if (go_head) begin
                     // a held-back record whose header has gone out
                     cam         <= defer_head[95:94];
                     defer_entry <= defer_head;
                     state       <= S_DEFER;
-                end else if (!ev_rd_empty) begin
+                end else if (go_event) begin
                     cam <= ev_cam;
                     case (ev_kind)
                     EV_TRIG: begin
@@ -834,48 +1105,16 @@ module track_manager #(
                         tr_event_flags <= ev_rd_data[31:0];
                         state          <= tr_have ? S_TRIG : S_GAP;
                     end
-                    EV_DETECTION: begin
-                        // new record now, table entry of the next frame after it
-                        if (started && serial_ge(ev_frame, start_frame)) begin
-                            e_kind       <= ITEM_RECORD;
-                            e_frame      <= ev_frame;
-                            e_status     <= ST_NEW;
-                            e_cell       <= ev_rd_data[49:42];
-                            e_id         <= id_counter[ev_cam];
-                            e_age        <= 8'd0;
-                            e_iterations <= 4'd0;
-                            e_x          <= {3'd0, ev_rd_data[41:32], 8'd0};
-                            e_y          <= {4'd0, ev_rd_data[31:23], 8'd0};
-                            e_residual   <= ev_rd_data[15:0];
-                            id_counter[ev_cam] <= id_counter[ev_cam] + 16'd1;
-                            ins_frame     <= ev_frame + 16'd1;
-                            ins_cell      <= ev_rd_data[49:42];
-                            ins_id        <= id_counter[ev_cam];
-                            ins_age       <= 8'd0;
-                            ins_prev_cell <= ev_rd_data[49:42];
-                            ins_px        <= {2'd0, ev_rd_data[41:32], 8'd0};
-                            ins_py        <= {3'd0, ev_rd_data[31:23], 8'd0};
-                            ins_dx        <= 15'd0;
-                            ins_dy        <= 15'd0;
-                            ins_inside    <= 1'b1;
-                            emit_return   <= S_INS_A;
-                            state         <= S_EMIT_PREP;
-                        end else begin
-                            state <= S_GAP;
-                        end
-                    end
+                    // new record now, table entry of the next frame after it
+                    EV_DETECTION: state <= go_det ? S_EMIT_PREP : S_GAP;
                     EV_ROW_DONE: begin
-                        if (started) begin
-                            if (ev_rd_data[3:0] >= 4'd11) begin
-                                if (serial_gt(ev_frame + 16'd1, det_frame[ev_cam])) begin
-                                    det_frame[ev_cam] <= ev_frame + 16'd1;
-                                    det_row[ev_cam]   <= 4'd0;
-                                end
-                            end else if (serial_gt(ev_frame, det_frame[ev_cam]) ||
-                                         (ev_frame == det_frame[ev_cam] &&
-                                          ev_rd_data[3:0] >= det_row[ev_cam])) begin
+                        if (started && ev_row_advance) begin
+                            if (ev_row >= 4'd11) begin
+                                det_frame[ev_cam] <= ev_frame + 16'd1;
+                                det_row[ev_cam]   <= 4'd0;
+                            end else begin
                                 det_frame[ev_cam] <= ev_frame;
-                                det_row[ev_cam]   <= ev_rd_data[3:0] + 4'd1;
+                                det_row[ev_cam]   <= ev_row + 4'd1;
                             end
                         end
                         state <= S_GAP;
@@ -889,14 +1128,16 @@ module track_manager #(
                     end
                     default: state <= S_GAP;
                     endcase
-                end else if (disp_any) begin
-                    cam     <= disp_pick;
-                    rr_disp <= disp_pick + 2'd1;
+                end else if (go_disp) begin
+                    cam     <= go_pick;
+                    rr_disp <= go_pick + 2'd1;
                     state   <= S_DSP_A;
                 end
             end
 
-            S_GAP: state <= S_IDLE;
+            S_GAP:  state <= S_GAP2;
+            S_GAP2: state <= S_GAP3;
+            S_GAP3: state <= S_IDLE;
 
             // ----------------------------------------------------------------
             // Trigger: history, restart when the numbering jumps, headers
@@ -917,7 +1158,7 @@ module track_manager #(
                         if (cut_age[c] == 2'd3)
                             cut_valid[c] <= 1'b0;
                     end
-                if (!started || tr_number != trig_number + 32'd1) begin
+                if (trig_restart) begin
                     // Frame tr_number - 1 is treated as empty, finished and
                     // reported, so both frames' masks go out empty at once.
                     started     <= 1'b1;
@@ -926,11 +1167,13 @@ module track_manager #(
                     mask_cool   <= 4'hf;
                     defer_rptr  <= defer_wptr;
                     defer_head_valid <= 1'b0;
+                    defer_fill  <= 1'b0;
                     head_ready  <= 1'b0;
                     for (c = 0; c < 4; c = c + 1) begin
-                        disp_frame[c] <= tr_number[15:0] - 16'd1;
+                        mx_current[c] <= mx_frame_r[c] == tr_before && mx_row_r[c] == 4'd0;
+                        disp_frame[c] <= tr_before;
                         disp_ptr[c]   <= 8'd0;
-                        mask_frame[c] <= tr_number[15:0] - 16'd1;
+                        mask_frame[c] <= tr_before;
                         mask_row[c]   <= 4'd0;
                         det_frame[c]  <= tr_number[15:0];
                         det_row[c]    <= 4'd0;
@@ -975,7 +1218,8 @@ module track_manager #(
                 state       <= S_RES_W;
             end
 
-            S_RES_W: state <= S_RES_B;
+            S_RES_W: state <= S_RES_V;
+            S_RES_V: state <= S_RES_B;
 
             S_RES_B: begin
                 row_occ    <= row_read[15:0];
@@ -1012,16 +1256,6 @@ module track_manager #(
             S_RES_CELL: begin
                 q_inside     <= q_in_x && q_in_y;
                 q_cell       <= {q_row_q, q_col_q};
-                e_kind       <= ITEM_RECORD;
-                e_frame      <= r_frame;
-                e_status     <= r_status;
-                e_cell       <= r_cell;
-                e_id         <= r_hit ? t_id : 16'd0;
-                e_age        <= r_hit ? t_age : 8'd0;
-                e_iterations <= r_iterations;
-                e_x          <= {r_x[19], r_x};
-                e_y          <= {r_y[19], r_y};
-                e_residual   <= r_residual;
                 emit_return  <= S_RES_NEXT;
                 state        <= S_EMIT_PREP;
             end
@@ -1059,7 +1293,8 @@ module track_manager #(
                 end
             end
 
-            S_INS_W: state <= S_INS_B;
+            S_INS_W: state <= S_INS_V;
+            S_INS_V: state <= S_INS_B;
 
             S_INS_B: begin
                 row_occ    <= row_read[15:0];
@@ -1084,11 +1319,14 @@ module track_manager #(
                 end
             end
 
-            S_INS_D: state <= S_INS_E;
+            // older track kept, lower previous cell on equal age
+            S_INS_D: begin
+                keep_new <= ins_age > t_age || (ins_age == t_age && ins_prev_cell < t_prev_cell);
+                state    <= S_INS_E;
+            end
 
             S_INS_E: begin
-                // older track kept, lower previous cell on equal age
-                if (ins_age > t_age || (ins_age == t_age && ins_prev_cell < t_prev_cell)) begin
+                if (keep_new) begin
                     table_we    <= 1'b1;
                     defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, t_id, t_age, t_qx, t_qy};
                 end else begin
@@ -1100,22 +1338,21 @@ module track_manager #(
             // ----------------------------------------------------------------
             // Record of a later frame held back, counted as a drop when full
             // ----------------------------------------------------------------
+            // The release checks are registered here and used in the next
+            // state, because they fed the wide emit enables directly.
             S_DEFER: begin
+                defer_direct <= started && serial_ge(trig_number[15:0], defer_frame);
+                defer_cut    <= cut_valid[cam] && cut_frame[cam] == defer_frame && defer_cuts[cam];
+                defer_full_q <= defer_full && !defer_take;
+                state        <= S_DEFER_GO;
+            end
+
+            S_DEFER_GO: begin
                 if (defer_direct) begin
                     // header already out, no need to wait
-                    e_kind       <= ITEM_RECORD;
-                    e_frame      <= defer_frame;
-                    e_status     <= defer_cut ? ST_CAM_LOST : defer_entry[69:66];
-                    e_cell       <= defer_entry[77:70];
-                    e_id         <= defer_entry[65:50];
-                    e_age        <= defer_entry[49:42];
-                    e_iterations <= 4'd0;
-                    e_x          <= defer_entry[41:21];
-                    e_y          <= defer_entry[20:0];
-                    e_residual   <= 16'd0;
                     emit_return  <= S_DONE;
                     state        <= S_EMIT_PREP;
-                end else if (!defer_full) begin
+                end else if (!defer_full_q) begin
                     defer_wptr <= defer_wptr + 1'b1;
                     state      <= S_DONE;
                 end else begin
@@ -1126,18 +1363,28 @@ module track_manager #(
             end
 
             S_EMIT_PREP: begin
-                e_frame32 <= {(e_frame > trig_number[15:0]) ? trig_high_less : trig_number[31:16],
-                              e_frame};
-                e_time    <= (hist_number[e_frame[1:0]][15:0] == e_frame) ?
-                             hist_time[e_frame[1:0]] : 32'd0;
+                emit_wrap <= e_frame > trig_number[15:0];
+                emit_hit  <= hist_number[e_frame[1:0]][15:0] == e_frame;
+                state     <= S_EMIT_LOAD;
+            end
+
+            S_EMIT_LOAD: begin
+                e_frame32 <= {emit_wrap ? trig_high_less : trig_number[31:16], e_frame};
+                e_time    <= emit_hit ? hist_time[e_frame[1:0]] : 32'd0;
                 pk_valid  <= 1'b1;
                 state     <= S_EMIT;
             end
 
             S_EMIT: begin
+                // constant targets, so synthesis can recode the state
                 if (pk_ready) begin
                     pk_valid <= 1'b0;
-                    state    <= emit_return;
+                    case (emit_return)
+                    S_HDR_NEXT: state <= S_HDR_NEXT;
+                    S_RES_NEXT: state <= S_RES_NEXT;
+                    S_INS_A:    state <= S_INS_A;
+                    default:    state <= S_DONE;
+                    endcase
                 end
             end
 
@@ -1152,7 +1399,8 @@ module track_manager #(
                 state       <= S_FIN_W;
             end
 
-            S_FIN_W: state <= S_FIN_B;
+            S_FIN_W: state <= S_FIN_V;
+            S_FIN_V: state <= S_FIN_B;
 
             S_FIN_B: begin
                 row_occ    <= row_read[15:0];
@@ -1181,7 +1429,8 @@ module track_manager #(
                 state    <= S_DSP_W;
             end
 
-            S_DSP_W: state <= S_DSP_C;
+            S_DSP_W: state <= S_DSP_V;
+            S_DSP_V: state <= S_DSP_C;
 
             S_DSP_C: begin
                 row_occ    <= row_read[15:0];
@@ -1221,20 +1470,15 @@ module track_manager #(
             S_DSP_G: state <= S_DSP_H;
 
             S_DSP_H: begin
+                dsp_load <= d_kill ? 4'd0 : (4'd1 << cam);
+                state    <= S_DSP_I;
+            end
+
+            S_DSP_I: begin
                 if (d_kill) begin
                     defer_entry <= {cam, d_frame, d_cell, ST_CAM_LOST, t_id, t_age, t_qx, t_qy};
                     state       <= S_DEFER;
                 end else begin
-                    trk_valid_r[cam]     <= 1'b1;
-                    trk_frame_r[cam]     <= d_frame;
-                    trk_cell_r[cam]      <= d_cell;
-                    trk_prev_x_r[cam]    <= t_px;
-                    trk_prev_y_r[cam]    <= t_py;
-                    trk_pred_x_r[cam]    <= t_qx[19:0];
-                    trk_pred_y_r[cam]    <= t_qy[19:0];
-                    trk_cap_r[cam]       <= hist_cap[d_frame[1:0]];
-                    trk_epsilon_r[cam]   <= hist_epsilon[d_frame[1:0]];
-                    trk_min_trace_r[cam] <= hist_min_trace[d_frame[1:0]];
                     state <= S_GAP;
                 end
             end
@@ -1248,7 +1492,8 @@ module track_manager #(
                 state    <= S_MSK_W;
             end
 
-            S_MSK_W: state <= S_MSK_B;
+            S_MSK_W: state <= S_MSK_V;
+            S_MSK_V: state <= S_MSK_B;
 
             S_MSK_B: begin
                 row_occ <= row_read[15:0];
@@ -1257,6 +1502,7 @@ module track_manager #(
 
             S_MSK_C: begin
                 mx_valid_r[cam] <= 1'b1;
+                mx_current[cam] <= 1'b1;
                 mx_frame_r[cam] <= mask_frame[cam];
                 mx_row_r[cam]   <= mask_row[cam];
                 mx_bits_r[cam]  <= m_cut ? 16'd0 : row_occ;
