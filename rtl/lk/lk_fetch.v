@@ -1,0 +1,211 @@
+// ============================================================================
+// lk_fetch.v
+// Patch read port with response buffer
+// ============================================================================
+
+// A segment is a run of image rows of one patch. Rows are requested one at a
+// time, and a row is requested only when the buffer can take its whole
+// response, because rs_valid has no ready. Completion is counted where the
+// buffer is emptied into the patch banks, so seg_done means the data is
+// readable.
+
+module lk_fetch (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        seg_valid,
+    output wire        seg_ready,
+    input  wire        seg_template,
+    input  wire [15:0] seg_frame,
+    input  wire [1:0]  seg_level,
+    input  wire [8:0]  seg_row,
+    input  wire [4:0]  seg_rows,
+    input  wire [7:0]  seg_word,
+    input  wire [2:0]  seg_count,
+    input  wire [9:0]  seg_base,
+    input  wire        cancel,
+    output reg         seg_done,
+    output reg  [1:0]  seg_error,
+    output wire        busy,
+
+    output reg         rq_valid,
+    input  wire        rq_ready,
+    output reg         rq_template,
+    output reg  [15:0] rq_frame,
+    output reg  [1:0]  rq_level,
+    output reg  [8:0]  rq_row,
+    output reg  [7:0]  rq_word,
+    output reg  [2:0]  rq_count,
+    input  wire        rs_valid,
+    input  wire [31:0] rs_data,
+    input  wire        rs_last,
+    input  wire [1:0]  rs_error,
+
+    output wire        wr_valid,
+    input  wire        wr_take,
+    output wire [9:0]  wr_addr,
+    output wire        wr_parity,
+    output wire [31:0] wr_data
+);
+
+    // ------------------------------------------------------------------------
+    // Segment state
+    // ------------------------------------------------------------------------
+
+    reg        active;
+    reg        stopped;
+    reg        pending;
+    reg [4:0]  rows_total;
+    reg [4:0]  rows_issued;
+    reg [4:0]  rows_written;
+    reg [4:0]  resp_row;
+    reg [2:0]  resp_beat;
+    reg [9:0]  base;
+
+    // ------------------------------------------------------------------------
+    // Response buffer
+    // ------------------------------------------------------------------------
+
+    // entry: error, last, parity, address, data
+    reg  [44:0] buffer [0:15];
+    reg  [3:0]  put_ptr;
+    reg  [3:0]  get_ptr;
+    reg  [4:0]  used;
+    reg         empty;
+
+    wire        beat     = rs_valid & pending;
+    wire        beat_err = beat & (rs_error != 2'd0);
+    wire [9:0]  beat_addr = base + {3'b000, resp_row[4:1], resp_beat};
+    wire [44:0] beat_entry = beat_err
+                           ? {1'b1, 1'b1, resp_row[0], beat_addr, 30'd0, rs_error}
+                           : {1'b0, rs_last, resp_row[0], beat_addr, rs_data};
+
+    always @(posedge clk) begin
+        if (beat)
+            buffer[put_ptr] <= beat_entry;
+    end
+
+    wire [44:0] head      = buffer[get_ptr];
+    wire        head_err  = ~empty & head[44];
+    wire        head_last = head[43];
+
+    assign wr_valid  = ~empty & ~head[44];
+    assign wr_parity = head[42];
+    assign wr_addr   = head[41:32];
+    assign wr_data   = head[31:0];
+
+    wire        pop = head_err | (wr_valid & wr_take);
+
+    // ------------------------------------------------------------------------
+    // Control
+    // ------------------------------------------------------------------------
+
+    wire room       = (used <= 5'd9);
+    wire more_rows  = (rows_issued != rows_total);
+    wire issue_now  = active & ~stopped & ~cancel & ~pending & ~rq_valid &
+                      more_rows & room;
+    wire quiet      = ~pending & ~rq_valid & empty;
+
+    assign seg_ready = ~active;
+    assign busy      = active;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active       <= 1'b0;
+            stopped      <= 1'b0;
+            pending      <= 1'b0;
+            rows_total   <= 5'd0;
+            rows_issued  <= 5'd0;
+            rows_written <= 5'd0;
+            resp_row     <= 5'd0;
+            resp_beat    <= 3'd0;
+            base         <= 10'd0;
+            put_ptr      <= 4'd0;
+            get_ptr      <= 4'd0;
+            used         <= 5'd0;
+            empty        <= 1'b1;
+            seg_done     <= 1'b0;
+            seg_error    <= 2'd0;
+            rq_valid     <= 1'b0;
+            rq_template  <= 1'b0;
+            rq_frame     <= 16'd0;
+            rq_level     <= 2'd0;
+            rq_row       <= 9'd0;
+            rq_word      <= 8'd0;
+            rq_count     <= 3'd0;
+        end else begin
+            // segment start
+            if (seg_valid & ~active) begin
+                active       <= 1'b1;
+                stopped      <= 1'b0;
+                rows_total   <= seg_rows;
+                rows_issued  <= 5'd0;
+                rows_written <= 5'd0;
+                base         <= seg_base;
+                seg_done     <= 1'b0;
+                seg_error    <= 2'd0;
+                rq_template  <= seg_template;
+                rq_frame     <= seg_frame;
+                rq_level     <= seg_level;
+                rq_row       <= seg_row;
+                rq_word      <= seg_word;
+                rq_count     <= seg_count;
+            end
+
+            // row requests
+            if (issue_now)
+                rq_valid <= 1'b1;
+            if (rq_valid & rq_ready) begin
+                rq_valid    <= 1'b0;
+                pending     <= 1'b1;
+                resp_row    <= rows_issued;
+                resp_beat   <= 3'd0;
+                rows_issued <= rows_issued + 5'd1;
+            end
+
+            // responses
+            if (beat & ~pop) begin
+                used  <= used + 5'd1;
+                empty <= 1'b0;
+            end else if (pop & ~beat) begin
+                used  <= used - 5'd1;
+                empty <= (used == 5'd1);
+            end
+
+            if (beat) begin
+                put_ptr   <= put_ptr + 4'd1;
+                resp_beat <= resp_beat + 3'd1;
+                if (rs_last | beat_err) begin
+                    pending <= 1'b0;
+                    rq_row  <= rq_row + 9'd1;
+                end
+                if (beat_err)
+                    stopped <= 1'b1;
+            end
+
+            // buffer drain
+            if (pop) begin
+                get_ptr <= get_ptr + 4'd1;
+                if (head_err)
+                    seg_error <= head[1:0];
+                else if (head_last)
+                    rows_written <= rows_written + 5'd1;
+            end
+
+            if (cancel)
+                stopped <= 1'b1;
+
+            // segment end
+            if (active) begin
+                if (~stopped & ~cancel & ~more_rows & quiet &
+                    (rows_written == rows_total)) begin
+                    active   <= 1'b0;
+                    seg_done <= 1'b1;
+                end else if ((stopped | cancel) & quiet) begin
+                    active <= 1'b0;
+                end
+            end
+        end
+    end
+
+endmodule

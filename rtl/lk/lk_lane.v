@@ -1,0 +1,1399 @@
+// ============================================================================
+// lk_lane.v
+// One Lucas-Kanade step lane
+// ============================================================================
+
+module lk_lane (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        trk_valid,
+    output wire        trk_ready,
+    input  wire [15:0] trk_frame,
+    input  wire [7:0]  trk_cell,
+    input  wire [19:0] trk_prev_x,
+    input  wire [19:0] trk_prev_y,
+    input  wire [19:0] trk_pred_x,
+    input  wire [19:0] trk_pred_y,
+    input  wire [3:0]  trk_cap,
+    input  wire [7:0]  trk_epsilon,
+    input  wire [31:0] trk_min_trace,
+    output wire [1:0]  track_count,
+
+    output reg         res_valid,
+    input  wire        res_ready,
+    output reg  [15:0] res_frame,
+    output reg  [7:0]  res_cell,
+    output reg  [3:0]  res_status,
+    output reg  [19:0] res_x,
+    output reg  [19:0] res_y,
+    output reg  [15:0] res_residual,
+    output reg  [3:0]  res_iterations,
+
+    output wire        pf_rq_valid,
+    input  wire        pf_rq_ready,
+    output wire        pf_rq_template,
+    output wire [15:0] pf_rq_frame,
+    output wire [1:0]  pf_rq_level,
+    output wire [8:0]  pf_rq_row,
+    output wire [7:0]  pf_rq_word,
+    output wire [2:0]  pf_rq_count,
+    input  wire        pf_rs_valid,
+    input  wire [31:0] pf_rs_data,
+    input  wire        pf_rs_last,
+    input  wire [1:0]  pf_rs_error,
+
+    output wire        rf_rq_valid,
+    input  wire        rf_rq_ready,
+    output wire        rf_rq_template,
+    output wire [15:0] rf_rq_frame,
+    output wire [1:0]  rf_rq_level,
+    output wire [8:0]  rf_rq_row,
+    output wire [7:0]  rf_rq_word,
+    output wire [2:0]  rf_rq_count,
+    input  wire        rf_rs_valid,
+    input  wire [31:0] rf_rs_data,
+    input  wire        rf_rs_last,
+    input  wire [1:0]  rf_rs_error
+);
+
+    // ------------------------------------------------------------------------
+    // Level geometry
+    // ------------------------------------------------------------------------
+
+    function [9:0] level_width;
+        input [1:0] level;
+        level_width = (level == 2'd0) ? 10'd640 : (level == 2'd1) ? 10'd320 : 10'd160;
+    endfunction
+
+    function [9:0] level_height;
+        input [1:0] level;
+        level_height = (level == 2'd0) ? 10'd480 : (level == 2'd1) ? 10'd240 : 10'd120;
+    endfunction
+
+    function [19:0] level_shift;
+        input [19:0] position;
+        input [1:0]  level;
+        level_shift = $signed(position) >>> level;
+    endfunction
+
+    // clamp(value, 0, high) of an integer pixel coordinate
+    function [9:0] origin_clamp;
+        input signed [12:0] value;
+        input [9:0]         high;
+        begin
+            if (value < 13'sd0)
+                origin_clamp = 10'd0;
+            else if (value > $signed({3'b000, high}))
+                origin_clamp = high;
+            else
+                origin_clamp = value[9:0];
+        end
+    endfunction
+
+    function [3:0] error_status;
+        input [1:0] code;
+        case (code)
+            2'd1:    error_status = 4'd6;
+            2'd2:    error_status = 4'd5;
+            default: error_status = 4'd7;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Track slots
+    // ------------------------------------------------------------------------
+
+    reg [1:0]  slot_valid;
+    reg [1:0]  pf_fresh;
+    reg [1:0]  pf_done;
+    reg [1:0]  pf_err0, pf_err1;
+    reg [15:0] slot_frame [0:1];
+    reg [7:0]  slot_cell [0:1];
+    reg [19:0] slot_px [0:1];
+    reg [19:0] slot_py [0:1];
+    reg [19:0] slot_qx [0:1];
+    reg [19:0] slot_qy [0:1];
+    reg [3:0]  slot_cap [0:1];
+    reg [7:0]  slot_eps [0:1];
+    reg [31:0] slot_trace [0:1];
+
+    reg        accept_ptr;
+    reg        current;
+    reg        pf_ptr;
+
+    reg [3:0]  pf_state;
+    localparam PF_IDLE = 4'd0, PF_CALC = 4'd1, PF_SEG = 4'd2, PF_WAIT = 4'd3,
+               PF_ORIGIN = 4'd4, PF_SIZE = 4'd5;
+
+    // A track is captured without an enable and written into its slot one
+    // cycle later, so the handshake does not fan out to every slot register.
+    reg        in_valid;
+    reg [15:0] in_frame;
+    reg [7:0]  in_cell;
+    reg [19:0] in_px, in_py, in_qx, in_qy;
+    reg [3:0]  in_cap;
+    reg [7:0]  in_eps;
+    reg [31:0] in_trace;
+
+    assign trk_ready   = ~in_valid & ~slot_valid[accept_ptr] & ~pf_fresh[accept_ptr] &
+                         ~((pf_state != PF_IDLE) & (pf_ptr == accept_ptr));
+    assign track_count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, in_valid};
+
+    wire       accept = in_valid;
+
+    always @(posedge clk) begin
+        in_frame <= trk_frame;
+        in_cell  <= trk_cell;
+        in_px    <= trk_prev_x;
+        in_py    <= trk_prev_y;
+        in_qx    <= trk_pred_x;
+        in_qy    <= trk_pred_y;
+        in_cap   <= trk_cap;
+        in_eps   <= trk_epsilon;
+        in_trace <= trk_min_trace;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_valid <= 1'b0;
+        else
+            in_valid <= trk_valid & trk_ready;
+    end
+    wire       release_slot;
+
+    // ------------------------------------------------------------------------
+    // Prefetch sequencer: T2, T1, T0, then the level-2 search patch
+    // ------------------------------------------------------------------------
+
+    reg  [1:0]  pf_seg;
+    reg         pf_seg_template;
+    reg  [1:0]  pf_seg_level;
+    reg  [8:0]  pf_seg_row;
+    reg  [4:0]  pf_seg_rows;
+    reg  [7:0]  pf_seg_word;
+    reg  [2:0]  pf_seg_count;
+    reg  [9:0]  pf_seg_base;
+
+    wire        pf_seg_ready;
+    wire        pf_seg_done;
+    wire [1:0]  pf_seg_error;
+    wire        pf_busy;
+
+    wire [1:0]  pf_level_calc = (pf_seg == 2'd3) ? 2'd2 : (2'd2 - pf_seg);
+    wire [9:0]  pf_off   = (pf_seg == 2'd3) ? 10'd12 : 10'd8;
+    wire [9:0]  pf_span  = (pf_seg == 2'd3) ? 10'd25 : 10'd18;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [19:0] pf_pos_x, pf_pos_y;
+    reg  [9:0]  pf_org_x, pf_org_y;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [7:0]  pf_words = (pf_level_calc == 2'd0) ? 8'd160 : (pf_level_calc == 2'd1) ? 8'd80 : 8'd40;
+    wire [7:0]  pf_left  = pf_words - pf_org_x[9:2];
+    wire [9:0]  slot_base = pf_ptr ? 10'd320 : 10'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pf_state        <= PF_IDLE;
+            pf_ptr          <= 1'b0;
+            pf_seg          <= 2'd0;
+            pf_seg_template <= 1'b0;
+            pf_seg_level    <= 2'd0;
+            pf_seg_row      <= 9'd0;
+            pf_seg_rows     <= 5'd0;
+            pf_seg_word     <= 8'd0;
+            pf_seg_count    <= 3'd0;
+            pf_seg_base     <= 10'd0;
+            pf_pos_x        <= 20'd0;
+            pf_pos_y        <= 20'd0;
+            pf_org_x        <= 10'd0;
+            pf_org_y        <= 10'd0;
+            pf_fresh        <= 2'b00;
+            pf_done         <= 2'b00;
+            pf_err0         <= 2'd0;
+            pf_err1         <= 2'd0;
+        end else begin
+            if (accept) begin
+                pf_fresh[accept_ptr] <= 1'b1;
+                pf_done[accept_ptr]  <= 1'b0;
+                if (accept_ptr)
+                    pf_err1 <= 2'd0;
+                else
+                    pf_err0 <= 2'd0;
+            end
+
+            case (pf_state)
+                PF_IDLE: begin
+                    if (pf_fresh[pf_ptr]) begin
+                        pf_fresh[pf_ptr] <= 1'b0;
+                        pf_seg           <= 2'd0;
+                        pf_state         <= PF_CALC;
+                    end
+                end
+                PF_CALC: begin
+                    pf_pos_x <= level_shift(pf_seg == 2'd3 ? slot_qx[pf_ptr] : slot_px[pf_ptr], pf_level_calc);
+                    pf_pos_y <= level_shift(pf_seg == 2'd3 ? slot_qy[pf_ptr] : slot_py[pf_ptr], pf_level_calc);
+                    pf_state <= PF_ORIGIN;
+                end
+                PF_ORIGIN: begin
+                    pf_org_x <= origin_clamp($signed({pf_pos_x[19], pf_pos_x[19:8]}) - $signed({3'b000, pf_off}),
+                                             level_width(pf_level_calc) - pf_span);
+                    pf_org_y <= origin_clamp($signed({pf_pos_y[19], pf_pos_y[19:8]}) - $signed({3'b000, pf_off}),
+                                             level_height(pf_level_calc) - pf_span);
+                    pf_state <= PF_SIZE;
+                end
+                PF_SIZE: begin
+                    pf_seg_template <= (pf_seg != 2'd3);
+                    pf_seg_level    <= pf_level_calc;
+                    pf_seg_row      <= pf_org_y[8:0];
+                    pf_seg_rows     <= pf_span[4:0];
+                    pf_seg_word     <= pf_org_x[9:2];
+                    pf_seg_count    <= (pf_seg == 2'd3) ? 3'd7 :
+                                       (pf_left < 8'd6) ? pf_left[2:0] : 3'd6;
+                    pf_seg_base     <= slot_base + {2'b00, pf_seg, 6'd0} + {5'd0, pf_seg, 3'd0};
+                    pf_state        <= PF_SEG;
+                end
+                PF_SEG: begin
+                    if (pf_seg_ready)
+                        pf_state <= PF_WAIT;
+                end
+                PF_WAIT: begin
+                    if (~pf_busy) begin
+                        if (pf_seg_error != 2'd0) begin
+                            if (pf_ptr)
+                                pf_err1 <= pf_seg_error;
+                            else
+                                pf_err0 <= pf_seg_error;
+                            pf_ptr   <= ~pf_ptr;
+                            pf_state <= PF_IDLE;
+                        end else if (pf_seg_done & (pf_seg == 2'd3)) begin
+                            pf_done[pf_ptr] <= 1'b1;
+                            pf_ptr          <= ~pf_ptr;
+                            pf_state        <= PF_IDLE;
+                        end else if (pf_seg_done) begin
+                            pf_seg   <= pf_seg + 2'd1;
+                            pf_state <= PF_CALC;
+                        end
+                    end
+                end
+                default: pf_state <= PF_IDLE;
+            endcase
+        end
+    end
+
+
+    wire        pf_wr_valid;
+    wire        pf_wr_take;
+    wire [9:0]  pf_wr_addr;
+    wire        pf_wr_parity;
+    wire [31:0] pf_wr_data;
+
+    lk_fetch prefetch (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .seg_valid    (pf_state == PF_SEG),
+        .seg_ready    (pf_seg_ready),
+        .seg_template (pf_seg_template),
+        .seg_frame    (slot_frame[pf_ptr]),
+        .seg_level    (pf_seg_level),
+        .seg_row      (pf_seg_row),
+        .seg_rows     (pf_seg_rows),
+        .seg_word     (pf_seg_word),
+        .seg_count    (pf_seg_count),
+        .seg_base     (pf_seg_base),
+        .cancel       (1'b0),
+        .seg_done     (pf_seg_done),
+        .seg_error    (pf_seg_error),
+        .busy         (pf_busy),
+        .rq_valid     (pf_rq_valid),
+        .rq_ready     (pf_rq_ready),
+        .rq_template  (pf_rq_template),
+        .rq_frame     (pf_rq_frame),
+        .rq_level     (pf_rq_level),
+        .rq_row       (pf_rq_row),
+        .rq_word      (pf_rq_word),
+        .rq_count     (pf_rq_count),
+        .rs_valid     (pf_rs_valid),
+        .rs_data      (pf_rs_data),
+        .rs_last      (pf_rs_last),
+        .rs_error     (pf_rs_error),
+        .wr_valid     (pf_wr_valid),
+        .wr_take      (pf_wr_take),
+        .wr_addr      (pf_wr_addr),
+        .wr_parity    (pf_wr_parity),
+        .wr_data      (pf_wr_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Refine port: late search patches of levels 1 and 0
+    // ------------------------------------------------------------------------
+
+    reg        rf_request;
+    reg        rf_started;
+    reg        rf_cancel_hold;
+    reg [1:0]  rf_level;
+    reg [8:0]  rf_row;
+    reg [7:0]  rf_word;
+
+    wire       rf_seg_ready;
+    wire       rf_seg_done;
+    wire [1:0] rf_seg_error;
+    wire       rf_busy;
+
+    wire        rf_wr_valid;
+    wire        rf_wr_take;
+    wire [9:0]  rf_wr_addr;
+    wire        rf_wr_parity;
+    wire [31:0] rf_wr_data;
+
+    lk_fetch refine (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .seg_valid    (rf_request),
+        .seg_ready    (rf_seg_ready),
+        .seg_template (1'b0),
+        .seg_frame    (slot_frame[current]),
+        .seg_level    (rf_level),
+        .seg_row      (rf_row),
+        .seg_rows     (5'd25),
+        .seg_word     (rf_word),
+        .seg_count    (3'd7),
+        .seg_base     (10'd640),
+        .cancel       (rf_cancel_hold & rf_busy),
+        .seg_done     (rf_seg_done),
+        .seg_error    (rf_seg_error),
+        .busy         (rf_busy),
+        .rq_valid     (rf_rq_valid),
+        .rq_ready     (rf_rq_ready),
+        .rq_template  (rf_rq_template),
+        .rq_frame     (rf_rq_frame),
+        .rq_level     (rf_rq_level),
+        .rq_row       (rf_rq_row),
+        .rq_word      (rf_rq_word),
+        .rq_count     (rf_rq_count),
+        .rs_valid     (rf_rs_valid),
+        .rs_data      (rf_rs_data),
+        .rs_last      (rf_rs_last),
+        .rs_error     (rf_rs_error),
+        .wr_valid     (rf_wr_valid),
+        .wr_take      (rf_wr_take),
+        .wr_addr      (rf_wr_addr),
+        .wr_parity    (rf_wr_parity),
+        .wr_data      (rf_wr_data)
+    );
+
+    // bank write arbiter
+    reg  wr_turn;
+    wire wr_pick_rf = rf_wr_valid & (~pf_wr_valid | wr_turn);
+
+    assign pf_wr_take = pf_wr_valid & ~wr_pick_rf;
+    assign rf_wr_take = wr_pick_rf;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            wr_turn <= 1'b0;
+        else if (pf_wr_valid & rf_wr_valid)
+            wr_turn <= ~wr_turn;
+    end
+
+    wire        bank_wr_en     = pf_wr_valid | rf_wr_valid;
+    wire        bank_wr_parity = wr_pick_rf ? rf_wr_parity : pf_wr_parity;
+    wire [9:0]  bank_wr_addr   = wr_pick_rf ? rf_wr_addr : pf_wr_addr;
+    wire [31:0] bank_wr_data   = wr_pick_rf ? rf_wr_data : pf_wr_data;
+
+    // ------------------------------------------------------------------------
+    // Sample pipeline
+    // ------------------------------------------------------------------------
+
+    wire               keep_now;
+    wire               kill_now;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [22:0] win_sum_x, win_sum_y;
+    wire [20:0]        q_sum_x, q_sum_y;
+    wire signed [22:0] fast_x, fast_y;
+    wire [20:0]        fast_qx, fast_qy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg               pass_start;
+    reg               pass_iter;
+    reg signed [13:0] pass_x, pass_y;
+    reg signed [13:0] pass_hx, pass_hy;
+    reg [6:0]         pass_line;
+    reg [7:0]         pass_fx, pass_fy;
+
+    wire        ending;
+    wire        issuing;
+    wire        ahead_iter;
+    wire [7:0]  early_index;
+    wire        smp_valid, smp_iter, smp_first, smp_last, smp_entry;
+    wire [7:0]  smp_index;
+    wire [11:0] smp_value;
+
+    lk_sample sampler (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .start        (pass_start | keep_now),
+        .kill         (kill_now),
+        .start_iter   (pass_iter | keep_now),
+        .start_x      (keep_now ? fast_x[22:9] : pass_x),
+        .start_y      (keep_now ? fast_y[22:9] : pass_y),
+        .high_x       (pass_hx),
+        .high_y       (pass_hy),
+        .start_line   (pass_line),
+        .start_fx     (keep_now ? fast_qx[8:1] : pass_fx),
+        .start_fy     (keep_now ? fast_qy[8:1] : pass_fy),
+        .ending       (ending),
+        .issuing      (issuing),
+        .wr_en        (bank_wr_en),
+        .wr_parity    (bank_wr_parity),
+        .wr_addr      (bank_wr_addr),
+        .wr_data      (bank_wr_data),
+        .ahead_iter   (ahead_iter),
+        .early_index  (early_index),
+        .sample_valid (smp_valid),
+        .sample_iter  (smp_iter),
+        .sample_first (smp_first),
+        .sample_last  (smp_last),
+        .sample_entry (smp_entry),
+        .sample_index (smp_index),
+        .sample_value (smp_value)
+    );
+
+    // ------------------------------------------------------------------------
+    // Template store and gradients
+    // ------------------------------------------------------------------------
+
+    // T(i, j), gx(i, j), gy(i, j) for i, j in 1 .. 15, raster order
+    (* no_rw_check *) reg [37:0] store [0:255];
+    reg [37:0] store_q;
+    reg [37:0] store_r;
+
+    // Template history as two 16-deep delay lines. With sample n at the
+    // gradient stage, hist16, hist17 and hist18 hold T(n-16) .. T(n-18) and
+    // hist34 holds T(n-34). Each line is read one entry ahead into a
+    // register. Stale entries of an earlier pass are never used, because
+    // the first gradient entry is sample 35.
+    reg  [11:0] delay_a [0:15];
+    reg  [11:0] delay_b [0:15];
+    reg  [3:0]  delay_ptr;
+    reg  [11:0] hist16, hist17, hist18, hist34;
+    reg  signed [12:0] grad_x;
+    wire [3:0]  delay_next = delay_ptr + 4'd1;
+    wire        tmpl_push  = smp_valid & ~smp_iter;
+
+    always @(posedge clk) begin
+        if (tmpl_push) begin
+            delay_a[delay_ptr] <= smp_value;
+            delay_b[delay_ptr] <= hist18;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_ptr <= 4'd0;
+            hist16    <= 12'd0;
+            hist17    <= 12'd0;
+            hist18    <= 12'd0;
+            hist34    <= 12'd0;
+            grad_x    <= 13'sd0;
+        end else if (tmpl_push) begin
+            grad_x    <= $signed({1'b0, delay_a[delay_next]}) - $signed({1'b0, hist17});
+            delay_ptr <= delay_next;
+            hist16    <= delay_a[delay_next];
+            hist17    <= hist16;
+            hist18    <= hist17;
+            hist34    <= delay_b[delay_next];
+        end
+    end
+
+    wire signed [12:0] grad_y = $signed({1'b0, smp_value}) - $signed({1'b0, hist34});
+    wire               tmpl_entry = smp_valid & ~smp_iter & smp_entry;
+
+    always @(posedge clk) begin
+        if (tmpl_entry)
+            store[smp_index] <= {hist17, grad_x, grad_y};
+        store_q <= store[early_index];
+        store_r <= store_q;
+    end
+
+
+    wire [11:0]        st_t  = store_r[37:26];
+    wire signed [12:0] st_gx = store_r[25:13];
+    wire signed [12:0] st_gy = store_r[12:0];
+    wire signed [12:0] diff  = $signed({1'b0, st_t}) - $signed({1'b0, smp_value});
+
+    // ------------------------------------------------------------------------
+    // Multipliers
+    // ------------------------------------------------------------------------
+
+    // operands are chosen here and registered inside lk_mult
+    reg  signed [17:0] g0a, g0b, g1a, g1b, g2a, g2b, g3a, g3b;
+    wire signed [35:0] prod0, prod1, prod2, prod3;
+
+    lk_mult mult0 (.clk(clk), .a(g0a), .b(g0b), .p(prod0));
+    lk_mult mult1 (.clk(clk), .a(g1a), .b(g1b), .p(prod1));
+    lk_mult mult2 (.clk(clk), .a(g2a), .b(g2b), .p(prod2));
+    lk_mult mult3 (.clk(clk), .a(g3a), .b(g3b), .p(prod3));
+
+    // sample tags of the product and accumulate stages
+    reg        t8_valid, t8_iter, t8_first, t8_last, t8_entry;
+    reg        t9_valid, t9_iter, t9_first, t9_last, t9_entry;
+    reg [12:0] abs_d;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            {t8_valid, t8_iter, t8_first, t8_last, t8_entry} <= 5'd0;
+            {t9_valid, t9_iter, t9_first, t9_last, t9_entry} <= 5'd0;
+            abs_d <= 13'd0;
+        end else begin
+            {t8_valid, t8_iter, t8_first, t8_last, t8_entry} <=
+                {smp_valid, smp_iter, smp_first, smp_last, smp_entry};
+            {t9_valid, t9_iter, t9_first, t9_last, t9_entry} <=
+                {t8_valid, t8_iter, t8_first, t8_last, t8_entry};
+            abs_d <= diff[12] ? -diff : diff;
+        end
+    end
+
+    // accumulators
+    reg signed [34:0] acc0, acc1, acc2;
+    reg [19:0]        acc_abs;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc0    <= 35'sd0;
+            acc1    <= 35'sd0;
+            acc2    <= 35'sd0;
+            acc_abs <= 20'd0;
+        end else begin
+            if (t9_valid & t9_first) begin
+                acc0 <= t9_entry ? prod0[34:0] : 35'sd0;
+                acc1 <= t9_entry ? prod1[34:0] : 35'sd0;
+                acc2 <= t9_entry ? prod2[34:0] : 35'sd0;
+            end else if (t9_valid & t9_entry) begin
+                acc0 <= acc0 + prod0[34:0];
+                acc1 <= acc1 + prod1[34:0];
+                acc2 <= acc2 + prod2[34:0];
+            end
+            if (t8_valid & t8_iter)
+                acc_abs <= (t8_first ? 20'd0 : acc_abs) + {7'd0, abs_d};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Level setup: shift, tensor checks, reciprocal
+    // ------------------------------------------------------------------------
+
+    reg [3:0]         setup_state;
+    localparam U_IDLE = 4'd0, U_TRACE = 4'd1, U_SHIFT = 4'd2, U_M1 = 4'd3,
+               U_M2 = 4'd4, U_M3 = 4'd5, U_M4 = 4'd6, U_TEST = 4'd7, U_COMPARE = 4'd12,
+               U_CHECK = 4'd8, U_NORM = 4'd9, U_DIV = 4'd10, U_DONE = 4'd11;
+
+    reg               setup_done;
+    reg               singular;
+    reg               trace_low;
+    reg               too_big;
+    reg               det_low;
+    reg signed [34:0] sxx, syy, sxy;
+    reg [3:0]         sh;
+    reg signed [35:0] ac;
+    reg signed [35:0] det;
+    reg [36:0]        tr2;
+    reg signed [5:0]  qn;
+    reg [18:0]        remainder;
+    reg [18:0]        recip;
+    reg [4:0]         div_count;
+    reg [31:0]        level_trace;
+
+    wire [16:0]        ta = sxx[16:0];
+    wire [16:0]        tc = syy[16:0];
+    wire signed [17:0] te = sxy[17:0];
+
+    // solve constants of the level
+    reg [16:0]        r0;
+    reg               r1_two;
+    reg signed [19:0] r0_neg;
+    reg signed [19:0] r0_neg2;
+    reg [5:0]         fine_shift;
+
+    wire              tmpl_done = t9_valid & t9_last & ~t9_iter;
+    wire [5:0]        fine_now  = 6'd17 + qn;
+    reg               setup_restart;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [33:0]       trace_sum = acc0[33:0] + acc1[33:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            setup_state <= U_IDLE;
+            setup_done  <= 1'b0;
+            singular    <= 1'b0;
+            trace_low   <= 1'b0;
+            too_big     <= 1'b0;
+            det_low     <= 1'b0;
+            sxx         <= 35'sd0;
+            syy         <= 35'sd0;
+            sxy         <= 35'sd0;
+            sh          <= 4'd0;
+            ac          <= 36'sd0;
+            det         <= 36'sd0;
+            tr2         <= 37'd0;
+            qn          <= 6'sd0;
+            remainder   <= 19'd0;
+            recip       <= 19'd0;
+            div_count   <= 5'd0;
+            r0          <= 17'd0;
+            r1_two      <= 1'b0;
+            r0_neg      <= 20'sd0;
+            r0_neg2     <= 20'sd0;
+            fine_shift  <= 6'd0;
+        end else begin
+            if (setup_restart) begin
+                setup_done <= 1'b0;
+                singular   <= 1'b0;
+            end
+
+            case (setup_state)
+                U_IDLE: begin
+                    if (tmpl_done) begin
+                        setup_state <= U_TRACE;
+                        setup_done  <= 1'b0;
+                        singular    <= 1'b0;
+                        sh          <= 4'd0;
+                    end
+                end
+                U_TRACE: begin
+                    // accumulators still hold the template sums in this cycle
+                    sxx         <= acc0;
+                    syy         <= acc1;
+                    sxy         <= acc2;
+                    trace_low   <= {6'd0, trace_sum[33:8]} < level_trace;
+                    setup_state <= U_TEST;
+                end
+                U_TEST: begin
+                    too_big     <= (sxx[34:17] | syy[34:17]) != 18'd0;
+                    setup_state <= U_SHIFT;
+                end
+                U_SHIFT: begin
+                    if (too_big) begin
+                        sxx         <= sxx >>> 1;
+                        syy         <= syy >>> 1;
+                        sxy         <= sxy >>> 1;
+                        sh          <= sh + 4'd1;
+                        setup_state <= U_TEST;
+                    end else begin
+                        setup_state <= U_M1;
+                    end
+                end
+                U_M1:  setup_state <= U_M2;
+                U_M2:  setup_state <= U_M3;
+                U_M3: begin
+                    ac          <= prod2;
+                    det         <= prod2 - prod3;
+                    setup_state <= U_M4;
+                end
+                U_M4: begin
+                    tr2         <= {1'b0, prod2} + {1'b0, prod3} + {ac, 1'b0};
+                    setup_state <= U_COMPARE;
+                end
+                U_COMPARE: begin
+                    det_low     <= (det <= 36'sd0) | ({det[34:0], 6'd0} < {4'd0, tr2});
+                    setup_state <= U_CHECK;
+                end
+                U_CHECK: begin
+                    if (trace_low | det_low) begin
+                        singular    <= 1'b1;
+                        setup_state <= U_DONE;
+                    end else begin
+                        qn          <= 6'sd0;
+                        setup_state <= U_NORM;
+                    end
+                end
+                U_NORM: begin
+                    // det is positive here and is normalized in place
+                    if (det[35:18] != 18'd0) begin
+                        det <= det >>> 1;
+                        qn  <= qn + 6'sd1;
+                    end else if (~det[17]) begin
+                        det <= det <<< 1;
+                        qn  <= qn - 6'sd1;
+                    end else begin
+                        remainder   <= 19'h20000;
+                        recip       <= 19'd0;
+                        div_count   <= 5'd18;
+                        setup_state <= U_DIV;
+                    end
+                end
+                U_DIV: begin
+                    if (remainder >= {1'b0, det[17:0]}) begin
+                        remainder <= {remainder[17:0] - det[17:0], 1'b0};
+                        recip     <= {recip[17:0], 1'b1};
+                    end else begin
+                        remainder <= {remainder[17:0], 1'b0};
+                        recip     <= {recip[17:0], 1'b0};
+                    end
+                    div_count <= div_count - 5'd1;
+                    if (div_count == 5'd0)
+                        setup_state <= U_DONE;
+                end
+                U_DONE: begin
+                    r0          <= recip[16:0];
+                    r1_two      <= recip[18];
+                    r0_neg      <= -$signed({3'b000, recip[16:0]});
+                    r0_neg2     <= -$signed({2'b00, recip[16:0], 1'b0});
+                    fine_shift  <= fine_now;
+                    setup_done  <= 1'b1;
+                    setup_state <= U_IDLE;
+                end
+                default: setup_state <= U_IDLE;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Solve: bxs, nx, eta and the update
+    // ------------------------------------------------------------------------
+
+    reg [10:1] phase;
+    wire      iter_done = t9_valid & t9_last & t9_iter;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            phase <= 10'd0;
+        else
+            phase <= {phase[9:1], iter_done};
+    end
+
+    // phase 1: scale by sh and detect saturation
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg signed [34:0] bx_shift, by_shift;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg               bx_fit, by_fit, bx_neg, by_neg;
+
+    // acc >>> sh fits 18 bits when bits 34 .. 17 + sh all equal the sign
+    wire [34:17] bx_flip = acc0[34:17] ^ {18{acc0[34]}};
+    wire [34:17] by_flip = acc1[34:17] ^ {18{acc1[34]}};
+    wire [14:0] sh_mask = 15'h7FFF << sh;
+
+    always @(posedge clk) begin
+        bx_shift <= acc0 >>> sh;
+        by_shift <= acc1 >>> sh;
+        bx_fit   <= (bx_flip[34:32] == 3'd0) & ((bx_flip[31:17] & sh_mask) == 15'd0);
+        by_fit   <= (by_flip[34:32] == 3'd0) & ((by_flip[31:17] & sh_mask) == 15'd0);
+        bx_neg   <= acc0[34];
+        by_neg   <= acc1[34];
+    end
+
+    wire signed [17:0] bxs = bx_fit ? bx_shift[17:0] : (bx_neg ? -18'sd131072 : 18'sd131071);
+    wire signed [17:0] bys = by_fit ? by_shift[17:0] : (by_neg ? -18'sd131072 : 18'sd131071);
+
+    // phase 4: nx, ny
+    wire signed [35:0] nx_now = prod0 - prod1;
+    wire signed [35:0] ny_now = prod2 - prod3;
+    reg  signed [35:0] nx, ny;
+
+    always @(posedge clk) begin
+        if (phase[4]) begin
+            nx <= nx_now;
+            ny <= ny_now;
+        end
+    end
+
+    // phase 5: high part of nx * recip that needs no multiplier
+    function signed [19:0] top_term;
+        input [1:0]         top;
+        input [16:0]        low_recip;
+        input signed [19:0] neg1;
+        input signed [19:0] neg2;
+        case (top)
+            2'b01:   top_term = $signed({3'b000, low_recip});
+            2'b11:   top_term = neg1;
+            2'b10:   top_term = neg2;
+            default: top_term = 20'sd0;
+        endcase
+    endfunction
+
+    reg  signed [39:0] zx, zy;
+    wire signed [19:0] top_x = top_term(nx[35:34], r0, r0_neg, r0_neg2);
+    wire signed [19:0] top_y = top_term(ny[35:34], r0, r0_neg, r0_neg2);
+
+    always @(posedge clk) begin
+        zx <= $signed({{3{top_x[19]}}, top_x, 17'd0}) +
+              (r1_two ? $signed({{3{nx[35]}}, nx, 1'b0}) : $signed({{4{nx[35]}}, nx}));
+        zy <= $signed({{3{top_y[19]}}, top_y, 17'd0}) +
+              (r1_two ? $signed({{3{ny[35]}}, ny, 1'b0}) : $signed({{4{ny[35]}}, ny}));
+    end
+
+    // phase 6: full product
+    reg signed [39:0] px_high, py_high;
+    reg [8:0]         px_low, py_low;
+
+    always @(posedge clk) begin
+        px_high <= $signed({23'd0, prod0[33:17]}) + $signed({6'd0, prod1[33:0]}) + zx;
+        py_high <= $signed({23'd0, prod2[33:17]}) + $signed({6'd0, prod3[33:0]}) + zy;
+        px_low  <= prod0[16:8];
+        py_low  <= prod2[16:8];
+    end
+
+    // phase 7: coarse shift by s - 1
+    wire signed [48:0] px_all = {px_high, px_low};
+    wire signed [48:0] py_all = {py_high, py_low};
+    reg  signed [48:0] px_coarse, py_coarse;
+
+    always @(posedge clk) begin
+        px_coarse <= px_all >>> {fine_shift[5:3], 3'b000};
+        py_coarse <= py_all >>> {fine_shift[5:3], 3'b000};
+    end
+
+    // phase 8: fine shift and the fit flag, saturation follows in phase 9
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [17:0] shift_fine;
+        input signed [48:0] coarse;
+        input [2:0]         fine;
+        reg signed [48:0] shifted;
+        reg        [48:0] flip;
+        begin
+            shifted    = coarse >>> fine;
+            flip       = coarse ^ {49{coarse[48]}};
+            shift_fine = {(flip[48:24] == 25'd0) & ((flip[23:16] & (8'hFF << fine)) == 8'd0),
+                          shifted[16:0]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg signed [16:0] tx2, ty2;
+    reg               tx_fit, ty_fit, tx_neg, ty_neg;
+
+    always @(posedge clk) begin
+        {tx_fit, tx2} <= shift_fine(px_coarse, fine_shift[2:0]);
+        {ty_fit, ty2} <= shift_fine(py_coarse, fine_shift[2:0]);
+        tx_neg        <= px_coarse[48];
+        ty_neg        <= py_coarse[48];
+    end
+
+    // phase 9: update candidates
+    reg signed [22:0] qk_x, qk_y;
+    reg signed [9:0]  eps_low;
+    reg signed [9:0]  eps_high;
+    reg [19:0]        q_x, q_y;
+
+    // t is clamped to -65536 .. 65534, since t = 65535 would round to an
+    // eta of 32768, which saturates to 32767
+    wire signed [16:0] tx_sat = ~tx_fit ? (tx_neg ? -17'sd65536 : 17'sd65534) :
+                                (tx2 == 17'sh0FFFF) ? 17'sd65534 : tx2;
+    wire signed [16:0] ty_sat = ~ty_fit ? (ty_neg ? -17'sd65536 : 17'sd65534) :
+                                (ty2 == 17'sh0FFFF) ? 17'sd65534 : ty2;
+
+    assign q_sum_x   = {q_x, 1'b1} + {{4{tx_sat[16]}}, tx_sat};
+    assign q_sum_y   = {q_y, 1'b1} + {{4{ty_sat[16]}}, ty_sat};
+    assign win_sum_x = qk_x + {{6{tx_sat[16]}}, tx_sat};
+    assign win_sum_y = qk_y + {{6{ty_sat[16]}}, ty_sat};
+
+    // The next pass starts from phase 9 without the saturation above, which
+    // only matters for an update of 128 pixels or more. That pass is dropped
+    // in phase 10 and started again from the exact estimate.
+    assign fast_x  = qk_x + {{6{tx2[16]}}, tx2};
+    assign fast_y  = qk_y + {{6{ty2[16]}}, ty2};
+    assign fast_qx = {q_x, 1'b1} + {{4{tx2[16]}}, tx2};
+    assign fast_qy = {q_y, 1'b1} + {{4{ty2[16]}}, ty2};
+
+    // |eta| <= LK_EPSILON needs -2 eps - 1 <= t <= 2 eps with eps below 256,
+    // so t must fit 10 bits and only those are compared
+    wire tx_near  = tx_fit & ((tx2[16:9] == 8'd0) | (tx2[16:9] == 8'hFF));
+    wire ty_near  = ty_fit & ((ty2[16:9] == 8'd0) | (ty2[16:9] == 8'hFF));
+    wire [5:0] conv_parts = {tx_near, $signed(tx2[9:0]) >= eps_low, $signed(tx2[9:0]) <= eps_high,
+                             ty_near, $signed(ty2[9:0]) >= eps_low, $signed(ty2[9:0]) <= eps_high};
+
+    reg [19:0]        next_qx, next_qy;
+    reg signed [13:0] next_wx, next_wy;
+    reg  [5:0]        conv_reg;
+    reg               inexact;
+    wire              next_conv = &conv_reg;
+
+    always @(posedge clk) begin
+        next_qx   <= q_sum_x[20:1];
+        next_qy   <= q_sum_y[20:1];
+        next_wx   <= win_sum_x[22:9];
+        next_wy   <= win_sum_y[22:9];
+        conv_reg  <= conv_parts;
+        inexact   <= ~tx_fit | ~ty_fit | (tx2 == 17'sh0FFFF) | (ty2 == 17'sh0FFFF);
+    end
+
+    wire solve_ready = phase[10];
+
+    // multiplier operand selects, decoded one cycle ahead
+    localparam S_TEMPLATE = 3'd0, S_ITERATE = 3'd1, S_SETUP1 = 3'd2, S_SETUP2 = 3'd3,
+               S_SOLVE1 = 3'd4, S_SOLVE2 = 3'd5;
+
+    reg [2:0] select01, select23;
+    wire      setup_to_m1 = (setup_state == U_SHIFT) & ~too_big;
+    wire      setup_to_m2 = (setup_state == U_M1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select01 <= S_TEMPLATE;
+            select23 <= S_TEMPLATE;
+        end else begin
+            select01 <= phase[3] ? S_SOLVE2 : phase[1] ? S_SOLVE1 :
+                        ahead_iter ? S_ITERATE : S_TEMPLATE;
+            select23 <= phase[3] ? S_SOLVE2 : phase[1] ? S_SOLVE1 :
+                        setup_to_m1 ? S_SETUP1 : setup_to_m2 ? S_SETUP2 : S_TEMPLATE;
+        end
+    end
+
+    // Operand selects are exclusive. The branches with a subtraction in
+    // front come first, because the first branch is the last multiplexer.
+    always @(*) begin
+        if (select01 == S_ITERATE) begin
+            g0a = {{5{diff[12]}}, diff};
+            g0b = {{5{st_gx[12]}}, st_gx};
+            g1a = {{5{diff[12]}}, diff};
+            g1b = {{5{st_gy[12]}}, st_gy};
+        end else if (select01 == S_SOLVE2) begin
+            g0a = $signed({1'b0, nx_now[16:0]});
+            g0b = $signed({1'b0, r0});
+            g1a = $signed({1'b0, nx_now[33:17]});
+            g1b = $signed({1'b0, r0});
+        end else if (select01 == S_TEMPLATE) begin
+            g0a = {{5{grad_x[12]}}, grad_x};
+            g0b = {{5{grad_x[12]}}, grad_x};
+            g1a = {{5{grad_y[12]}}, grad_y};
+            g1b = {{5{grad_y[12]}}, grad_y};
+        end else begin
+            g0a = $signed({1'b0, tc});
+            g0b = bxs;
+            g1a = te;
+            g1b = bys;
+        end
+
+        if (select23 == S_TEMPLATE) begin
+            g2a = {{5{grad_x[12]}}, grad_x};
+            g2b = {{5{grad_y[12]}}, grad_y};
+            g3a = 18'sd0;
+            g3b = 18'sd0;
+        end else if (select23 == S_SOLVE2) begin
+            g2a = $signed({1'b0, ny_now[16:0]});
+            g2b = $signed({1'b0, r0});
+            g3a = $signed({1'b0, ny_now[33:17]});
+            g3b = $signed({1'b0, r0});
+        end else if (select23 == S_SOLVE1) begin
+            g2a = $signed({1'b0, ta});
+            g2b = bys;
+            g3a = te;
+            g3b = bxs;
+        end else if (select23 == S_SETUP1) begin
+            g2a = $signed({1'b0, ta});
+            g2b = $signed({1'b0, tc});
+            g3a = te;
+            g3b = te;
+        end else begin
+            g2a = $signed({1'b0, ta});
+            g2b = $signed({1'b0, ta});
+            g3a = $signed({1'b0, tc});
+            g3b = $signed({1'b0, tc});
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Level control
+    // ------------------------------------------------------------------------
+
+    localparam L_IDLE = 4'd0, L_PREFETCH = 4'd1, L_PREP1 = 4'd2, L_PREP2 = 4'd3,
+               L_TEMPLATE = 4'd4, L_SEARCH = 4'd5, L_ITERATE = 4'd6,
+               L_SOLVE = 4'd7, L_FINAL1 = 4'd8, L_FINAL2 = 4'd9, L_END = 4'd10,
+               L_FINAL0 = 4'd11;
+
+    reg [3:0]  state;
+    reg [3:0]  track_cap;
+    reg [1:0]  level;
+    reg [3:0]  iteration;
+    reg        iterated;
+    reg        outside;
+    reg        converged;
+    reg [3:0]  end_status;
+    reg        end_at_pred;
+    reg [15:0] residual;
+    reg [3:0]  level0_iterations;
+
+    // template pass geometry
+    reg [19:0]        u_x, u_y;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [9:0]         t_org_x, t_org_y;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // search geometry
+    reg [9:0]         s_org_x, s_org_y;
+    reg signed [13:0] s_high_x, s_high_y;
+    reg [1:0]         s_sub_x;
+
+    // window of the estimate under test (first sample position)
+    reg signed [13:0] win_x, win_y;
+    reg               win_ok;
+
+    wire [10:0] window_org_x = {1'b0, s_org_x[9:2], 2'b00} + 11'd7;
+    wire [10:0] window_org_y = {1'b0, s_org_y} + 11'd7;
+    wire [9:0]  cur_w = level_width(level);
+    wire [9:0]  cur_h = level_height(level);
+    wire [19:0] cur_px = slot_px[current];
+    wire [19:0] cur_py = slot_py[current];
+
+    wire signed [12:0] q_int_x = {q_x[19], q_x[19:8]};
+    wire signed [12:0] q_int_y = {q_y[19], q_y[19:8]};
+    wire signed [12:0] u_int_x = {u_x[19], u_x[19:8]};
+    wire signed [12:0] u_int_y = {u_y[19], u_y[19:8]};
+
+    // In phase 10 the window under test is the one being loaded. The
+    // clamped bounds of the window check reduce to compares of the first
+    // sample position, except at a patch that sits on the image edge, where
+    // that side always passes.
+    wire signed [13:0] win_src_x = solve_ready ? next_wx : win_x;
+    wire signed [13:0] win_src_y = solve_ready ? next_wy : win_y;
+    reg                edge_left, edge_right, edge_top, edge_bottom;
+
+    wire x_small = (win_src_x[12:4] == 9'd0);
+    wire y_small = (win_src_y[12:4] == 9'd0);
+
+    always @(posedge clk) begin
+        win_ok <= ((~win_src_x[13] & (~x_small | (win_src_x[3:0] >= {2'b00, s_sub_x}))) | edge_left) &
+                  ((win_src_x[13] | (x_small & (win_src_x[3:0] <= {2'b00, s_sub_x} + 4'd9))) | edge_right) &
+                  (~win_src_y[13] | edge_top) &
+                  ((win_src_y[13] | (y_small & (win_src_y[3:0] <= 4'd9))) | edge_bottom);
+    end
+
+    // registered, so the search state of a level is seen one cycle late
+    reg search_ready, search_fail, cap_zero;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_ready <= 1'b0;
+            search_fail  <= 1'b0;
+            cap_zero     <= 1'b0;
+        end else begin
+            search_ready <= (level == 2'd2) |
+                            (rf_started & ~rf_request & ~rf_busy & rf_seg_done);
+            search_fail  <= (level != 2'd2) & rf_started & ~rf_request & ~rf_busy &
+                            (rf_seg_error != 2'd0);
+            cap_zero     <= (track_cap == 4'd0);
+        end
+    end
+    wire [3:0] cur_pf_err = current ? {2'b00, pf_err1} : {2'b00, pf_err0};
+    reg        last_iteration;
+
+    always @(posedge clk) begin
+        last_iteration <= (iteration + 4'd1 >= track_cap);
+    end
+
+    assign release_slot = (state == L_END) & ~res_valid;
+
+    // Pass parameters are loaded every cycle, template values while a
+    // template pass is being started and the current window otherwise, so
+    // the start decision drives only pass_start.
+    always @(posedge clk) begin
+        if (state == L_TEMPLATE) begin
+            pass_iter <= 1'b0;
+            pass_x    <= $signed({u_int_x[12], u_int_x}) - 14'sd8 - $signed({4'd0, t_org_x[9:2], 2'b00});
+            pass_y    <= $signed({u_int_y[12], u_int_y}) - 14'sd8 - $signed({4'd0, t_org_y});
+            pass_hx   <= $signed({4'd0, cur_w - 10'd1}) - $signed({4'd0, t_org_x[9:2], 2'b00});
+            pass_hy   <= $signed({4'd0, cur_h - 10'd1}) - $signed({4'd0, t_org_y});
+            pass_line <= (current ? 7'd40 : 7'd0) +
+                         ((level == 2'd2) ? 7'd0 : (level == 2'd1) ? 7'd9 : 7'd18);
+            pass_fx   <= u_x[7:0];
+            pass_fy   <= u_y[7:0];
+        end else begin
+            pass_iter <= 1'b1;
+            pass_x    <= solve_ready ? next_wx : win_x;
+            pass_y    <= solve_ready ? next_wy : win_y;
+            pass_hx   <= s_high_x;
+            pass_hy   <= s_high_y;
+            pass_line <= (level == 2'd2) ? (current ? 7'd67 : 7'd27) : 7'd80;
+            pass_fx   <= solve_ready ? next_qx[7:0] : q_x[7:0];
+            pass_fy   <= solve_ready ? next_qy[7:0] : q_y[7:0];
+        end
+    end
+
+    // The next pass starts in phase 9 before convergence is known, and its
+    // first sample is dropped in phase 10 when the level has converged.
+    assign keep_now = phase[9] & ~singular & win_ok & ~last_iteration &
+                      (state == L_SOLVE);
+    assign kill_now = solve_ready & (next_conv | inexact) & (state == L_SOLVE);
+
+
+    task finish;
+        input [3:0] status;
+        input       at_prediction;
+        begin
+            end_status  <= status;
+            end_at_pred <= at_prediction;
+            state       <= L_END;
+        end
+    endtask
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state             <= L_IDLE;
+            level             <= 2'd2;
+            iteration         <= 4'd0;
+            iterated          <= 1'b0;
+            outside           <= 1'b0;
+            converged         <= 1'b0;
+            end_status        <= 4'd0;
+            end_at_pred       <= 1'b0;
+            residual          <= 16'd0;
+            level0_iterations <= 4'd0;
+            q_x               <= 20'd0;
+            q_y               <= 20'd0;
+            qk_x              <= 23'sd0;
+            qk_y              <= 23'sd0;
+            eps_low           <= 10'sd0;
+            eps_high          <= 10'sd0;
+            level_trace       <= 32'd0;
+            track_cap         <= 4'd0;
+            u_x               <= 20'd0;
+            u_y               <= 20'd0;
+            t_org_x           <= 10'd0;
+            t_org_y           <= 10'd0;
+            s_org_x           <= 10'd0;
+            s_org_y           <= 10'd0;
+            s_high_x          <= 14'sd0;
+            s_high_y          <= 14'sd0;
+            s_sub_x           <= 2'd0;
+            edge_left         <= 1'b0;
+            edge_right        <= 1'b0;
+            edge_top          <= 1'b0;
+            edge_bottom       <= 1'b0;
+            win_x             <= 14'sd0;
+            win_y             <= 14'sd0;
+            pass_start        <= 1'b0;
+            rf_request        <= 1'b0;
+            rf_started        <= 1'b0;
+            rf_cancel_hold    <= 1'b0;
+            rf_level          <= 2'd0;
+            rf_row            <= 9'd0;
+            rf_word           <= 8'd0;
+            setup_restart     <= 1'b0;
+            res_valid         <= 1'b0;
+            res_frame         <= 16'd0;
+            res_cell          <= 8'd0;
+            res_status        <= 4'd0;
+            res_x             <= 20'd0;
+            res_y             <= 20'd0;
+            res_residual      <= 16'd0;
+            res_iterations    <= 4'd0;
+        end else begin
+            pass_start    <= 1'b0;
+            setup_restart <= 1'b0;
+
+            if (res_valid & res_ready)
+                res_valid <= 1'b0;
+
+            // refine port handshake and cancel
+            if (rf_request & rf_seg_ready) begin
+                rf_request <= 1'b0;
+                rf_started <= 1'b1;
+            end
+            if (rf_cancel_hold & ~rf_busy)
+                rf_cancel_hold <= 1'b0;
+
+            // per-iteration window constant, kept one cycle behind q
+            qk_x <= $signed({{2{q_x[19]}}, q_x, 1'b1}) - $signed({3'b000, window_org_x, 9'd0});
+            qk_y <= $signed({{2{q_y[19]}}, q_y, 1'b1}) - $signed({3'b000, window_org_y, 9'd0});
+
+            case (state)
+                L_IDLE: begin
+                    if (slot_valid[current])
+                        state <= L_PREFETCH;
+                end
+
+                L_PREFETCH: begin
+                    level             <= 2'd2;
+                    iteration         <= 4'd0;
+                    iterated          <= 1'b0;
+                    converged         <= 1'b0;
+                    residual          <= 16'd0;
+                    level0_iterations <= 4'd0;
+                    q_x               <= level_shift(slot_qx[current], 2'd2);
+                    q_y               <= level_shift(slot_qy[current], 2'd2);
+                    eps_low           <= -$signed({1'b0, slot_eps[current], 1'b1});
+                    eps_high          <= $signed({1'b0, slot_eps[current], 1'b0});
+                    level_trace       <= slot_trace[current];
+                    track_cap         <= slot_cap[current];
+                    if (pf_done[current])
+                        state <= L_PREP1;
+                    else if (cur_pf_err != 4'd0)
+                        finish(error_status(cur_pf_err[1:0]), 1'b1);
+                end
+
+                L_PREP1: begin
+                    u_x     <= level_shift(cur_px, level);
+                    u_y     <= level_shift(cur_py, level);
+                    s_org_x <= origin_clamp(q_int_x - 13'sd12, cur_w - 10'd25);
+                    s_org_y <= origin_clamp(q_int_y - 13'sd12, cur_h - 10'd25);
+                    state   <= L_PREP2;
+                end
+
+                L_PREP2: begin
+                    // template geometry
+                    t_org_x  <= origin_clamp(u_int_x - 13'sd8, cur_w - 10'd18);
+                    t_org_y  <= origin_clamp(u_int_y - 13'sd8, cur_h - 10'd18);
+
+                    // search geometry in local patch coordinates
+                    s_sub_x     <= s_org_x[1:0];
+                    edge_left   <= (s_org_x == 10'd0);
+                    edge_right  <= (s_org_x == cur_w - 10'd25);
+                    edge_top    <= (s_org_y == 10'd0);
+                    edge_bottom <= (s_org_y == cur_h - 10'd25);
+                    s_high_x <= $signed({4'd0, cur_w - 10'd1}) - $signed({4'd0, s_org_x[9:2], 2'b00});
+                    s_high_y <= $signed({4'd0, cur_h - 10'd1}) - $signed({4'd0, s_org_y});
+                    win_x    <= $signed({q_int_x[12], q_int_x}) - 14'sd7 - $signed({4'd0, s_org_x[9:2], 2'b00});
+                    win_y    <= $signed({q_int_y[12], q_int_y}) - 14'sd7 - $signed({4'd0, s_org_y});
+
+                    if (level != 2'd2) begin
+                        rf_request <= 1'b1;
+                        rf_started <= 1'b0;
+                        rf_level   <= level;
+                        rf_row     <= s_org_y[8:0];
+                        rf_word    <= s_org_x[9:2];
+                    end
+                    state <= L_TEMPLATE;
+                end
+
+                L_TEMPLATE: begin
+                    if (~issuing & ~pass_start) begin
+                        pass_start    <= 1'b1;
+                        setup_restart <= 1'b1;
+                        state      <= L_SEARCH;
+                    end
+                end
+
+                L_SEARCH: begin
+                    // template pass running or finished
+                    if (setup_done & singular & ~issuing & ~pass_start)
+                        finish(4'd4, ~iterated);
+                    else if (search_fail & ~issuing & ~pass_start) begin
+                        if (setup_done)
+                            finish(error_status(rf_seg_error), 1'b0);
+                    end else if (search_ready & (ending | ~issuing) & ~pass_start &
+                                 (~cap_zero | (~issuing & setup_done))) begin
+                        if (cap_zero) begin
+                            state <= L_FINAL0;
+                        end else begin
+                            pass_start <= 1'b1;
+                            state <= L_ITERATE;
+                        end
+                    end
+                end
+
+                L_ITERATE: begin
+                    if (~issuing & ~pass_start)
+                        state <= L_SOLVE;
+                end
+
+                L_SOLVE: begin
+                    if (solve_ready) begin
+                        if (singular)
+                            finish(4'd4, ~iterated);
+                        else if (~win_ok)
+                            finish(4'd3, 1'b0);
+                        else begin
+                            q_x       <= next_qx;
+                            q_y       <= next_qy;
+                            win_x     <= next_wx;
+                            win_y     <= next_wy;
+                            iteration <= iteration + 4'd1;
+                            iterated  <= 1'b1;
+                            converged <= next_conv;
+                            if (level == 2'd0) begin
+                                level0_iterations <= iteration + 4'd1;
+                                residual          <= {acc_abs[19:4]};
+                            end
+                            if (next_conv | last_iteration) begin
+                                state <= L_FINAL1;
+                            end else begin
+                                pass_start <= inexact;
+                                state      <= L_ITERATE;
+                            end
+                        end
+                    end
+                end
+
+                L_FINAL0: state <= L_FINAL1;
+                L_FINAL1: begin
+                    outside <= q_x[19] | (q_x[19:8] > 12'd639) | q_y[19] | (q_y[19:8] > 12'd479);
+                    state   <= L_FINAL2;
+                end
+
+                L_FINAL2: begin
+                    if (~win_ok)
+                        finish(4'd3, 1'b0);
+                    else if (level == 2'd0) begin
+                        if (outside)
+                            finish(4'd3, 1'b0);
+                        else
+                            finish(converged ? 4'd1 : 4'd2, 1'b0);
+                    end else begin
+                        level     <= level - 2'd1;
+                        iteration <= 4'd0;
+                        converged <= 1'b0;
+                        q_x       <= {q_x[18:0], 1'b0};
+                        q_y       <= {q_y[18:0], 1'b0};
+                        state     <= L_PREP1;
+                    end
+                end
+
+                L_END: begin
+                    if (~res_valid) begin
+                        res_valid      <= 1'b1;
+                        res_frame      <= slot_frame[current];
+                        res_cell       <= slot_cell[current];
+                        res_status     <= end_status;
+                        res_x          <= end_at_pred ? slot_qx[current] : (q_x << level);
+                        res_y          <= end_at_pred ? slot_qy[current] : (q_y << level);
+                        res_residual   <= residual;
+                        res_iterations <= level0_iterations;
+                        rf_request     <= 1'b0;
+                        rf_started     <= 1'b0;
+                        rf_cancel_hold <= 1'b1;
+                        state          <= L_IDLE;
+                    end
+                end
+
+                default: state <= L_IDLE;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot bookkeeping
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_valid <= 2'b00;
+            accept_ptr <= 1'b0;
+            current    <= 1'b0;
+        end else begin
+            if (accept) begin
+                slot_valid[accept_ptr] <= 1'b1;
+                accept_ptr             <= ~accept_ptr;
+            end
+            if (release_slot) begin
+                slot_valid[current] <= 1'b0;
+                current             <= ~current;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            slot_frame[accept_ptr] <= in_frame;
+            slot_cell[accept_ptr]  <= in_cell;
+            slot_px[accept_ptr]    <= in_px;
+            slot_py[accept_ptr]    <= in_py;
+            slot_qx[accept_ptr]    <= in_qx;
+            slot_qy[accept_ptr]    <= in_qy;
+            slot_cap[accept_ptr]   <= in_cap;
+            slot_eps[accept_ptr]   <= in_eps;
+            slot_trace[accept_ptr] <= in_trace;
+        end
+    end
+
+endmodule

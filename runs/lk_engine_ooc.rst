@@ -1,0 +1,152 @@
+.. ============================================================================
+.. lk_engine_ooc.rst
+.. Out-of-context runs of the Lucas-Kanade engine
+.. ============================================================================
+
+==========================================
+Lucas-Kanade Engine, Out-of-Context Runs
+==========================================
+
+1. Flow
+=======
+
+The engine (rtl/lk) was synthesized with ``synth_ecp5 -nowidelut -top
+lk_engine`` and placed and routed out of context with nextpnr-ecp5 (``--85k
+--package CABGA554 --speed 8 --out-of-context --freq 167 --placer static``).
+The target is 167 MHz, a third above the 125 MHz core clock. Timing was
+closed on one lane (``-top lk_lane``, about two minutes a run), and the whole
+engine was then run on seeds 1, 2 and 3.
+
+The cycle figures come from the smoke testbench (tb/unit/lk_smoke, ``make
+run``), which compares every result with ``lk_fixed_track`` of the model.
+
+2. Results
+==========
+
+The resources of the final engine are given below. LUT-equivalents count a
+CCU2C as two LUT4 and a DPR16X4 as its RAM LUTs, as nextpnr reports them in
+TRELLIS_COMB.
+
+=================  ========  ================================================
+Resource           Engine    Use
+=================  ========  ================================================
+LUT4               6,971
+CCU2C              1,421
+TRELLIS_COMB       11,099    of 83,640
+TRELLIS_FF         5,740
+DPR16X4            86        read-port buffers, template history, slot fields
+DP16KD             12        per lane 4 patch banks, 2 template store
+MULT18X18D         14        per lane 3 bilinear, 4 tensor, products, solve
+=================  ========  ================================================
+
+Each patch bank is 1,024 words of 16 bits (two pixels of one parity class), of
+which 744 are used: two track slots of 320 words and one late search patch of
+104. The template store holds T, gx and gy of the 225 window positions in 38
+bits, two bits more than one 512x36 block, so it takes two blocks. The engine
+therefore uses 12 blocks against the 8 of the unit budget.
+
+The timing of the final engine is given below.
+
+=====  ==================  ===================================================
+Seed   Fmax core (MHz)     Critical path
+=====  ==================  ===================================================
+1      157.7 (fails)       product register of the DSP block to the 40-bit
+                           three-input add of the solve (6.34 ns)
+2      166.4 (fails)       the same path (6.01 ns)
+3      163.1 (fails)       fine shift and fit flag of the solve (6.13 ns)
+=====  ==================  ===================================================
+
+Every seed meets the 125 MHz core clock, and none meets the 167 MHz target.
+Fewer than twenty endpoints fail on each seed::
+
+   ERROR: Max frequency for clock 'clk_core': 157.73 MHz (FAIL at 167.00 MHz)
+   ERROR: Max frequency for clock 'clk_core': 166.42 MHz (FAIL at 167.00 MHz)
+   ERROR: Max frequency for clock 'clk_core': 163.08 MHz (FAIL at 167.00 MHz)
+
+One lane alone, at the sources before the last three changes, reached 168.3
+MHz on seed 1 and 173.2 MHz on seed 2.
+
+The cycles per track are given below, as the cycles between results of a full
+engine with both lanes busy, times two over the track count. The 24 tracks run
+LK_CAP = 10 iterations on all three levels (LK_EPSILON = 0, noisy frames).
+
+==================================  ==========  =============================
+Memory responder                    Cycles      Note
+==================================  ==========  =============================
+one cycle latency, no stalls        8,275       budget 3 x (289 + 10 x 247)
+latency 2 to 12, stalls, gaps       8,606       late search fetch not hidden
+==================================  ==========  =============================
+
+An iteration takes 244 cycles, 225 samples and 19 cycles from the last sample
+to the first sample of the next one. A level adds 289 template samples and
+about six cycles of level change.
+
+3. Changes Between Runs
+=======================
+
+The first engine reached 74.7 MHz. Its sample issue computed the next
+position, clamped it into the level and registered the clamped columns in one
+cycle, after the choice between a new pass and the next sample. The raw
+position is now registered first and clamped in the next stage. To keep the
+iteration at 244 cycles, the next iteration is started in solve phase 9
+instead of 10, before its convergence is known, and its first sample is
+dropped in phase 10 when the level converged. Its start position skips the
+saturation of the update, so after an update of 128 pixels or more the pass
+is dropped as well and started again from the exact estimate, two cycles
+later.
+
+Most of the later runs removed long compares. The clamp compares 14-bit
+positions no more: every read that matters lies in local columns 0 to 27, so
+a sign test and a 5-bit compare against the bound give the same result for
+them. The window check became four small compares of the first sample
+position plus a flag per patch side that lies on the image edge. The
+convergence test compares 10 bits, since 2 LK_EPSILON is at most 510, and its
+six partial results are registered. The setup compares (trace, the 41-bit
+det test, the shift test) got their own states.
+
+The products first went through fabric registers on both sides of the
+MULT18X18D. The path from the operand register through the block to the
+product register took 6.9 ns, 3.4 ns of it routing. lk_mult now keeps the
+operand registers in the fabric, next to their multiplexers, and the product
+register inside the block (REG_OUTPUT_CLK), which removed that path from the
+top of the report. The operand selects are decoded one cycle ahead.
+
+Control fan-out was the last group. The track handshake enabled about 300
+slot registers, so a track is now captured without an enable and written one
+cycle later. The pass parameters are loaded every cycle from a multiplexer
+on the registered state, so the start decision drives only pass_start.
+
+The figures before and after the main changes are listed below.
+
+====================================================  ==========  ===========
+Change                                                Top         Fmax (MHz)
+====================================================  ==========  ===========
+first version                                         engine      74.7
+raw position register, window check pipelined         lane        107.9
+window check as compares with edge flags              lane        133.0
+clamp by sign and 5-bit compare                       lane        145.1
+registered read-port buffer level                     lane        153.1
+product register inside the DSP block                 lane        158.7
+convergence and setup compares split                  lane        168.3
+whole engine, gradient registered                     engine      151.4
+pass parameters every cycle, operand order             engine      157.7 to 166.4
+====================================================  ==========  ===========
+
+4. Open Points
+==============
+
+The whole engine misses 167 MHz on all three seeds. The next fixes are a
+carry-save form of the three-input add of solve phase 6 and a split of the
+fine shift of phase 8, which need one spare cycle of the loop budget (the
+iteration takes 244 of the 247 cycles).
+
+The LUT figure is far above the 4,000 LUTs of the unit budget. The largest
+parts per lane are the eight multiplier operand multiplexers (about 400
+LUT4), the solve datapath of two axes (barrel shifts, 40-bit adds) and the
+accumulators. The solve runs 19 cycles in 244 and could be shared by the two
+lanes, which the loop budget of 22 cycles does not leave room for as built.
+
+The engine uses 12 DP16KD instead of 8, for the reason given in section 2.
+
+Not run: the smoke test on the synthesized netlist, a four-state Icarus run
+of the engine (Icarus only elaborates it), and a hold analysis.
