@@ -121,7 +121,9 @@ res_residual       16     residual (section 6.5), 0 when not reached
 res_iterations     4      iterations run at level 0
 =================  =====  ===================================================
 
-A track that ends before level 0 reports its last estimate shifted to level 0.
+A track that ends before its first level-2 iteration reports Q exactly, and
+a track that ends later reports its last estimate shifted to level 0
+(specification, section 6.6).
 
 7. Patch Reads (core domain, per lane and per queue)
 ====================================================
