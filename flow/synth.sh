@@ -10,10 +10,18 @@ out=${1:-build/synth}
 mkdir -p "$out"
 files=$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ')
 
+# ABC's mfs step aborts on an assertion for this netlist (yosys-abc of Yosys
+# 0.69), so abc9 runs without it rather than falling back silently.
 export TMPDIR=/tmp
 yosys -q -l "$out/synth.log" -p "
   read_verilog -DSYNTHESIS $files
+  scratchpad -set abc9.nomfs 1
   synth_ecp5 -nowidelut -top pipers_vio_top -json $out/pipers_vio.json
   tee -q -o $out/stat.txt stat
 "
+if grep -q "failed: return code" "$out/synth.log"; then
+  grep "failed: return code" "$out/synth.log"
+  echo "synth: a tool called by Yosys failed"
+  exit 1
+fi
 python3 tools/synth_summary.py "$out/stat.txt" | tee "$out/summary.txt"
