@@ -12,6 +12,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD:-build/toptb}
+mkdir -p "$build"
 passed=0
 failed=0
 

@@ -7,6 +7,7 @@ BUILD ?= $(ROOT)/build/harris/harris_smoke
 RTL   := $(wildcard $(ROOT)/rtl/harris/*.v)
 
 $(BUILD)/Vharris_detector: $(RTL) harris_smoke.cpp harris_golden.hpp
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 3 -O2 --top-module harris_detector \
 	  -Mdir $(BUILD) -CFLAGS "-O2 -std=c++17" \
 	  $(RTL) harris_smoke.cpp

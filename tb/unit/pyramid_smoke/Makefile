@@ -7,6 +7,7 @@ BUILD ?= $(ROOT)/build/harris/pyramid_smoke
 RTL   := $(wildcard $(ROOT)/rtl/pyramid/*.v)
 
 $(BUILD)/Vpyramid_builder: $(RTL) pyramid_smoke.cpp
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 3 -O2 --top-module pyramid_builder \
 	  -Mdir $(BUILD) -CFLAGS "-O2 -std=c++17" \
 	  $(RTL) pyramid_smoke.cpp
