@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/pipers_vio.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
   --textcfg "$out/pipers_vio.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
