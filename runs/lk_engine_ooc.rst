@@ -150,3 +150,91 @@ The engine uses 12 DP16KD instead of 8, for the reason given in section 2.
 
 Not run: the smoke test on the synthesized netlist, a four-state Icarus run
 of the engine (Icarus only elaborates it), and a hold analysis.
+
+5. Refine Port Cancel and First Area Cuts
+=========================================
+
+5.1 Cancel of the refine port
+-----------------------------
+
+A track that ended singular while its level-1 or level-0 search patch was
+being fetched kept the refine port issuing rows of that patch until the
+result had gone out, because the cancel of the port was raised only when the
+result was written. The unit bench saw requests accepted 1 to 9 cycles after
+the result of their track::
+
+   lane0 rf: request template=0 level=1 row=52 for model camera 0 frame 3 cell 34, 7 cycles after its result (singular)
+   FAIL slow-ready: port protocol and patch shapes (10 findings)
+
+The cancel is now raised from the first cycle of the end state, so no new row
+is requested once the outcome is known. A row request that is already
+presented cannot be withdrawn (rq_valid is held until rq_ready), so the result
+and the slot release wait until that request has been taken. Responses of
+requests already issued are still drained into the patch banks, and the port
+accepts the next track's segment only when it is quiet.
+
+5.2 Area
+--------
+
+The following changes keep every result bit-exact and the iteration at 244
+cycles.
+
+* The coarse shift of the solve keeps the 24 low bits of the product and one
+  flag that the bits above them equal the sign, instead of the whole 49-bit
+  value. The coarse step is at most 32, because s - 1 is at most 34.
+* A result that ends at level 1 or 2 is brought to level 0 in the end state,
+  one level per cycle, through the doubling path of the level change, so the
+  20-bit result shift is no longer built.
+* Multiplier 3 takes no operands in a template pass, since its product is
+  not accumulated there.
+
+The resources and timing before and after are given below, for the whole
+engine (both lanes), with the same flow as section 1.
+
+==========================  ==========  ==========
+Figure                      Before      After
+==========================  ==========  ==========
+LUT4 (synthesis)            6,987       6,561
+CCU2C (synthesis)           1,420       1,424
+TRELLIS_FF                  5,740       5,648
+TRELLIS_COMB (packed)       11,113      10,695
+DP16KD                      12          12
+MULT18X18D                  14          14
+Fmax seed 1 (MHz)           158.5       165.9
+Fmax seed 2 (MHz)           164.3       158.9
+==========================  ==========  ==========
+
+The "before" column is the engine with the cancel fix only. The critical
+path of seed 2 is now the origin clamp of the prefetch sequencer (6.30 ns),
+which these changes did not touch. Cycles per
+track at the cap are unchanged (8,211 on the unit bench, 8,275 on the smoke
+bench with both lanes busy).
+
+A further variant moved the saturation of t into the fine-shift stage, which
+made the exact and the early update sums equal and removed the restart after
+a saturated update. It reached 10,520 TRELLIS_COMB, but the compare of t with
+65535 behind the fine shift became the critical path (157.3 MHz on seed 1),
+so it was not kept.
+
+5.3 Open points
+---------------
+
+The engine is still far above the 7,000 LUT-equivalents aimed for. By the
+registers they feed, the largest parts of one lane are the level control
+(about 650 LUT-equivalents), the multiplier operand multiplexers (about 650),
+the level setup (about 540), the scale by sh of the solve (about 290) and the
+accumulators (about 260). The larger cuts need changes to the loop:
+
+* Computing x and y of the solve in turn costs at least one cycle per
+  iteration. The smoke bench is at 8,275 of its 8,277 cycles, so this needs
+  the next level's template pass to start while the last iteration of a
+  level is being solved, which the template pass allows because it does not
+  depend on the solve.
+* One level setup shared by the two lanes.
+* Accumulators of 33 bits, which the ranges of section 6.4 of the
+  specification allow.
+
+The smoke bench now builds its model vectors itself from the current model.
+The vectors it used before were made by an earlier model that did not end
+tracks outside the image as out-of-patch, so 31 tracks failed there with the
+original sources as well.

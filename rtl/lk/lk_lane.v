@@ -339,6 +339,7 @@ module lk_lane (
     wire       rf_seg_done;
     wire [1:0] rf_seg_error;
     wire       rf_busy;
+    wire       rf_cancel;
 
     wire        rf_wr_valid;
     wire        rf_wr_take;
@@ -359,7 +360,7 @@ module lk_lane (
         .seg_word     (rf_word),
         .seg_count    (3'd7),
         .seg_base     (10'd640),
-        .cancel       (rf_cancel_hold & rf_busy),
+        .cancel       (rf_cancel),
         .seg_done     (rf_seg_done),
         .seg_error    (rf_seg_error),
         .busy         (rf_busy),
@@ -835,27 +836,48 @@ module lk_lane (
     end
 
     // phase 7: coarse shift by s - 1
-    wire signed [48:0] px_all = {px_high, px_low};
-    wire signed [48:0] py_all = {py_high, py_low};
-    reg  signed [48:0] px_coarse, py_coarse;
+    // Only the 24 low bits of the shifted product reach the result, and
+    // the bits above them are reduced to one flag that they all equal the
+    // sign. The coarse step is at most 32, because s - 1 is at most 34.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [25:0] shift_coarse;
+        input [48:0] all;
+        input [2:0]  step;
+        reg   [48:0] flip;
+        begin
+            flip = all ^ {49{all[48]}};
+            case (step)
+                3'd0:    shift_coarse = {all[48], flip[47:24] == 24'd0, all[23:0]};
+                3'd1:    shift_coarse = {all[48], flip[47:32] == 16'd0, all[31:8]};
+                3'd2:    shift_coarse = {all[48], flip[47:40] == 8'd0,  all[39:16]};
+                3'd3:    shift_coarse = {all[48], 1'b1, all[47:24]};
+                default: shift_coarse = {all[48], 1'b1, {7{all[48]}}, all[48:32]};
+            endcase
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg [23:0] px_coarse, py_coarse;
+    reg        px_high_ok, py_high_ok, px_sign, py_sign;
 
     always @(posedge clk) begin
-        px_coarse <= px_all >>> {fine_shift[5:3], 3'b000};
-        py_coarse <= py_all >>> {fine_shift[5:3], 3'b000};
+        {px_sign, px_high_ok, px_coarse} <= shift_coarse({px_high, px_low}, fine_shift[5:3]);
+        {py_sign, py_high_ok, py_coarse} <= shift_coarse({py_high, py_low}, fine_shift[5:3]);
     end
 
     // phase 8: fine shift and the fit flag, saturation follows in phase 9
     /* verilator lint_off UNUSEDSIGNAL */
     function [17:0] shift_fine;
-        input signed [48:0] coarse;
-        input [2:0]         fine;
-        reg signed [48:0] shifted;
-        reg        [48:0] flip;
+        input [23:0] coarse;
+        input        sign;
+        input        high_ok;
+        input [2:0]  fine;
+        reg   [23:0] shifted;
+        reg   [7:0]  flip;
         begin
-            shifted    = coarse >>> fine;
-            flip       = coarse ^ {49{coarse[48]}};
-            shift_fine = {(flip[48:24] == 25'd0) & ((flip[23:16] & (8'hFF << fine)) == 8'd0),
-                          shifted[16:0]};
+            shifted    = coarse >> fine;
+            flip       = coarse[23:16] ^ {8{sign}};
+            shift_fine = {high_ok & ((flip & (8'hFF << fine)) == 8'd0), shifted[16:0]};
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
@@ -864,10 +886,10 @@ module lk_lane (
     reg               tx_fit, ty_fit, tx_neg, ty_neg;
 
     always @(posedge clk) begin
-        {tx_fit, tx2} <= shift_fine(px_coarse, fine_shift[2:0]);
-        {ty_fit, ty2} <= shift_fine(py_coarse, fine_shift[2:0]);
-        tx_neg        <= px_coarse[48];
-        ty_neg        <= py_coarse[48];
+        {tx_fit, tx2} <= shift_fine(px_coarse, px_sign, px_high_ok, fine_shift[2:0]);
+        {ty_fit, ty2} <= shift_fine(py_coarse, py_sign, py_high_ok, fine_shift[2:0]);
+        tx_neg        <= px_sign;
+        ty_neg        <= py_sign;
     end
 
     // phase 9: update candidates
@@ -968,26 +990,31 @@ module lk_lane (
         if (select23 == S_TEMPLATE) begin
             g2a = {{5{grad_x[12]}}, grad_x};
             g2b = {{5{grad_y[12]}}, grad_y};
-            g3a = 18'sd0;
-            g3b = 18'sd0;
         end else if (select23 == S_SOLVE2) begin
             g2a = $signed({1'b0, ny_now[16:0]});
             g2b = $signed({1'b0, r0});
-            g3a = $signed({1'b0, ny_now[33:17]});
-            g3b = $signed({1'b0, r0});
         end else if (select23 == S_SOLVE1) begin
             g2a = $signed({1'b0, ta});
             g2b = bys;
-            g3a = te;
-            g3b = bxs;
         end else if (select23 == S_SETUP1) begin
             g2a = $signed({1'b0, ta});
             g2b = $signed({1'b0, tc});
-            g3a = te;
-            g3b = te;
         end else begin
             g2a = $signed({1'b0, ta});
             g2b = $signed({1'b0, ta});
+        end
+
+        // The product of multiplier 3 is not used in a template pass.
+        if (select23 == S_SOLVE2) begin
+            g3a = $signed({1'b0, ny_now[33:17]});
+            g3b = $signed({1'b0, r0});
+        end else if (select23 == S_SOLVE1) begin
+            g3a = te;
+            g3b = bxs;
+        end else if (select23 == S_SETUP1) begin
+            g3a = te;
+            g3b = te;
+        end else begin
             g3a = $signed({1'b0, tc});
             g3b = $signed({1'b0, tc});
         end
@@ -1082,7 +1109,9 @@ module lk_lane (
         last_iteration <= (iteration + 4'd1 >= track_cap);
     end
 
-    assign release_slot = (state == L_END) & ~res_valid;
+    assign release_slot = (state == L_END) & ~res_valid & ~rf_rq_valid &
+                          (end_at_pred | (level == 2'd0));
+    assign rf_cancel    = ((state == L_END) | rf_cancel_hold) & rf_busy;
 
     // Pass parameters are loaded every cycle, template values while a
     // template pass is being started and the current window otherwise, so
@@ -1340,13 +1369,21 @@ module lk_lane (
                 end
 
                 L_END: begin
-                    if (~res_valid) begin
+                    // The refine port is cancelled from the end of the track,
+                    // and a request it already presents must be taken before
+                    // the result goes out, because rq_valid cannot be dropped.
+                    if (~end_at_pred & (level != 2'd0)) begin
+                        // estimate brought to level 0 one level per cycle
+                        q_x   <= {q_x[18:0], 1'b0};
+                        q_y   <= {q_y[18:0], 1'b0};
+                        level <= level - 2'd1;
+                    end else if (~res_valid & ~rf_rq_valid) begin
                         res_valid      <= 1'b1;
                         res_frame      <= slot_frame[current];
                         res_cell       <= slot_cell[current];
                         res_status     <= end_status;
-                        res_x          <= end_at_pred ? slot_qx[current] : (q_x << level);
-                        res_y          <= end_at_pred ? slot_qy[current] : (q_y << level);
+                        res_x          <= end_at_pred ? slot_qx[current] : q_x;
+                        res_y          <= end_at_pred ? slot_qy[current] : q_y;
                         res_residual   <= residual;
                         res_iterations <= level0_iterations;
                         rf_request     <= 1'b0;

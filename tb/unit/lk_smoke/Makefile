@@ -4,7 +4,9 @@
 # ============================================================================
 ROOT    ?= ../../..
 BUILD   ?= $(ROOT)/build/lk/smoke
-VECTORS ?= $(ROOT)/build/model/vectors
+PV_MODEL  ?= $(ROOT)/build/model/pv_model
+MODEL_RUN ?= $(ROOT)/build/model/run/translation
+VECTORS   ?= $(BUILD)/vectors
 JOBS    ?= 3
 
 RTL := $(ROOT)/rtl/lk/lk_engine.v $(ROOT)/rtl/lk/lk_lane.v \
@@ -23,8 +25,16 @@ $(BUILD)/Vlk_engine: $(RTL) lk_smoke.cpp $(MODEL)
 	    -Mdir $(BUILD) -CFLAGS "$(CFLAGS)" \
 	    $(RTL) $(abspath lk_smoke.cpp) $(MODEL)
 
-run: $(BUILD)/Vlk_engine
-	$(BUILD)/Vlk_engine $(if $(wildcard $(VECTORS)/lk_c0.txt),--vectors $(VECTORS))
+# The vectors are rebuilt whenever pv_model changes, since results of an
+# older model differ in status.
+$(VECTORS)/lk_c3.txt: $(PV_MODEL)
+	@test -f $(MODEL_RUN)/cam0_0003.raw || { echo "missing model frames in $(MODEL_RUN)"; exit 1; }
+	mkdir -p $(VECTORS)
+	$(PV_MODEL) $(MODEL_RUN) --frames 4 --out $(VECTORS)/model --dump $(VECTORS) \
+	    --dump-lk > $(VECTORS)/pv_model.log
+
+run: $(BUILD)/Vlk_engine $(VECTORS)/lk_c3.txt
+	$(BUILD)/Vlk_engine --vectors $(VECTORS)
 
 lint:
 	verilator --lint-only -Wall --top-module lk_engine $(RTL)
