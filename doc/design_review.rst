@@ -32,7 +32,7 @@ exist or does not yet pass.
      - blocker
      - Two step lanes per engine at 125 MHz. The tail is counted from when
        each grid row becomes ready.
-     - open: top-level scenario worst_case_tail (tb/top) not yet run on the RTL
+     - top-level scenario worst_case_tail: last record 0.76 ms after the last row at most (commit 16e179a). The scene cannot yet put every corner at the bottom of grid rows 9 to 11 and LK_EPSILON = 0 still lets tracks converge, so the 1.26 ms case of the architecture is open
    * - 2
      - 8,000 cycles per track left out the three 17x17 template passes and
        allowed under 13 cycles of loop latency per iteration.
@@ -46,7 +46,7 @@ exist or does not yet pass.
      - serious
      - Prediction and reservation one grid row at a time, with the dependency
        rule of the specification, section 7.4.
-     - unit_track (masks checked bit for bit against the model with frame tails overlapping the next frame); top-level scenario fast_vertical open
+     - unit_track (masks checked bit for bit against the model with frame tails overlapping the next frame); top-level scenario fast_vertical (12 to 18 px per frame, bit exact)
    * - 4
      - Gray-coded committed-row counters restarted at every buffer rotation,
        so Gray(479) to Gray(0) could be read as 511.
@@ -65,7 +65,7 @@ exist or does not yet pass.
        last register write, or handed over a half-filled patch buffer.
      - serious
      - Joint reset per crossing, pointers restart together.
-     - periph_smoke (FIFO and toggle crossings reset alone in mid-traffic, access in the first cycle after release); top-level scenario reset_each open
+     - periph_smoke (FIFO and toggle crossings reset alone in mid-traffic, access in the first cycle after release); top-level scenario reset_each (pix, core and usb reset alone in mid-traffic)
    * - 7
      - A short frame left tracks waiting for rows that never commit, and a
        long frame wrote past the level-0 area.
@@ -86,7 +86,7 @@ exist or does not yet pass.
      - serious
      - Headers come from the trigger schedule. A lost camera's tracks end
        camera-lost.
-     - unit_track lost_camera and lost_at_trigger, periph_smoke (PCLK stop and rejoin in cam_capture); top-level scenario lost_camera open
+     - unit_track lost_camera and lost_at_trigger, periph_smoke (PCLK stop and rejoin in cam_capture); top-level scenario lost_camera open: one record differs (see the known issues)
    * - 10
      - A sensor frame of 800 x 500 PCLK filled the 90 Hz period exactly, so a
        sensor oscillator 30 ppm slow missed triggers.
