@@ -3,7 +3,10 @@
 # placement_png.py
 # Draw the placed cells of a routed design
 # ============================================================================
-"""Usage: placement_png.py ROUTED_JSON OUT_PNG [--scale N]
+"""Usage: placement_png.py ROUTED_OR_PLACEMENT_JSON OUT_PNG [--scale N]
+
+The input is a design written by nextpnr or the placement written by
+flow/dump_placement.py before routing.
 
 Each placed cell is drawn at its tile, coloured by the top-level instance it
 belongs to (the first part of its hierarchical name). A legend is printed.
@@ -50,10 +53,14 @@ def main():
 
     with open(args.routed) as handle:
         design = json.load(handle)
-    module = next(iter(design["modules"].values()))
+    if "modules" in design:
+        module = next(iter(design["modules"].values()))
+        bels = {name: cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+                for name, cell in module["cells"].items()}
+    else:
+        bels = design
     points = []
-    for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+    for name, bel in bels.items():
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
             points.append((int(match.group(1)), int(match.group(2)), group_of(name)))
