@@ -86,7 +86,7 @@ exist or does not yet pass.
      - serious
      - Headers come from the trigger schedule. A lost camera's tracks end
        camera-lost.
-     - unit_track lost_camera and lost_at_trigger, periph_smoke (PCLK stop and rejoin in cam_capture); top-level scenario lost_camera open: one record differs (see the known issues)
+     - unit_track lost_camera and lost_at_trigger, periph_smoke (PCLK stop and rejoin in cam_capture); top-level scenario lost_camera (camera 2 stopped mid-frame and restarted, the other three bit exact, rejoin without reset)
    * - 10
      - A sensor frame of 800 x 500 PCLK filled the 90 Hz period exactly, so a
        sensor oscillator 30 ppm slow missed triggers.

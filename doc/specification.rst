@@ -378,6 +378,13 @@ A track that ends before its first level-2 iteration reports Q exactly. A
 track that ends later reports its last estimate q shifted left by its level.
 For out-of-patch this is the estimate whose window failed.
 
+Template-lost by overwrite depends on timing. A track of frame F whose
+template rows frame F + 1 has started writing before they are read ends
+template-lost, also where frame F closed early and a timing-free evaluation
+of the same track gives short-frame or camera-lost. This happens to tracks
+dispatched after frame F closed short, and the testbench comparison accepts
+exactly this substitution with every other field equal.
+
 6.7 Cycle budget
 ----------------
 

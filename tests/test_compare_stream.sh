@@ -116,6 +116,17 @@ for packet in lost:
         packet[3] = 55
 write("lost.bin", lost)
 
+# a late track of a short frame ends template-lost instead of short-frame
+short = model + [record(1, 1, 40, 6, 777)]
+write("short_model.bin", short)
+write("short_overwritten.bin", model + [record(1, 1, 40, 5, 777)])
+write("short_overwritten_moved.bin", model + [record(1, 1, 40, 5, 777, x=1001)])
+converged_lost = [list(p) for p in model]
+for packet in converged_lost:
+    if packet[0] >> 24 == 0xA2 and (packet[0] >> 14) & 3 == 0 and packet[1] == 1 and packet[0] & 0xFF == 16:
+        packet[0] = packet[0] & ~0xF00 | 5 << 8
+write("converged_lost.bin", converged_lost)
+
 open(os.path.join(work, "empty.bin"), "wb").close()
 EOF
 
@@ -160,6 +171,10 @@ expect fail imu_absent       $m --actual "$work/same.bin" --bench-log "$work/ben
                              --imu-log "$work/imu.log" --times "$work/times.txt"
 expect pass lost_camera      $m --actual "$work/lost.bin" --lost 3:1:2
 expect fail not_lost_camera  $m --actual "$work/lost.bin" --lost 2:1:2
+s="--expected $work/short_model.bin"
+expect pass overwritten_template  $s --actual "$work/short_overwritten.bin"
+expect fail overwritten_moved     $s --actual "$work/short_overwritten_moved.bin"
+expect fail converged_as_lost     $m --actual "$work/converged_lost.bin"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -13,6 +13,8 @@ import sys
 HEADER, RECORD, IMU, REGISTER = 1, 2, 3, 4
 STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
                 "short-frame", "camera-lost", "merged"]
+TEMPLATE_LOST = 5
+SHORT_FRAME = 6
 CAMERA_LOST = 7
 FLAG_LOST = 0x01
 NO_CELL = 255
@@ -248,6 +250,19 @@ def compare_records(result, expected, actual, frames, lost, allow_drops):
                                         f"device {describe(other)}")
                     else:
                         result.notes.append(f"camera-lost in place of {describe(packet)}")
+                    continue
+                # template rows overwritten by the next frame before a late
+                # track read them end it template-lost instead of short-frame
+                # or camera-lost, which the timing-free model cannot know
+                substitute = (packet["cell"], TEMPLATE_LOST, packet["id"])
+                if packet["status"] in (SHORT_FRAME, CAMERA_LOST) and got.get(substitute):
+                    other = got[substitute].pop(0)
+                    different = [name for name in RECORD_FIELDS if packet[name] != other[name]]
+                    if different:
+                        result.mismatch(f"template-lost record differs in {', '.join(different)}: "
+                                        f"model {describe(packet)} / device {describe(other)}")
+                    else:
+                        result.notes.append(f"template-lost by overwrite in place of {describe(packet)}")
                     continue
                 if allow_drops:
                     result.dropped += 1
