@@ -97,3 +97,25 @@ second is a register stage on the buses between units, which costs latency
 that the track budget allows, and a floorplan that keeps each engine near
 its memory channel. Nothing was checked for hold, because no seed routed.
 No bitstream was made.
+
+6. Placement Picture
+====================
+
+runs/placement_seed1.png shows the placement of seed 1, written before
+routing by ``flow/dump_placement.py`` and drawn by
+``tools/placement_png.py`` (one pixel block per tile, coloured by the unit
+that holds most of its cells). The colours are given in the following table.
+
+==================  ==============  =====================
+Unit                Cells           Colour (RGB)
+==================  ==============  =====================
+g_engine[0] .. [3]  16,409..16,727  red, green, blue, orange
+g_camera[0] .. [3]  8,354..8,502    cyan, lime, magenta, purple
+u_track_manager     8,256           pink
+u_channel_a         2,321           brown
+u_channel_b         2,369           teal
+u_event_mux         1,941           maroon
+==================  ==============  =====================
+
+The engines fill most of the lower two thirds of the device, and each is
+spread over several regions rather than kept near its memory channel.

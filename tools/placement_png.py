@@ -27,7 +27,7 @@ PALETTE = [(230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30
 def group_of(name):
     name = name.lstrip("\\$")
     head = re.split(r"[./]", name, 1)[0]
-    return re.sub(r"\[\d+\]$", "", head) if head else "top"
+    return head or "top"
 
 
 def write_png(path, width, height, pixels):
