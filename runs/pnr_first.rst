@@ -109,7 +109,7 @@ that holds most of its cells). The colours are given in the following table.
 ==================  ==============  =====================
 Unit                Cells           Colour (RGB)
 ==================  ==============  =====================
-g_engine[0] .. [3]  16,409..16,727  red, green, blue, orange
+g_engine[0] .. [3]  16,409..16,727  red, blue, orange, green
 g_camera[0] .. [3]  8,354..8,502    cyan, lime, magenta, purple
 u_track_manager     8,256           pink
 u_channel_a         2,321           brown
