@@ -15,7 +15,7 @@ routed with ``flow/pnr.sh`` on seeds 1 to 4 side by side (nextpnr-ecp5
 0.11.1, ``--placer static --router router2``, the committed LPF, no
 allow-fail or allow-unconstrained option). Seed 1 is the design seed. The
 run did not finish: every seed was placed, and none had routed when the run
-was stopped after about 90 minutes of routing.
+was stopped after about 40 minutes of routing, with the overuse rising.
 
 2. Utilization
 ==============
@@ -75,12 +75,12 @@ its lowest overuse after 10 to 13 iterations, after which the overuse rose
 again, as the following table shows.
 
 =====  ===============  ======================  =====================
-Seed   Iteration 1      Lowest (iteration)      Last seen (iteration)
+Seed   Iteration 1      Lowest (iteration)      When stopped (iteration)
 =====  ===============  ======================  =====================
-1      102,919          12,262 (12)             25,977 (21)
-2      105,002          17,577 (10)             38,479 (19)
-3      104,204          11,757 (12)             33,221 (23)
-4      104,758          10,941 (13)             26,165 (23)
+1      102,919          12,262 (12)             29,080 (22)
+2      105,002          17,577 (10)             41,991 (20)
+3      104,204          11,757 (12)             37,215 (24)
+4      104,758          10,941 (13)             33,103 (25)
 =====  ===============  ======================  =====================
 
 A first attempt with router1 on an earlier netlist (89% full) had routed
