@@ -36,7 +36,7 @@ Harris detector, LK engine and track manager against the model, the
 top-level testbench self-test and the ci_short scenario against the model,
 whole-design synthesis with synth_ecp5, packing with nextpnr-ecp5 for the
 LFE5U-85F CABGA554, and the planted-fault check. It ends with
-`N passed, N failed`. A run on a clean clone takes about 17 minutes on
+`N passed, N failed`. A run on a clean clone takes about 15 minutes on
 6 parallel jobs.
 
 Other targets, run outside CI:
@@ -107,10 +107,12 @@ narrower solve shift. Each figure's run record is in runs/.
    camera of the translation scene (20 to 40 px per frame) reaches 53.3%
    within 0.1 px, although the overall figure is 97.84%.
 5. **Timing-dependent template-lost.** In the lost_camera scenario one
-   track of a frame with no rows (camera 3, frame 4, cell 12) was dispatched
-   after its frame closed and found its template rows already started by
-   frame 5, so it ended template-lost where the timing-free model gives
-   short-frame. The specification (section 6.6) now states this outcome, and
+   track of a frame with no rows (camera 3, frame 4, cell 12) ended
+   template-lost where the timing-free model gives short-frame, with every
+   other field equal. That is the outcome the specification gives when the
+   next frame has started the template rows before they are read; it was not
+   traced at signal level. The specification (section 6.6) now states this
+   outcome, and
    the comparison accepts exactly this substitution with every other field
    equal (a negative case checks that a moved position is still rejected).
    With it, lost_camera is bit exact. It is not in CI (11 minutes).
@@ -141,8 +143,8 @@ narrower solve shift. Each figure's run record is in runs/.
 11. **Model limits.** CONTROL writes that disable a camera or the IMU are not
     modelled; IMU and register-read packets are checked by the testbench
     models, not by the bit-exact model. Template-lost by overwrite never
-    occurs in the model's runs and is covered only by error injection in the
-    LK unit test.
+    occurs in the model's runs; it is covered by error injection in the LK
+    unit test and by the overwrite cases of mem_protocol.
 12. **Release runs not made.** Line coverage of the testbench, the smoke test
     on the synthesized netlist, long Verilator runs at the stated rates, and
     the bitstream of a closed design. The four-state Icarus run of the top
