@@ -13,4 +13,3 @@ mkdir -p "$out"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/pipers_vio.lpf \
   --pack-only --log "$out/pack.log"
-grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO|DCCA)" "$out/pack.log" | tail -n 20 || true
