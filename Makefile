@@ -49,6 +49,18 @@ pnr: synth
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(DESIGN_SEED)/pipers_vio.config $(BUILD)/pipers_vio.bit
 
+# Crossing bounds of the design seed. It reads the seed as make pnr left it
+# and does not depend on pnr, because pnr stops make whenever a clock misses
+# its target, and the crossing figures are needed then as well.
+.PHONY: crossings
+crossings:
+	@test "$$(cat $(BUILD)/pnr/seed$(DESIGN_SEED)/exit_status 2>/dev/null)" = 0 || \
+	  { echo "crossings: seed$(DESIGN_SEED) was not routed"; exit 1; }
+	@mkdir -p $(BUILD)/crossings
+	$(PYTHON) tools/check_crossings.py list $(BUILD)/synth/pipers_vio.json --out $(BUILD)/crossings/crossings.txt
+	$(PYTHON) tools/check_crossings.py check --list $(BUILD)/crossings/crossings.txt \
+	  --routed $(BUILD)/pnr/seed$(DESIGN_SEED)/routed.json --report $(BUILD)/pnr/seed$(DESIGN_SEED)/report.json
+
 # ----------------------------------------------------------------------------
 # Full-size sign-off runs (outside CI)
 # ----------------------------------------------------------------------------

@@ -251,9 +251,21 @@ bits below one period, which keeps a sampled pointer within one step of a
 value that was really held. FIFO storage and held data are read only after
 the pointer or toggle that covers them has crossed, so the same bound on
 their paths leaves at least one destination period of margin. nextpnr 0.11.1
-has no LPF constraint for such a bound, so the flow checks the cross-domain
-"Max delay" lines of the nextpnr report against this table. Reset nets of the
-release chains and joint resets are asynchronous by design and carry no bound.
+has no LPF constraint for such a bound, so the flow checks it after routing as
+described below. Reset nets of the release chains and joint resets are
+asynchronous by design and carry no bound.
+
+The bound is checked by ``make crossings`` (tools/check_crossings.py) on the
+design seed. It finds the crossing registers by instance in the synthesized
+netlist: the first flip-flop after the boundary in every async_fifo,
+toggle_xfer and sync_bit, and the registers named held or held_* in every
+toggle_xfer and in every instance that owns a sync_bit (mask_xfer). nextpnr
+reports no delay per net, so the figure checked is the arrival time at the
+destination register from the launching clock edge in the detailed timing
+report, which includes the clock-to-output of the launching flip-flop and any
+logic. Every other path between two clocks into a register input other than
+an asynchronous reset is held to the same bound. The lock bits have no
+launching clock and are not timed by nextpnr, so their 20 ns is not checked.
 
 Configuration that affects tracking (HARRIS_THRESHOLD, LK_CAP, LK_EPSILON,
 LK_MIN_TRACE and EXPOSURE_OFFSET) is sampled at each trigger and travels in the
