@@ -23,6 +23,8 @@ rtl/lk/lk_engine.v
 rtl/lk/lk_fetch.v
 rtl/lk/lk_lane.v
 rtl/lk/lk_mult.v
+rtl/lk/lk_setup.v
+rtl/lk/lk_solve.v
 rtl/lk/lk_sample.v
 rtl/mem/mem_arbiter.v
 rtl/mem/mem_channel.v

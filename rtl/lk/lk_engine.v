@@ -153,7 +153,33 @@ module lk_engine (
         .rf_rs_valid    (l0_rf_rs_valid),
         .rf_rs_data     (l0_rf_rs_data),
         .rf_rs_last     (l0_rf_rs_last),
-        .rf_rs_error    (l0_rf_rs_error)
+        .rf_rs_error    (l0_rf_rs_error),
+        .setup_start    (l0_setup_start),
+        .setup_restart  (l0_setup_restart),
+        .acc0           (l0_acc0),
+        .acc1           (l0_acc1),
+        .acc2           (l0_acc2),
+        .level_trace    (l0_level_trace),
+        .setup_done     (setup_done[0]),
+        .singular       (singular[0]),
+        .solve_request  (solve_request[0]),
+        .solve_grant    (solve_grant[0]),
+        .q_x            (l0_q_x),
+        .q_y            (l0_q_y),
+        .qk_x           (l0_qk_x),
+        .qk_y           (l0_qk_y),
+        .eps_low        (l0_eps_low),
+        .eps_high       (l0_eps_high),
+        .fast_x         (fast_x),
+        .fast_y         (fast_y),
+        .fast_qx        (fast_qx),
+        .fast_qy        (fast_qy),
+        .next_qx        (next_qx),
+        .next_qy        (next_qy),
+        .next_wx        (next_wx),
+        .next_wy        (next_wy),
+        .next_conv      (next_conv),
+        .inexact        (inexact)
     );
 
     lk_lane lane1 (
@@ -203,7 +229,145 @@ module lk_engine (
         .rf_rs_valid    (l1_rf_rs_valid),
         .rf_rs_data     (l1_rf_rs_data),
         .rf_rs_last     (l1_rf_rs_last),
-        .rf_rs_error    (l1_rf_rs_error)
+        .rf_rs_error    (l1_rf_rs_error),
+        .setup_start    (l1_setup_start),
+        .setup_restart  (l1_setup_restart),
+        .acc0           (l1_acc0),
+        .acc1           (l1_acc1),
+        .acc2           (l1_acc2),
+        .level_trace    (l1_level_trace),
+        .setup_done     (setup_done[1]),
+        .singular       (singular[1]),
+        .solve_request  (solve_request[1]),
+        .solve_grant    (solve_grant[1]),
+        .q_x            (l1_q_x),
+        .q_y            (l1_q_y),
+        .qk_x           (l1_qk_x),
+        .qk_y           (l1_qk_y),
+        .eps_low        (l1_eps_low),
+        .eps_high       (l1_eps_high),
+        .fast_x         (fast_x),
+        .fast_y         (fast_y),
+        .fast_qx        (fast_qx),
+        .fast_qy        (fast_qy),
+        .next_qx        (next_qx),
+        .next_qy        (next_qy),
+        .next_wx        (next_wx),
+        .next_wy        (next_wy),
+        .next_conv      (next_conv),
+        .inexact        (inexact)
+    );
+
+    // ------------------------------------------------------------------------
+    // Level setup and solve shared by the lanes
+    // ------------------------------------------------------------------------
+
+    wire [1:0]         setup_done, singular, solve_request, solve_grant;
+    wire               l0_setup_start, l1_setup_start, l0_setup_restart, l1_setup_restart;
+    wire signed [34:0] l0_acc0, l0_acc1, l0_acc2, l1_acc0, l1_acc1, l1_acc2;
+    wire [31:0]        l0_level_trace, l1_level_trace;
+    wire [19:0]        l0_q_x, l0_q_y, l1_q_x, l1_q_y;
+    wire signed [22:0] l0_qk_x, l0_qk_y, l1_qk_x, l1_qk_y;
+    wire signed [9:0]  l0_eps_low, l0_eps_high, l1_eps_low, l1_eps_high;
+
+    wire [16:0]        l0_ta, l0_tc, l1_ta, l1_tc;
+    wire signed [17:0] l0_te, l1_te;
+    wire [3:0]         l0_sh, l1_sh;
+    wire [16:0]        l0_r0, l1_r0;
+    wire               l0_r1_two, l1_r1_two;
+    wire signed [19:0] l0_r0_neg, l0_r0_neg2, l1_r0_neg, l1_r0_neg2;
+    wire [5:0]         l0_fine_shift, l1_fine_shift;
+
+    wire signed [22:0] fast_x, fast_y;
+    wire [20:0]        fast_qx, fast_qy;
+    wire [19:0]        next_qx, next_qy;
+    wire signed [13:0] next_wx, next_wy;
+    wire               next_conv, inexact;
+
+    lk_setup level_setup (
+        .clk           (clk_core),
+        .rst_n         (rst_core_n),
+        .start         ({l1_setup_start, l0_setup_start}),
+        .restart       ({l1_setup_restart, l0_setup_restart}),
+        .l0_sxx        (l0_acc0),
+        .l0_syy        (l0_acc1),
+        .l0_sxy        (l0_acc2),
+        .l0_trace      (l0_level_trace),
+        .l1_sxx        (l1_acc0),
+        .l1_syy        (l1_acc1),
+        .l1_sxy        (l1_acc2),
+        .l1_trace      (l1_level_trace),
+        .done          (setup_done),
+        .singular      (singular),
+        .l0_ta         (l0_ta),
+        .l0_tc         (l0_tc),
+        .l0_te         (l0_te),
+        .l0_sh         (l0_sh),
+        .l0_r0         (l0_r0),
+        .l0_r1_two     (l0_r1_two),
+        .l0_r0_neg     (l0_r0_neg),
+        .l0_r0_neg2    (l0_r0_neg2),
+        .l0_fine_shift (l0_fine_shift),
+        .l1_ta         (l1_ta),
+        .l1_tc         (l1_tc),
+        .l1_te         (l1_te),
+        .l1_sh         (l1_sh),
+        .l1_r0         (l1_r0),
+        .l1_r1_two     (l1_r1_two),
+        .l1_r0_neg     (l1_r0_neg),
+        .l1_r0_neg2    (l1_r0_neg2),
+        .l1_fine_shift (l1_fine_shift)
+    );
+
+    lk_solve update_solve (
+        .clk           (clk_core),
+        .rst_n         (rst_core_n),
+        .request       (solve_request),
+        .grant         (solve_grant),
+        .l0_bx         (l0_acc0),
+        .l0_by         (l0_acc1),
+        .l0_qx         (l0_q_x),
+        .l0_qy         (l0_q_y),
+        .l0_qkx        (l0_qk_x),
+        .l0_qky        (l0_qk_y),
+        .l0_eps_low    (l0_eps_low),
+        .l0_eps_high   (l0_eps_high),
+        .l0_ta         (l0_ta),
+        .l0_tc         (l0_tc),
+        .l0_te         (l0_te),
+        .l0_sh         (l0_sh),
+        .l0_r0         (l0_r0),
+        .l0_r1_two     (l0_r1_two),
+        .l0_r0_neg     (l0_r0_neg),
+        .l0_r0_neg2    (l0_r0_neg2),
+        .l0_fine_shift (l0_fine_shift),
+        .l1_bx         (l1_acc0),
+        .l1_by         (l1_acc1),
+        .l1_qx         (l1_q_x),
+        .l1_qy         (l1_q_y),
+        .l1_qkx        (l1_qk_x),
+        .l1_qky        (l1_qk_y),
+        .l1_eps_low    (l1_eps_low),
+        .l1_eps_high   (l1_eps_high),
+        .l1_ta         (l1_ta),
+        .l1_tc         (l1_tc),
+        .l1_te         (l1_te),
+        .l1_sh         (l1_sh),
+        .l1_r0         (l1_r0),
+        .l1_r1_two     (l1_r1_two),
+        .l1_r0_neg     (l1_r0_neg),
+        .l1_r0_neg2    (l1_r0_neg2),
+        .l1_fine_shift (l1_fine_shift),
+        .fast_x        (fast_x),
+        .fast_y        (fast_y),
+        .fast_qx       (fast_qx),
+        .fast_qy       (fast_qy),
+        .next_qx       (next_qx),
+        .next_qy       (next_qy),
+        .next_wx       (next_wx),
+        .next_wy       (next_wy),
+        .next_conv     (next_conv),
+        .inexact       (inexact)
     );
 
     // ------------------------------------------------------------------------

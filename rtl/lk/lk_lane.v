@@ -54,7 +54,37 @@ module lk_lane (
     input  wire        rf_rs_valid,
     input  wire [31:0] rf_rs_data,
     input  wire        rf_rs_last,
-    input  wire [1:0]  rf_rs_error
+    input  wire [1:0]  rf_rs_error,
+
+    output wire        setup_start,
+    output reg         setup_restart,
+    output reg  signed [34:0] acc0,
+    output reg  signed [34:0] acc1,
+    output reg  signed [34:0] acc2,
+    output reg  [31:0] level_trace,
+    input  wire        setup_done,
+    input  wire        singular,
+
+    output wire        solve_request,
+    input  wire        solve_grant,
+    output reg  [19:0] q_x,
+    output reg  [19:0] q_y,
+    output reg  signed [22:0] qk_x,
+    output reg  signed [22:0] qk_y,
+    output reg  signed [9:0]  eps_low,
+    output reg  signed [9:0]  eps_high,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire signed [22:0] fast_x,
+    input  wire signed [22:0] fast_y,
+    input  wire [20:0] fast_qx,
+    input  wire [20:0] fast_qy,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [19:0] next_qx,
+    input  wire [19:0] next_qy,
+    input  wire signed [13:0] next_wx,
+    input  wire signed [13:0] next_wy,
+    input  wire        next_conv,
+    input  wire        inexact
 );
 
     // ------------------------------------------------------------------------
@@ -408,12 +438,6 @@ module lk_lane (
 
     wire               keep_now;
     wire               kill_now;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [22:0] win_sum_x, win_sum_y;
-    wire [20:0]        q_sum_x, q_sum_y;
-    wire signed [22:0] fast_x, fast_y;
-    wire [20:0]        fast_qx, fast_qy;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     reg               pass_start;
     reg               pass_iter;
@@ -527,14 +551,31 @@ module lk_lane (
     // Multipliers
     // ------------------------------------------------------------------------
 
-    // operands are chosen here and registered inside lk_mult
-    reg  signed [17:0] g0a, g0b, g1a, g1b, g2a, g2b, g3a, g3b;
-    wire signed [35:0] prod0, prod1, prod2, prod3;
+    // template and search products
+    reg  signed [17:0] xx_a, xx_b, yy_a, yy_b;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [35:0] prod_xx, prod_yy, prod_xy;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg                select_iter;
 
-    lk_mult mult0 (.clk(clk), .a(g0a), .b(g0b), .p(prod0));
-    lk_mult mult1 (.clk(clk), .a(g1a), .b(g1b), .p(prod1));
-    lk_mult mult2 (.clk(clk), .a(g2a), .b(g2b), .p(prod2));
-    lk_mult mult3 (.clk(clk), .a(g3a), .b(g3b), .p(prod3));
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            select_iter <= 1'b0;
+        else
+            select_iter <= ahead_iter;
+    end
+
+    always @(*) begin
+        xx_a = select_iter ? {{5{diff[12]}}, diff}  : {{5{grad_x[12]}}, grad_x};
+        xx_b = select_iter ? {{5{st_gx[12]}}, st_gx} : {{5{grad_x[12]}}, grad_x};
+        yy_a = select_iter ? {{5{diff[12]}}, diff}  : {{5{grad_y[12]}}, grad_y};
+        yy_b = select_iter ? {{5{st_gy[12]}}, st_gy} : {{5{grad_y[12]}}, grad_y};
+    end
+
+    lk_mult mult_xx (.clk(clk), .a(xx_a), .b(xx_b), .p(prod_xx));
+    lk_mult mult_yy (.clk(clk), .a(yy_a), .b(yy_b), .p(prod_yy));
+    lk_mult mult_xy (.clk(clk), .a({{5{grad_x[12]}}, grad_x}), .b({{5{grad_y[12]}}, grad_y}),
+                     .p(prod_xy));
 
     // sample tags of the product and accumulate stages
     reg        t8_valid, t8_iter, t8_first, t8_last, t8_entry;
@@ -556,7 +597,6 @@ module lk_lane (
     end
 
     // accumulators
-    reg signed [34:0] acc0, acc1, acc2;
     reg [19:0]        acc_abs;
 
     always @(posedge clk or negedge rst_n) begin
@@ -567,13 +607,13 @@ module lk_lane (
             acc_abs <= 20'd0;
         end else begin
             if (t9_valid & t9_first) begin
-                acc0 <= t9_entry ? prod0[34:0] : 35'sd0;
-                acc1 <= t9_entry ? prod1[34:0] : 35'sd0;
-                acc2 <= t9_entry ? prod2[34:0] : 35'sd0;
+                acc0 <= t9_entry ? prod_xx[34:0] : 35'sd0;
+                acc1 <= t9_entry ? prod_yy[34:0] : 35'sd0;
+                acc2 <= t9_entry ? prod_xy[34:0] : 35'sd0;
             end else if (t9_valid & t9_entry) begin
-                acc0 <= acc0 + prod0[34:0];
-                acc1 <= acc1 + prod1[34:0];
-                acc2 <= acc2 + prod2[34:0];
+                acc0 <= acc0 + prod_xx[34:0];
+                acc1 <= acc1 + prod_yy[34:0];
+                acc2 <= acc2 + prod_xy[34:0];
             end
             if (t8_valid & t8_iter)
                 acc_abs <= (t8_first ? 20'd0 : acc_abs) + {7'd0, abs_d};
@@ -581,442 +621,29 @@ module lk_lane (
     end
 
     // ------------------------------------------------------------------------
-    // Level setup: shift, tensor checks, reciprocal
+    // Level setup and solve requests
     // ------------------------------------------------------------------------
 
-    reg [3:0]         setup_state;
-    localparam U_IDLE = 4'd0, U_TRACE = 4'd1, U_SHIFT = 4'd2, U_M1 = 4'd3,
-               U_M2 = 4'd4, U_M3 = 4'd5, U_M4 = 4'd6, U_TEST = 4'd7, U_COMPARE = 4'd12,
-               U_CHECK = 4'd8, U_NORM = 4'd9, U_DIV = 4'd10, U_DONE = 4'd11;
+    wire tmpl_done = t9_valid & t9_last & ~t9_iter;
+    wire iter_done = t9_valid & t9_last & t9_iter;
 
-    reg               setup_done;
-    reg               singular;
-    reg               trace_low;
-    reg               too_big;
-    reg               det_low;
-    reg signed [34:0] sxx, syy, sxy;
-    reg [3:0]         sh;
-    reg signed [35:0] ac;
-    reg signed [35:0] det;
-    reg [36:0]        tr2;
-    reg signed [5:0]  qn;
-    reg [18:0]        remainder;
-    reg [18:0]        recip;
-    reg [4:0]         div_count;
-    reg [31:0]        level_trace;
+    assign setup_start = tmpl_done;
 
-    wire [16:0]        ta = sxx[16:0];
-    wire [16:0]        tc = syy[16:0];
-    wire signed [17:0] te = sxy[17:0];
-
-    // solve constants of the level
-    reg [16:0]        r0;
-    reg               r1_two;
-    reg signed [19:0] r0_neg;
-    reg signed [19:0] r0_neg2;
-    reg [5:0]         fine_shift;
-
-    wire              tmpl_done = t9_valid & t9_last & ~t9_iter;
-    wire [5:0]        fine_now  = 6'd17 + qn;
-    reg               setup_restart;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [33:0]       trace_sum = acc0[33:0] + acc1[33:0];
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            setup_state <= U_IDLE;
-            setup_done  <= 1'b0;
-            singular    <= 1'b0;
-            trace_low   <= 1'b0;
-            too_big     <= 1'b0;
-            det_low     <= 1'b0;
-            sxx         <= 35'sd0;
-            syy         <= 35'sd0;
-            sxy         <= 35'sd0;
-            sh          <= 4'd0;
-            ac          <= 36'sd0;
-            det         <= 36'sd0;
-            tr2         <= 37'd0;
-            qn          <= 6'sd0;
-            remainder   <= 19'd0;
-            recip       <= 19'd0;
-            div_count   <= 5'd0;
-            r0          <= 17'd0;
-            r1_two      <= 1'b0;
-            r0_neg      <= 20'sd0;
-            r0_neg2     <= 20'sd0;
-            fine_shift  <= 6'd0;
-        end else begin
-            if (setup_restart) begin
-                setup_done <= 1'b0;
-                singular   <= 1'b0;
-            end
-
-            case (setup_state)
-                U_IDLE: begin
-                    if (tmpl_done) begin
-                        setup_state <= U_TRACE;
-                        setup_done  <= 1'b0;
-                        singular    <= 1'b0;
-                        sh          <= 4'd0;
-                    end
-                end
-                U_TRACE: begin
-                    // accumulators still hold the template sums in this cycle
-                    sxx         <= acc0;
-                    syy         <= acc1;
-                    sxy         <= acc2;
-                    trace_low   <= {6'd0, trace_sum[33:8]} < level_trace;
-                    setup_state <= U_TEST;
-                end
-                U_TEST: begin
-                    too_big     <= (sxx[34:17] | syy[34:17]) != 18'd0;
-                    setup_state <= U_SHIFT;
-                end
-                U_SHIFT: begin
-                    if (too_big) begin
-                        sxx         <= sxx >>> 1;
-                        syy         <= syy >>> 1;
-                        sxy         <= sxy >>> 1;
-                        sh          <= sh + 4'd1;
-                        setup_state <= U_TEST;
-                    end else begin
-                        setup_state <= U_M1;
-                    end
-                end
-                U_M1:  setup_state <= U_M2;
-                U_M2:  setup_state <= U_M3;
-                U_M3: begin
-                    ac          <= prod2;
-                    det         <= prod2 - prod3;
-                    setup_state <= U_M4;
-                end
-                U_M4: begin
-                    tr2         <= {1'b0, prod2} + {1'b0, prod3} + {ac, 1'b0};
-                    setup_state <= U_COMPARE;
-                end
-                U_COMPARE: begin
-                    det_low     <= (det <= 36'sd0) | ({det[34:0], 6'd0} < {4'd0, tr2});
-                    setup_state <= U_CHECK;
-                end
-                U_CHECK: begin
-                    if (trace_low | det_low) begin
-                        singular    <= 1'b1;
-                        setup_state <= U_DONE;
-                    end else begin
-                        qn          <= 6'sd0;
-                        setup_state <= U_NORM;
-                    end
-                end
-                U_NORM: begin
-                    // det is positive here and is normalized in place
-                    if (det[35:18] != 18'd0) begin
-                        det <= det >>> 1;
-                        qn  <= qn + 6'sd1;
-                    end else if (~det[17]) begin
-                        det <= det <<< 1;
-                        qn  <= qn - 6'sd1;
-                    end else begin
-                        remainder   <= 19'h20000;
-                        recip       <= 19'd0;
-                        div_count   <= 5'd18;
-                        setup_state <= U_DIV;
-                    end
-                end
-                U_DIV: begin
-                    if (remainder >= {1'b0, det[17:0]}) begin
-                        remainder <= {remainder[17:0] - det[17:0], 1'b0};
-                        recip     <= {recip[17:0], 1'b1};
-                    end else begin
-                        remainder <= {remainder[17:0], 1'b0};
-                        recip     <= {recip[17:0], 1'b0};
-                    end
-                    div_count <= div_count - 5'd1;
-                    if (div_count == 5'd0)
-                        setup_state <= U_DONE;
-                end
-                U_DONE: begin
-                    r0          <= recip[16:0];
-                    r1_two      <= recip[18];
-                    r0_neg      <= -$signed({3'b000, recip[16:0]});
-                    r0_neg2     <= -$signed({2'b00, recip[16:0], 1'b0});
-                    fine_shift  <= fine_now;
-                    setup_done  <= 1'b1;
-                    setup_state <= U_IDLE;
-                end
-                default: setup_state <= U_IDLE;
-            endcase
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Solve: bxs, nx, eta and the update
-    // ------------------------------------------------------------------------
-
-    reg [10:1] phase;
-    wire      iter_done = t9_valid & t9_last & t9_iter;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            phase <= 10'd0;
-        else
-            phase <= {phase[9:1], iter_done};
-    end
-
-    // phase 1: scale by sh and detect saturation
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg signed [34:0] bx_shift, by_shift;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg               bx_fit, by_fit, bx_neg, by_neg;
-
-    // acc >>> sh fits 18 bits when bits 34 .. 17 + sh all equal the sign
-    wire [34:17] bx_flip = acc0[34:17] ^ {18{acc0[34]}};
-    wire [34:17] by_flip = acc1[34:17] ^ {18{acc1[34]}};
-    wire [14:0] sh_mask = 15'h7FFF << sh;
-
-    always @(posedge clk) begin
-        bx_shift <= acc0 >>> sh;
-        by_shift <= acc1 >>> sh;
-        bx_fit   <= (bx_flip[34:32] == 3'd0) & ((bx_flip[31:17] & sh_mask) == 15'd0);
-        by_fit   <= (by_flip[34:32] == 3'd0) & ((by_flip[31:17] & sh_mask) == 15'd0);
-        bx_neg   <= acc0[34];
-        by_neg   <= acc1[34];
-    end
-
-    wire signed [17:0] bxs = bx_fit ? bx_shift[17:0] : (bx_neg ? -18'sd131072 : 18'sd131071);
-    wire signed [17:0] bys = by_fit ? by_shift[17:0] : (by_neg ? -18'sd131072 : 18'sd131071);
-
-    // phase 4: nx, ny
-    wire signed [35:0] nx_now = prod0 - prod1;
-    wire signed [35:0] ny_now = prod2 - prod3;
-    reg  signed [35:0] nx, ny;
-
-    always @(posedge clk) begin
-        if (phase[4]) begin
-            nx <= nx_now;
-            ny <= ny_now;
-        end
-    end
-
-    // phase 5: high part of nx * recip that needs no multiplier
-    function signed [19:0] top_term;
-        input [1:0]         top;
-        input [16:0]        low_recip;
-        input signed [19:0] neg1;
-        input signed [19:0] neg2;
-        case (top)
-            2'b01:   top_term = $signed({3'b000, low_recip});
-            2'b11:   top_term = neg1;
-            2'b10:   top_term = neg2;
-            default: top_term = 20'sd0;
-        endcase
-    endfunction
-
-    reg  signed [39:0] zx, zy;
-    wire signed [19:0] top_x = top_term(nx[35:34], r0, r0_neg, r0_neg2);
-    wire signed [19:0] top_y = top_term(ny[35:34], r0, r0_neg, r0_neg2);
-
-    always @(posedge clk) begin
-        zx <= $signed({{3{top_x[19]}}, top_x, 17'd0}) +
-              (r1_two ? $signed({{3{nx[35]}}, nx, 1'b0}) : $signed({{4{nx[35]}}, nx}));
-        zy <= $signed({{3{top_y[19]}}, top_y, 17'd0}) +
-              (r1_two ? $signed({{3{ny[35]}}, ny, 1'b0}) : $signed({{4{ny[35]}}, ny}));
-    end
-
-    // phase 6: full product
-    reg signed [39:0] px_high, py_high;
-    reg [8:0]         px_low, py_low;
-
-    always @(posedge clk) begin
-        px_high <= $signed({23'd0, prod0[33:17]}) + $signed({6'd0, prod1[33:0]}) + zx;
-        py_high <= $signed({23'd0, prod2[33:17]}) + $signed({6'd0, prod3[33:0]}) + zy;
-        px_low  <= prod0[16:8];
-        py_low  <= prod2[16:8];
-    end
-
-    // phase 7: coarse shift by s - 1
-    // Only the 24 low bits of the shifted product reach the result, and
-    // the bits above them are reduced to one flag that they all equal the
-    // sign. The coarse step is at most 32, because s - 1 is at most 34.
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [25:0] shift_coarse;
-        input [48:0] all;
-        input [2:0]  step;
-        reg   [48:0] flip;
-        begin
-            flip = all ^ {49{all[48]}};
-            case (step)
-                3'd0:    shift_coarse = {all[48], flip[47:24] == 24'd0, all[23:0]};
-                3'd1:    shift_coarse = {all[48], flip[47:32] == 16'd0, all[31:8]};
-                3'd2:    shift_coarse = {all[48], flip[47:40] == 8'd0,  all[39:16]};
-                3'd3:    shift_coarse = {all[48], 1'b1, all[47:24]};
-                default: shift_coarse = {all[48], 1'b1, {7{all[48]}}, all[48:32]};
-            endcase
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    reg [23:0] px_coarse, py_coarse;
-    reg        px_high_ok, py_high_ok, px_sign, py_sign;
-
-    always @(posedge clk) begin
-        {px_sign, px_high_ok, px_coarse} <= shift_coarse({px_high, px_low}, fine_shift[5:3]);
-        {py_sign, py_high_ok, py_coarse} <= shift_coarse({py_high, py_low}, fine_shift[5:3]);
-    end
-
-    // phase 8: fine shift and the fit flag, saturation follows in phase 9
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [17:0] shift_fine;
-        input [23:0] coarse;
-        input        sign;
-        input        high_ok;
-        input [2:0]  fine;
-        reg   [23:0] shifted;
-        reg   [7:0]  flip;
-        begin
-            shifted    = coarse >> fine;
-            flip       = coarse[23:16] ^ {8{sign}};
-            shift_fine = {high_ok & ((flip & (8'hFF << fine)) == 8'd0), shifted[16:0]};
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    reg signed [16:0] tx2, ty2;
-    reg               tx_fit, ty_fit, tx_neg, ty_neg;
-
-    always @(posedge clk) begin
-        {tx_fit, tx2} <= shift_fine(px_coarse, px_sign, px_high_ok, fine_shift[2:0]);
-        {ty_fit, ty2} <= shift_fine(py_coarse, py_sign, py_high_ok, fine_shift[2:0]);
-        tx_neg        <= px_sign;
-        ty_neg        <= py_sign;
-    end
-
-    // phase 9: update candidates
-    reg signed [22:0] qk_x, qk_y;
-    reg signed [9:0]  eps_low;
-    reg signed [9:0]  eps_high;
-    reg [19:0]        q_x, q_y;
-
-    // t is clamped to -65536 .. 65534, since t = 65535 would round to an
-    // eta of 32768, which saturates to 32767
-    wire signed [16:0] tx_sat = ~tx_fit ? (tx_neg ? -17'sd65536 : 17'sd65534) :
-                                (tx2 == 17'sh0FFFF) ? 17'sd65534 : tx2;
-    wire signed [16:0] ty_sat = ~ty_fit ? (ty_neg ? -17'sd65536 : 17'sd65534) :
-                                (ty2 == 17'sh0FFFF) ? 17'sd65534 : ty2;
-
-    assign q_sum_x   = {q_x, 1'b1} + {{4{tx_sat[16]}}, tx_sat};
-    assign q_sum_y   = {q_y, 1'b1} + {{4{ty_sat[16]}}, ty_sat};
-    assign win_sum_x = qk_x + {{6{tx_sat[16]}}, tx_sat};
-    assign win_sum_y = qk_y + {{6{ty_sat[16]}}, ty_sat};
-
-    // The next pass starts from phase 9 without the saturation above, which
-    // only matters for an update of 128 pixels or more. That pass is dropped
-    // in phase 10 and started again from the exact estimate.
-    assign fast_x  = qk_x + {{6{tx2[16]}}, tx2};
-    assign fast_y  = qk_y + {{6{ty2[16]}}, ty2};
-    assign fast_qx = {q_x, 1'b1} + {{4{tx2[16]}}, tx2};
-    assign fast_qy = {q_y, 1'b1} + {{4{ty2[16]}}, ty2};
-
-    // |eta| <= LK_EPSILON needs -2 eps - 1 <= t <= 2 eps with eps below 256,
-    // so t must fit 10 bits and only those are compared
-    wire tx_near  = tx_fit & ((tx2[16:9] == 8'd0) | (tx2[16:9] == 8'hFF));
-    wire ty_near  = ty_fit & ((ty2[16:9] == 8'd0) | (ty2[16:9] == 8'hFF));
-    wire [5:0] conv_parts = {tx_near, $signed(tx2[9:0]) >= eps_low, $signed(tx2[9:0]) <= eps_high,
-                             ty_near, $signed(ty2[9:0]) >= eps_low, $signed(ty2[9:0]) <= eps_high};
-
-    reg [19:0]        next_qx, next_qy;
-    reg signed [13:0] next_wx, next_wy;
-    reg  [5:0]        conv_reg;
-    reg               inexact;
-    wire              next_conv = &conv_reg;
-
-    always @(posedge clk) begin
-        next_qx   <= q_sum_x[20:1];
-        next_qy   <= q_sum_y[20:1];
-        next_wx   <= win_sum_x[22:9];
-        next_wy   <= win_sum_y[22:9];
-        conv_reg  <= conv_parts;
-        inexact   <= ~tx_fit | ~ty_fit | (tx2 == 17'sh0FFFF) | (ty2 == 17'sh0FFFF);
-    end
-
+    // The solve waits for its grant, and for the level setup in case the
+    // other lane held the setup.
+    reg  solve_waiting;
+    reg  [10:1] phase;
     wire solve_ready = phase[10];
 
-    // multiplier operand selects, decoded one cycle ahead
-    localparam S_TEMPLATE = 3'd0, S_ITERATE = 3'd1, S_SETUP1 = 3'd2, S_SETUP2 = 3'd3,
-               S_SOLVE1 = 3'd4, S_SOLVE2 = 3'd5;
-
-    reg [2:0] select01, select23;
-    wire      setup_to_m1 = (setup_state == U_SHIFT) & ~too_big;
-    wire      setup_to_m2 = (setup_state == U_M1);
+    assign solve_request = (iter_done | solve_waiting) & setup_done;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            select01 <= S_TEMPLATE;
-            select23 <= S_TEMPLATE;
+            solve_waiting <= 1'b0;
+            phase         <= 10'd0;
         end else begin
-            select01 <= phase[3] ? S_SOLVE2 : phase[1] ? S_SOLVE1 :
-                        ahead_iter ? S_ITERATE : S_TEMPLATE;
-            select23 <= phase[3] ? S_SOLVE2 : phase[1] ? S_SOLVE1 :
-                        setup_to_m1 ? S_SETUP1 : setup_to_m2 ? S_SETUP2 : S_TEMPLATE;
-        end
-    end
-
-    // Operand selects are exclusive. The branches with a subtraction in
-    // front come first, because the first branch is the last multiplexer.
-    always @(*) begin
-        if (select01 == S_ITERATE) begin
-            g0a = {{5{diff[12]}}, diff};
-            g0b = {{5{st_gx[12]}}, st_gx};
-            g1a = {{5{diff[12]}}, diff};
-            g1b = {{5{st_gy[12]}}, st_gy};
-        end else if (select01 == S_SOLVE2) begin
-            g0a = $signed({1'b0, nx_now[16:0]});
-            g0b = $signed({1'b0, r0});
-            g1a = $signed({1'b0, nx_now[33:17]});
-            g1b = $signed({1'b0, r0});
-        end else if (select01 == S_TEMPLATE) begin
-            g0a = {{5{grad_x[12]}}, grad_x};
-            g0b = {{5{grad_x[12]}}, grad_x};
-            g1a = {{5{grad_y[12]}}, grad_y};
-            g1b = {{5{grad_y[12]}}, grad_y};
-        end else begin
-            g0a = $signed({1'b0, tc});
-            g0b = bxs;
-            g1a = te;
-            g1b = bys;
-        end
-
-        if (select23 == S_TEMPLATE) begin
-            g2a = {{5{grad_x[12]}}, grad_x};
-            g2b = {{5{grad_y[12]}}, grad_y};
-        end else if (select23 == S_SOLVE2) begin
-            g2a = $signed({1'b0, ny_now[16:0]});
-            g2b = $signed({1'b0, r0});
-        end else if (select23 == S_SOLVE1) begin
-            g2a = $signed({1'b0, ta});
-            g2b = bys;
-        end else if (select23 == S_SETUP1) begin
-            g2a = $signed({1'b0, ta});
-            g2b = $signed({1'b0, tc});
-        end else begin
-            g2a = $signed({1'b0, ta});
-            g2b = $signed({1'b0, ta});
-        end
-
-        // The product of multiplier 3 is not used in a template pass.
-        if (select23 == S_SOLVE2) begin
-            g3a = $signed({1'b0, ny_now[33:17]});
-            g3b = $signed({1'b0, r0});
-        end else if (select23 == S_SOLVE1) begin
-            g3a = te;
-            g3b = bxs;
-        end else if (select23 == S_SETUP1) begin
-            g3a = te;
-            g3b = te;
-        end else begin
-            g3a = $signed({1'b0, tc});
-            g3b = $signed({1'b0, tc});
+            solve_waiting <= (iter_done | solve_waiting) & ~solve_grant;
+            phase         <= {phase[9:1], solve_grant};
         end
     end
 

@@ -11,7 +11,8 @@ JOBS    ?= 3
 
 RTL := $(ROOT)/rtl/lk/lk_engine.v $(ROOT)/rtl/lk/lk_lane.v \
        $(ROOT)/rtl/lk/lk_sample.v $(ROOT)/rtl/lk/lk_fetch.v \
-       $(ROOT)/rtl/lk/lk_mult.v
+       $(ROOT)/rtl/lk/lk_mult.v $(ROOT)/rtl/lk/lk_setup.v \
+       $(ROOT)/rtl/lk/lk_solve.v
 MODEL := $(abspath $(ROOT)/model/src/lk_fixed.cpp $(ROOT)/model/src/image.cpp \
          $(ROOT)/model/src/pyramid.cpp)
 CFLAGS := -std=c++17 -O2 -I$(abspath $(ROOT)/model/include)

@@ -1,0 +1,286 @@
+// ============================================================================
+// lk_setup.v
+// Level setup shared by the two lanes
+// ============================================================================
+
+// The sums of a template pass are captured in the cycle after its last
+// sample, so a lane can start its search pass at once while the other lane
+// still holds the setup. A setup takes at most about 80 cycles, and the lane
+// needs the result only at the end of its first search pass.
+
+module lk_setup (
+    input  wire               clk,
+    input  wire               rst_n,
+
+    input  wire [1:0]         start,
+    input  wire [1:0]         restart,
+    input  wire signed [34:0] l0_sxx,
+    input  wire signed [34:0] l0_syy,
+    input  wire signed [34:0] l0_sxy,
+    input  wire [31:0]        l0_trace,
+    input  wire signed [34:0] l1_sxx,
+    input  wire signed [34:0] l1_syy,
+    input  wire signed [34:0] l1_sxy,
+    input  wire [31:0]        l1_trace,
+
+    output reg  [1:0]         done,
+    output reg  [1:0]         singular,
+
+    output reg  [16:0]        l0_ta,
+    output reg  [16:0]        l0_tc,
+    output reg  signed [17:0] l0_te,
+    output reg  [3:0]         l0_sh,
+    output reg  [16:0]        l0_r0,
+    output reg                l0_r1_two,
+    output reg  signed [19:0] l0_r0_neg,
+    output reg  signed [19:0] l0_r0_neg2,
+    output reg  [5:0]         l0_fine_shift,
+
+    output reg  [16:0]        l1_ta,
+    output reg  [16:0]        l1_tc,
+    output reg  signed [17:0] l1_te,
+    output reg  [3:0]         l1_sh,
+    output reg  [16:0]        l1_r0,
+    output reg                l1_r1_two,
+    output reg  signed [19:0] l1_r0_neg,
+    output reg  signed [19:0] l1_r0_neg2,
+    output reg  [5:0]         l1_fine_shift
+);
+
+    // ------------------------------------------------------------------------
+    // Captured sums
+    // ------------------------------------------------------------------------
+
+    reg [1:0]         capture;
+    reg [1:0]         pending;
+    reg signed [34:0] h0_sxx, h0_syy, h0_sxy;
+    reg signed [34:0] h1_sxx, h1_syy, h1_sxy;
+
+    always @(posedge clk) begin
+        if (capture[0]) begin
+            h0_sxx <= l0_sxx;
+            h0_syy <= l0_syy;
+            h0_sxy <= l0_sxy;
+        end
+        if (capture[1]) begin
+            h1_sxx <= l1_sxx;
+            h1_syy <= l1_syy;
+            h1_sxy <= l1_sxy;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    reg [3:0]         state;
+    localparam U_IDLE = 4'd0, U_LOAD = 4'd1, U_SHIFT = 4'd2, U_M1 = 4'd3,
+               U_M2 = 4'd4, U_M3 = 4'd5, U_M4 = 4'd6, U_TEST = 4'd7, U_COMPARE = 4'd12,
+               U_CHECK = 4'd8, U_NORM = 4'd9, U_DIV = 4'd10, U_DONE = 4'd11;
+
+    reg               owner;
+    reg               trace_low;
+    reg               trace_checked;
+    reg               too_big;
+    reg               det_low;
+    reg signed [34:0] sxx, syy, sxy;
+    reg [3:0]         sh;
+    reg signed [35:0] ac;
+    reg signed [35:0] det;
+    reg [36:0]        tr2;
+    reg signed [5:0]  qn;
+    reg [18:0]        remainder;
+    reg [18:0]        recip;
+    reg [4:0]         div_count;
+
+    wire [16:0]        ta = sxx[16:0];
+    wire [16:0]        tc = syy[16:0];
+    wire signed [17:0] te = sxy[17:0];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [33:0]        trace_sum = sxx[33:0] + syy[33:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0]        trace = owner ? l1_trace : l0_trace;
+    wire [5:0]         fine_now = 6'd17 + qn;
+
+    // products ta tc and te te, then ta ta and tc tc
+    reg                select_m1;
+    wire signed [35:0] prod_a, prod_b;
+
+    lk_mult mult_a (.clk(clk), .a($signed({1'b0, ta})),
+                    .b(select_m1 ? $signed({1'b0, tc}) : $signed({1'b0, ta})), .p(prod_a));
+    lk_mult mult_b (.clk(clk), .a(select_m1 ? te : $signed({1'b0, tc})),
+                    .b(select_m1 ? te : $signed({1'b0, tc})), .p(prod_b));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture       <= 2'b00;
+            pending       <= 2'b00;
+            done          <= 2'b00;
+            singular      <= 2'b00;
+            state         <= U_IDLE;
+            owner         <= 1'b0;
+            trace_low     <= 1'b0;
+            trace_checked <= 1'b0;
+            too_big       <= 1'b0;
+            det_low       <= 1'b0;
+            sxx           <= 35'sd0;
+            syy           <= 35'sd0;
+            sxy           <= 35'sd0;
+            sh            <= 4'd0;
+            ac            <= 36'sd0;
+            det           <= 36'sd0;
+            tr2           <= 37'd0;
+            qn            <= 6'sd0;
+            select_m1     <= 1'b0;
+        end else begin
+            capture   <= start;
+            pending   <= pending | capture;
+            done      <= done & ~restart & ~start;
+            singular  <= singular & ~restart & ~start;
+            select_m1 <= (state == U_SHIFT) & ~too_big;
+
+            case (state)
+                U_IDLE: begin
+                    if (pending != 2'b00) begin
+                        owner <= ~pending[0];
+                        state <= U_LOAD;
+                    end
+                end
+                U_LOAD: begin
+                    sxx           <= owner ? h1_sxx : h0_sxx;
+                    syy           <= owner ? h1_syy : h0_syy;
+                    sxy           <= owner ? h1_sxy : h0_sxy;
+                    sh            <= 4'd0;
+                    trace_checked <= 1'b0;
+                    pending[owner] <= 1'b0;
+                    state         <= U_TEST;
+                end
+                U_TEST: begin
+                    // the sums are not shifted yet in the first test
+                    if (~trace_checked)
+                        trace_low <= {6'd0, trace_sum[33:8]} < trace;
+                    trace_checked <= 1'b1;
+                    too_big       <= (sxx[34:17] | syy[34:17]) != 18'd0;
+                    state         <= U_SHIFT;
+                end
+                U_SHIFT: begin
+                    if (too_big) begin
+                        sxx   <= sxx >>> 1;
+                        syy   <= syy >>> 1;
+                        sxy   <= sxy >>> 1;
+                        sh    <= sh + 4'd1;
+                        state <= U_TEST;
+                    end else begin
+                        state <= U_M1;
+                    end
+                end
+                U_M1:  state <= U_M2;
+                U_M2:  state <= U_M3;
+                U_M3: begin
+                    ac    <= prod_a;
+                    det   <= prod_a - prod_b;
+                    state <= U_M4;
+                end
+                U_M4: begin
+                    tr2   <= {1'b0, prod_a} + {1'b0, prod_b} + {ac, 1'b0};
+                    state <= U_COMPARE;
+                end
+                U_COMPARE: begin
+                    det_low <= (det <= 36'sd0) | ({det[34:0], 6'd0} < {4'd0, tr2});
+                    state   <= U_CHECK;
+                end
+                U_CHECK: begin
+                    if (trace_low | det_low) begin
+                        singular[owner] <= 1'b1;
+                        state           <= U_DONE;
+                    end else begin
+                        qn    <= 6'sd0;
+                        state <= U_NORM;
+                    end
+                end
+                U_NORM: begin
+                    // det is positive here and is normalized in place
+                    if (det[35:18] != 18'd0) begin
+                        det <= det >>> 1;
+                        qn  <= qn + 6'sd1;
+                    end else if (~det[17]) begin
+                        det <= det <<< 1;
+                        qn  <= qn - 6'sd1;
+                    end else begin
+                        state <= U_DIV;
+                    end
+                end
+                U_DIV: begin
+                    if (div_count == 5'd0)
+                        state <= U_DONE;
+                end
+                U_DONE: begin
+                    done[owner] <= 1'b1;
+                    state       <= U_IDLE;
+                end
+                default: state <= U_IDLE;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reciprocal
+    // ------------------------------------------------------------------------
+
+    // The divider registers are loaded in every state but U_DIV, so they
+    // need no enable. U_DONE reads recip before it is cleared.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remainder <= 19'd0;
+            recip     <= 19'd0;
+            div_count <= 5'd0;
+        end else if (state != U_DIV) begin
+            remainder <= 19'h20000;
+            recip     <= 19'd0;
+            div_count <= 5'd18;
+        end else begin
+            if (remainder >= {1'b0, det[17:0]}) begin
+                remainder <= {remainder[17:0] - det[17:0], 1'b0};
+                recip     <= {recip[17:0], 1'b1};
+            end else begin
+                remainder <= {remainder[17:0], 1'b0};
+                recip     <= {recip[17:0], 1'b0};
+            end
+            div_count <= div_count - 5'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Level constants of each lane
+    // ------------------------------------------------------------------------
+
+    wire write0 = (state == U_DONE) & ~owner;
+    wire write1 = (state == U_DONE) & owner;
+
+    always @(posedge clk) begin
+        if (write0) begin
+            l0_ta         <= ta;
+            l0_tc         <= tc;
+            l0_te         <= te;
+            l0_sh         <= sh;
+            l0_r0         <= recip[16:0];
+            l0_r1_two     <= recip[18];
+            l0_r0_neg     <= -$signed({3'b000, recip[16:0]});
+            l0_r0_neg2    <= -$signed({2'b00, recip[16:0], 1'b0});
+            l0_fine_shift <= fine_now;
+        end
+        if (write1) begin
+            l1_ta         <= ta;
+            l1_tc         <= tc;
+            l1_te         <= te;
+            l1_sh         <= sh;
+            l1_r0         <= recip[16:0];
+            l1_r1_two     <= recip[18];
+            l1_r0_neg     <= -$signed({3'b000, recip[16:0]});
+            l1_r0_neg2    <= -$signed({2'b00, recip[16:0], 1'b0});
+            l1_fine_shift <= fine_now;
+        end
+    end
+
+endmodule
