@@ -395,6 +395,13 @@ cycles of loop latency, so a track at the cap of 10 costs at most
 that the template pass does not hide. The measured figure is reported in the
 run records.
 
+The two lanes of an engine share one level setup and one update solve. A
+solve enters its pipeline one cycle after its grant, and two entries are never
+exactly two cycles apart, so a lane waits at most one cycle for the other. A
+level setup that waits for the other lane's setup is hidden behind the first
+search pass of the level, and a search pass that ends before its level setup
+waits for it.
+
 7. Track Manager
 ================
 

@@ -218,6 +218,7 @@ module lk_lane (
     reg  [19:0] pf_pos_x, pf_pos_y;
     reg  [9:0]  pf_org_x, pf_org_y;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [9:0]  pf_off_r, pf_high_x, pf_high_y;
     wire [7:0]  pf_words = (pf_level_calc == 2'd0) ? 8'd160 : (pf_level_calc == 2'd1) ? 8'd80 : 8'd40;
     wire [7:0]  pf_left  = pf_words - pf_org_x[9:2];
     wire [9:0]  slot_base = pf_ptr ? 10'd320 : 10'd0;
@@ -238,6 +239,9 @@ module lk_lane (
             pf_pos_y        <= 20'd0;
             pf_org_x        <= 10'd0;
             pf_org_y        <= 10'd0;
+            pf_off_r        <= 10'd0;
+            pf_high_x       <= 10'd0;
+            pf_high_y       <= 10'd0;
             pf_fresh        <= 2'b00;
             pf_done         <= 2'b00;
             pf_err0         <= 2'd0;
@@ -261,15 +265,18 @@ module lk_lane (
                     end
                 end
                 PF_CALC: begin
-                    pf_pos_x <= level_shift(pf_seg == 2'd3 ? slot_qx[pf_ptr] : slot_px[pf_ptr], pf_level_calc);
-                    pf_pos_y <= level_shift(pf_seg == 2'd3 ? slot_qy[pf_ptr] : slot_py[pf_ptr], pf_level_calc);
-                    pf_state <= PF_ORIGIN;
+                    pf_pos_x  <= level_shift(pf_seg == 2'd3 ? slot_qx[pf_ptr] : slot_px[pf_ptr], pf_level_calc);
+                    pf_pos_y  <= level_shift(pf_seg == 2'd3 ? slot_qy[pf_ptr] : slot_py[pf_ptr], pf_level_calc);
+                    pf_off_r  <= pf_off;
+                    pf_high_x <= level_width(pf_level_calc) - pf_span;
+                    pf_high_y <= level_height(pf_level_calc) - pf_span;
+                    pf_state  <= PF_ORIGIN;
                 end
                 PF_ORIGIN: begin
-                    pf_org_x <= origin_clamp($signed({pf_pos_x[19], pf_pos_x[19:8]}) - $signed({3'b000, pf_off}),
-                                             level_width(pf_level_calc) - pf_span);
-                    pf_org_y <= origin_clamp($signed({pf_pos_y[19], pf_pos_y[19:8]}) - $signed({3'b000, pf_off}),
-                                             level_height(pf_level_calc) - pf_span);
+                    pf_org_x <= origin_clamp($signed({pf_pos_x[19], pf_pos_x[19:8]}) - $signed({3'b000, pf_off_r}),
+                                             pf_high_x);
+                    pf_org_y <= origin_clamp($signed({pf_pos_y[19], pf_pos_y[19:8]}) - $signed({3'b000, pf_off_r}),
+                                             pf_high_y);
                     pf_state <= PF_SIZE;
                 end
                 PF_SIZE: begin
@@ -706,11 +713,17 @@ module lk_lane (
     wire x_small = (win_src_x[12:4] == 9'd0);
     wire y_small = (win_src_y[12:4] == 9'd0);
 
+    // The check takes two cycles. The window of a new estimate is first
+    // needed in L_FINAL2, two cycles after the estimate, and every earlier
+    // use sees the window that has been in place since the last update.
+    reg [3:0] win_sides;
+
     always @(posedge clk) begin
-        win_ok <= ((~win_src_x[13] & (~x_small | (win_src_x[3:0] >= {2'b00, s_sub_x}))) | edge_left) &
-                  ((win_src_x[13] | (x_small & (win_src_x[3:0] <= {2'b00, s_sub_x} + 4'd9))) | edge_right) &
-                  (~win_src_y[13] | edge_top) &
-                  ((win_src_y[13] | (y_small & (win_src_y[3:0] <= 4'd9))) | edge_bottom);
+        win_sides <= {(~win_src_x[13] & (~x_small | (win_src_x[3:0] >= {2'b00, s_sub_x}))) | edge_left,
+                      (win_src_x[13] | (x_small & (win_src_x[3:0] <= {2'b00, s_sub_x} + 4'd9))) | edge_right,
+                      ~win_src_y[13] | edge_top,
+                      (win_src_y[13] | (y_small & (win_src_y[3:0] <= 4'd9))) | edge_bottom};
+        win_ok    <= &win_sides;
     end
 
     // registered, so the search state of a level is seen one cycle late
