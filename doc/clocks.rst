@@ -234,7 +234,9 @@ usb to pix: register commands        toggle handshake with   2 flops on each    
 pix to core: configuration           inside the trigger      as above            pix, core        as above
                                      snapshot entries of
                                      the event FIFO
-camera lost[n] to core               quasi-static bit        sync_bit            core             8 ns
+camera lost[n] to core               inside the trigger      as above            pix, core        as above
+                                     snapshot entries of
+                                     the event FIFO
 PLL0_UL and PLL0_LR lock to pix      quasi-static bit        sync_bit            pix              20 ns
 pclk[n] divided bit to pix           monitor bit             sync_bit            pix              20 ns
 usb divided bit to pix               monitor bit             sync_bit            pix              20 ns
