@@ -171,8 +171,7 @@ capture clock is uncertain by 0.2 + 0.1 = 0.3 ns. Without help the hold
 margin is 0.9 - 0.3 - 0.6 = 0.0 ns, which is not enough. The inputs usb_data,
 usb_be, usb_txe_n and usb_rxf_n therefore pass through a fixed input delay
 (DELAYG, DEL_VALUE 40, 0.8 to 1.2 ns assumed) ahead of the input register,
-which moves the window to 1.7 to 8.3 ns. The delay cell was checked to pack
-on the pins of lower bank 3 and bank 4 with nextpnr 0.11.1.
+which moves the window to 1.7 to 8.3 ns.
 
 Outputs of the FPGA go back against the clock. The clock reaches the FPGA pin
 after t_fu, the internal clock is within 0.3 ns of it, the output register
@@ -194,6 +193,26 @@ the assumed FT601 output delay, and the input hold is the check to repeat
 first when the data sheet figures are confirmed. OE_N and the FPGA output
 enables of DATA and BE switch on the same usb edge, and the FPGA drives the
 bus only while OE_N is high.
+
+The bus is registered in the IOLOGIC of every FT601 pin, with the cells given
+in the following table (the delay with its DEL_VALUE). All of them are
+clocked by clk_usb and cleared or preset by the usb domain reset, because the
+registers of one IOLOGIC share a single LSR input. The input registers of
+DATA and BE therefore read zero during reset, and the tristate registers keep
+the bus released. The BE output registers load 1 on every edge outside reset,
+since the FPGA always sends whole words.
+
+=============================  ============  ==========  ==========  ==========
+Pins                           Input delay   Input reg   Output reg  Tristate
+=============================  ============  ==========  ==========  ==========
+usb_data[31:0], usb_be[3:0]    DELAYG, 40    IFS1P3DX    OFS1P3DX    OFS1P3BX
+usb_txe_n, usb_rxf_n           DELAYG, 40    IFS1P3BX    --          --
+usb_wr_n, usb_rd_n, usb_oe_n   --            --          OFS1P3BX    --
+=============================  ============  ==========  ==========  ==========
+
+nextpnr 0.11.1 packs every delay and register of the table into the IOLOGIC
+of its pin, 41 sites in all (27 IOLOGIC on lower bank 3 and 14 SIOLOGIC on
+bank 4), so none of them is left in the fabric.
 
 4. Camera Ports at 40 MHz
 =========================

@@ -6,7 +6,10 @@
 // EHXPLLL passes CLKI through to every enabled output unchanged, so a
 // testbench drives each domain clock at its own frequency through the
 // reference pin it feeds. DP16KD and PDPW16KD only carry the port lists for
-// lint and read as zero; simulations infer their memories instead.
+// lint and read as zero; simulations infer their memories instead. The pad
+// cells (BB, DELAYG and the IOLOGIC registers) model what the SYNTHESIS
+// branches of the I/O modules instantiate. DELAYG passes its input through
+// without delay, because the bench is cycle based.
 
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
@@ -164,6 +167,133 @@ module IDDRX1F #(
             Q1 <= fall_q;
         end
     end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// BB and DELAYG
+// ----------------------------------------------------------------------------
+
+module BB (
+    input  wire I,
+    input  wire T,
+    output wire O,
+    inout  wire B
+);
+
+    assign B = T ? 1'bz : I;
+    assign O = B;
+
+endmodule
+
+module DELAYG #(
+    parameter DEL_MODE  = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  wire A,
+    output wire Z
+);
+
+    assign Z = A;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// IOLOGIC registers
+// ----------------------------------------------------------------------------
+
+// Each register starts at its set or reset value, as GSR leaves it after
+// configuration.
+
+module IFS1P3BX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire SCLK,
+    input  wire SP,
+    input  wire PD,
+    input  wire D,
+    output wire Q
+);
+
+    reg state = 1'b1;
+
+    always @(posedge SCLK or posedge PD) begin
+        if (PD)
+            state <= 1'b1;
+        else if (SP)
+            state <= D;
+    end
+
+    assign Q = state;
+
+endmodule
+
+module IFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire SCLK,
+    input  wire SP,
+    input  wire CD,
+    input  wire D,
+    output wire Q
+);
+
+    reg state = 1'b0;
+
+    always @(posedge SCLK or posedge CD) begin
+        if (CD)
+            state <= 1'b0;
+        else if (SP)
+            state <= D;
+    end
+
+    assign Q = state;
+
+endmodule
+
+module OFS1P3BX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire SCLK,
+    input  wire SP,
+    input  wire PD,
+    input  wire D,
+    output wire Q
+);
+
+    reg state = 1'b1;
+
+    always @(posedge SCLK or posedge PD) begin
+        if (PD)
+            state <= 1'b1;
+        else if (SP)
+            state <= D;
+    end
+
+    assign Q = state;
+
+endmodule
+
+module OFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire SCLK,
+    input  wire SP,
+    input  wire CD,
+    input  wire D,
+    output wire Q
+);
+
+    reg state = 1'b0;
+
+    always @(posedge SCLK or posedge CD) begin
+        if (CD)
+            state <= 1'b0;
+        else if (SP)
+            state <= D;
+    end
+
+    assign Q = state;
 
 endmodule
 
