@@ -94,6 +94,32 @@ module lk_engine (
     assign trk_ready = lane0_ready | lane1_ready;
 
     // ------------------------------------------------------------------------
+    // Lane connections to the shared units
+    // ------------------------------------------------------------------------
+
+    wire [1:0]         setup_done, singular, solve_request, solve_grant;
+    wire               l0_setup_start, l1_setup_start, l0_setup_restart, l1_setup_restart;
+    wire signed [34:0] l0_acc0, l0_acc1, l0_acc2, l1_acc0, l1_acc1, l1_acc2;
+    wire [31:0]        l0_level_trace, l1_level_trace;
+    wire [19:0]        l0_q_x, l0_q_y, l1_q_x, l1_q_y;
+    wire signed [22:0] l0_qk_x, l0_qk_y, l1_qk_x, l1_qk_y;
+    wire signed [9:0]  l0_eps_low, l0_eps_high, l1_eps_low, l1_eps_high;
+
+    wire [16:0]        l0_ta, l0_tc, l1_ta, l1_tc;
+    wire signed [17:0] l0_te, l1_te;
+    wire [3:0]         l0_sh, l1_sh;
+    wire [16:0]        l0_r0, l1_r0;
+    wire               l0_r1_two, l1_r1_two;
+    wire signed [19:0] l0_r0_neg, l0_r0_neg2, l1_r0_neg, l1_r0_neg2;
+    wire [5:0]         l0_fine_shift, l1_fine_shift;
+
+    wire signed [22:0] fast_x, fast_y;
+    wire [20:0]        fast_qx, fast_qy;
+    wire [19:0]        next_qx, next_qy;
+    wire signed [13:0] next_wx, next_wy;
+    wire               next_conv, inexact;
+
+    // ------------------------------------------------------------------------
     // Lanes
     // ------------------------------------------------------------------------
 
@@ -261,28 +287,6 @@ module lk_engine (
     // ------------------------------------------------------------------------
     // Level setup and solve shared by the lanes
     // ------------------------------------------------------------------------
-
-    wire [1:0]         setup_done, singular, solve_request, solve_grant;
-    wire               l0_setup_start, l1_setup_start, l0_setup_restart, l1_setup_restart;
-    wire signed [34:0] l0_acc0, l0_acc1, l0_acc2, l1_acc0, l1_acc1, l1_acc2;
-    wire [31:0]        l0_level_trace, l1_level_trace;
-    wire [19:0]        l0_q_x, l0_q_y, l1_q_x, l1_q_y;
-    wire signed [22:0] l0_qk_x, l0_qk_y, l1_qk_x, l1_qk_y;
-    wire signed [9:0]  l0_eps_low, l0_eps_high, l1_eps_low, l1_eps_high;
-
-    wire [16:0]        l0_ta, l0_tc, l1_ta, l1_tc;
-    wire signed [17:0] l0_te, l1_te;
-    wire [3:0]         l0_sh, l1_sh;
-    wire [16:0]        l0_r0, l1_r0;
-    wire               l0_r1_two, l1_r1_two;
-    wire signed [19:0] l0_r0_neg, l0_r0_neg2, l1_r0_neg, l1_r0_neg2;
-    wire [5:0]         l0_fine_shift, l1_fine_shift;
-
-    wire signed [22:0] fast_x, fast_y;
-    wire [20:0]        fast_qx, fast_qy;
-    wire [19:0]        next_qx, next_qy;
-    wire signed [13:0] next_wx, next_wy;
-    wire               next_conv, inexact;
 
     lk_setup level_setup (
         .clk           (clk_core),
