@@ -32,7 +32,16 @@ exist or does not yet pass.
      - blocker
      - Two step lanes per engine at 125 MHz. The tail is counted from when
        each grid row becomes ready.
-     - top-level scenario worst_case_tail: last record 0.76 ms after the last row at most (commit 16e179a). The scene cannot yet put every corner at the bottom of grid rows 9 to 11 and LK_EPSILON = 0 still lets tracks converge, so the 1.26 ms case of the architecture is open
+     - top-level scenario worst_case_tail, full-size frames in Verilator
+       against the model: frame 1 has 192 tracks per camera, each at
+       LK_CAP = 10 on all three levels, with grid rows 9 to 11 full and
+       every feature on the bottom row of its cell. The last track is taken
+       by its engine 1.15 ms and its record leaves 1.32 ms after the last
+       row, against 2 ms, and the stream is bit exact. This is 0.06 ms above
+       the 1.26 ms estimate. The 32 tail results of a camera come 39.7 us
+       apart on two lanes, so a track at the cap takes about 9,900 core
+       cycles in the full system instead of 8,277, while the first tail
+       track starts about 0.01 ms after the last row instead of 0.15 ms.
    * - 2
      - 8,000 cycles per track left out the three 17x17 template passes and
        allowed under 13 cycles of loop latency per iteration.

@@ -138,6 +138,23 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
       camera.seed = static_cast<uint64_t>(seed);
       continue;
     }
+    if (key == "texture") {
+      if (field.second != "procedural" && field.second != "cells") {
+        error = "unknown texture '" + field.second + "'";
+        return false;
+      }
+      camera.texture = field.second;
+      continue;
+    }
+    if (key == "step_frame") {
+      long long frame = 0;
+      if (!parse_integer(field.second, frame) || frame < 0) {
+        error = "bad step_frame";
+        return false;
+      }
+      camera.step_frame = static_cast<int>(frame);
+      continue;
+    }
     double number = 0;
     if (!parse_number(field.second, number)) {
       error = "bad number for '" + key + "'";
@@ -146,6 +163,14 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
     if (key == "noise") {
       camera.noise = number;
       noise_set = true;
+      continue;
+    }
+    if (key == "contrast" || key == "step_contrast") {
+      if (number <= 0) {
+        error = key + " must be positive";
+        return false;
+      }
+      (key == "contrast" ? camera.contrast : camera.step_contrast) = number;
       continue;
     }
     if (!allowed->second.count(key)) {
@@ -162,6 +187,10 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
     if (key == "zoom") m.zoom = number;
     if (key == "cx") m.cx = number;
     if (key == "cy") m.cy = number;
+  }
+  if (camera.step_frame < 0 && fields.count("step_contrast")) {
+    error = "step_contrast needs step_frame";
+    return false;
   }
   if (camera.motion.period <= 0 || camera.motion.zoom <= 0) {
     error = "period and zoom must be positive";
@@ -574,11 +603,32 @@ double Texture::sample(double x, double y) const {
 // Rendering
 // ----------------------------------------------------------------------------
 
+double cell_spot_pattern(double x, double y) {
+  const double kSigma = 2.0;
+
+  // Spot centres sit on pixel centres, so the Harris maximum is the centre
+  // pixel itself. Grid row 11 uses row 471, the lowest candidate row.
+  long long k = std::llround((x - 20.0) / 40.0);
+  auto centre_row = [](long long g) { return g == 11 ? 471.0 : 40.0 * g + 39.0; };
+  long long g = std::llround((y - 39.0) / 40.0);
+  for (long long n = g - 1; n <= g + 1; n += 2)
+    if (std::fabs(y - centre_row(n)) < std::fabs(y - centre_row(g))) g = n;
+
+  double dx = x - (40.0 * k + 20.0);
+  double dy = y - centre_row(g);
+  double sign = (k + g) % 2 == 0 ? 1.0 : -1.0;
+  return 0.5 + 0.5 * sign * std::exp(-(dx * dx + dy * dy) / (2.0 * kSigma * kSigma));
+}
+
 Frame render_frame(const Scene& scene, const Texture& texture, int camera, int frame) {
   Frame out = make_frame(scene.width, scene.height);
+  const CameraScene& cam = scene.camera[camera];
   Affine map = camera_transform(scene, camera, frame);
-  Random noise(scene.camera[camera].seed * 2654435761ull + static_cast<uint64_t>(frame) * 97 + 3);
-  double sigma = scene.camera[camera].noise;
+  Affine first = camera_transform(scene, camera, 0);
+  bool cells = cam.texture == "cells";
+  double contrast = cam.step_frame >= 0 && frame >= cam.step_frame ? cam.step_contrast : cam.contrast;
+  Random noise(cam.seed * 2654435761ull + static_cast<uint64_t>(frame) * 97 + 3);
+  double sigma = cam.noise;
   static const double kOffset[2] = {-0.25, 0.25};
   for (int y = 0; y < out.height; ++y) {
     for (int x = 0; x < out.width; ++x) {
@@ -587,10 +637,19 @@ Frame render_frame(const Scene& scene, const Texture& texture, int camera, int f
         for (double ox : kOffset) {
           double px = x + ox;
           double py = y + oy;
-          sum += texture.sample(map.a11 * px + map.a12 * py + map.bx, map.a21 * px + map.a22 * py + map.by);
+          if (cells) {
+            double x0 = 0, y0 = 0;
+            map_point(map, first, px, py, x0, y0);
+            sum += cell_spot_pattern(x0, y0);
+          } else {
+            sum += texture.sample(map.a11 * px + map.a12 * py + map.bx, map.a21 * px + map.a22 * py + map.by);
+          }
         }
       }
       double value = 64.0 + 896.0 * (sum / 4.0);
+
+      // Contrast about mid-scale; 1 leaves the value untouched
+      if (contrast != 1.0) value = 512.0 + contrast * (value - 512.0);
       if (sigma > 0) value += sigma * noise.gaussian();
       long long level = std::llround(value);
       out.pixels[static_cast<size_t>(y) * out.width + x] =

@@ -12,6 +12,7 @@
 #include "pv/lk_fixed.hpp"
 #include "pv/manager.hpp"
 #include "pv/pyramid.hpp"
+#include "pv/scene.hpp"
 #include "pv/stream.hpp"
 
 using namespace pv;
@@ -287,6 +288,56 @@ void test_stream(const std::string& build) {
   check(file && std::system(command.c_str()) == 0, "pv_decode accepts the good stream");
 }
 
+// Winner of every cell on the spot at the cell's lowest candidate row
+bool spots_at_cell_bottoms(const Frame& frame) {
+  uint16_t open[kGridRows] = {};
+  HarrisResult found = harris_detect(frame, kHeight, 32768, open);
+  for (int cell = 0; cell < kCells; ++cell) {
+    int g = cell / kGridColumns;
+    int c = cell % kGridColumns;
+    if (!found.has_winner[cell] || found.winner[cell].x != 40 * c + 20 ||
+        found.winner[cell].y != (g == 11 ? 471 : 40 * g + 39))
+      return false;
+  }
+  return true;
+}
+
+void test_scene() {
+  Scene scene;
+  std::string error;
+  bool ok = parse_scene(
+      "size = 640x480\nframes = 2\n"
+      "camera0 = seed=1 texture=cells vx=1.5 vy=-1 contrast=0.55 step_frame=1 step_contrast=1.045\n"
+      "camera1 = seed=2 texture=cells contrast=0.5 step_frame=1 step_contrast=0.95\n"
+      "camera2 = seed=3\ncamera3 = seed=4\n",
+      scene, error);
+  check(ok && scene.camera[0].texture == "cells" && scene.camera[0].step_frame == 1 &&
+            scene.camera[2].texture == "procedural" && scene.camera[2].contrast == 1.0,
+        "cells scene parses");
+  Texture unused;
+  Frame first = render_frame(scene, unused, 0, 0);
+  check(spots_at_cell_bottoms(first), "cells texture puts every winner at its cell bottom");
+  check(!spots_at_cell_bottoms(render_frame(scene, unused, 0, 1)), "moved spots leave the cell bottoms");
+
+  // Contrast step about mid-scale, without motion
+  Frame before = render_frame(scene, unused, 1, 0);
+  Frame after = render_frame(scene, unused, 1, 1);
+  int low = before.pixels[39 * kWidth + 20] - 512;
+  int high = after.pixels[39 * kWidth + 20] - 512;
+  check(low > 200 && std::abs(high * 10 - low * 19) <= 15, "contrast step scales about mid-scale");
+
+  const char* bad[] = {
+      "camera0 = seed=1 texture=bricks",
+      "camera0 = seed=1 step_contrast=2",
+      "camera0 = seed=1 contrast=0",
+      "camera0 = seed=1 step_frame=-1 step_contrast=2",
+  };
+  for (const char* line : bad) {
+    std::string text = std::string("size = 640x480\n") + line + "\ncamera1 = seed=2\ncamera2 = seed=3\ncamera3 = seed=4\n";
+    check(!parse_scene(text, scene, error), std::string("scene rejected: ") + line);
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -298,6 +349,7 @@ int main(int argc, char** argv) {
   test_lk_tracks();
   test_manager();
   test_stream(build);
+  test_scene();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -90,7 +90,7 @@ int main(int argc, char** argv) {
   std::vector<std::string> failures(kCameras);
   auto render_camera = [&](int c) {
     Texture texture;
-    texture.build(scene.camera[c].seed);
+    if (scene.camera[c].texture == "procedural") texture.build(scene.camera[c].seed);
     for (int f = 0; f < scene.frames; ++f) {
       Frame frame = render_frame(scene, texture, c, f);
       char name[64];

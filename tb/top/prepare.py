@@ -142,6 +142,7 @@ def main(argv):
     resets = []
     lost_restart = {}
     compare_extra = []
+    tail_options = []
     limit_ms = None
     for line_number, line in bench:
         tokens = line.split()
@@ -197,6 +198,9 @@ def main(argv):
             lost_restart[int(item["camera"])] = (float(item["restart_us"]), item.get("mode", "resume"))
         elif head == "compare":
             compare_extra.extend(tokens[1:])
+        elif head == "worst_case":
+            tail_options = [f"--cap-frame {int(item['frame'])}", f"--tracks {int(item.get('tracks', 192))}",
+                            f"--cap {int(item.get('cap', 10))}"]
         else:
             raise ScenarioError(f"line {line_number}: unknown bench line '{head}'")
 
@@ -332,6 +336,9 @@ def main(argv):
         handle.write(f"limit_ms {limit_ms}\n")
         for kind, trigger, at_us, for_us in resets:
             handle.write(f"reset {kind} {trigger} {at_us} {for_us}\n")
+
+    with open(os.path.join(out_dir, "tail.args"), "w") as handle:
+        handle.write(" ".join(tail_options) + "\n")
 
     # comparator options
     if compare_extra == ["skip"]:

@@ -155,10 +155,21 @@ EOF
 [ $status -eq 0 ] || fail "simulation failed (see $run/sim.log)"
 
 # ----------------------------------------------------------------------------
+# Track dispatch and results against the last row
+# ----------------------------------------------------------------------------
+
+tail_status=0
+if [ "$dut" = rtl ]; then
+    python3 tb/top/tail_report.py "$run" $(cat "$run/tail.args") > "$run/tail.txt" || tail_status=$?
+    cat "$run/tail.txt"
+fi
+
+# ----------------------------------------------------------------------------
 # Comparison with the model
 # ----------------------------------------------------------------------------
 
 if [ "$(cat "$run/compare.args")" = skip ]; then
+    [ $tail_status -eq 0 ] || fail "tail report failed (see $run/tail.txt)"
     echo "run.sh: scenario $scenario has no stream comparison, bench checks only: passed"
     exit 0
 fi
@@ -170,4 +181,5 @@ python3 tools/compare_stream.py --expected "$run/model.bin" --actual "$run/captu
     --camera-log "2:$run/cam2.log" --camera-log "3:$run/cam3.log" \
     $(cat "$run/compare.args") | tee "$run/compare.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "stream comparison failed"
+[ $tail_status -eq 0 ] || fail "tail report failed (see $run/tail.txt)"
 echo "run.sh: scenario $scenario passed"

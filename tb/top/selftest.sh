@@ -48,5 +48,40 @@ check 3 "command before the 100 us power-up wait"
 check 4 "device word with a byte enable cleared"
 check 5 "SCLK above 10 MHz"
 
+# tail report on written logs
+tail_dir=$build/tail_check
+mkdir -p "$tail_dir"
+for camera in 0 1 2 3; do
+    echo "frame 1 trigger 0.0 start 0.0 rows 480 last_row 1000.0" > "$tail_dir/cam$camera.log"
+done
+for camera in 0 1 2 3; do
+    for cell in $(seq 0 191); do
+        echo "dispatch 500.0 $camera 1 $cell"
+        echo "result 1500.0 $camera 1 $cell 2 10"
+    done
+done > "$tail_dir/engine_full.log"
+
+tail_case() {
+    local name=$1 expect=$2
+    local outcome=fail
+    python3 tb/top/tail_report.py "$tail_dir" --cap-frame 1 > "$tail_dir/${name// /_}.txt" 2>&1 && outcome=pass
+    if [ $outcome = "$expect" ]; then
+        echo "ok    tail report: $name gives $expect"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  tail report: $name gives $outcome"
+        failed=$((failed + 1))
+    fi
+}
+
+cp "$tail_dir/engine_full.log" "$tail_dir/engine.log"
+tail_case "every track at the cap" pass
+sed 's/^result 1500.0 2 1 150 2 10$/result 1500.0 2 1 150 1 4/' "$tail_dir/engine_full.log" > "$tail_dir/engine.log"
+tail_case "one converged track" fail
+grep -v '^dispatch 500.0 3 1 17$' "$tail_dir/engine_full.log" > "$tail_dir/engine.log"
+tail_case "one track missing" fail
+{ cat "$tail_dir/engine_full.log"; echo "dispatch 1.0 x"; } > "$tail_dir/engine.log"
+tail_case "a malformed line" fail
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

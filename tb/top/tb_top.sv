@@ -223,6 +223,7 @@ module tb_top;
     integer cfg, status, value_k;
     real    value_o, value_d;
     integer log_file;
+    integer engine_log;
     integer bench_errors = 0;
     integer messages = 0;
 
@@ -275,6 +276,8 @@ module tb_top;
         $fclose(cfg);
         $sformat(path, "%0s/bench.log", bench_dir);
         log_file = $fopen(path, "w");
+        $sformat(path, "%0s/engine.log", bench_dir);
+        engine_log = $fopen(path, "w");
     end
 
     // ------------------------------------------------------------------------
@@ -389,6 +392,30 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Track dispatch and engine results
+    // ------------------------------------------------------------------------
+
+    // Handshakes are sampled on the falling edge to stay clear of the core
+    // flops, so a logged time is half a core cycle before the accepting edge.
+`ifndef STANDIN
+    integer engine;
+
+    always @(negedge clk_core) begin
+        if (rst_core_n === 1'b1) begin
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                if (dut.trk_valid[engine] && dut.trk_ready[engine])
+                    $fwrite(engine_log, "dispatch %0.3f %0d %0d %0d\n", $realtime, engine,
+                            dut.trk_frame[16*engine +: 16], dut.trk_cell[8*engine +: 8]);
+                if (dut.res_valid[engine] && dut.res_ready[engine])
+                    $fwrite(engine_log, "result %0.3f %0d %0d %0d %0d %0d\n", $realtime, engine,
+                            dut.res_frame[16*engine +: 16], dut.res_cell[8*engine +: 8],
+                            dut.res_status[4*engine +: 4], dut.res_iterations[4*engine +: 4]);
+            end
+        end
+    end
+`endif
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -423,6 +450,7 @@ module tb_top;
             $fwrite(summary, "result %0s\n", total == 0 ? "PASS" : "FAIL");
             $fclose(summary);
             $fclose(log_file);
+            $fclose(engine_log);
             $display("bench: %0d errors, %0s", total, total == 0 ? "PASS" : "FAIL");
             if (total != 0)
                 $fatal(1, "bench: model errors");

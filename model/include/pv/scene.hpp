@@ -26,6 +26,10 @@ struct Motion {
 struct CameraScene {
   uint64_t seed = 1;
   double noise = 0;
+  std::string texture = "procedural";
+  double contrast = 1.0;
+  int step_frame = -1;
+  double step_contrast = 1.0;
   Motion motion;
 };
 
@@ -81,6 +85,10 @@ class Texture {
   int size_ = kPeriod * kScale;
   std::vector<float> texels_;
 };
+
+// One spot per grid cell at the cell's lowest candidate row, in frame-0
+// pixel coordinates
+double cell_spot_pattern(double x, double y);
 
 Frame render_frame(const Scene& scene, const Texture& texture, int camera, int frame);
 
