@@ -108,6 +108,7 @@ module lk_engine (
     wire [16:0]        l0_ta, l0_tc, l1_ta, l1_tc;
     wire signed [17:0] l0_te, l1_te;
     wire [3:0]         l0_sh, l1_sh;
+    wire signed [34:0] l0_bx, l0_by, l1_bx, l1_by;
     wire [16:0]        l0_r0, l1_r0;
     wire               l0_r1_two, l1_r1_two;
     wire signed [19:0] l0_r0_neg, l0_r0_neg2, l1_r0_neg, l1_r0_neg2;
@@ -188,6 +189,8 @@ module lk_engine (
         .level_trace    (l0_level_trace),
         .setup_done     (setup_done[0]),
         .singular       (singular[0]),
+        .gated_x        (l0_bx),
+        .gated_y        (l0_by),
         .solve_request  (solve_request[0]),
         .solve_grant    (solve_grant[0]),
         .q_x            (l0_q_x),
@@ -264,6 +267,8 @@ module lk_engine (
         .level_trace    (l1_level_trace),
         .setup_done     (setup_done[1]),
         .singular       (singular[1]),
+        .gated_x        (l1_bx),
+        .gated_y        (l1_by),
         .solve_request  (solve_request[1]),
         .solve_grant    (solve_grant[1]),
         .q_x            (l1_q_x),
@@ -328,8 +333,8 @@ module lk_engine (
         .rst_n         (rst_core_n),
         .request       (solve_request),
         .grant         (solve_grant),
-        .l0_bx         (l0_acc0),
-        .l0_by         (l0_acc1),
+        .l0_bx         (l0_bx),
+        .l0_by         (l0_by),
         .l0_qx         (l0_q_x),
         .l0_qy         (l0_q_y),
         .l0_qkx        (l0_qk_x),
@@ -345,8 +350,8 @@ module lk_engine (
         .l0_r0_neg     (l0_r0_neg),
         .l0_r0_neg2    (l0_r0_neg2),
         .l0_fine_shift (l0_fine_shift),
-        .l1_bx         (l1_acc0),
-        .l1_by         (l1_acc1),
+        .l1_bx         (l1_bx),
+        .l1_by         (l1_by),
         .l1_qx         (l1_q_x),
         .l1_qy         (l1_q_y),
         .l1_qkx        (l1_qk_x),

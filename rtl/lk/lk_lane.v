@@ -64,6 +64,8 @@ module lk_lane (
     output reg  [31:0] level_trace,
     input  wire        setup_done,
     input  wire        singular,
+    output wire signed [34:0] gated_x,
+    output wire signed [34:0] gated_y,
 
     output wire        solve_request,
     input  wire        solve_grant,
@@ -219,7 +221,7 @@ module lk_lane (
     reg  [9:0]  pf_org_x, pf_org_y;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [9:0]  pf_off_r, pf_high_x, pf_high_y;
-    wire [7:0]  pf_words = (pf_level_calc == 2'd0) ? 8'd160 : (pf_level_calc == 2'd1) ? 8'd80 : 8'd40;
+    reg  [7:0]  pf_words;
     wire [7:0]  pf_left  = pf_words - pf_org_x[9:2];
     wire [9:0]  slot_base = pf_ptr ? 10'd320 : 10'd0;
 
@@ -242,6 +244,7 @@ module lk_lane (
             pf_off_r        <= 10'd0;
             pf_high_x       <= 10'd0;
             pf_high_y       <= 10'd0;
+            pf_words        <= 8'd0;
             pf_fresh        <= 2'b00;
             pf_done         <= 2'b00;
             pf_err0         <= 2'd0;
@@ -270,6 +273,7 @@ module lk_lane (
                     pf_off_r  <= pf_off;
                     pf_high_x <= level_width(pf_level_calc) - pf_span;
                     pf_high_y <= level_height(pf_level_calc) - pf_span;
+                    pf_words  <= (pf_level_calc == 2'd0) ? 8'd160 : (pf_level_calc == 2'd1) ? 8'd80 : 8'd40;
                     pf_state  <= PF_ORIGIN;
                 end
                 PF_ORIGIN: begin
@@ -644,6 +648,11 @@ module lk_lane (
 
     assign solve_request = (iter_done | solve_waiting) & setup_done;
 
+    // The sums are zero outside solve stage 1, so the solve takes the two
+    // lanes by an OR and needs no lane select of its own.
+    assign gated_x = acc0 & {35{phase[1]}};
+    assign gated_y = acc1 & {35{phase[1]}};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             solve_waiting <= 1'b0;
@@ -666,11 +675,14 @@ module lk_lane (
     reg [3:0]  state;
     reg [3:0]  track_cap;
     reg [1:0]  level;
+    reg        at_level0;
+    reg        final_descend;
     reg [3:0]  iteration;
     reg        iterated;
     reg        outside;
     reg        converged;
     reg [3:0]  end_status;
+    reg        in_end;
     reg        end_at_pred;
     reg [15:0] residual;
     reg [3:0]  level0_iterations;
@@ -749,9 +761,31 @@ module lk_lane (
         last_iteration <= (iteration + 4'd1 >= track_cap);
     end
 
-    assign release_slot = (state == L_END) & ~res_valid & ~rf_rq_valid &
-                          (end_at_pred | (level == 2'd0));
-    assign rf_cancel    = ((state == L_END) | rf_cancel_hold) & rf_busy;
+    assign release_slot = in_end & ~res_valid & ~rf_rq_valid & (end_at_pred | at_level0);
+    assign rf_cancel    = (in_end | rf_cancel_hold) & rf_busy;
+
+    // The result fields follow the track through its end state and are
+    // held from the cycle that sets res_valid, so they need only the end
+    // flag as enable.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_frame      <= 16'd0;
+            res_cell       <= 8'd0;
+            res_status     <= 4'd0;
+            res_x          <= 20'd0;
+            res_y          <= 20'd0;
+            res_residual   <= 16'd0;
+            res_iterations <= 4'd0;
+        end else if (in_end & ~res_valid) begin
+            res_frame      <= slot_frame[current];
+            res_cell       <= slot_cell[current];
+            res_status     <= end_status;
+            res_x          <= end_at_pred ? slot_qx[current] : q_x;
+            res_y          <= end_at_pred ? slot_qy[current] : q_y;
+            res_residual   <= residual;
+            res_iterations <= level0_iterations;
+        end
+    end
 
     // Pass parameters are loaded every cycle, template values while a
     // template pass is being started and the current window otherwise, so
@@ -781,35 +815,103 @@ module lk_lane (
 
     // The next pass starts in phase 9 before convergence is known, and its
     // first sample is dropped in phase 10 when the level has converged.
-    assign keep_now = phase[9] & ~singular & win_ok & ~last_iteration &
-                      (state == L_SOLVE);
-    assign kill_now = solve_ready & (next_conv | inexact) & (state == L_SOLVE);
+    // Both conditions are registered a cycle ahead. singular, win_ok,
+    // last_iteration and the state hold from phase 8 to phase 10, because
+    // they change only with an update in phase 10 or outside L_SOLVE.
+    reg keep_ahead, kill_ahead, update_ahead, fail_ahead;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            keep_ahead   <= 1'b0;
+            kill_ahead   <= 1'b0;
+            update_ahead <= 1'b0;
+            fail_ahead   <= 1'b0;
+        end else begin
+            keep_ahead   <= phase[8] & ~singular & win_ok & ~last_iteration & (state == L_SOLVE);
+            kill_ahead   <= phase[9] & (state == L_SOLVE);
+            update_ahead <= phase[9] & ~singular & win_ok & (state == L_SOLVE);
+            fail_ahead   <= phase[9] & (singular | ~win_ok) & (state == L_SOLVE);
+        end
+    end
+
+    assign keep_now = keep_ahead;
+    assign kill_now = kill_ahead & (next_conv | inexact);
 
 
     task finish;
-        input [3:0] status;
-        input       at_prediction;
         begin
-            end_status  <= status;
-            end_at_pred <= at_prediction;
-            state       <= L_END;
+            in_end <= 1'b1;
+            state  <= L_END;
         end
     endtask
+
+    // In L_FINAL2 the window flag of the last estimate is that of
+    // win_sides one cycle earlier, and the level is unchanged.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            final_descend <= 1'b0;
+        else
+            final_descend <= (&win_sides) & ~at_level0;
+    end
+
+    // estimate
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            q_x <= 20'd0;
+            q_y <= 20'd0;
+        end else if (state == L_PREFETCH) begin
+            q_x <= level_shift(slot_qx[current], 2'd2);
+            q_y <= level_shift(slot_qy[current], 2'd2);
+        end else if (update_ahead) begin
+            q_x <= next_qx;
+            q_y <= next_qy;
+        end else if (((state == L_FINAL2) & final_descend) | (in_end & ~end_at_pred & ~at_level0)) begin
+            q_x <= {q_x[18:0], 1'b0};
+            q_y <= {q_y[18:0], 1'b0};
+        end
+    end
+
+    // The outcome is loaded in every cycle before the end state from the
+    // branch that can end the track in the current state, so its registers
+    // need no copy of the end conditions as enable.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_status  <= 4'd0;
+            end_at_pred <= 1'b0;
+        end else if (~in_end) begin
+            case (state)
+                L_PREFETCH: begin
+                    end_status  <= error_status(cur_pf_err[1:0]);
+                    end_at_pred <= 1'b1;
+                end
+                L_SEARCH: begin
+                    end_status  <= (setup_done & singular) ? 4'd4 : error_status(rf_seg_error);
+                    end_at_pred <= setup_done & singular & ~iterated;
+                end
+                L_SOLVE: begin
+                    end_status  <= singular ? 4'd4 : 4'd3;
+                    end_at_pred <= singular & ~iterated;
+                end
+                default: begin
+                    end_status  <= (~win_ok | outside) ? 4'd3 : converged ? 4'd1 : 4'd2;
+                    end_at_pred <= 1'b0;
+                end
+            endcase
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= L_IDLE;
             level             <= 2'd2;
+            at_level0         <= 1'b0;
             iteration         <= 4'd0;
             iterated          <= 1'b0;
             outside           <= 1'b0;
             converged         <= 1'b0;
-            end_status        <= 4'd0;
-            end_at_pred       <= 1'b0;
+            in_end            <= 1'b0;
             residual          <= 16'd0;
             level0_iterations <= 4'd0;
-            q_x               <= 20'd0;
-            q_y               <= 20'd0;
             qk_x              <= 23'sd0;
             qk_y              <= 23'sd0;
             eps_low           <= 10'sd0;
@@ -840,13 +942,6 @@ module lk_lane (
             rf_word           <= 8'd0;
             setup_restart     <= 1'b0;
             res_valid         <= 1'b0;
-            res_frame         <= 16'd0;
-            res_cell          <= 8'd0;
-            res_status        <= 4'd0;
-            res_x             <= 20'd0;
-            res_y             <= 20'd0;
-            res_residual      <= 16'd0;
-            res_iterations    <= 4'd0;
         end else begin
             pass_start    <= 1'b0;
             setup_restart <= 1'b0;
@@ -874,13 +969,12 @@ module lk_lane (
 
                 L_PREFETCH: begin
                     level             <= 2'd2;
+                    at_level0         <= 1'b0;
                     iteration         <= 4'd0;
                     iterated          <= 1'b0;
                     converged         <= 1'b0;
                     residual          <= 16'd0;
                     level0_iterations <= 4'd0;
-                    q_x               <= level_shift(slot_qx[current], 2'd2);
-                    q_y               <= level_shift(slot_qy[current], 2'd2);
                     eps_low           <= -$signed({1'b0, slot_eps[current], 1'b1});
                     eps_high          <= $signed({1'b0, slot_eps[current], 1'b0});
                     level_trace       <= slot_trace[current];
@@ -888,7 +982,7 @@ module lk_lane (
                     if (pf_done[current])
                         state <= L_PREP1;
                     else if (cur_pf_err != 4'd0)
-                        finish(error_status(cur_pf_err[1:0]), 1'b1);
+                        finish;
                 end
 
                 L_PREP1: begin
@@ -935,11 +1029,10 @@ module lk_lane (
 
                 L_SEARCH: begin
                     // template pass running or finished
-                    if (setup_done & singular & ~issuing & ~pass_start)
-                        finish(4'd4, ~iterated);
-                    else if (search_fail & ~issuing & ~pass_start) begin
-                        if (setup_done)
-                            finish(error_status(rf_seg_error), 1'b0);
+                    if (setup_done & (singular | search_fail) & ~issuing & ~pass_start) begin
+                        finish;
+                    end else if (search_fail & ~issuing & ~pass_start) begin
+                        // failed search fetch, waiting for the setup
                     end else if (search_ready & (ending | ~issuing) & ~pass_start &
                                  (~cap_zero | (~issuing & setup_done))) begin
                         if (cap_zero) begin
@@ -957,29 +1050,23 @@ module lk_lane (
                 end
 
                 L_SOLVE: begin
-                    if (solve_ready) begin
-                        if (singular)
-                            finish(4'd4, ~iterated);
-                        else if (~win_ok)
-                            finish(4'd3, 1'b0);
-                        else begin
-                            q_x       <= next_qx;
-                            q_y       <= next_qy;
-                            win_x     <= next_wx;
-                            win_y     <= next_wy;
-                            iteration <= iteration + 4'd1;
-                            iterated  <= 1'b1;
-                            converged <= next_conv;
-                            if (level == 2'd0) begin
-                                level0_iterations <= iteration + 4'd1;
-                                residual          <= {acc_abs[19:4]};
-                            end
-                            if (next_conv | last_iteration) begin
-                                state <= L_FINAL1;
-                            end else begin
-                                pass_start <= inexact;
-                                state      <= L_ITERATE;
-                            end
+                    if (fail_ahead) begin
+                        finish;
+                    end else if (update_ahead) begin
+                        win_x     <= next_wx;
+                        win_y     <= next_wy;
+                        iteration <= iteration + 4'd1;
+                        iterated  <= 1'b1;
+                        converged <= next_conv;
+                        if (at_level0) begin
+                            level0_iterations <= iteration + 4'd1;
+                            residual          <= {acc_abs[19:4]};
+                        end
+                        if (next_conv | last_iteration) begin
+                            state <= L_FINAL1;
+                        end else begin
+                            pass_start <= inexact;
+                            state      <= L_ITERATE;
                         end
                     end
                 end
@@ -991,19 +1078,13 @@ module lk_lane (
                 end
 
                 L_FINAL2: begin
-                    if (~win_ok)
-                        finish(4'd3, 1'b0);
-                    else if (level == 2'd0) begin
-                        if (outside)
-                            finish(4'd3, 1'b0);
-                        else
-                            finish(converged ? 4'd1 : 4'd2, 1'b0);
+                    if (~final_descend) begin
+                        finish;
                     end else begin
                         level     <= level - 2'd1;
+                        at_level0 <= (level == 2'd1);
                         iteration <= 4'd0;
                         converged <= 1'b0;
-                        q_x       <= {q_x[18:0], 1'b0};
-                        q_y       <= {q_y[18:0], 1'b0};
                         state     <= L_PREP1;
                     end
                 end
@@ -1012,23 +1093,16 @@ module lk_lane (
                     // The refine port is cancelled from the end of the track,
                     // and a request it already presents must be taken before
                     // the result goes out, because rq_valid cannot be dropped.
-                    if (~end_at_pred & (level != 2'd0)) begin
+                    if (~end_at_pred & ~at_level0) begin
                         // estimate brought to level 0 one level per cycle
-                        q_x   <= {q_x[18:0], 1'b0};
-                        q_y   <= {q_y[18:0], 1'b0};
-                        level <= level - 2'd1;
+                        level     <= level - 2'd1;
+                        at_level0 <= (level == 2'd1);
                     end else if (~res_valid & ~rf_rq_valid) begin
                         res_valid      <= 1'b1;
-                        res_frame      <= slot_frame[current];
-                        res_cell       <= slot_cell[current];
-                        res_status     <= end_status;
-                        res_x          <= end_at_pred ? slot_qx[current] : q_x;
-                        res_y          <= end_at_pred ? slot_qy[current] : q_y;
-                        res_residual   <= residual;
-                        res_iterations <= level0_iterations;
                         rf_request     <= 1'b0;
                         rf_started     <= 1'b0;
                         rf_cancel_hold <= 1'b1;
+                        in_end         <= 1'b0;
                         state          <= L_IDLE;
                     end
                 end

@@ -67,7 +67,8 @@ module lk_sample (
     wire row_end  = (col == last_index);
     wire pass_end = raw_tag[9];
 
-    wire can_start = ~raw_tag[12] | raw_tag[9];
+    // registered copy of ~raw_tag[12] | raw_tag[9]
+    reg  can_start;
     // registered: the sample in the issue registers is the last but one
     reg ending_r;
     assign ending = ending_r;
@@ -171,6 +172,7 @@ module lk_sample (
             s0_r1       <= 5'd0;
             s0_line     <= 7'd0;
             raw_tag     <= 13'd0;
+            can_start   <= 1'b1;
             ending_r    <= 1'b0;
             for (k = 0; k < 10; k = k + 1)
                 tag[k] <= 13'd0;
@@ -189,6 +191,12 @@ module lk_sample (
             if (take) begin
                 iter_mode   <= start_iter;
                 last_index  <= start_iter ? 5'd14 : 5'd16;
+            end
+
+            // Loaded whenever a pass may start, to keep take off their
+            // enables. The pass in the issue registers has then read them
+            // for its last sample already.
+            if (can_start) begin
                 row_start_x <= start_x;
                 bound_hx    <= (high_x > 14'sd31) ? 5'd31 : high_x[4:0];
                 bound_hy    <= (high_y > 14'sd31) ? 5'd31 : high_y[4:0];
@@ -207,6 +215,7 @@ module lk_sample (
 
             raw_tag <= {next_valid, next_iter, next_first, next_last,
                         next_entry & next_valid, next_index};
+            can_start <= ~next_valid | next_last;
             tag[0]  <= {raw_tag[12] & ~kill, raw_tag[11:0]};
             fx_pipe[0] <= frac_x;
             fy_pipe[0] <= frac_y;

@@ -75,11 +75,12 @@ module lk_setup (
 
     reg [3:0]         state;
     localparam U_IDLE = 4'd0, U_LOAD = 4'd1, U_SHIFT = 4'd2, U_M1 = 4'd3,
-               U_M2 = 4'd4, U_M3 = 4'd5, U_M4 = 4'd6, U_TEST = 4'd7, U_COMPARE = 4'd12,
+               U_M2 = 4'd4, U_M3 = 4'd5, U_M4 = 4'd6, U_M5 = 4'd13, U_TEST = 4'd7, U_COMPARE = 4'd12,
                U_CHECK = 4'd8, U_NORM = 4'd9, U_DIV = 4'd10, U_DONE = 4'd11;
 
     reg               owner;
     reg               trace_low;
+    reg [25:0]        trace_high;
     reg               trace_checked;
     reg               too_big;
     reg               det_low;
@@ -87,6 +88,7 @@ module lk_setup (
     reg [3:0]         sh;
     reg signed [35:0] ac;
     reg signed [35:0] det;
+    reg               det_big, det_top;
     reg [36:0]        tr2;
     reg signed [5:0]  qn;
     reg [18:0]        remainder;
@@ -112,6 +114,14 @@ module lk_setup (
     lk_mult mult_b (.clk(clk), .a(select_m1 ? te : $signed({1'b0, tc})),
                     .b(select_m1 ? te : $signed({1'b0, tc})), .p(prod_b));
 
+    // products registered in the fabric next to their adders
+    reg signed [35:0] prod_a_r, prod_b_r;
+
+    always @(posedge clk) begin
+        prod_a_r <= prod_a;
+        prod_b_r <= prod_b;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture       <= 2'b00;
@@ -121,6 +131,7 @@ module lk_setup (
             state         <= U_IDLE;
             owner         <= 1'b0;
             trace_low     <= 1'b0;
+            trace_high    <= 26'd0;
             trace_checked <= 1'b0;
             too_big       <= 1'b0;
             det_low       <= 1'b0;
@@ -130,6 +141,8 @@ module lk_setup (
             sh            <= 4'd0;
             ac            <= 36'sd0;
             det           <= 36'sd0;
+            det_big       <= 1'b0;
+            det_top       <= 1'b0;
             tr2           <= 37'd0;
             qn            <= 6'sd0;
             select_m1     <= 1'b0;
@@ -139,6 +152,21 @@ module lk_setup (
             done      <= done & ~restart & ~start;
             singular  <= singular & ~restart & ~start;
             select_m1 <= (state == U_SHIFT) & ~too_big;
+
+            // Range flags of det, registered so that the shift in U_NORM is
+            // selected by two flops. In U_NORM they follow the shift, and
+            // elsewhere det is held from U_M4 on.
+            if (state == U_NORM) begin
+                det_big <= det_big & (det[35:19] != 17'd0);
+                det_top <= det_big ? det[18] : det[16];
+            end else begin
+                det_big <= det[35:18] != 18'd0;
+                det_top <= det[17];
+            end
+
+            // The trace compare is registered apart from its sum. Its result
+            // is first read in U_CHECK, at least four cycles later.
+            trace_low <= {6'd0, trace_high} < trace;
 
             case (state)
                 U_IDLE: begin
@@ -159,7 +187,7 @@ module lk_setup (
                 U_TEST: begin
                     // the sums are not shifted yet in the first test
                     if (~trace_checked)
-                        trace_low <= {6'd0, trace_sum[33:8]} < trace;
+                        trace_high <= trace_sum[33:8];
                     trace_checked <= 1'b1;
                     too_big       <= (sxx[34:17] | syy[34:17]) != 18'd0;
                     state         <= U_SHIFT;
@@ -177,13 +205,14 @@ module lk_setup (
                 end
                 U_M1:  state <= U_M2;
                 U_M2:  state <= U_M3;
-                U_M3: begin
-                    ac    <= prod_a;
-                    det   <= prod_a - prod_b;
-                    state <= U_M4;
-                end
+                U_M3:  state <= U_M4;
                 U_M4: begin
-                    tr2   <= {1'b0, prod_a} + {1'b0, prod_b} + {ac, 1'b0};
+                    ac    <= prod_a_r;
+                    det   <= prod_a_r - prod_b_r;
+                    state <= U_M5;
+                end
+                U_M5: begin
+                    tr2   <= {1'b0, prod_a_r} + {1'b0, prod_b_r} + {ac, 1'b0};
                     state <= U_COMPARE;
                 end
                 U_COMPARE: begin
@@ -201,10 +230,10 @@ module lk_setup (
                 end
                 U_NORM: begin
                     // det is positive here and is normalized in place
-                    if (det[35:18] != 18'd0) begin
+                    if (det_big) begin
                         det <= det >>> 1;
                         qn  <= qn + 6'sd1;
-                    end else if (~det[17]) begin
+                    end else if (~det_top) begin
                         det <= det <<< 1;
                         qn  <= qn - 6'sd1;
                     end else begin
@@ -229,13 +258,25 @@ module lk_setup (
     // ------------------------------------------------------------------------
 
     // The divider registers are loaded in every state but U_DIV, so they
-    // need no enable. U_DONE reads recip before it is cleared.
+    // need no enable. U_DONE reads recip before it is cleared. dividing
+    // is a registered copy of state == U_DIV.
+    reg dividing;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dividing <= 1'b0;
+        else if (state == U_NORM)
+            dividing <= ~det_big & det_top;
+        else if (div_count == 5'd0)
+            dividing <= 1'b0;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             remainder <= 19'd0;
             recip     <= 19'd0;
             div_count <= 5'd0;
-        end else if (state != U_DIV) begin
+        end else if (~dividing) begin
             remainder <= 19'h20000;
             recip     <= 19'd0;
             div_count <= 5'd18;

@@ -87,9 +87,9 @@ module lk_solve (
     // Level constants of the lane at each stage
     // ------------------------------------------------------------------------
 
-    reg [3:0]         sh;
     reg [16:0]        ta, tc;
     reg signed [17:0] te;
+    reg [3:0]         sh;
     reg [16:0]        r0_at4, r0;
     reg               r1_two;
     reg signed [19:0] r0_neg, r0_neg2;
@@ -123,8 +123,9 @@ module lk_solve (
     // Stage 1: scale by sh and detect saturation
     // ------------------------------------------------------------------------
 
-    wire signed [34:0] acc_x = owner[1] ? l1_bx : l0_bx;
-    wire signed [34:0] acc_y = owner[1] ? l1_by : l0_by;
+    // only the lane in stage 1 drives its sums
+    wire signed [34:0] acc_x = l0_bx | l1_bx;
+    wire signed [34:0] acc_y = l0_by | l1_by;
 
     /* verilator lint_off UNUSEDSIGNAL */
     reg signed [34:0] bx_shift, by_shift;
