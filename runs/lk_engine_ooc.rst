@@ -238,3 +238,65 @@ The smoke bench now builds its model vectors itself from the current model.
 The vectors it used before were made by an earlier model that did not end
 tracks outside the image as out-of-patch, so 31 tracks failed there with the
 original sources as well.
+
+6. Shared Level Setup and Solve
+===============================
+
+6.1 Change
+----------
+
+The level setup (shift of the sums, tensor checks, normalization and
+reciprocal) and the ten-stage update solve were moved out of the lanes into
+one lk_setup and one lk_solve per engine. A solve enters its pipeline one
+cycle after its grant, every stage carries the lane it holds, and two
+entries are never exactly two cycles apart, because stage 2 of the later one
+and stage 4 of the earlier one would load the same multipliers. A lane waits
+at most one cycle for the other. A setup that waits for the other lane's
+setup is hidden behind the first search pass. Each lane keeps three
+multipliers of its own for the template and search products, so their
+operands need one two-way select instead of the former four- and five-way
+ones. The engine then has 18 MULT18X18D, the figure of the unit budget.
+
+Removing either block from one lane showed its size before the change: the
+solve about 1,450 LUT-equivalents and the setup about 500 per lane, 41% of
+the lane together.
+
+6.2 Results
+-----------
+
+All figures are for the whole engine with the flow of section 1 and seeds 1
+to 3. The second column is commit 074cec6, the third commit fe91aaa, where
+the lane decisions of the critical paths are registered a cycle ahead (the
+sampler start, the phase-10 drop and update, the result enables, the setup
+compares and products) and each lane gates its sums into solve stage 1
+instead of the solve selecting them by owner.
+
+==========================  ===========  ===========  ===========
+Figure                      Before       Shared       Final
+==========================  ===========  ===========  ===========
+LUT4 (synthesis)            6,561        5,401        5,414
+CCU2C (synthesis)           1,424        1,067        1,067
+TRELLIS_FF                  5,648        5,504        5,676
+TRELLIS_COMB (packed)       10,695       8,610        --
+MULT18X18D                  14           18           18
+Fmax seeds 1/2/3 (MHz)      165.9/158.9  118.7-133.7  133.9/139.7/141.7
+==========================  ===========  ===========  ===========
+
+Every result stays bit exact (unit_lk 808 checks, lk_smoke passed), and the
+cycles per track at the cap are unchanged: 8,211 on the unit bench, 8,275 on
+the smoke bench with both lanes busy and 8,606 with a slow memory.
+
+6.3 Open points
+---------------
+
+The engine misses 167 MHz by 15 to 20%, more than before the change. The
+remaining paths are the track dispatch into a lane (to_lane0 and trk_ready
+through the prefetch sequencer, about 2.5 ns of routing on seed 1), solve
+stage 1 (owner tag to the 35-bit shift and fit test, five LUT levels behind a
+3.1 ns route) and solve stage 6 (about 3.6 ns of routing out of the DSP block
+ahead of the 40-bit three-input add, which is now a carry-save add). A
+registered trk_ready changes the dispatch handshake and was not tried. Stages
+1 and 6 need a cheaper shift or a spare loop cycle, which the cycle budget
+does not leave. Seed-to-seed spread is 10 to 25 MHz, and on one seed routing
+lost 20 MHz against the estimate after placement. No hold analysis and no
+smoke test of the synthesized netlist were run.
