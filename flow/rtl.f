@@ -6,6 +6,7 @@ rtl/cam/cam_capture.v
 rtl/cam/event_buffer.v
 rtl/cam/event_mux.v
 rtl/common/async_fifo.v
+rtl/common/bus_slice.v
 rtl/common/joint_reset.v
 rtl/common/reset_sync.v
 rtl/common/sync_bit.v

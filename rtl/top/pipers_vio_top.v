@@ -587,6 +587,71 @@ module pipers_vio_top (
     );
 
     // ------------------------------------------------------------------------
+    // Lane port register stages
+    // ------------------------------------------------------------------------
+
+    // engine side of the lane ports
+    wire [15:0]  lk_rq_valid;
+    wire [15:0]  lk_rq_ready;
+    wire [15:0]  lk_rq_template;
+    wire [255:0] lk_rq_frame;
+    wire [31:0]  lk_rq_level;
+    wire [143:0] lk_rq_row;
+    wire [127:0] lk_rq_word;
+    wire [47:0]  lk_rq_count;
+    wire [15:0]  lk_rs_valid;
+    wire [511:0] lk_rs_data;
+    wire [15:0]  lk_rs_last;
+    wire [31:0]  lk_rs_error;
+
+    genvar p;
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : g_port
+            bus_slice #(.WIDTH(39)) u_request (
+                .clk       (clk_core),
+                .rst_n     (rst_core_n),
+                .in_valid  (lk_rq_valid[p]),
+                .in_ready  (lk_rq_ready[p]),
+                .in_data   ({lk_rq_template[p], lk_rq_frame[16*p +: 16], lk_rq_level[2*p +: 2],
+                             lk_rq_row[9*p +: 9], lk_rq_word[8*p +: 8], lk_rq_count[3*p +: 3]}),
+                .out_valid (rq_valid[p]),
+                .out_ready (rq_ready[p]),
+                .out_data  ({rq_template[p], rq_frame[16*p +: 16], rq_level[2*p +: 2],
+                             rq_row[9*p +: 9], rq_word[8*p +: 8], rq_count[3*p +: 3]})
+            );
+
+            reg        response_valid;
+            reg        response_last;
+            reg [1:0]  response_error;
+            reg [31:0] response_data;
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n) begin
+                    response_valid <= 1'b0;
+                    response_last  <= 1'b0;
+                    response_error <= 2'd0;
+                end else begin
+                    response_valid <= rs_valid[p];
+                    response_last  <= rs_last[p];
+                    response_error <= rs_error[2*p +: 2];
+                end
+            end
+
+            // A channel drives one data word to all eight of its ports. keep
+            // stops Yosys from merging the eight copies back into one
+            // register, which would again cross the device to both engines.
+            (* keep *)
+            always @(posedge clk_core)
+                response_data <= rs_data[32*p +: 32];
+
+            assign lk_rs_valid[p]         = response_valid;
+            assign lk_rs_last[p]          = response_last;
+            assign lk_rs_error[2*p +: 2]  = response_error;
+            assign lk_rs_data[32*p +: 32] = response_data;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Lucas-Kanade engines
     // ------------------------------------------------------------------------
 
@@ -614,77 +679,132 @@ module pipers_vio_top (
     genvar e;
     generate
         for (e = 0; e < 4; e = e + 1) begin : g_engine
+            wire        lk_trk_valid;
+            wire        lk_trk_ready;
+            wire [15:0] lk_trk_frame;
+            wire [7:0]  lk_trk_cell;
+            wire [19:0] lk_trk_prev_x;
+            wire [19:0] lk_trk_prev_y;
+            wire [19:0] lk_trk_pred_x;
+            wire [19:0] lk_trk_pred_y;
+            wire [3:0]  lk_trk_cap;
+            wire [7:0]  lk_trk_epsilon;
+            wire [31:0] lk_trk_min_trace;
+            wire        lk_res_valid;
+            wire        lk_res_ready;
+            wire [15:0] lk_res_frame;
+            wire [7:0]  lk_res_cell;
+            wire [3:0]  lk_res_status;
+            wire [19:0] lk_res_x;
+            wire [19:0] lk_res_y;
+            wire [15:0] lk_res_residual;
+            wire [3:0]  lk_res_iterations;
+
+            // dispatch and result register stages
+            bus_slice #(.WIDTH(148)) u_dispatch (
+                .clk       (clk_core),
+                .rst_n     (rst_core_n),
+                .in_valid  (trk_valid[e]),
+                .in_ready  (trk_ready[e]),
+                .in_data   ({trk_frame[16*e +: 16], trk_cell[8*e +: 8],
+                             trk_prev_x[20*e +: 20], trk_prev_y[20*e +: 20],
+                             trk_pred_x[20*e +: 20], trk_pred_y[20*e +: 20],
+                             trk_cap[4*e +: 4], trk_epsilon[8*e +: 8],
+                             trk_min_trace[32*e +: 32]}),
+                .out_valid (lk_trk_valid),
+                .out_ready (lk_trk_ready),
+                .out_data  ({lk_trk_frame, lk_trk_cell,
+                             lk_trk_prev_x, lk_trk_prev_y,
+                             lk_trk_pred_x, lk_trk_pred_y,
+                             lk_trk_cap, lk_trk_epsilon,
+                             lk_trk_min_trace})
+            );
+
+            bus_slice #(.WIDTH(88)) u_result (
+                .clk       (clk_core),
+                .rst_n     (rst_core_n),
+                .in_valid  (lk_res_valid),
+                .in_ready  (lk_res_ready),
+                .in_data   ({lk_res_frame, lk_res_cell, lk_res_status, lk_res_x, lk_res_y,
+                             lk_res_residual, lk_res_iterations}),
+                .out_valid (res_valid[e]),
+                .out_ready (res_ready[e]),
+                .out_data  ({res_frame[16*e +: 16], res_cell[8*e +: 8], res_status[4*e +: 4],
+                             res_x[20*e +: 20], res_y[20*e +: 20],
+                             res_residual[16*e +: 16], res_iterations[4*e +: 4]})
+            );
+
             lk_engine u_engine (
                 .clk_core          (clk_core),
                 .rst_core_n        (rst_core_n),
-                .trk_valid         (trk_valid[e]),
-                .trk_ready         (trk_ready[e]),
-                .trk_frame         (trk_frame[16*e +: 16]),
-                .trk_cell          (trk_cell[8*e +: 8]),
-                .trk_prev_x        (trk_prev_x[20*e +: 20]),
-                .trk_prev_y        (trk_prev_y[20*e +: 20]),
-                .trk_pred_x        (trk_pred_x[20*e +: 20]),
-                .trk_pred_y        (trk_pred_y[20*e +: 20]),
-                .trk_cap           (trk_cap[4*e +: 4]),
-                .trk_epsilon       (trk_epsilon[8*e +: 8]),
-                .trk_min_trace     (trk_min_trace[32*e +: 32]),
-                .res_valid         (res_valid[e]),
-                .res_ready         (res_ready[e]),
-                .res_frame         (res_frame[16*e +: 16]),
-                .res_cell          (res_cell[8*e +: 8]),
-                .res_status        (res_status[4*e +: 4]),
-                .res_x             (res_x[20*e +: 20]),
-                .res_y             (res_y[20*e +: 20]),
-                .res_residual      (res_residual[16*e +: 16]),
-                .res_iterations    (res_iterations[4*e +: 4]),
-                .l0_pf_rq_valid    (rq_valid[4*e + 0]),
-                .l0_pf_rq_ready    (rq_ready[4*e + 0]),
-                .l0_pf_rq_template (rq_template[4*e + 0]),
-                .l0_pf_rq_frame    (rq_frame[16*(4*e + 0) +: 16]),
-                .l0_pf_rq_level    (rq_level[2*(4*e + 0) +: 2]),
-                .l0_pf_rq_row      (rq_row[9*(4*e + 0) +: 9]),
-                .l0_pf_rq_word     (rq_word[8*(4*e + 0) +: 8]),
-                .l0_pf_rq_count    (rq_count[3*(4*e + 0) +: 3]),
-                .l0_pf_rs_valid    (rs_valid[4*e + 0]),
-                .l0_pf_rs_data     (rs_data[32*(4*e + 0) +: 32]),
-                .l0_pf_rs_last     (rs_last[4*e + 0]),
-                .l0_pf_rs_error    (rs_error[2*(4*e + 0) +: 2]),
-                .l0_rf_rq_valid    (rq_valid[4*e + 1]),
-                .l0_rf_rq_ready    (rq_ready[4*e + 1]),
-                .l0_rf_rq_template (rq_template[4*e + 1]),
-                .l0_rf_rq_frame    (rq_frame[16*(4*e + 1) +: 16]),
-                .l0_rf_rq_level    (rq_level[2*(4*e + 1) +: 2]),
-                .l0_rf_rq_row      (rq_row[9*(4*e + 1) +: 9]),
-                .l0_rf_rq_word     (rq_word[8*(4*e + 1) +: 8]),
-                .l0_rf_rq_count    (rq_count[3*(4*e + 1) +: 3]),
-                .l0_rf_rs_valid    (rs_valid[4*e + 1]),
-                .l0_rf_rs_data     (rs_data[32*(4*e + 1) +: 32]),
-                .l0_rf_rs_last     (rs_last[4*e + 1]),
-                .l0_rf_rs_error    (rs_error[2*(4*e + 1) +: 2]),
-                .l1_pf_rq_valid    (rq_valid[4*e + 2]),
-                .l1_pf_rq_ready    (rq_ready[4*e + 2]),
-                .l1_pf_rq_template (rq_template[4*e + 2]),
-                .l1_pf_rq_frame    (rq_frame[16*(4*e + 2) +: 16]),
-                .l1_pf_rq_level    (rq_level[2*(4*e + 2) +: 2]),
-                .l1_pf_rq_row      (rq_row[9*(4*e + 2) +: 9]),
-                .l1_pf_rq_word     (rq_word[8*(4*e + 2) +: 8]),
-                .l1_pf_rq_count    (rq_count[3*(4*e + 2) +: 3]),
-                .l1_pf_rs_valid    (rs_valid[4*e + 2]),
-                .l1_pf_rs_data     (rs_data[32*(4*e + 2) +: 32]),
-                .l1_pf_rs_last     (rs_last[4*e + 2]),
-                .l1_pf_rs_error    (rs_error[2*(4*e + 2) +: 2]),
-                .l1_rf_rq_valid    (rq_valid[4*e + 3]),
-                .l1_rf_rq_ready    (rq_ready[4*e + 3]),
-                .l1_rf_rq_template (rq_template[4*e + 3]),
-                .l1_rf_rq_frame    (rq_frame[16*(4*e + 3) +: 16]),
-                .l1_rf_rq_level    (rq_level[2*(4*e + 3) +: 2]),
-                .l1_rf_rq_row      (rq_row[9*(4*e + 3) +: 9]),
-                .l1_rf_rq_word     (rq_word[8*(4*e + 3) +: 8]),
-                .l1_rf_rq_count    (rq_count[3*(4*e + 3) +: 3]),
-                .l1_rf_rs_valid    (rs_valid[4*e + 3]),
-                .l1_rf_rs_data     (rs_data[32*(4*e + 3) +: 32]),
-                .l1_rf_rs_last     (rs_last[4*e + 3]),
-                .l1_rf_rs_error    (rs_error[2*(4*e + 3) +: 2])
+                .trk_valid         (lk_trk_valid),
+                .trk_ready         (lk_trk_ready),
+                .trk_frame         (lk_trk_frame),
+                .trk_cell          (lk_trk_cell),
+                .trk_prev_x        (lk_trk_prev_x),
+                .trk_prev_y        (lk_trk_prev_y),
+                .trk_pred_x        (lk_trk_pred_x),
+                .trk_pred_y        (lk_trk_pred_y),
+                .trk_cap           (lk_trk_cap),
+                .trk_epsilon       (lk_trk_epsilon),
+                .trk_min_trace     (lk_trk_min_trace),
+                .res_valid         (lk_res_valid),
+                .res_ready         (lk_res_ready),
+                .res_frame         (lk_res_frame),
+                .res_cell          (lk_res_cell),
+                .res_status        (lk_res_status),
+                .res_x             (lk_res_x),
+                .res_y             (lk_res_y),
+                .res_residual      (lk_res_residual),
+                .res_iterations    (lk_res_iterations),
+                .l0_pf_rq_valid    (lk_rq_valid[4*e + 0]),
+                .l0_pf_rq_ready    (lk_rq_ready[4*e + 0]),
+                .l0_pf_rq_template (lk_rq_template[4*e + 0]),
+                .l0_pf_rq_frame    (lk_rq_frame[16*(4*e + 0) +: 16]),
+                .l0_pf_rq_level    (lk_rq_level[2*(4*e + 0) +: 2]),
+                .l0_pf_rq_row      (lk_rq_row[9*(4*e + 0) +: 9]),
+                .l0_pf_rq_word     (lk_rq_word[8*(4*e + 0) +: 8]),
+                .l0_pf_rq_count    (lk_rq_count[3*(4*e + 0) +: 3]),
+                .l0_pf_rs_valid    (lk_rs_valid[4*e + 0]),
+                .l0_pf_rs_data     (lk_rs_data[32*(4*e + 0) +: 32]),
+                .l0_pf_rs_last     (lk_rs_last[4*e + 0]),
+                .l0_pf_rs_error    (lk_rs_error[2*(4*e + 0) +: 2]),
+                .l0_rf_rq_valid    (lk_rq_valid[4*e + 1]),
+                .l0_rf_rq_ready    (lk_rq_ready[4*e + 1]),
+                .l0_rf_rq_template (lk_rq_template[4*e + 1]),
+                .l0_rf_rq_frame    (lk_rq_frame[16*(4*e + 1) +: 16]),
+                .l0_rf_rq_level    (lk_rq_level[2*(4*e + 1) +: 2]),
+                .l0_rf_rq_row      (lk_rq_row[9*(4*e + 1) +: 9]),
+                .l0_rf_rq_word     (lk_rq_word[8*(4*e + 1) +: 8]),
+                .l0_rf_rq_count    (lk_rq_count[3*(4*e + 1) +: 3]),
+                .l0_rf_rs_valid    (lk_rs_valid[4*e + 1]),
+                .l0_rf_rs_data     (lk_rs_data[32*(4*e + 1) +: 32]),
+                .l0_rf_rs_last     (lk_rs_last[4*e + 1]),
+                .l0_rf_rs_error    (lk_rs_error[2*(4*e + 1) +: 2]),
+                .l1_pf_rq_valid    (lk_rq_valid[4*e + 2]),
+                .l1_pf_rq_ready    (lk_rq_ready[4*e + 2]),
+                .l1_pf_rq_template (lk_rq_template[4*e + 2]),
+                .l1_pf_rq_frame    (lk_rq_frame[16*(4*e + 2) +: 16]),
+                .l1_pf_rq_level    (lk_rq_level[2*(4*e + 2) +: 2]),
+                .l1_pf_rq_row      (lk_rq_row[9*(4*e + 2) +: 9]),
+                .l1_pf_rq_word     (lk_rq_word[8*(4*e + 2) +: 8]),
+                .l1_pf_rq_count    (lk_rq_count[3*(4*e + 2) +: 3]),
+                .l1_pf_rs_valid    (lk_rs_valid[4*e + 2]),
+                .l1_pf_rs_data     (lk_rs_data[32*(4*e + 2) +: 32]),
+                .l1_pf_rs_last     (lk_rs_last[4*e + 2]),
+                .l1_pf_rs_error    (lk_rs_error[2*(4*e + 2) +: 2]),
+                .l1_rf_rq_valid    (lk_rq_valid[4*e + 3]),
+                .l1_rf_rq_ready    (lk_rq_ready[4*e + 3]),
+                .l1_rf_rq_template (lk_rq_template[4*e + 3]),
+                .l1_rf_rq_frame    (lk_rq_frame[16*(4*e + 3) +: 16]),
+                .l1_rf_rq_level    (lk_rq_level[2*(4*e + 3) +: 2]),
+                .l1_rf_rq_row      (lk_rq_row[9*(4*e + 3) +: 9]),
+                .l1_rf_rq_word     (lk_rq_word[8*(4*e + 3) +: 8]),
+                .l1_rf_rq_count    (lk_rq_count[3*(4*e + 3) +: 3]),
+                .l1_rf_rs_valid    (lk_rs_valid[4*e + 3]),
+                .l1_rf_rs_data     (lk_rs_data[32*(4*e + 3) +: 32]),
+                .l1_rf_rs_last     (lk_rs_last[4*e + 3]),
+                .l1_rf_rs_error    (lk_rs_error[2*(4*e + 3) +: 2])
             );
         end
     endgenerate
