@@ -8,6 +8,7 @@ rtl/cam/event_mux.v
 rtl/common/async_fifo.v
 rtl/common/bus_slice.v
 rtl/common/joint_reset.v
+rtl/common/reset_stage.v
 rtl/common/reset_sync.v
 rtl/common/sync_bit.v
 rtl/common/toggle_xfer.v

@@ -102,6 +102,27 @@ module pipers_vio_top (
         .usb_pll_locked (usb_pll_locked)
     );
 
+    // ------------------------------------------------------------------------
+    // Reset trees
+    // ------------------------------------------------------------------------
+
+    // core: engines 0 to 3 with their lane ports, track manager, channels A
+    // and B, event FIFO read side with the close merge, packer write side
+    // pix: cameras 0 to 3, registers, timebase, IMU and bridge board outputs,
+    // event FIFO write side
+    wire [8:0] core_branch_n;
+    wire [5:0] pix_branch_n;
+
+    genvar b;
+    generate
+        for (b = 0; b < 9; b = b + 1) begin : g_core_reset
+            reset_stage u_stage (.clk(clk_core), .rst_in_n(rst_core_n), .rst_out_n(core_branch_n[b]));
+        end
+        for (b = 0; b < 6; b = b + 1) begin : g_pix_reset
+            reset_stage u_stage (.clk(clk_pix), .rst_in_n(rst_pix_n), .rst_out_n(pix_branch_n[b]));
+        end
+    endgenerate
+
     clock_monitor #(.DIVIDE_LOG2(3), .TIMEOUT(64)) u_usb_monitor (
         .clk_watched (clk_usb),
         .clk_ref     (clk_pix),
@@ -176,7 +197,7 @@ module pipers_vio_top (
 
     reg_bus #(.HARRIS_THRESHOLD_RESET(HARRIS_THRESHOLD_RESET)) u_reg_bus (
         .clk_pix          (clk_pix),
-        .rst_pix_n        (rst_pix_n),
+        .rst_pix_n        (pix_branch_n[4]),
         .cmd_valid        (cmd_valid),
         .cmd_ready        (cmd_ready),
         .cmd_kind         (cmd_kind),
@@ -219,7 +240,7 @@ module pipers_vio_top (
 
     timebase u_timebase (
         .clk_pix              (clk_pix),
-        .rst_pix_n            (rst_pix_n),
+        .rst_pix_n            (pix_branch_n[4]),
         .trig_enable          (control[3:0]),
         .trig_period          (trig_period),
         .trig_width           (trig_width),
@@ -247,7 +268,7 @@ module pipers_vio_top (
 
     imu_port u_imu_port (
         .clk_pix        (clk_pix),
-        .rst_pix_n      (rst_pix_n),
+        .rst_pix_n      (pix_branch_n[4]),
         .enable         (control[4]),
         .first_register (imu_config[7:0]),
         .burst_bytes    (imu_config[12:8]),
@@ -322,7 +343,7 @@ module pipers_vio_top (
                 .cam_fv           (cam_fv[n]),
                 .cam_lv           (cam_lv[n]),
                 .clk_pix          (clk_pix),
-                .rst_pix_n        (rst_pix_n),
+                .rst_pix_n        (pix_branch_n[n]),
                 .trigger          (trigger),
                 .trigger_frame    (trigger_number[15:0]),
                 .px_valid         (px_valid),
@@ -350,7 +371,7 @@ module pipers_vio_top (
 
             harris_detector u_harris (
                 .clk_pix          (clk_pix),
-                .rst_pix_n        (rst_pix_n),
+                .rst_pix_n        (pix_branch_n[n]),
                 .px_valid         (px_valid),
                 .px_data          (px_data),
                 .px_col           (px_col),
@@ -396,7 +417,7 @@ module pipers_vio_top (
 
             pyramid_builder u_pyramid (
                 .clk_pix      (clk_pix),
-                .rst_pix_n    (rst_pix_n),
+                .rst_pix_n    (pix_branch_n[n]),
                 .px_valid     (px_valid),
                 .px_data      (px_data),
                 .px_col       (px_col),
@@ -440,7 +461,7 @@ module pipers_vio_top (
 
     event_mux u_event_mux (
         .clk_pix          (clk_pix),
-        .rst_pix_n        (rst_pix_n),
+        .rst_pix_n        (pix_branch_n[5]),
         .trigger          (trigger),
         .trigger_number   (trigger_number),
         .exposure_time    (exposure_time),
@@ -462,7 +483,7 @@ module pipers_vio_top (
         .det_strength     (det_strength),
         .det_dropped      (det_dropped),
         .clk_core         (clk_core),
-        .rst_core_n       (rst_core_n),
+        .rst_core_n       (core_branch_n[7]),
         .evt_rd_en        (evt_rd_en),
         .evt_rd_data      (evt_rd_data),
         .evt_rd_empty     (evt_rd_empty)
@@ -482,7 +503,10 @@ module pipers_vio_top (
     wire [127:0] rq_word;
     wire [47:0]  rq_count;
     wire [15:0]  rs_valid;
+    // the eight ports of a channel carry the same data word
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [511:0] rs_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0]  rs_last;
     wire [31:0]  rs_error;
 
@@ -499,7 +523,7 @@ module pipers_vio_top (
     mem_channel #(.CAMERA_BASE(2'd0)) u_channel_a (
         .clk_core     (clk_core),
         .clk_mem_ph   (clk_mem_ph),
-        .rst_core_n   (rst_core_n),
+        .rst_core_n   (core_branch_n[5]),
         .pyr_rd_en    (pyr_rd_en[1:0]),
         .pyr_rd_data  (pyr_rd_data[71:0]),
         .pyr_rd_empty (pyr_rd_empty[1:0]),
@@ -535,7 +559,7 @@ module pipers_vio_top (
     mem_channel #(.CAMERA_BASE(2'd2)) u_channel_b (
         .clk_core     (clk_core),
         .clk_mem_ph   (clk_mem_ph),
-        .rst_core_n   (rst_core_n),
+        .rst_core_n   (core_branch_n[6]),
         .pyr_rd_en    (pyr_rd_en[3:2]),
         .pyr_rd_data  (pyr_rd_data[143:72]),
         .pyr_rd_empty (pyr_rd_empty[3:2]),
@@ -577,7 +601,7 @@ module pipers_vio_top (
 
     close_merge u_close_merge (
         .clk          (clk_core),
-        .rst_n        (rst_core_n),
+        .rst_n        (core_branch_n[7]),
         .a_valid      (close_a_valid),
         .a_data       ({close_a_camera, close_a_frame, close_a_flags}),
         .b_valid      (close_b_valid),
@@ -604,12 +628,14 @@ module pipers_vio_top (
     wire [15:0]  lk_rs_last;
     wire [31:0]  lk_rs_error;
 
+    wire [127:0] engine_data;
+
     genvar p;
     generate
         for (p = 0; p < 16; p = p + 1) begin : g_port
             bus_slice #(.WIDTH(39)) u_request (
                 .clk       (clk_core),
-                .rst_n     (rst_core_n),
+                .rst_n     (core_branch_n[p / 4]),
                 .in_valid  (lk_rq_valid[p]),
                 .in_ready  (lk_rq_ready[p]),
                 .in_data   ({lk_rq_template[p], lk_rq_frame[16*p +: 16], lk_rq_level[2*p +: 2],
@@ -623,10 +649,9 @@ module pipers_vio_top (
             reg        response_valid;
             reg        response_last;
             reg [1:0]  response_error;
-            reg [31:0] response_data;
 
-            always @(posedge clk_core or negedge rst_core_n) begin
-                if (!rst_core_n) begin
+            always @(posedge clk_core or negedge core_branch_n[p / 4]) begin
+                if (!core_branch_n[p / 4]) begin
                     response_valid <= 1'b0;
                     response_last  <= 1'b0;
                     response_error <= 2'd0;
@@ -637,17 +662,24 @@ module pipers_vio_top (
                 end
             end
 
-            // A channel drives one data word to all eight of its ports. keep
-            // stops Yosys from merging the eight copies back into one
-            // register, which would again cross the device to both engines.
-            (* keep *)
-            always @(posedge clk_core)
-                response_data <= rs_data[32*p +: 32];
-
             assign lk_rs_valid[p]         = response_valid;
             assign lk_rs_last[p]          = response_last;
             assign lk_rs_error[2*p +: 2]  = response_error;
-            assign lk_rs_data[32*p +: 32] = response_data;
+            assign lk_rs_data[32*p +: 32] = engine_data[32*(p / 4) +: 32];
+        end
+
+        // A channel drives one data word to all eight of its ports, so the
+        // four ports of an engine share one copy. keep stops Yosys from
+        // merging the copies of the two engines of a channel into one
+        // register, which would again cross the device to both engines.
+        for (p = 0; p < 4; p = p + 1) begin : g_engine_data
+            reg [31:0] response_data;
+
+            (* keep *)
+            always @(posedge clk_core)
+                response_data <= rs_data[32*(4*p) +: 32];
+
+            assign engine_data[32*p +: 32] = response_data;
         end
     endgenerate
 
@@ -703,7 +735,7 @@ module pipers_vio_top (
             // dispatch and result register stages
             bus_slice #(.WIDTH(148)) u_dispatch (
                 .clk       (clk_core),
-                .rst_n     (rst_core_n),
+                .rst_n     (core_branch_n[e]),
                 .in_valid  (trk_valid[e]),
                 .in_ready  (trk_ready[e]),
                 .in_data   ({trk_frame[16*e +: 16], trk_cell[8*e +: 8],
@@ -722,7 +754,7 @@ module pipers_vio_top (
 
             bus_slice #(.WIDTH(88)) u_result (
                 .clk       (clk_core),
-                .rst_n     (rst_core_n),
+                .rst_n     (core_branch_n[e]),
                 .in_valid  (lk_res_valid),
                 .in_ready  (lk_res_ready),
                 .in_data   ({lk_res_frame, lk_res_cell, lk_res_status, lk_res_x, lk_res_y,
@@ -736,7 +768,7 @@ module pipers_vio_top (
 
             lk_engine u_engine (
                 .clk_core          (clk_core),
-                .rst_core_n        (rst_core_n),
+                .rst_core_n        (core_branch_n[e]),
                 .trk_valid         (lk_trk_valid),
                 .trk_ready         (lk_trk_ready),
                 .trk_frame         (lk_trk_frame),
@@ -833,7 +865,7 @@ module pipers_vio_top (
 
     track_manager u_track_manager (
         .clk_core       (clk_core),
-        .rst_core_n     (rst_core_n),
+        .rst_core_n     (core_branch_n[4]),
         .ev_rd_en       (evt_rd_en),
         .ev_rd_data     (evt_rd_data),
         .ev_rd_empty    (evt_rd_empty),
@@ -892,7 +924,7 @@ module pipers_vio_top (
     // deep enough for the records held back until a header, at 133 MB/s
     track_packer #(.DEPTH_LOG2(11)) u_track_packer (
         .clk_core          (clk_core),
-        .rst_core_n        (rst_core_n),
+        .rst_core_n        (core_branch_n[8]),
         .pk_valid          (pk_valid),
         .pk_ready          (pk_ready),
         .pk_kind           (pk_kind),
@@ -926,7 +958,7 @@ module pipers_vio_top (
         .clk_usb        (clk_usb),
         .rst_usb_n      (rst_usb_n),
         .clk_pix        (clk_pix),
-        .rst_pix_n      (rst_pix_n),
+        .rst_pix_n      (pix_branch_n[4]),
         .usb_data       (usb_data),
         .usb_be         (usb_be),
         .usb_txe_n      (usb_txe_n),
