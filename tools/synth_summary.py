@@ -17,11 +17,15 @@ LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
 
 def main():
     text = open(sys.argv[1]).read()
-    blocks = re.split(r"^=== (\S+) ===$", text, flags=re.M)
+    blocks = re.split(r"^=== (.+) ===$", text, flags=re.M)
     if len(blocks) < 3:
         sys.exit("synth_summary.py: no module statistics found")
+    # A design with kept submodules ends with the totals of its hierarchy.
+    name, body = blocks[-2], blocks[-1]
+    if name == "design hierarchy":
+        name = blocks[1] + " (with its hierarchy)"
     cells = {}
-    for line in blocks[-1].splitlines():
+    for line in body.splitlines():
         match = re.match(r"^\s+(\d+)\s+([A-Z][A-Z0-9_]+)\s*$", line)
         if match:
             cells[match.group(2)] = cells.get(match.group(2), 0) + int(match.group(1))
@@ -29,7 +33,7 @@ def main():
         sys.exit("synth_summary.py: no cell counts found")
     luts = sum(LUT_WEIGHT.get(name, 0) * count for name, count in cells.items())
     ebr = cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0)
-    print(f"module      {blocks[-2]}")
+    print(f"module      {name}")
     print(f"LUT4 equiv  {luts:>7}  of 83640")
     print(f"TRELLIS_FF  {cells.get('TRELLIS_FF', 0):>7}  of 83640")
     print(f"EBR         {ebr:>7}  of 208")
