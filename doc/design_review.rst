@@ -36,9 +36,9 @@ exist or does not yet pass.
        against the model: frame 1 has 192 tracks per camera, each at
        LK_CAP = 10 on all three levels, with grid rows 9 to 11 full and
        every feature on the bottom row of its cell. The last track is taken
-       by its engine 1.15 ms and its record leaves 1.32 ms after the last
-       row, against 2 ms, and the stream is bit exact. This is 0.06 ms above
-       the 1.26 ms estimate. The 32 tail results of a camera come 39.7 us
+       by its engine 1.15 ms and its record leaves 1.31 ms after the last
+       row, against 2 ms, and the stream is bit exact (commit 0839ccf). This
+       is 0.05 ms above the 1.26 ms estimate. The 32 tail results of a camera come 39.7 us
        apart on two lanes, so a track at the cap takes about 9,900 core
        cycles in the full system instead of 8,277, while the first tail
        track starts about 0.01 ms after the last row instead of 0.15 ms.
