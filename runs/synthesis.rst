@@ -65,3 +65,45 @@ mapping written before that step, after a warning only. The flow now sets
 ``abc9.nomfs`` so the step is left out on purpose, and fails on any tool
 error in the synthesis log. A comparison run with ``-noabc9`` gave 67,296
 LUT4-equivalents against 68,311, and was not used further.
+
+4. Shared LK Setup and Solve, Reset Trees
+=========================================
+
+The runs of this section use the same flow. The packed counts come from the
+first lines of the place and route logs.
+
+=====  ==============================================  ======  ======  ============
+Run    Design state                                    LUT4    FF      TRELLIS_COMB
+                                                       equiv.          packed
+=====  ==============================================  ======  ======  ============
+4      shared setup and solve, commit 16ee31e          59,231  46,590  66,857 (79%)
+5      lane port and bus slices, reset trees,          59,326  49,007  66,912 (80%)
+       commit ec95972
+6      run 5 without -nowidelut                        59,414  49,007  67,000 (80%)
+=====  ==============================================  ======  ======  ============
+
+EBR stays at 152 and MULT18X18D is 102 in all three. Without -nowidelut
+Yosys used 4,659 PFUMX and 73 L6MUX21 and the packed count grew, so the flag
+stays.
+
+A synthesis of run 5's sources that keeps the hierarchy gives the share of
+each unit, counted over its copies, in the following table (LUT4 plus two per
+CCU2C).
+
+==================  ======  ========  ==========================================
+Unit                Copies  LUT-eq.   Note
+==================  ======  ========  ==========================================
+lk_lane             8       14,328    1,299 LUT4, 246 CCU2C each
+harris_detector     4       8,564     746 CCU2C each, mostly sums and compares
+lk_solve            4       7,324     shared by the two lanes of an engine
+track_manager       1       4,300
+lk_sample           8       4,064
+lk_setup            4       3,112     shared by the two lanes of an engine
+lk_fetch            16      2,672
+harris_cells        4       2,516
+pyramid_builder     4       2,040
+others                      3,100     capture, masks, event FIFO, periphery
+==================  ======  ========  ==========================================
+
+The engines still hold about 31,500 LUT-equivalents against 16,000 estimated,
+and carry logic is 17,354 of the design's LUTs (29%).
