@@ -86,9 +86,9 @@ EBR stays at 152 and MULT18X18D is 102 in all three. Without -nowidelut
 Yosys used 4,659 PFUMX and 73 L6MUX21 and the packed count grew, so the flag
 stays.
 
-A synthesis of run 5's sources that keeps the hierarchy gives the share of
-each unit, counted over its copies, in the following table (LUT4 plus two per
-CCU2C).
+A synthesis of commit 9df57d3 (the LK engine of run 5, no slices or reset
+trees) that keeps the hierarchy gives the share of each unit, counted over its
+copies, in the following table (LUT4 plus two per CCU2C).
 
 ==================  ======  ========  ==========================================
 Unit                Copies  LUT-eq.   Note
@@ -102,7 +102,8 @@ lk_setup            4       3,112     shared by the two lanes of an engine
 lk_fetch            16      2,672
 harris_cells        4       2,516
 pyramid_builder     4       2,040
-others                      3,100     capture, masks, event FIFO, periphery
+others                      10,400    memory channels, registers, packer,
+                                      capture, masks, event FIFO, periphery
 ==================  ======  ========  ==========================================
 
 The engines still hold about 31,500 LUT-equivalents against 16,000 estimated,
