@@ -101,10 +101,11 @@ No bitstream was made.
 6. Placement Picture
 ====================
 
-runs/placement_seed1.png shows the placement of seed 1, written before
-routing by ``flow/dump_placement.py`` and drawn by
-``tools/placement_png.py`` (one pixel block per tile, coloured by the unit
-that holds most of its cells). The colours are given in the following table.
+The placement of seed 1 was written before routing by
+``flow/dump_placement.py`` and drawn by ``tools/placement_png.py`` (one pixel
+block per tile, coloured by the unit that holds most of its cells). The
+picture in runs/ is now that of the second place and route, so the colours
+below describe the first one only.
 
 ==================  ==============  =====================
 Unit                Cells           Colour (RGB)
