@@ -74,9 +74,9 @@ record is in runs/.
 | Last track after the last row | 2 ms | met: 1.31 ms in worst_case_tail, every track at the cap, grid rows 9 to 11 full at the cell bottoms |
 | LUTs | about 48,300 | open: 59,326 LUT4-equivalents after synthesis, 66,912 TRELLIS_COMB packed (80%) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
-| Clocks in place and route | every clock, hold too, design seed and one other | PNR_STATE |
+| Clocks in place and route | every clock, hold too, design seed and one other | open: placed on 8 seeds (commit ec95972), none routed (runs/pnr_second.rst); after placement clk_core is estimated at 57 to 87 MHz against 125, clk_pix 53 to 73 against 50, clk_usb 121 to 152 against 100 |
 | FT601 I/O cells | DELAYG and IOLOGIC registers per the budget | built and packed (41 pads); timing of the pads not analysed |
-| Crossing delay bound | one destination period | checker written and tested (make crossings); CROSS_STATE |
+| Crossing delay bound | one destination period | checker written and tested on its own routed test design (make crossings); not run on the image, which has not routed |
 | Coverage, gate-level smoke, long runs, bitstream | release items | not run |
 
 
@@ -90,7 +90,21 @@ record is in runs/.
    engine (runs/lk_engine_ooc.rst, section 6); carry logic is 29% of all
    LUTs. EBR is 152 against 139: 12 per engine (template store 38 bits wide)
    and 13 in the track manager (tables of 1,536 entries x 102 bits).
-2. **Place and route.** PNR_ISSUE
+2. **Place and route.** The netlist of commit ec95972 was placed on seeds 1
+   to 8 and did not route: router2's overuse fell from about 95,000 wires to
+   9,000 to 17,800 within 8 to 14 iterations and then rose again
+   (runs/pnr_second.rst). Three other design states on 12 more seeds did no
+   better. Congestion is spread over about 15,000 nets; the domain reset
+   branches, the constant nets (2,877 and 1,226 sinks, mostly constant
+   inputs of carry cells) and control fan-out in the centre are the worst.
+   After placement nextpnr estimated clk_core at 57.1 to 86.8 MHz against
+   125, clk_pix at 53.0 to 73.4 MHz against 50 and clk_usb at 120.6 to 152.5
+   MHz against 100; the camera clocks pass with wide margins. The critical
+   paths are unknown, because nextpnr writes them only after routing. No
+   routed figure, hold check or bitstream exists. An engine floorplan could
+   not be legalised by either placer. The next steps are a further area cut
+   (LK lanes, Harris sums), resets taken off data path registers, and carry
+   cells with constant operands mapped without them.
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock. The LK engine reaches 133.9 to 141.7 MHz against 167 MHz
    (runs/lk_engine_ooc.rst, section 6), below the 158.9 to 165.9 MHz of its
@@ -134,7 +148,8 @@ record is in runs/.
    nextpnr's detailed timing report; it includes the launching clock-to-
    output and any logic, and it leaves out clock network delay. The lock
    bits of the PLLs are not timed by nextpnr, so their bound is not checked.
-   CROSS_ISSUE
+   It has been run on its own routed test design only, since the image has
+   not routed.
 9. **Late masks.** A reserved-cell mask that arrives more than one grid row
    late makes the detector drop the next grid row's candidates. The masks
    are due long before that in every case the dependency rule allows, but
