@@ -97,22 +97,21 @@ module lk_engine (
     // Lane connections to the shared units
     // ------------------------------------------------------------------------
 
-    wire [1:0]         setup_done, singular, solve_request, solve_grant;
-    wire               l0_setup_start, l1_setup_start, l0_setup_restart, l1_setup_restart;
-    wire signed [34:0] l0_acc0, l0_acc1, l0_acc2, l1_acc0, l1_acc1, l1_acc2;
-    wire [31:0]        l0_level_trace, l1_level_trace;
-    wire [19:0]        l0_q_x, l0_q_y, l1_q_x, l1_q_y;
-    wire signed [22:0] l0_qk_x, l0_qk_y, l1_qk_x, l1_qk_y;
-    wire signed [9:0]  l0_eps_low, l0_eps_high, l1_eps_low, l1_eps_high;
+    // lane 0 in the low half of every bus, lane 1 in the high half
+    wire [1:0]  setup_start, setup_restart, setup_done, singular;
+    wire [1:0]  solve_request, solve_grant;
+    wire [69:0] acc0_lanes, acc1_lanes, acc2_lanes, gated_x_lanes, gated_y_lanes;
+    wire [63:0] trace_lanes;
+    wire [39:0] q_x_lanes, q_y_lanes;
+    wire [45:0] qk_x_lanes, qk_y_lanes;
+    wire [19:0] eps_low_lanes, eps_high_lanes;
 
-    wire [16:0]        l0_ta, l0_tc, l1_ta, l1_tc;
-    wire signed [17:0] l0_te, l1_te;
-    wire [3:0]         l0_sh, l1_sh;
-    wire signed [34:0] l0_bx, l0_by, l1_bx, l1_by;
-    wire [16:0]        l0_r0, l1_r0;
-    wire               l0_r1_two, l1_r1_two;
-    wire signed [19:0] l0_r0_neg, l0_r0_neg2, l1_r0_neg, l1_r0_neg2;
-    wire [5:0]         l0_fine_shift, l1_fine_shift;
+    wire [33:0] ta_lanes, tc_lanes, r0_lanes;
+    wire [35:0] te_lanes;
+    wire [7:0]  sh_lanes;
+    wire [1:0]  r1_two_lanes;
+    wire [39:0] r0_neg_lanes, r0_neg2_lanes;
+    wire [11:0] fine_shift_lanes;
 
     wire signed [22:0] fast_x, fast_y;
     wire [20:0]        fast_qx, fast_qy;
@@ -181,24 +180,24 @@ module lk_engine (
         .rf_rs_data     (l0_rf_rs_data),
         .rf_rs_last     (l0_rf_rs_last),
         .rf_rs_error    (l0_rf_rs_error),
-        .setup_start    (l0_setup_start),
-        .setup_restart  (l0_setup_restart),
-        .acc0           (l0_acc0),
-        .acc1           (l0_acc1),
-        .acc2           (l0_acc2),
-        .level_trace    (l0_level_trace),
+        .setup_start    (setup_start[0]),
+        .setup_restart  (setup_restart[0]),
+        .acc0           (acc0_lanes[34:0]),
+        .acc1           (acc1_lanes[34:0]),
+        .acc2           (acc2_lanes[34:0]),
+        .level_trace    (trace_lanes[31:0]),
         .setup_done     (setup_done[0]),
         .singular       (singular[0]),
-        .gated_x        (l0_bx),
-        .gated_y        (l0_by),
+        .gated_x        (gated_x_lanes[34:0]),
+        .gated_y        (gated_y_lanes[34:0]),
         .solve_request  (solve_request[0]),
         .solve_grant    (solve_grant[0]),
-        .q_x            (l0_q_x),
-        .q_y            (l0_q_y),
-        .qk_x           (l0_qk_x),
-        .qk_y           (l0_qk_y),
-        .eps_low        (l0_eps_low),
-        .eps_high       (l0_eps_high),
+        .q_x            (q_x_lanes[19:0]),
+        .q_y            (q_y_lanes[19:0]),
+        .qk_x           (qk_x_lanes[22:0]),
+        .qk_y           (qk_y_lanes[22:0]),
+        .eps_low        (eps_low_lanes[9:0]),
+        .eps_high       (eps_high_lanes[9:0]),
         .fast_x         (fast_x),
         .fast_y         (fast_y),
         .fast_qx        (fast_qx),
@@ -259,24 +258,24 @@ module lk_engine (
         .rf_rs_data     (l1_rf_rs_data),
         .rf_rs_last     (l1_rf_rs_last),
         .rf_rs_error    (l1_rf_rs_error),
-        .setup_start    (l1_setup_start),
-        .setup_restart  (l1_setup_restart),
-        .acc0           (l1_acc0),
-        .acc1           (l1_acc1),
-        .acc2           (l1_acc2),
-        .level_trace    (l1_level_trace),
+        .setup_start    (setup_start[1]),
+        .setup_restart  (setup_restart[1]),
+        .acc0           (acc0_lanes[69:35]),
+        .acc1           (acc1_lanes[69:35]),
+        .acc2           (acc2_lanes[69:35]),
+        .level_trace    (trace_lanes[63:32]),
         .setup_done     (setup_done[1]),
         .singular       (singular[1]),
-        .gated_x        (l1_bx),
-        .gated_y        (l1_by),
+        .gated_x        (gated_x_lanes[69:35]),
+        .gated_y        (gated_y_lanes[69:35]),
         .solve_request  (solve_request[1]),
         .solve_grant    (solve_grant[1]),
-        .q_x            (l1_q_x),
-        .q_y            (l1_q_y),
-        .qk_x           (l1_qk_x),
-        .qk_y           (l1_qk_y),
-        .eps_low        (l1_eps_low),
-        .eps_high       (l1_eps_high),
+        .q_x            (q_x_lanes[39:20]),
+        .q_y            (q_y_lanes[39:20]),
+        .qk_x           (qk_x_lanes[45:23]),
+        .qk_y           (qk_y_lanes[45:23]),
+        .eps_low        (eps_low_lanes[19:10]),
+        .eps_high       (eps_high_lanes[19:10]),
         .fast_x         (fast_x),
         .fast_y         (fast_y),
         .fast_qx        (fast_qx),
@@ -294,89 +293,59 @@ module lk_engine (
     // ------------------------------------------------------------------------
 
     lk_setup level_setup (
-        .clk           (clk_core),
-        .rst_n         (rst_core_n),
-        .start         ({l1_setup_start, l0_setup_start}),
-        .restart       ({l1_setup_restart, l0_setup_restart}),
-        .l0_sxx        (l0_acc0),
-        .l0_syy        (l0_acc1),
-        .l0_sxy        (l0_acc2),
-        .l0_trace      (l0_level_trace),
-        .l1_sxx        (l1_acc0),
-        .l1_syy        (l1_acc1),
-        .l1_sxy        (l1_acc2),
-        .l1_trace      (l1_level_trace),
-        .done          (setup_done),
-        .singular      (singular),
-        .l0_ta         (l0_ta),
-        .l0_tc         (l0_tc),
-        .l0_te         (l0_te),
-        .l0_sh         (l0_sh),
-        .l0_r0         (l0_r0),
-        .l0_r1_two     (l0_r1_two),
-        .l0_r0_neg     (l0_r0_neg),
-        .l0_r0_neg2    (l0_r0_neg2),
-        .l0_fine_shift (l0_fine_shift),
-        .l1_ta         (l1_ta),
-        .l1_tc         (l1_tc),
-        .l1_te         (l1_te),
-        .l1_sh         (l1_sh),
-        .l1_r0         (l1_r0),
-        .l1_r1_two     (l1_r1_two),
-        .l1_r0_neg     (l1_r0_neg),
-        .l1_r0_neg2    (l1_r0_neg2),
-        .l1_fine_shift (l1_fine_shift)
+        .clk              (clk_core),
+        .rst_n            (rst_core_n),
+        .start            (setup_start),
+        .restart          (setup_restart),
+        .sxx_lanes        (acc0_lanes),
+        .syy_lanes        (acc1_lanes),
+        .sxy_lanes        (acc2_lanes),
+        .trace_lanes      (trace_lanes),
+        .done             (setup_done),
+        .singular         (singular),
+        .ta_lanes         (ta_lanes),
+        .tc_lanes         (tc_lanes),
+        .te_lanes         (te_lanes),
+        .sh_lanes         (sh_lanes),
+        .r0_lanes         (r0_lanes),
+        .r1_two_lanes     (r1_two_lanes),
+        .r0_neg_lanes     (r0_neg_lanes),
+        .r0_neg2_lanes    (r0_neg2_lanes),
+        .fine_shift_lanes (fine_shift_lanes)
     );
 
     lk_solve update_solve (
-        .clk           (clk_core),
-        .rst_n         (rst_core_n),
-        .request       (solve_request),
-        .grant         (solve_grant),
-        .l0_bx         (l0_bx),
-        .l0_by         (l0_by),
-        .l0_qx         (l0_q_x),
-        .l0_qy         (l0_q_y),
-        .l0_qkx        (l0_qk_x),
-        .l0_qky        (l0_qk_y),
-        .l0_eps_low    (l0_eps_low),
-        .l0_eps_high   (l0_eps_high),
-        .l0_ta         (l0_ta),
-        .l0_tc         (l0_tc),
-        .l0_te         (l0_te),
-        .l0_sh         (l0_sh),
-        .l0_r0         (l0_r0),
-        .l0_r1_two     (l0_r1_two),
-        .l0_r0_neg     (l0_r0_neg),
-        .l0_r0_neg2    (l0_r0_neg2),
-        .l0_fine_shift (l0_fine_shift),
-        .l1_bx         (l1_bx),
-        .l1_by         (l1_by),
-        .l1_qx         (l1_q_x),
-        .l1_qy         (l1_q_y),
-        .l1_qkx        (l1_qk_x),
-        .l1_qky        (l1_qk_y),
-        .l1_eps_low    (l1_eps_low),
-        .l1_eps_high   (l1_eps_high),
-        .l1_ta         (l1_ta),
-        .l1_tc         (l1_tc),
-        .l1_te         (l1_te),
-        .l1_sh         (l1_sh),
-        .l1_r0         (l1_r0),
-        .l1_r1_two     (l1_r1_two),
-        .l1_r0_neg     (l1_r0_neg),
-        .l1_r0_neg2    (l1_r0_neg2),
-        .l1_fine_shift (l1_fine_shift),
-        .fast_x        (fast_x),
-        .fast_y        (fast_y),
-        .fast_qx       (fast_qx),
-        .fast_qy       (fast_qy),
-        .next_qx       (next_qx),
-        .next_qy       (next_qy),
-        .next_wx       (next_wx),
-        .next_wy       (next_wy),
-        .next_conv     (next_conv),
-        .inexact       (inexact)
+        .clk              (clk_core),
+        .rst_n            (rst_core_n),
+        .request          (solve_request),
+        .grant            (solve_grant),
+        .sum_x            (gated_x_lanes),
+        .sum_y            (gated_y_lanes),
+        .q_x_lanes        (q_x_lanes),
+        .q_y_lanes        (q_y_lanes),
+        .qk_x_lanes       (qk_x_lanes),
+        .qk_y_lanes       (qk_y_lanes),
+        .eps_low_lanes    (eps_low_lanes),
+        .eps_high_lanes   (eps_high_lanes),
+        .ta_lanes         (ta_lanes),
+        .tc_lanes         (tc_lanes),
+        .te_lanes         (te_lanes),
+        .sh_lanes         (sh_lanes),
+        .r0_lanes         (r0_lanes),
+        .r1_two_lanes     (r1_two_lanes),
+        .r0_neg_lanes     (r0_neg_lanes),
+        .r0_neg2_lanes    (r0_neg2_lanes),
+        .fine_shift_lanes (fine_shift_lanes),
+        .fast_x           (fast_x),
+        .fast_y           (fast_y),
+        .fast_qx          (fast_qx),
+        .fast_qy          (fast_qy),
+        .next_qx          (next_qx),
+        .next_qy          (next_qy),
+        .next_wx          (next_wx),
+        .next_wy          (next_wy),
+        .next_conv        (next_conv),
+        .inexact          (inexact)
     );
 
     // ------------------------------------------------------------------------

@@ -14,37 +14,24 @@ module lk_setup (
 
     input  wire [1:0]         start,
     input  wire [1:0]         restart,
-    input  wire signed [34:0] l0_sxx,
-    input  wire signed [34:0] l0_syy,
-    input  wire signed [34:0] l0_sxy,
-    input  wire [31:0]        l0_trace,
-    input  wire signed [34:0] l1_sxx,
-    input  wire signed [34:0] l1_syy,
-    input  wire signed [34:0] l1_sxy,
-    input  wire [31:0]        l1_trace,
+    // lane 0 in the low half of every bus, lane 1 in the high half
+    input  wire [69:0]        sxx_lanes,
+    input  wire [69:0]        syy_lanes,
+    input  wire [69:0]        sxy_lanes,
+    input  wire [63:0]        trace_lanes,
 
     output reg  [1:0]         done,
     output reg  [1:0]         singular,
 
-    output reg  [16:0]        l0_ta,
-    output reg  [16:0]        l0_tc,
-    output reg  signed [17:0] l0_te,
-    output reg  [3:0]         l0_sh,
-    output reg  [16:0]        l0_r0,
-    output reg                l0_r1_two,
-    output reg  signed [19:0] l0_r0_neg,
-    output reg  signed [19:0] l0_r0_neg2,
-    output reg  [5:0]         l0_fine_shift,
-
-    output reg  [16:0]        l1_ta,
-    output reg  [16:0]        l1_tc,
-    output reg  signed [17:0] l1_te,
-    output reg  [3:0]         l1_sh,
-    output reg  [16:0]        l1_r0,
-    output reg                l1_r1_two,
-    output reg  signed [19:0] l1_r0_neg,
-    output reg  signed [19:0] l1_r0_neg2,
-    output reg  [5:0]         l1_fine_shift
+    output reg  [33:0]        ta_lanes,
+    output reg  [33:0]        tc_lanes,
+    output reg  [35:0]        te_lanes,
+    output reg  [7:0]         sh_lanes,
+    output reg  [33:0]        r0_lanes,
+    output reg  [1:0]         r1_two_lanes,
+    output reg  [39:0]        r0_neg_lanes,
+    output reg  [39:0]        r0_neg2_lanes,
+    output reg  [11:0]        fine_shift_lanes
 );
 
     // ------------------------------------------------------------------------
@@ -53,19 +40,18 @@ module lk_setup (
 
     reg [1:0]         capture;
     reg [1:0]         pending;
-    reg signed [34:0] h0_sxx, h0_syy, h0_sxy;
-    reg signed [34:0] h1_sxx, h1_syy, h1_sxy;
+    reg [69:0] held_sxx, held_syy, held_sxy;
 
     always @(posedge clk) begin
         if (capture[0]) begin
-            h0_sxx <= l0_sxx;
-            h0_syy <= l0_syy;
-            h0_sxy <= l0_sxy;
+            held_sxx[34:0] <= sxx_lanes[34:0];
+            held_syy[34:0] <= syy_lanes[34:0];
+            held_sxy[34:0] <= sxy_lanes[34:0];
         end
         if (capture[1]) begin
-            h1_sxx <= l1_sxx;
-            h1_syy <= l1_syy;
-            h1_sxy <= l1_sxy;
+            held_sxx[69:35] <= sxx_lanes[69:35];
+            held_syy[69:35] <= syy_lanes[69:35];
+            held_sxy[69:35] <= sxy_lanes[69:35];
         end
     end
 
@@ -102,7 +88,7 @@ module lk_setup (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [33:0]        trace_sum = sxx[33:0] + syy[33:0];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [31:0]        trace = owner ? l1_trace : l0_trace;
+    wire [31:0]        trace = owner ? trace_lanes[63:32] : trace_lanes[31:0];
     wire [5:0]         fine_now = 6'd17 + qn;
 
     // products ta tc and te te, then ta ta and tc tc
@@ -176,9 +162,9 @@ module lk_setup (
                     end
                 end
                 U_LOAD: begin
-                    sxx           <= owner ? h1_sxx : h0_sxx;
-                    syy           <= owner ? h1_syy : h0_syy;
-                    sxy           <= owner ? h1_sxy : h0_sxy;
+                    sxx           <= owner ? held_sxx[69:35] : held_sxx[34:0];
+                    syy           <= owner ? held_syy[69:35] : held_syy[34:0];
+                    sxy           <= owner ? held_sxy[69:35] : held_sxy[34:0];
                     sh            <= 4'd0;
                     trace_checked <= 1'b0;
                     pending[owner] <= 1'b0;
@@ -296,32 +282,23 @@ module lk_setup (
     // Level constants of each lane
     // ------------------------------------------------------------------------
 
-    wire write0 = (state == U_DONE) & ~owner;
-    wire write1 = (state == U_DONE) & owner;
+    wire [119:0] constants = {ta, tc, te, sh, recip[16:0], recip[18],
+                              -$signed({3'b000, recip[16:0]}),
+                              -$signed({2'b00, recip[16:0], 1'b0}), fine_now};
+    reg  [119:0] lane0_constants, lane1_constants;
 
     always @(posedge clk) begin
-        if (write0) begin
-            l0_ta         <= ta;
-            l0_tc         <= tc;
-            l0_te         <= te;
-            l0_sh         <= sh;
-            l0_r0         <= recip[16:0];
-            l0_r1_two     <= recip[18];
-            l0_r0_neg     <= -$signed({3'b000, recip[16:0]});
-            l0_r0_neg2    <= -$signed({2'b00, recip[16:0], 1'b0});
-            l0_fine_shift <= fine_now;
-        end
-        if (write1) begin
-            l1_ta         <= ta;
-            l1_tc         <= tc;
-            l1_te         <= te;
-            l1_sh         <= sh;
-            l1_r0         <= recip[16:0];
-            l1_r1_two     <= recip[18];
-            l1_r0_neg     <= -$signed({3'b000, recip[16:0]});
-            l1_r0_neg2    <= -$signed({2'b00, recip[16:0], 1'b0});
-            l1_fine_shift <= fine_now;
-        end
+        if ((state == U_DONE) & ~owner)
+            lane0_constants <= constants;
+        if ((state == U_DONE) & owner)
+            lane1_constants <= constants;
+    end
+
+    always @(*) begin
+        {ta_lanes[16:0], tc_lanes[16:0], te_lanes[17:0], sh_lanes[3:0], r0_lanes[16:0],
+         r1_two_lanes[0], r0_neg_lanes[19:0], r0_neg2_lanes[19:0], fine_shift_lanes[5:0]} = lane0_constants;
+        {ta_lanes[33:17], tc_lanes[33:17], te_lanes[35:18], sh_lanes[7:4], r0_lanes[33:17],
+         r1_two_lanes[1], r0_neg_lanes[39:20], r0_neg2_lanes[39:20], fine_shift_lanes[11:6]} = lane1_constants;
     end
 
 endmodule

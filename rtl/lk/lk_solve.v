@@ -15,41 +15,24 @@ module lk_solve (
     input  wire [1:0]         request,
     output wire [1:0]         grant,
 
-    input  wire signed [34:0] l0_bx,
-    input  wire signed [34:0] l0_by,
-    input  wire [19:0]        l0_qx,
-    input  wire [19:0]        l0_qy,
-    input  wire signed [22:0] l0_qkx,
-    input  wire signed [22:0] l0_qky,
-    input  wire signed [9:0]  l0_eps_low,
-    input  wire signed [9:0]  l0_eps_high,
-    input  wire [16:0]        l0_ta,
-    input  wire [16:0]        l0_tc,
-    input  wire signed [17:0] l0_te,
-    input  wire [3:0]         l0_sh,
-    input  wire [16:0]        l0_r0,
-    input  wire               l0_r1_two,
-    input  wire signed [19:0] l0_r0_neg,
-    input  wire signed [19:0] l0_r0_neg2,
-    input  wire [5:0]         l0_fine_shift,
-
-    input  wire signed [34:0] l1_bx,
-    input  wire signed [34:0] l1_by,
-    input  wire [19:0]        l1_qx,
-    input  wire [19:0]        l1_qy,
-    input  wire signed [22:0] l1_qkx,
-    input  wire signed [22:0] l1_qky,
-    input  wire signed [9:0]  l1_eps_low,
-    input  wire signed [9:0]  l1_eps_high,
-    input  wire [16:0]        l1_ta,
-    input  wire [16:0]        l1_tc,
-    input  wire signed [17:0] l1_te,
-    input  wire [3:0]         l1_sh,
-    input  wire [16:0]        l1_r0,
-    input  wire               l1_r1_two,
-    input  wire signed [19:0] l1_r0_neg,
-    input  wire signed [19:0] l1_r0_neg2,
-    input  wire [5:0]         l1_fine_shift,
+    // lane 0 in the low half of every bus, lane 1 in the high half
+    input  wire [69:0]        sum_x,
+    input  wire [69:0]        sum_y,
+    input  wire [39:0]        q_x_lanes,
+    input  wire [39:0]        q_y_lanes,
+    input  wire [45:0]        qk_x_lanes,
+    input  wire [45:0]        qk_y_lanes,
+    input  wire [19:0]        eps_low_lanes,
+    input  wire [19:0]        eps_high_lanes,
+    input  wire [33:0]        ta_lanes,
+    input  wire [33:0]        tc_lanes,
+    input  wire [35:0]        te_lanes,
+    input  wire [7:0]         sh_lanes,
+    input  wire [33:0]        r0_lanes,
+    input  wire [1:0]         r1_two_lanes,
+    input  wire [39:0]        r0_neg_lanes,
+    input  wire [39:0]        r0_neg2_lanes,
+    input  wire [11:0]        fine_shift_lanes,
 
     output wire signed [22:0] fast_x,
     output wire signed [22:0] fast_y,
@@ -100,23 +83,23 @@ module lk_solve (
     reg signed [9:0]  eps_low, eps_high;
 
     always @(posedge clk) begin
-        sh       <= grant[1] ? l1_sh : l0_sh;
-        ta       <= owner[1] ? l1_ta : l0_ta;
-        tc       <= owner[1] ? l1_tc : l0_tc;
-        te       <= owner[1] ? l1_te : l0_te;
-        r0_at4   <= owner[3] ? l1_r0 : l0_r0;
-        r0       <= owner[4] ? l1_r0 : l0_r0;
-        r1_two   <= owner[4] ? l1_r1_two : l0_r1_two;
-        r0_neg   <= owner[4] ? l1_r0_neg : l0_r0_neg;
-        r0_neg2  <= owner[4] ? l1_r0_neg2 : l0_r0_neg2;
-        fine_at7 <= owner[6] ? l1_fine_shift : l0_fine_shift;
+        sh       <= grant[1] ? sh_lanes[7:4] : sh_lanes[3:0];
+        ta       <= owner[1] ? ta_lanes[33:17] : ta_lanes[16:0];
+        tc       <= owner[1] ? tc_lanes[33:17] : tc_lanes[16:0];
+        te       <= owner[1] ? te_lanes[35:18] : te_lanes[17:0];
+        r0_at4   <= owner[3] ? r0_lanes[33:17] : r0_lanes[16:0];
+        r0       <= owner[4] ? r0_lanes[33:17] : r0_lanes[16:0];
+        r1_two   <= owner[4] ? r1_two_lanes[1] : r1_two_lanes[0];
+        r0_neg   <= owner[4] ? r0_neg_lanes[39:20] : r0_neg_lanes[19:0];
+        r0_neg2  <= owner[4] ? r0_neg2_lanes[39:20] : r0_neg2_lanes[19:0];
+        fine_at7 <= owner[6] ? fine_shift_lanes[11:6] : fine_shift_lanes[5:0];
         fine_at8 <= fine_at7[2:0];
-        q_x      <= owner[8] ? l1_qx : l0_qx;
-        q_y      <= owner[8] ? l1_qy : l0_qy;
-        qk_x     <= owner[8] ? l1_qkx : l0_qkx;
-        qk_y     <= owner[8] ? l1_qky : l0_qky;
-        eps_low  <= owner[8] ? l1_eps_low : l0_eps_low;
-        eps_high <= owner[8] ? l1_eps_high : l0_eps_high;
+        q_x      <= owner[8] ? q_x_lanes[39:20] : q_x_lanes[19:0];
+        q_y      <= owner[8] ? q_y_lanes[39:20] : q_y_lanes[19:0];
+        qk_x     <= owner[8] ? qk_x_lanes[45:23] : qk_x_lanes[22:0];
+        qk_y     <= owner[8] ? qk_y_lanes[45:23] : qk_y_lanes[22:0];
+        eps_low  <= owner[8] ? eps_low_lanes[19:10] : eps_low_lanes[9:0];
+        eps_high <= owner[8] ? eps_high_lanes[19:10] : eps_high_lanes[9:0];
     end
 
     // ------------------------------------------------------------------------
@@ -124,8 +107,8 @@ module lk_solve (
     // ------------------------------------------------------------------------
 
     // only the lane in stage 1 drives its sums
-    wire signed [34:0] acc_x = l0_bx | l1_bx;
-    wire signed [34:0] acc_y = l0_by | l1_by;
+    wire signed [34:0] acc_x = sum_x[34:0] | sum_x[69:35];
+    wire signed [34:0] acc_y = sum_y[34:0] | sum_y[69:35];
 
     /* verilator lint_off UNUSEDSIGNAL */
     reg signed [34:0] bx_shift, by_shift;
