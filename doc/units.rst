@@ -153,6 +153,15 @@ Every request gets one response, in request order per port: rq_count data
 beats, or a single beat with rs_error set and rs_last high. A port accepts a
 new request only after the response of the previous one has finished.
 
+The top level puts one register stage on each of these buses and on the
+dispatch and result buses of section 6, because they cross the device. A
+request, dispatch or result stage takes a word only while it is empty, so it
+passes at most one word every two cycles, and a response stage is a plain
+register. A patch row therefore takes two cycles more, and a track one cycle
+more each way. No unit relies on the same-cycle behaviour of these buses: a
+presented request or track is held until taken, and rs_valid has no
+back-pressure.
+
 8. Frame Events (pix to core)
 =============================
 
