@@ -91,12 +91,15 @@ Run    Lowest overuse (iteration), per seed
 A      14,478 (9), 17,459 (9), 12,015 (9), 14,024 (9)
 B      12,253 (11), 17,755 (8), 9,018 (14), 12,689 (11), 13,179 (12),
        17,093 (8), 12,551 (11), 12,768 (11)
-V1     see section 6
-V2     see section 6
+V1     14,438 (11), 14,041 (9), 2,976 (18), still falling at 17,060 (8)
+V2     17,759 (11), 11,583 (14), 2,435 (22), still falling at 11,977 (12)
 =====  =================================================================
 
-On every seed the overuse fell for 8 to 14 iterations and then rose again,
-to 19,000 to 33,000 when the seed was stopped.
+On every seed that was followed long enough the overuse fell for 8 to 22
+iterations and then rose again, to 19,000 to 33,000 on the seeds of run B
+when they were stopped. The lowest figures of the session are those of seed
+3 of V1 and V2, which came down to about 2,400 to 3,000 overused wires and
+then rose.
 
 5. Congestion
 =============
@@ -132,10 +135,12 @@ of it and the 2- and 6-tile wires most of the rest.
 **Bus stages.** One seed of a netlist without the bus stages reached 1,072
 overused wires at iteration 22 and then rose to 12,500 at iteration 49,
 while the same seed with the stages bottomed at 9,529. Runs V1 and V2 were
-made to check this on more seeds. After six to nine iterations their seeds
-stood at 14,000 to 18,000, no better than run B at the same point, so the
-difference of the single seed is not taken as an effect of the stages, and
-they stay.
+made to check this on more seeds. Seeds 1 and 2 of V1 did about as well as
+those of run B, while seed 3, which bottomed at 9,018 in run B, reached
+2,976 in V1 and 2,435 in V2. Two of four comparisons of the same seed favour
+the design without the stages, by about a factor of three, and two show no
+difference. The stages stay for now, since their purpose is timing between
+the units, which only a routed run can show; the question is open.
 
 **Floorplan.** flow/floorplan.py keeps each engine in a column of the lower
 device beside its memory channel. With the static placer the strict
