@@ -94,7 +94,9 @@ record is in runs/.
    to 8 and did not route: router2's overuse fell from about 95,000 wires to
    9,000 to 17,800 within 8 to 14 iterations and then rose again
    (runs/pnr_second.rst). Three other design states on 12 more seeds did no
-   better. Congestion is spread over about 15,000 nets; the domain reset
+   better, except seed 3 without the bus stages, which came down to about
+   2,400 overused wires before it rose too; whether the stages cost
+   routability is open. Congestion is spread over about 15,000 nets; the domain reset
    branches, the constant nets (2,877 and 1,226 sinks, mostly constant
    inputs of carry cells) and control fan-out in the centre are the worst.
    After placement nextpnr estimated clk_core at 57.1 to 86.8 MHz against
