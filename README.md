@@ -60,8 +60,10 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 The figures below come from commit 0839ccf (unit tests, top-level
 scenarios), whose RTL is that of commit ec95972, and from the netlists named
-in each run record for synthesis and place and route. Each figure's run
-record is in runs/.
+in each run record for synthesis and place and route. The RTL of later
+commits differs only in the packed lane buses of the LK engine (9a8aee7),
+which unit_lk and lk_smoke show bit exact with the same cycle figures. Each
+figure's run record is in runs/.
 
 | Item | Target | State |
 |---|---|---|
@@ -69,7 +71,7 @@ record is in runs/.
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass, six negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager |
-| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, four_state (bench checks only); lost_camera and fast_vertical were last run on commit 16e179a |
+| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical with the RTL of ec95972; four_state (bench checks only) on commit 859af21 |
 | Cycles per track at the cap | 8,277 | met on the engine benches: 8,211 (fast memory) to 8,275 (smoke bench); about 9,900 in the full system (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.31 ms in worst_case_tail, every track at the cap, grid rows 9 to 11 full at the cell bottoms |
 | LUTs | about 48,300 | open: 59,326 LUT4-equivalents after synthesis, 66,912 TRELLIS_COMB packed (80%) |
@@ -126,8 +128,8 @@ record is in runs/.
    6.6); it was not traced at signal level. The comparison accepts exactly
    this substitution with every other field equal, and a negative case
    checks that a moved position is still rejected. lost_camera is not in CI
-   (11 minutes) and was not rerun after the engine and top-level changes of
-   this revision.
+   (11 minutes); with the RTL of ec95972 it passes with the same single
+   substitution.
 6. **Cycles per track in the full system.** In worst_case_tail the 32 tail
    results of a camera come 39.7 us apart on two lanes, so a track at the
    cap takes about 9,900 core cycles in the full system against the 8,277 of
