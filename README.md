@@ -98,9 +98,10 @@ figure's run record is in runs/.
    (runs/pnr_second.rst). Three other design states on 12 more seeds did no
    better, except seed 3 without the bus stages, which came down to about
    2,400 overused wires before it rose too; whether the stages cost
-   routability is open. Congestion is spread over about 15,000 nets; the domain reset
-   branches, the constant nets (2,877 and 1,226 sinks, mostly constant
-   inputs of carry cells) and control fan-out in the centre are the worst.
+   routability is open. Congestion is spread over about 15,000 nets. The
+   domain reset branches, the constant nets (2,877 and 1,226 sinks, mostly
+   constant inputs of carry cells) and control fan-out in the centre are the
+   worst.
    After placement nextpnr estimated clk_core at 57.1 to 86.8 MHz against
    125, clk_pix at 53.0 to 73.4 MHz against 50 and clk_usb at 120.6 to 152.5
    MHz against 100; the camera clocks pass with wide margins. The critical
