@@ -151,6 +151,14 @@ its column. The floorplan is not used.
 **Wide LUTs.** Synthesis without -nowidelut packed to 67,000 TRELLIS_COMB
 against 66,912, so it gave nothing (runs/synthesis.rst, run 6).
 
+**Timing pressure.** Seeds 1 and 3 of run B were placed and routed again
+with clk_core and clk_mem_ph constrained at 50 MHz, below every estimate, to
+see whether router2's timing weights drive the congestion. This diagnostic
+LPF is not the design's. Placement and the overuse of every routing
+iteration came out the same as with the real constraints (12,253 at
+iteration 11 on seed 1), so the congestion does not come from the clock
+targets.
+
 **HeAP.** One seed of run A with the HeAP placer had 20% more wirelength
 after placement (719k against 597k) and 20,000 overused wires at iteration
 10, more than the static placer's seeds at the same point.
