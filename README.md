@@ -138,8 +138,12 @@ figure's run record is in runs/.
    holds (1.31 ms against 2 ms). The cause was not isolated; the late search
    fetches of levels 1 and 0 waiting in the arbiter behind the other lanes
    and the next frame's pyramid writes are the likely part. The register
-   stages on the lane ports add two cycles to every patch row. clock_drift
-   (24 frames, over 30 minutes) has not been run.
+   stages on the lane ports add two cycles to every patch row. That every
+   track of worst_case_tail runs levels 2 and 1 to the cap is shown by the
+   model only; the RTL reports the level-0 iterations and the status, which
+   match. The scene (one spot per cell and a contrast step) is made to reach
+   the worst case and is not natural texture. clock_drift (24 frames, over
+   30 minutes) has not been run.
 7. **FT601 pads.** The bus is registered in the IOLOGIC of every pin with a
    DELAYG of DEL_VALUE 40 on the inputs, as the budget needs, and nextpnr
    packs all of it. The delay is an assumed 0.8 to 1.2 ns, nextpnr does not
