@@ -15,6 +15,9 @@ import collections
 import os
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tools"))
+from compare_stream import read_camera_log  # noqa: E402
+
 CAP_REACHED = 2
 STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
                 "short-frame", "camera-lost", "merged"]
@@ -22,17 +25,6 @@ STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "
 
 class ReportError(Exception):
     pass
-
-
-def read_last_rows(path):
-    frames = {}
-    with open(path) as handle:
-        for line in handle:
-            parts = line.split()
-            if parts and parts[0] == "frame":
-                values = dict(zip(parts[2::2], parts[3::2]))
-                frames[int(parts[1])] = (int(values["rows"]), float(values["last_row"]))
-    return frames
 
 
 def read_engine_log(path):
@@ -65,7 +57,7 @@ def main(argv):
 
     last_rows = {}
     for camera in range(4):
-        last_rows[camera] = read_last_rows(os.path.join(args.run_dir, f"cam{camera}.log"))
+        last_rows[camera] = read_camera_log(os.path.join(args.run_dir, f"cam{camera}.log"))
     dispatches, results = read_engine_log(os.path.join(args.run_dir, "engine.log"))
 
     # Per camera and frame
