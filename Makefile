@@ -34,7 +34,7 @@ model:
 # ----------------------------------------------------------------------------
 
 synth:
-	$(PYTHON) tools/stage.py synth --in-list flow/rtl.f --in flow/synth.sh tools/synth_summary.py \
+	$(PYTHON) tools/stage.py synth --in-list flow/rtl.f --in flow/synth.sh tools/synth_summary.py tools/localize_constants.py \
 	  --out $(BUILD)/synth/pipers_vio.json -- flow/synth.sh $(BUILD)/synth
 
 pack: synth

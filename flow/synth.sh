@@ -16,7 +16,7 @@ export TMPDIR=/tmp
 yosys -q -l "$out/synth.log" -p "
   read_verilog -DSYNTHESIS $files
   scratchpad -set abc9.nomfs 1
-  synth_ecp5 -nowidelut -top pipers_vio_top -json $out/pipers_vio.json
+  synth_ecp5 -nowidelut -top pipers_vio_top -json $out/pipers_vio_yosys.json
   tee -q -o $out/stat.txt stat
 "
 if grep -q "failed: return code" "$out/synth.log"; then
@@ -24,4 +24,9 @@ if grep -q "failed: return code" "$out/synth.log"; then
   echo "synth: a tool called by Yosys failed"
   exit 1
 fi
+
+# nextpnr feeds every routed constant pin from one GND and one VCC cell
+python3 tools/localize_constants.py "$out/pipers_vio_yosys.json" "$out/pipers_vio.json" \
+  | tee "$out/constants.txt"
+
 python3 tools/synth_summary.py "$out/stat.txt" | tee "$out/summary.txt"
