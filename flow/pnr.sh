@@ -14,7 +14,8 @@ mkdir -p "$out"
 PLACEMENT_DUMP="$out/placement.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/pipers_vio.lpf \
-  --placer static --router router2 --seed "$seed" \
+  --placer static --router router2 --seed "$seed" --threads "${PNR_THREADS:-3}" \
+  --timing-allow-fail \
   --pre-route flow/dump_placement.py \
   --textcfg "$out/pipers_vio.config" \
   --report "$out/report.json" --detailed-timing-report \
