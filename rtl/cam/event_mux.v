@@ -173,6 +173,7 @@ module event_mux #(
     end
 
     integer     i;
+    integer     j;
 
     wire [59:0] head = det_head[60*det_pick +: 60];
 
@@ -181,22 +182,12 @@ module event_mux #(
             group_wait      <= 1'b0;
             group_done      <= 4'd0;
             group_step      <= 2'd0;
-            group_number    <= 32'd0;
-            group_exposure  <= 32'd0;
-            group_min_trace <= 32'd0;
-            group_cap       <= 4'd0;
-            group_epsilon   <= 8'd0;
-            group_lost      <= 4'd0;
-            group_flags     <= 32'd0;
             event_pending   <= 4'd0;
-            event_rejoin    <= 4'd0;
-            event_frame     <= 64'd0;
             turn            <= 2'd0;
             det_pop         <= 4'd0;
             det_dropped     <= 4'd0;
             flushing        <= 1'b0;
             evt_wr_en       <= 1'b0;
-            evt_wr_data     <= 72'd0;
         end else begin
             evt_wr_en   <= 1'b0;
             det_pop     <= 4'd0;
@@ -205,27 +196,15 @@ module event_mux #(
 
             // collect the trigger group
             if (trigger) begin
-                group_wait      <= 1'b1;
-                group_done      <= 4'd0;
-                group_number    <= trigger_number;
-                group_exposure  <= exposure_time;
-                group_min_trace <= lk_min_trace;
-                group_cap       <= lk_cap;
-                group_epsilon   <= lk_epsilon;
-                group_lost      <= cam_lost;
+                group_wait <= 1'b1;
+                group_done <= 4'd0;
             end else begin
                 group_done <= group_done | trig_done;
             end
-            for (i = 0; i < 4; i = i + 1)
-                if (trig_done[i])
-                    group_flags[8*i +: 8] <= prev_flags[8*i +: 8];
 
             for (i = 0; i < 4; i = i + 1)
-                if (cam_event_valid[i]) begin
-                    event_pending[i]      <= 1'b1;
-                    event_rejoin[i]       <= cam_event_rejoin[i];
-                    event_frame[16*i +: 16] <= cam_event_frame[16*i +: 16];
-                end
+                if (cam_event_valid[i])
+                    event_pending[i] <= 1'b1;
 
             // Everything is dropped while the crossing is in reset, because
             // the core restarts at the first trigger after release.
@@ -236,6 +215,45 @@ module event_mux #(
             end else if (group_step != 2'd0) begin
                 evt_wr_en  <= 1'b1;
                 group_step <= (group_step == 2'd2) ? 2'd0 : group_step + 2'd1;
+            end else if (group_ready && room_for_group && !evt_wr_en) begin
+                group_wait <= 1'b0;
+                group_step <= 2'd1;
+                evt_wr_en  <= 1'b1;
+            end else if (!evt_full && !evt_wr_en && event_pending != 4'd0) begin
+                evt_wr_en                 <= 1'b1;
+                event_pending[event_pick] <= 1'b0;
+            end else if (!evt_full && !evt_wr_en && det_any) begin
+                evt_wr_en         <= 1'b1;
+                det_pop[det_pick] <= 1'b1;
+                turn              <= det_pick + 2'd1;
+            end
+        end
+    end
+
+    // Group, camera event and FIFO word fields carry no reset. Each is
+    // written before the flag that sends it (group_wait, event_pending,
+    // evt_wr_en) is set.
+    always @(posedge clk_pix) begin
+        if (trigger) begin
+            group_number    <= trigger_number;
+            group_exposure  <= exposure_time;
+            group_min_trace <= lk_min_trace;
+            group_cap       <= lk_cap;
+            group_epsilon   <= lk_epsilon;
+            group_lost      <= cam_lost;
+        end
+        for (j = 0; j < 4; j = j + 1)
+            if (trig_done[j])
+                group_flags[8*j +: 8] <= prev_flags[8*j +: 8];
+
+        for (j = 0; j < 4; j = j + 1)
+            if (cam_event_valid[j]) begin
+                event_rejoin[j]         <= cam_event_rejoin[j];
+                event_frame[16*j +: 16] <= cam_event_frame[16*j +: 16];
+            end
+
+        if (crossing_up) begin
+            if (group_step != 2'd0) begin
                 if (group_step == 2'd1)
                     evt_wr_data <= {K_TRIG_CFG, 4'd0, group_min_trace, group_cap,
                                     group_epsilon, 16'd0, group_lost};
@@ -243,19 +261,11 @@ module event_mux #(
                     evt_wr_data <= {K_TRIG_EVENTS, 4'd0, group_number[15:0] - 16'd1,
                                     16'd0, group_flags};
             end else if (group_ready && room_for_group && !evt_wr_en) begin
-                group_wait  <= 1'b0;
-                group_step  <= 2'd1;
-                evt_wr_en   <= 1'b1;
                 evt_wr_data <= {K_TRIG, 4'd0, group_number, group_exposure};
             end else if (!evt_full && !evt_wr_en && event_pending != 4'd0) begin
-                evt_wr_en                <= 1'b1;
-                evt_wr_data              <= {(event_rejoin[event_pick] ? K_CAM_REJOIN : K_CAM_LOST),
-                                             event_pick, event_frame[16*event_pick +: 16], 50'd0};
-                event_pending[event_pick] <= 1'b0;
+                evt_wr_data <= {(event_rejoin[event_pick] ? K_CAM_REJOIN : K_CAM_LOST),
+                                event_pick, event_frame[16*event_pick +: 16], 50'd0};
             end else if (!evt_full && !evt_wr_en && det_any) begin
-                evt_wr_en         <= 1'b1;
-                det_pop[det_pick] <= 1'b1;
-                turn              <= det_pick + 2'd1;
                 if (head[59])
                     evt_wr_data <= {K_ROW_DONE, det_pick, head[58:43], 46'd0, head[42:39]};
                 else

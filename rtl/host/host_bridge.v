@@ -182,9 +182,7 @@ module host_bridge (
         if (!rst_usb_n) begin
             cmd_pending   <= 1'b0;
             cmd_issued    <= 1'b0;
-            cmd_word      <= 50'd0;
             expect_data   <= 1'b0;
-            write_address <= 16'd0;
             errors        <= 16'd0;
         end else begin
             if (!cmd_up)
@@ -199,26 +197,38 @@ module host_bridge (
             if (rx_pop) begin
                 if (expect_data) begin
                     expect_data <= 1'b0;
-                    if (whole) begin
+                    if (whole)
                         cmd_pending <= 1'b1;
-                        cmd_word    <= {CMD_WRITE, write_address, word};
-                    end else if (errors != 16'hFFFF) begin
+                    else if (errors != 16'hFFFF)
                         errors <= errors + 16'd1;
-                    end
                 end else if (whole && is_write) begin
-                    expect_data   <= 1'b1;
-                    write_address <= word[15:0];
+                    expect_data <= 1'b1;
                 end else if (whole && is_read) begin
                     cmd_pending <= 1'b1;
-                    cmd_word    <= {CMD_READ, word[15:0], 32'd0};
                 end else if (errors != 16'hFFFF) begin
                     errors <= errors + 16'd1;
                 end
             end else if (!cmd_pending && errors != 16'd0 && !(cmd_issued && src_ready)) begin
                 cmd_pending <= 1'b1;
-                cmd_word    <= {CMD_ERRORS, 16'd0, 16'd0, errors};
                 errors      <= 16'd0;
             end
+        end
+    end
+
+    // command word and write address, sent only under cmd_pending and
+    // expect_data
+    always @(posedge clk_usb) begin
+        if (rx_pop) begin
+            if (expect_data) begin
+                if (whole)
+                    cmd_word <= {CMD_WRITE, write_address, word};
+            end else if (whole && is_write) begin
+                write_address <= word[15:0];
+            end else if (whole && is_read) begin
+                cmd_word <= {CMD_READ, word[15:0], 32'd0};
+            end
+        end else if (!cmd_pending && errors != 16'd0 && !(cmd_issued && src_ready)) begin
+            cmd_word <= {CMD_ERRORS, 16'd0, 16'd0, errors};
         end
     end
 

@@ -184,7 +184,6 @@ module reg_bus #(
             imu_config       <= 32'h00020C22;
             cmd_errors       <= 32'd0;
             frames           <= 128'd0;
-            words            <= 192'd0;
             words_left       <= 3'd0;
             word_index       <= 3'd0;
         end else begin
@@ -224,15 +223,21 @@ module reg_bus #(
                 words_left <= words_left - 3'd1;
                 word_index <= word_index + 3'd1;
             end else if (read_go && crossing_up) begin
-                words      <= {128'd0, read_value, 4'hA, 4'd4, 8'd1, cmd_address};
                 words_left <= 3'd2;
                 word_index <= 3'd0;
             end else if (imu_turn && crossing_up && !ps_full && room >= {7'd0, imu_pkt_words}) begin
-                words      <= imu_pkt_data;
                 words_left <= imu_pkt_words;
                 word_index <= 3'd0;
             end
         end
+    end
+
+    // packet words, written to the stream only while words_left is not zero
+    always @(posedge clk_pix) begin
+        if (idle && read_go && crossing_up)
+            words <= {128'd0, read_value, 4'hA, 4'd4, 8'd1, cmd_address};
+        else if (idle && imu_turn && crossing_up && !ps_full && room >= {7'd0, imu_pkt_words})
+            words <= imu_pkt_data;
     end
 
 endmodule

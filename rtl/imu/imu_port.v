@@ -89,12 +89,7 @@ module imu_port (
             byte_count      <= 5'd1;
             byte_index      <= 5'd0;
             bit_index       <= 3'd7;
-            shift_out       <= 8'd0;
-            shift_in        <= 7'd0;
-            bytes           <= 128'd0;
-            sample_time     <= 32'd0;
-            sample_number        <= 8'd0;
-            packet_number <= 8'd0;
+            sample_number   <= 8'd0;
             pkt_valid       <= 1'b0;
             imu_sclk        <= 1'b0;
             imu_mosi        <= 1'b0;
@@ -110,14 +105,10 @@ module imu_port (
             if (int_rise && enable) begin
                 sample_number <= sample_number + 8'd1;
                 if (state == S_IDLE && !pkt_valid) begin
-                    packet_number <= sample_number;
-                    sample_time     <= time_us;
                     divider         <= sclk_divider;
                     byte_count      <= burst;
                     byte_index      <= 5'd0;
                     bit_index       <= 3'd7;
-                    shift_out       <= 8'h80 | first_register;
-                    bytes           <= 128'd0;
                     half_count      <= 8'd0;
                     imu_cs_n        <= 1'b0;
                     state           <= S_SETUP;
@@ -149,12 +140,8 @@ module imu_port (
                     if (half_done) begin
                         half_count <= 8'd0;
                         imu_sclk   <= 1'b0;
-                        shift_in   <= {shift_in[5:0], miso_in};
-                        shift_out  <= {shift_out[6:0], 1'b0};
                         bit_index  <= bit_index - 3'd1;
                         if (bit_index == 3'd0) begin
-                            if (byte_index != 5'd0)
-                                bytes[8*(byte_index-5'd1) +: 8] <= {shift_in[6:0], miso_in};
                             byte_index <= byte_index + 5'd1;
                             if (byte_index == byte_count) begin
                                 imu_mosi <= 1'b0;
@@ -190,6 +177,25 @@ module imu_port (
 
                 default: ;
             endcase
+        end
+    end
+
+    // Shift registers and packet fields carry no reset. They are loaded
+    // when a transfer starts and reach the packet only with pkt_valid.
+    always @(posedge clk_pix) begin
+        if (state == S_HIGH && half_done) begin
+            shift_in  <= {shift_in[5:0], miso_in};
+            shift_out <= {shift_out[6:0], 1'b0};
+            if (bit_index == 3'd0 && byte_index != 5'd0)
+                bytes[8*(byte_index-5'd1) +: 8] <= {shift_in[6:0], miso_in};
+        end
+
+        // a start happens only in S_IDLE, so its clear never meets a byte
+        if (int_rise && enable && state == S_IDLE && !pkt_valid) begin
+            packet_number <= sample_number;
+            sample_time   <= time_us;
+            shift_out     <= 8'h80 | first_register;
+            bytes         <= 128'd0;
         end
     end
 

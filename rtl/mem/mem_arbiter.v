@@ -228,19 +228,18 @@ module mem_arbiter #(
     wire [1:0]   index_next  = {camera_next, drain_next[camera_next]};
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_ready  <= 1'b0;
-            write_index  <= 2'd0;
-            write_level  <= 2'd0;
-            write_row    <= 9'd0;
-            write_buffer <= 1'b0;
-        end else begin
-            write_ready  <= (want_next != 2'b00) & ~write_go;
-            write_index  <= index_next;
-            write_level  <= slot_level[index_next];
-            write_row    <= slot_row[index_next];
-            write_buffer <= slot_buffer[index_next];
-        end
+        if (!rst_n)
+            write_ready <= 1'b0;
+        else
+            write_ready <= (want_next != 2'b00) & ~write_go;
+    end
+
+    // fields of the chosen write, used only with write_ready
+    always @(posedge clk) begin
+        write_index  <= index_next;
+        write_level  <= slot_level[index_next];
+        write_row    <= slot_row[index_next];
+        write_buffer <= slot_buffer[index_next];
     end
 
     // row geometry of the chosen write (specification, memory map)
@@ -415,53 +414,29 @@ module mem_arbiter #(
     end
 
     always @(posedge clk or negedge rst_n) begin : frame_state
-        integer c, k;
+        integer c;
         if (!rst_n) begin
             cur_open     <= 2'd0;
             cur_frame    <= 32'd0;
             seen_start   <= 2'd0;
             fill_active  <= 2'd0;
-            fill_discard <= 2'd0;
             fill_slot    <= 2'd0;
             slot_full    <= 4'd0;
             slot_granted <= 4'd0;
-            slot_buffer  <= 4'd0;
             drain_slot   <= 2'd0;
             write_turn   <= 1'b0;
             apply_start  <= 2'd0;
             apply_close  <= 2'd0;
-            apply_lost   <= 2'd0;
-            for (k = 0; k < 2; k = k + 1) begin
-                fill_count[k]  <= 8'd0;
-                fill_length[k] <= 8'd0;
-                apply_frame[k] <= 16'd0;
-                apply_before[k] <= 16'd0;
-                apply_flags[k] <= 8'd0;
-            end
-            for (k = 0; k < 4; k = k + 1) begin
-                slot_level[k]  <= 2'd0;
-                slot_row[k]    <= 9'd0;
-            end
             close_valid  <= 1'b0;
-            close_camera <= 2'd0;
-            close_frame  <= 16'd0;
-            close_flags  <= 8'd0;
         end else begin
             // frame markers
             apply_start <= ctl_start;
             apply_close <= close_grant;
             close_valid <= 1'b0;
             for (c = 0; c < 2; c = c + 1) begin
-                apply_frame[c] <= head[c][15:0];
-                apply_before[c] <= head[c][15:0] - 16'd2;
-                apply_flags[c] <= (head_tag[c] == TAG_CLOSE) ? head[c][31:24] : FLAG_SHORT;
-                apply_lost[c]  <= (head_tag[c] == TAG_CLOSE) & head[c][24];
                 if (apply_close[c]) begin
-                    cur_open[c]  <= 1'b0;
-                    close_valid  <= 1'b1;
-                    close_camera <= CAMERA_BASE + {1'b0, c[0]};
-                    close_frame  <= cur_frame[16*c +: 16];
-                    close_flags  <= apply_flags[c];
+                    cur_open[c] <= 1'b0;
+                    close_valid <= 1'b1;
                 end
                 if (apply_start[c]) begin
                     cur_open[c]            <= 1'b1;
@@ -475,19 +450,10 @@ module mem_arbiter #(
                 if (drop_partial[c])
                     fill_active[c] <= 1'b0;
 
-                if (take_row[c]) begin
-                    fill_active[c]  <= 1'b1;
-                    // rows are dropped while the SDRAM initializes or no frame is open
-                    fill_discard[c] <= ~row_ok[c] | ~cur_open[c] | ~mem_ready;
-                    fill_count[c]   <= 8'd0;
-                    fill_length[c]  <= row_length[c];
-                    slot_level[2*c + fill_slot[c]]  <= row_level[c];
-                    slot_row[2*c + fill_slot[c]]    <= row_number[c];
-                    slot_buffer[2*c + fill_slot[c]] <= cur_frame[16*c];
-                end
+                if (take_row[c])
+                    fill_active[c] <= 1'b1;
 
                 if (take_word[c]) begin
-                    fill_count[c] <= fill_count[c] + 8'd1;
                     if (fill_count[c] == fill_length[c] - 8'd1) begin
                         fill_active[c] <= 1'b0;
                         if (~fill_discard[c]) begin
@@ -507,6 +473,39 @@ module mem_arbiter #(
             end
             if (wd_request & (wd_tag[3:2] == 2'b10) & drain_last)
                 slot_granted[wd_tag[1:0]] <= 1'b0;
+        end
+    end
+
+    // Marker, close and staging fields carry no reset. The marker and close
+    // fields are read only with apply_start, apply_close or close_valid, and
+    // a row's fields are written when the row is taken, ahead of fill_active
+    // and slot_full.
+    always @(posedge clk) begin : frame_fields
+        integer c;
+        for (c = 0; c < 2; c = c + 1) begin
+            apply_frame[c]  <= head[c][15:0];
+            apply_before[c] <= head[c][15:0] - 16'd2;
+            apply_flags[c]  <= (head_tag[c] == TAG_CLOSE) ? head[c][31:24] : FLAG_SHORT;
+            apply_lost[c]   <= (head_tag[c] == TAG_CLOSE) & head[c][24];
+            if (apply_close[c]) begin
+                close_camera <= CAMERA_BASE + {1'b0, c[0]};
+                close_frame  <= cur_frame[16*c +: 16];
+                close_flags  <= apply_flags[c];
+            end
+        end
+
+        for (c = 0; c < 2; c = c + 1) begin
+            if (take_row[c]) begin
+                // rows are dropped while the SDRAM initializes or no frame is open
+                fill_discard[c] <= ~row_ok[c] | ~cur_open[c] | ~mem_ready;
+                fill_count[c]   <= 8'd0;
+                fill_length[c]  <= row_length[c];
+                slot_level[2*c + fill_slot[c]]  <= row_level[c];
+                slot_row[2*c + fill_slot[c]]    <= row_number[c];
+                slot_buffer[2*c + fill_slot[c]] <= cur_frame[16*c];
+            end
+            if (take_word[c])
+                fill_count[c] <= fill_count[c] + 8'd1;
         end
     end
 
@@ -532,12 +531,9 @@ module mem_arbiter #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            stage_camera <= 1'b0;
-        else if (wd_request)
+    always @(posedge clk)
+        if (wd_request)
             stage_camera <= wd_tag[1];
-    end
 
     assign wd_data = stage_camera ? stage_data[1] : stage_data[0];
 
@@ -809,16 +805,15 @@ module mem_arbiter #(
     // access register towards the controller; the grant is the point at
     // which the access takes its place in the command stream
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            acc_valid  <= 1'b0;
-            acc_write  <= 1'b0;
-            acc_bank   <= 2'd0;
-            acc_row    <= 12'd0;
-            acc_column <= 8'd0;
-            acc_count  <= 8'd0;
-            acc_tag    <= 4'd0;
-        end else if (access_free) begin
+        if (!rst_n)
+            acc_valid <= 1'b0;
+        else if (access_free)
             acc_valid <= write_go | read_go;
+    end
+
+    // access fields, taken by the controller only with acc_valid
+    always @(posedge clk) begin
+        if (access_free) begin
             acc_write <= write_go;
             if (write_go) begin
                 acc_bank   <= write_bank;
@@ -856,24 +851,14 @@ module mem_arbiter #(
     always @(posedge clk or negedge rst_n) begin : port_states
         integer q;
         if (!rst_n) begin
-            for (q = 0; q < 8; q = q + 1) begin
+            for (q = 0; q < 8; q = q + 1)
                 port_state[q] <= PORT_IDLE;
-                port_frame[q] <= 16'd0;
-                port_level[q] <= 2'd0;
-                port_row[q]   <= 9'd0;
-                port_word[q]  <= 8'd0;
-                port_count[q] <= 3'd0;
-                port_code[q]  <= 2'd0;
-            end
-            port_template <= 8'd0;
-            port_buffer   <= 8'd0;
             port_epoch    <= 8'd0;
             port_ready    <= 8'd0;
             port_fail     <= 8'd0;
             rs_valid_q    <= 8'd0;
             rs_last_q     <= 8'd0;
             rs_error_q    <= 16'd0;
-            rs_data_q     <= 32'd0;
             turn          <= 3'd0;
             last_bank     <= 2'd0;
         end else begin
@@ -886,7 +871,6 @@ module mem_arbiter #(
 
             rs_valid_q <= 8'd0;
             rs_last_q  <= 8'd0;
-            rs_data_q  <= rd_data;
 
             for (q = 0; q < 8; q = q + 1) begin
                 case (port_state[q])
@@ -894,15 +878,8 @@ module mem_arbiter #(
                         port_ready[q] <= 1'b0;
                         port_fail[q]  <= 1'b0;
                         if (rq_valid[q]) begin
-                            port_state[q]    <= PORT_PENDING;
-                            port_epoch[q]    <= ~port_epoch[q];
-                            port_template[q] <= rq_template[q];
-                            port_buffer[q]   <= request_buffer[q];
-                            port_frame[q]    <= rq_frame[16*q +: 16];
-                            port_level[q]    <= request_level[q];
-                            port_row[q]      <= request_row[q];
-                            port_word[q]     <= rq_word[8*q +: 8];
-                            port_count[q]    <= rq_count[3*q +: 3];
+                            port_state[q] <= PORT_PENDING;
+                            port_epoch[q] <= ~port_epoch[q];
                         end
                     end
                     PORT_PENDING: begin
@@ -911,7 +888,6 @@ module mem_arbiter #(
                         if (s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q])) begin
                             port_ready[q] <= check_fresh & check_read & ~port_event[q];
                             port_fail[q]  <= check_fresh & check_error & ~port_event[q];
-                            port_code[q]  <= check_code;
                         end else begin
                             port_ready[q] <= port_ready[q] & ~port_event[q];
                             port_fail[q]  <= port_fail[q] & ~port_event[q];
@@ -944,6 +920,27 @@ module mem_arbiter #(
                     end
                 endcase
             end
+        end
+    end
+
+    // Request fields and the error code carry no reset. A port reads them
+    // only in PORT_PENDING and later, and they are loaded on the way in.
+    always @(posedge clk) begin : port_fields
+        integer q;
+        rs_data_q <= rd_data;
+        for (q = 0; q < 8; q = q + 1) begin
+            if (port_state[q] == PORT_IDLE && rq_valid[q]) begin
+                port_template[q] <= rq_template[q];
+                port_buffer[q]   <= request_buffer[q];
+                port_frame[q]    <= rq_frame[16*q +: 16];
+                port_level[q]    <= request_level[q];
+                port_row[q]      <= request_row[q];
+                port_word[q]     <= rq_word[8*q +: 8];
+                port_count[q]    <= rq_count[3*q +: 3];
+            end
+            if (port_state[q] == PORT_PENDING &&
+                s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q]))
+                port_code[q] <= check_code;
         end
     end
 

@@ -229,17 +229,11 @@ module sdram_ctrl #(
             c1_ba      <= 2'd0;
             c1_read    <= 1'b0;
             c1_last    <= 1'b0;
-            c1_tag     <= {TAG_WIDTH{1'b0}};
             wd_request <= 1'b0;
-            wd_index   <= 8'd0;
-            wd_tag     <= {TAG_WIDTH{1'b0}};
         end else begin
             c1_read    <= do_column & ~cur_write;
             c1_last    <= cur_last;
-            c1_tag     <= cur_tag;
             wd_request <= do_column & cur_write;
-            wd_index   <= cur_index;
-            wd_tag     <= cur_tag;
             if (!run)
                 c1_cmd <= init_cmd;
             else if (refresh_go)
@@ -255,6 +249,13 @@ module sdram_ctrl #(
                 c1_ba <= c1_ba_next;
             end
         end
+    end
+
+    // tags and index, used only with c1_read and wd_request
+    always @(posedge clk) begin
+        c1_tag   <= cur_tag;
+        wd_index <= cur_index;
+        wd_tag   <= cur_tag;
     end
 
     // ------------------------------------------------------------------------
@@ -409,54 +410,21 @@ module sdram_ctrl #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cur_valid     <= 1'b0;
-            cur_write     <= 1'b0;
-            cur_bank      <= 2'd0;
-            cur_row       <= 12'd0;
-            cur_column    <= 8'd0;
-            cur_remaining <= 8'd0;
             cur_last      <= 1'b0;
-            cur_index     <= 8'd0;
-            cur_tag       <= {TAG_WIDTH{1'b0}};
             cur_act       <= 1'b0;
             cur_rcd       <= 4'd0;
             cur_ras       <= 4'd0;
             nxt_valid     <= 1'b0;
-            nxt_write     <= 1'b0;
-            nxt_bank      <= 2'd0;
-            nxt_row       <= 12'd0;
-            nxt_column    <= 8'd0;
-            nxt_count     <= 8'd0;
-            nxt_single    <= 1'b0;
-            nxt_tag       <= {TAG_WIDTH{1'b0}};
             nxt_act       <= 1'b0;
             nxt_rcd       <= 4'd0;
             nxt_ras       <= 4'd0;
         end else begin
-            // current access; a column step and a load share one enable,
-            // and the load is chosen by registers alone
-            if (move) begin
-                cur_write <= nxt_write;
-                cur_bank  <= nxt_bank;
-                cur_row   <= nxt_row;
-                cur_tag   <= nxt_tag;
-            end
             if (cur_done)
                 cur_valid <= nxt_valid;
             else if (load_empty)
                 cur_valid <= 1'b1;
-            if (do_column | load_empty) begin
-                if (cur_last | ~cur_valid) begin
-                    cur_column    <= nxt_column;
-                    cur_remaining <= nxt_count;
-                    cur_last      <= nxt_single;
-                    cur_index     <= 8'd0;
-                end else begin
-                    cur_column    <= cur_column + 8'd1;
-                    cur_remaining <= cur_remaining - 8'd1;
-                    cur_last      <= (cur_remaining == 8'd2);
-                    cur_index     <= cur_index + 8'd1;
-                end
-            end
+            if (do_column | load_empty)
+                cur_last <= (cur_last | ~cur_valid) ? nxt_single : (cur_remaining == 8'd2);
             if (move) begin
                 cur_act <= nxt_act_now;
                 cur_rcd <= nxt_rcd_now;
@@ -472,17 +440,10 @@ module sdram_ctrl #(
 
             // next access
             if (acc_valid & acc_ready) begin
-                nxt_valid  <= 1'b1;
-                nxt_write  <= acc_write;
-                nxt_bank   <= acc_bank;
-                nxt_row    <= acc_row;
-                nxt_column <= acc_column;
-                nxt_count  <= (acc_count == 8'd0) ? 8'd1 : acc_count;
-                nxt_single <= (acc_count <= 8'd1);
-                nxt_tag    <= acc_tag;
-                nxt_act    <= 1'b0;
-                nxt_rcd    <= 4'd0;
-                nxt_ras    <= 4'd0;
+                nxt_valid <= 1'b1;
+                nxt_act   <= 1'b0;
+                nxt_rcd   <= 4'd0;
+                nxt_ras   <= 4'd0;
             end else if (move) begin
                 nxt_valid <= 1'b0;
                 nxt_act   <= 1'b0;
@@ -491,6 +452,40 @@ module sdram_ctrl #(
                 nxt_rcd <= nxt_rcd_now;
                 nxt_ras <= nxt_ras_now;
             end
+        end
+    end
+
+    // Access fields carry no reset. They are read only while cur_valid or
+    // nxt_valid is set, and both are loaded with the fields.
+    always @(posedge clk) begin
+        // current access; a column step and a load share one enable,
+        // and the load is chosen by registers alone
+        if (move) begin
+            cur_write <= nxt_write;
+            cur_bank  <= nxt_bank;
+            cur_row   <= nxt_row;
+            cur_tag   <= nxt_tag;
+        end
+        if (do_column | load_empty) begin
+            if (cur_last | ~cur_valid) begin
+                cur_column    <= nxt_column;
+                cur_remaining <= nxt_count;
+                cur_index     <= 8'd0;
+            end else begin
+                cur_column    <= cur_column + 8'd1;
+                cur_remaining <= cur_remaining - 8'd1;
+                cur_index     <= cur_index + 8'd1;
+            end
+        end
+
+        if (acc_valid & acc_ready) begin
+            nxt_write  <= acc_write;
+            nxt_bank   <= acc_bank;
+            nxt_row    <= acc_row;
+            nxt_column <= acc_column;
+            nxt_count  <= (acc_count == 8'd0) ? 8'd1 : acc_count;
+            nxt_single <= (acc_count <= 8'd1);
+            nxt_tag    <= acc_tag;
         end
     end
 
@@ -516,7 +511,6 @@ module sdram_ctrl #(
             io_a      <= 12'd0;
             io_ba     <= 2'd0;
             io_dqm    <= 1'b1;
-            io_dq_out <= 32'd0;
             io_dq_oe  <= 1'b0;
         end else begin
             c2_cmd    <= c1_cmd;
@@ -528,10 +522,13 @@ module sdram_ctrl #(
             io_a      <= c2_a;
             io_ba     <= c2_ba;
             io_dqm    <= ~init_done;
-            io_dq_out <= wd_data;
             io_dq_oe  <= c2_oe;
         end
     end
+
+    // driven onto the pins only with io_dq_oe
+    always @(posedge clk)
+        io_dq_out <= wd_data;
 
     // ------------------------------------------------------------------------
     // Read return
@@ -544,28 +541,26 @@ module sdram_ctrl #(
     reg [PIPE-1:0]  pipe_last;
     reg [TAG_WIDTH-1:0] pipe_tag [0:PIPE-1];
 
-    always @(posedge clk or negedge rst_n) begin : read_pipe
-        integer k;
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= {PIPE{1'b0}};
-            pipe_last  <= {PIPE{1'b0}};
-            for (k = 0; k < PIPE; k = k + 1)
-                pipe_tag[k] <= {TAG_WIDTH{1'b0}};
-            rd_valid <= 1'b0;
-            rd_last  <= 1'b0;
-            rd_tag   <= {TAG_WIDTH{1'b0}};
-            rd_data  <= 32'd0;
+            rd_valid   <= 1'b0;
         end else begin
             pipe_valid <= {pipe_valid[PIPE-2:0], c1_read};
-            pipe_last  <= {pipe_last[PIPE-2:0], c1_last};
-            pipe_tag[0] <= c1_tag;
-            for (k = 1; k < PIPE; k = k + 1)
-                pipe_tag[k] <= pipe_tag[k-1];
-            rd_valid <= pipe_valid[PIPE-1];
-            rd_last  <= pipe_last[PIPE-1];
-            rd_tag   <= pipe_tag[PIPE-1];
-            rd_data  <= io_dq_in;
+            rd_valid   <= pipe_valid[PIPE-1];
         end
+    end
+
+    // read fields, qualified by pipe_valid and rd_valid
+    always @(posedge clk) begin : read_fields
+        integer k;
+        pipe_last   <= {pipe_last[PIPE-2:0], c1_last};
+        pipe_tag[0] <= c1_tag;
+        for (k = 1; k < PIPE; k = k + 1)
+            pipe_tag[k] <= pipe_tag[k-1];
+        rd_last <= pipe_last[PIPE-1];
+        rd_tag  <= pipe_tag[PIPE-1];
+        rd_data <= io_dq_in;
     end
 
 endmodule

@@ -67,17 +67,20 @@ module mask_xfer (
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            core_up    <= 1'b0;
-            request    <= 1'b0;
-            held_frame <= 16'd0;
-            held_row   <= 4'd0;
+            core_up <= 1'b0;
+            request <= 1'b0;
         end else begin
             core_up <= 1'b1;
-            if (accept) begin
-                request    <= ~request;
-                held_frame <= mx_frame;
-                held_row   <= mx_row;
-            end
+            if (accept)
+                request <= ~request;
+        end
+    end
+
+    // read on the pix side only after the request edge
+    always @(posedge clk_core) begin
+        if (accept) begin
+            held_frame <= mx_frame;
+            held_row   <= mx_row;
         end
     end
 
@@ -107,12 +110,9 @@ module mask_xfer (
         if (!rst_pix_n) begin
             acknowledge      <= 1'b0;
             page_valid       <= 2'b00;
-            page_frame[0]    <= 16'd0;
-            page_frame[1]    <= 16'd0;
             page_present[0]  <= 12'd0;
             page_present[1]  <= 12'd0;
             mask_query_ready <= 1'b0;
-            mask_query_bits  <= 16'd0;
         end else begin
             // new row: a row of another frame takes the page over
             if (arrived) begin
@@ -121,7 +121,6 @@ module mask_xfer (
                     page_present[held_page] <= page_present[held_page] | held_onehot;
                 end else begin
                     page_valid[held_page]   <= 1'b1;
-                    page_frame[held_page]   <= held_frame;
                     page_present[held_page] <= held_onehot;
                 end
             end
@@ -131,8 +130,14 @@ module mask_xfer (
                                 page_frame[query_page] == mask_query_frame &&
                                 mask_query_row < 4'd12 &&
                                 query_rows[mask_query_row];
-            mask_query_bits  <= page_ram[{query_page, mask_query_row}];
         end
+    end
+
+    // page frames count only while their page is valid
+    always @(posedge clk_pix) begin
+        if (arrived && !(page_valid[held_page] && page_frame[held_page] == held_frame))
+            page_frame[held_page] <= held_frame;
+        mask_query_bits <= page_ram[{query_page, mask_query_row}];
     end
 
 endmodule

@@ -663,6 +663,7 @@ module track_manager #(
     integer     ri;
     integer     cd;
     integer     c;
+    integer     cl;
     integer     cf;
 
     // Frame compares are registered every cycle, so the readiness lags
@@ -675,25 +676,16 @@ module track_manager #(
     reg [15:0]  det_ahead_q [0:3];
     reg [3:0]   det_later;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            same_frame <= 4'd0;
-            det_ok     <= 4'd0;
-            at_trigger <= 4'd0;
-            det_later  <= 4'd0;
-            for (cf = 0; cf < 4; cf = cf + 1) begin
-                mask_last_q[cf] <= 4'd0;
-                det_ahead_q[cf] <= 16'd0;
-            end
-        end else begin
-            for (cf = 0; cf < 4; cf = cf + 1) begin
-                same_frame[cf]  <= mask_frame[cf] == disp_frame[cf];
-                det_ahead_q[cf] <= det_ahead[cf];
-                det_later[cf]   <= det_row[cf] > mask_row[cf];
-                det_ok[cf]      <= !det_ahead_q[cf][15] || (&det_ahead_q[cf] && det_later[cf]);
-                at_trigger[cf]  <= disp_frame[cf] == trig_next;
-                mask_last_q[cf] <= mask_last[cf];
-            end
+    // No reset: every use is gated by started, which is set long after
+    // these registers have followed the counters.
+    always @(posedge clk_core) begin
+        for (cf = 0; cf < 4; cf = cf + 1) begin
+            same_frame[cf]  <= mask_frame[cf] == disp_frame[cf];
+            det_ahead_q[cf] <= det_ahead[cf];
+            det_later[cf]   <= det_row[cf] > mask_row[cf];
+            det_ok[cf]      <= !det_ahead_q[cf][15] || (&det_ahead_q[cf] && det_later[cf]);
+            at_trigger[cf]  <= disp_frame[cf] == trig_next;
+            mask_last_q[cf] <= mask_last[cf];
         end
     end
 
@@ -764,10 +756,6 @@ module track_manager #(
             ev_row_advance <= 1'b0;
             ev_keep        <= 1'b0;
             ev_held        <= 1'b0;
-            ev_frame_q     <= 16'd0;
-            ev_row_q       <= 4'd0;
-            ev_det_frame   <= 16'd0;
-            ev_det_row     <= 4'd0;
         end else begin
             go_res   <= next_idle && res_any;
             go_mask  <= next_idle && !res_any && mask_any;
@@ -780,16 +768,20 @@ module track_manager #(
             // once it has been at the FIFO head for a cycle (ev_held).
             ev_held        <= !ev_rd_empty && !ev_rd_en;
             ev_keep        <= started && serial_ge(ev_frame, start_frame);
-            ev_frame_q     <= ev_frame;
-            ev_row_q       <= ev_row;
-            ev_det_frame   <= det_frame[ev_cam];
-            ev_det_row     <= det_row[ev_cam];
             if (ev_row_q >= 4'd11)
                 ev_row_advance <= serial_gt(ev_frame_q + 16'd1, ev_det_frame);
             else
                 ev_row_advance <= serial_gt(ev_frame_q, ev_det_frame) ||
                                   (ev_frame_q == ev_det_frame && ev_row_q >= ev_det_row);
         end
+    end
+
+    // copy of the FIFO head, taken every cycle
+    always @(posedge clk_core) begin
+        ev_frame_q   <= ev_frame;
+        ev_row_q     <= ev_row;
+        ev_det_frame <= det_frame[ev_cam];
+        ev_det_row   <= det_row[ev_cam];
     end
 
     // ------------------------------------------------------------------------
@@ -807,14 +799,6 @@ module track_manager #(
             trig_next        <= 16'd0;
             start_frame      <= 16'd0;
             tr_have          <= 1'b0;
-            tr_number        <= 32'd0;
-            tr_time          <= 32'd0;
-            tr_min_trace     <= 32'd0;
-            tr_cap           <= 4'd0;
-            tr_epsilon       <= 8'd0;
-            tr_lost_now      <= 4'd0;
-            tr_event_frame   <= 16'd0;
-            tr_event_flags   <= 32'd0;
             hdr_cam          <= 2'd0;
             cut_valid        <= 4'd0;
             trk_valid_r      <= 4'd0;
@@ -829,11 +813,6 @@ module track_manager #(
             rr_disp          <= 2'd0;
             rr_mask          <= 2'd0;
             table_we         <= 1'b0;
-            table_waddr      <= 11'd0;
-            table_raddr      <= 11'd0;
-            row_addr         <= 7'd0;
-            row_occ          <= 16'd0;
-            row_flight       <= 16'd0;
             row_we_q         <= 1'b0;
             defer_wptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_rptr       <= {(DEFER_LOG2+1){1'b0}};
@@ -841,68 +820,12 @@ module track_manager #(
             defer_fill       <= 1'b0;
             head_ready       <= 1'b0;
             pk_valid         <= 1'b0;
-            m_cut            <= 1'b0;
-            emit_wrap        <= 1'b0;
-            keep_new         <= 1'b0;
             res_emit         <= 1'b0;
             dsp_load         <= 4'd0;
             trig_restart     <= 1'b0;
-            tr_before        <= 16'd0;
-            emit_hit         <= 1'b0;
             defer_direct     <= 1'b0;
-            defer_cut        <= 1'b0;
             defer_full_q     <= 1'b0;
-            defer_entry      <= 96'd0;
-            r_frame          <= 16'd0;
-            r_cell           <= 8'd0;
-            r_status         <= 4'd0;
-            r_x              <= 20'd0;
-            r_y              <= 20'd0;
-            r_residual       <= 16'd0;
-            r_iterations     <= 4'd0;
-            r_hit            <= 1'b0;
             fin_pending      <= 1'b0;
-            q_ix             <= 13'd0;
-            q_iy             <= 13'd0;
-            c_x_q            <= 21'd0;
-            c_y_q            <= 21'd0;
-            q_col_q          <= 4'd0;
-            q_row_q          <= 4'd0;
-            q_dx             <= 15'd0;
-            q_dy             <= 15'd0;
-            q_inside         <= 1'b0;
-            q_cell           <= 8'd0;
-            ins_frame        <= 16'd0;
-            ins_cell         <= 8'd0;
-            ins_id           <= 16'd0;
-            ins_age          <= 8'd0;
-            ins_prev_cell    <= 8'd0;
-            ins_px           <= 20'd0;
-            ins_py           <= 20'd0;
-            ins_dx           <= 15'd0;
-            ins_dy           <= 15'd0;
-            ins_inside       <= 1'b0;
-            ins_window       <= 1'b0;
-            ins_late         <= 1'b0;
-            c_disp_frame     <= 16'd0;
-            c_disp_ptr       <= 8'd0;
-            e_kind           <= ITEM_RECORD;
-            e_frame          <= 16'd0;
-            e_status         <= 4'd0;
-            e_cell           <= 8'd0;
-            e_id             <= 16'd0;
-            e_age            <= 8'd0;
-            e_iterations     <= 4'd0;
-            e_x              <= 21'd0;
-            e_y              <= 21'd0;
-            e_residual       <= 16'd0;
-            e_frame32        <= 32'd0;
-            e_time           <= 32'd0;
-            d_frame          <= 16'd0;
-            d_ptr            <= 8'd0;
-            d_cell           <= 8'd0;
-            d_found          <= 1'b0;
-            d_kill           <= 1'b0;
             for (c = 0; c < 4; c = c + 1) begin
                 disp_frame[c]   <= 16'd0;
                 disp_ptr[c]     <= 8'd0;
@@ -911,27 +834,7 @@ module track_manager #(
                 det_frame[c]    <= 16'd0;
                 det_row[c]      <= 4'd0;
                 id_counter[c]   <= 16'd0;
-                cut_frame[c]    <= 16'd0;
                 cut_age[c]      <= 2'd0;
-                mx_frame_r[c]   <= 16'd0;
-                mx_row_r[c]     <= 4'd0;
-                mx_bits_r[c]    <= 16'd0;
-                hist_number[c]     <= 32'd0;
-                hist_time[c]       <= 32'd0;
-                hist_min_trace[c]  <= 32'd0;
-                hist_cap[c]        <= 4'd0;
-                hist_epsilon[c]    <= 8'd0;
-                hist_lost_now[c]   <= 4'd0;
-                hist_cut_before[c] <= 4'd0;
-                trk_frame_r[c]     <= 16'd0;
-                trk_cell_r[c]      <= 8'd0;
-                trk_prev_x_r[c]    <= 20'd0;
-                trk_prev_y_r[c]    <= 20'd0;
-                trk_pred_x_r[c]    <= 20'd0;
-                trk_pred_y_r[c]    <= 20'd0;
-                trk_cap_r[c]       <= 4'd0;
-                trk_epsilon_r[c]   <= 8'd0;
-                trk_min_trace_r[c] <= 32'd0;
             end
             for (c = 0; c < 8; c = c + 1) begin
                 row_live[c] <= 12'd0;
@@ -947,7 +850,6 @@ module track_manager #(
 
             // restart check of the next trigger, ready long before S_TRIG
             trig_restart <= !started || tr_number != trig_number + 32'd1;
-            tr_before    <= tr_number[15:0] - 16'd1;
 
             // row bookkeeping
             row_we_q <= row_we;
@@ -994,76 +896,13 @@ module track_manager #(
             dsp_load     <= 4'd0;
             res_emit     <= state == S_RES_DIV;
 
-            if (res_emit) begin
-                e_kind       <= ITEM_RECORD;
-                e_frame      <= r_frame;
-                e_status     <= r_status;
-                e_cell       <= r_cell;
-                e_id         <= r_hit ? t_id : 16'd0;
-                e_age        <= r_hit ? t_age : 8'd0;
-                e_iterations <= r_iterations;
-                e_x          <= {r_x[19], r_x};
-                e_y          <= {r_y[19], r_y};
-                e_residual   <= r_residual;
-            end
-            if (defer_direct) begin
-                e_kind       <= ITEM_RECORD;
-                e_frame      <= defer_frame;
-                e_status     <= defer_cut ? ST_CAM_LOST : defer_entry[69:66];
-                e_cell       <= defer_entry[77:70];
-                e_id         <= defer_entry[65:50];
-                e_age        <= defer_entry[49:42];
-                e_iterations <= 4'd0;
-                e_x          <= defer_entry[41:21];
-                e_y          <= defer_entry[20:0];
-                e_residual   <= 16'd0;
-            end
             for (c = 0; c < 4; c = c + 1)
-                if (dsp_load[c]) begin
-                    trk_valid_r[c]     <= 1'b1;
-                    trk_frame_r[c]     <= d_frame;
-                    trk_cell_r[c]      <= d_cell;
-                    trk_prev_x_r[c]    <= t_px;
-                    trk_prev_y_r[c]    <= t_py;
-                    trk_pred_x_r[c]    <= t_qx[19:0];
-                    trk_pred_y_r[c]    <= t_qy[19:0];
-                    trk_cap_r[c]       <= hist_cap[d_frame[1:0]];
-                    trk_epsilon_r[c]   <= hist_epsilon[d_frame[1:0]];
-                    trk_min_trace_r[c] <= hist_min_trace[d_frame[1:0]];
-                end
+                if (dsp_load[c])
+                    trk_valid_r[c] <= 1'b1;
 
-            if (go_res) begin
-                r_frame      <= res_frame[go_pick * 16 +: 16];
-                r_cell       <= res_cell[go_pick * 8 +: 8];
-                r_status     <= res_status[go_pick * 4 +: 4];
-                r_x          <= res_x[go_pick * 20 +: 20];
-                r_y          <= res_y[go_pick * 20 +: 20];
-                r_residual   <= res_residual[go_pick * 16 +: 16];
-                r_iterations <= res_iterations[go_pick * 4 +: 4];
-            end
             if (go_det) begin
-                e_kind        <= ITEM_RECORD;
-                e_frame       <= ev_frame;
-                e_status      <= ST_NEW;
-                e_cell        <= ev_rd_data[49:42];
-                e_id          <= id_counter[ev_cam];
-                e_age         <= 8'd0;
-                e_iterations  <= 4'd0;
-                e_x           <= {3'd0, ev_rd_data[41:32], 8'd0};
-                e_y           <= {4'd0, ev_rd_data[31:23], 8'd0};
-                e_residual    <= ev_rd_data[15:0];
-                emit_return   <= S_INS_A;
+                emit_return        <= S_INS_A;
                 id_counter[ev_cam] <= id_counter[ev_cam] + 16'd1;
-                ins_frame     <= ev_frame + 16'd1;
-                ins_cell      <= ev_rd_data[49:42];
-                ins_id        <= id_counter[ev_cam];
-                ins_age       <= 8'd0;
-                ins_prev_cell <= ev_rd_data[49:42];
-                ins_px        <= {2'd0, ev_rd_data[41:32], 8'd0};
-                ins_py        <= {3'd0, ev_rd_data[31:23], 8'd0};
-                ins_dx        <= 15'd0;
-                ins_dy        <= 15'd0;
-                ins_inside    <= 1'b1;
             end
 
             case (state)
@@ -1081,30 +920,17 @@ module track_manager #(
                     state   <= S_MSK_A;
                 end else if (go_head) begin
                     // a held-back record whose header has gone out
-                    cam         <= defer_head[95:94];
-                    defer_entry <= defer_head;
-                    state       <= S_DEFER;
+                    cam   <= defer_head[95:94];
+                    state <= S_DEFER;
                 end else if (go_event) begin
                     cam <= ev_cam;
                     case (ev_kind)
                     EV_TRIG: begin
-                        tr_have   <= 1'b1;
-                        tr_number <= ev_rd_data[63:32];
-                        tr_time   <= ev_rd_data[31:0];
-                        state     <= S_GAP;
+                        tr_have <= 1'b1;
+                        state   <= S_GAP;
                     end
-                    EV_TRIG_CFG: begin
-                        tr_min_trace <= ev_rd_data[63:32];
-                        tr_cap       <= ev_rd_data[31:28];
-                        tr_epsilon   <= ev_rd_data[27:20];
-                        tr_lost_now  <= ev_rd_data[3:0];
-                        state        <= S_GAP;
-                    end
-                    EV_TRIG_EVENTS: begin
-                        tr_event_frame <= ev_rd_data[63:48];
-                        tr_event_flags <= ev_rd_data[31:0];
-                        state          <= tr_have ? S_TRIG : S_GAP;
-                    end
+                    EV_TRIG_CFG: state <= S_GAP;
+                    EV_TRIG_EVENTS: state <= tr_have ? S_TRIG : S_GAP;
                     // new record now, table entry of the next frame after it
                     EV_DETECTION: state <= go_det ? S_EMIT_PREP : S_GAP;
                     EV_ROW_DONE: begin
@@ -1122,7 +948,6 @@ module track_manager #(
                     EV_CAM_LOST: begin
                         // the frame after the named one carries no track on
                         cut_valid[ev_cam] <= started;
-                        cut_frame[ev_cam] <= ev_frame + 16'd1;
                         cut_age[ev_cam]   <= 2'd0;
                         state <= S_GAP;
                     end
@@ -1144,14 +969,6 @@ module track_manager #(
             // ----------------------------------------------------------------
             S_TRIG: begin
                 tr_have <= 1'b0;
-                hist_number[tr_number[1:0]]     <= tr_number;
-                hist_time[tr_number[1:0]]       <= tr_time;
-                hist_min_trace[tr_number[1:0]]  <= tr_min_trace;
-                hist_cap[tr_number[1:0]]        <= tr_cap;
-                hist_epsilon[tr_number[1:0]]    <= tr_epsilon;
-                hist_lost_now[tr_number[1:0]]   <= tr_lost_now;
-                hist_cut_before[tr_number[1:0]] <= {tr_event_flags[24], tr_event_flags[16],
-                                                    tr_event_flags[8], tr_event_flags[0]};
                 for (c = 0; c < 4; c = c + 1)
                     if (cut_valid[c]) begin
                         cut_age[c] <= cut_age[c] + 2'd1;
@@ -1189,9 +1006,6 @@ module track_manager #(
 
             S_HDR: begin
                 cam         <= hdr_cam;
-                e_kind      <= ITEM_HEADER;
-                e_frame32   <= tr_number;
-                e_time      <= tr_time;
                 pk_valid    <= 1'b1;
                 emit_return <= S_HDR_NEXT;
                 state       <= S_EMIT;
@@ -1212,65 +1026,26 @@ module track_manager #(
             // ----------------------------------------------------------------
             // Result: table entry and in-flight bit, record, prediction
             // ----------------------------------------------------------------
-            S_RES_A: begin
-                row_addr    <= {cam, r_frame[0], r_cell[7:4]};
-                table_raddr <= table_address(cam, r_frame[0], r_cell);
-                state       <= S_RES_W;
-            end
-
-            S_RES_W: state <= S_RES_V;
-            S_RES_V: state <= S_RES_B;
-
-            S_RES_B: begin
-                row_occ    <= row_read[15:0];
-                row_flight <= row_read[31:16];
-                state      <= S_RES_C;
-            end
+            S_RES_A:    state <= S_RES_W;
+            S_RES_W:    state <= S_RES_V;
+            S_RES_V:    state <= S_RES_B;
+            S_RES_B:    state <= S_RES_C;
 
             S_RES_C: begin
-                r_hit       <= row_flight[r_cell[3:0]];
                 fin_pending <= row_flight[r_cell[3:0]];
                 state       <= S_RES_PRED;
             end
 
-            S_RES_PRED: begin
-                c_x_q <= c_x;
-                c_y_q <= c_y;
-                state <= S_RES_SUM;
-            end
-
-            S_RES_SUM: begin
-                q_ix  <= q_sum_x[20:8];
-                q_iy  <= q_sum_y[20:8];
-                q_dx  <= c_x_q[14:0];
-                q_dy  <= c_y_q[14:0];
-                state <= S_RES_DIV;
-            end
-
-            S_RES_DIV: begin
-                q_col_q <= q_col;
-                q_row_q <= q_row;
-                state   <= S_RES_CELL;
-            end
+            S_RES_PRED: state <= S_RES_SUM;
+            S_RES_SUM:  state <= S_RES_DIV;
+            S_RES_DIV:  state <= S_RES_CELL;
 
             S_RES_CELL: begin
-                q_inside     <= q_in_x && q_in_y;
-                q_cell       <= {q_row_q, q_col_q};
-                emit_return  <= S_RES_NEXT;
-                state        <= S_EMIT_PREP;
+                emit_return <= S_RES_NEXT;
+                state       <= S_EMIT_PREP;
             end
 
             S_RES_NEXT: begin
-                ins_frame     <= r_frame + 16'd1;
-                ins_cell      <= q_cell;
-                ins_id        <= t_id;
-                ins_age       <= next_age;
-                ins_prev_cell <= r_cell;
-                ins_px        <= r_x;
-                ins_py        <= r_y;
-                ins_dx        <= q_dx;
-                ins_dy        <= q_dy;
-                ins_inside    <= q_inside;
                 if (r_hit && (r_status == ST_CONVERGED || r_status == ST_CAP))
                     state <= S_INS_A;
                 else
@@ -1280,37 +1055,16 @@ module track_manager #(
             // ----------------------------------------------------------------
             // Insertion into the table of ins_frame, with merge
             // ----------------------------------------------------------------
-            S_INS_A: begin
-                row_addr     <= {cam, ins_frame[0], ins_cell[7:4]};
-                table_raddr  <= table_address(cam, ins_frame[0], ins_cell);
-                c_disp_frame <= disp_frame[cam];
-                c_disp_ptr   <= disp_ptr[cam];
-                if (!ins_inside) begin
-                    defer_entry <= {cam, ins_frame, 8'hff, ST_OUT, ins_id, ins_age, ins_qx, ins_qy};
-                    state       <= S_DEFER;
-                end else begin
-                    state <= S_INS_W;
-                end
-            end
-
+            S_INS_A: state <= ins_inside ? S_INS_W : S_DEFER;
             S_INS_W: state <= S_INS_V;
             S_INS_V: state <= S_INS_B;
-
-            S_INS_B: begin
-                row_occ    <= row_read[15:0];
-                row_flight <= row_read[31:16];
-                ins_window <= (ins_frame - c_disp_frame) <= 16'd2;
-                ins_late   <= (ins_frame == c_disp_frame) && (ins_cell < c_disp_ptr);
-                state      <= S_INS_C;
-            end
+            S_INS_B: state <= S_INS_C;
 
             S_INS_C: begin
-                table_waddr <= table_raddr;
                 if (!ins_window) begin
                     state <= S_DONE;
                 end else if (ins_late) begin
-                    defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, ins_id, ins_age, ins_qx, ins_qy};
-                    state       <= S_DEFER;
+                    state <= S_DEFER;
                 end else if (!row_occ[ins_cell[3:0]]) begin
                     table_we <= 1'b1;
                     state    <= S_DONE;
@@ -1319,19 +1073,11 @@ module track_manager #(
                 end
             end
 
-            // older track kept, lower previous cell on equal age
-            S_INS_D: begin
-                keep_new <= ins_age > t_age || (ins_age == t_age && ins_prev_cell < t_prev_cell);
-                state    <= S_INS_E;
-            end
+            S_INS_D: state <= S_INS_E;
 
             S_INS_E: begin
-                if (keep_new) begin
-                    table_we    <= 1'b1;
-                    defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, t_id, t_age, t_qx, t_qy};
-                end else begin
-                    defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, ins_id, ins_age, ins_qx, ins_qy};
-                end
+                if (keep_new)
+                    table_we <= 1'b1;
                 state <= S_DEFER;
             end
 
@@ -1342,7 +1088,6 @@ module track_manager #(
             // state, because they fed the wide emit enables directly.
             S_DEFER: begin
                 defer_direct <= started && serial_ge(trig_number[15:0], defer_frame);
-                defer_cut    <= cut_valid[cam] && cut_frame[cam] == defer_frame && defer_cuts[cam];
                 defer_full_q <= defer_full && !defer_take;
                 state        <= S_DEFER_GO;
             end
@@ -1356,23 +1101,16 @@ module track_manager #(
                     defer_wptr <= defer_wptr + 1'b1;
                     state      <= S_DONE;
                 end else begin
-                    e_kind      <= ITEM_DROP;
                     emit_return <= S_DONE;
                     state       <= S_EMIT_PREP;
                 end
             end
 
-            S_EMIT_PREP: begin
-                emit_wrap <= e_frame > trig_number[15:0];
-                emit_hit  <= hist_number[e_frame[1:0]][15:0] == e_frame;
-                state     <= S_EMIT_LOAD;
-            end
+            S_EMIT_PREP: state <= S_EMIT_LOAD;
 
             S_EMIT_LOAD: begin
-                e_frame32 <= {emit_wrap ? trig_high_less : trig_number[31:16], e_frame};
-                e_time    <= emit_hit ? hist_time[e_frame[1:0]] : 32'd0;
-                pk_valid  <= 1'b1;
-                state     <= S_EMIT;
+                pk_valid <= 1'b1;
+                state    <= S_EMIT;
             end
 
             S_EMIT: begin
@@ -1395,54 +1133,23 @@ module track_manager #(
 
             S_FIN_A: begin
                 fin_pending <= 1'b0;
-                row_addr    <= {cam, r_frame[0], r_cell[7:4]};
                 state       <= S_FIN_W;
             end
 
             S_FIN_W: state <= S_FIN_V;
             S_FIN_V: state <= S_FIN_B;
-
-            S_FIN_B: begin
-                row_occ    <= row_read[15:0];
-                row_flight <= row_read[31:16];
-                state      <= S_FIN_C;
-            end
-
+            S_FIN_B: state <= S_FIN_C;
             S_FIN_C: state <= S_GAP;
 
             // ----------------------------------------------------------------
             // Dispatch: next occupied cell of the current row, or next row
             // ----------------------------------------------------------------
-            S_DSP_A: begin
-                d_frame <= disp_frame[cam];
-                d_ptr   <= disp_ptr[cam];
-                state   <= S_DSP_B;
-            end
-
-            // Tracks of a frame lost at its trigger, and of the frame after a
-            // frame cut by a loss, end camera-lost at their prediction.
-            S_DSP_B: begin
-                row_addr <= {cam, d_frame[0], d_ptr[7:4]};
-                d_kill   <= hist_lost_now[d_frame[1:0]][cam] ||
-                            (cut_valid[cam] && cut_frame[cam] == d_frame &&
-                             hist_cut_before[d_frame[1:0]][cam]);
-                state    <= S_DSP_W;
-            end
-
+            S_DSP_A: state <= S_DSP_B;
+            S_DSP_B: state <= S_DSP_W;
             S_DSP_W: state <= S_DSP_V;
             S_DSP_V: state <= S_DSP_C;
-
-            S_DSP_C: begin
-                row_occ    <= row_read[15:0];
-                row_flight <= row_read[31:16];
-                state      <= S_DSP_D;
-            end
-
-            S_DSP_D: begin
-                d_found <= (row_occ & (16'hffff << d_ptr[3:0])) != 16'd0;
-                d_cell  <= {d_ptr[7:4], first_set16(row_occ & (16'hffff << d_ptr[3:0]))};
-                state   <= S_DSP_E;
-            end
+            S_DSP_C: state <= S_DSP_D;
+            S_DSP_D: state <= S_DSP_E;
 
             S_DSP_E: begin
                 if (!d_found) begin
@@ -1454,7 +1161,6 @@ module track_manager #(
                     end
                     state <= S_GAP;
                 end else begin
-                    table_raddr <= table_address(cam, d_frame[0], d_cell);
                     if (d_cell == 8'd191) begin
                         disp_ptr[cam]   <= 8'd0;
                         disp_frame[cam] <= d_frame + 16'd1;
@@ -1466,7 +1172,6 @@ module track_manager #(
             end
 
             S_DSP_F: state <= S_DSP_G;
-
             S_DSP_G: state <= S_DSP_H;
 
             S_DSP_H: begin
@@ -1474,44 +1179,309 @@ module track_manager #(
                 state    <= S_DSP_I;
             end
 
-            S_DSP_I: begin
-                if (d_kill) begin
-                    defer_entry <= {cam, d_frame, d_cell, ST_CAM_LOST, t_id, t_age, t_qx, t_qy};
-                    state       <= S_DEFER;
-                end else begin
-                    state <= S_GAP;
-                end
-            end
+            S_DSP_I: state <= d_kill ? S_DEFER : S_GAP;
 
             // ----------------------------------------------------------------
             // Mask offer of the next final grid row
             // ----------------------------------------------------------------
-            S_MSK_A: begin
-                row_addr <= {cam, mask_frame[cam][0], mask_row[cam]};
-                m_cut    <= cut_valid[cam] && (cut_frame[cam] == mask_frame[cam]);
-                state    <= S_MSK_W;
-            end
-
+            S_MSK_A: state <= S_MSK_W;
             S_MSK_W: state <= S_MSK_V;
             S_MSK_V: state <= S_MSK_B;
-
-            S_MSK_B: begin
-                row_occ <= row_read[15:0];
-                state   <= S_MSK_C;
-            end
+            S_MSK_B: state <= S_MSK_C;
 
             S_MSK_C: begin
                 mx_valid_r[cam] <= 1'b1;
                 mx_current[cam] <= 1'b1;
-                mx_frame_r[cam] <= mask_frame[cam];
-                mx_row_r[cam]   <= mask_row[cam];
-                mx_bits_r[cam]  <= m_cut ? 16'd0 : row_occ;
                 state           <= S_GAP;
             end
 
             default: state <= S_IDLE;
             endcase
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Main sequence data path
+    // ------------------------------------------------------------------------
+
+    // These registers carry no reset. Each is written in the sequence before
+    // any state, valid bit or emit that reads it, and a restart of the
+    // sequence returns to S_IDLE, so stale values are never used.
+    always @(posedge clk_core) begin
+        tr_before <= tr_number[15:0] - 16'd1;
+
+        if (res_emit) begin
+            e_kind       <= ITEM_RECORD;
+            e_frame      <= r_frame;
+            e_status     <= r_status;
+            e_cell       <= r_cell;
+            e_id         <= r_hit ? t_id : 16'd0;
+            e_age        <= r_hit ? t_age : 8'd0;
+            e_iterations <= r_iterations;
+            e_x          <= {r_x[19], r_x};
+            e_y          <= {r_y[19], r_y};
+            e_residual   <= r_residual;
+        end
+        if (defer_direct) begin
+            e_kind       <= ITEM_RECORD;
+            e_frame      <= defer_frame;
+            e_status     <= defer_cut ? ST_CAM_LOST : defer_entry[69:66];
+            e_cell       <= defer_entry[77:70];
+            e_id         <= defer_entry[65:50];
+            e_age        <= defer_entry[49:42];
+            e_iterations <= 4'd0;
+            e_x          <= defer_entry[41:21];
+            e_y          <= defer_entry[20:0];
+            e_residual   <= 16'd0;
+        end
+        for (cl = 0; cl < 4; cl = cl + 1)
+            if (dsp_load[cl]) begin
+                trk_frame_r[cl]     <= d_frame;
+                trk_cell_r[cl]      <= d_cell;
+                trk_prev_x_r[cl]    <= t_px;
+                trk_prev_y_r[cl]    <= t_py;
+                trk_pred_x_r[cl]    <= t_qx[19:0];
+                trk_pred_y_r[cl]    <= t_qy[19:0];
+                trk_cap_r[cl]       <= hist_cap[d_frame[1:0]];
+                trk_epsilon_r[cl]   <= hist_epsilon[d_frame[1:0]];
+                trk_min_trace_r[cl] <= hist_min_trace[d_frame[1:0]];
+            end
+
+        if (go_res) begin
+            r_frame      <= res_frame[go_pick * 16 +: 16];
+            r_cell       <= res_cell[go_pick * 8 +: 8];
+            r_status     <= res_status[go_pick * 4 +: 4];
+            r_x          <= res_x[go_pick * 20 +: 20];
+            r_y          <= res_y[go_pick * 20 +: 20];
+            r_residual   <= res_residual[go_pick * 16 +: 16];
+            r_iterations <= res_iterations[go_pick * 4 +: 4];
+        end
+        if (go_det) begin
+            e_kind        <= ITEM_RECORD;
+            e_frame       <= ev_frame;
+            e_status      <= ST_NEW;
+            e_cell        <= ev_rd_data[49:42];
+            e_id          <= id_counter[ev_cam];
+            e_age         <= 8'd0;
+            e_iterations  <= 4'd0;
+            e_x           <= {3'd0, ev_rd_data[41:32], 8'd0};
+            e_y           <= {4'd0, ev_rd_data[31:23], 8'd0};
+            e_residual    <= ev_rd_data[15:0];
+            ins_frame     <= ev_frame + 16'd1;
+            ins_cell      <= ev_rd_data[49:42];
+            ins_id        <= id_counter[ev_cam];
+            ins_age       <= 8'd0;
+            ins_prev_cell <= ev_rd_data[49:42];
+            ins_px        <= {2'd0, ev_rd_data[41:32], 8'd0};
+            ins_py        <= {3'd0, ev_rd_data[31:23], 8'd0};
+            ins_dx        <= 15'd0;
+            ins_dy        <= 15'd0;
+            ins_inside    <= 1'b1;
+        end
+
+        case (state)
+        S_IDLE: begin
+            if (!go_res && !go_mask && go_head)
+                defer_entry <= defer_head;
+            if (!go_res && !go_mask && !go_head && go_event)
+                case (ev_kind)
+                EV_TRIG: begin
+                    tr_number <= ev_rd_data[63:32];
+                    tr_time   <= ev_rd_data[31:0];
+                end
+                EV_TRIG_CFG: begin
+                    tr_min_trace <= ev_rd_data[63:32];
+                    tr_cap       <= ev_rd_data[31:28];
+                    tr_epsilon   <= ev_rd_data[27:20];
+                    tr_lost_now  <= ev_rd_data[3:0];
+                end
+                EV_TRIG_EVENTS: begin
+                    tr_event_frame <= ev_rd_data[63:48];
+                    tr_event_flags <= ev_rd_data[31:0];
+                end
+                EV_CAM_LOST:
+                    cut_frame[ev_cam] <= ev_frame + 16'd1;
+                default: ;
+                endcase
+        end
+
+        // trigger history
+        S_TRIG: begin
+            hist_number[tr_number[1:0]]     <= tr_number;
+            hist_time[tr_number[1:0]]       <= tr_time;
+            hist_min_trace[tr_number[1:0]]  <= tr_min_trace;
+            hist_cap[tr_number[1:0]]        <= tr_cap;
+            hist_epsilon[tr_number[1:0]]    <= tr_epsilon;
+            hist_lost_now[tr_number[1:0]]   <= tr_lost_now;
+            hist_cut_before[tr_number[1:0]] <= {tr_event_flags[24], tr_event_flags[16],
+                                                tr_event_flags[8], tr_event_flags[0]};
+        end
+
+        S_HDR: begin
+            e_kind    <= ITEM_HEADER;
+            e_frame32 <= tr_number;
+            e_time    <= tr_time;
+        end
+
+        // result and prediction
+        S_RES_A: begin
+            row_addr    <= {cam, r_frame[0], r_cell[7:4]};
+            table_raddr <= table_address(cam, r_frame[0], r_cell);
+        end
+
+        S_RES_B: begin
+            row_occ    <= row_read[15:0];
+            row_flight <= row_read[31:16];
+        end
+
+        S_RES_C:
+            r_hit <= row_flight[r_cell[3:0]];
+
+        S_RES_PRED: begin
+            c_x_q <= c_x;
+            c_y_q <= c_y;
+        end
+
+        S_RES_SUM: begin
+            q_ix <= q_sum_x[20:8];
+            q_iy <= q_sum_y[20:8];
+            q_dx <= c_x_q[14:0];
+            q_dy <= c_y_q[14:0];
+        end
+
+        S_RES_DIV: begin
+            q_col_q <= q_col;
+            q_row_q <= q_row;
+        end
+
+        S_RES_CELL: begin
+            q_inside <= q_in_x && q_in_y;
+            q_cell   <= {q_row_q, q_col_q};
+        end
+
+        S_RES_NEXT: begin
+            ins_frame     <= r_frame + 16'd1;
+            ins_cell      <= q_cell;
+            ins_id        <= t_id;
+            ins_age       <= next_age;
+            ins_prev_cell <= r_cell;
+            ins_px        <= r_x;
+            ins_py        <= r_y;
+            ins_dx        <= q_dx;
+            ins_dy        <= q_dy;
+            ins_inside    <= q_inside;
+        end
+
+        // insertion
+        S_INS_A: begin
+            row_addr     <= {cam, ins_frame[0], ins_cell[7:4]};
+            table_raddr  <= table_address(cam, ins_frame[0], ins_cell);
+            c_disp_frame <= disp_frame[cam];
+            c_disp_ptr   <= disp_ptr[cam];
+            if (!ins_inside)
+                defer_entry <= {cam, ins_frame, 8'hff, ST_OUT, ins_id, ins_age, ins_qx, ins_qy};
+        end
+
+        S_INS_B: begin
+            row_occ    <= row_read[15:0];
+            row_flight <= row_read[31:16];
+            ins_window <= (ins_frame - c_disp_frame) <= 16'd2;
+            ins_late   <= (ins_frame == c_disp_frame) && (ins_cell < c_disp_ptr);
+        end
+
+        S_INS_C: begin
+            table_waddr <= table_raddr;
+            if (ins_window && ins_late)
+                defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, ins_id, ins_age, ins_qx, ins_qy};
+        end
+
+        // older track kept, lower previous cell on equal age
+        S_INS_D:
+            keep_new <= ins_age > t_age || (ins_age == t_age && ins_prev_cell < t_prev_cell);
+
+        S_INS_E: begin
+            if (keep_new)
+                defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, t_id, t_age, t_qx, t_qy};
+            else
+                defer_entry <= {cam, ins_frame, ins_cell, ST_MERGED, ins_id, ins_age, ins_qx, ins_qy};
+        end
+
+        // deferred records
+        S_DEFER:
+            defer_cut <= cut_valid[cam] && cut_frame[cam] == defer_frame && defer_cuts[cam];
+
+        S_DEFER_GO:
+            if (!defer_direct && defer_full_q)
+                e_kind <= ITEM_DROP;
+
+        S_EMIT_PREP: begin
+            emit_wrap <= e_frame > trig_number[15:0];
+            emit_hit  <= hist_number[e_frame[1:0]][15:0] == e_frame;
+        end
+
+        S_EMIT_LOAD: begin
+            e_frame32 <= {emit_wrap ? trig_high_less : trig_number[31:16], e_frame};
+            e_time    <= emit_hit ? hist_time[e_frame[1:0]] : 32'd0;
+        end
+
+        S_FIN_A:
+            row_addr <= {cam, r_frame[0], r_cell[7:4]};
+
+        S_FIN_B: begin
+            row_occ    <= row_read[15:0];
+            row_flight <= row_read[31:16];
+        end
+
+        // dispatch
+        S_DSP_A: begin
+            d_frame <= disp_frame[cam];
+            d_ptr   <= disp_ptr[cam];
+        end
+
+        // Tracks of a frame lost at its trigger, and of the frame after a
+        // frame cut by a loss, end camera-lost at their prediction.
+        S_DSP_B: begin
+            row_addr <= {cam, d_frame[0], d_ptr[7:4]};
+            d_kill   <= hist_lost_now[d_frame[1:0]][cam] ||
+                        (cut_valid[cam] && cut_frame[cam] == d_frame &&
+                         hist_cut_before[d_frame[1:0]][cam]);
+        end
+
+        S_DSP_C: begin
+            row_occ    <= row_read[15:0];
+            row_flight <= row_read[31:16];
+        end
+
+        S_DSP_D: begin
+            d_found <= (row_occ & (16'hffff << d_ptr[3:0])) != 16'd0;
+            d_cell  <= {d_ptr[7:4], first_set16(row_occ & (16'hffff << d_ptr[3:0]))};
+        end
+
+        S_DSP_E:
+            if (d_found)
+                table_raddr <= table_address(cam, d_frame[0], d_cell);
+
+        S_DSP_I:
+            if (d_kill)
+                defer_entry <= {cam, d_frame, d_cell, ST_CAM_LOST, t_id, t_age, t_qx, t_qy};
+
+        // mask offer
+        S_MSK_A: begin
+            row_addr <= {cam, mask_frame[cam][0], mask_row[cam]};
+            m_cut    <= cut_valid[cam] && (cut_frame[cam] == mask_frame[cam]);
+        end
+
+        S_MSK_B:
+            row_occ <= row_read[15:0];
+
+        S_MSK_C: begin
+            mx_frame_r[cam] <= mask_frame[cam];
+            mx_row_r[cam]   <= mask_row[cam];
+            mx_bits_r[cam]  <= m_cut ? 16'd0 : row_occ;
+        end
+
+        default: ;
+        endcase
     end
 
     // ------------------------------------------------------------------------

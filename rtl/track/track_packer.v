@@ -130,9 +130,6 @@ module track_packer #(
             word_index <= 3'd0;
             last_index <= 3'd0;
             wr_en      <= 1'b0;
-            wr_data    <= 36'd0;
-            for (i = 0; i < 7; i = i + 1)
-                words[i] <= 32'd0;
             for (i = 0; i < 4; i = i + 1) begin
                 record_drops[i] <= 16'd0;
                 header_drops[i] <= 8'd0;
@@ -142,7 +139,7 @@ module track_packer #(
             up    <= 1'b1;
 
             case (state)
-            // words of both packet types, chosen by kind
+            // item taken, its words loaded below
             S_IDLE: begin
                 if (pk_ready && pk_valid) begin
                     camera     <= pk_camera;
@@ -150,26 +147,12 @@ module track_packer #(
                     ahead_drop <= pk_kind != ITEM_HEADER && pk_kind != ITEM_RECORD;
                     word_index <= 3'd0;
                     last_index <= (pk_kind == ITEM_HEADER) ? 3'd4 : 3'd6;
-                    words[0]   <= (pk_kind == ITEM_HEADER) ?
-                                  {4'ha, 4'h1, 8'd4, pk_camera, 13'd0, pk_lost_now} :
-                                  {4'ha, 4'h2, 8'd6, pk_camera, 2'd0, pk_status, pk_cell};
-                    words[1]   <= pk_frame;
-                    words[2]   <= (pk_kind == ITEM_HEADER) ? pk_timestamp :
-                                  {pk_id, pk_age, 4'd0, pk_iterations};
-                    words[3]   <= (pk_kind == ITEM_HEADER) ? {pk_event_frame, pk_event_flags, 8'd0} :
-                                  {{11{pk_x[20]}}, pk_x};
-                    words[4]   <= {{11{pk_y[20]}}, pk_y};
-                    words[5]   <= {pk_residual, 16'd0};
-                    words[6]   <= pk_timestamp;
                     state      <= S_CHECK;
                 end
             end
 
-            // header word 4 takes the counts, which cannot change until sent
             S_CHECK: begin
                 if (fits && !ahead_drop) begin
-                    if (is_header)
-                        words[4] <= {record_drops[camera], header_drops[camera], 8'd0};
                     state <= S_WRITE;
                 end else begin
                     if (is_header)
@@ -190,8 +173,6 @@ module track_packer #(
                     state <= S_GAP;
                 end else begin
                     wr_en      <= 1'b1;
-                    wr_data    <= {3'd0, word_index == last_index,
-                                   out_word};
                     word_index <= word_index + 3'd1;
                     if (word_index == last_index) begin
                         if (is_header) begin
@@ -206,6 +187,30 @@ module track_packer #(
             default: state <= S_IDLE;
             endcase
         end
+    end
+
+    // packet words, loaded with their item and read only in S_WRITE
+    always @(posedge clk_core) begin
+        if (state == S_IDLE && pk_ready && pk_valid) begin
+            words[0] <= (pk_kind == ITEM_HEADER) ?
+                        {4'ha, 4'h1, 8'd4, pk_camera, 13'd0, pk_lost_now} :
+                        {4'ha, 4'h2, 8'd6, pk_camera, 2'd0, pk_status, pk_cell};
+            words[1] <= pk_frame;
+            words[2] <= (pk_kind == ITEM_HEADER) ? pk_timestamp :
+                        {pk_id, pk_age, 4'd0, pk_iterations};
+            words[3] <= (pk_kind == ITEM_HEADER) ? {pk_event_frame, pk_event_flags, 8'd0} :
+                        {{11{pk_x[20]}}, pk_x};
+            words[4] <= {{11{pk_y[20]}}, pk_y};
+            words[5] <= {pk_residual, 16'd0};
+            words[6] <= pk_timestamp;
+        end
+
+        // header word 4 takes the counts, which cannot change until sent
+        if (state == S_CHECK && fits && !ahead_drop && is_header)
+            words[4] <= {record_drops[camera], header_drops[camera], 8'd0};
+
+        if (state == S_WRITE && !wr_full)
+            wr_data <= {3'd0, word_index == last_index, out_word};
     end
 
 endmodule

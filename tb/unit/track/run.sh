@@ -4,6 +4,7 @@
 # Track manager and packer against the model
 # ============================================================================
 # Usage: run.sh [BUILD_DIR]. Exits non-zero on any mismatch or missing input.
+# RAND_SEED sets the seed of the random register start.
 set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
@@ -29,6 +30,7 @@ for file in $RTL; do
     [ -f "$file" ] || die "missing $file"
 done
 verilator --cc --exe --build -j 3 -Wno-fatal --top-module track_unit_top \
+    --x-initial unique --x-assign unique \
     -CFLAGS "-std=c++17 -O2" -Mdir "$OUT/obj" -o track_tb \
     "$HERE/track_unit_top.v" $RTL "$HERE/track_tb.cpp" > "$OUT/verilator.log" 2>&1 ||
     die "verilator build failed, see $OUT/verilator.log"
@@ -55,13 +57,16 @@ grep -q "^event = lost camera=2 frame=3 rows=0 until=5$" "$OUT/lost_at_trigger.s
     > "$OUT/lost_at_trigger.render.log" 2>&1 || die "pv_scene lost_at_trigger failed"
 "$OUT/track_vectors" "$SCENES/lost_at_trigger" "$OUT/lost_at_trigger.vec" || die "track_vectors lost_at_trigger failed"
 
-# cases
+# cases, every register starting from a random value
+RAND_SEED=${RAND_SEED:-11}
+RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$RAND_SEED"
+echo "random start seed $RAND_SEED"
 passed=0
 failed=0
 run_case() {
     name=$1
     shift
-    if "$OUT/obj/track_tb" --name "$name" "$@" > "$OUT/$name.log" 2>&1; then
+    if "$OUT/obj/track_tb" --name "$name" "$@" $RANDOM_START > "$OUT/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $name: $(tail -n 1 "$OUT/$name.log")"
     else
@@ -78,7 +83,8 @@ run_case translation_busy --vectors "$OUT/translation.vec" --seed 6 --period 800
 run_case stall            --vectors "$OUT/ci_short.vec" --seed 4 --stall 1:2
 
 # a spoiled LK result must be caught
-if "$OUT/obj/track_tb" --name spoiled --vectors "$OUT/ci_short.vec" --seed 5 --spoil > "$OUT/spoiled.log" 2>&1; then
+if "$OUT/obj/track_tb" --name spoiled --vectors "$OUT/ci_short.vec" --seed 5 --spoil $RANDOM_START \
+    > "$OUT/spoiled.log" 2>&1; then
     failed=$((failed + 1))
     echo "FAIL spoiled: a result with x changed by 1 was accepted"
 elif grep -q "^MISMATCH record" "$OUT/spoiled.log"; then

@@ -825,7 +825,6 @@ bool Bench::quiet() const {
 }
 
 int Bench::run() {
-  Verilated::randReset(2);
   top_->clk_core = 0;
   top_->clk_usb = 0;
   top_->rst_core_n = 0;
@@ -1182,7 +1181,13 @@ void Bench::check_stream() {
 // ----------------------------------------------------------------------------
 
 int main(int argc, char** argv) {
+  // Registers start random unless the arguments say otherwise, and the
+  // model must be constructed after this, since it draws them at once.
+  Verilated::threadContextp()->randReset(2);
+  Verilated::threadContextp()->randSeed(1);
   Verilated::commandArgs(argc, argv);
+  std::printf("random start: mode %d seed %d\n", Verilated::threadContextp()->randReset(),
+              Verilated::threadContextp()->randSeed());
   Options options;
   if (!parse_options(argc, argv, options)) return 2;
   Model model;
