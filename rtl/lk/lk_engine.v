@@ -361,19 +361,18 @@ module lk_engine (
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            turn           <= 1'b0;
-            res_valid      <= 1'b0;
-            res_frame      <= 16'd0;
-            res_cell       <= 8'd0;
-            res_status     <= 4'd0;
-            res_x          <= 20'd0;
-            res_y          <= 20'd0;
-            res_residual   <= 16'd0;
-            res_iterations <= 4'd0;
+            turn      <= 1'b0;
+            res_valid <= 1'b0;
         end else if (load) begin
             res_valid <= lane0_res_valid | lane1_res_valid;
             if (lane0_res_valid & lane1_res_valid)
                 turn <= ~turn;
+        end
+    end
+
+    // result fields
+    always @(posedge clk_core) begin
+        if (load) begin
             if (pick_lane1) begin
                 res_frame      <= lane1_frame;
                 res_cell       <= lane1_cell;

@@ -117,9 +117,6 @@ module lk_fetch (
             rows_total   <= 5'd0;
             rows_issued  <= 5'd0;
             rows_written <= 5'd0;
-            resp_row     <= 5'd0;
-            resp_beat    <= 3'd0;
-            base         <= 10'd0;
             put_ptr      <= 4'd0;
             get_ptr      <= 4'd0;
             used         <= 5'd0;
@@ -127,12 +124,6 @@ module lk_fetch (
             seg_done     <= 1'b0;
             seg_error    <= 2'd0;
             rq_valid     <= 1'b0;
-            rq_template  <= 1'b0;
-            rq_frame     <= 16'd0;
-            rq_level     <= 2'd0;
-            rq_row       <= 9'd0;
-            rq_word      <= 8'd0;
-            rq_count     <= 3'd0;
         end else begin
             // segment start
             if (seg_valid & ~active) begin
@@ -141,15 +132,8 @@ module lk_fetch (
                 rows_total   <= seg_rows;
                 rows_issued  <= 5'd0;
                 rows_written <= 5'd0;
-                base         <= seg_base;
                 seg_done     <= 1'b0;
                 seg_error    <= 2'd0;
-                rq_template  <= seg_template;
-                rq_frame     <= seg_frame;
-                rq_level     <= seg_level;
-                rq_row       <= seg_row;
-                rq_word      <= seg_word;
-                rq_count     <= seg_count;
             end
 
             // row requests
@@ -158,8 +142,6 @@ module lk_fetch (
             if (rq_valid & rq_ready) begin
                 rq_valid    <= 1'b0;
                 pending     <= 1'b1;
-                resp_row    <= rows_issued;
-                resp_beat   <= 3'd0;
                 rows_issued <= rows_issued + 5'd1;
             end
 
@@ -173,12 +155,9 @@ module lk_fetch (
             end
 
             if (beat) begin
-                put_ptr   <= put_ptr + 4'd1;
-                resp_beat <= resp_beat + 3'd1;
-                if (rs_last | beat_err) begin
+                put_ptr <= put_ptr + 4'd1;
+                if (rs_last | beat_err)
                     pending <= 1'b0;
-                    rq_row  <= rq_row + 9'd1;
-                end
                 if (beat_err)
                     stopped <= 1'b1;
             end
@@ -205,6 +184,30 @@ module lk_fetch (
                     active <= 1'b0;
                 end
             end
+        end
+    end
+
+    // request fields and response addresses
+    always @(posedge clk) begin
+        if (seg_valid & ~active) begin
+            base        <= seg_base;
+            rq_template <= seg_template;
+            rq_frame    <= seg_frame;
+            rq_level    <= seg_level;
+            rq_row      <= seg_row;
+            rq_word     <= seg_word;
+            rq_count    <= seg_count;
+        end
+
+        if (rq_valid & rq_ready) begin
+            resp_row  <= rows_issued;
+            resp_beat <= 3'd0;
+        end
+
+        if (beat) begin
+            resp_beat <= resp_beat + 3'd1;
+            if (rs_last | beat_err)
+                rq_row <= rq_row + 9'd1;
         end
     end
 

@@ -227,28 +227,13 @@ module lk_lane (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pf_state        <= PF_IDLE;
-            pf_ptr          <= 1'b0;
-            pf_seg          <= 2'd0;
-            pf_seg_template <= 1'b0;
-            pf_seg_level    <= 2'd0;
-            pf_seg_row      <= 9'd0;
-            pf_seg_rows     <= 5'd0;
-            pf_seg_word     <= 8'd0;
-            pf_seg_count    <= 3'd0;
-            pf_seg_base     <= 10'd0;
-            pf_pos_x        <= 20'd0;
-            pf_pos_y        <= 20'd0;
-            pf_org_x        <= 10'd0;
-            pf_org_y        <= 10'd0;
-            pf_off_r        <= 10'd0;
-            pf_high_x       <= 10'd0;
-            pf_high_y       <= 10'd0;
-            pf_words        <= 8'd0;
-            pf_fresh        <= 2'b00;
-            pf_done         <= 2'b00;
-            pf_err0         <= 2'd0;
-            pf_err1         <= 2'd0;
+            pf_state <= PF_IDLE;
+            pf_ptr   <= 1'b0;
+            pf_seg   <= 2'd0;
+            pf_fresh <= 2'b00;
+            pf_done  <= 2'b00;
+            pf_err0  <= 2'd0;
+            pf_err1  <= 2'd0;
         end else begin
             if (accept) begin
                 pf_fresh[accept_ptr] <= 1'b1;
@@ -267,33 +252,9 @@ module lk_lane (
                         pf_state         <= PF_CALC;
                     end
                 end
-                PF_CALC: begin
-                    pf_pos_x  <= level_shift(pf_seg == 2'd3 ? slot_qx[pf_ptr] : slot_px[pf_ptr], pf_level_calc);
-                    pf_pos_y  <= level_shift(pf_seg == 2'd3 ? slot_qy[pf_ptr] : slot_py[pf_ptr], pf_level_calc);
-                    pf_off_r  <= pf_off;
-                    pf_high_x <= level_width(pf_level_calc) - pf_span;
-                    pf_high_y <= level_height(pf_level_calc) - pf_span;
-                    pf_words  <= (pf_level_calc == 2'd0) ? 8'd160 : (pf_level_calc == 2'd1) ? 8'd80 : 8'd40;
-                    pf_state  <= PF_ORIGIN;
-                end
-                PF_ORIGIN: begin
-                    pf_org_x <= origin_clamp($signed({pf_pos_x[19], pf_pos_x[19:8]}) - $signed({3'b000, pf_off_r}),
-                                             pf_high_x);
-                    pf_org_y <= origin_clamp($signed({pf_pos_y[19], pf_pos_y[19:8]}) - $signed({3'b000, pf_off_r}),
-                                             pf_high_y);
-                    pf_state <= PF_SIZE;
-                end
-                PF_SIZE: begin
-                    pf_seg_template <= (pf_seg != 2'd3);
-                    pf_seg_level    <= pf_level_calc;
-                    pf_seg_row      <= pf_org_y[8:0];
-                    pf_seg_rows     <= pf_span[4:0];
-                    pf_seg_word     <= pf_org_x[9:2];
-                    pf_seg_count    <= (pf_seg == 2'd3) ? 3'd7 :
-                                       (pf_left < 8'd6) ? pf_left[2:0] : 3'd6;
-                    pf_seg_base     <= slot_base + {2'b00, pf_seg, 6'd0} + {5'd0, pf_seg, 3'd0};
-                    pf_state        <= PF_SEG;
-                end
+                PF_CALC:   pf_state <= PF_ORIGIN;
+                PF_ORIGIN: pf_state <= PF_SIZE;
+                PF_SIZE:   pf_state <= PF_SEG;
                 PF_SEG: begin
                     if (pf_seg_ready)
                         pf_state <= PF_WAIT;
@@ -322,6 +283,36 @@ module lk_lane (
         end
     end
 
+    // segment geometry
+    always @(posedge clk) begin
+        case (pf_state)
+            PF_CALC: begin
+                pf_pos_x  <= level_shift(pf_seg == 2'd3 ? slot_qx[pf_ptr] : slot_px[pf_ptr], pf_level_calc);
+                pf_pos_y  <= level_shift(pf_seg == 2'd3 ? slot_qy[pf_ptr] : slot_py[pf_ptr], pf_level_calc);
+                pf_off_r  <= pf_off;
+                pf_high_x <= level_width(pf_level_calc) - pf_span;
+                pf_high_y <= level_height(pf_level_calc) - pf_span;
+                pf_words  <= (pf_level_calc == 2'd0) ? 8'd160 : (pf_level_calc == 2'd1) ? 8'd80 : 8'd40;
+            end
+            PF_ORIGIN: begin
+                pf_org_x <= origin_clamp($signed({pf_pos_x[19], pf_pos_x[19:8]}) - $signed({3'b000, pf_off_r}),
+                                         pf_high_x);
+                pf_org_y <= origin_clamp($signed({pf_pos_y[19], pf_pos_y[19:8]}) - $signed({3'b000, pf_off_r}),
+                                         pf_high_y);
+            end
+            PF_SIZE: begin
+                pf_seg_template <= (pf_seg != 2'd3);
+                pf_seg_level    <= pf_level_calc;
+                pf_seg_row      <= pf_org_y[8:0];
+                pf_seg_rows     <= pf_span[4:0];
+                pf_seg_word     <= pf_org_x[9:2];
+                pf_seg_count    <= (pf_seg == 2'd3) ? 3'd7 :
+                                   (pf_left < 8'd6) ? pf_left[2:0] : 3'd6;
+                pf_seg_base     <= slot_base + {2'b00, pf_seg, 6'd0} + {5'd0, pf_seg, 3'd0};
+            end
+            default: ;
+        endcase
+    end
 
     wire        pf_wr_valid;
     wire        pf_wr_take;
@@ -525,20 +516,19 @@ module lk_lane (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             delay_ptr <= 4'd0;
-            hist16    <= 12'd0;
-            hist17    <= 12'd0;
-            hist18    <= 12'd0;
-            hist34    <= 12'd0;
-            grad_x    <= 13'sd0;
-        end else if (tmpl_push) begin
-            grad_x    <= $signed({1'b0, delay_a[delay_next]}) - $signed({1'b0, hist17});
+        else if (tmpl_push)
             delay_ptr <= delay_next;
-            hist16    <= delay_a[delay_next];
-            hist17    <= hist16;
-            hist18    <= hist17;
-            hist34    <= delay_b[delay_next];
+    end
+
+    always @(posedge clk) begin
+        if (tmpl_push) begin
+            grad_x <= $signed({1'b0, delay_a[delay_next]}) - $signed({1'b0, hist17});
+            hist16 <= delay_a[delay_next];
+            hist17 <= hist16;
+            hist18 <= hist17;
+            hist34 <= delay_b[delay_next];
         end
     end
 
@@ -569,11 +559,8 @@ module lk_lane (
     /* verilator lint_on UNUSEDSIGNAL */
     reg                select_iter;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            select_iter <= 1'b0;
-        else
-            select_iter <= ahead_iter;
+    always @(posedge clk) begin
+        select_iter <= ahead_iter;
     end
 
     always @(*) begin
@@ -595,40 +582,36 @@ module lk_lane (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            {t8_valid, t8_iter, t8_first, t8_last, t8_entry} <= 5'd0;
-            {t9_valid, t9_iter, t9_first, t9_last, t9_entry} <= 5'd0;
-            abs_d <= 13'd0;
+            t8_valid <= 1'b0;
+            t9_valid <= 1'b0;
         end else begin
-            {t8_valid, t8_iter, t8_first, t8_last, t8_entry} <=
-                {smp_valid, smp_iter, smp_first, smp_last, smp_entry};
-            {t9_valid, t9_iter, t9_first, t9_last, t9_entry} <=
-                {t8_valid, t8_iter, t8_first, t8_last, t8_entry};
-            abs_d <= diff[12] ? -diff : diff;
+            t8_valid <= smp_valid;
+            t9_valid <= t8_valid;
         end
+    end
+
+    always @(posedge clk) begin
+        {t8_iter, t8_first, t8_last, t8_entry} <= {smp_iter, smp_first, smp_last, smp_entry};
+        {t9_iter, t9_first, t9_last, t9_entry} <= {t8_iter, t8_first, t8_last, t8_entry};
+        abs_d <= diff[12] ? -diff : diff;
     end
 
     // accumulators
     reg [19:0]        acc_abs;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            acc0    <= 35'sd0;
-            acc1    <= 35'sd0;
-            acc2    <= 35'sd0;
-            acc_abs <= 20'd0;
-        end else begin
-            if (t9_valid & t9_first) begin
-                acc0 <= t9_entry ? prod_xx[34:0] : 35'sd0;
-                acc1 <= t9_entry ? prod_yy[34:0] : 35'sd0;
-                acc2 <= t9_entry ? prod_xy[34:0] : 35'sd0;
-            end else if (t9_valid & t9_entry) begin
-                acc0 <= acc0 + prod_xx[34:0];
-                acc1 <= acc1 + prod_yy[34:0];
-                acc2 <= acc2 + prod_xy[34:0];
-            end
-            if (t8_valid & t8_iter)
-                acc_abs <= (t8_first ? 20'd0 : acc_abs) + {7'd0, abs_d};
+    // The first sample of a pass loads the sums, which never rely on reset.
+    always @(posedge clk) begin
+        if (t9_valid & t9_first) begin
+            acc0 <= t9_entry ? prod_xx[34:0] : 35'sd0;
+            acc1 <= t9_entry ? prod_yy[34:0] : 35'sd0;
+            acc2 <= t9_entry ? prod_xy[34:0] : 35'sd0;
+        end else if (t9_valid & t9_entry) begin
+            acc0 <= acc0 + prod_xx[34:0];
+            acc1 <= acc1 + prod_yy[34:0];
+            acc2 <= acc2 + prod_xy[34:0];
         end
+        if (t8_valid & t8_iter)
+            acc_abs <= (t8_first ? 20'd0 : acc_abs) + {7'd0, abs_d};
     end
 
     // ------------------------------------------------------------------------
@@ -767,16 +750,8 @@ module lk_lane (
     // The result fields follow the track through its end state and are
     // held from the cycle that sets res_valid, so they need only the end
     // flag as enable.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            res_frame      <= 16'd0;
-            res_cell       <= 8'd0;
-            res_status     <= 4'd0;
-            res_x          <= 20'd0;
-            res_y          <= 20'd0;
-            res_residual   <= 16'd0;
-            res_iterations <= 4'd0;
-        end else if (in_end & ~res_valid) begin
+    always @(posedge clk) begin
+        if (in_end & ~res_valid) begin
             res_frame      <= slot_frame[current];
             res_cell       <= slot_cell[current];
             res_status     <= end_status;
@@ -847,19 +822,13 @@ module lk_lane (
 
     // In L_FINAL2 the window flag of the last estimate is that of
     // win_sides one cycle earlier, and the level is unchanged.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            final_descend <= 1'b0;
-        else
-            final_descend <= (&win_sides) & ~at_level0;
+    always @(posedge clk) begin
+        final_descend <= (&win_sides) & ~at_level0;
     end
 
     // estimate
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            q_x <= 20'd0;
-            q_y <= 20'd0;
-        end else if (state == L_PREFETCH) begin
+    always @(posedge clk) begin
+        if (state == L_PREFETCH) begin
             q_x <= level_shift(slot_qx[current], 2'd2);
             q_y <= level_shift(slot_qy[current], 2'd2);
         end else if (update_ahead) begin
@@ -874,11 +843,8 @@ module lk_lane (
     // The outcome is loaded in every cycle before the end state from the
     // branch that can end the track in the current state, so its registers
     // need no copy of the end conditions as enable.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            end_status  <= 4'd0;
-            end_at_pred <= 1'b0;
-        end else if (~in_end) begin
+    always @(posedge clk) begin
+        if (~in_end) begin
             case (state)
                 L_PREFETCH: begin
                     end_status  <= error_status(cur_pf_err[1:0]);
@@ -902,46 +868,20 @@ module lk_lane (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state             <= L_IDLE;
-            level             <= 2'd2;
-            at_level0         <= 1'b0;
-            iteration         <= 4'd0;
-            iterated          <= 1'b0;
-            outside           <= 1'b0;
-            converged         <= 1'b0;
-            in_end            <= 1'b0;
-            residual          <= 16'd0;
-            level0_iterations <= 4'd0;
-            qk_x              <= 23'sd0;
-            qk_y              <= 23'sd0;
-            eps_low           <= 10'sd0;
-            eps_high          <= 10'sd0;
-            level_trace       <= 32'd0;
-            track_cap         <= 4'd0;
-            u_x               <= 20'd0;
-            u_y               <= 20'd0;
-            t_org_x           <= 10'd0;
-            t_org_y           <= 10'd0;
-            s_org_x           <= 10'd0;
-            s_org_y           <= 10'd0;
-            s_high_x          <= 14'sd0;
-            s_high_y          <= 14'sd0;
-            s_sub_x           <= 2'd0;
-            edge_left         <= 1'b0;
-            edge_right        <= 1'b0;
-            edge_top          <= 1'b0;
-            edge_bottom       <= 1'b0;
-            win_x             <= 14'sd0;
-            win_y             <= 14'sd0;
-            pass_start        <= 1'b0;
-            rf_request        <= 1'b0;
-            rf_started        <= 1'b0;
-            rf_cancel_hold    <= 1'b0;
-            rf_level          <= 2'd0;
-            rf_row            <= 9'd0;
-            rf_word           <= 8'd0;
-            setup_restart     <= 1'b0;
-            res_valid         <= 1'b0;
+            state          <= L_IDLE;
+            level          <= 2'd2;
+            at_level0      <= 1'b0;
+            iteration      <= 4'd0;
+            iterated       <= 1'b0;
+            outside        <= 1'b0;
+            converged      <= 1'b0;
+            in_end         <= 1'b0;
+            pass_start     <= 1'b0;
+            rf_request     <= 1'b0;
+            rf_started     <= 1'b0;
+            rf_cancel_hold <= 1'b0;
+            setup_restart  <= 1'b0;
+            res_valid      <= 1'b0;
         end else begin
             pass_start    <= 1'b0;
             setup_restart <= 1'b0;
@@ -957,10 +897,6 @@ module lk_lane (
             if (rf_cancel_hold & ~rf_busy)
                 rf_cancel_hold <= 1'b0;
 
-            // per-iteration window constant, kept one cycle behind q
-            qk_x <= $signed({{2{q_x[19]}}, q_x, 1'b1}) - $signed({3'b000, window_org_x, 9'd0});
-            qk_y <= $signed({{2{q_y[19]}}, q_y, 1'b1}) - $signed({3'b000, window_org_y, 9'd0});
-
             case (state)
                 L_IDLE: begin
                     if (slot_valid[current])
@@ -968,53 +904,23 @@ module lk_lane (
                 end
 
                 L_PREFETCH: begin
-                    level             <= 2'd2;
-                    at_level0         <= 1'b0;
-                    iteration         <= 4'd0;
-                    iterated          <= 1'b0;
-                    converged         <= 1'b0;
-                    residual          <= 16'd0;
-                    level0_iterations <= 4'd0;
-                    eps_low           <= -$signed({1'b0, slot_eps[current], 1'b1});
-                    eps_high          <= $signed({1'b0, slot_eps[current], 1'b0});
-                    level_trace       <= slot_trace[current];
-                    track_cap         <= slot_cap[current];
+                    level     <= 2'd2;
+                    at_level0 <= 1'b0;
+                    iteration <= 4'd0;
+                    iterated  <= 1'b0;
+                    converged <= 1'b0;
                     if (pf_done[current])
                         state <= L_PREP1;
                     else if (cur_pf_err != 4'd0)
                         finish;
                 end
 
-                L_PREP1: begin
-                    u_x     <= level_shift(cur_px, level);
-                    u_y     <= level_shift(cur_py, level);
-                    s_org_x <= origin_clamp(q_int_x - 13'sd12, cur_w - 10'd25);
-                    s_org_y <= origin_clamp(q_int_y - 13'sd12, cur_h - 10'd25);
-                    state   <= L_PREP2;
-                end
+                L_PREP1: state <= L_PREP2;
 
                 L_PREP2: begin
-                    // template geometry
-                    t_org_x  <= origin_clamp(u_int_x - 13'sd8, cur_w - 10'd18);
-                    t_org_y  <= origin_clamp(u_int_y - 13'sd8, cur_h - 10'd18);
-
-                    // search geometry in local patch coordinates
-                    s_sub_x     <= s_org_x[1:0];
-                    edge_left   <= (s_org_x == 10'd0);
-                    edge_right  <= (s_org_x == cur_w - 10'd25);
-                    edge_top    <= (s_org_y == 10'd0);
-                    edge_bottom <= (s_org_y == cur_h - 10'd25);
-                    s_high_x <= $signed({4'd0, cur_w - 10'd1}) - $signed({4'd0, s_org_x[9:2], 2'b00});
-                    s_high_y <= $signed({4'd0, cur_h - 10'd1}) - $signed({4'd0, s_org_y});
-                    win_x    <= $signed({q_int_x[12], q_int_x}) - 14'sd7 - $signed({4'd0, s_org_x[9:2], 2'b00});
-                    win_y    <= $signed({q_int_y[12], q_int_y}) - 14'sd7 - $signed({4'd0, s_org_y});
-
                     if (level != 2'd2) begin
                         rf_request <= 1'b1;
                         rf_started <= 1'b0;
-                        rf_level   <= level;
-                        rf_row     <= s_org_y[8:0];
-                        rf_word    <= s_org_x[9:2];
                     end
                     state <= L_TEMPLATE;
                 end
@@ -1053,15 +959,9 @@ module lk_lane (
                     if (fail_ahead) begin
                         finish;
                     end else if (update_ahead) begin
-                        win_x     <= next_wx;
-                        win_y     <= next_wy;
                         iteration <= iteration + 4'd1;
                         iterated  <= 1'b1;
                         converged <= next_conv;
-                        if (at_level0) begin
-                            level0_iterations <= iteration + 4'd1;
-                            residual          <= {acc_abs[19:4]};
-                        end
                         if (next_conv | last_iteration) begin
                             state <= L_FINAL1;
                         end else begin
@@ -1110,6 +1010,67 @@ module lk_lane (
                 default: state <= L_IDLE;
             endcase
         end
+    end
+
+    // track and level data
+    always @(posedge clk) begin
+        // per-iteration window constant, kept one cycle behind q
+        qk_x <= $signed({{2{q_x[19]}}, q_x, 1'b1}) - $signed({3'b000, window_org_x, 9'd0});
+        qk_y <= $signed({{2{q_y[19]}}, q_y, 1'b1}) - $signed({3'b000, window_org_y, 9'd0});
+
+        case (state)
+            L_PREFETCH: begin
+                residual          <= 16'd0;
+                level0_iterations <= 4'd0;
+                eps_low           <= -$signed({1'b0, slot_eps[current], 1'b1});
+                eps_high          <= $signed({1'b0, slot_eps[current], 1'b0});
+                level_trace       <= slot_trace[current];
+                track_cap         <= slot_cap[current];
+            end
+
+            L_PREP1: begin
+                u_x     <= level_shift(cur_px, level);
+                u_y     <= level_shift(cur_py, level);
+                s_org_x <= origin_clamp(q_int_x - 13'sd12, cur_w - 10'd25);
+                s_org_y <= origin_clamp(q_int_y - 13'sd12, cur_h - 10'd25);
+            end
+
+            L_PREP2: begin
+                // template geometry
+                t_org_x <= origin_clamp(u_int_x - 13'sd8, cur_w - 10'd18);
+                t_org_y <= origin_clamp(u_int_y - 13'sd8, cur_h - 10'd18);
+
+                // search geometry in local patch coordinates
+                s_sub_x     <= s_org_x[1:0];
+                edge_left   <= (s_org_x == 10'd0);
+                edge_right  <= (s_org_x == cur_w - 10'd25);
+                edge_top    <= (s_org_y == 10'd0);
+                edge_bottom <= (s_org_y == cur_h - 10'd25);
+                s_high_x <= $signed({4'd0, cur_w - 10'd1}) - $signed({4'd0, s_org_x[9:2], 2'b00});
+                s_high_y <= $signed({4'd0, cur_h - 10'd1}) - $signed({4'd0, s_org_y});
+                win_x    <= $signed({q_int_x[12], q_int_x}) - 14'sd7 - $signed({4'd0, s_org_x[9:2], 2'b00});
+                win_y    <= $signed({q_int_y[12], q_int_y}) - 14'sd7 - $signed({4'd0, s_org_y});
+
+                if (level != 2'd2) begin
+                    rf_level <= level;
+                    rf_row   <= s_org_y[8:0];
+                    rf_word  <= s_org_x[9:2];
+                end
+            end
+
+            L_SOLVE: begin
+                if (~fail_ahead & update_ahead) begin
+                    win_x <= next_wx;
+                    win_y <= next_wy;
+                    if (at_level0) begin
+                        level0_iterations <= iteration + 4'd1;
+                        residual          <= {acc_abs[19:4]};
+                    end
+                end
+            end
+
+            default: ;
+        endcase
     end
 
     // ------------------------------------------------------------------------

@@ -49,8 +49,8 @@ module lk_sample (
     // ------------------------------------------------------------------------
 
     reg               active;
-    // tags: valid, iteration, first, last, entry, index
-    reg [12:0]        raw_tag;
+    // tags: iteration, first, last, entry, index (valid is active)
+    reg [11:0]        raw_tag;
     reg               iter_mode;
     reg  [4:0]        row;
     reg  [4:0]        col;
@@ -67,7 +67,7 @@ module lk_sample (
     wire row_end  = (col == last_index);
     wire pass_end = raw_tag[9];
 
-    // registered copy of ~raw_tag[12] | raw_tag[9]
+    // registered copy of ~active | raw_tag[9]
     reg  can_start;
     // registered: the sample in the issue registers is the last but one
     reg ending_r;
@@ -120,7 +120,8 @@ module lk_sample (
     reg [4:0] s0_c0, s0_c1, s0_r0, s0_r1;
     reg [6:0] s0_line;
 
-    reg [12:0] tag [0:9];
+    reg [7:0]  tag_valid;
+    reg [11:0] tag [0:9];
     reg [7:0]  fx_pipe [0:2];
     reg [7:0]  fy_pipe [0:4];
 
@@ -152,40 +153,18 @@ module lk_sample (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active      <= 1'b0;
-            iter_mode   <= 1'b0;
-            row         <= 5'd0;
-            col         <= 5'd0;
-            last_index  <= 5'd16;
-            pos_x       <= 14'sd0;
-            pos_y       <= 14'sd0;
-            row_start_x <= 14'sd0;
-            bound_hx    <= 5'd0;
-            bound_hy    <= 5'd0;
-            base        <= 7'd0;
-            frac_x      <= 8'd0;
-            frac_y      <= 8'd0;
-            entry_count <= 8'd0;
-            s0_c0       <= 5'd0;
-            s0_c1       <= 5'd0;
-            s0_r0       <= 5'd0;
-            s0_r1       <= 5'd0;
-            s0_line     <= 7'd0;
-            raw_tag     <= 13'd0;
-            can_start   <= 1'b1;
-            ending_r    <= 1'b0;
-            for (k = 0; k < 10; k = k + 1)
-                tag[k] <= 13'd0;
-            for (k = 0; k < 3; k = k + 1)
-                fx_pipe[k] <= 8'd0;
-            for (k = 0; k < 5; k = k + 1)
-                fy_pipe[k] <= 8'd0;
+            active     <= 1'b0;
+            iter_mode  <= 1'b0;
+            row        <= 5'd0;
+            col        <= 5'd0;
+            last_index <= 5'd16;
+            can_start  <= 1'b1;
+            ending_r   <= 1'b0;
+            tag_valid  <= 8'd0;
         end else begin
             active <= next_valid;
             ending_r <= active & ~pass_end & ~take & ~kill & (row == last_index) &
                         (col == (iter_mode ? 5'd12 : 5'd14));
-            pos_x  <= next_x;
-            pos_y  <= next_y;
             row    <= next_y_row;
             col    <= next_x_col;
             if (take) begin
@@ -193,39 +172,46 @@ module lk_sample (
                 last_index  <= start_iter ? 5'd14 : 5'd16;
             end
 
-            // Loaded whenever a pass may start, to keep take off their
-            // enables. The pass in the issue registers has then read them
-            // for its last sample already.
-            if (can_start) begin
-                row_start_x <= start_x;
-                bound_hx    <= (high_x > 14'sd31) ? 5'd31 : high_x[4:0];
-                bound_hy    <= (high_y > 14'sd31) ? 5'd31 : high_y[4:0];
-                base        <= start_line;
-                frac_x      <= start_fx;
-                frac_y      <= start_fy;
-            end
-            entry_count <= next_index;
-
-            // clamp stage, one cycle after the raw position
-            s0_c0   <= clamp_local(pos_x, 1'b0, bound_hx);
-            s0_c1   <= clamp_local(pos_x, 1'b1, bound_hx);
-            s0_r0   <= clamp_local(pos_y, 1'b0, bound_hy);
-            s0_r1   <= clamp_local(pos_y, 1'b1, bound_hy);
-            s0_line <= base;
-
-            raw_tag <= {next_valid, next_iter, next_first, next_last,
-                        next_entry & next_valid, next_index};
             can_start <= ~next_valid | next_last;
-            tag[0]  <= {raw_tag[12] & ~kill, raw_tag[11:0]};
-            fx_pipe[0] <= frac_x;
-            fy_pipe[0] <= frac_y;
-            for (k = 1; k < 10; k = k + 1)
-                tag[k] <= tag[k-1];
-            for (k = 1; k < 3; k = k + 1)
-                fx_pipe[k] <= fx_pipe[k-1];
-            for (k = 1; k < 5; k = k + 1)
-                fy_pipe[k] <= fy_pipe[k-1];
+            tag_valid <= {tag_valid[6:0], active & ~kill};
         end
+    end
+
+    // positions and sample tags
+    always @(posedge clk) begin
+        pos_x <= next_x;
+        pos_y <= next_y;
+
+        // Loaded whenever a pass may start, to keep take off their
+        // enables. The pass in the issue registers has then read them
+        // for its last sample already.
+        if (can_start) begin
+            row_start_x <= start_x;
+            bound_hx    <= (high_x > 14'sd31) ? 5'd31 : high_x[4:0];
+            bound_hy    <= (high_y > 14'sd31) ? 5'd31 : high_y[4:0];
+            base        <= start_line;
+            frac_x      <= start_fx;
+            frac_y      <= start_fy;
+        end
+        entry_count <= next_index;
+
+        // clamp stage, one cycle after the raw position
+        s0_c0   <= clamp_local(pos_x, 1'b0, bound_hx);
+        s0_c1   <= clamp_local(pos_x, 1'b1, bound_hx);
+        s0_r0   <= clamp_local(pos_y, 1'b0, bound_hy);
+        s0_r1   <= clamp_local(pos_y, 1'b1, bound_hy);
+        s0_line <= base;
+
+        raw_tag    <= {next_iter, next_first, next_last, next_entry & next_valid, next_index};
+        tag[0]     <= raw_tag;
+        fx_pipe[0] <= frac_x;
+        fy_pipe[0] <= frac_y;
+        for (k = 1; k < 10; k = k + 1)
+            tag[k] <= tag[k-1];
+        for (k = 1; k < 3; k = k + 1)
+            fx_pipe[k] <= fx_pipe[k-1];
+        for (k = 1; k < 5; k = k + 1)
+            fy_pipe[k] <= fy_pipe[k-1];
     end
 
     // ------------------------------------------------------------------------
@@ -245,17 +231,16 @@ module lk_sample (
     reg [31:0] wr_data_r;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            wr_en_r     <= 1'b0;
-            wr_parity_r <= 1'b0;
-            wr_addr_r   <= 10'd0;
-            wr_data_r   <= 32'd0;
-        end else begin
-            wr_en_r     <= wr_en;
-            wr_parity_r <= wr_parity;
-            wr_addr_r   <= wr_addr;
-            wr_data_r   <= wr_data;
-        end
+        if (!rst_n)
+            wr_en_r <= 1'b0;
+        else
+            wr_en_r <= wr_en;
+    end
+
+    always @(posedge clk) begin
+        wr_parity_r <= wr_parity;
+        wr_addr_r   <= wr_addr;
+        wr_data_r   <= wr_data;
     end
 
     wire [15:0] wr_even = {wr_data_r[23:16], wr_data_r[7:0]};
@@ -298,18 +283,11 @@ module lk_sample (
     reg [3:0] s1_byte, s2_byte;
     reg [3:0] s1_route, s2_route;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            s1_byte  <= 4'd0;
-            s2_byte  <= 4'd0;
-            s1_route <= 4'd0;
-            s2_route <= 4'd0;
-        end else begin
-            s1_byte  <= {col_odd[1], col_even[1], col_odd[1], col_even[1]};
-            s1_route <= {s0_r1[0], s0_r0[0], s0_c1[0], s0_c0[0]};
-            s2_byte  <= s1_byte;
-            s2_route <= s1_route;
-        end
+    always @(posedge clk) begin
+        s1_byte  <= {col_odd[1], col_even[1], col_odd[1], col_even[1]};
+        s1_route <= {s0_r1[0], s0_r0[0], s0_c1[0], s0_c0[0]};
+        s2_byte  <= s1_byte;
+        s2_route <= s1_route;
     end
 
     // ------------------------------------------------------------------------
@@ -406,7 +384,7 @@ module lk_sample (
 
     assign ahead_iter   = tag[6][11];
     assign early_index  = tag[5][7:0];
-    assign sample_valid = tag[7][12];
+    assign sample_valid = tag_valid[7];
     assign sample_iter  = tag[7][11];
     assign sample_first = tag[7][10];
     assign sample_last  = tag[7][9];

@@ -116,28 +116,16 @@ module lk_setup (
             singular      <= 2'b00;
             state         <= U_IDLE;
             owner         <= 1'b0;
-            trace_low     <= 1'b0;
-            trace_high    <= 26'd0;
             trace_checked <= 1'b0;
             too_big       <= 1'b0;
             det_low       <= 1'b0;
-            sxx           <= 35'sd0;
-            syy           <= 35'sd0;
-            sxy           <= 35'sd0;
-            sh            <= 4'd0;
-            ac            <= 36'sd0;
-            det           <= 36'sd0;
             det_big       <= 1'b0;
             det_top       <= 1'b0;
-            tr2           <= 37'd0;
-            qn            <= 6'sd0;
-            select_m1     <= 1'b0;
         end else begin
             capture   <= start;
             pending   <= pending | capture;
             done      <= done & ~restart & ~start;
             singular  <= singular & ~restart & ~start;
-            select_m1 <= (state == U_SHIFT) & ~too_big;
 
             // Range flags of det, registered so that the shift in U_NORM is
             // selected by two flops. In U_NORM they follow the shift, and
@@ -150,10 +138,6 @@ module lk_setup (
                 det_top <= det[17];
             end
 
-            // The trace compare is registered apart from its sum. Its result
-            // is first read in U_CHECK, at least four cycles later.
-            trace_low <= {6'd0, trace_high} < trace;
-
             case (state)
                 U_IDLE: begin
                     if (pending != 2'b00) begin
@@ -162,45 +146,26 @@ module lk_setup (
                     end
                 end
                 U_LOAD: begin
-                    sxx           <= owner ? held_sxx[69:35] : held_sxx[34:0];
-                    syy           <= owner ? held_syy[69:35] : held_syy[34:0];
-                    sxy           <= owner ? held_sxy[69:35] : held_sxy[34:0];
-                    sh            <= 4'd0;
-                    trace_checked <= 1'b0;
+                    trace_checked  <= 1'b0;
                     pending[owner] <= 1'b0;
-                    state         <= U_TEST;
+                    state          <= U_TEST;
                 end
                 U_TEST: begin
-                    // the sums are not shifted yet in the first test
-                    if (~trace_checked)
-                        trace_high <= trace_sum[33:8];
                     trace_checked <= 1'b1;
                     too_big       <= (sxx[34:17] | syy[34:17]) != 18'd0;
                     state         <= U_SHIFT;
                 end
                 U_SHIFT: begin
-                    if (too_big) begin
-                        sxx   <= sxx >>> 1;
-                        syy   <= syy >>> 1;
-                        sxy   <= sxy >>> 1;
-                        sh    <= sh + 4'd1;
+                    if (too_big)
                         state <= U_TEST;
-                    end else begin
+                    else
                         state <= U_M1;
-                    end
                 end
                 U_M1:  state <= U_M2;
                 U_M2:  state <= U_M3;
                 U_M3:  state <= U_M4;
-                U_M4: begin
-                    ac    <= prod_a_r;
-                    det   <= prod_a_r - prod_b_r;
-                    state <= U_M5;
-                end
-                U_M5: begin
-                    tr2   <= {1'b0, prod_a_r} + {1'b0, prod_b_r} + {ac, 1'b0};
-                    state <= U_COMPARE;
-                end
+                U_M4:  state <= U_M5;
+                U_M5:  state <= U_COMPARE;
                 U_COMPARE: begin
                     det_low <= (det <= 36'sd0) | ({det[34:0], 6'd0} < {4'd0, tr2});
                     state   <= U_CHECK;
@@ -210,21 +175,12 @@ module lk_setup (
                         singular[owner] <= 1'b1;
                         state           <= U_DONE;
                     end else begin
-                        qn    <= 6'sd0;
                         state <= U_NORM;
                     end
                 end
                 U_NORM: begin
-                    // det is positive here and is normalized in place
-                    if (det_big) begin
-                        det <= det >>> 1;
-                        qn  <= qn + 6'sd1;
-                    end else if (~det_top) begin
-                        det <= det <<< 1;
-                        qn  <= qn - 6'sd1;
-                    end else begin
+                    if (~det_big & det_top)
                         state <= U_DIV;
-                    end
                 end
                 U_DIV: begin
                     if (div_count == 5'd0)
@@ -237,6 +193,58 @@ module lk_setup (
                 default: state <= U_IDLE;
             endcase
         end
+    end
+
+    // sums, products and normalization
+    always @(posedge clk) begin
+        select_m1 <= (state == U_SHIFT) & ~too_big;
+
+        // The trace compare is registered apart from its sum. Its result
+        // is first read in U_CHECK, at least four cycles later.
+        trace_low <= {6'd0, trace_high} < trace;
+
+        case (state)
+            U_LOAD: begin
+                sxx <= owner ? held_sxx[69:35] : held_sxx[34:0];
+                syy <= owner ? held_syy[69:35] : held_syy[34:0];
+                sxy <= owner ? held_sxy[69:35] : held_sxy[34:0];
+                sh  <= 4'd0;
+            end
+            U_TEST: begin
+                // the sums are not shifted yet in the first test
+                if (~trace_checked)
+                    trace_high <= trace_sum[33:8];
+            end
+            U_SHIFT: begin
+                if (too_big) begin
+                    sxx <= sxx >>> 1;
+                    syy <= syy >>> 1;
+                    sxy <= sxy >>> 1;
+                    sh  <= sh + 4'd1;
+                end
+            end
+            U_M4: begin
+                ac  <= prod_a_r;
+                det <= prod_a_r - prod_b_r;
+            end
+            U_M5: begin
+                tr2 <= {1'b0, prod_a_r} + {1'b0, prod_b_r} + {ac, 1'b0};
+            end
+            U_CHECK: begin
+                qn <= 6'sd0;
+            end
+            U_NORM: begin
+                // det is positive here and is normalized in place
+                if (det_big) begin
+                    det <= det >>> 1;
+                    qn  <= qn + 6'sd1;
+                end else if (~det_top) begin
+                    det <= det <<< 1;
+                    qn  <= qn - 6'sd1;
+                end
+            end
+            default: ;
+        endcase
     end
 
     // ------------------------------------------------------------------------
@@ -258,23 +266,24 @@ module lk_setup (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            remainder <= 19'd0;
-            recip     <= 19'd0;
+        if (!rst_n)
             div_count <= 5'd0;
-        end else if (~dividing) begin
+        else if (~dividing)
+            div_count <= 5'd18;
+        else
+            div_count <= div_count - 5'd1;
+    end
+
+    always @(posedge clk) begin
+        if (~dividing) begin
             remainder <= 19'h20000;
             recip     <= 19'd0;
-            div_count <= 5'd18;
+        end else if (remainder >= {1'b0, det[17:0]}) begin
+            remainder <= {remainder[17:0] - det[17:0], 1'b0};
+            recip     <= {recip[17:0], 1'b1};
         end else begin
-            if (remainder >= {1'b0, det[17:0]}) begin
-                remainder <= {remainder[17:0] - det[17:0], 1'b0};
-                recip     <= {recip[17:0], 1'b1};
-            end else begin
-                remainder <= {remainder[17:0], 1'b0};
-                recip     <= {recip[17:0], 1'b0};
-            end
-            div_count <= div_count - 5'd1;
+            remainder <= {remainder[17:0], 1'b0};
+            recip     <= {recip[17:0], 1'b0};
         end
     end
 

@@ -681,6 +681,8 @@ void protocol(int before, const char* phase, Summary& summary) {
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
+  std::printf("initial values: rand reset %d, seed %d\n", Verilated::defaultContextp()->randReset(),
+              Verilated::defaultContextp()->randSeed());
   Options options;
   for (int i = 1; i < argc; ++i) {
     std::string key = argv[i];

@@ -4,12 +4,15 @@
 # Lucas-Kanade engine unit test against the model
 # ============================================================================
 # Usage: run.sh [--all]. With --all every track of the model's dump runs
-# instead of the subset that the case file limits.
+# instead of the subset that the case file limits. Every register starts
+# from a random value drawn with seed SEED (default 1), so that a register
+# read before its first write shows up as a mismatch.
 set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/unittest/lk}
-MODEL=$ROOT/build/unittest/model
+MODEL=${MODEL:-$ROOT/build/unittest/model}
+SEED=${SEED:-1}
 ALL=""
 [ "${1:-}" = "--all" ] && ALL="--all"
 mkdir -p "$OUT"
@@ -45,17 +48,40 @@ rm -rf "$OUT/frames" "$OUT/vectors"
     --dump-lk > "$OUT/pv_model.log" || abort "pv_model failed"
 
 # bench
-verilator --cc --exe --build -j 3 -O2 -Wno-fatal --top-module lk_engine -Mdir "$OUT/obj" \
+verilator --cc --exe --build -j 3 -O2 -Wno-fatal --x-assign unique --x-initial unique \
+    --top-module lk_engine -Mdir "$OUT/obj" \
     -CFLAGS "-O2 -std=c++17 -I$ROOT/model/include" \
     $(ls "$ROOT"/rtl/lk/*.v) "$HERE/lk_tb.cpp" "$MODEL/libpv.a" > "$OUT/verilator.log" 2>&1 \
     || abort "verilator build failed, see $OUT/verilator.log"
 
+echo "random initial values, seed $SEED"
+RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$SEED"
 "$OUT/obj/Vlk_engine" --case "$ROOT/tests/cases/unit_lk.txt" --vectors "$OUT/vectors" --listing "$OUT/model.txt" \
-    $ALL > "$OUT/run.log" 2>&1
+    $ALL $RANDOM_START > "$OUT/run.log" 2>&1
 status=$?
 cat "$OUT/run.log"
 tally "$OUT/run.log"
 [ $status -ne 0 ] && [ "$failed" -eq 0 ] && failed=1
+
+# random start applied, and not claimed by a bench started without it
+random_start() {
+    grep -q "^initial values: rand reset 2, seed $SEED\$" "$1"
+}
+if random_start "$OUT/run.log"; then
+    echo "PASS random initial values"
+    passed=$((passed + 1))
+else
+    echo "FAIL random initial values were not applied"
+    failed=$((failed + 1))
+fi
+"$OUT/obj/Vlk_engine" > "$OUT/zero_start.log" 2>&1
+if grep -q "^initial values: " "$OUT/zero_start.log" && ! random_start "$OUT/zero_start.log"; then
+    echo "PASS negative: a start without random values is told apart"
+    passed=$((passed + 1))
+else
+    echo "FAIL negative: a start without random values is not told apart"
+    failed=$((failed + 1))
+fi
 
 # negative check: one model result changed in a copy of the vectors
 rm -rf "$OUT/bad"
@@ -76,7 +102,7 @@ open(sys.argv[2], "w").write("\n".join(lines))
 PY
 printf 'tracks camera=0 frame=1 limit=4\n' > "$OUT/negative_case.txt"
 "$OUT/obj/Vlk_engine" --case "$OUT/negative_case.txt" --vectors "$OUT/bad" --listing "$OUT/model.txt" \
-    > "$OUT/negative.log" 2>&1
+    $RANDOM_START > "$OUT/negative.log" 2>&1
 if [ $? -ne 0 ] && grep -q "^mixed: model camera 0 frame 1 .* got .* model" "$OUT/negative.log"; then
     echo "PASS negative: changed model result is caught"
     passed=$((passed + 1))

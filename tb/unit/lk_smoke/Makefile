@@ -8,6 +8,7 @@ PV_MODEL  ?= $(ROOT)/build/model/pv_model
 MODEL_RUN ?= $(ROOT)/build/model/run/translation
 VECTORS   ?= $(BUILD)/vectors
 JOBS    ?= 3
+SEED    ?= 1
 
 RTL := $(ROOT)/rtl/lk/lk_engine.v $(ROOT)/rtl/lk/lk_lane.v \
        $(ROOT)/rtl/lk/lk_sample.v $(ROOT)/rtl/lk/lk_fetch.v \
@@ -22,7 +23,8 @@ CFLAGS := -std=c++17 -O2 -I$(abspath $(ROOT)/model/include)
 all: $(BUILD)/Vlk_engine
 
 $(BUILD)/Vlk_engine: $(RTL) lk_smoke.cpp $(MODEL)
-	verilator --cc --exe --build -j $(JOBS) -O3 --top-module lk_engine \
+	verilator --cc --exe --build -j $(JOBS) -O3 --x-assign unique --x-initial unique \
+	    --top-module lk_engine \
 	    -Mdir $(BUILD) -CFLAGS "$(CFLAGS)" \
 	    $(RTL) $(abspath lk_smoke.cpp) $(MODEL)
 
@@ -35,7 +37,7 @@ $(VECTORS)/lk_c3.txt: $(PV_MODEL)
 	    --dump-lk > $(VECTORS)/pv_model.log
 
 run: $(BUILD)/Vlk_engine $(VECTORS)/lk_c3.txt
-	$(BUILD)/Vlk_engine --vectors $(VECTORS)
+	$(BUILD)/Vlk_engine --vectors $(VECTORS) --seed $(SEED)
 
 lint:
 	verilator --lint-only -Wall --top-module lk_engine $(RTL)

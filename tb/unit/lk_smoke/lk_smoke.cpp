@@ -174,6 +174,16 @@ struct Port {
   long requests = 0;
 };
 
+// Every bench starts its registers from random values of this seed.
+int initial_seed = 1;
+
+VerilatedContext* random_context() {
+  VerilatedContext* context = new VerilatedContext;
+  context->randReset(2);
+  context->randSeed(initial_seed);
+  return context;
+}
+
 struct Options {
   int latency_min = 2, latency_max = 12;
   int ready_percent = 80;
@@ -190,7 +200,7 @@ struct Bench {
   long cycle = 0;
   std::vector<std::string> failures;
 
-  Bench() : context(new VerilatedContext), top(new Vlk_engine(context.get())) {
+  Bench() : context(random_context()), top(new Vlk_engine(context.get())) {
 #define PORT(i, p)                                                                       \
   ports[i] = Port{#p,           &top->p##_rq_valid, &top->p##_rq_ready, &top->p##_rq_template, \
                   &top->p##_rq_frame, &top->p##_rq_level, &top->p##_rq_row, &top->p##_rq_word,  \
@@ -528,7 +538,9 @@ int main(int argc, char** argv) {
   for (int i = 1; i < argc; ++i) {
     if (!std::strcmp(argv[i], "--vectors") && i + 1 < argc) vectors = argv[++i];
     if (!std::strcmp(argv[i], "--vector-frames") && i + 1 < argc) vector_frames = std::atoi(argv[++i]);
+    if (!std::strcmp(argv[i], "--seed") && i + 1 < argc) initial_seed = std::atoi(argv[++i]);
   }
+  std::printf("random initial values, seed %d\n", initial_seed);
   int failed = 0;
 
   // textured scene shifted by a known sub-pixel amount
