@@ -57,7 +57,12 @@ module joint_reset #(
         .q     (a_done_in_b)
     );
 
-    // registered release
+    // registered release, asserted at power-up as after GSR
+    initial begin
+        joint_a_n = 1'b0;
+        joint_b_n = 1'b0;
+    end
+
     always @(posedge clk_a or negedge both_n) begin
         if (!both_n)
             joint_a_n <= 1'b0;

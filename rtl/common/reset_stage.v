@@ -18,6 +18,9 @@ module reset_stage (
 
     (* keep *) reg released;
 
+    // asserted at power-up, as after GSR
+    initial released = 1'b0;
+
     always @(posedge clk or negedge rst_in_n) begin
         if (!rst_in_n)
             released <= 1'b0;

@@ -13,6 +13,10 @@ module reset_sync #(
 
     reg [STAGES-1:0] chain;
 
+    // The chain starts asserted, as GSR leaves it after configuration, so the
+    // domain is held in reset before its clock first runs.
+    initial chain = {STAGES{1'b0}};
+
     always @(posedge clk or negedge arst_n) begin
         if (!arst_n)
             chain <= {STAGES{1'b0}};

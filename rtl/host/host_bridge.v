@@ -54,6 +54,11 @@ module host_bridge (
     // Board outputs (pix)
     // ------------------------------------------------------------------------
 
+    initial begin
+        usb_reset_n = 1'b0;
+        led         = 2'b00;
+    end
+
     always @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
             usb_reset_n <= 1'b0;

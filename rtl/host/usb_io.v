@@ -100,6 +100,15 @@ module usb_io (
         reg [2:0]  strobe_r;
         reg [1:0]  status_r;
 
+        // start values of the IOLOGIC registers after GSR
+        initial begin
+            drive_q  = 1'b0;
+            out_r    = 36'd0;
+            in_r     = 36'd0;
+            strobe_r = 3'b111;
+            status_r = 2'b11;
+        end
+
         always @(posedge clk_usb or posedge reset) begin
             if (reset) begin
                 drive_q  <= 1'b0;

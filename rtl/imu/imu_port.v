@@ -43,6 +43,13 @@ module imu_port (
     always @(posedge clk_pix)
         miso_in <= imu_miso;
 
+    // pin power-up values, as after GSR
+    initial begin
+        imu_sclk = 1'b0;
+        imu_mosi = 1'b0;
+        imu_cs_n = 1'b1;
+    end
+
     wire int_rise = int_seen & ~int_last;
 
     // ------------------------------------------------------------------------

@@ -39,6 +39,13 @@ module timebase (
     reg  [31:0] trigger_count;
     reg  [31:0] width_left;
 
+    // The trigger pins start low, as GSR leaves them, so no camera counts a
+    // pulse before the first pix clock edge applies the reset.
+    initial begin
+        cam_trig  = 4'd0;
+        imu_fsync = 1'b0;
+    end
+
     wire tick = (prescale == 6'd49);
     wire fire = tick && (time_us + 32'd1 == next_time);
 

@@ -80,6 +80,13 @@ module sdram_io (
         reg [45:0] clr_r;
         reg [31:0] in_r;
 
+        // start values of the IOLOGIC registers after GSR
+        initial begin
+            set_r = {37{1'b1}};
+            clr_r = 46'd0;
+            in_r  = 32'd0;
+        end
+
         always @(posedge clk_core or posedge reset) begin
             if (reset) begin
                 set_r <= {37{1'b1}};

@@ -111,12 +111,21 @@ if [ "$sim" = verilator ]; then
         mkdir -p "$obj"
         echo "run.sh: building the bench in $obj"
         verilator --binary --timing -O3 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+            --x-assign unique --x-initial unique \
             -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps "${defines[@]}" \
             --Mdir "$obj" -o Vtb_top $sources > "$obj/build.log" 2>&1 \
             || { tail -n 40 "$obj/build.log"; fail "verilator build failed"; }
         echo "$key" > "$obj/key"
     fi
-    command=("$binary" "+tb_dir=$run")
+    # registers without a reset start from random values
+    seed=${TB_SEED:-1}
+    if [ "$seed" = 0 ]; then
+        echo "run.sh: initial values zero"
+        command=("$binary" "+tb_dir=$run")
+    else
+        echo "run.sh: random initial values, seed $seed"
+        command=("$binary" "+tb_dir=$run" "+verilator+rand+reset+2" "+verilator+seed+$seed")
+    fi
 else
     binary=$obj/tb_top.vvp
     if [ ! -f "$binary" ] || [ "$(cat "$obj/key" 2>/dev/null)" != "$key" ]; then
