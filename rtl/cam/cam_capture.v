@@ -276,7 +276,6 @@ module cam_capture (
             pending_frame    <= 16'd0;
             col              <= 10'd0;
             row              <= 10'd0;
-            last_pixel       <= 10'd0;
             frame_flags      <= 8'd0;
             window_flags     <= 8'd0;
             tail_full        <= 1'b0;
@@ -289,17 +288,11 @@ module cam_capture (
             pad_closing      <= 1'b0;
             pad_fv_fell      <= 1'b0;
             px_valid         <= 1'b0;
-            px_data          <= 10'd0;
-            px_col           <= 10'd0;
-            px_row           <= 9'd0;
             px_frame         <= 16'hFFFF;
             px_sof           <= 1'b0;
             px_eof           <= 1'b0;
-            px_rows          <= 10'd0;
-            px_flags         <= 8'd0;
             frame_with_rows  <= 1'b0;
             trig_done        <= 1'b0;
-            prev_flags       <= 8'd0;
             cam_event_valid  <= 1'b0;
             cam_event_rejoin <= 1'b0;
             cam_event_frame  <= 16'd0;
@@ -329,9 +322,6 @@ module cam_capture (
                 // pad a short or cut line with its last pixel
                 S_PAD: begin
                     px_valid <= 1'b1;
-                    px_data  <= last_pixel;
-                    px_col   <= col;
-                    px_row   <= row[8:0];
                     if (col == LINE_PIXELS - 10'd1) begin
                         col <= 10'd0;
                         row <= row_next;
@@ -354,8 +344,6 @@ module cam_capture (
 
                 S_CLOSE: begin
                     px_eof          <= 1'b1;
-                    px_rows         <= row;
-                    px_flags        <= frame_flags;
                     frame_with_rows <= (row != 10'd0);
                     state           <= reopen ? S_OPEN : S_CLOSED;
                     reopen          <= 1'b0;
@@ -366,7 +354,6 @@ module cam_capture (
                     px_frame     <= pending_frame;
                     frame_number <= pending_frame;
                     trig_done    <= 1'b1;
-                    prev_flags   <= window_flags;
                     trig_pending <= 1'b0;
                     col          <= 10'd0;
                     row          <= 10'd0;
@@ -424,6 +411,42 @@ module cam_capture (
     end
 
     // ------------------------------------------------------------------------
+    // Stream and event fields (pix)
+    // ------------------------------------------------------------------------
+
+    // Fields are read only with their strobe, and the strobes are set in the
+    // same states and cycles as the writes below.
+    wire pixel_take = pop & ~lose_pending & ~trig_pending & s_pixel & (col != LINE_PIXELS) &
+                      ((state == S_ARMED && fv_rise) || state == S_ACTIVE);
+
+    always @(posedge clk_pix) begin
+        case (state)
+            S_PAD: begin
+                px_data <= last_pixel;
+                px_col  <= col;
+                px_row  <= row[8:0];
+            end
+
+            S_CLOSE: begin
+                px_rows  <= row;
+                px_flags <= frame_flags;
+            end
+
+            S_OPEN:
+                prev_flags <= window_flags;
+
+            default: begin
+                if (pixel_take) begin
+                    px_data    <= s_d;
+                    px_col     <= col;
+                    px_row     <= row[8:0];
+                    last_pixel <= s_d;
+                end
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
     // Sequencer steps
     // ------------------------------------------------------------------------
 
@@ -461,12 +484,8 @@ module cam_capture (
 
                 if (s_pixel) begin
                     if (col != LINE_PIXELS) begin
-                        px_valid   <= 1'b1;
-                        px_data    <= s_d;
-                        px_col     <= col;
-                        px_row     <= row[8:0];
-                        last_pixel <= s_d;
-                        col        <= col + 10'd1;
+                        px_valid <= 1'b1;
+                        col      <= col + 10'd1;
                     end else begin
                         frame_flags[F_LONG_LINE]  <= 1'b1;
                         window_flags[F_LONG_LINE] <= 1'b1;

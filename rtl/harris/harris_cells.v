@@ -89,26 +89,21 @@ module harris_cells (
     reg         held_taken;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            held_valid    <= 1'b0;
-            held_sel      <= 1'b0;
-            held_response <= 35'd0;
-            held_x        <= 10'd0;
-            held_y        <= 9'd0;
-            held_column   <= 4'd0;
-            held_best     <= 35'd0;
-            held_taken    <= 1'b0;
-        end else begin
+        if (!rst_n)
+            held_valid <= 1'b0;
+        else
             held_valid <= cand_valid && acc_active;
-            if (cand_valid) begin
-                held_sel      <= acc_sel;
-                held_response <= cand_response;
-                held_x        <= cand_x;
-                held_y        <= cand_y;
-                held_column   <= cand_column;
-                held_best     <= acc_entry[53:19];
-                held_taken    <= acc_valids[cand_column];
-            end
+    end
+
+    always @(posedge clk) begin
+        if (cand_valid) begin
+            held_sel      <= acc_sel;
+            held_response <= cand_response;
+            held_x        <= cand_x;
+            held_y        <= cand_y;
+            held_column   <= cand_column;
+            held_best     <= acc_entry[53:19];
+            held_taken    <= acc_valids[cand_column];
         end
     end
 
@@ -194,9 +189,7 @@ module harris_cells (
             info_count[1]  <= 4'd0;
             info_drop[0]   <= 12'd0;
             info_drop[1]   <= 12'd0;
-            cur_frame      <= 16'd0;
             open_pending   <= 1'b0;
-            open_frame     <= 16'd0;
         end else begin
             // set freed by the reporter
             if (release_set)
@@ -208,12 +201,10 @@ module harris_cells (
 
             if (frame_open) begin
                 // an unclosed accumulation is reused for the new frame
-                cur_frame                    <= frame_number;
                 info_frame[frame_number[0]]  <= frame_number;
                 info_closed[frame_number[0]] <= 1'b0;
                 info_count[frame_number[0]]  <= 4'd0;
                 open_pending                 <= 1'b1;
-                open_frame                   <= frame_number;
                 acc_row                      <= 4'd0;
                 if (acc_active) begin
                     acc_active                 <= 1'b1;
@@ -266,6 +257,14 @@ module harris_cells (
         end
     end
 
+    // frame numbers, read only after a frame open
+    always @(posedge clk) begin
+        if (frame_open) begin
+            cur_frame  <= frame_number;
+            open_frame <= frame_number;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Reporter
     // ------------------------------------------------------------------------
@@ -277,18 +276,11 @@ module harris_cells (
             rep_row          <= 4'd0;
             rep_sel          <= 1'b0;
             rep_from_set     <= 1'b0;
-            rep_mask         <= 16'd0;
             scan_column      <= 4'd0;
             query_settled    <= 1'b0;
             mask_query_frame <= 16'd0;
             mask_query_row   <= 4'd0;
             det_valid        <= 1'b0;
-            det_marker       <= 1'b0;
-            det_frame        <= 16'd0;
-            det_cell         <= 8'd0;
-            det_x            <= 10'd0;
-            det_y            <= 9'd0;
-            det_strength     <= 16'd0;
         end else begin
             det_valid <= 1'b0;
 
@@ -319,35 +311,21 @@ module harris_cells (
                 REP_MASK: begin
                     if (query_settled && mask_query_ready &&
                         mask_query_frame == rep_frame && mask_query_row == rep_row) begin
-                        rep_mask    <= mask_query_bits;
                         scan_column <= 4'd0;
                         rep_state   <= REP_SCAN;
                     end
                 end
 
                 REP_SCAN: begin
-                    if (scan_valids[scan_column] && !rep_mask[scan_column]) begin
-                        det_valid    <= 1'b1;
-                        det_marker   <= 1'b0;
-                        det_frame    <= rep_frame;
-                        det_cell     <= {rep_row, scan_column};
-                        det_x        <= scan_entry[18:9];
-                        det_y        <= scan_entry[8:0];
-                        det_strength <= scan_strength;
-                    end
+                    if (scan_valids[scan_column] && !rep_mask[scan_column])
+                        det_valid <= 1'b1;
                     scan_column <= scan_column + 4'd1;
                     if (scan_column == 4'd15)
                         rep_state <= REP_MARK;
                 end
 
                 REP_MARK: begin
-                    det_valid    <= 1'b1;
-                    det_marker   <= 1'b1;
-                    det_frame    <= rep_frame;
-                    det_cell     <= {rep_row, 4'd0};
-                    det_x        <= 10'd0;
-                    det_y        <= 9'd0;
-                    det_strength <= 16'd0;
+                    det_valid <= 1'b1;
                     if (rep_row == 4'd11) begin
                         rep_row <= 4'd0;
                         if (open_pending && !frame_open) begin
@@ -364,6 +342,30 @@ module harris_cells (
 
                 default: rep_state <= REP_IDLE;
             endcase
+        end
+    end
+
+    // The detection fields and the held mask are loaded in every cycle of
+    // their state. Only the last load, in the cycle that raises det_valid or
+    // leaves the state, is ever read.
+    always @(posedge clk) begin
+        if (rep_state == REP_MASK)
+            rep_mask <= mask_query_bits;
+
+        if (rep_state == REP_SCAN) begin
+            det_marker   <= 1'b0;
+            det_frame    <= rep_frame;
+            det_cell     <= {rep_row, scan_column};
+            det_x        <= scan_entry[18:9];
+            det_y        <= scan_entry[8:0];
+            det_strength <= scan_strength;
+        end else if (rep_state == REP_MARK) begin
+            det_marker   <= 1'b1;
+            det_frame    <= rep_frame;
+            det_cell     <= {rep_row, 4'd0};
+            det_x        <= 10'd0;
+            det_y        <= 9'd0;
+            det_strength <= 16'd0;
         end
     end
 

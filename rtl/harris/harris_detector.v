@@ -94,34 +94,25 @@ module harris_detector (
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
-            frame_state     <= F_IDLE;
-            flush_count     <= 5'd0;
-            rows_delivered  <= 10'd0;
-            threshold_frame <= 32'd0;
-            sof_held        <= 1'b0;
-            sof_frame       <= 16'd0;
-            sof_threshold   <= 32'd0;
+            frame_state <= F_IDLE;
+            flush_count <= 5'd0;
+            sof_held    <= 1'b0;
         end else begin
 
             // a frame start during the flush waits for the close
-            if (px_sof && (frame_state == F_FLUSH || frame_state == F_CLOSE)) begin
-                sof_held      <= 1'b1;
-                sof_frame     <= px_frame;
-                sof_threshold <= threshold;
-            end else if (sof_late) begin
+            if (px_sof && (frame_state == F_FLUSH || frame_state == F_CLOSE))
+                sof_held <= 1'b1;
+            else if (sof_late)
                 sof_held <= 1'b0;
-            end
 
             if (start) begin
-                frame_state     <= F_OPEN;
-                threshold_frame <= start_threshold;
+                frame_state <= F_OPEN;
             end else begin
                 case (frame_state)
                     F_OPEN: begin
                         if (px_eof) begin
-                            frame_state    <= F_FLUSH;
-                            flush_count    <= FLUSH_LAST;
-                            rows_delivered <= px_rows;
+                            frame_state <= F_FLUSH;
+                            flush_count <= FLUSH_LAST;
                         end
                     end
                     F_FLUSH: begin
@@ -141,6 +132,19 @@ module harris_detector (
                 endcase
             end
         end
+    end
+
+    // frame settings, read only while a frame is open or held
+    always @(posedge clk_pix) begin
+        if (px_sof && (frame_state == F_FLUSH || frame_state == F_CLOSE)) begin
+            sof_frame     <= px_frame;
+            sof_threshold <= threshold;
+        end
+
+        if (start)
+            threshold_frame <= start_threshold;
+        else if (frame_state == F_OPEN && px_eof)
+            rows_delivered <= px_rows;
     end
 
     // grid rows complete at close: 40g + 47 rows for g <= 10, all 480 for row 11
@@ -381,6 +385,10 @@ module harris_detector (
     // Window sums over seven columns, kept as a running sum
     // ------------------------------------------------------------------------
 
+    // The window sums, and every stage from the line memory taps to them,
+    // keep their reset. A running sum is only exact when its history starts
+    // cleared, and an unknown that enters it in four-state simulation stays.
+
     reg [18:0] colxx [0:6];
     reg [18:0] colyy [0:6];
     reg [19:0] colxy [0:6];
@@ -434,22 +442,8 @@ module harris_detector (
     /* verilator lint_on UNUSEDSIGNAL */
     reg signed [34:0] response;
 
-    always @(posedge clk_pix or negedge rst_pix_n) begin
-        if (!rst_pix_n) begin
-            op_a     <= 18'sd0;
-            op_b     <= 18'sd0;
-            op_c     <= 18'sd0;
-            op_h     <= 18'sd0;
-            op_l     <= 1'b0;
-            prod_ab  <= 36'sd0;
-            prod_cc  <= 36'sd0;
-            prod_hh  <= 36'sd0;
-            half_h   <= 38'sd0;
-            half_l   <= 1'b0;
-            diff_abc <= 35'sd0;
-            corr     <= 38'sd0;
-            response <= 35'sd0;
-        end else if (advance) begin
+    always @(posedge clk_pix) begin
+        if (advance) begin
             op_a     <= $signed({1'b0, sum_xx[21:5]});
             op_b     <= $signed({1'b0, sum_yy[21:5]});
             op_c     <= $signed(sum_xy[22:5]);
@@ -493,22 +487,8 @@ module harris_detector (
 
     wire signed [35:0] threshold_ext = $signed({4'd0, threshold_frame});
 
-    always @(posedge clk_pix or negedge rst_pix_n) begin
-        if (!rst_pix_n) begin
-            x1 <= 35'sd0;
-            x2 <= 35'sd0;
-            x3 <= 35'sd0;
-            x4 <= 35'sd0;
-            for (m = 1; m < 5; m = m + 1) begin
-                up1[m] <= 35'sd0;
-                up2[m] <= 35'sd0;
-            end
-            beats_all       <= 1'b0;
-            kill_up1        <= 1'b0;
-            kill_up2        <= 1'b0;
-            above_threshold <= 1'b0;
-            decide_response <= 35'sd0;
-        end else if (advance) begin
+    always @(posedge clk_pix) begin
+        if (advance) begin
             x1 <= x0;
             x2 <= x1;
             x3 <= x2;
@@ -595,21 +575,20 @@ module harris_detector (
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
-            cand_valid    <= 1'b0;
-            cand_response <= 35'd0;
-            cand_x        <= 10'd0;
-            cand_y        <= 9'd0;
-            cand_column   <= 4'd0;
-            grid_pulse    <= 1'b0;
+            cand_valid <= 1'b0;
+            grid_pulse <= 1'b0;
         end else begin
             cand_valid <= advance && decide_cand;
             grid_pulse <= advance && grid_end;
-            if (advance && decide_cand) begin
-                cand_response <= decide_response;
-                cand_x        <= decide_col;
-                cand_y        <= decide_row[8:0];
-                cand_column   <= decide_cell;
-            end
+        end
+    end
+
+    always @(posedge clk_pix) begin
+        if (advance && decide_cand) begin
+            cand_response <= decide_response;
+            cand_x        <= decide_col;
+            cand_y        <= decide_row[8:0];
+            cand_column   <= decide_cell;
         end
     end
 

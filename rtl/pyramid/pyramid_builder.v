@@ -61,20 +61,18 @@ module pyramid_builder (
     reg  [8:0]  p0_row;
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
-        if (!rst_pix_n) begin
-            p0_valid  <= 1'b0;
-            p0_parity <= 1'b0;
-            p0_pixel  <= 8'd0;
-            p0_col   <= 10'd0;
-            p0_row   <= 9'd0;
-        end else begin
+        if (!rst_pix_n)
+            p0_valid <= 1'b0;
+        else
             p0_valid <= take;
-            if (take) begin
-                p0_parity <= frame_parity;
-                p0_pixel <= level0;
-                p0_col   <= px_col;
-                p0_row   <= px_row;
-            end
+    end
+
+    always @(posedge clk_pix) begin
+        if (take) begin
+            p0_parity <= frame_parity;
+            p0_pixel  <= level0;
+            p0_col    <= px_col;
+            p0_row    <= px_row;
         end
     end
 
@@ -119,26 +117,22 @@ module pyramid_builder (
     reg  [7:0]  p1_row;
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
-        if (!rst_pix_n) begin
-            vert0_d1 <= 10'd0;
-            vert0_d2 <= 10'd0;
-            p1_valid  <= 1'b0;
-            p1_parity <= 1'b0;
-            p1_pixel  <= 8'd0;
-            p1_col   <= 9'd0;
-            p1_row   <= 8'd0;
-        end else begin
-            if (p0_valid) begin
-                vert0_d1 <= vert0;
-                vert0_d2 <= vert0_d1;
-            end
+        if (!rst_pix_n)
+            p1_valid <= 1'b0;
+        else
             p1_valid <= make1;
-            if (make1) begin
-                p1_parity <= p0_parity;
-                p1_pixel <= sum1[11:4];
-                p1_col   <= p0_col[9:1];
-                p1_row   <= p0_row[8:1];
-            end
+    end
+
+    always @(posedge clk_pix) begin
+        if (p0_valid) begin
+            vert0_d1 <= vert0;
+            vert0_d2 <= vert0_d1;
+        end
+        if (make1) begin
+            p1_parity <= p0_parity;
+            p1_pixel  <= sum1[11:4];
+            p1_col    <= p0_col[9:1];
+            p1_row    <= p0_row[8:1];
         end
     end
 
@@ -180,26 +174,22 @@ module pyramid_builder (
     reg  [6:0]  p2_row;
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
-        if (!rst_pix_n) begin
-            vert1_d1 <= 10'd0;
-            vert1_d2 <= 10'd0;
-            p2_valid  <= 1'b0;
-            p2_parity <= 1'b0;
-            p2_pixel  <= 8'd0;
-            p2_col   <= 8'd0;
-            p2_row   <= 7'd0;
-        end else begin
-            if (p1_valid) begin
-                vert1_d1 <= vert1;
-                vert1_d2 <= vert1_d1;
-            end
+        if (!rst_pix_n)
+            p2_valid <= 1'b0;
+        else
             p2_valid <= make2;
-            if (make2) begin
-                p2_parity <= p1_parity;
-                p2_pixel <= sum2[11:4];
-                p2_col   <= p1_col[8:1];
-                p2_row   <= p1_row[7:1];
-            end
+    end
+
+    always @(posedge clk_pix) begin
+        if (p1_valid) begin
+            vert1_d1 <= vert1;
+            vert1_d2 <= vert1_d1;
+        end
+        if (make2) begin
+            p2_parity <= p1_parity;
+            p2_pixel  <= sum2[11:4];
+            p2_col    <= p1_col[8:1];
+            p2_row    <= p1_row[7:1];
         end
     end
 
@@ -225,59 +215,48 @@ module pyramid_builder (
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
-            pack0       <= 24'd0;
-            pack1       <= 24'd0;
-            pack2       <= 24'd0;
             word0_valid <= 1'b0;
             word1_valid <= 1'b0;
             word2_valid <= 1'b0;
-            word0       <= 32'd0;
-            word1       <= 32'd0;
-            word2       <= 32'd0;
-            word0_index <= 8'd0;
-            word1_index <= 7'd0;
-            word2_index <= 6'd0;
-            word0_row   <= 9'd0;
-            word1_row   <= 8'd0;
-            word2_row   <= 7'd0;
-            word0_parity <= 1'b0;
-            word1_parity <= 1'b0;
-            word2_parity <= 1'b0;
         end else begin
             // a word waits at most two cycles, well inside the four-pixel word time
             if (stage_w0) word0_valid <= 1'b0;
             if (stage_w1) word1_valid <= 1'b0;
             if (stage_w2) word2_valid <= 1'b0;
 
-            if (p0_valid) begin
-                pack0 <= {p0_pixel, pack0[23:8]};
-                if (p0_col[1:0] == 2'b11) begin
-                    word0_valid <= 1'b1;
-                    word0       <= {p0_pixel, pack0};
-                    word0_index <= p0_col[9:2];
-                    word0_row   <= p0_row;
-                    word0_parity <= p0_parity;
-                end
+            if (p0_valid && p0_col[1:0] == 2'b11) word0_valid <= 1'b1;
+            if (p1_valid && p1_col[1:0] == 2'b11) word1_valid <= 1'b1;
+            if (p2_valid && p2_col[1:0] == 2'b11) word2_valid <= 1'b1;
+        end
+    end
+
+    // pixels 4w to 4w + 2 of a row are packed before pixel 4w + 3 closes the word
+    always @(posedge clk_pix) begin
+        if (p0_valid) begin
+            pack0 <= {p0_pixel, pack0[23:8]};
+            if (p0_col[1:0] == 2'b11) begin
+                word0        <= {p0_pixel, pack0};
+                word0_index  <= p0_col[9:2];
+                word0_row    <= p0_row;
+                word0_parity <= p0_parity;
             end
-            if (p1_valid) begin
-                pack1 <= {p1_pixel, pack1[23:8]};
-                if (p1_col[1:0] == 2'b11) begin
-                    word1_valid <= 1'b1;
-                    word1       <= {p1_pixel, pack1};
-                    word1_index <= p1_col[8:2];
-                    word1_row   <= p1_row;
-                    word1_parity <= p1_parity;
-                end
+        end
+        if (p1_valid) begin
+            pack1 <= {p1_pixel, pack1[23:8]};
+            if (p1_col[1:0] == 2'b11) begin
+                word1        <= {p1_pixel, pack1};
+                word1_index  <= p1_col[8:2];
+                word1_row    <= p1_row;
+                word1_parity <= p1_parity;
             end
-            if (p2_valid) begin
-                pack2 <= {p2_pixel, pack2[23:8]};
-                if (p2_col[1:0] == 2'b11) begin
-                    word2_valid <= 1'b1;
-                    word2       <= {p2_pixel, pack2};
-                    word2_index <= p2_col[7:2];
-                    word2_row   <= p2_row;
-                    word2_parity <= p2_parity;
-                end
+        end
+        if (p2_valid) begin
+            pack2 <= {p2_pixel, pack2[23:8]};
+            if (p2_col[1:0] == 2'b11) begin
+                word2        <= {p2_pixel, pack2};
+                word2_index  <= p2_col[7:2];
+                word2_row    <= p2_row;
+                word2_parity <= p2_parity;
             end
         end
     end
@@ -382,28 +361,18 @@ module pyramid_builder (
             frame_open  <= 1'b0;
             frame_parity <= 1'b0;
             sent_parity <= 1'b0;
-            ready0_parity <= 1'b0;
-            ready1_parity <= 1'b0;
-            ready2_parity <= 1'b0;
             now         <= 8'd0;
             event_count <= 4'd0;
             event_head  <= 3'd0;
             event_tail  <= 3'd0;
             seq_state   <= Q_IDLE;
-            seq_level   <= 2'd0;
             seq_count   <= 8'd0;
-            seq_last    <= 8'd0;
-            seq_row     <= 9'd0;
             seq_read    <= 1'b0;
             seq_addr    <= 9'd0;
             ready0      <= 1'b0;
             ready1      <= 1'b0;
             ready2      <= 1'b0;
-            ready0_row  <= 9'd0;
-            ready1_row  <= 8'd0;
-            ready2_row  <= 7'd0;
             out_valid   <= 1'b0;
-            out_data    <= 36'd0;
             pyr_overflow <= 1'b0;
         end else begin
             out_valid <= 1'b0;
@@ -435,43 +404,26 @@ module pyramid_builder (
             if (pick0) ready0 <= 1'b0;
             if (pick1) ready1 <= 1'b0;
             if (pick2) ready2 <= 1'b0;
-            if (last0) begin
-                ready0        <= 1'b1;
-                ready0_row    <= word0_row;
-                ready0_parity <= word0_parity;
-            end
-            if (last1) begin
-                ready1        <= 1'b1;
-                ready1_row    <= word1_row;
-                ready1_parity <= word1_parity;
-            end
-            if (last2) begin
-                ready2        <= 1'b1;
-                ready2_row    <= word2_row;
-                ready2_parity <= word2_parity;
-            end
+            if (last0) ready0 <= 1'b1;
+            if (last1) ready1 <= 1'b1;
+            if (last2) ready2 <= 1'b1;
 
             case (seq_state)
                 Q_IDLE: begin
                     if (pick_row) begin
                         seq_state <= Q_HEAD;
-                        seq_level <= pick0 ? 2'd0 : pick1 ? 2'd1 : 2'd2;
-                        seq_row   <= pick0 ? ready0_row : pick1 ? {1'b0, ready1_row} : {2'b00, ready2_row};
                         seq_addr  <= pick0 ? 9'd0 : pick1 ? BASE_L1 : BASE_L2;
-                        seq_last  <= pick0 ? 8'd159 : pick1 ? 8'd79 : 8'd39;
                         seq_read  <= 1'b1;
                     end else if (pick_evt) begin
                         event_head <= event_head + 3'd1;
                         if (!event_close)
                             sent_parity <= !sent_parity;
                         out_valid  <= 1'b1;
-                        out_data   <= {event_close ? TAG_CLOSE : TAG_START, 2'b00, event_next[31:0]};
                     end
                 end
 
                 Q_HEAD: begin
                     out_valid <= 1'b1;
-                    out_data  <= {TAG_ROW, 23'd0, seq_level, seq_row};
                     seq_count <= 8'd0;
                     seq_addr  <= seq_addr + 9'd1;
                     seq_read  <= 1'b1;
@@ -480,7 +432,6 @@ module pyramid_builder (
 
                 Q_WORDS: begin
                     out_valid <= 1'b1;
-                    out_data  <= {TAG_DATA, 2'b00, seq_word};
                     seq_count <= seq_count + 8'd1;
                     seq_addr  <= seq_addr + 9'd1;
                     seq_read  <= 1'b1;
@@ -496,6 +447,36 @@ module pyramid_builder (
             if (out_valid && pyr_wr_full)
                 pyr_overflow <= 1'b1;
         end
+    end
+
+    // row data of the sequencer, read only while ready or busy
+    always @(posedge clk_pix) begin
+        if (last0) begin
+            ready0_row    <= word0_row;
+            ready0_parity <= word0_parity;
+        end
+        if (last1) begin
+            ready1_row    <= word1_row;
+            ready1_parity <= word1_parity;
+        end
+        if (last2) begin
+            ready2_row    <= word2_row;
+            ready2_parity <= word2_parity;
+        end
+
+        if (pick_row) begin
+            seq_level <= pick0 ? 2'd0 : pick1 ? 2'd1 : 2'd2;
+            seq_row   <= pick0 ? ready0_row : pick1 ? {1'b0, ready1_row} : {2'b00, ready2_row};
+            seq_last  <= pick0 ? 8'd159 : pick1 ? 8'd79 : 8'd39;
+        end
+
+        case (seq_state)
+            Q_IDLE:  if (pick_evt)
+                         out_data <= {event_close ? TAG_CLOSE : TAG_START, 2'b00, event_next[31:0]};
+            Q_HEAD:  out_data <= {TAG_ROW, 23'd0, seq_level, seq_row};
+            Q_WORDS: out_data <= {TAG_DATA, 2'b00, seq_word};
+            default: ;
+        endcase
     end
 
     // a full FIFO drops the entry, so the write never waits

@@ -9,7 +9,7 @@ set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/unittest/harris}
-MODEL=$ROOT/build/unittest/model
+MODEL=${MODEL:-$ROOT/build/unittest/model}
 CASE=$ROOT/tests/cases/unit_harris.txt
 FRAMES="--frames 5"
 if [ "${1:-}" = "--all" ]; then
@@ -17,6 +17,11 @@ if [ "${1:-}" = "--all" ]; then
     FRAMES=""
 fi
 mkdir -p "$OUT"
+
+# every register starts from a random value, so a missing reset shows up
+SEED=${SEED:-20261}
+RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$SEED"
+echo "random register start, seed $SEED"
 
 passed=0
 failed=0
@@ -47,14 +52,14 @@ rm -rf "$OUT/frames" "$OUT/vectors"
     > "$OUT/pv_model.log" || abort "pv_model failed"
 
 # bench
-verilator --cc --exe --build -j 3 -O2 -Wno-fatal --top-module harris_detector -Mdir "$OUT/obj" \
+verilator --cc --exe --build -j 3 -O2 -Wno-fatal --x-assign unique --x-initial unique --top-module harris_detector -Mdir "$OUT/obj" \
     -CFLAGS "-O2 -std=c++17 -I$ROOT/tb/unit/pyramid" \
     $(ls "$ROOT"/rtl/harris/*.v) "$HERE/harris_tb.cpp" > "$OUT/verilator.log" 2>&1 \
     || abort "verilator build failed, see $OUT/verilator.log"
 
 # frames of the case file
 "$OUT/obj/Vharris_detector" --case "$CASE" --frames "$OUT/frames" \
-    --vectors "$OUT/vectors" > "$OUT/run.log" 2>&1
+    --vectors "$OUT/vectors" $RANDOM_START > "$OUT/run.log" 2>&1
 status=$?
 cat "$OUT/run.log"
 tally "$OUT/run.log"
@@ -66,7 +71,7 @@ python3 "$ROOT/tb/unit/harris/pattern.py" "$OUT/pattern" || abort "pattern.py fa
 "$MODEL/pv_model" "$OUT/pattern" --out "$OUT/pattern/model" --dump "$OUT/pattern/vectors" --dump-harris 100 \
     > "$OUT/pattern_model.log" || abort "pv_model failed on the drawn frames"
 "$OUT/obj/Vharris_detector" --case "$ROOT/tests/cases/unit_pattern.txt" --frames "$OUT/pattern" \
-    --vectors "$OUT/pattern/vectors" > "$OUT/pattern.log" 2>&1
+    --vectors "$OUT/pattern/vectors" $RANDOM_START > "$OUT/pattern.log" 2>&1
 status=$?
 cat "$OUT/pattern.log"
 before=$failed
@@ -96,7 +101,7 @@ PY
 grep -v -e '^stream camera=[012]' "$ROOT/tests/cases/unit_harris.txt" | awk '
     /^stream/ { keep = 1 } /^$/ { keep = 0 } keep' > "$OUT/negative_case.txt"
 "$OUT/obj/Vharris_detector" --case "$OUT/negative_case.txt" --frames "$OUT/frames" --vectors "$OUT/bad" \
-    > "$OUT/negative.log" 2>&1
+    $RANDOM_START > "$OUT/negative.log" 2>&1
 if [ $? -ne 0 ] && grep -q "frame 2 grid row $grid detection" "$OUT/negative.log"; then
     echo "PASS negative: changed strength in grid row $grid is caught"
     passed=$((passed + 1))

@@ -6,18 +6,24 @@ ROOT  ?= ../../..
 BUILD ?= $(ROOT)/build/harris/harris_smoke
 RTL   := $(wildcard $(ROOT)/rtl/harris/*.v)
 
-$(BUILD)/Vharris_detector: $(RTL) harris_smoke.cpp harris_golden.hpp
+# every register starts from a random value, so a missing reset shows up
+SEED  ?= 20261
+RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(SEED)
+
+$(BUILD)/Vharris_detector: $(RTL) Makefile harris_smoke.cpp harris_golden.hpp
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 -O2 --top-module harris_detector \
+	verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique --top-module harris_detector \
 	  -Mdir $(BUILD) -CFLAGS "-O2 -std=c++17" \
 	  $(RTL) harris_smoke.cpp
 	@touch $@
 
 run: $(BUILD)/Vharris_detector
-	$(BUILD)/Vharris_detector
+	@echo "random register start, seed $(SEED)"
+	$(BUILD)/Vharris_detector $(RANDOM_START)
 
 negative: $(BUILD)/Vharris_detector
-	! $(BUILD)/Vharris_detector --inject-error
+	@echo "random register start, seed $(SEED)"
+	! $(BUILD)/Vharris_detector --inject-error $(RANDOM_START)
 
 .PHONY: run negative
 
@@ -33,7 +39,7 @@ $(VECTORS)/harris_c1_f0005.txt: $(MODEL)/pv_model
 	  --dump-pyramid --dump-harris 100,200,300 > $(VECTORS)/pv_model.log
 
 model: $(BUILD)/Vharris_detector $(VECTORS)/harris_c1_f0005.txt
-	$(BUILD)/Vharris_detector --model $(MODEL_RUN) $(VECTORS) 0 5 2
+	$(BUILD)/Vharris_detector --model $(MODEL_RUN) $(VECTORS) 0 5 2 $(RANDOM_START)
 
 .PHONY: model
 

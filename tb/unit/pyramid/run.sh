@@ -9,7 +9,7 @@ set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/unittest/pyramid}
-MODEL=$ROOT/build/unittest/model
+MODEL=${MODEL:-$ROOT/build/unittest/model}
 CASE=$ROOT/tests/cases/unit_pyramid.txt
 FRAMES="--frames 5"
 if [ "${1:-}" = "--all" ]; then
@@ -17,6 +17,11 @@ if [ "${1:-}" = "--all" ]; then
     FRAMES=""
 fi
 mkdir -p "$OUT"
+
+# every register starts from a random value, so a missing reset shows up
+SEED=${SEED:-20261}
+RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$SEED"
+echo "random register start, seed $SEED"
 
 passed=0
 failed=0
@@ -47,13 +52,13 @@ rm -rf "$OUT/frames" "$OUT/vectors"
     > "$OUT/pv_model.log" || abort "pv_model failed"
 
 # bench
-verilator --cc --exe --build -j 3 -O2 -Wno-fatal --top-module pyramid_builder -Mdir "$OUT/obj" \
+verilator --cc --exe --build -j 3 -O2 -Wno-fatal --x-assign unique --x-initial unique --top-module pyramid_builder -Mdir "$OUT/obj" \
     -CFLAGS "-O2 -std=c++17" $(ls "$ROOT"/rtl/pyramid/*.v) "$HERE/pyramid_tb.cpp" > "$OUT/verilator.log" 2>&1 \
     || abort "verilator build failed, see $OUT/verilator.log"
 
 # frames of the case file
 "$OUT/obj/Vpyramid_builder" --case "$CASE" --frames "$OUT/frames" \
-    --vectors "$OUT/vectors" --listing "$OUT/model.txt" > "$OUT/run.log" 2>&1
+    --vectors "$OUT/vectors" --listing "$OUT/model.txt" $RANDOM_START > "$OUT/run.log" 2>&1
 status=$?
 cat "$OUT/run.log"
 tally "$OUT/run.log"
@@ -65,7 +70,7 @@ python3 "$ROOT/tb/unit/harris/pattern.py" "$OUT/pattern" || abort "pattern.py fa
 "$MODEL/pv_model" "$OUT/pattern" --out "$OUT/pattern/model" --dump "$OUT/pattern/vectors" --dump-pyramid \
     > "$OUT/pattern_model.log" || abort "pv_model failed on the drawn frames"
 "$OUT/obj/Vpyramid_builder" --case "$ROOT/tests/cases/unit_pattern.txt" --frames "$OUT/pattern" \
-    --vectors "$OUT/pattern/vectors" --listing "$OUT/pattern/model.txt" > "$OUT/pattern.log" 2>&1
+    --vectors "$OUT/pattern/vectors" --listing "$OUT/pattern/model.txt" $RANDOM_START > "$OUT/pattern.log" 2>&1
 status=$?
 cat "$OUT/pattern.log"
 before=$failed
@@ -85,7 +90,7 @@ rows[100] = " ".join(cells)
 open(path, "w").write("\n".join(rows))
 EOF
 "$OUT/obj/Vpyramid_builder" --case "$ROOT/tests/cases/unit_pyramid.txt" --frames "$OUT/frames" \
-    --vectors "$OUT/bad" > "$OUT/negative.log" 2>&1
+    --vectors "$OUT/bad" $RANDOM_START > "$OUT/negative.log" 2>&1
 if [ $? -ne 0 ] && grep -q "level 1 row 100 x 37" "$OUT/negative.log"; then
     echo "PASS negative: flipped level-1 pixel is caught"
     passed=$((passed + 1))

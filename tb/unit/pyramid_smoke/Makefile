@@ -6,18 +6,24 @@ ROOT  ?= ../../..
 BUILD ?= $(ROOT)/build/harris/pyramid_smoke
 RTL   := $(wildcard $(ROOT)/rtl/pyramid/*.v)
 
-$(BUILD)/Vpyramid_builder: $(RTL) pyramid_smoke.cpp
+# every register starts from a random value, so a missing reset shows up
+SEED  ?= 20261
+RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(SEED)
+
+$(BUILD)/Vpyramid_builder: $(RTL) Makefile pyramid_smoke.cpp
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 -O2 --top-module pyramid_builder \
+	verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique --top-module pyramid_builder \
 	  -Mdir $(BUILD) -CFLAGS "-O2 -std=c++17" \
 	  $(RTL) pyramid_smoke.cpp
 	@touch $@
 
 run: $(BUILD)/Vpyramid_builder
-	$(BUILD)/Vpyramid_builder
+	@echo "random register start, seed $(SEED)"
+	$(BUILD)/Vpyramid_builder $(RANDOM_START)
 
 negative: $(BUILD)/Vpyramid_builder
-	! $(BUILD)/Vpyramid_builder --inject-error
+	@echo "random register start, seed $(SEED)"
+	! $(BUILD)/Vpyramid_builder --inject-error $(RANDOM_START)
 
 .PHONY: run negative
 
@@ -33,7 +39,7 @@ $(VECTORS)/pyramid_c1_f0005_l2.hex: $(MODEL)/pv_model
 	  --dump-pyramid --dump-harris 100,200,300 > $(VECTORS)/pv_model.log
 
 model: $(BUILD)/Vpyramid_builder $(VECTORS)/pyramid_c1_f0005_l2.hex
-	$(BUILD)/Vpyramid_builder --model $(MODEL_RUN) $(VECTORS) 0 5 2
+	$(BUILD)/Vpyramid_builder --model $(MODEL_RUN) $(VECTORS) 0 5 2 $(RANDOM_START)
 
 .PHONY: model
 
