@@ -16,7 +16,7 @@ export TMPDIR=/tmp
 yosys -q -l "$out/synth.log" -p "
   read_verilog -DSYNTHESIS $files
   scratchpad -set abc9.nomfs 1
-  synth_ecp5 -nowidelut -top pipers_vio_top -json $out/pipers_vio_yosys.json
+  synth_ecp5 -nowidelut -cmp2softlogic -top pipers_vio_top -json $out/pipers_vio_yosys.json
   tee -q -o $out/stat.txt stat
 "
 if grep -q "failed: return code" "$out/synth.log"; then
