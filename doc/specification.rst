@@ -396,8 +396,10 @@ that the template pass does not hide. The measured figure is reported in the
 run records.
 
 The two lanes of an engine share one level setup and one update solve. A
-solve enters its pipeline one cycle after its grant, and two entries are never
-exactly two cycles apart, so a lane waits at most one cycle for the other. A
+solve enters its pipeline one cycle after its grant. Its x and y halves share
+one datapath from the products on, y one cycle behind x, so two entries are
+never exactly one cycle apart and a lane waits at most two cycles for the
+other. A
 level setup that waits for the other lane's setup is hidden behind the first
 search pass of the level, and a search pass that ends before its level setup
 waits for it.

@@ -103,14 +103,17 @@ module lk_engine (
     wire [69:0] acc0_lanes, acc1_lanes, acc2_lanes, gated_x_lanes, gated_y_lanes;
     wire [63:0] trace_lanes;
     wire [39:0] q_x_lanes, q_y_lanes;
-    wire [45:0] qk_x_lanes, qk_y_lanes;
-    wire [19:0] eps_low_lanes, eps_high_lanes;
+    wire [27:0] qk_x_lanes, qk_y_lanes;
+    wire [19:0] eps_high_lanes;
 
     wire [33:0] ta_lanes, tc_lanes, r0_lanes;
     wire [35:0] te_lanes;
     wire [7:0]  sh_lanes;
     wire [1:0]  r1_two_lanes;
+    // negated reciprocals of the setup, unused because the solve inverts r0
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [39:0] r0_neg_lanes, r0_neg2_lanes;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [11:0] fine_shift_lanes;
 
     wire signed [22:0] fast_x, fast_y;
@@ -194,9 +197,8 @@ module lk_engine (
         .solve_grant    (solve_grant[0]),
         .q_x            (q_x_lanes[19:0]),
         .q_y            (q_y_lanes[19:0]),
-        .qk_x           (qk_x_lanes[22:0]),
-        .qk_y           (qk_y_lanes[22:0]),
-        .eps_low        (eps_low_lanes[9:0]),
+        .qk_x           (qk_x_lanes[13:0]),
+        .qk_y           (qk_y_lanes[13:0]),
         .eps_high       (eps_high_lanes[9:0]),
         .fast_x         (fast_x),
         .fast_y         (fast_y),
@@ -272,9 +274,8 @@ module lk_engine (
         .solve_grant    (solve_grant[1]),
         .q_x            (q_x_lanes[39:20]),
         .q_y            (q_y_lanes[39:20]),
-        .qk_x           (qk_x_lanes[45:23]),
-        .qk_y           (qk_y_lanes[45:23]),
-        .eps_low        (eps_low_lanes[19:10]),
+        .qk_x           (qk_x_lanes[27:14]),
+        .qk_y           (qk_y_lanes[27:14]),
         .eps_high       (eps_high_lanes[19:10]),
         .fast_x         (fast_x),
         .fast_y         (fast_y),
@@ -325,7 +326,6 @@ module lk_engine (
         .q_y_lanes        (q_y_lanes),
         .qk_x_lanes       (qk_x_lanes),
         .qk_y_lanes       (qk_y_lanes),
-        .eps_low_lanes    (eps_low_lanes),
         .eps_high_lanes   (eps_high_lanes),
         .ta_lanes         (ta_lanes),
         .tc_lanes         (tc_lanes),
@@ -333,8 +333,6 @@ module lk_engine (
         .sh_lanes         (sh_lanes),
         .r0_lanes         (r0_lanes),
         .r1_two_lanes     (r1_two_lanes),
-        .r0_neg_lanes     (r0_neg_lanes),
-        .r0_neg2_lanes    (r0_neg2_lanes),
         .fine_shift_lanes (fine_shift_lanes),
         .fast_x           (fast_x),
         .fast_y           (fast_y),

@@ -71,9 +71,8 @@ module lk_lane (
     input  wire        solve_grant,
     output reg  [19:0] q_x,
     output reg  [19:0] q_y,
-    output reg  signed [22:0] qk_x,
-    output reg  signed [22:0] qk_y,
-    output reg  signed [9:0]  eps_low,
+    output reg  signed [13:0] qk_x,
+    output reg  signed [13:0] qk_y,
     output reg  signed [9:0]  eps_high,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire signed [22:0] fast_x,
@@ -1015,14 +1014,13 @@ module lk_lane (
     // track and level data
     always @(posedge clk) begin
         // per-iteration window constant, kept one cycle behind q
-        qk_x <= $signed({{2{q_x[19]}}, q_x, 1'b1}) - $signed({3'b000, window_org_x, 9'd0});
-        qk_y <= $signed({{2{q_y[19]}}, q_y, 1'b1}) - $signed({3'b000, window_org_y, 9'd0});
+        qk_x <= $signed({{2{q_x[19]}}, q_x[19:8]}) - $signed({3'b000, window_org_x});
+        qk_y <= $signed({{2{q_y[19]}}, q_y[19:8]}) - $signed({3'b000, window_org_y});
 
         case (state)
             L_PREFETCH: begin
                 residual          <= 16'd0;
                 level0_iterations <= 4'd0;
-                eps_low           <= -$signed({1'b0, slot_eps[current], 1'b1});
                 eps_high          <= $signed({1'b0, slot_eps[current], 1'b0});
                 level_trace       <= slot_trace[current];
                 track_cap         <= slot_cap[current];

@@ -3,10 +3,12 @@
 // Update solve shared by the two lanes
 // ============================================================================
 
-// A lane enters the ten-stage pipeline one cycle after its grant, and every
-// stage carries the number of the lane it holds. Two entries must not be two
-// cycles apart, because stage 2 of the later one and stage 4 of the earlier
-// one would load the same multipliers.
+// A lane enters the pipeline one cycle after its grant, and every stage
+// carries the number of the lane it holds. After stage 1 the x and y halves
+// of an entry share one datapath, y one cycle behind x, so an entry holds
+// multipliers 0 and 1 for two cycles, multipliers 2 and 3 for the next two,
+// and every later stage for two. Two entries must therefore never be one
+// cycle apart.
 
 module lk_solve (
     input  wire               clk,
@@ -20,9 +22,8 @@ module lk_solve (
     input  wire [69:0]        sum_y,
     input  wire [39:0]        q_x_lanes,
     input  wire [39:0]        q_y_lanes,
-    input  wire [45:0]        qk_x_lanes,
-    input  wire [45:0]        qk_y_lanes,
-    input  wire [19:0]        eps_low_lanes,
+    input  wire [27:0]        qk_x_lanes,
+    input  wire [27:0]        qk_y_lanes,
     input  wire [19:0]        eps_high_lanes,
     input  wire [33:0]        ta_lanes,
     input  wire [33:0]        tc_lanes,
@@ -30,13 +31,11 @@ module lk_solve (
     input  wire [7:0]         sh_lanes,
     input  wire [33:0]        r0_lanes,
     input  wire [1:0]         r1_two_lanes,
-    input  wire [39:0]        r0_neg_lanes,
-    input  wire [39:0]        r0_neg2_lanes,
     input  wire [11:0]        fine_shift_lanes,
 
-    output wire signed [22:0] fast_x,
+    output reg  signed [22:0] fast_x,
     output wire signed [22:0] fast_y,
-    output wire [20:0]        fast_qx,
+    output reg  [20:0]        fast_qx,
     output wire [20:0]        fast_qy,
     output reg  [19:0]        next_qx,
     output reg  [19:0]        next_qy,
@@ -50,56 +49,70 @@ module lk_solve (
     // Entry and stage tags
     // ------------------------------------------------------------------------
 
-    reg [4:1] busy;
+    reg [9:1] busy;
     reg [8:1] owner;
 
-    assign grant[0] = request[0] & ~busy[2];
-    assign grant[1] = request[1] & ~request[0] & ~busy[2];
+    assign grant[0] = request[0] & ~busy[1];
+    assign grant[1] = request[1] & ~request[0] & ~busy[1];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy  <= 4'd0;
+            busy  <= 9'd0;
             owner <= 8'd0;
         end else begin
-            busy  <= {busy[3:1], |grant};
+            busy  <= {busy[8:1], |grant};
             owner <= {owner[7:1], grant[1]};
         end
     end
+
+    // x half of an entry in stage n when busy[n], y half when busy[n + 1]
+    wire x_at2 = busy[2];
+    wire x_at8 = busy[8];
+    wire y_at8 = busy[9];
 
     // ------------------------------------------------------------------------
     // Level constants of the lane at each stage
     // ------------------------------------------------------------------------
 
-    reg [16:0]        ta, tc;
-    reg signed [17:0] te;
-    reg [3:0]         sh;
-    reg [16:0]        r0_at4, r0;
-    reg               r1_two;
-    reg signed [19:0] r0_neg, r0_neg2;
-    reg [5:0]         fine_at7;
-    reg [2:0]         fine_at8;
-    reg [19:0]        q_x, q_y;
-    reg signed [22:0] qk_x, qk_y;
-    reg signed [9:0]  eps_low, eps_high;
+    // Entries are at least two cycles apart, so the lane of both halves in
+    // a stage is the OR of two neighbouring owner bits.
+    wire lane_at2 = owner[1] | owner[2];
+    wire lane_at4 = owner[3] | owner[4];
+    wire lane_at5 = owner[4] | owner[5];
+    wire lane_at7 = owner[6] | owner[7];
+    wire lane_at8 = owner[7] | owner[8];
+
+    reg  [16:0]        t_diag;
+    reg  signed [17:0] te;
+    reg  [3:0]         sh;
+    reg  [16:0]        r0_at4, r0;
+    reg                r1_two;
+    reg  [4:0]         coarse_pick;
+    reg  [2:0]         fine;
+    reg  [19:0]        q;
+    reg  [13:0]        qk;
+    reg  [9:0]         eps_high;
+
+    wire [16:0] tc_now   = lane_at2 ? tc_lanes[33:17] : tc_lanes[16:0];
+    wire [16:0] ta_now   = lane_at2 ? ta_lanes[33:17] : ta_lanes[16:0];
+    wire [19:0] q_x_now  = lane_at8 ? q_x_lanes[39:20] : q_x_lanes[19:0];
+    wire [19:0] q_y_now  = lane_at8 ? q_y_lanes[39:20] : q_y_lanes[19:0];
+    wire [13:0] qk_x_now = lane_at8 ? qk_x_lanes[27:14] : qk_x_lanes[13:0];
+    wire [13:0] qk_y_now = lane_at8 ? qk_y_lanes[27:14] : qk_y_lanes[13:0];
+    wire [5:0]  fine_now = lane_at7 ? fine_shift_lanes[11:6] : fine_shift_lanes[5:0];
 
     always @(posedge clk) begin
-        sh       <= grant[1] ? sh_lanes[7:4] : sh_lanes[3:0];
-        ta       <= owner[1] ? ta_lanes[33:17] : ta_lanes[16:0];
-        tc       <= owner[1] ? tc_lanes[33:17] : tc_lanes[16:0];
-        te       <= owner[1] ? te_lanes[35:18] : te_lanes[17:0];
-        r0_at4   <= owner[3] ? r0_lanes[33:17] : r0_lanes[16:0];
-        r0       <= owner[4] ? r0_lanes[33:17] : r0_lanes[16:0];
-        r1_two   <= owner[4] ? r1_two_lanes[1] : r1_two_lanes[0];
-        r0_neg   <= owner[4] ? r0_neg_lanes[39:20] : r0_neg_lanes[19:0];
-        r0_neg2  <= owner[4] ? r0_neg2_lanes[39:20] : r0_neg2_lanes[19:0];
-        fine_at7 <= owner[6] ? fine_shift_lanes[11:6] : fine_shift_lanes[5:0];
-        fine_at8 <= fine_at7[2:0];
-        q_x      <= owner[8] ? q_x_lanes[39:20] : q_x_lanes[19:0];
-        q_y      <= owner[8] ? q_y_lanes[39:20] : q_y_lanes[19:0];
-        qk_x     <= owner[8] ? qk_x_lanes[45:23] : qk_x_lanes[22:0];
-        qk_y     <= owner[8] ? qk_y_lanes[45:23] : qk_y_lanes[22:0];
-        eps_low  <= owner[8] ? eps_low_lanes[19:10] : eps_low_lanes[9:0];
-        eps_high <= owner[8] ? eps_high_lanes[19:10] : eps_high_lanes[9:0];
+        sh          <= grant[1] ? sh_lanes[7:4] : sh_lanes[3:0];
+        t_diag      <= busy[1] ? tc_now : ta_now;
+        te          <= lane_at2 ? te_lanes[35:18] : te_lanes[17:0];
+        r0_at4      <= lane_at4 ? r0_lanes[33:17] : r0_lanes[16:0];
+        r0          <= r0_at4;
+        r1_two      <= lane_at5 ? r1_two_lanes[1] : r1_two_lanes[0];
+        coarse_pick <= 5'd1 << fine_now[5:3];
+        fine        <= fine_now[2:0];
+        q           <= busy[7] ? q_x_now : q_y_now;
+        qk          <= busy[7] ? qk_x_now : qk_y_now;
+        eps_high    <= lane_at8 ? eps_high_lanes[19:10] : eps_high_lanes[9:0];
     end
 
     // ------------------------------------------------------------------------
@@ -110,104 +123,89 @@ module lk_solve (
     wire signed [34:0] acc_x = sum_x[34:0] | sum_x[69:35];
     wire signed [34:0] acc_y = sum_y[34:0] | sum_y[69:35];
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg signed [34:0] bx_shift, by_shift;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg               bx_fit, by_fit, bx_neg, by_neg;
+    // Bits 17 .. 0 of acc >>> sh never reach beyond bit 32, so the shift
+    // needs no sign fill and is written as four narrowing steps.
+    function [17:0] shift_down;
+        input [32:0] acc;
+        input [3:0]  step;
+        reg   [24:0] by8;
+        reg   [20:0] by4;
+        reg   [18:0] by2;
+        begin
+            by8        = step[3] ? acc[32:8] : acc[24:0];
+            by4        = step[2] ? by8[24:4] : by8[20:0];
+            by2        = step[1] ? by4[20:2] : by4[18:0];
+            shift_down = step[0] ? by2[18:1] : by2[17:0];
+        end
+    endfunction
+
+    reg  [17:0] bx_shift, by_shift;
+    reg         bx_fit, by_fit, bx_neg, by_neg;
 
     // acc >>> sh fits 18 bits when bits 34 .. 17 + sh all equal the sign
     wire [34:17] bx_flip = acc_x[34:17] ^ {18{acc_x[34]}};
     wire [34:17] by_flip = acc_y[34:17] ^ {18{acc_y[34]}};
     wire [14:0]  sh_mask = 15'h7FFF << sh;
 
+    // held for both product cycles of the entry
     always @(posedge clk) begin
-        bx_shift <= acc_x >>> sh;
-        by_shift <= acc_y >>> sh;
-        bx_fit   <= (bx_flip[34:32] == 3'd0) & ((bx_flip[31:17] & sh_mask) == 15'd0);
-        by_fit   <= (by_flip[34:32] == 3'd0) & ((by_flip[31:17] & sh_mask) == 15'd0);
-        bx_neg   <= acc_x[34];
-        by_neg   <= acc_y[34];
+        if (busy[1]) begin
+            bx_shift <= shift_down(acc_x[32:0], sh);
+            by_shift <= shift_down(acc_y[32:0], sh);
+            bx_fit   <= (bx_flip[34:32] == 3'd0) & ((bx_flip[31:17] & sh_mask) == 15'd0);
+            by_fit   <= (by_flip[34:32] == 3'd0) & ((by_flip[31:17] & sh_mask) == 15'd0);
+            bx_neg   <= acc_x[34];
+            by_neg   <= acc_y[34];
+        end
     end
 
-    wire signed [17:0] bxs = bx_fit ? bx_shift[17:0] : (bx_neg ? -18'sd131072 : 18'sd131071);
-    wire signed [17:0] bys = by_fit ? by_shift[17:0] : (by_neg ? -18'sd131072 : 18'sd131071);
+    wire signed [17:0] bxs = bx_fit ? bx_shift : (bx_neg ? -18'sd131072 : 18'sd131071);
+    wire signed [17:0] bys = by_fit ? by_shift : (by_neg ? -18'sd131072 : 18'sd131071);
 
     // ------------------------------------------------------------------------
-    // Multipliers: stage 2 operands with bxs and bys, stage 4 times r0
+    // Multipliers
     // ------------------------------------------------------------------------
 
-    reg  signed [17:0] g0a, g0b, g1a, g1b, g2a, g2b, g3a, g3b;
+    // Multipliers 0 and 1 form c*bxs and e*bys in stage 2, then a*bys and
+    // e*bxs, so that prod0 - prod1 is nx and then ny. Multipliers 2 and 3
+    // take the low and high parts of that difference times r0.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] prod0, prod1, prod2, prod3;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [35:0] n_now = prod0 - prod1;
 
-    lk_mult mult0 (.clk(clk), .a(g0a), .b(g0b), .p(prod0));
-    lk_mult mult1 (.clk(clk), .a(g1a), .b(g1b), .p(prod1));
-    lk_mult mult2 (.clk(clk), .a(g2a), .b(g2b), .p(prod2));
-    lk_mult mult3 (.clk(clk), .a(g3a), .b(g3b), .p(prod3));
-
-    wire signed [35:0] nx_now = prod0 - prod1;
-    wire signed [35:0] ny_now = prod2 - prod3;
-
-    always @(*) begin
-        if (busy[4]) begin
-            g0a = $signed({1'b0, nx_now[16:0]});
-            g1a = $signed({1'b0, nx_now[33:17]});
-            g2a = $signed({1'b0, ny_now[16:0]});
-            g3a = $signed({1'b0, ny_now[33:17]});
-            g0b = $signed({1'b0, r0_at4});
-            g1b = $signed({1'b0, r0_at4});
-            g2b = $signed({1'b0, r0_at4});
-            g3b = $signed({1'b0, r0_at4});
-        end else begin
-            g0a = $signed({1'b0, tc});
-            g1a = te;
-            g2a = $signed({1'b0, ta});
-            g3a = te;
-            g0b = bxs;
-            g1b = bys;
-            g2b = bys;
-            g3b = bxs;
-        end
-    end
+    lk_mult mult0 (.clk(clk), .a($signed({1'b0, t_diag})), .b(x_at2 ? bxs : bys), .p(prod0));
+    lk_mult mult1 (.clk(clk), .a(te), .b(x_at2 ? bys : bxs), .p(prod1));
+    lk_mult mult2 (.clk(clk), .a($signed({1'b0, n_now[16:0]})), .b($signed({1'b0, r0_at4})), .p(prod2));
+    lk_mult mult3 (.clk(clk), .a($signed({1'b0, n_now[33:17]})), .b($signed({1'b0, r0_at4})), .p(prod3));
 
     // ------------------------------------------------------------------------
-    // Stage 4: nx, ny
+    // Stage 4: n
     // ------------------------------------------------------------------------
 
-    reg signed [35:0] nx, ny;
+    reg signed [35:0] n;
 
     always @(posedge clk) begin
-        if (busy[4]) begin
-            nx <= nx_now;
-            ny <= ny_now;
-        end
+        n <= n_now;
     end
 
     // ------------------------------------------------------------------------
     // Stage 5: high part of n * recip that needs no multiplier
     // ------------------------------------------------------------------------
 
-    function signed [19:0] top_term;
-        input [1:0]         top;
-        input [16:0]        low_recip;
-        input signed [19:0] neg1;
-        input signed [19:0] neg2;
-        case (top)
-            2'b01:   top_term = $signed({3'b000, low_recip});
-            2'b11:   top_term = neg1;
-            2'b10:   top_term = neg2;
-            default: top_term = 20'sd0;
-        endcase
-    endfunction
+    // The two top bits of n weigh r0 by 1, -1 or -2. A negative weight is
+    // taken as the one's complement here, and its missing 1 is added in
+    // stage 6, where bit 17 of the first term is free.
+    wire [19:0] top_magnitude = n[34] ? {3'b000, r0} : n[35] ? {2'b00, r0, 1'b0} : 20'd0;
+    wire [19:0] top           = top_magnitude ^ {20{n[35]}};
 
-    reg  signed [39:0] zx, zy;
-    wire signed [19:0] top_x = top_term(nx[35:34], r0, r0_neg, r0_neg2);
-    wire signed [19:0] top_y = top_term(ny[35:34], r0, r0_neg, r0_neg2);
+    reg signed [39:0] z;
+    reg               z_round;
 
     always @(posedge clk) begin
-        zx <= $signed({{3{top_x[19]}}, top_x, 17'd0}) +
-              (r1_two ? $signed({{3{nx[35]}}, nx, 1'b0}) : $signed({{4{nx[35]}}, nx}));
-        zy <= $signed({{3{top_y[19]}}, top_y, 17'd0}) +
-              (r1_two ? $signed({{3{ny[35]}}, ny, 1'b0}) : $signed({{4{ny[35]}}, ny}));
+        z       <= $signed({{3{top[19]}}, top, 17'd0}) +
+                   (r1_two ? $signed({{3{n[35]}}, n, 1'b0}) : $signed({{4{n[35]}}, n}));
+        z_round <= n[35];
     end
 
     // ------------------------------------------------------------------------
@@ -227,125 +225,118 @@ module lk_solve (
         end
     endfunction
 
-    wire [79:0] x_terms = carry_save({23'd0, prod0[33:17]}, {6'd0, prod1[33:0]}, zx);
-    wire [79:0] y_terms = carry_save({23'd0, prod2[33:17]}, {6'd0, prod3[33:0]}, zy);
+    wire [79:0] terms = carry_save({22'd0, z_round, prod2[33:17]}, {6'd0, prod3[33:0]}, z);
 
-    reg signed [39:0] px_high, py_high;
-    reg [8:0]         px_low, py_low;
+    reg signed [39:0] p_high;
+    reg [8:0]         p_low;
 
     always @(posedge clk) begin
-        px_high <= x_terms[79:40] + x_terms[39:0];
-        py_high <= y_terms[79:40] + y_terms[39:0];
-        px_low  <= prod0[16:8];
-        py_low  <= prod2[16:8];
+        p_high <= terms[79:40] + terms[39:0];
+        p_low  <= prod2[16:8];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 7: coarse shift by s - 1
+    // Stage 7: shift by s - 1 and the fit flag
     // ------------------------------------------------------------------------
 
-    // Only the 24 low bits of the shifted product reach the result, and
-    // the bits above them are reduced to one flag that they all equal the
-    // sign. The coarse step is at most 32, because s - 1 is at most 34.
+    // Only the 17 low bits of the shifted product reach the result, and the
+    // bits above them are reduced to one flag that they all equal the sign.
+    // The shift is at most 34. Both steps share one stage, which keeps the
+    // loop as short as with a datapath for each axis.
+    wire [48:0] all      = {p_high, p_low};
     /* verilator lint_off UNUSEDSIGNAL */
-    function [25:0] shift_coarse;
-        input [48:0] all;
-        input [2:0]  step;
-        reg   [48:0] flip;
-        begin
-            flip = all ^ {49{all[48]}};
-            case (step)
-                3'd0:    shift_coarse = {all[48], flip[47:24] == 24'd0, all[23:0]};
-                3'd1:    shift_coarse = {all[48], flip[47:32] == 16'd0, all[31:8]};
-                3'd2:    shift_coarse = {all[48], flip[47:40] == 8'd0,  all[39:16]};
-                3'd3:    shift_coarse = {all[48], 1'b1, all[47:24]};
-                default: shift_coarse = {all[48], 1'b1, {7{all[48]}}, all[48:32]};
-            endcase
-        end
-    endfunction
+    wire [48:0] all_flip = all ^ {49{all[48]}};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg [23:0] px_coarse, py_coarse;
-    reg        px_high_ok, py_high_ok, px_sign, py_sign;
-
-    always @(posedge clk) begin
-        {px_sign, px_high_ok, px_coarse} <= shift_coarse({px_high, px_low}, fine_at7[5:3]);
-        {py_sign, py_high_ok, py_coarse} <= shift_coarse({py_high, py_low}, fine_at7[5:3]);
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 8: fine shift and the fit flag
-    // ------------------------------------------------------------------------
+    // coarse window by a one-hot step, and the flag that the bits above it
+    // equal the sign
+    wire [23:0] window    = ({24{coarse_pick[0]}} & all[23:0]) |
+                            ({24{coarse_pick[1]}} & all[31:8]) |
+                            ({24{coarse_pick[2]}} & all[39:16]) |
+                            ({24{coarse_pick[3]}} & all[47:24]) |
+                            ({24{coarse_pick[4]}} & {{7{all[48]}}, all[48:32]});
+    wire        window_ok = (coarse_pick[0] & (all_flip[47:24] == 24'd0)) |
+                            (coarse_pick[1] & (all_flip[47:32] == 16'd0)) |
+                            (coarse_pick[2] & (all_flip[47:40] == 8'd0)) |
+                            coarse_pick[3] | coarse_pick[4];
 
     /* verilator lint_off UNUSEDSIGNAL */
     function [17:0] shift_fine;
         input [23:0] coarse;
         input        sign;
         input        high_ok;
-        input [2:0]  fine;
+        input [2:0]  step;
         reg   [23:0] shifted;
         reg   [7:0]  flip;
         begin
-            shifted    = coarse >> fine;
+            shifted    = coarse >> step;
             flip       = coarse[23:16] ^ {8{sign}};
-            shift_fine = {high_ok & ((flip & (8'hFF << fine)) == 8'd0), shifted[16:0]};
+            shift_fine = {high_ok & ((flip & (8'hFF << step)) == 8'd0), shifted[16:0]};
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg signed [16:0] tx2, ty2;
-    reg               tx_fit, ty_fit, tx_neg, ty_neg;
+    reg signed [16:0] t2;
+    reg               t_fit, t_neg;
 
     always @(posedge clk) begin
-        {tx_fit, tx2} <= shift_fine(px_coarse, px_sign, px_high_ok, fine_at8);
-        {ty_fit, ty2} <= shift_fine(py_coarse, py_sign, py_high_ok, fine_at8);
-        tx_neg        <= px_sign;
-        ty_neg        <= py_sign;
+        {t_fit, t2} <= shift_fine(window, all[48], window_ok, fine);
+        t_neg       <= p_high[39];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 9: update candidates
+    // Stage 8: update candidates
     // ------------------------------------------------------------------------
 
     // t is clamped to -65536 .. 65534, since t = 65535 would round to an
     // eta of 32768, which saturates to 32767
-    wire signed [16:0] tx_sat = ~tx_fit ? (tx_neg ? -17'sd65536 : 17'sd65534) :
-                                (tx2 == 17'sh0FFFF) ? 17'sd65534 : tx2;
-    wire signed [16:0] ty_sat = ~ty_fit ? (ty_neg ? -17'sd65536 : 17'sd65534) :
-                                (ty2 == 17'sh0FFFF) ? 17'sd65534 : ty2;
+    wire signed [16:0] t_sat = ~t_fit ? (t_neg ? -17'sd65536 : 17'sd65534) :
+                               (t2 == 17'sh0FFFF) ? 17'sd65534 : t2;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0]        q_sum_x   = {q_x, 1'b1} + {{4{tx_sat[16]}}, tx_sat};
-    wire [20:0]        q_sum_y   = {q_y, 1'b1} + {{4{ty_sat[16]}}, ty_sat};
-    wire signed [22:0] win_sum_x = qk_x + {{6{tx_sat[16]}}, tx_sat};
-    wire signed [22:0] win_sum_y = qk_y + {{6{ty_sat[16]}}, ty_sat};
+    // the window constant qk carries only the integer part, since its low
+    // nine bits equal those of {q, 1}
+    wire [20:0]        q_sum   = {q, 1'b1} + {{4{t_sat[16]}}, t_sat};
+    wire signed [22:0] win_sum = {qk, q[7:0], 1'b1} + {{6{t_sat[16]}}, t_sat};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The next pass starts from stage 9 without the saturation above, which
-    // only matters for an update of 128 pixels or more. That pass is dropped
-    // in stage 10 and started again from the exact estimate.
-    assign fast_x  = qk_x + {{6{tx2[16]}}, tx2};
-    assign fast_y  = qk_y + {{6{ty2[16]}}, ty2};
-    assign fast_qx = {q_x, 1'b1} + {{4{tx2[16]}}, tx2};
-    assign fast_qy = {q_y, 1'b1} + {{4{ty2[16]}}, ty2};
+    // The next pass starts from this stage without the saturation above,
+    // which only matters for an update of 128 pixels or more. That pass is
+    // dropped by the lane and started again from the exact estimate. The x
+    // half is held a cycle to meet the y half.
+    wire signed [22:0] fast    = {qk, q[7:0], 1'b1} + {{6{t2[16]}}, t2};
+    wire [20:0]        fast_q  = {q, 1'b1} + {{4{t2[16]}}, t2};
+
+    assign fast_y  = fast;
+    assign fast_qy = fast_q;
 
     // |eta| <= LK_EPSILON needs -2 eps - 1 <= t <= 2 eps with eps below 256,
-    // so t must fit 10 bits and only those are compared
-    wire tx_near  = tx_fit & ((tx2[16:9] == 8'd0) | (tx2[16:9] == 8'hFF));
-    wire ty_near  = ty_fit & ((ty2[16:9] == 8'd0) | (ty2[16:9] == 8'hFF));
-    wire [5:0] conv_parts = {tx_near, $signed(tx2[9:0]) >= eps_low, $signed(tx2[9:0]) <= eps_high,
-                             ty_near, $signed(ty2[9:0]) >= eps_low, $signed(ty2[9:0]) <= eps_high};
+    // so t must fit 10 bits. Both bounds become one compare of the one's
+    // complement magnitude of t with 2 eps.
+    wire       t_near    = t_fit & ((t2[16:9] == 8'd0) | (t2[16:9] == 8'hFF));
+    wire [9:0] t_ones    = {1'b0, t2[8:0] ^ {9{t2[9]}}};
+    wire       t_conv    = t_near & (t_ones <= eps_high);
+    wire       t_inexact = ~t_fit | (t2 == 17'sh0FFFF);
 
-    reg [5:0] conv_reg;
+    reg [1:0] conv_reg;
+    reg       inexact_x;
     assign next_conv = &conv_reg;
 
     always @(posedge clk) begin
-        next_qx  <= q_sum_x[20:1];
-        next_qy  <= q_sum_y[20:1];
-        next_wx  <= win_sum_x[22:9];
-        next_wy  <= win_sum_y[22:9];
-        conv_reg <= conv_parts;
-        inexact  <= ~tx_fit | ~ty_fit | (tx2 == 17'sh0FFFF) | (ty2 == 17'sh0FFFF);
+        fast_x  <= fast;
+        fast_qx <= fast_q;
+        if (x_at8) begin
+            next_qx       <= q_sum[20:1];
+            next_wx       <= win_sum[22:9];
+            conv_reg[1]   <= t_conv;
+            inexact_x     <= t_inexact;
+        end
+        if (y_at8) begin
+            next_qy       <= q_sum[20:1];
+            next_wy       <= win_sum[22:9];
+            conv_reg[0]   <= t_conv;
+            inexact       <= inexact_x | t_inexact;
+        end
     end
 
 endmodule
