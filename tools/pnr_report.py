@@ -8,8 +8,12 @@
 Reads report.json, pnr.log and exit_status of every seed folder and prints
 utilization, achieved frequency against target per clock, hold violations and
 the verdict. A seed whose report or log is missing or unreadable is a failure.
-Exit status is 0 only when the design seed and at least one other seed meet
-every clock with no hold violation.
+nextpnr prints a hold violation count only when it finds one, and that its
+ECP5 timing analysis checks hold at all has not been shown on a design with a
+known violation. The hold column is therefore what nextpnr reported, and the
+verdict never claims closure while hold is unconfirmed: the exit status is 0
+only for --hold-confirmed runs whose design seed and one other seed meet every
+clock with no hold violation.
 """
 import argparse
 import json
@@ -57,6 +61,7 @@ def main():
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--design-seed", type=int, default=1)
     parser.add_argument("--out")
+    parser.add_argument("--hold-confirmed", action="store_true")
     args = parser.parse_args()
 
     lines = []
@@ -86,15 +91,21 @@ def main():
         if s["problems"]:
             lines.append(f"  {name}: NOT READ ({', '.join(s['problems'])})")
             continue
-        verdict = "meets every clock and hold" if s["meets"] else "FAILS"
-        lines.append(f"  {name}: exit {s['exit']}, hold violations {s['hold']}, {verdict}")
+        verdict = "meets every clock" if s["meets"] else "FAILS"
+        lines.append(f"  {name}: exit {s['exit']}, hold violations reported {s['hold']}, {verdict}")
         for error in s["errors"][:4]:
             lines.append(f"      {error}")
     design = [s for s in seeds if os.path.basename(s["folder"]) == f"seed{args.design_seed}"]
     others = [s for s in seeds if s not in design]
-    ok = bool(design) and design[0].get("meets") and any(s.get("meets") for s in others)
+    setup_ok = bool(design) and design[0].get("meets") and any(s.get("meets") for s in others)
+    ok = setup_ok and args.hold_confirmed
     lines.append("")
-    lines.append("verdict: " + ("closed on the design seed and another seed" if ok else "NOT closed"))
+    if ok:
+        lines.append("verdict: closed on the design seed and another seed")
+    elif setup_ok:
+        lines.append("verdict: NOT closed, every clock met but hold analysis not confirmed")
+    else:
+        lines.append("verdict: NOT closed")
     text = "\n".join(lines)
     print(text)
     if args.out:
