@@ -84,6 +84,12 @@ fi
 
 expect_pass routed_design "$list" "$routed" "$report"
 
+# a clocked net that also drives an output pad, which has no capture clock
+edit_json "$report" "$work/output_pad.json" "
+net = next(n for n in data['detailed_net_timings'] if n['event'] != '<async>')
+net['endpoints'].append({'cell': 'led\$tr_io', 'port': 'I', 'event': '<async>', 'delay': [1.0, 30.0]})"
+expect_pass output_pad "$list" "$routed" "$work/output_pad.json"
+
 # ----------------------------------------------------------------------------
 # Delay over the bound
 # ----------------------------------------------------------------------------

@@ -415,8 +415,9 @@ def check(args):
     for (cell, port), arrivals in report.arrivals.items():
         if port == "LSR":
             continue
-        paths = [a[:3] for a in arrivals if a[0] is not None and a[0] != a[1]
-                 and (cell, port, a[0]) not in claimed]
+        # an unclocked endpoint is an output pad, which is I/O timing
+        paths = [a[:3] for a in arrivals if a[0] is not None and a[1] is not None
+                 and a[0] != a[1] and (cell, port, a[0]) not in claimed]
         if paths:
             others.append(worst_path(report, paths, (cell, port, arrivals[0][3]), problems))
 
