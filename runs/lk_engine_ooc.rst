@@ -300,3 +300,50 @@ registered trk_ready changes the dispatch handshake and was not tried. Stages
 does not leave. Seed-to-seed spread is 10 to 25 MHz, and on one seed routing
 lost 20 MHz against the estimate after placement. No hold analysis and no
 smoke test of the synthesized netlist were run.
+
+7. Data Path Resets and One Solve Datapath for x and y
+======================================================
+
+The engine's data path registers lost their asynchronous reset (commit
+220ca4c), which leaves 368 of its flip-flops on the reset net instead of
+3,002. Then the update solve was given one datapath for x and y after the
+products (commit cd751f7): multipliers 0 and 1 form tc bx and te by, then
+ta by and te bx, one subtractor gives nx and then ny, multipliers 2 and 3
+multiply each by r0 in turn, and one copy of the z terms, the carry-save add,
+a merged coarse and fine shift, the update candidates and the convergence
+compare follows, y one cycle behind x. The x results are held one cycle to
+meet y, so the lanes see the same phases as before. Two entries can no
+longer be one cycle apart, so a lane may wait two cycles for the other.
+
+The figures of the engine synthesized alone and placed out of context at
+167 MHz are given in the following table. The before column is the tree of
+commit 220ca4c, run on the same machine in the same hour.
+
+==========================  ====================  ====================
+Figure                      Before                After
+==========================  ====================  ====================
+lk_solve COMB / FF          1,835 / 814           1,127 / 513
+lk_engine COMB              7,820                 7,089
+lk_engine LUT4 / CCU2C      5,392 / 1,042         4,895 / 925
+lk_engine FF                5,668                 5,222
+Fmax seeds 1/2/3/4 (MHz)    167.2/156.0/164.3/    156.3/159.2/158.1/
+                            170.4                 165.6
+Cap cycles, unit / smoke    8,211 / 8,275         8,211 / 8,275
+==========================  ====================  ====================
+
+unit_lk (810 checks) and lk_smoke pass bit exact from random initial values.
+In the smoke run both lanes asked for the solve in the same cycle 14 times
+and a lane waited for the new spacing rule 49 times. The worst path of every
+after-run lies outside the solve: the sampler's DSP output (seed 1), the
+search origin clamp of a lane (seeds 2 and 4) and the setup divider (seed 3).
+The before figures are higher than those of section 6 (133.9 to 141.7 MHz).
+The engine as it stood before the reset work also reached 163.7 MHz on seed 1
+in the same hour, so the difference comes from the changes made after
+section 6 (packed lane buses) or from the runs themselves, and it was not
+traced.
+
+Stage 1 of the solve (scale and fit of bx and by, about 250 cells) is still
+duplicated, because sharing it needs a seven-level path or one more cycle
+per iteration, and the smoke bench has two cycles of headroom under the
+8,277-cycle budget. The setup still computes two negated terms that the
+solve no longer reads; synthesis removes them.

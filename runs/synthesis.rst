@@ -108,3 +108,51 @@ others                      10,400    memory channels, registers, packer,
 
 The engines still hold about 31,500 LUT-equivalents against 16,000 estimated,
 and carry logic is 17,354 of the design's LUTs (29%).
+
+5. Data Path Resets, Constant Drivers and Solve Sharing
+=======================================================
+
+The runs of this section follow the flow as committed at each commit, which
+since commit 2bd0cf4 gives the routed constant pins local drivers after
+synth_ecp5 (tools/localize_constants.py). Flip-flops with a reset are those
+whose LSR input is connected, asynchronous and synchronous together.
+
+=====  ==============================================  ======  ======  ======  ============
+Run    Design state                                    LUT4    FF      FF with TRELLIS_COMB
+                                                       equiv.          reset   packed
+=====  ==============================================  ======  ======  ======  ============
+7      LK engine and core side without data path       58,492  48,524  19,561  66,444 (79%)
+       resets, commit 220ca4c
+8      all data path resets off, commit fbb989a        58,373  48,520  13,681  66,338 (79%)
+9      run 7 with -cmp2softlogic                       57,581  48,522  --      65,021 (77%)
+10     solve shared by x and y, -cmp2softlogic,        54,365  46,734  13,695  61,603 (73%)
+       commit cd751f7
+=====  ==============================================  ======  ======  ======  ============
+
+Before the reset work 33,184 flip-flops carried the reset of their domain;
+run 8 leaves 11,608 on asynchronous and 2,073 on synchronous resets, and the
+largest reset net shrinks from 3,030 to 1,445 sinks. Yosys turns some
+constant loads of the registers that lost their reset into synchronous
+resets on a local signal, which is why the synchronous count grew from 50.
+The reset work barely changes the packed count, but it is what let the
+image route (runs/pnr_third.rst).
+
+The local constant drivers cost about 270 LUTs and cut the GND and VCC nets
+from 2,877 and 1,226 sinks to 142 and 162. Every chain carry input, RAM
+address, flip-flop data input and DSP control pin that nextpnr would route
+from its single constant cell now has a driver within its module instance,
+at most 24 pins each.
+
+-cmp2softlogic maps a comparison with a constant to LUTs, so it needs no
+carry chain and none of the feed-in and feed-out cells that nextpnr adds to
+every chain. With -dff besides (abc9 on the flip-flops as well) run 9 came to
+64,504 packed cells, 517 fewer, in four times the synthesis time, and that
+option was not taken. The -noabc9 option of earlier Yosys versions no longer
+exists, and Yosys 0.69 runs abc9 with it.
+
+Sending x and y through one copy of the solve stages after the products
+takes about 730 packed cells off each engine (runs/lk_engine_ooc.rst has the
+engine figures), and the design falls to 73% of the device. The packed count
+still includes 1,162 carry feed-in slices, one for every chain whose carry
+input is a constant, which nextpnr 0.11.1 inserts for constant 0 and 1
+alike.
