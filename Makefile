@@ -6,7 +6,7 @@
 BUILD      ?= build
 JOBS       ?= 4
 SEEDS      ?= 1 2 3 4
-DESIGN_SEED = 1
+DESIGN_SEED = 4
 PYTHON     ?= python3
 
 .PHONY: ci test lint model synth pack pnr bitstream full clean-build

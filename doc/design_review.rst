@@ -62,7 +62,7 @@ exist or does not yet pass.
      - serious
      - The tracker and memory share the core clock. No restarting counter is
        crossed in Gray code.
-     - crossing list in the clock and reset plan, section 5; Murphi models (protocol model document)
+     - crossing list in the clock and reset plan, section 5; Murphi models (protocol model document); routed crossing bounds of the image (make crossings, third place and route record)
    * - 5
      - Readiness kept per buffer strands about 25 tail tracks per camera once
        frame N+1 starts writing the buffer of frame N-1.

@@ -71,8 +71,9 @@ cameras pass with more than 100% margin. The critical paths are not known,
 because nextpnr writes them only at the end of routing and with
 ``--no-route`` the report holds no path.
 
-runs/placement_seed1.png shows the placement of run B, seed 1, as
-``flow/dump_placement.py`` wrote it before routing (one pixel block per tile,
+The placement of run B, seed 1, was drawn as ``flow/dump_placement.py``
+wrote it before routing; the picture was later replaced by that of the routed
+seed (runs/pnr_third.rst) and stays in the history (one pixel block per tile,
 coloured by the top-level instance that holds most of its cells, drawn by
 ``tools/placement_png.py``). The engines are in red (engine 3), green (2), blue (1) and orange
 (0), the cameras in purple (0), lime (1), magenta (2) and cyan (3), and the

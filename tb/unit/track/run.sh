@@ -4,7 +4,7 @@
 # Track manager and packer against the model
 # ============================================================================
 # Usage: run.sh [BUILD_DIR]. Exits non-zero on any mismatch or missing input.
-# RAND_SEED sets the seed of the random register start.
+# SEED sets the seed of the random register start.
 set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
@@ -58,9 +58,9 @@ grep -q "^event = lost camera=2 frame=3 rows=0 until=5$" "$OUT/lost_at_trigger.s
 "$OUT/track_vectors" "$SCENES/lost_at_trigger" "$OUT/lost_at_trigger.vec" || die "track_vectors lost_at_trigger failed"
 
 # cases, every register starting from a random value
-RAND_SEED=${RAND_SEED:-11}
-RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$RAND_SEED"
-echo "random start seed $RAND_SEED"
+SEED=${SEED:-11}
+RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$SEED"
+echo "random start seed $SEED"
 passed=0
 failed=0
 run_case() {

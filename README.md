@@ -36,9 +36,12 @@ test, the bit-exact unit tests of the pyramid builder, Harris detector, LK
 engine and track manager against the model, the top-level testbench
 self-test and the ci_short scenario against the model, whole-design
 synthesis with synth_ecp5, packing with nextpnr-ecp5 for the LFE5U-85F
-CABGA554, the crossing-bound checker on its own test design, and the
-planted-fault check. It ends with `N passed, N failed`. A run on a clean
-clone takes about 15 minutes on 6 parallel jobs.
+CABGA554, the crossing-bound checker on its own test design, the check of
+the constant-driver pass, and the planted-fault check. The Verilator benches
+start every register from random values with a fixed seed that each prints
+(TB_SEED for the top level, SEED for the units). It ends with
+`N passed, N failed`. A run on a clean clone takes about 16 minutes on 4
+parallel jobs.
 
 Other targets, run outside CI:
 
@@ -46,7 +49,7 @@ Other targets, run outside CI:
 |---|---|
 | `make model` | Murphi models of the commit protocol (rumur, about 2.5 minutes) |
 | `make synth` | whole-design synthesis into build/synth |
-| `make pnr` | place and route on seeds 1 to 4 side by side; seed 1 is the design seed |
+| `make pnr` | place and route on seeds 1 to 4 side by side; seed 4 is the design seed |
 | `make bitstream` | bitstream of the design seed |
 | `make crossings` | routed delay of every crossing register against one destination period, on the design seed |
 | `make -C model accuracy` | full-size accuracy run of the model (about 2.5 minutes) |
@@ -58,69 +61,77 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 ## Status
 
-The figures below come from commit 0839ccf (unit tests, top-level
-scenarios), whose RTL is that of commit ec95972, and from the netlists named
-in each run record for synthesis and place and route. The RTL of later
-commits differs only in the packed lane buses of the LK engine (9a8aee7),
-which unit_lk and lk_smoke show bit exact with the same cycle figures. Each
-figure's run record is in runs/.
+The figures below come from commit cd751f7: the top-level scenarios, the unit
+tests and the synthesis and place and route of run S (runs/pnr_third.rst).
+Every Verilator bench starts its registers from random values. Each figure's
+run record is in runs/.
 
 | Item | Target | State |
 |---|---|---|
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen) |
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass, six negative variants fail as required |
-| Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager |
-| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical with the RTL of ec95972; four_state (bench checks only) on commit 859af21 |
+| Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
+| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical from random initial values |
 | Cycles per track at the cap | 8,277 | met on the engine benches: 8,211 (fast memory) to 8,275 (smoke bench); about 9,900 in the full system (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.31 ms in worst_case_tail, every track at the cap, grid rows 9 to 11 full at the cell bottoms |
-| LUTs | about 48,300 | open: 59,326 LUT4-equivalents after synthesis, 66,912 TRELLIS_COMB packed (80%) |
+| LUTs | about 48,300 | open: 54,365 LUT4-equivalents after synthesis, 61,603 TRELLIS_COMB packed (74%) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
-| Clocks in place and route | every clock, hold too, design seed and one other | open: placed on 8 seeds (commit ec95972), none routed (runs/pnr_second.rst); after placement clk_core is estimated at 57 to 87 MHz against 125, clk_pix 53 to 73 against 50, clk_usb 121 to 152 against 100 |
+| Place and route | the whole image routed | met on seed 4 (the design seed); seeds 2 and 3 did not route and seed 1 had not finished (known issue 2) |
+| clk_core | 125 MHz | open: 78.7 MHz routed |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met: 68.4, 108.5 and 167.6 to 177.4 MHz routed |
+| Hold | no violation | open: none reported by nextpnr, whose ECP5 hold analysis is not confirmed |
+| Crossing delay bound | one destination period | met: 377 crossing nets, worst slack 6.38 ns on the routed seed |
 | FT601 I/O cells | DELAYG and IOLOGIC registers per the budget | built and packed (41 pads); timing of the pads not analysed |
-| Crossing delay bound | one destination period | checker written and tested on its own routed test design (make crossings); not run on the image, which has not routed |
-| Coverage, gate-level smoke, long runs, bitstream | release items | not run |
+| Coverage, gate-level smoke, long runs | release items | not run; a bitstream was written from the routed seed and not loaded |
 
 
 ## Known issues
 
-1. **Area.** The design needs 59,326 LUT4-equivalents after synthesis and
-   66,912 TRELLIS_COMB after packing (80% of the device) against the
-   requirement's estimate of about 48,300 (runs/synthesis.rst, run 5). The
-   four LK engines hold about 31,500 of them against 16,000 estimated, after
-   the level setup and the update solve were shared by the two lanes of each
-   engine (runs/lk_engine_ooc.rst, section 6); carry logic is 29% of all
-   LUTs. EBR is 152 against 139: 12 per engine (template store 38 bits wide)
-   and 13 in the track manager (tables of 1,536 entries x 102 bits).
-2. **Place and route.** The netlist of commit ec95972 was placed on seeds 1
-   to 8 and did not route: router2's overuse fell from about 95,000 wires to
-   9,000 to 17,800 within 8 to 14 iterations and then rose again
-   (runs/pnr_second.rst). Three other design states on 12 more seeds did no
-   better, except seed 3 without the bus stages, which came down to about
-   2,400 overused wires before it rose too; whether the stages cost
-   routability is open. Congestion is spread over about 15,000 nets. The
-   domain reset branches, the constant nets (2,877 and 1,226 sinks, mostly
-   constant inputs of carry cells) and control fan-out in the centre are the
-   worst.
-   After placement nextpnr estimated clk_core at 57.1 to 86.8 MHz against
-   125, clk_pix at 53.0 to 73.4 MHz against 50 and clk_usb at 120.6 to 152.5
-   MHz against 100; the camera clocks pass with wide margins. The critical
-   paths are unknown, because nextpnr writes them only after routing. No
-   routed figure, hold check or bitstream exists. An engine floorplan could
-   not be legalised by either placer. The next steps are a further area cut
-   (LK lanes, Harris sums), resets taken off data path registers, and carry
-   cells with constant operands mapped without them.
+1. **Area.** The design needs 54,365 LUT4-equivalents after synthesis and
+   61,603 TRELLIS_COMB after packing (74% of the device) against the
+   requirement's estimate of about 48,300 (runs/synthesis.rst, run 10). The
+   four LK engines hold about 28,400 packed cells against 16,000 estimated,
+   after the setup and solve were shared by the two lanes of each engine and
+   the solve's x and y halves by one datapath. nextpnr adds 1,162 carry
+   feed-in slices, one per chain with a constant carry input. EBR is 152
+   against 139: 12 per engine (template store 38 bits wide) and 13 in the
+   track manager (tables of 1,536 entries x 102 bits).
+
+2. **Place and route and clk_core.** The netlist of commit cd751f7 routed on
+   seed 4 of four (runs/pnr_third.rst); router2 on seeds 2 and 3 turned
+   upward after iterations 10 to 13, as every seed of the earlier runs did,
+   and seed 1 had not finished when the record was written. The netlist of
+   fbb989a (79% full) routed on one seed of four as well. The routability
+   margin is therefore small, and any area the timing work adds costs it.
+   Taking the reset off the data path registers and giving the constant
+   pins local drivers is what let the image route. On the routed seed
+   clk_core reaches 78.7 MHz against 125, and 1,476 of its register inputs
+   arrive later than one period: 619 in the track manager, 356 in the
+   engines, 322 in the memory channels, 86 at the pyramid FIFO read sides and
+   82 in the track packer. The worst core and pixel paths start at the read
+   data of an async_fifo held in block RAM, whose unregistered output costs
+   4.26 ns before the head word steers the arbiter's start and close grants
+   and the FIFO read pointer. clk_pix (68.4 MHz), clk_usb (108.5 MHz) and the
+   camera clocks meet their targets. nextpnr reported no hold violation,
+   but that its ECP5 analysis checks hold was not shown on a design with a
+   known violation, so hold is open. No gate-level simulation was run, and
+   the bitstream was not loaded into a device.
+
 3. **Out-of-context margins.** Each unit should leave a third of margin over
-   its clock. The LK engine reaches 133.9 to 141.7 MHz against 167 MHz
-   (runs/lk_engine_ooc.rst, section 6), below the 158.9 to 165.9 MHz of its
-   unshared form; the track manager reaches 161.5 to 166.0 MHz. The memory
-   channel (172 to 174 MHz), Harris (124.6 MHz against 67), the pyramid
-   builder and the periphery meet theirs.
+   its clock. The LK engine reaches 156.3 to 165.6 MHz against 167 MHz on
+   four seeds (runs/lk_engine_ooc.rst, section 7); the track manager reaches
+   161.5 to 166.0 MHz. The memory channel (172 to 174 MHz), Harris (117 to
+   119 MHz against 67 after its reset work), the pyramid builder and the
+   periphery meet theirs. In the full image the inter-unit paths, not the
+   units alone, set clk_core (known issue 2).
+
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
    follows at most about 16 to 20 px of motion per frame. The fast vertical
    camera of the translation scene (20 to 40 px per frame) reaches 53.3%
    within 0.1 px, although the overall figure is 97.84%.
+
 5. **Timing-dependent template-lost.** In the lost_camera scenario one
    track of a frame with no rows (camera 3, frame 4, cell 12) ended
    template-lost where the timing-free model gives short-frame, with every
@@ -129,8 +140,9 @@ figure's run record is in runs/.
    6.6); it was not traced at signal level. The comparison accepts exactly
    this substitution with every other field equal, and a negative case
    checks that a moved position is still rejected. lost_camera is not in CI
-   (11 minutes); with the RTL of ec95972 it passes with the same single
+   (11 minutes); with the RTL of cd751f7 it passes with the same single
    substitution.
+
 6. **Cycles per track in the full system.** In worst_case_tail the 32 tail
    results of a camera come 39.7 us apart on two lanes, so a track at the
    cap takes about 9,900 core cycles in the full system against the 8,277 of
@@ -144,6 +156,7 @@ figure's run record is in runs/.
    match. The scene (one spot per cell and a contrast step) is made to reach
    the worst case and is not natural texture. clock_drift (24 frames, over
    30 minutes) has not been run.
+
 7. **FT601 pads.** The bus is registered in the IOLOGIC of every pin with a
    DELAYG of DEL_VALUE 40 on the inputs, as the budget needs, and nextpnr
    packs all of it. The delay is an assumed 0.8 to 1.2 ns, nextpnr does not
@@ -152,45 +165,74 @@ figure's run record is in runs/.
    because the registers of one IOLOGIC share its LSR. The bridge writes one
    word every three usb cycles (133 MB/s); bursts of records at a trigger
    rely on the 2,048-word core stream FIFO.
+
 8. **Crossing delay bound.** tools/check_crossings.py checks the routed
    arrival of every crossing register against one destination period from
    nextpnr's detailed timing report; it includes the launching clock-to-
-   output and any logic, and it leaves out clock network delay. The lock
-   bits of the PLLs are not timed by nextpnr, so their bound is not checked.
-   It has been run on its own routed test design only, since the image has
-   not routed.
+   output and any logic, and it leaves out clock network delay. On the routed
+   seed every one of 377 crossing nets is within its bound, worst slack 6.38
+   ns. The lock bits of the PLLs are not timed by nextpnr, so their bound is
+   not checked, and paths to output pads are I/O timing, which is not
+   analysed.
+
 9. **Late masks.** A reserved-cell mask that arrives more than one grid row
    late makes the detector drop the next grid row's candidates. The masks
    are due long before that in every case the dependency rule allows, but
    the host is not told if it happens. The detection-drop and pyramid
    overflow flags are not reported to the host either.
+
 10. **Arbiter check.** The memory channel's shared read check holds an
     outcome and voids it when its buffer slot changes. It is argued to be
     equivalent to the model-checked atomic check, and a directed smoke case
     catches a broken void rule, but the held-outcome form is not itself
     model-checked.
+
 11. **Model limits.** CONTROL writes that disable a camera or the IMU are not
     modelled; IMU and register-read packets are checked by the testbench
     models, not by the bit-exact model. Template-lost by overwrite never
     occurs in the model's runs; it is covered by error injection in the LK
     unit test and by the overwrite cases of mem_protocol.
-12. **Release runs not made.** Line coverage of the testbench, the smoke test
-    on the synthesized netlist, long Verilator runs at the stated rates, and
-    the bitstream of a closed design. The four-state Icarus run of the top
-    level covers 1.31 ms and passes its bench checks.
+
+12. **Release runs not made.** Line coverage of the testbench, the smoke
+    test on the synthesized or routed netlist, long Verilator runs at the
+    stated rates, and a bitstream tested in a device. A bitstream of the
+    routed seed was written and not loaded. The four-state Icarus run of the
+    top level covers 300 us after the first trigger and passes its bench
+    checks.
+
 13. **Flow facts.** Trellis cannot set drive strength on 1.8 V pins, so those
     outputs keep the default drive, and the BANK VCCIO lines of the LPF are
     read by the checker only. yosys-abc's mfs step aborts on this netlist and
     is left out (runs/synthesis.rst). nextpnr 0.11.1 promotes only clocks to
-    the global network, so the domain resets are routed in the fabric. The
-    eight clocks already take global lines 0 to 7, the only ones its global
-    router takes to fabric pins, so a reset behind a DCCA was not tried. The lane
-    response data copies rely on a Yosys keep attribute on an always block,
-    and the reset stages on keep_hierarchy.
+    the global network, so the domain resets are routed in the fabric, and
+    it drives every constant pin it cannot fold from one GND and one VCC
+    cell, which the flow replaces by local constant LUTs
+    (tools/localize_constants.py). The eight clocks already take global
+    lines 0 to 7, the only ones its global router takes to fabric pins, so a
+    reset behind a DCCA was not tried. The lane response data copies rely on
+    a Yosys keep attribute on an always block, and the reset stages on
+    keep_hierarchy.
+
 14. **Close counts in the arbiter.** The memory arbiter closes a frame with
     the rows it has committed, not with the counts of the close entry that the
     specification names. The two agree whenever the pyramid builder delivers
     the rows it announces, which is the only case tested (mem_protocol).
+
 15. **Planted faults.** Five rows are drawn; row 1 was shown equivalent (a
     reset value overwritten before use) and stays listed. Four faults are
     checked in CI and each is caught.
+
+16. **Random initial values.** Every Verilator bench starts its registers
+    and memories from random values with a fixed, printed seed, so a register
+    that needs a reset and lacks one shows up on some seeds only: of the
+    deliberately broken copies, a missing reset on the pyramid's ready0 was
+    caught by one seed of nine, and a missing reset on a register that is
+    rewritten during the reset clocks (cand_valid, word0_valid) was not
+    caught at all. No unit bench resets its unit in mid-frame; only the
+    top-level scenario reset_each does. The Harris window-sum pipeline keeps
+    about 1,000 reset flip-flops per camera, because the running sum and its
+    history must start from one cleared state and a four-state run would
+    carry an unknown value in the sum. The reset generators and the pin
+    registers carry an initial value equal to their reset value, as GSR
+    loads them after configuration; without it a random trigger level at
+    time zero shifted every camera frame in the bench.
