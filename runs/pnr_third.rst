@@ -46,7 +46,7 @@ R      2     89,951    4,599 (25)       rising after iteration 25, stopped
 R      3     52,836    1,565 (174)      alternate weights, falling by about
                                         20 per iteration, stopped at 175
 R      4     53,871    8,329 (41)       alternate weights, stopped
-S      1     86,891    see section 7    --
+S      1     86,891    17,217 (8)       stalled near 17,500, stopped at 10
 S      2     84,507    4,978 (13)       rising after iteration 13, stopped
 S      3     84,515    10,433 (10)      rising after iteration 10, stopped
 S      4     83,588    0 (94)           routed, router 468 s
@@ -157,6 +157,5 @@ S. It was not loaded into a device, and no bitstream is committed.
 
 clk_core misses 125 MHz by 37% on the routed seed. Hold is unconfirmed. The
 image routes on one seed in four at 74% of the device, so any area the
-timing work adds will cost routability; seed 1 of run S was still routing
-when this record was written. No gate-level simulation of the routed
-netlist was run.
+timing work adds will cost routability. No gate-level simulation of the
+routed netlist was run.

@@ -72,12 +72,12 @@ run record is in runs/.
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass, six negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical from random initial values |
+| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical from random initial values; four_state (Icarus, bench checks only) passes |
 | Cycles per track at the cap | 8,277 | met on the engine benches: 8,211 (fast memory) to 8,275 (smoke bench); about 9,900 in the full system (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.31 ms in worst_case_tail, every track at the cap, grid rows 9 to 11 full at the cell bottoms |
 | LUTs | about 48,300 | open: 54,365 LUT4-equivalents after synthesis, 61,603 TRELLIS_COMB packed (74%) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
-| Place and route | the whole image routed | met on seed 4 (the design seed); seeds 2 and 3 did not route and seed 1 had not finished (known issue 2) |
+| Place and route | the whole image routed | met on seed 4 (the design seed); seeds 1 to 3 did not route (known issue 2) |
 | clk_core | 125 MHz | open: 78.7 MHz routed |
 | clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met: 68.4, 108.5 and 167.6 to 177.4 MHz routed |
 | Hold | no violation | open: none reported by nextpnr, whose ECP5 hold analysis is not confirmed |
@@ -100,8 +100,8 @@ run record is in runs/.
 
 2. **Place and route and clk_core.** The netlist of commit cd751f7 routed on
    seed 4 of four (runs/pnr_third.rst); router2 on seeds 2 and 3 turned
-   upward after iterations 10 to 13, as every seed of the earlier runs did,
-   and seed 1 had not finished when the record was written. The netlist of
+   upward after iterations 10 to 13 and that of seed 1 stalled near 17,500,
+   as every seed of the earlier runs did. The netlist of
    fbb989a (79% full) routed on one seed of four as well. The routability
    margin is therefore small, and any area the timing work adds costs it.
    Taking the reset off the data path registers and giving the constant
