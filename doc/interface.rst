@@ -204,4 +204,6 @@ low. When the host stops draining, the core stream backs up into its FIFO and
 the packer drops whole records and headers that find no room, counting them
 for the next header. A stopped usb clock has the same effect. Register
 commands are not taken from the FT601 while the pix domain or the crossing
-behind the bridge is in reset.
+behind the bridge is in reset. A source that is reset after the packet word of
+a packet has left loses the rest of that packet with its FIFO; the bridge
+completes the packet with zero payload words, so the host keeps its framing.

@@ -87,18 +87,28 @@ module async_fifo #(
     reg  [P-1:0] rd_bin;
     reg  [P-1:0] wr_gray_meta;
     reg  [P-1:0] wr_gray_sync;
+    reg  [WIDTH-1:0] ram_q;
+    reg          ram_valid;
     reg          rd_valid;
 
+    // Two read stages: the block RAM's read register (ram_q) and the output
+    // register (rd_data). The consumer sees a flip-flop output rather than
+    // the block RAM's clock-to-output, at the cost of one cycle of latency
+    // from the first write to a non-empty FIFO. A word moves on whenever the
+    // stage ahead of it is empty or is being emptied, so a word per cycle
+    // can stream through.
     wire         stored   = (rd_gray != wr_gray_sync);
-    wire         rd_fetch = stored & (~rd_valid | rd_en);
+    wire         out_load = ram_valid & (~rd_valid | rd_en);
+    wire         rd_fetch = stored & (~ram_valid | out_load);
     wire [P-1:0] rd_bin_next = rd_bin + {{(P-1){1'b0}}, rd_fetch};
 
     assign rd_empty = ~rd_valid;
 
-    // output register doubles as the RAM read register
     always @(posedge rd_clk) begin
         if (rd_fetch)
-            rd_data <= memory[rd_bin[DEPTH_LOG2-1:0]];
+            ram_q <= memory[rd_bin[DEPTH_LOG2-1:0]];
+        if (out_load)
+            rd_data <= ram_q;
     end
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
@@ -107,16 +117,15 @@ module async_fifo #(
             rd_gray      <= {P{1'b0}};
             wr_gray_meta <= {P{1'b0}};
             wr_gray_sync <= {P{1'b0}};
+            ram_valid    <= 1'b0;
             rd_valid     <= 1'b0;
         end else begin
             rd_bin       <= rd_bin_next;
             rd_gray      <= rd_bin_next ^ (rd_bin_next >> 1);
             wr_gray_meta <= wr_gray;
             wr_gray_sync <= wr_gray_meta;
-            if (rd_fetch)
-                rd_valid <= 1'b1;
-            else if (rd_en)
-                rd_valid <= 1'b0;
+            ram_valid    <= rd_fetch | (ram_valid & ~out_load);
+            rd_valid     <= out_load | (rd_valid & ~rd_en);
         end
     end
 

@@ -260,6 +260,7 @@ module host_bridge (
     reg         from_pix;
     reg         word_held;
     reg         word_last;
+    reg  [7:0]  remain;
     reg  [31:0] held;
     reg         write_sent_1;
     reg         write_sent_2;
@@ -304,6 +305,7 @@ module host_bridge (
             from_pix     <= 1'b0;
             word_held    <= 1'b0;
             word_last    <= 1'b0;
+            remain       <= 8'd0;
             held         <= 32'd0;
             write_sent_1 <= 1'b0;
             write_sent_2 <= 1'b0;
@@ -322,14 +324,25 @@ module host_bridge (
                     in_packet <= 1'b0;
             end
 
-            // a source reset in mid-packet ends the packet short
-            if (in_packet && !word_held && !(from_pix ? ps_up : cs_up))
-                in_packet <= 1'b0;
+            // A source reset in mid-packet loses the rest of the packet in
+            // the source's FIFO. The bridge completes the packet with zero
+            // payload words, so the host keeps its framing.
+            if (in_packet && !word_held && !(from_pix ? ps_up : cs_up)) begin
+                if (remain == 8'd0) begin
+                    in_packet <= 1'b0;
+                end else begin
+                    word_held <= 1'b1;
+                    word_last <= (remain == 8'd1);
+                    held      <= 32'd0;
+                    remain    <= remain - 8'd1;
+                end
+            end
 
             if (take_word) begin
                 word_held <= 1'b1;
                 word_last <= sel_head[32];
                 held      <= sel_head[31:0];
+                remain    <= packet_open ? remain - 8'd1 : sel_head[23:16];
                 from_pix  <= sel_pix;
                 in_packet <= 1'b1;
             end

@@ -275,6 +275,7 @@ module tb_host;
     integer core_next    = 0;
     integer i;
     integer bad_model    = 0;
+    integer cut_replies  = 0;
 
     task fail;
         input [8*64-1:0] what;
@@ -307,6 +308,9 @@ module tb_host;
                 if (ptype == 4) begin
                     reply_address[replies % 256] = packet[0][15:0];
                     reply_data[replies % 256]    = packet[1];
+                    // a reply cut by a pix reset is completed with a zero word
+                    if (packet[0][15:0] == 16'h0024 && packet[1] == 32'd0)
+                        cut_replies = cut_replies + 1;
                     replies = replies + 1;
                 end else if (ptype == 3) begin
                     for (i = 0; i < 6; i = i + 1)
@@ -503,6 +507,12 @@ module tb_host;
         #600 rst_pix_n = 1'b0;
         #400 rst_pix_n = 1'b1;
         #20000;
+        // the reset must have cut a reply after its packet word, or this
+        // phase does not exercise the bridge's packet completion
+        if (cut_replies != 1) begin
+            fail("replies cut by the pix reset");
+            $display("     %0d, want 1", cut_replies);
+        end
         seen = replies;
         check_read(16'h0024, 32'd10);
         check_read(16'h0018, 32'd0);
