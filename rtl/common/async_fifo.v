@@ -49,9 +49,14 @@ module async_fifo #(
     // full while in reset, open in the first cycle after release
     assign wr_full = wr_full_seen | ~wr_rst_n;
 
-    wire         wr_take     = wr_en & ~wr_full;
-    wire [P-1:0] wr_bin_next = wr_bin + {{(P-1){1'b0}}, wr_take};
-    wire [P-1:0] wr_used     = wr_bin_next - rd_bin_seen;
+    // The write enable only selects between values computed from registers
+    // (pointer clock enable, fill with or without this write), so the
+    // producer's decision does not run through the pointer adders.
+    wire         wr_take    = wr_en & ~wr_full;
+    wire [P-1:0] wr_bin_inc = wr_bin + {{(P-1){1'b0}}, 1'b1};
+    wire [P-1:0] wr_used_0  = wr_bin - rd_bin_seen;
+    wire [P-1:0] wr_used_1  = wr_bin_inc - rd_bin_seen;
+    wire [P-1:0] wr_used    = wr_take ? wr_used_1 : wr_used_0;
 
     always @(posedge wr_clk) begin
         if (wr_take)
@@ -70,8 +75,10 @@ module async_fifo #(
             wr_level     <= {P{1'b0}};
             wr_full_seen <= 1'b0;
         end else begin
-            wr_bin       <= wr_bin_next;
-            wr_gray      <= wr_bin_next ^ (wr_bin_next >> 1);
+            if (wr_take) begin
+                wr_bin   <= wr_bin_inc;
+                wr_gray  <= wr_bin_inc ^ (wr_bin_inc >> 1);
+            end
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
             rd_bin_seen  <= gray_to_bin(rd_gray_sync);
@@ -96,11 +103,11 @@ module async_fifo #(
     // the block RAM's clock-to-output, at the cost of one cycle of latency
     // from the first write to a non-empty FIFO. A word moves on whenever the
     // stage ahead of it is empty or is being emptied, so a word per cycle
-    // can stream through.
+    // can stream through. The read enable reaches only clock enables.
     wire         stored   = (rd_gray != wr_gray_sync);
     wire         out_load = ram_valid & (~rd_valid | rd_en);
     wire         rd_fetch = stored & (~ram_valid | out_load);
-    wire [P-1:0] rd_bin_next = rd_bin + {{(P-1){1'b0}}, rd_fetch};
+    wire [P-1:0] rd_bin_inc = rd_bin + {{(P-1){1'b0}}, 1'b1};
 
     assign rd_empty = ~rd_valid;
 
@@ -120,8 +127,10 @@ module async_fifo #(
             ram_valid    <= 1'b0;
             rd_valid     <= 1'b0;
         end else begin
-            rd_bin       <= rd_bin_next;
-            rd_gray      <= rd_bin_next ^ (rd_bin_next >> 1);
+            if (rd_fetch) begin
+                rd_bin   <= rd_bin_inc;
+                rd_gray  <= rd_bin_inc ^ (rd_bin_inc >> 1);
+            end
             wr_gray_meta <= wr_gray;
             wr_gray_sync <= wr_gray_meta;
             ram_valid    <= rd_fetch | (ram_valid & ~out_load);
