@@ -50,7 +50,16 @@ S      1     86,891    17,217 (8)       stalled near 17,500, stopped at 10
 S      2     84,507    4,978 (13)       rising after iteration 13, stopped
 S      3     84,515    10,433 (10)      rising after iteration 10, stopped
 S      4     83,588    0 (94)           routed, router 468 s
+S      5     --        1,858 (20)       falling, stopped at iteration 20
+S      6     --        0 (189)          routed, router 683 s
+S      7     --        --               rising, stopped
+S      8     --        2,605 (19)       falling, stopped at iteration 19
 =====  ====  ========  ===============  ========================================
+
+Seeds 5 to 8 of run S were started after the first four; their starting
+overuse was not recorded. Seeds 4 and 6 were placed and routed again later,
+from the same netlist on another machine of the same kind, and gave the same
+frequencies for every clock.
 
 Placement took about 20 minutes per seed. Both routed seeds took most of
 their iterations to clear the last few hundred overused wires, and the
@@ -86,17 +95,21 @@ A on the left edge and channel B on the right edge.
 
 The routed figures are given below in MHz against each clock's target.
 
-==========  ======  =========  =========  ======
-Clock       Target  R seed 1   S seed 4   Result
-==========  ======  =========  =========  ======
-clk_core    125     69.9       78.7       fails
-clk_pix     50      75.9       68.4       meets
-clk_usb     100     105.9      108.5      meets
-cam0_pclk   40      148.9      177.4      meets
-cam1_pclk   40      163.9      167.6      meets
-cam2_pclk   40      160.9      172.5      meets
-cam3_pclk   40      157.4      171.7      meets
-==========  ======  =========  =========  ======
+==========  ======  =========  =========  =========  ======
+Clock       Target  R seed 1   S seed 4   S seed 6   Result
+==========  ======  =========  =========  =========  ======
+clk_core    125     69.9       78.7       55.9       fails
+clk_pix     50      75.9       68.4       72.9       meets
+clk_usb     100     105.9      108.5      116.6      meets
+cam0_pclk   40      148.9      177.4      155.8      meets
+cam1_pclk   40      163.9      167.6      148.7      meets
+cam2_pclk   40      160.9      172.5      166.2      meets
+cam3_pclk   40      157.4      171.7      139.7      meets
+==========  ======  =========  =========  =========  ======
+
+The worst clk_core path of seed 6 runs from the track table read register
+of the track manager through the velocity subtraction and clamp into
+c_x_q, with 14.92 ns of its 17.90 ns in routing, 8.33 ns of that on one net.
 
 nextpnr's estimates for clk_core after placement were 86.8, 79.7, 92.5 and
 68.5 MHz on seeds 1 to 4 of run S; the seed with the lowest estimate is the

@@ -66,6 +66,15 @@ tests and the synthesis and place and route of run S (runs/pnr_third.rst).
 Every Verilator bench starts its registers from random values. Each figure's
 run record is in runs/.
 
+Commits 8abf709 and 13ab46f, after those figures, give every async_fifo a
+registered head word and take the pointer adders out of the enable paths
+(the start of the worst clk_core path of run S), and make the host bridge
+complete a packet whose source is reset after its packet word. With them the
+unit FIFO and host runs, ci_short, worst_case_tail (last record 1.32 ms
+after the last row), reset_each, lost_camera and fast_vertical pass; their
+netlist has not been placed and routed, so the timing figures below are
+those of cd751f7.
+
 | Item | Target | State |
 |---|---|---|
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen) |
@@ -116,7 +125,11 @@ run record is in runs/.
    camera clocks meet their targets. nextpnr reported no hold violation,
    but that its ECP5 analysis checks hold was not shown on a design with a
    known violation, so hold is open. No gate-level simulation was run, and
-   the bitstream was not loaded into a device.
+   the bitstream was not loaded into a device. Of eight seeds of run S, two
+   routed (4 and 6); seed 6 reaches only 55.9 MHz on clk_core, its worst
+   path holding one 8.33 ns route in the track manager. Seeds 4 and 6 placed
+   and routed again on another machine from the same netlist gave the same
+   figures.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock. The LK engine reaches 156.3 to 165.6 MHz against 167 MHz on
