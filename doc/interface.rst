@@ -132,7 +132,8 @@ sources is free and the order within each source is kept.
 Bits     Field
 =======  =============================================================
 31:28    sync, always 0xA
-27:24    type: 1 header, 2 track record, 3 IMU sample, 4 register read
+27:24    type: 1 header, 2 track record, 3 IMU sample, 4 register read,
+         5 void notice
 23:16    payload length in words
 15:0     type-specific field
 =======  =============================================================
@@ -196,6 +197,15 @@ is dropped, and the host sees the gap in the sequence number.
 
 The packet field holds the register address and P0 the data.
 
+4.6 Void notice (type 5, no payload)
+------------------------------------
+
+A void notice follows a packet that the bridge had to complete with zero
+payload words (section 5), with no packet between them. Bits 3 to 0 of the
+packet field repeat the type of the void packet, and bits 15 to 4 are 0. The
+host discards that packet: a register read that is voided must be sent again,
+and a voided header or track record is lost like a dropped one.
+
 5. Flow Control
 ===============
 
@@ -206,4 +216,7 @@ for the next header. A stopped usb clock has the same effect. Register
 commands are not taken from the FT601 while the pix domain or the crossing
 behind the bridge is in reset. A source that is reset after the packet word of
 a packet has left loses the rest of that packet with its FIFO; the bridge
-completes the packet with zero payload words, so the host keeps its framing.
+completes the packet with zero payload words, so the host keeps its framing,
+and then sends a void notice (section 4.6). The padding continues even if the
+source is out of reset again before it ends, and no new packet is started
+until the notice has left.

@@ -127,6 +127,15 @@ for packet in converged_lost:
         packet[0] = packet[0] & ~0xF00 | 5 << 8
 write("converged_lost.bin", converged_lost)
 
+# a register reply padded after a pix reset, then the bridge's void notice
+voided = list(device)
+voided.insert(4, register(0x024, 0))
+voided.insert(5, [0xA5000004])
+write("voided.bin", voided)
+orphan = list(model)
+orphan.insert(1, [0xA5000004])
+write("void_orphan.bin", orphan)
+
 open(os.path.join(work, "empty.bin"), "wb").close()
 EOF
 
@@ -153,6 +162,8 @@ m="--expected $work/model.bin"
 expect pass identical        $m --actual "$work/same.bin"
 expect pass reordered        $m --actual "$work/reordered.bin" --reads "$work/reads.txt" \
                              --bench-log "$work/bench.log" --imu-log "$work/imu.log" --times "$work/times.txt"
+expect pass voided_reply     $m --actual "$work/voided.bin" --reads "$work/reads.txt"
+expect fail void_orphan      $m --actual "$work/void_orphan.bin"
 expect fail flipped_bit      $m --actual "$work/flipped.bin"
 expect fail missing_header   $m --actual "$work/no_header.bin"
 expect fail truncated        $m --actual "$work/truncated.bin"

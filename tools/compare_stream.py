@@ -10,7 +10,7 @@ import os
 import struct
 import sys
 
-HEADER, RECORD, IMU, REGISTER = 1, 2, 3, 4
+HEADER, RECORD, IMU, REGISTER, VOID = 1, 2, 3, 4, 5
 STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
                 "short-frame", "camera-lost", "merged"]
 TEMPLATE_LOST = 5
@@ -90,11 +90,20 @@ def parse(words, name):
             if length != 1:
                 raise StreamError(f"{where}: register read length {length}, not 1")
             packet.update(address=field, data=payload[0])
+        elif kind == VOID:
+            # the bridge sends the notice right after the packet it padded
+            if length != 0 or field & 0xFFF0:
+                raise StreamError(f"{where}: void notice has a payload or unused bits set")
+            if not packets or packets[-1]["type"] != field or packets[-1].get("void"):
+                raise StreamError(f"{where}: void notice does not follow a packet of type {field}")
+            packets[-1]["void"] = True
+            at += 1
+            continue
         else:
             raise StreamError(f"{where}: unknown packet type {kind}")
         packets.append(packet)
         at += 1 + length
-    return packets
+    return [packet for packet in packets if not packet.get("void")]
 
 
 # ----------------------------------------------------------------------------

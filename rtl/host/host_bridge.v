@@ -261,6 +261,8 @@ module host_bridge (
     reg         word_held;
     reg         word_last;
     reg  [7:0]  remain;
+    reg  [3:0]  packet_type;
+    reg         void_due;
     reg  [31:0] held;
     reg         write_sent_1;
     reg         write_sent_2;
@@ -280,9 +282,10 @@ module host_bridge (
     wire       sel_up      = sel_pix ? ps_up : cs_up;
     wire [32:0] sel_head   = sel_pix ? ps_rd_data[32:0] : cs_rd_data[32:0];
     wire       quiet       = !write_sent_1 && !write_sent_2;
-    wire       take_word   = (mode == M_WRITE) && (!word_held || accepted) && !sel_empty && sel_up;
+    wire       take_word   = (mode == M_WRITE) && (!word_held || accepted) && !sel_empty && sel_up &&
+                             !void_due;
     wire       present     = (mode == M_WRITE) && word_held && quiet && !txe_n_in;
-    wire       write_want  = !txe_n_in && (word_held || !sel_empty);
+    wire       write_want  = !txe_n_in && (word_held || void_due || !sel_empty);
 
     assign cs_rd_en = take_word && !sel_pix;
     assign ps_rd_en = take_word && sel_pix;
@@ -306,6 +309,8 @@ module host_bridge (
             word_held    <= 1'b0;
             word_last    <= 1'b0;
             remain       <= 8'd0;
+            packet_type  <= 4'd0;
+            void_due     <= 1'b0;
             held         <= 32'd0;
             write_sent_1 <= 1'b0;
             write_sent_2 <= 1'b0;
@@ -326,8 +331,9 @@ module host_bridge (
 
             // A source reset in mid-packet loses the rest of the packet in
             // the source's FIFO. The bridge completes the packet with zero
-            // payload words, so the host keeps its framing.
-            if (in_packet && !word_held && !(from_pix ? ps_up : cs_up)) begin
+            // payload words, even if the source is up again meanwhile, so
+            // the host keeps its framing, and then sends a void notice.
+            if (in_packet && !word_held && (void_due || !(from_pix ? ps_up : cs_up))) begin
                 if (remain == 8'd0) begin
                     in_packet <= 1'b0;
                 end else begin
@@ -335,7 +341,18 @@ module host_bridge (
                     word_last <= (remain == 8'd1);
                     held      <= 32'd0;
                     remain    <= remain - 8'd1;
+                    void_due  <= 1'b1;
                 end
+            end
+
+            // void notice after a padded packet
+            if (void_due && !in_packet && !word_held) begin
+                word_held <= 1'b1;
+                word_last <= 1'b1;
+                held      <= {4'hA, 4'd5, 8'd0, 12'd0, packet_type};
+                remain    <= 8'd0;
+                in_packet <= 1'b1;
+                void_due  <= 1'b0;
             end
 
             if (take_word) begin
@@ -343,6 +360,8 @@ module host_bridge (
                 word_last <= sel_head[32];
                 held      <= sel_head[31:0];
                 remain    <= packet_open ? remain - 8'd1 : sel_head[23:16];
+                if (!packet_open)
+                    packet_type <= sel_head[27:24];
                 from_pix  <= sel_pix;
                 in_packet <= 1'b1;
             end

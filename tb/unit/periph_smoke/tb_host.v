@@ -276,6 +276,8 @@ module tb_host;
     integer i;
     integer bad_model    = 0;
     integer cut_replies  = 0;
+    integer void_notices = 0;
+    reg     last_was_cut = 1'b0;
 
     task fail;
         input [8*64-1:0] what;
@@ -309,14 +311,23 @@ module tb_host;
                     reply_address[replies % 256] = packet[0][15:0];
                     reply_data[replies % 256]    = packet[1];
                     // a reply cut by a pix reset is completed with a zero word
-                    if (packet[0][15:0] == 16'h0024 && packet[1] == 32'd0)
+                    last_was_cut = (packet[0][15:0] == 16'h0024 && packet[1] == 32'd0);
+                    if (last_was_cut)
                         cut_replies = cut_replies + 1;
                     replies = replies + 1;
+                end else if (ptype == 5) begin
+                    // the void notice must follow the cut reply at once
+                    if (packet[0][23:0] != 24'h000004 || !last_was_cut)
+                        fail("void notice");
+                    last_was_cut = 1'b0;
+                    void_notices = void_notices + 1;
                 end else if (ptype == 3) begin
+                    last_was_cut = 1'b0;
                     for (i = 0; i < 6; i = i + 1)
                         imu_last[i] = packet[i];
                     imu_packets = imu_packets + 1;
                 end else if (ptype == 2) begin
+                    last_was_cut = 1'b0;
                     if (packet[1] != core_next) fail("core packet order");
                     for (i = 2; i < 7; i = i + 1)
                         if (packet[i] != {packet[1][15:0], 16'd0} + i) fail("core packet body");
@@ -512,6 +523,10 @@ module tb_host;
         if (cut_replies != 1) begin
             fail("replies cut by the pix reset");
             $display("     %0d, want 1", cut_replies);
+        end
+        if (void_notices != 1) begin
+            fail("void notices");
+            $display("     %0d, want 1", void_notices);
         end
         seen = replies;
         check_read(16'h0024, 32'd10);
