@@ -9,7 +9,7 @@ SEEDS      ?= 1 2 3 4
 DESIGN_SEED = 4
 PYTHON     ?= python3
 
-.PHONY: ci test lint model synth pack pnr bitstream full clean-build
+.PHONY: ci test lint model synth pack pnr pnr-census hold-check bitstream full clean-build
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -40,21 +40,54 @@ synth:
 pack: synth
 	flow/pack.sh $(BUILD)/synth/pipers_vio.json $(BUILD)/pack
 
+# Release place and route. nextpnr's exit status decides, and the report
+# needs the hold check of the same nextpnr. A failed hold check is not fatal
+# here, so every seed is still run and reported, but the verdict stays open.
+PNR_JSON      ?= $(BUILD)/synth/pipers_vio.json
+PNR_LPF       ?= constraints/pipers_vio.lpf
+PNR_FLOORPLAN ?=
+pnr_run = $(PYTHON) tools/stage.py $(1) --in $(PNR_JSON) $(PNR_LPF) flow/pnr.sh flow/dump_placement.py $(PNR_FLOORPLAN) \
+	  --out $(foreach s,$(SEEDS),$(BUILD)/$(1)/seed$(s)/exit_status) -- \
+	  env PNR_MODE=$(2) PNR_LPF=$(PNR_LPF) PNR_FLOORPLAN=$(PNR_FLOORPLAN) \
+	  bash -c 'for s in $(SEEDS); do flow/pnr.sh $$s $(PNR_JSON) $(BUILD)/$(1) & done; wait'
+
 pnr: synth
-	$(PYTHON) tools/stage.py pnr --in $(BUILD)/synth/pipers_vio.json constraints/pipers_vio.lpf flow/pnr.sh \
-	  --out $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/exit_status) -- \
-	  bash -c 'for s in $(SEEDS); do flow/pnr.sh $$s $(BUILD)/synth/pipers_vio.json & done; wait'
-	$(PYTHON) tools/pnr_report.py --design-seed $(DESIGN_SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	-sh tests/test_hold_check.sh --result $(BUILD)/hold_check/result
+	$(call pnr_run,pnr,release)
+	$(PYTHON) tools/pnr_report.py --mode release --design-seed $(DESIGN_SEED) --hold-evidence $(BUILD)/hold_check/result \
+	  --out $(BUILD)/pnr/summary.txt $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+
+# Diagnostic census with --timing-allow-fail, kept apart from release results
+pnr-census: synth
+	$(call pnr_run,pnr_census,census)
+	$(PYTHON) tools/pnr_report.py --mode census --design-seed $(DESIGN_SEED) \
+	  --out $(BUILD)/pnr_census/summary.txt $(foreach s,$(SEEDS),$(BUILD)/pnr_census/seed$(s))
+
+hold-check:
+	sh tests/test_hold_check.sh --result $(BUILD)/hold_check/result
+
+# Every late register input of one routed seed, from an SDF of its netlist
+CENSUS_RUN  ?= pnr_census
+CENSUS_SEED ?= $(DESIGN_SEED)
+census_dir   = $(BUILD)/$(CENSUS_RUN)/seed$(CENSUS_SEED)
+.PHONY: census
+census:
+	@test -s $(census_dir)/routed.json || { echo "census: $(census_dir) holds no routed netlist"; exit 1; }
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(census_dir)/routed.json --lpf $(PNR_LPF) \
+	  --no-pack --no-place --no-route --timing-allow-fail --sdf $(census_dir)/routed.sdf --log $(census_dir)/sdf.log
+	$(PYTHON) tools/timing_census.py --sdf $(census_dir)/routed.sdf --routed $(census_dir)/routed.json \
+	  --report $(census_dir)/report.json --lpf $(PNR_LPF) --out $(census_dir)/census.txt --json $(census_dir)/census.json
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(DESIGN_SEED)/pipers_vio.config $(BUILD)/pipers_vio.bit
 
 # Crossing bounds of the design seed. It reads the seed as make pnr left it
 # and does not depend on pnr, because pnr stops make whenever a clock misses
-# its target, and the crossing figures are needed then as well.
+# its target, and the crossing figures are needed then as well. nextpnr
+# writes the routed netlist on a timing failure too.
 .PHONY: crossings
 crossings:
-	@test "$$(cat $(BUILD)/pnr/seed$(DESIGN_SEED)/exit_status 2>/dev/null)" = 0 || \
+	@test -s $(BUILD)/pnr/seed$(DESIGN_SEED)/routed.json || \
 	  { echo "crossings: seed$(DESIGN_SEED) was not routed"; exit 1; }
 	@mkdir -p $(BUILD)/crossings
 	$(PYTHON) tools/check_crossings.py list $(BUILD)/synth/pipers_vio.json --out $(BUILD)/crossings/crossings.txt
@@ -70,4 +103,4 @@ full: model pnr bitstream
 	$(PYTHON) tools/run_tests.py tests/full.txt --jobs $(JOBS) --logs $(BUILD)/logs_full
 
 clean-build:
-	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr_census $(BUILD)/hold_check

@@ -3,17 +3,14 @@
 # pnr_report.py
 # Summarize place-and-route results of every seed
 # ============================================================================
-"""Usage: pnr_report.py [--design-seed N] [--out FILE] SEED_DIR...
+"""Usage: pnr_report.py [--mode release|census] [--design-seed N]
+                     [--hold-evidence FILE] [--out FILE] SEED_DIR...
 
-Reads report.json, pnr.log and exit_status of every seed folder and prints
-utilization, achieved frequency against target per clock, hold violations and
-the verdict. A seed whose report or log is missing or unreadable is a failure.
-nextpnr prints a hold violation count only when it finds one, and that its
-ECP5 timing analysis checks hold at all has not been shown on a design with a
-known violation. The hold column is therefore what nextpnr reported, and the
-verdict never claims closure while hold is unconfirmed: the exit status is 0
-only for --hold-confirmed runs whose design seed and one other seed meet every
-clock with no hold violation.
+Reads report.json, pnr.log, exit_status, command and nextpnr_version of
+every seed folder, prints utilization, achieved frequency against target of
+every clock, hold violations and the verdict. The exit status is 0 in
+release mode only when the design seed and one other seed meet every clock
+with no hold violation, and in census mode when every seed folder was read.
 """
 import argparse
 import json
@@ -21,91 +18,279 @@ import os
 import re
 import sys
 
-RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO", "DCCA"]
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO"]
+RELEASE_BARRED = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops", "--ignore-rel-clk"]
+
+CONSTRAINT = re.compile(r"^Info: constraining clock net '(.+)' to ([0-9.]+) MHz$")
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'(.+)': ([0-9.]+) MHz "
+                  r"\((PASS|FAIL) at ([0-9.]+) MHz\)$")
+NO_PATHS = re.compile(r"^Info: Clock '(.+)' has no interior paths$")
+NO_FMAX = "Info: No Fmax available; no interior timing paths found in design."
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing (\d+) worst paths\):$")
+HOLD_PATH = re.compile(r"^(?:Warning|ERROR): Hold/min time violation for (?:clock '.+'|path '.+' -> '.+'):$")
+HOLD_WORDS = re.compile(r"hold/min|hold time", re.I)
+CROSS_PATH = re.compile(r"^Info: Critical path report for cross-domain path '(.+)' -> '(.+)':$")
+CLOCK_TO_CLOCK = re.compile(r"^Info:\s+clk-to-clk\s")
+ROUTED = "Info: Routing complete."
+FINISHED = "Info: Program finished normally."
 
 
-def read_seed(folder):
-    seed = {"folder": folder, "problems": []}
-    report_path = os.path.join(folder, "report.json")
-    log_path = os.path.join(folder, "pnr.log")
-    status_path = os.path.join(folder, "exit_status")
-    for path in (report_path, log_path, status_path):
-        if not os.path.exists(path):
-            seed["problems"].append(f"missing {os.path.basename(path)}")
-    if seed["problems"]:
-        return seed
-    with open(report_path) as handle:
-        report = json.load(handle)
-    with open(log_path, errors="replace") as handle:
-        log = handle.read()
-    with open(status_path) as handle:
-        seed["exit"] = int(handle.read().strip() or -1)
-    seed["fmax"] = report.get("fmax", {})
-    seed["util"] = report.get("utilization", {})
-    if not seed["fmax"]:
-        seed["problems"].append("no clock in the report")
-    if "Max frequency for clock" not in log:
-        seed["problems"].append("timing analysis missing from the log")
-    seed["hold"] = len(re.findall(r"Hold/min time violation for path", log))
-    match = re.search(r"(\d+) Hold/min time violations", log)
-    if match:
-        seed["hold"] = max(seed["hold"], int(match.group(1)))
-    seed["errors"] = re.findall(r"^ERROR: .*$", log, re.M)
-    seed["meets"] = (not seed["problems"] and seed["exit"] == 0 and seed["hold"] == 0
-                     and all(v["achieved"] >= v["constraint"] for v in seed["fmax"].values()))
+def clock_name(net):
+    if net.startswith("$glbnet$"):
+        net = net[len("$glbnet$"):]
+    if net.endswith("$TRELLIS_IO_IN"):
+        net = net[:-len("$TRELLIS_IO_IN")]
+    return net
+
+
+def read_text(seed, name):
+    path = os.path.join(seed["folder"], name)
+    if not os.path.isfile(path):
+        seed["problems"].append(f"missing {name}")
+        return None
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+# ----------------------------------------------------------------------------
+# Log
+# ----------------------------------------------------------------------------
+
+def read_log(seed, log):
+    lines = log.splitlines()
+    problems = seed["problems"]
+    for line in lines:
+        match = CONSTRAINT.match(line)
+        if match:
+            seed["targets"][match.group(1)] = float(match.group(2))
+        if HOLD_WORDS.search(line) and not (HOLD_COUNT.match(line) or HOLD_PATH.match(line)):
+            problems.append(f"unparsed hold line: {line.strip()}")
+    seed["errors"] = [line for line in lines if line.startswith("ERROR: ")]
+    if ROUTED not in lines:
+        problems.append("no routing complete line in the log")
+        return
+    start = len(lines) - 1 - lines[::-1].index(ROUTED)
+    final = lines[start:]
+    if FINISHED not in final:
+        problems.append("log does not end normally after routing")
+
+    hold_counts, hold_paths, pair = [], 0, None
+    for line in final:
+        if "Max frequency" in line:
+            match = FMAX.match(line)
+            if not match:
+                problems.append(f"unparsed frequency line: {line.strip()}")
+                continue
+            name = clock_name(match.group(1))
+            seed["log_fmax"][name] = (float(match.group(2)), match.group(3), float(match.group(4)))
+            if not match.group(1).startswith("$glbnet$"):
+                seed["fabric_clocks"].append(name)
+        elif NO_PATHS.match(line):
+            seed["no_paths"].append(clock_name(NO_PATHS.match(line).group(1)))
+        elif HOLD_COUNT.match(line):
+            match = HOLD_COUNT.match(line)
+            hold_counts.append((int(match.group(1)), int(match.group(2))))
+        elif HOLD_PATH.match(line):
+            hold_paths += 1
+        elif CROSS_PATH.match(line):
+            pair = CROSS_PATH.match(line).groups()
+        elif CLOCK_TO_CLOCK.match(line) and pair:
+            seed["related"].add("%s -> %s" % (clock_name(pair[0].split()[-1]), clock_name(pair[1].split()[-1])))
+        elif line.startswith("Info: Critical path report for clock"):
+            pair = None
+
+    if not seed["log_fmax"] and NO_FMAX not in final:
+        problems.append("no frequency line after routing")
+    if len(hold_counts) > 1:
+        problems.append("more than one hold count after routing")
+    elif hold_counts:
+        count, shown = hold_counts[0]
+        if count == 0 or hold_paths != min(count, shown):
+            problems.append(f"hold count {count} (showing {shown}) but {hold_paths} hold paths printed")
+        seed["hold"] = count
+    elif hold_paths:
+        problems.append(f"{hold_paths} hold paths printed without a hold count")
+    else:
+        seed["hold"] = 0
+
+
+# ----------------------------------------------------------------------------
+# Seed folder
+# ----------------------------------------------------------------------------
+
+def read_seed(folder, mode):
+    seed = {"folder": folder, "name": os.path.basename(os.path.normpath(folder)), "problems": [],
+            "notes": [], "targets": {}, "log_fmax": {}, "no_paths": [], "fabric_clocks": [],
+            "related": set(), "errors": [], "fmax": {}, "util": {}, "hold": None, "exit": None}
+    status = read_text(seed, "exit_status")
+    if status is not None:
+        try:
+            seed["exit"] = int(status.strip())
+        except ValueError:
+            seed["problems"].append("unreadable exit_status")
+    command = read_text(seed, "command")
+    seed["version"] = (read_text(seed, "nextpnr_version") or "").strip()
+    if command is not None:
+        seed["allow"] = [option for option in RELEASE_BARRED if option in command.split()]
+        if mode == "release" and seed["allow"]:
+            seed["problems"].append("run with " + " ".join(seed["allow"]) + ", not a release run")
+    log = read_text(seed, "pnr.log")
+    if log is not None:
+        read_log(seed, log)
+    report = read_text(seed, "report.json")
+    if report is not None:
+        try:
+            data = json.loads(report)
+            seed["util"] = data["utilization"]
+            seed["fmax"] = {clock_name(name): value for name, value in data["fmax"].items()}
+        except (ValueError, KeyError, TypeError) as error:
+            seed["problems"].append(f"cannot parse report.json ({error})")
+    for name in RESOURCES:
+        if seed["util"] and name not in seed["util"]:
+            seed["problems"].append(f"no {name} in the utilization")
+
+    # report and log must agree
+    if seed["fmax"] or seed["log_fmax"]:
+        if set(seed["fmax"]) != set(seed["log_fmax"]):
+            seed["problems"].append("clocks of report.json and log differ: %s against %s"
+                                    % (sorted(seed["fmax"]), sorted(seed["log_fmax"])))
+        for name, value in seed["fmax"].items():
+            logged = seed["log_fmax"].get(name)
+            if logged and (abs(logged[0] - value["achieved"]) > 0.01 or abs(logged[2] - value["constraint"]) > 0.01):
+                seed["problems"].append(f"clock {name}: report.json and log figures differ")
+    for name in seed["fmax"]:
+        if name not in seed["targets"]:
+            seed["problems"].append(f"clock {name} has no constraint in the log")
     return seed
 
+
+def hold_state(seed, evidence):
+    if seed["hold"] is None:
+        return "not read"
+    if seed["hold"]:
+        return f"{seed['hold']} violations"
+    if seed["related"]:
+        return "0, unconfirmed (clocks derived in logic: %s)" % ", ".join(sorted(seed["related"]))
+    if evidence is None:
+        return "0, unconfirmed (no passing hold check)"
+    if not seed["version"] or seed["version"] != evidence:
+        return "0, unconfirmed (hold check ran another nextpnr)"
+    return "0"
+
+
+def closes(seed, hold):
+    setup = all(value["achieved"] >= value["constraint"] for value in seed["fmax"].values())
+    return (not seed["problems"] and seed["exit"] == 0 and not seed["errors"] and bool(seed["fmax"])
+            and setup and hold == "0")
+
+
+def read_evidence(path):
+    if not path or not os.path.isfile(path):
+        return None
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if "hold check: passed" not in lines:
+        return None
+    versions = [line.split(":", 1)[1].strip() for line in lines if line.startswith("nextpnr:")]
+    return versions[0] if versions else None
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+")
-    parser.add_argument("--design-seed", type=int, default=1)
+    parser.add_argument("--mode", choices=["release", "census"], default="release")
+    parser.add_argument("--design-seed", type=int, required=True)
+    parser.add_argument("--hold-evidence")
     parser.add_argument("--out")
-    parser.add_argument("--hold-confirmed", action="store_true")
     args = parser.parse_args()
 
+    seeds = [read_seed(folder, args.mode) for folder in args.folders]
+    evidence = read_evidence(args.hold_evidence)
     lines = []
-    seeds = [read_seed(folder) for folder in args.folders]
-    first = next((s for s in seeds if "util" in s), None)
-    if first:
-        lines.append("Utilization (seed folder %s)" % first["folder"])
-        for name in RESOURCES:
-            value = first["util"].get(name)
-            if value:
-                share = 100.0 * value["used"] / value["available"]
-                lines.append(f"  {name:<14} {value['used']:>7} / {value['available']:<7} {share:5.1f} %")
-    clocks = sorted({c for s in seeds for c in s.get("fmax", {})})
-    lines.append("")
-    lines.append("Achieved MHz (target) per clock and seed")
-    header = "  %-40s" % "clock" + "".join(f"{os.path.basename(s['folder']):>16}" for s in seeds)
-    lines.append(header)
-    for clock in clocks:
-        row = "  %-40s" % clock[-40:]
-        for s in seeds:
-            value = s.get("fmax", {}).get(clock)
-            row += f"{value['achieved']:9.1f} ({value['constraint']:.0f})" if value else f"{'-':>16}"
-        lines.append(row)
-    lines.append("")
-    for s in seeds:
-        name = os.path.basename(s["folder"])
-        if s["problems"]:
-            lines.append(f"  {name}: NOT READ ({', '.join(s['problems'])})")
-            continue
-        verdict = "meets every clock" if s["meets"] else "FAILS"
-        lines.append(f"  {name}: exit {s['exit']}, hold violations reported {s['hold']}, {verdict}")
-        for error in s["errors"][:4]:
-            lines.append(f"      {error}")
-    design = [s for s in seeds if os.path.basename(s["folder"]) == f"seed{args.design_seed}"]
-    others = [s for s in seeds if s not in design]
-    setup_ok = bool(design) and design[0].get("meets") and any(s.get("meets") for s in others)
-    ok = setup_ok and args.hold_confirmed
-    lines.append("")
-    if ok:
-        lines.append("verdict: closed on the design seed and another seed")
-    elif setup_ok:
-        lines.append("verdict: NOT closed, every clock met but hold analysis not confirmed")
+    if args.mode == "census":
+        lines.append("DIAGNOSTIC CENSUS RUN with --timing-allow-fail: not a release result")
     else:
-        lines.append("verdict: NOT closed")
+        lines.append(f"Release run, design seed {args.design_seed}")
+    if evidence is None:
+        lines.append("Hold check: no passing result (%s)" % (args.hold_evidence or "not given"))
+    else:
+        lines.append(f"Hold check: passed on {evidence}")
+    names = [s["name"] for s in seeds]
+    width = max(14, max(len(name) for name in names) + 2)
+
+    # utilization
+    lines.append("")
+    lines.append("Utilization")
+    lines.append("  %-14s" % "resource" + "".join(f"{n:>{width}}" for n in names) + f"{'device':>{width}}")
+    for resource in RESOURCES:
+        row, device = "  %-14s" % resource, "-"
+        for s in seeds:
+            value = s["util"].get(resource)
+            row += f"{value['used']:>{width}}" if value else f"{'-':>{width}}"
+            device = value["available"] if value else device
+        lines.append(row + f"{device:>{width}}")
+
+    # clocks
+    targets = {}
+    for s in seeds:
+        for name, target in s["targets"].items():
+            targets.setdefault(name, target)
+    clocks = sorted(set(targets) | {c for s in seeds for c in s["fmax"]})
+    lines.append("")
+    lines.append("Achieved MHz per clock (FAIL below target)")
+    lines.append("  %-20s%10s" % ("clock", "target") + "".join(f"{n:>{width}}" for n in names))
+    for clock in clocks:
+        target = targets.get(clock)
+        row = "  %-20s%10s" % (clock[-20:], f"{target:.2f}" if target else "none")
+        for s in seeds:
+            value = s["fmax"].get(clock)
+            if value:
+                mark = "" if value["achieved"] >= value["constraint"] else " FAIL"
+                cell = f"{value['achieved']:.2f}{mark}"
+            elif clock in s["no_paths"]:
+                cell = "no paths"
+            elif s["fmax"]:
+                cell = "not timed"
+            else:
+                cell = "-"
+            row += f"{cell:>{width}}"
+        lines.append(row)
+
+    # seeds
+    lines.append("")
+    holds = {}
+    for s in seeds:
+        holds[s["name"]] = hold_state(s, evidence)
+        verdict = "meets every clock, hold too" if closes(s, holds[s["name"]]) else "FAILS"
+        lines.append(f"  {s['name']}: exit {s['exit']}, hold {holds[s['name']]}, {verdict}")
+        for problem in s["problems"]:
+            lines.append(f"      not read: {problem}")
+        for clock in s["fabric_clocks"]:
+            lines.append(f"      note: clock {clock} is on fabric routing")
+        for error in s["errors"][:6]:
+            lines.append(f"      {error}")
+
+    # verdict
+    design = [s for s in seeds if s["name"] == f"seed{args.design_seed}"]
+    others = [s for s in seeds if s not in design]
+    closed = (bool(design) and closes(design[0], holds[design[0]["name"]])
+              and any(closes(s, holds[s["name"]]) for s in others))
+    lines.append("")
+    if args.mode == "census":
+        unread = [s["name"] for s in seeds if s["problems"]]
+        lines.append("verdict: none, diagnostic census run with --timing-allow-fail"
+                     + (", seeds not read: " + " ".join(unread) if unread else ""))
+        ok = not unread
+    elif closed:
+        lines.append(f"verdict: closed on seed{args.design_seed} and another seed")
+        ok = True
+    else:
+        lines.append(f"verdict: NOT closed (needs seed{args.design_seed} and one other seed to meet every clock, hold too)")
+        ok = False
     text = "\n".join(lines)
     print(text)
     if args.out:
