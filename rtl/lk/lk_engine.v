@@ -8,7 +8,7 @@ module lk_engine (
     input  wire        rst_core_n,
 
     input  wire        trk_valid,
-    output wire        trk_ready,
+    output reg         trk_ready,
     input  wire [15:0] trk_frame,
     input  wire [7:0]  trk_cell,
     input  wire [19:0] trk_prev_x,
@@ -87,11 +87,18 @@ module lk_engine (
     // ------------------------------------------------------------------------
 
     wire       lane0_ready, lane1_ready;
+    wire       lane0_ready_next, lane1_ready_next;
     wire [1:0] lane0_count, lane1_count;
 
     wire to_lane0 = lane0_ready & (~lane1_ready | (lane0_count <= lane1_count));
 
-    assign trk_ready = lane0_ready | lane1_ready;
+    // registered copy of lane0_ready | lane1_ready
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            trk_ready <= 1'b0;
+        else
+            trk_ready <= lane0_ready_next | lane1_ready_next;
+    end
 
     // ------------------------------------------------------------------------
     // Lane connections to the shared units
@@ -140,6 +147,7 @@ module lk_engine (
         .rst_n          (rst_core_n),
         .trk_valid      (trk_valid & to_lane0),
         .trk_ready      (lane0_ready),
+        .ready_next     (lane0_ready_next),
         .trk_frame      (trk_frame),
         .trk_cell       (trk_cell),
         .trk_prev_x     (trk_prev_x),
@@ -217,6 +225,7 @@ module lk_engine (
         .rst_n          (rst_core_n),
         .trk_valid      (trk_valid & ~to_lane0),
         .trk_ready      (lane1_ready),
+        .ready_next     (lane1_ready_next),
         .trk_frame      (trk_frame),
         .trk_cell       (trk_cell),
         .trk_prev_x     (trk_prev_x),

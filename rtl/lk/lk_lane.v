@@ -8,7 +8,8 @@ module lk_lane (
     input  wire        rst_n,
 
     input  wire        trk_valid,
-    output wire        trk_ready,
+    output reg         trk_ready,
+    output wire        ready_next,
     input  wire [15:0] trk_frame,
     input  wire [7:0]  trk_cell,
     input  wire [19:0] trk_prev_x,
@@ -64,8 +65,8 @@ module lk_lane (
     output reg  [31:0] level_trace,
     input  wire        setup_done,
     input  wire        singular,
-    output wire signed [34:0] gated_x,
-    output wire signed [34:0] gated_y,
+    output reg  signed [34:0] gated_x,
+    output reg  signed [34:0] gated_y,
 
     output wire        solve_request,
     input  wire        solve_grant,
@@ -108,19 +109,33 @@ module lk_lane (
         level_shift = $signed(position) >>> level;
     endfunction
 
-    // clamp(value, 0, high) of an integer pixel coordinate
+    // (u >> 8) > size - 10 with u = P >> level holds exactly when
+    // P >= (size - 9) << (8 + level), so P is compared without its shift.
+    function [19:0] template_limit;
+        input [9:0] size;
+        input [1:0] level;
+        template_limit = {2'b00, size - 10'd9, 8'd0} << level;
+    endfunction
+
+    // Origin clamp(value - offset, 0, high) in two steps. The first
+    // registers value - offset and the flag value > high + offset, which
+    // compares against a level constant beside the subtraction. The second
+    // picks 0, high or the difference.
+    /* verilator lint_off UNUSEDSIGNAL */
     function [9:0] origin_clamp;
-        input signed [12:0] value;
+        input signed [12:0] difference;
+        input               over;
         input [9:0]         high;
         begin
-            if (value < 13'sd0)
+            if (difference[12])
                 origin_clamp = 10'd0;
-            else if (value > $signed({3'b000, high}))
+            else if (over)
                 origin_clamp = high;
             else
-                origin_clamp = value[9:0];
+                origin_clamp = difference[9:0];
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     function [3:0] error_status;
         input [1:0] code;
@@ -155,7 +170,7 @@ module lk_lane (
 
     reg [3:0]  pf_state;
     localparam PF_IDLE = 4'd0, PF_CALC = 4'd1, PF_SEG = 4'd2, PF_WAIT = 4'd3,
-               PF_ORIGIN = 4'd4, PF_SIZE = 4'd5;
+               PF_ORIGIN = 4'd4, PF_SIZE = 4'd5, PF_OFFSET = 4'd6;
 
     // A track is captured without an enable and written into its slot one
     // cycle later, so the handshake does not fan out to every slot register.
@@ -167,8 +182,11 @@ module lk_lane (
     reg [7:0]  in_eps;
     reg [31:0] in_trace;
 
-    assign trk_ready   = ~in_valid & ~slot_valid[accept_ptr] & ~pf_fresh[accept_ptr] &
-                         ~((pf_state != PF_IDLE) & (pf_ptr == accept_ptr));
+    // Ready is registered. A lane that is free now stays free in the next
+    // cycle unless it takes a track, so the flop lags by a cycle at worst.
+    assign ready_next  = ~in_valid & ~slot_valid[accept_ptr] & ~pf_fresh[accept_ptr] &
+                         ~((pf_state != PF_IDLE) & (pf_ptr == accept_ptr)) &
+                         ~(trk_valid & trk_ready);
     assign track_count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, in_valid};
 
     wire       accept = in_valid;
@@ -186,10 +204,13 @@ module lk_lane (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            in_valid <= 1'b0;
-        else
-            in_valid <= trk_valid & trk_ready;
+        if (!rst_n) begin
+            in_valid  <= 1'b0;
+            trk_ready <= 1'b0;
+        end else begin
+            in_valid  <= trk_valid & trk_ready;
+            trk_ready <= ready_next;
+        end
     end
     wire       release_slot;
 
@@ -219,7 +240,9 @@ module lk_lane (
     reg  [19:0] pf_pos_x, pf_pos_y;
     reg  [9:0]  pf_org_x, pf_org_y;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [9:0]  pf_off_r, pf_high_x, pf_high_y;
+    reg  signed [12:0] pf_rel_x, pf_rel_y;
+    reg         pf_over_x, pf_over_y;
+    reg  [9:0]  pf_off_r, pf_high_x, pf_high_y, pf_limit_x, pf_limit_y;
     reg  [7:0]  pf_words;
     wire [7:0]  pf_left  = pf_words - pf_org_x[9:2];
     wire [9:0]  slot_base = pf_ptr ? 10'd320 : 10'd0;
@@ -251,7 +274,8 @@ module lk_lane (
                         pf_state         <= PF_CALC;
                     end
                 end
-                PF_CALC:   pf_state <= PF_ORIGIN;
+                PF_CALC:   pf_state <= PF_OFFSET;
+                PF_OFFSET: pf_state <= PF_ORIGIN;
                 PF_ORIGIN: pf_state <= PF_SIZE;
                 PF_SIZE:   pf_state <= PF_SEG;
                 PF_SEG: begin
@@ -288,16 +312,22 @@ module lk_lane (
             PF_CALC: begin
                 pf_pos_x  <= level_shift(pf_seg == 2'd3 ? slot_qx[pf_ptr] : slot_px[pf_ptr], pf_level_calc);
                 pf_pos_y  <= level_shift(pf_seg == 2'd3 ? slot_qy[pf_ptr] : slot_py[pf_ptr], pf_level_calc);
-                pf_off_r  <= pf_off;
-                pf_high_x <= level_width(pf_level_calc) - pf_span;
-                pf_high_y <= level_height(pf_level_calc) - pf_span;
+                pf_off_r   <= pf_off;
+                pf_high_x  <= level_width(pf_level_calc) - pf_span;
+                pf_high_y  <= level_height(pf_level_calc) - pf_span;
+                pf_limit_x <= level_width(pf_level_calc) - pf_span + pf_off;
+                pf_limit_y <= level_height(pf_level_calc) - pf_span + pf_off;
                 pf_words  <= (pf_level_calc == 2'd0) ? 8'd160 : (pf_level_calc == 2'd1) ? 8'd80 : 8'd40;
             end
+            PF_OFFSET: begin
+                pf_rel_x  <= $signed({pf_pos_x[19], pf_pos_x[19:8]}) - $signed({3'b000, pf_off_r});
+                pf_rel_y  <= $signed({pf_pos_y[19], pf_pos_y[19:8]}) - $signed({3'b000, pf_off_r});
+                pf_over_x <= $signed({pf_pos_x[19], pf_pos_x[19:8]}) > $signed({3'b000, pf_limit_x});
+                pf_over_y <= $signed({pf_pos_y[19], pf_pos_y[19:8]}) > $signed({3'b000, pf_limit_y});
+            end
             PF_ORIGIN: begin
-                pf_org_x <= origin_clamp($signed({pf_pos_x[19], pf_pos_x[19:8]}) - $signed({3'b000, pf_off_r}),
-                                         pf_high_x);
-                pf_org_y <= origin_clamp($signed({pf_pos_y[19], pf_pos_y[19:8]}) - $signed({3'b000, pf_off_r}),
-                                         pf_high_y);
+                pf_org_x <= origin_clamp(pf_rel_x, pf_over_x, pf_high_x);
+                pf_org_y <= origin_clamp(pf_rel_y, pf_over_y, pf_high_y);
             end
             PF_SIZE: begin
                 pf_seg_template <= (pf_seg != 2'd3);
@@ -599,6 +629,23 @@ module lk_lane (
     reg [19:0]        acc_abs;
 
     // The first sample of a pass loads the sums, which never rely on reset.
+    // accumulate gives the value of a sum after this cycle.
+    function signed [34:0] accumulate;
+        input signed [34:0] sum;
+        input signed [34:0] product;
+        begin
+            if (t9_valid & t9_first)
+                accumulate = t9_entry ? product : 35'sd0;
+            else if (t9_valid & t9_entry)
+                accumulate = sum + product;
+            else
+                accumulate = sum;
+        end
+    endfunction
+
+    wire signed [34:0] acc0_next = accumulate(acc0, prod_xx[34:0]);
+    wire signed [34:0] acc1_next = accumulate(acc1, prod_yy[34:0]);
+
     always @(posedge clk) begin
         if (t9_valid & t9_first) begin
             acc0 <= t9_entry ? prod_xx[34:0] : 35'sd0;
@@ -631,9 +678,13 @@ module lk_lane (
     assign solve_request = (iter_done | solve_waiting) & setup_done;
 
     // The sums are zero outside solve stage 1, so the solve takes the two
-    // lanes by an OR and needs no lane select of its own.
-    assign gated_x = acc0 & {35{phase[1]}};
-    assign gated_y = acc1 & {35{phase[1]}};
+    // lanes by an OR and needs no lane select of its own. They are loaded
+    // from the next accumulator value with the grant, to keep the gate and
+    // its fan-out off the solve's first stage.
+    always @(posedge clk) begin
+        gated_x <= solve_grant ? acc0_next : 35'sd0;
+        gated_y <= solve_grant ? acc1_next : 35'sd0;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -673,6 +724,8 @@ module lk_lane (
     reg [19:0]        u_x, u_y;
     /* verilator lint_off UNUSEDSIGNAL */
     reg [9:0]         t_org_x, t_org_y;
+    reg signed [12:0] t_rel_x, t_rel_y, s_rel_x, s_rel_y;
+    reg               t_over_x, t_over_y, s_over_x, s_over_y;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // search geometry
@@ -688,8 +741,17 @@ module lk_lane (
     wire [10:0] window_org_y = {1'b0, s_org_y} + 11'd7;
     wire [9:0]  cur_w = level_width(level);
     wire [9:0]  cur_h = level_height(level);
-    wire [19:0] cur_px = slot_px[current];
-    wire [19:0] cur_py = slot_py[current];
+    // P of the current slot, registered. It is first read in L_PREP1, and
+    // the slot and current are unchanged from L_IDLE on.
+    reg  [19:0] cur_px, cur_py;
+
+    always @(posedge clk) begin
+        cur_px <= slot_px[current];
+        cur_py <= slot_py[current];
+    end
+
+    wire [19:0] u_next_x = level_shift(cur_px, level);
+    wire [19:0] u_next_y = level_shift(cur_py, level);
 
     wire signed [12:0] q_int_x = {q_x[19], q_x[19:8]};
     wire signed [12:0] q_int_y = {q_y[19], q_y[19:8]};
@@ -917,15 +979,15 @@ module lk_lane (
                 L_PREP1: state <= L_PREP2;
 
                 L_PREP2: begin
-                    if (level != 2'd2) begin
-                        rf_request <= 1'b1;
+                    if (level != 2'd2)
                         rf_started <= 1'b0;
-                    end
                     state <= L_TEMPLATE;
                 end
 
                 L_TEMPLATE: begin
                     if (~issuing & ~pass_start) begin
+                        if (level != 2'd2)
+                            rf_request <= 1'b1;
                         pass_start    <= 1'b1;
                         setup_restart <= 1'b1;
                         state      <= L_SEARCH;
@@ -1026,18 +1088,30 @@ module lk_lane (
                 track_cap         <= slot_cap[current];
             end
 
+            // Each origin is offset in L_PREP1 and clamped in L_PREP2, and the
+            // search geometry that follows from it is loaded in L_TEMPLATE,
+            // which the refine request waits for.
             L_PREP1: begin
-                u_x     <= level_shift(cur_px, level);
-                u_y     <= level_shift(cur_py, level);
-                s_org_x <= origin_clamp(q_int_x - 13'sd12, cur_w - 10'd25);
-                s_org_y <= origin_clamp(q_int_y - 13'sd12, cur_h - 10'd25);
+                u_x      <= u_next_x;
+                u_y      <= u_next_y;
+                t_rel_x  <= $signed({u_next_x[19], u_next_x[19:8]}) - 13'sd8;
+                t_rel_y  <= $signed({u_next_y[19], u_next_y[19:8]}) - 13'sd8;
+                t_over_x <= $signed(cur_px) >= $signed(template_limit(cur_w, level));
+                t_over_y <= $signed(cur_py) >= $signed(template_limit(cur_h, level));
+                s_rel_x  <= q_int_x - 13'sd12;
+                s_rel_y  <= q_int_y - 13'sd12;
+                s_over_x <= q_int_x > $signed({3'b000, cur_w - 10'd13});
+                s_over_y <= q_int_y > $signed({3'b000, cur_h - 10'd13});
             end
 
             L_PREP2: begin
-                // template geometry
-                t_org_x <= origin_clamp(u_int_x - 13'sd8, cur_w - 10'd18);
-                t_org_y <= origin_clamp(u_int_y - 13'sd8, cur_h - 10'd18);
+                t_org_x <= origin_clamp(t_rel_x, t_over_x, cur_w - 10'd18);
+                t_org_y <= origin_clamp(t_rel_y, t_over_y, cur_h - 10'd18);
+                s_org_x <= origin_clamp(s_rel_x, s_over_x, cur_w - 10'd25);
+                s_org_y <= origin_clamp(s_rel_y, s_over_y, cur_h - 10'd25);
+            end
 
+            L_TEMPLATE: begin
                 // search geometry in local patch coordinates
                 s_sub_x     <= s_org_x[1:0];
                 edge_left   <= (s_org_x == 10'd0);

@@ -274,16 +274,20 @@ module lk_setup (
             div_count <= div_count - 5'd1;
     end
 
+    // The compare is the borrow of the subtraction, so both share one
+    // carry chain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [19:0] div_diff = {1'b0, remainder} - {2'b00, det[17:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        div_take = ~div_diff[19];
+
     always @(posedge clk) begin
         if (~dividing) begin
             remainder <= 19'h20000;
             recip     <= 19'd0;
-        end else if (remainder >= {1'b0, det[17:0]}) begin
-            remainder <= {remainder[17:0] - det[17:0], 1'b0};
-            recip     <= {recip[17:0], 1'b1};
         end else begin
-            remainder <= {remainder[17:0], 1'b0};
-            recip     <= {recip[17:0], 1'b0};
+            remainder <= {div_take ? div_diff[17:0] : remainder[17:0], 1'b0};
+            recip     <= {recip[17:0], div_take};
         end
     end
 

@@ -89,6 +89,7 @@ module lk_solve (
     reg                r1_two;
     reg  [4:0]         coarse_pick;
     reg  [2:0]         fine;
+    reg  [31:0]        fit_mask;
     reg  [19:0]        q;
     reg  [13:0]        qk;
     reg  [9:0]         eps_high;
@@ -110,6 +111,7 @@ module lk_solve (
         r1_two      <= lane_at5 ? r1_two_lanes[1] : r1_two_lanes[0];
         coarse_pick <= 5'd1 << fine_now[5:3];
         fine        <= fine_now[2:0];
+        fit_mask    <= fine_now[5] ? 32'd0 : 32'hFFFFFFFF << fine_now[4:0];
         q           <= busy[7] ? q_x_now : q_y_now;
         qk          <= busy[7] ? qk_x_now : qk_y_now;
         eps_high    <= lane_at8 ? eps_high_lanes[19:10] : eps_high_lanes[9:0];
@@ -124,22 +126,30 @@ module lk_solve (
     wire signed [34:0] acc_y = sum_y[34:0] | sum_y[69:35];
 
     // Bits 17 .. 0 of acc >>> sh never reach beyond bit 32, so the shift
-    // needs no sign fill and is written as four narrowing steps.
-    function [17:0] shift_down;
+    // needs no sign fill. Its steps by 8 and 4 are taken here and those by
+    // 2 and 1 in stage 2, ahead of the multiplier operands.
+    function [20:0] shift_high;
         input [32:0] acc;
-        input [3:0]  step;
+        input [3:2]  step;
         reg   [24:0] by8;
-        reg   [20:0] by4;
-        reg   [18:0] by2;
         begin
             by8        = step[3] ? acc[32:8] : acc[24:0];
-            by4        = step[2] ? by8[24:4] : by8[20:0];
-            by2        = step[1] ? by4[20:2] : by4[18:0];
-            shift_down = step[0] ? by2[18:1] : by2[17:0];
+            shift_high = step[2] ? by8[24:4] : by8[20:0];
         end
     endfunction
 
-    reg  [17:0] bx_shift, by_shift;
+    function [17:0] shift_low;
+        input [20:0] part;
+        input [1:0]  step;
+        reg   [18:0] by2;
+        begin
+            by2       = step[1] ? part[20:2] : part[18:0];
+            shift_low = step[0] ? by2[18:1] : by2[17:0];
+        end
+    endfunction
+
+    reg  [20:0] bx_part, by_part;
+    reg  [1:0]  sh_low;
     reg         bx_fit, by_fit, bx_neg, by_neg;
 
     // acc >>> sh fits 18 bits when bits 34 .. 17 + sh all equal the sign
@@ -150,15 +160,18 @@ module lk_solve (
     // held for both product cycles of the entry
     always @(posedge clk) begin
         if (busy[1]) begin
-            bx_shift <= shift_down(acc_x[32:0], sh);
-            by_shift <= shift_down(acc_y[32:0], sh);
-            bx_fit   <= (bx_flip[34:32] == 3'd0) & ((bx_flip[31:17] & sh_mask) == 15'd0);
-            by_fit   <= (by_flip[34:32] == 3'd0) & ((by_flip[31:17] & sh_mask) == 15'd0);
-            bx_neg   <= acc_x[34];
-            by_neg   <= acc_y[34];
+            bx_part <= shift_high(acc_x[32:0], sh[3:2]);
+            by_part <= shift_high(acc_y[32:0], sh[3:2]);
+            sh_low  <= sh[1:0];
+            bx_fit  <= (bx_flip[34:32] == 3'd0) & ((bx_flip[31:17] & sh_mask) == 15'd0);
+            by_fit  <= (by_flip[34:32] == 3'd0) & ((by_flip[31:17] & sh_mask) == 15'd0);
+            bx_neg  <= acc_x[34];
+            by_neg  <= acc_y[34];
         end
     end
 
+    wire [17:0]        bx_shift = shift_low(bx_part, sh_low);
+    wire [17:0]        by_shift = shift_low(by_part, sh_low);
     wire signed [17:0] bxs = bx_fit ? bx_shift : (bx_neg ? -18'sd131072 : 18'sd131071);
     wire signed [17:0] bys = by_fit ? by_shift : (by_neg ? -18'sd131072 : 18'sd131071);
 
@@ -243,45 +256,31 @@ module lk_solve (
     // bits above them are reduced to one flag that they all equal the sign.
     // The shift is at most 34. Both steps share one stage, which keeps the
     // loop as short as with a datapath for each axis.
-    wire [48:0] all      = {p_high, p_low};
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [48:0] all_flip = all ^ {49{all[48]}};
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [48:0] all = {p_high, p_low};
 
-    // coarse window by a one-hot step, and the flag that the bits above it
-    // equal the sign
-    wire [23:0] window    = ({24{coarse_pick[0]}} & all[23:0]) |
-                            ({24{coarse_pick[1]}} & all[31:8]) |
-                            ({24{coarse_pick[2]}} & all[39:16]) |
-                            ({24{coarse_pick[3]}} & all[47:24]) |
-                            ({24{coarse_pick[4]}} & {{7{all[48]}}, all[48:32]});
-    wire        window_ok = (coarse_pick[0] & (all_flip[47:24] == 24'd0)) |
-                            (coarse_pick[1] & (all_flip[47:32] == 16'd0)) |
-                            (coarse_pick[2] & (all_flip[47:40] == 8'd0)) |
-                            coarse_pick[3] | coarse_pick[4];
+    // coarse window by a one-hot step
+    wire [23:0] window = ({24{coarse_pick[0]}} & all[23:0]) |
+                         ({24{coarse_pick[1]}} & all[31:8]) |
+                         ({24{coarse_pick[2]}} & all[39:16]) |
+                         ({24{coarse_pick[3]}} & all[47:24]) |
+                         ({24{coarse_pick[4]}} & {{7{all[48]}}, all[48:32]});
+
+    // The fit flag tests bits 47 .. 16 + (s - 1) of the product against the
+    // sign through a mask of the level, beside the window instead of after
+    // it. From a shift of 32 up no bit is left to test.
+    wire [31:0] high_flip = all[47:16] ^ {32{all[48]}};
 
     /* verilator lint_off UNUSEDSIGNAL */
-    function [17:0] shift_fine;
-        input [23:0] coarse;
-        input        sign;
-        input        high_ok;
-        input [2:0]  step;
-        reg   [23:0] shifted;
-        reg   [7:0]  flip;
-        begin
-            shifted    = coarse >> step;
-            flip       = coarse[23:16] ^ {8{sign}};
-            shift_fine = {high_ok & ((flip & (8'hFF << step)) == 8'd0), shifted[16:0]};
-        end
-    endfunction
+    wire [23:0] fine_window = window >> fine;
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg signed [16:0] t2;
     reg               t_fit, t_neg;
 
     always @(posedge clk) begin
-        {t_fit, t2} <= shift_fine(window, all[48], window_ok, fine);
-        t_neg       <= p_high[39];
+        t2    <= fine_window[16:0];
+        t_fit <= (high_flip & fit_mask) == 32'd0;
+        t_neg <= p_high[39];
     end
 
     // ------------------------------------------------------------------------

@@ -112,21 +112,68 @@ module mem_arbiter #(
 
     wire [3:0]   slot_busy = slot_full | slot_granted;
 
-    // FIFO heads
-    wire [35:0]  head      [0:1];
-    wire [1:0]   head_tag  [0:1];
-    wire [1:0]   head_valid = ~pyr_rd_empty;
+    // ------------------------------------------------------------------------
+    // FIFO head registers
+    // ------------------------------------------------------------------------
 
-    assign head[0] = pyr_rd_data[35:0];
-    assign head[1] = pyr_rd_data[71:36];
-    assign head_tag[0] = head[0][35:34];
-    assign head_tag[1] = head[1][35:34];
+    // The pyramid FIFOs sit near their cameras, so their read words are
+    // taken into a local head register, with a spare entry behind it, before
+    // any decision sees them. The read enable then depends on two registers
+    // only and the head decode starts at a local flip-flop. The spare entry
+    // keeps one word per cycle flowing although the enable cannot see a pop
+    // of the same cycle.
+    reg  [35:0]  head        [0:1];
+    reg  [35:0]  spare       [0:1];
+    reg  [1:0]   head_valid;
+    reg  [1:0]   spare_valid;
+    reg  [1:0]   accept;
+    wire [1:0]   head_tag    [0:1];
+    wire [35:0]  fifo_word   [0:1];
+    wire [1:0]   fifo_read   = ~pyr_rd_empty & accept;
+    reg  [1:0]   pop;
+
+    assign fifo_word[0] = pyr_rd_data[35:0];
+    assign fifo_word[1] = pyr_rd_data[71:36];
+    assign head_tag[0]  = head[0][35:34];
+    assign head_tag[1]  = head[1][35:34];
+    assign pyr_rd_en    = fifo_read;
+
+    // accept is the complement of the next spare_valid, held low in reset
+    always @(posedge clk or negedge rst_n) begin : head_stage
+        integer c;
+        if (!rst_n) begin
+            head_valid  <= 2'b00;
+            spare_valid <= 2'b00;
+            accept      <= 2'b00;
+        end else begin
+            for (c = 0; c < 2; c = c + 1) begin
+                if (~head_valid[c] | pop[c]) begin
+                    head_valid[c]  <= spare_valid[c] | fifo_read[c];
+                    spare_valid[c] <= 1'b0;
+                    accept[c]      <= 1'b1;
+                end else if (fifo_read[c]) begin
+                    spare_valid[c] <= 1'b1;
+                    accept[c]      <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // words without a valid flag are don't-care, so the spare loads freely
+    always @(posedge clk) begin : head_words
+        integer c;
+        for (c = 0; c < 2; c = c + 1) begin
+            if (~head_valid[c] | pop[c])
+                head[c] <= spare_valid[c] ? spare[c] : fifo_word[c];
+            if (~spare_valid[c])
+                spare[c] <= fifo_word[c];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // FIFO head decode
     // ------------------------------------------------------------------------
 
-    reg  [1:0]   pop;
     reg  [1:0]   take_word;
     reg  [1:0]   take_row;
     reg  [1:0]   drop_partial;
@@ -193,8 +240,6 @@ module mem_arbiter #(
                 pop[c] = 1'b1;
         end
     end
-
-    assign pyr_rd_en = pop;
 
     // ------------------------------------------------------------------------
     // Write grant
@@ -747,10 +792,10 @@ module mem_arbiter #(
     // Read grant
     // ------------------------------------------------------------------------
 
-    // Writes first. A port is picked two cycles ahead, first among ports on
-    // another bank than the last access, then round robin, and the pick is
-    // granted only if the port is still eligible then. The two stages keep
-    // the eight-way choice off the grant path.
+    // Writes first. A port is picked three cycles ahead, first among ports
+    // on another bank than the last access, then round robin, and the pick is
+    // granted only if the port is still eligible then. The three stages keep
+    // the eight-way choice and the field select off the grant path.
     reg  [7:0]  eligible;
     reg  [7:0]  preferred;
     reg  [7:0]  candidates;
@@ -761,12 +806,14 @@ module mem_arbiter #(
     reg  [7:0]  pick;
     reg  [2:0]  pick_port;
     reg  [2:0]  first_port;
+    reg  [7:0]  grant_pick;
+    reg  [2:0]  grant_port;
 
     always @(*) begin : port_pick
         integer q;
         for (q = 0; q < 8; q = q + 1) begin
             eligible[q]  = port_ready[q];
-            preferred[q] = eligible[q] & (port_row[q][1:0] != last_bank) & ~pick[q];
+            preferred[q] = eligible[q] & (port_row[q][1:0] != last_bank) & ~pick[q] & ~grant_pick[q];
         end
 
         upper  = candidates & turn_mask;
@@ -778,29 +825,50 @@ module mem_arbiter #(
     end
 
     // the pick is kept one-hot as well, to keep the grant shallow
-    wire read_go = access_free & ~write_ready & ((eligible & pick) != 8'd0);
-    wire [2:0] read_port = pick_port;
+    wire read_go = access_free & ~write_ready & ((eligible & grant_pick) != 8'd0);
+    wire [2:0] read_port = grant_port;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidates <= 8'd0;
             pick       <= 8'd0;
             pick_port  <= 3'd0;
+            grant_pick <= 8'd0;
+            grant_port <= 3'd0;
             turn_mask  <= 8'hff;
         end else begin
-            candidates <= (preferred != 8'd0) ? preferred : eligible & ~pick;
+            candidates <= (preferred != 8'd0) ? preferred : eligible & ~pick & ~grant_pick;
             pick       <= chosen & (~chosen + 8'd1);
             pick_port  <= first_port;
+            grant_pick <= pick;
+            grant_port <= pick_port;
             turn_mask  <= 8'hff << turn;
         end
     end
 
-    // SDRAM row line of the picked read (specification, memory map)
-    wire [1:0]  read_level = port_level[read_port];
-    wire [8:0]  read_row   = port_row[read_port];
-    wire [9:0]  read_base  = (read_level == 2'd0) ? 10'd0 :
-                             (read_level == 2'd1) ? 10'd128 : 10'd192;
-    wire [9:0]  read_line  = read_base + {3'd0, read_row[8:2]};
+    // Access fields of the picked port, one cycle ahead of its grant. A port
+    // takes new fields only in PORT_IDLE, and its held outcome is written at
+    // least four cycles after that, so the fields of an eligible port are the
+    // ones sampled here. The check under the grant below asserts it.
+    wire [2:0]  sample_port  = pick_port;
+    wire [1:0]  sample_level = port_level[sample_port];
+    wire [8:0]  sample_row   = port_row[sample_port];
+    wire [9:0]  sample_base  = (sample_level == 2'd0) ? 10'd0 :
+                               (sample_level == 2'd1) ? 10'd128 : 10'd192;
+
+    reg  [1:0]  read_bank;
+    reg         read_buffer;
+    reg  [9:0]  read_line;
+    reg  [7:0]  read_word;
+    reg  [2:0]  read_count;
+
+    always @(posedge clk) begin
+        read_bank   <= sample_row[1:0];
+        read_buffer <= port_buffer[sample_port];
+        read_line   <= sample_base + {3'd0, sample_row[8:2]};
+        read_word   <= port_word[sample_port];
+        read_count  <= port_count[sample_port];
+    end
 
     // access register towards the controller; the grant is the point at
     // which the access takes its place in the command stream
@@ -822,14 +890,33 @@ module mem_arbiter #(
                 acc_count  <= write_length;
                 acc_tag    <= {2'b10, write_index};
             end else begin
-                acc_bank   <= read_row[1:0];
-                acc_row    <= {read_port[2], port_buffer[read_port], read_line};
-                acc_column <= port_word[read_port];
-                acc_count  <= {5'd0, port_count[read_port]};
+                acc_bank   <= read_bank;
+                acc_row    <= {read_port[2], read_buffer, read_line};
+                acc_column <= read_word;
+                acc_count  <= {5'd0, read_count};
                 acc_tag    <= {1'b0, read_port};
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // grant fields against the port's own fields in the grant cycle
+    wire [1:0]  live_level = port_level[read_port];
+    wire [8:0]  live_row   = port_row[read_port];
+    wire [9:0]  live_base  = (live_level == 2'd0) ? 10'd0 :
+                             (live_level == 2'd1) ? 10'd128 : 10'd192;
+    wire [23:0] live_fields = {live_row[1:0], port_buffer[read_port], live_base + {3'd0, live_row[8:2]},
+                               port_word[read_port], port_count[read_port]};
+
+    always @(posedge clk) begin
+        if (read_go &&
+            ({read_bank, read_buffer, read_line, read_word, read_count} !== live_fields ||
+             port_state[read_port] != PORT_PENDING)) begin
+            $display("%m: ERROR read of port %0d granted with stale fields", read_port);
+            $stop;
+        end
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Port state
@@ -867,7 +954,7 @@ module mem_arbiter #(
             if (write_go)
                 last_bank <= write_bank;
             else if (read_go)
-                last_bank <= read_row[1:0];
+                last_bank <= read_bank;
 
             rs_valid_q <= 8'd0;
             rs_last_q  <= 8'd0;
@@ -901,7 +988,7 @@ module mem_arbiter #(
                             rs_valid_q[q]        <= 1'b1;
                             rs_last_q[q]         <= 1'b1;
                             rs_error_q[2*q +: 2] <= port_code[q];
-                        end else if (read_go & pick[q]) begin
+                        end else if (read_go & grant_pick[q]) begin
                             port_state[q] <= PORT_ISSUED;
                             port_ready[q] <= 1'b0;
                             port_fail[q]  <= 1'b0;

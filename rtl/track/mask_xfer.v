@@ -3,10 +3,12 @@
 // Reserved-cell mask crossing, core to pix
 // ============================================================================
 
-// The mask bits cross through a small dual-clock RAM written in the core
-// domain and read in the pix domain. Frame and row are held in core-domain
-// registers under a request toggle, so the pix side samples them only after
-// the synchronized edge, when they are stable. A row is marked present on
+// An offer is taken into an arrival register, because the manager may be
+// placed far away, and written from there in the next cycle. The mask bits
+// cross through a small dual-clock RAM written in the core domain and read
+// in the pix domain. Frame and row are held in core-domain registers under
+// a request toggle, so the pix side samples them only after the
+// synchronized edge, when they are stable. A row is marked present on
 // the pix side only after the RAM write has completed, and the core side
 // accepts the next row only after the acknowledge toggle has come back.
 // Both toggles and both synchronizers are cleared by the joint reset, and the
@@ -38,11 +40,22 @@ module mask_xfer (
 
     reg [15:0] page_ram [0:31];
 
-    wire accept = mx_valid && mx_ready;
+    reg        arrival_ready;
+    reg        arrival_full;
+    reg [15:0] arrival_frame;
+    reg [3:0]  arrival_row;
+    reg [15:0] arrival_bits;
+
+    wire accept = mx_valid && arrival_ready;
 
     always @(posedge clk_core) begin
-        if (accept)
-            page_ram[{mx_frame[0], mx_row}] <= mx_bits;
+        if (accept) begin
+            arrival_frame <= mx_frame;
+            arrival_row   <= mx_row;
+            arrival_bits  <= mx_bits;
+        end
+        if (arrival_full)
+            page_ram[{arrival_frame[0], arrival_row}] <= arrival_bits;
     end
 
     // ------------------------------------------------------------------------
@@ -63,24 +76,30 @@ module mask_xfer (
         .q     (ack_seen)
     );
 
-    assign mx_ready = core_up && (request == ack_seen);
+    assign mx_ready = arrival_ready;
 
+    // The next offer is taken only after the row in the arrival register
+    // has been written and its request acknowledged.
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            core_up <= 1'b0;
-            request <= 1'b0;
+            core_up       <= 1'b0;
+            request       <= 1'b0;
+            arrival_ready <= 1'b0;
+            arrival_full  <= 1'b0;
         end else begin
-            core_up <= 1'b1;
-            if (accept)
+            core_up       <= 1'b1;
+            arrival_full  <= accept;
+            arrival_ready <= core_up && !accept && !arrival_full && (request == ack_seen);
+            if (arrival_full)
                 request <= ~request;
         end
     end
 
     // read on the pix side only after the request edge
     always @(posedge clk_core) begin
-        if (accept) begin
-            held_frame <= mx_frame;
-            held_row   <= mx_row;
+        if (arrival_full) begin
+            held_frame <= arrival_frame;
+            held_row   <= arrival_row;
         end
     end
 

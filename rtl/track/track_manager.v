@@ -164,6 +164,8 @@ module track_manager #(
     localparam [5:0] S_FIN_V     = 6'd48;
     localparam [5:0] S_DSP_V     = 6'd49;
     localparam [5:0] S_MSK_V     = 6'd50;
+    localparam [5:0] S_DSP_J     = 6'd51;
+    localparam [5:0] S_RES_MUL   = 6'd52;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -230,6 +232,7 @@ module track_manager #(
     // trigger history, indexed by frame[1:0]
     reg         started;
     reg [31:0]  trig_number;
+    reg [31:0]  trig_after;
     reg [15:0]  trig_high_less;
     reg [15:0]  trig_next;
     reg [15:0]  start_frame;
@@ -309,6 +312,10 @@ module track_manager #(
     reg         fin_pending;
     reg [12:0]  q_ix;
     reg [12:0]  q_iy;
+    reg [9:0]   q_mul_x;
+    reg [8:0]   q_mul_y;
+    reg [20:0]  velocity_x;
+    reg [20:0]  velocity_y;
     reg [20:0]  c_x_q;
     reg [20:0]  c_y_q;
     reg [3:0]   q_col_q;
@@ -359,6 +366,13 @@ module track_manager #(
     reg [7:0]   d_cell;
     reg         d_found;
     reg         d_kill;
+    reg [19:0]  d_prev_x;
+    reg [19:0]  d_prev_y;
+    reg [19:0]  d_pred_x;
+    reg [19:0]  d_pred_y;
+    reg [3:0]   d_cap;
+    reg [7:0]   d_epsilon;
+    reg [31:0]  d_min_trace;
     reg [1:0]   rr_res;
     reg [1:0]   rr_disp;
 
@@ -446,6 +460,9 @@ module track_manager #(
     reg         row_we_q;
     reg [6:0]   row_waddr_q;
     reg [31:0]  row_wdata_q;
+    reg [7:0]   row_wbank_q;
+    reg [11:0]  row_wgrid_q;
+    reg         row_wbusy_q;
 
     wire [11:0] row_addr_live = row_live[row_addr[6:4]];
     wire [31:0] row_read      = row_q;
@@ -478,6 +495,8 @@ module track_manager #(
     always @(posedge clk_core) begin
         row_waddr_q <= row_addr;
         row_wdata_q <= row_wdata;
+        row_wgrid_q <= 12'd1 << row_addr[3:0];
+        row_wbusy_q <= row_wdata[31:16] != 16'd0;
         row_dead    <= !row_addr_live[row_addr[3:0]];
         if (row_we_q)
             row_ram[row_waddr_q] <= row_wdata_q;
@@ -504,7 +523,7 @@ module track_manager #(
     wire [DEFER_LOG2:0] defer_count = defer_wptr - defer_rptr;
     wire                defer_full  = defer_count == DEFER_SIZE[DEFER_LOG2:0];
     reg                 defer_direct;
-    reg                 defer_cut;
+    reg                 defer_hist_cut;
     reg                 defer_full_q;
     reg [95:0]          defer_rdata;
     reg                 defer_fill;
@@ -577,8 +596,11 @@ module track_manager #(
     reg       ev_row_advance;
     reg       ev_keep;
     reg       ev_held;
-    reg [15:0] ev_frame_q;
-    reg [3:0] ev_row_q;
+    reg       go_trig;
+    reg       go_cfg;
+    reg       go_flag;
+    reg       go_lost;
+    reg [71:0] ev_data_q;
     reg [15:0] ev_det_frame;
     reg [3:0] ev_det_row;
     wire      go_any    = go_res || go_mask || go_head || go_event || go_disp;
@@ -591,7 +613,14 @@ module track_manager #(
     wire [3:0]  ev_kind   = ev_rd_data[71:68];
     wire [1:0]  ev_cam    = ev_rd_data[67:66];
     wire [15:0] ev_frame  = ev_rd_data[65:50];
-    wire [3:0]  ev_row    = ev_rd_data[3:0];
+
+    // The FIFO head is copied every cycle and the idle state acts on the
+    // copy. A taken entry has been at the head since the cycle before, so
+    // the copy equals the head whenever go_event is set.
+    wire [3:0]  ev_kind_q  = ev_data_q[71:68];
+    wire [1:0]  ev_cam_q   = ev_data_q[67:66];
+    wire [15:0] ev_frame_q = ev_data_q[65:50];
+    wire [3:0]  ev_row_q   = ev_data_q[3:0];
 
     // ------------------------------------------------------------------------
     // Prediction
@@ -599,8 +628,8 @@ module track_manager #(
 
     wire signed [20:0] p_x     = {r_x[19], r_x};
     wire signed [20:0] p_y     = {r_y[19], r_y};
-    wire signed [20:0] v_x     = p_x - {t_px[19], t_px};
-    wire signed [20:0] v_y     = p_y - {t_py[19], t_py};
+    wire signed [20:0] v_x     = velocity_x;
+    wire signed [20:0] v_y     = velocity_y;
     // clamp against +-12288 by the top bits, without a comparator chain
     wire        over_x         = !v_x[20] && (|v_x[19:14] || (&v_x[13:12] && |v_x[11:0]));
     wire        under_x        = v_x[20] && (!(&v_x[19:14]) || v_x[13:12] == 2'b00);
@@ -615,8 +644,8 @@ module track_manager #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [20:0] q_sum_x        = p_x + c_x_q;
     wire [20:0] q_sum_y        = p_y + c_y_q;
-    wire [16:0] q_col_product  = {7'd0, q_ix[9:0]} * 17'd205;
-    wire [16:0] q_row_product  = {8'd0, q_iy[8:0]} * 17'd205;
+    wire [16:0] q_col_product  = {7'd0, q_mul_x} * 17'd205;
+    wire [16:0] q_row_product  = {8'd0, q_mul_y} * 17'd205;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]  q_col          = q_col_product[16:13];
     wire [3:0]  q_row          = q_row_product[16:13];
@@ -665,25 +694,30 @@ module track_manager #(
     integer     c;
     integer     cl;
     integer     cf;
+    integer     g;
 
     // Frame compares are registered every cycle, so the readiness lags
     // the counters by up to three cycles. The gap states and the
-    // three-cycle mask cool-down cover that lag.
+    // three-cycle mask cool-down cover that lag. The detector lead is
+    // taken from local copies of both frames, so the long routes end at
+    // the copies and the subtraction stays next to det_ok.
     reg [3:0]   same_frame;
     reg [3:0]   det_ok;
     reg [3:0]   at_trigger;
     reg [3:0]   mask_last_q [0:3];
-    reg [15:0]  det_ahead_q [0:3];
+    reg [15:0]  det_frame_copy  [0:3];
+    reg [15:0]  mask_frame_copy [0:3];
     reg [3:0]   det_later;
 
     // No reset: every use is gated by started, which is set long after
     // these registers have followed the counters.
     always @(posedge clk_core) begin
         for (cf = 0; cf < 4; cf = cf + 1) begin
-            same_frame[cf]  <= mask_frame[cf] == disp_frame[cf];
-            det_ahead_q[cf] <= det_ahead[cf];
-            det_later[cf]   <= det_row[cf] > mask_row[cf];
-            det_ok[cf]      <= !det_ahead_q[cf][15] || (&det_ahead_q[cf] && det_later[cf]);
+            same_frame[cf]      <= mask_frame[cf] == disp_frame[cf];
+            det_frame_copy[cf]  <= det_frame[cf];
+            mask_frame_copy[cf] <= mask_frame[cf];
+            det_later[cf]       <= det_row[cf] > mask_row[cf];
+            det_ok[cf]          <= !det_ahead[cf][15] || (&det_ahead[cf] && det_later[cf]);
             at_trigger[cf]  <= disp_frame[cf] == trig_next;
             mask_last_q[cf] <= mask_last[cf];
         end
@@ -691,7 +725,7 @@ module track_manager #(
 
     always @(*) begin
         for (ci = 0; ci < 4; ci = ci + 1) begin
-            det_ahead[ci]   = det_frame[ci] - mask_frame[ci];
+            det_ahead[ci]   = det_frame_copy[ci] - mask_frame_copy[ci];
             mask_last[ci]   = (mask_row[ci] >= 4'd8) ? 4'd11 : mask_row[ci] + 4'd3;
             busy_prev[ci]   = busy[{ci[1:0], !mask_frame[ci][0]}];
             for (ri = 0; ri < 12; ri = ri + 1)
@@ -731,6 +765,25 @@ module track_manager #(
     end
 
     reg         m_cut;
+
+    // Compares against the cut frame, per camera and registered every
+    // cycle. Each is read one state after the state whose values it must
+    // see, and no state of those sequences moves a cut frame, a dispatch or
+    // mask frame, or the held-back entry.
+    reg [3:0]   cut_disp;
+    reg [3:0]   cut_mask;
+    reg [3:0]   cut_defer;
+    integer     cx;
+
+    wire        defer_cut = cut_defer[cam] && defer_hist_cut;
+
+    always @(posedge clk_core) begin
+        for (cx = 0; cx < 4; cx = cx + 1) begin
+            cut_disp[cx]  <= cut_valid[cx] && cut_frame[cx] == disp_frame[cx];
+            cut_mask[cx]  <= cut_valid[cx] && cut_frame[cx] == mask_frame[cx];
+            cut_defer[cx] <= cut_valid[cx] && cut_frame[cx] == defer_frame;
+        end
+    end
     reg         emit_wrap;
     reg         keep_new;
     reg         res_emit;
@@ -751,6 +804,10 @@ module track_manager #(
             go_head        <= 1'b0;
             go_event       <= 1'b0;
             go_det         <= 1'b0;
+            go_trig        <= 1'b0;
+            go_cfg         <= 1'b0;
+            go_flag        <= 1'b0;
+            go_lost        <= 1'b0;
             go_disp        <= 1'b0;
             go_pick        <= 2'd0;
             ev_row_advance <= 1'b0;
@@ -762,6 +819,10 @@ module track_manager #(
             go_head  <= next_idle && take_head;
             go_event <= next_idle && take_ev;
             go_det   <= next_idle && take_ev && ev_kind == EV_DETECTION && ev_keep;
+            go_trig  <= next_idle && take_ev && ev_kind == EV_TRIG;
+            go_cfg   <= next_idle && take_ev && ev_kind == EV_TRIG_CFG;
+            go_flag  <= next_idle && take_ev && ev_kind == EV_TRIG_EVENTS;
+            go_lost  <= next_idle && take_ev && ev_kind == EV_CAM_LOST;
             go_disp  <= next_idle && pass_res && !head_ready && ev_rd_empty && disp_any;
             go_pick  <= res_any ? res_pick : mask_any ? mask_pick : disp_pick;
             // The event checks take two stages, so an entry is taken only
@@ -778,8 +839,7 @@ module track_manager #(
 
     // copy of the FIFO head, taken every cycle
     always @(posedge clk_core) begin
-        ev_frame_q   <= ev_frame;
-        ev_row_q     <= ev_row;
+        ev_data_q    <= ev_rd_data;
         ev_det_frame <= det_frame[ev_cam];
         ev_det_row   <= det_row[ev_cam];
     end
@@ -795,6 +855,7 @@ module track_manager #(
             cam              <= 2'd0;
             started          <= 1'b0;
             trig_number      <= 32'd0;
+            trig_after       <= 32'd1;
             trig_high_less   <= 16'd0;
             trig_next        <= 16'd0;
             start_frame      <= 16'd0;
@@ -814,6 +875,7 @@ module track_manager #(
             rr_mask          <= 2'd0;
             table_we         <= 1'b0;
             row_we_q         <= 1'b0;
+            row_wbank_q      <= 8'd0;
             defer_wptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_rptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_head_valid <= 1'b0;
@@ -849,14 +911,19 @@ module track_manager #(
             mask_cool3  <= mask_cool2;
 
             // restart check of the next trigger, ready long before S_TRIG
-            trig_restart <= !started || tr_number != trig_number + 32'd1;
+            trig_restart <= !started || tr_number != trig_after;
 
             // row bookkeeping
-            row_we_q <= row_we;
-            if (row_we_q) begin
-                row_live[row_waddr_q[6:4]][row_waddr_q[3:0]] <= 1'b1;
-                busy[row_waddr_q[6:4]][row_waddr_q[3:0]]     <= row_wdata_q[31:16] != 16'd0;
-            end
+            // The write is decoded into a bank and a grid row one-hot in the
+            // cycle of its state, so each live and busy bit sees one gate.
+            row_we_q    <= row_we;
+            row_wbank_q <= row_we ? (8'd1 << row_addr[6:4]) : 8'd0;
+            for (c = 0; c < 8; c = c + 1)
+                for (g = 0; g < 12; g = g + 1)
+                    if (row_wbank_q[c] && row_wgrid_q[g]) begin
+                        row_live[c][g] <= 1'b1;
+                        busy[c][g]     <= row_wbusy_q;
+                    end
 
             // deferred head, judged one cycle ahead of its release
             defer_fill <= defer_take;
@@ -902,7 +969,7 @@ module track_manager #(
 
             if (go_det) begin
                 emit_return        <= S_INS_A;
-                id_counter[ev_cam] <= id_counter[ev_cam] + 16'd1;
+                id_counter[ev_cam_q] <= id_counter[ev_cam_q] + 16'd1;
             end
 
             case (state)
@@ -923,8 +990,8 @@ module track_manager #(
                     cam   <= defer_head[95:94];
                     state <= S_DEFER;
                 end else if (go_event) begin
-                    cam <= ev_cam;
-                    case (ev_kind)
+                    cam <= ev_cam_q;
+                    case (ev_kind_q)
                     EV_TRIG: begin
                         tr_have <= 1'b1;
                         state   <= S_GAP;
@@ -935,20 +1002,20 @@ module track_manager #(
                     EV_DETECTION: state <= go_det ? S_EMIT_PREP : S_GAP;
                     EV_ROW_DONE: begin
                         if (started && ev_row_advance) begin
-                            if (ev_row >= 4'd11) begin
-                                det_frame[ev_cam] <= ev_frame + 16'd1;
-                                det_row[ev_cam]   <= 4'd0;
+                            if (ev_row_q >= 4'd11) begin
+                                det_frame[ev_cam_q] <= ev_frame_q + 16'd1;
+                                det_row[ev_cam_q]   <= 4'd0;
                             end else begin
-                                det_frame[ev_cam] <= ev_frame;
-                                det_row[ev_cam]   <= ev_row + 4'd1;
+                                det_frame[ev_cam_q] <= ev_frame_q;
+                                det_row[ev_cam_q]   <= ev_row_q + 4'd1;
                             end
                         end
                         state <= S_GAP;
                     end
                     EV_CAM_LOST: begin
                         // the frame after the named one carries no track on
-                        cut_valid[ev_cam] <= started;
-                        cut_age[ev_cam]   <= 2'd0;
+                        cut_valid[ev_cam_q] <= started;
+                        cut_age[ev_cam_q]   <= 2'd0;
                         state <= S_GAP;
                     end
                     default: state <= S_GAP;
@@ -1014,6 +1081,7 @@ module track_manager #(
             S_HDR_NEXT: begin
                 if (hdr_cam == 2'd3) begin
                     trig_number    <= tr_number;
+                    trig_after     <= tr_number + 32'd1;
                     trig_high_less <= tr_number[31:16] - 16'd1;
                     trig_next      <= tr_number[15:0] + 16'd1;
                     state          <= S_GAP;
@@ -1037,7 +1105,8 @@ module track_manager #(
             end
 
             S_RES_PRED: state <= S_RES_SUM;
-            S_RES_SUM:  state <= S_RES_DIV;
+            S_RES_SUM:  state <= S_RES_MUL;
+            S_RES_MUL:  state <= S_RES_DIV;
             S_RES_DIV:  state <= S_RES_CELL;
 
             S_RES_CELL: begin
@@ -1174,12 +1243,14 @@ module track_manager #(
             S_DSP_F: state <= S_DSP_G;
             S_DSP_G: state <= S_DSP_H;
 
-            S_DSP_H: begin
+            S_DSP_H: state <= S_DSP_I;
+
+            S_DSP_I: begin
                 dsp_load <= d_kill ? 4'd0 : (4'd1 << cam);
-                state    <= S_DSP_I;
+                state    <= S_DSP_J;
             end
 
-            S_DSP_I: state <= d_kill ? S_DEFER : S_GAP;
+            S_DSP_J: state <= d_kill ? S_DEFER : S_GAP;
 
             // ----------------------------------------------------------------
             // Mask offer of the next final grid row
@@ -1210,6 +1281,11 @@ module track_manager #(
     always @(posedge clk_core) begin
         tr_before <= tr_number[15:0] - 16'd1;
 
+        // The multiplier inputs are copied every cycle and read in
+        // S_RES_DIV, because the multiplier block may sit away from the adders.
+        q_mul_x <= q_ix[9:0];
+        q_mul_y <= q_iy[8:0];
+
         if (res_emit) begin
             e_kind       <= ITEM_RECORD;
             e_frame      <= r_frame;
@@ -1238,13 +1314,13 @@ module track_manager #(
             if (dsp_load[cl]) begin
                 trk_frame_r[cl]     <= d_frame;
                 trk_cell_r[cl]      <= d_cell;
-                trk_prev_x_r[cl]    <= t_px;
-                trk_prev_y_r[cl]    <= t_py;
-                trk_pred_x_r[cl]    <= t_qx[19:0];
-                trk_pred_y_r[cl]    <= t_qy[19:0];
-                trk_cap_r[cl]       <= hist_cap[d_frame[1:0]];
-                trk_epsilon_r[cl]   <= hist_epsilon[d_frame[1:0]];
-                trk_min_trace_r[cl] <= hist_min_trace[d_frame[1:0]];
+                trk_prev_x_r[cl]    <= d_prev_x;
+                trk_prev_y_r[cl]    <= d_prev_y;
+                trk_pred_x_r[cl]    <= d_pred_x;
+                trk_pred_y_r[cl]    <= d_pred_y;
+                trk_cap_r[cl]       <= d_cap;
+                trk_epsilon_r[cl]   <= d_epsilon;
+                trk_min_trace_r[cl] <= d_min_trace;
             end
 
         if (go_res) begin
@@ -1258,52 +1334,49 @@ module track_manager #(
         end
         if (go_det) begin
             e_kind        <= ITEM_RECORD;
-            e_frame       <= ev_frame;
+            e_frame       <= ev_frame_q;
             e_status      <= ST_NEW;
-            e_cell        <= ev_rd_data[49:42];
-            e_id          <= id_counter[ev_cam];
+            e_cell        <= ev_data_q[49:42];
+            e_id          <= id_counter[ev_cam_q];
             e_age         <= 8'd0;
             e_iterations  <= 4'd0;
-            e_x           <= {3'd0, ev_rd_data[41:32], 8'd0};
-            e_y           <= {4'd0, ev_rd_data[31:23], 8'd0};
-            e_residual    <= ev_rd_data[15:0];
-            ins_frame     <= ev_frame + 16'd1;
-            ins_cell      <= ev_rd_data[49:42];
-            ins_id        <= id_counter[ev_cam];
+            e_x           <= {3'd0, ev_data_q[41:32], 8'd0};
+            e_y           <= {4'd0, ev_data_q[31:23], 8'd0};
+            e_residual    <= ev_data_q[15:0];
+            ins_frame     <= ev_frame_q + 16'd1;
+            ins_cell      <= ev_data_q[49:42];
+            ins_id        <= id_counter[ev_cam_q];
             ins_age       <= 8'd0;
-            ins_prev_cell <= ev_rd_data[49:42];
-            ins_px        <= {2'd0, ev_rd_data[41:32], 8'd0};
-            ins_py        <= {3'd0, ev_rd_data[31:23], 8'd0};
+            ins_prev_cell <= ev_data_q[49:42];
+            ins_px        <= {2'd0, ev_data_q[41:32], 8'd0};
+            ins_py        <= {3'd0, ev_data_q[31:23], 8'd0};
             ins_dx        <= 15'd0;
             ins_dy        <= 15'd0;
             ins_inside    <= 1'b1;
         end
 
-        case (state)
-        S_IDLE: begin
-            if (!go_res && !go_mask && go_head)
-                defer_entry <= defer_head;
-            if (!go_res && !go_mask && !go_head && go_event)
-                case (ev_kind)
-                EV_TRIG: begin
-                    tr_number <= ev_rd_data[63:32];
-                    tr_time   <= ev_rd_data[31:0];
-                end
-                EV_TRIG_CFG: begin
-                    tr_min_trace <= ev_rd_data[63:32];
-                    tr_cap       <= ev_rd_data[31:28];
-                    tr_epsilon   <= ev_rd_data[27:20];
-                    tr_lost_now  <= ev_rd_data[3:0];
-                end
-                EV_TRIG_EVENTS: begin
-                    tr_event_frame <= ev_rd_data[63:48];
-                    tr_event_flags <= ev_rd_data[31:0];
-                end
-                EV_CAM_LOST:
-                    cut_frame[ev_cam] <= ev_frame + 16'd1;
-                default: ;
-                endcase
+        // trigger entries, each on its own decoded flag
+        if (go_trig) begin
+            tr_number <= ev_data_q[63:32];
+            tr_time   <= ev_data_q[31:0];
         end
+        if (go_cfg) begin
+            tr_min_trace <= ev_data_q[63:32];
+            tr_cap       <= ev_data_q[31:28];
+            tr_epsilon   <= ev_data_q[27:20];
+            tr_lost_now  <= ev_data_q[3:0];
+        end
+        if (go_flag) begin
+            tr_event_frame <= ev_data_q[63:48];
+            tr_event_flags <= ev_data_q[31:0];
+        end
+        if (go_lost)
+            cut_frame[ev_cam_q] <= ev_frame_q + 16'd1;
+
+        case (state)
+        S_IDLE:
+            if (go_head)
+                defer_entry <= defer_head;
 
         // trigger history
         S_TRIG: begin
@@ -1334,8 +1407,12 @@ module track_manager #(
             row_flight <= row_read[31:16];
         end
 
-        S_RES_C:
-            r_hit <= row_flight[r_cell[3:0]];
+        // velocity registered here, clamped in the next state
+        S_RES_C: begin
+            r_hit      <= row_flight[r_cell[3:0]];
+            velocity_x <= p_x - {t_px[19], t_px};
+            velocity_y <= p_y - {t_py[19], t_py};
+        end
 
         S_RES_PRED: begin
             c_x_q <= c_x;
@@ -1408,7 +1485,7 @@ module track_manager #(
 
         // deferred records
         S_DEFER:
-            defer_cut <= cut_valid[cam] && cut_frame[cam] == defer_frame && defer_cuts[cam];
+            defer_hist_cut <= defer_cuts[cam];
 
         S_DEFER_GO:
             if (!defer_direct && defer_full_q)
@@ -1440,16 +1517,14 @@ module track_manager #(
 
         // Tracks of a frame lost at its trigger, and of the frame after a
         // frame cut by a loss, end camera-lost at their prediction.
-        S_DSP_B: begin
+        S_DSP_B:
             row_addr <= {cam, d_frame[0], d_ptr[7:4]};
-            d_kill   <= hist_lost_now[d_frame[1:0]][cam] ||
-                        (cut_valid[cam] && cut_frame[cam] == d_frame &&
-                         hist_cut_before[d_frame[1:0]][cam]);
-        end
 
         S_DSP_C: begin
             row_occ    <= row_read[15:0];
             row_flight <= row_read[31:16];
+            d_kill     <= hist_lost_now[d_frame[1:0]][cam] ||
+                          (cut_disp[cam] && hist_cut_before[d_frame[1:0]][cam]);
         end
 
         S_DSP_D: begin
@@ -1461,18 +1536,28 @@ module track_manager #(
             if (d_found)
                 table_raddr <= table_address(cam, d_frame[0], d_cell);
 
-        S_DSP_I:
+        // One dispatch word is staged here, so the table read and the hist
+        // lookup do not fan out to the offers of all four engines.
+        S_DSP_I: begin
+            d_prev_x    <= t_px;
+            d_prev_y    <= t_py;
+            d_pred_x    <= t_qx[19:0];
+            d_pred_y    <= t_qy[19:0];
+            d_cap       <= hist_cap[d_frame[1:0]];
+            d_epsilon   <= hist_epsilon[d_frame[1:0]];
+            d_min_trace <= hist_min_trace[d_frame[1:0]];
             if (d_kill)
                 defer_entry <= {cam, d_frame, d_cell, ST_CAM_LOST, t_id, t_age, t_qx, t_qy};
-
-        // mask offer
-        S_MSK_A: begin
-            row_addr <= {cam, mask_frame[cam][0], mask_row[cam]};
-            m_cut    <= cut_valid[cam] && (cut_frame[cam] == mask_frame[cam]);
         end
 
-        S_MSK_B:
+        // mask offer
+        S_MSK_A:
+            row_addr <= {cam, mask_frame[cam][0], mask_row[cam]};
+
+        S_MSK_B: begin
             row_occ <= row_read[15:0];
+            m_cut   <= cut_mask[cam];
+        end
 
         S_MSK_C: begin
             mx_frame_r[cam] <= mask_frame[cam];
@@ -1508,6 +1593,73 @@ module track_manager #(
 
     assign trk_valid = trk_valid_r;
     assign mx_valid  = mx_valid_r;
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Simulation checks of the registered decisions
+    // ------------------------------------------------------------------------
+
+    // Every decision taken from a copy or a compare registered ahead is
+    // checked where it is used against the same decision taken from the
+    // live registers, so a lag that is not covered stops the simulation.
+    reg [15:0]  check_ahead;
+    reg [3:0]   check_last;
+    reg         check_det_ok;
+    reg         check_final;
+    reg         check_ready;
+    reg         check_on;
+
+    // Checks start in the cycle after reset, because a simulator may hold
+    // the reset from time 0 without the edge that loads the registers.
+    initial check_on = 1'b0;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            check_on <= 1'b0;
+        else
+            check_on <= 1'b1;
+    end
+
+    // readiness of the current camera from the live counters
+    always @(*) begin
+        check_ahead  = det_frame[cam] - mask_frame[cam];
+        check_last   = (mask_row[cam] >= 4'd8) ? 4'd11 : mask_row[cam] + 4'd3;
+        check_det_ok = !check_ahead[15] || (&check_ahead && det_row[cam] > mask_row[cam]);
+        check_final  = started &&
+            (mask_frame[cam] == disp_frame[cam] || disp_ptr[cam][7:4] > check_last) &&
+            check_det_ok &&
+            (busy[{cam, !mask_frame[cam][0]}] & ((12'd2 << check_last) - 12'd1)) == 12'd0;
+        check_ready  = started && !trk_valid_r[cam] &&
+            (mask_frame[cam] != disp_frame[cam] || mask_row[cam] > disp_ptr[cam][7:4]) &&
+            disp_frame[cam] != trig_next;
+    end
+
+    always @(posedge clk_core) if (check_on === 1'b1) begin
+        if (go_event && ev_data_q !== ev_rd_data)
+            $fatal(1, "track_manager: event copy differs from the FIFO head");
+
+        if (state == S_DSP_D &&
+            d_kill !== (hist_lost_now[d_frame[1:0]][cam] ||
+                        (cut_valid[cam] && cut_frame[cam] == d_frame &&
+                         hist_cut_before[d_frame[1:0]][cam])))
+            $fatal(1, "track_manager: dispatch kill differs from the live compare");
+
+        if (state == S_MSK_C &&
+            m_cut !== (cut_valid[cam] && cut_frame[cam] == mask_frame[cam]))
+            $fatal(1, "track_manager: mask cut differs from the live compare");
+
+        if (state == S_DEFER_GO &&
+            defer_cut !== (cut_valid[cam] && cut_frame[cam] == defer_frame && defer_cuts[cam]))
+            $fatal(1, "track_manager: held-back cut differs from the live compare");
+
+        if (state == S_MSK_C && !check_final)
+            $fatal(1, "track_manager: mask of camera %0d frame %0d row %0d offered before it is final",
+                   cam, mask_frame[cam], mask_row[cam]);
+
+        if (state == S_DSP_A && !check_ready)
+            $fatal(1, "track_manager: camera %0d dispatched before its row is ready", cam);
+    end
+`endif
 
     // Frame closes are not needed: the event stream carries every loss and
     // every grid row, and the arbiter ends tracks of short frames itself.

@@ -91,6 +91,8 @@ module track_packer #(
     reg [31:0]  words [0:6];
     reg         up;
     reg         ahead_drop;
+    reg         dropped;
+    reg         sent;
     reg [15:0]  record_drops [0:3];
     reg [7:0]   header_drops [0:3];
     integer     i;
@@ -124,6 +126,8 @@ module track_packer #(
         if (!rst_core_n) begin
             up         <= 1'b0;
             ahead_drop <= 1'b0;
+            dropped    <= 1'b0;
+            sent       <= 1'b0;
             state      <= S_IDLE;
             is_header  <= 1'b0;
             camera     <= 2'd0;
@@ -155,36 +159,42 @@ module track_packer #(
                 if (fits && !ahead_drop) begin
                     state <= S_WRITE;
                 end else begin
-                    if (is_header)
-                        header_drops[camera] <= header_drops_next;
-                    else
-                        record_drops[camera] <= record_drops_next;
-                    state <= S_GAP;
+                    dropped <= 1'b1;
+                    state   <= S_GAP;
                 end
             end
 
             // the FIFO reports full only while its write side is in reset
             S_WRITE: begin
                 if (wr_full) begin
-                    if (is_header)
-                        header_drops[camera] <= header_drops_next;
-                    else
-                        record_drops[camera] <= record_drops_next;
-                    state <= S_GAP;
+                    dropped <= 1'b1;
+                    state   <= S_GAP;
                 end else begin
                     wr_en      <= 1'b1;
                     word_index <= word_index + 3'd1;
                     if (word_index == last_index) begin
-                        if (is_header) begin
-                            record_drops[camera] <= 16'd0;
-                            header_drops[camera] <= 8'd0;
-                        end
+                        sent  <= 1'b1;
                         state <= S_GAP;
                     end
                 end
             end
 
-            default: state <= S_IDLE;
+            // The counts change here, from the registered outcome, so the
+            // full flag of the FIFO reaches only the state and write enable.
+            default: begin
+                if (dropped) begin
+                    if (is_header)
+                        header_drops[camera] <= header_drops_next;
+                    else
+                        record_drops[camera] <= record_drops_next;
+                end else if (sent && is_header) begin
+                    record_drops[camera] <= 16'd0;
+                    header_drops[camera] <= 8'd0;
+                end
+                dropped <= 1'b0;
+                sent    <= 1'b0;
+                state   <= S_IDLE;
+            end
             endcase
         end
     end
@@ -206,10 +216,10 @@ module track_packer #(
         end
 
         // header word 4 takes the counts, which cannot change until sent
-        if (state == S_CHECK && fits && !ahead_drop && is_header)
+        if (state == S_CHECK && is_header)
             words[4] <= {record_drops[camera], header_drops[camera], 8'd0};
 
-        if (state == S_WRITE && !wr_full)
+        if (state == S_WRITE)
             wr_data <= {3'd0, word_index == last_index, out_word};
     end
 

@@ -43,6 +43,12 @@ CASES = {
     "bad_latency":   ({"MODE": 0, "READ_LATENCY": 4}, False, 300, False),
     "bad_trcd":      ({"MODE": 0, "CTRL_T_RCD": 2}, False, 300, False),
     "bad_void":      ({"MODE": 4, "BREAK_VOID": 1}, False, 300, False),
+    "stale_fields":  ({"MODE": 2, "CYCLES": 20000}, False, 300, False),
+}
+
+# negative cases compiled with a second top that breaks the design
+EXTRA_TOPS = {
+    "stale_fields": "tb/unit/mem_smoke/stale_fields.v",
 }
 
 
@@ -53,6 +59,9 @@ def run_case(name, build):
     for key, value in params.items():
         command += ["-P", f"tb_mem_smoke.{key}={value}"]
     command += [os.path.join(ROOT, source) for source in SOURCES]
+    if name in EXTRA_TOPS:
+        top = os.path.splitext(os.path.basename(EXTRA_TOPS[name]))[0]
+        command += ["-s", top, os.path.join(ROOT, EXTRA_TOPS[name])]
     compiled = subprocess.run(command, capture_output=True, text=True)
     if compiled.returncode != 0:
         return False, "compile error:\n" + compiled.stderr[-2000:]
@@ -65,7 +74,8 @@ def run_case(name, build):
     with open(os.path.join(build, name + ".log"), "w") as handle:
         handle.write(log)
     passed = any(line.startswith("PASS mode") for line in log.splitlines())
-    failed = any(line.startswith("FAILED mode") for line in log.splitlines())
+    # a design assertion stops the run with an ERROR line and no verdict
+    failed = any(line.startswith("FAILED mode") or ": ERROR " in line for line in log.splitlines())
     if passed == failed:
         return False, "no verdict line"
     summary = "\n".join(line for line in log.splitlines() if line.startswith("RESULT"))
