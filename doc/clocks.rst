@@ -152,7 +152,10 @@ other side finish. Neither side can therefore leave reset before both clocks
 have run since the last assertion, and a stopped clock holds both sides in
 reset. The two sides leave reset a few cycles apart and in either order. Each
 side is released no earlier than four cycles of its own clock after the later
-of the two domain resets is released.
+of the two domain resets is released. The two sides of each pyramid FIFO
+take the joint reset through one more reset stage of their own clock, so that
+no single reset net spans the eight FIFO sides, and leave reset one cycle
+later.
 
 The logic of a crossing obeys three rules under this reset:
 

@@ -433,16 +433,24 @@ module pipers_vio_top (
                 .pyr_overflow (pyr_overflow[n])
             );
 
+            // Each FIFO side takes its own stage of the joint reset, because
+            // one joint reset net to all eight sides was the latest core path.
+            wire fifo_pix_n;
+            wire fifo_core_n;
+
+            reset_stage u_fifo_pix_reset  (.clk(clk_pix),  .rst_in_n(pix_core_pix_n),  .rst_out_n(fifo_pix_n));
+            reset_stage u_fifo_core_reset (.clk(clk_core), .rst_in_n(pix_core_core_n), .rst_out_n(fifo_core_n));
+
             /* verilator lint_off PINCONNECTEMPTY */
             async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_pyramid_fifo (
                 .wr_clk   (clk_pix),
-                .wr_rst_n (pix_core_pix_n),
+                .wr_rst_n (fifo_pix_n),
                 .wr_en    (pyr_wr_en),
                 .wr_data  (pyr_wr_data),
                 .wr_full  (pyr_wr_full),
                 .wr_level (),
                 .rd_clk   (clk_core),
-                .rd_rst_n (pix_core_core_n),
+                .rd_rst_n (fifo_core_n),
                 .rd_en    (pyr_rd_en[n]),
                 .rd_data  (pyr_rd_data[36*n +: 36]),
                 .rd_empty (pyr_rd_empty[n])
