@@ -243,14 +243,11 @@ RegisterFile::RegisterFile() {
   values_[0x030 / 4] = 0x00020C22;
 }
 
-bool RegisterFile::write(uint32_t address, uint32_t value, std::string& error) {
+bool RegisterFile::write(uint32_t address, uint32_t value, std::string& /*error*/) {
   if (address & 3 || address >= 0x80) return true;
   switch (address) {
     case 0x008:
-      if ((value & 0x1F) != 0x1F) {
-        error = "CONTROL writes that stop triggers or the IMU are not modelled";
-        return false;
-      }
+      value &= 0x1F;
       break;
     case 0x010:
       value = std::max<uint32_t>(value, 1000);
@@ -287,6 +284,7 @@ FrameConfig RegisterFile::config() const {
   config.lk_min_trace = values_[0x02C / 4];
   config.exposure_offset = values_[0x018 / 4];
   config.trig_period = values_[0x010 / 4];
+  config.trigger_enable = values_[0x008 / 4] & 0xF;
   return config;
 }
 
@@ -358,6 +356,13 @@ bool SystemModel::trigger(int frame_number, const Frame* const frames[kCameras],
   CameraFrame inputs[kCameras];
   for (int c = 0; c < kCameras; ++c) {
     inputs[c] = camera_input(c, frame_number, frames[c], edited[c]);
+
+    // a camera without its trigger starts no frame
+    if (!(config.trigger_enable >> c & 1) && !inputs[c].closed_by_loss) {
+      inputs[c].rows = 0;
+      inputs[c].flags = kFlagNoFrame;
+    }
+
     Packet packet;
     packet.type = kPacketHeader;
     Header& h = packet.header;

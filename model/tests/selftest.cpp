@@ -216,6 +216,32 @@ void test_manager() {
   check(registers.config().trig_period == 1000 && registers.config().lk_epsilon == 4, "TRIG_PERIOD and LK_EPSILON");
   registers.write(0x000, 7, error);
   check(registers.read(0x000) == 0x5056494F && registers.read(0x100) == 0, "read-only and unmapped");
+  check(registers.write(0x008, 0x0D, error) && registers.config().trigger_enable == 0xD &&
+            registers.read(0x008) == 0x0D,
+        "CONTROL write stopping camera 1 and the IMU");
+
+  // Camera 1 without its trigger for frame 1
+  Scene scene;
+  check(parse_scene("size = 640x480\nframes = 3\ncamera0 = seed=1\ncamera1 = seed=2\ncamera2 = seed=3\n"
+                    "camera3 = seed=4\nwrite = frame=1 register=CONTROL value=0x1D\n"
+                    "write = frame=2 register=CONTROL value=0x1F\n",
+                    scene, error),
+        "scene with CONTROL writes parses");
+  SystemModel system(scene);
+  Frame flat;
+  flat.rows = kHeight;
+  flat.pixels.assign(static_cast<size_t>(kWidth) * kHeight, 512);
+  const Frame* frames[kCameras] = {&flat, &flat, &flat, &flat};
+  std::vector<Packet> packets;
+  bool ran = true;
+  for (int frame = 0; frame < 3; ++frame) ran = ran && system.trigger(frame, frames, nullptr, packets, error);
+  int flagged = 0, others = 0;
+  for (const Packet& packet : packets) {
+    if (packet.type != kPacketHeader || packet.header.frame != 2) continue;
+    if (packet.header.camera == 1) flagged += packet.header.event_flags == kFlagNoFrame;
+    else others += packet.header.event_flags != 0;
+  }
+  check(ran && flagged == 1 && others == 0, "disabled trigger gives a NO_FRAME frame for its camera only");
 }
 
 void test_stream(const std::string& build) {

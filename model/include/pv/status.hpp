@@ -31,6 +31,7 @@ struct FrameConfig {
   uint32_t lk_min_trace = 256;
   uint32_t exposure_offset = 0;
   uint32_t trig_period = 11111;
+  uint32_t trigger_enable = 0xF;
 };
 
 }  // namespace pv
