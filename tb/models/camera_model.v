@@ -13,6 +13,7 @@ module camera_model #(
     parameter CAMERA = 0
 ) (
     input  wire       trig,
+    input  wire       frame_sync,
     output reg        pclk,
     output reg        fv,
     output reg        lv,
@@ -38,6 +39,7 @@ module camera_model #(
     localparam EV_UNTRIGGERED = 6;
     localparam EV_STOP        = 7;
     localparam EV_STOP_ABORT  = 8;
+    localparam EV_LATE        = 9;
 
     // ------------------------------------------------------------------------
     // Configuration
@@ -109,7 +111,8 @@ module camera_model #(
                             (kind_name == "no_frame")    ? EV_NO_FRAME :
                             (kind_name == "untriggered") ? EV_UNTRIGGERED :
                             (kind_name == "stop")        ? EV_STOP :
-                            (kind_name == "stop_abort")  ? EV_STOP_ABORT : 0;
+                            (kind_name == "stop_abort")  ? EV_STOP_ABORT :
+                            (kind_name == "late")        ? EV_LATE : 0;
                         if (ev_kind[event_count] == 0) begin
                             $display("camera %0d error: unknown event %0s", CAMERA, kind_name);
                             errors = errors + 1;
@@ -157,13 +160,24 @@ module camera_model #(
     // Triggers, counted on the pin whether PCLK runs or not
     // ------------------------------------------------------------------------
 
+    // Frames are numbered by the shared frame sync, which pulses at every
+    // trigger, so a camera whose trigger is disabled keeps its frame files in
+    // step. The number is taken 1 ns after the edge to leave the sync count
+    // of the same time step settled.
     integer trig_count = 0;
     integer seen_trigs = 0;
+    integer sync_count = 0;
+    integer trig_number [0:63];
     real    trig_time;
+
+    always @(posedge frame_sync)
+        sync_count = sync_count + 1;
 
     always @(posedge trig) begin
         trig_count = trig_count + 1;
         trig_time = $realtime;
+        #1;
+        trig_number[(trig_count - 1) % 64] = sync_count - 1;
     end
 
     // ------------------------------------------------------------------------
@@ -218,6 +232,7 @@ module camera_model #(
     integer stop_rows = -1;
     integer stop_event = -1;
     integer rows_out = 0;
+    reg     late_done = 1'b0;
     integer frames_sent = 0;
     integer pixel_file = 0;
     integer low_byte, high_byte;
@@ -295,9 +310,15 @@ module camera_model #(
                 seen_trigs = trig_count;
                 wait_clocks = trig_delay;
             end
-            if (wait_clocks == 0) begin
+            // a late frame start waits the extra clocks of its event once
+            k = (wait_clocks == 0) ? find_event(trig_number[(seen_trigs - 1) % 64], EV_LATE) : -1;
+            if (k >= 0 && !late_done) begin
+                late_done = 1'b1;
+                wait_clocks = ev_a[k];
+            end else if (wait_clocks == 0) begin
                 wait_clocks = -1;
-                frame = seen_trigs - 1;
+                late_done = 1'b0;
+                frame = trig_number[(seen_trigs - 1) % 64];
                 if (find_event(frame, EV_NO_FRAME) >= 0 || frame >= frame_count) begin
                     $fwrite(log_file, "skip %0d %0.3f\n", frame, $realtime);
                 end else begin

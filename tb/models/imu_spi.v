@@ -32,6 +32,8 @@ module imu_spi (
     real    period_us = 1000.0;
     real    first_us = 1500.0;
     real    pulse_us = 20.0;
+    integer double_at = -1;
+    real    double_us = 5.0;
     integer first_register = 8'h22;
     integer cfg, status;
     real    value;
@@ -67,6 +69,11 @@ module imu_spi (
                 end else if (keyword == "pulse_us") begin
                     status = $fscanf(cfg, "%f", value);
                     pulse_us = value;
+                end else if (keyword == "double_at") begin
+                    status = $fscanf(cfg, "%d", double_at);
+                end else if (keyword == "double_us") begin
+                    status = $fscanf(cfg, "%f", value);
+                    double_us = value;
                 end else if (keyword == "first_register") begin
                     status = $fscanf(cfg, "%h", first_register);
                 end else begin
@@ -84,19 +91,31 @@ module imu_spi (
     // Data-ready interrupt
     // ------------------------------------------------------------------------
 
+    // Interrupt double_at is followed by a second one double_us after its
+    // rising edge, while the burst of the first is still running.
     integer samples = 0;
     real    next_int;
+
+    task pulse;
+        begin
+            int_out = 1'b1;
+            $fwrite(log_file, "int %0d %0.3f\n", samples, $realtime);
+            samples = samples + 1;
+            #(pulse_us * 1000.0);
+            int_out = 1'b0;
+        end
+    endtask
 
     initial begin
         #1;
         next_int = first_us * 1000.0;
         forever begin
             #(next_int - $realtime);
-            int_out = 1'b1;
-            $fwrite(log_file, "int %0d %0.3f\n", samples, $realtime);
-            samples = samples + 1;
-            #(pulse_us * 1000.0);
-            int_out = 1'b0;
+            pulse;
+            if (samples - 1 == double_at) begin
+                #((double_us - pulse_us) * 1000.0);
+                pulse;
+            end
             next_int = next_int + period_us * 1000.0;
         end
     end

@@ -4,7 +4,8 @@
 # Build and run one top-level testbench scenario
 # ============================================================================
 #
-# usage: [DUT=rtl|standin] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] tb/top/run.sh SCENARIO
+# usage: [DUT=rtl|standin] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] [TB_PLUSARGS=...]
+#        tb/top/run.sh SCENARIO
 
 set -euo pipefail
 
@@ -141,6 +142,10 @@ flock -u 9
 if [ "$dut" = standin ]; then
     command+=("+standin_stream=$run/model.bin")
 fi
+# extra plusargs, for example a fault planted by the bench
+for argument in ${TB_PLUSARGS:-}; do
+    command+=("$argument")
+done
 
 # ----------------------------------------------------------------------------
 # Simulation

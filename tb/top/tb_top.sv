@@ -136,6 +136,7 @@ module tb_top;
         for (c = 0; c < 4; c = c + 1) begin : camera
             camera_model #(.CAMERA(c)) model (
                 .trig   (cam_trig[c]),
+                .frame_sync (imu_fsync),
                 .pclk   (cam_pclk[c]),
                 .fv     (cam_fv[c]),
                 .lv     (cam_lv[c]),
@@ -261,7 +262,9 @@ module tb_top;
             end else if (keyword == "reset") begin
                 status = $fscanf(cfg, "%s %d %f %f", kind_name, value_k, value_o, value_d);
                 reset_kind[reset_count] = (kind_name == "board") ? 0 : (kind_name == "pix") ? 1 :
-                                          (kind_name == "core") ? 2 : (kind_name == "usb") ? 3 : -1;
+                                          (kind_name == "core") ? 2 : (kind_name == "usb") ? 3 :
+                                          (kind_name == "pclk0") ? 4 : (kind_name == "pclk1") ? 5 :
+                                          (kind_name == "pclk2") ? 6 : (kind_name == "pclk3") ? 7 : -1;
                 if (reset_kind[reset_count] < 0)
                     fail("unknown reset kind");
                 reset_trig[reset_count] = value_k;
@@ -360,10 +363,52 @@ module tb_top;
                     release `CR_PATH.rst_usb_n;
                     $fwrite(log_file, "release usb %0.3f\n", $realtime);
                 end
-                default: ;
+                default: begin
+                    $fwrite(log_file, "assert pclk%0d %0.3f\n", reset_kind[reset_index] - 4, $realtime);
+                    capture_reset(reset_kind[reset_index] - 4, reset_len[reset_index]);
+                    $fwrite(log_file, "release pclk%0d %0.3f\n", reset_kind[reset_index] - 4, $realtime);
+                end
             endcase
         end
     end
+
+    // Capture domain of one camera held in reset alone, released just after
+    // a PCLK edge. With +plant=capture the first reset of camera 0 also
+    // raises its crossing write, which the capture check must catch.
+    reg planted_capture = 1'b0;
+
+    task capture_reset(input integer camera, input real length_us);
+        begin
+`ifndef STANDIN
+            case (camera)
+                0: force dut.g_camera[0].u_capture.capture_rst_n = 1'b0;
+                1: force dut.g_camera[1].u_capture.capture_rst_n = 1'b0;
+                2: force dut.g_camera[2].u_capture.capture_rst_n = 1'b0;
+                default: force dut.g_camera[3].u_capture.capture_rst_n = 1'b0;
+            endcase
+            if ($test$plusargs("plant=capture") && camera == 0 && !planted_capture) begin
+                planted_capture = 1'b1;
+                #(length_us * 500.0);
+                force dut.g_camera[0].u_capture.sample_write = 1'b1;
+                #100;
+                release dut.g_camera[0].u_capture.sample_write;
+                #(length_us * 500.0 - 100.0);
+            end else begin
+                #(length_us * 1000.0);
+            end
+            @(posedge cam_pclk[camera]);
+            #0.1;
+            case (camera)
+                0: release dut.g_camera[0].u_capture.capture_rst_n;
+                1: release dut.g_camera[1].u_capture.capture_rst_n;
+                2: release dut.g_camera[2].u_capture.capture_rst_n;
+                default: release dut.g_camera[3].u_capture.capture_rst_n;
+            endcase
+`else
+            fail("capture resets need the RTL");
+`endif
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Ports of logic in reset
@@ -389,7 +434,25 @@ module tb_top;
             fail("word written while the usb domain is in reset");
         if ((!rst_usb_n || !rst_pix_n) && !usb_rd_n && !usb_rxf_n)
             fail("command word read while the pix or usb domain is in reset");
+`ifndef STANDIN
+        if (rst_n && dut.u_host_bridge.usb_side_n !== 1'b1 && !usb_rd_n && !usb_rxf_n)
+            fail("command word read while the command crossing is in reset");
+`endif
     end
+
+    // Camera samples enter the crossing only while the capture side is out
+    // of reset. The camera port has no handshake, so the crossing write is
+    // the first point where a pixel is taken.
+`ifndef STANDIN
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : capture_check
+            always @(posedge cam_pclk[c]) begin
+                if (rst_n && dut.g_camera[c].u_capture.pclk_side_n !== 1'b1 && dut.g_camera[c].u_capture.sample_write)
+                    fail("camera sample taken while its capture domain is in reset");
+            end
+        end
+    endgenerate
+`endif
 
     // ------------------------------------------------------------------------
     // Track dispatch and engine results
