@@ -143,7 +143,7 @@ def read_bench_log(path):
 
 
 def read_imu_log(path):
-    interrupts, bursts = [], {}
+    interrupts, bursts, burst_times = [], {}, []
     with open(path) as handle:
         for line in handle:
             parts = line.split()
@@ -154,7 +154,8 @@ def read_imu_log(path):
             elif parts[0] == "burst":
                 count = int(parts[4])
                 bursts.setdefault(int(parts[1]), [int(byte, 16) for byte in parts[5:5 + count]])
-    return interrupts, bursts
+                burst_times.append(float(parts[2]))
+    return interrupts, bursts, burst_times
 
 
 # ----------------------------------------------------------------------------
@@ -320,7 +321,8 @@ def check_deadline(result, expected, actual, frames, times, camera_logs, deadlin
         result.mismatch("deadline asked for but no frame had records and a logged last row")
 
 
-def check_imu(result, actual, times, triggers, releases, interrupts, bursts, allow_gaps):
+def check_imu(result, actual, times, triggers, releases, interrupts, bursts, allow_gaps, window=None, missable=(),
+              off=(), burst_times=()):
     samples = [p for p in actual if p["type"] == IMU]
     if not samples:
         result.mismatch("no IMU samples in the stream")
@@ -335,8 +337,12 @@ def check_imu(result, actual, times, triggers, releases, interrupts, bursts, all
         after = [t for t in triggers if t >= release]
         return (after[0] - 1.0e6) if after else None
 
+    def disabled(when):
+        return any(start <= when <= end for start, end in off)
+
     previous = None
     used = set()
+    offsets = []
     for packet in samples:
         captured = times[packet["first"]] if times else None
         zero = origin(captured if captured is not None else float("inf"))
@@ -351,16 +357,27 @@ def check_imu(result, actual, times, triggers, releases, interrupts, bursts, all
         if index in used:
             result.mismatch(f"IMU seq={packet['sequence']}: interrupt {index} reported twice")
         used.add(index)
+        offsets.append(when - at)
+        if window is not None and not window[0] <= when - at <= window[1]:
+            result.mismatch(f"IMU seq={packet['sequence']} time={packet['time']}: interrupt {index} is "
+                            f"{when - at:.1f} ns after the sample time, outside {window[0]:.0f} to {window[1]:.0f} ns")
+        if disabled(when):
+            result.mismatch(f"IMU seq={packet['sequence']}: interrupt {index} served while the IMU is disabled")
+            previous = None
+            continue
+        if previous is not None and any(disabled(t) for i, t in interrupts if previous[1] < i < index):
+            previous = None
         if bursts.get(index) != packet["data"]:
             want = " ".join(f"{b:02X}" for b in bursts.get(index, []))
             got = " ".join(f"{b:02X}" for b in packet["data"])
             result.mismatch(f"IMU seq={packet['sequence']}: bytes {got}, sensor sent {want or 'no burst'}")
         if previous is not None:
             step = (packet["sequence"] - previous[0]) % 256
+            skipped = set(range(previous[1] + 1, index))
             if step != (index - previous[1]) % 256 and zero == previous[2]:
                 result.mismatch(f"IMU seq={packet['sequence']}: sequence step {step} for "
                                 f"{index - previous[1]} interrupts")
-            if step != 1 and not allow_gaps and zero == previous[2]:
+            if step != 1 and not allow_gaps and zero == previous[2] and not skipped <= set(missable):
                 result.mismatch(f"IMU seq={packet['sequence']}: gap of {step - 1} samples")
         previous = (packet["sequence"], index, zero)
 
@@ -368,9 +385,49 @@ def check_imu(result, actual, times, triggers, releases, interrupts, bursts, all
     if used and times and not allow_gaps:
         first = min(when for index, when in interrupts if index in used)
         for index, when in interrupts:
+            if index in missable:
+                result.notes.append(f"IMU interrupt {index} at {when / 1e6:.3f} ms "
+                                    f"{'served' if index in used else 'not served, seen as a sequence gap'}")
+                continue
+            if disabled(when) or any(start - 20000.0 <= when <= end + 20000.0 for start, end in off):
+                continue
             if first <= when <= times[-1] - 100000.0 and index not in used:
                 result.mismatch(f"IMU interrupt {index} at {when / 1e6:.3f} ms has no sample")
+    for start, end in off:
+        active = [t for t in burst_times if start <= t <= end]
+        if active:
+            result.mismatch(f"{len(active)} IMU bursts while the IMU is disabled, the first at "
+                            f"{active[0] / 1e6:.4f} ms")
+        served = [i for i, t in interrupts if start <= t <= end and i in used]
+        result.notes.append(f"IMU disabled {start / 1e6:.3f} to {end / 1e6:.3f} ms: "
+                            f"{sum(1 for _, t in interrupts if start <= t <= end)} interrupts, "
+                            f"{len(served)} served, {len(active)} bursts")
+    if offsets:
+        result.notes.append(f"IMU interrupt minus sample time {min(offsets):.1f} to {max(offsets):.1f} ns")
     result.notes.append(f"{len(samples)} IMU samples checked")
+
+
+def check_header_times(result, actual, triggers, releases, bound):
+    """Every trigger edge against its header time on the TIME_US timebase."""
+    headers = [p for p in actual if p["type"] == HEADER and p["camera"] == 0]
+    if releases and max(releases) > triggers[0]:
+        result.mismatch("header times are checked only for runs without a pix reset")
+        return
+    if not headers or headers[0]["frame"] != 0:
+        result.mismatch("no header of frame 0 to place the trigger timebase")
+        return
+    first = headers[0]["timestamp"]
+    worst = 0.0
+    for packet in headers:
+        frame = packet["frame"]
+        if frame >= len(triggers):
+            result.mismatch(f"header of frame {frame} without a logged trigger")
+            continue
+        offset = triggers[frame] - triggers[0] - (packet["timestamp"] - first) * 1000.0
+        worst = max(worst, abs(offset))
+        if abs(offset) > bound:
+            result.mismatch(f"trigger {frame} is {offset:.1f} ns from its header time {packet['timestamp']} us")
+    result.notes.append(f"{len(headers)} header times within {worst:.1f} ns of their trigger edges")
 
 
 def check_reads(result, actual, path):
@@ -386,6 +443,37 @@ def check_reads(result, actual, path):
         elif (packet["data"] ^ value) & mask:
             result.mismatch(f"register read #{index} of 0x{address:03X}: 0x{packet['data']:08X}, expected "
                             f"0x{value:08X} under mask 0x{mask:08X}")
+
+
+def check_statuses(result, expected, actual, required, forbidden):
+    for camera, frame, status, count in required:
+        found = sum(1 for p in expected if p["type"] == RECORD and p["camera"] == camera and p["frame"] == frame
+                    and p["status"] == status)
+        if found < count:
+            result.mismatch(f"model has {found} {STATUS_NAMES[status]} records of cam={camera} frame={frame}, "
+                            f"the scenario needs at least {count}")
+        else:
+            result.notes.append(f"model: {found} {STATUS_NAMES[status]} records of cam={camera} frame={frame}")
+    for frame, status in forbidden:
+        for packet in actual:
+            if packet["type"] == RECORD and packet["frame"] == frame and packet["status"] == status:
+                result.mismatch(f"forbidden status: {describe(packet)}")
+
+
+def status_code(text):
+    if text.isdigit():
+        return int(text)
+    return STATUS_NAMES.index(text)
+
+
+def required_spec(text):
+    camera, frame, status, count = text.split(":")
+    return int(camera), int(frame), status_code(status), int(count)
+
+
+def forbidden_spec(text):
+    frame, status = text.split(":")
+    return int(frame), status_code(status)
 
 
 def frame_range(text):
@@ -415,6 +503,17 @@ def main(argv):
     parser.add_argument("--allow-drops", action="store_true", help="records may be dropped and counted")
     parser.add_argument("--stop-at-reset", help="comma-separated reset kinds (board, pix, core, usb); headers "
                         "and records captured after the first such reset are not compared")
+    parser.add_argument("--require", type=required_spec, action="append", default=[],
+                        help="CAMERA:FRAME:STATUS:COUNT, the model must have at least COUNT such records")
+    parser.add_argument("--forbid", type=forbidden_spec, action="append", default=[],
+                        help="FRAME:STATUS, no device record of FRAME may have STATUS")
+    parser.add_argument("--imu-window", help="LOW:HIGH in ns, interrupt time minus sample time on the trigger "
+                        "timebase; also checks every header time against its trigger")
+    parser.add_argument("--imu-missable", type=int, action="append", default=[],
+                        help="interrupt index that the port may leave unserved, seen as a sequence gap")
+    parser.add_argument("--imu-off", action="append", default=[],
+                        help="K1:US1:K2:US2, IMU disabled from US1 after trigger K1 to US2 after trigger K2: no "
+                        "burst and no sample")
     parser.add_argument("--limit", type=int, default=60, help="mismatches printed")
     args = parser.parse_args(argv[1:])
 
@@ -474,10 +573,22 @@ def main(argv):
             if not args.bench_log:
                 raise StreamError("the IMU check needs --bench-log")
             triggers, releases, _ = read_bench_log(args.bench_log)
-            interrupts, bursts = read_imu_log(args.imu_log)
-            check_imu(result, actual, times, triggers, releases, interrupts, bursts, args.allow_imu_gaps)
+            interrupts, bursts, burst_times = read_imu_log(args.imu_log)
+            window = None
+            if args.imu_window:
+                window = tuple(float(v) for v in args.imu_window.split(":"))
+                check_header_times(result, actual, triggers, releases, 100.0)
+            off = []
+            for item in args.imu_off:
+                k1, at1, k2, at2 = item.split(":")
+                off.append((triggers[int(k1)] + float(at1) * 1000.0 if int(k1) >= 0 else float(at1) * 1000.0,
+                            triggers[int(k2)] + float(at2) * 1000.0 if int(k2) >= 0 else float(at2) * 1000.0))
+            check_imu(result, actual, times, triggers, releases, interrupts, bursts, args.allow_imu_gaps, window,
+                      args.imu_missable, off, burst_times)
         if args.reads:
             check_reads(result, actual, args.reads)
+        if args.require or args.forbid:
+            check_statuses(result, expected, actual, args.require, args.forbid)
     except (StreamError, OSError, ValueError, KeyError) as error:
         print(f"compare_stream: {error}")
         print("FAIL")

@@ -105,9 +105,12 @@ def main(argv):
     # Scene: events and writes that the model applies too
     # ------------------------------------------------------------------------
 
+    # A scene write may name its own time (trigger=, at_us=), which must lie
+    # after the trigger before its frame; the model sees the write without it.
     frames = None
     events = []
     writes = []
+    model_lines = []
     for line_number, line in scene_lines:
         key, _, value = line.partition("=")
         key = key.strip()
@@ -121,7 +124,15 @@ def main(argv):
             events.append(item)
         elif key == "write":
             item = fields(value.split(), line_number)
-            writes.append((int(item["frame"]), register(item["register"], line_number), number(item["value"])))
+            frame = int(item["frame"])
+            trigger = int(item.pop("trigger", frame - 1))
+            at_us = float(item.pop("at_us", -1.0))
+            if "at_us" in value and trigger != frame - 1:
+                raise ScenarioError(f"line {line_number}: a timed write must follow trigger {frame - 1}")
+            writes.append((frame, register(item["register"], line_number), number(item["value"]), at_us))
+            line = "write = " + " ".join(f"{k}={v}" for k, v in item.items())
+        model_lines.append((line_number, line))
+    scene_lines = model_lines
     if frames is None:
         raise ScenarioError("scene has no frame count")
 
@@ -131,11 +142,12 @@ def main(argv):
 
     cameras = [{"ppm": 0.0, "drift": 0.0} for _ in range(4)]
     usb = {"ppm": 20.0, "stall_percent": 0, "stall_max": 16, "seed": 1}
-    imu = {"period_us": 1000.0, "first_us": 1500.0, "pulse_us": 20.0}
+    imu = {"period_us": 1000.0, "first_us": 1500.0, "pulse_us": 20.0, "double_at": -1, "double_us": 5.0}
     end_offset_us = 2600.0
     end_trigger = frames
     deadline_ms = None
     write_at_us = TAIL_US
+    capture_resets = set()
     commands = []
     stalls = []
     clock_stops = []
@@ -143,6 +155,7 @@ def main(argv):
     lost_restart = {}
     compare_extra = []
     tail_options = []
+    late = []
     limit_ms = None
     for line_number, line in bench:
         tokens = line.split()
@@ -163,7 +176,7 @@ def main(argv):
             for key, value in item.items():
                 if key not in imu:
                     raise ScenarioError(f"line {line_number}: unknown imu setting '{key}'")
-                imu[key] = float(value)
+                imu[key] = int(value) if key == "double_at" else float(value)
         elif head == "end":
             end_offset_us = float(item["after_us"])
             end_trigger = int(item.get("trigger", frames))
@@ -193,21 +206,33 @@ def main(argv):
         elif head == "clock_stop":
             clock_stops.append((int(item.get("trigger", -1)), float(item["at_us"]), float(item["for_us"])))
         elif head == "reset":
+            if item["kind"] not in ("board", "pix", "core", "usb", "pclk0", "pclk1", "pclk2", "pclk3"):
+                raise ScenarioError(f"line {line_number}: unknown reset kind '{item['kind']}'")
+            if item["kind"].startswith("pclk"):
+                capture_resets.add(int(item["kind"][4:]))
             resets.append((item["kind"], int(item.get("trigger", -1)), float(item["at_us"]), float(item["for_us"])))
+        elif head == "late":
+            late.append((int(item["camera"]), int(item["frame"]), float(item["us"])))
         elif head == "lost":
             lost_restart[int(item["camera"])] = (float(item["restart_us"]), item.get("mode", "resume"))
         elif head == "compare":
             compare_extra.extend(tokens[1:])
         elif head == "worst_case":
-            tail_options = [f"--cap-frame {int(item['frame'])}", f"--tracks {int(item.get('tracks', 192))}",
-                            f"--cap {int(item.get('cap', 10))}"]
+            tail_options += [f"--cap-frame {int(item['frame'])}", f"--tracks {int(item.get('tracks', 192))}",
+                             f"--cap {int(item.get('cap', 10))}"]
+        elif head == "busy":
+            tail_options.append(f"--busy {int(item['frame'])}:{int(item['trigger'])}:{float(item['at_us'])}:"
+                                f"{item['cameras']}")
+        elif head == "overlap":
+            tail_options.append(f"--overlap {int(item['frame'])}:{item['grid_rows']}:{item['cameras']}")
         else:
             raise ScenarioError(f"line {line_number}: unknown bench line '{head}'")
 
     # Scene writes go out in the tail of the frame before the one they apply to
-    for frame, address, value in writes:
+    for frame, address, value, at_us in writes:
         trigger = frame - 1
-        at_us = write_at_us if trigger >= 0 else START_US
+        if at_us < 0:
+            at_us = write_at_us if trigger >= 0 else START_US
         commands.append({"kind": "write", "trigger": trigger, "at_us": at_us, "address": address,
                          "value": value, "line": 0})
 
@@ -250,6 +275,9 @@ def main(argv):
             camera_events[camera].append(f"event {frame} no_frame 0 0 0")
         elif kind == "untriggered":
             camera_events[camera].append(f"event {frame} untriggered 0 0 0")
+        elif kind == "lost" and camera in capture_resets:
+            # a capture domain reset alone, the sensor keeps running
+            lost.append(f"{camera}:{frame}:{int(event['until'])}")
         elif kind == "lost":
             rows = int(event["rows"])
             until = int(event["until"])
@@ -272,6 +300,9 @@ def main(argv):
             handle.write("trig_delay 64\n")
             for line in camera_events[camera]:
                 handle.write(line + "\n")
+            for late_camera, frame, delay_us in late:
+                if late_camera == camera:
+                    handle.write(f"event {frame} late {int(round(delay_us * 36.0))} 0 0\n")
 
     # host, with the expected register reads
     shadow = dict(DEFAULTS)
@@ -279,6 +310,8 @@ def main(argv):
                          if kind in ("pix", "board"))
     expected_reads = []
     command_errors = 0
+    imu_off = []
+    imu_enabled = True
     with open(os.path.join(out_dir, "ft601.cfg"), "w") as handle:
         for key, value in usb.items():
             handle.write(f"{key} {value}\n")
@@ -297,6 +330,13 @@ def main(argv):
                     value = stored(address, entry["value"])
                     if value != "ignored":
                         shadow[address] = value
+                if address == 0x008:
+                    enabled = bool(entry["value"] & 0x10)
+                    if imu_enabled and not enabled:
+                        imu_off.append([trigger, at_us + 20.0, None, None])
+                    elif enabled and not imu_enabled:
+                        imu_off[-1][2:] = [trigger, at_us]
+                    imu_enabled = enabled
             elif entry["kind"] == "read":
                 address = entry["address"]
                 handle.write(f"cmd {trigger} {at_us} {0x52000000 | address:08x} f\n")
@@ -345,11 +385,16 @@ def main(argv):
         with open(os.path.join(out_dir, "compare.args"), "w") as handle:
             handle.write("skip\n")
         return 0
+    end_trigger_of_run = end_trigger
     options = [f"--frames 0:{frames - 1}"]
     if deadline_ms is not None:
         options.append(f"--deadline-ms {deadline_ms}")
     for item in lost:
         options.append(f"--lost {item}")
+    for start_trigger, start_us, end_trigger, end_us in imu_off:
+        if end_trigger is None:
+            end_trigger, end_us = end_trigger_of_run, end_offset_us
+        options.append(f"--imu-off {start_trigger}:{start_us}:{end_trigger}:{end_us}")
     options.extend(compare_extra)
     with open(os.path.join(out_dir, "compare.args"), "w") as handle:
         handle.write(" ".join(options) + "\n")

@@ -7,8 +7,12 @@
 frame, the tracks taken by the engine and the times of the last dispatch and
 the last engine result after the frame's last row. With --cap-frame F, every
 engine of frame F must take --tracks tracks and return each one cap-reached
-with --cap level-0 iterations. Usage: tail_report.py RUNDIR [--cap-frame F]
-[--tracks N] [--cap N]."""
+with --cap level-0 iterations. With --overlap F:A:B:CAMERAS, each listed
+camera must dispatch a track of frame F from grid rows A to B after its frame
+F + 1 has started, by more than --overlap-us. With --busy F:K:US:CAMERAS, each
+listed camera must return a track of frame F later than US after trigger K.
+Usage: tail_report.py RUNDIR [--cap-frame F] [--tracks N] [--cap N]
+[--overlap F:A:B:C,C] [--overlap-us US] [--busy F:K:US:C,C]."""
 
 import argparse
 import collections
@@ -47,12 +51,41 @@ def read_engine_log(path):
     return dispatches, results
 
 
+def read_starts(path):
+    starts = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if parts and parts[0] == "frame":
+                values = dict(zip(parts[2::2], parts[3::2]))
+                starts[int(parts[1])] = float(values["start"])
+    return starts
+
+
+def busy_spec(text):
+    frame, trigger, at_us, cameras = text.split(":")
+    return int(frame), int(trigger), float(at_us), [int(c) for c in cameras.split(",")]
+
+
+def read_triggers(path):
+    with open(path) as handle:
+        return [float(line.split()[2]) for line in handle if line.startswith("trigger ")]
+
+
+def overlap_spec(text):
+    frame, first, last, cameras = text.split(":")
+    return int(frame), int(first), int(last), [int(c) for c in cameras.split(",")]
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run_dir")
     parser.add_argument("--cap-frame", type=int)
     parser.add_argument("--tracks", type=int, default=192)
     parser.add_argument("--cap", type=int, default=10)
+    parser.add_argument("--overlap", type=overlap_spec, action="append", default=[])
+    parser.add_argument("--overlap-us", type=float, default=100.0)
+    parser.add_argument("--busy", type=busy_spec, action="append", default=[])
     args = parser.parse_args(argv[1:])
 
     last_rows = {}
@@ -95,6 +128,36 @@ def main(argv):
             if below:
                 failures.append(f"cam={camera} frame={args.cap_frame}: {len(below)} tracks not at the cap "
                                 f"of {args.cap}, cells {below[:8]}")
+    # Tracks taken while the next frame of the camera writes its rows
+    for frame, first, last, cameras in args.overlap:
+        for camera in cameras:
+            starts = read_starts(os.path.join(args.run_dir, f"cam{camera}.log"))
+            if frame + 1 not in starts:
+                failures.append(f"cam={camera}: frame {frame + 1} never started")
+                continue
+            after = starts[frame + 1] + args.overlap_us * 1000.0
+            late = [(time, cell) for time, cell in dispatches.get((camera, frame), [])
+                    if first <= cell // 16 <= last and time > after]
+            if late:
+                print(f"tail: cam={camera} frame={frame}: {len(late)} tracks of grid rows {first} to {last} taken "
+                      f"after frame {frame + 1} started, the last "
+                      f"{(max(t for t, _ in late) - starts[frame + 1]) / 1e6:.3f} ms after")
+            else:
+                failures.append(f"cam={camera} frame={frame}: no track of grid rows {first} to {last} taken more "
+                                f"than {args.overlap_us} us after frame {frame + 1} started")
+    # Tracks of a frame still returning after a given time
+    for frame, trigger, at_us, cameras in args.busy:
+        triggers = read_triggers(os.path.join(args.run_dir, "bench.log"))
+        if trigger >= len(triggers):
+            failures.append(f"trigger {trigger} not in the bench log")
+            continue
+        after = triggers[trigger] + at_us * 1000.0
+        for camera in cameras:
+            late = [time for time, _, _, _ in results.get((camera, frame), []) if time > after]
+            if late:
+                print(f"tail: cam={camera} frame={frame}: {len(late)} results after {at_us} us past trigger {trigger}")
+            else:
+                failures.append(f"cam={camera} frame={frame}: no result later than {at_us} us after trigger {trigger}")
     for failure in failures:
         print(f"tail: FAIL {failure}")
     if args.cap_frame is not None and not failures:
