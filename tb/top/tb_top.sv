@@ -440,6 +440,25 @@ module tb_top;
 `endif
     end
 
+    // With +plant=command the command crossing is held in reset for 50 us
+    // from +plant_at_us while the bridge keeps reading, which the check above
+    // must catch.
+`ifndef STANDIN
+    real plant_at_us = 2000.0;
+
+    initial begin
+        if ($test$plusargs("plant=command")) begin
+            if ($value$plusargs("plant_at_us=%f", plant_at_us)) ;
+            #(plant_at_us * 1000.0);
+            force dut.u_host_bridge.usb_side_n = 1'b0;
+            force dut.u_host_bridge.cmd_up = 1'b1;
+            #50000;
+            release dut.u_host_bridge.usb_side_n;
+            release dut.u_host_bridge.cmd_up;
+        end
+    end
+`endif
+
     // Camera samples enter the crossing only while the capture side is out
     // of reset. The camera port has no handshake, so the crossing write is
     // the first point where a pixel is taken.
