@@ -68,13 +68,20 @@ exist or does not yet pass.
        frame N+1 starts writing the buffer of frame N-1.
      - serious
      - Readiness kept per frame (specification, section 5.2).
-     - Murphi message model and its per-buffer variant, which must fail; top-level tail-template case open
+     - Murphi message model and its per-buffer variant, which must fail;
+       top-level scenario tail_template: every camera takes tracks of grid
+       rows 9 to 11 of frame 1 up to 0.70 ms after frame 2 has started
+       writing their template buffer, and all 768 tracks end cap-reached, bit
+       exact with the model
    * - 6
      - A reset of one domain alone replayed old packer records, repeated the
        last register write, or handed over a half-filled patch buffer.
      - serious
      - Joint reset per crossing, pointers restart together.
-     - periph_smoke (FIFO and toggle crossings reset alone in mid-traffic, access in the first cycle after release); top-level scenario reset_each (pix, core and usb reset alone in mid-traffic)
+     - periph_smoke (FIFO and toggle crossings reset alone in mid-traffic, access in the first cycle after release); top-level scenario reset_each (pix, core and usb reset alone in mid-traffic);
+       top-level scenario reset_alone (capture domain of each camera alone)
+       open: it fails, because a capture reset without a PCLK stop is not
+       taken as a camera loss
    * - 7
      - A short frame left tracks waiting for rows that never commit, and a
        long frame wrote past the level-0 area.
@@ -88,7 +95,10 @@ exist or does not yet pass.
      - serious
      - Tracking configuration is banked per frame and travels with the
        trigger event.
-     - unit_track ci_short (LK_CAP and LK_EPSILON written during a frame tail, records bit exact)
+     - unit_track ci_short (LK_CAP and LK_EPSILON written during a frame tail, records bit exact);
+       top-level scenario config_tail (LK_CAP, LK_EPSILON and
+       HARRIS_THRESHOLD written while frame-1 tracks at the cap still run, and
+       HARRIS_THRESHOLD mid-frame, bit exact)
    * - 9
      - A camera that stopped mid-frame produced no further header, and its
        engine waited for rows forever.
@@ -101,7 +111,10 @@ exist or does not yet pass.
        sensor oscillator 30 ppm slow missed triggers.
      - serious
      - Sensor frame of 495 lines (11.00 ms).
-     - open: top-level scenario clock_drift (100 ppm slow and fast) not yet run
+     - top-level scenario clock_drift: 24 frames with two cameras 100 ppm
+       fast and slow and two drifting between -100 and +100 ppm, every frame
+       of 480 rows taken at its own trigger, every header and record bit
+       exact
    * - 11
      - Pix clock headroom misstated, no crossing listed for the cell mask,
        bank 8 pins not kept clear of the configuration flash.
@@ -149,7 +162,12 @@ A second reading of the plan against the requirements raised the cases below.
      - serious
      - Committed counts are kept when a frame closes. A template row beyond
        them ends the track template-lost.
-     - Murphi variant without kept counts, which must fail; unit_lk template-lost injection; unit_track ci_short; top-level directed case open
+     - Murphi variant without kept counts, which must fail; unit_lk
+       template-lost injection; unit_track ci_short; top-level scenario
+       short_frame_template: new detections of a 247-row frame, whose level-2
+       templates reach past the rows kept over frame N - 2, end template-lost
+       in the next frame, with that frame late (camera 0) and on time
+       (camera 2), bit exact
    * - 15
      - A header that leaves at the trigger cannot carry a short, long or lost
        event that happens later in its frame, and a brief PCLK stop between

@@ -81,7 +81,7 @@ those of cd751f7.
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass, six negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical from random initial values; four_state (Icarus, bench checks only) passes |
+| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical from random initial values; four_state (Icarus, bench checks only) passes; on cf963f8 clock_drift (24 frames), tail_template, short_frame_template, config_tail, imu_time and registers pass, reset_alone fails (known issue 17, runs/top_scenarios.rst) |
 | Cycles per track at the cap | 8,277 | met on the engine benches: 8,211 (fast memory) to 8,275 (smoke bench); about 9,900 in the full system (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.31 ms in worst_case_tail, every track at the cap, grid rows 9 to 11 full at the cell bottoms |
 | LUTs | about 48,300 | open: 54,365 LUT4-equivalents after synthesis, 61,603 TRELLIS_COMB packed (74%) |
@@ -167,8 +167,7 @@ those of cd751f7.
    track of worst_case_tail runs levels 2 and 1 to the cap is shown by the
    model only; the RTL reports the level-0 iterations and the status, which
    match. The scene (one spot per cell and a contrast step) is made to reach
-   the worst case and is not natural texture. clock_drift (24 frames, over
-   30 minutes) has not been run.
+   the worst case and is not natural texture.
 
 7. **FT601 pads.** The bus is registered in the IOLOGIC of every pin with a
    DELAYG of DEL_VALUE 40 on the inputs, as the budget needs, and nextpnr
@@ -200,8 +199,9 @@ those of cd751f7.
     catches a broken void rule, but the held-outcome form is not itself
     model-checked.
 
-11. **Model limits.** CONTROL writes that disable a camera or the IMU are not
-    modelled; IMU and register-read packets are checked by the testbench
+11. **Model limits.** The model follows a CONTROL write that disables a
+    camera's trigger (a frame of zero rows flagged NO_FRAME), but not the IMU
+    enable; IMU and register-read packets are checked by the testbench
     models, not by the bit-exact model. Template-lost by overwrite never
     occurs in the model's runs; it is covered by error injection in the LK
     unit test and by the overwrite cases of mem_protocol.
@@ -249,3 +249,24 @@ those of cd751f7.
     registers carry an initial value equal to their reset value, as GSR
     loads them after configuration; without it a random trigger level at
     time zero shifted every camera frame in the bench.
+
+17. **Capture reset alone.** The specification gives a reset of one
+    camera's pclk domain alone the effect of a lost camera. In the RTL a
+    camera is marked lost only by its clock monitor, so a capture domain
+    held in reset while PCLK runs (scenario reset_alone) leaves the frame
+    open until the next trigger closes it SHORT with SHORT_LINE. Its pending
+    tracks end short-frame instead of camera-lost and the table is carried
+    into the next frame, so the stream differs from the model in 1,697
+    places. The port checks and the register commands at each release
+    pass. Either the capture reset must raise the loss, or the specification
+    must say that this domain is reset only through a PCLK loss or the pix
+    reset.
+
+18. **IMU rules not in the documents.** The interface specification does
+    not say when an IMU sample time is taken, what happens to a data-ready
+    edge during a burst, or what the sequence number counts. In imu_time
+    every interrupt lies 30 ns before to 960 ns after the start of the
+    microsecond its sample names, on the timebase of the trigger edges. An
+    interrupt 5 us after another is not served and advances the sequence
+    number, so the host sees the gap, while interrupts during an IMU disable
+    through CONTROL advance it not at all.
