@@ -93,6 +93,16 @@ after the next trigger has closed the frame, and the track table is carried
 into the next frame instead of being emptied. The bench port checks, the
 register commands at the releases and the IMU samples pass.
 
+On camera 0 the reset was asserted at 14.351 ms, and the 166 short-frame
+results of frame 1 came from 23.238 to 24.825 ms, the first 11 us after
+trigger 2 (23.227 ms). The engine log shows it:
+
+::
+
+   assert pclk0 14351160.000       (bench.log)
+   trigger 2 23227060.000          (bench.log)
+   short-frame results from 23.2384 to 24.8253 ms, 166 of them
+
 The capture logic marks a camera lost only from its clock monitor, so a
 capture reset without a PCLK stop is not seen by the frame sequencer. The
 frame stays open until the next trigger closes it SHORT with the cut row
