@@ -192,6 +192,15 @@ P1 onwards hold the n bytes, byte i in bits 8 (i mod 4) + 7 to 8 (i mod 4) of
 word i / 4, padded with zeros. A sample that finds no room in the pix stream
 is dropped, and the host sees the gap in the sequence number.
 
+P0 is the value of TIME_US in the pix cycle in which the rising edge of
+imu_int is detected, at most three pix cycles after the edge. On the timebase
+of the exposure timestamps the edge therefore lies between 100 ns before and
+1 us after the start of the microsecond that P0 names. A data-ready edge that
+arrives while a burst runs is not served. The sequence number counts every
+data-ready edge while the IMU is enabled, so the host sees a missed sample as
+a gap. While CONTROL bit 4 is clear no burst is started and edges are neither
+served nor counted; imu_fsync keeps pulsing at every trigger.
+
 4.5 Register read (type 4, 1 payload word)
 ------------------------------------------
 

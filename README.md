@@ -260,13 +260,16 @@ those of cd751f7.
     places. The port checks and the register commands at each release
     pass. Either the capture reset must raise the loss, or the specification
     must say that this domain is reset only through a PCLK loss or the pix
-    reset.
+    reset. In the RTL the capture reset has no source but those two (its
+    reset synchronizer is asserted by rst_pix_n and the loss flag), so the
+    scenario forces the synchronizer's output, a state the design cannot
+    reach by itself; the specification has not been changed, and the
+    scenario stays in as a listed miss.
 
-18. **IMU rules not in the documents.** The interface specification does
-    not say when an IMU sample time is taken, what happens to a data-ready
-    edge during a burst, or what the sequence number counts. In imu_time
-    every interrupt lies 30 ns before to 960 ns after the start of the
-    microsecond its sample names, on the timebase of the trigger edges. An
-    interrupt 5 us after another is not served and advances the sequence
-    number, so the host sees the gap, while interrupts during an IMU disable
-    through CONTROL advance it not at all.
+18. **IMU rules.** When an IMU sample time is taken, what happens to a
+    data-ready edge during a burst and what the sequence number counts were
+    not in the documents until interface section 4.4 stated them from the
+    imu_time run on cf963f8 (every interrupt 30 ns before to 960 ns after the
+    start of the microsecond its sample names; an edge during a burst is
+    lost and counted, edges while the IMU is disabled are not counted). The
+    rules are what the RTL does; they were written after it, not designed.
