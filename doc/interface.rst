@@ -229,3 +229,44 @@ completes the packet with zero payload words, so the host keeps its framing,
 and then sends a void notice (section 4.6). The padding continues even if the
 source is out of reset again before it ends, and no new packet is started
 until the notice has left.
+
+6. Ordering at Shared Resources
+===============================
+
+Wherever two requests can meet on one address or resource, the outcome, or
+the fact that the order is free, is given in the following table. The
+outcomes inside a memory channel are those of the commit protocol
+(specification, section 5.2).
+
+==========================================  ===================================
+Requests that meet                          Outcome
+==========================================  ===================================
+two lanes reading one SDRAM bank of one     served one after the other; a
+channel                                     waiting port is picked first when
+                                            its bank differs from the last
+                                            access, otherwise in round-robin
+                                            order, so the order between lanes
+                                            is free and each lane's reads stay
+                                            in issue order
+a pyramid row write and a read of that row  the read waits until the row is
+                                            committed; a write granted in the
+                                            same cycle as the read is issued
+                                            first
+a template read and the next frame's write  the read returns the old row if
+of the same buffer row                      the new frame has not started it,
+                                            otherwise it ends template-lost
+two cameras writing one channel             one row write at a time; the order
+                                            between cameras is free
+a register write and trigger N              a write that reaches the register
+                                            in a pix cycle before the one in
+                                            which trigger N fires takes effect
+                                            for frame N; a write in that cycle
+                                            or later takes effect for frame
+                                            N + 1
+a register write and a read of the same     executed one at a time in arrival
+address                                     order (section 2)
+core stream and pix stream packets          order between the two sources
+                                            free, order within each kept
+                                            (section 4.1)
+==========================================  ===================================
+
