@@ -46,7 +46,7 @@ pack: synth
 PNR_JSON      ?= $(BUILD)/synth/pipers_vio.json
 PNR_LPF       ?= constraints/pipers_vio.lpf
 PNR_FLOORPLAN ?=
-pnr_run = $(PYTHON) tools/stage.py $(1) --in $(PNR_JSON) $(PNR_LPF) flow/pnr.sh flow/dump_placement.py $(PNR_FLOORPLAN) \
+pnr_run = $(PYTHON) tools/stage.py $(1) --in $(PNR_JSON) $(PNR_LPF) flow/pnr.sh flow/dump_placement.py tools/route_constraints.py $(PNR_FLOORPLAN) \
 	  --out $(foreach s,$(SEEDS),$(BUILD)/$(1)/seed$(s)/exit_status) -- \
 	  env PNR_MODE=$(2) PNR_LPF=$(PNR_LPF) PNR_FLOORPLAN=$(PNR_FLOORPLAN) \
 	  bash -c 'for s in $(SEEDS); do flow/pnr.sh $$s $(PNR_JSON) $(BUILD)/$(1) & done; wait'

@@ -1,24 +1,123 @@
 # ============================================================================
 # floorplan.py
-# Engine regions for nextpnr, run before placement
+# Binds block RAMs and multipliers to unit sites
 # ============================================================================
+import re
 
-# Each LK engine is kept in a column of the lower device beside its memory
-# channel: engines 0 and 1 on the left (channel A), 2 and 3 on the right
-# (channel B). Every column crosses the multiplier rows at Y 34 and 58 and the
-# block RAM rows at Y 46, 70 and 82. The top rows are left to the cameras.
+# Column strips
+# Cameras follow their data pins along the top side (camera 1 leftmost).
+# Engines 0 and 1 sit beside channel A on the left edge, engines 2 and 3
+# beside channel B on the right edge, the track manager between them.
+camera_strips = {1: (2, 32, 15), 0: (33, 63, 56), 3: (64, 94, 77), 2: (95, 124, 101)}
+engine_strips = {0: (2, 26, 14), 1: (27, 50, 38), 2: (67, 95, 81), 3: (96, 124, 110)}
+manager_strip = (51, 66, 58)
 
-columns = [(2, 32), (33, 63), (64, 94), (95, 125)]
-top, bottom = 27, 94
+# Unit groups, in binding order
+# Multiplier rows are Y 10, 34 and 58, block RAM rows Y 22, 46, 70 and 82.
+# Each group is a label, a cell name pattern, a cell type, the column that
+# its sites are taken nearest to, and its site pools as (row, first X, last X),
+# filled in order.
+groups = []
 
-for engine, (left, right) in enumerate(columns):
-    region = "engine%d" % engine
-    ctx.createRectangularRegion(region, left, top, right, bottom)
-    prefix = "g_engine[%d]." % engine
-    count = 0
-    for name, cell in ctx.cells:
-        if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            count += 1
-    print("floorplan: %d cells of engine %d in X %d..%d, Y %d..%d"
-          % (count, engine, left, right, top, bottom))
+for camera, (left, right, pins) in camera_strips.items():
+    prefix = r"g_camera\[%d\]\.u_capture\." % camera
+    groups.append(("camera %d capture" % camera, prefix, "DP16KD", pins, [(22, left, right)]))
+
+for engine, (left, right, centre) in engine_strips.items():
+    prefix = r"g_engine\[%d\]\.u_engine\." % engine
+    groups += [
+        ("engine %d lane 0" % engine, prefix + r"(lane0|level_setup)\.", "MULT18X18D", centre,
+         [(34, left, right), (58, left, right)]),
+        ("engine %d lane 1" % engine, prefix + r"(lane1|update_solve)\.", "MULT18X18D", centre,
+         [(58, left, right), (34, left, right)]),
+        ("engine %d lane 0" % engine, prefix + r"lane0\.", "DP16KD", centre,
+         [(46, left, right), (70, left, right)]),
+        ("engine %d lane 1" % engine, prefix + r"lane1\.", "DP16KD", centre,
+         [(70, left, right), (82, left, right)]),
+    ]
+
+left, right, centre = manager_strip
+groups += [
+    ("track manager", r"u_track_manager\.", "MULT18X18D", centre, [(58, left, right), (34, left, right)]),
+    ("track manager", r"u_track_manager\.", "DP16KD", centre,
+     [(70, left, right), (46, left, right), (82, left, right)]),
+    ("event mux", r"u_event_mux\.", "DP16KD", centre, [(46, left - 8, right + 8), (22, left, right)]),
+]
+
+groups += [
+    ("channel A", r"u_channel_a\.", "DP16KD", 4, [(46, 2, 26), (70, 2, 26)]),
+    ("channel B", r"u_channel_b\.", "DP16KD", 120, [(46, 96, 124), (22, 96, 124), (70, 96, 124)]),
+    ("track packer", r"u_track_packer\.", "DP16KD", 112, [(82, 96, 124), (70, 96, 124)]),
+    ("register bus", r"u_reg_bus\.", "DP16KD", 112, [(82, 96, 124), (70, 96, 124)]),
+]
+
+for camera, (left, right, pins) in camera_strips.items():
+    prefix = r"g_camera\[%d\]\.u_harris\." % camera
+    groups += [
+        ("camera %d harris" % camera, prefix, "MULT18X18D", pins, [(10, left, right)]),
+        ("camera %d harris" % camera, prefix, "DP16KD", pins,
+         [(22, left, right), (46, left, right), (46, left - 12, right + 12)]),
+    ]
+
+# Pyramid builders and FIFOs of cameras 0 and 1 feed channel A, those of
+# cameras 2 and 3 channel B, so they are kept at the channel's edge.
+for camera, (left, right, centre) in {0: (2, 26, 8), 1: (2, 26, 8), 2: (96, 124, 118),
+                                      3: (96, 124, 118)}.items():
+    prefix = r"g_camera\[%d\]\.u_pyramid(_fifo)?\." % camera
+    rows = (70, 82, 46) if camera < 2 else (46, 70, 82)
+    groups.append(("camera %d pyramid" % camera, prefix, "DP16KD", centre,
+                   [(row, left, right) for row in rows]))
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+# Free sites by type and position
+sites = {"DP16KD": {}, "MULT18X18D": {}}
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind in sites and ctx.checkBelAvail(bel):
+        location = ctx.getBelLocation(bel)
+        sites[kind][(location.x, location.y)] = bel
+
+cells = {"DP16KD": [], "MULT18X18D": []}
+for name, cell in ctx.cells:
+    kind = str(cell.type)
+    if kind in cells and not cell.bel:
+        cells[kind].append(name)
+for kind in cells:
+    cells[kind].sort(key=natural_key)
+
+# Binding
+bound = set()
+print("floorplan: %-20s %-10s %5s %5s %6s  rows" % ("group", "type", "cells", "sites", "margin"))
+for label, pattern, kind, column, pools in groups:
+    members = [name for name in cells[kind] if name not in bound and re.match(pattern, name)]
+    if not members:
+        raise RuntimeError("floorplan: no %s cells match %s (%s)" % (kind, pattern, label))
+
+    free = []
+    for row, first, last in pools:
+        row_sites = [(x, row) for (x, y) in sites[kind]
+                     if y == row and first <= x <= last and (x, row) not in free]
+        free += sorted(row_sites, key=lambda site: (abs(site[0] - column), site[0]))
+    if len(free) < len(members):
+        raise RuntimeError("floorplan: %s needs %d %s sites, its pools hold %d"
+                           % (label, len(members), kind, len(free)))
+
+    used_rows = {}
+    for name, site in zip(members, free):
+        ctx.bindBel(sites[kind].pop(site), ctx.cells[name], STRENGTH_USER)
+        bound.add(name)
+        used_rows[site[1]] = used_rows.get(site[1], 0) + 1
+    print("floorplan: %-20s %-10s %5d %5d %6d  %s" % (
+        label, kind, len(members), len(free), len(free) - len(members),
+        " ".join("Y%d:%d" % item for item in sorted(used_rows.items()))))
+
+# Every block RAM and multiplier must belong to a group, so a netlist that
+# gains one fails here rather than leaving it to the placer.
+loose = [name for kind in cells for name in cells[kind] if name not in bound]
+if loose:
+    raise RuntimeError("floorplan: %d cells in no group, first %s" % (len(loose), loose[0]))
+print("floorplan: %d block RAMs and %d multipliers bound" % (len(cells["DP16KD"]), len(cells["MULT18X18D"])))

@@ -10,7 +10,12 @@ seed=$1
 json=${2:-build/synth/pipers_vio.json}
 out=${3:-build/pnr}/seed$seed
 mkdir -p "$out"
-rm -f "$out/report.json" "$out/routed.json" "$out/pipers_vio.config" "$out/placement.json" \
+
+# PNR_ROUTE_ONLY=1 routes the placement that an earlier run left
+if [ "${PNR_ROUTE_ONLY:-0}" != 1 ]; then
+  rm -f "$out/placed.json" "$out/place.log"
+fi
+rm -f "$out/route.lpf" "$out/report.json" "$out/routed.json" "$out/pipers_vio.config" "$out/placement.json" \
       "$out/pnr.log" "$out/exit_status" "$out/command" "$out/nextpnr_version"
 
 # Release runs take nextpnr's exit status as it is. A census run keeps
@@ -23,27 +28,61 @@ case "$mode" in
 esac
 
 # optional floorplan
+floorplan=()
 if [ -n "${PNR_FLOORPLAN:-}" ]; then
   if [ ! -f "$PNR_FLOORPLAN" ]; then
     echo "pnr.sh: floorplan script $PNR_FLOORPLAN not found" >&2
     echo 2 > "$out/exit_status"
     exit 1
   fi
-  options+=(--pre-place "$PNR_FLOORPLAN")
+  floorplan=(--pre-place "$PNR_FLOORPLAN")
 fi
 
-command=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
-  --json "$json" --lpf "${PNR_LPF:-constraints/pipers_vio.lpf}"
-  --placer static --router router2 --seed "$seed" --threads "${PNR_THREADS:-3}"
+# Placement and routing run apart, so that a placement can be routed again
+# without placing it anew. A netlist read back after placement has lost the
+# LPF's clock constraints, so the routing run gets them again on the global
+# nets that packing made (route_constraints.py).
+router=${PNR_ROUTER:-router1}
+lpf=${PNR_LPF:-constraints/pipers_vio.lpf}
+
+place=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
+  --json "$json" --lpf "$lpf"
+  --placer static --router "$router" --seed "$seed" --threads "${PNR_THREADS:-3}"
+  "${options[@]}" "${floorplan[@]}" --no-route
+  --write "$out/placed.json"
+  --log "$out/place.log")
+route=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
+  --json "$out/placed.json" --lpf "$out/route.lpf"
+  --no-pack --no-place --threads "${PNR_THREADS:-3}"
   "${options[@]}"
   --pre-route flow/dump_placement.py
   --textcfg "$out/pipers_vio.config"
   --report "$out/report.json" --detailed-timing-report
   --write "$out/routed.json"
   --log "$out/pnr.log")
-echo "${command[*]}" > "$out/command"
+echo "${place[*]}" > "$out/command"
+echo "${route[*]}" >> "$out/command"
 nextpnr-ecp5 --version > "$out/nextpnr_version" 2>&1
 
-PLACEMENT_DUMP="$out/placement.json" "${command[@]}"
-echo $? > "$out/exit_status"
+# A release placement that misses timing still writes its netlist. The
+# placed netlist carries the router named at placement among its settings,
+# which overrides the command line, so it is set to the one wanted here.
+if [ "${PNR_ROUTE_ONLY:-0}" = 1 ]; then
+  status=0
+else
+  "${place[@]}" > "$out/place.out" 2>&1
+  status=$?
+fi
+if [ -s "$out/placed.json" ]; then
+  sed -i 's/"router": "router[12]"/"router": "'"$router"'"/' "$out/placed.json"
+fi
+if [ -s "$out/placed.json" ] &&
+   python3 tools/route_constraints.py "$lpf" "$out/placed.json" "$out/route.lpf"; then
+  PLACEMENT_DUMP="$out/placement.json" "${route[@]}" > /dev/null 2>&1
+  status=$?
+else
+  echo "pnr.sh: placement of seed $seed failed" >&2
+  [ $status -eq 0 ] && status=1
+fi
+echo $status > "$out/exit_status"
 exit 0
