@@ -284,6 +284,7 @@ module track_manager #(
 
     // mask offers
     reg [3:0]   mx_valid_r;
+    reg [3:0]   mx_taken;
     reg [15:0]  mx_frame_r [0:3];
     reg [3:0]   mx_row_r   [0:3];
     reg [15:0]  mx_bits_r  [0:3];
@@ -864,6 +865,7 @@ module track_manager #(
             cut_valid        <= 4'd0;
             trk_valid_r      <= 4'd0;
             mx_valid_r       <= 4'd0;
+            mx_taken         <= 4'd0;
             mask_cool        <= 4'd0;
             mask_cool2       <= 4'd0;
             mask_cool3       <= 4'd0;
@@ -941,9 +943,14 @@ module track_manager #(
                 if (trk_valid_r[c] && trk_ready[c])
                     trk_valid_r[c] <= 1'b0;
 
-            // mask offers
+            // Mask offers. The ready of a mask crossing comes from the
+            // camera's side of the device, so the acceptance is registered
+            // first and the offer drops a cycle later. The crossing keeps
+            // its ready low for two cycles after it accepts, so the offer
+            // still up in that cycle is not taken twice.
+            mx_taken <= mx_valid_r & mx_ready & ~mx_taken;
             for (c = 0; c < 4; c = c + 1) begin
-                if (mx_valid_r[c] && mx_ready[c]) begin
+                if (mx_taken[c]) begin
                     mx_valid_r[c] <= 1'b0;
                     mask_cool[c]  <= 1'b1;
                     if (mx_current[c]) begin
@@ -1658,6 +1665,9 @@ module track_manager #(
 
         if (state == S_DSP_A && !check_ready)
             $fatal(1, "track_manager: camera %0d dispatched before its row is ready", cam);
+
+        if ((mx_taken & mx_ready) != 4'd0)
+            $fatal(1, "track_manager: mask crossing ready in the cycle after it accepted");
     end
 `endif
 

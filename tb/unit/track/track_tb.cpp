@@ -480,6 +480,7 @@ class Bench {
   // pre-edge samples
   bool ev_pop_ = false;
   uint8_t trk_ready_ = 0, res_valid_ = 0, mx_ready_ = 0;
+  int mask_quiet_[kCameras] = {0, 0, 0, 0};
   bool rd_en_ = false;
 };
 
@@ -645,9 +646,14 @@ void Bench::core_inputs() {
   top_->trk_ready = trk_ready_;
   top_->res_valid = res_valid_;
 
+  // the crossing's ready stays low for two cycles after a transfer
   mx_ready_ = 0;
-  for (int c = 0; c < kCameras; ++c)
-    if (chance(0.6)) mx_ready_ |= 1 << c;
+  for (int c = 0; c < kCameras; ++c) {
+    if (mask_quiet_[c] > 0)
+      --mask_quiet_[c];
+    else if (chance(0.6))
+      mx_ready_ |= 1 << c;
+  }
   top_->mx_ready = mx_ready_;
 }
 
@@ -800,7 +806,10 @@ void Bench::core_sample() {
       engine.presenting = false;
       last_activity_ = now_;
     }
-    if (((top_->mx_valid >> c) & 1) && ((mx_ready_ >> c) & 1)) take_mask(c);
+    if (((top_->mx_valid >> c) & 1) && ((mx_ready_ >> c) & 1)) {
+      take_mask(c);
+      mask_quiet_[c] = 2;
+    }
   }
   if (top_->pk_valid && top_->pk_ready) take_item();
 }
