@@ -4,7 +4,8 @@
 # Build and run one top-level testbench scenario
 # ============================================================================
 #
-# usage: [DUT=rtl|standin] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] tb/top/run.sh SCENARIO
+# usage: [DUT=rtl|standin] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] [COVERAGE=1]
+#        tb/top/run.sh SCENARIO
 
 set -euo pipefail
 
@@ -18,6 +19,7 @@ cd "$root"
 build=$(mkdir -p "${BUILD:-build/toptb}" && cd "${BUILD:-build/toptb}" && pwd)
 dut=${DUT:-rtl}
 sim=${SIM:-verilator}
+coverage=${COVERAGE:-0}
 case_file=tests/cases/top_${scenario}.txt
 
 fail() {
@@ -98,8 +100,14 @@ awk '/^module EHXPLLL/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}'
 if cmp -s "$stubs.tmp" "$stubs"; then rm "$stubs.tmp"; else mv "$stubs.tmp" "$stubs"; fi
 
 sources="$design $models $stubs tb/top/tb_top.sv"
-key=$( (echo "$sim ${defines[*]}"; cat $sources) | sha256sum | cut -c1-16)
+key=$( (echo "$sim ${defines[*]} coverage $coverage"; cat $sources) | sha256sum | cut -c1-16)
 obj=$build/obj_${sim}_${dut}
+coverage_flags=()
+if [ "$coverage" = 1 ]; then
+    [ "$sim" = verilator ] || fail "COVERAGE=1 needs SIM=verilator"
+    obj=${obj}_coverage
+    coverage_flags=(--coverage-line)
+fi
 
 # one build at a time per folder, other scenarios wait for it
 exec 9> "$obj.lock"
@@ -110,9 +118,9 @@ if [ "$sim" = verilator ]; then
         rm -rf "$obj"
         mkdir -p "$obj"
         echo "run.sh: building the bench in $obj"
-        verilator --binary --timing -O3 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+        verilator --binary --timing -O3 -j "${VERILATOR_JOBS:-3}" --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
             --x-assign unique --x-initial unique \
-            -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps "${defines[@]}" \
+            -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps "${defines[@]}" "${coverage_flags[@]}" \
             --Mdir "$obj" -o Vtb_top $sources > "$obj/build.log" 2>&1 \
             || { tail -n 40 "$obj/build.log"; fail "verilator build failed"; }
         echo "$key" > "$obj/key"
@@ -125,6 +133,9 @@ if [ "$sim" = verilator ]; then
     else
         echo "run.sh: random initial values, seed $seed"
         command=("$binary" "+tb_dir=$run" "+verilator+rand+reset+2" "+verilator+seed+$seed")
+    fi
+    if [ "$coverage" = 1 ]; then
+        command+=("+verilator+coverage+file+$run/coverage.dat")
     fi
 else
     binary=$obj/tb_top.vvp
