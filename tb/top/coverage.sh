@@ -89,7 +89,7 @@ verilator_coverage --annotate "$out/annotated" --annotate-all --annotate-min 1 "
 cat "$out/annotate.log"
 
 echo "coverage.sh: scenarios ${scenarios[*]}"
-python3 tb/top/coverage_report.py flow/rtl.f "$out/annotated" --limit "$limit" \
+python3 tb/top/coverage_report.py flow/rtl.f "$out/annotated" --data "$out/merged.dat" --limit "$limit" \
     --uncovered "$out/uncovered.txt" | tee "$out/report.txt"
 status=${PIPESTATUS[0]}
 echo "coverage.sh: uncovered lines in $out/uncovered.txt"

@@ -9,8 +9,8 @@ lines, then the totals per unit folder and the uncovered lines. A line
 counts as covered when it was executed; a line with a branch never taken
 on it (marked ~) is covered and also counted as partial. Exits 1 when
 a file is missing or a line is not understood, and when the total is under
-the limit. Usage: coverage_report.py RTL_LIST ANNOTATE_DIR [--limit 90]
-[--uncovered FILE]."""
+the limit. Usage: coverage_report.py RTL_LIST ANNOTATE_DIR --data MERGED_DAT
+[--limit 90] [--uncovered FILE]."""
 
 import argparse
 import os
@@ -43,6 +43,21 @@ def rtl_files(list_path):
             # the annotated copies are written by base name only
             raise ReportError(f"two RTL files are named {name}")
     return files
+
+
+def files_with_points(data_path):
+    """Source files named by the coverage points of a verilator_coverage data file."""
+    names = set()
+    with open(data_path, errors="replace") as handle:
+        first = handle.readline()
+        if not first.startswith("# SystemC::Coverage"):
+            raise ReportError(f"{data_path} is not a coverage data file")
+        for line in handle:
+            match = re.search("\x01f\x02([^\x01']*)", line)
+            if not match:
+                raise ReportError(f"{data_path}: point without a file: {line[:60]}")
+            names.add(match.group(1))
+    return names
 
 
 def read_annotated(path, source_path):
@@ -92,18 +107,22 @@ def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("rtl_list")
     parser.add_argument("annotate_dir")
+    parser.add_argument("--data", required=True, help="merged coverage data")
     parser.add_argument("--limit", type=float, default=90.0)
     parser.add_argument("--uncovered")
     args = parser.parse_args(argv)
 
     try:
         files = rtl_files(args.rtl_list)
+        with_points = files_with_points(args.data)
         results = []
         for path in files:
             annotated = os.path.join(args.annotate_dir, os.path.basename(path))
             if not os.path.isfile(path):
                 raise ReportError(f"{path} missing")
-            if os.path.isfile(annotated):
+            if path in with_points:
+                if not os.path.isfile(annotated):
+                    raise ReportError(f"no annotated copy of {path} in {args.annotate_dir}")
                 covered, partial, uncovered = read_annotated(annotated, path)
             else:
                 # structural files (instances and assigns only) hold no coverage point
