@@ -374,13 +374,45 @@ module tb_top;
             fail("trigger output high while the pix domain is in reset");
     end
 
-    // no unknown control output once every domain has left reset
+    // Control outputs, each of which must be 0 or 1 once every domain has
+    // left reset. X and Z only show in a four-state simulator (Icarus).
+    reg [8*96:1] known_text;
+
+    task check_known(input [8*16:1] name, input [3:0] value);
+        begin
+            if (^value === 1'bx) begin
+                $sformat(known_text, "unknown control output after reset: %0s = %b", name, value);
+                fail(known_text);
+            end
+        end
+    endtask
+
     always @(posedge clk_ref) begin
-        if (rst_n && rst_pix_n === 1'b1 && rst_core_n === 1'b1 && rst_usb_n === 1'b1 &&
-            ^{cam_trig, imu_sclk, imu_cs_n, imu_fsync, sda_cke, sda_ras_n, sda_cas_n, sda_we_n, sda_dqm,
-              sdb_cke, sdb_ras_n, sdb_cas_n, sdb_we_n, sdb_dqm, usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n,
-              usb_wakeup_n, usb_siwu_n, led} === 1'bx)
-            fail("unknown control output after reset");
+        if (rst_n && rst_pix_n === 1'b1 && rst_core_n === 1'b1 && rst_usb_n === 1'b1) begin
+            check_known("cam_trig",     cam_trig);
+            check_known("imu_sclk",     {3'b000, imu_sclk});
+            check_known("imu_cs_n",     {3'b000, imu_cs_n});
+            check_known("imu_fsync",    {3'b000, imu_fsync});
+            check_known("sda_clk",      {3'b000, sda_clk});
+            check_known("sda_cke",      {3'b000, sda_cke});
+            check_known("sda_ras_n",    {3'b000, sda_ras_n});
+            check_known("sda_cas_n",    {3'b000, sda_cas_n});
+            check_known("sda_we_n",     {3'b000, sda_we_n});
+            check_known("sda_dqm",      {3'b000, sda_dqm});
+            check_known("sdb_clk",      {3'b000, sdb_clk});
+            check_known("sdb_cke",      {3'b000, sdb_cke});
+            check_known("sdb_ras_n",    {3'b000, sdb_ras_n});
+            check_known("sdb_cas_n",    {3'b000, sdb_cas_n});
+            check_known("sdb_we_n",     {3'b000, sdb_we_n});
+            check_known("sdb_dqm",      {3'b000, sdb_dqm});
+            check_known("usb_wr_n",     {3'b000, usb_wr_n});
+            check_known("usb_rd_n",     {3'b000, usb_rd_n});
+            check_known("usb_oe_n",     {3'b000, usb_oe_n});
+            check_known("usb_reset_n",  {3'b000, usb_reset_n});
+            check_known("usb_wakeup_n", {3'b000, usb_wakeup_n});
+            check_known("usb_siwu_n",   {3'b000, usb_siwu_n});
+            check_known("led",          {2'b00, led});
+        end
     end
 
     // transfers on usb_clk, whose edges are those of clk_usb
