@@ -4,8 +4,8 @@
 # Build and run one top-level testbench scenario
 # ============================================================================
 #
-# usage: [DUT=rtl|standin] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] [COVERAGE=1]
-#        tb/top/run.sh SCENARIO
+# usage: [DUT=rtl|standin|gate] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] [NETLIST=FILE]
+#        [COVERAGE=1] tb/top/run.sh SCENARIO
 
 set -euo pipefail
 
@@ -79,6 +79,15 @@ defines=()
 if [ "$dut" = standin ]; then
     design="rtl/top/clock_reset.v rtl/common/reset_sync.v tb/top/standin_top.v"
     defines+=(-DSTANDIN -DCR_PATH=dut.u_clock_reset)
+elif [ "$dut" = gate ]; then
+    # netlist written by tb/top/gate_netlist.sh, Yosys cell models read in place
+    netlist=${NETLIST:-$build/gate/netlist.v}
+    [ -f "$netlist" ] || fail "netlist $netlist missing (tb/top/gate_netlist.sh writes it)"
+    command -v yosys-config >/dev/null || fail "yosys-config not found"
+    cells=$(yosys-config --datdir)/ecp5
+    [ -f "$cells/cells_sim.v" ] || fail "$cells/cells_sim.v missing"
+    design="$netlist $cells/cells_sim.v tb/top/gate_cells.v"
+    defines+=(-DGATE -DNO_INCLUDES "-I$cells" "-DCR_PATH=dut")
 else
     rtl_list=${RTL_LIST:-flow/rtl.f}
     [ -f "$rtl_list" ] || fail "$rtl_list missing, the top level is not integrated"
@@ -93,10 +102,17 @@ else
     defines+=(-DCR_PATH=dut.$instance)
 fi
 
-# every ECP5 stub except the PLL, which the simulation model replaces
-stubs=$build/ecp5_sim_stubs.v
-awk '/^module EHXPLLL/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
-    tb/models/ecp5_stubs.v > "$stubs.tmp"
+# every ECP5 stub except the PLL, which the simulation model replaces; the
+# netlist takes only the pad cells that the Yosys models lack
+if [ "$dut" = gate ]; then
+    stubs=$build/ecp5_gate_stubs.v
+    awk '/^module (ODDRX1F|DELAYG)/ {keep = 1} keep {print} keep && /^endmodule/ {keep = 0}' \
+        tb/models/ecp5_stubs.v > "$stubs.tmp"
+else
+    stubs=$build/ecp5_sim_stubs.v
+    awk '/^module EHXPLLL/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
+        tb/models/ecp5_stubs.v > "$stubs.tmp"
+fi
 if cmp -s "$stubs.tmp" "$stubs"; then rm "$stubs.tmp"; else mv "$stubs.tmp" "$stubs"; fi
 
 sources="$design $models $stubs tb/top/tb_top.sv"

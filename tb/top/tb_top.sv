@@ -11,6 +11,14 @@
 `define CR_PATH dut.u_clock_reset
 `endif
 
+// The netlist keeps no net named rst_usb_n, so its driver, the last flop of
+// the usb release chain, is watched and forced instead.
+`ifdef GATE
+`define RST_USB_PATH dut.\u_clock_reset.usb_release.chain [2]
+`else
+`define RST_USB_PATH `CR_PATH.rst_usb_n
+`endif
+
 module tb_top;
 
     localparam MAX_RESETS = 32;
@@ -125,7 +133,7 @@ module tb_top;
     wire clk_usb    = `CR_PATH.clk_usb;
     wire rst_pix_n  = `CR_PATH.rst_pix_n;
     wire rst_core_n = `CR_PATH.rst_core_n;
-    wire rst_usb_n  = `CR_PATH.rst_usb_n;
+    wire rst_usb_n  = `RST_USB_PATH;
 
     // ------------------------------------------------------------------------
     // Models
@@ -353,11 +361,11 @@ module tb_top;
                 end
                 3: begin
                     $fwrite(log_file, "assert usb %0.3f\n", $realtime);
-                    force `CR_PATH.rst_usb_n = 1'b0;
+                    force `RST_USB_PATH = 1'b0;
                     #(reset_len[reset_index] * 1000.0);
                     @(posedge clk_usb);
                     #0.1;
-                    release `CR_PATH.rst_usb_n;
+                    release `RST_USB_PATH;
                     $fwrite(log_file, "release usb %0.3f\n", $realtime);
                 end
                 default: ;
@@ -429,7 +437,9 @@ module tb_top;
 
     // Handshakes are sampled on the falling edge to stay clear of the core
     // flops, so a logged time is half a core cycle before the accepting edge.
-`ifndef STANDIN
+`ifdef STANDIN
+`elsif GATE
+`else
     integer engine;
 
     always @(negedge clk_core) begin
