@@ -71,3 +71,30 @@ full: model pnr bitstream
 
 clean-build:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr
+
+# ----------------------------------------------------------------------------
+# Release checks of the testbench (outside CI)
+# ----------------------------------------------------------------------------
+
+# Line coverage of the RTL over the listed top-level scenarios, at least 90%.
+# The netlist smoke test runs gate_smoke on the synthesized image with the
+# Yosys ECP5 cell models; four_state runs the RTL in Icarus and fails on an
+# unknown control output after reset.
+COVERAGE_SCENARIOS ?= ci_short reset_each
+VERIF_BUILD         = $(BUILD)/verif
+
+.PHONY: coverage gate gate-netlist gate-smoke four-state
+
+coverage:
+	BUILD=$(VERIF_BUILD)/coverage JOBS=$(JOBS) tb/top/coverage.sh $(COVERAGE_SCENARIOS)
+
+gate: gate-smoke four-state
+
+gate-netlist: synth
+	tb/top/gate_netlist.sh $(BUILD)/synth/pipers_vio.json $(VERIF_BUILD)/netlist.v
+
+gate-smoke: gate-netlist
+	DUT=gate NETLIST=$(VERIF_BUILD)/netlist.v VERILATOR_JOBS=2 BUILD=$(VERIF_BUILD)/gate tb/top/run.sh gate_smoke
+
+four-state:
+	SIM=icarus BUILD=$(VERIF_BUILD)/four_state tb/top/run.sh four_state
