@@ -18,12 +18,37 @@ command -v yosys >/dev/null || { echo "gate_netlist.sh: yosys not found" >&2; ex
 [ -f "$json" ] || { echo "gate_netlist.sh: $json missing" >&2; exit 1; }
 mkdir -p "$(dirname "$out")"
 
+# Flattening leaves the usb release flop's output under an internal name and
+# bit 2 of u_clock_reset.usb_release.chain undriven, so the flop fed by
+# bit 1 is found here and its output renamed for the testbench.
+usb_reset=$(python3 - "$json" <<'PYTHON'
+import json
+import sys
+
+module = json.load(open(sys.argv[1]))["modules"]["pipers_vio_top"]
+chain = module["netnames"]["u_clock_reset.usb_release.chain"]["bits"]
+flops = [cell for cell in module["cells"].values()
+         if cell["type"] == "TRELLIS_FF" and cell["connections"]["DI"] == [chain[1]]]
+if len(flops) != 1:
+    sys.exit(f"gate_netlist.sh: {len(flops)} flops take usb_release.chain[1], expected 1")
+output = flops[0]["connections"]["Q"]
+names = sorted(name for name, net in module["netnames"].items() if net["bits"] == output)
+if not names:
+    sys.exit("gate_netlist.sh: the usb release flop drives no named net")
+print(names[0])
+PYTHON
+)
+[ -n "$usb_reset" ] || { echo "gate_netlist.sh: usb release flop not found" >&2; exit 1; }
+
 # The Yosys ECP5 library has DP16KD only as a blackbox and no MULT18X18D
 # model, and Verilator rejects its TRELLIS_IO, so these three are retyped to
 # the cells of tb/top/gate_cells.v.
 yosys -q -l "$out.log" -p "
   read_json $json
   delete t:\$scopeinfo
+  cd pipers_vio_top
+  rename $usb_reset gate_rst_usb_n
+  cd ..
   chtype -map DP16KD gate_dp16kd -map MULT18X18D gate_mult18x18d -map TRELLIS_IO gate_trellis_io
   stat
   write_verilog -noattr $out.tmp

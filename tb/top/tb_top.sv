@@ -11,10 +11,10 @@
 `define CR_PATH dut.u_clock_reset
 `endif
 
-// The netlist keeps no net named rst_usb_n, so its driver, the last flop of
-// the usb release chain, is watched and forced instead.
+// The netlist keeps no net named rst_usb_n; gate_netlist.sh names the output
+// of the last flop of the usb release chain gate_rst_usb_n.
 `ifdef GATE
-`define RST_USB_PATH dut.\u_clock_reset.usb_release.chain [2]
+`define RST_USB_PATH dut.gate_rst_usb_n
 `else
 `define RST_USB_PATH `CR_PATH.rst_usb_n
 `endif
