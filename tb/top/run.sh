@@ -4,8 +4,8 @@
 # Build and run one top-level testbench scenario
 # ============================================================================
 #
-# usage: [DUT=rtl|standin] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] [TB_PLUSARGS=...]
-#        tb/top/run.sh SCENARIO
+# usage: [DUT=rtl|standin|gate] [SIM=verilator|icarus] [BUILD=DIR] [RTL_LIST=FILE] [NETLIST=FILE]
+#        [COVERAGE=1] [TB_PLUSARGS=...] tb/top/run.sh SCENARIO
 
 set -euo pipefail
 
@@ -19,6 +19,7 @@ cd "$root"
 build=$(mkdir -p "${BUILD:-build/toptb}" && cd "${BUILD:-build/toptb}" && pwd)
 dut=${DUT:-rtl}
 sim=${SIM:-verilator}
+coverage=${COVERAGE:-0}
 case_file=tests/cases/top_${scenario}.txt
 
 fail() {
@@ -78,6 +79,15 @@ defines=()
 if [ "$dut" = standin ]; then
     design="rtl/top/clock_reset.v rtl/common/reset_sync.v tb/top/standin_top.v"
     defines+=(-DSTANDIN -DCR_PATH=dut.u_clock_reset)
+elif [ "$dut" = gate ]; then
+    # netlist written by tb/top/gate_netlist.sh, Yosys cell models read in place
+    netlist=${NETLIST:-$build/gate/netlist.v}
+    [ -f "$netlist" ] || fail "netlist $netlist missing (tb/top/gate_netlist.sh writes it)"
+    command -v yosys-config >/dev/null || fail "yosys-config not found"
+    cells=$(yosys-config --datdir)/ecp5
+    [ -f "$cells/cells_sim.v" ] || fail "$cells/cells_sim.v missing"
+    design="$netlist $cells/cells_sim.v tb/top/gate_cells.v"
+    defines+=(-DGATE -DNO_INCLUDES "-I$cells" "-DCR_PATH=dut")
 else
     rtl_list=${RTL_LIST:-flow/rtl.f}
     [ -f "$rtl_list" ] || fail "$rtl_list missing, the top level is not integrated"
@@ -92,15 +102,28 @@ else
     defines+=(-DCR_PATH=dut.$instance)
 fi
 
-# every ECP5 stub except the PLL, which the simulation model replaces
-stubs=$build/ecp5_sim_stubs.v
-awk '/^module EHXPLLL/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
-    tb/models/ecp5_stubs.v > "$stubs.tmp"
+# every ECP5 stub except the PLL, which the simulation model replaces; the
+# netlist takes only the pad cells that the Yosys models lack
+if [ "$dut" = gate ]; then
+    stubs=$build/ecp5_gate_stubs.v
+    awk '/^module (ODDRX1F|DELAYG)/ {keep = 1} keep {print} keep && /^endmodule/ {keep = 0}' \
+        tb/models/ecp5_stubs.v > "$stubs.tmp"
+else
+    stubs=$build/ecp5_sim_stubs.v
+    awk '/^module EHXPLLL/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
+        tb/models/ecp5_stubs.v > "$stubs.tmp"
+fi
 if cmp -s "$stubs.tmp" "$stubs"; then rm "$stubs.tmp"; else mv "$stubs.tmp" "$stubs"; fi
 
 sources="$design $models $stubs tb/top/tb_top.sv"
-key=$( (echo "$sim ${defines[*]}"; cat $sources) | sha256sum | cut -c1-16)
+key=$( (echo "$sim ${defines[*]} coverage $coverage"; cat $sources) | sha256sum | cut -c1-16)
 obj=$build/obj_${sim}_${dut}
+coverage_flags=()
+if [ "$coverage" = 1 ]; then
+    [ "$sim" = verilator ] || fail "COVERAGE=1 needs SIM=verilator"
+    obj=${obj}_coverage
+    coverage_flags=(--coverage-line)
+fi
 
 # one build at a time per folder, other scenarios wait for it
 exec 9> "$obj.lock"
@@ -111,9 +134,9 @@ if [ "$sim" = verilator ]; then
         rm -rf "$obj"
         mkdir -p "$obj"
         echo "run.sh: building the bench in $obj"
-        verilator --binary --timing -O3 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+        verilator --binary --timing -O3 -j "${VERILATOR_JOBS:-3}" --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
             --x-assign unique --x-initial unique \
-            -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps "${defines[@]}" \
+            -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps "${defines[@]}" "${coverage_flags[@]}" \
             --Mdir "$obj" -o Vtb_top $sources > "$obj/build.log" 2>&1 \
             || { tail -n 40 "$obj/build.log"; fail "verilator build failed"; }
         echo "$key" > "$obj/key"
@@ -126,6 +149,9 @@ if [ "$sim" = verilator ]; then
     else
         echo "run.sh: random initial values, seed $seed"
         command=("$binary" "+tb_dir=$run" "+verilator+rand+reset+2" "+verilator+seed+$seed")
+    fi
+    if [ "$coverage" = 1 ]; then
+        command+=("+verilator+coverage+file+$run/coverage.dat")
     fi
 else
     binary=$obj/tb_top.vvp
