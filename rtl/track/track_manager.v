@@ -997,16 +997,20 @@ module track_manager #(
                     cam   <= defer_head[95:94];
                     state <= S_DEFER;
                 end else if (go_event) begin
+                    // The next state comes from the kind flags decoded with
+                    // go_event, not from the event copy, to keep the event
+                    // word off the state register. A new record goes out
+                    // now, the table entry of the next frame after it.
                     cam <= ev_cam_q;
-                    case (ev_kind_q)
-                    EV_TRIG: begin
+                    if (go_det)
+                        state <= S_EMIT_PREP;
+                    else if (go_flag && tr_have)
+                        state <= S_TRIG;
+                    else
+                        state <= S_GAP;
+                    if (go_trig)
                         tr_have <= 1'b1;
-                        state   <= S_GAP;
-                    end
-                    EV_TRIG_CFG: state <= S_GAP;
-                    EV_TRIG_EVENTS: state <= tr_have ? S_TRIG : S_GAP;
-                    // new record now, table entry of the next frame after it
-                    EV_DETECTION: state <= go_det ? S_EMIT_PREP : S_GAP;
+                    case (ev_kind_q)
                     EV_ROW_DONE: begin
                         if (started && ev_row_advance) begin
                             if (ev_row_q >= 4'd11) begin
@@ -1017,15 +1021,13 @@ module track_manager #(
                                 det_row[ev_cam_q]   <= ev_row_q + 4'd1;
                             end
                         end
-                        state <= S_GAP;
                     end
                     EV_CAM_LOST: begin
                         // the frame after the named one carries no track on
                         cut_valid[ev_cam_q] <= started;
                         cut_age[ev_cam_q]   <= 2'd0;
-                        state <= S_GAP;
                     end
-                    default: state <= S_GAP;
+                    default: ;
                     endcase
                 end else if (go_disp) begin
                     cam     <= go_pick;
@@ -1665,6 +1667,10 @@ module track_manager #(
 
         if (state == S_DSP_A && !check_ready)
             $fatal(1, "track_manager: camera %0d dispatched before its row is ready", cam);
+
+        if (go_event && (go_trig != (ev_kind_q == EV_TRIG) || go_flag != (ev_kind_q == EV_TRIG_EVENTS) ||
+                         (go_det && ev_kind_q != EV_DETECTION)))
+            $fatal(1, "track_manager: event kind flags differ from the event copy");
 
         if ((mx_taken & mx_ready) != 4'd0)
             $fatal(1, "track_manager: mask crossing ready in the cycle after it accepted");
