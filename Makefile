@@ -94,6 +94,11 @@ crossings:
 	$(PYTHON) tools/check_crossings.py check --list $(BUILD)/crossings/crossings.txt \
 	  --routed $(BUILD)/pnr/seed$(DESIGN_SEED)/routed.json --report $(BUILD)/pnr/seed$(DESIGN_SEED)/report.json
 
+# SDRAM and FT601 pins registered in their I/O cells on the design seed
+.PHONY: io-registers
+io-registers:
+	$(PYTHON) tools/check_io_registers.py $(BUILD)/pnr/seed$(DESIGN_SEED)/routed.json
+
 # ----------------------------------------------------------------------------
 # Full-size sign-off runs (outside CI)
 # ----------------------------------------------------------------------------
