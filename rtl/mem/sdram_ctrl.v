@@ -102,6 +102,7 @@ module sdram_ctrl #(
     reg  [7:0]           cur_remaining;
     reg  [7:0]           cur_index;
     reg  [TAG_WIDTH-1:0] cur_tag;
+    reg  [3:0]           cur_hot;
     reg                  cur_act;
     reg  [3:0]           cur_rcd;
     reg  [3:0]           cur_ras;
@@ -114,6 +115,7 @@ module sdram_ctrl #(
     reg  [7:0]           nxt_count;
     reg                  nxt_single;
     reg  [TAG_WIDTH-1:0] nxt_tag;
+    reg  [3:0]           nxt_hot;
     reg                  nxt_act;
     reg  [3:0]           nxt_rcd;
     reg  [3:0]           nxt_ras;
@@ -122,11 +124,20 @@ module sdram_ctrl #(
     reg  [3:0]           rrd_wait;
     reg  [3:0]           turn_wait;
 
-    // counter-at-zero flags, registered to keep the decision shallow
+    // Counter flags and bank selections, registered to keep the decision
+    // shallow. Each is formed from the next state and equals its live form
+    // wherever the decision reads it (checked below in simulation).
     reg  [3:0]           bank_ok;
+    reg  [3:0]           bank_soon;
+    reg                  cur_bank_ok;
+    reg                  nxt_bank_ok;
+    reg                  same_bank;
     reg                  rrd_ok;
     reg                  turn_ok;
     reg                  cur_last;
+    reg                  cur_rcd_ok;
+    reg                  cur_ras_ok;
+    reg                  owed;
 
     reg  [11:0]          refresh_timer;
     reg  [2:0]           refresh_owed;
@@ -143,47 +154,52 @@ module sdram_ctrl #(
     wire cur_open   = cur_valid & cur_act;
     wire nxt_open   = nxt_valid & nxt_act;
     wire banks_idle = &bank_ok;
-    wire owed       = (refresh_owed != 3'd0);
-    wire same_bank  = (nxt_bank == cur_bank);
 
     wire refresh_go = owed & ~cur_open & ~nxt_open & banks_idle;
 
     // a refresh in waiting stops new rows unless a later access is already open
-    wire cur_act_go = cur_valid & ~cur_act & bank_ok[cur_bank] & rrd_ok &
+    wire cur_act_go = cur_valid & ~cur_act & cur_bank_ok & rrd_ok &
                       (~owed | nxt_open) & ~(nxt_open & same_bank);
 
-    wire nxt_act_go = nxt_valid & ~nxt_act & bank_ok[nxt_bank] & rrd_ok & ~owed &
+    wire nxt_act_go = nxt_valid & ~nxt_act & nxt_bank_ok & rrd_ok & ~owed &
                       ~(cur_valid & same_bank);
 
     // auto-precharge may not start before tRAS has run
-    wire ras_ok = cur_write ? (cur_ras <= T_WR) : (cur_ras <= 4'd1);
-
-    wire column_go = cur_open & (cur_rcd == 4'd0) & (~cur_write | turn_ok) &
-                     (~cur_last | ras_ok);
+    wire column_go = cur_open & cur_rcd_ok & (~cur_write | turn_ok) &
+                     (~cur_last | cur_ras_ok);
 
     // The priority is refresh, ACTIVE of the current access, ACTIVE of the
     // next access, column command. Only the two ACTIVE candidates and the
     // column can meet: a column needs the current row open, which excludes
     // its ACTIVE and a refresh, and a refresh needs a refresh owed and no row
     // open, which excludes both ACTIVE candidates. The selects below are
-    // written without the excluded terms to keep them shallow.
-    wire do_refresh = run & refresh_go;
-    wire do_cur_act = run & cur_act_go;
-    wire do_nxt_act = run & nxt_act_go & ~cur_act_go;
-    wire do_column  = run & column_go & ~nxt_act_go;
-    wire do_act     = run & (cur_act_go | nxt_act_go);
+    // written without the excluded terms to keep them shallow. No access is
+    // taken and no refresh is owed before init_done, so the go terms are
+    // already zero then and carry no run term.
+    wire do_refresh = refresh_go;
+    wire do_cur_act = cur_act_go;
+    wire do_nxt_act = nxt_act_go & ~cur_act_go;
+    wire do_column  = column_go & ~nxt_act_go;
+    wire do_act     = cur_act_go | nxt_act_go;
 
     wire cur_done   = do_column & cur_last;
     wire load_empty = nxt_valid & ~cur_valid;
     wire move       = load_empty | (nxt_valid & cur_done);
+    wire accept     = acc_valid & acc_ready;
 
     // ------------------------------------------------------------------------
     // Command stage 1
     // ------------------------------------------------------------------------
 
     reg  [2:0]           c1_cmd;
-    reg  [11:0]          c1_a;
-    reg  [1:0]           c1_ba;
+    reg                  c1_pick_load;
+    reg                  c1_pick_next;
+    reg                  c1_pick_zero;
+    reg                  c1_zero_bank;
+    reg  [11:0]          c1_cur_a;
+    reg  [11:0]          c1_nxt_row;
+    reg  [1:0]           c1_cur_bank;
+    reg  [1:0]           c1_nxt_bank;
     reg                  c1_read;
     reg                  c1_last;
     reg  [TAG_WIDTH-1:0] c1_tag;
@@ -211,25 +227,31 @@ module sdram_ctrl #(
         end
     end
 
-    // address of the command taken, in the same priority; a NOP keeps the
-    // last address
-    wire [11:0] column_a   = {1'b0, cur_last, 2'b00, cur_column};
-    wire        c1_load    = ~run | refresh_go | cur_act_go | nxt_act_go | do_column;
-    wire [11:0] c1_a_next  = ~run       ? init_a  :
-                             cur_act_go ? cur_row :
-                             nxt_act_go ? nxt_row :
-                             refresh_go ? 12'd0   : column_a;
-    wire [1:0]  c1_ba_next = (~run | refresh_go)       ? 2'd0     :
-                             (nxt_act_go & ~cur_act_go) ? nxt_bank : cur_bank;
+    // Address of the command taken, in the same priority. A NOP keeps the
+    // last address. The current access gives its row before the ACTIVE and
+    // its column after it, so only the next access's ACTIVE and a refresh
+    // are chosen by the decision. The candidates and the choice are
+    // registered, and the address is formed in front of stage 2 to keep the
+    // decision off the twelve address bits.
+    wire [11:0] column_a  = {1'b0, cur_last, 2'b00, cur_column};
+    wire [11:0] cur_a     = ~run ? init_a : cur_act ? column_a : cur_row;
+    wire        c1_load   = ~run | refresh_go | cur_act_go | nxt_act_go | column_go;
+
+    wire [11:0] c1_a  = c1_pick_next ? c1_nxt_row  :
+                        c1_pick_zero ? 12'd0       : c1_cur_a;
+    wire [1:0]  c1_ba = c1_zero_bank ? 2'd0        :
+                        c1_pick_next ? c1_nxt_bank : c1_cur_bank;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            c1_cmd     <= CMD_NOP;
-            c1_a       <= 12'd0;
-            c1_ba      <= 2'd0;
-            c1_read    <= 1'b0;
-            c1_last    <= 1'b0;
-            wd_request <= 1'b0;
+            c1_cmd       <= CMD_NOP;
+            c1_pick_load <= 1'b0;
+            c1_pick_next <= 1'b0;
+            c1_pick_zero <= 1'b0;
+            c1_zero_bank <= 1'b0;
+            c1_read      <= 1'b0;
+            c1_last      <= 1'b0;
+            wd_request   <= 1'b0;
         end else begin
             c1_read    <= do_column & ~cur_write;
             c1_last    <= cur_last;
@@ -240,22 +262,27 @@ module sdram_ctrl #(
                 c1_cmd <= CMD_REFRESH;
             else if (cur_act_go | nxt_act_go)
                 c1_cmd <= CMD_ACTIVE;
-            else if (do_column)
+            else if (column_go)
                 c1_cmd <= cur_write ? CMD_WRITE : CMD_READ;
             else
                 c1_cmd <= CMD_NOP;
-            if (c1_load) begin
-                c1_a  <= c1_a_next;
-                c1_ba <= c1_ba_next;
-            end
+            c1_pick_load <= c1_load;
+            c1_pick_next <= nxt_act_go & ~cur_act_go;
+            c1_pick_zero <= refresh_go;
+            c1_zero_bank <= ~run | refresh_go;
         end
     end
 
-    // tags and index, used only with c1_read and wd_request
+    // address candidates, used only with c1_pick_load; tags and index, used
+    // only with c1_read and wd_request
     always @(posedge clk) begin
-        c1_tag   <= cur_tag;
-        wd_index <= cur_index;
-        wd_tag   <= cur_tag;
+        c1_cur_a    <= cur_a;
+        c1_nxt_row  <= nxt_row;
+        c1_cur_bank <= cur_bank;
+        c1_nxt_bank <= nxt_bank;
+        c1_tag      <= cur_tag;
+        wd_index    <= cur_index;
+        wd_tag      <= cur_tag;
     end
 
     // ------------------------------------------------------------------------
@@ -296,12 +323,17 @@ module sdram_ctrl #(
         if (!rst_n) begin
             refresh_timer <= REFRESH_INTERVAL - 1;
             refresh_owed  <= 3'd0;
+            owed          <= 1'b0;
         end else if (phase == RUN) begin
             refresh_timer <= refresh_tick ? REFRESH_INTERVAL - 1 : refresh_timer - 12'd1;
             if (refresh_tick & ~do_refresh & (refresh_owed != 3'd7))
                 refresh_owed <= refresh_owed + 3'd1;
             else if (~refresh_tick & do_refresh)
                 refresh_owed <= refresh_owed - 3'd1;
+            if (refresh_tick & ~do_refresh)
+                owed <= 1'b1;
+            else if (~refresh_tick & do_refresh)
+                owed <= (refresh_owed > 3'd1);
         end
     end
 
@@ -309,30 +341,83 @@ module sdram_ctrl #(
     // Bank timers
     // ------------------------------------------------------------------------
 
-    // after an auto-precharge the bank may open again once tWR (writes) and
-    // tRP have run, and never before tRC from its own ACTIVE
+    // After an auto-precharge a bank may open again once tWR (writes) and tRP
+    // have run. The row is held open until tRC minus tRP has passed as well
+    // as tRAS, so tRC has always run out by then and the precharge wait can
+    // be loaded without a compare against the running tRC count.
+    localparam RAS_HOLD = (T_RAS > T_RC - T_RP) ? T_RAS : T_RC - T_RP;
+
     wire [4:0] precharge_wait = cur_write ? (T_WR + T_RP - 1) : T_RP;
 
+    localparam [0:0] RFC_ZERO      = (T_RFC <= 1);
+    localparam [0:0] RC_ZERO       = (T_RC <= 1);
+    localparam [0:0] RRD_ZERO      = (T_RRD <= 1);
+    localparam [0:0] PW_ZERO_WRITE = (T_WR + T_RP <= 1);
+    localparam [0:0] PW_ZERO_READ  = (T_RP <= 0);
+    localparam [0:0] RFC_SOON      = (T_RFC <= 2);
+    localparam [0:0] RC_SOON       = (T_RC <= 2);
+    localparam [0:0] PW_SOON_WRITE = (T_WR + T_RP <= 2);
+    localparam [0:0] PW_SOON_READ  = (T_RP <= 1);
+
+    wire pw_zero = cur_write ? PW_ZERO_WRITE : PW_ZERO_READ;
+    wire pw_soon = cur_write ? PW_SOON_WRITE : PW_SOON_READ;
+
+    wire refresh_any = do_refresh | ((phase != RUN) & (init_cmd == CMD_REFRESH));
+
+    // one load term per bank, at most one kind of load in a cycle
+    reg [3:0] load_act;
+    reg [3:0] load_pre;
     reg [4:0] bank_next [0:3];
-    reg [3:0] rrd_next;
-    reg [3:0] turn_next;
+    reg [3:0] bank_ok_next;
+    reg [3:0] bank_soon_next;
 
     always @(*) begin : bank_timers
         integer b;
         for (b = 0; b < 4; b = b + 1) begin
-            if (do_refresh | ((phase != RUN) & (init_cmd == CMD_REFRESH)))
-                bank_next[b] = T_RFC - 1;
-            else if ((do_cur_act & (cur_bank == b[1:0])) | (do_nxt_act & (nxt_bank == b[1:0])))
-                bank_next[b] = T_RC - 1;
-            else if (cur_done & (cur_bank == b[1:0]))
-                bank_next[b] = (bank_wait[b] > precharge_wait + 5'd1) ? bank_wait[b] - 5'd1 : precharge_wait;
-            else if (bank_wait[b] != 5'd0)
-                bank_next[b] = bank_wait[b] - 5'd1;
-            else
-                bank_next[b] = 5'd0;
-        end
+            load_act[b] = (cur_act_go & cur_hot[b]) | (nxt_act_go & ~cur_act_go & nxt_hot[b]);
+            load_pre[b] = cur_done & cur_hot[b];
 
-        if (do_cur_act | do_nxt_act)
+            if (refresh_any) begin
+                bank_next[b]      = T_RFC - 1;
+                bank_ok_next[b]   = RFC_ZERO;
+                bank_soon_next[b] = RFC_SOON;
+            end else if (load_act[b]) begin
+                bank_next[b]      = T_RC - 1;
+                bank_ok_next[b]   = RC_ZERO;
+                bank_soon_next[b] = RC_SOON;
+            end else if (load_pre[b]) begin
+                bank_next[b]      = precharge_wait;
+                bank_ok_next[b]   = pw_zero;
+                bank_soon_next[b] = pw_soon;
+            end else begin
+                bank_next[b]      = (bank_wait[b] != 5'd0) ? bank_wait[b] - 5'd1 : 5'd0;
+                bank_ok_next[b]   = bank_soon[b];
+                bank_soon_next[b] = (bank_wait[b] <= 5'd2);
+            end
+        end
+    end
+
+    // ready flag of each slot's bank in the next cycle
+    wire cur_soon = |(bank_soon & cur_hot);
+    wire nxt_soon = |(bank_soon & nxt_hot);
+    wire acc_soon = bank_soon[acc_bank];
+    wire acc_same = (acc_bank == cur_bank);
+
+    // A flag is exact only where the decision reads it. The current bank's
+    // flag is read while its access has no row open, the next bank's while
+    // it has no row open and the current access is in another bank.
+    wire cur_bank_ok_next = refresh_any ? RFC_ZERO :
+                            ~move       ? cur_soon :
+                            (cur_valid & same_bank) ? pw_zero : nxt_soon;
+    wire nxt_bank_ok_next = refresh_any ? RFC_ZERO :
+                            ~accept     ? nxt_soon :
+                            (cur_done & acc_same) ? pw_zero : acc_soon;
+
+    reg [3:0] rrd_next;
+    reg [3:0] turn_next;
+
+    always @(*) begin
+        if (do_act)
             rrd_next = T_RRD - 1;
         else if (rrd_wait != 4'd0)
             rrd_next = rrd_wait - 4'd1;
@@ -348,49 +433,30 @@ module sdram_ctrl #(
             turn_next = 4'd0;
     end
 
-    // at-zero flags of the next cycle, taken from the decision directly
-    localparam [0:0] RFC_ZERO = (T_RFC <= 1);
-    localparam [0:0] RC_ZERO  = (T_RC <= 1);
-    localparam [0:0] RRD_ZERO = (T_RRD <= 1);
-    localparam [0:0] PW_ZERO_WRITE = (T_WR + T_RP <= 1);
-    localparam [0:0] PW_ZERO_READ  = (T_RP <= 0);
-
-    wire refresh_any = do_refresh | ((phase != RUN) & (init_cmd == CMD_REFRESH));
-
-    reg [3:0] bank_ok_next;
-    always @(*) begin : bank_ready
-        integer b;
-        for (b = 0; b < 4; b = b + 1) begin
-            if (refresh_any)
-                bank_ok_next[b] = RFC_ZERO;
-            else if ((do_cur_act & (cur_bank == b[1:0])) | (do_nxt_act & (nxt_bank == b[1:0])))
-                bank_ok_next[b] = RC_ZERO;
-            else if (cur_done & (cur_bank == b[1:0]))
-                bank_ok_next[b] = (bank_wait[b] <= precharge_wait + 5'd1) &
-                                  (cur_write ? PW_ZERO_WRITE : PW_ZERO_READ);
-            else
-                bank_ok_next[b] = (bank_wait[b] <= 5'd1);
-        end
-    end
-
     always @(posedge clk or negedge rst_n) begin : bank_registers
         integer b;
         if (!rst_n) begin
             for (b = 0; b < 4; b = b + 1)
                 bank_wait[b] <= 5'd0;
-            bank_ok   <= 4'hf;
-            rrd_wait  <= 4'd0;
-            rrd_ok    <= 1'b1;
-            turn_wait <= 4'd0;
-            turn_ok   <= 1'b1;
+            bank_ok     <= 4'hf;
+            bank_soon   <= 4'hf;
+            cur_bank_ok <= 1'b1;
+            nxt_bank_ok <= 1'b1;
+            rrd_wait    <= 4'd0;
+            rrd_ok      <= 1'b1;
+            turn_wait   <= 4'd0;
+            turn_ok     <= 1'b1;
         end else begin
             for (b = 0; b < 4; b = b + 1)
                 bank_wait[b] <= bank_next[b];
-            bank_ok   <= bank_ok_next;
-            rrd_wait  <= rrd_next;
-            rrd_ok    <= do_act ? RRD_ZERO : (rrd_wait <= 4'd1);
-            turn_wait <= turn_next;
-            turn_ok   <= (do_column & ~cur_write) ? 1'b0 : (turn_wait <= 4'd1);
+            bank_ok     <= bank_ok_next;
+            bank_soon   <= bank_soon_next;
+            cur_bank_ok <= cur_bank_ok_next;
+            nxt_bank_ok <= nxt_bank_ok_next;
+            rrd_wait    <= rrd_next;
+            rrd_ok      <= do_act ? RRD_ZERO : (rrd_wait <= 4'd1);
+            turn_wait   <= turn_next;
+            turn_ok     <= (do_column & ~cur_write) ? 1'b0 : (turn_wait <= 4'd1);
         end
     end
 
@@ -405,7 +471,17 @@ module sdram_ctrl #(
 
     wire       nxt_act_now = nxt_act | do_nxt_act;
     wire [3:0] nxt_rcd_now = do_nxt_act ? T_RCD - 1 : rcd_step_nxt;
-    wire [3:0] nxt_ras_now = do_nxt_act ? T_RAS - 1 : ras_step_nxt;
+    wire [3:0] nxt_ras_now = do_nxt_act ? RAS_HOLD - 1 : ras_step_nxt;
+
+    // at-zero flags of the stepped counters
+    localparam [0:0] RCD_ZERO       = (T_RCD <= 1);
+    localparam [0:0] RAS_ZERO_WRITE = (RAS_HOLD - 1 <= T_WR);
+    localparam [0:0] RAS_ZERO_READ  = (RAS_HOLD <= 2);
+
+    wire cur_ras_step_ok = cur_write ? (cur_ras <= T_WR + 1) : (cur_ras <= 4'd2);
+    wire nxt_ras_step_ok = nxt_write ? (nxt_ras <= T_WR + 1) : (nxt_ras <= 4'd2);
+    wire nxt_rcd_ok_now  = do_nxt_act ? RCD_ZERO : (nxt_rcd <= 4'd1);
+    wire nxt_ras_ok_now  = do_nxt_act ? (nxt_write ? RAS_ZERO_WRITE : RAS_ZERO_READ) : nxt_ras_step_ok;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -414,6 +490,8 @@ module sdram_ctrl #(
             cur_act       <= 1'b0;
             cur_rcd       <= 4'd0;
             cur_ras       <= 4'd0;
+            cur_rcd_ok    <= 1'b1;
+            cur_ras_ok    <= 1'b1;
             nxt_valid     <= 1'b0;
             nxt_act       <= 1'b0;
             nxt_rcd       <= 4'd0;
@@ -426,20 +504,26 @@ module sdram_ctrl #(
             if (do_column | load_empty)
                 cur_last <= (cur_last | ~cur_valid) ? nxt_single : (cur_remaining == 8'd2);
             if (move) begin
-                cur_act <= nxt_act_now;
-                cur_rcd <= nxt_rcd_now;
-                cur_ras <= nxt_ras_now;
+                cur_act    <= nxt_act_now;
+                cur_rcd    <= nxt_rcd_now;
+                cur_ras    <= nxt_ras_now;
+                cur_rcd_ok <= nxt_rcd_ok_now;
+                cur_ras_ok <= nxt_ras_ok_now;
             end else if (do_cur_act) begin
-                cur_act <= 1'b1;
-                cur_rcd <= T_RCD - 1;
-                cur_ras <= T_RAS - 1;
+                cur_act    <= 1'b1;
+                cur_rcd    <= T_RCD - 1;
+                cur_ras    <= RAS_HOLD - 1;
+                cur_rcd_ok <= RCD_ZERO;
+                cur_ras_ok <= cur_write ? RAS_ZERO_WRITE : RAS_ZERO_READ;
             end else begin
-                cur_rcd <= rcd_step_cur;
-                cur_ras <= ras_step_cur;
+                cur_rcd    <= rcd_step_cur;
+                cur_ras    <= ras_step_cur;
+                cur_rcd_ok <= (cur_rcd <= 4'd1);
+                cur_ras_ok <= cur_ras_step_ok;
             end
 
             // next access
-            if (acc_valid & acc_ready) begin
+            if (accept) begin
                 nxt_valid <= 1'b1;
                 nxt_act   <= 1'b0;
                 nxt_rcd   <= 4'd0;
@@ -463,6 +547,7 @@ module sdram_ctrl #(
         if (move) begin
             cur_write <= nxt_write;
             cur_bank  <= nxt_bank;
+            cur_hot   <= nxt_hot;
             cur_row   <= nxt_row;
             cur_tag   <= nxt_tag;
         end
@@ -478,16 +563,89 @@ module sdram_ctrl #(
             end
         end
 
-        if (acc_valid & acc_ready) begin
+        if (accept) begin
             nxt_write  <= acc_write;
             nxt_bank   <= acc_bank;
+            nxt_hot    <= 4'b0001 << acc_bank;
             nxt_row    <= acc_row;
             nxt_column <= acc_column;
             nxt_count  <= (acc_count == 8'd0) ? 8'd1 : acc_count;
             nxt_single <= (acc_count <= 8'd1);
             nxt_tag    <= acc_tag;
         end
+
+        // slots in one bank; a move leaves the next slot empty
+        if (accept)
+            same_bank <= acc_same;
+        else if (move)
+            same_bank <= 1'b1;
     end
+
+`ifndef SYNTHESIS
+    // Registered flags against their live forms. The check is armed only
+    // after a reset has been seen, because the registers may start with
+    // random values in simulation.
+    reg check_armed;
+    reg reset_seen;
+
+    initial begin
+        check_armed = 1'b0;
+        reset_seen  = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            check_armed <= 1'b0;
+            reset_seen  <= 1'b1;
+        end else begin
+            check_armed <= reset_seen;
+        end
+
+    always @(posedge clk) begin : flag_check
+        integer b;
+        reg [4:0] live_pw;
+        if (check_armed) begin
+            live_pw = cur_write ? (T_WR + T_RP - 1) : T_RP;
+            for (b = 0; b < 4; b = b + 1)
+                if (bank_ok[b] !== (bank_wait[b] == 5'd0) || bank_soon[b] !== (bank_wait[b] <= 5'd1)) begin
+                    $display("%m: ERROR bank %0d ready flags differ from its timer", b);
+                    $stop;
+                end
+            if (owed !== (refresh_owed != 3'd0) ||
+                (~run & (cur_valid | nxt_valid | owed))) begin
+                $display("%m: ERROR refresh or access before init_done");
+                $stop;
+            end
+            if (cur_valid & nxt_valid & (same_bank !== (cur_bank == nxt_bank))) begin
+                $display("%m: ERROR same_bank differs from the slot banks");
+                $stop;
+            end
+            if ((cur_valid & (cur_hot !== (4'b0001 << cur_bank))) ||
+                (nxt_valid & (nxt_hot !== (4'b0001 << nxt_bank)))) begin
+                $display("%m: ERROR one-hot bank differs from the slot bank");
+                $stop;
+            end
+            if (cur_valid & ~cur_act & (cur_bank_ok !== bank_ok[cur_bank])) begin
+                $display("%m: ERROR current bank ready flag is stale");
+                $stop;
+            end
+            if (nxt_valid & ~nxt_act & ~(cur_valid & same_bank) &
+                (nxt_bank_ok !== bank_ok[nxt_bank])) begin
+                $display("%m: ERROR next bank ready flag is stale");
+                $stop;
+            end
+            if (cur_open & ((cur_rcd_ok !== (cur_rcd == 4'd0)) ||
+                            (cur_ras_ok !== (cur_write ? (cur_ras <= T_WR) : (cur_ras <= 4'd1))))) begin
+                $display("%m: ERROR current tRCD or tRAS flag is stale");
+                $stop;
+            end
+            if (cur_done & (bank_wait[cur_bank] > live_pw + 5'd1)) begin
+                $display("%m: ERROR precharge before tRC minus tRP");
+                $stop;
+            end
+        end
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Command stage 2 and I/O cell drive
@@ -514,8 +672,10 @@ module sdram_ctrl #(
             io_dq_oe  <= 1'b0;
         end else begin
             c2_cmd    <= c1_cmd;
-            c2_a      <= c1_a;
-            c2_ba     <= c1_ba;
+            if (c1_pick_load) begin
+                c2_a  <= c1_a;
+                c2_ba <= c1_ba;
+            end
             c2_oe     <= (c1_cmd == CMD_WRITE);
             io_cke    <= 1'b1;
             {io_ras_n, io_cas_n, io_we_n} <= c2_cmd;
