@@ -62,7 +62,12 @@ def read_log(seed, log):
     for line in lines:
         match = CONSTRAINT.match(line)
         if match:
-            seed["targets"][match.group(1)] = float(match.group(2))
+            # the routing run constrains the packed global net beside the
+            # LPF's own name, and both must carry the same target
+            name, target = clock_name(match.group(1)), float(match.group(2))
+            if seed["targets"].get(name, target) != target:
+                problems.append(f"clock {name} constrained twice with different targets")
+            seed["targets"][name] = target
         if HOLD_WORDS.search(line) and not (HOLD_COUNT.match(line) or HOLD_PATH.match(line)):
             problems.append(f"unparsed hold line: {line.strip()}")
     seed["errors"] = [line for line in lines if line.startswith("ERROR: ")]
