@@ -45,7 +45,7 @@ pack: synth
 # here, so every seed is still run and reported, but the verdict stays open.
 PNR_JSON      ?= $(BUILD)/synth/pipers_vio.json
 PNR_LPF       ?= constraints/pipers_vio.lpf
-PNR_FLOORPLAN ?=
+PNR_FLOORPLAN ?= flow/floorplan.py
 pnr_run = $(PYTHON) tools/stage.py $(1) --in $(PNR_JSON) $(PNR_LPF) flow/pnr.sh flow/dump_placement.py tools/route_constraints.py $(PNR_FLOORPLAN) \
 	  --out $(foreach s,$(SEEDS),$(BUILD)/$(1)/seed$(s)/exit_status) -- \
 	  env PNR_MODE=$(2) PNR_LPF=$(PNR_LPF) PNR_FLOORPLAN=$(PNR_FLOORPLAN) \
