@@ -218,3 +218,54 @@ were corrected in the specification.
        read (specification, section 5.2).
      - Murphi variants message_early_template and
        pipeline_close_by_committed, which must fail
+
+4. Findings of the Last Review
+==============================
+
+The last review of the built design raised the cases below. Rows that are
+open stand in the README's known issues.
+
+.. list-table:: Cases of the last review
+   :header-rows: 1
+   :widths: 4 40 9 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A packet that the bridge completes with zero words after its source
+       is reset cannot be told from a real one, so the host takes a register
+       reply of 0 or an empty track record as data.
+     - serious
+     - The bridge follows such a packet with a void notice (interface,
+       section 4.6) and starts no other packet before it.
+     - periph_smoke host case (exactly one cut reply, followed at once by
+       its notice; the previous bridge fails it); compare_negative (voided
+       reply dropped, orphan notice rejected)
+   * - 20
+     - The memory channel's read requests from two lanes on one bank and a
+       register write that meets a trigger had no stated outcome.
+     - minor
+     - Outcomes and free orders stated (interface, section 6).
+     - config_tail (register writes at and around triggers, bit exact);
+       mem_protocol and mem_smoke (lanes on one bank)
+   * - 21
+     - The arbiter's held-outcome read check is not the form that the
+       cycle-by-cycle protocol model checks.
+     - serious
+     - open (README known issue 10)
+     - mem_smoke bad_void (a broken void rule is caught)
+   * - 22
+     - The arbiter closes a frame with its committed rows, not with the
+       close-entry counts that the specification names.
+     - serious
+     - open (README known issue 14)
+     - mem_protocol (builder delivers what it announces only)
+   * - 23
+     - Detection drops, pyramid overflows and late masks do not reach the
+       host.
+     - minor
+     - open (README known issue 9)
+     - --
