@@ -61,9 +61,10 @@ cycle.
 The core side of mask_xfer takes one reserved-cell row at a time from the
 track manager on a valid/ready pair (mx_valid, mx_ready) with the frame, the
 grid row and the 16 mask bits. mx_ready is a register of the crossing and
-stays low for the two cycles after a transfer, so the track manager registers
-the transfer before it acts on it and drops mx_valid one cycle late, because
-the crossing lies near its camera, far from the track manager.
+stays low for the two cycles after a transfer, so the track manager passes
+the transfer through two registers before it acts on it and drops mx_valid
+two cycles late, because the crossing lies near its camera, far from the
+track manager.
 
 4. Detections (pix domain, per camera)
 ======================================

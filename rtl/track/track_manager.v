@@ -285,6 +285,7 @@ module track_manager #(
     // mask offers
     reg [3:0]   mx_valid_r;
     reg [3:0]   mx_taken;
+    reg [3:0]   mx_taken_q;
     reg [15:0]  mx_frame_r [0:3];
     reg [3:0]   mx_row_r   [0:3];
     reg [15:0]  mx_bits_r  [0:3];
@@ -866,6 +867,7 @@ module track_manager #(
             trk_valid_r      <= 4'd0;
             mx_valid_r       <= 4'd0;
             mx_taken         <= 4'd0;
+            mx_taken_q       <= 4'd0;
             mask_cool        <= 4'd0;
             mask_cool2       <= 4'd0;
             mask_cool3       <= 4'd0;
@@ -944,13 +946,15 @@ module track_manager #(
                     trk_valid_r[c] <= 1'b0;
 
             // Mask offers. The ready of a mask crossing comes from the
-            // camera's side of the device, so the acceptance is registered
-            // first and the offer drops a cycle later. The crossing keeps
-            // its ready low for two cycles after it accepts, so the offer
-            // still up in that cycle is not taken twice.
-            mx_taken <= mx_valid_r & mx_ready & ~mx_taken;
+            // camera's side of the device, so the acceptance passes two
+            // registers, the first of which the placer keeps near the
+            // crossing, and the offer drops two cycles late. The crossing
+            // keeps its ready low for two cycles after it accepts, so the
+            // offer still up then is not taken twice.
+            mx_taken   <= mx_valid_r & mx_ready & ~mx_taken & ~mx_taken_q;
+            mx_taken_q <= mx_taken;
             for (c = 0; c < 4; c = c + 1) begin
-                if (mx_taken[c]) begin
+                if (mx_taken_q[c]) begin
                     mx_valid_r[c] <= 1'b0;
                     mask_cool[c]  <= 1'b1;
                     if (mx_current[c]) begin
@@ -1672,7 +1676,7 @@ module track_manager #(
                          (go_det && ev_kind_q != EV_DETECTION)))
             $fatal(1, "track_manager: event kind flags differ from the event copy");
 
-        if ((mx_taken & mx_ready) != 4'd0)
+        if (((mx_taken | mx_taken_q) & mx_ready) != 4'd0)
             $fatal(1, "track_manager: mask crossing ready in the cycle after it accepted");
     end
 `endif
