@@ -64,7 +64,7 @@ engine 0               2-26       14       46 (lane 0), 70      34, 58
 engine 1               27-50      38       as engine 0          34, 58
 engine 2               67-95      81       as engine 0          34, 58
 engine 3               96-124     110      as engine 0          34, 58
-track manager          51-66      58       70, 46, 82           58
+track manager          51-66      58       46, 70               58
 event FIFO             43-74      58       46                   --
 channel A              2-26       4        46, 70               --
 channel B              96-124     120      46, 22, 70           --
@@ -85,28 +85,39 @@ row between or below its multipliers.
 4. Resources and Margin
 =======================
 
-The sites that each unit needs and the sites of its own strip and rows are
-given in the following table for the netlist of the current head. Margin is
-the number of free sites left in the unit's own strip and rows.
+The cells of each group, the sites of its pools and the margin left, as
+flow/floorplan.py printed them for the netlist of run V (fourth place and
+route record), are given in the following table. A group takes its sites
+nearest first to its column, and the rows it ends up in are listed.
 
-=================  ====  =========  ======  ====  ==========  ======
-Unit               RAMs  RAM sites  Margin  MULT  MULT sites  Margin
-=================  ====  =========  ======  ====  ==========  ======
-engine 0           12    22         10      18    22          4
-engine 1           12    20         8       18    22          4
-engine 2           12    24         12      18    24          6
-engine 3           12    24         12      18    24          6
-track manager      13    21         8       2     6           4
-camera 1 detector  16    17         1       7     14          7
-camera 0 detector  16    19         3       7     14          7
-camera 3 detector  16    21         5       7     12          5
-camera 2 detector  16    17         1       7     12          5
-=================  ====  =========  ======  ====  ==========  ======
+====================  ==========  =====  =====  ======  ===================
+Group                 Type        Cells  Sites  Margin  Rows used
+====================  ==========  =====  =====  ======  ===================
+engine n lane 0       MULT18X18D  8      22-24  14-16   Y34
+engine n lane 1       MULT18X18D  10     14-16  4-6     Y58
+engine n lane 0       DP16KD      6      20-24  14-18   Y46
+engine n lane 1       DP16KD      6      20-24  14-18   Y70
+track manager         MULT18X18D  2      12     10      Y58
+track manager         DP16KD      13     21     8       Y46 (6), Y70 (7)
+event multiplexer     DP16KD      2      12     10      Y46
+channel A             DP16KD      2      10     8       Y46
+channel B             DP16KD      2      23     21      Y46
+track packer          DP16KD      4      18     14      Y82
+register bus          DP16KD      1      14     13      Y82
+camera n capture      DP16KD      1      12-14  11-13   Y22
+camera 1 detector     DP16KD      15     17     2       Y22 (12), Y46 (3)
+camera 0 detector     DP16KD      15     19     4       Y22 (13), Y46 (2)
+camera 3 detector     DP16KD      15     21     6       Y22 (12), Y46 (3)
+camera 2 detector     DP16KD      15     17     2       Y22 (11), Y46 (4)
+camera n detector     MULT18X18D  7      12-14  5-7     Y10
+camera n pyramid      DP16KD      4      9-16   5-12    Y70, Y82
+====================  ==========  =====  =====  ======  ===================
 
-The detector figures include the capture RAM of the same camera. The engines
-are bound by their multipliers, so a tenth more engine logic costs no site,
-but a new multiplier in an engine leaves four spare sites on the left. The
-detectors of cameras 1 and 2 are bound by the RAM sites of rows 22 and 46.
+The engines are bound by the multipliers of their lane 1 in row 58, so a
+new multiplier in a lane leaves four spare sites on the left. The detectors
+of cameras 1 and 2 are bound by the RAM sites of rows 22 and 46. The track
+manager's tables sit in rows 46 and 70 on both sides of multiplier row 58,
+next to the engines that it feeds.
 
 5. Flow
 =======
@@ -132,3 +143,17 @@ placer ignores them in its analytic solve and applies them only in strict
 legalisation, which searches random sites around the solved position and
 rejects every site outside the region, so a region far from where the solve
 put its cells takes very long to legalise.
+
+7. Result
+=========
+
+With the floorplan every seed of runs U and V routed (fourth place and
+route record). On the netlist of run U the placer's wire length fell from
+555,106 and 584,495 without the floorplan to 490,102 to 494,068 with it, and
+clk_core rose from 102.9 to 118.6 MHz on seed 1 and from 119.4 to 119.9 MHz
+on seed 3. The placement of run U seed 2, the best seed (123.7 MHz on
+clk_core), is drawn below, one colour per top-level instance: the cameras
+across the top, engines 0 and 1 on the left, engine 2 in the centre and
+engine 3 on the right, and the track manager at the bottom centre.
+
+.. image:: ../runs/placement.png

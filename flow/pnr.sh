@@ -16,7 +16,8 @@ if [ "${PNR_ROUTE_ONLY:-0}" != 1 ]; then
   rm -f "$out/placed.json" "$out/place.log"
 fi
 rm -f "$out/route.lpf" "$out/report.json" "$out/routed.json" "$out/pipers_vio.config" "$out/placement.json" \
-      "$out/pnr.log" "$out/exit_status" "$out/command" "$out/nextpnr_version"
+      "$out/pnr.log" "$out/exit_status" "$out/command" "$out/nextpnr_version" \
+      "$out/routed.sdf" "$out/sdf.log" "$out/census.txt" "$out/census.json"
 
 # Release runs take nextpnr's exit status as it is. A census run keeps
 # --timing-allow-fail, so its figures never count as a release result.

@@ -22,9 +22,14 @@ Run    Design and flow                                          TRELLIS_COMB
 T      head of the third run record, commit ed4348a (registered  61,877 (74%)
        FIFO head word), router2, no floorplan
 T1     the placements of run T, routed again with router1        61,877 (74%)
-U      commit f51bae8: engines, arbiter and track manager        63,471 (76%)
-       retimed, own reset stage per pyramid FIFO side,
-       block RAM and multiplier floorplan, router1
+U      commit d79d014: engines, arbiter and track manager        63,471 (76%)
+       retimed, own reset stage per pyramid FIFO side; the
+       block RAM and multiplier floorplan and router1 of commit
+       f51bae8
+V      commit b4a9047: U with the SDRAM controller's bank         63,439 (76%)
+       selections registered, the mask crossings' acceptance
+       registered in the track manager and the event state
+       taken from the decoded kind flags
 =====  =======================================================  ============
 
 2. Baseline, Run T
@@ -158,9 +163,63 @@ track packer      182.7            --
 Against the floorplan, the same netlist was placed without it on seeds 1
 and 3: the placer's wire length after refinement was 555,106 and 584,495
 against 490,102 to 494,068 with it, and its clk_core estimate 87.3 and 93.3
-MHz against 94.9 to 97.2 MHz. NOFP_TEXT
+MHz against 94.9 to 97.2 MHz. Both routed with router1, at 102.9 and
+119.4 MHz on clk_core against 118.6 and 119.9 MHz with the floorplan on the
+same seeds, so the floorplan gained 15.7 MHz on one seed and 0.5 MHz on the
+other.
 
-5. Hold
+5. Census Fixes, Run V
+======================
+
+Run V fixes the late paths of run U: the SDRAM controller registers the
+bank selections, the bank-ready flags and the tRCD and tRAS flags of its
+access slots and loads each bank timer from one decoded term (out of
+context 169.5 and 177.2 MHz, from 166.8 and 163.0, with the SDRAM pins
+identical in every cycle of the smoke cases); the track manager registers
+the acceptance of each mask crossing and takes its event state from the
+decoded kind flags. All four seeds routed, with a hold check that passed.
+
+==========  ======  ======  ======  ======  ======
+Clock       Target  Seed 1  Seed 2  Seed 3  Seed 4
+==========  ======  ======  ======  ======  ======
+clk_core    125     114.6   105.3   118.9   109.9
+clk_pix     50      88.7    90.1    87.2    89.1
+clk_usb     100     147.5   154.0   149.1   158.8
+cam0..3     40      142.7 to 195.8 on every seed
+==========  ======  ======  ======  ======  ======
+
+The placer's clk_core estimates were 95.5, 84.9 and 89.2 MHz on seeds 1 to
+3, against 94.9 to 97.2 in run U, and the routed figures fell with them. On
+seeds 1 and 4 every late input (5 and 6) starts at the new acceptance
+register of a mask crossing, which the placer put beside the crossing near
+its camera (X 62, Y 39 on seed 4), 48 rows from the track manager's idle
+decision that it feeds (9.10 ns on seed 4, 2.64 ns of it on one net). The
+register moved the long route rather than removing it. Commit 6021f8c puts
+a second register behind it, so that the long route ends at a register
+without logic; its run (W) was started and is not part of this record.
+
+6. Outcome
+==========
+
+clk_core is not met. The best figure is 123.7 MHz (run U seed 2), and the
+release needs the design seed and one other at 125 MHz. The three attempts,
+each with its census and fixes, were the router and retiming of run U, the
+census fixes of run V, and the second acceptance register of run W. From
+run T to run U the late inputs fell from 893 to at most 4 per seed, every
+seed routes, and clk_pix, clk_usb and the camera clocks meet their targets
+with margin. What is left is a few control paths of the track manager to
+the units it serves across the device, and a seed-to-seed spread of about
+15 MHz from placement alone.
+
+7. Open Points
+==============
+
+make crossings was not repeated on runs U and V. No bitstream was written
+from them. The census of the router1 runs needed a tolerance of 1.5 ns
+(section 3). Hold is reported by nextpnr with zero skew assumed on the
+global network.
+
+8. Hold
 =======
 
 tests/test_hold_check.sh places and routes a 512-stage shift register
@@ -177,8 +236,3 @@ between related clocks. Every clock of the image runs on the global network,
 for which nextpnr assumes zero skew, so hold 0 means that every data path is
 longer than the register's hold requirement with zero skew. The skew of the
 global network itself is not analysed by any tool of this flow.
-
-6. Open Points
-==============
-
-OPEN_TEXT

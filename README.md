@@ -37,7 +37,9 @@ engine and track manager against the model, the top-level testbench
 self-test and the ci_short scenario against the model, whole-design
 synthesis with synth_ecp5, packing with nextpnr-ecp5 for the LFE5U-85F
 CABGA554, the crossing-bound checker on its own test design, the check of
-the constant-driver pass, and the planted-fault check. The Verilator benches
+the constant-driver pass, the hold check of nextpnr (a planted hold
+violation that nextpnr must report), the tests of the place-and-route report,
+the timing census and the I/O register check, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
 `N passed, N failed`. A run on a clean clone takes about 16 minutes on 4
@@ -49,9 +51,16 @@ Other targets, run outside CI:
 |---|---|
 | `make model` | Murphi models of the commit protocol (rumur, about 2.5 minutes) |
 | `make synth` | whole-design synthesis into build/synth |
-| `make pnr` | place and route on seeds 1 to 4 side by side; seed 4 is the design seed |
-| `make bitstream` | bitstream of the design seed |
+| `make pnr` | release place and route of seeds 1 to 4 side by side with the floorplan and router1, no allow-fail option; every seed is reported and the exit status is 0 only when seed 4 (the design seed) and one other seed meet every clock with hold confirmed |
+| `make pnr-census` | the same with --timing-allow-fail, a diagnostic run that says so |
+| `make census` | every late register input of one routed seed (CENSUS_RUN, CENSUS_SEED) |
+| `make hold-check` | the hold check of nextpnr alone |
 | `make crossings` | routed delay of every crossing register against one destination period, on the design seed |
+| `make io-registers` | every timed SDRAM and FT601 pin registered in its IOLOGIC, on the design seed |
+| `make bitstream` | bitstream of the design seed |
+| `make coverage` | line coverage of the RTL over top-level scenarios, at least 90% |
+| `make gate` | smoke scenario on the synthesized netlist and the four-state Icarus run |
+| `make full` | the full-size set of tests/full.txt with the model, place and route and bitstream |
 | `make -C model accuracy` | full-size accuracy run of the model (about 2.5 minutes) |
 | `tb/top/run.sh NAME` | one top-level scenario of tests/cases/top_NAME.txt |
 
@@ -61,19 +70,15 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 ## Status
 
-The figures below come from commit cd751f7: the top-level scenarios, the unit
-tests and the synthesis and place and route of run S (runs/pnr_third.rst).
-Every Verilator bench starts its registers from random values. Each figure's
-run record is in runs/.
-
-Commits 8abf709 and 13ab46f, after those figures, give every async_fifo a
-registered head word and take the pointer adders out of the enable paths
-(the start of the worst clk_core path of run S), and make the host bridge
-complete a packet whose source is reset after its packet word. With them the
-unit FIFO and host runs, ci_short, worst_case_tail (last record 1.32 ms
-after the last row), reset_each, lost_camera and fast_vertical pass; their
-netlist has not been placed and routed, so the timing figures below are
-those of cd751f7.
+The timing figures below come from place and route runs U (netlist of
+commit d79d014) and V (commit b4a9047) of runs/pnr_fourth.rst, with the
+floorplan of doc/floorplan.rst and router1; the simulation figures from the
+named scenarios on the RTL of b4a9047 unless another commit is named. Every
+Verilator bench starts its registers from random values. Commit 6021f8c,
+after run V, passes the acceptance of the mask crossings through a second
+register (the only late paths of run V seeds 1 and 4); its netlist was
+being placed and routed as run W when this status was written and has no
+figures here.
 
 | Item | Target | State |
 |---|---|---|
@@ -81,63 +86,58 @@ those of cd751f7.
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass, six negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each, worst_case_tail, lost_camera and fast_vertical from random initial values; four_state (Icarus, bench checks only) passes; on cf963f8 clock_drift (24 frames), tail_template, short_frame_template, config_tail, imu_time and registers pass, reset_alone fails (known issue 17, runs/top_scenarios.rst) |
-| Cycles per track at the cap | 8,277 | met on the engine benches: 8,211 (fast memory) to 8,275 (smoke bench); about 9,900 in the full system (known issue 6) |
-| Last track after the last row | 2 ms | met: 1.31 ms in worst_case_tail, every track at the cap, grid rows 9 to 11 full at the cell bottoms |
-| LUTs | about 48,300 | open: 54,365 LUT4-equivalents after synthesis, 61,603 TRELLIS_COMB packed (74%) |
+| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each and worst_case_tail on b4a9047; on cf963f8 clock_drift (24 frames), tail_template, short_frame_template, config_tail, imu_time, registers, lost_camera and fast_vertical pass; reset_alone fails (known issue 17, runs/top_scenarios.rst) |
+| Cycles per track at the cap | 8,277 | met on the engine benches: 8,211 (fast memory) to 8,276 (smoke bench); about 9,900 in the full system (known issue 6) |
+| Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap |
+| LUTs | about 48,300 | open: 56,120 LUT4-equivalents after synthesis, 63,439 TRELLIS_COMB packed (76%) (known issue 1) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
-| Place and route | the whole image routed | met on seed 4 (the design seed); seeds 1 to 3 did not route (known issue 2) |
-| clk_core | 125 MHz | open: 78.7 MHz routed |
-| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met: 68.4, 108.5 and 167.6 to 177.4 MHz routed |
-| Hold | no violation | open: none reported by nextpnr, whose ECP5 hold analysis is not confirmed |
-| Crossing delay bound | one destination period | met: 377 crossing nets, worst slack 6.38 ns on the routed seed |
-| FT601 I/O cells | DELAYG and IOLOGIC registers per the budget | built and packed (41 pads); timing of the pads not analysed |
-| Coverage, gate-level smoke, long runs | release items | not run; a bitstream was written from the routed seed and not loaded |
-
+| Place and route | every seed routed | met: all four seeds of runs U and V routed |
+| clk_core | 125 MHz on the design seed and one other | open: best 123.7 MHz (run U seed 2); 118.6 to 123.7 on run U, 105.3 to 118.9 on run V (known issue 2) |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed of runs U and V: 81.2 to 90.1, 144.9 to 158.8, 142.7 to 206.7 MHz |
+| Hold | no violation | none reported on any seed of runs U and V, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
+| Crossing delay bound | one destination period | met on run S (third record); not repeated on runs U and V |
+| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on run U seed 4 (tools/check_io_registers.py) |
+| Line coverage | 90% | met on cf963f8: 97.38% over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
+| Four-state run | no unknown control output after reset | met on cf963f8 (Icarus, 1.31 ms) |
+| Netlist smoke | smoke scenario on the synthesized netlist | open: the netlist bench builds, runs through SDRAM initialisation and register reads, but a full scenario was not completed (known issue 12) |
+| Full-rate run | 30 frames per camera at 90 fps | open: started on b4a9047, not finished when this status was written (known issue 12) |
+| Bitstream | packs | written by ecppack for run S; not repeated, not loaded |
 
 ## Known issues
 
-1. **Area.** The design needs 54,365 LUT4-equivalents after synthesis and
-   61,603 TRELLIS_COMB after packing (74% of the device) against the
-   requirement's estimate of about 48,300 (runs/synthesis.rst, run 10). The
-   four LK engines hold about 28,400 packed cells against 16,000 estimated,
-   after the setup and solve were shared by the two lanes of each engine and
-   the solve's x and y halves by one datapath. nextpnr adds 1,162 carry
-   feed-in slices, one per chain with a constant carry input. EBR is 152
-   against 139: 12 per engine (template store 38 bits wide) and 13 in the
-   track manager (tables of 1,536 entries x 102 bits).
+1. **Area.** The design needs 56,120 LUT4-equivalents after synthesis and
+   63,439 TRELLIS_COMB after packing (76% of the device) against the
+   requirement's estimate of about 48,300 (runs/synthesis.rst and the fourth
+   place and route record). The four LK engines hold about 32,800 packed
+   cells against 16,000 estimated; the retiming of runs U and V added about
+   1,800 cells. EBR is 152 against 139: 12 per engine (template store 38
+   bits wide) and 13 in the track manager (tables of 1,536 entries x 102
+   bits). With router1 every seed routes at this fill, so area is no longer
+   what limits routing.
 
-2. **Place and route and clk_core.** The netlist of commit cd751f7 routed on
-   seed 4 of four (runs/pnr_third.rst); router2 on seeds 2 and 3 turned
-   upward after iterations 10 to 13 and that of seed 1 stalled near 17,500,
-   as every seed of the earlier runs did. The netlist of
-   fbb989a (79% full) routed on one seed of four as well. The routability
-   margin is therefore small, and any area the timing work adds costs it.
-   Taking the reset off the data path registers and giving the constant
-   pins local drivers is what let the image route. On the routed seed
-   clk_core reaches 78.7 MHz against 125, and 1,476 of its register inputs
-   arrive later than one period: 619 in the track manager, 356 in the
-   engines, 322 in the memory channels, 86 at the pyramid FIFO read sides and
-   82 in the track packer. The worst core and pixel paths start at the read
-   data of an async_fifo held in block RAM, whose unregistered output costs
-   4.26 ns before the head word steers the arbiter's start and close grants
-   and the FIFO read pointer. clk_pix (68.4 MHz), clk_usb (108.5 MHz) and the
-   camera clocks meet their targets. nextpnr reported no hold violation,
-   but that its ECP5 analysis checks hold was not shown on a design with a
-   known violation, so hold is open. No gate-level simulation was run, and
-   the bitstream was not loaded into a device. Of eight seeds of run S, two
-   routed (4 and 6); seed 6 reaches only 55.9 MHz on clk_core, its worst
-   path holding one 8.33 ns route in the track manager. Seeds 4 and 6 placed
-   and routed again on another machine from the same netlist gave the same
-   figures.
+2. **clk_core.** Three closure attempts were made, each with its census and
+   fixes (runs/pnr_fourth.rst). Run U (retimed engines, arbiter and track
+   manager, floorplan, router1) routed all four seeds at 118.6, 123.7, 119.9
+   and 120.0 MHz against 125, with 1 to 4 late register inputs per seed, in
+   the SDRAM controllers' ACTIVE decision and the mask crossings' ready into
+   the track manager. Run V fixed both (registered bank selections in the
+   controller, a registered mask acceptance) and reached 114.6, 105.3, 118.9
+   and 109.9 MHz: its placements were shorter on timing, and its late inputs
+   ran from the new acceptance register, which the placer kept beside the
+   crossing, into the track manager. Commit 6021f8c adds a second register
+   there (run W, not finished here). The best figure is 123.7 MHz (run U seed
+   2), so the target is not met. The cause is the spread of the track
+   manager's control paths between the crossings and engines it serves, at
+   76% fill, with the placement noise of the static placer on top; the units
+   alone run 157 to 177 MHz out of context. The release verdict of make pnr
+   is therefore not closed.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
-   its clock. The LK engine reaches 156.3 to 165.6 MHz against 167 MHz on
-   four seeds (runs/lk_engine_ooc.rst, section 7); the track manager reaches
-   161.5 to 166.0 MHz. The memory channel (172 to 174 MHz), Harris (117 to
-   119 MHz against 67 after its reset work), the pyramid builder and the
-   periphery meet theirs. In the full image the inter-unit paths, not the
-   units alone, set clk_core (known issue 2).
+   its clock (167 MHz for clk_core). After the retiming the LK engine reaches
+   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, the track
+   manager 157.6 and 156.7 MHz, and the memory channel 169.5 and 177.2 MHz
+   (run records of the fourth place and route and of each unit). Harris, the
+   pyramid builder and the periphery meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
@@ -181,11 +181,11 @@ those of cd751f7.
 8. **Crossing delay bound.** tools/check_crossings.py checks the routed
    arrival of every crossing register against one destination period from
    nextpnr's detailed timing report; it includes the launching clock-to-
-   output and any logic, and it leaves out clock network delay. On the routed
-   seed every one of 377 crossing nets is within its bound, worst slack 6.38
-   ns. The lock bits of the PLLs are not timed by nextpnr, so their bound is
-   not checked, and paths to output pads are I/O timing, which is not
-   analysed.
+   output and any logic, and it leaves out clock network delay. On run S
+   every one of 377 crossing nets was within its bound, worst slack 6.38 ns;
+   make crossings was not repeated on runs U and V. The lock bits of the
+   PLLs are not timed by nextpnr, so their bound is not checked, and paths
+   to output pads are I/O timing, which is not analysed.
 
 9. **Late masks.** A reserved-cell mask that arrives more than one grid row
    late makes the detector drop the next grid row's candidates. The masks
@@ -206,12 +206,15 @@ those of cd751f7.
     occurs in the model's runs; it is covered by error injection in the LK
     unit test and by the overwrite cases of mem_protocol.
 
-12. **Release runs not made.** Line coverage of the testbench, the smoke
-    test on the synthesized or routed netlist, long Verilator runs at the
-    stated rates, and a bitstream tested in a device. A bitstream of the
-    routed seed was written and not loaded. The four-state Icarus run of the
-    top level covers 300 us after the first trigger and passes its bench
-    checks.
+12. **Release runs not finished.** The smoke test on the synthesized
+    netlist (make gate-smoke) builds the Verilator netlist bench only after
+    more than an hour of C++ compilation; one run got through SDRAM
+    initialisation, refresh and the ID register read with the RTL's command
+    counts at 1.3 ms, but no full scenario has passed on the netlist. The
+    full-rate run (tests/cases/top_full_rate.txt, 30 frames) and clock_drift
+    were not run on the current RTL. Coverage (97.38%) and the four-state
+    run are from cf963f8. No bitstream was tested in a device, and release
+    1.0 has not been cut, because clk_core is not closed.
 
 13. **Flow facts.** Trellis cannot set drive strength on 1.8 V pins, so those
     outputs keep the default drive, and the BANK VCCIO lines of the LPF are
@@ -224,7 +227,11 @@ those of cd751f7.
     lines 0 to 7, the only ones its global router takes to fabric pins, so a
     reset behind a DCCA was not tried. The lane response data copies rely on
     a Yosys keep attribute on an always block, and the reset stages on
-    keep_hierarchy.
+    keep_hierarchy. router2 of nextpnr 0.11.1 turned from falling to rising overuse
+    on most seeds of this image; router1 routed every seed tried, so the
+    flow routes with router1, in a run of its own after placement, and puts
+    the LPF's clock constraints back on the packed global nets
+    (tools/route_constraints.py).
 
 14. **Close counts in the arbiter.** The memory arbiter closes a frame with
     the rows it has committed, not with the counts of the close entry that the
@@ -273,3 +280,15 @@ those of cd751f7.
     start of the microsecond its sample names; an edge during a burst is
     lost and counted, edges while the IMU is disabled are not counted). The
     rules are what the RTL does; they were written after it, not designed.
+
+19. **Census agreement on router1 runs.** On the router1 runs the census's
+    arrival at the product registers of the engines' update solve differs
+    from nextpnr's by up to 1.04 ns, where every router2 run agreed to
+    0.0000 ns. make census therefore fails at its default tolerance on these
+    runs; the records of runs T1, U and V used a tolerance of 1.5 ns. The
+    difference was not traced, and none of those endpoints is late.
+
+20. **Small weaknesses.** The host bridge ends a padded packet on its own
+    word count and a normal one on the FIFO's last-word flag, so a
+    disagreement between the two is not detected. async_fifo writes the
+    binary-to-Gray conversion inline on both sides.
