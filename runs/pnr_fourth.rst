@@ -190,8 +190,9 @@ cam0..3     40      142.7 to 195.8 on every seed
 
 The placer's clk_core estimates were 95.5, 84.9 and 89.2 MHz on seeds 1 to
 3, against 94.9 to 97.2 in run U, and the routed figures fell with them. On
-seeds 1 and 4 every late input (5 and 6) starts at the new acceptance
-register of a mask crossing, which the placer put beside the crossing near
+every seed five late inputs, the worst of each seed, start at the new
+acceptance register of a mask crossing (seed 2 has three more, in SDRAM
+controller B at -0.08 ns and from the event copy at -0.29 ns), which the placer put beside the crossing near
 its camera (X 62, Y 39 on seed 4), 48 rows from the track manager's idle
 decision that it feeds (9.10 ns on seed 4, 2.64 ns of it on one net). The
 register moved the long route rather than removing it. Commit 6021f8c puts

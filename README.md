@@ -76,7 +76,7 @@ floorplan of doc/floorplan.rst and router1; the simulation figures from the
 named scenarios on the RTL of b4a9047 unless another commit is named. Every
 Verilator bench starts its registers from random values. Commit 6021f8c,
 after run V, passes the acceptance of the mask crossings through a second
-register (the only late paths of run V seeds 1 and 4); its netlist was
+register (the worst late paths of every seed of run V); its netlist was
 being placed and routed as run W when this status was written and has no
 figures here.
 
