@@ -215,7 +215,9 @@ the units it serves across the device, and a seed-to-seed spread of about
 7. Open Points
 ==============
 
-make crossings was not repeated on runs U and V. No bitstream was written
+The crossing checker (tools/check_crossings.py, as make crossings runs it)
+was run on run V seed 3 only: every one of 377 crossing nets arrives within
+one destination period, worst slack 6.42 ns. No bitstream was written
 from them. The census of the router1 runs needed a tolerance of 1.5 ns
 (section 3). Hold is reported by nextpnr with zero skew assumed on the
 global network.

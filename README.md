@@ -95,7 +95,7 @@ figures here.
 | clk_core | 125 MHz on the design seed and one other | open: best 123.7 MHz (run U seed 2); 118.6 to 123.7 on run U, 105.3 to 118.9 on run V (known issue 2) |
 | clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed of runs U and V: 81.2 to 90.1, 144.9 to 158.8, 142.7 to 206.7 MHz |
 | Hold | no violation | none reported on any seed of runs U and V, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
-| Crossing delay bound | one destination period | met on run S (third record); not repeated on runs U and V |
+| Crossing delay bound | one destination period | met: 377 nets, worst slack 6.42 ns on run V seed 3 |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on run U seed 4 (tools/check_io_registers.py) |
 | Line coverage | 90% | met on cf963f8: 97.38% over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
 | Four-state run | no unknown control output after reset | met on cf963f8 (Icarus, 1.31 ms) |
@@ -182,8 +182,10 @@ figures here.
    arrival of every crossing register against one destination period from
    nextpnr's detailed timing report; it includes the launching clock-to-
    output and any logic, and it leaves out clock network delay. On run S
-   every one of 377 crossing nets was within its bound, worst slack 6.38 ns;
-   make crossings was not repeated on runs U and V. The lock bits of the
+   every one of 377 crossing nets was within its bound, worst slack 6.38 ns,
+   and on run V seed 3 the same 377 nets, worst slack 6.42 ns (the crossing
+   list taken from the netlist of 6021f8c, whose crossings equal those of
+   b4a9047); the other seeds of runs U and V were not checked. The lock bits of the
    PLLs are not timed by nextpnr, so their bound is not checked, and paths
    to output pads are I/O timing, which is not analysed.
 
