@@ -217,8 +217,9 @@ the units it serves across the device, and a seed-to-seed spread of about
 
 The crossing checker (tools/check_crossings.py, as make crossings runs it)
 was run on run V seed 3 only: every one of 377 crossing nets arrives within
-one destination period, worst slack 6.42 ns. No bitstream was written
-from them. The census of the router1 runs needed a tolerance of 1.5 ns
+one destination period, worst slack 6.42 ns. ecppack wrote a compressed
+bitstream of 1,683,147 bytes from the same seed; it was not loaded into a
+device and is not committed. The census of the router1 runs needed a tolerance of 1.5 ns
 (section 3). Hold is reported by nextpnr with zero skew assumed on the
 global network.
 

@@ -101,7 +101,7 @@ figures here.
 | Four-state run | no unknown control output after reset | met on cf963f8 (Icarus, 1.31 ms) |
 | Netlist smoke | smoke scenario on the synthesized netlist | open: the netlist bench builds, runs through SDRAM initialisation and register reads, but a full scenario was not completed (known issue 12) |
 | Full-rate run | 30 frames per camera at 90 fps | open: started on b4a9047, not finished when this status was written (known issue 12) |
-| Bitstream | packs | written by ecppack for run S; not repeated, not loaded |
+| Bitstream | packs | met: ecppack wrote 1,683,147 bytes from run V seed 3; not loaded into a device |
 
 ## Known issues
 
