@@ -100,7 +100,7 @@ figures here.
 | Line coverage | 90% | met on cf963f8: 97.38% over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
 | Four-state run | no unknown control output after reset | met on cf963f8 (Icarus, 1.31 ms) |
 | Netlist smoke | smoke scenario on the synthesized netlist | open: the netlist bench builds, runs through SDRAM initialisation and register reads, but a full scenario was not completed (known issue 12) |
-| Full-rate run | 30 frames per camera at 90 fps | open: started on b4a9047, not finished when this status was written (known issue 12) |
+| Full-rate run | 30 frames per camera at 90 fps | met on b4a9047: 30 frames per camera, 24,074 records bit exact, 150 to 189 tracks per camera and frame, last record 0.319 to 0.597 ms after the last row (runs/full_rate.rst) |
 | Bitstream | packs | met: ecppack wrote 1,683,147 bytes from run V seed 3; not loaded into a device |
 
 ## Known issues
@@ -213,8 +213,9 @@ figures here.
     more than an hour of C++ compilation; one run got through SDRAM
     initialisation, refresh and the ID register read with the RTL's command
     counts at 1.3 ms, but no full scenario has passed on the netlist. The
-    full-rate run (tests/cases/top_full_rate.txt, 30 frames) and clock_drift
-    were not run on the current RTL. Coverage (97.38%) and the four-state
+    full-rate run passed on b4a9047 with about 171 tracks per camera and
+    frame, not 192; clock_drift passed on cf963f8 and was not repeated on
+    the current RTL. Coverage (97.38%) and the four-state
     run are from cf963f8. No bitstream was tested in a device, and release
     1.0 has not been cut, because clk_core is not closed.
 
