@@ -42,8 +42,8 @@ violation that nextpnr must report), the tests of the place-and-route report,
 the timing census and the I/O register check, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone takes about 16 minutes on 4
-parallel jobs.
+`N passed, N failed`. A run on a clean clone took 25 minutes on 3 parallel
+jobs while place and route runs shared the machine.
 
 Other targets, run outside CI:
 
@@ -159,8 +159,8 @@ figures here.
 6. **Cycles per track in the full system.** In worst_case_tail the 32 tail
    results of a camera come 39.7 us apart on two lanes, so a track at the
    cap takes about 9,900 core cycles in the full system against the 8,277 of
-   the budget and the 8,275 of the engine's smoke bench. The deadline still
-   holds (1.31 ms against 2 ms). The cause was not isolated; the late search
+   the budget and the 8,276 of the engine's smoke bench. The deadline still
+   holds (1.339 ms against 2 ms on b4a9047). The cause was not isolated; the late search
    fetches of levels 1 and 0 waiting in the arbiter behind the other lanes
    and the next frame's pyramid writes are the likely part. The register
    stages on the lane ports add two cycles to every patch row. That every
