@@ -30,6 +30,8 @@ V      commit b4a9047: U with the SDRAM controller's bank         63,439 (76%)
        selections registered, the mask crossings' acceptance
        registered in the track manager and the event state
        taken from the decoded kind flags
+W      commit 6021f8c: V with a second register behind the      63,408 (76%)
+       mask acceptance
 =====  =======================================================  ============
 
 2. Baseline, Run T
@@ -195,17 +197,31 @@ acceptance register of a mask crossing (seed 2 has three more, in SDRAM
 controller B at -0.08 ns and from the event copy at -0.29 ns), which the placer put beside the crossing near
 its camera (X 62, Y 39 on seed 4), 48 rows from the track manager's idle
 decision that it feeds (9.10 ns on seed 4, 2.64 ns of it on one net). The
-register moved the long route rather than removing it. Commit 6021f8c puts
-a second register behind it, so that the long route ends at a register
-without logic; its run (W) was started and is not part of this record.
+register moved the long route rather than removing it.
+
+Run W puts a second register behind it (commit 6021f8c). All four seeds
+routed, at 112.5, 110.7, 111.6 and 112.2 MHz on clk_core; clk_pix ran 88.0
+to 88.8 MHz, clk_usb 127.9 to 150.6 MHz and the camera clocks 160.5 to
+215.9 MHz. The census found 6 and 8 late inputs on seeds 1 and 4, again
+almost all from a register named after the crossing's accept net into the
+track manager's idle decision (-0.89 and -0.91 ns). Its source attribute
+shows that it is a register of the track manager's main sequence, not of
+the crossing, and the placer keeps it near the crossing (X 61, Y 38 on
+seed 4), so the idle decision pays a 3.19 ns route. It was not traced to
+its RTL name; the likely one is the offer register mx_valid_r, which drives
+the crossing across the device and also gates the manager's own mask
+pick. The fix that follows is a separate copy of the
+offer register for the crossing, kept from merging, so that the manager's
+decision reads a local copy; it was not made in this record.
 
 6. Outcome
 ==========
 
 clk_core is not met. The best figure is 123.7 MHz (run U seed 2), and the
-release needs the design seed and one other at 125 MHz. The three attempts,
-each with its census and fixes, were the router and retiming of run U, the
-census fixes of run V, and the second acceptance register of run W. From
+release needs the design seed and one other at 125 MHz. Three attempts,
+each with its census and fixes, missed it: the router, retiming and
+floorplan of run U, the census fixes of run V, and the second acceptance
+register of run W. From
 run T to run U the late inputs fell from 893 to at most 4 per seed, every
 seed routes, and clk_pix, clk_usb and the camera clocks meet their targets
 with margin. What is left is a few control paths of the track manager to

@@ -71,14 +71,13 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 ## Status
 
 The timing figures below come from place and route runs U (netlist of
-commit d79d014) and V (commit b4a9047) of runs/pnr_fourth.rst, with the
-floorplan of doc/floorplan.rst and router1; the simulation figures from the
-named scenarios on the RTL of b4a9047 unless another commit is named. Every
-Verilator bench starts its registers from random values. Commit 6021f8c,
-after run V, passes the acceptance of the mask crossings through a second
-register (the worst late paths of every seed of run V); its netlist was
-being placed and routed as run W when this status was written and has no
-figures here.
+commit d79d014), V (commit b4a9047) and W (commit 6021f8c, the current RTL)
+of runs/pnr_fourth.rst, with the floorplan of doc/floorplan.rst and
+router1; the simulation figures from the named scenarios on the RTL of
+b4a9047 or 6021f8c unless another commit is named. The RTL of b4a9047 and
+6021f8c differs only in the track manager's mask handshake, and ci_short
+and the unit tests pass on 6021f8c. Every Verilator bench starts its
+registers from random values.
 
 | Item | Target | State |
 |---|---|---|
@@ -91,10 +90,10 @@ figures here.
 | Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap |
 | LUTs | about 48,300 | open: 56,120 LUT4-equivalents after synthesis, 63,439 TRELLIS_COMB packed (76%) (known issue 1) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
-| Place and route | every seed routed | met: all four seeds of runs U and V routed |
-| clk_core | 125 MHz on the design seed and one other | open: best 123.7 MHz (run U seed 2); 118.6 to 123.7 on run U, 105.3 to 118.9 on run V (known issue 2) |
-| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed of runs U and V: 81.2 to 90.1, 144.9 to 158.8, 142.7 to 206.7 MHz |
-| Hold | no violation | none reported on any seed of runs U and V, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
+| Place and route | every seed routed | met: all four seeds of runs U, V and W routed |
+| clk_core | 125 MHz on the design seed and one other | open after three attempts: best 123.7 MHz (run U seed 2); 118.6 to 123.7 on run U, 105.3 to 118.9 on run V, 110.7 to 112.5 on run W (known issue 2) |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed of runs U, V and W: 81.2 to 90.1, 127.9 to 158.8, 142.7 to 215.9 MHz |
+| Hold | no violation | none reported on any seed of runs U, V and W, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
 | Crossing delay bound | one destination period | met: 377 nets, worst slack 6.42 ns on run V seed 3 |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on run U seed 4 (tools/check_io_registers.py) |
 | Line coverage | 90% | met on cf963f8: 97.38% over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
@@ -115,22 +114,22 @@ figures here.
    bits). With router1 every seed routes at this fill, so area is no longer
    what limits routing.
 
-2. **clk_core.** Three closure attempts were made, each with its census and
-   fixes (runs/pnr_fourth.rst). Run U (retimed engines, arbiter and track
-   manager, floorplan, router1) routed all four seeds at 118.6, 123.7, 119.9
-   and 120.0 MHz against 125, with 1 to 4 late register inputs per seed, in
-   the SDRAM controllers' ACTIVE decision and the mask crossings' ready into
-   the track manager. Run V fixed both (registered bank selections in the
-   controller, a registered mask acceptance) and reached 114.6, 105.3, 118.9
-   and 109.9 MHz: its placements were shorter on timing, and its late inputs
-   ran from the new acceptance register, which the placer kept beside the
-   crossing, into the track manager. Commit 6021f8c adds a second register
-   there (run W, not finished here). The best figure is 123.7 MHz (run U seed
-   2), so the target is not met. The cause is the spread of the track
-   manager's control paths between the crossings and engines it serves, at
-   76% fill, with the placement noise of the static placer on top; the units
+2. **clk_core.** Three closure attempts, each with its census and fixes,
+   missed 125 MHz (runs/pnr_fourth.rst). Run U (retimed engines, arbiter and
+   track manager, floorplan, router1) routed all four seeds at 118.6, 123.7,
+   119.9 and 120.0 MHz, with 1 to 4 late register inputs per seed in the
+   SDRAM controllers' ACTIVE decision and the mask crossings' ready into the
+   track manager. Run V fixed both and reached 114.6, 105.3, 118.9 and 109.9
+   MHz, run W (a second acceptance register) 112.5, 110.7, 111.6 and 112.2
+   MHz. On runs V and W nearly every late input starts at a track manager
+   register that the placer keeps beside a mask crossing near its camera,
+   so the idle decision pays a 3 ns route. It was not traced to its RTL
+   name; the likely one is the offer register mx_valid_r, which drives the
+   crossing and also gates the manager's own mask pick, and a separate copy
+   of it for the crossing is the next fix. It was not made. The best figure is 123.7 MHz (run U seed 2), so the target
+   is not met, and placement alone moves a seed by about 15 MHz. The units
    alone run 157 to 177 MHz out of context. The release verdict of make pnr
-   is therefore not closed.
+   is not closed.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
