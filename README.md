@@ -42,8 +42,8 @@ violation that nextpnr must report), the tests of the place-and-route report,
 the timing census and the I/O register check, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone took 25 minutes on 3 parallel
-jobs while place and route runs shared the machine.
+`N passed, N failed`. A run on a clean clone of commit 3f12139 with an
+empty HOME took 15 minutes on the default 6 parallel jobs (25 passed).
 
 Other targets, run outside CI:
 
