@@ -74,10 +74,8 @@ else
   "${place[@]}" > "$out/place.out" 2>&1
   status=$?
 fi
-if [ -s "$out/placed.json" ]; then
-  sed -i 's/"router": "router[12]"/"router": "'"$router"'"/' "$out/placed.json"
-fi
 if [ -s "$out/placed.json" ] &&
+   sed -i 's/"router": "router[12]"/"router": "'"$router"'"/' "$out/placed.json" &&
    python3 tools/route_constraints.py "$lpf" "$out/placed.json" "$out/route.lpf"; then
   PLACEMENT_DUMP="$out/placement.json" "${route[@]}" > /dev/null 2>&1
   status=$?

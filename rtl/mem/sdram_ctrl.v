@@ -603,9 +603,7 @@ module sdram_ctrl #(
 
     always @(posedge clk) begin : flag_check
         integer b;
-        reg [4:0] live_pw;
         if (check_armed) begin
-            live_pw = cur_write ? (T_WR + T_RP - 1) : T_RP;
             for (b = 0; b < 4; b = b + 1)
                 if (bank_ok[b] !== (bank_wait[b] == 5'd0) || bank_soon[b] !== (bank_wait[b] <= 5'd1)) begin
                     $display("%m: ERROR bank %0d ready flags differ from its timer", b);
@@ -639,7 +637,7 @@ module sdram_ctrl #(
                 $display("%m: ERROR current tRCD or tRAS flag is stale");
                 $stop;
             end
-            if (cur_done & (bank_wait[cur_bank] > live_pw + 5'd1)) begin
+            if (cur_done & (bank_wait[cur_bank] > precharge_wait + 5'd1)) begin
                 $display("%m: ERROR precharge before tRC minus tRP");
                 $stop;
             end
