@@ -284,6 +284,7 @@ module track_manager #(
 
     // mask offers
     reg [3:0]   mx_valid_r;
+    reg [3:0]   mx_offer;
     reg [3:0]   mx_taken;
     reg [3:0]   mx_taken_q;
     reg [15:0]  mx_frame_r [0:3];
@@ -951,7 +952,7 @@ module track_manager #(
             // crossing, and the offer drops two cycles late. The crossing
             // keeps its ready low for two cycles after it accepts, so the
             // offer still up then is not taken twice.
-            mx_taken   <= mx_valid_r & mx_ready & ~mx_taken & ~mx_taken_q;
+            mx_taken   <= mx_offer & mx_ready & ~mx_taken & ~mx_taken_q;
             mx_taken_q <= mx_taken;
             for (c = 0; c < 4; c = c + 1) begin
                 if (mx_taken_q[c]) begin
@@ -1604,8 +1605,22 @@ module track_manager #(
         end
     endgenerate
 
+    // The crossings get their own copy of the offer flags. The copy drives
+    // the acceptance of every arrival register, so the placer pulls it
+    // towards the crossing; the manager's mask pick and idle decision read
+    // mx_valid_r, which stays beside them. keep stops Yosys from merging the
+    // two. The copy is set and cleared in the same cycles as mx_valid_r.
+    wire [3:0] mx_offer_set = (state == S_MSK_C) ? (4'd1 << cam) : 4'd0;
+
+    (* keep *)
+    always @(posedge clk_core or negedge rst_core_n)
+        if (!rst_core_n)
+            mx_offer <= 4'd0;
+        else
+            mx_offer <= (mx_offer & ~mx_taken_q) | mx_offer_set;
+
     assign trk_valid = trk_valid_r;
-    assign mx_valid  = mx_valid_r;
+    assign mx_valid  = mx_offer;
 
 `ifndef SYNTHESIS
     // ------------------------------------------------------------------------
@@ -1675,6 +1690,9 @@ module track_manager #(
         if (go_event && (go_trig != (ev_kind_q == EV_TRIG) || go_flag != (ev_kind_q == EV_TRIG_EVENTS) ||
                          (go_det && ev_kind_q != EV_DETECTION)))
             $fatal(1, "track_manager: event kind flags differ from the event copy");
+
+        if (mx_offer != mx_valid_r)
+            $fatal(1, "track_manager: offer copy for the mask crossings differs from mx_valid_r");
 
         if (((mx_taken | mx_taken_q) & mx_ready) != 4'd0)
             $fatal(1, "track_manager: mask crossing ready in the cycle after it accepted");
