@@ -9,7 +9,7 @@ SEEDS      ?= 1 2 3 4
 DESIGN_SEED = 4
 PYTHON     ?= python3
 
-.PHONY: ci test lint model synth pack pnr pnr-census hold-check bitstream full clean-build
+.PHONY: ci test lint model synth pack pnr-runs pnr pnr-census hold-check bitstream full clean-build
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -51,9 +51,11 @@ pnr_run = $(PYTHON) tools/stage.py $(1) --in $(PNR_JSON) $(PNR_LPF) flow/pnr.sh 
 	  env PNR_MODE=$(2) PNR_LPF=$(PNR_LPF) PNR_FLOORPLAN=$(PNR_FLOORPLAN) \
 	  bash -c 'for s in $(SEEDS); do flow/pnr.sh $$s $(PNR_JSON) $(BUILD)/$(1) & done; wait'
 
-pnr: synth
+pnr-runs: synth
 	-sh tests/test_hold_check.sh --result $(BUILD)/hold_check/result
 	$(call pnr_run,pnr,release)
+
+pnr: pnr-runs
 	$(PYTHON) tools/pnr_report.py --mode release --design-seed $(DESIGN_SEED) --hold-evidence $(BUILD)/hold_check/result \
 	  --out $(BUILD)/pnr/summary.txt $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
@@ -78,8 +80,13 @@ census:
 	$(PYTHON) tools/timing_census.py --sdf $(census_dir)/routed.sdf --routed $(census_dir)/routed.json \
 	  --report $(census_dir)/report.json --lpf $(PNR_LPF) --out $(census_dir)/census.txt --json $(census_dir)/census.json
 
-bitstream: pnr
+# The bitstream of the design seed, packed whether or not its timing closed;
+# make pnr gives the verdict.
+bitstream:
+	@test -s $(BUILD)/pnr/seed$(DESIGN_SEED)/pipers_vio.config || \
+	  { echo "bitstream: seed$(DESIGN_SEED) was not routed"; exit 1; }
 	ecppack --compress $(BUILD)/pnr/seed$(DESIGN_SEED)/pipers_vio.config $(BUILD)/pipers_vio.bit
+	@ls -l $(BUILD)/pipers_vio.bit
 
 # Crossing bounds of the design seed. It reads the seed as make pnr left it
 # and does not depend on pnr, because pnr stops make whenever a clock misses
@@ -103,9 +110,17 @@ io-registers:
 # Full-size sign-off runs (outside CI)
 # ----------------------------------------------------------------------------
 
-full: model pnr bitstream
-	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model all
-	$(PYTHON) tools/run_tests.py tests/full.txt --jobs $(JOBS) --logs $(BUILD)/logs_full
+# The release set of tests/full.txt: place and route on every seed with its
+# verdict, crossings, I/O registers, bitstream, protocol models, accuracy,
+# the top-level scenarios, the full-rate run, coverage, the netlist smoke
+# test and the four-state run. Each line passes or fails on its own, and the
+# tally decides.
+RELEASE_JOBS ?= 8
+
+.PHONY: release
+release full:
+	@mkdir -p $(BUILD)
+	$(PYTHON) tools/run_tests.py tests/full.txt --jobs $(RELEASE_JOBS) --logs $(BUILD)/logs_full
 
 clean-build:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr_census $(BUILD)/hold_check

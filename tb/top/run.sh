@@ -46,6 +46,10 @@ fi
 # Model tools
 # ----------------------------------------------------------------------------
 
+# Scenarios run side by side share the model tools and the rendered
+# frames, so both are made under one lock.
+exec 8> "$build/model.lock"
+flock 8
 make -s -C model BUILD="$build/model" "$build/model/pv_scene" "$build/model/pv_model" \
     || fail "model build failed"
 
@@ -65,6 +69,7 @@ if [ ! -f "$frame_dir/done" ]; then
     "$build/model/pv_scene" "$run/scene.scene" "$frame_dir" -j 3 || fail "pv_scene failed"
     touch "$frame_dir/done"
 fi
+flock -u 8
 "$build/model/pv_model" "$frame_dir" --scene "$run/scene.scene" --out "$run/model" > "$run/model.log" \
     || { cat "$run/model.log"; fail "pv_model failed"; }
 cat "$run/model.log"
