@@ -135,6 +135,7 @@ module sdram_ctrl #(
     reg                  rrd_ok;
     reg                  turn_ok;
     reg                  cur_last;
+    reg                  cur_last_go;
     reg                  cur_rcd_ok;
     reg                  cur_ras_ok;
     reg                  owed;
@@ -166,7 +167,7 @@ module sdram_ctrl #(
 
     // auto-precharge may not start before tRAS has run
     wire column_go = cur_open & cur_rcd_ok & (~cur_write | turn_ok) &
-                     (~cur_last | cur_ras_ok);
+                     (~cur_last_go | cur_ras_ok);
 
     // The priority is refresh, ACTIVE of the current access, ACTIVE of the
     // next access, column command. Only the two ACTIVE candidates and the
@@ -182,7 +183,7 @@ module sdram_ctrl #(
     wire do_column  = column_go & ~nxt_act_go;
     wire do_act     = cur_act_go | nxt_act_go;
 
-    wire cur_done   = do_column & cur_last;
+    wire cur_done   = do_column & cur_last_go;
     wire load_empty = nxt_valid & ~cur_valid;
     wire move       = load_empty | (nxt_valid & cur_done);
     wire accept     = acc_valid & acc_ready;
@@ -539,6 +540,16 @@ module sdram_ctrl #(
         end
     end
 
+    // The decision reads its own copy of cur_last. The original also selects
+    // the column and count loads and drives the address, and that fan-out
+    // pulls it away from the decision. keep stops Yosys from merging the two.
+    (* keep *)
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            cur_last_go <= 1'b0;
+        else if (do_column | load_empty)
+            cur_last_go <= (cur_last | ~cur_valid) ? nxt_single : (cur_remaining == 8'd2);
+
     // Access fields carry no reset. They are read only while cur_valid or
     // nxt_valid is set, and both are loaded with the fields.
     always @(posedge clk) begin
@@ -612,6 +623,10 @@ module sdram_ctrl #(
             if (owed !== (refresh_owed != 3'd0) ||
                 (~run & (cur_valid | nxt_valid | owed))) begin
                 $display("%m: ERROR refresh or access before init_done");
+                $stop;
+            end
+            if (cur_last_go !== cur_last) begin
+                $display("%m: ERROR decision copy of cur_last differs from cur_last");
                 $stop;
             end
             if (cur_valid & nxt_valid & (same_bank !== (cur_bank == nxt_bank))) begin

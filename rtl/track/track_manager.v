@@ -559,14 +559,26 @@ module track_manager #(
 
     reg [1:0] res_pick;
     reg       res_any;
+    reg [3:0] res_waiting;
     integer   k;
     integer   kd;
+
+    // The result flags come from the slices beside the engines, so the idle
+    // decision reads a copy one cycle old. A taken result still shows in
+    // the copy in the cycle after the take, when the result sequence runs
+    // and the idle state cannot act on it.
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            res_waiting <= 4'd0;
+        else
+            res_waiting <= res_valid;
+    end
 
     always @(*) begin
         res_pick = rr_res;
         res_any  = 1'b0;
         for (k = 3; k >= 0; k = k - 1)
-            if (res_valid[(rr_res + k[1:0]) & 2'd3]) begin
+            if (res_waiting[(rr_res + k[1:0]) & 2'd3]) begin
                 res_pick = (rr_res + k[1:0]) & 2'd3;
                 res_any  = 1'b1;
             end
@@ -1690,6 +1702,9 @@ module track_manager #(
         if (go_event && (go_trig != (ev_kind_q == EV_TRIG) || go_flag != (ev_kind_q == EV_TRIG_EVENTS) ||
                          (go_det && ev_kind_q != EV_DETECTION)))
             $fatal(1, "track_manager: event kind flags differ from the event copy");
+
+        if (go_res && !res_valid[go_pick])
+            $fatal(1, "track_manager: result %0d taken after its slice emptied", go_pick);
 
         if (mx_offer != mx_valid_r)
             $fatal(1, "track_manager: offer copy for the mask crossings differs from mx_valid_r");
