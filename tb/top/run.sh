@@ -115,7 +115,10 @@ else
 fi
 if cmp -s "$stubs.tmp" "$stubs"; then rm "$stubs.tmp"; else mv "$stubs.tmp" "$stubs"; fi
 
-sources="$design $models $stubs tb/top/tb_top.sv"
+# cycle accounting of the RTL bench, enabled by +cycle_probe
+probe=
+[ "$dut" = rtl ] && probe=tb/top/cycle_probe.sv
+sources="$design $models $stubs $probe tb/top/tb_top.sv"
 key=$( (echo "$sim ${defines[*]} coverage $coverage"; cat $sources) | sha256sum | cut -c1-16)
 obj=$build/obj_${sim}_${dut}
 coverage_flags=()

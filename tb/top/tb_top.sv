@@ -537,6 +537,9 @@ module tb_top;
             end
         end
     end
+
+    // lane and patch read cycle accounting, written with +cycle_probe
+    cycle_probe probe ();
 `endif
 
     // ------------------------------------------------------------------------
