@@ -83,5 +83,12 @@ tail_case "one track missing" fail
 { cat "$tail_dir/engine_full.log"; echo "dispatch 1.0 x"; } > "$tail_dir/engine.log"
 tail_case "a malformed line" fail
 
+# cycle breakdown on written logs
+if BUILD="$build" tb/top/cycles_selftest.sh; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
