@@ -390,10 +390,74 @@ exactly this substitution with every other field equal.
 
 A lane issues one interpolated sample per core cycle. A level costs 289
 template samples and up to LK_CAP iterations of 225 samples plus at most 22
-cycles of loop latency, so a track at the cap of 10 costs at most
-3 x (289 + 10 x 247) = 8,277 cycles, plus the part of each late search fetch
-that the template pass does not hide. The measured figure is reported in the
-run records.
+cycles of loop latency, so the computation of a track at the cap of 10 costs
+at most 3 x (289 + 10 x 247) = 8,277 cycles. The template patches and the
+level-2 search patch of a track are fetched while the track before it runs.
+The search patches of levels 1 and 0 are fetched after the coarser level
+ends, during the 289-cycle template pass of the finer level, and the lane
+waits for the part of that fetch that the pass does not hide.
+
+A late search fetch reads its 25 rows one row request at a time, and the next
+row is requested only after the last word of the row before has reached the
+lane. With no other traffic a row takes 34 cycles from the request to its
+last word at the lane: 2 in the port register stage, 7 to 9 in the shared
+read check, 3 to 5 in the read grant, 18 in the SDRAM access and 2 in the
+response stages. The 25 rows therefore take at least about 850 cycles, and in
+the full system, where the other lanes of the channel and the pyramid writes
+of the next frame queue in the same arbiter, 1,171 cycles at level 0 and
+1,566 cycles at level 1 on average. The engine benches answer a row within
+one cycle, so there the template pass hides the fetch.
+
+The cycles of a track at the cap in the full system are given in the
+following table. They were measured in the top-level scenario worst_case_tail
+(192 tracks per camera, every one at LK_CAP = 10 on all three levels) on the
+RTL of commit 57b841b with the cycle probe of the top-level testbench, as
+the means over the 120 tracks that start after their camera's last row.
+
+=====================================  ===============  ==================
+Part                                   Cycles measured  Cycles in 8,277
+=====================================  ===============  ==================
+Template passes, three levels          869              867
+Iterations, 3 x 10                     7,326            7,410
+Level preparation and level end        15               0
+Late search fetch not hidden, level 1  1,281            0
+Late search fetch not hidden, level 0  886              0
+Prefetch wait, setup wait, idle, end   5                0
+Total per track (T)                    10,381           8,277
+=====================================  ===============  ==================
+
+T is 9,968 cycles for the tracks that end before the next frame starts
+writing its pyramid, 10,577 for the tracks that start after it, and 11,224
+for the slowest track.
+
+The tracks of grid rows 10 and 11 (32 per camera) search the bottom rows of
+every level, so they cannot finish before the last row. The first of them on
+each lane waits about 3,750 cycles for the bottom rows of its level-2 search
+patch, which are committed just after the last row, and ends 0.09 ms after
+it. Each lane then runs 15 more. With every track of a camera at the cap on
+all three levels, the last record therefore leaves
+
+::
+
+   t_tail = 0.09 ms + 15 x T x 8 ns
+
+after the last row. This holds while grid row 9 ends before the rows of grid
+row 10 are ready, which it does in worst_case_tail (its last result 0.014 to
+0.021 ms before the last row). The tail for the figures above is given in the
+following table, against the requirement's 2 ms.
+
+============================================  ======  =========  =========
+Case                                          T       t_tail     Margin
+============================================  ======  =========  =========
+Computation budget alone                      8,277   1.08 ms    0.92 ms
+Next frame not yet writing                    9,968   1.29 ms    0.71 ms
+Mean of worst_case_tail                       10,381  1.34 ms    0.66 ms
+Next frame writing throughout the tail        10,577  1.36 ms    0.64 ms
+Every track as slow as the slowest measured   11,224  1.44 ms    0.56 ms
+============================================  ======  =========  =========
+
+In worst_case_tail the next frame starts writing 0.45 ms after the last row,
+and the last record left 1.334 to 1.339 ms after the last row.
 
 The two lanes of an engine share one level setup and one update solve. A
 solve enters its pipeline one cycle after its grant. Its x and y halves share

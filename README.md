@@ -155,18 +155,31 @@ registers from random values.
    (11 minutes); with the RTL of cd751f7 it passes with the same single
    substitution.
 
-6. **Cycles per track in the full system.** In worst_case_tail the 32 tail
-   results of a camera come 39.7 us apart on two lanes, so a track at the
-   cap takes about 9,900 core cycles in the full system against the 8,277 of
-   the budget and the 8,276 of the engine's smoke bench. The deadline still
-   holds (1.339 ms against 2 ms on b4a9047). The cause was not isolated; the late search
-   fetches of levels 1 and 0 waiting in the arbiter behind the other lanes
-   and the next frame's pyramid writes are the likely part. The register
-   stages on the lane ports add two cycles to every patch row. That every
-   track of worst_case_tail runs levels 2 and 1 to the cap is shown by the
-   model only; the RTL reports the level-0 iterations and the status, which
-   match. The scene (one spot per cell and a contrast step) is made to reach
-   the worst case and is not natural texture.
+6. **Cycles per track in the full system.** In worst_case_tail a track at
+   the cap takes 10,381 core cycles in the full system (mean of the 120
+   tracks that start after their camera's last row, RTL of 57b841b), against
+   the 8,277 of the computation budget and 8,276 on the engine's smoke
+   bench. The cause is the late search fetch of levels 1 and 0, of which
+   1,281 and 886 cycles per track are not hidden by the 290-cycle template
+   pass. The fetch requests its 25 rows one at a time, and a row takes 34
+   cycles from request to last word at the lane with no other traffic and 46
+   (level 0) to 62 (level 1) cycles in the tail. Of those, the other lanes
+   and the lane's own prefetch add 2 to 20 cycles, the next frame's pyramid
+   writes 6, and refresh and bank conflicts 2 (runs/cycles_per_track.rst,
+   measured by tb/top/cycles.sh). The specification's cycle budget now
+   states the in-system figure and derives the tail from it, 0.09 ms plus 15
+   tracks per lane: 1.34 ms at the mean and 1.44 ms if every track took the
+   slowest measured 11,224 cycles, against 2 ms. The 8,277 cycles are still
+   missed in the full system. Two RTL changes would recover part of it;
+   neither is made or measured. Giving the refine ports priority over the
+   prefetch ports in the read grant would bring level 1 to the level-0 row
+   time (an estimated 400 cycles per track). Keeping two row requests in
+   flight per refine port (lk_fetch and the arbiter's port state) would
+   overlap the fixed row latency (an estimated 1,400 cycles per track, tail
+   about 1.17 ms). The probe shows every one of the 768 frame-1 tracks of
+   the RTL at 10 iterations on all three levels. The scene (one spot per
+   cell and a contrast step) is made to reach the worst case and is not
+   natural texture.
 
 7. **FT601 pads.** The bus is registered in the IOLOGIC of every pin with a
    DELAYG of DEL_VALUE 40 on the inputs, as the budget needs, and nextpnr
