@@ -19,9 +19,10 @@ into one class by the lane's state, and every cycle of each patch row
 request, from its issue at the lane to its last word at the lane, into one
 class by where the request is held. It adds no logic to the design. The run
 simulated 36.94 ms in 360 s, passed bit exact against the model, and gave
-the same last records as the earlier runs of the scenario (1.334 to 1.339 ms
-after the last row). A second run from the committed script gave the same output line for
-line.
+the same last records as the runs of the scenario before the probe (1.334 to 1.339 ms
+after the last row). An earlier run, whose probe counted a read granted to
+the lane's other port as other lanes, gave the same output except that up
+to 0.2 cycles a row moved between those two classes.
 
 2. Cause
 ========
@@ -59,8 +60,8 @@ Shared read check     7.7     8.8     7.8     8.2
 Read grant            3.2     4.9     3.3     4.8
 Pyramid writes        6.1     5.5     6.5     5.5
 Refresh               0.5     0.3     0.4     0.8
-Own lane's prefetch   5.1     0.0     4.6     0.0
-Other lanes           15.2    2.4     15.6    3.6
+Own lane's prefetch   5.3     0.0     4.8     0.0
+Other lanes           15.0    2.4     15.5    3.6
 Bank conflicts        1.7     1.4     1.7     0.9
 SDRAM access          18.2    18.5    18.2    17.3
 Response stages       2.0     2.0     2.0     2.0

@@ -184,8 +184,9 @@ def main():
             spacing = (times[-1] - times[0]) / (len(times) - 1) / 1000.0
             results = sorted(t["time"] for t in tracks if t["engine"] == camera and t["frame"] == args.frame)
             before = [time for time in results if time < last_row[camera]]
+            previous = f"{(before[-1] - last_row[camera]) / 1e6:+.3f} ms" if before else "none"
             print(f"  camera {camera}: {len(times)} tracks, {len(results) - len(before)} results after the "
-                  f"last row, the one before it {(before[-1] - last_row[camera]) / 1e6:+.3f} ms, first start "
+                  f"last row, the one before it {previous}, first start "
                   f"{(min(t['start'] for t in tail if t['engine'] == camera) - last_row[camera]) / 1e6:.3f} ms "
                   f"after the last row, last result {(times[-1] - last_row[camera]) / 1e6:.3f} ms, "
                   f"spacing {spacing:.2f} us")

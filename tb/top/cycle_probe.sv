@@ -94,6 +94,7 @@ module cycle_probe;
         .port_fail    (tb_top.dut.u_channel_``CHANNEL.arbiter.port_fail[(P) % 8]), \
         .port_event   (tb_top.dut.u_channel_``CHANNEL.arbiter.port_event[(P) % 8]), \
         .grant_pick   (tb_top.dut.u_channel_``CHANNEL.arbiter.grant_pick[(P) % 8]), \
+        .grant_port   (tb_top.dut.u_channel_``CHANNEL.arbiter.grant_port), \
         .s3_valid     (tb_top.dut.u_channel_``CHANNEL.arbiter.s3_valid), \
         .s3_port      (tb_top.dut.u_channel_``CHANNEL.arbiter.s3_port), \
         .s3_epoch     (tb_top.dut.u_channel_``CHANNEL.arbiter.s3_epoch), \
@@ -275,6 +276,7 @@ module cycle_probe_port #(
     input wire       port_fail,
     input wire       port_event,
     input wire       grant_pick,
+    input wire [2:0] grant_port,
     input wire       s3_valid,
     input wire [2:0] s3_port,
     input wire       s3_epoch,
@@ -401,7 +403,7 @@ module cycle_probe_port #(
                         else if (!access_free)
                             reason = ahead(1'b0);
                         else if (read_go)
-                            reason = OTHERS;
+                            reason = (grant_port == PARTNER[2:0]) ? OWN : OTHERS;
                         else
                             reason = PICK;
                     end else begin
