@@ -1,6 +1,6 @@
 .. ============================================================================
 .. cycles_per_track.rst
-.. Cycles per track at the cap in the full system
+.. Cycles per track at the cap, full system
 .. ============================================================================
 
 ==========================================

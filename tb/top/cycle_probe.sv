@@ -1,6 +1,6 @@
 // ============================================================================
 // cycle_probe.sv
-// Lane and patch read cycle accounting for the top-level bench
+// Cycle accounting of lanes and patch reads
 // ============================================================================
 
 // Every core cycle of a lane and of a patch read is put into exactly one
@@ -150,10 +150,9 @@ module cycle_probe;
 
 endmodule
 
-// ============================================================================
-// One lane: idle, prefetch wait and end, and per level the preparation,
-// template pass, search wait, setup wait, iterations and level end
-// ============================================================================
+// ----------------------------------------------------------------------------
+// Lane classes
+// ----------------------------------------------------------------------------
 
 module cycle_probe_lane #(
     parameter ENGINE = 0,
@@ -251,10 +250,9 @@ module cycle_probe_lane #(
 
 endmodule
 
-// ============================================================================
-// One patch read port: each row request from the lane's issue to its last
-// word at the lane, by where it waits
-// ============================================================================
+// ----------------------------------------------------------------------------
+// Row request classes of one read port
+// ----------------------------------------------------------------------------
 
 module cycle_probe_port #(
     parameter PORT = 0
