@@ -399,14 +399,14 @@ waits for the part of that fetch that the pass does not hide.
 
 A late search fetch reads its 25 rows one row request at a time, and the next
 row is requested only after the last word of the row before has reached the
-lane. With no other traffic a row takes 34 cycles from the request to its
-last word at the lane: 2 in the port register stage, 7 to 9 in the shared
-read check, 3 to 5 in the read grant, 18 in the SDRAM access and 2 in the
-response stages. The 25 rows therefore take at least about 850 cycles, and in
-the full system, where the other lanes of the channel and the pyramid writes
-of the next frame queue in the same arbiter, 1,171 cycles at level 0 and
-1,566 cycles at level 1 on average. The engine benches answer a row within
-one cycle, so there the template pass hides the fetch.
+lane. Without waiting for other traffic a row takes 33 to 36 cycles from the
+request to its last word at the lane: 2 in the port register stage, 8 to 9
+in the shared read check, 3 to 5 in the read grant, 18 in the SDRAM access
+and 2 in the response stages. The 25 rows therefore take at least about 850
+cycles, and in the full system, where the other lanes of the channel and the
+pyramid writes of the next frame queue in the same arbiter, 1,171 cycles at
+level 0 and 1,566 cycles at level 1 on average. The engine benches answer a
+row within one cycle, so there the template pass hides the fetch.
 
 The cycles of a track at the cap in the full system are given in the
 following table. They were measured in the top-level scenario worst_case_tail

@@ -17,12 +17,13 @@ The script runs the scenario with the cycle probe of the top-level testbench
 with tools/cycle_breakdown.py. The probe puts every core cycle of each lane
 into one class by the lane's state, and every cycle of each patch row
 request, from its issue at the lane to its last word at the lane, into one
-class by where the request is held. It adds no logic to the design. The run
-simulated 36.94 ms in 360 s, passed bit exact against the model, and gave
-the same last records as the runs of the scenario before the probe (1.334 to 1.339 ms
-after the last row). An earlier run, whose probe counted a read granted to
-the lane's other port as other lanes, gave the same output except that up
-to 0.2 cycles a row moved between those two classes.
+class by where the request is held. It adds no logic to the design. Each of
+four runs simulated 36.94 ms in 360 to 366 s, passed bit exact against the
+model and gave the same last records as the runs of the scenario before the
+probe (1.334 to 1.339 ms after the last row). The first two, whose probe
+counted a read granted to the lane's other port as other lanes, gave the
+same output except that up to 0.2 cycles a row moved between those two
+classes.
 
 2. Cause
 ========
@@ -36,6 +37,7 @@ does not hide. The lines below are from the tool's output.
 ::
 
    cycle_breakdown: frame 1, 120 tracks start after the last row (1504 tracks and 194448 row requests in the log)
+   cycle_breakdown: 768 tracks of frame 1, 768 cap-reached at 10 iterations on every level
      L1 search                      1280.6    775   1838
      L0 search                       885.5    707   1416
      active (start to result)      10380.1   9703  11223    8277
@@ -103,5 +105,5 @@ from the classes above, not runs. The tail formula assumes that grid row 9
 ends before the rows of grid row 10 are committed, which holds here by
 0.014 to 0.021 ms and was not checked at a larger cycle count. The probe's
 classes follow the arbiter and controller signals as named in the RTL of
-57b841b; a change there needs the probe to follow. The Icarus build of the
-bench with the probe was compiled but not run.
+57b841b; a change there needs the probe to follow. In Icarus the probe was
+compiled into the four_state scenario, which passed, but not enabled.

@@ -10,7 +10,9 @@ preparation, template pass, exposed search fetch, setup wait, iterations and
 level end, and per patch row request the cycles by where it waited. Every line
 of the log must parse, every request's classes must add up to its length,
 every track's classes to its span, and the log must end with its end line.
-Usage: cycle_breakdown.py RUNDIR [--frame F] [--cap N] [--log FILE]."""
+With --cap N every track of the frame must end cap-reached after N iterations
+on each level. Usage: cycle_breakdown.py RUNDIR [--frame F] [--cap N]
+[--log FILE]."""
 
 import argparse
 import os
@@ -112,7 +114,7 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--frame", type=int, default=1)
     parser.add_argument("--cap", type=int, default=None,
-                        help="every tail track must run this many iterations on every level")
+                        help="every track of the frame must run this many iterations on every level")
     parser.add_argument("--log", default=None, help="cycle log, default RUN/cycles.log")
     args = parser.parse_args()
 
@@ -136,8 +138,9 @@ def main():
               file=sys.stderr)
         return 1
     failures = []
+    framed = [t for t in tracks if t["frame"] == args.frame]
     if args.cap is not None:
-        for track in tail:
+        for track in framed:
             counts = [track["levels"][level]["iterations"] for level in (2, 1, 0)]
             if counts != [args.cap] * 3 or track["status"] != 2:
                 failures.append(f"camera {track['engine']} cell {track['cell']}: iterations "
@@ -146,6 +149,9 @@ def main():
     period = [t["idle"] + t["active"] for t in tail]
     print(f"cycle_breakdown: frame {args.frame}, {len(tail)} tracks start after the last row "
           f"({len(tracks)} tracks and {len(requests)} row requests in the log)")
+    if args.cap is not None:
+        print(f"cycle_breakdown: {len(framed)} tracks of frame {args.frame}, "
+              f"{len(framed) - len(failures)} cap-reached at {args.cap} iterations on every level")
     print()
     print("Lane cycles per tail track (mean, min, max)")
     print(f"  {'part':<28}{'mean':>9}{'min':>7}{'max':>7}{'budget':>8}")

@@ -161,25 +161,25 @@ registers from random values.
    the 8,277 of the computation budget and 8,276 on the engine's smoke
    bench. The cause is the late search fetch of levels 1 and 0, of which
    1,281 and 886 cycles per track are not hidden by the 290-cycle template
-   pass. The fetch requests its 25 rows one at a time, and a row takes 34
-   cycles from request to last word at the lane with no other traffic and 46
-   (level 0) to 62 (level 1) cycles in the tail. Of those, the other lanes
-   and the lane's own prefetch add 2 to 20 cycles, the next frame's pyramid
-   writes 6, and refresh and bank conflicts 2 (runs/cycles_per_track.rst,
-   measured by tb/top/cycles.sh). The specification's cycle budget now
-   states the in-system figure and derives the tail from it, 0.09 ms plus 15
-   tracks per lane: 1.34 ms at the mean and 1.44 ms if every track took the
-   slowest measured 11,224 cycles, against 2 ms. The 8,277 cycles are still
-   missed in the full system. Two RTL changes would recover part of it;
-   neither is made or measured. Giving the refine ports priority over the
-   prefetch ports in the read grant would bring level 1 to the level-0 row
-   time (an estimated 400 cycles per track). Keeping two row requests in
-   flight per refine port (lk_fetch and the arbiter's port state) would
-   overlap the fixed row latency (an estimated 1,400 cycles per track, tail
-   about 1.17 ms). The probe shows every one of the 768 frame-1 tracks of
-   the RTL at 10 iterations on all three levels. The scene (one spot per
-   cell and a contrast step) is made to reach the worst case and is not
-   natural texture.
+   pass. The fetch requests its 25 rows one at a time, and a row takes 33 to
+   36 cycles from request to last word at the lane without waiting for other
+   traffic and 46 (level 0) to 62 (level 1) cycles in the tail. Of those,
+   the other lanes and the lane's own prefetch add 2 to 20 cycles, the next
+   frame's pyramid writes 6, and refresh and bank conflicts 2
+   (runs/cycles_per_track.rst, measured by tb/top/cycles.sh). The
+   specification's cycle budget now states the in-system figure and derives
+   the tail from it, 0.09 ms plus 15 tracks per lane: 1.34 ms at the mean
+   and 1.44 ms if every track took the slowest measured 11,224 cycles,
+   against 2 ms. The 8,277 cycles are still missed in the full system. Two
+   RTL changes would recover part of it; neither is made or measured. Giving
+   the refine ports priority over the prefetch ports in the read grant would
+   bring level 1 to the level-0 row time (an estimated 400 cycles per
+   track). Keeping two row requests in flight per refine port (lk_fetch and
+   the arbiter's port state) would overlap the fixed row latency (an
+   estimated 1,400 cycles per track, tail about 1.17 ms). The probe shows
+   every one of the 768 frame-1 tracks of the RTL at 10 iterations on all
+   three levels. The scene (one spot per cell and a contrast step) is made
+   to reach the worst case and is not natural texture.
 
 7. **FT601 pads.** The bus is registered in the IOLOGIC of every pin with a
    DELAYG of DEL_VALUE 40 on the inputs, as the budget needs, and nextpnr
