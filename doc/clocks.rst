@@ -131,9 +131,22 @@ pix         rst_n low or PLL0_UL unlocked          3       clock_reset
 core        rst_n low or PLL0_UL unlocked          3       clock_reset
 usb         rst_n low, PLL0_LR unlocked or the     3       clock_reset
             usb clock monitor reports no clock
-pclk[n]     rst_pix_n low or camera n lost         16      cam_capture
+pclk[n]     rst_pix_n low or the clock monitor     3       cam_capture
+            of camera n reports no clock
 mem_ph      no reset                               --      --
 ==========  =====================================  ======  =====================
+
+A reset of a capture domain from any source marks its camera lost, as the
+specification requires for a reset of that domain alone. The loss of camera n
+is therefore the OR of two flags in pix. The clock loss of the camera clock
+monitor (section 4.1) asserts the capture reset. The reset loss is raised
+while the capture reset, brought into pix by sync_bit, is seen asserted, and
+it does not assert the capture reset, so the loss never holds its own reset.
+The reset loss starts two to three pix cycles after the capture reset is
+asserted and ends two to three pix cycles after it is released. It is armed
+once the capture domain has been seen out of reset or the clock loss has been
+raised since the pix reset, because after a pix reset the capture domain is
+released a few PCLK edges later than pix and that release is not a loss.
 
 The mem_ph domain holds only the two ODDRX1F cells, whose RST input is tied
 low, so the SDRAM clocks run whenever PLL0_UL runs. The usb clock monitor
@@ -176,35 +189,37 @@ The logic of a crossing obeys three rules under this reset:
 4.1 Camera clock monitor
 ------------------------
 
-Each camera has a free-running two-bit counter in its pclk[n] domain. It has
-no reset and starts from its configuration value 0, so it keeps running while
-the capture domain is held in reset. Its upper bit toggles every two PCLK
-cycles (55.6 ns at 36 MHz) and is brought into pix by sync_bit. A pix counter
-of cycles since the last change of that bit marks the camera lost when it
-passes 64. Because the divided bit changes every two PCLK cycles, a camera is
-marked lost between 61 and 64 pix cycles after its last PCLK edge, plus the two
-synchronizer cycles. The lost flag asynchronously asserts the capture reset of
-the camera and the joint reset of the crossing behind it.
+Each camera has an edge toggle in its pclk[n] domain that inverts on every
+rising PCLK edge. The toggle has a reset of its own, released by a three-stage
+chain on PCLK from the pix reset alone, so it keeps running while the capture
+domain is held in reset. The toggle is brought into pix by sync_bit, and a pix
+counter of cycles since its last change marks the camera lost when it reaches
+64 without a change. A camera is therefore marked lost 65 pix cycles after the
+synchronizer last delivered a change, about 67 pix cycles after its last PCLK
+edge. The clock loss asserts the capture reset of the camera asynchronously,
+and through it the joint reset of the crossing behind it.
 
-The lost flag clears at the first change of the divided bit that pix sees.
-The capture reset is then released by a 16-stage chain clocked by PCLK, so the
-capture domain leaves reset after 16 PCLK edges. The rejoin at the next frame
-start after a trigger is described in the specification (section 2.4).
+The clock loss clears when pix has seen 16 changes of the toggle. The capture
+reset is then released by its three-stage chain on PCLK, and the loss ends
+when the reset loss (section 3.1) sees the domain out of reset, two to three
+pix cycles later. The rejoin at the next frame start after a trigger is
+described in the specification (section 2.4).
 
 4.2 usb clock monitor
 ---------------------
 
-The usb domain has a free-running four-bit counter without reset. Its upper
-bit toggles every eight usb cycles (80 ns, four pix cycles) and is brought into
-pix by sync_bit. The monitor, part of the host bridge in the pix domain,
-drives usb_monitor_ok low when the bit has not changed for 64 pix cycles, and
-high again after 16 changes in a row without a time-out. usb_monitor_ok is
-low while pix is in reset. It enters clock_reset as an asynchronous reset term
-of the usb domain, so a stopped usb clock resets the usb domain and, through
-the joint resets, the usb side of every crossing.
+The usb domain has a free-running three-bit counter without reset
+(clock_monitor). Its upper bit toggles every four usb cycles (40 ns, two pix
+cycles) and is brought into pix by sync_bit. The monitor sits in the top level
+in the pix domain. It drives usb_monitor_ok low when the bit has not changed
+for 64 pix cycles, and high again at its next change. usb_monitor_ok is low
+while pix is in reset. It enters clock_reset as an asynchronous reset term of
+the usb domain, so a stopped usb clock resets the usb domain and, through the
+joint resets, the usb side of every crossing.
 
-Both monitor counters have no reset by design. Simulations start them from 0
-through their declaration, which synthesis turns into the configuration value.
+The usb counter has no reset by design, because the reset it would need is
+the one that the monitor drives. Simulations start it from 0 through its
+declaration, which synthesis turns into the configuration value.
 
 5. Crossings
 ============
@@ -241,7 +256,9 @@ camera lost[n] to core               inside the trigger      as above           
                                      snapshot entries of
                                      the event FIFO
 PLL0_UL and PLL0_LR lock to pix      quasi-static bit        sync_bit            pix              20 ns
-pclk[n] divided bit to pix           monitor bit             sync_bit            pix              20 ns
+pclk[n] edge toggle to pix           monitor bit             sync_bit            pix              20 ns
+pclk[n] capture reset to pix         reset state of the      sync_bit            pix              20 ns
+                                     capture domain
 usb divided bit to pix               monitor bit             sync_bit            pix              20 ns
 usb clock alive to usb               reset term              usb release chain   --               --
 ===================================  ======================  ==================  ===============  =========

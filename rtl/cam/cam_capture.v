@@ -27,7 +27,7 @@ module cam_capture (
     output reg         frame_with_rows,
     output reg         trig_done,
     output reg  [7:0]  prev_flags,
-    output reg         lost,
+    output wire        lost,
     output reg         cam_event_valid,
     output reg         cam_event_rejoin,
     output reg  [15:0] cam_event_frame
@@ -82,13 +82,14 @@ module cam_capture (
     );
 
     wire pclk_edge = toggle_seen ^ toggle_last;
+    reg  clock_lost;
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
             toggle_last <= 1'b0;
             quiet       <= 7'd0;
             edges_back  <= 4'd0;
-            lost        <= 1'b0;
+            clock_lost  <= 1'b0;
         end else begin
             toggle_last <= toggle_seen;
 
@@ -99,12 +100,12 @@ module cam_capture (
 
             // more than 64 cycles without an edge
             if (!pclk_edge && quiet == 7'd64) begin
-                lost       <= 1'b1;
+                clock_lost <= 1'b1;
                 edges_back <= 4'd0;
-            end else if (lost && pclk_edge) begin
+            end else if (clock_lost && pclk_edge) begin
                 edges_back <= edges_back + 4'd1;
                 if (edges_back == 4'd15)
-                    lost <= 1'b0;
+                    clock_lost <= 1'b0;
             end
         end
     end
@@ -113,13 +114,16 @@ module cam_capture (
     // Capture domain and crossing resets
     // ------------------------------------------------------------------------
 
+    // Only the clock loss asserts the capture reset. The loss that the
+    // capture reset raises below is left out, so that it cannot hold its own
+    // reset.
     wire capture_rst_n;
     wire pclk_side_n;
     wire pix_side_n;
 
     reset_sync #(.STAGES(3)) capture_release (
         .clk    (cam_pclk),
-        .arst_n (rst_pix_n & ~lost),
+        .arst_n (rst_pix_n & ~clock_lost),
         .rst_n  (capture_rst_n)
     );
 
@@ -131,6 +135,37 @@ module cam_capture (
         .joint_a_n (pclk_side_n),
         .joint_b_n (pix_side_n)
     );
+
+    // ------------------------------------------------------------------------
+    // Loss by capture reset
+    // ------------------------------------------------------------------------
+
+    // A capture reset from any source marks the camera lost until the domain
+    // is seen out of reset. It counts only once the domain has run or the
+    // clock has been lost since the pix reset, because after the pix reset
+    // the domain is released a few PCLK edges later than pix.
+    wire capture_running;
+    reg  reset_armed;
+    reg  reset_lost;
+
+    sync_bit #(.STAGES(2)) capture_sync (
+        .clk   (clk_pix),
+        .rst_n (rst_pix_n),
+        .d     (capture_rst_n),
+        .q     (capture_running)
+    );
+
+    always @(posedge clk_pix or negedge rst_pix_n) begin
+        if (!rst_pix_n) begin
+            reset_armed <= 1'b0;
+            reset_lost  <= 1'b0;
+        end else begin
+            reset_armed <= reset_armed | capture_running | clock_lost;
+            reset_lost  <= reset_armed & ~capture_running;
+        end
+    end
+
+    assign lost = clock_lost | reset_lost;
 
     // ------------------------------------------------------------------------
     // Sampling (pclk)
