@@ -259,21 +259,25 @@ registers from random values.
     loads them after configuration; without it a random trigger level at
     time zero shifted every camera frame in the bench.
 
-17. **Capture reset alone.** The specification gives a reset of one
-    camera's pclk domain alone the effect of a lost camera. In the RTL a
-    camera is marked lost only by its clock monitor, so a capture domain
-    held in reset while PCLK runs (scenario reset_alone) leaves the frame
-    open until the next trigger closes it SHORT with SHORT_LINE. Its pending
-    tracks end short-frame instead of camera-lost and the table is carried
-    into the next frame, so the stream differs from the model in 1,697
-    places. The port checks and the register commands at each release
-    pass. Either the capture reset must raise the loss, or the specification
-    must say that this domain is reset only through a PCLK loss or the pix
-    reset. In the RTL the capture reset has no source but those two (its
-    reset synchronizer is asserted by rst_pix_n and the loss flag), so the
-    scenario forces the synchronizer's output, a state the design cannot
-    reach by itself; the specification has not been changed, and the
-    scenario stays in as a listed miss.
+17. **Capture reset alone.** A capture domain held in reset marks its
+    camera lost, and the loss ends when the domain is seen out of reset.
+    The scenario reset_alone, which forces each camera's capture reset for
+    5 us in mid-row while PCLK runs, still differs from the model in 332
+    places (1,697 before the fix), for two reasons that a PCLK loss in the
+    same place would share. The cut row is padded and flagged SHORT_LINE,
+    as the specification requires for every short line (section 2.3), so
+    the headers of frame 2 of cameras 0 and 1 carry 0x11 where the model,
+    whose scene puts the loss at a row boundary, gives 0x01. Camera 1 is
+    lost in row 330 of frame 1 and rejoins at frame 2, but its frame-2
+    masks of grid rows 0 to 2 had been sent before the loss, so 40 of its
+    185 new detections fall in cells reserved by tracks that the loss then
+    ends camera-lost, and every later track id of the camera differs. The
+    specification (section 2.4) and the model rejoin with an empty table,
+    but the track manager does not withdraw a mask already sent when a loss
+    empties the next frame's table. Cameras 2 and 3 are lost in frame 2,
+    the last of the scene, so their flags and rejoin are not compared. The
+    port checks and the register commands at each release pass, and the
+    scenario stays a listed miss.
 
 18. **IMU rules.** When an IMU sample time is taken, what happens to a
     data-ready edge during a burst and what the sequence number counts were
