@@ -145,6 +145,8 @@ Four headers, cameras 0 to 3 in order, leave at every trigger. The flags of
 frame N - 1 ride in the header of frame N because they are only known once
 frame N - 1 has closed, which trigger N forces at the latest.
 
+The header holds the following fields.
+
 ========  ========  =========================================================
 Word      Bits      Field
 ========  ========  =========================================================
@@ -158,7 +160,38 @@ P2        15:8      event flags of frame N - 1: [0] LOST, [1] SHORT,
                     [5] NO_FRAME, [6] UNTRIGGERED
 P3        31:16     track records dropped since the previous header, saturating
 P3        15:8      headers dropped since the previous header, saturating
+P3        7:0       fault flags raised for this camera since its previous
+                    header: [0] DETECTION_DROP, [1] PYRAMID_OVERFLOW,
+                    [2] LATE_MASK
 ========  ========  =========================================================
+
+A fault flag is set by its event, reported in the next header of that camera
+that leaves after the event has reached the core domain, and cleared by that
+header. The packer takes the flags when it checks a header for room, so an
+event that reaches the core domain after that goes into the following header
+of the camera. A header that is dropped clears nothing. Flags raised while
+the pix-to-core crossing is in reset are lost, and a core reset clears the
+flags not yet sent. The events of each flag are the following.
+
+================  ===========================================================
+Flag              Event
+================  ===========================================================
+DETECTION_DROP    a detection or grid-row marker of the camera finds its
+                  detection buffer full in the event merge, or a candidate
+                  arrives in a grid row that the detector dropped because
+                  both candidate sets were waiting for masks
+                  (specification, section 3.3)
+PYRAMID_OVERFLOW  a pyramid word finds the pix-to-core pyramid FIFO full, or
+                  a frame start or close finds the pyramid builder's frame
+                  event queue full
+LATE_MASK         the detector has finished a grid row and its query for
+                  that row's reserved-cell mask finds the mask absent, once
+                  per grid row
+================  ===========================================================
+
+A pyramid row overwritten in the builder's staging buffer before it is sent
+has no detection in the design and raises no flag. The bit-exact model never
+raises a fault flag, so every comparison with the model expects zero.
 
 4.3 Track record (type 2, 6 payload words)
 ------------------------------------------

@@ -38,6 +38,7 @@ rtl/pyramid/pyramid_ram.v
 rtl/top/clock_monitor.v
 rtl/top/clock_reset.v
 rtl/top/close_merge.v
+rtl/top/fault_xfer.v
 rtl/top/pipers_vio_top.v
 rtl/track/mask_xfer.v
 rtl/track/track_manager.v

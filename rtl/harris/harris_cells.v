@@ -34,7 +34,11 @@ module harris_cells (
     output reg  [7:0]  det_cell,
     output reg  [9:0]  det_x,
     output reg  [8:0]  det_y,
-    output reg  [15:0] det_strength
+    output reg  [15:0] det_strength,
+
+    // fault pulses
+    output reg         cand_dropped,
+    output reg         mask_late
 );
 
     localparam [1:0] SET_FREE = 2'd0;
@@ -366,6 +370,29 @@ module harris_cells (
             det_x        <= 10'd0;
             det_y        <= 9'd0;
             det_strength <= 16'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fault pulses
+    // ------------------------------------------------------------------------
+
+    // A candidate with no accumulating set belongs to a grid row dropped
+    // because both sets wait for masks. A mask is late when the settled
+    // query of a full set finds its row absent, which is noted once per wait.
+    wire mask_absent = (rep_state == REP_MASK) && query_settled && !mask_query_ready &&
+                       mask_query_frame == rep_frame && mask_query_row == rep_row;
+    reg  late_noted;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cand_dropped <= 1'b0;
+            mask_late    <= 1'b0;
+            late_noted   <= 1'b0;
+        end else begin
+            cand_dropped <= cand_valid && !acc_active;
+            mask_late    <= mask_absent && !late_noted;
+            late_noted   <= (rep_state == REP_MASK) && (late_noted || mask_absent);
         end
     end
 

@@ -35,7 +35,11 @@ module harris_detector (
     output wire [7:0]  det_cell,
     output wire [9:0]  det_x,
     output wire [8:0]  det_y,
-    output wire [15:0] det_strength
+    output wire [15:0] det_strength,
+
+    // fault pulses
+    output wire        cand_dropped,
+    output wire        mask_late
 );
 
     // The frame is one sequence of positions n = 640 * row + col, and every
@@ -628,7 +632,9 @@ module harris_detector (
         .det_cell         (det_cell),
         .det_x            (det_x),
         .det_y            (det_y),
-        .det_strength     (det_strength)
+        .det_strength     (det_strength),
+        .cand_dropped     (cand_dropped),
+        .mask_late        (mask_late)
     );
 
 endmodule

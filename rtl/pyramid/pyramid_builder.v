@@ -24,7 +24,8 @@ module pyramid_builder (
     output wire        pyr_wr_en,
     output wire [35:0] pyr_wr_data,
     input  wire        pyr_wr_full,
-    output reg         pyr_overflow
+    output reg         pyr_overflow,
+    output reg         pyr_lost
 );
 
     localparam [1:0] TAG_DATA  = 2'b00;
@@ -374,6 +375,7 @@ module pyramid_builder (
             ready2      <= 1'b0;
             out_valid   <= 1'b0;
             pyr_overflow <= 1'b0;
+            pyr_lost    <= 1'b0;
         end else begin
             out_valid <= 1'b0;
             seq_read  <= 1'b0;
@@ -446,6 +448,9 @@ module pyramid_builder (
 
             if (out_valid && pyr_wr_full)
                 pyr_overflow <= 1'b1;
+
+            // one pulse per lost word or event, for the header flags
+            pyr_lost <= (push_event && event_full) || (out_valid && pyr_wr_full);
         end
     end
 

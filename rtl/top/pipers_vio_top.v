@@ -312,11 +312,16 @@ module pipers_vio_top (
     wire [143:0] pyr_rd_data;
     wire [3:0]  pyr_rd_empty;
 
-    // overflow and drop flags are not reported to the host yet
+    // the sticky overflow is read by the unit benches only
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]  pyr_overflow;
-    wire [3:0]  det_dropped;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // fault pulses for the header flags
+    wire [3:0]  det_dropped;
+    wire [3:0]  cand_dropped;
+    wire [3:0]  mask_late;
+    wire [3:0]  pyr_lost;
 
     wire [3:0]  mx_valid;
     wire [3:0]  mx_ready;
@@ -392,7 +397,9 @@ module pipers_vio_top (
                 .det_cell         (det_cell[8*n +: 8]),
                 .det_x            (det_x[10*n +: 10]),
                 .det_y            (det_y[9*n +: 9]),
-                .det_strength     (det_strength[16*n +: 16])
+                .det_strength     (det_strength[16*n +: 16]),
+                .cand_dropped     (cand_dropped[n]),
+                .mask_late        (mask_late[n])
             );
 
             mask_xfer u_mask (
@@ -430,7 +437,8 @@ module pipers_vio_top (
                 .pyr_wr_en    (pyr_wr_en),
                 .pyr_wr_data  (pyr_wr_data),
                 .pyr_wr_full  (pyr_wr_full),
-                .pyr_overflow (pyr_overflow[n])
+                .pyr_overflow (pyr_overflow[n]),
+                .pyr_lost     (pyr_lost[n])
             );
 
             // Each FIFO side takes its own stage of the joint reset, because
@@ -495,6 +503,29 @@ module pipers_vio_top (
         .evt_rd_en        (evt_rd_en),
         .evt_rd_data      (evt_rd_data),
         .evt_rd_empty     (evt_rd_empty)
+    );
+
+    // ------------------------------------------------------------------------
+    // Fault flags to the packer
+    // ------------------------------------------------------------------------
+
+    wire [11:0] fault_set;
+    wire        fault_pix_n;
+    wire        fault_core_n;
+
+    reset_stage u_fault_pix_reset  (.clk(clk_pix),  .rst_in_n(pix_core_pix_n),  .rst_out_n(fault_pix_n));
+    reset_stage u_fault_core_reset (.clk(clk_core), .rst_in_n(pix_core_core_n), .rst_out_n(fault_core_n));
+
+    fault_xfer u_fault_xfer (
+        .clk_pix      (clk_pix),
+        .rst_pix_n    (fault_pix_n),
+        .det_dropped  (det_dropped),
+        .cand_dropped (cand_dropped),
+        .pyr_lost     (pyr_lost),
+        .mask_late    (mask_late),
+        .clk_core     (clk_core),
+        .rst_core_n   (fault_core_n),
+        .fault_set    (fault_set)
     );
 
     // ------------------------------------------------------------------------
@@ -950,6 +981,7 @@ module pipers_vio_top (
         .pk_lost_now       (pk_lost_now),
         .pk_event_frame    (pk_event_frame),
         .pk_event_flags    (pk_event_flags),
+        .fault_set         (fault_set),
         .rst_stream_core_n (core_usb_core_n),
         .clk_usb           (clk_usb),
         .rst_stream_usb_n  (core_usb_usb_n),

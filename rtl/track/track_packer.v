@@ -34,6 +34,9 @@ module track_packer #(
     input  wire [15:0] pk_event_frame,
     input  wire [7:0]  pk_event_flags,
 
+    // fault events, camera n in bits 3n + 2 .. 3n
+    input  wire [11:0] fault_set,
+
     // core stream FIFO, joint reset of the crossing on each side
     input  wire        rst_stream_core_n,
     input  wire        clk_usb,
@@ -95,7 +98,10 @@ module track_packer #(
     reg         sent;
     reg [15:0]  record_drops [0:3];
     reg [7:0]   header_drops [0:3];
+    reg [2:0]   fault_flags [0:3];
+    reg [2:0]   fault_taken;
     integer     i;
+    integer     f;
 
     // room for a header (5 words) and a record (7 words), one cycle old
     reg                 room_header;
@@ -217,10 +223,33 @@ module track_packer #(
 
         // header word 4 takes the counts, which cannot change until sent
         if (state == S_CHECK && is_header)
-            words[4] <= {record_drops[camera], header_drops[camera], 8'd0};
+            words[4] <= {record_drops[camera], header_drops[camera], 5'd0, fault_flags[camera]};
 
         if (state == S_WRITE)
             wr_data <= {3'd0, word_index == last_index, out_word};
+    end
+
+    // ------------------------------------------------------------------------
+    // Fault flags
+    // ------------------------------------------------------------------------
+
+    // A sent header clears only the flags it carried. A fault that arrives
+    // after its header was checked stays for the following header.
+    wire       header_sent = (state == S_GAP) && sent && is_header;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            fault_taken <= 3'd0;
+            for (f = 0; f < 4; f = f + 1)
+                fault_flags[f] <= 3'd0;
+        end else begin
+            if (state == S_CHECK && is_header)
+                fault_taken <= fault_flags[camera];
+
+            for (f = 0; f < 4; f = f + 1)
+                fault_flags[f] <= (fault_flags[f] & ~((header_sent && camera == f[1:0]) ? fault_taken : 3'd0)) |
+                                  fault_set[3*f +: 3];
+        end
     end
 
 endmodule

@@ -66,6 +66,8 @@ module track_unit_top (
     output wire [15:0]    pk_event_frame,
     output wire [7:0]     pk_event_flags,
 
+    input  wire [11:0]    fault_set,
+
     input  wire           stream_rd_en,
     output wire [35:0]    stream_rd_data,
     output wire           stream_rd_empty
@@ -145,6 +147,7 @@ module track_unit_top (
         .pk_lost_now       (pk_lost_now),
         .pk_event_frame    (pk_event_frame),
         .pk_event_flags    (pk_event_flags),
+        .fault_set         (fault_set),
         .rst_stream_core_n (rst_stream_core_n),
         .clk_usb           (clk_usb),
         .rst_stream_usb_n  (rst_stream_usb_n),
