@@ -92,6 +92,13 @@ flipped = [list(p) for p in model]
 flipped[5][3] ^= 1 << 9
 write("flipped.bin", flipped)
 
+# a fault flag in the header of camera 1, frame 1, then an undefined one
+faulted = [list(p) for p in model]
+faulted[25][4] |= 0x04
+write("fault_flag.bin", faulted)
+faulted[25][4] = 0x08
+write("fault_undefined.bin", faulted)
+
 # missing header of camera 2, frame 1
 write("no_header.bin", [p for p in model if p != header(2, 1)])
 
@@ -166,6 +173,9 @@ expect pass voided_reply     $m --actual "$work/voided.bin" --reads "$work/reads
 expect fail void_orphan      $m --actual "$work/void_orphan.bin"
 expect fail flipped_bit      $m --actual "$work/flipped.bin"
 expect fail missing_header   $m --actual "$work/no_header.bin"
+expect fail fault_flag       $m --actual "$work/fault_flag.bin"
+expect fail fault_flag_drops $m --actual "$work/fault_flag.bin" --allow-drops
+expect fail fault_undefined  $m --actual "$work/fault_undefined.bin"
 expect fail truncated        $m --actual "$work/truncated.bin"
 expect fail bad_sync         $m --actual "$work/bad_sync.bin"
 expect fail extra_record     $m --actual "$work/extra.bin"

@@ -56,13 +56,14 @@ def parse(words, name):
         if kind == HEADER:
             if length != 4:
                 raise StreamError(f"{where}: header length {length}, not 4")
-            if field & 0x3F00 or field & 0xFE or payload[2] & 0xFF or payload[3] & 0xFF:
+            if field & 0x3F00 or field & 0xFE or payload[2] & 0xFF or payload[3] & 0xF8:
                 raise StreamError(f"{where}: header has unused bits set")
             if (payload[2] >> 8) & 0x80:
                 raise StreamError(f"{where}: undefined event flag")
             packet.update(camera=field >> 14, lost_now=field & 1, frame=payload[0], timestamp=payload[1],
                           event_frame=payload[2] >> 16, event_flags=(payload[2] >> 8) & 0xFF,
-                          records_dropped=payload[3] >> 16, headers_dropped=(payload[3] >> 8) & 0xFF)
+                          fault_flags=payload[3] & 0x07, records_dropped=payload[3] >> 16,
+                          headers_dropped=(payload[3] >> 8) & 0xFF)
         elif kind == RECORD:
             if length != 6:
                 raise StreamError(f"{where}: record length {length}, not 6")
@@ -162,8 +163,8 @@ def read_imu_log(path):
 # Comparison
 # ----------------------------------------------------------------------------
 
-HEADER_FIELDS = ["lost_now", "frame", "timestamp", "event_frame", "event_flags", "records_dropped",
-                 "headers_dropped"]
+HEADER_FIELDS = ["lost_now", "frame", "timestamp", "event_frame", "event_flags", "fault_flags",
+                 "records_dropped", "headers_dropped"]
 RECORD_FIELDS = ["age", "iterations", "x", "y", "residual", "timestamp"]
 
 
@@ -171,8 +172,8 @@ def describe(packet):
     if packet["type"] == HEADER:
         return (f"header cam={packet['camera']} frame={packet['frame']} lost_now={packet['lost_now']} "
                 f"time={packet['timestamp']} event_frame={packet['event_frame']} "
-                f"flags=0x{packet['event_flags']:02X} dropped={packet['records_dropped']}/"
-                f"{packet['headers_dropped']}")
+                f"flags=0x{packet['event_flags']:02X} faults=0x{packet['fault_flags']:X} "
+                f"dropped={packet['records_dropped']}/{packet['headers_dropped']}")
     if packet["type"] == RECORD:
         return (f"record cam={packet['camera']} frame={packet['frame']} cell={packet['cell']} "
                 f"status={STATUS_NAMES[packet['status']]} id={packet['id']} age={packet['age']} "

@@ -26,7 +26,8 @@ void pack_header(const Header& h, std::vector<uint32_t>& words) {
   words.push_back(h.frame);
   words.push_back(h.timestamp);
   words.push_back(((h.event_frame & 0xFFFF) << 16) | (static_cast<uint32_t>(h.event_flags) << 8));
-  words.push_back((saturate(h.records_dropped, 0xFFFF) << 16) | (saturate(h.headers_dropped, 0xFF) << 8));
+  words.push_back((saturate(h.records_dropped, 0xFFFF) << 16) | (saturate(h.headers_dropped, 0xFF) << 8) |
+                  (h.fault_flags & 0x07u));
 }
 
 void pack_record(const Record& r, std::vector<uint32_t>& words) {
@@ -82,7 +83,7 @@ bool decode_stream(const std::vector<uint8_t>& bytes, std::vector<Packet>& packe
     if (type == kPacketHeader) {
       if (length != 4) return fail("header length is not 4");
       if (field & 0x3FFE) return fail("header unused bits set");
-      if ((p[2] & 0xFF) || (p[3] & 0xFF)) return fail("header unused bits set");
+      if ((p[2] & 0xFF) || (p[3] & 0xF8)) return fail("header unused bits set");
       Header& h = packet.header;
       h.camera = field >> 14;
       h.lost_now = field & 1;
@@ -92,6 +93,7 @@ bool decode_stream(const std::vector<uint8_t>& bytes, std::vector<Packet>& packe
       h.event_flags = static_cast<uint8_t>(p[2] >> 8);
       h.records_dropped = p[3] >> 16;
       h.headers_dropped = (p[3] >> 8) & 0xFF;
+      h.fault_flags = static_cast<uint8_t>(p[3] & 0x07);
       if (h.event_flags & 0x80) return fail("undefined event flag");
     } else if (type == kPacketRecord) {
       if (length != 6) return fail("record length is not 6");
@@ -138,9 +140,9 @@ std::string format_packet(const Packet& packet) {
     const Header& h = packet.header;
     std::snprintf(text, sizeof text,
                   "header cam=%d frame=%u lost_now=%d time=%u event_frame=%u event_flags=0x%02X "
-                  "records_dropped=%u headers_dropped=%u",
+                  "records_dropped=%u headers_dropped=%u faults=0x%02X",
                   h.camera, h.frame, h.lost_now ? 1 : 0, h.timestamp, h.event_frame, h.event_flags,
-                  h.records_dropped, h.headers_dropped);
+                  h.records_dropped, h.headers_dropped, h.fault_flags);
   } else if (packet.type == kPacketRecord) {
     const Record& r = packet.record;
     std::snprintf(text, sizeof text,

@@ -20,6 +20,13 @@ enum EventFlag : uint8_t {
   kFlagUntriggered = 0x40,
 };
 
+// header fault flags, P3 bits 2..0; the timing-free model raises none
+enum FaultFlag : uint8_t {
+  kFaultDetectionDrop = 0x01,
+  kFaultPyramidOverflow = 0x02,
+  kFaultLateMask = 0x04,
+};
+
 enum PacketType { kPacketHeader = 1, kPacketRecord = 2, kPacketImu = 3, kPacketRegister = 4 };
 
 constexpr int kNoCell = 255;
@@ -33,6 +40,7 @@ struct Header {
   uint8_t event_flags = 0;
   uint32_t records_dropped = 0;
   uint32_t headers_dropped = 0;
+  uint8_t fault_flags = 0;
 };
 
 struct Record {
