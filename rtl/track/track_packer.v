@@ -100,6 +100,7 @@ module track_packer #(
     reg [7:0]   header_drops [0:3];
     reg [2:0]   fault_flags [0:3];
     reg [2:0]   fault_taken;
+    reg [2:0]   fault_again;
     integer     i;
     integer     f;
 
@@ -233,21 +234,29 @@ module track_packer #(
     // Fault flags
     // ------------------------------------------------------------------------
 
-    // A sent header clears only the flags it carried. A fault that arrives
-    // after its header was checked stays for the following header.
+    // A sent header clears only the flags it carried. A fault of its camera
+    // that arrives from the check on is noted in fault_again, because the
+    // same flag may already be set and carried, and it stays for the
+    // following header.
     wire       header_sent = (state == S_GAP) && sent && is_header;
+    wire [2:0] fault_clear = fault_taken & ~fault_again;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             fault_taken <= 3'd0;
+            fault_again <= 3'd0;
             for (f = 0; f < 4; f = f + 1)
                 fault_flags[f] <= 3'd0;
         end else begin
-            if (state == S_CHECK && is_header)
+            if (state == S_CHECK && is_header) begin
                 fault_taken <= fault_flags[camera];
+                fault_again <= fault_set[3*camera +: 3];
+            end else begin
+                fault_again <= fault_again | fault_set[3*camera +: 3];
+            end
 
             for (f = 0; f < 4; f = f + 1)
-                fault_flags[f] <= (fault_flags[f] & ~((header_sent && camera == f[1:0]) ? fault_taken : 3'd0)) |
+                fault_flags[f] <= (fault_flags[f] & ~((header_sent && camera == f[1:0]) ? fault_clear : 3'd0)) |
                                   fault_set[3*f +: 3];
         end
     end

@@ -81,6 +81,8 @@ run_case lost_camera      --vectors "$OUT/lost_camera.vec" --seed 3
 run_case lost_at_trigger  --vectors "$OUT/lost_at_trigger.vec" --seed 1
 run_case translation_busy --vectors "$OUT/translation.vec" --seed 6 --period 80000
 run_case stall            --vectors "$OUT/ci_short.vec" --seed 4 --stall 1:2
+run_case faults           --vectors "$OUT/translation.vec" --seed 7 --faults 40
+run_case faults_stall     --vectors "$OUT/ci_short.vec" --seed 8 --faults 20 --stall 1:2
 
 # a spoiled LK result must be caught
 if "$OUT/obj/track_tb" --name spoiled --vectors "$OUT/ci_short.vec" --seed 5 --spoil $RANDOM_START \

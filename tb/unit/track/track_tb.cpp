@@ -100,6 +100,7 @@ struct Header {
   int lost_now = 0;
   uint32_t time = 0, event_frame = 0, event_flags = 0;
   uint32_t records_dropped = 0, headers_dropped = 0;
+  uint32_t fault_flags = 0;
 };
 
 struct Record {
@@ -128,8 +129,9 @@ std::string text(const Record& r) {
 std::string text(const Header& h) {
   char buffer[200];
   std::snprintf(buffer, sizeof buffer,
-                "cam=%d frame=%u lost_now=%d time=%u event_frame=%u event_flags=0x%02X drops=%u/%u", h.camera,
-                h.frame, h.lost_now, h.time, h.event_frame, h.event_flags, h.records_dropped, h.headers_dropped);
+                "cam=%d frame=%u lost_now=%d time=%u event_frame=%u event_flags=0x%02X drops=%u/%u faults=0x%X",
+                h.camera, h.frame, h.lost_now, h.time, h.event_frame, h.event_flags, h.records_dropped,
+                h.headers_dropped, h.fault_flags);
   return buffer;
 }
 
@@ -323,6 +325,7 @@ struct Options {
   int stall_from = -1;
   int stall_until = -1;
   bool spoil = false;
+  int faults = 0;
 };
 
 bool parse_options(int argc, char** argv, Options& o) {
@@ -341,6 +344,8 @@ bool parse_options(int argc, char** argv, Options& o) {
       std::sscanf(value().c_str(), "%d:%d", &o.stall_from, &o.stall_until);
     else if (arg == "--spoil")
       o.spoil = true;
+    else if (arg == "--faults")
+      o.faults = std::atoi(value().c_str());
     else if (arg == "--print")
       g_print_limit = std::atoi(value().c_str());
     else if (arg.rfind("+verilator", 0) == 0)
@@ -351,7 +356,8 @@ bool parse_options(int argc, char** argv, Options& o) {
     }
   }
   if (o.vectors.empty()) {
-    std::printf("usage: track_tb --vectors FILE [--name N] [--seed S] [--period CYCLES] [--stall A:B] [--spoil]\n");
+    std::printf("usage: track_tb --vectors FILE [--name N] [--seed S] [--period CYCLES] [--stall A:B] [--spoil] "
+                "[--faults N]\n");
     return false;
   }
   return true;
@@ -395,7 +401,14 @@ struct MaskSeen {
 
 struct Item {
   int kind = 0, camera = 0;
+  long cycle = 0;
   std::vector<uint32_t> words;
+};
+
+struct Fault {
+  long cycle;
+  int camera;
+  uint32_t bits;
 };
 
 class Bench {
@@ -471,6 +484,11 @@ class Bench {
   long mask_waits_ = 0;
   long late_reports_ = 0;
   long dispatches_ = 0;
+
+  // fault pulses: planned per cycle, and applied in order
+  std::map<long, uint16_t> fault_plan_;
+  std::vector<Fault> faults_;
+  long fault_last_ = 0;
 
   // core stream
   std::vector<Item> items_;
@@ -557,6 +575,13 @@ void Bench::plan() {
   std::sort(closes_.begin(), closes_.end(),
             [](const CloseEvent& a, const CloseEvent& b) { return a.time < b.time; });
   for (int c = 0; c < kCameras; ++c) mask_next_frame_[c] = 0xFFFF;
+
+  // fault pulses up to the last trigger, so a later header reports each
+  fault_last_ = trigger_time(frames_ - 1) - 1;
+  for (int i = 0; i < o_.faults; ++i) {
+    long cycle = trigger_time(0) + static_cast<long>(rand_below(static_cast<uint32_t>(fault_last_ - trigger_time(0))));
+    fault_plan_[cycle] |= static_cast<uint16_t>((1 + rand_below(7)) << (3 * rand_below(kCameras)));
+  }
 }
 
 // Reports of a grid row wait for its mask, as in the detector
@@ -602,6 +627,15 @@ void Bench::detector_poll() {
 void Bench::core_inputs() {
   while (fixed_next_ < fixed_.size() && fixed_[fixed_next_].time <= now_) fifo_.push_back(fixed_[fixed_next_++].entry);
   detector_poll();
+
+  top_->fault_set = 0;
+  auto fault = fault_plan_.find(now_);
+  if (fault != fault_plan_.end()) {
+    top_->fault_set = fault->second;
+    for (int c = 0; c < kCameras; ++c)
+      if ((fault->second >> (3 * c)) & 7) faults_.push_back({now_, c, (fault->second >> (3u * c)) & 7u});
+    fault_plan_.erase(fault);
+  }
 
   top_->ev_rd_empty = fifo_.empty();
   if (!fifo_.empty())
@@ -785,8 +819,13 @@ void Bench::take_item() {
                   static_cast<uint32_t>(sign_extend(top_->pk_x, 21)), static_cast<uint32_t>(sign_extend(top_->pk_y, 21)),
                   static_cast<uint32_t>(top_->pk_residual) << 16, top_->pk_timestamp};
   }
+  item.cycle = now_;
   items_.push_back(item);
   last_activity_ = now_;
+
+  // a fault of the same camera while this header is written belongs to the next one
+  if (o_.faults && item.kind == 1 && now_ + 10 < fault_last_ && chance(0.5))
+    fault_plan_[now_ + 1 + rand_below(10)] |= static_cast<uint16_t>((1 + rand_below(7)) << (3 * camera));
 }
 
 void Bench::core_sample() {
@@ -979,11 +1018,22 @@ void Bench::check_stream() {
   else
     pass();
 
-  // drop counts carried by each header
+  // Drop counts and fault flags carried by each header. A fault pulse
+  // belongs to the first header of its camera taken in the same or a later
+  // cycle that is sent; a dropped header leaves it pending.
   uint32_t record_drops[kCameras] = {}, header_drops[kCameras] = {};
+  uint32_t fault_pending[kCameras] = {};
+  size_t fault_next = 0;
+  long fault_headers = 0, fault_carried = 0;
   for (size_t i = 0; i < items_.size(); ++i) {
     const Item& item = items_[i];
     int c = item.camera;
+    if (item.kind == 1) {
+      while (fault_next < faults_.size() && faults_[fault_next].cycle <= item.cycle) {
+        const Fault& f = faults_[fault_next++];
+        fault_pending[f.camera] |= f.bits;
+      }
+    }
     if (!received[i]) {
       if (item.kind == 1)
         header_drops[c] = std::min<uint32_t>(header_drops[c] + 1, 0xFF);
@@ -994,17 +1044,32 @@ void Bench::check_stream() {
     if (item.kind != 1) continue;
     size_t packet = std::find(item_of.begin(), item_of.end(), i) - item_of.begin();
     uint32_t p3 = packets[packet].words[4];
-    uint32_t expected = (record_drops[c] << 16) | (header_drops[c] << 8);
+    uint32_t expected = (record_drops[c] << 16) | (header_drops[c] << 8) | fault_pending[c];
     if (p3 != expected)
-      fail("header cam=%d frame=%u: drop word 0x%08X, expected 0x%08X (records %u, headers %u)", c,
-           packets[packet].words[1], p3, expected, record_drops[c], header_drops[c]);
+      fail("header cam=%d frame=%u: drop word 0x%08X, expected 0x%08X (records %u, headers %u, faults 0x%X)", c,
+           packets[packet].words[1], p3, expected, record_drops[c], header_drops[c], fault_pending[c]);
     else
       pass();
-    record_drops[c] = header_drops[c] = 0;
+    if (fault_pending[c]) ++fault_headers;
+    record_drops[c] = header_drops[c] = fault_pending[c] = 0;
+
+    // faults that arrived after this header was taken must wait for the next one
+    for (size_t k = fault_next; k < faults_.size() && faults_[k].cycle <= item.cycle + 12; ++k)
+      if (faults_[k].camera == c) ++fault_carried;
   }
   long unreported = 0;
   for (int c = 0; c < kCameras; ++c) unreported += record_drops[c] + header_drops[c];
   if (unreported) fail("%ld drops after the last header of their camera, never reported", unreported);
+  for (size_t k = fault_next; k < faults_.size(); ++k)
+    fail("fault cam=%d bits 0x%X at cycle %ld after the last header of its camera", faults_[k].camera,
+         faults_[k].bits, faults_[k].cycle);
+  for (int c = 0; c < kCameras; ++c)
+    if (fault_pending[c]) fail("faults 0x%X of camera %d after its last header, never reported", fault_pending[c], c);
+  if (o_.faults) {
+    std::printf("%s: %zu fault pulses, %ld headers carried flags, %ld pulses arrived while their header was written\n",
+                o_.name.c_str(), faults_.size(), fault_headers, fault_carried);
+    if (fault_headers == 0 || fault_carried == 0) fail("fault case exercised no flag or no carry-over");
+  }
 
   // decoded headers and records
   std::vector<Header> headers;
@@ -1023,7 +1088,8 @@ void Bench::check_stream() {
       h.event_flags = (w[3] >> 8) & 0xFF;
       h.records_dropped = w[4] >> 16;
       h.headers_dropped = (w[4] >> 8) & 0xFF;
-      if ((w[0] & 0x3FFE) || (w[3] & 0xFF) || (w[4] & 0xFF)) fail("header %s: unused bits set", text(h).c_str());
+      h.fault_flags = w[4] & 7;
+      if ((w[0] & 0x3FFE) || (w[3] & 0xFF) || (w[4] & 0xF8)) fail("header %s: unused bits set", text(h).c_str());
       if (h.records_dropped || h.headers_dropped) std::printf("%s: header %s\n", o_.name.c_str(), text(h).c_str());
       headers.push_back(h);
       header_position[{h.camera, h.frame}] = k;
