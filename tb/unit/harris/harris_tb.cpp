@@ -138,6 +138,7 @@ struct FrameCase {
   int late_rows[kGridRows] = {};  // mask answered this many rows after it is due
   int late_cycles = 0;            // mask of grid row 11 answered this long after the close
   bool late = false;
+  int drop_first = -1, drop_last = -1;  // grid rows dropped because a mask came late
   std::vector<Report> expected;
   uint64_t close_cycle = 0;
   bool closed = false;
@@ -153,7 +154,8 @@ void build_expected(FrameCase& fc) {
     if (grid_row_complete(g, plan.rows) != fc.vectors.reported[g])
       fail("frame %d: model reports grid row %d as %d with %d rows", plan.frame, g, fc.vectors.reported[g] ? 1 : 0,
            plan.rows);
-    if (grid_row_complete(g, plan.rows)) {
+    bool dropped = g >= fc.drop_first && g <= fc.drop_last;
+    if (grid_row_complete(g, plan.rows) && !dropped) {
       for (const Winner& w : fc.vectors.winners[g]) {
         if ((fc.mask[g] >> (w.cell % kGridColumns)) & 1) continue;
         Report r;
@@ -166,7 +168,7 @@ void build_expected(FrameCase& fc) {
         fc.expected.push_back(r);
       }
     }
-    if (!plan.fields.count("mask")) {
+    if (!plan.fields.count("mask") && !dropped) {
       size_t first = fc.expected.size();
       while (first > 0 && !fc.expected[first - 1].marker) --first;
       const std::vector<Winner>& model = fc.vectors.model_reported[g];
@@ -228,8 +230,23 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
     }
     fc.late_cycles = static_cast<int>(field_number(plan.fields, "late_close", 0));
     fc.late = plan.fields.count("late") || fc.late_cycles;
+    if (plan.fields.count("drop") &&
+        std::sscanf(plan.fields["drop"].c_str(), "%d:%d", &fc.drop_first, &fc.drop_last) != 2)
+      fail("bad drop field %s", plan.fields["drop"].c_str());
     build_expected(fc);
   }
+
+  // fault pulses: one late mask per held-back grid row, and dropped
+  // candidates exactly when a case expects dropped grid rows
+  int want_late = 0;
+  bool want_dropped = false;
+  for (const FrameCase& fc : cases) {
+    for (int g = 0; g < kGridRows - 1; ++g)
+      if (fc.late_rows[g] > 0) ++want_late;
+    if (fc.late_cycles > 0) ++want_late;
+    if (fc.drop_first >= 0) want_dropped = true;
+  }
+  int late_pulses = 0, dropped_pulses = 0;
 
   bool setup_ok = failures == before_stream;
   std::printf("%s camera %d: vectors and case agree\n", setup_ok ? "PASS" : "FAIL", stream_case.camera);
@@ -327,6 +344,8 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
 
     top->clk_pix = 1;
     top->eval();
+    if (top->mask_late) ++late_pulses;
+    if (top->cand_dropped) ++dropped_pulses;
     top->clk_pix = 0;
     top->eval();
     ++cycle;
@@ -386,6 +405,10 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
         fail("frame %d grid row %d detection %zu: got %s, model %s", plan.frame, g, i, text_got, text_want);
       }
 
+      // A dropped grid row is marked as soon as the rows before it are out,
+      // so only its content is checked.
+      if (g >= fc.drop_first && g <= fc.drop_last) continue;
+
       // never ahead of the rows or of the mask, and out before the next grid row is due
       uint64_t due = fc.due_cycle[g];
       uint64_t available = fc.late ? fc.available_cycle[g] : 0;
@@ -412,6 +435,12 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
                 static_cast<unsigned long long>(worst_latency));
     (ok ? count.passed : count.failed) += 1;
   }
+  bool faults_ok = late_pulses == want_late && (dropped_pulses > 0) == want_dropped;
+  std::printf("%s camera %d: %d late mask pulses (expected %d), %d dropped candidates (expected %s)\n",
+              faults_ok ? "PASS" : "FAIL", stream_case.camera, late_pulses, want_late, dropped_pulses,
+              want_dropped ? "some" : "none");
+  (faults_ok ? count.passed : count.failed) += 1;
+
   size_t extra = 0;
   for (size_t i = group; i < groups.size(); ++i) extra += groups[i].size();
   if (extra) {

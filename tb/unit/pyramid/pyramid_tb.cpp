@@ -218,7 +218,7 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
         ++closed;
       }
     }
-    if (top->pyr_overflow) overflow = true;
+    if (top->pyr_overflow || top->pyr_lost) overflow = true;
 
     top->clk_pix = 1;
     top->eval();
@@ -237,7 +237,7 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
   int before = failures;
   if (!stray.empty()) fail("%zu entries outside any frame, first tag %d", stray.size(), stray[0].tag);
   if (closed != plans.size()) fail("%zu of %zu frames closed", closed, plans.size());
-  if (overflow) fail("pyr_overflow asserted with the FIFO never full");
+  if (overflow) fail("pyr_overflow or pyr_lost asserted with the FIFO never full");
   bool ok = failures == before && during_run == 0;
   std::printf("%s stream of camera %d: sequencing\n", ok ? "PASS" : "FAIL", stream_case.camera);
   (ok ? count.passed : count.failed) += 1;

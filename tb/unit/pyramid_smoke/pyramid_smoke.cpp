@@ -151,6 +151,7 @@ std::vector<uint16_t> make_image(uint64_t seed) {
 struct Result {
   std::vector<uint64_t> entries;
   bool overflow = false;
+  size_t lost = 0;
 };
 
 // Streams the frames; the FIFO reads full while full_from <= t < full_until
@@ -185,6 +186,7 @@ Result run_frames(const std::vector<FrameInput>& frames, uint64_t seed, size_t f
     if (dut->pyr_wr_en) result.entries.push_back(dut->pyr_wr_data);
     dut->clk_pix = 1;
     dut->eval();
+    if (dut->pyr_lost) ++result.lost;
     dut->clk_pix = 0;
     dut->eval();
     ++t;
@@ -331,8 +333,8 @@ int main(int argc, char** argv) {
   int errors = 0;
   Result normal = run_frames(frames, 5, ~size_t(0), ~size_t(0));
   errors += compare(expected, normal.entries);
-  if (normal.overflow) {
-    std::printf("overflow flag set without a full FIFO\n");
+  if (normal.overflow || normal.lost) {
+    std::printf("overflow flag set or %zu lost pulses without a full FIFO\n", normal.lost);
     ++errors;
   }
 
@@ -340,16 +342,19 @@ int main(int argc, char** argv) {
   std::vector<FrameInput> first(frames.begin(), frames.begin() + 1);
   std::vector<uint64_t> first_expected = expected_entries(first[0]);
   Result dropped = run_frames(first, 6, 20000, 20400);
+  // one lost pulse per dropped entry
   bool drop_ok = dropped.overflow && dropped.entries.size() < first_expected.size() &&
-                 is_subsequence(dropped.entries, first_expected);
+                 is_subsequence(dropped.entries, first_expected) &&
+                 dropped.lost == first_expected.size() - dropped.entries.size();
   if (!drop_ok) {
-    std::printf("full FIFO: overflow %d, %zu of %zu entries\n", dropped.overflow ? 1 : 0, dropped.entries.size(),
-                first_expected.size());
+    std::printf("full FIFO: overflow %d, %zu of %zu entries, %zu lost pulses\n", dropped.overflow ? 1 : 0,
+                dropped.entries.size(), first_expected.size(), dropped.lost);
     ++errors;
   }
 
-  std::printf("pyramid_smoke: %zu frames, %zu entries expected, %zu received, overflow check %s\n", frames.size(),
-              expected.size(), normal.entries.size(), drop_ok ? "ok" : "failed");
+  std::printf("pyramid_smoke: %zu frames, %zu entries expected, %zu received, overflow check %s "
+              "(%zu entries lost, %zu lost pulses)\n", frames.size(), expected.size(), normal.entries.size(),
+              drop_ok ? "ok" : "failed", first_expected.size() - dropped.entries.size(), dropped.lost);
   std::printf("pyramid_smoke: %s\n", errors ? "FAIL" : "PASS");
   return errors ? 1 : 0;
 }
