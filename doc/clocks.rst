@@ -155,7 +155,9 @@ side is released no earlier than four cycles of its own clock after the later
 of the two domain resets is released. The two sides of each pyramid FIFO
 take the joint reset through one more reset stage of their own clock, so that
 no single reset net spans the eight FIFO sides, and leave reset one cycle
-later.
+later. The fault flag crossing takes the joint reset of the pyramid FIFOs
+and mask crossings through one reset stage of its own on each side in the
+same way.
 
 The logic of a crossing obeys three rules under this reset:
 
@@ -228,6 +230,8 @@ pix to core: detections, frame       async FIFO              2 flops on Gray    
 events, trigger snapshots                                    pointers each way                    20 ns
 core to pix: reserved-cell mask per  dual-clock EBR with     2 flops on each     core, pix        20 ns,
 grid row                             toggle handshake        toggle                               8 ns
+pix to core: header fault flags of   toggle handshake with   2 flops on each     pix, core        8 ns,
+the four cameras                     held data (12 bits)     toggle                               20 ns
 core to usb: frame headers, track    async FIFO in the       2 flops on Gray     core, usb        10 ns,
 records                              packer                  pointers each way                    8 ns
 pix to usb: IMU samples, register    async FIFO              2 flops on Gray     pix, usb         10 ns,
@@ -278,6 +282,18 @@ trigger snapshot entry of the pix to core event FIFO, so it is banked per frame
 without a crossing of its own. The register command handshake holds the command
 word stable from its toggle until the acknowledge toggle returns, so the word
 is sampled in pix without synchronizers on its bits.
+
+The fault flag crossing (fault_xfer) carries the detection drop, pyramid
+overflow and late mask events of the four cameras. Each event sets a sticky
+pending bit in pix, and all pending bits are sent together as the held data
+of one toggle handshake whenever it is free, so an event raised during a
+transfer waits for the next one. The core side turns each arrival into a
+one-cycle pulse for the packer, which keeps the flags per camera until a
+header carries them (interface, section 4.2). While either side is in joint
+reset the pending bits and both toggles are cleared, so events of that time
+are lost. The flags already in the packer are cleared only by the core
+domain reset, which also clears the crossing, so a pix reset alone keeps
+them.
 
 6. Reset of One Domain
 ======================

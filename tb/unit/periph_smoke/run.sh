@@ -28,6 +28,7 @@ lint() {
 
 lint async_fifo
 lint toggle_xfer
+lint fault_xfer  "$root/rtl/top/fault_xfer.v"
 lint cam_capture "$root/rtl/cam/cam_capture.v"
 lint event_mux   "$root/rtl/cam/event_mux.v"
 lint timebase    "$root/rtl/imu/timebase.v"
@@ -60,6 +61,7 @@ expect() {
 build fifo4  -Ptb_async_fifo.DEPTH_LOG2=4 "$here/tb_async_fifo.v" || failures=$((failures + 1))
 build fifo9  -Ptb_async_fifo.DEPTH_LOG2=9 "$here/tb_async_fifo.v" || failures=$((failures + 1))
 build toggle "$here/tb_toggle_xfer.v" || failures=$((failures + 1))
+build faults "$here/tb_fault_xfer.v" "$root/rtl/top/fault_xfer.v" || failures=$((failures + 1))
 build events "$here/tb_events.v" "$root/rtl/imu/timebase.v" "$root/rtl/cam/event_mux.v" || failures=$((failures + 1))
 build host   "$here/tb_host.v" "$here/ft601_model.v" "$root/rtl/host/reg_bus.v" "$root/rtl/host/host_bridge.v" \
              "$root/rtl/host/usb_io.v" "$root/rtl/imu/imu_port.v" "$root/rtl/imu/timebase.v" || failures=$((failures + 1))
@@ -71,6 +73,8 @@ expect PASS fifo9   async_fifo_512 +seed=7
 expect FAIL fifo4   async_fifo_write_when_full +break_full=1
 expect PASS toggle  toggle_xfer
 expect FAIL toggle  toggle_xfer_skipped_word +extra=1
+expect PASS faults  fault_xfer
+expect FAIL faults  fault_xfer_unrecorded_bit +bad=1
 expect PASS events  events
 expect FAIL events  events_wrong_kind +bad=1
 expect PASS host    host
