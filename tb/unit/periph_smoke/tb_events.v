@@ -65,6 +65,7 @@ module tb_events;
     reg  [35:0] det_y = 36'd0;
     wire [3:0]  det_dropped;
     reg         evt_rd_en = 1'b0;
+    reg         hold = 1'b0;
     wire [71:0] evt;
     wire        evt_empty;
 
@@ -223,8 +224,19 @@ module tb_events;
                 default: fail("entry kind");
             endcase
         end
-        #1 evt_rd_en = ($urandom % 4 != 0);
+        #1 evt_rd_en = !hold && ($urandom % 4 != 0);
     end
+
+    // dropped detections, one pulse each
+    integer dropped [0:3];
+    integer flooded;
+
+    initial for (c = 0; c < 4; c = c + 1) dropped[c] = 0;
+
+    always @(posedge clk_pix)
+        for (j = 0; j < 4; j = j + 1)
+            if (det_dropped[j])
+                dropped[j] = dropped[j] + 1;
 
     function [3:0] cam_lost_at;
         input [15:0] frame;
@@ -263,11 +275,30 @@ module tb_events;
         end
         if (dets != 4 * 34) fail("detection entries");
         if (lost_seen != 1) fail("lost events");
-        if (det_dropped != 0) fail("dropped");
+        if (dropped[0] + dropped[1] + dropped[2] + dropped[3] != 0) fail("dropped");
         if (high_us != 4) fail("trigger pulses");
 
+        // With the core side stopped, a flood of camera 1, one entry every
+        // four cycles, fills the event FIFO (512) and then its detection
+        // buffer (32); the rest is dropped.
+        hold = 1'b1;
+        repeat (20) @(posedge clk_pix);
+        for (flooded = 0; flooded < 700; flooded = flooded + 1) begin
+            @(posedge clk_pix) #1 det_valid = 4'b0010;
+            det_marker = 4'd0;
+            @(posedge clk_pix) #1 det_valid = 4'd0;
+            repeat (2) @(posedge clk_pix);
+        end
+        repeat (20) @(posedge clk_pix);
+        if (dropped[0] + dropped[2] + dropped[3] != 0 || dropped[1] < 700 - 548 || dropped[1] > 700 - 540) begin
+            fail("flood drops");
+            $display("     %0d of 700 dropped on camera 1, %0d on the others", dropped[1],
+                     dropped[0] + dropped[2] + dropped[3]);
+        end
+
         if (errors == 0)
-            $display("PASS events: %0d entries, %0d trigger groups", entries, groups);
+            $display("PASS events: %0d entries, %0d trigger groups, %0d of 700 dropped in the flood", entries,
+                     groups, dropped[1]);
         else
             $display("FAIL events with %0d errors", errors);
         $finish;
