@@ -228,28 +228,3 @@ close_flags        8      event flags of the close entry
 start_frame        32     last frame started, camera k in [16k+15:16k]
 start_valid        2      camera k has started a frame since reset
 =================  =====  ===================================================
-
-11. Fault Pulses (pix to core, per camera)
-==========================================
-
-The sources of the header fault flags raise one-cycle registered pulses in
-the pix domain. fault_xfer gathers them and hands them to track_packer as
-fault_set, three bits per camera (camera n in bits 3n + 2 to 3n), one core
-cycle per arrival. The meaning of each flag at the host is given in the
-interface specification (section 4.2). The pulses are listed in the
-following table.
-
-=============  ================  =====  ======================================
-Signal         Source            Flag   Raised for
-=============  ================  =====  ======================================
-det_dropped    event_mux         0      a detection or marker pushed into a
-                                        full detection buffer
-cand_dropped   harris_cells      0      a candidate while no candidate set
-                                        accumulates its grid row
-pyr_lost       pyramid_builder   1      an entry written while the pyramid
-                                        FIFO is full, or a frame event that
-                                        finds the event queue full
-mask_late      harris_cells      2      the first settled mask query of a
-                                        full candidate set that finds its
-                                        row absent
-=============  ================  =====  ======================================
