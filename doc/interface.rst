@@ -162,7 +162,7 @@ P3        31:16     track records dropped since the previous header, saturating
 P3        15:8      headers dropped since the previous header, saturating
 P3        7:0       fault flags raised for this camera since its previous
                     header: [0] DETECTION_DROP, [1] PYRAMID_OVERFLOW,
-                    [2] LATE_MASK
+                    [2] LATE_MASK, [7:3] zero
 ========  ========  =========================================================
 
 A fault flag is set by its event, reported in the next header of that camera
@@ -189,9 +189,14 @@ LATE_MASK         the detector has finished a grid row and its query for
                   per grid row
 ================  ===========================================================
 
-A pyramid row overwritten in the builder's staging buffer before it is sent
-has no detection in the design and raises no flag. The bit-exact model never
-raises a fault flag, so every comparison with the model expects zero.
+The detector holds two candidate sets, so a grid row is dropped when it
+starts while both sets hold finished grid rows that wait for their masks.
+This happens when a mask comes more than one grid row late. The dropped grid
+row is reported with its marker alone, as soon as the grid rows before it
+have been reported. A pyramid row overwritten in the builder's staging
+buffer before it is sent has no detection in the design and raises no flag.
+The bit-exact model never raises a fault flag, so every comparison with the
+model expects zero.
 
 4.3 Track record (type 2, 6 payload words)
 ------------------------------------------

@@ -222,7 +222,8 @@ module track_packer #(
             words[6] <= pk_timestamp;
         end
 
-        // header word 4 takes the counts, which cannot change until sent
+        // Header word 4 takes the counts, which cannot change until sent,
+        // and the fault flags as they stand at the check.
         if (state == S_CHECK && is_header)
             words[4] <= {record_drops[camera], header_drops[camera], 5'd0, fault_flags[camera]};
 

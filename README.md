@@ -188,12 +188,6 @@ registers from random values.
    PLLs are not timed by nextpnr, so their bound is not checked, and paths
    to output pads are I/O timing, which is not analysed.
 
-9. **Late masks.** A reserved-cell mask that arrives more than one grid row
-   late makes the detector drop the next grid row's candidates. The masks
-   are due long before that in every case the dependency rule allows, but
-   the host is not told if it happens. The detection-drop and pyramid
-   overflow flags are not reported to the host either.
-
 10. **Arbiter check.** The memory channel's shared read check holds an
     outcome and voids it when its buffer slot changes. It is argued to be
     equivalent to the model-checked atomic check, and a directed smoke case
