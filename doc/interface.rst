@@ -189,17 +189,16 @@ LATE_MASK         the detector has finished a grid row and its query for
                   per grid row
 ================  ===========================================================
 
-The detector holds two candidate sets, so a grid row is dropped when it
-starts while both sets hold finished grid rows that wait for their masks.
-This happens when a mask comes more than one grid row late. The dropped grid
-row is reported with its marker alone, as soon as the grid rows before it
-have been reported. A reset of the core domain alone clears the mask
-crossings, so the frame it interrupts can wait for masks that never come,
-and its remaining grid rows can raise LATE_MASK and DETECTION_DROP. A
-pyramid row overwritten in the builder's staging
-buffer before it is sent has no detection in the design and raises no flag.
-The bit-exact model never raises a fault flag, so every comparison with the
-model expects zero.
+The detector holds two candidate sets, so a grid row is dropped when it starts
+while both sets hold finished grid rows that wait for their masks. This
+happens when a mask comes more than one grid row late. The dropped grid row is
+reported with its marker alone, as soon as the grid rows before it have been
+reported. A reset of the core domain alone clears the mask crossings, so the
+frame it interrupts can wait for masks that never come, and its remaining grid
+rows can raise LATE_MASK and DETECTION_DROP. A pyramid row overwritten in the
+builder's staging buffer before it is sent has no detection in the design and
+raises no flag. The bit-exact model never raises a fault flag, so every
+comparison with the model expects zero.
 
 4.3 Track record (type 2, 6 payload words)
 ------------------------------------------
