@@ -156,6 +156,7 @@ def main(argv):
     compare_extra = []
     tail_options = []
     late = []
+    faults = []
     limit_ms = None
     for line_number, line in bench:
         tokens = line.split()
@@ -215,6 +216,11 @@ def main(argv):
             late.append((int(item["camera"]), int(item["frame"]), float(item["us"])))
         elif head == "lost":
             lost_restart[int(item["camera"])] = (float(item["restart_us"]), item.get("mode", "resume"))
+        elif head == "fault":
+            if item["kind"] not in ("detection_drop", "pyramid_overflow", "late_mask", "mask_drop"):
+                raise ScenarioError(f"line {line_number}: unknown fault kind '{item['kind']}'")
+            faults.append((item["kind"], int(item["camera"]), int(item["trigger"]), float(item["at_us"]),
+                           float(item["for_us"])))
         elif head == "compare":
             compare_extra.extend(tokens[1:])
         elif head == "worst_case":
@@ -376,6 +382,12 @@ def main(argv):
         handle.write(f"limit_ms {limit_ms}\n")
         for kind, trigger, at_us, for_us in resets:
             handle.write(f"reset {kind} {trigger} {at_us} {for_us}\n")
+        for kind, camera, trigger, at_us, for_us in faults:
+            handle.write(f"fault {kind} {camera} {trigger} {at_us} {for_us}\n")
+
+    # forced faults are checked by tb/top/fault_check.py in place of the plain comparison
+    with open(os.path.join(out_dir, "fault.args"), "w") as handle:
+        handle.write(" ".join(f"--fault {kind}:{camera}" for kind, camera, _, _, _ in faults) + "\n")
 
     with open(os.path.join(out_dir, "tail.args"), "w") as handle:
         handle.write(" ".join(tail_options) + "\n")

@@ -214,7 +214,12 @@ if [ "$(cat "$run/compare.args")" = skip ]; then
     exit 0
 fi
 
-python3 tools/compare_stream.py --expected "$run/model.bin" --actual "$run/capture.bin" \
+# a scenario with forced faults is compared by its own checker
+checker=tools/compare_stream.py
+if [ -n "$(tr -d ' \n' < "$run/fault.args")" ]; then
+    checker="tb/top/fault_check.py $(cat "$run/fault.args")"
+fi
+python3 $checker --expected "$run/model.bin" --actual "$run/capture.bin" \
     --times "$run/capture_times.txt" --bench-log "$run/bench.log" --imu-log "$run/imu.log" \
     --reads "$run/reads.txt" \
     --camera-log "0:$run/cam0.log" --camera-log "1:$run/cam1.log" \

@@ -22,6 +22,7 @@
 module tb_top;
 
     localparam MAX_RESETS = 32;
+    localparam MAX_FAULTS = 4;
 
     // ------------------------------------------------------------------------
     // Board nets
@@ -231,6 +232,12 @@ module tb_top;
     real    reset_len   [0:MAX_RESETS-1];
     integer cfg, status, value_k;
     real    value_o, value_d;
+    integer fault_count = 0;
+    integer fault_kind   [0:MAX_FAULTS-1];
+    integer fault_camera [0:MAX_FAULTS-1];
+    integer fault_trig   [0:MAX_FAULTS-1];
+    real    fault_at     [0:MAX_FAULTS-1];
+    real    fault_len    [0:MAX_FAULTS-1];
     integer log_file;
     integer engine_log;
     integer bench_errors = 0;
@@ -279,6 +286,19 @@ module tb_top;
                 reset_at[reset_count] = value_o;
                 reset_len[reset_count] = value_d;
                 reset_count = reset_count + 1;
+            end else if (keyword == "fault") begin
+                status = $fscanf(cfg, "%s %d %d %f %f", kind_name, fault_camera[fault_count % MAX_FAULTS],
+                                 value_k, value_o, value_d);
+                fault_kind[fault_count % MAX_FAULTS] = (kind_name == "detection_drop") ? 0 :
+                                                       (kind_name == "pyramid_overflow") ? 1 :
+                                                       (kind_name == "late_mask") ? 2 :
+                                                       (kind_name == "mask_drop") ? 3 : -1;
+                if (fault_kind[fault_count % MAX_FAULTS] < 0 || fault_count >= MAX_FAULTS)
+                    fail("unknown fault kind or too many faults");
+                fault_trig[fault_count % MAX_FAULTS] = value_k;
+                fault_at[fault_count % MAX_FAULTS] = value_o;
+                fault_len[fault_count % MAX_FAULTS] = value_d;
+                fault_count = fault_count + 1;
             end else begin
                 fail("unknown setting in bench.cfg");
             end
@@ -511,6 +531,127 @@ module tb_top;
             end
         end
     endgenerate
+`endif
+
+    // ------------------------------------------------------------------------
+    // Forced faults
+    // ------------------------------------------------------------------------
+
+    // Each fault holds its condition at the source for a window: the
+    // detection buffer of the event merge full for every candidate (row
+    // markers pass, so the manager keeps its grid-row count), the pyramid
+    // FIFO full, or the mask crossing closed to offers (late_mask, and
+    // mask_drop, held past the next grid row). bench.log gets one
+    // line per window with the words or offers that met the held condition
+    // and, for a late mask, whether the detector was waiting for a mask at
+    // the end. With +fault_off the windows are logged and nothing is forced.
+`ifndef STANDIN
+`ifndef GATE
+    reg  [3:0] hold_candidates = 4'd0;
+    reg  [3:0] hold_pyramid    = 4'd0;
+    reg  [3:0] hold_masks      = 4'd0;
+    reg        fault_forcing   = 1'b1;
+    reg  [3:0] buffer_forced   = 4'd0;
+    wire [3:0] candidate_out;
+    wire [3:0] pyramid_word;
+    wire [3:0] mask_waiting;
+    integer    fault_hits [0:3];
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : fault_point
+            assign candidate_out[c] = dut.det_valid[c] && !dut.det_marker[c];
+            assign pyramid_word[c]  = dut.g_camera[c].u_pyramid.out_valid;
+            assign mask_waiting[c]  = dut.g_camera[c].u_harris.cells.rep_state == 3'd2;
+
+            // candidates pushed in the next pix cycle meet a full buffer
+            always @(negedge clk_pix) begin
+                if (hold_candidates[c] && candidate_out[c]) begin
+                    if (fault_forcing) begin
+                        force dut.u_event_mux.camera[c].buffer.full = 1'b1;
+                        buffer_forced[c] = 1'b1;
+                    end
+                    fault_hits[c] = fault_hits[c] + 1;
+                end else if (buffer_forced[c]) begin
+                    release dut.u_event_mux.camera[c].buffer.full;
+                    buffer_forced[c] = 1'b0;
+                end
+            end
+
+            always @(hold_pyramid[c]) begin
+                if (hold_pyramid[c] && fault_forcing)
+                    force dut.g_camera[c].pyr_wr_full = 1'b1;
+                else
+                    release dut.g_camera[c].pyr_wr_full;
+            end
+
+            always @(negedge clk_pix) begin
+                if (hold_pyramid[c] && pyramid_word[c])
+                    fault_hits[c] = fault_hits[c] + 1;
+            end
+
+            always @(hold_masks[c]) begin
+                if (hold_masks[c] && fault_forcing)
+                    force dut.g_camera[c].u_mask.arrival_ready = 1'b0;
+                else
+                    release dut.g_camera[c].u_mask.arrival_ready;
+            end
+
+            always @(negedge clk_core) begin
+                if (hold_masks[c] && dut.mx_valid[c])
+                    fault_hits[c] = fault_hits[c] + 1;
+            end
+        end
+    endgenerate
+
+    task automatic fault_wait(input integer k, input real offset_us);
+        real target;
+        begin
+            if (k >= 0) begin
+                wait (trig_count > k);
+                target = trig_time[k % 4096] + offset_us * 1000.0;
+            end else begin
+                target = offset_us * 1000.0;
+            end
+            if (target > $realtime)
+                #(target - $realtime);
+        end
+    endtask
+
+    generate
+        for (c = 0; c < MAX_FAULTS; c = c + 1) begin : fault_window
+            integer target;
+            integer kind;
+            real    started;
+
+            initial begin
+                #1;
+                if (c < fault_count) begin
+                    target = fault_camera[c];
+                    kind = fault_kind[c];
+                    if ($test$plusargs("fault_off"))
+                        fault_forcing = 1'b0;
+                    fault_wait(fault_trig[c], fault_at[c]);
+                    @(negedge clk_pix);
+                    started = $realtime;
+                    fault_hits[target] = 0;
+                    if (kind == 0) hold_candidates[target] = 1'b1;
+                    if (kind == 1) hold_pyramid[target] = 1'b1;
+                    if (kind >= 2) hold_masks[target] = 1'b1;
+                    #(fault_len[c] * 1000.0);
+                    hold_candidates[target] = 1'b0;
+                    hold_pyramid[target] = 1'b0;
+                    hold_masks[target] = 1'b0;
+                    @(negedge clk_pix);
+                    $fwrite(log_file, "fault %0s %0d %0.3f %0.3f forced %0d hits %0d waiting %0d\n",
+                            kind == 0 ? "detection_drop" : kind == 1 ? "pyramid_overflow" :
+                            kind == 2 ? "late_mask" : "mask_drop",
+                            target, started, $realtime, fault_forcing, fault_hits[target], mask_waiting[target]);
+                    $fflush(log_file);
+                end
+            end
+        end
+    endgenerate
+`endif
 `endif
 
     // ------------------------------------------------------------------------
