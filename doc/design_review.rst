@@ -267,5 +267,14 @@ open stand in the README's known issues.
      - Detection drops, pyramid overflows and late masks do not reach the
        host.
      - minor
-     - open (README known issue 9)
-     - --
+     - Header P3 bits 7:0 carry DETECTION_DROP, PYRAMID_OVERFLOW and
+       LATE_MASK, raised for the camera since its previous header
+       (interface, section 4.2).
+     - top-level scenarios fault_flags (each condition held at its source
+       on cameras 1 to 3 in frame 2, the flag in exactly the next header of
+       the forced camera and in no other header, the stream bit exact
+       outside the stated tolerances), fault_mask_drop (masks held past the
+       next grid row, LATE_MASK with DETECTION_DROP) and fault_smoke, all
+       passing on commit fe7697d; fault_check (checker on written streams)
+       and fault_negative (no force, flags never cleared, flags never set,
+       each caught)

@@ -17,7 +17,9 @@ import compare_stream as cs  # noqa: E402
 FLAG_BITS = {"detection_drop": 0x01, "pyramid_overflow": 0x02, "late_mask": 0x04, "mask_drop": 0x05}
 NEW = 0
 
-# the flagged header leaves at least this long after the window, ns
+# A header whose trigger comes this soon after a window may have been
+# checked before the event reached the core domain, so it is not taken as
+# the flagged one.
 CROSSING_NS = 20000.0
 
 
@@ -84,14 +86,21 @@ def check_windows(result, faults, windows):
     return found
 
 
-def check_flags(result, headers, flags, times, windows):
-    """Expected flags per header; returns {(camera, frame F)} of each window."""
+def check_flags(result, headers, flags, triggers, windows):
+    """Expected flags per header; returns {(kind, camera): frame F} of each window.
+
+    Header N leaves at trigger N, which is taken from the bench log rather
+    than from the capture time, because a backed-up core stream can hold a
+    header past the end of a window that began after it was checked."""
+    for packet in headers:
+        if packet["frame"] >= len(triggers):
+            raise cs.StreamError(f"header cam={packet['camera']} frame={packet['frame']} has no logged trigger")
     expect = {}
     fault_frames = {}
     for window in windows:
         camera = window["camera"]
         own = [p for p in headers if p["camera"] == camera]
-        after = [i for i, p in enumerate(own) if times[p["first"]] > window["end"] + CROSSING_NS]
+        after = [i for i, p in enumerate(own) if triggers[p["frame"]] > window["end"] + CROSSING_NS]
         if not after:
             result.mismatch(f"{window['kind']} on cam={camera}: no header after the window")
             continue
@@ -227,7 +236,10 @@ def main(argv):
         # flags
         windows = check_windows(result, args.fault, read_windows(args.bench_log))
         headers = [p for p in actual if p["type"] == cs.HEADER]
-        fault_frames = check_flags(result, headers, flags, times, windows)
+        triggers, releases, asserts = cs.read_bench_log(args.bench_log)
+        if asserts or len(releases) > 1:
+            raise cs.StreamError("a fault scenario takes no reset, which would renumber the frames")
+        fault_frames = check_flags(result, headers, flags, triggers, windows)
 
         # headers and records against the model
         cs.compare_headers(result, expected, actual, frames, False)
@@ -266,7 +278,6 @@ def main(argv):
                 logs[int(camera)] = cs.read_camera_log(path)
             cs.check_deadline(result, expected, actual, frames, times, logs, args.deadline_ms)
         if args.imu_log:
-            triggers, releases, _ = cs.read_bench_log(args.bench_log)
             interrupts, bursts, burst_times = cs.read_imu_log(args.imu_log)
             cs.check_imu(result, actual, times, triggers, releases, interrupts, bursts, False,
                          burst_times=burst_times)

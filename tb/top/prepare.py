@@ -219,6 +219,8 @@ def main(argv):
         elif head == "fault":
             if item["kind"] not in ("detection_drop", "pyramid_overflow", "late_mask", "mask_drop"):
                 raise ScenarioError(f"line {line_number}: unknown fault kind '{item['kind']}'")
+            if any(int(item["camera"]) == fault[1] for fault in faults):
+                raise ScenarioError(f"line {line_number}: the bench holds one fault per camera")
             faults.append((item["kind"], int(item["camera"]), int(item["trigger"]), float(item["at_us"]),
                            float(item["for_us"])))
         elif head == "compare":
