@@ -10,8 +10,9 @@ MESSAGE  := commit_protocol.m
 PIPELINE := arbiter_pipeline.m
 
 RUNS := message message_early_template message_no_closed_count \
-        message_per_buffer pipeline pipeline_no_bypass \
-        pipeline_late_started pipeline_close_by_committed
+        message_per_buffer pipeline pipeline_no_void_held \
+        pipeline_no_void_sample pipeline_no_void_compare \
+        pipeline_close_early pipeline_no_row_order pipeline_close_by_entry
 
 .PHONY: all clean $(RUNS)
 
@@ -42,17 +43,29 @@ message_per_buffer:
 pipeline:
 	@$(RUN) $@ $(PIPELINE) "" pass $(BUILD)
 
-pipeline_no_bypass:
-	@$(RUN) $@ $(PIPELINE) "s/^  BYPASS          : true;/  BYPASS          : false;/" \
+pipeline_no_void_held:
+	@$(RUN) $@ $(PIPELINE) "s/^  VOID_RULE   : 0;/  VOID_RULE   : 1;/" \
 	    "read returned data of another frame" $(BUILD)
 
-pipeline_late_started:
-	@$(RUN) $@ $(PIPELINE) "s/^  STARTED_LATENCY : 1;/  STARTED_LATENCY : 2;/" \
+pipeline_no_void_sample:
+	@$(RUN) $@ $(PIPELINE) "s/^  VOID_RULE   : 0;/  VOID_RULE   : 2;/" \
 	    "read returned data of another frame" $(BUILD)
 
-pipeline_close_by_committed:
-	@$(RUN) $@ $(PIPELINE) "s/^  CLOSE_BY_COMMITTED : false;/  CLOSE_BY_COMMITTED : true;/" \
+pipeline_no_void_compare:
+	@$(RUN) $@ $(PIPELINE) "s/^  VOID_RULE   : 0;/  VOID_RULE   : 3;/" \
+	    "read returned data of another frame" $(BUILD)
+
+pipeline_close_early:
+	@$(RUN) $@ $(PIPELINE) "s/^  CLOSE_WAITS : true;/  CLOSE_WAITS : false;/" \
 	    "refused a row that the frame commits" $(BUILD)
+
+pipeline_no_row_order:
+	@$(RUN) $@ $(PIPELINE) "s/^  ROW_ORDER   : true;/  ROW_ORDER   : false;/" \
+	    "read returned data of another frame" $(BUILD)
+
+pipeline_close_by_entry:
+	@$(RUN) $@ $(PIPELINE) "s/^  CLOSE_BY_ENTRY : false;/  CLOSE_BY_ENTRY : true;/" \
+	    "read returned data of another frame" $(BUILD)
 
 clean:
 	rm -rf $(BUILD)
