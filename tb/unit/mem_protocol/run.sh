@@ -53,6 +53,7 @@ tail_template:case=tail_template+rows=240:PASS
 short_frame_template:case=short_frame_template+rows=480:PASS
 early_template:case=early_template+rows=480:PASS
 close_commit:case=close_commit:PASS
+short_delivery:case=short_delivery:PASS
 negative_started_row:case=overwrite_boundary+rows=64+negative=1:FAIL:read outcome
 negative_corrupt_word:case=early_template+rows=32+negative=2:FAIL:early template outcome"
 

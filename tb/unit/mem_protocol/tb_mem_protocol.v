@@ -166,6 +166,21 @@ module tb_mem_protocol;
         end
     endtask
 
+    // a row whose last words were lost on the way
+    task automatic push_row_cut;
+        input integer c;
+        input [15:0]  frame;
+        input [1:0]   level;
+        input [8:0]   row;
+        input integer words;
+        integer w;
+        begin
+            push(c, {2'b01, 23'd0, level, row});
+            for (w = 0; w < words; w = w + 1)
+                push(c, {2'b00, 2'b00, pattern(c[0], frame, level, row, w[7:0])});
+        end
+    endtask
+
     // level-0 rows first .. last - 1, each followed by the level-1 and
     // level-2 rows that it completes
     task automatic push_rows;
@@ -242,6 +257,8 @@ module tb_mem_protocol;
     wire [15:0]  rs_error;
 
     reg  [7:0]   outstanding = 8'd0;
+    // a read still waiting this long after a close can only hang
+    integer      answer_limit = 400000;
     reg  [7:0]   corrupt     = 8'd0;
 
     // a response beat is only legal for an accepted request
@@ -295,6 +312,13 @@ module tb_mem_protocol;
             code  = 0;
             done  = 1'b0;
             while (!done) begin
+                if (now - last_accept[port] > answer_limit) begin
+                    $display("%0d port %0d frame %0d level %0d row %0d: no answer in %0d cycles",
+                             now, port, source, level, row, answer_limit);
+                    fail("read not answered");
+                    $display("VERDICT FAIL %0s", case_name);
+                    $finish;
+                end
                 if (rs_valid[port]) begin
                     if (beats == 0)
                         last_answer[port] = now;
@@ -919,6 +943,70 @@ module tb_mem_protocol;
     endtask
 
     // ------------------------------------------------------------------------
+    // Case 6: fewer rows delivered than the close entry announces
+    // ------------------------------------------------------------------------
+
+    localparam CUT_ROWS   = 40;
+    localparam CUT_KEPT   = 30;
+    localparam CUT_HOLE   = 4;
+
+    task automatic case_short_delivery;
+        begin
+            answer_limit = 20000;
+
+            // F = 0 announces 40 rows and delivers 30
+            push_start(0, 16'd0);
+            push_rows(0, 16'd0, 0, CUT_KEPT);
+            push_close(0, CUT_ROWS, 8'h00);
+            drain;
+
+            // rows it delivered are read, the rest are refused at once
+            expect_read(1, 1'b0, 16'd0, 2'd0, CUT_KEPT, 8'd0, 3'd7, 1);
+            expect_read(1, 1'b0, 16'd0, 2'd0, CUT_KEPT - 1, 8'd20, 3'd7, 0);
+            expect_read(3, 1'b0, 16'd0, 2'd0, CUT_ROWS - 1, 8'd0, 3'd7, 1);
+            expect_read(3, 1'b0, 16'd0, 2'd1, CUT_KEPT / 2 - 1, 8'd0, 3'd7, 0);
+            expect_read(3, 1'b0, 16'd0, 2'd1, CUT_KEPT / 2, 8'd0, 3'd7, 1);
+            expect_read(1, 1'b0, 16'd0, 2'd2, CUT_KEPT / 4 - 1, 8'd0, 3'd7, 0);
+            expect_read(1, 1'b0, 16'd0, 2'd2, CUT_KEPT / 4, 8'd0, 3'd7, 1);
+            expect_read(0, 1'b1, 16'd1, 2'd0, CUT_KEPT, 8'd0, 3'd6, 2);
+            expect_read(0, 1'b1, 16'd1, 2'd0, CUT_KEPT - 1, 8'd0, 3'd6, 0);
+            expect_read(2, 1'b1, 16'd1, 2'd1, CUT_KEPT / 2, 8'd0, 3'd6, 2);
+
+            // F + 1 = 1 loses the last words of level-0 row 4, and every
+            // later row of that level is dropped
+            push_start(0, 16'd1);
+            push_rows(0, 16'd1, 0, CUT_HOLE);
+            push_row_cut(0, 16'd1, 2'd0, CUT_HOLE, 150);
+            push_rows(0, 16'd1, CUT_HOLE + 1, CUT_ROWS);
+            push_close(0, CUT_ROWS, 8'h00);
+            drain;
+
+            expect_read(1, 1'b0, 16'd1, 2'd0, CUT_HOLE - 1, 8'd0, 3'd7, 0);
+            expect_read(1, 1'b0, 16'd1, 2'd0, CUT_HOLE, 8'd0, 3'd7, 1);
+            expect_read(3, 1'b0, 16'd1, 2'd0, CUT_HOLE + 1, 8'd0, 3'd7, 1);
+            expect_read(3, 1'b0, 16'd1, 2'd0, CUT_ROWS - 1, 8'd0, 3'd7, 1);
+            expect_read(1, 1'b0, 16'd1, 2'd1, CUT_ROWS / 2 - 1, 8'd0, 3'd7, 0);
+            expect_read(0, 1'b1, 16'd2, 2'd0, CUT_HOLE, 8'd0, 3'd6, 2);
+            expect_read(0, 1'b1, 16'd2, 2'd0, CUT_HOLE + 2, 8'd0, 3'd6, 2);
+
+            // F + 2 = 2 takes buffer 0 and writes rows 0 .. 3, so F is read
+            // only between them and the rows it delivered
+            push_start(0, 16'd2);
+            push_rows(0, 16'd2, 0, 4);
+            drain;
+            expect_read(2, 1'b1, 16'd1, 2'd0, 9'd3, 8'd0, 3'd6, 2);
+            expect_read(2, 1'b1, 16'd1, 2'd0, 9'd4, 8'd0, 3'd6, 0);
+            expect_read(2, 1'b1, 16'd1, 2'd0, CUT_KEPT - 1, 8'd0, 3'd6, 0);
+            expect_read(2, 1'b1, 16'd1, 2'd0, CUT_KEPT, 8'd0, 3'd6, 2);
+            expect_read(0, 1'b1, 16'd1, 2'd0, CUT_ROWS - 1, 8'd0, 3'd6, 2);
+            expect_read(1, 1'b0, 16'd0, 2'd0, CUT_KEPT + 2, 8'd0, 3'd7, 1);
+
+            expect_close(2'd0, 16'd0, 8'h00);
+            expect_close(2'd0, 16'd1, 8'h00);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -945,6 +1033,8 @@ module tb_mem_protocol;
             case_short_frame_template;
         else if (case_name == "tail_template")
             case_tail_template;
+        else if (case_name == "short_delivery")
+            case_short_delivery;
         else
             fail("unknown case");
 
