@@ -102,6 +102,13 @@ module mem_arbiter #(
     reg  [7:0]   fill_count  [0:1];
     reg  [7:0]   fill_length [0:1];
 
+    // The row counts assume that the rows of a level arrive in order from
+    // row 0. A row lost in the pyramid FIFO would leave a gap below the
+    // count, so a row that does not follow the last one kept is dropped
+    // with every later row of its level in that frame.
+    reg  [8:0]   next_row    [0:7];
+    reg  [1:0]   row_next;
+
     // per camera c and slot k at index 2c + k
     reg  [3:0]   slot_full;
     reg  [3:0]   slot_granted;
@@ -444,6 +451,7 @@ module mem_arbiter #(
                 2'd2:    begin row_length[c] = 8'd40;  row_ok[c] = (row_number[c] < 9'd120); end
                 default: begin row_length[c] = 8'd40;  row_ok[c] = 1'b0; end
             endcase
+            row_next[c] = (row_level[c] != 2'd3) && (row_number[c] == next_row[{c[0], row_level[c]}]);
         end
     end
 
@@ -542,7 +550,7 @@ module mem_arbiter #(
         for (c = 0; c < 2; c = c + 1) begin
             if (take_row[c]) begin
                 // rows are dropped while the SDRAM initializes or no frame is open
-                fill_discard[c] <= ~row_ok[c] | ~cur_open[c] | ~mem_ready;
+                fill_discard[c] <= ~row_ok[c] | ~cur_open[c] | ~mem_ready | ~row_next[c];
                 fill_count[c]   <= 8'd0;
                 fill_length[c]  <= row_length[c];
                 slot_level[2*c + fill_slot[c]]  <= row_level[c];
@@ -551,6 +559,16 @@ module mem_arbiter #(
             end
             if (take_word[c])
                 fill_count[c] <= fill_count[c] + 8'd1;
+        end
+
+        // row order per level, restarted by every frame start
+        for (c = 0; c < 2; c = c + 1) begin
+            if (apply_start[c]) begin
+                next_row[{c[0], 2'd0}] <= 9'd0;
+                next_row[{c[0], 2'd1}] <= 9'd0;
+                next_row[{c[0], 2'd2}] <= 9'd0;
+            end else if (take_word[c] & (fill_count[c] == fill_length[c] - 8'd1) & ~fill_discard[c])
+                next_row[{c[0], slot_level[2*c + fill_slot[c]]}] <= slot_row[2*c + fill_slot[c]] + 9'd1;
         end
     end
 
