@@ -105,9 +105,14 @@ module mem_arbiter #(
     // The row counts assume that the rows of a level arrive in order from
     // row 0. A row lost in the pyramid FIFO would leave a gap below the
     // count, so a row that does not follow the last one kept is dropped
-    // with every later row of its level in that frame.
+    // with every later row of its level in that frame. next_row follows a
+    // kept row one cycle late, to keep the word count compare off its
+    // enables, and the row kept in the cycle before is compared directly.
     reg  [8:0]   next_row    [0:7];
     reg  [1:0]   row_next;
+    reg  [1:0]   kept_valid;
+    reg  [1:0]   kept_level  [0:1];
+    reg  [8:0]   kept_next   [0:1];
 
     // per camera c and slot k at index 2c + k
     reg  [3:0]   slot_full;
@@ -451,7 +456,9 @@ module mem_arbiter #(
                 2'd2:    begin row_length[c] = 8'd40;  row_ok[c] = (row_number[c] < 9'd120); end
                 default: begin row_length[c] = 8'd40;  row_ok[c] = 1'b0; end
             endcase
-            row_next[c] = (row_level[c] != 2'd3) && (row_number[c] == next_row[{c[0], row_level[c]}]);
+            row_next[c] = (row_level[c] != 2'd3) &&
+                          (row_number[c] == ((kept_valid[c] && kept_level[c] == row_level[c]) ?
+                                             kept_next[c] : next_row[{c[0], row_level[c]}]));
         end
     end
 
@@ -481,6 +488,7 @@ module mem_arbiter #(
             apply_start  <= 2'd0;
             apply_close  <= 2'd0;
             close_valid  <= 1'b0;
+            kept_valid   <= 2'd0;
         end else begin
             // frame markers
             apply_start <= ctl_start;
@@ -500,6 +508,7 @@ module mem_arbiter #(
 
             // staging fill
             for (c = 0; c < 2; c = c + 1) begin
+                kept_valid[c] <= take_word[c] & (fill_count[c] == fill_length[c] - 8'd1) & ~fill_discard[c];
                 if (drop_partial[c])
                     fill_active[c] <= 1'b0;
 
@@ -563,12 +572,14 @@ module mem_arbiter #(
 
         // row order per level, restarted by every frame start
         for (c = 0; c < 2; c = c + 1) begin
+            kept_level[c] <= slot_level[2*c + fill_slot[c]];
+            kept_next[c]  <= slot_row[2*c + fill_slot[c]] + 9'd1;
             if (apply_start[c]) begin
                 next_row[{c[0], 2'd0}] <= 9'd0;
                 next_row[{c[0], 2'd1}] <= 9'd0;
                 next_row[{c[0], 2'd2}] <= 9'd0;
-            end else if (take_word[c] & (fill_count[c] == fill_length[c] - 8'd1) & ~fill_discard[c])
-                next_row[{c[0], slot_level[2*c + fill_slot[c]]}] <= slot_row[2*c + fill_slot[c]] + 9'd1;
+            end else if (kept_valid[c])
+                next_row[{c[0], kept_level[c]}] <= kept_next[c];
         end
     end
 
