@@ -27,25 +27,54 @@ for tool in iverilog vvp timeout; do
     fi
 done
 
-# build
-iverilog -g2012 -Wall -Wno-timescale -s tb_mem_protocol -o "$OUT/tb_mem_protocol.vvp" \
-    "$ROOT/rtl/mem/stage_ram.v" \
-    "$ROOT/rtl/mem/mem_arbiter.v" \
-    "$ROOT/rtl/mem/sdram_ctrl.v" \
-    "$ROOT/rtl/mem/sdram_io.v" \
-    "$ROOT/rtl/mem/mem_channel.v" \
-    "$ROOT/tb/models/ecp5_stubs.v" \
-    "$ROOT/tb/unit/mem_smoke/smoke_sdram.v" \
-    "$HERE/tb_mem_protocol.v" > "$OUT/build.log" 2>&1
-if [ $? -ne 0 ]; then
-    tail -n 20 "$OUT/build.log"
-    echo "FAIL build: see $OUT/build.log"
-    failed=$((failed + 1))
-    finish
-fi
+# Broken copies of the arbiter for the negative cases: a closed frame that
+# never refuses a row (rows past the delivered ones wait, as they would with
+# the close-entry counts), and no row order check.
+broken_arbiter() {
+    case $1 in
+        wait_on_close) sed "s/& s3_closed) |/\\& s3_closed \\& 1'b0) |/" ;;
+        no_row_order)  sed 's/ | ~row_next\[c\];/;/' ;;
+        *)             return 1 ;;
+    esac < "$ROOT/rtl/mem/mem_arbiter.v"
+}
+
+# build, once with the arbiter as it is and once per broken copy
+build() {
+    variant=$1
+    arbiter=$ROOT/rtl/mem/mem_arbiter.v
+    if [ -n "$variant" ]; then
+        mkdir -p "$OUT/$variant"
+        arbiter=$OUT/$variant/mem_arbiter.v
+        if ! broken_arbiter "$variant" > "$arbiter" || cmp -s "$arbiter" "$ROOT/rtl/mem/mem_arbiter.v"; then
+            echo "FAIL build: broken copy $variant not made"
+            return 1
+        fi
+    fi
+    iverilog -g2012 -Wall -Wno-timescale -s tb_mem_protocol -o "$OUT/tb_mem_protocol$variant.vvp" \
+        "$ROOT/rtl/mem/stage_ram.v" \
+        "$arbiter" \
+        "$ROOT/rtl/mem/sdram_ctrl.v" \
+        "$ROOT/rtl/mem/sdram_io.v" \
+        "$ROOT/rtl/mem/mem_channel.v" \
+        "$ROOT/tb/models/ecp5_stubs.v" \
+        "$ROOT/tb/unit/mem_smoke/smoke_sdram.v" \
+        "$HERE/tb_mem_protocol.v" > "$OUT/build$variant.log" 2>&1
+    if [ $? -ne 0 ]; then
+        tail -n 20 "$OUT/build$variant.log"
+        echo "FAIL build: see $OUT/build$variant.log"
+        return 1
+    fi
+}
+
+for variant in "" wait_on_close no_row_order; do
+    if ! build "$variant"; then
+        failed=$((failed + 1))
+        finish
+    fi
+done
 
 # Name, plusargs, expected verdict and, for a negative case, the only check
-# that may fail. Frames are 480 rows except in the tail case, whose two
+# that may fail and the broken copy it runs on, if any. Frames are 480 rows except in the tail case, whose two
 # cameras write four frames, and in the negative cases. The longest cases
 # start first.
 CASES="overwrite_boundary:case=overwrite_boundary+rows=480:PASS
@@ -55,7 +84,9 @@ early_template:case=early_template+rows=480:PASS
 close_commit:case=close_commit:PASS
 short_delivery:case=short_delivery:PASS
 negative_started_row:case=overwrite_boundary+rows=64+negative=1:FAIL:read outcome
-negative_corrupt_word:case=early_template+rows=32+negative=2:FAIL:early template outcome"
+negative_corrupt_word:case=early_template+rows=32+negative=2:FAIL:early template outcome
+negative_wait_on_close:case=short_delivery:FAIL:read not answered:wait_on_close
+negative_no_row_order:case=short_delivery:FAIL:read outcome:no_row_order"
 
 if [ $# -gt 0 ]; then
     selected="$*"
@@ -74,11 +105,12 @@ run_case() {
     args=$(echo "$entry" | cut -d: -f2 | tr '+' ' ')
     want=$(echo "$entry" | cut -d: -f3)
     only=$(echo "$entry" | cut -d: -f4)
+    variant=$(echo "$entry" | cut -d: -f5)
     log="$OUT/$name.log"
     plusargs=""
     for a in $args; do plusargs="$plusargs +$a"; done
     # shellcheck disable=SC2086
-    timeout 150 vvp -n "$OUT/tb_mem_protocol.vvp" $plusargs > "$log" 2>&1
+    timeout 150 vvp -n "$OUT/tb_mem_protocol$variant.vvp" $plusargs > "$log" 2>&1
     status=$?
     verdict=$(grep -E '^VERDICT (PASS|FAIL)' "$log" | tail -n 1 | cut -d' ' -f2)
     if [ $status -eq 124 ]; then
