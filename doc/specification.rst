@@ -211,15 +211,25 @@ A level-0 row is 160 words, a level-1 row 80 and a level-2 row 40.
 -----------------------
 
 The arbiter keeps, for each camera and each buffer, the frame number it holds,
-the highest row of each level whose writes have started, the number of
-committed rows of each level, the closed flag with the row counts of the close
-entry, and, for the frame that the buffer held before (the old frame), those
-closed row counts. A row is committed when the last write command of the row
-has been issued to the SDRAM. A frame closes with the row counts of its close
-entry, not with the rows committed at that moment, so a row below the count
-that is still in flight waits instead of being refused. Reads and writes of
-one channel are issued in one command stream, so a read issued after a commit
-returns the committed data. Frame numbers are compared modulo 2^16.
+the number of committed rows of each level, the closed flag and, for the frame
+that the buffer held before (the old frame), its committed row counts. A row
+is written with one command, and the row is started and committed when that
+command is granted. Reads and writes of one channel are issued in one command
+stream in grant order, so a read granted after the row write returns its data.
+Frame numbers are compared modulo 2^16.
+
+The rows of a level must arrive in order from row 0. A row that does not
+follow the last row kept in its level is dropped with every later row of that
+level in the frame, so the committed rows are always rows 0 to n - 1 and hold
+the frame's data. Such a gap occurs only when a row is lost in the pyramid
+FIFO.
+
+A frame start or close entry is applied only after every row staged before it
+has been granted. A frame therefore closes with the rows it has committed, and
+no row of the frame is still in flight at the close. The row counts of the
+close entry are not used. When the pyramid builder delivers fewer rows than
+its close entry announces, every row it did not deliver is refused at once,
+and no read waits for a row that cannot arrive.
 
 A search read of frame F, level l, row r is answered as follows.
 
@@ -227,11 +237,9 @@ A search read of frame F, level l, row r is answered as follows.
 Buffer F mod 2 state                              Outcome
 ================================================  ============================
 holds F, r committed                              read
-holds F, r below the close count or F open,
-r not committed                                   wait, no other request held
-holds F, closed, r at or beyond the close count,
-flag LOST                                         error camera-lost
-holds F, closed, r at or beyond the close count   error short-frame
+holds F, open, r not committed                    wait, no other request held
+holds F, closed, r not committed, flag LOST       error camera-lost
+holds F, closed, r not committed                  error short-frame
 empty, or holds a frame older than F              wait
 holds F + 2                                       as a template read of F
 ================================================  ============================
@@ -242,24 +250,29 @@ A template read of frame F - 1 is answered as follows.
 Buffer (F - 1) mod 2 state                        Outcome
 ================================================  ============================
 holds F - 1, r committed                          read
-holds F - 1, r below the close count or F - 1
-open, r not committed                             wait
-holds F - 1, closed, r at or beyond the close
-count                                             error template-lost
-holds F + 1, r not started by F + 1 and below
-the close count of F - 1                          read
+holds F - 1, open, r not committed                wait
+holds F - 1, closed, r not committed              error template-lost
+holds F + 1, r not committed by F + 1 and
+committed by F - 1                                read
 holds F + 1, any other row                        error template-lost
 empty, or holds a frame older than F - 1          wait
 any other state                                   error template-lost
 ================================================  ============================
 
-The check and the issue of a read row behave as one atomic step: commands are
-issued in grant order, and the check sees the write grants of its own cycle. A
-row write that is granted in the same cycle as a read is ordered first, and
-its started row is set at the grant of its first write command and visible in
-the next cycle (bypass). A buffer remembers only the frame it held before, so
-a read two rotations late is refused. Waiting requests never hold back another
-port. These rules are model-checked (protocol model document).
+The eight ports of a channel share one read check, which takes one port a
+cycle in turn. A port taken in cycle t has the registered buffer state sampled
+in t + 1, and a read or refusal outcome is written into the port at the end
+of t + 3. The port holds the outcome until it is used or its buffer slot
+changes. A slot changes with a row write grant, a frame start or a frame
+close. A change in t + 1, t + 2 or t + 3 voids the outcome before it is
+written, a change while it is held voids it in the same cycle, and the port
+is checked again at its next turn. A read is granted only from a held read
+outcome and never in a cycle in which a row write is ready, because writes go
+first. A refusal is sent in the cycle after it is written. The grant of a read
+therefore sees every write granted before it, as if the check and the grant
+were one step. A buffer remembers only the frame it held before, so a read two
+rotations late is refused. Waiting requests never hold back another port.
+These rules are model-checked (protocol model document).
 
 5.3 Patch fetch sizes
 ---------------------
