@@ -578,7 +578,7 @@ module mem_arbiter #(
                 next_row[{c[0], 2'd0}] <= 9'd0;
                 next_row[{c[0], 2'd1}] <= 9'd0;
                 next_row[{c[0], 2'd2}] <= 9'd0;
-            end else if (kept_valid[c])
+            end else if (kept_valid[c] & (kept_level[c] != 2'd3))
                 next_row[{c[0], kept_level[c]}] <= kept_next[c];
         end
     end
