@@ -255,14 +255,27 @@ open stand in the README's known issues.
      - The arbiter's held-outcome read check is not the form that the
        cycle-by-cycle protocol model checks.
      - serious
-     - open (README known issue 10)
-     - mem_smoke bad_void (a broken void rule is caught)
+     - The pipeline model steps the held outcome and its void rule as built,
+       with the correspondence to the arbiter registers in the protocol model
+       document, section 2.1. The void rule gave no counterexample.
+     - make model: pipeline passes with liveness; pipeline_no_void_held,
+       pipeline_no_void_sample and pipeline_no_void_compare, which must
+       fail; mem_smoke bad_void; mem_protocol overwrite_boundary
    * - 22
      - The arbiter closes a frame with its committed rows, not with the
-       close-entry counts that the specification names.
+       close-entry counts that the specification names. A row lost in the
+       pyramid FIFO was counted as committed and returned as data.
      - serious
-     - open (README known issue 14)
-     - mem_protocol (builder delivers what it announces only)
+     - The specification states the rule as built: a close is applied after
+       every staged row is granted, with the committed rows, and the
+       close-entry counts are not used. A row that does not follow the last
+       row kept in its level is dropped with the later rows of the level
+       (specification, section 5.2).
+     - mem_protocol short_delivery (30 of 40 announced rows, and a frame
+       with row 4 cut), with negative_wait_on_close and
+       negative_no_row_order, which must fail; Murphi variants
+       pipeline_close_by_entry, pipeline_no_row_order and
+       pipeline_close_early, which must fail
    * - 23
      - Detection drops, pyramid overflows and late masks do not reach the
        host.

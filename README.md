@@ -194,12 +194,6 @@ registers from random values.
    the host is not told if it happens. The detection-drop and pyramid
    overflow flags are not reported to the host either.
 
-10. **Arbiter check.** The memory channel's shared read check holds an
-    outcome and voids it when its buffer slot changes. It is argued to be
-    equivalent to the model-checked atomic check, and a directed smoke case
-    catches a broken void rule, but the held-outcome form is not itself
-    model-checked.
-
 11. **Model limits.** The model follows a CONTROL write that disables a
     camera's trigger (a frame of zero rows flagged NO_FRAME), but not the IMU
     enable; IMU and register-read packets are checked by the testbench
@@ -235,10 +229,15 @@ registers from random values.
     the LPF's clock constraints back on the packed global nets
     (tools/route_constraints.py).
 
-14. **Close counts in the arbiter.** The memory arbiter closes a frame with
-    the rows it has committed, not with the counts of the close entry that the
-    specification names. The two agree whenever the pyramid builder delivers
-    the rows it announces, which is the only case tested (mem_protocol).
+14. **Row order check in the arbiter.** A frame closes with the rows the
+    arbiter has committed (specification, section 5.2). A row lost in the
+    pyramid FIFO was counted as committed and returned as data, so a row that
+    does not follow the last row kept in its level is now dropped with the
+    later rows of that level. The check adds 100 flip-flops and 161
+    TRELLIS_COMB per channel. Out of context one channel routed at 170.3 and 160.7
+    MHz on seeds 1 and 2, against 170.7 and 177.2 MHz without it, with the
+    late path in the existing controller-to-port-outcome logic in both. The
+    full image was not placed and routed with the check.
 
 15. **Planted faults.** Five rows are drawn; row 1 was shown equivalent (a
     reset value overwritten before use) and stays listed. Four faults are
