@@ -231,13 +231,14 @@ registers from random values.
 
 14. **Row order check in the arbiter.** A frame closes with the rows the
     arbiter has committed (specification, section 5.2). A row lost in the
-    pyramid FIFO was counted as committed and returned as data, so a row that
-    does not follow the last row kept in its level is now dropped with the
-    later rows of that level. The check adds 100 flip-flops and 161
-    TRELLIS_COMB per channel. Out of context one channel routed at 170.3 and 160.7
-    MHz on seeds 1 and 2, against 170.7 and 177.2 MHz without it, with the
-    late path in the existing controller-to-port-outcome logic in both. The
-    full image was not placed and routed with the check.
+    pyramid FIFO was counted as committed and returned as data, so a row
+    that does not follow the last row kept in its level is now dropped
+    with the later rows of that level. The check adds 100 flip-flops and
+    161 TRELLIS_COMB per channel. Out of context one channel routed at
+    170.3 and 160.7 MHz on seeds 1 and 2, against 170.7 and 177.2 MHz
+    without it, with the late path in the existing controller-to-port-
+    outcome logic in both. The full image was not placed and routed with
+    the check.
 
 15. **Planted faults.** Five rows are drawn; row 1 was shown equivalent (a
     reset value overwritten before use) and stays listed. Four faults are
