@@ -64,8 +64,8 @@ engine 0               2-26       14       46 (lane 0), 70      34, 58
 engine 1               27-50      38       as engine 0          34, 58
 engine 2               67-95      81       as engine 0          34, 58
 engine 3               96-124     110      as engine 0          34, 58
-track manager          51-66      58       46, 70               58
-event FIFO             43-74      58       46                   --
+event FIFO             43-74      58       82, 70               --
+track manager          51-66      58       70, 46, 82           58
 channel A              2-26       4        46, 70               --
 channel B              96-124     120      46, 22, 70           --
 track packer           96-124     112      82, 70               --
@@ -76,7 +76,11 @@ camera 2, 3 pyramid    96-124     118      46, 70, 82           --
 =====================  =========  =======  ===================  ===============
 
 The camera strips are X 2-32 (camera 1), 33-63 (camera 0), 64-94 (camera 3)
-and 95-124 (camera 2). A detector that does not fit its strip of row 46 may
+and 95-124 (camera 2). The event FIFO is read by the track manager, whose logic is
+placed next to the bottom RAM row, so it takes row 82 before the manager's
+own tables are bound. In the placements of run Y, with the FIFO in row 46,
+its head copy sat 35 rows from the event decode and the 2.1 ns route between
+them set clk_core on two of four seeds. A detector that does not fit its strip of row 46 may
 take row 46 sites up to 12 columns beyond it. Within an engine, lane 0 and the
 level setup use the multipliers of row 34, lane 1 and the update solve those
 of row 58, and the sampler banks and patch stores of each lane sit in the RAM

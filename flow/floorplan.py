@@ -36,12 +36,15 @@ for engine, (left, right, centre) in engine_strips.items():
          [(70, left, right), (82, left, right)]),
     ]
 
+# The event FIFO is read by the track manager, whose logic the placer puts
+# near the bottom rows, so its block RAMs take row 82 ahead of the manager's
+# own tables. The head copy then sits beside the manager's event decode.
 left, right, centre = manager_strip
 groups += [
+    ("event mux", r"u_event_mux\.", "DP16KD", centre, [(82, left - 8, right + 8), (70, left, right)]),
     ("track manager", r"u_track_manager\.", "MULT18X18D", centre, [(58, left, right), (34, left, right)]),
     ("track manager", r"u_track_manager\.", "DP16KD", centre,
      [(70, left, right), (46, left, right), (82, left, right)]),
-    ("event mux", r"u_event_mux\.", "DP16KD", centre, [(46, left - 8, right + 8), (22, left, right)]),
 ]
 
 groups += [
