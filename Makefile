@@ -120,6 +120,7 @@ clean-build:
 # unknown control output after reset.
 COVERAGE_SCENARIOS ?= ci_short reset_each
 VERIF_BUILD         = $(BUILD)/verif
+GATE_JOBS          ?= 6
 
 .PHONY: coverage gate gate-netlist gate-smoke four-state
 
@@ -132,7 +133,7 @@ gate-netlist: synth
 	tb/top/gate_netlist.sh $(BUILD)/synth/pipers_vio.json $(VERIF_BUILD)/netlist.v
 
 gate-smoke: gate-netlist
-	DUT=gate NETLIST=$(VERIF_BUILD)/netlist.v VERILATOR_JOBS=2 BUILD=$(VERIF_BUILD)/gate tb/top/run.sh gate_smoke
+	DUT=gate NETLIST=$(VERIF_BUILD)/netlist.v VERILATOR_JOBS=$(GATE_JOBS) BUILD=$(VERIF_BUILD)/gate tb/top/run.sh gate_smoke
 
 four-state:
 	SIM=icarus BUILD=$(VERIF_BUILD)/four_state tb/top/run.sh four_state

@@ -773,70 +773,77 @@ endmodule
 // MULT18X18D
 // ----------------------------------------------------------------------------
 
-// Only the form that lk_mult instantiates is modelled: signed operands, no
-// input or pipeline registers, and the product registered on CLK0 when
-// REG_OUTPUT_CLK is CLK0.
+// Both the lk_mult instances and the multipliers that synth_ecp5 infers
+// are modelled: operands signed or unsigned by SIGNEDA and SIGNEDB, no input
+// or pipeline registers, and the product registered on CLK0 when
+// REG_OUTPUT_CLK is CLK0. Any other setting stops the run, and a netlist
+// that connects CLK1 to CLK3 fails to build.
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 module MULT18X18D #(
-    parameter REG_OUTPUT_CLK = "NONE",
-    parameter GSR            = "ENABLED",
-    parameter RESETMODE      = "SYNC"
+    parameter REG_INPUTA_CLK   = "NONE",
+    parameter REG_INPUTB_CLK   = "NONE",
+    parameter REG_INPUTC_CLK   = "NONE",
+    parameter REG_PIPELINE_CLK = "NONE",
+    parameter REG_OUTPUT_CLK   = "NONE",
+    parameter REG_OUTPUT_CE    = "CE0",
+    parameter REG_OUTPUT_RST   = "RST0",
+    parameter SOURCEB_MODE     = "B_SHIFT",
+    parameter MULT_BYPASS      = "DISABLED",
+    parameter [39:0] RESETMODE = "SYNC",
+    parameter GSR              = "ENABLED"
 ) (
     input  wire A0, A1, A2, A3, A4, A5, A6, A7, A8, A9, A10, A11, A12, A13, A14, A15, A16, A17,
     input  wire B0, B1, B2, B3, B4, B5, B6, B7, B8, B9, B10, B11, B12, B13, B14, B15, B16, B17,
     input  wire C0, C1, C2, C3, C4, C5, C6, C7, C8, C9, C10, C11, C12, C13, C14, C15, C16, C17,
     input  wire SIGNEDA, SIGNEDB, SOURCEA, SOURCEB,
     input  wire CLK0, CE0, RST0,
-    output wire P0, P1, P2, P3, P4, P5, P6, P7, P8, P9, P10, P11, P12, P13, P14, P15, P16, P17, P18, P19, P20, P21, P22, P23, P24, P25, P26, P27, P28, P29, P30, P31, P32, P33, P34, P35
+    output wire P0, P1, P2, P3, P4, P5, P6, P7, P8, P9, P10, P11, P12, P13, P14, P15, P16, P17,
+    output wire P18, P19, P20, P21, P22, P23, P24, P25, P26, P27, P28, P29, P30, P31, P32, P33, P34, P35
 );
 
-    wire signed [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-    wire signed [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-    reg  signed [35:0] product_q;
-    wire signed [35:0] product = (REG_OUTPUT_CLK == "CLK0") ? product_q : a * b;
-
-    always @(posedge CLK0) begin
-        if (CE0)
-            product_q <= a * b;
+    initial begin
+        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE")
+            $fatal(1, "MULT18X18D %m: input or pipeline registers not modelled");
+        if (REG_OUTPUT_CLK != "NONE" && (REG_OUTPUT_CLK != "CLK0" || REG_OUTPUT_CE != "CE0" ||
+                                         REG_OUTPUT_RST != "RST0"))
+            $fatal(1, "MULT18X18D %m: output register on %0s not modelled", REG_OUTPUT_CLK);
+        if (MULT_BYPASS != "DISABLED")
+            $fatal(1, "MULT18X18D %m: bypass not modelled");
     end
 
-    assign P0 = product[0];
-    assign P1 = product[1];
-    assign P2 = product[2];
-    assign P3 = product[3];
-    assign P4 = product[4];
-    assign P5 = product[5];
-    assign P6 = product[6];
-    assign P7 = product[7];
-    assign P8 = product[8];
-    assign P9 = product[9];
-    assign P10 = product[10];
-    assign P11 = product[11];
-    assign P12 = product[12];
-    assign P13 = product[13];
-    assign P14 = product[14];
-    assign P15 = product[15];
-    assign P16 = product[16];
-    assign P17 = product[17];
-    assign P18 = product[18];
-    assign P19 = product[19];
-    assign P20 = product[20];
-    assign P21 = product[21];
-    assign P22 = product[22];
-    assign P23 = product[23];
-    assign P24 = product[24];
-    assign P25 = product[25];
-    assign P26 = product[26];
-    assign P27 = product[27];
-    assign P28 = product[28];
-    assign P29 = product[29];
-    assign P30 = product[30];
-    assign P31 = product[31];
-    assign P32 = product[32];
-    assign P33 = product[33];
-    assign P34 = product[34];
-    assign P35 = product[35];
+    wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+    wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+    // operands extended by their own sign control, product taken modulo 2^36
+    wire [35:0] a_wide  = {{18{SIGNEDA & a[17]}}, a};
+    wire [35:0] b_wide  = {{18{SIGNEDB & b[17]}}, b};
+    wire [35:0] product = a_wide * b_wide;
+
+    reg  [35:0] product_q;
+
+    generate
+        if (RESETMODE == "ASYNC") begin : async_reset
+            always @(posedge CLK0 or posedge RST0) begin
+                if (RST0)
+                    product_q <= 36'd0;
+                else if (CE0)
+                    product_q <= product;
+            end
+        end else begin : sync_reset
+            always @(posedge CLK0) begin
+                if (RST0)
+                    product_q <= 36'd0;
+                else if (CE0)
+                    product_q <= product;
+            end
+        end
+    endgenerate
+
+    wire [35:0] p = (REG_OUTPUT_CLK == "NONE") ? product : product_q;
+
+    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
+            P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = p;
 
 endmodule
 /* verilator lint_on UNUSEDPARAM */

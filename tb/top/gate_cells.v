@@ -1,13 +1,13 @@
 // ============================================================================
 // gate_cells.v
-// Block RAM and multiplier models for the netlist simulation
+// Block RAM and pad models for the netlist simulation
 // ============================================================================
 
-// gate_netlist.sh retypes DP16KD, MULT18X18D and TRELLIS_IO to these modules. Only the
-// forms that synth_ecp5 writes for the image are modelled: equal port
-// widths of 9, 18 or 36 bits (36 as a pseudo dual port, written on A and
-// read on B), no output register, the chip selects unused, and multipliers
-// without input or pipeline registers. Any other setting stops the run.
+// gate_netlist.sh retypes DP16KD and TRELLIS_IO to these modules. Only the
+// block RAM forms that synth_ecp5 writes for the image are modelled: equal
+// port widths of 9, 18 or 36 bits (36 as a pseudo dual port, written on A
+// and read on B), no output register and the chip selects unused. Any other
+// setting stops the run.
 
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
@@ -243,79 +243,6 @@ module gate_dp16kd #(
             DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = do_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
             DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = do_b;
-
-endmodule
-
-// ----------------------------------------------------------------------------
-// MULT18X18D
-// ----------------------------------------------------------------------------
-
-module gate_mult18x18d #(
-    parameter REG_INPUTA_CLK   = "NONE",
-    parameter REG_INPUTB_CLK   = "NONE",
-    parameter REG_INPUTC_CLK   = "NONE",
-    parameter REG_PIPELINE_CLK = "NONE",
-    parameter REG_OUTPUT_CLK   = "NONE",
-    parameter REG_OUTPUT_CE    = "CE0",
-    parameter REG_OUTPUT_RST   = "RST0",
-    parameter SOURCEB_MODE     = "B_SHIFT",
-    parameter MULT_BYPASS      = "DISABLED",
-    parameter RESETMODE        = "SYNC",
-    parameter GSR              = "ENABLED"
-) (
-    input  wire A0, A1, A2, A3, A4, A5, A6, A7, A8, A9, A10, A11, A12, A13, A14, A15, A16, A17,
-    input  wire B0, B1, B2, B3, B4, B5, B6, B7, B8, B9, B10, B11, B12, B13, B14, B15, B16, B17,
-    input  wire C0, C1, C2, C3, C4, C5, C6, C7, C8, C9, C10, C11, C12, C13, C14, C15, C16, C17,
-    input  wire SIGNEDA, SIGNEDB, SOURCEA, SOURCEB,
-    input  wire CLK0, CLK1, CLK2, CLK3,
-    input  wire CE0, CE1, CE2, CE3,
-    input  wire RST0, RST1, RST2, RST3,
-    output wire P0, P1, P2, P3, P4, P5, P6, P7, P8, P9, P10, P11, P12, P13, P14, P15, P16, P17,
-    output wire P18, P19, P20, P21, P22, P23, P24, P25, P26, P27, P28, P29, P30, P31, P32, P33, P34, P35
-);
-
-    initial begin
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE")
-            $fatal(1, "gate_mult18x18d %m: input or pipeline registers not modelled");
-        if (REG_OUTPUT_CLK != "NONE" && (REG_OUTPUT_CLK != "CLK0" || REG_OUTPUT_CE != "CE0" ||
-                                         REG_OUTPUT_RST != "RST0"))
-            $fatal(1, "gate_mult18x18d %m: output register on %0s not modelled", REG_OUTPUT_CLK);
-        if (MULT_BYPASS != "DISABLED")
-            $fatal(1, "gate_mult18x18d %m: bypass not modelled");
-    end
-
-    wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-    wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-
-    // operands extended by their own sign control, product taken modulo 2^36
-    wire [35:0] a_wide  = {{18{SIGNEDA & a[17]}}, a};
-    wire [35:0] b_wide  = {{18{SIGNEDB & b[17]}}, b};
-    wire [35:0] product = a_wide * b_wide;
-
-    reg  [35:0] product_q = 36'd0;
-
-    generate
-        if (RESETMODE == "ASYNC") begin : async_reset
-            always @(posedge CLK0 or posedge RST0) begin
-                if (RST0)
-                    product_q <= 36'd0;
-                else if (CE0)
-                    product_q <= product;
-            end
-        end else begin : sync_reset
-            always @(posedge CLK0) begin
-                if (RST0)
-                    product_q <= 36'd0;
-                else if (CE0)
-                    product_q <= product;
-            end
-        end
-    endgenerate
-
-    wire [35:0] p = (REG_OUTPUT_CLK == "NONE") ? product : product_q;
-
-    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
-            P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = p;
 
 endmodule
 

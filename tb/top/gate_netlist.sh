@@ -40,18 +40,32 @@ PYTHON
 )
 [ -n "$usb_reset" ] || { echo "gate_netlist.sh: usb release flop not found" >&2; exit 1; }
 
-# The Yosys ECP5 library has DP16KD only as a blackbox and no MULT18X18D
-# model, and Verilator rejects its TRELLIS_IO, so these three are retyped to
-# the cells of tb/top/gate_cells.v.
+# The Yosys ECP5 library has DP16KD only as a blackbox and Verilator rejects
+# its TRELLIS_IO, so these two are retyped to the cells of
+# tb/top/gate_cells.v. MULT18X18D, which the library lacks, is taken from
+# the ECP5 stubs.
+#
+# Alias names of a net are dropped, apart from the nets that the testbench
+# probes, to spare Verilator some 76,000 assignments. No cell is removed,
+# which the two cell counts below must show.
 yosys -q -l "$out.log" -p "
   read_json $json
   delete t:\$scopeinfo
   cd pipers_vio_top
   rename $usb_reset gate_rst_usb_n
+  setattr -set keep 1 w:gate_rst_usb_n w:clk_pix w:clk_core w:clk_usb w:rst_pix_n w:rst_core_n
   cd ..
-  chtype -map DP16KD gate_dp16kd -map MULT18X18D gate_mult18x18d -map TRELLIS_IO gate_trellis_io
+  tee -o $out.cells_read select -count t:*
+  opt_clean -purge
+  tee -o $out.cells_written select -count t:*
+  chtype -map DP16KD gate_dp16kd -map TRELLIS_IO gate_trellis_io
   stat
   write_verilog -noattr $out.tmp
 "
+cmp -s "$out.cells_read" "$out.cells_written" || {
+    echo "gate_netlist.sh: cells removed in the netlist clean-up" >&2
+    cat "$out.cells_read" "$out.cells_written" >&2
+    exit 1
+}
 mv "$out.tmp" "$out"
 grep -E '^\s+[0-9]+\s+(DP16KD|MULT18X18D|TRELLIS_IO|gate_[a-z0-9_]+|EHXPLLL|DELAYG|ODDRX1F)$' "$out.log" || true

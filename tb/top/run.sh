@@ -73,6 +73,7 @@ cat "$run/model.log"
 # Bench build
 # ----------------------------------------------------------------------------
 
+build_flags=()
 models="tb/models/ehxplll_sim.v tb/models/camera_model.v tb/models/sdram_model.v tb/models/ft601_host.v
         tb/models/imu_spi.v"
 defines=()
@@ -88,6 +89,10 @@ elif [ "$dut" = gate ]; then
     [ -f "$cells/cells_sim.v" ] || fail "$cells/cells_sim.v missing"
     design="$netlist $cells/cells_sim.v tb/top/gate_cells.v"
     defines+=(-DGATE -DNO_INCLUDES "-I$cells" "-DCR_PATH=dut")
+
+    # The netlist model is compiled at -O1 rather than -Os, which takes g++
+    # about a third of the time.
+    build_flags+=(-MAKEFLAGS OPT_FAST=-O1)
 else
     rtl_list=${RTL_LIST:-flow/rtl.f}
     [ -f "$rtl_list" ] || fail "$rtl_list missing, the top level is not integrated"
@@ -103,10 +108,10 @@ else
 fi
 
 # every ECP5 stub except the PLL, which the simulation model replaces; the
-# netlist takes only the pad cells that the Yosys models lack
+# netlist takes only the cells that the Yosys models lack
 if [ "$dut" = gate ]; then
     stubs=$build/ecp5_gate_stubs.v
-    awk '/^module (ODDRX1F|DELAYG)/ {keep = 1} keep {print} keep && /^endmodule/ {keep = 0}' \
+    awk '/^module (ODDRX1F|DELAYG|MULT18X18D)/ {keep = 1} keep {print} keep && /^endmodule/ {keep = 0}' \
         tb/models/ecp5_stubs.v > "$stubs.tmp"
 else
     stubs=$build/ecp5_sim_stubs.v
@@ -115,8 +120,17 @@ else
 fi
 if cmp -s "$stubs.tmp" "$stubs"; then rm "$stubs.tmp"; else mv "$stubs.tmp" "$stubs"; fi
 
-sources="$design $models $stubs tb/top/tb_top.sv"
-key=$( (echo "$sim ${defines[*]} coverage $coverage"; cat $sources) | sha256sum | cut -c1-16)
+# The probes of RTL hierarchy in the bench are kept out of the netlist build,
+# which has no such hierarchy.
+bench=tb/top/tb_top.sv
+if [ "$dut" = gate ]; then
+    bench=$build/tb_top_gate.sv
+    sed 's/^`ifndef STANDIN$/`ifndef GATE/' tb/top/tb_top.sv > "$bench.tmp"
+    if cmp -s "$bench.tmp" "$bench"; then rm "$bench.tmp"; else mv "$bench.tmp" "$bench"; fi
+fi
+
+sources="$design $models $stubs $bench"
+key=$( (echo "$sim ${defines[*]} ${build_flags[*]} coverage $coverage"; cat $sources) | sha256sum | cut -c1-16)
 obj=$build/obj_${sim}_${dut}
 coverage_flags=()
 if [ "$coverage" = 1 ]; then
@@ -134,12 +148,15 @@ if [ "$sim" = verilator ]; then
         rm -rf "$obj"
         mkdir -p "$obj"
         echo "run.sh: building the bench in $obj"
+        build_start=$(date +%s)
         verilator --binary --timing -O3 -j "${VERILATOR_JOBS:-3}" --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
             --x-assign unique --x-initial unique \
             -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps "${defines[@]}" "${coverage_flags[@]}" \
-            --Mdir "$obj" -o Vtb_top $sources > "$obj/build.log" 2>&1 \
+            "${build_flags[@]}" --Mdir "$obj" -o Vtb_top $sources > "$obj/build.log" 2>&1 \
             || { tail -n 40 "$obj/build.log"; fail "verilator build failed"; }
         echo "$key" > "$obj/key"
+        echo "run.sh: bench built in $(( $(date +%s) - build_start )) s"
+        grep -h '^- Verilator: Walltime' "$obj/build.log" || true
     fi
     # registers without a reset start from random values
     seed=${TB_SEED:-1}
