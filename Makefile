@@ -115,7 +115,7 @@ io-registers:
 # the top-level scenarios, the full-rate run, coverage, the netlist smoke
 # test and the four-state run. Each line passes or fails on its own, and the
 # tally decides.
-RELEASE_JOBS ?= 8
+RELEASE_JOBS ?= 11
 
 .PHONY: release
 release full:
