@@ -106,7 +106,7 @@ trigger 2 (23.227 ms). The engine log shows it:
 The capture logic marks a camera lost only from its clock monitor, so a
 capture reset without a PCLK stop is not seen by the frame sequencer. The
 frame stays open until the next trigger closes it SHORT with the cut row
-padded. This is recorded as known issue 17 and was not fixed.
+padded. This is recorded in the README known issue on the capture reset alone.
 
 6. IMU Time
 ===========

@@ -230,7 +230,7 @@ module tb_top;
     integer reset_trig  [0:MAX_RESETS-1];
     real    reset_at    [0:MAX_RESETS-1];
     real    reset_len   [0:MAX_RESETS-1];
-    integer cfg, status, value_k;
+    integer cfg, status, value_k, value_c;
     real    value_o, value_d;
     integer fault_count = 0;
     integer fault_kind   [0:MAX_FAULTS-1];
@@ -287,8 +287,8 @@ module tb_top;
                 reset_len[reset_count] = value_d;
                 reset_count = reset_count + 1;
             end else if (keyword == "fault") begin
-                status = $fscanf(cfg, "%s %d %d %f %f", kind_name, fault_camera[fault_count % MAX_FAULTS],
-                                 value_k, value_o, value_d);
+                status = $fscanf(cfg, "%s %d %d %f %f", kind_name, value_c, value_k, value_o, value_d);
+                fault_camera[fault_count % MAX_FAULTS] = value_c;
                 fault_kind[fault_count % MAX_FAULTS] = (kind_name == "detection_drop") ? 0 :
                                                        (kind_name == "pyramid_overflow") ? 1 :
                                                        (kind_name == "late_mask") ? 2 :

@@ -135,7 +135,8 @@ registers from random values.
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
    167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, the track
    manager 157.6 and 156.7 MHz, and the memory channel 169.5 and 177.2 MHz
-   (run records of the fourth place and route and of each unit). Harris, the
+   before the row order check and 170.3 and 160.7 MHz with it (run records
+   of the fourth place and route and of each unit). Harris, the
    pyramid builder and the periphery meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
@@ -301,7 +302,27 @@ registers from random values.
     runs; the records of runs T1, U and V used a tolerance of 1.5 ns. The
     difference was not traced, and none of those endpoints is late.
 
-20. **Small weaknesses.** The host bridge ends a padded packet on its own
+20. **Fault flags.** LATE_MASK is raised whenever a finished grid row
+    finds its mask absent, also when the mask arrives within the grid row
+    and nothing is dropped (specification, section 3.3). After a core reset
+    the next header of every camera carries LATE_MASK and DETECTION_DROP,
+    because the reset clears the mask crossings while the detector waits
+    for the interrupted frame's masks, and flags already in the packer
+    survive a pix reset (interface, section 4.2). A pyramid row overwritten
+    in its staging buffer before it is sent has no source in the RTL and
+    raises no flag. The top-level fault scenarios force one fault per camera
+    on seed 1 and hold no reset, and a fault that reaches the core next to
+    a trigger, a dropped header, and PYRAMID_OVERFLOW from the builder's
+    own event queue were not forced. The bench reaches the force points by
+    internal names, and its waiting-detector check reads a state encoding.
+
+21. **Small weaknesses.** The host bridge ends a padded packet on its own
     word count and a normal one on the FIFO's last-word flag, so a
     disagreement between the two is not detected. async_fifo writes the
-    binary-to-Gray conversion inline on both sides.
+    binary-to-Gray conversion inline on both sides. The netlist bench is
+    built from a copy of tb/top/tb_top.sv in which run.sh turns the guards
+    of the RTL-hierarchy probes into GATE guards, so the crossing reset
+    checks, the capture resets and the forced faults do not run on the
+    netlist, and the single MULT18X18D model handles only the CLK0, CE0 and
+    RST0 controls. The cycle probe reads arbiter and controller registers by
+    name.
