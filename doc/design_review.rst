@@ -38,10 +38,11 @@ exist or does not yet pass.
        every feature on the bottom row of its cell. The last track is taken
        by its engine 1.15 ms and its record leaves 1.31 ms after the last
        row, against 2 ms, and the stream is bit exact (commit 0839ccf). This
-       is 0.05 ms above the 1.26 ms estimate. The 32 tail results of a camera come 39.7 us
-       apart on two lanes, so a track at the cap takes about 9,900 core
-       cycles in the full system instead of 8,277, while the first tail
-       track starts about 0.01 ms after the last row instead of 0.15 ms.
+       is 0.05 ms above the 1.26 ms estimate. A track at the cap takes 10,381 core
+       cycles in the full system instead of 8,277 (worst_case_tail on
+       57b841b, cycle probe of the top-level testbench), because the late
+       search fetches of levels 1 and 0 are not hidden by the template
+       pass; the specification's budget derives the tail from that figure.
    * - 2
      - 8,000 cycles per track left out the three 17x17 template passes and
        allowed under 13 cycles of loop latency per iteration.
@@ -83,7 +84,7 @@ exist or does not yet pass.
        open: the capture reset marks the camera lost and the port checks
        pass, but the stream differs from the model in 332 places, on the
        SHORT_LINE flag of the padded cut row and on next-frame masks sent
-       before the loss
+       before the loss (README known issue on the capture reset alone)
    * - 7
      - A short frame left tracks waiting for rows that never commit, and a
        long frame wrote past the level-0 area.
