@@ -44,6 +44,28 @@ SDRAM                               0 protocol errors on both channels
 The scenes fill 150 to 189 of the 192 cells per frame, not every cell, and
 nearly every track converges in a few iterations, so the run shows the
 rates and the stream at about 171 tracks per camera, while worst_case_tail
-covers the deadline with every track at the iteration cap. The run was made
-on b4a9047 and not repeated on 6021f8c, whose only change is in the track
-manager's mask handshake. Only one random seed was run.
+covers the deadline with every track at the iteration cap. The run of sections 1
+and 2 was made on b4a9047, and section 4 repeats it on the release commit. Only one random seed was run.
+
+4. Release Run
+==============
+
+The scenario was run again inside the release set on commit ed129e2 (runs
+release record), whose RTL carries the closure changes, the fault flags, the
+capture-reset loss and the arbiter's row order check. It simulated the same
+336.9 ms in 83 minutes of wall time beside the other lines of the set. The
+results are given in the following table.
+
+==================================  ===========================================
+Item                                Result
+==================================  ===========================================
+Headers, records, IMU samples       124, 24,074, 336
+Mismatches against the model        0, fault flags of every header 0
+Tracks per camera and frame         150 to 189, mean 171.3 (frames 1 to 29)
+Last result after the last row      0.319 to 0.597 ms, median 0.468 ms
+                                    (116 camera frames)
+Last record after the last row      at most 0.527, 0.585, 0.598 and 0.571 ms
+                                    on cameras 0 to 3, against 2 ms
+==================================  ===========================================
+
+Only seed 1 was run, as before.

@@ -71,3 +71,32 @@ enables of channel B's arbiter FIFO head were late from its slot marker
 (-0.34 ns), and on seed 4 the manager's emit_wrap compare from its state
 register (-0.56 ns, 10 levels). The floorplan now puts the event FIFO in row
 82 beside the manager (doc/floorplan.rst), which the release run below uses.
+
+4. Release Run
+==============
+
+The release run placed and routed commit ed129e2, which adds to run Y the
+event FIFO floorplan, the arbiter's row order check, the header fault flags
+and the capture-reset loss (56,508 LUT4-equivalents, 63,847 TRELLIS_COMB).
+The placer's estimates were 89.7 to 95.5 MHz, below those of run X, but
+after routing three seeds met clk_core, and the verdict of make pnr is
+closed on the design seed and another seed.
+
+========  ========  ========  ========  ========
+Clock     Seed 1    Seed 2    Seed 3    Seed 4
+========  ========  ========  ========  ========
+clk_core  122.77    130.48    125.49    126.57
+clk_pix   76.55     82.03     74.12     82.37
+clk_usb   158.18    155.42    139.20    150.72
+========  ========  ========  ========  ========
+
+The critical paths of seeds 2 to 4 start in channel B's arbiter (frame
+start) and SDRAM controller. On seed 1 the event FIFO's head copy still
+starts the critical path, and the census lists five late inputs there: the
+decode input from the head copy, three enables of channel B's arbiter FIFO
+head and one input of channel A's controller. The other figures of the run are in the
+release record.
+
+The census of seed 1 put its worst input at 8.085 ns where nextpnr reported
+8.145 ns, and both censuses of the run differ from nextpnr by up to 0.99 ns
+at the engines' update-solve registers, as on the earlier router1 runs.

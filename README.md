@@ -34,7 +34,8 @@ database, a Verilator lint of the whole image (simulation and SYNTHESIS
 branches), the model's self-tests, the designers' smoke tests, the bus slice
 test, the bit-exact unit tests of the pyramid builder, Harris detector, LK
 engine and track manager against the model, the top-level testbench
-self-test and the ci_short scenario against the model, whole-design
+self-test, the ci_short scenario against the model, the fault-flag
+checker's self-test and the fault_smoke scenario, whole-design
 synthesis with synth_ecp5, packing with nextpnr-ecp5 for the LFE5U-85F
 CABGA554, the crossing-bound checker on its own test design, the check of
 the constant-driver pass, the hold check of nextpnr (a planted hold
@@ -42,14 +43,15 @@ violation that nextpnr must report), the tests of the place-and-route report,
 the timing census and the I/O register check, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone of commit 3f12139 with an
-empty HOME took 15 minutes on the default 6 parallel jobs (25 passed).
+`N passed, N failed`. A run on a clean clone of commit 678ccc6 with an
+empty HOME took 16 minutes on the default 6 parallel jobs, beside the
+release run (27 passed, 0 failed).
 
 Other targets, run outside CI:
 
 | Target | Result |
 |---|---|
-| `make model` | Murphi models of the commit protocol (rumur, about 2.5 minutes) |
+| `make model` | Murphi models of the commit protocol (rumur, about 4 minutes) |
 | `make synth` | whole-design synthesis into build/synth |
 | `make pnr` | release place and route of seeds 1 to 4 side by side with the floorplan and router1, no allow-fail option; every seed is reported and the exit status is 0 only when seed 4 (the design seed) and one other seed meet every clock with hold confirmed |
 | `make pnr-census` | the same with --timing-allow-fail, a diagnostic run that says so |
@@ -59,8 +61,8 @@ Other targets, run outside CI:
 | `make io-registers` | every timed SDRAM and FT601 pin registered in its IOLOGIC, on the design seed |
 | `make bitstream` | bitstream of the design seed |
 | `make coverage` | line coverage of the RTL over top-level scenarios, at least 90% |
-| `make gate` | smoke scenario on the synthesized netlist and the four-state Icarus run |
-| `make full` | the full-size set of tests/full.txt with the model, place and route and bitstream |
+| `make gate` | smoke scenario on the synthesized netlist with the Yosys ECP5 cell models and the four-state Icarus run (about 85 minutes) |
+| `make release` | the full-size set of tests/full.txt: synthesis, place and route of four seeds with the verdict, crossings, I/O registers, bitstream, Murphi models, accuracy, every top-level scenario, the full-rate run, coverage, the netlist smoke test and the four-state run (about 85 minutes on this machine) |
 | `make -C model accuracy` | full-size accuracy run of the model (about 2.5 minutes) |
 | `tb/top/run.sh NAME` | one top-level scenario of tests/cases/top_NAME.txt |
 
@@ -70,66 +72,69 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 ## Status
 
-The timing figures below come from place and route runs U (netlist of
-commit d79d014), V (commit b4a9047) and W (commit 6021f8c, the current RTL)
-of runs/pnr_fourth.rst, with the floorplan of doc/floorplan.rst and
-router1; the simulation figures from the named scenarios on the RTL of
-b4a9047 or 6021f8c unless another commit is named. The RTL of b4a9047 and
-6021f8c differs only in the track manager's mask handshake, and ci_short
-and the unit tests pass on 6021f8c. Every Verilator bench starts its
-registers from random values.
+Every figure below comes from the release run: `make release` on a clean
+checkout of commit ed129e2 (runs/release.rst), unless another run is named.
+The RTL of ed129e2 is that of the current commit; later commits change the
+testbench, the documents and the records only. Every Verilator bench starts
+its registers from random values (seed 1).
 
 | Item | Target | State |
 |---|---|---|
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen) |
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
-| Protocol models | ownership, data, order, deadlock | met: both Murphi models pass, six negative variants fail as required |
+| Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on short full-size runs | met for ci_short (in CI), reset_each and worst_case_tail on b4a9047; on cf963f8 clock_drift (24 frames), tail_template, short_frame_template, config_tail, imu_time, registers, lost_camera and fast_vertical pass; reset_alone fails (known issue 17, runs/top_scenarios.rst) |
-| Cycles per track at the cap | 8,277 | met on the engine benches: 8,211 (fast memory) to 8,276 (smoke bench); about 9,900 in the full system (known issue 6) |
+| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,152 records); fault_flags and fault_mask_drop pass with their stated exceptions; reset_alone fails with 332 differences (known issue 15) |
+| Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); 10,381 in the full system (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap |
-| LUTs | about 48,300 | open: 56,120 LUT4-equivalents after synthesis, 63,439 TRELLIS_COMB packed (76%) (known issue 1) |
+| LUTs | about 48,300 | open: 56,508 LUT4-equivalents after synthesis, 63,847 TRELLIS_COMB packed (76%) (known issue 1) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
-| Place and route | every seed routed | met: all four seeds of runs U, V and W routed |
-| clk_core | 125 MHz on the design seed and one other | open after three attempts: best 123.7 MHz (run U seed 2); 118.6 to 123.7 on run U, 105.3 to 118.9 on run V, 110.7 to 112.5 on run W (known issue 2) |
-| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed of runs U, V and W: 81.2 to 90.1, 127.9 to 158.8, 142.7 to 215.9 MHz |
-| Hold | no violation | none reported on any seed of runs U, V and W, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
-| Crossing delay bound | one destination period | met: 377 nets, worst slack 6.42 ns on run V seed 3 |
-| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on run U seed 4 (tools/check_io_registers.py) |
-| Line coverage | 90% | met on cf963f8: 97.38% over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
-| Four-state run | no unknown control output after reset | met on cf963f8 (Icarus, 1.31 ms) |
-| Netlist smoke | smoke scenario on the synthesized netlist | open: the netlist bench builds, runs through SDRAM initialisation and register reads, but a full scenario was not completed (known issue 12) |
-| Full-rate run | 30 frames per camera at 90 fps | met on b4a9047: 30 frames per camera, 24,074 records bit exact, 150 to 189 tracks per camera and frame, last record 0.319 to 0.597 ms after the last row (runs/full_rate.rst) |
-| Bitstream | packs | met: ecppack wrote 1,683,147 bytes from run V seed 3; not loaded into a device |
+| Place and route | every seed routed | met: all four seeds routed |
+| clk_core | 125 MHz on the design seed and one other | met: 126.57 MHz on seed 4 (design seed), 130.48 and 125.49 on seeds 2 and 3; seed 1 misses at 122.77 (known issue 2) |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 74.1 to 82.4, 139.2 to 158.2, 152.2 to 191.4 MHz |
+| Hold | no violation | none reported on any seed, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
+| Crossing delay bound | one destination period | met on seed 4: 395 nets, worst slack 5.30 ns |
+| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 |
+| Line coverage | 90% | met: 97.61% of 3,973 RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail, per unit and with every uncovered line in runs/coverage.rst |
+| Four-state run | no unknown control output after reset | met on db32001 (Icarus, 1.31 ms); it failed inside the release run on a bench line that Icarus refuses (known issue 10) |
+| Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames, 1,580 records and 12 headers bit exact (bench built in 924 s, 25.83 ms simulated in 3,411 s) |
+| Full-rate run | 30 frames per camera at 90 fps | met: 30 frames per camera, 124 headers and 24,074 records bit exact, 150 to 189 tracks per camera and frame (mean 171), last result 0.319 to 0.597 ms after the last row (median 0.468), last record at most 0.598 ms (runs/full_rate.rst) |
+| Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing and packers whose flags never clear or never set must fail) |
+| Bitstream | packs | met: ecppack wrote 1,690,337 bytes from seed 4; not loaded into a device |
+
+## Release 1.0
+
+Release 1.0 is the design of commit ed129e2. Its release run closed clk_core
+on the design seed and two other seeds and met every other clock and hold,
+and the full-size set passed except for the listed misses: reset_alone
+(known issue 15) and four_state, whose bench line was corrected in db32001
+and then passed. The image is built from committed files with `make
+release`, which writes the bitstream of seed 4 to build/pipers_vio.bit. Its
+margin on clk_core is thin (known issue 2), and no bitstream has been
+loaded into a device.
 
 ## Known issues
 
-1. **Area.** The design needs 56,120 LUT4-equivalents after synthesis and
-   63,439 TRELLIS_COMB after packing (76% of the device) against the
-   requirement's estimate of about 48,300 (runs/synthesis.rst and the fourth
-   place and route record). The four LK engines hold about 32,800 packed
+1. **Area.** The design needs 56,508 LUT4-equivalents after synthesis and
+   63,847 TRELLIS_COMB after packing (76% of the device) in the release run,
+   against the requirement's estimate of about 48,300 (runs/synthesis.rst
+   for the split by unit). The four LK engines hold about 32,800 packed
    cells against 16,000 estimated; the retiming of runs U and V added about
    1,800 cells. EBR is 152 against 139: 12 per engine (template store 38
    bits wide) and 13 in the track manager (tables of 1,536 entries x 102
    bits). With router1 every seed routes at this fill, so area is no longer
    what limits routing.
 
-2. **clk_core.** Three closure attempts, each with its census and fixes,
-   missed 125 MHz (runs/pnr_fourth.rst). Run U (retimed engines, arbiter and
-   track manager, floorplan, router1) routed all four seeds at 118.6, 123.7,
-   119.9 and 120.0 MHz, with 1 to 4 late register inputs per seed in the
-   SDRAM controllers' ACTIVE decision and the mask crossings' ready into the
-   track manager. Run V fixed both and reached 114.6, 105.3, 118.9 and 109.9
-   MHz, run W (a second acceptance register) 112.5, 110.7, 111.6 and 112.2
-   MHz. On runs V and W nearly every late input starts at a track manager
-   register that the placer keeps beside a mask crossing near its camera,
-   so the idle decision pays a 3 ns route. It was not traced to its RTL
-   name; the likely one is the offer register mx_valid_r, which drives the
-   crossing and also gates the manager's own mask pick, and a separate copy
-   of it for the crossing is the next fix. It was not made. The best figure is 123.7 MHz (run U seed 2), so the target
-   is not met, and placement alone moves a seed by about 15 MHz. The units
-   alone run 157 to 177 MHz out of context. The release verdict of make pnr
-   is not closed.
+2. **clk_core margin.** The release run closed clk_core at 126.57, 130.48
+   and 125.49 MHz on seeds 4, 2 and 3, 1.3% above the target on the design
+   seed, and seed 1 missed at 122.77 MHz with the event FIFO's head copy
+   into the track manager's decode on its critical path. Three earlier
+   attempts missed (runs/pnr_fourth.rst, best 123.7 MHz), and runs X and Y
+   reached 118.8 to 122.5 and 116.9 to 120.0 MHz (runs/pnr_fifth.rst).
+   Placement alone moves a seed by about 5%, and the paths left on the
+   closed seeds are the SDRAM controllers' slot decision and channel B's
+   arbiter frame start, at 8 to 10 levels, so a change anywhere in the
+   image can lose the closure again and each release needs the four seeds.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
@@ -198,29 +203,28 @@ registers from random values.
    every one of 377 crossing nets was within its bound, worst slack 6.38 ns,
    and on run V seed 3 the same 377 nets, worst slack 6.42 ns (the crossing
    list taken from the netlist of 6021f8c, whose crossings equal those of
-   b4a9047); the other seeds of runs U and V were not checked. The lock bits of the
+   b4a9047). On the design seed of the release run 395 nets were within
+   their bounds, worst slack 5.30 ns (the fault-flag crossing into the
+   core); its other seeds were not checked. The lock bits of the
    PLLs are not timed by nextpnr, so their bound is not checked, and paths
    to output pads are I/O timing, which is not analysed.
 
-11. **Model limits.** The model follows a CONTROL write that disables a
+9. **Model limits.** The model follows a CONTROL write that disables a
     camera's trigger (a frame of zero rows flagged NO_FRAME), but not the IMU
     enable; IMU and register-read packets are checked by the testbench
     models, not by the bit-exact model. Template-lost by overwrite never
     occurs in the model's runs; it is covered by error injection in the LK
     unit test and by the overwrite cases of mem_protocol.
 
-12. **Release runs not finished.** The smoke test on the synthesized
-    netlist (make gate-smoke) builds the Verilator netlist bench only after
-    more than an hour of C++ compilation; one run got through SDRAM
-    initialisation, refresh and the ID register read with the RTL's command
-    counts at 1.3 ms, but no full scenario has passed on the netlist. The
-    full-rate run passed on b4a9047 with about 171 tracks per camera and
-    frame, not 192; clock_drift passed on cf963f8 and was not repeated on
-    the current RTL. Coverage (97.38%) and the four-state
-    run are from cf963f8. No bitstream was tested in a device, and release
-    1.0 has not been cut, because clk_core is not closed.
+10. **Release runs.** The release run covers one random seed of the
+    initial values. The full-rate scene fills 150 to 189 (mean 171) tracks per
+    camera and frame, not 192. The netlist smoke test runs two frames and
+    the bench checks named in the small weaknesses below do not run on the
+    netlist. four_state failed in the release run on ed129e2, because
+    Icarus refused a testbench line added with the fault scenarios, and
+    passed on db32001, whose only testbench change is that line.
 
-13. **Flow facts.** Trellis cannot set drive strength on 1.8 V pins, so those
+11. **Flow facts.** Trellis cannot set drive strength on 1.8 V pins, so those
     outputs keep the default drive, and the BANK VCCIO lines of the LPF are
     read by the checker only. yosys-abc's mfs step aborts on this netlist and
     is left out (runs/synthesis.rst). nextpnr 0.11.1 promotes only clocks to
@@ -237,7 +241,7 @@ registers from random values.
     the LPF's clock constraints back on the packed global nets
     (tools/route_constraints.py).
 
-14. **Row order check in the arbiter.** A frame closes with the rows the
+12. **Row order check in the arbiter.** A frame closes with the rows the
     arbiter has committed (specification, section 5.2). A row lost in the
     pyramid FIFO was counted as committed and returned as data, so a row
     that does not follow the last row kept in its level is now dropped
@@ -245,14 +249,15 @@ registers from random values.
     161 TRELLIS_COMB per channel. Out of context one channel routed at
     170.3 and 160.7 MHz on seeds 1 and 2, against 170.7 and 177.2 MHz
     without it, with the late path in the existing controller-to-port-
-    outcome logic in both. The full image was not placed and routed with
-    the check.
+    outcome logic in both. The release run placed and routed the image with
+    the check, and channel B's arbiter frame start is among the paths left
+    on its closed seeds.
 
-15. **Planted faults.** Five rows are drawn; row 1 was shown equivalent (a
+13. **Planted faults.** Five rows are drawn; row 1 was shown equivalent (a
     reset value overwritten before use) and stays listed. Four faults are
     checked in CI and each is caught.
 
-16. **Random initial values.** Every Verilator bench starts its registers
+14. **Random initial values.** Every Verilator bench starts its registers
     and memories from random values with a fixed, printed seed, so a register
     that needs a reset and lacks one shows up on some seeds only: of the
     deliberately broken copies, a missing reset on the pyramid's ready0 was
@@ -267,7 +272,7 @@ registers from random values.
     loads them after configuration; without it a random trigger level at
     time zero shifted every camera frame in the bench.
 
-17. **Capture reset alone.** A capture domain held in reset marks its
+15. **Capture reset alone.** A capture domain held in reset marks its
     camera lost, and the loss ends when the domain is seen out of reset.
     The scenario reset_alone, which forces each camera's capture reset for
     5 us in mid-row while PCLK runs, still differs from the model in 332
@@ -287,7 +292,7 @@ registers from random values.
     port checks and the register commands at each release pass, and the
     scenario stays a listed miss.
 
-18. **IMU rules.** When an IMU sample time is taken, what happens to a
+16. **IMU rules.** When an IMU sample time is taken, what happens to a
     data-ready edge during a burst and what the sequence number counts were
     not in the documents until interface section 4.4 stated them from the
     imu_time run on cf963f8 (every interrupt 30 ns before to 960 ns after the
@@ -295,14 +300,15 @@ registers from random values.
     lost and counted, edges while the IMU is disabled are not counted). The
     rules are what the RTL does; they were written after it, not designed.
 
-19. **Census agreement on router1 runs.** On the router1 runs the census's
+17. **Census agreement on router1 runs.** On the router1 runs the census's
     arrival at the product registers of the engines' update solve differs
     from nextpnr's by up to 1.04 ns, where every router2 run agreed to
     0.0000 ns. make census therefore fails at its default tolerance on these
-    runs; the records of runs T1, U and V used a tolerance of 1.5 ns. The
+    runs; the records of runs T1, U, V, X, Y and the release run used a
+    tolerance of 1.5 ns (largest difference 0.99 ns in the release run). The
     difference was not traced, and none of those endpoints is late.
 
-20. **Fault flags.** LATE_MASK is raised whenever a finished grid row
+18. **Fault flags.** LATE_MASK is raised whenever a finished grid row
     finds its mask absent, also when the mask arrives within the grid row
     and nothing is dropped (specification, section 3.3). After a core reset
     the next header of every camera carries LATE_MASK and DETECTION_DROP,
@@ -316,7 +322,7 @@ registers from random values.
     own event queue were not forced. The bench reaches the force points by
     internal names, and its waiting-detector check reads a state encoding.
 
-21. **Small weaknesses.** The host bridge ends a padded packet on its own
+19. **Small weaknesses.** The host bridge ends a padded packet on its own
     word count and a normal one on the FIFO's last-word flag, so a
     disagreement between the two is not detected. async_fifo writes the
     binary-to-Gray conversion inline on both sides. The netlist bench is
