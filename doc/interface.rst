@@ -289,9 +289,9 @@ channel                                     waiting port is picked first when
                                             is free and each lane's reads stay
                                             in issue order
 a pyramid row write and a read of that row  the read waits until the row is
-                                            committed; a write granted in the
-                                            same cycle as the read is issued
-                                            first
+                                            committed; no read is granted
+                                            while a row write is ready, so
+                                            the write always goes first
 a template read and the next frame's write  the read returns the old row if
 of the same buffer row                      the new frame has not started it,
                                             otherwise it ends template-lost

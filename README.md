@@ -158,7 +158,7 @@ loaded into a device.
    6.6); it was not traced at signal level. The comparison accepts exactly
    this substitution with every other field equal, and a negative case
    checks that a moved position is still rejected. lost_camera is not in CI
-   (11 minutes); with the RTL of cd751f7 it passes with the same single
+   (11 minutes); in the release run it passes with the same single
    substitution.
 
 6. **Cycles per track in the full system.** In worst_case_tail a track at
@@ -290,7 +290,9 @@ loaded into a device.
     empties the next frame's table. Cameras 2 and 3 are lost in frame 2,
     the last of the scene, so their flags and rejoin are not compared. The
     port checks and the register commands at each release pass, and the
-    scenario stays a listed miss.
+    scenario stays a listed miss. The specification releases the domain
+    after 16 PCLK edges; the RTL takes about 19 (16 edges seen in pix and a
+    three-stage release chain).
 
 16. **IMU rules.** When an IMU sample time is taken, what happens to a
     data-ready edge during a burst and what the sequence number counts were
