@@ -216,11 +216,12 @@ were corrected in the specification.
        still in flight, a template read that arrived before its frame's start
        entry was refused, and a very late search read had no rule.
      - serious
-     - A frame closes with its close-entry counts, empty or older buffers
-       make a read wait, and a late search read is answered like a template
-       read (specification, section 5.2).
-     - Murphi variants message_early_template and
-       pipeline_close_by_committed, which must fail
+     - A close is applied only after every staged row has been granted, so
+       no row is in flight at the close (row 22 gives the counts), empty or
+       older buffers make a read wait, and a late search read is answered
+       like a template read (specification, section 5.2).
+     - Murphi variants message_early_template and pipeline_close_early,
+       which must fail
 
 4. Findings of the Last Review
 ==============================
