@@ -114,8 +114,9 @@ reset_alone fails as listed, with 332 differences from the model (README
 known issue on the capture reset alone). four_state failed at its first
 line, because Icarus refuses an array word with a computed index as a
 $fscanf target in a testbench line added with the fault scenarios. The line
-was changed in commit db32001, which changes nothing else, and four_state
-then passed (Icarus, 1.31 ms simulated in 733 s); it was not rerun inside
-the release set. Seed 1 misses clk_core by 2.2 MHz, and the closure of the
+was changed in commit db32001, which changes nothing else in the
+testbench, and ``make four-state`` on a clean clone of 4b1b67e then passed
+(Icarus, 1.31 ms simulated in 591 s); it was not rerun inside the release
+set. Seed 1 misses clk_core by 2.2 MHz, and the closure of the
 other seeds leaves 0.03 to 0.34 ns of slack. Only seed 1 of the random initial
 values was run, and no bitstream was loaded into a device.

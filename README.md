@@ -96,7 +96,7 @@ its registers from random values (seed 1).
 | Crossing delay bound | one destination period | met on seed 4: 395 nets, worst slack 5.30 ns |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 |
 | Line coverage | 90% | met: 97.61% of 3,973 RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail, per unit and with every uncovered line in runs/coverage.rst |
-| Four-state run | no unknown control output after reset | met on db32001 (Icarus, 1.31 ms); it failed inside the release run on a bench line that Icarus refuses (known issue 10) |
+| Four-state run | no unknown control output after reset | met with `make four-state` on a clean clone of 4b1b67e (Icarus, 1.31 ms in 591 s); it failed inside the release run on a bench line that Icarus refused, corrected in db32001 (known issue 10) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames, 1,580 records and 12 headers bit exact (bench built in 924 s, 25.83 ms simulated in 3,411 s) |
 | Full-rate run | 30 frames per camera at 90 fps | met: 30 frames per camera, 124 headers and 24,074 records bit exact, 150 to 189 tracks per camera and frame (mean 171), last result 0.319 to 0.597 ms after the last row (median 0.468), last record at most 0.598 ms (runs/full_rate.rst) |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing and packers whose flags never clear or never set must fail) |
@@ -222,7 +222,8 @@ loaded into a device.
     the bench checks named in the small weaknesses below do not run on the
     netlist. four_state failed in the release run on ed129e2, because
     Icarus refused a testbench line added with the fault scenarios, and
-    passed on db32001, whose only testbench change is that line.
+    passed on a clean clone of 4b1b67e, the first testbench change after
+    ed129e2 being that line (db32001).
 
 11. **Flow facts.** Trellis cannot set drive strength on 1.8 V pins, so those
     outputs keep the default drive, and the BANK VCCIO lines of the LPF are
