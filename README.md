@@ -43,9 +43,9 @@ violation that nextpnr must report), the tests of the place-and-route report,
 the timing census and the I/O register check, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone of commit 678ccc6 with an
-empty HOME took 16 minutes on the default 6 parallel jobs, beside the
-release run (27 passed, 0 failed).
+`N passed, N failed`. A run on a clean clone of commit 4b1b67e with an
+empty HOME took 16 minutes on the default 6 parallel jobs (27 passed, 0
+failed); the commits after it change documents and records only.
 
 Other targets, run outside CI:
 
