@@ -116,15 +116,19 @@ def read_times(path):
         return [float(line) for line in handle if line.strip()]
 
 
-def read_camera_log(path):
+def read_camera_fields(path):
     frames = {}
     with open(path) as handle:
         for line in handle:
             parts = line.split()
             if parts and parts[0] == "frame":
-                values = dict(zip(parts[2::2], parts[3::2]))
-                frames[int(parts[1])] = (int(values["rows"]), float(values["last_row"]))
+                frames[int(parts[1])] = dict(zip(parts[2::2], parts[3::2]))
     return frames
+
+
+def read_camera_log(path):
+    return {frame: (int(values["rows"]), float(values["last_row"]))
+            for frame, values in read_camera_fields(path).items()}
 
 
 def read_bench_log(path):
@@ -487,6 +491,18 @@ def lost_spec(text):
     return camera, frame, until
 
 
+def print_result(tool, result, limit):
+    for note in result.notes[:limit]:
+        print(f"  note: {note}")
+    for text in result.mismatches[:limit]:
+        print(f"  mismatch: {text}")
+    if len(result.mismatches) > limit:
+        print(f"  ... {len(result.mismatches) - limit} more mismatches")
+    print(f"{tool}: {len(result.mismatches)} mismatches")
+    print("PASS" if not result.mismatches else "FAIL")
+    return 0 if not result.mismatches else 1
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description="Compare the captured device stream with the model stream.")
     parser.add_argument("--expected", required=True, help="stream of the bit-exact model")
@@ -598,15 +614,7 @@ def main(argv):
     counts = {kind: sum(1 for p in actual if p["type"] == kind) for kind in (HEADER, RECORD, IMU, REGISTER)}
     print(f"compare_stream: device stream {counts[HEADER]} headers, {counts[RECORD]} records, {counts[IMU]} IMU "
           f"samples, {counts[REGISTER]} register reads; frames {min(frames)} to {max(frames)} compared")
-    for note in result.notes[:args.limit]:
-        print(f"  note: {note}")
-    for text in result.mismatches[:args.limit]:
-        print(f"  mismatch: {text}")
-    if len(result.mismatches) > args.limit:
-        print(f"  ... {len(result.mismatches) - args.limit} more mismatches")
-    print(f"compare_stream: {len(result.mismatches)} mismatches")
-    print("PASS" if not result.mismatches else "FAIL")
-    return 0 if not result.mismatches else 1
+    return print_result("compare_stream", result, args.limit)
 
 
 if __name__ == "__main__":

@@ -19,6 +19,8 @@ import os
 import statistics
 import sys
 
+from compare_stream import read_camera_fields
+
 PERIOD_NS = 8.0
 LEVEL_CLASSES = ["prep", "template", "search", "setup", "iterate", "final"]
 REQUEST_CLASSES = ["gap", "slice", "check", "uncommitted", "voided", "pick", "writes", "refresh",
@@ -89,14 +91,8 @@ def read_cycles(path):
 
 
 def read_frames(path):
-    frames = {}
-    with open(path) as handle:
-        for line in handle:
-            parts = line.split()
-            if parts and parts[0] == "frame":
-                values = dict(zip(parts[2::2], parts[3::2]))
-                frames[int(parts[1])] = (float(values["start"]), float(values["last_row"]))
-    return frames
+    return {frame: (float(values["start"]), float(values["last_row"]))
+            for frame, values in read_camera_fields(path).items()}
 
 
 def mean(values):

@@ -290,15 +290,7 @@ def main(argv):
 
     print(f"fault_check: {len(headers)} headers, "
           f"{sum(1 for p in actual if p['type'] == cs.RECORD)} records; frames {min(frames)} to {max(frames)} compared")
-    for note in result.notes[:args.limit]:
-        print(f"  note: {note}")
-    for text in result.mismatches[:args.limit]:
-        print(f"  mismatch: {text}")
-    if len(result.mismatches) > args.limit:
-        print(f"  ... {len(result.mismatches) - args.limit} more mismatches")
-    print(f"fault_check: {len(result.mismatches)} mismatches")
-    print("PASS" if not result.mismatches else "FAIL")
-    return 0 if not result.mismatches else 1
+    return cs.print_result("fault_check", result, args.limit)
 
 
 if __name__ == "__main__":

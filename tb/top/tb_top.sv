@@ -328,7 +328,8 @@ module tb_top;
         $fflush();
     end
 
-    task wait_until(input integer k, input real offset_us);
+    // automatic, because the fault windows of the cameras wait side by side
+    task automatic wait_until(input integer k, input real offset_us);
         real target;
         begin
             if (k >= 0) begin
@@ -603,20 +604,6 @@ module tb_top;
         end
     endgenerate
 
-    task automatic fault_wait(input integer k, input real offset_us);
-        real target;
-        begin
-            if (k >= 0) begin
-                wait (trig_count > k);
-                target = trig_time[k % 4096] + offset_us * 1000.0;
-            end else begin
-                target = offset_us * 1000.0;
-            end
-            if (target > $realtime)
-                #(target - $realtime);
-        end
-    endtask
-
     generate
         for (c = 0; c < MAX_FAULTS; c = c + 1) begin : fault_window
             integer target;
@@ -630,7 +617,7 @@ module tb_top;
                     kind = fault_kind[c];
                     if ($test$plusargs("fault_off"))
                         fault_forcing = 1'b0;
-                    fault_wait(fault_trig[c], fault_at[c]);
+                    wait_until(fault_trig[c], fault_at[c]);
                     @(negedge clk_pix);
                     started = $realtime;
                     fault_hits[target] = 0;
