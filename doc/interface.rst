@@ -63,7 +63,7 @@ unmapped address returns 0. Values are given in hexadecimal unless marked.
 Address  Name                Access  Reset         Content
 =======  ==================  ======  ============  ==============================
 0x000    ID                  RO      5056494F      "PVIO"
-0x004    VERSION             RO      00010000      major 1, minor 0
+0x004    VERSION             RO      00010001      major 1, minor 1
 0x008    CONTROL             RW      0000001F      [3:0] trigger enable per
                                                    camera, [4] IMU enable
 0x00C    STATUS              RO      --            [3:0] camera lost, [4] PLL0_UL
@@ -80,6 +80,8 @@ Address  Name                Access  Reset         Content
                                                    burst bytes 1 .. 16, [23:16]
                                                    SCLK divider
 0x034    CMD_ERRORS          RO      0             malformed command words
+0x038    LK_REJECT           RW      24 (dec)      [7:0] rejection ratio, Q2.6,
+                                                   0 disables
 0x040    CAM0_FRAMES         RO      0             frames with rows, camera 0
 0x044    CAM1_FRAMES         RO      0             likewise camera 1
 0x048    CAM2_FRAMES         RO      0             likewise camera 2
@@ -91,7 +93,9 @@ cycle budget allows no more than 10 iterations. TRIG_PERIOD below 1000 is
 stored as 1000. The SCLK frequency is pix / (2 (divider + 1)), 8.33 MHz by
 default. The reset value of HARRIS_THRESHOLD fills 185 to 188 of the 192 cells
 of a frame of the synthetic scenes. HARRIS_THRESHOLD is unsigned and is
-compared zero-extended with the signed response.
+compared zero-extended with the signed response. LK_REJECT stores bits 7:0
+of the written word and is the largest accepted ratio of the level-0 residual
+to the template's texture, in units of 1/64 (specification, section 6.8).
 
 A register write and a read of the same address never meet, because the
 register port executes one command at a time in arrival order. A register
@@ -219,7 +223,10 @@ P4        31:16     residual; for a new detection, min(65535, R >> 16)
 P5        31:0      exposure timestamp of the frame, us
 ========  ========  =========================================================
 
-Unused bits are 0. Records of one camera and frame leave in completion order.
+Unused bits are 0. A rejected track (status 9) carries its position, residual
+and iterations like a converged one, and no other field or status changed
+meaning from version 1.0. Records of one camera and frame leave in completion
+order.
 The records of frame N follow its header. Records of frame N - 1 can follow
 the header of frame N, which is why every record names its frame.
 

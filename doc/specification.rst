@@ -386,6 +386,9 @@ of its frame (section 5.2). The outcome of a track is decided in this order:
 2. For each level from 2 to 0: a singular tensor, then a failed late search
    read (levels 1 and 0), then the window check before each iteration and
    after the last one.
+3. A final position outside the image (section 6.5).
+4. Rejection (section 6.8), tested only on a track that would otherwise end
+   converged or cap reached.
 
 A track that ends before its first level-2 iteration reports Q exactly. A
 track that ends later reports its last estimate q shifted left by its level.
@@ -481,6 +484,51 @@ level setup that waits for the other lane's setup is hidden behind the first
 search pass of the level, and a search pass that ends before its level setup
 waits for it.
 
+6.8 Rejection
+-------------
+
+A track whose final patch no longer matches its template is rejected. The
+test uses two sums of level 0. R is the sum of |d| over the window of the
+last completed level-0 iteration, before the shift and saturation of the
+residual field (section 6.5). A is the texture of the level-0 template,
+
+::
+
+   A = sum |gx(i, j)| + |gy(i, j)|        for i, j in 1 .. 15
+
+taken from the gradients of the level-0 template pass (section 6.4). A track
+that would end converged or cap reached ends with status rejected when
+
+::
+
+   64 R > LK_REJECT x A
+
+and LK_REJECT is not 0. A value of 0 disables the test. The ratio does not
+depend on the contrast of the scene, because a strong corner carries both
+more interpolation residual and more texture.
+
+The operands need no saturation. Interpolated intensities lie in 0 to 4,080
+(255 in Q8.4), so |d|, |gx| and |gy| are at most 4,080. The following table
+gives the ranges over the 225 window positions.
+
+=============  ==========================  =====
+Operand        Largest value               Bits
+=============  ==========================  =====
+R              225 x 4,080 = 918,000       20
+A              225 x 8,160 = 1,836,000     21
+64 R           58,752,000                  26
+LK_REJECT x A  255 x 1,836,000             29
+=============  ==========================  =====
+
+The comparison is of unsigned 29-bit values. A is 0 only when every level-0
+gradient is 0, and such a template is singular, so every tested track has
+A > 0. A track that completed at least one level-0 iteration has a defined R,
+and every track that would end converged or cap reached has completed one.
+
+A rejected track carries its final position, residual and iteration count as
+a converged or cap-reached track would. It ends, so it is not predicted and
+reserves no cell of the next frame (section 7.3).
+
 7. Track Manager
 ================
 
@@ -513,12 +561,16 @@ Code    Status           Meaning and effect
 6       short-frame      search rows never committed; track ends
 7       camera-lost      camera lost while the track was pending; ends
 8       merged           lost a cell to an older track; ends
+9       rejected         residual too large for the template's texture
+                         (section 6.8); track ends
 ======  ===============  ====================================================
 
 7.3 Prediction and merge
 ------------------------
 
-A track that ends frame N converged or at the cap, at position p, is predicted
+Only a track that ends frame N converged or at the cap is predicted. Every
+other status ends the track, rejected included. A track that ends frame N
+converged or at the cap, at position p, is predicted
 to p + clamp(p - P, -48 px, +48 px), with each component clamped alone. A new
 detection at d is predicted to d with age 0 and P = d. A prediction whose
 integer part falls outside the image ends the track with status out-of-patch
@@ -560,10 +612,11 @@ order, which is free.
 7.6 Configuration banking
 -------------------------
 
-HARRIS_THRESHOLD, LK_CAP, LK_EPSILON, LK_MIN_TRACE and EXPOSURE_OFFSET are
-sampled at every trigger and travel with the trigger event, so a write that
-arrives before trigger N takes effect for frame N, and a frame's tail keeps
-the values of its own frame.
+HARRIS_THRESHOLD, LK_CAP, LK_EPSILON, LK_MIN_TRACE, LK_REJECT and
+EXPOSURE_OFFSET are sampled at every trigger and travel with the trigger
+event, so a write that arrives before trigger N takes effect for frame N, and
+a frame's tail keeps the values of its own frame. A write during the tail of
+frame N therefore applies from the tracks of frame N + 1 on.
 
 8. Resets
 =========
