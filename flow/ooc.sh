@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ooc.sh
+# Out-of-context synthesis and timing of one unit
+# ============================================================================
+# Usage: flow/ooc.sh TOP FREQ_MHZ "SEEDS" [OUT]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+top=$1
+freq=$2
+seeds=${3:-1 2}
+out=${4:-build/ooc/$top}
+mkdir -p "$out"
+files=$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ')
+
+# synthesis, same options as the image
+export TMPDIR=/tmp
+yosys -q -l "$out/synth.log" -p "
+  read_verilog -DSYNTHESIS $files
+  hierarchy -top $top
+  scratchpad -set abc9.nomfs 1
+  synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $out/$top.json
+  tee -q -o $out/stat.txt stat
+" || { echo "ooc: synthesis of $top failed"; exit 1; }
+python3 tools/synth_summary.py "$out/stat.txt" > "$out/summary.txt"
+
+# place and route, one seed a process
+for seed in $seeds; do
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$top.json" \
+    --out-of-context --freq "$freq" --placer static --seed "$seed" --threads 1 \
+    --timing-allow-fail --report "$out/seed$seed.report.json" \
+    --log "$out/seed$seed.log" > /dev/null 2>&1 &
+done
+wait
+
+# figures
+status=0
+cat "$out/summary.txt"
+for seed in $seeds; do
+  line=$(grep -E "Max frequency for clock" "$out/seed$seed.log" | tail -n 1)
+  if [ -z "$line" ]; then
+    echo "seed$seed: no timing result in $out/seed$seed.log"
+    status=1
+  else
+    echo "seed$seed: $line"
+  fi
+done
+exit $status
