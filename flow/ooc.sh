@@ -38,12 +38,15 @@ wait
 status=0
 cat "$out/summary.txt"
 for seed in $seeds; do
-  line=$(grep -E "Max frequency for clock" "$out/seed$seed.log" | tail -n 1)
-  if [ -z "$line" ]; then
-    echo "seed$seed: no timing result in $out/seed$seed.log"
+  # the last report of each clock is the routed one
+  lines=$(grep -E "Max frequency for clock" "$out/seed$seed.log" |
+          awk '{ match($0, /clock .[^ ]*/); key = substr($0, RSTART, RLENGTH); last[key] = $0 }
+               END { for (k in last) print last[k] }')
+  if [ -z "$lines" ] || ! grep -q "Routing complete\|Program finished normally" "$out/seed$seed.log"; then
+    echo "seed$seed: no routed timing result in $out/seed$seed.log"
     status=1
   else
-    echo "seed$seed: $line"
+    echo "$lines" | sed "s/^/seed$seed: /"
   fi
 done
 exit $status
