@@ -119,6 +119,7 @@ RELEASE_JOBS ?= 11
 
 .PHONY: release
 release full:
+	tools/need_tools.sh release
 	@mkdir -p $(BUILD)
 	$(PYTHON) tools/run_tests.py tests/full.txt --jobs $(RELEASE_JOBS) --logs $(BUILD)/logs_full
 

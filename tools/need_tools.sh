@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# ============================================================================
+# need_tools.sh
+# Install missing tools from Debian, fail by name
+# ============================================================================
+# Usage: tools/need_tools.sh ci|release
+set -uo pipefail
+
+# command and the Debian package that provides it
+tools="make:make g++:g++ python3:python3 yosys:yosys nextpnr-ecp5:nextpnr-ecp5
+       ecppack:fpga-trellis verilator:verilator iverilog:iverilog"
+case "${1:-ci}" in
+  ci)      ;;
+  release) tools="$tools rumur:rumur" ;;
+  *)       echo "need_tools: unknown set ${1}" >&2; exit 2 ;;
+esac
+
+missing() {
+  for entry in $tools; do
+    command -v "${entry%%:*}" > /dev/null || echo "$entry"
+  done
+}
+
+packages=$(missing | sed 's/.*://' | sort -u | tr '\n' ' ')
+if [ -n "$packages" ]; then
+  echo "need_tools: installing $packages"
+  export DEBIAN_FRONTEND=noninteractive
+  apt-get update -q && apt-get install -y -q $packages
+fi
+
+still=$(missing | sed 's/:.*//' | tr '\n' ' ')
+if [ -n "$still" ]; then
+  echo "need_tools: missing after installation: $still" >&2
+  exit 1
+fi
+echo "need_tools: every tool of the ${1:-ci} set is present"
