@@ -57,7 +57,10 @@ make -s -C model BUILD="$build/model" "$build/model/pv_scene" "$build/model/pv_m
 # Scenario files, frames and model stream
 # ----------------------------------------------------------------------------
 
+# a second seed of initial values runs beside the first in its own folder
+seed=${TB_SEED:-1}
 run=$build/run/$scenario
+[ "$seed" = 1 ] || run=${run}_seed$seed
 rm -rf "$run"
 mkdir -p "$run"
 python3 tb/top/prepare.py "$case_file" "$run" "$build/frames" || fail "scenario $case_file not understood"
@@ -168,7 +171,6 @@ if [ "$sim" = verilator ]; then
         grep -h '^- Verilator: Walltime' "$obj/build.log" || true
     fi
     # registers without a reset start from random values
-    seed=${TB_SEED:-1}
     if [ "$seed" = 0 ]; then
         echo "run.sh: initial values zero"
         command=("$binary" "+tb_dir=$run")
