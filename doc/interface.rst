@@ -188,16 +188,22 @@ DETECTION_DROP    a detection or grid-row marker of the camera finds its
 PYRAMID_OVERFLOW  a pyramid word finds the pix-to-core pyramid FIFO full, or
                   a frame start or close finds the pyramid builder's frame
                   event queue full
-LATE_MASK         the detector has finished a grid row and its query for
-                  that row's reserved-cell mask finds the mask absent, once
-                  per grid row
+LATE_MASK         the frame completes a grid row that the detector dropped
+                  because both candidate sets were waiting for masks, once
+                  per dropped grid row (specification, section 3.3)
 ================  ===========================================================
 
 The detector holds two candidate sets, so a grid row is dropped when it starts
-while both sets hold finished grid rows that wait for their masks. This
-happens when a mask comes more than one grid row late. The dropped grid row is
-reported with its marker alone, as soon as the grid rows before it have been
-reported. A reset of the core domain alone clears the mask crossings, so the
+while both sets hold finished grid rows that wait for their masks. The dropped
+grid row is reported with its marker alone, as soon as the grid rows before it
+have been reported, and its mask is never read. LATE_MASK is set once the frame
+has every row that the dropped grid row needs (specification, section 3.3), and
+like every fault flag it is cleared by the header that carries it. A mask that
+is late, but arrives in time for its grid row to be reported before the next
+grid row is complete, therefore delays the report and sets no flag. A dropped
+grid row that a short frame or a camera loss leaves incomplete sets no
+LATE_MASK, although a candidate that fell into it still sets DETECTION_DROP.
+A reset of the core domain alone clears the mask crossings, so the
 frame it interrupts can wait for masks that never come, and its remaining grid
 rows can raise LATE_MASK and DETECTION_DROP. A pyramid row overwritten in the
 builder's staging buffer before it is sent has no detection in the design and

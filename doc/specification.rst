@@ -168,8 +168,19 @@ camera loss, reports the grid rows it completed and then markers for the
 remaining grid rows with no detections.
 
 If the mask of grid row g has not arrived when it is due, the detector holds
-the finished candidates and keeps accumulating the next grid row in its
-second candidate set. The outcome does not change, only the report time.
+the finished candidates of grid row g and accumulates grid row g + 1 in its
+second candidate set. A mask that arrives in time for grid row g to be
+reported before grid row g + 1 is complete changes only the report time and
+raises no fault flag. A later mask leaves both sets waiting when grid row
+g + 2 starts, and grid row g + 2 is then dropped. Its candidates are
+discarded, and it is reported with its marker alone once the grid rows
+before it are out, without its mask. Grid row 0 of a frame is dropped in the
+same way when it starts while both sets still hold grid rows of the previous
+frame. The detector raises LATE_MASK once for every dropped grid row that
+its frame completes, and DETECTION_DROP for every candidate that falls into
+a dropped grid row (interface, section 4.2). A dropped grid row that its
+frame does not complete raises no LATE_MASK, because it is reported without
+detections whether or not its mask is there.
 
 4. Pyramid
 ==========

@@ -377,22 +377,20 @@ module harris_cells (
     // Fault pulses
     // ------------------------------------------------------------------------
 
-    // A candidate with no accumulating set belongs to a grid row dropped
-    // because both sets wait for masks. A mask is late when the settled
-    // query of a full set finds its row absent, which is noted once per wait.
-    wire mask_absent = (rep_state == REP_MASK) && query_settled && !mask_query_ready &&
-                       mask_query_frame == rep_frame && mask_query_row == rep_row;
-    reg  late_noted;
+    // A grid row that starts while both sets wait for masks is dropped, and a
+    // candidate with no accumulating set belongs to it. The late mask is
+    // flagged only once the frame completes such a grid row, because only
+    // then does the report differ from one made with the mask.
+    wire dropped_done = !frame_open && !acc_active &&
+                        (grid_done || (frame_close && acc_row < close_count));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cand_dropped <= 1'b0;
             mask_late    <= 1'b0;
-            late_noted   <= 1'b0;
         end else begin
             cand_dropped <= cand_valid && !acc_active;
-            mask_late    <= mask_absent && !late_noted;
-            late_noted   <= (rep_state == REP_MASK) && (late_noted || mask_absent);
+            mask_late    <= dropped_done;
         end
     end
 

@@ -137,6 +137,7 @@ struct FrameCase {
   uint16_t mask[kGridRows] = {};
   int late_rows[kGridRows] = {};  // mask answered this many rows after it is due
   int late_cycles = 0;            // mask of grid row 11 answered this long after the close
+  int hold_row = -1;              // grid row whose mask comes with that of grid row 11
   bool late = false;
   int drop_first = -1, drop_last = -1;  // grid rows dropped because a mask came late
   std::vector<Report> expected;
@@ -229,21 +230,23 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
         fc.late_rows[g] = amount;
     }
     fc.late_cycles = static_cast<int>(field_number(plan.fields, "late_close", 0));
-    fc.late = plan.fields.count("late") || fc.late_cycles;
+    fc.hold_row = static_cast<int>(field_number(plan.fields, "hold", -1));
+    if (plan.fields.count("hold") && (fc.hold_row < 0 || fc.hold_row >= kGridRows - 1))
+      fail("bad hold field %s", plan.fields["hold"].c_str());
+    fc.late = plan.fields.count("late") || fc.late_cycles || fc.hold_row >= 0;
     if (plan.fields.count("drop") &&
         std::sscanf(plan.fields["drop"].c_str(), "%d:%d", &fc.drop_first, &fc.drop_last) != 2)
       fail("bad drop field %s", plan.fields["drop"].c_str());
     build_expected(fc);
   }
 
-  // fault pulses: one late mask per held-back grid row, and dropped
-  // candidates exactly when a case expects dropped grid rows
+  // fault pulses: one late mask per dropped grid row that its frame
+  // completes, and dropped candidates exactly when a case drops grid rows
   int want_late = 0;
   bool want_dropped = false;
   for (const FrameCase& fc : cases) {
-    for (int g = 0; g < kGridRows - 1; ++g)
-      if (fc.late_rows[g] > 0) ++want_late;
-    if (fc.late_cycles > 0) ++want_late;
+    for (int g = std::max(fc.drop_first, 0); g <= fc.drop_last; ++g)
+      if (grid_row_complete(g, fc.plan->rows)) ++want_late;
     if (fc.drop_first >= 0) want_dropped = true;
   }
   int late_pulses = 0, dropped_pulses = 0;
@@ -302,12 +305,13 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
       int rows = stream.rows_delivered();
       for (int g = 0; g < kGridRows - 1; ++g) {
         if (!fc.due_cycle[g] && (rows >= 40 * g + 47 || fc.closed)) fc.due_cycle[g] = cycle + 1;
-        if (!fc.available_cycle[g] && (rows >= 40 * g + 47 + fc.late_rows[g] || fc.closed))
+        if (g != fc.hold_row && !fc.available_cycle[g] && (rows >= 40 * g + 47 + fc.late_rows[g] || fc.closed))
           fc.available_cycle[g] = cycle + 1;
       }
       if (fc.closed) {
         if (!fc.due_cycle[kGridRows - 1]) fc.due_cycle[kGridRows - 1] = cycle + 1;
         if (!fc.available_cycle[kGridRows - 1]) fc.available_cycle[kGridRows - 1] = cycle + 1 + fc.late_cycles;
+        if (fc.hold_row >= 0) fc.available_cycle[fc.hold_row] = fc.available_cycle[kGridRows - 1];
       }
     }
 
@@ -318,7 +322,9 @@ void run_stream(StreamCase& stream_case, const Options& options, PassCount& coun
       if (static_cast<uint32_t>(fc.plan->label & 0xFFFF) != query_frame) continue;
       if (query_row >= static_cast<uint32_t>(kGridRows)) break;
       uint64_t available = fc.available_cycle[query_row];
-      bool held_back = fc.late && (query_row == kGridRows - 1 ? fc.late_cycles : fc.late_rows[query_row]);
+      bool held_back = fc.late && (query_row == kGridRows - 1 ? fc.late_cycles
+                                                              : fc.late_rows[query_row] ||
+                                                                    static_cast<int>(query_row) == fc.hold_row);
       if (!held_back || (available && available <= cycle)) {
         top->mask_query_ready = 1;
         top->mask_query_bits = fc.mask[query_row];
