@@ -13,8 +13,10 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tools"))
 import compare_stream as cs  # noqa: E402
 
-# mask_drop holds the masks past the next grid row, which drops the row after it
-FLAG_BITS = {"detection_drop": 0x01, "pyramid_overflow": 0x02, "late_mask": 0x04, "mask_drop": 0x05}
+# A late_mask window ends while the next grid row still accumulates, so it
+# drops nothing and sets no flag. mask_drop holds the masks past the next
+# grid row, which drops the grid row after it.
+FLAG_BITS = {"detection_drop": 0x01, "pyramid_overflow": 0x02, "late_mask": 0x00, "mask_drop": 0x05}
 NEW = 0
 
 # A header whose trigger comes this soon after a window may have been
@@ -111,8 +113,8 @@ def check_flags(result, headers, flags, triggers, windows):
         if index + 1 >= len(own):
             result.mismatch(f"{window['kind']} on cam={camera}: no header after the flagged frame {flagged['frame']}")
         else:
-            result.notes.append(f"{window['kind']} on cam={camera}: flag expected in frame {flagged['frame']}, "
-                                f"clear in frame {own[index + 1]['frame']}")
+            result.notes.append(f"{window['kind']} on cam={camera}: flags 0x{FLAG_BITS[window['kind']]:02X} "
+                                f"expected in frame {flagged['frame']}, clear in frame {own[index + 1]['frame']}")
         fault_frames[(window["kind"], camera)] = flagged["frame"] - 1
 
     raised = 0

@@ -19,10 +19,11 @@ PERIOD_NS = 11111000.0
 FRAMES = 4
 CONVERGED = 1
 
-# camera 1 late mask, camera 2 detection drop, camera 3 pyramid overflow, in frame 2
-WINDOWS = [("late_mask", 1, 1, 2500.0, 2, 1500.0), ("detection_drop", 2, 2, 3000.0, 2, 5000.0),
-           ("pyramid_overflow", 3, 2, 5000.0, 2, 5020.0)]
-FLAGGED = {(1, 3): 0x04, (2, 3): 0x01, (3, 3): 0x02}
+# camera 0 mask drop, camera 1 late mask that drops nothing, camera 2
+# detection drop, camera 3 pyramid overflow, in frame 2
+WINDOWS = [("mask_drop", 0, 1, 2500.0, 2, 2500.0), ("late_mask", 1, 1, 2500.0, 2, 1500.0),
+           ("detection_drop", 2, 2, 3000.0, 2, 5000.0), ("pyramid_overflow", 3, 2, 5000.0, 2, 5020.0)]
+FLAGGED = {(0, 3): 0x05, (2, 3): 0x01, (3, 3): 0x02}
 
 
 def header(camera, frame, flags):
@@ -96,10 +97,11 @@ def run_case(folder, name, flags=None, changes=(), windows=None, model_changes=(
     case = os.path.join(folder, name.replace(" ", "_"))
     os.makedirs(case, exist_ok=True)
     model, _ = stream({}, FRAMES, model_changes)
-    # the device drops a new record of camera 2 in frame 2 unless the case says otherwise
+    # the device drops the last new record of cameras 0 and 2 in frame 2 unless the case says otherwise
     device_changes = list(changes)
-    if not any(c[:2] == (2, 2) for c in changes):
-        device_changes.append((2, 2, 18, None))
+    for camera in (0, 2):
+        if not any(c[:2] == (camera, 2) for c in changes):
+            device_changes.append((camera, 2, 16 + camera, None))
     device, times = stream(flags, FRAMES + 1, device_changes)
     write_words(os.path.join(case, "model.bin"), model)
     write_words(os.path.join(case, "capture.bin"), device)
@@ -126,13 +128,18 @@ def main(argv):
     never_set = dict(FLAGGED)
     del never_set[(3, 3)]
     other_camera = dict(FLAGGED)
-    other_camera[(0, 3)] = 0x04
+    other_camera[(1, 3)] = 0x02
+    late_flagged = dict(FLAGGED)
+    late_flagged[(1, 3)] = 0x04
+    drop_unflagged = dict(FLAGGED)
+    drop_unflagged[(0, 3)] = 0x01
     high_bit = dict(FLAGGED)
     high_bit[(0, 1)] = 0x08
     early = dict(FLAGGED)
-    del early[(1, 3)]
-    early[(1, 2)] = 0x04
+    del early[(0, 3)]
+    early[(0, 2)] = 0x05
     not_waiting = [w + (1, 10, 0 if w[0] == "late_mask" else 1) for w in WINDOWS]
+    drop_not_waiting = [w + (1, 10, 0 if w[0] == "mask_drop" else 1) for w in WINDOWS]
     not_forced = [w + (0 if w[0] == "detection_drop" else 1, 10, 1) for w in WINDOWS]
     no_hits = [w + (1, 0 if w[0] == "pyramid_overflow" else 10, 1) for w in WINDOWS]
 
@@ -141,20 +148,24 @@ def main(argv):
         ("flag never cleared", False, {"flags": never_cleared}),
         ("flag never set", False, {"flags": never_set}),
         ("flag on another camera", False, {"flags": other_camera}),
+        ("late mask that dropped nothing flagged", False, {"flags": late_flagged}),
+        ("mask drop without LATE_MASK", False, {"flags": drop_unflagged}),
         ("bit 3 in an unforced header", False, {"flags": high_bit}),
         ("flag in the header before the event", False, {"flags": early}),
         ("late mask without a waiting detector", False, {"windows": not_waiting}),
+        ("mask drop without a waiting detector", False, {"windows": drop_not_waiting}),
         ("detection drop not forced", False, {"windows": not_forced}),
         ("overflow that lost no word", False, {"windows": no_hits}),
         ("tracked record missing in the drop frame", False, {"changes": [(2, 2, 18, None), (2, 2, 66, None)]}),
         ("no new record missing in the drop frame", False, {"changes": [(2, 2, 255, 3, 5)]}),
+        ("no new record missing in the mask drop frame", False, {"changes": [(0, 2, 255, 3, 5)]}),
         ("dropped first detection, next id one lower", True,
          {"changes": [(2, 2, 2, None), (2, 2, 18, 2, 200 << 16 | 2 << 8 | 3)]}),
         ("dropped first detection, next id unchanged", False, {"changes": [(2, 2, 2, None)]}),
         ("overflow record with another age", False, {"changes": [(3, 2, 67, 2, 0x00640503)]}),
         ("overflow record with another x", True, {"changes": [(3, 2, 67, 3, 12345)]}),
         ("late mask camera record with another x", False, {"changes": [(1, 2, 65, 3, 12345)]}),
-        ("untouched camera record missing", False, {"changes": [(0, 3, 64, None)]}),
+        ("late mask camera record missing a frame later", False, {"changes": [(1, 3, 65, None)]}),
         ("forced camera record before the fault", False, {"changes": [(3, 1, 67, 3, 1)]}),
         ("forced camera record after the fault", True, {"changes": [(3, 3, 67, 3, 1)]}),
     ]
