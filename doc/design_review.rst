@@ -289,9 +289,11 @@ open stand in the README's known issues.
        (interface, section 4.2).
      - top-level scenarios fault_flags (each condition held at its source
        on cameras 1 to 3 in frame 2, the flag in exactly the next header of
-       the forced camera and in no other header, the stream bit exact
-       outside the stated tolerances), fault_mask_drop (masks held past the
-       next grid row, LATE_MASK with DETECTION_DROP) and fault_smoke, all
-       passing on commit fe7697d; fault_check (checker on written streams)
-       and fault_negative (no force, flags never cleared, flags never set,
+       the forced camera and in no other header, no flag for a late mask
+       that drops nothing, the stream bit exact outside the stated
+       tolerances), fault_mask_drop (masks held past the next grid row,
+       LATE_MASK with DETECTION_DROP) and fault_smoke (both mask cases),
+       all passing on commit 66f50a1; fault_check (checker on written
+       streams) and fault_negative (no force, flags never cleared, flags
+       never set, LATE_MASK on an absent mask, LATE_MASK never raised,
        each caught)

@@ -99,7 +99,7 @@ its registers from random values (seed 1).
 | Four-state run | no unknown control output after reset | met with `make four-state` on a clean clone of 4b1b67e (Icarus, 1.31 ms in 591 s); it failed inside the release run on a bench line that Icarus refused, corrected in db32001 (known issue 10) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames, 1,580 records and 12 headers bit exact (bench built in 924 s, 25.83 ms simulated in 3,411 s) |
 | Full-rate run | 30 frames per camera at 90 fps | met: 30 frames per camera, 124 headers and 24,074 records bit exact, 150 to 189 tracks per camera and frame (mean 171), last result 0.319 to 0.597 ms after the last row (median 0.468), last record at most 0.598 ms (runs/full_rate.rst) |
-| Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing and packers whose flags never clear or never set must fail) |
+| Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
 | Bitstream | packs | met: ecppack wrote 1,690,337 bytes from seed 4; not loaded into a device |
 
 ## Release 1.0
@@ -311,19 +311,30 @@ loaded into a device.
     tolerance of 1.5 ns (largest difference 0.99 ns in the release run). The
     difference was not traced, and none of those endpoints is late.
 
-18. **Fault flags.** LATE_MASK is raised whenever a finished grid row
-    finds its mask absent, also when the mask arrives within the grid row
-    and nothing is dropped (specification, section 3.3). After a core reset
-    the next header of every camera carries LATE_MASK and DETECTION_DROP,
-    because the reset clears the mask crossings while the detector waits
-    for the interrupted frame's masks, and flags already in the packer
-    survive a pix reset (interface, section 4.2). A pyramid row overwritten
-    in its staging buffer before it is sent has no source in the RTL and
-    raises no flag. The top-level fault scenarios force one fault per camera
-    on seed 1 and hold no reset, and a fault that reaches the core next to
-    a trigger, a dropped header, and PYRAMID_OVERFLOW from the builder's
-    own event queue were not forced. The bench reaches the force points by
-    internal names, and its waiting-detector check reads a state encoding.
+18. **Fault flags.** LATE_MASK is raised only when a frame completes a grid
+    row that the detector dropped because both candidate sets were waiting
+    for masks, so a mask that comes in time for its grid row to be reported
+    before the next one is complete raises no flag (interface, section 4.2).
+    A candidate in a dropped grid row still raises DETECTION_DROP at once,
+    also when a short frame then leaves that grid row incomplete and the
+    model discards the candidate as well. A core reset still raises both
+    flags. In reset_each on 66f50a1 the core reset in frame 3 cleared the
+    mask crossings while the detector waited for that frame's masks, so the
+    later grid rows of frame 3 and grid row 0 of frame 4 were dropped on
+    every camera, and both flags were carried in header 4 and again in the
+    first header after the following pix reset. The records of frame 4
+    resume at grid row 1, and how the wait ended was not traced. Flags
+    already in the packer survive a pix reset (interface, section 4.2). A
+    pyramid row overwritten in its staging buffer before it is sent has no
+    source in the RTL and raises no flag. The top-level fault scenarios
+    force one fault per camera on seed 1 and hold no reset. A fault that
+    reaches the core next to a trigger, a dropped header, PYRAMID_OVERFLOW
+    from the builder's own event queue, a grid row dropped at a frame start
+    and a dropped grid row that its frame leaves incomplete were not forced
+    at the top level. The Harris unit test covers the last two. The bench
+    reaches the force points by internal names, its waiting-detector check
+    reads a state encoding, and fault_negative finds the lines it changes in
+    its packer and detector copies by their text.
 
 19. **Small weaknesses.** The host bridge ends a padded packet on its own
     word count and a normal one on the FIFO's last-word flag, so a
