@@ -90,7 +90,7 @@ its registers from random values (seed 1).
 | LUTs | about 48,300 | open: 56,508 LUT4-equivalents after synthesis, 63,847 TRELLIS_COMB packed (76%) (known issue 1) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
 | Place and route | every seed routed | met: all four seeds routed |
-| clk_core | 125 MHz on the design seed and one other | met: 126.57 MHz on seed 4 (design seed), 130.48 and 125.49 on seeds 2 and 3; seed 1 misses at 122.77 (known issue 2) |
+| clk_core | 125 MHz on the design seed and one other | open: the release run met it at 126.57 MHz on seed 4 (design seed), 130.48 and 125.49 on seeds 2 and 3 with seed 1 at 122.77, but a rerun from a clean checkout gave 121.20, 131.65, 127.81 and 124.58, so the design seed fails (known issue 2) |
 | clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 74.1 to 82.4, 139.2 to 158.2, 152.2 to 191.4 MHz |
 | Hold | no violation | none reported on any seed, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
 | Crossing delay bound | one destination period | met on seed 4: 395 nets, worst slack 5.30 ns |
@@ -110,8 +110,14 @@ and the full-size set passed except for the listed misses: reset_alone
 (known issue 15) and four_state, whose bench line was corrected in db32001
 and then passed. The image is built from committed files with `make
 release`, which writes the bitstream of seed 4 to build/pipers_vio.bit. Its
-margin on clk_core is thin (known issue 2), and no bitstream has been
-loaded into a device.
+margin on clk_core is thin, and no bitstream has been loaded into a device.
+
+The closure of release 1.0 does not reproduce. The release set run again
+from a clean checkout of 801dd83 (RTL of ed129e2) synthesized the same
+netlist and placed every seed identically, but routed clk_core to 121.20,
+131.65, 127.81 and 124.58 MHz on seeds 1 to 4, so the design seed failed and
+make pnr reported "NOT closed". The router's result depended on the caller's
+environment and file names (known issue 2).
 
 ## Known issues
 
@@ -125,16 +131,29 @@ loaded into a device.
    bits). With router1 every seed routes at this fill, so area is no longer
    what limits routing.
 
-2. **clk_core margin.** The release run closed clk_core at 126.57, 130.48
-   and 125.49 MHz on seeds 4, 2 and 3, 1.3% above the target on the design
-   seed, and seed 1 missed at 122.77 MHz with the event FIFO's head copy
-   into the track manager's decode on its critical path. Three earlier
-   attempts missed (runs/pnr_fourth.rst, best 123.7 MHz), and runs X and Y
-   reached 118.8 to 122.5 and 116.9 to 120.0 MHz (runs/pnr_fifth.rst).
-   Placement alone moves a seed by about 5%, and the paths left on the
-   closed seeds are the SDRAM controllers' slot decision and channel B's
-   arbiter frame start, at 8 to 10 levels, so a change anywhere in the
-   image can lose the closure again and each release needs the four seeds.
+2. **clk_core margin and a closure that did not reproduce.** The release
+   run closed clk_core at 126.57, 130.48 and 125.49 MHz on seeds 4, 2 and 3,
+   1.3% above the target on the design seed, and seed 1 missed at 122.77
+   MHz. The release set was run again from a clean checkout of 801dd83 (the
+   RTL of ed129e2) and gave the same netlist (MD5 9472bb69...) and the same
+   packed and placed checksums on every seed, but clk_core reached 121.20,
+   131.65, 127.81 and 124.58 MHz on seeds 1 to 4, so the design seed failed
+   and make pnr reported "NOT closed". Release 1.0 therefore does not close
+   when it is rebuilt. A four-seed run of the same commit on this machine
+   gave exactly the rerun's figures. The cause is the router: nextpnr 0.11.1
+   routes one placement differently when the caller's locale (LANG) or only
+   the lengths of its file arguments change, while its thread count changes
+   nothing. The seed-4 placement of the release run, routed again with other
+   file names, reached 124.72 MHz with one thread and with three, against
+   126.57 and 124.58 in the two release runs (runs/pnr_sixth.rst).
+   flow/pnr.sh now runs nextpnr in the seed folder on fixed file names with a
+   fixed environment, and every seed report gives the netlist hash and the
+   packed, placed and routed checksums. The paths left on the head run are
+   the arbiters' head enables from the frame start and the slot marker, the
+   track manager's event decode and its result acceptance, at 7 to 12
+   levels. Three earlier attempts missed (runs/pnr_fourth.rst, best 123.7
+   MHz), and runs X and Y reached 118.8 to 122.5 and 116.9 to 120.0 MHz
+   (runs/pnr_fifth.rst).
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
