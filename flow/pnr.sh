@@ -16,7 +16,7 @@ if [ "${PNR_ROUTE_ONLY:-0}" != 1 ]; then
   rm -f "$out/placed.json" "$out/place.log"
 fi
 rm -f "$out/route.lpf" "$out/report.json" "$out/routed.json" "$out/pipers_vio.config" "$out/placement.json" \
-      "$out/pnr.log" "$out/exit_status" "$out/command" "$out/nextpnr_version" \
+      "$out/pnr.log" "$out/exit_status" "$out/command" "$out/nextpnr_version" "$out/inputs" \
       "$out/routed.sdf" "$out/sdf.log" "$out/census.txt" "$out/census.json"
 
 # Release runs take nextpnr's exit status as it is. A census run keeps
@@ -61,6 +61,13 @@ route=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
   --report "$out/report.json" --detailed-timing-report
   --write "$out/routed.json"
   --log "$out/pnr.log")
+# inputs of the run, so that two runs can be told apart
+{
+  echo "$(md5sum < "$json" | cut -d' ' -f1) netlist"
+  echo "$(md5sum < "$lpf" | cut -d' ' -f1) lpf"
+  [ -n "${PNR_FLOORPLAN:-}" ] && echo "$(md5sum < "$PNR_FLOORPLAN" | cut -d' ' -f1) floorplan"
+  echo "$(md5sum < "$(command -v nextpnr-ecp5)" | cut -d' ' -f1) nextpnr-ecp5"
+} > "$out/inputs"
 echo "${place[*]}" > "$out/command"
 echo "${route[*]}" >> "$out/command"
 nextpnr-ecp5 --version > "$out/nextpnr_version" 2>&1

@@ -101,7 +101,8 @@ hold_violation() {
 
 seeds closed
 run closed --hold-evidence "$evidence"; run_status=$?
-expect closed 0 "^verdict: closed on seed4 and another seed" "^  seed4: exit 0, hold 0, meets every clock" \
+expect closed 0 "^verdict: closed on seed4 and another seed" \
+    "^  seed4: netlist 9472bb69414bf5ec3c04267d94e7758e, 0x25489902, 0x27259e8d, 0x5d2e81a7$" "^  seed4: exit 0, hold 0, meets every clock" \
     "^  clk_core  *125.00  *127.31  *127.31  *127.31  *127.31$" "^  clk_mem_ph  *125.00  *no paths" \
     "^  clk_ref  *25.00  *not timed" "^  TRELLIS_COMB  *61603  *61603  *61603  *61603  *83640$" \
     "^  MULT18X18D  *102 "
@@ -222,6 +223,21 @@ seeds figures_differ
 edit "$work/figures_differ/seed4/report.json" 's/"achieved": 68.4011/"achieved": 70.1/'
 run figures_differ --hold-evidence "$evidence"; run_status=$?
 expect figures_differ 1 "not read: clock clk_pix: report.json and log figures differ"
+
+seeds no_checksum
+edit "$work/no_checksum/seed2/place.log" "/^Info: Checksum: 0x27259e8d/d"
+run no_checksum --hold-evidence "$evidence"; run_status=$?
+expect no_checksum 0 "not read: place.log holds 1 checksums, not 2" "^  seed2: exit 0, hold 0, FAILS"
+
+seeds no_netlist_hash
+rm "$work/no_netlist_hash/seed4/inputs"
+run no_netlist_hash --hold-evidence "$evidence"; run_status=$?
+expect no_netlist_hash 1 "not read: missing inputs" "^verdict: NOT closed"
+
+seeds two_netlists
+edit "$work/two_netlists/seed1/inputs" "s/^9472bb69/0000bb69/"
+run two_netlists --hold-evidence "$evidence"; run_status=$?
+expect two_netlists 1 "not read: seeds ran different netlists" "^  seed1: netlist 0000bb69" "^verdict: NOT closed"
 
 seeds unconstrained
 edit "$work/unconstrained/seed4/pnr.log" "/^Info: constraining clock net 'clk_pix'/d"

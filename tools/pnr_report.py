@@ -6,9 +6,10 @@
 """Usage: pnr_report.py [--mode release|census] [--design-seed N]
                      [--hold-evidence FILE] [--out FILE] SEED_DIR...
 
-Reads report.json, pnr.log, exit_status, command and nextpnr_version of
-every seed folder, prints utilization, achieved frequency against target of
-every clock, hold violations and the verdict. The exit status is 0 in
+Reads report.json, pnr.log, place.log, inputs, exit_status, command and
+nextpnr_version of every seed folder, prints utilization, the netlist hash and
+nextpnr's checksums, achieved frequency against target of every clock, hold
+violations and the verdict. The exit status is 0 in
 release mode only when the design seed and one other seed meet every clock
 with no hold violation, and in census mode when every seed folder was read.
 """
@@ -31,6 +32,7 @@ HOLD_PATH = re.compile(r"^(?:Warning|ERROR): Hold/min time violation for (?:cloc
 HOLD_WORDS = re.compile(r"hold/min|hold time", re.I)
 CROSS_PATH = re.compile(r"^Info: Critical path report for cross-domain path '(.+)' -> '(.+)':$")
 CLOCK_TO_CLOCK = re.compile(r"^Info:\s+clk-to-clk\s")
+CHECKSUM = re.compile(r"^Info: Checksum: (0x[0-9a-f]+)$")
 ROUTED = "Info: Routing complete."
 FINISHED = "Info: Program finished normally."
 
@@ -142,6 +144,7 @@ def read_seed(folder, mode):
     log = read_text(seed, "pnr.log")
     if log is not None:
         read_log(seed, log)
+    read_identity(seed, log)
     report = read_text(seed, "report.json")
     if report is not None:
         try:
@@ -167,6 +170,35 @@ def read_seed(folder, mode):
         if name not in seed["targets"]:
             seed["problems"].append(f"clock {name} has no constraint in the log")
     return seed
+
+
+def read_identity(seed, route_log):
+    """Netlist hash and nextpnr's checksums after packing, placement and routing"""
+    seed["netlist"], seed["checksums"] = None, {}
+    inputs = read_text(seed, "inputs")
+    if inputs is not None:
+        for line in inputs.splitlines():
+            fields = line.split()
+            if len(fields) == 2 and fields[1] == "netlist":
+                seed["netlist"] = fields[0]
+        if seed["netlist"] is None:
+            seed["problems"].append("no netlist hash in inputs")
+    place_log = read_text(seed, "place.log")
+    if place_log is not None:
+        sums = [m.group(1) for m in map(CHECKSUM.match, place_log.splitlines()) if m]
+        if len(sums) != 2:
+            seed["problems"].append(f"place.log holds {len(sums)} checksums, not 2")
+        else:
+            seed["checksums"]["packed"], seed["checksums"]["placed"] = sums
+    if route_log is not None:
+        lines = route_log.splitlines()
+        if ROUTED in lines:
+            after = lines[lines.index(ROUTED):]
+            sums = [m.group(1) for m in map(CHECKSUM.match, after) if m]
+            if sums:
+                seed["checksums"]["routed"] = sums[0]
+        if "routed" not in seed["checksums"]:
+            seed["problems"].append("no checksum after routing in pnr.log")
 
 
 def hold_state(seed, evidence):
@@ -264,6 +296,18 @@ def main():
                 cell = "-"
             row += f"{cell:>{width}}"
         lines.append(row)
+
+    # identity of each run
+    lines.append("")
+    lines.append("Netlist and checksums (packed, placed, routed)")
+    hashes = {s["netlist"] for s in seeds if s["netlist"]}
+    for s in seeds:
+        sums = s["checksums"]
+        lines.append(f"  {s['name']}: netlist {s['netlist'] or '-'}, "
+                     + ", ".join(sums.get(stage, "-") for stage in ("packed", "placed", "routed")))
+    if len(hashes) > 1:
+        for s in seeds:
+            s["problems"].append("seeds ran different netlists")
 
     # seeds
     lines.append("")
