@@ -28,49 +28,59 @@ case "$mode" in
   *)       echo "pnr.sh: unknown PNR_MODE $mode" >&2; echo 2 > "$out/exit_status"; exit 1 ;;
 esac
 
-# optional floorplan
-floorplan=()
-if [ -n "${PNR_FLOORPLAN:-}" ]; then
-  if [ ! -f "$PNR_FLOORPLAN" ]; then
-    echo "pnr.sh: floorplan script $PNR_FLOORPLAN not found" >&2
-    echo 2 > "$out/exit_status"
-    exit 1
-  fi
-  floorplan=(--pre-place "$PNR_FLOORPLAN")
-fi
-
 # Placement and routing run apart, so that a placement can be routed again
 # without placing it anew. A netlist read back after placement has lost the
 # LPF's clock constraints, so the routing run gets them again on the global
 # nets that packing made (route_constraints.py).
 router=${PNR_ROUTER:-router1}
 lpf=${PNR_LPF:-constraints/pipers_vio.lpf}
+floorplan=${PNR_FLOORPLAN:-}
+if [ -n "$floorplan" ] && [ ! -f "$floorplan" ]; then
+  echo "pnr.sh: floorplan script $floorplan not found" >&2
+  echo 2 > "$out/exit_status"
+  exit 1
+fi
 
-place=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
-  --json "$json" --lpf "$lpf"
-  --placer static --router "$router" --seed "$seed" --threads "${PNR_THREADS:-3}"
-  "${options[@]}" "${floorplan[@]}" --no-route
-  --write "$out/placed.json"
-  --log "$out/place.log")
-route=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
-  --json "$out/placed.json" --lpf "$out/route.lpf"
-  --no-pack --no-place --threads "${PNR_THREADS:-3}"
-  "${options[@]}"
-  --pre-route flow/dump_placement.py
-  --textcfg "$out/pipers_vio.config"
-  --report "$out/report.json" --detailed-timing-report
-  --write "$out/routed.json"
-  --log "$out/pnr.log")
 # inputs of the run, so that two runs can be told apart
 {
   echo "$(md5sum < "$json" | cut -d' ' -f1) netlist"
   echo "$(md5sum < "$lpf" | cut -d' ' -f1) lpf"
-  [ -n "${PNR_FLOORPLAN:-}" ] && echo "$(md5sum < "$PNR_FLOORPLAN" | cut -d' ' -f1) floorplan"
+  [ -n "$floorplan" ] && echo "$(md5sum < "$floorplan" | cut -d' ' -f1) floorplan"
   echo "$(md5sum < "$(command -v nextpnr-ecp5)" | cut -d' ' -f1) nextpnr-ecp5"
 } > "$out/inputs"
-echo "${place[*]}" > "$out/command"
-echo "${route[*]}" >> "$out/command"
-nextpnr-ecp5 --version > "$out/nextpnr_version" 2>&1
+
+# nextpnr 0.11.1 routes differently when only the lengths of its file
+# arguments change, so it runs inside the seed folder on fixed names, and a
+# run gives the same result from any checkout.
+root=$PWD
+ln -sfn "$(realpath "$json")" "$out/netlist.json"
+cp "$lpf" "$out/constraints.lpf"
+cp flow/dump_placement.py "$out/dump_placement.py"
+pre_place=()
+if [ -n "$floorplan" ]; then
+  cp "$floorplan" "$out/floorplan.py"
+  pre_place=(--pre-place floorplan.py)
+fi
+cd "$out"
+
+place=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
+  --json netlist.json --lpf constraints.lpf
+  --placer static --router "$router" --seed "$seed" --threads "${PNR_THREADS:-3}"
+  "${options[@]}" "${pre_place[@]}" --no-route
+  --write placed.json
+  --log place.log)
+route=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
+  --json placed.json --lpf route.lpf
+  --no-pack --no-place --threads "${PNR_THREADS:-3}"
+  "${options[@]}"
+  --pre-route dump_placement.py
+  --textcfg pipers_vio.config
+  --report report.json --detailed-timing-report
+  --write routed.json
+  --log pnr.log)
+echo "${place[*]}" > command
+echo "${route[*]}" >> command
+nextpnr-ecp5 --version > nextpnr_version 2>&1
 
 # A release placement that misses timing still writes its netlist. The
 # placed netlist carries the router named at placement among its settings,
@@ -78,17 +88,17 @@ nextpnr-ecp5 --version > "$out/nextpnr_version" 2>&1
 if [ "${PNR_ROUTE_ONLY:-0}" = 1 ]; then
   status=0
 else
-  "${place[@]}" > "$out/place.out" 2>&1
+  "${place[@]}" > place.out 2>&1
   status=$?
 fi
-if [ -s "$out/placed.json" ] &&
-   sed -i 's/"router": "router[12]"/"router": "'"$router"'"/' "$out/placed.json" &&
-   python3 tools/route_constraints.py "$lpf" "$out/placed.json" "$out/route.lpf"; then
-  PLACEMENT_DUMP="$out/placement.json" "${route[@]}" > /dev/null 2>&1
+if [ -s placed.json ] &&
+   sed -i 's/"router": "router[12]"/"router": "'"$router"'"/' placed.json &&
+   python3 "$root/tools/route_constraints.py" constraints.lpf placed.json route.lpf; then
+  PLACEMENT_DUMP=placement.json "${route[@]}" > /dev/null 2>&1
   status=$?
 else
   echo "pnr.sh: placement of seed $seed failed" >&2
   [ $status -eq 0 ] && status=1
 fi
-echo $status > "$out/exit_status"
+echo $status > exit_status
 exit 0
