@@ -49,9 +49,10 @@ fi
   echo "$(md5sum < "$(command -v nextpnr-ecp5)" | cut -d' ' -f1) nextpnr-ecp5"
 } > "$out/inputs"
 
-# nextpnr 0.11.1 routes differently when only the lengths of its file
-# arguments change, so it runs inside the seed folder on fixed names, and a
-# run gives the same result from any checkout.
+# nextpnr 0.11.1 places and routes differently when only the lengths of its
+# file arguments or the locale change, so it runs inside the seed folder on
+# fixed names with a fixed environment, and a run gives the same result from
+# any checkout and shell.
 root=$PWD
 ln -sfn "$(realpath "$json")" "$out/netlist.json"
 cp "$lpf" "$out/constraints.lpf"
@@ -63,13 +64,14 @@ if [ -n "$floorplan" ]; then
 fi
 cd "$out"
 
-place=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
+clean=(env -i PATH="$PATH" HOME=/)
+place=("${clean[@]}" nextpnr-ecp5 --85k --package CABGA554 --speed 8
   --json netlist.json --lpf constraints.lpf
   --placer static --router "$router" --seed "$seed" --threads "${PNR_THREADS:-3}"
   "${options[@]}" "${pre_place[@]}" --no-route
   --write placed.json
   --log place.log)
-route=(nextpnr-ecp5 --85k --package CABGA554 --speed 8
+route=("${clean[@]}" PLACEMENT_DUMP=placement.json nextpnr-ecp5 --85k --package CABGA554 --speed 8
   --json placed.json --lpf route.lpf
   --no-pack --no-place --threads "${PNR_THREADS:-3}"
   "${options[@]}"
@@ -94,7 +96,7 @@ fi
 if [ -s placed.json ] &&
    sed -i 's/"router": "router[12]"/"router": "'"$router"'"/' placed.json &&
    python3 "$root/tools/route_constraints.py" constraints.lpf placed.json route.lpf; then
-  PLACEMENT_DUMP=placement.json "${route[@]}" > /dev/null 2>&1
+  "${route[@]}" > /dev/null 2>&1
   status=$?
 else
   echo "pnr.sh: placement of seed $seed failed" >&2
