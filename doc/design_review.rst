@@ -297,3 +297,67 @@ open stand in the README's known issues.
        streams) and fault_negative (no force, flags never cleared, flags
        never set, LATE_MASK on an absent mask, LATE_MASK never raised,
        each caught)
+
+5. Review of the Rejection Change
+=================================
+
+The residual-based rejection of release 1.1 was reviewed in the same way
+before it was built, from the requirements, the change to the plan and the
+release 1.0 specification and interface. The reviewer found the hardware
+budgets sound (R within 20 bits, A within 21, the product within 29, A = 0
+only with a singular tensor) and raised the cases below.
+
+.. list-table:: Cases of the review of the rejection change
+   :header-rows: 1
+   :widths: 4 40 9 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - With one motion per camera and frame as the truth, a correct track on
+       a textured occluder moving 5 px per frame has a residual near noise
+       (64 R / A about 2) yet lies 5 px from the background's motion, so it
+       counts as bad and is never rejected. Counting against a separate 1.0
+       run also loses the tracks that 1.1 ends.
+     - blocker
+     - The generator writes a layer map and one motion per object and frame,
+       and a record's truth is the motion of the layer visible at its frame
+       N - 1 position. Records are counted on the 1.1 run alone, over the
+       outcomes converged, cap reached and rejected.
+     - occlusion scene with its layer map and the rejection report of
+       pv_accuracy (make -C model rejection); model self-test of a correct
+       track on a textured occluder, which must count as good and be kept
+   * - 25
+     - With the exposure step inside the occlusion scene about 74 tracks per
+       frame are being covered, and a window with 60 of 225 samples newly
+       covered has 64 R / A near 71 while it moves only about 0.38 px, so it
+       counts as good and is rejected. A contrast step about mid-scale also
+       leaves the mean of d near zero, unlike a real gain.
+     - serious
+     - The exposure step is an occluder-free copy of an accuracy scene with a
+       gain of 1.03 about black, and the 1% bar is not applied to the
+       occlusion scene.
+     - exposure_step scene in make -C model rejection, with the good-record
+       share of the step frame reported (0.59% at LK_REJECT 17)
+   * - 26
+     - Counting rejected records as accuracy misses penalizes correct
+       rejections, because a track on which both trackers settle on the same
+       wrong minimum is a hit of the 0.1 px bar.
+     - serious
+     - The accuracy bar is judged on the final positions that rejected
+       records still carry, and rejection is judged by its own two bars.
+     - make -C model rejection, which reports the accuracy figure (97.78%)
+       beside the rejection figures
+   * - 27
+     - The bias-free form of the statistic has no mean with a single level-0
+       iteration (LK_CAP = 1, or convergence in the first level-0
+       iteration), so the exposure offset returns in full.
+     - minor
+     - The mean is then taken from the last level-1 iteration, because the
+       pyramid filter keeps the mean.
+     - model self-test at LK_CAP = 1 with a brightness offset; the bias-free
+       form is a model option measured in the rejection run and is not built
+       in the RTL
