@@ -50,6 +50,10 @@ int64_t round_shift(int64_t value, int shift) {
   return (value + (int64_t{1} << (shift - 1))) >> shift;
 }
 
+bool rejection_test(int64_t residual_sum, int64_t texture_sum, int reject) {
+  return reject != 0 && 64 * residual_sum > int64_t{reject} * texture_sum;
+}
+
 namespace {
 
 int highest_bit(int64_t value) {
@@ -134,7 +138,7 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
 
     int gx[kTemplateSize][kTemplateSize] = {};
     int gy[kTemplateSize][kTemplateSize] = {};
-    int64_t sxx = 0, syy = 0, sxy = 0;
+    int64_t sxx = 0, syy = 0, sxy = 0, texture = 0;
     for (int i = 1; i <= 15; ++i) {
       for (int j = 1; j <= 15; ++j) {
         gx[i][j] = templ[i][j + 1] - templ[i][j - 1];
@@ -142,8 +146,10 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
         sxx += int64_t{gx[i][j]} * gx[i][j];
         syy += int64_t{gy[i][j]} * gy[i][j];
         sxy += int64_t{gx[i][j]} * gy[i][j];
+        texture += std::abs(gx[i][j]) + std::abs(gy[i][j]);
       }
     }
+    if (l == 0) t.texture_sum = texture;
     int sh = normal_shift(sxx, syy);
     int64_t a = sxx >> sh;
     int64_t c = syy >> sh;
@@ -249,6 +255,7 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
       if (l == 0) {
         result.iterations = k + 1;
         result.residual = static_cast<int>(std::min<int64_t>(65535, abs_sum >> 4));
+        t.residual_sum = abs_sum;
       }
       if (std::abs(eta_x) <= config.epsilon && std::abs(eta_y) <= config.epsilon) {
         lt.converged = true;
@@ -273,6 +280,9 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
   result.status = t.level[0].converged ? kConverged : kCapReached;
   result.x = qx;
   result.y = qy;
+
+  // Rejection, after every other outcome
+  if (rejection_test(t.residual_sum, t.texture_sum, config.reject)) result.status = kRejected;
   return result;
 }
 

@@ -87,6 +87,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
   lk.cap = config.lk_cap;
   lk.epsilon = config.lk_epsilon;
   lk.min_trace = config.lk_min_trace;
+  lk.reject = config.lk_reject;
   LkResult results[kCells];
   for (int cell = 0; cell < kCells; ++cell) {
     const TrackEntry& e = table_[cell];
@@ -232,7 +233,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
 RegisterFile::RegisterFile() {
   std::fill(values_, values_ + 32, 0u);
   values_[0x000 / 4] = 0x5056494F;
-  values_[0x004 / 4] = 0x00010000;
+  values_[0x004 / 4] = 0x00010001;
   values_[0x008 / 4] = 0x1F;
   values_[0x010 / 4] = 11111;
   values_[0x014 / 4] = 100;
@@ -241,6 +242,7 @@ RegisterFile::RegisterFile() {
   values_[0x028 / 4] = 3;
   values_[0x02C / 4] = 256;
   values_[0x030 / 4] = 0x00020C22;
+  values_[0x038 / 4] = kDefaultLkReject;
 }
 
 bool RegisterFile::write(uint32_t address, uint32_t value, std::string& /*error*/) {
@@ -256,6 +258,7 @@ bool RegisterFile::write(uint32_t address, uint32_t value, std::string& /*error*
       value = std::clamp<uint32_t>(value, 1, 10);
       break;
     case 0x028:
+    case 0x038:
       value &= 0xFF;
       break;
     case 0x014:
@@ -282,6 +285,7 @@ FrameConfig RegisterFile::config() const {
   config.lk_cap = static_cast<int>(values_[0x024 / 4]);
   config.lk_epsilon = static_cast<int>(values_[0x028 / 4]);
   config.lk_min_trace = values_[0x02C / 4];
+  config.lk_reject = static_cast<int>(values_[0x038 / 4]);
   config.exposure_offset = values_[0x018 / 4];
   config.trig_period = values_[0x010 / 4];
   config.trigger_enable = values_[0x008 / 4] & 0xF;

@@ -111,7 +111,7 @@ bool decode_stream(const std::vector<uint8_t>& bytes, std::vector<Packet>& packe
       r.y = static_cast<int32_t>(p[3]);
       r.residual = p[4] >> 16;
       r.timestamp = p[5];
-      if (r.status > kMerged) return fail("undefined status");
+      if (r.status > kLastStatus) return fail("undefined status");
       if (r.cell >= 192 && r.cell != kNoCell) return fail("cell index out of range");
       if (r.x < -(1 << 20) || r.x >= (1 << 20) || r.y < -(1 << 20) || r.y >= (1 << 20))
         return fail("position out of range");

@@ -4,7 +4,9 @@
 // ============================================================================
 #include <cmath>
 #include <cstdio>
+#include <algorithm>
 #include <cstdlib>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -63,6 +65,27 @@ Frame blob_frame(double dx, double dy) {
     }
   }
   return frame;
+}
+
+// Flat square of `size` pixels at (x0, y0) painted over a frame
+Frame occluded(Frame frame, int x0, int y0, int size, uint16_t value) {
+  for (int y = y0; y < y0 + size; ++y)
+    for (int x = x0; x < x0 + size; ++x) frame.pixels[static_cast<size_t>(y) * kWidth + x] = value;
+  return frame;
+}
+
+uint64_t stream_hash(const std::vector<Packet>& packets) {
+  std::vector<uint32_t> words;
+  for (const Packet& packet : packets) {
+    if (packet.type == kPacketHeader) pack_header(packet.header, words);
+    else pack_record(packet.record, words);
+  }
+  uint64_t hash = 14695981039346656037ull;
+  for (uint8_t byte : words_to_bytes(words)) {
+    hash ^= byte;
+    hash *= 1099511628211ull;
+  }
+  return hash;
 }
 
 void test_bilinear() {
@@ -186,6 +209,135 @@ void test_lk_tracks() {
   check(result.status != kShortFrame && result.status != kTemplateLost, "rows above the frame end read fine");
 }
 
+void test_rejection() {
+  check(!rejection_test(3, 64, 3) && rejection_test(4, 64, 3) && !rejection_test(918000, 1, 0),
+        "rejection needs 64 R strictly above LK_REJECT x A, and LK_REJECT 0 disables it");
+
+  // Clean shift: 64 R / A is about 3.5
+  Pyramid before = build_pyramid(blob_frame(0, 0), kHeight, false);
+  Frame shifted = blob_frame(2.5, -1.75);
+  Pyramid after = build_pyramid(shifted, kHeight, false);
+  LkConfig off;
+  off.reject = 0;
+  LkTrace reference;
+  LkResult base = lk_fixed_track(before, after, 300 << 8, 240 << 8, 300 << 8, 240 << 8, off, &reference);
+  int64_t texture = 0;
+  for (int i = 1; i <= 15; ++i)
+    for (int j = 1; j <= 15; ++j)
+      texture += std::abs(reference.level[0].templ[i][j + 1] - reference.level[0].templ[i][j - 1]) +
+                 std::abs(reference.level[0].templ[i + 1][j] - reference.level[0].templ[i - 1][j]);
+  check(base.status == kConverged && reference.texture_sum == texture && reference.texture_sum > 0 &&
+            reference.residual_sum == reference.level[0].iterations.back().abs_sum &&
+            base.residual == std::min<int64_t>(65535, reference.residual_sum >> 4),
+        "R and A of the level-0 window");
+
+  // Every LK_REJECT changes the status only, and exactly by the rule
+  auto sweep = [&](const Pyramid& search, int expected_base, const std::vector<int>& rejected_at,
+                   const std::string& name) {
+    LkTrace t;
+    LkResult plain = lk_fixed_track(before, search, 300 << 8, 240 << 8, 300 << 8, 240 << 8, off, &t);
+    bool ok = plain.status == expected_base;
+    std::vector<int> seen;
+    for (int reject = 0; reject <= 255; ++reject) {
+      LkConfig config;
+      config.reject = reject;
+      LkResult r = lk_fixed_track(before, search, 300 << 8, 240 << 8, 300 << 8, 240 << 8, config, nullptr);
+      bool expected = rejection_test(t.residual_sum, t.texture_sum, reject);
+      ok = ok && r.status == (expected ? kRejected : plain.status) && r.x == plain.x && r.y == plain.y &&
+           r.residual == plain.residual && r.iterations == plain.iterations;
+      if (r.status == kRejected) seen.push_back(reject);
+    }
+    for (int reject : rejected_at) ok = ok && std::find(seen.begin(), seen.end(), reject) != seen.end();
+    for (int reject : {0, 1, 24, 255})
+      if (std::find(rejected_at.begin(), rejected_at.end(), reject) == rejected_at.end())
+        ok = ok && std::find(seen.begin(), seen.end(), reject) == seen.end();
+    check(ok, name);
+  };
+  sweep(after, kConverged, {1, 3}, "clean shift rejected below its ratio only, never at 0, 24 or 255");
+  sweep(build_pyramid(occluded(shifted, 295, 236, 9, 512), kHeight, false), kConverged, {1, 24},
+        "flat occluder on a quarter of the window rejected at 24, kept at 255");
+  sweep(build_pyramid(occluded(shifted, 300, 236, 9, 200), kHeight, false), kCapReached, {1, 24, 255},
+        "dark flat occluder at the cap rejected at 255");
+
+  // Out-of-patch keeps its status whatever the residual
+  LkConfig strict;
+  strict.reject = 1;
+  LkTrace lost;
+  LkResult outside = lk_fixed_track(before, build_pyramid(occluded(shifted, 305, 236, 9, 200), kHeight, false),
+                                    300 << 8, 240 << 8, 300 << 8, 240 << 8, strict, &lost);
+  check(outside.status == kOutOfPatch && lost.texture_sum > 0 &&
+            rejection_test(lost.residual_sum, lost.texture_sum, 255),
+        "out-of-patch goes ahead of rejection");
+
+  // Rejected tracks end, the same tracks with LK_REJECT 0 go on
+  Frame covered = shifted;
+  const int corners[4][2] = {{276, 218}, {312, 249}, {315, 288}, {327, 269}};
+  for (const auto& corner : corners) covered = occluded(covered, corner[0] - 5, corner[1] - 4, 9, 512);
+  std::set<uint32_t> rejected_ids;
+  size_t seen_later[2] = {0, 0};
+  for (int reject : {kDefaultLkReject, 0}) {
+    CameraManager manager(0);
+    FrameConfig config;
+    config.lk_reject = reject;
+    Frame first = blob_frame(0, 0);
+    const Frame* sequence[3] = {&first, &covered, &covered};
+    std::vector<Record> records[3];
+    for (int frame = 0; frame < 3; ++frame) {
+      CameraFrame input;
+      input.frame = sequence[frame];
+      input.rows = kHeight;
+      manager.process(static_cast<uint32_t>(frame), input, config, 0, nullptr, records[frame]);
+    }
+    for (const Record& r : records[1])
+      if (reject && r.status == kRejected) rejected_ids.insert(r.id);
+    for (const Record& r : records[2]) seen_later[reject ? 0 : 1] += rejected_ids.count(r.id);
+  }
+  check(rejected_ids.size() >= 4 && seen_later[0] == 0 && seen_later[1] == rejected_ids.size(),
+        "a rejected track is not predicted, and is with LK_REJECT 0");
+
+  // Register and names
+  RegisterFile registers;
+  std::string error;
+  uint32_t address = 0;
+  check(registers.read(0x004) == 0x00010001 && registers.read(0x038) == 24 && registers.config().lk_reject == 24,
+        "VERSION 1.1 and LK_REJECT reset value");
+  registers.write(0x038, 0x1FF, error);
+  check(registers.read(0x038) == 0xFF && registers.config().lk_reject == 255, "LK_REJECT keeps bits 7:0");
+  check(register_address("LK_REJECT", address) && address == 0x038 && std::string(register_name(0x038)) == "LK_REJECT",
+        "LK_REJECT register name");
+  check(std::string(status_name(kRejected)) == "rejected" && status_from_name("rejected") == 9 &&
+            std::string(status_name(10)) == "invalid",
+        "status name rejected");
+
+  // With LK_REJECT 0 the stream is that of release 1.0. The hash was taken
+  // from the model of release 1.0 on this scene without the write.
+  Scene scene;
+  check(parse_scene("size = 640x480\nframes = 4\nnoise = 1.0\n"
+                    "camera0 = seed=501 motion=translation vx=2.5 vy=-1.25\n"
+                    "camera1 = seed=602 motion=translation vx=-3.0 vy=2.0\n"
+                    "camera2 = seed=703 motion=rotation rotation=0.8\n"
+                    "camera3 = seed=804 motion=zoom zoom=1.01\n"
+                    "write = frame=0 register=LK_REJECT value=0\n",
+                    scene, error),
+        "scene with an LK_REJECT write parses");
+  Texture textures[kCameras];
+  for (int c = 0; c < kCameras; ++c) textures[c].build(scene.camera[c].seed);
+  SystemModel system(scene);
+  std::vector<Packet> packets;
+  bool ran = true;
+  for (int frame = 0; frame < scene.frames && ran; ++frame) {
+    Frame frames[kCameras];
+    const Frame* pointers[kCameras];
+    for (int c = 0; c < kCameras; ++c) {
+      frames[c] = render_frame(scene, textures[c], c, frame);
+      pointers[c] = &frames[c];
+    }
+    ran = system.trigger(frame, pointers, nullptr, packets, error);
+  }
+  check(ran && packets.size() == 3153 && stream_hash(packets) == 0x8057c3a03cd7e9d1ull,
+        "stream at LK_REJECT 0 equals the release 1.0 stream");
+}
+
 void test_manager() {
   TrackEntry older, younger;
   older.age = 5;
@@ -290,7 +442,12 @@ void test_stream(const std::string& build) {
   bad = bytes;
   bad[21] = static_cast<uint8_t>((bad[21] & 0xF0) | 0x09);
   packets.clear();
-  check(!decode_stream(bad, packets, error), "status above 8 is reported");
+  check(decode_stream(bad, packets, error) && packets[1].record.status == kRejected &&
+            format_packet(packets[1]).find("rejected") != std::string::npos,
+        "status 9 decodes as rejected");
+  bad[21] = static_cast<uint8_t>((bad[21] & 0xF0) | 0x0A);
+  packets.clear();
+  check(!decode_stream(bad, packets, error), "status above 9 is reported");
 
   // The decoder tool itself must fail on the corrupted file
   std::string path = build + "/selftest_corrupt.bin";
@@ -373,6 +530,7 @@ int main(int argc, char** argv) {
   test_harris();
   test_lk_arithmetic();
   test_lk_tracks();
+  test_rejection();
   test_manager();
   test_stream(build);
   test_scene();

@@ -80,6 +80,9 @@ bool read_truth(const std::string& path, std::map<std::pair<int, int>, Affine>& 
   return true;
 }
 
+// Converged, cap reached, or rejected after either
+bool refined(int status) { return status == kConverged || status == kCapReached || status == kRejected; }
+
 double percentile(std::vector<double> values, double fraction) {
   if (values.empty()) return 0;
   std::sort(values.begin(), values.end());
@@ -183,18 +186,18 @@ int main(int argc, char** argv) {
   std::vector<const Evaluated*> misses;
   std::vector<double> fixed_truth, float_truth, fixed_float;
   for (const Evaluated& item : all) {
-    if (item.status < kConverged || item.status > kSingular) continue;
+    if (item.status < kConverged || (item.status > kSingular && item.status != kRejected)) continue;
     ++evaluated;
     ++by_status[item.status];
     if (!item.reference.converged) continue;
     ++converged;
-    bool good = (item.status == kConverged || item.status == kCapReached) && item.error <= tolerance;
+    bool good = refined(item.status) && item.error <= tolerance;
     if (good) {
       ++within;
     } else {
       misses.push_back(&item);
     }
-    if (item.status == kConverged || item.status == kCapReached) {
+    if (refined(item.status)) {
       fixed_float.push_back(item.error);
       if (item.has_truth) {
         fixed_truth.push_back(std::hypot(item.fixed_x - item.true_x, item.fixed_y - item.true_y));
@@ -233,12 +236,12 @@ int main(int argc, char** argv) {
   std::printf("  %-28s %3s %9s %9s %9s %8s\n", "scene", "cam", "evaluated", "float-ok", "within", "fraction");
   std::map<std::pair<std::string, int>, std::array<long, 3>> groups;
   for (const Evaluated& item : all) {
-    if (item.status < kConverged || item.status > kSingular) continue;
+    if (item.status < kConverged || (item.status > kSingular && item.status != kRejected)) continue;
     std::array<long, 3>& g = groups[{item.scene.substr(item.scene.find_last_of('/') + 1), item.camera}];
     ++g[0];
     if (!item.reference.converged) continue;
     ++g[1];
-    if ((item.status == kConverged || item.status == kCapReached) && item.error <= tolerance) ++g[2];
+    if (refined(item.status) && item.error <= tolerance) ++g[2];
   }
   for (const auto& g : groups)
     std::printf("  %-28s %3d %9ld %9ld %9ld %8.4f\n", g.first.first.c_str(), g.first.second, g.second[0],

@@ -120,9 +120,11 @@ class Dumper : public TrackObserver {
       file = std::fopen((dir + tail).c_str(), "w");
       if (!file) return;
     }
-    std::fprintf(file, "track camera=%d frame=%u cell=%d id=%u prev=%d,%d pred=%d,%d cap=%d epsilon=%d min_trace=%u\n",
+    std::fprintf(file,
+                 "track camera=%d frame=%u cell=%d id=%u prev=%d,%d pred=%d,%d cap=%d epsilon=%d min_trace=%u "
+                 "reject=%d\n",
                  camera, frame, cell, e.id, e.prev_x, e.prev_y, e.pred_x, e.pred_y, config.cap, config.epsilon,
-                 config.min_trace);
+                 config.min_trace, config.reject);
     for (int l = kLevels - 1; l >= 0; --l) {
       const LkLevelTrace& lt = trace.level[l];
       std::fprintf(file, "template level=%d row=%d column=%d word=%d", l, lt.ty, lt.tx, lt.tx >> 2);
@@ -169,8 +171,9 @@ class Dumper : public TrackObserver {
         }
       }
     }
-    std::fprintf(file, "result status=%s x=%d y=%d residual=%d iterations=%d\n", status_name(result.status),
-                 result.x, result.y, result.residual, result.iterations);
+    std::fprintf(file, "result status=%s x=%d y=%d residual=%d iterations=%d residual_sum=%lld texture_sum=%lld\n",
+                 status_name(result.status), result.x, result.y, result.residual, result.iterations,
+                 static_cast<long long>(trace.residual_sum), static_cast<long long>(trace.texture_sum));
   }
 
   ~Dumper() override {

@@ -28,6 +28,7 @@ struct LkConfig {
   int cap = 10;
   int epsilon = 3;
   uint32_t min_trace = 256;
+  int reject = kDefaultLkReject;
 };
 
 struct LkIterationTrace {
@@ -58,8 +59,12 @@ struct LkLevelTrace {
   int templ[kTemplateSize][kTemplateSize] = {};
 };
 
+// Rejection sums of level 0: R before the residual field's shift, A over
+// the template gradients. Both stay 0 when level 0 is never reached.
 struct LkTrace {
   LkLevelTrace level[kLevels];
+  int64_t residual_sum = 0;
+  int64_t texture_sum = 0;
 };
 
 struct LkResult {
@@ -68,6 +73,9 @@ struct LkResult {
   int residual = 0;
   int iterations = 0;
 };
+
+// 64 R > LK_REJECT x A, never with LK_REJECT 0
+bool rejection_test(int64_t residual_sum, int64_t texture_sum, int reject);
 
 // Previous pyramid supplies the templates, current pyramid the search
 // patches. Rows beyond a pyramid's committed count fail their reads.

@@ -18,7 +18,11 @@ enum Status : int {
   kShortFrame = 6,
   kCameraLost = 7,
   kMerged = 8,
+  kRejected = 9,
 };
+
+constexpr int kLastStatus = kRejected;
+constexpr int kDefaultLkReject = 24;
 
 const char* status_name(int status);
 int status_from_name(const char* name);
@@ -29,6 +33,7 @@ struct FrameConfig {
   int lk_cap = 10;
   int lk_epsilon = 3;
   uint32_t lk_min_trace = 256;
+  int lk_reject = kDefaultLkReject;
   uint32_t exposure_offset = 0;
   uint32_t trig_period = 11111;
   uint32_t trigger_enable = 0xF;
