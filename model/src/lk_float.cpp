@@ -82,6 +82,10 @@ FloatResult lk_float_track(const FloatPyramid& previous, const FloatPyramid& cur
         sxy += gx[i][j] * gy[i][j];
       }
     }
+    if (l == 0) {
+      for (int i = 1; i <= 15; ++i)
+        for (int j = 1; j <= 15; ++j) result.texture_sum += 2.0 * (std::fabs(gx[i][j]) + std::fabs(gy[i][j]));
+    }
     double det = sxx * syy - sxy * sxy;
     double trace = sxx + syy;
     if (trace < config.min_trace || det <= 0 || det * 64 < trace * trace) {
@@ -92,14 +96,16 @@ FloatResult lk_float_track(const FloatPyramid& previous, const FloatPyramid& cur
     }
     bool converged = false;
     for (int k = 0; k < config.cap; ++k) {
-      double bx = 0, by = 0;
+      double bx = 0, by = 0, abs_sum = 0;
       for (int i = 1; i <= 15; ++i) {
         for (int j = 1; j <= 15; ++j) {
           double d = templ[i][j] - float_sample(current.level[l], qx + j - 8, qy + i - 8);
           bx += d * gx[i][j];
           by += d * gy[i][j];
+          abs_sum += std::fabs(d);
         }
       }
+      if (l == 0) result.residual_sum = abs_sum;
       double eta_x = (syy * bx - sxy * by) / det;
       double eta_y = (sxx * by - sxy * bx) / det;
       qx += eta_x;

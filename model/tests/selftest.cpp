@@ -12,6 +12,7 @@
 
 #include "pv/harris.hpp"
 #include "pv/lk_fixed.hpp"
+#include "pv/lk_float.hpp"
 #include "pv/manager.hpp"
 #include "pv/pyramid.hpp"
 #include "pv/scene.hpp"
@@ -230,6 +231,20 @@ void test_rejection() {
             reference.residual_sum == reference.level[0].iterations.back().abs_sum &&
             base.residual == std::min<int64_t>(65535, reference.residual_sum >> 4),
         "R and A of the level-0 window");
+
+  // Floating-point sums on the same scale. Without noise the fixed-point R
+  // is mostly the 8-bit rounding of level 0, so the ratios are compared
+  // where an occluder dominates the residual.
+  Frame covered_once = occluded(shifted, 295, 236, 9, 512);
+  LkTrace covered_trace;
+  lk_fixed_track(before, build_pyramid(covered_once, kHeight, false), 300 << 8, 240 << 8, 300 << 8, 240 << 8, off,
+                 &covered_trace);
+  FloatResult covered_float = lk_float_track(build_float_pyramid(blob_frame(0, 0)), build_float_pyramid(covered_once),
+                                             300, 240, 300, 240, FloatConfig());
+  double fixed_ratio = 64.0 * covered_trace.residual_sum / covered_trace.texture_sum;
+  check(covered_float.converged && std::fabs(covered_float.texture_sum * 16 / covered_trace.texture_sum - 1) < 0.01 &&
+            std::fabs(covered_float.rejection_ratio() / fixed_ratio - 1) < 0.05,
+        "floating-point ratio on the LK_REJECT scale");
 
   // Every LK_REJECT changes the status only, and exactly by the rule
   auto sweep = [&](const Pyramid& search, int expected_base, const std::vector<int>& rejected_at,

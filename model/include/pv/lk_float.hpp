@@ -33,6 +33,13 @@ struct FloatResult {
   bool singular = false;
   double x = 0, y = 0;
   int iterations[kLevels] = {0, 0, 0};
+
+  // Level-0 rejection sums in 8-bit units, A from undivided central
+  // differences as in the fixed-point engine, so 64 R / A reads on the
+  // LK_REJECT scale
+  double residual_sum = 0;
+  double texture_sum = 0;
+  double rejection_ratio() const { return texture_sum > 0 ? 64.0 * residual_sum / texture_sum : 0.0; }
 };
 
 FloatPyramid build_float_pyramid(const Frame& frame);
