@@ -147,13 +147,13 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
       camera.texture = field.second;
       continue;
     }
-    if (key == "step_frame") {
+    if (key == "step_frame" || key == "gain_frame") {
       long long frame = 0;
       if (!parse_integer(field.second, frame) || frame < 0) {
-        error = "bad step_frame";
+        error = "bad " + key;
         return false;
       }
-      camera.step_frame = static_cast<int>(frame);
+      (key == "step_frame" ? camera.step_frame : camera.gain_frame) = static_cast<int>(frame);
       continue;
     }
     double number = 0;
@@ -166,12 +166,12 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
       noise_set = true;
       continue;
     }
-    if (key == "contrast" || key == "step_contrast") {
+    if (key == "contrast" || key == "step_contrast" || key == "gain") {
       if (number <= 0) {
         error = key + " must be positive";
         return false;
       }
-      (key == "contrast" ? camera.contrast : camera.step_contrast) = number;
+      (key == "contrast" ? camera.contrast : key == "gain" ? camera.gain : camera.step_contrast) = number;
       continue;
     }
     if (!allowed->second.count(key)) {
@@ -191,6 +191,10 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
   }
   if (camera.step_frame < 0 && fields.count("step_contrast")) {
     error = "step_contrast needs step_frame";
+    return false;
+  }
+  if (camera.gain_frame < 0 && fields.count("gain")) {
+    error = "gain needs gain_frame";
     return false;
   }
   if (camera.motion.period <= 0 || camera.motion.zoom <= 0) {
@@ -277,6 +281,75 @@ bool parse_write(const std::string& value, RegisterWrite& write, std::string& er
   return true;
 }
 
+bool parse_object(const std::string& value, int& camera, SceneObject& object, std::string& error) {
+  std::map<std::string, std::string> fields;
+  if (!split_fields(value, fields, error)) return false;
+  long long number = 0;
+  if (!take_integer(fields, "camera", number, true, error)) return false;
+  camera = static_cast<int>(number);
+  if (camera < 0 || camera >= kCameras) {
+    error = "object camera out of range";
+    return false;
+  }
+  auto text = [&](const std::string& key, std::string& out, const std::set<std::string>& allowed) {
+    auto it = fields.find(key);
+    if (it == fields.end()) return true;
+    if (!allowed.count(it->second)) {
+      error = "unknown " + key + " '" + it->second + "'";
+      return false;
+    }
+    out = it->second;
+    fields.erase(it);
+    return true;
+  };
+  if (!text("shape", object.shape, {"rectangle", "disc"}) ||
+      !text("texture", object.texture, {"flat", "procedural"}))
+    return false;
+  if (fields.count("seed")) {
+    if (!take_integer(fields, "seed", number, true, error)) return false;
+    object.seed = static_cast<uint64_t>(number);
+  }
+  std::set<std::string> required = {"x", "y"};
+  if (object.shape == "rectangle") {
+    required.insert({"width", "height"});
+  } else {
+    required.insert("diameter");
+  }
+  std::set<std::string> optional = {"vx", "vy"};
+  if (object.texture == "flat") optional.insert("value");
+  for (const auto& field : fields) {
+    if (!required.count(field.first) && !optional.count(field.first)) {
+      error = "field '" + field.first + "' does not apply to a " + object.texture + " " + object.shape;
+      return false;
+    }
+    double number = 0;
+    if (!parse_number(field.second, number)) {
+      error = "bad number for '" + field.first + "'";
+      return false;
+    }
+    const std::string& key = field.first;
+    if (key == "x") object.x = number;
+    if (key == "y") object.y = number;
+    if (key == "vx") object.vx = number;
+    if (key == "vy") object.vy = number;
+    if (key == "value") object.value = number;
+    if (key == "width" || key == "diameter") object.width = number;
+    if (key == "height" || key == "diameter") object.height = number;
+  }
+  for (const std::string& key : required) {
+    if (!fields.count(key)) {
+      error = "missing field '" + key + "'";
+      return false;
+    }
+  }
+  if (object.width < 1 || object.height < 1 || object.width > kWidth || object.height > kHeight ||
+      object.value < 0 || object.value > 1) {
+    error = "object size or value out of range";
+    return false;
+  }
+  return true;
+}
+
 }  // namespace
 
 bool register_address(const std::string& name, uint32_t& address) {
@@ -342,6 +415,15 @@ bool parse_scene(const std::string& text, Scene& scene, std::string& error) {
     } else if (key == "write") {
       RegisterWrite write;
       if (parse_write(value, write, problem)) scene.writes.push_back(write);
+    } else if (key == "object") {
+      int camera = 0;
+      SceneObject object;
+      if (parse_object(value, camera, object, problem)) {
+        if (scene.camera[camera].objects.size() >= kMaxObjects)
+          problem = "more than " + std::to_string(kMaxObjects) + " objects";
+        else
+          scene.camera[camera].objects.push_back(object);
+      }
     } else {
       problem = "unknown key '" + key + "'";
     }
@@ -412,6 +494,46 @@ void map_point(const Affine& from, const Affine& to, double x, double y, double&
   double det = to.a11 * to.a22 - to.a12 * to.a21;
   out_x = (to.a22 * tx - to.a12 * ty) / det;
   out_y = (-to.a21 * tx + to.a11 * ty) / det;
+}
+
+// ----------------------------------------------------------------------------
+// Object motion
+// ----------------------------------------------------------------------------
+
+namespace {
+
+double object_reach(const SceneObject& object) {
+  double half_x = 0.5 * object.width;
+  double half_y = 0.5 * object.height;
+  return object.shape == "disc" ? half_x : std::sqrt(half_x * half_x + half_y * half_y);
+}
+
+// Wraps a centre coordinate once the object is a margin beyond the image,
+// so the jump is never seen by a track window
+double wrap_centre(double position, double speed, double reach, int size) {
+  double low = -reach - std::fabs(speed) - 16.0;
+  double span = size - 2.0 * low;
+  return low + std::fmod(std::fmod(position - low, span) + span, span);
+}
+
+}  // namespace
+
+void object_centre(const SceneObject& object, int frame, double& x, double& y) {
+  double reach = object_reach(object);
+  x = wrap_centre(object.x + object.vx * frame, object.vx, reach, kWidth);
+  y = wrap_centre(object.y + object.vy * frame, object.vy, reach, kHeight);
+}
+
+Affine layer_transform(const Scene& scene, int camera, int layer, int frame) {
+  if (layer == 0) return camera_transform(scene, camera, frame);
+  const SceneObject& object = scene.camera[camera].objects[layer - 1];
+  Random origin(object.seed * 6151 + 29);
+  double x = 0, y = 0;
+  object_centre(object, frame, x, y);
+  Affine map;
+  map.bx = origin.uniform(0, Texture::kPeriod) - x;
+  map.by = origin.uniform(0, Texture::kPeriod) - y;
+  return map;
 }
 
 // ----------------------------------------------------------------------------
@@ -621,7 +743,20 @@ double cell_spot_pattern(double x, double y) {
   return 0.5 + 0.5 * sign * std::exp(-(dx * dx + dy * dy) / (2.0 * kSigma * kSigma));
 }
 
+std::vector<Texture> build_object_textures(const CameraScene& camera) {
+  std::vector<Texture> textures(camera.objects.size());
+  for (size_t k = 0; k < camera.objects.size(); ++k)
+    if (camera.objects[k].texture == "procedural") textures[k].build(camera.objects[k].seed);
+  return textures;
+}
+
 Frame render_frame(const Scene& scene, const Texture& texture, int camera, int frame) {
+  std::vector<Texture> objects = build_object_textures(scene.camera[camera]);
+  return render_frame(scene, texture, objects, camera, frame, nullptr);
+}
+
+Frame render_frame(const Scene& scene, const Texture& texture, const std::vector<Texture>& objects, int camera,
+                   int frame, std::vector<uint8_t>* layers) {
   Frame out = make_frame(scene.width, scene.height);
   const CameraScene& cam = scene.camera[camera];
   Affine map = camera_transform(scene, camera, frame);
@@ -630,15 +765,56 @@ Frame render_frame(const Scene& scene, const Texture& texture, int camera, int f
   double contrast = cam.step_frame >= 0 && frame >= cam.step_frame ? cam.step_contrast : cam.contrast;
   Random noise(cam.seed * 2654435761ull + static_cast<uint64_t>(frame) * 97 + 3);
   double sigma = cam.noise;
+
+  // Object placement of the frame, nearest first
+  struct Placed {
+    const SceneObject* object;
+    const Texture* texture;
+    Affine map;
+    double x, y;
+    int layer;
+  };
+  std::vector<Placed> placed;
+  for (int k = static_cast<int>(cam.objects.size()) - 1; k >= 0; --k) {
+    Placed p;
+    p.object = &cam.objects[k];
+    p.texture = &objects[k];
+    p.map = layer_transform(scene, camera, k + 1, frame);
+    object_centre(cam.objects[k], frame, p.x, p.y);
+    p.layer = k + 1;
+    placed.push_back(p);
+  }
+  auto front = [&](double px, double py) -> const Placed* {
+    for (const Placed& p : placed) {
+      double dx = px - p.x;
+      double dy = py - p.y;
+      const SceneObject& o = *p.object;
+      bool hit = o.shape == "disc" ? 4 * (dx * dx + dy * dy) <= o.width * o.width
+                                   : 2 * std::fabs(dx) <= o.width && 2 * std::fabs(dy) <= o.height;
+      if (hit) return &p;
+    }
+    return nullptr;
+  };
+  if (layers) layers->assign(static_cast<size_t>(out.width) * out.height, 0);
+
   static const double kOffset[2] = {-0.25, 0.25};
   for (int y = 0; y < out.height; ++y) {
     for (int x = 0; x < out.width; ++x) {
+      if (layers && !placed.empty()) {
+        const Placed* top = front(x, y);
+        (*layers)[static_cast<size_t>(y) * out.width + x] = static_cast<uint8_t>(top ? top->layer : 0);
+      }
       double sum = 0;
       for (double oy : kOffset) {
         for (double ox : kOffset) {
           double px = x + ox;
           double py = y + oy;
-          if (cells) {
+          const Placed* top = placed.empty() ? nullptr : front(px, py);
+          if (top) {
+            sum += top->object->texture == "flat"
+                       ? top->object->value
+                       : top->texture->sample(px + top->map.bx, py + top->map.by);
+          } else if (cells) {
             double x0 = 0, y0 = 0;
             map_point(map, first, px, py, x0, y0);
             sum += cell_spot_pattern(x0, y0);
@@ -651,6 +827,9 @@ Frame render_frame(const Scene& scene, const Texture& texture, int camera, int f
 
       // Contrast about mid-scale; 1 leaves the value untouched
       if (contrast != 1.0) value = 512.0 + contrast * (value - 512.0);
+
+      // Exposure gain about black
+      if (frame == cam.gain_frame) value *= cam.gain;
       if (sigma > 0) value += sigma * noise.gaussian();
       long long level = std::llround(value);
       out.pixels[static_cast<size_t>(y) * out.width + x] =

@@ -10,6 +10,7 @@
 #include <string>
 #include <vector>
 
+#include "pv/evaluation.hpp"
 #include "pv/harris.hpp"
 #include "pv/lk_fixed.hpp"
 #include "pv/lk_float.hpp"
@@ -536,6 +537,90 @@ void test_scene() {
   }
 }
 
+void test_objects() {
+  Scene scene;
+  std::string error;
+  bool ok = parse_scene(
+      "size = 640x480\nframes = 3\nnoise = 0\n"
+      "camera0 = seed=11 motion=translation vx=1.0 vy=0.5\ncamera1 = seed=12 gain_frame=1 gain=1.03\n"
+      "camera2 = seed=13\ncamera3 = seed=14\n"
+      "object = camera=0 shape=disc diameter=120 x=320 y=240 vx=5.0 texture=procedural seed=77\n"
+      "object = camera=0 shape=rectangle width=60 height=40 x=100 y=100 vy=-3 value=0.25\n"
+      "object = camera=0 shape=rectangle width=100 height=100 x=500 y=330 vx=-14 value=0.5\n",
+      scene, error);
+  check(ok && scene.camera[0].objects.size() == 3 && scene.camera[0].objects[0].texture == "procedural" &&
+            scene.camera[0].objects[1].height == 40 && scene.camera[1].gain_frame == 1 && scene.camera[1].gain == 1.03,
+        "objects and gain parse");
+  const char* bad[] = {
+      "object = camera=4 shape=disc diameter=10 x=1 y=1",
+      "object = camera=0 shape=disc width=10 x=1 y=1",
+      "object = camera=0 shape=rectangle width=10 x=1 y=1",
+      "object = camera=0 shape=disc diameter=10 x=1 y=1 texture=procedural value=0.3",
+      "object = camera=0 shape=star diameter=10 x=1 y=1",
+      "camera0 = seed=1 gain=1.03",
+  };
+  for (const char* line : bad) {
+    std::string text = std::string("size = 640x480\ncamera0 = seed=1\ncamera1 = seed=2\ncamera2 = seed=3\n"
+                                   "camera3 = seed=4\n") + line + "\n";
+    Scene rejected;
+    check(!parse_scene(text, rejected, error), std::string("scene rejected: ") + line);
+  }
+
+  // Flat object value, layer map and the gain about black
+  Texture background;
+  background.build(scene.camera[0].seed);
+  std::vector<Texture> objects = build_object_textures(scene.camera[0]);
+  LayerMap layers[2];
+  Frame frames[2];
+  for (int f = 0; f < 2; ++f) frames[f] = render_frame(scene, background, objects, 0, f, &layers[f]);
+  check(frames[0].at(100, 100) == 288 && layers[0][100 * kWidth + 100] == 2 && layers[1][97 * kWidth + 100] == 2 &&
+            layers[0][240 * kWidth + 320] == 1 && layers[1][240 * kWidth + 325] == 1 && layers[0][5 * kWidth + 5] == 0,
+        "flat object value and layer map");
+  Texture plain;
+  plain.build(scene.camera[1].seed);
+  Frame dim = render_frame(scene, plain, 1, 0);
+  Frame bright = render_frame(scene, plain, 1, 1);
+  bool scaled = true;
+  for (size_t i = 0; i < dim.pixels.size(); i += 997)
+    scaled = scaled && (bright.pixels[i] == 1023 || std::fabs(bright.pixels[i] - 1.03 * dim.pixels[i]) <= 1.02);
+  check(scaled, "gain frame scales every value about black");
+  double x = 0, y = 0;
+  object_centre(scene.camera[0].objects[1], 200, x, y);
+  check(y > -40 && y < kHeight + 40 && std::fabs(x - 100) < 1e-9, "object wraps once outside the image");
+
+  // A correct track on a textured occluder counts as good, and a covered
+  // background track as bad
+  uint16_t open[kGridRows] = {};
+  HarrisResult found = harris_detect(frames[0], kHeight, kDefaultHarrisThreshold, open);
+  Pyramid before = build_pyramid(frames[0], kHeight, false);
+  Pyramid after = build_pyramid(frames[1], kHeight, false);
+  FloatPyramid float_before = build_float_pyramid(frames[0]);
+  FloatPyramid float_after = build_float_pyramid(frames[1]);
+  LkConfig config;
+  int object_good = 0, object_tracks = 0, covered_bad_rejected = 0, covered = 0;
+  for (const Detection& d : found.detections) {
+    int layer = visible_layer(layers[0], d.x, d.y);
+    Affine from = layer_transform(scene, 0, layer, 0);
+    Affine to = layer_transform(scene, 0, layer, 1);
+    TrueMotion truth = true_motion(from, to, layer, d.x, d.y);
+    bool inside = !window_disturbed(layers[0], layers[1], layer, d.x, d.y, truth.x, truth.y);
+    bool hidden = layer == 0 && visible_layer(layers[1], truth.x, truth.y) != 0;
+    if (!(layer == 1 && inside) && !hidden) continue;
+    LkResult r = lk_fixed_track(before, after, d.x * 256, d.y * 256, d.x * 256, d.y * 256, config, nullptr);
+    FloatResult f = lk_float_track(float_before, float_after, d.x, d.y, d.x, d.y, FloatConfig());
+    Verdict verdict = rejection_verdict(r.x / 256.0, r.y / 256.0, f.x, f.y, truth.x, truth.y);
+    if (layer == 1) {
+      ++object_tracks;
+      object_good += verdict == kGood && r.status != kRejected;
+    } else {
+      ++covered;
+      covered_bad_rejected += verdict == kBad && r.status == kRejected;
+    }
+  }
+  check(object_tracks >= 3 && object_good == object_tracks, "tracks on a textured occluder count as good and stay");
+  check(covered >= 1 && covered_bad_rejected >= 1, "a covered background track is bad and rejected");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -549,6 +634,7 @@ int main(int argc, char** argv) {
   test_manager();
   test_stream(build);
   test_scene();
+  test_objects();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

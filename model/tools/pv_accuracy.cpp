@@ -1,6 +1,6 @@
 // ============================================================================
 // pv_accuracy.cpp
-// Fixed-point tracks against the floating-point reference
+// Fixed-point tracks against the reference and the truth
 // ============================================================================
 #include <algorithm>
 #include <array>
@@ -11,8 +11,10 @@
 #include <map>
 #include <sstream>
 #include <string>
+#include <thread>
 #include <vector>
 
+#include "pv/evaluation.hpp"
 #include "pv/lk_float.hpp"
 #include "pv/manager.hpp"
 #include "pv/source_hash.hpp"
@@ -20,6 +22,25 @@
 using namespace pv;
 
 namespace {
+
+enum SceneKind { kAccuracyScene, kOcclusionScene, kExposureScene };
+
+const char* kind_name(SceneKind kind) {
+  return kind == kOcclusionScene ? "occlusion" : (kind == kExposureScene ? "exposure" : "accuracy");
+}
+
+struct Options {
+  int frame_limit = -1;
+  long long threshold = -1;
+  int reject = -1;
+  bool sweep = false;
+  bool rejection = false;
+  double bar = 0.95;
+  double bad_bar = 0.90;
+  double good_bar = 0.01;
+  int threads = 1;
+  std::string records;
+};
 
 struct Evaluated {
   std::string scene;
@@ -30,10 +51,28 @@ struct Evaluated {
   int age = 0;
   double fixed_x = 0, fixed_y = 0;
   double prev_x = 0, prev_y = 0, pred_x = 0, pred_y = 0;
+  int64_t residual_sum = 0, texture_sum = 0;
   FloatResult reference;
   double error = 0;
   bool has_truth = false;
   double true_x = 0, true_y = 0;
+  int layer = 0;
+  bool disturbed = false;
+  bool step_frame = false;
+  bool after_step = false;
+  Verdict verdict = kUnjudged;
+
+  double ratio() const { return texture_sum > 0 ? 64.0 * residual_sum / texture_sum : 0.0; }
+};
+
+struct SceneRun {
+  std::string dir;
+  std::string name;
+  SceneKind kind = kAccuracyScene;
+  int frames = 0;
+  int reject = 0;
+  std::vector<Evaluated> items;
+  std::string error;
 };
 
 class Collector : public TrackObserver {
@@ -41,7 +80,7 @@ class Collector : public TrackObserver {
   std::vector<Evaluated>* out = nullptr;
   std::string scene;
   void on_track(int camera, uint32_t frame, int cell, const TrackEntry& e, const LkConfig&, const Pyramid&,
-                const Pyramid&, const LkTrace&, const LkResult& result) override {
+                const Pyramid&, const LkTrace& trace, const LkResult& result) override {
     Evaluated item;
     item.scene = scene;
     item.camera = camera;
@@ -55,11 +94,15 @@ class Collector : public TrackObserver {
     item.prev_y = e.prev_y / 256.0;
     item.pred_x = e.pred_x / 256.0;
     item.pred_y = e.pred_y / 256.0;
+    item.residual_sum = trace.residual_sum;
+    item.texture_sum = trace.texture_sum;
     out->push_back(item);
   }
 };
 
-bool read_truth(const std::string& path, std::map<std::pair<int, int>, Affine>& truth, std::string& error) {
+using LayerMotions = std::map<std::array<int, 3>, Affine>;
+
+bool read_motions(const std::string& path, bool layered, LayerMotions& motions, std::string& error) {
   std::ifstream file(path);
   if (!file) {
     error = "cannot open " + path;
@@ -69,16 +112,20 @@ bool read_truth(const std::string& path, std::map<std::pair<int, int>, Affine>& 
   while (std::getline(file, line)) {
     if (line.empty() || line[0] == '#') continue;
     std::istringstream fields(line);
-    int camera = 0, frame = 0;
+    int camera = 0, frame = 0, layer = 0;
     Affine m;
-    if (!(fields >> camera >> frame >> m.a11 >> m.a12 >> m.a21 >> m.a22 >> m.bx >> m.by)) {
+    bool ok = layered ? static_cast<bool>(fields >> camera >> frame >> layer) : static_cast<bool>(fields >> camera >> frame);
+    if (!ok || !(fields >> m.a11 >> m.a12 >> m.a21 >> m.a22 >> m.bx >> m.by)) {
       error = path + ": unparsed line '" + line + "'";
       return false;
     }
-    truth[{camera, frame}] = m;
+    motions[{camera, frame, layer}] = m;
   }
   return true;
 }
+
+// Tracks that reached the engine with their data present
+bool engine_outcome(int status) { return (status >= kConverged && status <= kSingular) || status == kRejected; }
 
 // Converged, cap reached, or rejected after either
 bool refined(int status) { return status == kConverged || status == kCapReached || status == kRejected; }
@@ -90,137 +137,300 @@ double percentile(std::vector<double> values, double fraction) {
   return values[index];
 }
 
+double share(long part, long whole) { return whole ? static_cast<double>(part) / whole : 0.0; }
+
+std::string base_name(const std::string& dir) {
+  std::string name = dir;
+  while (name.size() > 1 && name.back() == '/') name.pop_back();
+  return name.substr(name.find_last_of('/') + 1);
+}
+
+// ----------------------------------------------------------------------------
+// One scene
+// ----------------------------------------------------------------------------
+
+bool run_scene(SceneRun& run, const Options& options) {
+  Scene scene;
+  std::string& error = run.error;
+  LayerMotions background, layers;
+  if (!load_scene(run.dir + "/scene.txt", scene, error) || !read_motions(run.dir + "/truth.txt", false, background, error))
+    return false;
+  bool any_objects = false, any_gain = false;
+  for (const CameraScene& camera : scene.camera) {
+    any_objects = any_objects || !camera.objects.empty();
+    any_gain = any_gain || camera.gain_frame >= 0;
+  }
+  run.kind = any_objects ? kOcclusionScene : (any_gain ? kExposureScene : kAccuracyScene);
+  if (any_objects && !read_motions(run.dir + "/layers.txt", true, layers, error)) return false;
+
+  if (options.threshold >= 0) {
+    RegisterWrite write;
+    write.address = 0x020;
+    write.value = static_cast<uint32_t>(options.threshold);
+    scene.writes.insert(scene.writes.begin(), write);
+  }
+  int reject = options.sweep ? 0 : options.reject;
+  run.reject = kDefaultLkReject;
+  if (reject >= 0) {
+    RegisterWrite write;
+    write.address = 0x038;
+    write.value = static_cast<uint32_t>(reject);
+    scene.writes.insert(scene.writes.begin(), write);
+    run.reject = reject;
+  }
+  for (const RegisterWrite& write : scene.writes)
+    if (write.address == 0x038 && write.frame > 0) run.reject = -1;
+  run.frames = scene.frames;
+  if (options.frame_limit > 0 && options.frame_limit < run.frames) run.frames = options.frame_limit;
+
+  SystemModel model(scene);
+  Collector collector;
+  collector.scene = run.name;
+  collector.out = &run.items;
+  FloatPyramid previous[kCameras], current[kCameras];
+  LayerMap previous_map[kCameras], current_map[kCameras];
+  for (int n = 0; n < run.frames; ++n) {
+    Frame images[kCameras];
+    const Frame* pointers[kCameras];
+    for (int c = 0; c < kCameras; ++c) {
+      char name[64];
+      std::snprintf(name, sizeof name, "/cam%d_%04d.raw", c, n);
+      images[c] = make_frame(kWidth, kHeight);
+      if (!read_frame(run.dir + name, images[c], error)) return false;
+      pointers[c] = &images[c];
+      current[c] = build_float_pyramid(images[c]);
+      if (!scene.camera[c].objects.empty()) {
+        std::snprintf(name, sizeof name, "/layer%d_%04d.raw", c, n);
+        if (!read_layer_map(run.dir + name, current_map[c], error)) return false;
+      }
+    }
+    std::vector<Packet> packets;
+    size_t first = run.items.size();
+    if (!model.trigger(n, pointers, &collector, packets, error)) return false;
+    for (size_t k = first; k < run.items.size(); ++k) {
+      Evaluated& item = run.items[k];
+      FloatConfig config;
+      item.reference = lk_float_track(previous[item.camera], current[item.camera], item.prev_x, item.prev_y,
+                                      item.pred_x, item.pred_y, config);
+      item.error = std::hypot(item.fixed_x - item.reference.x, item.fixed_y - item.reference.y);
+      const CameraScene& camera = scene.camera[item.camera];
+      item.step_frame = camera.gain_frame >= 0 && n == camera.gain_frame;
+      item.after_step = camera.gain_frame >= 0 && n == camera.gain_frame + 1;
+      bool layered = !camera.objects.empty();
+      int layer = layered ? visible_layer(previous_map[item.camera], item.prev_x, item.prev_y) : 0;
+      const LayerMotions& motions = layered ? layers : background;
+      auto from = motions.find({item.camera, n - 1, layer});
+      auto to = motions.find({item.camera, n, layer});
+      if (from == motions.end() || to == motions.end()) continue;
+      TrueMotion truth = true_motion(from->second, to->second, layer, item.prev_x, item.prev_y);
+      item.has_truth = true;
+      item.layer = layer;
+      item.true_x = truth.x;
+      item.true_y = truth.y;
+      if (layered)
+        item.disturbed = window_disturbed(previous_map[item.camera], current_map[item.camera], layer, item.prev_x,
+                                          item.prev_y, truth.x, truth.y);
+      item.verdict = rejection_verdict(item.fixed_x, item.fixed_y, item.reference.x, item.reference.y, truth.x,
+                                       truth.y);
+    }
+    for (int c = 0; c < kCameras; ++c) {
+      previous[c] = std::move(current[c]);
+      previous_map[c].swap(current_map[c]);
+    }
+  }
+  return true;
+}
+
+// ----------------------------------------------------------------------------
+// Reports
+// ----------------------------------------------------------------------------
+
+struct RejectionCount {
+  long counted = 0, good = 0, good_rejected = 0, bad = 0, bad_rejected = 0, disturbed = 0, object_good = 0;
+
+  void add(const Evaluated& item, bool rejected) {
+    ++counted;
+    disturbed += item.disturbed;
+    if (item.verdict == kGood) {
+      ++good;
+      good_rejected += rejected;
+      object_good += item.layer > 0;
+    } else if (item.verdict == kBad) {
+      ++bad;
+      bad_rejected += rejected;
+    }
+  }
+};
+
+// Counted for rejection: outcome before the test converged or cap reached
+bool counted(const Evaluated& item) { return refined(item.status) && item.has_truth; }
+
+void print_record(const Evaluated& m) {
+  double fixed_true = m.has_truth ? std::hypot(m.fixed_x - m.true_x, m.fixed_y - m.true_y) : -1;
+  double float_true = m.has_truth ? std::hypot(m.reference.x - m.true_x, m.reference.y - m.true_y) : -1;
+  std::printf("%-16s %3d %5u %4d %3d %-12s %9.3f %9.3f %9.3f %9.3f %8.3f %8.3f %8.3f %5d %8.2f %8.2f\n",
+              m.scene.c_str(), m.camera, m.frame, m.cell, m.age, status_name(m.status), m.fixed_x, m.fixed_y,
+              m.reference.x, m.reference.y, m.error, fixed_true, float_true, m.layer, m.ratio(),
+              m.reference.rejection_ratio());
+}
+
+void print_record_heading() {
+  std::printf("%-16s %3s %5s %4s %3s %-12s %9s %9s %9s %9s %8s %8s %8s %5s %8s %8s\n", "scene", "cam", "frame",
+              "cell", "age", "fixed", "fixed_x", "fixed_y", "float_x", "float_y", "error", "fix-true", "flt-true",
+              "layer", "ratio", "flt-rat");
+}
+
+bool write_records(const std::string& path, const std::vector<SceneRun>& runs) {
+  FILE* file = std::fopen(path.c_str(), "w");
+  if (!file) return false;
+  std::fprintf(file,
+               "# scene kind camera frame cell age status fixed_x fixed_y float_x float_y float_converged true_x "
+               "true_y layer disturbed step verdict residual_sum texture_sum float_residual_sum float_texture_sum "
+               "prev_x prev_y pred_x pred_y\n");
+  for (const SceneRun& run : runs) {
+    for (const Evaluated& m : run.items) {
+      if (!engine_outcome(m.status)) continue;
+      std::fprintf(file,
+                   "%s %s %d %u %d %d %d %.5f %.5f %.5f %.5f %d %.5f %.5f %d %d %d %s %lld %lld %.3f %.3f %.4f %.4f "
+                   "%.4f %.4f\n",
+                   m.scene.c_str(), kind_name(run.kind), m.camera, m.frame, m.cell, m.age, m.status, m.fixed_x,
+                   m.fixed_y, m.reference.x, m.reference.y, m.reference.converged ? 1 : 0, m.true_x, m.true_y,
+                   m.layer, m.disturbed ? 1 : 0, m.step_frame ? 1 : (m.after_step ? 2 : 0),
+                   verdict_name(m.verdict), static_cast<long long>(m.residual_sum),
+                   static_cast<long long>(m.texture_sum), m.reference.residual_sum, m.reference.texture_sum, m.prev_x,
+                   m.prev_y, m.pred_x, m.pred_y);
+    }
+  }
+  return std::fclose(file) == 0;
+}
+
+// Records that a scene's rejection bar is judged on
+bool judged(const SceneRun& run, const Evaluated& item) {
+  return counted(item) && (run.kind != kExposureScene || item.step_frame);
+}
+
+void usage() {
+  std::fprintf(stderr,
+               "usage: pv_accuracy FRAMEDIR... [--frames N] [--threshold V] [--reject V] [--bar FRACTION]\n"
+               "                   [--rejection] [--bad-bar FRACTION] [--good-bar FRACTION] [--sweep]\n"
+               "                   [--records FILE] [-j THREADS]\n");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
-  std::vector<std::string> dirs;
-  int frame_limit = -1;
-  double bar = 0.95;
-  double tolerance = 0.1;
-  long long threshold = -1;
+  Options options;
+  std::vector<SceneRun> runs;
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
-    if (arg == "--frames" && i + 1 < argc) {
-      frame_limit = std::atoi(argv[++i]);
-    } else if (arg == "--threshold" && i + 1 < argc) {
-      threshold = std::strtoll(argv[++i], nullptr, 0);
-    } else if (arg == "--bar" && i + 1 < argc) {
-      bar = std::atof(argv[++i]);
-    } else if (arg == "-h" || arg == "--help" || arg[0] == '-') {
-      std::fprintf(stderr, "usage: pv_accuracy FRAMEDIR... [--frames N] [--threshold V] [--bar FRACTION]\n");
-      return arg[0] == '-' && arg != "-h" && arg != "--help" ? 2 : 0;
+    bool more = i + 1 < argc;
+    if (arg == "--frames" && more) {
+      options.frame_limit = std::atoi(argv[++i]);
+    } else if (arg == "--threshold" && more) {
+      options.threshold = std::strtoll(argv[++i], nullptr, 0);
+    } else if (arg == "--reject" && more) {
+      options.reject = std::atoi(argv[++i]);
+      if (options.reject < 0 || options.reject > 255) {
+        std::fprintf(stderr, "pv_accuracy: --reject takes 0 to 255\n");
+        return 2;
+      }
+    } else if (arg == "--bar" && more) {
+      options.bar = std::atof(argv[++i]);
+    } else if (arg == "--bad-bar" && more) {
+      options.bad_bar = std::atof(argv[++i]);
+    } else if (arg == "--good-bar" && more) {
+      options.good_bar = std::atof(argv[++i]);
+    } else if (arg == "--records" && more) {
+      options.records = argv[++i];
+    } else if (arg == "-j" && more) {
+      options.threads = std::max(1, std::atoi(argv[++i]));
+    } else if (arg == "--rejection") {
+      options.rejection = true;
+    } else if (arg == "--sweep") {
+      options.sweep = true;
+    } else if (arg == "-h" || arg == "--help") {
+      usage();
+      return 0;
+    } else if (arg[0] == '-') {
+      usage();
+      return 2;
     } else {
-      dirs.push_back(arg);
+      SceneRun run;
+      run.dir = arg;
+      run.name = base_name(arg);
+      runs.push_back(run);
     }
   }
-  if (dirs.empty()) {
-    std::fprintf(stderr, "usage: pv_accuracy FRAMEDIR... [--frames N] [--threshold V] [--bar FRACTION]\n");
+  if (runs.empty()) {
+    usage();
+    return 2;
+  }
+  if (options.sweep && options.reject > 0) {
+    std::fprintf(stderr, "pv_accuracy: --sweep runs at LK_REJECT 0\n");
     return 2;
   }
 
   std::printf("pv_accuracy %s\n", PV_SOURCE_HASH);
-  std::vector<Evaluated> all;
-  for (const std::string& dir : dirs) {
-    Scene scene;
-    std::string error;
-    std::map<std::pair<int, int>, Affine> truth;
-    if (!load_scene(dir + "/scene.txt", scene, error) || !read_truth(dir + "/truth.txt", truth, error)) {
-      std::fprintf(stderr, "pv_accuracy: %s\n", error.c_str());
+  for (size_t first = 0; first < runs.size(); first += options.threads) {
+    std::vector<std::thread> workers;
+    for (size_t k = first; k < runs.size() && k < first + options.threads; ++k)
+      workers.emplace_back([&runs, &options, k]() { run_scene(runs[k], options); });
+    for (std::thread& worker : workers) worker.join();
+  }
+  for (const SceneRun& run : runs) {
+    if (!run.error.empty()) {
+      std::fprintf(stderr, "pv_accuracy: %s\n", run.error.c_str());
       return 1;
     }
-    if (threshold >= 0) {
-      RegisterWrite write;
-      write.address = 0x020;
-      write.value = static_cast<uint32_t>(threshold);
-      scene.writes.insert(scene.writes.begin(), write);
-    }
-    int frames = scene.frames;
-    if (frame_limit > 0 && frame_limit < frames) frames = frame_limit;
-    SystemModel model(scene);
-    Collector collector;
-    collector.scene = dir;
-    std::vector<Evaluated> items;
-    collector.out = &items;
-    FloatPyramid previous[kCameras], current[kCameras];
-    for (int n = 0; n < frames; ++n) {
-      Frame images[kCameras];
-      const Frame* pointers[kCameras];
-      for (int c = 0; c < kCameras; ++c) {
-        char name[64];
-        std::snprintf(name, sizeof name, "/cam%d_%04d.raw", c, n);
-        images[c] = make_frame(kWidth, kHeight);
-        if (!read_frame(dir + name, images[c], error)) {
-          std::fprintf(stderr, "pv_accuracy: %s\n", error.c_str());
-          return 1;
-        }
-        pointers[c] = &images[c];
-        current[c] = build_float_pyramid(images[c]);
-      }
-      std::vector<Packet> packets;
-      size_t first = items.size();
-      if (!model.trigger(n, pointers, &collector, packets, error)) {
-        std::fprintf(stderr, "pv_accuracy: %s\n", error.c_str());
-        return 1;
-      }
-      for (size_t k = first; k < items.size(); ++k) {
-        Evaluated& item = items[k];
-        FloatConfig config;
-        item.reference = lk_float_track(previous[item.camera], current[item.camera], item.prev_x, item.prev_y,
-                                        item.pred_x, item.pred_y, config);
-        item.error = std::hypot(item.fixed_x - item.reference.x, item.fixed_y - item.reference.y);
-        auto from = truth.find({item.camera, n - 1});
-        auto to = truth.find({item.camera, n});
-        if (from != truth.end() && to != truth.end()) {
-          item.has_truth = true;
-          map_point(from->second, to->second, item.prev_x, item.prev_y, item.true_x, item.true_y);
-        }
-      }
-      for (int c = 0; c < kCameras; ++c) previous[c] = std::move(current[c]);
-    }
-    all.insert(all.end(), items.begin(), items.end());
+  }
+  if (!options.records.empty() && !write_records(options.records, runs)) {
+    std::fprintf(stderr, "pv_accuracy: cannot write %s\n", options.records.c_str());
+    return 1;
   }
 
-  // Tracks that reached the engine with their data present
+  std::printf("\nScenes\n");
+  std::printf("  %-16s %-10s %6s %10s\n", "scene", "kind", "frames", "LK_REJECT");
+  for (const SceneRun& run : runs) {
+    std::string reject = run.reject < 0 ? std::string("written") : std::to_string(run.reject);
+    std::printf("  %-16s %-10s %6d %10s\n", run.name.c_str(), kind_name(run.kind), run.frames, reject.c_str());
+  }
+
+  // Accuracy bar, on the accuracy scenes when rejection is judged
+  auto accuracy_scene = [&](const SceneRun& run) { return !options.rejection || run.kind == kAccuracyScene; };
   long evaluated = 0, converged = 0, within = 0;
   std::map<int, long> by_status;
   std::vector<const Evaluated*> misses;
   std::vector<double> fixed_truth, float_truth, fixed_float;
-  for (const Evaluated& item : all) {
-    if (item.status < kConverged || (item.status > kSingular && item.status != kRejected)) continue;
-    ++evaluated;
-    ++by_status[item.status];
-    if (!item.reference.converged) continue;
-    ++converged;
-    bool good = refined(item.status) && item.error <= tolerance;
-    if (good) {
-      ++within;
-    } else {
-      misses.push_back(&item);
-    }
-    if (refined(item.status)) {
-      fixed_float.push_back(item.error);
-      if (item.has_truth) {
-        fixed_truth.push_back(std::hypot(item.fixed_x - item.true_x, item.fixed_y - item.true_y));
-        float_truth.push_back(std::hypot(item.reference.x - item.true_x, item.reference.y - item.true_y));
+  for (const SceneRun& run : runs) {
+    if (!accuracy_scene(run)) continue;
+    for (const Evaluated& item : run.items) {
+      if (!engine_outcome(item.status)) continue;
+      ++evaluated;
+      ++by_status[item.status];
+      if (!item.reference.converged) continue;
+      ++converged;
+      if (refined(item.status) && item.error <= kGoodToFloat) {
+        ++within;
+      } else {
+        misses.push_back(&item);
+      }
+      if (refined(item.status)) {
+        fixed_float.push_back(item.error);
+        if (item.has_truth) {
+          fixed_truth.push_back(std::hypot(item.fixed_x - item.true_x, item.fixed_y - item.true_y));
+          float_truth.push_back(std::hypot(item.reference.x - item.true_x, item.reference.y - item.true_y));
+        }
       }
     }
   }
 
-  std::printf("\nMisses (float converged, fixed not within %.2f px)\n", tolerance);
-  std::printf("%-28s %3s %5s %4s %3s %-12s %9s %9s %9s %9s %8s %8s %8s\n", "scene", "cam", "frame", "cell", "age",
-              "fixed", "fixed_x", "fixed_y", "float_x", "float_y", "error", "fix-true", "flt-true");
-  for (const Evaluated* m : misses) {
-    std::string name = m->scene.substr(m->scene.find_last_of('/') + 1);
-    double fixed_true = m->has_truth ? std::hypot(m->fixed_x - m->true_x, m->fixed_y - m->true_y) : -1;
-    double float_true = m->has_truth ? std::hypot(m->reference.x - m->true_x, m->reference.y - m->true_y) : -1;
-    std::printf("%-28s %3d %5u %4d %3d %-12s %9.3f %9.3f %9.3f %9.3f %8.3f %8.3f %8.3f\n", name.c_str(), m->camera,
-                m->frame, m->cell, m->age, status_name(m->status), m->fixed_x, m->fixed_y, m->reference.x,
-                m->reference.y, m->error, fixed_true, float_true);
-  }
+  std::printf("\nMisses (float converged, fixed not within %.2f px)\n", kGoodToFloat);
+  print_record_heading();
+  for (const Evaluated* m : misses) print_record(*m);
 
   std::printf("\nFixed-point statuses of evaluated tracks\n");
   for (const auto& entry : by_status) std::printf("  %-14s %ld\n", status_name(entry.first), entry.second);
-  std::printf("\nError against true motion, px (tracks converged or at cap in both)\n");
+  std::printf("\nError against true motion, px (tracks converged, at cap or rejected, and float converged)\n");
   std::printf("  %-22s %8s %8s %8s %8s\n", "", "mean", "median", "p95", "max");
   auto row = [](const char* name, const std::vector<double>& values) {
     double sum = 0;
@@ -233,36 +443,148 @@ int main(int argc, char** argv) {
   row("fixed vs float", fixed_float);
 
   std::printf("\nPer scene and camera\n");
-  std::printf("  %-28s %3s %9s %9s %9s %8s\n", "scene", "cam", "evaluated", "float-ok", "within", "fraction");
-  std::map<std::pair<std::string, int>, std::array<long, 3>> groups;
-  for (const Evaluated& item : all) {
-    if (item.status < kConverged || (item.status > kSingular && item.status != kRejected)) continue;
-    std::array<long, 3>& g = groups[{item.scene.substr(item.scene.find_last_of('/') + 1), item.camera}];
-    ++g[0];
-    if (!item.reference.converged) continue;
-    ++g[1];
-    if (refined(item.status) && item.error <= tolerance) ++g[2];
+  std::printf("  %-16s %3s %9s %9s %9s %8s\n", "scene", "cam", "evaluated", "float-ok", "within", "fraction");
+  for (const SceneRun& run : runs) {
+    std::array<long, 3> g[kCameras] = {};
+    for (const Evaluated& item : run.items) {
+      if (!engine_outcome(item.status)) continue;
+      ++g[item.camera][0];
+      if (!item.reference.converged) continue;
+      ++g[item.camera][1];
+      if (refined(item.status) && item.error <= kGoodToFloat) ++g[item.camera][2];
+    }
+    for (int c = 0; c < kCameras; ++c)
+      std::printf("  %-16s %3d %9ld %9ld %9ld %8.4f\n", run.name.c_str(), c, g[c][0], g[c][1], g[c][2],
+                  share(g[c][2], g[c][1]));
   }
-  for (const auto& g : groups)
-    std::printf("  %-28s %3d %9ld %9ld %9ld %8.4f\n", g.first.first.c_str(), g.first.second, g.second[0],
-                g.second[1], g.second[2], g.second[1] ? static_cast<double>(g.second[2]) / g.second[1] : 0.0);
 
-  double fraction = converged ? static_cast<double>(within) / converged : 0.0;
+  // Rejection by scene and camera
+  std::printf("\nRejection per scene and camera (records converged, at cap or rejected)\n");
+  std::printf("  %-16s %3s %8s %8s %8s %8s %8s %8s %8s %9s %9s\n", "scene", "cam", "counted", "disturb", "good",
+              "good-rej", "bad", "bad-rej", "obj-good", "good-rej%", "bad-rej%");
+  std::vector<RejectionCount> scene_counts(runs.size()), step_counts(runs.size()), return_counts(runs.size());
+  for (size_t s = 0; s < runs.size(); ++s) {
+    RejectionCount cameras[kCameras];
+    for (const Evaluated& item : runs[s].items) {
+      if (!counted(item)) continue;
+      bool rejected = item.status == kRejected;
+      cameras[item.camera].add(item, rejected);
+      scene_counts[s].add(item, rejected);
+      if (item.step_frame) step_counts[s].add(item, rejected);
+      if (item.after_step) return_counts[s].add(item, rejected);
+    }
+    auto line = [&](const std::string& camera, const RejectionCount& r) {
+      std::printf("  %-16s %3s %8ld %8ld %8ld %8ld %8ld %8ld %8ld %8.3f%% %8.3f%%\n", runs[s].name.c_str(),
+                  camera.c_str(), r.counted, r.disturbed, r.good, r.good_rejected, r.bad, r.bad_rejected,
+                  r.object_good, 100 * share(r.good_rejected, r.good), 100 * share(r.bad_rejected, r.bad));
+    };
+    for (int c = 0; c < kCameras; ++c) line(std::to_string(c), cameras[c]);
+    line("all", scene_counts[s]);
+    if (runs[s].kind == kExposureScene) {
+      line("stp", step_counts[s]);
+      line("ret", return_counts[s]);
+    }
+  }
+
+  std::printf("\nRejection misses (bad records kept, good records rejected)\n");
+  std::printf("%-4s ", "kind");
+  print_record_heading();
+  long rejection_misses = 0;
+  for (const SceneRun& run : runs) {
+    for (const Evaluated& item : run.items) {
+      if (!counted(item)) continue;
+      bool rejected = item.status == kRejected;
+      bool miss = (item.verdict == kBad && !rejected) || (item.verdict == kGood && rejected);
+      if (!miss) continue;
+      ++rejection_misses;
+      std::printf("%-4s ", item.verdict == kBad ? "kept" : "lost");
+      print_record(item);
+    }
+  }
+
+  // Table over LK_REJECT from the ratio of every record of the run at 0
+  if (options.sweep) {
+    std::printf("\nRejected shares over LK_REJECT, from the per-record ratio of the run at LK_REJECT 0\n");
+    std::printf("  %9s", "LK_REJECT");
+    for (const SceneRun& run : runs) {
+      std::string heading = run.name + (run.kind == kOcclusionScene ? " bad" : " good");
+      std::printf(" %16s", heading.c_str());
+    }
+    std::printf(" %5s\n", "bars");
+    for (int reject = 0; reject <= 255; ++reject) {
+      std::printf("  %9d", reject);
+      bool met = true;
+      for (const SceneRun& run : runs) {
+        long whole = 0, part = 0;
+        for (const Evaluated& item : run.items) {
+          if (!judged(run, item)) continue;
+          bool wanted = run.kind == kOcclusionScene ? item.verdict == kBad : item.verdict == kGood;
+          if (!wanted) continue;
+          ++whole;
+          part += rejection_test(item.residual_sum, item.texture_sum, reject);
+        }
+        double value = share(part, whole);
+        met = met && whole > 0 && (run.kind == kOcclusionScene ? value >= options.bad_bar : value <= options.good_bar);
+        std::printf(" %15.3f%%", 100 * value);
+      }
+      std::printf(" %5s\n", met ? "met" : "-");
+    }
+  }
+
+  double fraction = share(within, converged);
   std::printf("\nSummary\n");
-  std::printf("  scenes                 %zu\n", dirs.size());
+  std::printf("  scenes                 %zu\n", runs.size());
   std::printf("  tracks evaluated       %ld\n", evaluated);
   std::printf("  float converged        %ld\n", converged);
-  std::printf("  within %.2f px         %ld\n", tolerance, within);
-  std::printf("  fraction               %.4f (bar %.2f)\n", fraction, bar);
+  std::printf("  within %.2f px         %ld\n", kGoodToFloat, within);
+  std::printf("  fraction               %.4f (bar %.2f)\n", fraction, options.bar);
   std::printf("  misses                 %zu\n", misses.size());
+  std::printf("  rejection misses       %ld\n", rejection_misses);
+
+  bool failed = false;
   if (converged == 0) {
     std::printf("FAIL: no float-converged tracks to evaluate\n");
-    return 1;
-  }
-  if (fraction < bar) {
+    failed = true;
+  } else if (fraction < options.bar) {
     std::printf("FAIL: fraction below the bar\n");
-    return 1;
+    failed = true;
   }
+  if (options.rejection) {
+    long bad = 0, bad_rejected = 0;
+    int kinds[3] = {0, 0, 0};
+    for (size_t s = 0; s < runs.size(); ++s) {
+      ++kinds[runs[s].kind];
+      if (runs[s].kind == kOcclusionScene) {
+        bad += scene_counts[s].bad;
+        bad_rejected += scene_counts[s].bad_rejected;
+        continue;
+      }
+      const RejectionCount& r = runs[s].kind == kExposureScene ? step_counts[s] : scene_counts[s];
+      double value = share(r.good_rejected, r.good);
+      std::printf("  good rejected %-16s %ld of %ld, %.3f%% (bar at most %.2f%%)\n", runs[s].name.c_str(),
+                  r.good_rejected, r.good, 100 * value, 100 * options.good_bar);
+      if (r.good == 0) {
+        std::printf("FAIL: no good records in %s\n", runs[s].name.c_str());
+        failed = true;
+      } else if (value > options.good_bar) {
+        std::printf("FAIL: good records of %s rejected above the bar\n", runs[s].name.c_str());
+        failed = true;
+      }
+    }
+    double value = share(bad_rejected, bad);
+    std::printf("  bad rejected, occlusion  %ld of %ld, %.3f%% (bar at least %.2f%%)\n", bad_rejected, bad,
+                100 * value, 100 * options.bad_bar);
+    for (int kind = 0; kind < 3; ++kind) {
+      if (kinds[kind]) continue;
+      std::printf("FAIL: no %s scene given\n", kind_name(static_cast<SceneKind>(kind)));
+      failed = true;
+    }
+    if (kinds[kOcclusionScene] && (bad == 0 || value < options.bad_bar)) {
+      std::printf("FAIL: bad records of the occlusion scenes rejected below the bar\n");
+      failed = true;
+    }
+  }
+  if (failed) return 1;
   std::printf("PASS\n");
   return 0;
 }

@@ -20,7 +20,8 @@ using namespace pv;
 static void usage() {
   std::fprintf(stderr,
                "usage: pv_scene SCENE OUTDIR [-j THREADS] [--frames N]\n"
-               "Writes OUTDIR/camC_NNNN.raw (little-endian uint16), truth.txt and scene.txt.\n");
+               "Writes OUTDIR/camC_NNNN.raw (little-endian uint16), truth.txt, layers.txt and scene.txt,\n"
+               "and OUTDIR/layerC_NNNN.raw (one byte per pixel) for a camera with objects.\n");
 }
 
 int main(int argc, char** argv) {
@@ -87,17 +88,50 @@ int main(int argc, char** argv) {
   }
   std::fclose(truth);
 
+  // One motion per layer and frame
+  FILE* motions = std::fopen((out_dir + "/layers.txt").c_str(), "w");
+  if (!motions) {
+    std::fprintf(stderr, "pv_scene: cannot write %s/layers.txt\n", out_dir.c_str());
+    return 1;
+  }
+  std::fprintf(motions, "# camera frame layer a11 a12 a21 a22 bx by (layer texture = A * pixel + b)\n");
+  for (int c = 0; c < kCameras; ++c) {
+    for (int f = 0; f < scene.frames; ++f) {
+      for (int layer = 0; layer <= static_cast<int>(scene.camera[c].objects.size()); ++layer) {
+        Affine m = layer_transform(scene, c, layer, f);
+        std::fprintf(motions, "%d %d %d %.17g %.17g %.17g %.17g %.17g %.17g\n", c, f, layer, m.a11, m.a12, m.a21,
+                     m.a22, m.bx, m.by);
+      }
+    }
+  }
+  if (std::fclose(motions) != 0) {
+    std::fprintf(stderr, "pv_scene: cannot write %s/layers.txt\n", out_dir.c_str());
+    return 1;
+  }
+
   std::vector<std::string> failures(kCameras);
   auto render_camera = [&](int c) {
     Texture texture;
     if (scene.camera[c].texture == "procedural") texture.build(scene.camera[c].seed);
+    std::vector<Texture> objects = build_object_textures(scene.camera[c]);
+    bool layered = !objects.empty();
+    std::vector<uint8_t> layers;
     for (int f = 0; f < scene.frames; ++f) {
-      Frame frame = render_frame(scene, texture, c, f);
+      Frame frame = render_frame(scene, texture, objects, c, f, layered ? &layers : nullptr);
       char name[64];
       std::snprintf(name, sizeof name, "/cam%d_%04d.raw", c, f);
       std::string problem;
       if (!write_frame(out_dir + name, frame, problem)) {
         failures[c] = problem;
+        return;
+      }
+      if (!layered) continue;
+      std::snprintf(name, sizeof name, "/layer%d_%04d.raw", c, f);
+      FILE* file = std::fopen((out_dir + name).c_str(), "wb");
+      bool written = file && std::fwrite(layers.data(), 1, layers.size(), file) == layers.size();
+      if (file) written = std::fclose(file) == 0 && written;
+      if (!written) {
+        failures[c] = "cannot write " + out_dir + name;
         return;
       }
     }

@@ -23,6 +23,18 @@ struct Motion {
   double cy = (kHeight - 1) / 2.0;
 };
 
+// Opaque object in front of a camera's background, translating in image
+// coordinates. It wraps to the far side once fully outside the image.
+struct SceneObject {
+  std::string shape = "rectangle";
+  double width = 0, height = 0;
+  double x = 0, y = 0;
+  double vx = 0, vy = 0;
+  std::string texture = "flat";
+  double value = 0.5;
+  uint64_t seed = 1;
+};
+
 struct CameraScene {
   uint64_t seed = 1;
   double noise = 0;
@@ -30,7 +42,10 @@ struct CameraScene {
   double contrast = 1.0;
   int step_frame = -1;
   double step_contrast = 1.0;
+  int gain_frame = -1;
+  double gain = 1.0;
   Motion motion;
+  std::vector<SceneObject> objects;
 };
 
 // Frame events, applied by the model to the rendered frames
@@ -73,6 +88,12 @@ Affine camera_transform(const Scene& scene, int camera, int frame);
 void map_point(const Affine& from, const Affine& to, double x, double y, double& out_x,
                double& out_y);
 
+// Layer 0 is the background, layer k the camera's object k - 1, later
+// objects in front of earlier ones
+constexpr int kMaxObjects = 32;
+void object_centre(const SceneObject& object, int frame, double& x, double& y);
+Affine layer_transform(const Scene& scene, int camera, int layer, int frame);
+
 class Texture {
  public:
   static constexpr int kPeriod = 1024;
@@ -91,6 +112,12 @@ class Texture {
 double cell_spot_pattern(double x, double y);
 
 Frame render_frame(const Scene& scene, const Texture& texture, int camera, int frame);
+
+// `objects` holds one texture per object (unused for flat ones). `layers`,
+// when given, receives the layer visible at every pixel centre.
+Frame render_frame(const Scene& scene, const Texture& texture, const std::vector<Texture>& objects, int camera,
+                   int frame, std::vector<uint8_t>* layers);
+std::vector<Texture> build_object_textures(const CameraScene& camera);
 
 // Portable generator so that scenes render alike on every host
 class Random {
