@@ -50,6 +50,11 @@ int64_t round_shift(int64_t value, int shift) {
   return (value + (int64_t{1} << (shift - 1))) >> shift;
 }
 
+int64_t window_mean(int64_t sum) {
+  int64_t magnitude = (std::abs(sum) * 2 + 225) / 450;
+  return sum < 0 ? -magnitude : magnitude;
+}
+
 bool rejection_test(int64_t residual_sum, int64_t texture_sum, int reject) {
   return reject != 0 && 64 * residual_sum > int64_t{reject} * texture_sum;
 }
@@ -116,6 +121,7 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
   }
 
   bool iterated = false;
+  int64_t previous_mean = 0;
   for (int l = kLevels - 1; l >= 0; --l) {
     LkLevelTrace& lt = t.level[l];
     const Plane& tplane = previous.level[l];
@@ -223,7 +229,7 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
       LkIterationTrace it;
       it.qx = qx;
       it.qy = qy;
-      int64_t bx = 0, by = 0, abs_sum = 0;
+      int64_t bx = 0, by = 0, abs_sum = 0, sum = 0, centred_sum = 0;
       for (int i = 1; i <= 15; ++i) {
         for (int j = 1; j <= 15; ++j) {
           int sample = bilinear_sample(splane, int64_t{qx} + 256 * (j - 8), int64_t{qy} + 256 * (i - 8));
@@ -231,8 +237,11 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
           bx += int64_t{d} * gx[i][j];
           by += int64_t{d} * gy[i][j];
           abs_sum += std::abs(d);
+          sum += d;
+          centred_sum += std::abs(d - previous_mean);
         }
       }
+      previous_mean = window_mean(sum);
       int bxs = sat_bits(bx >> sh, 18);
       int bys = sat_bits(by >> sh, 18);
       int64_t nx = c * bxs - e * bys;
@@ -251,11 +260,14 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
       it.eta_x = eta_x;
       it.eta_y = eta_y;
       it.abs_sum = abs_sum;
+      it.sum = sum;
+      it.centred_sum = centred_sum;
       lt.iterations.push_back(it);
       if (l == 0) {
         result.iterations = k + 1;
         result.residual = static_cast<int>(std::min<int64_t>(65535, abs_sum >> 4));
         t.residual_sum = abs_sum;
+        t.bias_free_sum = centred_sum;
       }
       if (std::abs(eta_x) <= config.epsilon && std::abs(eta_y) <= config.epsilon) {
         lt.converged = true;
@@ -282,7 +294,8 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
   result.y = qy;
 
   // Rejection, after every other outcome
-  if (rejection_test(t.residual_sum, t.texture_sum, config.reject)) result.status = kRejected;
+  if (rejection_test(config.bias_free ? t.bias_free_sum : t.residual_sum, t.texture_sum, config.reject))
+    result.status = kRejected;
   return result;
 }
 

@@ -88,6 +88,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
   lk.epsilon = config.lk_epsilon;
   lk.min_trace = config.lk_min_trace;
   lk.reject = config.lk_reject;
+  lk.bias_free = config.bias_free;
   LkResult results[kCells];
   for (int cell = 0; cell < kCells; ++cell) {
     const TrackEntry& e = table_[cell];
@@ -352,6 +353,7 @@ bool SystemModel::trigger(int frame_number, const Frame* const frames[kCameras],
     if (!registers_.write(write.address, write.value, error)) return false;
   }
   FrameConfig config = registers_.config();
+  config.bias_free = bias_free_;
   if (frame_number > 0) trigger_time_ += next_period_;
   next_period_ = config.trig_period;
   uint32_t timestamp = trigger_time_ + config.exposure_offset;

@@ -275,6 +275,36 @@ void test_rejection() {
   sweep(build_pyramid(occluded(shifted, 300, 236, 9, 200), kHeight, false), kCapReached, {1, 24, 255},
         "dark flat occluder at the cap rejected at 255");
 
+  // Bias-free sum at LK_CAP 1 under a brightness offset takes m from level 1
+  check(window_mean(112) == 0 && window_mean(113) == 1 && window_mean(-113) == -1 && window_mean(338) == 2 &&
+            window_mean(-337) == -1,
+        "window mean rounds to nearest");
+  Frame brighter = shifted;
+  for (uint16_t& p : brighter.pixels) p = static_cast<uint16_t>(std::min(1023, p + 8));
+  Pyramid brighter_pyramid = build_pyramid(brighter, kHeight, false);
+  LkConfig single;
+  single.cap = 1;
+  single.reject = 12;
+  LkTrace offset_trace;
+  LkResult offset_result =
+      lk_fixed_track(before, brighter_pyramid, 300 << 8, 240 << 8, 300 << 8, 240 << 8, single, &offset_trace);
+  int64_t level1_mean = window_mean(offset_trace.level[1].iterations.back().sum);
+  int64_t centred = 0;
+  for (int i = 1; i <= 15; ++i) {
+    for (int j = 1; j <= 15; ++j) {
+      int sample = bilinear_sample(brighter_pyramid.level[0], offset_trace.level[0].iterations[0].qx + 256 * (j - 8),
+                                   offset_trace.level[0].iterations[0].qy + 256 * (i - 8));
+      centred += std::abs(offset_trace.level[0].templ[i][j] - sample - level1_mean);
+    }
+  }
+  check(offset_result.status == kRejected && offset_trace.level[0].iterations.size() == 1 && level1_mean < -20 &&
+            offset_trace.bias_free_sum == centred && 3 * offset_trace.bias_free_sum < offset_trace.residual_sum,
+        "bias-free sum at LK_CAP 1 takes the mean of the last level-1 iteration");
+  single.bias_free = true;
+  check(lk_fixed_track(before, brighter_pyramid, 300 << 8, 240 << 8, 300 << 8, 240 << 8, single, nullptr).status ==
+            kCapReached,
+        "bias-free form keeps the offset track that the plain form rejects");
+
   // Out-of-patch keeps its status whatever the residual
   LkConfig strict;
   strict.reject = 1;

@@ -34,6 +34,7 @@ struct Options {
   long long threshold = -1;
   int reject = -1;
   bool sweep = false;
+  bool bias_free = false;
   bool rejection = false;
   double bar = 0.95;
   double bad_bar = 0.90;
@@ -51,7 +52,7 @@ struct Evaluated {
   int age = 0;
   double fixed_x = 0, fixed_y = 0;
   double prev_x = 0, prev_y = 0, pred_x = 0, pred_y = 0;
-  int64_t residual_sum = 0, texture_sum = 0;
+  int64_t residual_sum = 0, texture_sum = 0, bias_free_sum = 0;
   FloatResult reference;
   double error = 0;
   bool has_truth = false;
@@ -62,7 +63,10 @@ struct Evaluated {
   bool after_step = false;
   Verdict verdict = kUnjudged;
 
-  double ratio() const { return texture_sum > 0 ? 64.0 * residual_sum / texture_sum : 0.0; }
+  bool bias_free = false;
+  double ratio() const {
+    return texture_sum > 0 ? 64.0 * (bias_free ? bias_free_sum : residual_sum) / texture_sum : 0.0;
+  }
 };
 
 struct SceneRun {
@@ -79,6 +83,7 @@ class Collector : public TrackObserver {
  public:
   std::vector<Evaluated>* out = nullptr;
   std::string scene;
+  bool bias_free = false;
   void on_track(int camera, uint32_t frame, int cell, const TrackEntry& e, const LkConfig&, const Pyramid&,
                 const Pyramid&, const LkTrace& trace, const LkResult& result) override {
     Evaluated item;
@@ -96,6 +101,8 @@ class Collector : public TrackObserver {
     item.pred_y = e.pred_y / 256.0;
     item.residual_sum = trace.residual_sum;
     item.texture_sum = trace.texture_sum;
+    item.bias_free_sum = trace.bias_free_sum;
+    item.bias_free = bias_free;
     out->push_back(item);
   }
 };
@@ -184,8 +191,10 @@ bool run_scene(SceneRun& run, const Options& options) {
   if (options.frame_limit > 0 && options.frame_limit < run.frames) run.frames = options.frame_limit;
 
   SystemModel model(scene);
+  model.set_bias_free(options.bias_free);
   Collector collector;
   collector.scene = run.name;
+  collector.bias_free = options.bias_free;
   collector.out = &run.items;
   FloatPyramid previous[kCameras], current[kCameras];
   LayerMap previous_map[kCameras], current_map[kCameras];
@@ -286,19 +295,19 @@ bool write_records(const std::string& path, const std::vector<SceneRun>& runs) {
   std::fprintf(file,
                "# scene kind camera frame cell age status fixed_x fixed_y float_x float_y float_converged true_x "
                "true_y layer disturbed step verdict residual_sum texture_sum float_residual_sum float_texture_sum "
-               "prev_x prev_y pred_x pred_y\n");
+               "prev_x prev_y pred_x pred_y bias_free_sum\n");
   for (const SceneRun& run : runs) {
     for (const Evaluated& m : run.items) {
       if (!engine_outcome(m.status)) continue;
       std::fprintf(file,
                    "%s %s %d %u %d %d %d %.5f %.5f %.5f %.5f %d %.5f %.5f %d %d %d %s %lld %lld %.3f %.3f %.4f %.4f "
-                   "%.4f %.4f\n",
+                   "%.4f %.4f %lld\n",
                    m.scene.c_str(), kind_name(run.kind), m.camera, m.frame, m.cell, m.age, m.status, m.fixed_x,
                    m.fixed_y, m.reference.x, m.reference.y, m.reference.converged ? 1 : 0, m.true_x, m.true_y,
                    m.layer, m.disturbed ? 1 : 0, m.step_frame ? 1 : (m.after_step ? 2 : 0),
                    verdict_name(m.verdict), static_cast<long long>(m.residual_sum),
                    static_cast<long long>(m.texture_sum), m.reference.residual_sum, m.reference.texture_sum, m.prev_x,
-                   m.prev_y, m.pred_x, m.pred_y);
+                   m.prev_y, m.pred_x, m.pred_y, static_cast<long long>(m.bias_free_sum));
     }
   }
   return std::fclose(file) == 0;
@@ -313,7 +322,7 @@ void usage() {
   std::fprintf(stderr,
                "usage: pv_accuracy FRAMEDIR... [--frames N] [--threshold V] [--reject V] [--bar FRACTION]\n"
                "                   [--rejection] [--bad-bar FRACTION] [--good-bar FRACTION] [--sweep]\n"
-               "                   [--records FILE] [-j THREADS]\n");
+               "                   [--records FILE] [--bias-free] [-j THREADS]\n");
 }
 
 }  // namespace
@@ -348,6 +357,8 @@ int main(int argc, char** argv) {
       options.rejection = true;
     } else if (arg == "--sweep") {
       options.sweep = true;
+    } else if (arg == "--bias-free") {
+      options.bias_free = true;
     } else if (arg == "-h" || arg == "--help") {
       usage();
       return 0;
@@ -388,7 +399,7 @@ int main(int argc, char** argv) {
     return 1;
   }
 
-  std::printf("\nScenes\n");
+  std::printf("\nScenes (rejection residual %s)\n", options.bias_free ? "bias-free, a model option" : "as built");
   std::printf("  %-16s %-10s %6s %10s\n", "scene", "kind", "frames", "LK_REJECT");
   for (const SceneRun& run : runs) {
     std::string reject = run.reject < 0 ? std::string("written") : std::to_string(run.reject);
@@ -521,7 +532,7 @@ int main(int argc, char** argv) {
           bool wanted = run.kind == kOcclusionScene ? item.verdict == kBad : item.verdict == kGood;
           if (!wanted) continue;
           ++whole;
-          part += rejection_test(item.residual_sum, item.texture_sum, reject);
+          part += rejection_test(options.bias_free ? item.bias_free_sum : item.residual_sum, item.texture_sum, reject);
         }
         double value = share(part, whole);
         met = met && whole > 0 && (run.kind == kOcclusionScene ? value >= options.bad_bar : value <= options.good_bar);

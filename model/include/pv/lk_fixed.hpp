@@ -29,6 +29,7 @@ struct LkConfig {
   int epsilon = 3;
   uint32_t min_trace = 256;
   int reject = kDefaultLkReject;
+  bool bias_free = false;
 };
 
 struct LkIterationTrace {
@@ -38,6 +39,8 @@ struct LkIterationTrace {
   int64_t nx = 0, ny = 0;
   int eta_x = 0, eta_y = 0;
   int64_t abs_sum = 0;
+  int64_t sum = 0;
+  int64_t centred_sum = 0;
 };
 
 struct LkLevelTrace {
@@ -60,11 +63,15 @@ struct LkLevelTrace {
 };
 
 // Rejection sums of level 0: R before the residual field's shift, A over
-// the template gradients. Both stay 0 when level 0 is never reached.
+// the template gradients. Both stay 0 when level 0 is never reached. The
+// bias-free sum takes abs(d - m), m the rounded mean of d in the iteration
+// before (the last level-1 iteration for the first level-0 one); it is a
+// model option that the engine does not build.
 struct LkTrace {
   LkLevelTrace level[kLevels];
   int64_t residual_sum = 0;
   int64_t texture_sum = 0;
+  int64_t bias_free_sum = 0;
 };
 
 struct LkResult {
@@ -73,6 +80,9 @@ struct LkResult {
   int residual = 0;
   int iterations = 0;
 };
+
+// Rounded mean of d over the 225 window positions, halves away from zero
+int64_t window_mean(int64_t sum);
 
 // 64 R > LK_REJECT x A, never with LK_REJECT 0
 bool rejection_test(int64_t residual_sum, int64_t texture_sum, int reject);

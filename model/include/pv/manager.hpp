@@ -87,6 +87,9 @@ class SystemModel {
   bool trigger(int frame_number, const Frame* const frames[kCameras], TrackObserver* observer,
                std::vector<Packet>& packets, std::string& error);
 
+  // Bias-free residual in the rejection test, a model option only
+  void set_bias_free(bool enabled) { bias_free_ = enabled; }
+
  private:
   CameraFrame camera_input(int camera, int frame_number, const Frame* frame, Frame& edited) const;
 
@@ -96,6 +99,7 @@ class SystemModel {
   uint32_t trigger_time_ = 1000;
   uint32_t next_period_ = 0;
   uint8_t last_flags_[kCameras] = {0, 0, 0, 0};
+  bool bias_free_ = false;
 };
 
 void sort_records(std::vector<Record>& records);

@@ -34,6 +34,7 @@ struct FrameConfig {
   int lk_epsilon = 3;
   uint32_t lk_min_trace = 256;
   int lk_reject = kDefaultLkReject;
+  bool bias_free = false;
   uint32_t exposure_offset = 0;
   uint32_t trig_period = 11111;
   uint32_t trigger_enable = 0xF;
