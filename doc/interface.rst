@@ -80,7 +80,7 @@ Address  Name                Access  Reset         Content
                                                    burst bytes 1 .. 16, [23:16]
                                                    SCLK divider
 0x034    CMD_ERRORS          RO      0             malformed command words
-0x038    LK_REJECT           RW      24 (dec)      [7:0] rejection ratio, Q2.6,
+0x038    LK_REJECT           RW      17 (dec)      [7:0] rejection ratio, Q2.6,
                                                    0 disables
 0x040    CAM0_FRAMES         RO      0             frames with rows, camera 0
 0x044    CAM1_FRAMES         RO      0             likewise camera 1
@@ -96,6 +96,7 @@ of a frame of the synthetic scenes. HARRIS_THRESHOLD is unsigned and is
 compared zero-extended with the signed response. LK_REJECT stores bits 7:0
 of the written word and is the largest accepted ratio of the level-0 residual
 to the template's texture, in units of 1/64 (specification, section 6.8).
+Its reset value is the one chosen in the specification, section 6.8.
 
 A register write and a read of the same address never meet, because the
 register port executes one command at a time in arrival order. A register

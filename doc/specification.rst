@@ -507,6 +507,15 @@ and LK_REJECT is not 0. A value of 0 disables the test. The ratio does not
 depend on the contrast of the scene, because a strong corner carries both
 more interpolation residual and more texture.
 
+The reset value of LK_REJECT is 17. It is the smallest value at which model
+runs of the synthetic translation, rotation and zoom scenes and of a 3%
+exposure step reject at most 1% of the correct tracks with a margin of more
+than one track on the step frame, as recorded in the rejection run record
+(Rejection Threshold Run, section 3). On the synthetic occlusion scene it
+rejects 62.9% of the wrong tracks, short of the 90% target, because most of
+the wrong tracks that remain follow an occluding edge and still match their
+template.
+
 The operands need no saturation. Interpolated intensities lie in 0 to 4,080
 (255 in Q8.4), so |d|, |gx| and |gy| are at most 4,080. The following table
 gives the ranges over the 225 window positions.

@@ -63,7 +63,31 @@ accuracy: $(TOOLS)
 	$(BUILD)/pv_accuracy $(ACCURACY_SCENES:%=$(ACCURACY_DIR)/%) | tee $(ACCURACY_DIR)/report.txt; \
 	  exit $${PIPESTATUS[0]}
 
+# Full-size rejection table and bars, outside CI
+REJECTION_SCENES := translation rotation zoom exposure_step occlusion
+REJECTION_DIR := $(BUILD)/rejection
+REJECTION_RUNS := $(REJECTION_SCENES:%=$(REJECTION_DIR)/%)
+
+$(REJECTION_DIR)/%/scene.txt: ../tests/cases/%.scene $(BUILD)/pv_scene
+	mkdir -p $(dir $@)
+	$(BUILD)/pv_scene $< $(dir $@) -j 4
+
+rejection: $(TOOLS) $(REJECTION_RUNS:%=%/scene.txt)
+	$(BUILD)/pv_accuracy $(REJECTION_RUNS) --sweep -j 4 > $(REJECTION_DIR)/sweep.txt
+	$(BUILD)/pv_accuracy $(REJECTION_RUNS) --sweep --bias-free -j 4 > $(REJECTION_DIR)/sweep_bias_free.txt
+	sed -n '/^Rejected shares/,/^$$/p' $(REJECTION_DIR)/sweep.txt $(REJECTION_DIR)/sweep_bias_free.txt \
+	  > $(REJECTION_DIR)/table.txt
+	test $$(grep -c '^ *[0-9]' $(REJECTION_DIR)/table.txt) -eq 512
+
+	# The bars must fail once on an impossible bar before they count
+	if $(BUILD)/pv_accuracy $(REJECTION_RUNS) --rejection --frames 4 --good-bar -1 -j 4 \
+	  > $(REJECTION_DIR)/negative.txt; then echo "impossible bar passed"; exit 1; fi
+	grep -q '^FAIL: good records of translation rejected above the bar' $(REJECTION_DIR)/negative.txt
+
+	$(BUILD)/pv_accuracy $(REJECTION_RUNS) --rejection -j 4 > $(REJECTION_DIR)/bars.txt; \
+	  status=$$?; sed -n '/^Summary/,$$p' $(REJECTION_DIR)/bars.txt; exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all test accuracy clean
+.PHONY: all test accuracy rejection clean

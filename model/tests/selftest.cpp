@@ -264,15 +264,15 @@ void test_rejection() {
       if (r.status == kRejected) seen.push_back(reject);
     }
     for (int reject : rejected_at) ok = ok && std::find(seen.begin(), seen.end(), reject) != seen.end();
-    for (int reject : {0, 1, 24, 255})
+    for (int reject : {0, 1, kDefaultLkReject, 255})
       if (std::find(rejected_at.begin(), rejected_at.end(), reject) == rejected_at.end())
         ok = ok && std::find(seen.begin(), seen.end(), reject) == seen.end();
     check(ok, name);
   };
-  sweep(after, kConverged, {1, 3}, "clean shift rejected below its ratio only, never at 0, 24 or 255");
-  sweep(build_pyramid(occluded(shifted, 295, 236, 9, 512), kHeight, false), kConverged, {1, 24},
-        "flat occluder on a quarter of the window rejected at 24, kept at 255");
-  sweep(build_pyramid(occluded(shifted, 300, 236, 9, 200), kHeight, false), kCapReached, {1, 24, 255},
+  sweep(after, kConverged, {1, 3}, "clean shift rejected below its ratio only, never at 0, the default or 255");
+  sweep(build_pyramid(occluded(shifted, 295, 236, 9, 512), kHeight, false), kConverged, {1, kDefaultLkReject},
+        "flat occluder on a quarter of the window rejected at the default, kept at 255");
+  sweep(build_pyramid(occluded(shifted, 300, 236, 9, 200), kHeight, false), kCapReached, {1, kDefaultLkReject, 255},
         "dark flat occluder at the cap rejected at 255");
 
   // Bias-free sum at LK_CAP 1 under a brightness offset takes m from level 1
@@ -345,7 +345,7 @@ void test_rejection() {
   RegisterFile registers;
   std::string error;
   uint32_t address = 0;
-  check(registers.read(0x004) == 0x00010001 && registers.read(0x038) == 24 && registers.config().lk_reject == 24,
+  check(registers.read(0x004) == 0x00010001 && registers.read(0x038) == 17 && registers.config().lk_reject == 17,
         "VERSION 1.1 and LK_REJECT reset value");
   registers.write(0x038, 0x1FF, error);
   check(registers.read(0x038) == 0xFF && registers.config().lk_reject == 255, "LK_REJECT keeps bits 7:0");

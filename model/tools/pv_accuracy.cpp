@@ -552,6 +552,10 @@ int main(int argc, char** argv) {
   std::printf("  misses                 %zu\n", misses.size());
   std::printf("  rejection misses       %ld\n", rejection_misses);
 
+  if (options.sweep) {
+    std::printf("bars not judged in a sweep\n");
+    return 0;
+  }
   bool failed = false;
   if (converged == 0) {
     std::printf("FAIL: no float-converged tracks to evaluate\n");

@@ -22,7 +22,7 @@ enum Status : int {
 };
 
 constexpr int kLastStatus = kRejected;
-constexpr int kDefaultLkReject = 24;
+constexpr int kDefaultLkReject = 17;
 
 const char* status_name(int status);
 int status_from_name(const char* name);
