@@ -62,8 +62,9 @@ Other targets, run outside CI:
 | `make bitstream` | bitstream of the design seed |
 | `make coverage` | line coverage of the RTL over top-level scenarios, at least 90% |
 | `make gate` | smoke scenario on the synthesized netlist with the Yosys ECP5 cell models and the four-state Icarus run (about 85 minutes) |
-| `make release` | the full-size set of tests/full.txt: synthesis, place and route of four seeds with the verdict, crossings, I/O registers, bitstream, Murphi models, accuracy, every top-level scenario, the full-rate run, coverage, the netlist smoke test and the four-state run (about 85 minutes on this machine) |
+| `make release` | the full-size set of tests/full.txt: synthesis, place and route of four seeds with the verdict, crossings, I/O registers, bitstream, Murphi models, accuracy, rejection, every top-level scenario, the full-rate run, coverage, the netlist smoke test and the four-state run (about 85 minutes on this machine) |
 | `make -C model accuracy` | full-size accuracy run of the model (about 2.5 minutes) |
+| `make -C model rejection` | LK_REJECT table and rejection bars of the model at the reset value (about 6 minutes) |
 | `tb/top/run.sh NAME` | one top-level scenario of tests/cases/top_NAME.txt |
 
 build/ may be a link to a cache folder. Stages are rerun when the content of
@@ -81,7 +82,8 @@ its registers from random values (seed 1).
 | Item | Target | State |
 |---|---|---|
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen) |
-| Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
+| Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst); 97.78% with rejection at LK_REJECT 17 (runs/rejection.rst) |
+| Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 (0.08% to 0.12%, step frame 3 of 512); bad records: missed, 62.9% (known issue 20, runs/rejection.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
 | Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,152 records); fault_flags and fault_mask_drop pass with their stated exceptions; reset_alone fails with 332 differences (known issue 15) |
@@ -335,3 +337,17 @@ loaded into a device.
     netlist, and the single MULT18X18D model handles only the CLK0, CE0 and
     RST0 controls. The cycle probe reads arbiter and controller registers by
     name.
+
+20. **Rejection of occluded tracks.** At the reset value LK_REJECT 17 the
+    model rejects 795 of the 1,263 bad records of the occlusion scene
+    (62.9%) against the 90% target, while it keeps the good-record bars.
+    No value meets both: the bad-record bar needs 7 or below, where 55.5%
+    of the good records of the exposure step are rejected. Three attempts
+    missed it (runs/rejection.rst): the residual as built reaches 65.1% at
+    16, the bias-free residual of the model option 81.3% at 12, and the
+    floating-point ratio separates no better than the fixed-point one. The
+    bad records that remain lie on object boundaries, where both trackers
+    settle on the same wrong minimum and 36% of them match their template
+    as well as correct tracks do. make -C model rejection fails on this bar
+    and stands in tests/known_misses.txt. The rule has not been run in the
+    RTL against the model here.
