@@ -143,6 +143,11 @@ orphan = list(model)
 orphan.insert(1, [0xA5000004])
 write("void_orphan.bin", orphan)
 
+# a rejected track, the same track kept converged, and an undefined status
+write("rejected_model.bin", model + [record(2, 1, 60, 9, 555)])
+write("rejected_kept.bin", model + [record(2, 1, 60, 1, 555)])
+write("status_undefined.bin", model + [record(2, 1, 60, 10, 555)])
+
 open(os.path.join(work, "empty.bin"), "wb").close()
 EOF
 
@@ -196,6 +201,10 @@ s="--expected $work/short_model.bin"
 expect pass overwritten_template  $s --actual "$work/short_overwritten.bin"
 expect fail overwritten_moved     $s --actual "$work/short_overwritten_moved.bin"
 expect fail converged_as_lost     $m --actual "$work/converged_lost.bin"
+r="--expected $work/rejected_model.bin"
+expect pass rejected_same         $r --actual "$work/rejected_model.bin"
+expect fail rejected_kept         $r --actual "$work/rejected_kept.bin"
+expect fail status_undefined      $r --actual "$work/status_undefined.bin"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
