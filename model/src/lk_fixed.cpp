@@ -50,6 +50,15 @@ int64_t round_shift(int64_t value, int shift) {
   return (value + (int64_t{1} << (shift - 1))) >> shift;
 }
 
+int64_t window_mean(int64_t sum) {
+  int64_t magnitude = (std::abs(sum) * 2 + 225) / 450;
+  return sum < 0 ? -magnitude : magnitude;
+}
+
+bool rejection_test(int64_t residual_sum, int64_t texture_sum, int reject) {
+  return reject != 0 && 64 * residual_sum > int64_t{reject} * texture_sum;
+}
+
 namespace {
 
 int highest_bit(int64_t value) {
@@ -112,6 +121,7 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
   }
 
   bool iterated = false;
+  int64_t previous_mean = 0;
   for (int l = kLevels - 1; l >= 0; --l) {
     LkLevelTrace& lt = t.level[l];
     const Plane& tplane = previous.level[l];
@@ -134,7 +144,7 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
 
     int gx[kTemplateSize][kTemplateSize] = {};
     int gy[kTemplateSize][kTemplateSize] = {};
-    int64_t sxx = 0, syy = 0, sxy = 0;
+    int64_t sxx = 0, syy = 0, sxy = 0, texture = 0;
     for (int i = 1; i <= 15; ++i) {
       for (int j = 1; j <= 15; ++j) {
         gx[i][j] = templ[i][j + 1] - templ[i][j - 1];
@@ -142,8 +152,10 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
         sxx += int64_t{gx[i][j]} * gx[i][j];
         syy += int64_t{gy[i][j]} * gy[i][j];
         sxy += int64_t{gx[i][j]} * gy[i][j];
+        texture += std::abs(gx[i][j]) + std::abs(gy[i][j]);
       }
     }
+    if (l == 0) t.texture_sum = texture;
     int sh = normal_shift(sxx, syy);
     int64_t a = sxx >> sh;
     int64_t c = syy >> sh;
@@ -217,7 +229,7 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
       LkIterationTrace it;
       it.qx = qx;
       it.qy = qy;
-      int64_t bx = 0, by = 0, abs_sum = 0;
+      int64_t bx = 0, by = 0, abs_sum = 0, sum = 0, centred_sum = 0;
       for (int i = 1; i <= 15; ++i) {
         for (int j = 1; j <= 15; ++j) {
           int sample = bilinear_sample(splane, int64_t{qx} + 256 * (j - 8), int64_t{qy} + 256 * (i - 8));
@@ -225,8 +237,11 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
           bx += int64_t{d} * gx[i][j];
           by += int64_t{d} * gy[i][j];
           abs_sum += std::abs(d);
+          sum += d;
+          centred_sum += std::abs(d - previous_mean);
         }
       }
+      previous_mean = window_mean(sum);
       int bxs = sat_bits(bx >> sh, 18);
       int bys = sat_bits(by >> sh, 18);
       int64_t nx = c * bxs - e * bys;
@@ -245,10 +260,14 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
       it.eta_x = eta_x;
       it.eta_y = eta_y;
       it.abs_sum = abs_sum;
+      it.sum = sum;
+      it.centred_sum = centred_sum;
       lt.iterations.push_back(it);
       if (l == 0) {
         result.iterations = k + 1;
         result.residual = static_cast<int>(std::min<int64_t>(65535, abs_sum >> 4));
+        t.residual_sum = abs_sum;
+        t.bias_free_sum = centred_sum;
       }
       if (std::abs(eta_x) <= config.epsilon && std::abs(eta_y) <= config.epsilon) {
         lt.converged = true;
@@ -273,6 +292,10 @@ LkResult lk_fixed_track(const Pyramid& previous, const Pyramid& current, int32_t
   result.status = t.level[0].converged ? kConverged : kCapReached;
   result.x = qx;
   result.y = qy;
+
+  // Rejection, after every other outcome
+  if (rejection_test(config.bias_free ? t.bias_free_sum : t.residual_sum, t.texture_sum, config.reject))
+    result.status = kRejected;
   return result;
 }
 

@@ -4,12 +4,16 @@
 // ============================================================================
 #include <cmath>
 #include <cstdio>
+#include <algorithm>
 #include <cstdlib>
+#include <set>
 #include <string>
 #include <vector>
 
+#include "pv/evaluation.hpp"
 #include "pv/harris.hpp"
 #include "pv/lk_fixed.hpp"
+#include "pv/lk_float.hpp"
 #include "pv/manager.hpp"
 #include "pv/pyramid.hpp"
 #include "pv/scene.hpp"
@@ -63,6 +67,27 @@ Frame blob_frame(double dx, double dy) {
     }
   }
   return frame;
+}
+
+// Flat square of `size` pixels at (x0, y0) painted over a frame
+Frame occluded(Frame frame, int x0, int y0, int size, uint16_t value) {
+  for (int y = y0; y < y0 + size; ++y)
+    for (int x = x0; x < x0 + size; ++x) frame.pixels[static_cast<size_t>(y) * kWidth + x] = value;
+  return frame;
+}
+
+uint64_t stream_hash(const std::vector<Packet>& packets) {
+  std::vector<uint32_t> words;
+  for (const Packet& packet : packets) {
+    if (packet.type == kPacketHeader) pack_header(packet.header, words);
+    else pack_record(packet.record, words);
+  }
+  uint64_t hash = 14695981039346656037ull;
+  for (uint8_t byte : words_to_bytes(words)) {
+    hash ^= byte;
+    hash *= 1099511628211ull;
+  }
+  return hash;
 }
 
 void test_bilinear() {
@@ -186,6 +211,179 @@ void test_lk_tracks() {
   check(result.status != kShortFrame && result.status != kTemplateLost, "rows above the frame end read fine");
 }
 
+void test_rejection() {
+  check(!rejection_test(3, 64, 3) && rejection_test(4, 64, 3) && !rejection_test(918000, 1, 0),
+        "rejection needs 64 R strictly above LK_REJECT x A, and LK_REJECT 0 disables it");
+
+  // Clean shift: 64 R / A is about 3.5
+  Pyramid before = build_pyramid(blob_frame(0, 0), kHeight, false);
+  Frame shifted = blob_frame(2.5, -1.75);
+  Pyramid after = build_pyramid(shifted, kHeight, false);
+  LkConfig off;
+  off.reject = 0;
+  LkTrace reference;
+  LkResult base = lk_fixed_track(before, after, 300 << 8, 240 << 8, 300 << 8, 240 << 8, off, &reference);
+  int64_t texture = 0;
+  for (int i = 1; i <= 15; ++i)
+    for (int j = 1; j <= 15; ++j)
+      texture += std::abs(reference.level[0].templ[i][j + 1] - reference.level[0].templ[i][j - 1]) +
+                 std::abs(reference.level[0].templ[i + 1][j] - reference.level[0].templ[i - 1][j]);
+  check(base.status == kConverged && reference.texture_sum == texture && reference.texture_sum > 0 &&
+            reference.residual_sum == reference.level[0].iterations.back().abs_sum &&
+            base.residual == std::min<int64_t>(65535, reference.residual_sum >> 4),
+        "R and A of the level-0 window");
+
+  // Floating-point sums on the same scale. Without noise the fixed-point R
+  // is mostly the 8-bit rounding of level 0, so the ratios are compared
+  // where an occluder dominates the residual.
+  Frame covered_once = occluded(shifted, 295, 236, 9, 512);
+  LkTrace covered_trace;
+  lk_fixed_track(before, build_pyramid(covered_once, kHeight, false), 300 << 8, 240 << 8, 300 << 8, 240 << 8, off,
+                 &covered_trace);
+  FloatResult covered_float = lk_float_track(build_float_pyramid(blob_frame(0, 0)), build_float_pyramid(covered_once),
+                                             300, 240, 300, 240, FloatConfig());
+  double fixed_ratio = 64.0 * covered_trace.residual_sum / covered_trace.texture_sum;
+  check(covered_float.converged && std::fabs(covered_float.texture_sum * 16 / covered_trace.texture_sum - 1) < 0.01 &&
+            std::fabs(covered_float.rejection_ratio() / fixed_ratio - 1) < 0.05,
+        "floating-point ratio on the LK_REJECT scale");
+
+  // Every LK_REJECT changes the status only, and exactly by the rule
+  auto sweep = [&](const Pyramid& search, int expected_base, const std::vector<int>& rejected_at,
+                   const std::string& name) {
+    LkTrace t;
+    LkResult plain = lk_fixed_track(before, search, 300 << 8, 240 << 8, 300 << 8, 240 << 8, off, &t);
+    bool ok = plain.status == expected_base;
+    std::vector<int> seen;
+    for (int reject = 0; reject <= 255; ++reject) {
+      LkConfig config;
+      config.reject = reject;
+      LkResult r = lk_fixed_track(before, search, 300 << 8, 240 << 8, 300 << 8, 240 << 8, config, nullptr);
+      bool expected = rejection_test(t.residual_sum, t.texture_sum, reject);
+      ok = ok && r.status == (expected ? kRejected : plain.status) && r.x == plain.x && r.y == plain.y &&
+           r.residual == plain.residual && r.iterations == plain.iterations;
+      if (r.status == kRejected) seen.push_back(reject);
+    }
+    for (int reject : rejected_at) ok = ok && std::find(seen.begin(), seen.end(), reject) != seen.end();
+    for (int reject : {0, 1, kDefaultLkReject, 255})
+      if (std::find(rejected_at.begin(), rejected_at.end(), reject) == rejected_at.end())
+        ok = ok && std::find(seen.begin(), seen.end(), reject) == seen.end();
+    check(ok, name);
+  };
+  sweep(after, kConverged, {1, 3}, "clean shift rejected below its ratio only, never at 0, the default or 255");
+  sweep(build_pyramid(occluded(shifted, 295, 236, 9, 512), kHeight, false), kConverged, {1, kDefaultLkReject},
+        "flat occluder on a quarter of the window rejected at the default, kept at 255");
+  sweep(build_pyramid(occluded(shifted, 300, 236, 9, 200), kHeight, false), kCapReached, {1, kDefaultLkReject, 255},
+        "dark flat occluder at the cap rejected at 255");
+
+  // Bias-free sum at LK_CAP 1 under a brightness offset takes m from level 1
+  check(window_mean(112) == 0 && window_mean(113) == 1 && window_mean(-113) == -1 && window_mean(338) == 2 &&
+            window_mean(-337) == -1,
+        "window mean rounds to nearest");
+  Frame brighter = shifted;
+  for (uint16_t& p : brighter.pixels) p = static_cast<uint16_t>(std::min(1023, p + 8));
+  Pyramid brighter_pyramid = build_pyramid(brighter, kHeight, false);
+  LkConfig single;
+  single.cap = 1;
+  single.reject = 12;
+  LkTrace offset_trace;
+  LkResult offset_result =
+      lk_fixed_track(before, brighter_pyramid, 300 << 8, 240 << 8, 300 << 8, 240 << 8, single, &offset_trace);
+  int64_t level1_mean = window_mean(offset_trace.level[1].iterations.back().sum);
+  int64_t centred = 0;
+  for (int i = 1; i <= 15; ++i) {
+    for (int j = 1; j <= 15; ++j) {
+      int sample = bilinear_sample(brighter_pyramid.level[0], offset_trace.level[0].iterations[0].qx + 256 * (j - 8),
+                                   offset_trace.level[0].iterations[0].qy + 256 * (i - 8));
+      centred += std::abs(offset_trace.level[0].templ[i][j] - sample - level1_mean);
+    }
+  }
+  check(offset_result.status == kRejected && offset_trace.level[0].iterations.size() == 1 && level1_mean < -20 &&
+            offset_trace.bias_free_sum == centred && 3 * offset_trace.bias_free_sum < offset_trace.residual_sum,
+        "bias-free sum at LK_CAP 1 takes the mean of the last level-1 iteration");
+  single.bias_free = true;
+  check(lk_fixed_track(before, brighter_pyramid, 300 << 8, 240 << 8, 300 << 8, 240 << 8, single, nullptr).status ==
+            kCapReached,
+        "bias-free form keeps the offset track that the plain form rejects");
+
+  // Out-of-patch keeps its status whatever the residual
+  LkConfig strict;
+  strict.reject = 1;
+  LkTrace lost;
+  LkResult outside = lk_fixed_track(before, build_pyramid(occluded(shifted, 305, 236, 9, 200), kHeight, false),
+                                    300 << 8, 240 << 8, 300 << 8, 240 << 8, strict, &lost);
+  check(outside.status == kOutOfPatch && lost.texture_sum > 0 &&
+            rejection_test(lost.residual_sum, lost.texture_sum, 255),
+        "out-of-patch goes ahead of rejection");
+
+  // Rejected tracks end, the same tracks with LK_REJECT 0 go on
+  Frame covered = shifted;
+  const int corners[4][2] = {{276, 218}, {312, 249}, {315, 288}, {327, 269}};
+  for (const auto& corner : corners) covered = occluded(covered, corner[0] - 5, corner[1] - 4, 9, 512);
+  std::set<uint32_t> rejected_ids;
+  size_t seen_later[2] = {0, 0};
+  for (int reject : {kDefaultLkReject, 0}) {
+    CameraManager manager(0);
+    FrameConfig config;
+    config.lk_reject = reject;
+    Frame first = blob_frame(0, 0);
+    const Frame* sequence[3] = {&first, &covered, &covered};
+    std::vector<Record> records[3];
+    for (int frame = 0; frame < 3; ++frame) {
+      CameraFrame input;
+      input.frame = sequence[frame];
+      input.rows = kHeight;
+      manager.process(static_cast<uint32_t>(frame), input, config, 0, nullptr, records[frame]);
+    }
+    for (const Record& r : records[1])
+      if (reject && r.status == kRejected) rejected_ids.insert(r.id);
+    for (const Record& r : records[2]) seen_later[reject ? 0 : 1] += rejected_ids.count(r.id);
+  }
+  check(rejected_ids.size() >= 4 && seen_later[0] == 0 && seen_later[1] == rejected_ids.size(),
+        "a rejected track is not predicted, and is with LK_REJECT 0");
+
+  // Register and names
+  RegisterFile registers;
+  std::string error;
+  uint32_t address = 0;
+  check(registers.read(0x004) == 0x00010001 && registers.read(0x038) == 17 && registers.config().lk_reject == 17,
+        "VERSION 1.1 and LK_REJECT reset value");
+  registers.write(0x038, 0x1FF, error);
+  check(registers.read(0x038) == 0xFF && registers.config().lk_reject == 255, "LK_REJECT keeps bits 7:0");
+  check(register_address("LK_REJECT", address) && address == 0x038 && std::string(register_name(0x038)) == "LK_REJECT",
+        "LK_REJECT register name");
+  check(std::string(status_name(kRejected)) == "rejected" && status_from_name("rejected") == 9 &&
+            std::string(status_name(10)) == "invalid",
+        "status name rejected");
+
+  // With LK_REJECT 0 the stream is that of release 1.0. The hash was taken
+  // from the model of release 1.0 on this scene without the write.
+  Scene scene;
+  check(parse_scene("size = 640x480\nframes = 4\nnoise = 1.0\n"
+                    "camera0 = seed=501 motion=translation vx=2.5 vy=-1.25\n"
+                    "camera1 = seed=602 motion=translation vx=-3.0 vy=2.0\n"
+                    "camera2 = seed=703 motion=rotation rotation=0.8\n"
+                    "camera3 = seed=804 motion=zoom zoom=1.01\n"
+                    "write = frame=0 register=LK_REJECT value=0\n",
+                    scene, error),
+        "scene with an LK_REJECT write parses");
+  Texture textures[kCameras];
+  for (int c = 0; c < kCameras; ++c) textures[c].build(scene.camera[c].seed);
+  SystemModel system(scene);
+  std::vector<Packet> packets;
+  bool ran = true;
+  for (int frame = 0; frame < scene.frames && ran; ++frame) {
+    Frame frames[kCameras];
+    const Frame* pointers[kCameras];
+    for (int c = 0; c < kCameras; ++c) {
+      frames[c] = render_frame(scene, textures[c], c, frame);
+      pointers[c] = &frames[c];
+    }
+    ran = system.trigger(frame, pointers, nullptr, packets, error);
+  }
+  check(ran && packets.size() == 3153 && stream_hash(packets) == 0x8057c3a03cd7e9d1ull,
+        "stream at LK_REJECT 0 equals the release 1.0 stream");
+}
+
 void test_manager() {
   TrackEntry older, younger;
   older.age = 5;
@@ -290,7 +488,12 @@ void test_stream(const std::string& build) {
   bad = bytes;
   bad[21] = static_cast<uint8_t>((bad[21] & 0xF0) | 0x09);
   packets.clear();
-  check(!decode_stream(bad, packets, error), "status above 8 is reported");
+  check(decode_stream(bad, packets, error) && packets[1].record.status == kRejected &&
+            format_packet(packets[1]).find("rejected") != std::string::npos,
+        "status 9 decodes as rejected");
+  bad[21] = static_cast<uint8_t>((bad[21] & 0xF0) | 0x0A);
+  packets.clear();
+  check(!decode_stream(bad, packets, error), "status above 9 is reported");
 
   // The decoder tool itself must fail on the corrupted file
   std::string path = build + "/selftest_corrupt.bin";
@@ -364,6 +567,90 @@ void test_scene() {
   }
 }
 
+void test_objects() {
+  Scene scene;
+  std::string error;
+  bool ok = parse_scene(
+      "size = 640x480\nframes = 3\nnoise = 0\n"
+      "camera0 = seed=11 motion=translation vx=1.0 vy=0.5\ncamera1 = seed=12 gain_frame=1 gain=1.03\n"
+      "camera2 = seed=13\ncamera3 = seed=14\n"
+      "object = camera=0 shape=disc diameter=120 x=320 y=240 vx=5.0 texture=procedural seed=77\n"
+      "object = camera=0 shape=rectangle width=60 height=40 x=100 y=100 vy=-3 value=0.25\n"
+      "object = camera=0 shape=rectangle width=100 height=100 x=500 y=330 vx=-14 value=0.5\n",
+      scene, error);
+  check(ok && scene.camera[0].objects.size() == 3 && scene.camera[0].objects[0].texture == "procedural" &&
+            scene.camera[0].objects[1].height == 40 && scene.camera[1].gain_frame == 1 && scene.camera[1].gain == 1.03,
+        "objects and gain parse");
+  const char* bad[] = {
+      "object = camera=4 shape=disc diameter=10 x=1 y=1",
+      "object = camera=0 shape=disc width=10 x=1 y=1",
+      "object = camera=0 shape=rectangle width=10 x=1 y=1",
+      "object = camera=0 shape=disc diameter=10 x=1 y=1 texture=procedural value=0.3",
+      "object = camera=0 shape=star diameter=10 x=1 y=1",
+      "camera0 = seed=1 gain=1.03",
+  };
+  for (const char* line : bad) {
+    std::string text = std::string("size = 640x480\ncamera0 = seed=1\ncamera1 = seed=2\ncamera2 = seed=3\n"
+                                   "camera3 = seed=4\n") + line + "\n";
+    Scene rejected;
+    check(!parse_scene(text, rejected, error), std::string("scene rejected: ") + line);
+  }
+
+  // Flat object value, layer map and the gain about black
+  Texture background;
+  background.build(scene.camera[0].seed);
+  std::vector<Texture> objects = build_object_textures(scene.camera[0]);
+  LayerMap layers[2];
+  Frame frames[2];
+  for (int f = 0; f < 2; ++f) frames[f] = render_frame(scene, background, objects, 0, f, &layers[f]);
+  check(frames[0].at(100, 100) == 288 && layers[0][100 * kWidth + 100] == 2 && layers[1][97 * kWidth + 100] == 2 &&
+            layers[0][240 * kWidth + 320] == 1 && layers[1][240 * kWidth + 325] == 1 && layers[0][5 * kWidth + 5] == 0,
+        "flat object value and layer map");
+  Texture plain;
+  plain.build(scene.camera[1].seed);
+  Frame dim = render_frame(scene, plain, 1, 0);
+  Frame bright = render_frame(scene, plain, 1, 1);
+  bool scaled = true;
+  for (size_t i = 0; i < dim.pixels.size(); i += 997)
+    scaled = scaled && (bright.pixels[i] == 1023 || std::fabs(bright.pixels[i] - 1.03 * dim.pixels[i]) <= 1.02);
+  check(scaled, "gain frame scales every value about black");
+  double x = 0, y = 0;
+  object_centre(scene.camera[0].objects[1], 200, x, y);
+  check(y > -40 && y < kHeight + 40 && std::fabs(x - 100) < 1e-9, "object wraps once outside the image");
+
+  // A correct track on a textured occluder counts as good, and a covered
+  // background track as bad
+  uint16_t open[kGridRows] = {};
+  HarrisResult found = harris_detect(frames[0], kHeight, kDefaultHarrisThreshold, open);
+  Pyramid before = build_pyramid(frames[0], kHeight, false);
+  Pyramid after = build_pyramid(frames[1], kHeight, false);
+  FloatPyramid float_before = build_float_pyramid(frames[0]);
+  FloatPyramid float_after = build_float_pyramid(frames[1]);
+  LkConfig config;
+  int object_good = 0, object_tracks = 0, covered_bad_rejected = 0, covered = 0;
+  for (const Detection& d : found.detections) {
+    int layer = visible_layer(layers[0], d.x, d.y);
+    Affine from = layer_transform(scene, 0, layer, 0);
+    Affine to = layer_transform(scene, 0, layer, 1);
+    TrueMotion truth = true_motion(from, to, layer, d.x, d.y);
+    bool inside = !window_disturbed(layers[0], layers[1], layer, d.x, d.y, truth.x, truth.y);
+    bool hidden = layer == 0 && visible_layer(layers[1], truth.x, truth.y) != 0;
+    if (!(layer == 1 && inside) && !hidden) continue;
+    LkResult r = lk_fixed_track(before, after, d.x * 256, d.y * 256, d.x * 256, d.y * 256, config, nullptr);
+    FloatResult f = lk_float_track(float_before, float_after, d.x, d.y, d.x, d.y, FloatConfig());
+    Verdict verdict = rejection_verdict(r.x / 256.0, r.y / 256.0, f.x, f.y, truth.x, truth.y);
+    if (layer == 1) {
+      ++object_tracks;
+      object_good += verdict == kGood && r.status != kRejected;
+    } else {
+      ++covered;
+      covered_bad_rejected += verdict == kBad && r.status == kRejected;
+    }
+  }
+  check(object_tracks >= 3 && object_good == object_tracks, "tracks on a textured occluder count as good and stay");
+  check(covered >= 1 && covered_bad_rejected >= 1, "a covered background track is bad and rejected");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -373,9 +660,11 @@ int main(int argc, char** argv) {
   test_harris();
   test_lk_arithmetic();
   test_lk_tracks();
+  test_rejection();
   test_manager();
   test_stream(build);
   test_scene();
+  test_objects();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
