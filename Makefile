@@ -40,6 +40,12 @@ synth:
 pack: synth
 	flow/pack.sh $(BUILD)/synth/pipers_vio.json $(BUILD)/pack
 
+# Whole image with each lk_engine kept as its own module, for the engine's
+# share of the image
+.PHONY: unit-synth
+unit-synth:
+	flow/unit_synth.sh $(BUILD)/unit_synth
+
 # Release place and route. nextpnr's exit status decides, and the report
 # needs the hold check of the same nextpnr. A failed hold check is not fatal
 # here, so every seed is still run and reported, but the verdict stays open.

@@ -156,3 +156,38 @@ engine figures), and the design falls to 73% of the device. The packed count
 still includes 1,162 carry feed-in slices, one for every chain whose carry
 input is a constant, which nextpnr 0.11.1 inserts for constant 0 and 1
 alike.
+
+6. Engine Share at Release 1.0
+==============================
+
+``flow/unit_synth.sh`` (``make unit-synth``) synthesizes the whole image with
+the options of ``flow/synth.sh`` (``synth_ecp5 -nowidelut -cmp2softlogic``,
+``abc9.nomfs``) and keeps lk_engine as a module of its own, set by
+``setattr -mod -set keep_hierarchy 1 lk_engine`` before synth_ecp5.
+``tools/synth_summary.py --module lk_engine`` counts that module once, with
+LUT4-equivalents counted as in the sections above (one per LUT4, two per
+CCU2C and two per TRELLIS_DPR16X4). The four engines are instances of one
+module without parameters, so Yosys maps them once and they have the same
+netlist. The run took 5.4 minutes on one core.
+
+The following table gives the figures of commit ed129e2 (release 1.0). The
+rtl/ tree and flow/rtl.f of the run are those of that commit. This table is
+the reference for the growth of the engines by the residual-based rejection
+and is not changed afterwards.
+
+=====================  ==============  ======  ======  ==========
+Instance               LUT4-eq.        FF      DP16KD  MULT18X18D
+=====================  ==============  ======  ======  ==========
+g_engine[0].u_engine   7,348           5,642   12      18
+g_engine[1].u_engine   7,348           5,642   12      18
+g_engine[2].u_engine   7,348           5,642   12      18
+g_engine[3].u_engine   7,348           5,642   12      18
+Whole image            56,657          50,171  152     102
+=====================  ==============  ======  ======  ==========
+
+An engine holds 5,278 LUT4, 949 CCU2C and 86 TRELLIS_DPR16X4, and the image
+39,569 LUT4, 7,847 CCU2C and 697 TRELLIS_DPR16X4. The kept boundary costs
+the image 149 LUT4-equivalents and 77 flip-flops against the flattened
+synthesis of the same commit in the release run (56,508 and 50,094). A tenth
+of growth allows an engine at most 8,082 LUT4-equivalents and 6,206
+flip-flops, with its 12 DP16KD and 18 MULT18X18D unchanged.

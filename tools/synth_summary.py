@@ -3,11 +3,12 @@
 # synth_summary.py
 # Resource summary of a synth_ecp5 statistics report
 # ============================================================================
-"""Usage: synth_summary.py STAT_TXT
+"""Usage: synth_summary.py [--module NAME] STAT_TXT
 
-Prints the LUT, flip-flop, EBR and multiplier totals of the top module. LUT
-counts include the two LUTs of every CCU2C carry cell and the LUTs that back
-distributed RAM. An unreadable report is an error.
+Prints the LUT, flip-flop, EBR and multiplier totals of the top module, or
+with --module those of one kept module, counted once. LUT counts include the
+two LUTs of every CCU2C carry cell and the LUTs that back distributed RAM. An
+unreadable report or a missing module is an error.
 """
 import re
 import sys
@@ -16,14 +17,31 @@ LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
 
 
 def main():
-    text = open(sys.argv[1]).read()
+    args = sys.argv[1:]
+    module = None
+    if len(args) == 3 and args[0] == "--module":
+        module, args = args[1], args[2:]
+    if len(args) != 1:
+        sys.exit(__doc__.strip())
+    text = open(args[0]).read()
     blocks = re.split(r"^=== (.+) ===$", text, flags=re.M)
     if len(blocks) < 3:
         sys.exit("synth_summary.py: no module statistics found")
-    # A design with kept submodules ends with the totals of its hierarchy.
-    name, body = blocks[-2], blocks[-1]
-    if name == "design hierarchy":
-        name = blocks[1] + " (with its hierarchy)"
+    sections = list(zip(blocks[1::2], blocks[2::2]))
+    if module is None:
+        # A design with kept submodules ends with the totals of its hierarchy.
+        name, body = sections[-1]
+        if name == "design hierarchy":
+            name = sections[0][0] + " (with its hierarchy)"
+    else:
+        found = [body for name, body in sections if name == module]
+        if len(found) != 1:
+            sys.exit(f"synth_summary.py: module {module} found {len(found)} times")
+        name, body = module, found[0]
+        uses = re.search(rf"^\s+(\d+)\s+{re.escape(module)}\s*$", sections[0][1], flags=re.M)
+        if not uses:
+            sys.exit(f"synth_summary.py: module {module} is not instanced in {sections[0][0]}")
+        name = f"{module} ({uses.group(1)} instances, each)"
     cells = {}
     for line in body.splitlines():
         match = re.match(r"^\s+(\d+)\s+([A-Z][A-Z0-9_]+)\s*$", line)

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# ============================================================================
+# unit_synth.sh
+# Whole-image synthesis with the engines kept apart
+# ============================================================================
+# Usage: flow/unit_synth.sh [OUT]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=${1:-build/unit_synth}
+mkdir -p "$out"
+files=$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ')
+
+# options of flow/synth.sh, with lk_engine kept as its own module
+export TMPDIR=/tmp
+yosys -q -l "$out/synth.log" -p "
+  read_verilog -DSYNTHESIS $files
+  hierarchy -top pipers_vio_top
+  setattr -mod -set keep_hierarchy 1 lk_engine
+  scratchpad -set abc9.nomfs 1
+  synth_ecp5 -nowidelut -cmp2softlogic -top pipers_vio_top
+  tee -q -o $out/stat.txt stat
+"
+if grep -q "failed: return code" "$out/synth.log"; then
+  grep "failed: return code" "$out/synth.log"
+  echo "unit_synth: a tool called by Yosys failed"
+  exit 1
+fi
+
+python3 tools/synth_summary.py --module lk_engine "$out/stat.txt" | tee "$out/lk_engine.txt"
+python3 tools/synth_summary.py "$out/stat.txt" | tee "$out/summary.txt"
