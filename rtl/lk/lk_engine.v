@@ -18,6 +18,7 @@ module lk_engine (
     input  wire [3:0]  trk_cap,
     input  wire [7:0]  trk_epsilon,
     input  wire [31:0] trk_min_trace,
+    input  wire [7:0]  trk_reject,
 
     output reg         res_valid,
     input  wire        res_ready,
@@ -157,6 +158,7 @@ module lk_engine (
         .trk_cap        (trk_cap),
         .trk_epsilon    (trk_epsilon),
         .trk_min_trace  (trk_min_trace),
+        .trk_reject     (trk_reject),
         .track_count    (lane0_count),
         .res_valid      (lane0_res_valid),
         .res_ready      (lane0_res_ready),
@@ -235,6 +237,7 @@ module lk_engine (
         .trk_cap        (trk_cap),
         .trk_epsilon    (trk_epsilon),
         .trk_min_trace  (trk_min_trace),
+        .trk_reject     (trk_reject),
         .track_count    (lane1_count),
         .res_valid      (lane1_res_valid),
         .res_ready      (lane1_res_ready),

@@ -19,6 +19,7 @@ module lk_lane (
     input  wire [3:0]  trk_cap,
     input  wire [7:0]  trk_epsilon,
     input  wire [31:0] trk_min_trace,
+    input  wire [7:0]  trk_reject,
     output wire [1:0]  track_count,
 
     output reg         res_valid,
@@ -163,6 +164,7 @@ module lk_lane (
     reg [3:0]  slot_cap [0:1];
     reg [7:0]  slot_eps [0:1];
     reg [31:0] slot_trace [0:1];
+    reg [7:0]  slot_reject [0:1];
 
     reg        accept_ptr;
     reg        current;
@@ -181,6 +183,7 @@ module lk_lane (
     reg [3:0]  in_cap;
     reg [7:0]  in_eps;
     reg [31:0] in_trace;
+    reg [7:0]  in_reject;
 
     // Ready is registered. A lane that is free now stays free in the next
     // cycle unless it takes a track, so the flop lags by a cycle at worst.
@@ -201,6 +204,7 @@ module lk_lane (
         in_cap   <= trk_cap;
         in_eps   <= trk_epsilon;
         in_trace <= trk_min_trace;
+        in_reject <= trk_reject;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -661,10 +665,58 @@ module lk_lane (
     end
 
     // ------------------------------------------------------------------------
+    // Template texture and rejection limit
+    // ------------------------------------------------------------------------
+
+    // Every template pass sums |gx| + |gy| over its entries, so the texture
+    // of level 0 is the one in place when a track can be rejected. Each |g|
+    // is taken as (g ^ s) + s with s its sign, and both s go in as carries.
+    reg  [11:0] tex_x, tex_y;
+    reg         tex_sign_x, tex_sign_y;
+    reg  [12:0] tex_pair;
+    reg         tex_carry;
+    reg  [20:0] texture;
+
+    always @(posedge clk) begin
+        tex_x      <= grad_x[11:0] ^ {12{grad_x[12]}};
+        tex_y      <= grad_y[11:0] ^ {12{grad_y[12]}};
+        tex_sign_x <= grad_x[12];
+        tex_sign_y <= grad_y[12];
+        tex_pair   <= {1'b0, tex_x} + {1'b0, tex_y} + {12'd0, tex_sign_x};
+        tex_carry  <= tex_sign_y;
+        if (t9_valid & ~t9_iter)
+            texture <= (t9_first ? 21'd0 : texture) + ({21{t9_entry}} & {8'd0, tex_pair}) +
+                       {20'd0, t9_entry & tex_carry};
+    end
+
+    // LK_REJECT x A by shift and add from the top bit of LK_REJECT, in the
+    // eight cycles after the end of a template pass
+    reg  [7:0]  track_reject;
+    reg  [28:0] limit;
+    reg  [3:0]  limit_steps;
+    wire [2:0]  limit_bit = limit_steps[2:0] - 3'd1;
+    wire        tmpl_done = t9_valid & t9_last & ~t9_iter;
+
+    always @(posedge clk) begin
+        if (tmpl_done)
+            limit <= 29'd0;
+        else if (limit_steps != 4'd0)
+            limit <= {limit[27:0], 1'b0} + (track_reject[limit_bit] ? {8'd0, texture} : 29'd0);
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            limit_steps <= 4'd0;
+        else if (tmpl_done)
+            limit_steps <= 4'd8;
+        else if (limit_steps != 4'd0)
+            limit_steps <= limit_steps - 4'd1;
+    end
+
+    // ------------------------------------------------------------------------
     // Level setup and solve requests
     // ------------------------------------------------------------------------
 
-    wire tmpl_done = t9_valid & t9_last & ~t9_iter;
     wire iter_done = t9_valid & t9_last & t9_iter;
 
     assign setup_start = tmpl_done;
@@ -717,7 +769,7 @@ module lk_lane (
     reg [3:0]  end_status;
     reg        in_end;
     reg        end_at_pred;
-    reg [15:0] residual;
+    reg [19:0] residual_sum;
     reg [3:0]  level0_iterations;
 
     // template pass geometry
@@ -818,7 +870,7 @@ module lk_lane (
             res_status     <= end_status;
             res_x          <= end_at_pred ? slot_qx[current] : q_x;
             res_y          <= end_at_pred ? slot_qy[current] : q_y;
-            res_residual   <= residual;
+            res_residual   <= residual_sum[19:4];
             res_iterations <= level0_iterations;
         end
     end
@@ -874,6 +926,14 @@ module lk_lane (
     assign kill_now = kill_ahead & (next_conv | inexact);
 
 
+    // 64 R > LK_REJECT x A, without the six zero bits of 64 R. R is final from
+    // L_FINAL1 on, so the flag is in place for the outcome in L_FINAL2.
+    reg rejected;
+
+    always @(posedge clk) begin
+        rejected <= (track_reject != 8'd0) & ({3'd0, residual_sum} > limit[28:6]);
+    end
+
     task finish;
         begin
             in_end <= 1'b1;
@@ -920,7 +980,8 @@ module lk_lane (
                     end_at_pred <= singular & ~iterated;
                 end
                 default: begin
-                    end_status  <= (~win_ok | outside) ? 4'd3 : converged ? 4'd1 : 4'd2;
+                    end_status  <= (~win_ok | outside) ? 4'd3 : rejected ? 4'd9 :
+                                   converged ? 4'd1 : 4'd2;
                     end_at_pred <= 1'b0;
                 end
             endcase
@@ -1081,11 +1142,12 @@ module lk_lane (
 
         case (state)
             L_PREFETCH: begin
-                residual          <= 16'd0;
+                residual_sum      <= 20'd0;
                 level0_iterations <= 4'd0;
                 eps_high          <= $signed({1'b0, slot_eps[current], 1'b0});
                 level_trace       <= slot_trace[current];
                 track_cap         <= slot_cap[current];
+                track_reject      <= slot_reject[current];
             end
 
             // Each origin is offset in L_PREP1 and clamped in L_PREP2, and the
@@ -1136,7 +1198,7 @@ module lk_lane (
                     win_y <= next_wy;
                     if (at_level0) begin
                         level0_iterations <= iteration + 4'd1;
-                        residual          <= {acc_abs[19:4]};
+                        residual_sum      <= acc_abs;
                     end
                 end
             end
@@ -1177,6 +1239,7 @@ module lk_lane (
             slot_cap[accept_ptr]   <= in_cap;
             slot_eps[accept_ptr]   <= in_eps;
             slot_trace[accept_ptr] <= in_trace;
+            slot_reject[accept_ptr] <= in_reject;
         end
     end
 

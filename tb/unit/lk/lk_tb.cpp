@@ -184,6 +184,11 @@ bool load_dumped(const Options& options, int camera, std::vector<Track>& tracks)
       t.config.cap = static_cast<int>(number(f, "cap", -1));
       t.config.epsilon = static_cast<int>(number(f, "epsilon", -1));
       t.config.min_trace = static_cast<uint32_t>(number(f, "min_trace", -1));
+      t.config.reject = static_cast<int>(number(f, "reject", -1));
+      if (t.config.reject < 0) {
+        fail("track line without reject: %s", line.c_str());
+        return false;
+      }
       t.dumped = true;
       t.kind = "model";
       tracks.push_back(t);
@@ -476,6 +481,7 @@ struct Bench {
         top->trk_cap = static_cast<uint8_t>(head->config.cap);
         top->trk_epsilon = static_cast<uint8_t>(head->config.epsilon);
         top->trk_min_trace = head->config.min_trace;
+        top->trk_reject = static_cast<uint8_t>(head->config.reject);
       }
       bool res_ready = static_cast<int>(random() % 100) < res_ready_percent;
       top->res_ready = res_ready;

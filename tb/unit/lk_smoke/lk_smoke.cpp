@@ -135,6 +135,7 @@ struct Track {
   int32_t px = 0, py = 0, qx = 0, qy = 0;
   int cap = 10, epsilon = 3;
   uint32_t min_trace = 256;
+  int reject = pv::kDefaultLkReject;
   pv::LkResult expect;
   bool done = false;
   double true_x = 0, true_y = 0;
@@ -318,6 +319,7 @@ struct Bench {
           top->trk_cap = static_cast<CData>(t.cap);
           top->trk_epsilon = static_cast<CData>(t.epsilon);
           top->trk_min_trace = t.min_trace;
+          top->trk_reject = static_cast<CData>(t.reject);
         }
       }
       top->res_ready = random.range(1, 100) <= 90;
@@ -433,6 +435,7 @@ void expect_all(std::vector<Track>& tracks, const pv::Pyramid& previous, const p
     config.cap = t.cap;
     config.epsilon = t.epsilon;
     config.min_trace = t.min_trace;
+    config.reject = t.reject;
     t.expect = pv::lk_fixed_track(previous, current, t.px, t.py, t.qx, t.qy, config, nullptr);
   }
 }
@@ -453,13 +456,14 @@ int report(const char* name, Bench& bench, size_t tracks) {
 
 int status_code(const std::string& name) {
   static const char* names[] = {"new",      "converged",     "cap_reached", "out_of_patch", "singular",
-                                "template_lost", "short_frame", "camera_lost", "merged"};
-  for (int i = 0; i < 9; ++i)
+                                "template_lost", "short_frame", "camera_lost", "merged", "rejected"};
+  static_assert(sizeof names / sizeof names[0] == pv::kLastStatus + 1, "status names");
+  for (int i = 0; i <= pv::kLastStatus; ++i)
     if (name == names[i]) return i;
   std::string dashed = name;
   for (char& c : dashed)
     if (c == '-') c = '_';
-  for (int i = 0; i < 9; ++i)
+  for (int i = 0; i <= pv::kLastStatus; ++i)
     if (dashed == names[i]) return i;
   return -1;
 }
@@ -493,6 +497,7 @@ bool load_vectors(const std::string& path, VectorSource& source, std::vector<Tra
       current.cap = std::stoi(f["cap"]);
       current.epsilon = std::stoi(f["epsilon"]);
       current.min_trace = static_cast<uint32_t>(std::stoul(f["min_trace"]));
+      current.reject = std::stoi(f["reject"]);
       have = true;
     } else if (line.rfind("template ", 0) == 0 || line.rfind("search ", 0) == 0) {
       bool templ = line[0] == 't';
@@ -692,7 +697,7 @@ int main(int argc, char** argv) {
     }
     expect_all(tracks, pair.previous, pair.current);
     bench.run(tracks, 50, 6000000, false, nullptr);
-    int statuses[9] = {};
+    int statuses[pv::kLastStatus + 1] = {};
     for (const Track& t : tracks) ++statuses[t.expect.status];
     std::printf("edge: statuses 1:%d 2:%d 3:%d 4:%d\n", statuses[1], statuses[2], statuses[3], statuses[4]);
     failed |= report("edge", bench, tracks.size());
@@ -752,7 +757,7 @@ int main(int argc, char** argv) {
     }
     expect_all(tracks, flat.previous, flat.current);
     bench.run(tracks, 70, 6000000, false, nullptr);
-    int statuses[9] = {};
+    int statuses[pv::kLastStatus + 1] = {};
     for (const Track& t : tracks) ++statuses[t.expect.status];
     std::printf("saturation: statuses 1:%d 2:%d 3:%d 4:%d\n", statuses[1], statuses[2], statuses[3],
                 statuses[4]);
