@@ -48,6 +48,7 @@ module track_manager #(
     output wire [15:0]    trk_cap,
     output wire [31:0]    trk_epsilon,
     output wire [127:0]   trk_min_trace,
+    output wire [31:0]    trk_reject,
 
     // results, engine n in slice n
     input  wire [3:0]     res_valid,
@@ -241,6 +242,7 @@ module track_manager #(
     reg [31:0]  hist_min_trace [0:3];
     reg [3:0]   hist_cap       [0:3];
     reg [7:0]   hist_epsilon   [0:3];
+    reg [7:0]   hist_reject    [0:3];
     reg [3:0]   hist_lost_now  [0:3];
     reg [3:0]   hist_cut_before[0:3];
 
@@ -251,6 +253,7 @@ module track_manager #(
     reg [31:0]  tr_min_trace;
     reg [3:0]   tr_cap;
     reg [7:0]   tr_epsilon;
+    reg [7:0]   tr_reject;
     reg [3:0]   tr_lost_now;
     reg [15:0]  tr_event_frame;
     reg [31:0]  tr_event_flags;
@@ -281,6 +284,7 @@ module track_manager #(
     reg [3:0]   trk_cap_r       [0:3];
     reg [7:0]   trk_epsilon_r   [0:3];
     reg [31:0]  trk_min_trace_r [0:3];
+    reg [7:0]   trk_reject_r    [0:3];
 
     // mask offers
     reg [3:0]   mx_valid_r;
@@ -376,6 +380,7 @@ module track_manager #(
     reg [3:0]   d_cap;
     reg [7:0]   d_epsilon;
     reg [31:0]  d_min_trace;
+    reg [7:0]   d_reject;
     reg [1:0]   rr_res;
     reg [1:0]   rr_disp;
 
@@ -1347,6 +1352,7 @@ module track_manager #(
                 trk_cap_r[cl]       <= d_cap;
                 trk_epsilon_r[cl]   <= d_epsilon;
                 trk_min_trace_r[cl] <= d_min_trace;
+                trk_reject_r[cl]    <= d_reject;
             end
 
         if (go_res) begin
@@ -1390,6 +1396,7 @@ module track_manager #(
             tr_min_trace <= ev_data_q[63:32];
             tr_cap       <= ev_data_q[31:28];
             tr_epsilon   <= ev_data_q[27:20];
+            tr_reject    <= ev_data_q[19:12];
             tr_lost_now  <= ev_data_q[3:0];
         end
         if (go_flag) begin
@@ -1411,6 +1418,7 @@ module track_manager #(
             hist_min_trace[tr_number[1:0]]  <= tr_min_trace;
             hist_cap[tr_number[1:0]]        <= tr_cap;
             hist_epsilon[tr_number[1:0]]    <= tr_epsilon;
+            hist_reject[tr_number[1:0]]     <= tr_reject;
             hist_lost_now[tr_number[1:0]]   <= tr_lost_now;
             hist_cut_before[tr_number[1:0]] <= {tr_event_flags[24], tr_event_flags[16],
                                                 tr_event_flags[8], tr_event_flags[0]};
@@ -1572,6 +1580,7 @@ module track_manager #(
             d_cap       <= hist_cap[d_frame[1:0]];
             d_epsilon   <= hist_epsilon[d_frame[1:0]];
             d_min_trace <= hist_min_trace[d_frame[1:0]];
+            d_reject    <= hist_reject[d_frame[1:0]];
             if (d_kill)
                 defer_entry <= {cam, d_frame, d_cell, ST_CAM_LOST, t_id, t_age, t_qx, t_qy};
         end
@@ -1611,6 +1620,7 @@ module track_manager #(
             assign trk_cap[n*4 +: 4]         = trk_cap_r[n];
             assign trk_epsilon[n*8 +: 8]     = trk_epsilon_r[n];
             assign trk_min_trace[n*32 +: 32] = trk_min_trace_r[n];
+            assign trk_reject[n*8 +: 8]      = trk_reject_r[n];
             assign mx_frame[n*16 +: 16]      = mx_frame_r[n];
             assign mx_row[n*4 +: 4]          = mx_row_r[n];
             assign mx_bits[n*16 +: 16]       = mx_bits_r[n];

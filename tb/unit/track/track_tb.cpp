@@ -64,7 +64,7 @@ void fail(const char* format, ...) {
 struct Trigger {
   bool seen = false;
   uint32_t time = 0;
-  int cap = 0, epsilon = 0;
+  int cap = 0, epsilon = 0, reject = 0;
   uint32_t min_trace = 0, lost_now = 0, event_frame = 0, flags = 0;
 };
 
@@ -86,7 +86,7 @@ struct CameraFrame {
 struct Track {
   int camera = 0, frame = 0, cell = 0;
   int32_t px = 0, py = 0, qx = 0, qy = 0;
-  int cap = 0, epsilon = 0;
+  int cap = 0, epsilon = 0, reject = 0;
   uint32_t min_trace = 0, id = 0;
   int age = 0, status = 0;
   int32_t x = 0, y = 0;
@@ -165,7 +165,7 @@ bool load_model(const std::string& path, Model& model) {
     } else if (kind == "trigger") {
       int n;
       Trigger t;
-      in >> n >> t.time >> t.cap >> t.epsilon >> t.min_trace >> t.lost_now >> t.event_frame >> t.flags;
+      in >> n >> t.time >> t.cap >> t.epsilon >> t.min_trace >> t.lost_now >> t.event_frame >> t.flags >> t.reject;
       ok = in && n >= 0 && n < model.frames;
       if (ok) {
         t.seen = true;
@@ -207,7 +207,7 @@ bool load_model(const std::string& path, Model& model) {
     } else if (kind == "track") {
       Track t;
       in >> t.camera >> t.frame >> t.cell >> t.px >> t.py >> t.qx >> t.qy >> t.cap >> t.epsilon >> t.min_trace >>
-          t.id >> t.age >> t.status >> t.x >> t.y >> t.residual >> t.iterations;
+          t.id >> t.age >> t.status >> t.x >> t.y >> t.residual >> t.iterations >> t.reject;
       ok = static_cast<bool>(in);
       if (ok) model.tracks[{t.camera, t.frame, t.cell}] = t;
     } else if (kind == "header") {
@@ -541,6 +541,7 @@ void Bench::plan() {
     cfg.set(32, 32, t.min_trace);
     cfg.set(28, 4, t.cap);
     cfg.set(20, 8, t.epsilon);
+    cfg.set(12, 8, t.reject);
     cfg.set(0, 4, t.lost_now);
     Entry events = make_entry(3, 0);
     events.set(48, 16, t.event_frame & 0xFFFF);
@@ -701,6 +702,7 @@ void Bench::accept_track(int c) {
   int cap = static_cast<int>(get_bits(top_->trk_cap, 4 * c, 4));
   int epsilon = static_cast<int>(get_bits(top_->trk_epsilon, 8 * c, 8));
   uint32_t min_trace = static_cast<uint32_t>(get_bits(top_->trk_min_trace, 32 * c, 32));
+  int reject = static_cast<int>(get_bits(top_->trk_reject, 8 * c, 8));
   ++dispatches_;
   last_activity_ = now_;
 
@@ -720,11 +722,11 @@ void Bench::accept_track(int c) {
     if (t.dispatched++)
       fail("dispatch cam=%d frame=%d cell=%d: dispatched %d times", c, frame_low, cell, t.dispatched);
     if (px != t.px || py != t.py || qx != t.qx || qy != t.qy || cap != t.cap || epsilon != t.epsilon ||
-        min_trace != t.min_trace)
-      fail("dispatch cam=%d frame=%d cell=%d: got P=%d,%d Q=%d,%d cap=%d eps=%d min_trace=%u, model P=%d,%d Q=%d,%d "
-           "cap=%d eps=%d min_trace=%u",
-           c, frame_low, cell, px, py, qx, qy, cap, epsilon, min_trace, t.px, t.py, t.qx, t.qy, t.cap, t.epsilon,
-           t.min_trace);
+        min_trace != t.min_trace || reject != t.reject)
+      fail("dispatch cam=%d frame=%d cell=%d: got P=%d,%d Q=%d,%d cap=%d eps=%d min_trace=%u reject=%d, model "
+           "P=%d,%d Q=%d,%d cap=%d eps=%d min_trace=%u reject=%d",
+           c, frame_low, cell, px, py, qx, qy, cap, epsilon, min_trace, reject, t.px, t.py, t.qx, t.qy, t.cap,
+           t.epsilon, t.min_trace, t.reject);
     else
       pass();
     job.status = t.status;

@@ -30,6 +30,7 @@ module track_unit_top (
     output wire [15:0]    trk_cap,
     output wire [31:0]    trk_epsilon,
     output wire [127:0]   trk_min_trace,
+    output wire [31:0]    trk_reject,
 
     input  wire [3:0]     res_valid,
     output wire [3:0]     res_ready,
@@ -94,6 +95,7 @@ module track_unit_top (
         .trk_cap        (trk_cap),
         .trk_epsilon    (trk_epsilon),
         .trk_min_trace  (trk_min_trace),
+        .trk_reject     (trk_reject),
         .res_valid      (res_valid),
         .res_ready      (res_ready),
         .res_frame      (res_frame),

@@ -92,9 +92,9 @@ class Recorder : public TrackObserver {
                 const Pyramid&, const LkTrace&, const LkResult& r) override {
     config = lk;
     config_seen = true;
-    std::fprintf(out, "track %d %u %d %d %d %d %d %d %d %u %u %d %d %d %d %d %d\n", camera, frame, cell,
+    std::fprintf(out, "track %d %u %d %d %d %d %d %d %d %u %u %d %d %d %d %d %d %d\n", camera, frame, cell,
                  e.prev_x, e.prev_y, e.pred_x, e.pred_y, lk.cap, lk.epsilon, lk.min_trace, e.id, e.age,
-                 r.status, r.x, r.y, r.residual, r.iterations);
+                 r.status, r.x, r.y, r.residual, r.iterations, lk.reject);
   }
 };
 
@@ -159,7 +159,7 @@ int main(int argc, char** argv) {
     }
     if (recorder.config_seen &&
         (recorder.config.cap != config.lk_cap || recorder.config.epsilon != config.lk_epsilon ||
-         recorder.config.min_trace != config.lk_min_trace)) {
+         recorder.config.min_trace != config.lk_min_trace || recorder.config.reject != config.lk_reject)) {
       std::fprintf(stderr, "track_vectors: frame %d: register bank differs from the model's\n", n);
       return 1;
     }
@@ -174,8 +174,8 @@ int main(int argc, char** argv) {
       time = h.timestamp;
       event_frame = h.event_frame;
     }
-    std::fprintf(out, "trigger %d %u %d %d %u %u %u %u\n", n, time, config.lk_cap, config.lk_epsilon,
-                 config.lk_min_trace, lost_now, event_frame, flags);
+    std::fprintf(out, "trigger %d %u %d %d %u %u %u %u %d\n", n, time, config.lk_cap, config.lk_epsilon,
+                 config.lk_min_trace, lost_now, event_frame, flags, config.lk_reject);
 
     for (int c = 0; c < kCameras; ++c) {
       FrameInput input = frame_input(scene, c, n);
