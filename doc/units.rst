@@ -120,6 +120,7 @@ trk_pred_x/y       20     Q, prediction, level 0, Q11.8
 trk_cap            4      LK_CAP of the frame
 trk_epsilon        8      LK_EPSILON of the frame
 trk_min_trace      32     LK_MIN_TRACE of the frame
+trk_reject         8      LK_REJECT of the frame
 res_valid/ready    1      handshake
 res_frame          16     as dispatched
 res_cell           8      as dispatched
@@ -190,7 +191,7 @@ Kind  Name         Payload
 ====  ===========  ============================================================
 1     TRIG         [63:32] trigger number, [31:0] exposure timestamp
 2     TRIG_CFG     [63:32] LK_MIN_TRACE, [31:28] LK_CAP, [27:20] LK_EPSILON,
-                   [3:0] LOST_NOW per camera
+                   [19:12] LK_REJECT, [3:0] LOST_NOW per camera
 3     TRIG_EVENTS  [63:48] event frame (trigger number - 1, low 16 bits),
                    [31:0] event flags of that frame, camera n in [8n+7:8n]
 4     DETECTION    [65:50] frame, [49:42] cell, [41:32] x, [31:23] y,

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module reg_bus #(
-    parameter [31:0] HARRIS_THRESHOLD_RESET = 32'd0
+    parameter [31:0] HARRIS_THRESHOLD_RESET = 32'd0,
+    parameter [7:0]  LK_REJECT_RESET        = 8'd0
 ) (
     input  wire         clk_pix,
     input  wire         rst_pix_n,
@@ -34,6 +35,7 @@ module reg_bus #(
     output reg  [3:0]   lk_cap,
     output reg  [7:0]   lk_epsilon,
     output reg  [31:0]  lk_min_trace,
+    output reg  [7:0]   lk_reject,
     output reg  [31:0]  imu_config,
 
     input  wire         clk_usb,
@@ -129,7 +131,7 @@ module reg_bus #(
     always @(*) begin
         case (cmd_address)
             16'h0000: read_value = 32'h5056494F;
-            16'h0004: read_value = 32'h00010000;
+            16'h0004: read_value = 32'h00010001;
             16'h0008: read_value = {27'd0, control};
             16'h000C: read_value = {26'd0, usb_pll_seen, pll_seen, cam_lost};
             16'h0010: read_value = trig_period;
@@ -142,6 +144,7 @@ module reg_bus #(
             16'h002C: read_value = lk_min_trace;
             16'h0030: read_value = imu_config;
             16'h0034: read_value = cmd_errors;
+            16'h0038: read_value = {24'd0, lk_reject};
             16'h0040: read_value = frames[31:0];
             16'h0044: read_value = frames[63:32];
             16'h0048: read_value = frames[95:64];
@@ -181,6 +184,7 @@ module reg_bus #(
             lk_cap           <= 4'd10;
             lk_epsilon       <= 8'd3;
             lk_min_trace     <= 32'd256;
+            lk_reject        <= LK_REJECT_RESET;
             imu_config       <= 32'h00020C22;
             cmd_errors       <= 32'd0;
             frames           <= 128'd0;
@@ -209,6 +213,7 @@ module reg_bus #(
                     16'h0028: lk_epsilon      <= cmd_data[7:0];
                     16'h002C: lk_min_trace    <= cmd_data;
                     16'h0030: imu_config      <= cmd_data;
+                    16'h0038: lk_reject       <= cmd_data[7:0];
                     default: ;
                 endcase
             end

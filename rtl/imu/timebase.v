@@ -3,7 +3,9 @@
 // Microsecond time, triggers and per-trigger settings
 // ============================================================================
 
-module timebase (
+module timebase #(
+    parameter [7:0] LK_REJECT_RESET = 8'd0
+) (
     input  wire        clk_pix,
     input  wire        rst_pix_n,
 
@@ -15,6 +17,7 @@ module timebase (
     input  wire [3:0]  lk_cap_reg,
     input  wire [7:0]  lk_epsilon_reg,
     input  wire [31:0] lk_min_trace_reg,
+    input  wire [7:0]  lk_reject_reg,
 
     output reg  [31:0] time_us,
     output reg         trigger,
@@ -24,6 +27,7 @@ module timebase (
     output reg  [3:0]  lk_cap,
     output reg  [7:0]  lk_epsilon,
     output reg  [31:0] lk_min_trace,
+    output reg  [7:0]  lk_reject,
     output reg  [3:0]  cam_trig,
     output reg         imu_fsync
 );
@@ -63,6 +67,7 @@ module timebase (
             lk_cap           <= 4'd10;
             lk_epsilon       <= 8'd3;
             lk_min_trace     <= 32'd256;
+            lk_reject        <= LK_REJECT_RESET;
             cam_trig         <= 4'd0;
             imu_fsync        <= 1'b0;
         end else begin
@@ -82,6 +87,7 @@ module timebase (
                 lk_cap           <= lk_cap_reg;
                 lk_epsilon       <= lk_epsilon_reg;
                 lk_min_trace     <= lk_min_trace_reg;
+                lk_reject        <= lk_reject_reg;
                 width_left       <= trig_width;
             end else if (tick && width_left != 32'd0) begin
                 width_left <= width_left - 32'd1;

@@ -70,6 +70,7 @@ module pipers_vio_top (
 );
 
     localparam [31:0] HARRIS_THRESHOLD_RESET = 32'h0010_0000;
+    localparam [7:0]  LK_REJECT_RESET        = 8'd24;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -184,6 +185,7 @@ module pipers_vio_top (
     wire [3:0]  lk_cap_reg;
     wire [7:0]  lk_epsilon_reg;
     wire [31:0] lk_min_trace_reg;
+    wire [7:0]  lk_reject_reg;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] imu_config;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -195,7 +197,10 @@ module pipers_vio_top (
 
     wire [31:0] time_us;
 
-    reg_bus #(.HARRIS_THRESHOLD_RESET(HARRIS_THRESHOLD_RESET)) u_reg_bus (
+    reg_bus #(
+        .HARRIS_THRESHOLD_RESET (HARRIS_THRESHOLD_RESET),
+        .LK_REJECT_RESET        (LK_REJECT_RESET)
+    ) u_reg_bus (
         .clk_pix          (clk_pix),
         .rst_pix_n        (pix_branch_n[4]),
         .cmd_valid        (cmd_valid),
@@ -220,6 +225,7 @@ module pipers_vio_top (
         .lk_cap           (lk_cap_reg),
         .lk_epsilon       (lk_epsilon_reg),
         .lk_min_trace     (lk_min_trace_reg),
+        .lk_reject        (lk_reject_reg),
         .imu_config       (imu_config),
         .clk_usb          (clk_usb),
         .rst_usb_n        (rst_usb_n),
@@ -236,9 +242,10 @@ module pipers_vio_top (
     wire [3:0]  lk_cap;
     wire [7:0]  lk_epsilon;
     wire [31:0] lk_min_trace;
+    wire [7:0]  lk_reject;
     wire [3:0]  cam_trig;
 
-    timebase u_timebase (
+    timebase #(.LK_REJECT_RESET(LK_REJECT_RESET)) u_timebase (
         .clk_pix              (clk_pix),
         .rst_pix_n            (pix_branch_n[4]),
         .trig_enable          (control[3:0]),
@@ -249,6 +256,7 @@ module pipers_vio_top (
         .lk_cap_reg           (lk_cap_reg),
         .lk_epsilon_reg       (lk_epsilon_reg),
         .lk_min_trace_reg     (lk_min_trace_reg),
+        .lk_reject_reg        (lk_reject_reg),
         .time_us              (time_us),
         .trigger              (trigger),
         .trigger_number       (trigger_number),
@@ -257,6 +265,7 @@ module pipers_vio_top (
         .lk_cap               (lk_cap),
         .lk_epsilon           (lk_epsilon),
         .lk_min_trace         (lk_min_trace),
+        .lk_reject            (lk_reject),
         .cam_trig             (cam_trig),
         .imu_fsync            (imu_fsync)
     );
@@ -484,6 +493,7 @@ module pipers_vio_top (
         .lk_min_trace     (lk_min_trace),
         .lk_cap           (lk_cap),
         .lk_epsilon       (lk_epsilon),
+        .lk_reject        (lk_reject),
         .cam_lost         (cam_lost),
         .trig_done        (trig_done),
         .prev_flags       (prev_flags),
@@ -737,6 +747,7 @@ module pipers_vio_top (
     wire [15:0]  trk_cap;
     wire [31:0]  trk_epsilon;
     wire [127:0] trk_min_trace;
+    wire [31:0]  trk_reject;
     wire [3:0]   res_valid;
     wire [3:0]   res_ready;
     wire [63:0]  res_frame;
@@ -761,6 +772,7 @@ module pipers_vio_top (
             wire [3:0]  lk_trk_cap;
             wire [7:0]  lk_trk_epsilon;
             wire [31:0] lk_trk_min_trace;
+            wire [7:0]  lk_trk_reject;
             wire        lk_res_valid;
             wire        lk_res_ready;
             wire [15:0] lk_res_frame;
@@ -772,7 +784,7 @@ module pipers_vio_top (
             wire [3:0]  lk_res_iterations;
 
             // dispatch and result register stages
-            bus_slice #(.WIDTH(148)) u_dispatch (
+            bus_slice #(.WIDTH(156)) u_dispatch (
                 .clk       (clk_core),
                 .rst_n     (core_branch_n[e]),
                 .in_valid  (trk_valid[e]),
@@ -781,14 +793,14 @@ module pipers_vio_top (
                              trk_prev_x[20*e +: 20], trk_prev_y[20*e +: 20],
                              trk_pred_x[20*e +: 20], trk_pred_y[20*e +: 20],
                              trk_cap[4*e +: 4], trk_epsilon[8*e +: 8],
-                             trk_min_trace[32*e +: 32]}),
+                             trk_min_trace[32*e +: 32], trk_reject[8*e +: 8]}),
                 .out_valid (lk_trk_valid),
                 .out_ready (lk_trk_ready),
                 .out_data  ({lk_trk_frame, lk_trk_cell,
                              lk_trk_prev_x, lk_trk_prev_y,
                              lk_trk_pred_x, lk_trk_pred_y,
                              lk_trk_cap, lk_trk_epsilon,
-                             lk_trk_min_trace})
+                             lk_trk_min_trace, lk_trk_reject})
             );
 
             bus_slice #(.WIDTH(88)) u_result (
@@ -819,6 +831,7 @@ module pipers_vio_top (
                 .trk_cap           (lk_trk_cap),
                 .trk_epsilon       (lk_trk_epsilon),
                 .trk_min_trace     (lk_trk_min_trace),
+                .trk_reject        (lk_trk_reject),
                 .res_valid         (lk_res_valid),
                 .res_ready         (lk_res_ready),
                 .res_frame         (lk_res_frame),
@@ -923,6 +936,7 @@ module pipers_vio_top (
         .trk_cap        (trk_cap),
         .trk_epsilon    (trk_epsilon),
         .trk_min_trace  (trk_min_trace),
+        .trk_reject     (trk_reject),
         .res_valid      (res_valid),
         .res_ready      (res_ready),
         .res_frame      (res_frame),
