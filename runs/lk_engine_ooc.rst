@@ -347,3 +347,90 @@ duplicated, because sharing it needs a seven-level path or one more cycle
 per iteration, and the smoke bench has two cycles of headroom under the
 8,277-cycle budget. The setup still computes two negated terms that the
 solve no longer reads; synthesis removes them.
+
+8. Residual-Based Rejection
+===========================
+
+8.1 Change
+----------
+
+Each lane sums the texture A of every template pass from the gradients that
+it writes into the template store, in three stages behind the gradient stage
+(sign folds, pair add, accumulate), so the sum of the level-0 pass is in
+place when a track ends. In the eight cycles after the last sample of a pass
+reaches the accumulate stage, a shift-and-add step forms LK_REJECT x A in 29
+bits, one bit of LK_REJECT a cycle. The level-0 absolute sum R is now held in
+20 bits, and the residual field takes bits 19 to 4 of it. The flag
+64 R > LK_REJECT x A is registered in L_FINAL1, the cycle of the
+outside-image check, and L_FINAL2 picks status 9 after out-of-patch and
+ahead of converged and cap reached. The engine has no new block RAM,
+multiplier or memory access.
+
+8.2 Cycles
+----------
+
+The rejection adds no cycle to a track. The texture stages run beside the
+sums of the template pass, the product is ready 9 cycles after the level-0
+pass ends, well before the first level-0 iteration can end (225 samples),
+and the compare uses the L_FINAL1 cycle that release 1.0 already spent on
+the outside-image check. The cycle budget of 8,277 at the cap and the tail
+derived from it therefore stand.
+
+The benches measured the same figures on the release 1.0 tree (commit
+ed129e2, with its own benches and model) and on commit e7535ea, in the same
+hour, as given in the following table. All 16 tracks of the unit bench's cap
+case end rejected after the change and cap reached before it.
+
+=====================================================  ==========  ==========
+Figure (cycles)                                        ed129e2     e7535ea
+=====================================================  ==========  ==========
+unit bench, cap track, result to result on a lane      8,211       8,211
+unit bench, first cap track, dispatch to result        8,903       8,903
+smoke bench, 24 cap tracks on both lanes               99,307      99,307
+smoke bench, per track per lane                        8,276       8,276
+smoke bench, single cap track, dispatch to result      8,981       8,981
+=====================================================  ==========  ==========
+
+8.3 Timing
+----------
+
+``flow/ooc.sh lk_engine 167 "1 2"`` synthesizes the engine alone with the
+image's synthesis options and places and routes it out of context at 167 MHz.
+It was run on commit e7535ea and, for comparison, on an export of commit
+ed129e2 with the same script, on seeds 1 to 4. The figures are given in the
+following table.
+
+==========================  ======================  ======================
+Figure                      ed129e2                 e7535ea
+==========================  ======================  ======================
+LUT4-equivalents            7,343                   7,738
+TRELLIS_FF                  5,642                   5,865
+TRELLIS_COMB (packed)       8,281                   8,724
+DP16KD / MULT18X18D         12 / 18                 12 / 18
+Fmax seeds 1/2 (MHz)        143.31 / 147.23         161.16 / 158.13
+Fmax seeds 3/4 (MHz)        151.33 / 158.63         163.96 / 147.08
+==========================  ======================  ======================
+
+Neither tree leaves the third of margin over clk_core (167 MHz) on any seed::
+
+   seed1: Warning: Max frequency for clock 'clk_core': 161.16 MHz (FAIL at 167.00 MHz)
+   seed2: Warning: Max frequency for clock 'clk_core': 158.13 MHz (FAIL at 167.00 MHz)
+
+The worst path of every run lies in logic that the change did not touch: the
+level register through the level constants to the L_PREP1 compares t_over
+and s_over (six runs), and solve stage t2 to the next window and estimate
+(two runs). Routing is 3.7 to 4.6 ns of each. No rejection register is on a
+worst path. The 167.9 and 170.1 MHz that release 1.0 recorded on seeds 1
+and 2 came from an earlier form of the out-of-context flow and were not
+reproduced by this script, which gives 143.31 and 147.23 MHz on the same
+sources.
+
+8.4 Checks and Open Points
+--------------------------
+
+unit_lk passes bit exact with random initial values on seeds 1, 2 and 3
+(820 checks each, 62 rejected tracks among them), and lk_smoke passes on
+seed 1 (1,838 model tracks, 232 of them rejected). The level-constant
+compares of L_PREP1 are the next timing fix, which needs the level setup to
+compute its constants a cycle ahead of the level change. No hold analysis,
+netlist smoke test or four-state run of the engine was made.

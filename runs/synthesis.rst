@@ -191,3 +191,36 @@ the image 149 LUT4-equivalents and 77 flip-flops against the flattened
 synthesis of the same commit in the release run (56,508 and 50,094). A tenth
 of growth allows an engine at most 8,082 LUT4-equivalents and 6,206
 flip-flops, with its 12 DP16KD and 18 MULT18X18D unchanged.
+
+7. Engine Growth by the Rejection
+=================================
+
+The residual-based rejection adds to each lane of an engine the texture sum
+A of the template pass, the product LK_REJECT x A by shift and add and the
+compare 64 R > LK_REJECT x A (commit acbbb01), and to the image the
+LK_REJECT register, its bank and its transport to the engines (commits
+ca6c89f and e7535ea). ``make unit-synth`` was run on commit e7535ea with the
+same flow as section 6.
+
+The following table gives the figures after the change beside the reference
+of section 6. The four engines are again one module.
+
+===========================  ==============  ==============  ======  ==========
+Figure                       Release 1.0     Rejection       Growth  Bar
+===========================  ==============  ==============  ======  ==========
+Engine LUT4-equivalents      7,348           7,745           +5.4%   8,082
+Engine flip-flops            5,642           5,865           +4.0%   6,206
+Engine DP16KD                12              12              0       12
+Engine MULT18X18D            18              18              0       18
+Image LUT4-equivalents       56,657          58,242          +2.8%
+Image flip-flops             50,171          51,167          +2.0%
+Image DP16KD / MULT18X18D    152 / 102       152 / 102       0
+===========================  ==============  ==============  ======  ==========
+
+Each engine grows by 219 LUT4, 85 CCU2C and 4 TRELLIS_DPR16X4 (the LK_REJECT
+field of the two track slots of each lane), 397 LUT4-equivalents in all, at
+the top of the expected 150 to 400. The carry cells are the pair and texture
+adders, the 29-bit shift-and-add step and the 20-bit compare of each lane.
+Outside the engines the image changes by 3 LUT4-equivalents less and 104
+flip-flops more, which are the register, its bank, the track manager's
+history and dispatch fields and the wider dispatch slices.
