@@ -70,7 +70,7 @@ module pipers_vio_top (
 );
 
     localparam [31:0] HARRIS_THRESHOLD_RESET = 32'h0010_0000;
-    localparam [7:0]  LK_REJECT_RESET        = 8'd24;
+    localparam [7:0]  LK_REJECT_RESET        = 8'd17;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
