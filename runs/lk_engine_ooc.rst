@@ -429,8 +429,13 @@ sources.
 --------------------------
 
 unit_lk passes bit exact with random initial values on seeds 1, 2 and 3
-(820 checks each, 62 rejected tracks among them), and lk_smoke passes on
-seed 1 (1,838 model tracks, 232 of them rejected). The level-constant
-compares of L_PREP1 are the next timing fix, which needs the level setup to
-compute its constants a cycle ahead of the level change. No hold analysis,
+(820 checks each), and lk_smoke passes on seed 1 (1,838 model tracks), both
+at LK_REJECT 24 (commit e7535ea) and at the reset value 17 (commit e7d8407).
+At 17 the unit bench has 64 rejected tracks and the smoke bench 233. The
+engine sources are the same in both commits, so the timing of section 8.3
+holds for both.
+
+The compares of L_PREP1 against the level constants are the next timing
+fix. They need the constants of the next level in place a cycle before the
+level changes in L_FINAL2, and were not changed here. No hold analysis,
 netlist smoke test or four-state run of the engine was made.

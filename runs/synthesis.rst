@@ -200,7 +200,8 @@ A of the template pass, the product LK_REJECT x A by shift and add and the
 compare 64 R > LK_REJECT x A (commit acbbb01), and to the image the
 LK_REJECT register, its bank and its transport to the engines (commits
 ca6c89f and e7535ea). ``make unit-synth`` was run on commit e7535ea with the
-same flow as section 6.
+same flow as section 6, and again with the same figures on commit e7d8407,
+which changes the reset value of LK_REJECT from 24 to 17.
 
 The following table gives the figures after the change beside the reference
 of section 6. The four engines are again one module.
@@ -218,9 +219,15 @@ Image DP16KD / MULT18X18D    152 / 102       152 / 102       0
 ===========================  ==============  ==============  ======  ==========
 
 Each engine grows by 219 LUT4, 85 CCU2C and 4 TRELLIS_DPR16X4 (the LK_REJECT
-field of the two track slots of each lane), 397 LUT4-equivalents in all, at
-the top of the expected 150 to 400. The carry cells are the pair and texture
-adders, the 29-bit shift-and-add step and the 20-bit compare of each lane.
+field of the two track slots of each lane), 397 LUT4-equivalents in all,
+within the 150 to 400 that the architecture expects. The carry cells are the
+pair and texture adders, the 29-bit shift-and-add step and the 20-bit compare
+of each lane.
 Outside the engines the image changes by 3 LUT4-equivalents less and 104
 flip-flops more, which are the register, its bank, the track manager's
 history and dispatch fields and the wider dispatch slices.
+
+The flattened synthesis of ``flow/synth.sh`` on the sources of commit
+e7535ea gave 58,170 LUT4-equivalents and 51,095 flip-flops (56,508 and 50,094
+at release 1.0), and ``flow/pack.sh`` packed 65,733 TRELLIS_COMB (78% of the
+device, 76% at release 1.0) and 50,752 TRELLIS_FF (49,751).
