@@ -156,3 +156,78 @@ engine figures), and the design falls to 73% of the device. The packed count
 still includes 1,162 carry feed-in slices, one for every chain whose carry
 input is a constant, which nextpnr 0.11.1 inserts for constant 0 and 1
 alike.
+
+6. Engine Share at Release 1.0
+==============================
+
+``flow/unit_synth.sh`` (``make unit-synth``) synthesizes the whole image with
+the options of ``flow/synth.sh`` (``synth_ecp5 -nowidelut -cmp2softlogic``,
+``abc9.nomfs``) and keeps lk_engine as a module of its own, set by
+``setattr -mod -set keep_hierarchy 1 lk_engine`` before synth_ecp5.
+``tools/synth_summary.py --module lk_engine`` counts that module once, with
+LUT4-equivalents counted as in the sections above (one per LUT4, two per
+CCU2C and two per TRELLIS_DPR16X4). The four engines are instances of one
+module without parameters, so Yosys maps them once and they have the same
+netlist. The run took 5.4 minutes on one core.
+
+The following table gives the figures of commit ed129e2 (release 1.0). The
+rtl/ tree and flow/rtl.f of the run are those of that commit. This table is
+the reference for the growth of the engines by the residual-based rejection
+and is not changed afterwards.
+
+=====================  ==============  ======  ======  ==========
+Instance               LUT4-eq.        FF      DP16KD  MULT18X18D
+=====================  ==============  ======  ======  ==========
+g_engine[0].u_engine   7,348           5,642   12      18
+g_engine[1].u_engine   7,348           5,642   12      18
+g_engine[2].u_engine   7,348           5,642   12      18
+g_engine[3].u_engine   7,348           5,642   12      18
+Whole image            56,657          50,171  152     102
+=====================  ==============  ======  ======  ==========
+
+An engine holds 5,278 LUT4, 949 CCU2C and 86 TRELLIS_DPR16X4, and the image
+39,569 LUT4, 7,847 CCU2C and 697 TRELLIS_DPR16X4. The kept boundary costs
+the image 149 LUT4-equivalents and 77 flip-flops against the flattened
+synthesis of the same commit in the release run (56,508 and 50,094). A tenth
+of growth allows an engine at most 8,082 LUT4-equivalents and 6,206
+flip-flops, with its 12 DP16KD and 18 MULT18X18D unchanged.
+
+7. Engine Growth by the Rejection
+=================================
+
+The residual-based rejection adds to each lane of an engine the texture sum
+A of the template pass, the product LK_REJECT x A by shift and add and the
+compare 64 R > LK_REJECT x A (commit acbbb01), and to the image the
+LK_REJECT register, its bank and its transport to the engines (commits
+ca6c89f and e7535ea). ``make unit-synth`` was run on commit e7535ea with the
+same flow as section 6, and again with the same figures on commit e7d8407,
+which changes the reset value of LK_REJECT from 24 to 17.
+
+The following table gives the figures after the change beside the reference
+of section 6. The four engines are again one module.
+
+===========================  ==============  ==============  ======  ==========
+Figure                       Release 1.0     Rejection       Growth  Bar
+===========================  ==============  ==============  ======  ==========
+Engine LUT4-equivalents      7,348           7,745           +5.4%   8,082
+Engine flip-flops            5,642           5,865           +4.0%   6,206
+Engine DP16KD                12              12              0       12
+Engine MULT18X18D            18              18              0       18
+Image LUT4-equivalents       56,657          58,242          +2.8%
+Image flip-flops             50,171          51,167          +2.0%
+Image DP16KD / MULT18X18D    152 / 102       152 / 102       0
+===========================  ==============  ==============  ======  ==========
+
+Each engine grows by 219 LUT4, 85 CCU2C and 4 TRELLIS_DPR16X4 (the LK_REJECT
+field of the two track slots of each lane), 397 LUT4-equivalents in all,
+within the 150 to 400 that the architecture expects. The carry cells are the
+pair and texture adders, the 29-bit shift-and-add step and the 20-bit compare
+of each lane.
+Outside the engines the image changes by 3 LUT4-equivalents less and 104
+flip-flops more, which are the register, its bank, the track manager's
+history and dispatch fields and the wider dispatch slices.
+
+The flattened synthesis of ``flow/synth.sh`` on the sources of commit
+e7535ea gave 58,170 LUT4-equivalents and 51,095 flip-flops (56,508 and 50,094
+at release 1.0), and ``flow/pack.sh`` packed 65,733 TRELLIS_COMB (78% of the
+device, 76% at release 1.0) and 50,752 TRELLIS_FF (49,751).
