@@ -486,6 +486,16 @@ Every track as slow as the slowest measured   11,224  1.44 ms    0.56 ms
 In worst_case_tail the next frame starts writing 0.45 ms after the last row,
 and the last record left 1.334 to 1.339 ms after the last row.
 
+The rejection of section 6.8 adds no cycle to a track. The texture sum A is
+formed beside the tensor sums of every template pass, the product
+LK_REJECT x A is built by shift and add in the eight cycles after the pass,
+long before the first level-0 iteration can end, and the comparison takes
+the cycle of the outside-image check. The budget and the tail above
+therefore hold with the rejection. worst_case_tail on the RTL with the
+rejection at its reset value (commit e6927d9, every track rejected after
+LK_CAP iterations on its noisy frames) gave a last record 1.333 to 1.339 ms
+after the last row.
+
 The two lanes of an engine share one level setup and one update solve. A
 solve enters its pipeline one cycle after its grant. Its x and y halves share
 one datapath from the products on, y one cycle behind x, so two entries are
