@@ -229,6 +229,11 @@ edit "$work/no_checksum/seed2/place.log" "/^Info: Checksum: 0x27259e8d/d"
 run no_checksum --hold-evidence "$evidence"; run_status=$?
 expect no_checksum 0 "not read: place.log holds 1 checksums, not 2" "^  seed2: exit 0, hold 0, FAILS"
 
+seeds one_process
+rm "$work/one_process/seed2/place.log"
+run one_process --hold-evidence "$evidence"; run_status=$?
+expect one_process 0 "not read: pnr.log before routing holds 0 checksums, not 2" "^  seed2: exit 0, hold 0, FAILS"
+
 seeds no_netlist_hash
 rm "$work/no_netlist_hash/seed4/inputs"
 run no_netlist_hash --hold-evidence "$evidence"; run_status=$?

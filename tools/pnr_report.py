@@ -183,13 +183,18 @@ def read_identity(seed, route_log):
                 seed["netlist"] = fields[0]
         if seed["netlist"] is None:
             seed["problems"].append("no netlist hash in inputs")
-    place_log = read_text(seed, "place.log")
-    if place_log is not None:
-        sums = [m.group(1) for m in map(CHECKSUM.match, place_log.splitlines()) if m]
-        if len(sums) != 2:
-            seed["problems"].append(f"place.log holds {len(sums)} checksums, not 2")
-        else:
-            seed["checksums"]["packed"], seed["checksums"]["placed"] = sums
+    # a run that placed and routed in one process has no place.log
+    if os.path.isfile(os.path.join(seed["folder"], "place.log")):
+        place_log, source = read_text(seed, "place.log"), "place.log"
+    else:
+        lines = (route_log or "").splitlines()
+        place_log = "\n".join(lines[:lines.index(ROUTED)] if ROUTED in lines else [])
+        source = "pnr.log before routing"
+    sums = [m.group(1) for m in map(CHECKSUM.match, place_log.splitlines()) if m]
+    if len(sums) != 2:
+        seed["problems"].append(f"{source} holds {len(sums)} checksums, not 2")
+    else:
+        seed["checksums"]["packed"], seed["checksums"]["placed"] = sums
     if route_log is not None:
         lines = route_log.splitlines()
         if ROUTED in lines:
