@@ -118,7 +118,10 @@ camera n pyramid      DP16KD      4      9-16   5-12    Y70, Y82
 ====================  ==========  =====  =====  ======  ===================
 
 The engines are bound by the multipliers of their lane 1 in row 58, so a
-new multiplier in a lane leaves four spare sites on the left. The detectors
+new multiplier in a lane leaves four spare sites on the left. The track
+manager has used no multiplier since it takes the cell of a prediction from
+a table (track units record, section 9), so its multiplier group is gone from
+flow/floorplan.py. The detectors
 of cameras 1 and 2 are bound by the RAM sites of rows 22 and 46. The track
 manager's tables sit in rows 46 and 70 on both sides of multiplier row 58,
 next to the engines that it feeds.

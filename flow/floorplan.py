@@ -42,7 +42,6 @@ for engine, (left, right, centre) in engine_strips.items():
 left, right, centre = manager_strip
 groups += [
     ("event mux", r"u_event_mux\.", "DP16KD", centre, [(82, left - 8, right + 8), (70, left, right)]),
-    ("track manager", r"u_track_manager\.", "MULT18X18D", centre, [(58, left, right), (34, left, right)]),
     ("track manager", r"u_track_manager\.", "DP16KD", centre,
      [(70, left, right), (46, left, right), (82, left, right)]),
 ]

@@ -284,3 +284,107 @@ floor on every seed. Two paths remain:
 The readiness pipeline depends on the gap and cool-down lengths matching its
 depth. A change that adds a register stage to the readiness must lengthen
 both.
+
+9. Pipelined Event Decode
+=========================
+
+On seed 1 of the release run the critical clk_core path started at the
+manager's copy of the event FIFO head and ran through the frame-plus-one
+carry chain of the event decode, and on seed 4 of run Y through the emit_wrap
+compare. The commit of the release record's documents (25fe91b) was run out of
+context with ``flow/ooc.sh track_manager 167 "1 2" build/ooc/track``, which
+uses the image's synthesis options and the static placer. It reached 144.26
+and 162.18 MHz on seeds 1 and 2, below the 157.6 and 156.7 MHz of the
+earlier netlist. tools/timing_census.py on the routed netlists of both seeds
+listed 12 and 2 late register inputs, the first four groups below from seed 1
+and the last from seed 2:
+
+::
+
+   1 top  clk_core  data  4  -0.944   1  48%  1.848  q_row_q < q_mul_y
+   2 top  clk_core  lsr   4  -0.189   6  75%  0.858  c_y_q < velocity_y
+   3 top  clk_core  data  1  -0.226   7  73%  1.006  go_trig < mask_cool2
+   6 top  clk_core  data  1  -0.090  12  61%  1.043  d_found~ < ev_data_q
+   2 top  clk_core  data  1  -0.128   6  76%  1.106  row_dead < row_addr
+
+The register named d_found~ is ev_row_advance, reached from the head copy
+through frame plus one and the serial compare. The FIFO head is now read by
+its copy alone, and the decode runs in three stages behind the copy, each
+registered every cycle: the camera's detector progress and track id, frame
+plus one and the kind flags, then the frame lead, the row compare and the
+next id, then the row advance. An entry is taken once its copy is three
+cycles old (ev_age), and the detector, cut and insertion frames take frame
+plus one from one register. The other paths were changed as follows:
+
+- The cell of a prediction is (x >> 3) / 5 from a table of seven inputs
+  instead of (x * 205) >> 13 in a MULT18X18D, so the manager has no
+  multiplier and its floorplan group is gone.
+- The clamp is decided in S_RES_PRED and applied in a state of its own.
+- The live bit of a table row is looked up in two stages, so a row is read
+  four cycles after its address, with one more wait state in each of the
+  five row sequences.
+- The idle decision reads the any flags as plain ORs and a registered copy
+  of the mask open flags, the held-back store's pointer compare is
+  registered (defer_pending), and the emit frame compares run every cycle.
+
+The first run of these changes (run a below) showed the pointer compare and
+the mask pick, and the next two the track id select with its increment, the
+insertion's cell test into the row write and the detector lead into det_ok.
+The id and its increment now come from the decode stages, the cell test is
+registered in a state of its own (S_INS_X), and the detector lead is
+registered after local copies of the frames and rows. Readiness then lags
+the counters by four cycles, so the mask cool-down has a fourth stage. A
+result takes two cycles more, an insertion two, an event two and each other
+sequence one, against about 8,300 engine cycles per track.
+
+Every decision that is now taken from a register one or more cycles old has
+a simulation check in the manager against the same decision from the live
+registers: the row advance, frame plus one and last-row flag, the detection
+keep, the track id copy, the clamp decision, the emit compares, every row
+read against the live row, a held-back take from an empty store and a mask
+pick while its offer is up or not final. They add to the final and ready
+checks of section 7. The track unit test passed its nine cases on this RTL
+with every check in place.
+
+The out-of-context runs are listed in the following table.
+
+=====  ==============================================  ========  ========
+Run    Design                                          Seed 1    Seed 2
+=====  ==============================================  ========  ========
+--     25fe91b                                         144.26    162.18
+a      decode stages, cell table, clamp, row lookup,   162.28    162.15
+       idle flags, emit compares
+b      a with defer_pending and registered open flags  167.03    165.54
+c      b with the track id from the decode             161.73    160.44
+d      c with S_INS_X and the registered detector      174.28    172.00
+       lead
+=====  ==============================================  ========  ========
+
+The figures of the manager before and after are given below (yosys
+statistics, static placer).
+
+===========================  ====================  ====================
+Figure                       Before (25fe91b)      After (run d)
+===========================  ====================  ====================
+LUT4                         3,295                 3,353
+CCU2C                        324                   316
+LUT4 equivalents             3,991                 4,033
+TRELLIS_FF                   3,550                 3,740
+DP16KD                       13                    13
+TRELLIS_DPR16X4              24                    24
+MULT18X18D                   2                     0
+Fmax core, seed 1 (MHz)      144.26                174.28
+Fmax core, seed 2 (MHz)      162.18                172.00
+Routing share, seeds 1, 2    50, 60 %              74, 75 %
+===========================  ====================  ====================
+
+::
+
+   seed1: Info: Max frequency for clock 'clk_core': 174.28 MHz (PASS at 167.00 MHz)
+   seed2: Info: Max frequency for clock 'clk_core': 172.00 MHz (PASS at 167.00 MHz)
+   Info: 1.48 ns logic, 4.26 ns routing
+
+The critical paths of run d end at the row write's busy flag (row_wbusy_q)
+from ins_cell and from the registered row write. Only seeds 1 and 2 were
+run, and the whole image was not placed and routed again, so the effect on
+the release flow's seed 1 is not known.

@@ -165,7 +165,14 @@ module track_manager #(
     localparam [5:0] S_DSP_V     = 6'd49;
     localparam [5:0] S_MSK_V     = 6'd50;
     localparam [5:0] S_DSP_J     = 6'd51;
-    localparam [5:0] S_RES_MUL   = 6'd52;
+    localparam [5:0] S_RES_COPY  = 6'd52;
+    localparam [5:0] S_RES_CLAMP = 6'd53;
+    localparam [5:0] S_RES_U     = 6'd54;
+    localparam [5:0] S_INS_U     = 6'd55;
+    localparam [5:0] S_FIN_U     = 6'd56;
+    localparam [5:0] S_DSP_U     = 6'd57;
+    localparam [5:0] S_MSK_U     = 6'd58;
+    localparam [5:0] S_INS_X     = 6'd59;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -205,6 +212,18 @@ module track_manager #(
             default: table_address = 11'd1344;
             endcase
             table_address = table_address + {3'd0, cell_index};
+        end
+    endfunction
+
+    // v / 5 for v < 80, so (x >> 3) / 5 is the cell of x
+    function [3:0] fifth;
+        input [6:0] v;
+        integer i;
+        begin
+            fifth = 4'd0;
+            for (i = 1; i < 16; i = i + 1)
+                if ({25'd0, v} >= 5 * i)
+                    fifth = i[3:0];
         end
     endfunction
 
@@ -293,6 +312,7 @@ module track_manager #(
     reg [3:0]   mask_cool;
     reg [3:0]   mask_cool2;
     reg [3:0]   mask_cool3;
+    reg [3:0]   mask_cool4;
     // An offer is current while mask_frame and mask_row still equal its
     // frame and row. Only its own acceptance and a restart move them, so
     // the flag replaces a wide compare in the handshake.
@@ -313,12 +333,19 @@ module track_manager #(
     reg [3:0]   r_iterations;
     reg         r_hit;
     reg         fin_pending;
+    // bits 2 to 0 never change the cell
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [12:0]  q_ix;
     reg [12:0]  q_iy;
-    reg [9:0]   q_mul_x;
-    reg [8:0]   q_mul_y;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [6:0]   q_div_x;
+    reg [5:0]   q_div_y;
     reg [20:0]  velocity_x;
     reg [20:0]  velocity_y;
+    reg         over_x_q;
+    reg         under_x_q;
+    reg         over_y_q;
+    reg         under_y_q;
     reg [20:0]  c_x_q;
     reg [20:0]  c_y_q;
     reg [3:0]   q_col_q;
@@ -341,6 +368,7 @@ module track_manager #(
     reg         ins_inside;
     reg         ins_window;
     reg         ins_late;
+    reg         ins_free;
 
     // copies of the current camera's progress
     reg [15:0]  c_disp_frame;
@@ -467,7 +495,7 @@ module track_manager #(
     reg [11:0]  row_wgrid_q;
     reg         row_wbusy_q;
 
-    wire [11:0] row_addr_live = row_live[row_addr[6:4]];
+    reg [11:0]  row_live_bank;
     wire [31:0] row_read      = row_q;
 
     always @(*) begin
@@ -475,7 +503,7 @@ module track_manager #(
         row_wdata = {row_flight, row_occ};
         case (state)
         S_INS_C: begin
-            row_we    = ins_window && !ins_late && !row_occ[ins_cell[3:0]];
+            row_we    = ins_free;
             row_wdata = {row_flight, row_occ | (16'd1 << ins_cell[3:0])};
         end
         S_DSP_E: begin
@@ -491,16 +519,17 @@ module track_manager #(
         endcase
     end
 
-    // Writes land one cycle after their state, and a row is read three
+    // Writes land one cycle after their state, and a row is read four
     // cycles after its address is set, so no sequence sees a stale row. A
-    // row that is not live reads as zero by the RAM output reset, which is
-    // registered one cycle ahead because the live lookup is wide.
+    // row that is not live reads as zero by the RAM output reset. The live
+    // lookup is a 96-way select, so it takes the two cycles before the read.
     always @(posedge clk_core) begin
-        row_waddr_q <= row_addr;
-        row_wdata_q <= row_wdata;
-        row_wgrid_q <= 12'd1 << row_addr[3:0];
-        row_wbusy_q <= row_wdata[31:16] != 16'd0;
-        row_dead    <= !row_addr_live[row_addr[3:0]];
+        row_waddr_q   <= row_addr;
+        row_wdata_q   <= row_wdata;
+        row_wgrid_q   <= 12'd1 << row_addr[3:0];
+        row_wbusy_q   <= row_wdata[31:16] != 16'd0;
+        row_live_bank <= row_live[row_addr[6:4]];
+        row_dead      <= !row_live_bank[row_addr[3:0]];
         if (row_we_q)
             row_ram[row_waddr_q] <= row_wdata_q;
         if (row_dead)
@@ -531,6 +560,7 @@ module track_manager #(
     reg [95:0]          defer_rdata;
     reg                 defer_fill;
     wire                defer_take;
+    reg                 defer_pending;
     wire                idle_head;
 
     // defer_full_q equals defer_full in S_DEFER_GO, so a write never meets
@@ -574,14 +604,14 @@ module track_manager #(
             res_waiting <= res_valid;
     end
 
+    // The any flags are plain ORs, apart from the round robin, because
+    // they lead the idle decision.
     always @(*) begin
         res_pick = rr_res;
-        res_any  = 1'b0;
+        res_any  = |res_waiting;
         for (k = 3; k >= 0; k = k - 1)
-            if (res_waiting[(rr_res + k[1:0]) & 2'd3]) begin
+            if (res_waiting[(rr_res + k[1:0]) & 2'd3])
                 res_pick = (rr_res + k[1:0]) & 2'd3;
-                res_any  = 1'b1;
-            end
     end
 
     reg [1:0] disp_pick;
@@ -589,12 +619,10 @@ module track_manager #(
 
     always @(*) begin
         disp_pick = rr_disp;
-        disp_any  = 1'b0;
+        disp_any  = |disp_ready;
         for (kd = 3; kd >= 0; kd = kd - 1)
-            if (disp_ready[(rr_disp + kd[1:0]) & 2'd3]) begin
+            if (disp_ready[(rr_disp + kd[1:0]) & 2'd3])
                 disp_pick = (rr_disp + kd[1:0]) & 2'd3;
-                disp_any  = 1'b1;
-            end
     end
 
     // The idle decision is registered in the cycle before the idle state
@@ -608,16 +636,10 @@ module track_manager #(
     reg       go_det;
     reg       go_disp;
     reg [1:0] go_pick;
-    reg       ev_row_advance;
-    reg       ev_keep;
-    reg       ev_held;
     reg       go_trig;
     reg       go_cfg;
     reg       go_flag;
     reg       go_lost;
-    reg [71:0] ev_data_q;
-    reg [15:0] ev_det_frame;
-    reg [3:0] ev_det_row;
     wire      go_any    = go_res || go_mask || go_head || go_event || go_disp;
     wire      next_idle = (state == S_GAP3) || (state == S_IDLE && !go_any);
 
@@ -625,17 +647,70 @@ module track_manager #(
     assign res_ready = go_res ? (4'd1 << go_pick) : 4'd0;
     assign ev_rd_en  = go_event;
 
-    wire [3:0]  ev_kind   = ev_rd_data[71:68];
-    wire [1:0]  ev_cam    = ev_rd_data[67:66];
-    wire [15:0] ev_frame  = ev_rd_data[65:50];
+    // ------------------------------------------------------------------------
+    // Event decode
+    // ------------------------------------------------------------------------
 
-    // The FIFO head is copied every cycle and the idle state acts on the
-    // copy. A taken entry has been at the head since the cycle before, so
-    // the copy equals the head whenever go_event is set.
+    // The FIFO head is copied every cycle, and nothing but the copy reads
+    // it. The decode runs in three stages behind the copy, each registered
+    // every cycle: the camera's detector progress and track id, frame plus
+    // one and the kind flags; then the frame lead, the row compare and the
+    // next id; then the row advance. An entry is taken only once its copy is three cycles old
+    // (ev_age), so every stage has seen it. The copy equals the head
+    // whenever go_event is set, because nothing pops the FIFO before.
+    reg [71:0] ev_data_q;
+    reg [1:0]  ev_age;
+    reg [15:0] ev_det_frame;
+    reg [3:0]  ev_det_row;
+    reg [15:0] ev_frame_next;
+    reg [15:0] ev_id;
+    reg [15:0] ev_id_next;
+    reg        ev_keep;
+    reg        ev_is_det;
+    reg        ev_is_trig;
+    reg        ev_is_cfg;
+    reg        ev_is_flag;
+    reg        ev_is_lost;
+    reg        ev_last_row;
+    reg [15:0] ev_lead;
+    reg        ev_same;
+    reg        ev_row_later;
+    reg        ev_row_advance;
+
     wire [3:0]  ev_kind_q  = ev_data_q[71:68];
     wire [1:0]  ev_cam_q   = ev_data_q[67:66];
     wire [15:0] ev_frame_q = ev_data_q[65:50];
     wire [3:0]  ev_row_q   = ev_data_q[3:0];
+
+    // A row advance of the last grid row moves the detector to the next
+    // frame: serial_gt(frame + 1, detector frame) is a lead from 0 to
+    // 0x7FFE, the others a lead from 1 to 0x7FFF or an equal frame with a
+    // later row.
+    always @(posedge clk_core) begin
+        ev_data_q      <= ev_rd_data;
+
+        ev_det_frame   <= det_frame[ev_cam_q];
+        ev_det_row     <= det_row[ev_cam_q];
+        ev_frame_next  <= ev_frame_q + 16'd1;
+        ev_id          <= id_counter[ev_cam_q];
+        ev_keep        <= started && serial_ge(ev_frame_q, start_frame);
+        ev_is_det      <= ev_kind_q == EV_DETECTION;
+        ev_is_trig     <= ev_kind_q == EV_TRIG;
+        ev_is_cfg      <= ev_kind_q == EV_TRIG_CFG;
+        ev_is_flag     <= ev_kind_q == EV_TRIG_EVENTS;
+        ev_is_lost     <= ev_kind_q == EV_CAM_LOST;
+        ev_last_row    <= ev_row_q >= 4'd11;
+
+        ev_id_next     <= ev_id + 16'd1;
+        ev_lead        <= ev_frame_q - ev_det_frame;
+        ev_same        <= ev_frame_q == ev_det_frame;
+        ev_row_later   <= ev_row_q >= ev_det_row;
+
+        if (ev_last_row)
+            ev_row_advance <= !ev_lead[15] && ev_lead != 16'h7fff;
+        else
+            ev_row_advance <= (!ev_lead[15] && !ev_same) || (ev_same && ev_row_later);
+    end
 
     // ------------------------------------------------------------------------
     // Prediction
@@ -650,20 +725,18 @@ module track_manager #(
     wire        under_x        = v_x[20] && (!(&v_x[19:14]) || v_x[13:12] == 2'b00);
     wire        over_y         = !v_y[20] && (|v_y[19:14] || (&v_y[13:12] && |v_y[11:0]));
     wire        under_y        = v_y[20] && (!(&v_y[19:14]) || v_y[13:12] == 2'b00);
-    wire signed [20:0] c_x     = over_x ? CLAMP : under_x ? -CLAMP : v_x;
-    wire signed [20:0] c_y     = over_y ? CLAMP : under_y ? -CLAMP : v_y;
+    wire signed [20:0] c_x     = over_x_q ? CLAMP : under_x_q ? -CLAMP : v_x;
+    wire signed [20:0] c_y     = over_y_q ? CLAMP : under_y_q ? -CLAMP : v_y;
 
-    // cell of the prediction, x / 40 as (x * 205) >> 13 for x < 640
+    // cell of the prediction, x / 40 as (x >> 3) / 5
     wire        q_in_x         = q_ix[12:10] == 3'd0 && !(q_ix[9] && (q_ix[8] || q_ix[7]));
     wire        q_in_y         = q_iy[12:9] == 4'd0 && !(&q_iy[8:5]);
     /* verilator lint_off UNUSEDSIGNAL */
     wire [20:0] q_sum_x        = p_x + c_x_q;
     wire [20:0] q_sum_y        = p_y + c_y_q;
-    wire [16:0] q_col_product  = {7'd0, q_mul_x} * 17'd205;
-    wire [16:0] q_row_product  = {8'd0, q_mul_y} * 17'd205;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0]  q_col          = q_col_product[16:13];
-    wire [3:0]  q_row          = q_row_product[16:13];
+    wire [3:0]  q_col          = fifth(q_div_x);
+    wire [3:0]  q_row          = fifth({1'b0, q_div_y});
 
     // age of a predicted track
     wire [7:0]  next_age = (t_age == 8'd255) ? 8'd255 : t_age + 8'd1;
@@ -673,8 +746,10 @@ module track_manager #(
     // ------------------------------------------------------------------------
 
     // The head is refilled only once it is empty, which keeps the pointer
-    // update out of the idle decision.
-    assign defer_take = !defer_head_valid && !defer_fill && (defer_wptr != defer_rptr);
+    // update out of the idle decision. The pointer compare is registered
+    // (defer_pending). It cannot be stale when it is read, because defer_fill
+    // blocks the cycle after a take and a restart clears it.
+    assign defer_take = !defer_head_valid && !defer_fill && defer_pending;
 
     // The item is held in the emit registers until the packer takes it.
     assign pk_kind        = e_kind;
@@ -701,6 +776,8 @@ module track_manager #(
     reg [11:0]  upto        [0:3];
     reg [3:0]   mask_last   [0:3];
     reg [15:0]  det_ahead   [0:3];
+    reg [3:0]   det_row_copy    [0:3];
+    reg [3:0]   mask_row_copy   [0:3];
     reg [3:0]   ready_now;
     reg [3:0]   final_now;
     integer     ci;
@@ -712,10 +789,10 @@ module track_manager #(
     integer     g;
 
     // Frame compares are registered every cycle, so the readiness lags
-    // the counters by up to three cycles. The gap states and the
-    // three-cycle mask cool-down cover that lag. The detector lead is
-    // taken from local copies of both frames, so the long routes end at
-    // the copies and the subtraction stays next to det_ok.
+    // the counters by up to four cycles. The gap states and the
+    // four-cycle mask cool-down cover that lag. The detector lead is
+    // taken from local copies of both frames and rows, so the long routes
+    // end at the copies, and the lead is registered before det_ok.
     reg [3:0]   same_frame;
     reg [3:0]   det_ok;
     reg [3:0]   at_trigger;
@@ -731,7 +808,10 @@ module track_manager #(
             same_frame[cf]      <= mask_frame[cf] == disp_frame[cf];
             det_frame_copy[cf]  <= det_frame[cf];
             mask_frame_copy[cf] <= mask_frame[cf];
-            det_later[cf]       <= det_row[cf] > mask_row[cf];
+            det_row_copy[cf]    <= det_row[cf];
+            mask_row_copy[cf]   <= mask_row[cf];
+            det_ahead[cf]       <= det_frame_copy[cf] - mask_frame_copy[cf];
+            det_later[cf]       <= det_row_copy[cf] > mask_row_copy[cf];
             det_ok[cf]          <= !det_ahead[cf][15] || (&det_ahead[cf] && det_later[cf]);
             at_trigger[cf]  <= disp_frame[cf] == trig_next;
             mask_last_q[cf] <= mask_last[cf];
@@ -740,7 +820,6 @@ module track_manager #(
 
     always @(*) begin
         for (ci = 0; ci < 4; ci = ci + 1) begin
-            det_ahead[ci]   = det_frame_copy[ci] - mask_frame_copy[ci];
             mask_last[ci]   = (mask_row[ci] >= 4'd8) ? 4'd11 : mask_row[ci] + 4'd3;
             busy_prev[ci]   = busy[{ci[1:0], !mask_frame[ci][0]}];
             for (ri = 0; ri < 12; ri = ri + 1)
@@ -762,21 +841,26 @@ module track_manager #(
         end
     end
 
-    // one mask offer loaded per cycle, round robin
+    // One mask offer loaded per cycle, round robin. The open flags are
+    // registered, so the pick sees an offer or a cool-down a cycle late.
+    // Each is set with the state or acceptance that the gap states or the
+    // four-cycle cool-down already cover.
     integer     km;
+    reg  [3:0]  mask_open;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            mask_open <= 4'd0;
+        else
+            mask_open <= ~mx_valid_r & mask_final & ~mask_cool & ~mask_cool2 & ~mask_cool3 & ~mask_cool4;
+    end
 
     always @(*) begin
         mask_pick = rr_mask;
-        mask_any  = 1'b0;
+        mask_any  = |mask_open;
         for (km = 3; km >= 0; km = km - 1)
-            if (!mx_valid_r[(rr_mask + km[1:0]) & 2'd3] &&
-                mask_final[(rr_mask + km[1:0]) & 2'd3] &&
-                !mask_cool[(rr_mask + km[1:0]) & 2'd3] &&
-                !mask_cool2[(rr_mask + km[1:0]) & 2'd3] &&
-                !mask_cool3[(rr_mask + km[1:0]) & 2'd3]) begin
+            if (mask_open[(rr_mask + km[1:0]) & 2'd3])
                 mask_pick = (rr_mask + km[1:0]) & 2'd3;
-                mask_any  = 1'b1;
-            end
     end
 
     reg         m_cut;
@@ -810,7 +894,7 @@ module track_manager #(
     // idle decision
     wire pass_res  = !res_any && !mask_any;
     wire take_head = pass_res && head_ready;
-    wire take_ev   = pass_res && !head_ready && !ev_rd_empty && ev_held;
+    wire take_ev   = pass_res && !head_ready && ev_age == 2'd3;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -825,38 +909,26 @@ module track_manager #(
             go_lost        <= 1'b0;
             go_disp        <= 1'b0;
             go_pick        <= 2'd0;
-            ev_row_advance <= 1'b0;
-            ev_keep        <= 1'b0;
-            ev_held        <= 1'b0;
+            ev_age         <= 2'd0;
         end else begin
             go_res   <= next_idle && res_any;
             go_mask  <= next_idle && !res_any && mask_any;
             go_head  <= next_idle && take_head;
             go_event <= next_idle && take_ev;
-            go_det   <= next_idle && take_ev && ev_kind == EV_DETECTION && ev_keep;
-            go_trig  <= next_idle && take_ev && ev_kind == EV_TRIG;
-            go_cfg   <= next_idle && take_ev && ev_kind == EV_TRIG_CFG;
-            go_flag  <= next_idle && take_ev && ev_kind == EV_TRIG_EVENTS;
-            go_lost  <= next_idle && take_ev && ev_kind == EV_CAM_LOST;
+            go_det   <= next_idle && take_ev && ev_is_det && ev_keep;
+            go_trig  <= next_idle && take_ev && ev_is_trig;
+            go_cfg   <= next_idle && take_ev && ev_is_cfg;
+            go_flag  <= next_idle && take_ev && ev_is_flag;
+            go_lost  <= next_idle && take_ev && ev_is_lost;
             go_disp  <= next_idle && pass_res && !head_ready && ev_rd_empty && disp_any;
             go_pick  <= res_any ? res_pick : mask_any ? mask_pick : disp_pick;
-            // The event checks take two stages, so an entry is taken only
-            // once it has been at the FIFO head for a cycle (ev_held).
-            ev_held        <= !ev_rd_empty && !ev_rd_en;
-            ev_keep        <= started && serial_ge(ev_frame, start_frame);
-            if (ev_row_q >= 4'd11)
-                ev_row_advance <= serial_gt(ev_frame_q + 16'd1, ev_det_frame);
-            else
-                ev_row_advance <= serial_gt(ev_frame_q, ev_det_frame) ||
-                                  (ev_frame_q == ev_det_frame && ev_row_q >= ev_det_row);
-        end
-    end
 
-    // copy of the FIFO head, taken every cycle
-    always @(posedge clk_core) begin
-        ev_data_q    <= ev_rd_data;
-        ev_det_frame <= det_frame[ev_cam];
-        ev_det_row   <= det_row[ev_cam];
+            // age of the head copy, up to 3
+            if (ev_rd_empty || ev_rd_en)
+                ev_age <= 2'd0;
+            else if (ev_age != 2'd3)
+                ev_age <= ev_age + 2'd1;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -884,6 +956,7 @@ module track_manager #(
             mask_cool        <= 4'd0;
             mask_cool2       <= 4'd0;
             mask_cool3       <= 4'd0;
+            mask_cool4       <= 4'd0;
             mx_current       <= 4'd0;
             mask_final       <= 4'd0;
             disp_ready       <= 4'd0;
@@ -897,6 +970,7 @@ module track_manager #(
             defer_rptr       <= {(DEFER_LOG2+1){1'b0}};
             defer_head_valid <= 1'b0;
             defer_fill       <= 1'b0;
+            defer_pending    <= 1'b0;
             head_ready       <= 1'b0;
             pk_valid         <= 1'b0;
             res_emit         <= 1'b0;
@@ -926,6 +1000,7 @@ module track_manager #(
             mask_cool   <= 4'd0;
             mask_cool2  <= mask_cool;
             mask_cool3  <= mask_cool2;
+            mask_cool4  <= mask_cool3;
 
             // restart check of the next trigger, ready long before S_TRIG
             trig_restart <= !started || tr_number != trig_after;
@@ -943,7 +1018,8 @@ module track_manager #(
                     end
 
             // deferred head, judged one cycle ahead of its release
-            defer_fill <= defer_take;
+            defer_pending <= defer_wptr != defer_rptr;
+            defer_fill    <= defer_take;
             if (defer_take)
                 defer_rptr <= defer_rptr + 1'b1;
             if (defer_fill)
@@ -993,7 +1069,7 @@ module track_manager #(
 
             if (go_det) begin
                 emit_return        <= S_INS_A;
-                id_counter[ev_cam_q] <= id_counter[ev_cam_q] + 16'd1;
+                id_counter[ev_cam_q] <= ev_id_next;
             end
 
             case (state)
@@ -1030,8 +1106,8 @@ module track_manager #(
                     case (ev_kind_q)
                     EV_ROW_DONE: begin
                         if (started && ev_row_advance) begin
-                            if (ev_row_q >= 4'd11) begin
-                                det_frame[ev_cam_q] <= ev_frame_q + 16'd1;
+                            if (ev_last_row) begin
+                                det_frame[ev_cam_q] <= ev_frame_next;
                                 det_row[ev_cam_q]   <= 4'd0;
                             end else begin
                                 det_frame[ev_cam_q] <= ev_frame_q;
@@ -1078,6 +1154,7 @@ module track_manager #(
                     defer_rptr  <= defer_wptr;
                     defer_head_valid <= 1'b0;
                     defer_fill  <= 1'b0;
+                    defer_pending <= 1'b0;
                     head_ready  <= 1'b0;
                     for (c = 0; c < 4; c = c + 1) begin
                         mx_current[c] <= mx_frame_r[c] == tr_before && mx_row_r[c] == 4'd0;
@@ -1122,7 +1199,8 @@ module track_manager #(
             // ----------------------------------------------------------------
             S_RES_A:    state <= S_RES_W;
             S_RES_W:    state <= S_RES_V;
-            S_RES_V:    state <= S_RES_B;
+            S_RES_V:    state <= S_RES_U;
+            S_RES_U:    state <= S_RES_B;
             S_RES_B:    state <= S_RES_C;
 
             S_RES_C: begin
@@ -1130,9 +1208,10 @@ module track_manager #(
                 state       <= S_RES_PRED;
             end
 
-            S_RES_PRED: state <= S_RES_SUM;
-            S_RES_SUM:  state <= S_RES_MUL;
-            S_RES_MUL:  state <= S_RES_DIV;
+            S_RES_PRED:  state <= S_RES_CLAMP;
+            S_RES_CLAMP: state <= S_RES_SUM;
+            S_RES_SUM:   state <= S_RES_COPY;
+            S_RES_COPY:  state <= S_RES_DIV;
             S_RES_DIV:  state <= S_RES_CELL;
 
             S_RES_CELL: begin
@@ -1152,15 +1231,17 @@ module track_manager #(
             // ----------------------------------------------------------------
             S_INS_A: state <= ins_inside ? S_INS_W : S_DEFER;
             S_INS_W: state <= S_INS_V;
-            S_INS_V: state <= S_INS_B;
-            S_INS_B: state <= S_INS_C;
+            S_INS_V: state <= S_INS_U;
+            S_INS_U: state <= S_INS_B;
+            S_INS_B: state <= S_INS_X;
+            S_INS_X: state <= S_INS_C;
 
             S_INS_C: begin
                 if (!ins_window) begin
                     state <= S_DONE;
                 end else if (ins_late) begin
                     state <= S_DEFER;
-                end else if (!row_occ[ins_cell[3:0]]) begin
+                end else if (ins_free) begin
                     table_we <= 1'b1;
                     state    <= S_DONE;
                 end else begin
@@ -1232,7 +1313,8 @@ module track_manager #(
             end
 
             S_FIN_W: state <= S_FIN_V;
-            S_FIN_V: state <= S_FIN_B;
+            S_FIN_V: state <= S_FIN_U;
+            S_FIN_U: state <= S_FIN_B;
             S_FIN_B: state <= S_FIN_C;
             S_FIN_C: state <= S_GAP;
 
@@ -1242,7 +1324,8 @@ module track_manager #(
             S_DSP_A: state <= S_DSP_B;
             S_DSP_B: state <= S_DSP_W;
             S_DSP_W: state <= S_DSP_V;
-            S_DSP_V: state <= S_DSP_C;
+            S_DSP_V: state <= S_DSP_U;
+            S_DSP_U: state <= S_DSP_C;
             S_DSP_C: state <= S_DSP_D;
             S_DSP_D: state <= S_DSP_E;
 
@@ -1283,7 +1366,8 @@ module track_manager #(
             // ----------------------------------------------------------------
             S_MSK_A: state <= S_MSK_W;
             S_MSK_W: state <= S_MSK_V;
-            S_MSK_V: state <= S_MSK_B;
+            S_MSK_V: state <= S_MSK_U;
+            S_MSK_U: state <= S_MSK_B;
             S_MSK_B: state <= S_MSK_C;
 
             S_MSK_C: begin
@@ -1307,10 +1391,14 @@ module track_manager #(
     always @(posedge clk_core) begin
         tr_before <= tr_number[15:0] - 16'd1;
 
-        // The multiplier inputs are copied every cycle and read in
-        // S_RES_DIV, because the multiplier block may sit away from the adders.
-        q_mul_x <= q_ix[9:0];
-        q_mul_y <= q_iy[8:0];
+        // Frame compares of the emit item, taken every cycle. The item is
+        // loaded as S_EMIT_PREP begins and read in S_EMIT_LOAD.
+        emit_wrap <= e_frame > trig_number[15:0];
+        emit_hit  <= hist_number[e_frame[1:0]][15:0] == e_frame;
+
+        // The divider inputs are copied every cycle and read in S_RES_DIV.
+        q_div_x <= q_ix[9:3];
+        q_div_y <= q_iy[8:3];
 
         if (res_emit) begin
             e_kind       <= ITEM_RECORD;
@@ -1363,15 +1451,15 @@ module track_manager #(
             e_frame       <= ev_frame_q;
             e_status      <= ST_NEW;
             e_cell        <= ev_data_q[49:42];
-            e_id          <= id_counter[ev_cam_q];
+            e_id          <= ev_id;
             e_age         <= 8'd0;
             e_iterations  <= 4'd0;
             e_x           <= {3'd0, ev_data_q[41:32], 8'd0};
             e_y           <= {4'd0, ev_data_q[31:23], 8'd0};
             e_residual    <= ev_data_q[15:0];
-            ins_frame     <= ev_frame_q + 16'd1;
+            ins_frame     <= ev_frame_next;
             ins_cell      <= ev_data_q[49:42];
-            ins_id        <= id_counter[ev_cam_q];
+            ins_id        <= ev_id;
             ins_age       <= 8'd0;
             ins_prev_cell <= ev_data_q[49:42];
             ins_px        <= {2'd0, ev_data_q[41:32], 8'd0};
@@ -1397,7 +1485,7 @@ module track_manager #(
             tr_event_flags <= ev_data_q[31:0];
         end
         if (go_lost)
-            cut_frame[ev_cam_q] <= ev_frame_q + 16'd1;
+            cut_frame[ev_cam_q] <= ev_frame_next;
 
         case (state)
         S_IDLE:
@@ -1433,14 +1521,22 @@ module track_manager #(
             row_flight <= row_read[31:16];
         end
 
-        // velocity registered here, clamped in the next state
+        // velocity registered here, clamped over the next two states
         S_RES_C: begin
             r_hit      <= row_flight[r_cell[3:0]];
             velocity_x <= p_x - {t_px[19], t_px};
             velocity_y <= p_y - {t_py[19], t_py};
         end
 
+        // clamp decided here, applied in the next state
         S_RES_PRED: begin
+            over_x_q  <= over_x;
+            under_x_q <= under_x;
+            over_y_q  <= over_y;
+            under_y_q <= under_y;
+        end
+
+        S_RES_CLAMP: begin
             c_x_q <= c_x;
             c_y_q <= c_y;
         end
@@ -1492,6 +1588,11 @@ module track_manager #(
             ins_late   <= (ins_frame == c_disp_frame) && (ins_cell < c_disp_ptr);
         end
 
+        // the cell test is registered, because the row write and the
+        // next state both depend on it
+        S_INS_X:
+            ins_free <= ins_window && !ins_late && !row_occ[ins_cell[3:0]];
+
         S_INS_C: begin
             table_waddr <= table_raddr;
             if (ins_window && ins_late)
@@ -1516,11 +1617,6 @@ module track_manager #(
         S_DEFER_GO:
             if (!defer_direct && defer_full_q)
                 e_kind <= ITEM_DROP;
-
-        S_EMIT_PREP: begin
-            emit_wrap <= e_frame > trig_number[15:0];
-            emit_hit  <= hist_number[e_frame[1:0]][15:0] == e_frame;
-        end
 
         S_EMIT_LOAD: begin
             e_frame32 <= {emit_wrap ? trig_high_less : trig_number[31:16], e_frame};
@@ -1647,6 +1743,12 @@ module track_manager #(
     reg         check_det_ok;
     reg         check_final;
     reg         check_ready;
+    reg         check_advance;
+    reg         check_over_x;
+    reg         check_under_x;
+    reg         check_over_y;
+    reg         check_under_y;
+    reg [31:0]  check_row;
     reg         check_on;
 
     // Checks start in the cycle after reset, because a simulator may hold
@@ -1674,9 +1776,49 @@ module track_manager #(
             disp_frame[cam] != trig_next;
     end
 
+    // event decode, clamp and row read from the live registers
+    always @(*) begin
+        if (ev_row_q >= 4'd11)
+            check_advance = serial_gt(ev_frame_q + 16'd1, det_frame[ev_cam_q]);
+        else
+            check_advance = serial_gt(ev_frame_q, det_frame[ev_cam_q]) ||
+                            (ev_frame_q == det_frame[ev_cam_q] && ev_row_q >= det_row[ev_cam_q]);
+        check_over_x  = !velocity_x[20] && (|velocity_x[19:14] || (&velocity_x[13:12] && |velocity_x[11:0]));
+        check_under_x = velocity_x[20] && (!(&velocity_x[19:14]) || velocity_x[13:12] == 2'b00);
+        check_over_y  = !velocity_y[20] && (|velocity_y[19:14] || (&velocity_y[13:12] && |velocity_y[11:0]));
+        check_under_y = velocity_y[20] && (!(&velocity_y[19:14]) || velocity_y[13:12] == 2'b00);
+        check_row     = row_live[row_addr[6:4]][row_addr[3:0]] ? row_ram[row_addr] : 32'd0;
+    end
+
     always @(posedge clk_core) if (check_on === 1'b1) begin
         if (go_event && ev_data_q !== ev_rd_data)
             $fatal(1, "track_manager: event copy differs from the FIFO head");
+
+        if (state == S_IDLE && go_event &&
+            (ev_frame_next !== ev_frame_q + 16'd1 || ev_last_row !== (ev_row_q >= 4'd11) ||
+             ev_row_advance !== check_advance))
+            $fatal(1, "track_manager: event decode differs from the live compare");
+
+        if (state == S_IDLE && go_event &&
+            go_det !== (ev_kind_q == EV_DETECTION && started && serial_ge(ev_frame_q, start_frame)))
+            $fatal(1, "track_manager: detection keep differs from the live compare");
+
+        if (state == S_IDLE && go_det &&
+            (ev_id !== id_counter[ev_cam_q] || ev_id_next !== id_counter[ev_cam_q] + 16'd1))
+            $fatal(1, "track_manager: track id copy differs from the counter");
+
+        if (state == S_RES_CLAMP &&
+            {over_x_q, under_x_q, over_y_q, under_y_q} !== {check_over_x, check_under_x, check_over_y, check_under_y})
+            $fatal(1, "track_manager: clamp decision differs from the velocity");
+
+        if (state == S_EMIT_LOAD &&
+            (emit_wrap !== (e_frame > trig_number[15:0]) ||
+             emit_hit !== (hist_number[e_frame[1:0]][15:0] == e_frame)))
+            $fatal(1, "track_manager: emit frame compare differs from the live compare");
+
+        if ((state == S_RES_B || state == S_INS_B || state == S_FIN_B || state == S_DSP_C ||
+             state == S_MSK_B) && row_read !== check_row)
+            $fatal(1, "track_manager: row read differs from the live row");
 
         if (state == S_DSP_D &&
             d_kill !== (hist_lost_now[d_frame[1:0]][cam] ||
@@ -1700,11 +1842,18 @@ module track_manager #(
             $fatal(1, "track_manager: camera %0d dispatched before its row is ready", cam);
 
         if (go_event && (go_trig != (ev_kind_q == EV_TRIG) || go_flag != (ev_kind_q == EV_TRIG_EVENTS) ||
+                         go_cfg != (ev_kind_q == EV_TRIG_CFG) || go_lost != (ev_kind_q == EV_CAM_LOST) ||
                          (go_det && ev_kind_q != EV_DETECTION)))
             $fatal(1, "track_manager: event kind flags differ from the event copy");
 
         if (go_res && !res_valid[go_pick])
             $fatal(1, "track_manager: result %0d taken after its slice emptied", go_pick);
+
+        if (defer_take && defer_wptr == defer_rptr)
+            $fatal(1, "track_manager: held-back record taken from an empty store");
+
+        if (state == S_IDLE && go_mask && (mx_valid_r[go_pick] || !mask_final[go_pick]))
+            $fatal(1, "track_manager: mask of camera %0d picked while its offer is up or not final", go_pick);
 
         if (mx_offer != mx_valid_r)
             $fatal(1, "track_manager: offer copy for the mask crossings differs from mx_valid_r");

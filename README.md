@@ -138,11 +138,13 @@ loaded into a device.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
-   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, the track
-   manager 157.6 and 156.7 MHz, and the memory channel 169.5 and 177.2 MHz
-   before the row order check and 170.3 and 160.7 MHz with it (run records
-   of the fourth place and route and of each unit). Harris, the
-   pyramid builder and the periphery meet theirs.
+   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, and the memory
+   channel 169.5 and 177.2 MHz before the row order check and 170.3 and
+   160.7 MHz with it (run records of the fourth place and route and of each
+   unit). The track manager, at 144.26 and 162.18 MHz on the RTL of the
+   release, reaches 174.28 and 172.00 MHz with its event decode pipelined
+   (track units record, section 9); the image has not been placed and routed
+   with it. Harris, the pyramid builder and the periphery meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
