@@ -131,15 +131,17 @@ pix         rst_n low or PLL0_UL unlocked          3       clock_reset
 core        rst_n low or PLL0_UL unlocked          3       clock_reset
 usb         rst_n low, PLL0_LR unlocked or the     3       clock_reset
             usb clock monitor reports no clock
-pclk[n]     rst_pix_n low or the clock monitor     3       cam_capture
-            of camera n reports no clock
+pclk[n]     rst_pix_n low, or one pix cycle when   16      cam_capture
+            the clock monitor of camera n marks
+            a loss
 mem_ph      no reset                               --      --
 ==========  =====================================  ======  =====================
 
 A reset of a capture domain from any source marks its camera lost, as the
 specification requires for a reset of that domain alone. The loss of camera n
 is therefore the OR of two flags in pix. The clock loss of the camera clock
-monitor (section 4.1) asserts the capture reset. The reset loss is raised
+monitor (section 4.1) asserts the capture reset for one pix cycle. The reset
+loss is raised
 while the capture reset, brought into pix by sync_bit, is seen asserted, and
 it does not assert the capture reset, so the loss never holds its own reset.
 The reset loss starts two to three pix cycles after the capture reset is
@@ -198,13 +200,20 @@ domain is held in reset. The toggle is brought into pix by sync_bit, and a pix
 counter of cycles since its last change marks the camera lost when it reaches
 64 without a change. A camera is therefore marked lost 65 pix cycles after the
 synchronizer last delivered a change, about 67 pix cycles after its last PCLK
-edge. The clock loss asserts the capture reset of the camera asynchronously,
-and through it the joint reset of the crossing behind it.
+edge. The mark asserts the capture reset of the camera asynchronously for one
+pix cycle (capture_hold), and through it the joint reset of the crossing
+behind it.
 
-The clock loss clears when pix has seen 16 changes of the toggle. The capture
-reset is then released by its three-stage chain on PCLK, and the loss ends
-when the reset loss (section 3.1) sees the domain out of reset, two to three
-pix cycles later. The rejoin at the next frame start after a trigger is
+The capture reset is a release chain of 16 flip-flops on PCLK, so it is
+released by the 16th PCLK edge after the hold and stays asserted while the
+clock is stopped. The count needs no pix-side edge counter, so it does not
+depend on the phase of PCLK against pix. The hold ends while PCLK has been
+quiet for 64 pix cycles, so its release meets a PCLK edge only when the clock
+returns in that pix cycle, and the release can then come one edge early or
+late. The clock loss flag clears once the reset loss (section 3.1) is raised,
+and the camera loss ends when the reset loss sees the domain out of reset,
+two to three pix cycles after the release. After a pix reset the chain runs
+its 16 stages as well. The rejoin at the next frame start after a trigger is
 described in the specification (section 2.4).
 
 4.2 usb clock monitor

@@ -104,7 +104,8 @@ Its capture domain and the crossing behind it are held in reset, its open
 frame is closed with the LOST flag, and every pending track of the camera ends
 with status camera-lost. While the camera is lost, its frames are opened and
 closed with zero rows and the LOST flag, and its headers carry LOST_NOW. When
-PCLK returns, the capture domain leaves reset after 16 PCLK edges and the
+PCLK returns, the capture reset is released by the 16th PCLK edge after the
+loss was marked, so the capture domain runs from the 17th edge, and the
 camera rejoins at the first frame whose FV rises after a trigger.
 
 The loss is carried by a CAM_LOST event that names the frame A that was open.

@@ -72,7 +72,6 @@ module cam_capture (
     wire toggle_seen;
     reg  toggle_last;
     reg  [6:0] quiet;
-    reg  [3:0] edges_back;
 
     sync_bit #(.STAGES(2)) toggle_sync (
         .clk   (clk_pix),
@@ -83,13 +82,18 @@ module cam_capture (
 
     wire pclk_edge = toggle_seen ^ toggle_last;
     reg  clock_lost;
+    reg  capture_hold;
+    reg  reset_lost;
 
+    // The clock loss clears once the reset loss below has taken over, and
+    // the capture reset is only pulsed here (capture_hold), so the release
+    // is counted in PCLK edges alone.
     always @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
-            toggle_last <= 1'b0;
-            quiet       <= 7'd0;
-            edges_back  <= 4'd0;
-            clock_lost  <= 1'b0;
+            toggle_last  <= 1'b0;
+            quiet        <= 7'd0;
+            clock_lost   <= 1'b0;
+            capture_hold <= 1'b0;
         end else begin
             toggle_last <= toggle_seen;
 
@@ -99,14 +103,11 @@ module cam_capture (
                 quiet <= quiet + 7'd1;
 
             // more than 64 cycles without an edge
-            if (!pclk_edge && quiet == 7'd64) begin
+            capture_hold <= !pclk_edge && quiet == 7'd64;
+            if (!pclk_edge && quiet == 7'd64)
                 clock_lost <= 1'b1;
-                edges_back <= 4'd0;
-            end else if (clock_lost && pclk_edge) begin
-                edges_back <= edges_back + 4'd1;
-                if (edges_back == 4'd15)
-                    clock_lost <= 1'b0;
-            end
+            else if (reset_lost)
+                clock_lost <= 1'b0;
         end
     end
 
@@ -114,16 +115,20 @@ module cam_capture (
     // Capture domain and crossing resets
     // ------------------------------------------------------------------------
 
-    // Only the clock loss asserts the capture reset. The loss that the
-    // capture reset raises below is left out, so that it cannot hold its own
-    // reset.
+    // The capture reset is a release chain of 16 PCLK stages, cleared by
+    // the pix reset or by the one-cycle hold of a clock loss, so the domain
+    // leaves reset with the 16th PCLK edge after the clock returns. The hold
+    // ends while PCLK has been quiet for 64 pix cycles, so its release meets
+    // no PCLK edge unless the clock returns in that cycle. The loss that
+    // the capture reset raises below is left out, so that it cannot hold
+    // its own reset.
     wire capture_rst_n;
     wire pclk_side_n;
     wire pix_side_n;
 
-    reset_sync #(.STAGES(3)) capture_release (
+    reset_sync #(.STAGES(16)) capture_release (
         .clk    (cam_pclk),
-        .arst_n (rst_pix_n & ~clock_lost),
+        .arst_n (rst_pix_n & ~capture_hold),
         .rst_n  (capture_rst_n)
     );
 
@@ -146,7 +151,6 @@ module cam_capture (
     // the domain is released a few PCLK edges later than pix.
     wire capture_running;
     reg  reset_armed;
-    reg  reset_lost;
 
     sync_bit #(.STAGES(2)) capture_sync (
         .clk   (clk_pix),

@@ -532,6 +532,59 @@ module tb_top;
             end
         end
     endgenerate
+
+    // Release of a capture domain after its clock stopped. The edges are
+    // counted from the first PCLK edge after a gap of more than 2 us, which
+    // must find the domain in reset, and the domain must leave reset with
+    // exactly the 16th. A count that passes 16 fails at once, and the end
+    // of the run checks that every stop had its release counted.
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : release_check
+            real     last_edge = 0.0;
+            integer  edges     = 0;
+            integer  stops     = 0;
+            integer  counted   = 0;
+            reg      counting  = 1'b0;
+            reg [8*96:1] release_text;
+
+            always @(posedge cam_pclk[c]) begin
+                if (rst_n && rst_pix_n === 1'b1 && $realtime - last_edge > 2000.0) begin
+                    stops = stops + 1;
+                    $fwrite(log_file, "pclk%0d restart %0.3f\n", c, $realtime);
+                    if (dut.g_camera[c].u_capture.capture_rst_n === 1'b0) begin
+                        counting = 1'b1;
+                        edges    = 0;
+                    end else begin
+                        $sformat(release_text, "camera %0d restarted with its capture domain out of reset", c);
+                        fail(release_text);
+                    end
+                end
+                last_edge = $realtime;
+                if (counting) begin
+                    edges = edges + 1;
+                    if (edges > 16) begin
+                        $sformat(release_text, "capture domain of camera %0d still in reset after %0d PCLK edges",
+                                 c, edges);
+                        fail(release_text);
+                        counting = 1'b0;
+                    end
+                end
+            end
+
+            always @(posedge dut.g_camera[c].u_capture.capture_rst_n) begin
+                if (counting) begin
+                    counting = 1'b0;
+                    counted  = counted + 1;
+                    $fwrite(log_file, "pclk%0d released after %0d edges %0.3f\n", c, edges, $realtime);
+                    if (edges != 16) begin
+                        $sformat(release_text, "capture domain of camera %0d released after %0d PCLK edges",
+                                 c, edges);
+                        fail(release_text);
+                    end
+                end
+            end
+        end
+    endgenerate
 `endif
 
     // ------------------------------------------------------------------------
@@ -679,6 +732,13 @@ module tb_top;
 
     task finish_run;
         begin
+`ifndef STANDIN
+            if (release_check[0].counted != release_check[0].stops ||
+                release_check[1].counted != release_check[1].stops ||
+                release_check[2].counted != release_check[2].stops ||
+                release_check[3].counted != release_check[3].stops)
+                fail("a PCLK stop without a counted capture release");
+`endif
             camera[0].model.report;
             camera[1].model.report;
             camera[2].model.report;

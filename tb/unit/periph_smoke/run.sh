@@ -81,6 +81,7 @@ expect PASS host    host
 expect FAIL host    host_wrong_reply +bad_model=1
 expect PASS capture cam_capture
 expect FAIL capture cam_capture_corrupt_pixel +corrupt=1
+expect FAIL capture cam_capture_release_count +release_edges=15
 
 echo "periph smoke: $failures failure(s)"
 exit $(( failures > 0 ))

@@ -115,6 +115,47 @@ module tb_cam_capture;
     endtask
 
     // ------------------------------------------------------------------------
+    // Capture release after a clock stop
+    // ------------------------------------------------------------------------
+
+    // PCLK edges are counted from the first edge after a gap of more than
+    // 2 us, which must find the capture domain in reset, and the domain must
+    // leave reset with edge release_edges (16, or +release_edges).
+    integer release_edges = 16;
+    integer edges_seen    = 0;
+    integer releases      = 0;
+    reg     counting      = 1'b0;
+    real    last_edge     = 0.0;
+
+    initial if ($value$plusargs("release_edges=%d", release_edges)) ;
+
+    always @(posedge cam_pclk) begin
+        if (rst_pix_n && $realtime - last_edge > 2000.0) begin
+            if (dut.capture_rst_n !== 1'b0)
+                fail("PCLK restart with the capture domain out of reset");
+            counting   = 1'b1;
+            edges_seen = 0;
+        end
+        last_edge = $realtime;
+        if (counting) begin
+            edges_seen = edges_seen + 1;
+            if (edges_seen > release_edges) begin
+                fail("capture domain still in reset after the release count");
+                counting = 1'b0;
+            end
+        end
+    end
+
+    always @(posedge dut.capture_rst_n)
+        if (counting) begin
+            counting = 1'b0;
+            releases = releases + 1;
+            $display("capture released after %0d PCLK edges", edges_seen);
+            if (edges_seen != release_edges)
+                fail("capture released after another number of PCLK edges");
+        end
+
+    // ------------------------------------------------------------------------
     // Stream checker
     // ------------------------------------------------------------------------
 
@@ -383,6 +424,8 @@ module tb_cam_capture;
             fail("frames with rows");
         if (lost_events != 1 || rejoin_events != 1)
             fail("lost and rejoin events");
+        if (releases != 1)
+            fail("capture release after the clock stop");
         if (pixels != (480 + 480 + 40 + 13 + 11 + 25) * 640)
             fail("pixel count");
 

@@ -293,9 +293,9 @@ loaded into a device.
     empties the next frame's table. Cameras 2 and 3 are lost in frame 2,
     the last of the scene, so their flags and rejoin are not compared. The
     port checks and the register commands at each release pass, and the
-    scenario stays a listed miss. The specification releases the domain
-    after 16 PCLK edges; the RTL takes about 19 (16 edges seen in pix and a
-    three-stage release chain).
+    scenario stays a listed miss. After a PCLK stop the capture reset is a
+    16-stage chain on PCLK, released by the 16th edge as the specification
+    states, and the top-level bench and periph_smoke count the edges.
 
 16. **IMU rules.** When an IMU sample time is taken, what happens to a
     data-ready edge during a burst and what the sequence number counts were
