@@ -139,6 +139,7 @@ module track_smoke_tb;
         .pk_iterations (pk_iterations), .pk_x (pk_x), .pk_y (pk_y),
         .pk_residual (pk_residual), .pk_lost_now (pk_lost_now),
         .pk_event_frame (pk_event_frame), .pk_event_flags (pk_event_flags),
+        .fault_set (12'd0),
         .rst_stream_core_n (stream_core_n), .clk_usb (clk_usb),
         .rst_stream_usb_n (stream_usb_n), .stream_rd_en (stream_rd_en),
         .stream_rd_data (stream_rd_data), .stream_rd_empty (stream_rd_empty)
