@@ -80,11 +80,10 @@ exist or does not yet pass.
      - serious
      - Joint reset per crossing, pointers restart together.
      - periph_smoke (FIFO and toggle crossings reset alone in mid-traffic, access in the first cycle after release); top-level scenario reset_each (pix, core and usb reset alone in mid-traffic);
-       top-level scenario reset_alone (capture domain of each camera alone)
-       open: the capture reset marks the camera lost and the port checks
-       pass, but the stream differs from the model in 332 places, on the
-       SHORT_LINE flag of the padded cut row and on next-frame masks sent
-       before the loss (README known issue on the capture reset alone)
+       top-level scenario reset_alone (capture domain of each camera alone),
+       bit exact with the model over four frames, with the padded cut rows,
+       the masks of the next frame sent again empty and the rejoin of every
+       camera (README known issue on the capture reset alone)
    * - 7
      - A short frame left tracks waiting for rows that never commit, and a
        long frame wrote past the level-0 area.

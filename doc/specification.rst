@@ -116,8 +116,9 @@ new detection of frame A) ends camera-lost in frame A + 1 at its prediction,
 with its cell (255 outside the image) and its incremented age, and no merge
 is made. A camera lost before trigger A (zero rows) ends every track of frame
 A camera-lost at its prediction. It rejoins
-with an empty track table, so its first tracks are new detections. The other
-three cameras are not affected.
+with an empty track table, so its first tracks are new detections, and every
+reserved-cell mask of frame A + 1 is empty (section 7.4). The other three
+cameras are not affected.
 
 3. Harris Detector
 ==================
@@ -599,6 +600,16 @@ dispatched from grid rows up to min(g + 3, 11) has finished and the frame-N
 detector has reported grid row g. The manager then sends it to the detector of
 its camera. With the 48-pixel clamp and the patch reach no later track can
 land in grid row g, so the masks are exact, not a timing race.
+
+A CAM_LOST event that names frame A empties the table of frame A + 1
+(section 2.4), but masks of frame A + 1 may have been sent before the event.
+The manager then sends every mask of frame A + 1 again from grid row 0, all
+empty, and a mask sent again for the same frame and grid row replaces the
+first. The detector of frame A + 1 reads the mask of grid row 0 only after
+47 rows of that frame, about 1 ms after its frame start, while the event
+enters the event FIFO before frame A + 1 can open. The replacement therefore
+rests on the event and the masks passing the manager within that time, a
+bound that holds by a wide margin but is not an ordering.
 
 7.5 Scheduling
 --------------

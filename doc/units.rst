@@ -64,7 +64,8 @@ grid row and the 16 mask bits. mx_ready is a register of the crossing and
 stays low for the two cycles after a transfer, so the track manager passes
 the transfer through two registers before it acts on it and drops mx_valid
 two cycles late, because the crossing lies near its camera, far from the
-track manager.
+track manager. A row sent again for a frame and grid row already present
+replaces the first (specification, section 7.4).
 
 4. Detections (pix domain, per camera)
 ======================================

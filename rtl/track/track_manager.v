@@ -314,8 +314,8 @@ module track_manager #(
     reg [3:0]   mask_cool3;
     reg [3:0]   mask_cool4;
     // An offer is current while mask_frame and mask_row still equal its
-    // frame and row. Only its own acceptance and a restart move them, so
-    // the flag replaces a wide compare in the handshake.
+    // frame and row. Only its own acceptance, a restart and a camera loss
+    // move them, so the flag replaces a wide compare in the handshake.
     reg [3:0]   mx_current;
     reg [1:0]   rr_mask;
     reg [1:0]   mask_pick;
@@ -672,6 +672,7 @@ module track_manager #(
     reg        ev_is_flag;
     reg        ev_is_lost;
     reg        ev_last_row;
+    reg        ev_mask_next;
     reg [15:0] ev_lead;
     reg        ev_same;
     reg        ev_row_later;
@@ -705,6 +706,7 @@ module track_manager #(
         ev_lead        <= ev_frame_q - ev_det_frame;
         ev_same        <= ev_frame_q == ev_det_frame;
         ev_row_later   <= ev_row_q >= ev_det_row;
+        ev_mask_next   <= mask_frame[ev_cam_q] == ev_frame_next;
 
         if (ev_last_row)
             ev_row_advance <= !ev_lead[15] && ev_lead != 16'h7fff;
@@ -1119,6 +1121,16 @@ module track_manager #(
                         // the frame after the named one carries no track on
                         cut_valid[ev_cam_q] <= started;
                         cut_age[ev_cam_q]   <= 2'd0;
+
+                        // Masks of that frame already sent go out again,
+                        // empty, from grid row 0. An offer still up is then
+                        // no longer current, and the cool-down covers the
+                        // readiness of the new row.
+                        if (started && ev_mask_next) begin
+                            mask_row[ev_cam_q]   <= 4'd0;
+                            mx_current[ev_cam_q] <= 1'b0;
+                            mask_cool[ev_cam_q]  <= 1'b1;
+                        end
                     end
                     default: ;
                     endcase
@@ -1806,6 +1818,14 @@ module track_manager #(
         if (state == S_IDLE && go_det &&
             (ev_id !== id_counter[ev_cam_q] || ev_id_next !== id_counter[ev_cam_q] + 16'd1))
             $fatal(1, "track_manager: track id copy differs from the counter");
+
+        // A wrap of mask_frame onto the frame after the loss in the last two
+        // cycles leaves no row of it sent, so only a miss with rows sent
+        // counts.
+        if (state == S_IDLE && go_lost &&
+            ((ev_mask_next && mask_frame[ev_cam_q] != ev_frame_q + 16'd1) ||
+             (!ev_mask_next && mask_frame[ev_cam_q] == ev_frame_q + 16'd1 && mask_row[ev_cam_q] != 4'd0)))
+            $fatal(1, "track_manager: mask frame compare of a loss differs from the live compare");
 
         if (state == S_RES_CLAMP &&
             {over_x_q, under_x_q, over_y_q, under_y_q} !== {check_over_x, check_under_x, check_over_y, check_under_y})

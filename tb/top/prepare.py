@@ -265,6 +265,14 @@ def main(argv):
         handle.write(f"{frames}\n")
 
     # cameras
+    # The last row of a frame cut by a capture reset is padded by the capture
+    # logic, while the sensor sends it whole. A short_line event on that row
+    # tells the model where the reset cuts it, and the bench checks the cut.
+    cut_rows = {}
+    cuts = []
+    for event in events:
+        if event["kind"] == "lost" and int(event["camera"]) in capture_resets:
+            cut_rows[(int(event["camera"]), int(event["frame"]))] = int(event["rows"]) - 1
     camera_events = [[] for _ in range(4)]
     lost = []
     for event in events:
@@ -277,6 +285,8 @@ def main(argv):
             camera_events[camera].append(f"event {frame} long_frame 4 0 0")
         elif kind == "long_line":
             camera_events[camera].append(f"event {frame} long_line 7 12 0")
+        elif kind == "short_line" and cut_rows.get((camera, frame)) == int(event["row"]):
+            cuts.append((camera, frame, int(event["row"]), int(event["length"])))
         elif kind == "short_line":
             camera_events[camera].append(f"event {frame} short_line {int(event['row'])} {int(event['length'])} 0")
         elif kind == "no_frame":
@@ -384,6 +394,8 @@ def main(argv):
         handle.write(f"limit_ms {limit_ms}\n")
         for kind, trigger, at_us, for_us in resets:
             handle.write(f"reset {kind} {trigger} {at_us} {for_us}\n")
+        for camera, frame, row, column in cuts:
+            handle.write(f"cut {camera} {frame} {row} {column}\n")
         for kind, camera, trigger, at_us, for_us in faults:
             handle.write(f"fault {kind} {camera} {trigger} {at_us} {for_us}\n")
 

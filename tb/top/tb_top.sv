@@ -230,8 +230,14 @@ module tb_top;
     integer reset_trig  [0:MAX_RESETS-1];
     real    reset_at    [0:MAX_RESETS-1];
     real    reset_len   [0:MAX_RESETS-1];
-    integer cfg, status, value_k, value_c;
+    integer cfg, status, value_k, value_c, value_r, value_l;
     real    value_o, value_d;
+    integer cut_count = 0;
+    integer cut_camera [0:MAX_RESETS-1];
+    integer cut_frame  [0:MAX_RESETS-1];
+    integer cut_row    [0:MAX_RESETS-1];
+    integer cut_column [0:MAX_RESETS-1];
+    reg     cut_seen   [0:MAX_RESETS-1];
     integer fault_count = 0;
     integer fault_kind   [0:MAX_FAULTS-1];
     integer fault_camera [0:MAX_FAULTS-1];
@@ -286,6 +292,16 @@ module tb_top;
                 reset_at[reset_count] = value_o;
                 reset_len[reset_count] = value_d;
                 reset_count = reset_count + 1;
+            end else if (keyword == "cut") begin
+                status = $fscanf(cfg, "%d %d %d %d", value_c, value_k, value_r, value_l);
+                if (cut_count >= MAX_RESETS)
+                    fail("too many cut rows");
+                cut_camera[cut_count % MAX_RESETS] = value_c;
+                cut_frame[cut_count % MAX_RESETS]  = value_k;
+                cut_row[cut_count % MAX_RESETS]    = value_r;
+                cut_column[cut_count % MAX_RESETS] = value_l;
+                cut_seen[cut_count % MAX_RESETS]   = 1'b0;
+                cut_count = cut_count + 1;
             end else if (keyword == "fault") begin
                 status = $fscanf(cfg, "%s %d %d %f %f", kind_name, value_c, value_k, value_o, value_d);
                 fault_camera[fault_count % MAX_FAULTS] = value_c;
@@ -533,6 +549,43 @@ module tb_top;
         end
     endgenerate
 
+    // Rows cut by a capture reset. Padding that starts on a loss must start
+    // at the frame, row and column of a cut line of bench.cfg, which the
+    // model pads in the same place, and the end of the run checks that
+    // every cut line was met. State 3 is S_PAD of cam_capture.
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : cut_check
+            reg      in_pad = 1'b0;
+            reg      matched;
+            integer  k_cut;
+            reg [8*96:1] cut_text;
+
+            always @(posedge clk_pix) begin
+                if (rst_pix_n === 1'b1 && dut.g_camera[c].u_capture.state == 3'd3 && !in_pad &&
+                    dut.g_camera[c].u_capture.pad_closing && dut.g_camera[c].u_capture.frame_flags[0]) begin
+                    matched = 1'b0;
+                    for (k_cut = 0; k_cut < cut_count && k_cut < MAX_RESETS; k_cut = k_cut + 1)
+                        if (cut_camera[k_cut] == c && cut_frame[k_cut] == dut.g_camera[c].u_capture.frame_number &&
+                            cut_row[k_cut] == dut.g_camera[c].u_capture.row &&
+                            cut_column[k_cut] == dut.g_camera[c].u_capture.col) begin
+                            matched = 1'b1;
+                            cut_seen[k_cut] = 1'b1;
+                        end
+                    $fwrite(log_file, "cut camera %0d frame %0d row %0d column %0d %0.3f\n", c,
+                            dut.g_camera[c].u_capture.frame_number, dut.g_camera[c].u_capture.row,
+                            dut.g_camera[c].u_capture.col, $realtime);
+                    if (!matched) begin
+                        $sformat(cut_text, "camera %0d frame %0d cut by a loss in row %0d at column %0d, not as the scene",
+                                 c, dut.g_camera[c].u_capture.frame_number, dut.g_camera[c].u_capture.row,
+                                 dut.g_camera[c].u_capture.col);
+                        fail(cut_text);
+                    end
+                end
+                in_pad = dut.g_camera[c].u_capture.state == 3'd3;
+            end
+        end
+    endgenerate
+
     // Release of a capture domain after its clock stopped. The edges are
     // counted from the first PCLK edge after a gap of more than 2 us, which
     // must find the domain in reset, and the domain must leave reset with
@@ -729,6 +782,7 @@ module tb_top;
 
     integer total;
     integer summary;
+    integer cut_index;
 
     task finish_run;
         begin
@@ -738,6 +792,9 @@ module tb_top;
                 release_check[2].counted != release_check[2].stops ||
                 release_check[3].counted != release_check[3].stops)
                 fail("a PCLK stop without a counted capture release");
+            for (cut_index = 0; cut_index < cut_count && cut_index < MAX_RESETS; cut_index = cut_index + 1)
+                if (!cut_seen[cut_index])
+                    fail("a cut row of the scene that the capture logic did not cut");
 `endif
             camera[0].model.report;
             camera[1].model.report;

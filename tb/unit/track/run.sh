@@ -57,6 +57,16 @@ grep -q "^event = lost camera=2 frame=3 rows=0 until=5$" "$OUT/lost_at_trigger.s
     > "$OUT/lost_at_trigger.render.log" 2>&1 || die "pv_scene lost_at_trigger failed"
 "$OUT/track_vectors" "$SCENES/lost_at_trigger" "$OUT/lost_at_trigger.vec" || die "track_vectors lost_at_trigger failed"
 
+# the same camera back at the next frame, so the masks of that frame
+# already sent must be replaced
+sed 's/^event = lost camera=2 frame=3 rows=200 until=5$/event = lost camera=2 frame=3 rows=440 until=4/' \
+    "$ROOT/tests/cases/lost_camera.scene" > "$OUT/lost_rejoin.scene"
+grep -q "^event = lost camera=2 frame=3 rows=440 until=4$" "$OUT/lost_rejoin.scene" ||
+    die "lost_camera.scene no longer holds the loss of camera 2 in frame 3"
+"$MODEL/pv_scene" "$OUT/lost_rejoin.scene" "$SCENES/lost_rejoin" -j 3 --frames 6 \
+    > "$OUT/lost_rejoin.render.log" 2>&1 || die "pv_scene lost_rejoin failed"
+"$OUT/track_vectors" "$SCENES/lost_rejoin" "$OUT/lost_rejoin.vec" || die "track_vectors lost_rejoin failed"
+
 # cases, every register starting from a random value
 SEED=${SEED:-11}
 RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$SEED"
@@ -79,6 +89,7 @@ run_case ci_short         --vectors "$OUT/ci_short.vec" --seed 1
 run_case translation      --vectors "$OUT/translation.vec" --seed 2
 run_case lost_camera      --vectors "$OUT/lost_camera.vec" --seed 3
 run_case lost_at_trigger  --vectors "$OUT/lost_at_trigger.vec" --seed 1
+run_case lost_rejoin      --vectors "$OUT/lost_rejoin.vec" --seed 9
 run_case translation_busy --vectors "$OUT/translation.vec" --seed 6 --period 80000
 run_case stall            --vectors "$OUT/ci_short.vec" --seed 4 --stall 1:2
 run_case faults           --vectors "$OUT/translation.vec" --seed 7 --faults 40

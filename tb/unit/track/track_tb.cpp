@@ -431,6 +431,7 @@ class Bench {
   long close_time(int c, int n) const;
   long row_due(int c, int n, int g) const;
   bool row_complete(int c, int n, int g) const;
+  bool loss_named(int c, int n) const;
 
   void plan();
   void core_inputs();
@@ -477,6 +478,10 @@ class Bench {
   int mask_next_row_[kCameras] = {};
   bool mask_started_[kCameras] = {};
   long masks_compared_ = 0;
+  long mask_restarts_ = 0;
+
+  // CAM_LOST entries as (time, camera, frame)
+  std::vector<std::array<long, 3>> losses_;
 
   Engine engines_[kCameras];
   bool spoiled_ = false;
@@ -508,6 +513,13 @@ long Bench::close_time(int c, int n) const {
   if (f.rows == 0) return trigger_time(n + 1) + 20;
   if (f.loss) return row_time(c, n, f.rows) + 160;
   return row_time(c, n, f.rows) + 10;
+}
+
+// a CAM_LOST entry naming frame n of camera c has entered the FIFO
+bool Bench::loss_named(int c, int n) const {
+  for (const auto& loss : losses_)
+    if (loss[0] <= now_ && loss[1] == c && loss[2] == n) return true;
+  return false;
 }
 
 bool Bench::row_complete(int c, int n, int g) const {
@@ -556,11 +568,13 @@ void Bench::plan() {
         Entry lost = make_entry(6, c);
         lost.set(50, 16, n);
         add(close_time(c, n), lost);
+        losses_.push_back({close_time(c, n), c, n});
       }
       if (f.loss && f.lost_at_trigger && (n == 0 || !m_.camera_frames[n - 1][c].loss)) {
         Entry lost = make_entry(6, c);
         lost.set(50, 16, n);
         add(trigger_time(n) - 200, lost);
+        losses_.push_back({trigger_time(n) - 200, c, n});
       }
       // rejoin at the first frame start after the loss
       if (!f.loss && n > 0 && m_.camera_frames[n - 1][c].loss) {
@@ -763,9 +777,22 @@ void Bench::take_mask(int c) {
   uint16_t bits = static_cast<uint16_t>(get_bits(top_->mx_bits, 16 * c, 16));
   last_activity_ = now_;
 
-  if (frame != mask_next_frame_[c] || row != mask_next_row_[c])
+  // A loss sends the masks of the frame after the lost one again from row
+  // 0. Each replaced row must not have been reported by the detector yet.
+  int current = mask_next_row_[c] == 0 ? ((mask_next_frame_[c] - 1) & 0xFFFF) : mask_next_frame_[c];
+  bool next = frame == mask_next_frame_[c] && row == mask_next_row_[c];
+  if (!next && row == 0 && frame == current && frame < frames_ + 2 && loss_named(c, (frame - 1) & 0xFFFF)) {
+    ++mask_restarts_;
+    for (int g = 0; g < kGridRows; ++g) {
+      MaskSeen& old = mask_seen(c, frame, g);
+      if (old.valid && (det_frame_[c] > frame || (det_frame_[c] == frame && det_row_[c] > g)))
+        fail("mask cam=%d frame=%d row=%d replaced after its grid row was reported", c, frame, g);
+      old.valid = false;
+    }
+  } else if (!next) {
     fail("mask cam=%d: got frame=%d row=%d, expected frame=%d row=%d next", c, frame, row, mask_next_frame_[c],
          mask_next_row_[c]);
+  }
   mask_next_frame_[c] = frame;
   mask_next_row_[c] = row + 1;
   if (mask_next_row_[c] == kGridRows) {
@@ -790,17 +817,6 @@ void Bench::take_mask(int c) {
   seen.valid = true;
   seen.time = now_;
   seen.bits = bits;
-  if (frame >= frames_) return;
-
-  // no detector reads the mask of a frame lost at its trigger
-  const CameraFrame& f = m_.camera_frames[frame][c];
-  if (!f.harris) return;
-  uint16_t expected = f.mask[row];
-  ++masks_compared_;
-  if (bits != expected)
-    fail("mask cam=%d frame=%d row=%d: got 0x%04X, model 0x%04X", c, frame, row, bits, expected);
-  else
-    pass();
 }
 
 void Bench::take_item() {
@@ -927,8 +943,9 @@ int Bench::run() {
   }
   check_end();
   check_stream();
-  std::printf("%s: %ld cycles, %ld dispatches, %ld masks compared, %zu packer items, %zu stream words\n",
-              o_.name.c_str(), now_, dispatches_, masks_compared_, items_.size(), stream_.size());
+  std::printf("%s: %ld cycles, %ld dispatches, %ld masks compared, %ld mask restarts, %zu packer items, "
+              "%zu stream words\n",
+              o_.name.c_str(), now_, dispatches_, masks_compared_, mask_restarts_, items_.size(), stream_.size());
   std::printf("%s: %ld results after the next trigger, %ld grid rows waited for their mask, "
               "%ld grid rows reported after the next trigger\n",
               o_.name.c_str(), tails_, mask_waits_, late_reports_);
@@ -948,10 +965,24 @@ void Bench::check_end() {
     if (m_.camera_frames[t.frame][t.camera].loss) continue;
     fail("track cam=%d frame=%d cell=%d id=%u never dispatched", t.camera, t.frame, t.cell, t.id);
   }
+  // The last mask sent for each row is compared, because a loss may
+  // replace the first. No detector reads the mask of a frame lost at its
+  // trigger.
   for (int n = 0; n < frames_; ++n)
     for (int c = 0; c < kCameras; ++c)
-      for (int g = 0; g < kGridRows; ++g)
-        if (!mask_seen(c, n, g).valid) fail("mask cam=%d frame=%d row=%d never sent", c, n, g);
+      for (int g = 0; g < kGridRows; ++g) {
+        const MaskSeen& seen = mask_seen(c, n, g);
+        const CameraFrame& f = m_.camera_frames[n][c];
+        if (!seen.valid) {
+          fail("mask cam=%d frame=%d row=%d never sent", c, n, g);
+        } else if (f.harris) {
+          ++masks_compared_;
+          if (seen.bits != f.mask[g])
+            fail("mask cam=%d frame=%d row=%d: got 0x%04X, model 0x%04X", c, n, g, seen.bits, f.mask[g]);
+          else
+            pass();
+        }
+      }
   if (o_.spoil && !spoiled_) fail("no converged track to spoil");
 }
 

@@ -84,7 +84,7 @@ its registers from random values (seed 1).
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,152 records); fault_flags and fault_mask_drop pass with their stated exceptions; reset_alone fails with 332 differences (known issue 15) |
+| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,152 records); fault_flags and fault_mask_drop pass with their stated exceptions; reset_alone failed with 332 differences and passes with the cut rows and the mask replacement (four frames, 3,353 records, top-level scenario record, section 9; known issue 15) |
 | Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); 10,381 in the full system (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap |
 | LUTs | about 48,300 | open: 56,508 LUT4-equivalents after synthesis, 63,847 TRELLIS_COMB packed (76%) (known issue 1) |
@@ -276,26 +276,24 @@ loaded into a device.
     time zero shifted every camera frame in the bench.
 
 15. **Capture reset alone.** A capture domain held in reset marks its
-    camera lost, and the loss ends when the domain is seen out of reset.
-    The scenario reset_alone, which forces each camera's capture reset for
-    5 us in mid-row while PCLK runs, still differs from the model in 332
-    places (1,697 before the fix), for two reasons that a PCLK loss in the
-    same place would share. The cut row is padded and flagged SHORT_LINE,
-    as the specification requires for every short line (section 2.3), so
-    the headers of frame 2 of cameras 0 and 1 carry 0x11 where the model,
-    whose scene puts the loss at a row boundary, gives 0x01. Camera 1 is
-    lost in row 330 of frame 1 and rejoins at frame 2, but its frame-2
-    masks of grid rows 0 to 2 had been sent before the loss, so 40 of its
-    185 new detections fall in cells reserved by tracks that the loss then
-    ends camera-lost, and every later track id of the camera differs. The
-    specification (section 2.4) and the model rejoin with an empty table,
-    but the track manager does not withdraw a mask already sent when a loss
-    empties the next frame's table. Cameras 2 and 3 are lost in frame 2,
-    the last of the scene, so their flags and rejoin are not compared. The
-    port checks and the register commands at each release pass, and the
-    scenario stays a listed miss. After a PCLK stop the capture reset is a
-    16-stage chain on PCLK, released by the 16th edge as the specification
-    states, and the top-level bench and periph_smoke count the edges.
+    camera lost, and the loss ends when the domain is seen out of reset. The
+    cut row is padded and flagged SHORT_LINE, as the specification requires
+    for every short line (section 2.3), and the camera rejoins at the next
+    frame with an empty table. The masks of that frame sent before the loss
+    are sent again, empty (section 7.4). The scenario reset_alone, which
+    forces each camera's capture reset for 5 us in mid-row while PCLK runs,
+    is bit exact with the model over four frames (332 differences in the
+    release run). The model cannot know where a reset cuts a row, because
+    that depends on the pixels in flight in the crossing, so the scene gives
+    each cut column as a short_line event, and the bench fails unless the
+    capture logic cuts there. The columns were read from the capture logic
+    in this bench, so the scenario checks everything after the cut but not
+    the column itself. The replacement of the masks rests on the loss event
+    passing the manager within the 47 rows before the detector needs the
+    mask of grid row 0, which is a bound and not an ordering. After a PCLK
+    stop the capture reset is a 16-stage chain on PCLK, released by the 16th
+    edge as the specification states, and the top-level bench and
+    periph_smoke count the edges.
 
 16. **IMU rules.** When an IMU sample time is taken, what happens to a
     data-ready edge during a burst and what the sequence number counts were
