@@ -154,3 +154,70 @@ only, not in line or frame blanking. The TRIG_WIDTH write was read back but
 the trigger pulse width was not measured. The IMU disable was not combined
 with a pix reset, and no run drops IMU samples for lack of room in the pix
 stream.
+
+9. Capture Release and Reset Alone
+==================================
+
+The specification releases the capture domain of a camera with the 16th PCLK
+edge after a clock loss. The capture reset was a three-stage chain on PCLK,
+held by the clock loss until pix had seen 16 edges, so the release came about
+three edges late and moved with the phase of PCLK against pix. It is now a
+16-stage chain that the loss clears for one pix cycle. The top-level bench
+and the periph_smoke capture bench count the edges from the first edge after
+a stop and fail on any other count. Both counts failed on the old chain and
+pass on the new one:
+
+::
+
+   bench error at 46949532.175 ns: capture domain of camera 2 still in reset after 17 PCLK edges
+   pclk2 released after 16 edges 46949504.400          (lost_camera, bench.log)
+   capture released after 20 PCLK edges                (periph_smoke, old chain)
+   capture released after 16 PCLK edges                (periph_smoke, new chain)
+
+reset_alone differed from the model in 332 places in the release run, for
+two causes that section 5 and the README known issue on the capture reset
+alone describe: the model put each loss at a row boundary while the capture
+logic pads the cut row and flags SHORT_LINE, and the masks of the next frame
+sent before the loss still reserved cells of tracks that the loss ended. The
+scene now keeps r + 1 rows for a loss cut in row r, with a short_line event
+on row r that tells the model the cut column, and the bench checks every cut
+against the capture logic. It runs four frames, so the headers of frame 3
+carry the flags of cameras 2 and 3 and both rejoin in a compared frame. The
+cut columns came from a run of the capture logic in this bench:
+
+::
+
+   cut camera 0 frame 1 row 100 column 315 14351260.000
+   cut camera 1 frame 1 row 330 column 314 19462360.000
+   cut camera 2 frame 2 row 200 column 318 27684560.000
+   cut camera 3 frame 2 row 420 column 314 32573360.000
+
+The track manager sends the masks of the frame after a loss again, empty,
+when they had been sent before the event (specification, section 7.4). The
+track unit test has a case for it, lost_rejoin (camera 2 lost in row 440 of
+frame 3, back at frame 4), which failed with 455 mismatches without the
+replacement and passes with it, one restart of the masks seen. The runs of
+reset_alone are listed in the following table.
+
+==========================  ==================  ======  ======================
+RTL                         Scene               Result  Figure
+==========================  ==================  ======  ======================
+release 1.0 (ed129e2)       loss at row         fail    332 differences
+                            boundary, 3 frames
+16-stage release (82e4719)  as above            fail    332 differences
+16-stage release (82e4719)  cut rows, 4 frames  fail    975 differences, from
+                                                        camera 1 frame 2 on
+mask replacement (54187dc)  cut rows, 4 frames  pass    20 headers, 3,353
+                                                        records, 94 IMU
+                                                        samples, 0 mismatches
+==========================  ==================  ======  ======================
+
+These runs used copies of the commits with pv_scene and the Verilator build
+on one thread, from random initial values with seed 1, and took 7 to 15
+minutes each on the loaded machine. On the copy of 54187dc, ci_short (3,222
+records), reset_each (3,374) and lost_camera (5,418, camera 2 released after
+16 edges) were bit exact as well, the track unit test passed its ten cases,
+and lint, track_smoke and periph_smoke passed. The cut columns depend on the pixels in
+flight in the crossing when the reset hits, so the scene cannot derive them,
+and a change of that timing fails the cut check rather than the stream. The
+capture reset was again forced only in the middle of a row.

@@ -343,8 +343,13 @@ registers: the row advance, frame plus one and last-row flag, the detection
 keep, the track id copy, the clamp decision, the emit compares, every row
 read against the live row, a held-back take from an empty store and a mask
 pick while its offer is up or not final. They add to the final and ready
-checks of section 7. The track unit test passed its nine cases on this RTL
-with every check in place.
+checks of section 7. On a copy of commit a0e6a9d the track unit
+test passed its nine cases, and the top-level scenarios ci_short (3,222
+records), reset_each (3,374) and lost_camera (5,418) were bit exact with
+every check in place. reset_alone failed with its 332 listed differences,
+and track_smoke failed in its stream parser on an unknown flag word that the
+bench had left undriven since the header fault flags; with that input tied
+to zero it passes on the same RTL.
 
 The out-of-context runs are listed in the following table.
 
@@ -358,33 +363,45 @@ b      a with defer_pending and registered open flags  167.03    165.54
 c      b with the track id from the decode             161.73    160.44
 d      c with S_INS_X and the registered detector      174.28    172.00
        lead
+e      d with the mask replacement of a camera loss    167.73    175.50
+       (54187dc)
+f      e with the busy flag taken from the registered  --        176.65
+       row word
 =====  ==============================================  ========  ========
+
+Run e is the manager as committed with the camera-loss change of the
+specification, section 7.4, which adds a registered mask frame compare to
+the second decode stage. Its critical path on seed 1 runs from d_cell into
+the row write's busy flag (row_wbusy_q), 5.96 ns. Run f moved that flag
+behind the registered row word, but the static placer did not converge on
+seed 1 (the overlap penalty passed 11,000 after 11,800 iterations, where run
+e needed 478) and the run was stopped, so run f was not kept.
 
 The figures of the manager before and after are given below (yosys
 statistics, static placer).
 
-===========================  ====================  ====================
-Figure                       Before (25fe91b)      After (run d)
-===========================  ====================  ====================
-LUT4                         3,295                 3,353
-CCU2C                        324                   316
-LUT4 equivalents             3,991                 4,033
-TRELLIS_FF                   3,550                 3,740
-DP16KD                       13                    13
-TRELLIS_DPR16X4              24                    24
-MULT18X18D                   2                     0
-Fmax core, seed 1 (MHz)      144.26                174.28
-Fmax core, seed 2 (MHz)      162.18                172.00
-Routing share, seeds 1, 2    50, 60 %              74, 75 %
-===========================  ====================  ====================
+===========================  ====================  ====================  ====================
+Figure                       Before (25fe91b)      Run d (a0e6a9d)       Run e (54187dc)
+===========================  ====================  ====================  ====================
+LUT4                         3,295                 3,353                 3,413
+CCU2C                        324                   316                   316
+LUT4 equivalents             3,991                 4,033                 4,093
+TRELLIS_FF                   3,550                 3,740                 3,741
+DP16KD                       13                    13                    13
+TRELLIS_DPR16X4              24                    24                    24
+MULT18X18D                   2                     0                     0
+Fmax core, seed 1 (MHz)      144.26                174.28                167.73
+Fmax core, seed 2 (MHz)      162.18                172.00                175.50
+Routing share, seeds 1, 2    50, 60 %              74, 75 %              75, 74 %
+===========================  ====================  ====================  ====================
 
 ::
 
-   seed1: Info: Max frequency for clock 'clk_core': 174.28 MHz (PASS at 167.00 MHz)
-   seed2: Info: Max frequency for clock 'clk_core': 172.00 MHz (PASS at 167.00 MHz)
-   Info: 1.48 ns logic, 4.26 ns routing
+   seed1: Info: Max frequency for clock 'clk_core': 167.73 MHz (PASS at 167.00 MHz)
+   seed2: Info: Max frequency for clock 'clk_core': 175.50 MHz (PASS at 167.00 MHz)
+   Info: 1.48 ns logic, 4.49 ns routing
 
-The critical paths of run d end at the row write's busy flag (row_wbusy_q)
-from ins_cell and from the registered row write. Only seeds 1 and 2 were
-run, and the whole image was not placed and routed again, so the effect on
-the release flow's seed 1 is not known.
+Seed 1 of run e clears 167 MHz by 0.03 ns, so the margin rests on placement
+as much as on logic depth. Only seeds 1 and 2 were run, and the whole image
+was not placed and routed again, so the effect on the release flow's seed 1
+is not known.

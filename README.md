@@ -142,9 +142,9 @@ loaded into a device.
    channel 169.5 and 177.2 MHz before the row order check and 170.3 and
    160.7 MHz with it (run records of the fourth place and route and of each
    unit). The track manager, at 144.26 and 162.18 MHz on the RTL of the
-   release, reaches 174.28 and 172.00 MHz with its event decode pipelined
-   (track units record, section 9); the image has not been placed and routed
-   with it. Harris, the pyramid builder and the periphery meet theirs.
+   release, reaches 167.73 and 175.50 MHz with its event decode pipelined
+   and the mask replacement of a camera loss (track units record, section
+   9); the image has not been placed and routed with it. Harris, the pyramid builder and the periphery meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
