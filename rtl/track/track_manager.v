@@ -654,10 +654,11 @@ module track_manager #(
     // The FIFO head is copied every cycle, and nothing but the copy reads
     // it. The decode runs in three stages behind the copy, each registered
     // every cycle: the camera's detector progress and track id, frame plus
-    // one and the kind flags; then the frame lead, the row compare and the
-    // next id; then the row advance. An entry is taken only once its copy is three cycles old
-    // (ev_age), so every stage has seen it. The copy equals the head
-    // whenever go_event is set, because nothing pops the FIFO before.
+    // one and the kind flags, then the frame lead, the row compare and the
+    // next id, then the row advance. An entry is taken only once its copy
+    // is three cycles old (ev_age), so every stage has seen it. The copy
+    // equals the head whenever go_event is set, because nothing pops the
+    // FIFO before.
     reg [71:0] ev_data_q;
     reg [1:0]  ev_age;
     reg [15:0] ev_det_frame;
