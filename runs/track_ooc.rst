@@ -402,6 +402,9 @@ Routing share, seeds 1, 2    50, 60 %              74, 75 %              75, 74 
    Info: 1.48 ns logic, 4.49 ns routing
 
 Seed 1 of run e clears 167 MHz by 0.03 ns, so the margin rests on placement
-as much as on logic depth. Only seeds 1 and 2 were run, and the whole image
-was not placed and routed again, so the effect on the release flow's seed 1
-is not known.
+as much as on logic depth. Only seeds 1 and 2 were run. The whole image of
+d2b7121 was synthesized and packed with flow/synth.sh and flow/pack.sh
+(56,622 LUT4-equivalents, 100 MULT18X18D, 63,960 TRELLIS_COMB after
+packing, against 56,508, 102 and 63,847 in the release run), and the
+floorplan bound its 152 block RAMs and 100 multipliers. It was not placed
+and routed, so the effect on the release flow's seed 1 is not known.
