@@ -86,7 +86,7 @@ its registers from random values (seed 1).
 | Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 (0.08% to 0.12%, step frame 3 of 512); bad records: missed, 62.9% (known issue 20, runs/rejection.rst) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,152 records); fault_flags and fault_mask_drop pass with their stated exceptions; reset_alone fails with 332 differences (known issue 15) |
+| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,152 records); fault_flags and fault_mask_drop pass with their stated exceptions; reset_alone failed with 332 differences and passes with the cut rows and the mask replacement (four frames, 3,353 records, top-level scenario record, section 9; known issue 15) |
 | Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); 10,381 in the full system (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap |
 | LUTs | about 48,300 | open: 56,508 LUT4-equivalents after synthesis, 63,847 TRELLIS_COMB packed (76%) (known issue 1) |
@@ -159,11 +159,13 @@ environment and file names (known issue 2).
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
-   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, the track
-   manager 157.6 and 156.7 MHz, and the memory channel 169.5 and 177.2 MHz
-   before the row order check and 170.3 and 160.7 MHz with it (run records
-   of the fourth place and route and of each unit). Harris, the
-   pyramid builder and the periphery meet theirs.
+   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, and the memory
+   channel 169.5 and 177.2 MHz before the row order check and 170.3 and
+   160.7 MHz with it (run records of the fourth place and route and of each
+   unit). The track manager, at 144.26 and 162.18 MHz on the RTL of the
+   release, reaches 167.73 and 175.50 MHz with its event decode pipelined
+   and the mask replacement of a camera loss (track units record, section
+   9); the image has not been placed and routed with it. Harris, the pyramid builder and the periphery meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
@@ -295,26 +297,24 @@ environment and file names (known issue 2).
     time zero shifted every camera frame in the bench.
 
 15. **Capture reset alone.** A capture domain held in reset marks its
-    camera lost, and the loss ends when the domain is seen out of reset.
-    The scenario reset_alone, which forces each camera's capture reset for
-    5 us in mid-row while PCLK runs, still differs from the model in 332
-    places (1,697 before the fix), for two reasons that a PCLK loss in the
-    same place would share. The cut row is padded and flagged SHORT_LINE,
-    as the specification requires for every short line (section 2.3), so
-    the headers of frame 2 of cameras 0 and 1 carry 0x11 where the model,
-    whose scene puts the loss at a row boundary, gives 0x01. Camera 1 is
-    lost in row 330 of frame 1 and rejoins at frame 2, but its frame-2
-    masks of grid rows 0 to 2 had been sent before the loss, so 40 of its
-    185 new detections fall in cells reserved by tracks that the loss then
-    ends camera-lost, and every later track id of the camera differs. The
-    specification (section 2.4) and the model rejoin with an empty table,
-    but the track manager does not withdraw a mask already sent when a loss
-    empties the next frame's table. Cameras 2 and 3 are lost in frame 2,
-    the last of the scene, so their flags and rejoin are not compared. The
-    port checks and the register commands at each release pass, and the
-    scenario stays a listed miss. The specification releases the domain
-    after 16 PCLK edges; the RTL takes about 19 (16 edges seen in pix and a
-    three-stage release chain).
+    camera lost, and the loss ends when the domain is seen out of reset. The
+    cut row is padded and flagged SHORT_LINE, as the specification requires
+    for every short line (section 2.3), and the camera rejoins at the next
+    frame with an empty table. The masks of that frame sent before the loss
+    are sent again, empty (section 7.4). The scenario reset_alone, which
+    forces each camera's capture reset for 5 us in mid-row while PCLK runs,
+    is bit exact with the model over four frames (332 differences in the
+    release run). The model cannot know where a reset cuts a row, because
+    that depends on the pixels in flight in the crossing, so the scene gives
+    each cut column as a short_line event, and the bench fails unless the
+    capture logic cuts there. The columns were read from the capture logic
+    in this bench, so the scenario checks everything after the cut but not
+    the column itself. The replacement of the masks rests on the loss event
+    passing the manager within the 47 rows before the detector needs the
+    mask of grid row 0, which is a bound and not an ordering. After a PCLK
+    stop the capture reset is a 16-stage chain on PCLK, released by the 16th
+    edge as the specification states, and the top-level bench and
+    periph_smoke count the edges.
 
 16. **IMU rules.** When an IMU sample time is taken, what happens to a
     data-ready edge during a burst and what the sequence number counts were
