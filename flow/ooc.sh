@@ -3,7 +3,7 @@
 # ooc.sh
 # Out-of-context synthesis and timing of one unit
 # ============================================================================
-# Usage: flow/ooc.sh TOP FREQ_MHZ "SEEDS" [OUT]
+# Usage: flow/ooc.sh TOP FREQ_MHZ "SEEDS" [OUT [FILE...]]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,8 +11,11 @@ top=$1
 freq=$2
 seeds=${3:-1 2}
 out=${4:-build/ooc/$top}
+shift $(( $# < 4 ? $# : 4 ))
 mkdir -p "$out"
-files=$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ')
+
+# image sources, then any wrapper that holds the top
+files="$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ') $*"
 
 # synthesis, same options as the image
 export TMPDIR=/tmp
