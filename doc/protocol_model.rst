@@ -114,7 +114,7 @@ The steps of one cycle follow the RTL in the order below.
    granted), a row, or a row lost on the way. A row that is not next_row is
    not staged.
 
-The model differs from the RTL in the ways below. Each of the first five
+The model differs from the RTL in the ways below. Each of the first six
 gives the model more orders than the RTL has, so a pass still holds for the
 RTL, and the last is an equivalent form of the one-bit epoch compare.
 
@@ -126,6 +126,11 @@ RTL, and the last is an equivalent form of the one-bit epoch compare.
   refusal sent, without the response beats.
 - A marker may follow the grant of the last staged row at once, where the
   RTL waits until its data words have been taken (slot_granted).
+- A marker leaves the head in the cycle in which its condition holds, where
+  the RTL decides it one cycle earlier and takes it in the next cycle. While
+  a marker is at the head no row of its camera is taken or staged, and its
+  frame changes only with the marker, so the condition still holds when the
+  RTL takes it (checked in simulation, marker_check).
 - A row is staged in any cycle, without the 160 cycles of its fill, and a
   row abandoned during its fill is a row lost on the way.
 - The epoch of a port is kept as one bit per stage that tells whether the

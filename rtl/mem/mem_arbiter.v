@@ -189,31 +189,41 @@ module mem_arbiter #(
     reg  [1:0]   take_word;
     reg  [1:0]   take_row;
     reg  [1:0]   drop_partial;
-    reg  [1:0]   ctl_want_close;
-    reg  [1:0]   ctl_start;
-    reg  [1:0]   ctl_close;
-    reg  [1:0]   close_grant;
 
-    // a frame marker takes effect one cycle after it is taken from the FIFO,
-    // and the camera's FIFO head waits meanwhile
+    // A frame marker is decided one cycle before it leaves the head, and it
+    // is applied one cycle after that, while the head waits. head_hold covers
+    // both cycles, so the head enables see registers and the row decode only.
+    // The decision stays valid for the cycle in which it is taken, because
+    // no row of the camera can be taken or staged while a marker is at the
+    // head and its frame changes only with the marker itself (checked below
+    // in simulation).
+    reg  [1:0]   marker_start;
+    reg  [1:0]   marker_close;
+    reg  [1:0]   marker_pop;
+    reg  [1:0]   head_hold;
+
+    reg  [1:0]   marker_seen;
+    reg  [1:0]   marker_settled;
+    reg  [1:0]   want_close;
+    reg  [1:0]   close_grant;
+    reg  [1:0]   start_next;
+    reg  [1:0]   drop_next;
+
     reg  [1:0]   apply_start;
     reg  [1:0]   apply_close;
     reg  [15:0]  apply_frame [0:1];
     reg  [15:0]  apply_before [0:1];
     reg  [7:0]   apply_flags [0:1];
     reg  [1:0]   apply_lost;
-    wire [1:0]   marker_pending = apply_start | apply_close;
 
+    // rows and words
     always @(*) begin : fifo_take
         integer c;
         for (c = 0; c < 2; c = c + 1) begin
-            take_word[c]      = 1'b0;
-            take_row[c]       = 1'b0;
-            drop_partial[c]   = 1'b0;
-            ctl_want_close[c] = 1'b0;
-            ctl_start[c]      = 1'b0;
-            pop[c]            = 1'b0;
-            if (head_valid[c] & ~marker_pending[c]) begin
+            take_word[c] = 1'b0;
+            take_row[c]  = 1'b0;
+            pop[c]       = marker_pop[c];
+            if (head_valid[c] & ~head_hold[c]) begin
                 case (head_tag[c])
                     TAG_DATA: begin
                         take_word[c] = fill_active[c];
@@ -224,34 +234,79 @@ module mem_arbiter #(
                         take_row[c] = fill_active[c] | ~slot_busy[2*c + fill_slot[c]];
                         pop[c]      = take_row[c];
                     end
-                    default: begin
-                        // frame markers wait until every staged row is handed over
-                        if (fill_active[c])
-                            drop_partial[c] = 1'b1;
-                        else if (slot_busy[2*c +: 2] == 2'b00) begin
-                            if (cur_open[c])
-                                ctl_want_close[c] = 1'b1;
-                            else
-                                ctl_start[c] = (head_tag[c] == TAG_START);
-                        end
-                    end
+                    default: ;
                 endcase
             end
         end
+    end
 
-        close_grant[0] = ctl_want_close[0];
-        close_grant[1] = ctl_want_close[1] & ~ctl_want_close[0];
-
+    // Frame markers wait until every staged row is handed over. A start with
+    // a frame still open closes that frame first, and a close without an open
+    // frame is dropped. One camera closes at a time, camera 0 first.
+    always @(*) begin : marker_decision
+        integer c;
         for (c = 0; c < 2; c = c + 1) begin
-            // a close without an open frame is dropped
-            ctl_close[c] = close_grant[c] & (head_tag[c] == TAG_CLOSE);
-            if (head_valid[c] & ~marker_pending[c] & (head_tag[c] == TAG_CLOSE) & ~fill_active[c] &
-                (slot_busy[2*c +: 2] == 2'b00) & ~cur_open[c])
-                pop[c] = 1'b1;
-            if (ctl_start[c] | ctl_close[c])
-                pop[c] = 1'b1;
+            marker_seen[c]    = head_valid[c] & head_tag[c][1] & ~head_hold[c];
+            marker_settled[c] = ~fill_active[c] & (slot_busy[2*c +: 2] == 2'b00);
+            drop_partial[c]   = marker_seen[c] & fill_active[c];
+            want_close[c]     = marker_seen[c] & marker_settled[c] & cur_open[c];
+            start_next[c]     = marker_seen[c] & marker_settled[c] & ~cur_open[c] & (head_tag[c] == TAG_START);
+            drop_next[c]      = marker_seen[c] & marker_settled[c] & ~cur_open[c] & (head_tag[c] == TAG_CLOSE);
+        end
+        close_grant[0] = want_close[0];
+        close_grant[1] = want_close[1] & ~want_close[0];
+    end
+
+    always @(posedge clk or negedge rst_n) begin : marker_stage
+        integer c;
+        if (!rst_n) begin
+            marker_start <= 2'b00;
+            marker_close <= 2'b00;
+            marker_pop   <= 2'b00;
+            head_hold    <= 2'b00;
+        end else begin
+            for (c = 0; c < 2; c = c + 1) begin
+                marker_start[c] <= start_next[c];
+                marker_close[c] <= close_grant[c];
+                marker_pop[c]   <= start_next[c] | drop_next[c] | (close_grant[c] & (head_tag[c] == TAG_CLOSE));
+                head_hold[c]    <= start_next[c] | drop_next[c] | close_grant[c] |
+                                   marker_start[c] | marker_close[c];
+            end
         end
     end
+
+`ifndef SYNTHESIS
+    // marker decisions against the state of the cycle they are taken in,
+    // armed after a reset because registers may start from random values
+    reg marker_armed;
+    reg marker_reset_seen;
+
+    initial begin
+        marker_armed      = 1'b0;
+        marker_reset_seen = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            marker_armed      <= 1'b0;
+            marker_reset_seen <= 1'b1;
+        end else begin
+            marker_armed <= marker_reset_seen;
+        end
+
+    always @(posedge clk) begin : marker_check
+        integer c;
+        for (c = 0; c < 2; c = c + 1)
+            if (marker_armed && (marker_start[c] | marker_close[c] | marker_pop[c]) &&
+                (~head_valid[c] || ~head_tag[c][1] || fill_active[c] || (slot_busy[2*c +: 2] != 2'b00) ||
+                 (marker_close[c] != cur_open[c]) ||
+                 (marker_start[c] && (head_tag[c] != TAG_START)) ||
+                 (~marker_start[c] && ~marker_close[c] && (head_tag[c] != TAG_CLOSE)))) begin
+                $display("%m: ERROR frame marker of camera %0d taken on a changed state", c);
+                $stop;
+            end
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Write grant
@@ -491,8 +546,8 @@ module mem_arbiter #(
             kept_valid   <= 2'd0;
         end else begin
             // frame markers
-            apply_start <= ctl_start;
-            apply_close <= close_grant;
+            apply_start <= marker_start;
+            apply_close <= marker_close;
             close_valid <= 1'b0;
             for (c = 0; c < 2; c = c + 1) begin
                 if (apply_close[c]) begin

@@ -39,18 +39,21 @@ CASES = {
     "bandwidth_long": ({"MODE": 1, "CYCLES": 600000}, True, 3600, True),
     # negative cases: the checks must catch a wrong capture latency, a
     # controller that violates tRCD, read outcomes that outlive a change of
-    # their slot, stale grant fields and a stale bank ready flag
+    # their slot, stale grant fields, a stale bank ready flag and a frame
+    # marker decided on a state that is still changing
     "bad_latency":   ({"MODE": 0, "READ_LATENCY": 4}, False, 300, False),
     "bad_trcd":      ({"MODE": 0, "CTRL_T_RCD": 2}, False, 300, False),
     "bad_void":      ({"MODE": 4, "BREAK_VOID": 1}, False, 300, False),
     "stale_fields":  ({"MODE": 2, "CYCLES": 20000}, False, 300, False),
     "stale_bank_flag": ({"MODE": 2, "CYCLES": 20000}, False, 300, False),
+    "early_marker":  ({"MODE": 0}, False, 300, False),
 }
 
 # negative cases compiled with a second top that breaks the design
 EXTRA_TOPS = {
     "stale_fields": "tb/unit/mem_smoke/stale_fields.v",
     "stale_bank_flag": "tb/unit/mem_smoke/stale_bank_flag.v",
+    "early_marker": "tb/unit/mem_smoke/early_marker.v",
 }
 
 
