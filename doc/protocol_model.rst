@@ -87,9 +87,11 @@ s1                         s1_valid, s1_port, s1_epoch, s1_frame, s1_row
 s2.result                  s2 sample registers and the s3 comparisons
                            (s3_not_started, s3_same, s3_after, s3_below,
                            s3_below_old, s3_closed)
-s3.dirty                   s3_dirty
-s3.match                   s3_epoch equal to port_epoch
-fresh                      check_fresh
+s3.dirty                   changed of the slot in the sample cycle, taken
+                           into s3_fresh
+s3.match                   s3_match, decoded from s2 with the port's next
+                           epoch
+fresh                      check_fresh (s3_fresh)
 ports[p].ready, .fail      port_ready, port_fail
 grant, read_go             grant_pick, read_go
 take                       check_turn
@@ -102,8 +104,8 @@ The steps of one cycle follow the RTL in the order below.
    free and no write is ready, from a port whose ready is set (read_go).
 3. A port's outcome from s3 is written when its request is still the one
    checked (epoch), as ready or fail, and only when fresh (no change of the
-   slot in the sample or compare cycle, s3_dirty and changed) and no change
-   in this cycle (port_event). A held ready or fail is cleared by a change of
+   slot in the sample or compare cycle, s3_fresh) and no change in this
+   cycle (port_event). A held ready or fail is cleared by a change of
    the slot. A fail set in the previous cycle is sent as a refusal.
 4. s3 takes s2 and the slot's changed bit as its dirty bit, s2 takes the
    outcome formed from the buffer state of this cycle, s1 takes the new port.

@@ -49,6 +49,7 @@ module mem_arbiter #(
     input  wire         wd_request,
     input  wire [7:0]   wd_index,
     input  wire [3:0]   wd_tag,
+    input  wire         wd_last,
     output wire [31:0]  wd_data,
     input  wire         rd_valid,
     input  wire         rd_last,
@@ -101,6 +102,8 @@ module mem_arbiter #(
     reg  [1:0]   fill_slot;
     reg  [7:0]   fill_count  [0:1];
     reg  [7:0]   fill_length [0:1];
+    // the next word taken ends the row, formed one word ahead
+    reg  [1:0]   fill_last;
 
     // The row counts assume that the rows of a level arrive in order from
     // row 0. A row lost in the pyramid FIFO would leave a gap below the
@@ -276,8 +279,9 @@ module mem_arbiter #(
     end
 
 `ifndef SYNTHESIS
-    // marker decisions against the state of the cycle they are taken in,
-    // armed after a reset because registers may start from random values
+    // marker decisions against the state of the cycle they are taken in, and
+    // the last-word flag against its count, armed after a reset because
+    // registers may start from random values
     reg marker_armed;
     reg marker_reset_seen;
 
@@ -303,6 +307,10 @@ module mem_arbiter #(
                  (marker_start[c] && (head_tag[c] != TAG_START)) ||
                  (~marker_start[c] && ~marker_close[c] && (head_tag[c] != TAG_CLOSE)))) begin
                 $display("%m: ERROR frame marker of camera %0d taken on a changed state", c);
+                $stop;
+            end else if (marker_armed && fill_active[c] &&
+                         (fill_last[c] !== (fill_count[c] == fill_length[c] - 8'd1))) begin
+                $display("%m: ERROR last-word flag of camera %0d differs from its count", c);
                 $stop;
             end
     end
@@ -517,16 +525,27 @@ module mem_arbiter #(
         end
     end
 
-    // last word of the row being drained
-    reg  drain_last;
+    // A row is written with one access, so the last word of the access that
+    // the controller flags is the last word of the row being drained.
+    wire drain_last = wd_last;
+
+`ifndef SYNTHESIS
+    reg  drain_end;
 
     always @(*) begin
         case (slot_level[wd_tag[1:0]])
-            2'd0:    drain_last = (wd_index == 8'd159);
-            2'd1:    drain_last = (wd_index == 8'd79);
-            default: drain_last = (wd_index == 8'd39);
+            2'd0:    drain_end = (wd_index == 8'd159);
+            2'd1:    drain_end = (wd_index == 8'd79);
+            default: drain_end = (wd_index == 8'd39);
         endcase
     end
+
+    always @(posedge clk)
+        if (marker_armed && wd_request && (wd_tag[3:2] == 2'b10) && (drain_last !== drain_end)) begin
+            $display("%m: ERROR last word of row write %0d flagged at index %0d", wd_tag[1:0], wd_index);
+            $stop;
+        end
+`endif
 
     always @(posedge clk or negedge rst_n) begin : frame_state
         integer c;
@@ -563,7 +582,7 @@ module mem_arbiter #(
 
             // staging fill
             for (c = 0; c < 2; c = c + 1) begin
-                kept_valid[c] <= take_word[c] & (fill_count[c] == fill_length[c] - 8'd1) & ~fill_discard[c];
+                kept_valid[c] <= take_word[c] & fill_last[c] & ~fill_discard[c];
                 if (drop_partial[c])
                     fill_active[c] <= 1'b0;
 
@@ -571,7 +590,7 @@ module mem_arbiter #(
                     fill_active[c] <= 1'b1;
 
                 if (take_word[c]) begin
-                    if (fill_count[c] == fill_length[c] - 8'd1) begin
+                    if (fill_last[c]) begin
                         fill_active[c] <= 1'b0;
                         if (~fill_discard[c]) begin
                             slot_full[2*c + fill_slot[c]] <= 1'b1;
@@ -617,12 +636,15 @@ module mem_arbiter #(
                 fill_discard[c] <= ~row_ok[c] | ~cur_open[c] | ~mem_ready | ~row_next[c];
                 fill_count[c]   <= 8'd0;
                 fill_length[c]  <= row_length[c];
+                fill_last[c]    <= 1'b0;
                 slot_level[2*c + fill_slot[c]]  <= row_level[c];
                 slot_row[2*c + fill_slot[c]]    <= row_number[c];
                 slot_buffer[2*c + fill_slot[c]] <= cur_frame[16*c];
             end
-            if (take_word[c])
+            if (take_word[c]) begin
                 fill_count[c] <= fill_count[c] + 8'd1;
+                fill_last[c]  <= (fill_count[c] == fill_length[c] - 8'd2);
+            end
         end
 
         // row order per level, restarted by every frame start
@@ -683,6 +705,8 @@ module mem_arbiter #(
     reg  [2:0]  port_count  [0:7];
     reg  [7:0]  port_ready;
     reg  [7:0]  port_fail;
+    // one-hot port of the read grant, picked ahead (read grant below)
+    reg  [7:0]  grant_pick;
     reg  [1:0]  port_code   [0:7];
 
     reg  [7:0]  rs_valid_q;
@@ -695,20 +719,28 @@ module mem_arbiter #(
     assign rs_error = rs_error_q;
     assign rs_data  = {8{rs_data_q}};
 
-    // A change of the slot that each port reads, in this cycle. The write
-    // grant term is formed from the chosen write and access_free last, so
-    // that the grant decision stays one LUT away from the port outcomes.
+    // A change of the slot that each port reads, in this cycle, and the
+    // read grant of the port. access_free enters each port's outcome in its
+    // last LUT, through port_void, so the grant decision stays off the deep
+    // logic. grant_pick is one-hot, so the grant of a port needs its own
+    // ready bit only (checked below in simulation).
     wire [7:0]  port_event;
+    wire [7:0]  port_hit;
+    wire [7:0]  port_marker;
+    wire [7:0]  port_granted;
+    wire [7:0]  port_void;
 
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : port_wires
             localparam [0:0] CAM_BIT = (p >= 4);
 
-            wire hit = write_ready & (write_camera == CAM_BIT) & (write_buffer == port_buffer[p]);
-
-            assign rq_ready[p]   = (port_state[p] == PORT_IDLE);
-            assign port_event[p] = (hit & access_free) | slot_marker[{CAM_BIT, port_buffer[p]}];
+            assign rq_ready[p]     = (port_state[p] == PORT_IDLE);
+            assign port_hit[p]     = write_ready & (write_camera == CAM_BIT) & (write_buffer == port_buffer[p]);
+            assign port_marker[p]  = slot_marker[{CAM_BIT, port_buffer[p]}];
+            assign port_event[p]   = (port_hit[p] & access_free) | port_marker[p];
+            assign port_granted[p] = access_free & ~write_ready & port_ready[p] & grant_pick[p];
+            assign port_void[p]    = access_free & (port_hit[p] | (~write_ready & port_ready[p] & grant_pick[p]));
         end
     endgenerate
 
@@ -784,6 +816,7 @@ module mem_arbiter #(
     reg         s2_template;
     reg  [1:0]  s2_slot;
     reg  [15:0] s2_target;
+    reg  [15:0] s2_target_after;
     reg  [8:0]  s2_row;
     reg         s2_held_valid;
     reg  [15:0] s2_held_frame;
@@ -807,7 +840,8 @@ module mem_arbiter #(
         s2_epoch       <= s1_epoch;
         s2_template    <= s1_template;
         s2_slot        <= s1_slot;
-        s2_target      <= s1_frame - {15'd0, s1_template};
+        s2_target       <= s1_frame - {15'd0, s1_template};
+        s2_target_after <= s1_frame + (s1_template ? 16'd1 : 16'd2);
         s2_row         <= s1_row;
         s2_held_valid  <= held_valid_q[s1_slot];
         s2_held_frame  <= held_frame_q[16*s1_slot +: 16];
@@ -821,14 +855,15 @@ module mem_arbiter #(
     end
 
     // comparisons
+    // only the sign of the distance is used
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] s2_distance = s2_held_frame - s2_target;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        s2_older    = s2_distance[15];
 
-    reg         s3_valid;
-    reg  [2:0]  s3_port;
-    reg         s3_epoch;
     reg         s3_template;
-    reg  [1:0]  s3_slot;
-    reg         s3_dirty;
+    reg         s3_fresh;
+    reg  [7:0]  s3_match;
     reg         s3_not_started;
     reg         s3_same;
     reg         s3_after;
@@ -838,22 +873,28 @@ module mem_arbiter #(
     reg         s3_lost;
     reg         s3_old_lost;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            s3_valid <= 1'b0;
-        else
-            s3_valid <= s2_valid;
+    // The port answered by s3, decoded one cycle early. A port that takes a
+    // new request in that cycle toggles its epoch, so the compare is made
+    // against the epoch it will have.
+    always @(posedge clk or negedge rst_n) begin : outcome_port
+        integer q;
+        if (!rst_n) begin
+            s3_match <= 8'd0;
+        end else begin
+            for (q = 0; q < 8; q = q + 1)
+                s3_match[q] <= s2_valid & (s2_port == q[2:0]) &
+                               (s2_epoch == (port_epoch[q] ^ ((port_state[q] == PORT_IDLE) & rq_valid[q])));
+        end
     end
 
     always @(posedge clk) begin
-        s3_port        <= s2_port;
-        s3_epoch       <= s2_epoch;
         s3_template    <= s2_template;
-        s3_slot        <= s2_slot;
-        s3_dirty       <= changed[s2_slot];
-        s3_not_started <= ~s2_held_valid | s2_distance[15];
-        s3_same        <= (s2_distance == 16'd0);
-        s3_after       <= (s2_distance == 16'd2);
+        // no change of the slot in the sample cycle (changed) or in this
+        // one (slot_event, which is changed in the cycle of the outcome)
+        s3_fresh       <= ~changed[s2_slot] & ~slot_event[s2_slot];
+        s3_not_started <= ~s2_held_valid | s2_older;
+        s3_same        <= (s2_held_frame == s2_target);
+        s3_after       <= (s2_held_frame == s2_target_after);
         s3_below       <= s2_count_valid & (s2_row < s2_count);
         s3_below_old   <= s2_old_valid & (s2_row < s2_old);
         s3_closed      <= s2_closed;
@@ -870,7 +911,7 @@ module mem_arbiter #(
     wire [1:0]  check_code  = (s3_template | (s3_after & s3_below_old) | (~s3_same & ~s3_after)) ? ERR_TEMPLATE :
                               (s3_same ? s3_lost : s3_old_lost) ? ERR_LOST : ERR_SHORT;
     // the change in the cycle of the write is applied per port below
-    wire        check_fresh = ~(s3_dirty | changed[s3_slot]);
+    wire        check_fresh = s3_fresh;
 
     // ------------------------------------------------------------------------
     // Read grant
@@ -884,13 +925,14 @@ module mem_arbiter #(
     reg  [7:0]  preferred;
     reg  [7:0]  candidates;
     reg  [7:0]  upper;
-    reg  [7:0]  chosen;
+    reg         upper_any;
+    reg  [2:0]  upper_port;
+    reg  [2:0]  lower_port;
     reg  [2:0]  turn;
     reg  [7:0]  turn_mask;
     reg  [7:0]  pick;
     reg  [2:0]  pick_port;
     reg  [2:0]  first_port;
-    reg  [7:0]  grant_pick;
     reg  [2:0]  grant_port;
 
     always @(*) begin : port_pick
@@ -900,12 +942,19 @@ module mem_arbiter #(
             preferred[q] = eligible[q] & (port_row[q][1:0] != last_bank) & ~pick[q] & ~grant_pick[q];
         end
 
-        upper  = candidates & turn_mask;
-        chosen = (upper != 8'd0) ? upper : candidates;
-        first_port = 3'd0;
-        for (q = 7; q >= 0; q = q - 1)
-            if (chosen[q])
-                first_port = q[2:0];
+        // lowest candidate at or above the turn, else the lowest of all,
+        // both formed at once and chosen last
+        upper      = candidates & turn_mask;
+        upper_any  = (upper != 8'd0);
+        upper_port = 3'd0;
+        lower_port = 3'd0;
+        for (q = 7; q >= 0; q = q - 1) begin
+            if (upper[q])
+                upper_port = q[2:0];
+            if (candidates[q])
+                lower_port = q[2:0];
+        end
+        first_port = upper_any ? upper_port : lower_port;
     end
 
     // the pick is kept one-hot as well, to keep the grant shallow
@@ -922,7 +971,7 @@ module mem_arbiter #(
             turn_mask  <= 8'hff;
         end else begin
             candidates <= (preferred != 8'd0) ? preferred : eligible & ~pick & ~grant_pick;
-            pick       <= chosen & (~chosen + 8'd1);
+            pick       <= upper_any ? upper & (~upper + 8'd1) : candidates & (~candidates + 8'd1);
             pick_port  <= first_port;
             grant_pick <= pick;
             grant_port <= pick_port;
@@ -1000,6 +1049,62 @@ module mem_arbiter #(
             $stop;
         end
     end
+
+    // Early forms of the outcome terms against the forms they replace. The
+    // s3 port fields are kept for this check and the cycle probe only.
+    reg         s3_valid;
+    reg  [2:0]  s3_port;
+    reg         s3_epoch;
+    reg  [1:0]  s3_slot;
+    reg         s3_dirty;
+    reg         outcome_armed;
+    reg         outcome_reset_seen;
+
+    initial begin
+        outcome_armed      = 1'b0;
+        outcome_reset_seen = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            outcome_armed      <= 1'b0;
+            outcome_reset_seen <= 1'b1;
+        end else begin
+            outcome_armed <= outcome_reset_seen;
+        end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            s3_valid <= 1'b0;
+        else
+            s3_valid <= s2_valid;
+
+    always @(posedge clk) begin
+        s3_port  <= s2_port;
+        s3_epoch <= s2_epoch;
+        s3_slot  <= s2_slot;
+        s3_dirty <= changed[s2_slot];
+    end
+
+    always @(posedge clk) begin : outcome_check
+        integer q;
+        if (outcome_armed) begin
+            if ((grant_pick & (grant_pick - 8'd1)) != 8'd0) begin
+                $display("%m: ERROR grant pick is not one-hot");
+                $stop;
+            end
+            if (s3_valid && (s3_fresh !== ~(s3_dirty | changed[s3_slot]))) begin
+                $display("%m: ERROR registered fresh flag differs from the slot changes");
+                $stop;
+            end
+            for (q = 0; q < 8; q = q + 1)
+                if ((port_state[q] == PORT_PENDING) &&
+                    (s3_match[q] !== (s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q])))) begin
+                    $display("%m: ERROR outcome port decode of port %0d differs from s3", q);
+                    $stop;
+                end
+        end
+    end
 `endif
 
     // ------------------------------------------------------------------------
@@ -1054,28 +1159,22 @@ module mem_arbiter #(
                         end
                     end
                     PORT_PENDING: begin
-                        // outcome of the shared check, or the held one, voided
-                        // by a change of the slot in this cycle
-                        if (s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q])) begin
-                            port_ready[q] <= check_fresh & check_read & ~port_event[q];
-                            port_fail[q]  <= check_fresh & check_error & ~port_event[q];
-                        end else begin
-                            port_ready[q] <= port_ready[q] & ~port_event[q];
-                            port_fail[q]  <= port_fail[q] & ~port_event[q];
-                        end
+                        // Outcome of the shared check, or the held one, voided
+                        // by a change of the slot in this cycle. An outcome is
+                        // never used twice, so a refusal sent or a read granted
+                        // clears it.
+                        port_ready[q] <= ~port_fail[q] & ~port_marker[q] & ~port_void[q] &
+                                         (s3_match[q] ? check_fresh & check_read : port_ready[q]);
+                        port_fail[q]  <= ~port_fail[q] & ~port_event[q] & ~port_granted[q] &
+                                         s3_match[q] & check_fresh & check_error;
 
-                        // an outcome is never used twice
                         if (port_fail[q]) begin
                             port_state[q]        <= PORT_ISSUED;
-                            port_ready[q]        <= 1'b0;
-                            port_fail[q]         <= 1'b0;
                             rs_valid_q[q]        <= 1'b1;
                             rs_last_q[q]         <= 1'b1;
                             rs_error_q[2*q +: 2] <= port_code[q];
-                        end else if (read_go & grant_pick[q]) begin
+                        end else if (port_granted[q]) begin
                             port_state[q] <= PORT_ISSUED;
-                            port_ready[q] <= 1'b0;
-                            port_fail[q]  <= 1'b0;
                         end
                     end
                     default: begin
@@ -1109,8 +1208,7 @@ module mem_arbiter #(
                 port_word[q]     <= rq_word[8*q +: 8];
                 port_count[q]    <= rq_count[3*q +: 3];
             end
-            if (port_state[q] == PORT_PENDING &&
-                s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q]))
+            if ((port_state[q] == PORT_PENDING) && s3_match[q])
                 port_code[q] <= check_code;
         end
     end

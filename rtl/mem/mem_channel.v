@@ -73,6 +73,7 @@ module mem_channel #(
     wire        wd_request;
     wire [7:0]  wd_index;
     wire [3:0]  wd_tag;
+    wire        wd_last;
     wire [31:0] wd_data;
     wire        rd_valid;
     wire        rd_last;
@@ -128,6 +129,7 @@ module mem_channel #(
         .wd_request   (wd_request),
         .wd_index     (wd_index),
         .wd_tag       (wd_tag),
+        .wd_last      (wd_last),
         .wd_data      (wd_data),
         .rd_valid     (rd_valid),
         .rd_last      (rd_last),
@@ -163,6 +165,7 @@ module mem_channel #(
         .wd_request (wd_request),
         .wd_index   (wd_index),
         .wd_tag     (wd_tag),
+        .wd_last    (wd_last),
         .wd_data    (wd_data),
         .rd_valid   (rd_valid),
         .rd_last    (rd_last),

@@ -23,7 +23,7 @@ module sdram_ctrl #(
 
     // access requests
     input  wire                 acc_valid,
-    output wire                 acc_ready,
+    output reg                  acc_ready,
     input  wire                 acc_write,
     input  wire [1:0]           acc_bank,
     input  wire [11:0]          acc_row,
@@ -35,6 +35,7 @@ module sdram_ctrl #(
     output reg                  wd_request,
     output reg  [7:0]           wd_index,
     output reg  [TAG_WIDTH-1:0] wd_tag,
+    output reg                  wd_last,
     input  wire [31:0]          wd_data,
 
     // read data
@@ -144,8 +145,10 @@ module sdram_ctrl #(
     reg  [2:0]           refresh_owed;
 
     // init_done is set in the cycle in which the phase becomes RUN and is a
-    // register, so it stands in for the phase compare on the short paths
-    assign acc_ready = ~nxt_valid & init_done;
+    // register, so it stands in for the phase compare on the short paths.
+    // acc_ready equals ~nxt_valid & init_done and is kept as a register of
+    // its own, because the arbiter's grant starts from it (checked below in
+    // simulation).
 
     // ------------------------------------------------------------------------
     // Decision
@@ -284,11 +287,14 @@ module sdram_ctrl #(
         c1_tag      <= cur_tag;
         wd_index    <= cur_index;
         wd_tag      <= cur_tag;
+        wd_last     <= cur_last;
     end
 
     // ------------------------------------------------------------------------
     // Initialization sequence
     // ------------------------------------------------------------------------
+
+    wire init_last = (phase == INIT_LAST) & (init_count == 14'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -308,7 +314,7 @@ module sdram_ctrl #(
                     INIT_MODE:  init_count <= T_MRD - 1;
                     default:    init_count <= 14'd0;
                 endcase
-                if (phase == INIT_LAST)
+                if (init_last)
                     init_done <= 1'b1;
             end
         end
@@ -494,6 +500,7 @@ module sdram_ctrl #(
             cur_rcd_ok    <= 1'b1;
             cur_ras_ok    <= 1'b1;
             nxt_valid     <= 1'b0;
+            acc_ready     <= 1'b0;
             nxt_act       <= 1'b0;
             nxt_rcd       <= 4'd0;
             nxt_ras       <= 4'd0;
@@ -524,6 +531,7 @@ module sdram_ctrl #(
             end
 
             // next access
+            acc_ready <= (init_done | init_last) & ~accept & (~nxt_valid | move);
             if (accept) begin
                 nxt_valid <= 1'b1;
                 nxt_act   <= 1'b0;
@@ -627,6 +635,10 @@ module sdram_ctrl #(
             end
             if (cur_last_go !== cur_last) begin
                 $display("%m: ERROR decision copy of cur_last differs from cur_last");
+                $stop;
+            end
+            if (acc_ready !== (~nxt_valid & init_done)) begin
+                $display("%m: ERROR access ready register differs from the next slot");
                 $stop;
             end
             if (cur_valid & nxt_valid & (same_bank !== (cur_bank == nxt_bank))) begin

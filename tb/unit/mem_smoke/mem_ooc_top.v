@@ -51,6 +51,7 @@ module mem_ooc_top (
     wire        wd_request;
     wire [7:0]  wd_index;
     wire [3:0]  wd_tag;
+    wire        wd_last;
     wire [31:0] wd_data;
     wire        rd_valid;
     wire        rd_last;
@@ -71,8 +72,8 @@ module mem_ooc_top (
         .start_valid (start_valid), .mem_ready (mem_ready), .acc_valid (acc_valid),
         .acc_ready (acc_ready), .acc_write (acc_write), .acc_bank (acc_bank), .acc_row (acc_row),
         .acc_column (acc_column), .acc_count (acc_count), .acc_tag (acc_tag),
-        .wd_request (wd_request), .wd_index (wd_index), .wd_tag (wd_tag), .wd_data (wd_data),
-        .rd_valid (rd_valid), .rd_last (rd_last), .rd_tag (rd_tag), .rd_data (rd_data)
+        .wd_request (wd_request), .wd_index (wd_index), .wd_tag (wd_tag), .wd_last (wd_last),
+        .wd_data (wd_data), .rd_valid (rd_valid), .rd_last (rd_last), .rd_tag (rd_tag), .rd_data (rd_data)
     );
 
     sdram_ctrl controller (
@@ -80,7 +81,8 @@ module mem_ooc_top (
         .acc_valid (acc_valid), .acc_ready (acc_ready), .acc_write (acc_write),
         .acc_bank (acc_bank), .acc_row (acc_row), .acc_column (acc_column),
         .acc_count (acc_count), .acc_tag (acc_tag), .wd_request (wd_request),
-        .wd_index (wd_index), .wd_tag (wd_tag), .wd_data (wd_data), .rd_valid (rd_valid),
+        .wd_index (wd_index), .wd_tag (wd_tag), .wd_last (wd_last), .wd_data (wd_data),
+        .rd_valid (rd_valid),
         .rd_last (rd_last), .rd_tag (rd_tag), .rd_data (rd_data), .init_done (mem_ready),
         .io_cke (io_cke), .io_ras_n (io_ras_n), .io_cas_n (io_cas_n), .io_we_n (io_we_n),
         .io_a (io_a), .io_ba (io_ba), .io_dqm (io_dqm), .io_dq_out (io_dq_out),

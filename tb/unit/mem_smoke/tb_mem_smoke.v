@@ -744,7 +744,10 @@ module tb_mem_smoke;
     // negative case only
     generate
         if (BREAK_VOID != 0) begin : break_void
-            initial force dut.arbiter.port_event = 8'd0;
+            initial begin
+                force dut.arbiter.port_hit    = 8'd0;
+                force dut.arbiter.port_marker = 8'd0;
+            end
         end
     endgenerate
 
