@@ -23,7 +23,11 @@ yosys -q -l "$out/synth.log" -p "
   read_verilog -DSYNTHESIS $files
   hierarchy -top $top
   scratchpad -set abc9.nomfs 1
-  synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $out/$top.json
+  synth_ecp5 -nowidelut -cmp2softlogic -top $top
+  setattr -mod -unset keep_hierarchy *mem_arbiter* *sdram_ctrl*
+  flatten
+  opt_clean
+  write_json $out/$top.json
   tee -q -o $out/stat.txt stat
 " || { echo "ooc: synthesis of $top failed"; exit 1; }
 python3 tools/synth_summary.py "$out/stat.txt" > "$out/summary.txt"

@@ -3,6 +3,9 @@
 // Commit state, pyramid writes and patch reads
 // ============================================================================
 
+// Kept as a module of its own through synthesis, so that abc9 maps it against
+// its own longest path rather than the image's (flow/synth.sh flattens it).
+(* keep_hierarchy *)
 module mem_arbiter #(
     parameter [1:0] CAMERA_BASE = 2'd0
 ) (

@@ -3,6 +3,8 @@
 // SDR SDRAM command scheduler for one channel
 // ============================================================================
 
+// Kept as a module of its own through synthesis, as mem_arbiter is.
+(* keep_hierarchy *)
 module sdram_ctrl #(
     parameter CL               = 3,
     parameter T_RCD            = 3,
