@@ -364,3 +364,193 @@ makes in the grant cycle. This refinement is argued, not model-checked.
 - On the SDRAM pins, only the command timing of reads depends on this rework,
   through the changed grant order. No check compares the command stream with
   that of the earlier arbiter.
+
+9. Logic Depth in the Image
+===========================
+
+Release 1.0 closed clk_core at 126.57 MHz on the design seed. On seeds 2 and
+4 its critical path ran from channel B's frame marker registers through the
+marker and close-grant decode of both cameras into the 36 clock enables of
+the FIFO head (7 LUT levels, 7.90 ns on seed 4, 6.25 ns of it routing), and
+on seed 3 it ran through channel B's slot decision in sdram_ctrl into the
+bank timers (10 levels). abc9 maps each module against that module's own
+longest path. In the flat image that path lies elsewhere (12 levels in the
+track manager's event decode, 11 in the Harris detector), so the channel's
+logic had slack in ABC's view and was mapped for area, deeper than out of
+context. Out of context, with the image's synthesis options
+(flow/ooc.sh, wrapper tb/unit/mem_smoke/mem_ooc_top.v), the channel routed
+at 163.4 and 173.2 MHz on seeds 1 and 2. Both critical paths ran from the
+controller's next-slot registers through access_free and the write grant
+into the port outcomes (6 levels, 4.65 ns routing on seed 1).
+
+9.1 Changes
+-----------
+
+The changes are given in the following table. Each form taken one cycle
+early is compared with the form it replaces by a simulation check in the
+RTL, which the smoke cases and the top-level scenarios run.
+
+===============================  ================================================
+Change                           Effect
+===============================  ================================================
+frame markers decided one cycle  the head enables see head_hold, marker_pop and
+before they leave the head       the row decode only, and the close grant of the
+                                 two cameras feeds the marker stage only
+port outcomes                    the port answered by s3 is decoded from s2
+                                 (s3_match), the fresh flag is a register, a
+                                 port's read grant needs only its own ready bit
+                                 (grant_pick is one-hot), access_free enters
+                                 each outcome in its last LUT
+last word of a staged row        fill_last, formed one word ahead
+last word of a drained row       flagged by sdram_ctrl (wd_last) instead of a
+                                 level select and index compare in the arbiter
+frame compares of the check      equalities against targets formed in s1
+round-robin pick                 both halves of the choice formed at once
+acc_ready                        a register of sdram_ctrl
+synthesis                        mem_arbiter and sdram_ctrl keep their hierarchy
+                                 through synth_ecp5, so that abc9 maps each
+                                 against its own longest path, and are flattened
+                                 into the top after it (flow/synth.sh)
+===============================  ================================================
+
+A frame start or close waits one cycle longer at the FIFO head. It still
+waits until every staged row has been granted and still holds the head
+until it is applied, as the specification requires (section 5.2). The
+pipeline model's free choice of head events covers the extra cycle (protocol
+model document, section 2.1), and the model was not changed. Every other
+change keeps the channel's behaviour cycle for cycle. Replayed against the
+design before them in the directed case, in 20,000 cycles of the saturated
+case and in the overwrite case, the SDRAM command, address, bank, DQM and
+write data pins, every lane port signal and the frame progress outputs were
+identical in every cycle. Replayed against release 1.0, the saturated and
+overwrite cases gave the same pins and lane ports in every cycle, and the
+frame starts and closes one cycle later. In the directed case the later
+start reorders the grants of reads that waited for it, and its checks pass
+with the same counts.
+
+The read latency of a patch row is therefore unchanged, and so are the 33 to
+36 cycles from request to last word that the specification's cycle budget
+(section 6.7) gives for a late search row. The smoke cases print the same
+figures as before, to the last digit.
+
+With the kept modules, Yosys 0.69 crashed with a segmentation fault in
+opt_clean on one of its worker threads in three runs of three, each time at
+a different pass. With YOSYS_MAX_THREADS=1 the same synthesis ran through
+twice, so flow/synth.sh sets it.
+
+9.2 Results
+-----------
+
+The figures before and after are given in the following table, each from
+``flow/ooc.sh mem_ooc_top 167 SEEDS OUT tb/unit/mem_smoke/mem_ooc_top.v``
+with the design of the commit named.
+
+===================================  ======  ======  =================  ==========================
+Design                               LUT4    FF      Fmax, seed 1 / 2   Critical path
+===================================  ======  ======  =================  ==========================
+release 1.0 (ed129e2)                1,777   1,646   163.37 / 173.19    access_free, write grant
+                                                                        to port outcome
+frame markers (157a55f)              1,762   1,654   176.52 / 166.17    access_free, read grant
+                                                                        to port state
+port outcomes and the rest of the    1,830   1,676   180.28 / 181.65    staging EBR to write data
+RTL (5fb08b7)                                                           register
+modules mapped on their own          1,852   1,685   180.12 / 174.67    staging EBR to write data
+(f4cfa59)                                                               register; acc_ready to
+                                                                        the fresh flag
+===================================  ======  ======  =================  ==========================
+
+::
+
+   release 1.0   Warning: Max frequency for clock 'clk': 163.37 MHz (FAIL at 167.00 MHz)
+   f4cfa59       Info: Max frequency for clock 'clk': 180.12 MHz (PASS at 167.00 MHz)
+   f4cfa59       Info: Max frequency for clock 'clk': 174.67 MHz (PASS at 167.00 MHz)
+   f4cfa59       Info:   clk-to-q  4.26  4.26 Source arbiter.stage[1].buffer_ram.memory.0.0.DOB5
+
+The LUT4 column counts LUT4-equivalents after synthesis. The channel now
+meets 167 MHz on both seeds, and out of context the mapping of the modules
+on their own changes nothing beyond the seed-to-seed spread, as expected for
+a top that holds the channel alone. On seed 1 the path left starts
+at the staging EBR's unregistered output (4.26 ns clock to output) and
+passes one LUT, the camera select, to the write data register in sdram_ctrl.
+Registering the EBR output would add one cycle to every row write's data
+path and to the command pipeline, and was not tried. On seed 2 it runs from
+acc_ready through access_free and the write grant into the fresh flag of
+the shared check (6 levels, 4.25 ns routing).
+
+9.3 Image
+---------
+
+The image of commit f4cfa59 was synthesized with flow/synth.sh (56,772
+LUT4-equivalents, 50,212 flip-flops, 152 EBR and 102 MULT18X18D, against
+56,508, 50,094, 152 and 102 in the release run) and placed and routed as in
+the release run: the committed LPF, the floorplan, router1 in a run of its
+own, release mode, seeds 1 to 4. Each seed ran with one nextpnr thread,
+where the flow's default is three, so the placements may differ from those
+that the release flow gives for the same seeds. The achieved frequencies are
+given in the following table, with those of the release run in brackets.
+
+==========  ===================  ===================  ===================  ===================
+Clock       Seed 1               Seed 2               Seed 3               Seed 4
+==========  ===================  ===================  ===================  ===================
+clk_core    120.82 (122.77)      127.76 (130.48)      125.50 (125.49)      128.83 (126.57)
+clk_pix     85.45 (76.55)        87.61 (82.03)        86.30 (74.12)        88.90 (82.37)
+clk_usb     159.87 (158.18)      152.21 (155.42)      151.35 (139.20)      151.61 (150.72)
+==========  ===================  ===================  ===================  ===================
+
+nextpnr reported no hold violation, and the verdict of tools/pnr_report.py
+(with the hold check of the same nextpnr) reads as follows.
+
+::
+
+   seed1: exit 1, hold 0, FAILS
+       ERROR: Max frequency for clock                '$glbnet$clk_core': 120.82 MHz (FAIL at 125.00 MHz)
+   seed2: exit 0, hold 0, meets every clock, hold too
+   seed3: exit 0, hold 0, meets every clock, hold too
+   seed4: exit 0, hold 0, meets every clock, hold too
+   verdict: closed on seed4 and another seed
+
+The critical clk_core path of seeds 4, 2 and 1 is now in the track manager:
+the event decode from ev_data_q through the frame carry chain on seed 4,
+the state decode on seed 2 and the configuration pick go_cfg on seed 1 (9
+levels, two late inputs). On seed 3 it is in channel A's controller, from
+same_bank through the next access's ACTIVE and the column enable into the
+access fields (5 levels, 7.97 ns, 6.67 ns of it routing). The worst register
+input of each channel and of the pyramid FIFO read sides, as the census
+gives them (tolerance 1.5 ns, the known issue on census agreement), is given
+in the following table with the census levels of the channels. The release
+run has a census of seeds 1 and 4 only.
+
+========================  ===========  ===========  ==========  ==========  ==========  ==========
+Path, ns (levels)         Release 1    Release 4    Seed 1      Seed 2      Seed 3      Seed 4
+========================  ===========  ===========  ==========  ==========  ==========  ==========
+channel A                 8.085 (9)    7.648 (6)    7.273 (5)   7.019 (6)   7.968 (5)   6.927 (6)
+channel B                 8.039 (7)    7.901 (7)    6.347 (6)   6.658 (5)   6.480 (5)   6.847 (5)
+pyramid FIFO read side    7.227        5.983        5.627       6.027       5.724       5.829
+========================  ===========  ===========  ==========  ==========  ==========  ==========
+
+Channel B and the FIFO read sides are inside the 7.75 ns of 129 MHz on every
+seed, and channel A on seeds 1, 2 and 4. The 3% margin on the design seed
+and three seeds of four is not reached: seed 4 misses it by 0.01 ns and
+seeds 1 and 2 by more, all three in the track manager, and seed 3 misses it
+in channel A's controller. For that path, a next-ACTIVE decision taken from
+a register formed one cycle ahead was tried on top of f4cfa59. It gave
+172.7 and 179.6 MHz out of context, no gain over f4cfa59, so it was not kept
+and not placed in the image.
+
+9.4 Not run or not met
+----------------------
+
+- The 3% margin (129 MHz) on the design seed and three seeds of four is not
+  met (section 9.3).
+- Out of context only seeds 1 and 2 were placed, on the pad-free wrapper.
+  nextpnr refuses the IOLOGIC of sdram_io without constrained pins, so
+  mem_channel itself was not placed out of context.
+- The image was placed with one thread per seed, not with make pnr. The
+  crossing check, the I/O register check and the bitstream were not run on
+  it, and no top-level scenario other than ci_short and reset_each, no
+  coverage run, no netlist smoke test and no four-state run were made on
+  the changed RTL.
+- The cycle-for-cycle replays cover three smoke cases. The cycle probe of
+  the top-level testbench (tb/top/cycles.sh) was not run again.
+- The crash of Yosys with worker threads was not traced further. Synthesis
+  with one thread ran through twice on this netlist.

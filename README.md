@@ -132,17 +132,27 @@ loaded into a device.
    attempts missed (runs/pnr_fourth.rst, best 123.7 MHz), and runs X and Y
    reached 118.8 to 122.5 and 116.9 to 120.0 MHz (runs/pnr_fifth.rst).
    Placement alone moves a seed by about 5%, and the paths left on the
-   closed seeds are the SDRAM controllers' slot decision and channel B's
+   closed seeds were the SDRAM controllers' slot decision and channel B's
    arbiter frame start, at 8 to 10 levels, so a change anywhere in the
    image can lose the closure again and each release needs the four seeds.
+   Those paths are now pipelined and the channel's modules are mapped
+   apart from the rest of the image (runs/mem_ooc.rst, section 9). On
+   commit f4cfa59, placed with one nextpnr thread per seed, clk_core
+   reached 128.83, 127.76, 125.50 and 120.82 MHz on seeds 4, 2, 3 and 1.
+   The critical path of seeds 4, 2 and 1 is in the track manager and that
+   of seed 3 is channel A's slot decision (7.97 ns). On the other seeds the
+   channels' worst paths are 7.27 ns or less, inside the 7.75 ns of a 3%
+   margin, which no seed reaches yet.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
    167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, the track
-   manager 157.6 and 156.7 MHz, and the memory channel 169.5 and 177.2 MHz
-   before the row order check and 170.3 and 160.7 MHz with it (run records
-   of the fourth place and route and of each unit). Harris, the
-   pyramid builder and the periphery meet theirs.
+   manager 157.6 and 156.7 MHz (run records of the fourth place and route
+   and of each unit). The memory channel reaches 180.1 and 174.7 MHz on
+   seeds 1 and 2 with the image's synthesis options (flow/ooc.sh), against
+   163.4 and 173.2 MHz for release 1.0 (runs/mem_ooc.rst, section 9).
+   Harris, the pyramid builder, the periphery and the memory channel meet
+   theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
@@ -236,11 +246,14 @@ loaded into a device.
     lines 0 to 7, the only ones its global router takes to fabric pins, so a
     reset behind a DCCA was not tried. The lane response data copies rely on
     a Yosys keep attribute on an always block, and the reset stages on
-    keep_hierarchy. router2 of nextpnr 0.11.1 turned from falling to rising overuse
-    on most seeds of this image; router1 routed every seed tried, so the
-    flow routes with router1, in a run of its own after placement, and puts
-    the LPF's clock constraints back on the packed global nets
-    (tools/route_constraints.py).
+    keep_hierarchy. mem_arbiter and sdram_ctrl keep their hierarchy through
+    synthesis, so that abc9 maps each against its own longest path, and are
+    flattened afterwards. With them kept, Yosys 0.69 crashed on a worker
+    thread, so synthesis runs on one thread (YOSYS_MAX_THREADS=1). router2
+    of nextpnr 0.11.1 turned from falling to rising overuse on most seeds
+    of this image; router1 routed every seed tried, so the flow routes with
+    router1, in a run of its own after placement, and puts the LPF's clock
+    constraints back on the packed global nets (tools/route_constraints.py).
 
 12. **Row order check in the arbiter.** A frame closes with the rows the
     arbiter has committed (specification, section 5.2). A row lost in the
