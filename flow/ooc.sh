@@ -3,7 +3,7 @@
 # ooc.sh
 # Out-of-context synthesis and timing of one unit
 # ============================================================================
-# Usage: flow/ooc.sh TOP FREQ_MHZ "SEEDS" [OUT]
+# Usage: flow/ooc.sh TOP FREQ_MHZ "SEEDS" [OUT [FILE...]]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,8 +11,11 @@ top=$1
 freq=$2
 seeds=${3:-1 2}
 out=${4:-build/ooc/$top}
+shift $(( $# < 4 ? $# : 4 ))
 mkdir -p "$out"
-files=$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ')
+
+# image sources, then any wrapper that holds the top
+files="$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ') $*"
 
 # synthesis, same options as the image
 export TMPDIR=/tmp
@@ -20,7 +23,11 @@ yosys -q -l "$out/synth.log" -p "
   read_verilog -DSYNTHESIS $files
   hierarchy -top $top
   scratchpad -set abc9.nomfs 1
-  synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $out/$top.json
+  synth_ecp5 -nowidelut -cmp2softlogic -top $top
+  setattr -mod -unset keep_hierarchy *mem_arbiter* *sdram_ctrl*
+  flatten
+  opt_clean
+  write_json $out/$top.json
   tee -q -o $out/stat.txt stat
 " || { echo "ooc: synthesis of $top failed"; exit 1; }
 python3 tools/synth_summary.py "$out/stat.txt" > "$out/summary.txt"

@@ -3,6 +3,9 @@
 // Commit state, pyramid writes and patch reads
 // ============================================================================
 
+// Kept as a module of its own through synthesis, so that abc9 maps it against
+// its own longest path rather than the image's (flow/synth.sh flattens it).
+(* keep_hierarchy *)
 module mem_arbiter #(
     parameter [1:0] CAMERA_BASE = 2'd0
 ) (
@@ -49,6 +52,7 @@ module mem_arbiter #(
     input  wire         wd_request,
     input  wire [7:0]   wd_index,
     input  wire [3:0]   wd_tag,
+    input  wire         wd_last,
     output wire [31:0]  wd_data,
     input  wire         rd_valid,
     input  wire         rd_last,
@@ -101,6 +105,8 @@ module mem_arbiter #(
     reg  [1:0]   fill_slot;
     reg  [7:0]   fill_count  [0:1];
     reg  [7:0]   fill_length [0:1];
+    // the next word taken ends the row, formed one word ahead
+    reg  [1:0]   fill_last;
 
     // The row counts assume that the rows of a level arrive in order from
     // row 0. A row lost in the pyramid FIFO would leave a gap below the
@@ -189,31 +195,41 @@ module mem_arbiter #(
     reg  [1:0]   take_word;
     reg  [1:0]   take_row;
     reg  [1:0]   drop_partial;
-    reg  [1:0]   ctl_want_close;
-    reg  [1:0]   ctl_start;
-    reg  [1:0]   ctl_close;
-    reg  [1:0]   close_grant;
 
-    // a frame marker takes effect one cycle after it is taken from the FIFO,
-    // and the camera's FIFO head waits meanwhile
+    // A frame marker is decided one cycle before it leaves the head, and it
+    // is applied one cycle after that, while the head waits. head_hold covers
+    // both cycles, so the head enables see registers and the row decode only.
+    // The decision stays valid for the cycle in which it is taken, because
+    // no row of the camera can be taken or staged while a marker is at the
+    // head and its frame changes only with the marker itself (checked below
+    // in simulation).
+    reg  [1:0]   marker_start;
+    reg  [1:0]   marker_close;
+    reg  [1:0]   marker_pop;
+    reg  [1:0]   head_hold;
+
+    reg  [1:0]   marker_seen;
+    reg  [1:0]   marker_settled;
+    reg  [1:0]   want_close;
+    reg  [1:0]   close_grant;
+    reg  [1:0]   start_next;
+    reg  [1:0]   drop_next;
+
     reg  [1:0]   apply_start;
     reg  [1:0]   apply_close;
     reg  [15:0]  apply_frame [0:1];
     reg  [15:0]  apply_before [0:1];
     reg  [7:0]   apply_flags [0:1];
     reg  [1:0]   apply_lost;
-    wire [1:0]   marker_pending = apply_start | apply_close;
 
+    // rows and words
     always @(*) begin : fifo_take
         integer c;
         for (c = 0; c < 2; c = c + 1) begin
-            take_word[c]      = 1'b0;
-            take_row[c]       = 1'b0;
-            drop_partial[c]   = 1'b0;
-            ctl_want_close[c] = 1'b0;
-            ctl_start[c]      = 1'b0;
-            pop[c]            = 1'b0;
-            if (head_valid[c] & ~marker_pending[c]) begin
+            take_word[c] = 1'b0;
+            take_row[c]  = 1'b0;
+            pop[c]       = marker_pop[c];
+            if (head_valid[c] & ~head_hold[c]) begin
                 case (head_tag[c])
                     TAG_DATA: begin
                         take_word[c] = fill_active[c];
@@ -224,34 +240,84 @@ module mem_arbiter #(
                         take_row[c] = fill_active[c] | ~slot_busy[2*c + fill_slot[c]];
                         pop[c]      = take_row[c];
                     end
-                    default: begin
-                        // frame markers wait until every staged row is handed over
-                        if (fill_active[c])
-                            drop_partial[c] = 1'b1;
-                        else if (slot_busy[2*c +: 2] == 2'b00) begin
-                            if (cur_open[c])
-                                ctl_want_close[c] = 1'b1;
-                            else
-                                ctl_start[c] = (head_tag[c] == TAG_START);
-                        end
-                    end
+                    default: ;
                 endcase
             end
         end
+    end
 
-        close_grant[0] = ctl_want_close[0];
-        close_grant[1] = ctl_want_close[1] & ~ctl_want_close[0];
-
+    // Frame markers wait until every staged row is handed over. A start with
+    // a frame still open closes that frame first, and a close without an open
+    // frame is dropped. One camera closes at a time, camera 0 first.
+    always @(*) begin : marker_decision
+        integer c;
         for (c = 0; c < 2; c = c + 1) begin
-            // a close without an open frame is dropped
-            ctl_close[c] = close_grant[c] & (head_tag[c] == TAG_CLOSE);
-            if (head_valid[c] & ~marker_pending[c] & (head_tag[c] == TAG_CLOSE) & ~fill_active[c] &
-                (slot_busy[2*c +: 2] == 2'b00) & ~cur_open[c])
-                pop[c] = 1'b1;
-            if (ctl_start[c] | ctl_close[c])
-                pop[c] = 1'b1;
+            marker_seen[c]    = head_valid[c] & head_tag[c][1] & ~head_hold[c];
+            marker_settled[c] = ~fill_active[c] & (slot_busy[2*c +: 2] == 2'b00);
+            drop_partial[c]   = marker_seen[c] & fill_active[c];
+            want_close[c]     = marker_seen[c] & marker_settled[c] & cur_open[c];
+            start_next[c]     = marker_seen[c] & marker_settled[c] & ~cur_open[c] & (head_tag[c] == TAG_START);
+            drop_next[c]      = marker_seen[c] & marker_settled[c] & ~cur_open[c] & (head_tag[c] == TAG_CLOSE);
+        end
+        close_grant[0] = want_close[0];
+        close_grant[1] = want_close[1] & ~want_close[0];
+    end
+
+    always @(posedge clk or negedge rst_n) begin : marker_stage
+        integer c;
+        if (!rst_n) begin
+            marker_start <= 2'b00;
+            marker_close <= 2'b00;
+            marker_pop   <= 2'b00;
+            head_hold    <= 2'b00;
+        end else begin
+            for (c = 0; c < 2; c = c + 1) begin
+                marker_start[c] <= start_next[c];
+                marker_close[c] <= close_grant[c];
+                marker_pop[c]   <= start_next[c] | drop_next[c] | (close_grant[c] & (head_tag[c] == TAG_CLOSE));
+                head_hold[c]    <= start_next[c] | drop_next[c] | close_grant[c] |
+                                   marker_start[c] | marker_close[c];
+            end
         end
     end
+
+`ifndef SYNTHESIS
+    // marker decisions against the state of the cycle they are taken in, and
+    // the last-word flag against its count, armed after a reset because
+    // registers may start from random values
+    reg marker_armed;
+    reg marker_reset_seen;
+
+    initial begin
+        marker_armed      = 1'b0;
+        marker_reset_seen = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            marker_armed      <= 1'b0;
+            marker_reset_seen <= 1'b1;
+        end else begin
+            marker_armed <= marker_reset_seen;
+        end
+
+    always @(posedge clk) begin : marker_check
+        integer c;
+        for (c = 0; c < 2; c = c + 1)
+            if (marker_armed && (marker_start[c] | marker_close[c] | marker_pop[c]) &&
+                (~head_valid[c] || ~head_tag[c][1] || fill_active[c] || (slot_busy[2*c +: 2] != 2'b00) ||
+                 (marker_close[c] != cur_open[c]) ||
+                 (marker_start[c] && (head_tag[c] != TAG_START)) ||
+                 (~marker_start[c] && ~marker_close[c] && (head_tag[c] != TAG_CLOSE)))) begin
+                $display("%m: ERROR frame marker of camera %0d taken on a changed state", c);
+                $stop;
+            end else if (marker_armed && fill_active[c] &&
+                         (fill_last[c] !== (fill_count[c] == fill_length[c] - 8'd1))) begin
+                $display("%m: ERROR last-word flag of camera %0d differs from its count", c);
+                $stop;
+            end
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Write grant
@@ -462,16 +528,27 @@ module mem_arbiter #(
         end
     end
 
-    // last word of the row being drained
-    reg  drain_last;
+    // A row is written with one access, so the last word of the access that
+    // the controller flags is the last word of the row being drained.
+    wire drain_last = wd_last;
+
+`ifndef SYNTHESIS
+    reg  drain_end;
 
     always @(*) begin
         case (slot_level[wd_tag[1:0]])
-            2'd0:    drain_last = (wd_index == 8'd159);
-            2'd1:    drain_last = (wd_index == 8'd79);
-            default: drain_last = (wd_index == 8'd39);
+            2'd0:    drain_end = (wd_index == 8'd159);
+            2'd1:    drain_end = (wd_index == 8'd79);
+            default: drain_end = (wd_index == 8'd39);
         endcase
     end
+
+    always @(posedge clk)
+        if (marker_armed && wd_request && (wd_tag[3:2] == 2'b10) && (drain_last !== drain_end)) begin
+            $display("%m: ERROR last word of row write %0d flagged at index %0d", wd_tag[1:0], wd_index);
+            $stop;
+        end
+`endif
 
     always @(posedge clk or negedge rst_n) begin : frame_state
         integer c;
@@ -491,8 +568,8 @@ module mem_arbiter #(
             kept_valid   <= 2'd0;
         end else begin
             // frame markers
-            apply_start <= ctl_start;
-            apply_close <= close_grant;
+            apply_start <= marker_start;
+            apply_close <= marker_close;
             close_valid <= 1'b0;
             for (c = 0; c < 2; c = c + 1) begin
                 if (apply_close[c]) begin
@@ -508,7 +585,7 @@ module mem_arbiter #(
 
             // staging fill
             for (c = 0; c < 2; c = c + 1) begin
-                kept_valid[c] <= take_word[c] & (fill_count[c] == fill_length[c] - 8'd1) & ~fill_discard[c];
+                kept_valid[c] <= take_word[c] & fill_last[c] & ~fill_discard[c];
                 if (drop_partial[c])
                     fill_active[c] <= 1'b0;
 
@@ -516,7 +593,7 @@ module mem_arbiter #(
                     fill_active[c] <= 1'b1;
 
                 if (take_word[c]) begin
-                    if (fill_count[c] == fill_length[c] - 8'd1) begin
+                    if (fill_last[c]) begin
                         fill_active[c] <= 1'b0;
                         if (~fill_discard[c]) begin
                             slot_full[2*c + fill_slot[c]] <= 1'b1;
@@ -562,12 +639,15 @@ module mem_arbiter #(
                 fill_discard[c] <= ~row_ok[c] | ~cur_open[c] | ~mem_ready | ~row_next[c];
                 fill_count[c]   <= 8'd0;
                 fill_length[c]  <= row_length[c];
+                fill_last[c]    <= 1'b0;
                 slot_level[2*c + fill_slot[c]]  <= row_level[c];
                 slot_row[2*c + fill_slot[c]]    <= row_number[c];
                 slot_buffer[2*c + fill_slot[c]] <= cur_frame[16*c];
             end
-            if (take_word[c])
+            if (take_word[c]) begin
                 fill_count[c] <= fill_count[c] + 8'd1;
+                fill_last[c]  <= (fill_count[c] == fill_length[c] - 8'd2);
+            end
         end
 
         // row order per level, restarted by every frame start
@@ -628,6 +708,8 @@ module mem_arbiter #(
     reg  [2:0]  port_count  [0:7];
     reg  [7:0]  port_ready;
     reg  [7:0]  port_fail;
+    // one-hot port of the read grant, picked ahead (read grant below)
+    reg  [7:0]  grant_pick;
     reg  [1:0]  port_code   [0:7];
 
     reg  [7:0]  rs_valid_q;
@@ -640,20 +722,28 @@ module mem_arbiter #(
     assign rs_error = rs_error_q;
     assign rs_data  = {8{rs_data_q}};
 
-    // A change of the slot that each port reads, in this cycle. The write
-    // grant term is formed from the chosen write and access_free last, so
-    // that the grant decision stays one LUT away from the port outcomes.
+    // A change of the slot that each port reads, in this cycle, and the
+    // read grant of the port. access_free enters each port's outcome in its
+    // last LUT, through port_void, so the grant decision stays off the deep
+    // logic. grant_pick is one-hot, so the grant of a port needs its own
+    // ready bit only (checked below in simulation).
     wire [7:0]  port_event;
+    wire [7:0]  port_hit;
+    wire [7:0]  port_marker;
+    wire [7:0]  port_granted;
+    wire [7:0]  port_void;
 
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : port_wires
             localparam [0:0] CAM_BIT = (p >= 4);
 
-            wire hit = write_ready & (write_camera == CAM_BIT) & (write_buffer == port_buffer[p]);
-
-            assign rq_ready[p]   = (port_state[p] == PORT_IDLE);
-            assign port_event[p] = (hit & access_free) | slot_marker[{CAM_BIT, port_buffer[p]}];
+            assign rq_ready[p]     = (port_state[p] == PORT_IDLE);
+            assign port_hit[p]     = write_ready & (write_camera == CAM_BIT) & (write_buffer == port_buffer[p]);
+            assign port_marker[p]  = slot_marker[{CAM_BIT, port_buffer[p]}];
+            assign port_event[p]   = (port_hit[p] & access_free) | port_marker[p];
+            assign port_granted[p] = access_free & ~write_ready & port_ready[p] & grant_pick[p];
+            assign port_void[p]    = access_free & (port_hit[p] | (~write_ready & port_ready[p] & grant_pick[p]));
         end
     endgenerate
 
@@ -729,6 +819,7 @@ module mem_arbiter #(
     reg         s2_template;
     reg  [1:0]  s2_slot;
     reg  [15:0] s2_target;
+    reg  [15:0] s2_target_after;
     reg  [8:0]  s2_row;
     reg         s2_held_valid;
     reg  [15:0] s2_held_frame;
@@ -752,7 +843,8 @@ module mem_arbiter #(
         s2_epoch       <= s1_epoch;
         s2_template    <= s1_template;
         s2_slot        <= s1_slot;
-        s2_target      <= s1_frame - {15'd0, s1_template};
+        s2_target       <= s1_frame - {15'd0, s1_template};
+        s2_target_after <= s1_frame + (s1_template ? 16'd1 : 16'd2);
         s2_row         <= s1_row;
         s2_held_valid  <= held_valid_q[s1_slot];
         s2_held_frame  <= held_frame_q[16*s1_slot +: 16];
@@ -766,14 +858,15 @@ module mem_arbiter #(
     end
 
     // comparisons
+    // only the sign of the distance is used
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] s2_distance = s2_held_frame - s2_target;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        s2_older    = s2_distance[15];
 
-    reg         s3_valid;
-    reg  [2:0]  s3_port;
-    reg         s3_epoch;
     reg         s3_template;
-    reg  [1:0]  s3_slot;
-    reg         s3_dirty;
+    reg         s3_fresh;
+    reg  [7:0]  s3_match;
     reg         s3_not_started;
     reg         s3_same;
     reg         s3_after;
@@ -783,22 +876,28 @@ module mem_arbiter #(
     reg         s3_lost;
     reg         s3_old_lost;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            s3_valid <= 1'b0;
-        else
-            s3_valid <= s2_valid;
+    // The port answered by s3, decoded one cycle early. A port that takes a
+    // new request in that cycle toggles its epoch, so the compare is made
+    // against the epoch it will have.
+    always @(posedge clk or negedge rst_n) begin : outcome_port
+        integer q;
+        if (!rst_n) begin
+            s3_match <= 8'd0;
+        end else begin
+            for (q = 0; q < 8; q = q + 1)
+                s3_match[q] <= s2_valid & (s2_port == q[2:0]) &
+                               (s2_epoch == (port_epoch[q] ^ ((port_state[q] == PORT_IDLE) & rq_valid[q])));
+        end
     end
 
     always @(posedge clk) begin
-        s3_port        <= s2_port;
-        s3_epoch       <= s2_epoch;
         s3_template    <= s2_template;
-        s3_slot        <= s2_slot;
-        s3_dirty       <= changed[s2_slot];
-        s3_not_started <= ~s2_held_valid | s2_distance[15];
-        s3_same        <= (s2_distance == 16'd0);
-        s3_after       <= (s2_distance == 16'd2);
+        // no change of the slot in the sample cycle (changed) or in this
+        // one (slot_event, which is changed in the cycle of the outcome)
+        s3_fresh       <= ~changed[s2_slot] & ~slot_event[s2_slot];
+        s3_not_started <= ~s2_held_valid | s2_older;
+        s3_same        <= (s2_held_frame == s2_target);
+        s3_after       <= (s2_held_frame == s2_target_after);
         s3_below       <= s2_count_valid & (s2_row < s2_count);
         s3_below_old   <= s2_old_valid & (s2_row < s2_old);
         s3_closed      <= s2_closed;
@@ -815,7 +914,7 @@ module mem_arbiter #(
     wire [1:0]  check_code  = (s3_template | (s3_after & s3_below_old) | (~s3_same & ~s3_after)) ? ERR_TEMPLATE :
                               (s3_same ? s3_lost : s3_old_lost) ? ERR_LOST : ERR_SHORT;
     // the change in the cycle of the write is applied per port below
-    wire        check_fresh = ~(s3_dirty | changed[s3_slot]);
+    wire        check_fresh = s3_fresh;
 
     // ------------------------------------------------------------------------
     // Read grant
@@ -829,13 +928,14 @@ module mem_arbiter #(
     reg  [7:0]  preferred;
     reg  [7:0]  candidates;
     reg  [7:0]  upper;
-    reg  [7:0]  chosen;
+    reg         upper_any;
+    reg  [2:0]  upper_port;
+    reg  [2:0]  lower_port;
     reg  [2:0]  turn;
     reg  [7:0]  turn_mask;
     reg  [7:0]  pick;
     reg  [2:0]  pick_port;
     reg  [2:0]  first_port;
-    reg  [7:0]  grant_pick;
     reg  [2:0]  grant_port;
 
     always @(*) begin : port_pick
@@ -845,12 +945,19 @@ module mem_arbiter #(
             preferred[q] = eligible[q] & (port_row[q][1:0] != last_bank) & ~pick[q] & ~grant_pick[q];
         end
 
-        upper  = candidates & turn_mask;
-        chosen = (upper != 8'd0) ? upper : candidates;
-        first_port = 3'd0;
-        for (q = 7; q >= 0; q = q - 1)
-            if (chosen[q])
-                first_port = q[2:0];
+        // lowest candidate at or above the turn, else the lowest of all,
+        // both formed at once and chosen last
+        upper      = candidates & turn_mask;
+        upper_any  = (upper != 8'd0);
+        upper_port = 3'd0;
+        lower_port = 3'd0;
+        for (q = 7; q >= 0; q = q - 1) begin
+            if (upper[q])
+                upper_port = q[2:0];
+            if (candidates[q])
+                lower_port = q[2:0];
+        end
+        first_port = upper_any ? upper_port : lower_port;
     end
 
     // the pick is kept one-hot as well, to keep the grant shallow
@@ -867,7 +974,7 @@ module mem_arbiter #(
             turn_mask  <= 8'hff;
         end else begin
             candidates <= (preferred != 8'd0) ? preferred : eligible & ~pick & ~grant_pick;
-            pick       <= chosen & (~chosen + 8'd1);
+            pick       <= upper_any ? upper & (~upper + 8'd1) : candidates & (~candidates + 8'd1);
             pick_port  <= first_port;
             grant_pick <= pick;
             grant_port <= pick_port;
@@ -945,6 +1052,62 @@ module mem_arbiter #(
             $stop;
         end
     end
+
+    // Early forms of the outcome terms against the forms they replace. The
+    // s3 port fields are kept for this check and the cycle probe only.
+    reg         s3_valid;
+    reg  [2:0]  s3_port;
+    reg         s3_epoch;
+    reg  [1:0]  s3_slot;
+    reg         s3_dirty;
+    reg         outcome_armed;
+    reg         outcome_reset_seen;
+
+    initial begin
+        outcome_armed      = 1'b0;
+        outcome_reset_seen = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            outcome_armed      <= 1'b0;
+            outcome_reset_seen <= 1'b1;
+        end else begin
+            outcome_armed <= outcome_reset_seen;
+        end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            s3_valid <= 1'b0;
+        else
+            s3_valid <= s2_valid;
+
+    always @(posedge clk) begin
+        s3_port  <= s2_port;
+        s3_epoch <= s2_epoch;
+        s3_slot  <= s2_slot;
+        s3_dirty <= changed[s2_slot];
+    end
+
+    always @(posedge clk) begin : outcome_check
+        integer q;
+        if (outcome_armed) begin
+            if ((grant_pick & (grant_pick - 8'd1)) != 8'd0) begin
+                $display("%m: ERROR grant pick is not one-hot");
+                $stop;
+            end
+            if (s3_valid && (s3_fresh !== ~(s3_dirty | changed[s3_slot]))) begin
+                $display("%m: ERROR registered fresh flag differs from the slot changes");
+                $stop;
+            end
+            for (q = 0; q < 8; q = q + 1)
+                if ((port_state[q] == PORT_PENDING) &&
+                    (s3_match[q] !== (s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q])))) begin
+                    $display("%m: ERROR outcome port decode of port %0d differs from s3", q);
+                    $stop;
+                end
+        end
+    end
 `endif
 
     // ------------------------------------------------------------------------
@@ -999,28 +1162,22 @@ module mem_arbiter #(
                         end
                     end
                     PORT_PENDING: begin
-                        // outcome of the shared check, or the held one, voided
-                        // by a change of the slot in this cycle
-                        if (s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q])) begin
-                            port_ready[q] <= check_fresh & check_read & ~port_event[q];
-                            port_fail[q]  <= check_fresh & check_error & ~port_event[q];
-                        end else begin
-                            port_ready[q] <= port_ready[q] & ~port_event[q];
-                            port_fail[q]  <= port_fail[q] & ~port_event[q];
-                        end
+                        // Outcome of the shared check, or the held one, voided
+                        // by a change of the slot in this cycle. An outcome is
+                        // never used twice, so a refusal sent or a read granted
+                        // clears it.
+                        port_ready[q] <= ~port_fail[q] & ~port_marker[q] & ~port_void[q] &
+                                         (s3_match[q] ? check_fresh & check_read : port_ready[q]);
+                        port_fail[q]  <= ~port_fail[q] & ~port_event[q] & ~port_granted[q] &
+                                         s3_match[q] & check_fresh & check_error;
 
-                        // an outcome is never used twice
                         if (port_fail[q]) begin
                             port_state[q]        <= PORT_ISSUED;
-                            port_ready[q]        <= 1'b0;
-                            port_fail[q]         <= 1'b0;
                             rs_valid_q[q]        <= 1'b1;
                             rs_last_q[q]         <= 1'b1;
                             rs_error_q[2*q +: 2] <= port_code[q];
-                        end else if (read_go & grant_pick[q]) begin
+                        end else if (port_granted[q]) begin
                             port_state[q] <= PORT_ISSUED;
-                            port_ready[q] <= 1'b0;
-                            port_fail[q]  <= 1'b0;
                         end
                     end
                     default: begin
@@ -1054,8 +1211,7 @@ module mem_arbiter #(
                 port_word[q]     <= rq_word[8*q +: 8];
                 port_count[q]    <= rq_count[3*q +: 3];
             end
-            if (port_state[q] == PORT_PENDING &&
-                s3_valid & (s3_port == q[2:0]) & (s3_epoch == port_epoch[q]))
+            if ((port_state[q] == PORT_PENDING) && s3_match[q])
                 port_code[q] <= check_code;
         end
     end

@@ -156,16 +156,25 @@ environment and file names (known issue 2).
    levels. Three earlier attempts missed (runs/pnr_fourth.rst, best 123.7
    MHz), and runs X and Y reached 118.8 to 122.5 and 116.9 to 120.0 MHz
    (runs/pnr_fifth.rst).
+   The SDRAM controllers' slot decision and channel B's arbiter frame start
+   (8 to 10 levels on the release seeds) are now pipelined and the
+   channel's modules are mapped apart from the rest of the image
+   (runs/mem_ooc.rst, section 9). On commit f4cfa59 (without the rejection
+   and the track manager change), placed with one nextpnr thread per seed,
+   clk_core reached 128.83, 127.76, 125.50 and 120.82 MHz on seeds 4, 2, 3
+   and 1.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
    its clock (167 MHz for clk_core). After the retiming the LK engine reaches
-   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, and the memory
-   channel 169.5 and 177.2 MHz before the row order check and 170.3 and
-   160.7 MHz with it (run records of the fourth place and route and of each
-   unit). The track manager, at 144.26 and 162.18 MHz on the RTL of the
-   release, reaches 167.73 and 175.50 MHz with its event decode pipelined
-   and the mask replacement of a camera loss (track units record, section
-   9); the image has not been placed and routed with it. Harris, the pyramid builder and the periphery meet theirs.
+   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3 (run records of
+   the fourth place and route and of each unit). The memory channel reaches
+   180.1 and 174.7 MHz on seeds 1 and 2 with the image's synthesis options
+   (flow/ooc.sh), against 163.4 and 173.2 MHz for release 1.0
+   (runs/mem_ooc.rst, section 9). The track manager, at 144.26 and 162.18
+   MHz on the RTL of the release, reaches 167.73 and 175.50 MHz with its
+   event decode pipelined and the mask replacement of a camera loss (track
+   units record, section 9). Harris, the pyramid builder and the periphery
+   meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
@@ -259,11 +268,14 @@ environment and file names (known issue 2).
     lines 0 to 7, the only ones its global router takes to fabric pins, so a
     reset behind a DCCA was not tried. The lane response data copies rely on
     a Yosys keep attribute on an always block, and the reset stages on
-    keep_hierarchy. router2 of nextpnr 0.11.1 turned from falling to rising overuse
-    on most seeds of this image; router1 routed every seed tried, so the
-    flow routes with router1, in a run of its own after placement, and puts
-    the LPF's clock constraints back on the packed global nets
-    (tools/route_constraints.py).
+    keep_hierarchy. mem_arbiter and sdram_ctrl keep their hierarchy through
+    synthesis, so that abc9 maps each against its own longest path, and are
+    flattened afterwards. With them kept, Yosys 0.69 crashed on a worker
+    thread, so synthesis runs on one thread (YOSYS_MAX_THREADS=1). router2
+    of nextpnr 0.11.1 turned from falling to rising overuse on most seeds
+    of this image; router1 routed every seed tried, so the flow routes with
+    router1, in a run of its own after placement, and puts the LPF's clock
+    constraints back on the packed global nets (tools/route_constraints.py).
 
 12. **Row order check in the arbiter.** A frame closes with the rows the
     arbiter has committed (specification, section 5.2). A row lost in the
