@@ -110,14 +110,6 @@ module lk_lane (
         level_shift = $signed(position) >>> level;
     endfunction
 
-    // (u >> 8) > size - 10 with u = P >> level holds exactly when
-    // P >= (size - 9) << (8 + level), so P is compared without its shift.
-    function [19:0] template_limit;
-        input [9:0] size;
-        input [1:0] level;
-        template_limit = {2'b00, size - 10'd9, 8'd0} << level;
-    endfunction
-
     // Origin clamp(value - offset, 0, high) in two steps. The first
     // registers value - offset and the flag value > high + offset, which
     // compares against a level constant beside the subtraction. The second
@@ -793,17 +785,31 @@ module lk_lane (
     wire [10:0] window_org_y = {1'b0, s_org_y} + 11'd7;
     wire [9:0]  cur_w = level_width(level);
     wire [9:0]  cur_h = level_height(level);
-    // P of the current slot, registered. It is first read in L_PREP1, and
-    // the slot and current are unchanged from L_IDLE on.
-    reg  [19:0] cur_px, cur_py;
+
+    // The level of the next cycle, in the states that can be left for
+    // L_PREP1. The level changes on the way into L_PREP1, so its constants
+    // and the template centre are registered from this value to have them
+    // in place there without the level decode.
+    wire [1:0]  level_ahead = (state == L_FINAL2) ? level - 2'd1 :
+                              ((state == L_IDLE) | (state == L_PREFETCH)) ? 2'd2 : level;
+    wire [9:0]  ahead_w = level_width(level_ahead);
+    wire [9:0]  ahead_h = level_height(level_ahead);
+
+    // origin clamp bounds of L_PREP1
+    reg  [9:0]  t_bound_x, t_bound_y, s_bound_x, s_bound_y;
+
+    // u = P >> level of the current slot. The slot and current are
+    // unchanged from L_IDLE on.
+    reg  [19:0] u_next_x, u_next_y;
 
     always @(posedge clk) begin
-        cur_px <= slot_px[current];
-        cur_py <= slot_py[current];
+        t_bound_x <= ahead_w - 10'd10;
+        t_bound_y <= ahead_h - 10'd10;
+        s_bound_x <= ahead_w - 10'd13;
+        s_bound_y <= ahead_h - 10'd13;
+        u_next_x  <= level_shift(slot_px[current], level_ahead);
+        u_next_y  <= level_shift(slot_py[current], level_ahead);
     end
-
-    wire [19:0] u_next_x = level_shift(cur_px, level);
-    wire [19:0] u_next_y = level_shift(cur_py, level);
 
     wire signed [12:0] q_int_x = {q_x[19], q_x[19:8]};
     wire signed [12:0] q_int_y = {q_y[19], q_y[19:8]};
@@ -1158,12 +1164,12 @@ module lk_lane (
                 u_y      <= u_next_y;
                 t_rel_x  <= $signed({u_next_x[19], u_next_x[19:8]}) - 13'sd8;
                 t_rel_y  <= $signed({u_next_y[19], u_next_y[19:8]}) - 13'sd8;
-                t_over_x <= $signed(cur_px) >= $signed(template_limit(cur_w, level));
-                t_over_y <= $signed(cur_py) >= $signed(template_limit(cur_h, level));
+                t_over_x <= $signed({u_next_x[19], u_next_x[19:8]}) > $signed({3'b000, t_bound_x});
+                t_over_y <= $signed({u_next_y[19], u_next_y[19:8]}) > $signed({3'b000, t_bound_y});
                 s_rel_x  <= q_int_x - 13'sd12;
                 s_rel_y  <= q_int_y - 13'sd12;
-                s_over_x <= q_int_x > $signed({3'b000, cur_w - 10'd13});
-                s_over_y <= q_int_y > $signed({3'b000, cur_h - 10'd13});
+                s_over_x <= q_int_x > $signed({3'b000, s_bound_x});
+                s_over_y <= q_int_y > $signed({3'b000, s_bound_y});
             end
 
             L_PREP2: begin
@@ -1242,5 +1248,34 @@ module lk_lane (
             slot_reject[accept_ptr] <= in_reject;
         end
     end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Simulation check of the level values registered ahead
+    // ------------------------------------------------------------------------
+
+    // The clamp bounds and the template centre read in L_PREP1 were loaded
+    // a cycle earlier from level_ahead. Each is compared with the value of
+    // the live level, so a level change that they miss stops the run.
+    reg check_on;
+
+    initial check_on = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            check_on <= 1'b0;
+        else
+            check_on <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (check_on === 1'b1 && state == L_PREP1 &&
+            ({t_bound_x, t_bound_y, s_bound_x, s_bound_y} !==
+                 {cur_w - 10'd10, cur_h - 10'd10, cur_w - 10'd13, cur_h - 10'd13} ||
+             {u_next_x, u_next_y} !==
+                 {level_shift(slot_px[current], level), level_shift(slot_py[current], level)}))
+            $fatal(1, "lk_lane: level %0d constants of L_PREP1 are stale", level);
+    end
+`endif
 
 endmodule

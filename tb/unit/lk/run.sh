@@ -111,4 +111,31 @@ else
     failed=$((failed + 1))
 fi
 
+# negative check: the level values of L_PREP1 registered from the live level
+# instead of level_ahead, in a copy of the lane, must stop the bench
+rm -rf "$OUT/late"
+mkdir -p "$OUT/late"
+python3 - "$ROOT/rtl/lk/lk_lane.v" "$OUT/late/lk_lane.v" <<'PY' || abort "cannot plant the late level"
+import re, sys
+text = open(sys.argv[1]).read()
+late, count = re.subn(r"wire \[1:0\]\s+level_ahead = [^;]*;", "wire [1:0] level_ahead = level;", text)
+if count != 1:
+    sys.exit("level_ahead not found")
+open(sys.argv[2], "w").write(late)
+PY
+verilator --cc --exe --build -j 3 -O2 -Wno-fatal --x-assign unique --x-initial unique \
+    --top-module lk_engine -Mdir "$OUT/late/obj" \
+    -CFLAGS "-O2 -std=c++17 -I$ROOT/model/include" \
+    $(ls "$ROOT"/rtl/lk/*.v | grep -v '/lk_lane\.v$') "$OUT/late/lk_lane.v" "$HERE/lk_tb.cpp" \
+    "$MODEL/libpv.a" > "$OUT/late/verilator.log" 2>&1 || abort "verilator build of the late copy failed"
+"$OUT/late/obj/Vlk_engine" --case "$ROOT/tests/cases/unit_lk.txt" --vectors "$OUT/vectors" \
+    --listing "$OUT/model.txt" $RANDOM_START > "$OUT/late/run.log" 2>&1
+if [ $? -ne 0 ] && grep -q "lk_lane: level [0-9] constants of L_PREP1 are stale" "$OUT/late/run.log"; then
+    echo "PASS negative: level constants one cycle late are caught"
+    passed=$((passed + 1))
+else
+    echo "FAIL negative: level constants one cycle late went unnoticed"
+    failed=$((failed + 1))
+fi
+
 finish
