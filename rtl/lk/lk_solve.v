@@ -287,27 +287,36 @@ module lk_solve (
     // Stage 8: update candidates
     // ------------------------------------------------------------------------
 
-    // t is clamped to -65536 .. 65534, since t = 65535 would round to an
-    // eta of 32768, which saturates to 32767
-    wire signed [16:0] t_sat = ~t_fit ? (t_neg ? -17'sd65536 : 17'sd65534) :
-                               (t2 == 17'sh0FFFF) ? 17'sd65534 : t2;
-
+    // The next pass starts from this stage with t unsaturated, which only
+    // differs for an update of 128 pixels or more. That pass is dropped by
+    // the lane and started again from the exact estimate. The x half is
+    // held a cycle to meet the y half.
     /* verilator lint_off UNUSEDSIGNAL */
     // the window constant qk carries only the integer part, since its low
     // nine bits equal those of {q, 1}
-    wire [20:0]        q_sum   = {q, 1'b1} + {{4{t_sat[16]}}, t_sat};
-    wire signed [22:0] win_sum = {qk, q[7:0], 1'b1} + {{6{t_sat[16]}}, t_sat};
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // The next pass starts from this stage without the saturation above,
-    // which only matters for an update of 128 pixels or more. That pass is
-    // dropped by the lane and started again from the exact estimate. The x
-    // half is held a cycle to meet the y half.
     wire signed [22:0] fast    = {qk, q[7:0], 1'b1} + {{6{t2[16]}}, t2};
     wire [20:0]        fast_q  = {q, 1'b1} + {{4{t2[16]}}, t2};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign fast_y  = fast;
     assign fast_qy = fast_q;
+
+    // t is clamped to -65536 .. 65534, since t = 65535 would round to an
+    // eta of 32768, which saturates to 32767. Both clamped sums depend on
+    // q alone, so the exact update picks among three sums after the adders
+    // instead of clamping t ahead of them.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [21:0] win_high = {qk, q[7:0]} + 22'd32767;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [13:0] win_low  = qk - 14'd128;
+    wire [19:0] q_high   = q + 20'd32767;
+    wire [19:0] q_low    = q - 20'd32768;
+    wire        to_low   = ~t_fit & t_neg;
+    wire [19:0] q_clamp  = to_low ? q_low : q_high;
+    wire [13:0] w_clamp  = to_low ? win_low : win_high[21:8];
+    wire        clamped  = ~t_fit | (t2 == 17'sh0FFFF);
+    wire [19:0] q_update = clamped ? q_clamp : fast_q[20:1];
+    wire [13:0] w_update = clamped ? w_clamp : fast[22:9];
 
     // |eta| <= LK_EPSILON needs -2 eps - 1 <= t <= 2 eps with eps below 256,
     // so t must fit 10 bits. Both bounds become one compare of the one's
@@ -315,7 +324,6 @@ module lk_solve (
     wire       t_near    = t_fit & ((t2[16:9] == 8'd0) | (t2[16:9] == 8'hFF));
     wire [9:0] t_ones    = {1'b0, t2[8:0] ^ {9{t2[9]}}};
     wire       t_conv    = t_near & (t_ones <= eps_high);
-    wire       t_inexact = ~t_fit | (t2 == 17'sh0FFFF);
 
     reg [1:0] conv_reg;
     reg       inexact_x;
@@ -325,16 +333,16 @@ module lk_solve (
         fast_x  <= fast;
         fast_qx <= fast_q;
         if (x_at8) begin
-            next_qx       <= q_sum[20:1];
-            next_wx       <= win_sum[22:9];
+            next_qx       <= q_update;
+            next_wx       <= w_update;
             conv_reg[1]   <= t_conv;
-            inexact_x     <= t_inexact;
+            inexact_x     <= clamped;
         end
         if (y_at8) begin
-            next_qy       <= q_sum[20:1];
-            next_wy       <= win_sum[22:9];
+            next_qy       <= q_update;
+            next_wy       <= w_update;
             conv_reg[0]   <= t_conv;
-            inexact       <= inexact_x | t_inexact;
+            inexact       <= inexact_x | clamped;
         end
     end
 
