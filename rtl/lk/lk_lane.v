@@ -682,18 +682,23 @@ module lk_lane (
     end
 
     // LK_REJECT x A by shift and add from the top bit of LK_REJECT, in the
-    // eight cycles after the end of a template pass
+    // eight cycles after the end of a template pass. LK_REJECT is copied
+    // into a shift register at the end of the pass, so each step reads its
+    // bit from one register.
     reg  [7:0]  track_reject;
+    reg  [7:0]  reject_bits;
     reg  [28:0] limit;
     reg  [3:0]  limit_steps;
-    wire [2:0]  limit_bit = limit_steps[2:0] - 3'd1;
     wire        tmpl_done = t9_valid & t9_last & ~t9_iter;
 
     always @(posedge clk) begin
-        if (tmpl_done)
-            limit <= 29'd0;
-        else if (limit_steps != 4'd0)
-            limit <= {limit[27:0], 1'b0} + (track_reject[limit_bit] ? {8'd0, texture} : 29'd0);
+        if (tmpl_done) begin
+            limit       <= 29'd0;
+            reject_bits <= track_reject;
+        end else if (limit_steps != 4'd0) begin
+            limit       <= {limit[27:0], 1'b0} + (reject_bits[7] ? {8'd0, texture} : 29'd0);
+            reject_bits <= {reject_bits[6:0], 1'b0};
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -786,12 +791,17 @@ module lk_lane (
     wire [9:0]  cur_w = level_width(level);
     wire [9:0]  cur_h = level_height(level);
 
-    // The level of the next cycle, in the states that can be left for
-    // L_PREP1. The level changes on the way into L_PREP1, so its constants
-    // and the template centre are registered from this value to have them
-    // in place there without the level decode.
-    wire [1:0]  level_ahead = (state == L_FINAL2) ? level - 2'd1 :
-                              ((state == L_IDLE) | (state == L_PREFETCH)) ? 2'd2 : level;
+    // The level changes on the way into L_PREP1, from L_PREFETCH to 2 and
+    // from L_FINAL2 to the next finer level. The constants and the template
+    // centre that L_PREP1 reads are registered in those two states from
+    // level_ahead, which holds the level of L_PREP1 from the state before
+    // them (L_IDLE or L_FINAL1) on. Its value in other states is not used.
+    reg  [1:0]  level_ahead;
+
+    always @(posedge clk) begin
+        level_ahead <= (state == L_FINAL1) ? level - 2'd1 : 2'd2;
+    end
+
     wire [9:0]  ahead_w = level_width(level_ahead);
     wire [9:0]  ahead_h = level_height(level_ahead);
 
@@ -1275,6 +1285,13 @@ module lk_lane (
              {u_next_x, u_next_y} !==
                  {level_shift(slot_px[current], level), level_shift(slot_py[current], level)}))
             $fatal(1, "lk_lane: level %0d constants of L_PREP1 are stale", level);
+    end
+
+    // limit of the rejection against LK_REJECT x A where it is compared
+    always @(posedge clk) begin
+        if (check_on === 1'b1 && state == L_FINAL1 && limit_steps == 4'd0 &&
+            limit !== {21'd0, track_reject} * {8'd0, texture})
+            $fatal(1, "lk_lane: rejection limit %0d differs from %0d x %0d", limit, track_reject, texture);
     end
 `endif
 

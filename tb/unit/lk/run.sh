@@ -118,7 +118,7 @@ mkdir -p "$OUT/late"
 python3 - "$ROOT/rtl/lk/lk_lane.v" "$OUT/late/lk_lane.v" <<'PY' || abort "cannot plant the late level"
 import re, sys
 text = open(sys.argv[1]).read()
-late, count = re.subn(r"wire \[1:0\]\s+level_ahead = [^;]*;", "wire [1:0] level_ahead = level;", text)
+late, count = re.subn(r"level_ahead <= [^;]*;", "level_ahead <= level;", text)
 if count != 1:
     sys.exit("level_ahead not found")
 open(sys.argv[2], "w").write(late)
