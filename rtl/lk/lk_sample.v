@@ -337,7 +337,8 @@ module lk_sample (
     wire signed [17:0] h_prod0 = h_full0[17:0];
     wire signed [17:0] h_prod1 = h_full1[17:0];
     reg [7:0]          m1_p00, m1_p10;
-    reg [7:0]          h_p00, h_p10;
+    reg [7:0]          h_p00;
+    reg signed [8:0]   h_step;
 
     lk_mult horizontal0 (.clk(clk), .a(fx_operand), .b({{9{d0[8]}}, d0}), .p(h_full0));
     lk_mult horizontal1 (.clk(clk), .a(fx_operand), .b({{9{d1[8]}}, d1}), .p(h_full1));
@@ -346,14 +347,26 @@ module lk_sample (
         m1_p00 <= p00;
         m1_p10 <= p10;
         h_p00  <= m1_p00;
-        h_p10  <= m1_p10;
+        h_step <= $signed({1'b0, m1_p10}) - $signed({1'b0, m1_p00});
     end
 
     // stage 4: rows with rounding bias, vertical difference
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [17:0] top = $signed({2'b00, h_p00, 8'h08}) + h_prod0;
-    wire signed [17:0] bot = $signed({2'b00, h_p10, 8'h08}) + h_prod1;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    wire signed [17:0] diff_vertical = bot - top;
+    // bot - top is (p10 - p00) 256 + h_prod1 - h_prod0, with the pixel step
+    // taken a stage early. Its three terms are reduced to two in one LUT
+    // level, because the products arrive late from the DSP blocks, and the
+    // 1 of the negation goes into the free low bit of the carries.
+    wire [17:0] step_term  = {h_step[8], h_step, 8'h00};
+    wire [17:0] prod_term  = h_prod1;
+    wire [17:0] minus_term = ~h_prod0;
+    wire [17:0] row_sum    = step_term ^ prod_term ^ minus_term;
+    wire [16:0] row_carry  = (step_term[16:0] & prod_term[16:0]) | (step_term[16:0] & minus_term[16:0]) |
+                             (prod_term[16:0] & minus_term[16:0]);
+
+    wire signed [17:0] diff_vertical = row_sum + {row_carry, 1'b1};
     reg [15:0]         m2_top;
 
     always @(posedge clk) begin
