@@ -85,11 +85,21 @@ module lk_fetch (
             buffer[put_ptr] <= beat_entry;
     end
 
+    // An error entry ends its segment, so it is the newest entry of the
+    // buffer until the buffer is empty, and it is the head exactly when it
+    // is the only entry. The pop and the bank write arbiter therefore take
+    // the error flag from two registers instead of from the buffer read.
+    reg         error_held;
+    reg         single;
+
+    // bit 44 is read only by the simulation check
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [44:0] head      = buffer[get_ptr];
-    wire        head_err  = ~empty & head[44];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        head_err  = error_held & single;
     wire        head_last = head[43];
 
-    assign wr_valid  = ~empty & ~head[44];
+    assign wr_valid  = ~empty & ~head_err;
     assign wr_parity = head[42];
     assign wr_addr   = head[41:32];
     assign wr_data   = head[31:0];
@@ -121,6 +131,8 @@ module lk_fetch (
             get_ptr      <= 4'd0;
             used         <= 5'd0;
             empty        <= 1'b1;
+            single       <= 1'b0;
+            error_held   <= 1'b0;
             seg_done     <= 1'b0;
             seg_error    <= 2'd0;
             rq_valid     <= 1'b0;
@@ -147,12 +159,19 @@ module lk_fetch (
 
             // responses
             if (beat & ~pop) begin
-                used  <= used + 5'd1;
-                empty <= 1'b0;
+                used   <= used + 5'd1;
+                empty  <= 1'b0;
+                single <= (used == 5'd0);
             end else if (pop & ~beat) begin
-                used  <= used - 5'd1;
-                empty <= (used == 5'd1);
+                used   <= used - 5'd1;
+                empty  <= (used == 5'd1);
+                single <= (used == 5'd2);
             end
+
+            if (beat_err)
+                error_held <= 1'b1;
+            else if (head_err)
+                error_held <= 1'b0;
 
             if (beat) begin
                 put_ptr <= put_ptr + 4'd1;
@@ -210,5 +229,24 @@ module lk_fetch (
                 rq_row <= rq_row + 9'd1;
         end
     end
+
+`ifndef SYNTHESIS
+    // error flag of the head against the buffer entry
+    reg check_on;
+
+    initial check_on = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            check_on <= 1'b0;
+        else
+            check_on <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (check_on === 1'b1 && ~empty && head_err !== head[44])
+            $fatal(1, "lk_fetch: head error flag %0d differs from entry %0d", head_err, get_ptr);
+    end
+`endif
 
 endmodule
