@@ -439,3 +439,193 @@ The compares of L_PREP1 against the level constants are the next timing
 fix. They need the constants of the next level in place a cycle before the
 level changes in L_FINAL2, and were not changed here. No hold analysis,
 netlist smoke test or four-state run of the engine was made.
+
+9. Level Constants, Update Select and Fetch Flags
+=================================================
+
+9.1 Changes
+-----------
+
+The paths that section 8.3 left were removed in three steps, each without
+a cycle added to a track.
+
+In L_PREP1 the template and search origins were clamped against bounds that
+the level register produced through the level width, a subtraction and a
+shift, ahead of a 20-bit compare. The bounds W - 10, W - 13, H - 10 and
+H - 13 and the template centre u = P >> level are now registered in the
+cycle before L_PREP1 from level_ahead, the level that L_PREP1 will have.
+level_ahead is loaded in L_IDLE (level 2) and in L_FINAL1 (the next finer
+level), so it is in place in L_PREFETCH and L_FINAL2, the only states that
+lead to L_PREP1. The template test then becomes a 13-bit compare of the
+integer part of u with W - 10, which is equal to the former test of P
+against (W - 9) << (8 + level).
+
+Solve stage 8 clamped t (to -65536 and 65534, and 65535 to 65534) ahead of
+the 21-bit and 23-bit sums that give the next estimate and window. Both
+clamped sums depend on q alone, so they are now formed beside the sums of
+the unclamped t that the early pass start already used, and the stage picks
+one of the three after the adders.
+
+After these two changes the worst paths were the 8-way bit select of
+LK_REJECT in the shift-and-add step of the rejection limit, two chained
+carry chains behind the DSP blocks of the sampler (the rows top and bot,
+then bot - top), and the error flag of the fetch response buffer, read from
+the distributed RAM into the pop, the bank write arbiter and the buffer
+count. LK_REJECT is now copied into a shift register at the end of the
+template pass. The sampler registers the pixel step p10 - p00 a stage early
+and forms bot - top from it and the two products by a carry-save reduction,
+so one carry chain follows the DSP blocks. An error beat ends its segment,
+so an error entry is the newest entry of the buffer until the buffer is
+empty, and it is the head exactly when it is the only entry. The head flag
+is therefore taken from two registers (an error entry is held, one entry is
+left), and bit 44 of the buffer is read only by the simulation check.
+
+9.2 Checks
+----------
+
+Two values are now registered ahead of their use, and both are checked in
+simulation against the live values. The clamp bounds and the template
+centre are compared in every L_PREP1 cycle with the values of the live
+level, and the rejection limit in L_FINAL1 with LK_REJECT x A. The fetch
+compares its head flag with bit 44 of the buffer entry whenever the buffer
+is not empty. Each check stops the run with $fatal.
+
+The checks were seen to fail on planted faults:
+
+* tb/unit/lk/run.sh builds a copy of the lane in which level_ahead is loaded
+  from the live level, and passes only if that bench stops with "level 1
+  constants of L_PREP1 are stale", which it did on seeds 1 and 2.
+* A lane copy that reads bit 6 instead of bit 7 of the shift register
+  stopped the unit bench with "rejection limit 6730572 differs from 17 x
+  197958" (run by hand, not part of run.sh).
+
+The fetch check did not catch a planted head flag of error_held & ~empty in
+lk_smoke, because no bench leaves data entries in front of an error entry.
+That happens when an error beat arrives before the words of the row ahead
+of it have been written into the patch banks. The invariant is therefore
+proved as well. lk_fetch carries, under FORMAL, assertions of the
+buffer count, the empty and single flags and bit 44 of every entry against
+error_held, with the assumption that a row is answered with at most seven
+words. tb/unit/lk/run.sh proves them with SymbiYosys (k-induction, depth
+12, yices) and passes only if a bounded check of a copy with the planted
+flag fails, which it did at step 6.
+
+The sampler and solve changes were proved equal to the sources of commit
+e6927d9 with yosys (equiv_make, equiv_simple -seq, equiv_induct,
+equiv_status -assert), with lk_mult as its behavioural model: 1,895 equal
+cells for lk_solve and 67,030 for lk_sample, memories mapped. A planted
+error fails each proof (28 and 36 unproven cells).
+
+The benches give the following results on commit 3f32052 with the proof
+above added, the same cycle figures as section 8.2 and no failure.
+
+=========================================  ===============================
+Run                                        Result
+=========================================  ===============================
+tb/unit/lk/run.sh, SEED=1 and SEED=2       823 passed, 0 failed each
+cap track on a lane, unit bench            8,211 cycles
+first cap track with its prefetch          8,903 cycles
+lk_smoke (make run), SEED=1 and SEED=2     passed, 1,838 model tracks
+smoke, 24 cap tracks on both lanes         99,307 cycles, 8,276 per track
+smoke, slow memory                         8,606 cycles per track
+tools/lint.sh                              clean
+=========================================  ===============================
+
+The budget of 8,277 cycles at the cap (specification section 6.7) stands.
+tb/top/run.sh ci_short passed on commits 97a3fa0 and 3f32052, with 0
+mismatches in 3,218 records.
+
+9.3 Timing
+----------
+
+Every column was synthesized and placed and routed with flow/ooc.sh at 167
+MHz, seeds 1 to 3 and seed 4 in two calls so that no more than three
+routers ran at once (seeds 1 and 2, then 3 and 4, for commit 3f32052), into
+build/ooc/eng. Synthesis is repeated by each call and gave the same figures.
+The baseline is commit e6927d9, the engine of section 8. Its seeds 1 to 3
+were run into build/ooc/eng_base and its seed 4 from an export of that
+commit into build/ooc/eng, and they gave the figures of section 8.3
+exactly.
+
+The following table gives the results. LUT4-equivalents and flip-flops are
+those of the out-of-context synthesis.
+
+=======================  ============  ============  ============  ============
+Figure                   e6927d9       ae9f20f       97a3fa0       3f32052
+=======================  ============  ============  ============  ============
+LUT4-equivalents         7,738         7,806         7,856         7,869
+TRELLIS_FF               5,865         5,883         5,905         5,913
+DP16KD / MULT18X18D      12 / 18       12 / 18       12 / 18       12 / 18
+Fmax seed 1 (MHz)        161.16        165.45        157.46        171.41
+Fmax seed 2 (MHz)        158.13        168.46        164.99        173.07
+Fmax seed 3 (MHz)        163.96        167.84        171.29        175.07
+Fmax seed 4 (MHz)        147.08        164.93        167.28        176.15
+=======================  ============  ============  ============  ============
+
+Commit ae9f20f holds the L_PREP1 and stage-8 changes, 97a3fa0 adds
+level_ahead as a register, the LK_REJECT shift register and the sampler
+reduction, and 3f32052 the fetch flags. The last engine meets 167 MHz on
+all four seeds::
+
+   seed1: Info: Max frequency for clock 'clk_core': 171.41 MHz (PASS at 167.00 MHz)
+   seed2: Info: Max frequency for clock 'clk_core': 173.07 MHz (PASS at 167.00 MHz)
+   seed3: Info: Max frequency for clock 'clk_core': 175.07 MHz (PASS at 167.00 MHz)
+   seed4: Info: Max frequency for clock 'clk_core': 176.15 MHz (PASS at 167.00 MHz)
+
+The worst path of each seed is given below.
+
+=====  ==============  =======================================================
+Seed   Commit          Worst path (total, routing)
+=====  ==============  =======================================================
+1      e6927d9         solve t2 through the clamp of t into next_wx (6.20, 4.13)
+2, 3   e6927d9         level register to t_over_x and s_over_y (6.32, 6.10)
+4      e6927d9         level register to s_over_x (6.80, 4.37)
+1      97a3fa0         fetch pending through the beat entry (6.35, 5.06)
+2      97a3fa0         DSP product through acc0_next into gated_x (6.06, 3.58)
+1      3f32052         q_y to the s_over_y compare of L_PREP1 (5.83, 3.69)
+2-4    3f32052         prefetch pf_pos_y to pf_over_y (5.78 to 5.68, 3.53 to
+                       3.28)
+=====  ==============  =======================================================
+
+Seed to seed the same netlist moves by up to 14 MHz, and commit 97a3fa0 lost
+on seeds 1 and 2 against ae9f20f although every path it changed became
+shorter. Its seed-1 path was a fetch loop placed across the lane with 5.06
+ns of routing. A single run therefore does not rank two close netlists.
+
+An earlier form of the fetch change kept a 16-entry copy of the error flags
+with two 16-way reads. It reached 175.69 and 165.54 MHz on seeds 1 and 2
+but grew the engine to 8,179 LUT4-equivalents, over the 8,082 that a tenth
+of growth allows, and was replaced before it was committed.
+
+9.4 Growth
+----------
+
+``make unit-synth`` was run on commits 97a3fa0 and 3f32052. The engine
+figures are given in the following table beside those of the synthesis run
+record (Whole-Design Synthesis Runs, section 7) and the bars of a tenth of
+growth over release 1.0.
+
+=======================  ===========  ===========  ===========  ===========
+Figure                   Rejection    97a3fa0      3f32052      Bar
+=======================  ===========  ===========  ===========  ===========
+LUT4-equivalents         7,745        7,860        7,868        8,082
+Flip-flops               5,865        5,905        5,913        6,206
+DP16KD / MULT18X18D      12 / 18      12 / 18      12 / 18      12 / 18
+=======================  ===========  ===========  ===========  ===========
+
+The changes add 123 LUT4-equivalents and 48 flip-flops to an engine, so the
+engine is now 7.1% and 4.8% above release 1.0 (7,348 and 5,642). Bit 44 of
+the fetch buffers is no longer read in synthesis, which removes 4 of the 90
+TRELLIS_DPR16X4. The whole image gave 58,698 LUT4-equivalents and 51,355
+flip-flops on commit 3f32052, with the other units as on commit e6927d9.
+
+9.5 Open Points
+---------------
+
+The worst paths left are the search origin compare of L_PREP1 and the
+origin compare of the prefetch sequencer, both 13-bit compares of a
+registered position with about 3.5 ns of routing. No hold analysis,
+netlist smoke test or four-state run of the engine was made, and the
+engine was not placed and routed in context with these changes, so their
+effect on clk_core in the image is not known. The other top-level
+scenarios were not run.

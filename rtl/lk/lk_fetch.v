@@ -249,4 +249,55 @@ module lk_fetch (
     end
 `endif
 
+`ifdef FORMAL
+    // ------------------------------------------------------------------------
+    // Properties of the response buffer
+    // ------------------------------------------------------------------------
+
+    reg past_valid = 1'b0;
+
+    always @(posedge clk)
+        past_valid <= 1'b1;
+
+    always @(*)
+        assume(rst_n == past_valid);
+
+    // a row is answered with at most seven words
+    always @(*)
+        if (beat & ~rs_last & ~beat_err)
+            assume(resp_beat != 3'd6);
+
+    wire [3:0] span = put_ptr - get_ptr;
+    reg  [3:0] offset;
+    integer    k;
+
+    always @(*) begin
+        if (past_valid && rst_n) begin
+            assert(used <= 5'd16);
+            assert(used[3:0] == span);
+            assert(empty == (used == 5'd0));
+            assert(single == (used == 5'd1));
+            if (rq_valid)
+                assert(used <= 5'd9 && ~pending);
+            if (pending)
+                assert(used <= 5'd9 + {2'b00, resp_beat} && resp_beat <= 3'd6);
+            if (~empty || pending || rq_valid)
+                assert(active);
+            if (error_held)
+                assert(~pending && ~empty && stopped && ~rq_valid);
+            if (~empty)
+                assert(head_err == head[44]);
+
+            // only the newest entry can be an error entry
+            for (k = 0; k < 16; k = k + 1) begin
+                offset = k[3:0] - get_ptr;
+                if ({1'b0, offset} + 5'd1 < used)
+                    assert(buffer[k][44] == 1'b0);
+                if (used != 5'd0 && {1'b0, offset} + 5'd1 == used)
+                    assert(buffer[k][44] == error_held);
+            end
+        end
+    end
+`endif
+
 endmodule

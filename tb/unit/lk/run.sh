@@ -111,8 +111,8 @@ else
     failed=$((failed + 1))
 fi
 
-# negative check: the level values of L_PREP1 registered from the live level
-# instead of level_ahead, in a copy of the lane, must stop the bench
+# negative check: a copy of the lane that loads level_ahead from the live
+# level, so the values of L_PREP1 are a level late, must stop the bench
 rm -rf "$OUT/late"
 mkdir -p "$OUT/late"
 python3 - "$ROOT/rtl/lk/lk_lane.v" "$OUT/late/lk_lane.v" <<'PY' || abort "cannot plant the late level"
@@ -135,6 +135,56 @@ if [ $? -ne 0 ] && grep -q "lk_lane: level [0-9] constants of L_PREP1 are stale"
     passed=$((passed + 1))
 else
     echo "FAIL negative: level constants one cycle late went unnoticed"
+    failed=$((failed + 1))
+fi
+
+# Proof of the fetch head flag: k-induction on lk_fetch, and bounded model
+# check of a copy whose head flag ignores the other entries, which must fail
+rm -rf "$OUT/proof"
+mkdir -p "$OUT/proof/good" "$OUT/proof/bad"
+cp "$ROOT/rtl/lk/lk_fetch.v" "$OUT/proof/good/lk_fetch.v"
+python3 - "$ROOT/rtl/lk/lk_fetch.v" "$OUT/proof/bad/lk_fetch.v" <<'PY' || abort "cannot plant the head flag"
+import sys
+text = open(sys.argv[1]).read()
+good = "head_err  = error_held & single;"
+if text.count(good) != 1:
+    sys.exit("head flag not found")
+open(sys.argv[2], "w").write(text.replace(good, "head_err  = error_held & ~empty;"))
+PY
+for variant in good bad; do
+    mode=prove
+    [ "$variant" = bad ] && mode=bmc
+    cat > "$OUT/proof/$variant/fetch.sby" <<SBY
+[options]
+mode $mode
+depth 12
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog -DSYNTHESIS -formal lk_fetch.v
+prep -top lk_fetch
+async2sync
+
+[files]
+lk_fetch.v
+SBY
+    (cd "$OUT/proof/$variant" && timeout 600 sby -f fetch.sby > sby.log 2>&1)
+    echo $? > "$OUT/proof/$variant/status"
+done
+if [ "$(cat "$OUT/proof/good/status")" = 0 ] && grep -q "DONE (PASS" "$OUT/proof/good/sby.log"; then
+    echo "PASS fetch head flag proved"
+    passed=$((passed + 1))
+else
+    echo "FAIL fetch head flag not proved, see $OUT/proof/good/sby.log"
+    failed=$((failed + 1))
+fi
+if grep -q "DONE (FAIL" "$OUT/proof/bad/sby.log" && grep -q "Assert failed" "$OUT/proof/bad/sby.log"; then
+    echo "PASS negative: a head flag that ignores the other entries fails the proof"
+    passed=$((passed + 1))
+else
+    echo "FAIL negative: a head flag that ignores the other entries is not refuted"
     failed=$((failed + 1))
 fi
 

@@ -158,12 +158,14 @@ environment and file names (known issue 2).
    (runs/pnr_fifth.rst).
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
-   its clock (167 MHz for clk_core). After the retiming the LK engine reaches
-   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3, the track
-   manager 157.6 and 156.7 MHz, and the memory channel 169.5 and 177.2 MHz
-   before the row order check and 170.3 and 160.7 MHz with it (run records
-   of the fourth place and route and of each unit). Harris, the
-   pyramid builder and the periphery meet theirs.
+   its clock (167 MHz for clk_core). The track manager reaches 157.6 and
+   156.7 MHz, and the memory channel 169.5 and 177.2 MHz before the row
+   order check and 170.3 and 160.7 MHz with it (run records of the fourth
+   place and route and of each unit). The LK engine with the rejection now
+   meets its margin at 171.41, 173.07, 175.07 and 176.15 MHz on seeds 1 to 4
+   (Lucas-Kanade Engine, Out-of-Context Runs, section 9), against 161.16,
+   158.13, 163.96 and 147.08 MHz before. Harris, the pyramid builder and the
+   periphery meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
