@@ -110,14 +110,6 @@ module lk_lane (
         level_shift = $signed(position) >>> level;
     endfunction
 
-    // (u >> 8) > size - 10 with u = P >> level holds exactly when
-    // P >= (size - 9) << (8 + level), so P is compared without its shift.
-    function [19:0] template_limit;
-        input [9:0] size;
-        input [1:0] level;
-        template_limit = {2'b00, size - 10'd9, 8'd0} << level;
-    endfunction
-
     // Origin clamp(value - offset, 0, high) in two steps. The first
     // registers value - offset and the flag value > high + offset, which
     // compares against a level constant beside the subtraction. The second
@@ -690,18 +682,23 @@ module lk_lane (
     end
 
     // LK_REJECT x A by shift and add from the top bit of LK_REJECT, in the
-    // eight cycles after the end of a template pass
+    // eight cycles after the end of a template pass. LK_REJECT is copied
+    // into a shift register at the end of the pass, so each step reads its
+    // bit from one register.
     reg  [7:0]  track_reject;
+    reg  [7:0]  reject_bits;
     reg  [28:0] limit;
     reg  [3:0]  limit_steps;
-    wire [2:0]  limit_bit = limit_steps[2:0] - 3'd1;
     wire        tmpl_done = t9_valid & t9_last & ~t9_iter;
 
     always @(posedge clk) begin
-        if (tmpl_done)
-            limit <= 29'd0;
-        else if (limit_steps != 4'd0)
-            limit <= {limit[27:0], 1'b0} + (track_reject[limit_bit] ? {8'd0, texture} : 29'd0);
+        if (tmpl_done) begin
+            limit       <= 29'd0;
+            reject_bits <= track_reject;
+        end else if (limit_steps != 4'd0) begin
+            limit       <= {limit[27:0], 1'b0} + (reject_bits[7] ? {8'd0, texture} : 29'd0);
+            reject_bits <= {reject_bits[6:0], 1'b0};
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -793,17 +790,36 @@ module lk_lane (
     wire [10:0] window_org_y = {1'b0, s_org_y} + 11'd7;
     wire [9:0]  cur_w = level_width(level);
     wire [9:0]  cur_h = level_height(level);
-    // P of the current slot, registered. It is first read in L_PREP1, and
-    // the slot and current are unchanged from L_IDLE on.
-    reg  [19:0] cur_px, cur_py;
+
+    // The level changes on the way into L_PREP1, from L_PREFETCH to 2 and
+    // from L_FINAL2 to the next finer level. The constants and the template
+    // centre that L_PREP1 reads are registered in those two states from
+    // level_ahead, which holds the level of L_PREP1 from the state before
+    // them (L_IDLE or L_FINAL1) on. Its value in other states is not used.
+    reg  [1:0]  level_ahead;
 
     always @(posedge clk) begin
-        cur_px <= slot_px[current];
-        cur_py <= slot_py[current];
+        level_ahead <= (state == L_FINAL1) ? level - 2'd1 : 2'd2;
     end
 
-    wire [19:0] u_next_x = level_shift(cur_px, level);
-    wire [19:0] u_next_y = level_shift(cur_py, level);
+    wire [9:0]  ahead_w = level_width(level_ahead);
+    wire [9:0]  ahead_h = level_height(level_ahead);
+
+    // origin clamp bounds of L_PREP1
+    reg  [9:0]  t_bound_x, t_bound_y, s_bound_x, s_bound_y;
+
+    // u = P >> level of the current slot. The slot and current are
+    // unchanged from L_IDLE on.
+    reg  [19:0] u_next_x, u_next_y;
+
+    always @(posedge clk) begin
+        t_bound_x <= ahead_w - 10'd10;
+        t_bound_y <= ahead_h - 10'd10;
+        s_bound_x <= ahead_w - 10'd13;
+        s_bound_y <= ahead_h - 10'd13;
+        u_next_x  <= level_shift(slot_px[current], level_ahead);
+        u_next_y  <= level_shift(slot_py[current], level_ahead);
+    end
 
     wire signed [12:0] q_int_x = {q_x[19], q_x[19:8]};
     wire signed [12:0] q_int_y = {q_y[19], q_y[19:8]};
@@ -1158,12 +1174,12 @@ module lk_lane (
                 u_y      <= u_next_y;
                 t_rel_x  <= $signed({u_next_x[19], u_next_x[19:8]}) - 13'sd8;
                 t_rel_y  <= $signed({u_next_y[19], u_next_y[19:8]}) - 13'sd8;
-                t_over_x <= $signed(cur_px) >= $signed(template_limit(cur_w, level));
-                t_over_y <= $signed(cur_py) >= $signed(template_limit(cur_h, level));
+                t_over_x <= $signed({u_next_x[19], u_next_x[19:8]}) > $signed({3'b000, t_bound_x});
+                t_over_y <= $signed({u_next_y[19], u_next_y[19:8]}) > $signed({3'b000, t_bound_y});
                 s_rel_x  <= q_int_x - 13'sd12;
                 s_rel_y  <= q_int_y - 13'sd12;
-                s_over_x <= q_int_x > $signed({3'b000, cur_w - 10'd13});
-                s_over_y <= q_int_y > $signed({3'b000, cur_h - 10'd13});
+                s_over_x <= q_int_x > $signed({3'b000, s_bound_x});
+                s_over_y <= q_int_y > $signed({3'b000, s_bound_y});
             end
 
             L_PREP2: begin
@@ -1242,5 +1258,41 @@ module lk_lane (
             slot_reject[accept_ptr] <= in_reject;
         end
     end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Simulation check of the level values registered ahead
+    // ------------------------------------------------------------------------
+
+    // The clamp bounds and the template centre read in L_PREP1 were loaded
+    // a cycle earlier from level_ahead. Each is compared with the value of
+    // the live level, so a level change that they miss stops the run.
+    reg check_on;
+
+    initial check_on = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            check_on <= 1'b0;
+        else
+            check_on <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (check_on === 1'b1 && state == L_PREP1 &&
+            ({t_bound_x, t_bound_y, s_bound_x, s_bound_y} !==
+                 {cur_w - 10'd10, cur_h - 10'd10, cur_w - 10'd13, cur_h - 10'd13} ||
+             {u_next_x, u_next_y} !==
+                 {level_shift(slot_px[current], level), level_shift(slot_py[current], level)}))
+            $fatal(1, "lk_lane: level %0d constants of L_PREP1 are stale", level);
+    end
+
+    // limit of the rejection against LK_REJECT x A where it is compared
+    always @(posedge clk) begin
+        if (check_on === 1'b1 && state == L_FINAL1 && limit_steps == 4'd0 &&
+            limit !== {21'd0, track_reject} * {8'd0, texture})
+            $fatal(1, "lk_lane: rejection limit %0d differs from %0d x %0d", limit, track_reject, texture);
+    end
+`endif
 
 endmodule

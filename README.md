@@ -165,10 +165,11 @@ environment and file names (known issue 2).
    and 1.
 
 3. **Out-of-context margins.** Each unit should leave a third of margin over
-   its clock (167 MHz for clk_core). After the retiming the LK engine reaches
-   167.9 and 170.1 MHz on seeds 1 and 2 but 160.1 on seed 3 (run records of
-   the fourth place and route and of each unit). The memory channel reaches
-   180.1 and 174.7 MHz on seeds 1 and 2 with the image's synthesis options
+   its clock (167 MHz for clk_core). The LK engine with the rejection meets
+   its margin at 171.41, 173.07, 175.07 and 176.15 MHz on seeds 1 to 4
+   (Lucas-Kanade Engine, Out-of-Context Runs, section 9), against 161.16,
+   158.13, 163.96 and 147.08 MHz before. The memory channel reaches 180.1
+   and 174.7 MHz on seeds 1 and 2 with the image's synthesis options
    (flow/ooc.sh), against 163.4 and 173.2 MHz for release 1.0
    (runs/mem_ooc.rst, section 9). The track manager, at 144.26 and 162.18
    MHz on the RTL of the release, reaches 167.73 and 175.50 MHz with its
