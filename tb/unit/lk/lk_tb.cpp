@@ -3,6 +3,7 @@
 // Lucas-Kanade engine against the model's track results
 // ============================================================================
 #include <algorithm>
+#include <cmath>
 #include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
@@ -18,6 +19,7 @@
 
 #include "Vlk_engine.h"
 #include "pv/lk_fixed.hpp"
+#include "pv/pyramid.hpp"
 #include "pv/status.hpp"
 #include "verilated.h"
 
@@ -184,6 +186,7 @@ bool load_dumped(const Options& options, int camera, std::vector<Track>& tracks)
       t.config.cap = static_cast<int>(number(f, "cap", -1));
       t.config.epsilon = static_cast<int>(number(f, "epsilon", -1));
       t.config.min_trace = static_cast<uint32_t>(number(f, "min_trace", -1));
+      t.config.reject = static_cast<int>(number(f, "reject", t.config.reject));
       t.dumped = true;
       t.kind = "model";
       tracks.push_back(t);
@@ -476,6 +479,7 @@ struct Bench {
         top->trk_cap = static_cast<uint8_t>(head->config.cap);
         top->trk_epsilon = static_cast<uint8_t>(head->config.epsilon);
         top->trk_min_trace = head->config.min_trace;
+        top->trk_reject = static_cast<uint8_t>(head->config.reject);
       }
       bool res_ready = static_cast<int>(random() % 100) < res_ready_percent;
       top->res_ready = res_ready;
@@ -626,6 +630,203 @@ bool inject(Track& t, int kind, std::mt19937& random) {
   return true;
 }
 
+// ----------------------------------------------------------------------------
+// Directed pictures
+// ----------------------------------------------------------------------------
+
+// A picture is a pair of frames drawn from case lines. Level-0 drawings come
+// first, then level 1 is reduced from level 0 and takes its own drawings,
+// and level 2 likewise. A coarse level may thus differ from the reduction of
+// the level below, which the engine cannot tell.
+struct Picture {
+  std::vector<std::map<std::string, std::string>> draws;
+  std::shared_ptr<pv::Pyramid> previous, current;
+};
+
+std::map<std::string, Picture> pictures;
+
+uint32_t hash_point(uint32_t seed, int32_t x, int32_t y) {
+  uint32_t h = seed * 0x9E3779B1u ^ static_cast<uint32_t>(x) * 0x85EBCA77u ^ static_cast<uint32_t>(y) * 0xC2B2AE3Du;
+  h ^= h >> 15;
+  h *= 0x2C1B3C6Du;
+  h ^= h >> 12;
+  h *= 0x297A2D39u;
+  h ^= h >> 15;
+  return h;
+}
+
+int floor_div(int value, int divisor) { return value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor); }
+
+// smooth value noise on a lattice of `cell` pixels, low to high
+int noise_value(uint32_t seed, int x, int y, int cell, int low, int high) {
+  int cx = floor_div(x, cell), cy = floor_div(y, cell);
+  double fx = static_cast<double>(x - cx * cell) / cell, fy = static_cast<double>(y - cy * cell) / cell;
+  auto corner = [&](int i, int j) { return static_cast<double>(hash_point(seed, cx + i, cy + j) % 1024) / 1023.0; };
+  double top = corner(0, 0) + fx * (corner(1, 0) - corner(0, 0));
+  double bottom = corner(0, 1) + fx * (corner(1, 1) - corner(0, 1));
+  double value = top + fy * (bottom - top);
+  return pv::clamp_int(std::lround(low + value * (high - low)), 0, 255);
+}
+
+bool draw_shape(pv::Plane& plane, std::map<std::string, std::string>& f) {
+  const std::string shape = f["shape"];
+  int x0 = static_cast<int>(number(f, "x0", 0)), y0 = static_cast<int>(number(f, "y0", 0));
+  int x1 = static_cast<int>(number(f, "x1", plane.width)), y1 = static_cast<int>(number(f, "y1", plane.height));
+  x0 = pv::clamp_int(x0, 0, plane.width);
+  x1 = pv::clamp_int(x1, 0, plane.width);
+  y0 = pv::clamp_int(y0, 0, plane.height);
+  y1 = pv::clamp_int(y1, 0, plane.height);
+  int value = static_cast<int>(number(f, "value", 0));
+  int low = static_cast<int>(number(f, "low", 0)), high = static_cast<int>(number(f, "high", 255));
+  int dx = static_cast<int>(number(f, "dx", 0)), dy = static_cast<int>(number(f, "dy", 0));
+  if (shape == "fill" || shape == "rect") {
+    for (int y = y0; y < y1; ++y)
+      for (int x = x0; x < x1; ++x) plane.at(x, y) = static_cast<uint8_t>(value);
+  } else if (shape == "checker") {
+    // blocks of `block` pixels, phase taken from the picture coordinates
+    int block = static_cast<int>(number(f, "block", 2));
+    int phase = static_cast<int>(number(f, "phase", 0));
+    if (block < 1) return false;
+    for (int y = y0; y < y1; ++y)
+      for (int x = x0; x < x1; ++x)
+        plane.at(x, y) =
+            static_cast<uint8_t>(((floor_div(x - dx, block) + floor_div(y - dy, block) + phase) & 1) ? high : low);
+  } else if (shape == "noise") {
+    // texture moved by dx, dy with its region given in this frame
+    int cell = static_cast<int>(number(f, "cell", 4));
+    uint32_t seed = static_cast<uint32_t>(number(f, "seed", 1));
+    if (cell < 1) return false;
+    for (int y = y0; y < y1; ++y)
+      for (int x = x0; x < x1; ++x)
+        plane.at(x, y) = static_cast<uint8_t>(noise_value(seed, x - dx, y - dy, cell, low, high));
+  } else if (shape == "spot") {
+    // Gaussian spot blended into the plane, cut at three sigma
+    double cx = std::strtod(f["x"].c_str(), nullptr), cy = std::strtod(f["y"].c_str(), nullptr);
+    double sigma = f.count("sigma") ? std::strtod(f["sigma"].c_str(), nullptr) : 2.0;
+    if (sigma <= 0) return false;
+    int reach = static_cast<int>(std::ceil(3 * sigma));
+    for (int y = static_cast<int>(cy) - reach; y <= static_cast<int>(cy) + reach; ++y)
+      for (int x = static_cast<int>(cx) - reach; x <= static_cast<int>(cx) + reach; ++x) {
+        if (x < 0 || y < 0 || x >= plane.width || y >= plane.height) continue;
+        double r2 = (x - cx) * (x - cx) + (y - cy) * (y - cy);
+        if (r2 > 9 * sigma * sigma) continue;
+        double weight = std::exp(-r2 / (2 * sigma * sigma));
+        long blended = std::lround(plane.at(x, y) + weight * (value - plane.at(x, y)));
+        plane.at(x, y) = static_cast<uint8_t>(pv::clamp_int(blended, 0, 255));
+      }
+  } else {
+    return false;
+  }
+  return true;
+}
+
+std::shared_ptr<pv::Pyramid> build_picture(Picture& picture, const std::string& frame_name) {
+  pv::Pyramid pyramid;
+  pyramid.valid = true;
+  for (int l = 0; l < 3; ++l) {
+    pv::Plane& plane = pyramid.level[l];
+    if (l == 0) {
+      plane.width = kWidths[0];
+      plane.height = kHeights[0];
+      plane.pixels.assign(static_cast<size_t>(plane.width) * plane.height, 0);
+    } else {
+      plane = pv::reduce_level(pyramid.level[l - 1], kHeights[l - 1]);
+    }
+    pyramid.rows[l] = kHeights[l];
+    for (auto& f : picture.draws) {
+      if (number(f, "level", 0) != l || (f["frame"] != "both" && f["frame"] != frame_name)) continue;
+      if (!draw_shape(plane, f)) {
+        fail("bad drawing of picture %s: shape %s", f["picture"].c_str(), f["shape"].c_str());
+        return nullptr;
+      }
+    }
+  }
+  return std::make_shared<pv::Pyramid>(std::move(pyramid));
+}
+
+int32_t position(const std::string& text, int index) {
+  size_t comma = text.find(',');
+  std::string part = index == 0 ? text.substr(0, comma) : (comma == std::string::npos ? "" : text.substr(comma + 1));
+  return static_cast<int32_t>(std::llround(std::strtod(part.c_str(), nullptr) * 256));
+}
+
+// The two level-0 sums of the rejection test, taken from the model's trace
+struct Sums {
+  bool valid = false;
+  int64_t residual = 0, texture = 0;
+};
+
+Sums level0_sums(const pv::LkTrace& trace) {
+  const pv::LkLevelTrace& lt = trace.level[0];
+  Sums sums;
+  if (!lt.reached || lt.iterations.empty()) return sums;
+  for (int i = 1; i <= 15; ++i)
+    for (int j = 1; j <= 15; ++j)
+      sums.texture +=
+          std::abs(lt.templ[i][j + 1] - lt.templ[i][j - 1]) + std::abs(lt.templ[i + 1][j] - lt.templ[i - 1][j]);
+  sums.residual = lt.iterations.back().abs_sum;
+  sums.valid = true;
+  return sums;
+}
+
+// What a directed track is built to show, checked on the model's outcome
+struct Intent {
+  std::string name;
+  Track* track = nullptr;
+  int status = -1, base = -1;
+  long long above = -1, below = -1, texture = -1, residual = -1;
+  bool outside = false;
+};
+
+bool check_intent(const Intent& intent) {
+  Track& t = *intent.track;
+  pv::LkConfig open = t.config;
+  open.reject = 0;
+  pv::LkTrace trace;
+  pv::LkResult base = pv::lk_fixed_track(*t.previous, *t.current, t.px, t.py, t.qx, t.qy, open, &trace);
+  Sums sums = level0_sums(t.trace);
+  std::string problems;
+  auto problem = [&](const std::string& text) { problems += (problems.empty() ? "" : ", ") + text; };
+  if (intent.status >= 0 && t.expected.status != intent.status)
+    problem(std::string("status ") + pv::status_name(t.expected.status) + ", not " + pv::status_name(intent.status));
+  if (intent.base >= 0 && base.status != intent.base)
+    problem(std::string("status without the test ") + pv::status_name(base.status) + ", not " +
+            pv::status_name(intent.base));
+  if ((intent.above >= 0 || intent.below >= 0 || intent.texture >= 0 || intent.residual >= 0) && !sums.valid)
+    problem("no level-0 iteration");
+  if (sums.valid && (sums.residual != t.trace.residual_sum || sums.texture != t.trace.texture_sum))
+    problem("model trace gives R=" + std::to_string(t.trace.residual_sum) +
+            " A=" + std::to_string(t.trace.texture_sum));
+  if (sums.valid) {
+    if (intent.above >= 0 && !(64 * sums.residual > intent.above * sums.texture))
+      problem("64 R <= " + std::to_string(intent.above) + " A");
+    if (intent.below >= 0 && !(64 * sums.residual <= intent.below * sums.texture))
+      problem("64 R > " + std::to_string(intent.below) + " A");
+    if (intent.texture >= 0 && sums.texture != intent.texture) problem("A = " + std::to_string(sums.texture));
+    if (intent.residual >= 0 && sums.residual != intent.residual) problem("R = " + std::to_string(sums.residual));
+  }
+  if (intent.outside) {
+    // ended by the image check on the final position, not by a window check
+    bool window = false;
+    for (int l = 0; l < 3; ++l) window = window || t.trace.level[l].out_of_patch;
+    bool inside = (t.expected.x >> 8) >= 0 && (t.expected.x >> 8) < kWidths[0] && (t.expected.y >> 8) >= 0 &&
+                  (t.expected.y >> 8) < kHeights[0];
+    if (window || inside) problem(window ? "ended by a window check" : "final position inside the image");
+  }
+  char figures[160];
+  if (sums.valid)
+    std::snprintf(figures, sizeof figures, "R=%lld A=%lld 64R/A=%.2f", static_cast<long long>(sums.residual),
+                  static_cast<long long>(sums.texture),
+                  sums.texture ? 64.0 * static_cast<double>(sums.residual) / static_cast<double>(sums.texture) : 0.0);
+  else
+    std::snprintf(figures, sizeof figures, "no level-0 sums");
+  std::printf("%s intent %s: reject=%d %s (without the test %s) iterations=%d %s%s%s\n",
+              problems.empty() ? "PASS" : "FAIL", intent.name.c_str(), t.config.reject,
+              pv::status_name(t.expected.status), pv::status_name(base.status), t.expected.iterations, figures,
+              problems.empty() ? "" : ": ", problems.c_str());
+  return problems.empty();
+}
+
 struct Summary {
   int passed = 0, failed = 0;
 };
@@ -701,6 +902,7 @@ int main(int argc, char** argv) {
   std::deque<Track> storage;
   std::vector<Phase> phases(1);
   std::vector<Track*> capped;
+  std::vector<Intent> intents;
   long long cap_budget = 8277;
 
   std::ifstream in(options.case_path);
@@ -735,6 +937,58 @@ int main(int argc, char** argv) {
       continue;
     }
     std::vector<Track*>& mixed = phases.back().tracks;
+    if (kind == "draw") {
+      // drawings of a picture, in file order
+      Picture& picture = pictures[f["picture"]];
+      if (picture.previous) fail("drawing after the first use of picture %s: %s", f["picture"].c_str(), line.c_str());
+      if (!f.count("shape") || !f.count("frame")) fail("bad draw line: %s", line.c_str());
+      picture.draws.push_back(f);
+      continue;
+    }
+    if (kind == "directed") {
+      // one track on a picture, with the outcome it is built for
+      auto found = pictures.find(f["picture"]);
+      if (found == pictures.end() || !f.count("p") || !f.count("q") || !f.count("name")) {
+        fail("bad directed line: %s", line.c_str());
+        continue;
+      }
+      Picture& picture = found->second;
+      if (!picture.previous) {
+        picture.previous = build_picture(picture, "previous");
+        picture.current = build_picture(picture, "current");
+        if (!picture.previous || !picture.current) continue;
+      }
+      Track t;
+      t.kind = "directed " + f["name"];
+      t.px = position(f["p"], 0);
+      t.py = position(f["p"], 1);
+      t.qx = position(f["q"], 0);
+      t.qy = position(f["q"], 1);
+      t.cell = pv::cell_of(pv::clamp_int(t.px >> 8, 0, 639), pv::clamp_int(t.py >> 8, 0, 479));
+      t.config.cap = static_cast<int>(number(f, "cap", t.config.cap));
+      t.config.epsilon = static_cast<int>(number(f, "epsilon", t.config.epsilon));
+      t.config.min_trace = static_cast<uint32_t>(number(f, "min_trace", t.config.min_trace));
+      t.config.reject = static_cast<int>(number(f, "reject", t.config.reject));
+      t.previous = picture.previous;
+      t.current = picture.current;
+      storage.push_back(t);
+      if (!prepare(options, storage.back())) break;
+      mixed.push_back(&storage.back());
+      Intent intent;
+      intent.name = f["name"];
+      intent.track = &storage.back();
+      intent.status = f.count("expect") ? status_code(f["expect"]) : -1;
+      intent.base = f.count("base") ? status_code(f["base"]) : -1;
+      intent.above = number(f, "above", -1);
+      intent.below = number(f, "below", -1);
+      intent.texture = number(f, "texture", -1);
+      intent.residual = number(f, "residual", -1);
+      intent.outside = number(f, "outside", 0) != 0;
+      if ((f.count("expect") && intent.status < 0) || (f.count("base") && intent.base < 0) || !f.count("expect"))
+        fail("directed line without a known expected status: %s", line.c_str());
+      intents.push_back(intent);
+      continue;
+    }
     if (!dumped.count(camera) && kind != "synthetic") {
       if (!load_dumped(options, camera, dumped[camera])) break;
     }
@@ -756,6 +1010,7 @@ int main(int argc, char** argv) {
       bool edge = number(f, "edge", 0) != 0;
       int reach = static_cast<int>(number(f, "reach", 8));
       bool random_config = f.count("config") && f["config"] == "random";
+      std::mt19937 reject_random(static_cast<uint32_t>(number(f, "seed", 1)) + 7919);
       for (int k = 0; k < count; ++k) {
         Track t;
         t.camera = camera;
@@ -774,6 +1029,9 @@ int main(int argc, char** argv) {
           t.config.epsilon = static_cast<int>(random() % 12);
           static const uint32_t traces[4] = {0, 256, 300000, 600000};
           t.config.min_trace = traces[random() % 4];
+          static const int rejects[6] = {0, 1, 24, 32, 64, 255};
+          t.config.reject = (reject_random() & 1) ? rejects[reject_random() % 6]
+                                                  : static_cast<int>(reject_random() % 256);
         }
         storage.push_back(t);
         if (!prepare(options, storage.back())) break;
@@ -832,6 +1090,8 @@ int main(int argc, char** argv) {
   }
 
   Summary summary;
+  for (const Intent& intent : intents) (check_intent(intent) ? summary.passed : summary.failed) += 1;
+
   Bench bench;
   for (Phase& phase : phases) {
     if (phase.tracks.empty()) continue;

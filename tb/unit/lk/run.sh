@@ -111,4 +111,20 @@ else
     failed=$((failed + 1))
 fi
 
+# negative check: a directed track that does not show the outcome it names
+cat > "$OUT/intent_case.txt" <<'EOF'
+draw picture=flat frame=both shape=fill value=128
+draw picture=flat frame=previous shape=spot x=320 y=240 sigma=2 value=228
+directed name=not-covered picture=flat p=320,240 q=320,240 reject=24 expect=rejected base=converged
+EOF
+"$OUT/obj/Vlk_engine" --case "$OUT/intent_case.txt" --vectors "$OUT/vectors" --listing "$OUT/model.txt" \
+    $RANDOM_START > "$OUT/intent.log" 2>&1
+if [ $? -ne 0 ] && grep -q "^FAIL intent not-covered: .*status converged, not rejected" "$OUT/intent.log"; then
+    echo "PASS negative: a directed track without its outcome is caught"
+    passed=$((passed + 1))
+else
+    echo "FAIL negative: a directed track without its outcome went unnoticed"
+    failed=$((failed + 1))
+fi
+
 finish
