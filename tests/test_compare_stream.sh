@@ -143,6 +143,12 @@ orphan = list(model)
 orphan.insert(1, [0xA5000004])
 write("void_orphan.bin", orphan)
 
+# a rejected track, reported converged, and a status beyond rejected
+rejected = model + [record(2, 1, 41, 9, 778)]
+write("rejected_model.bin", rejected)
+write("rejected_converged.bin", model + [record(2, 1, 41, 1, 778)])
+write("status_undefined.bin", model + [record(2, 1, 41, 10, 778)])
+
 open(os.path.join(work, "empty.bin"), "wb").close()
 EOF
 
@@ -196,6 +202,11 @@ s="--expected $work/short_model.bin"
 expect pass overwritten_template  $s --actual "$work/short_overwritten.bin"
 expect fail overwritten_moved     $s --actual "$work/short_overwritten_moved.bin"
 expect fail converged_as_lost     $m --actual "$work/converged_lost.bin"
+r="--expected $work/rejected_model.bin"
+expect pass rejected_record       $r --actual "$work/rejected_model.bin" --require 2:1:rejected:1
+expect fail rejected_missing      $m --actual "$work/same.bin" --require 2:1:rejected:1
+expect fail rejected_as_converged $r --actual "$work/rejected_converged.bin"
+expect fail status_undefined      $r --actual "$work/status_undefined.bin"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

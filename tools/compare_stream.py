@@ -12,7 +12,7 @@ import sys
 
 HEADER, RECORD, IMU, REGISTER, VOID = 1, 2, 3, 4, 5
 STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
-                "short-frame", "camera-lost", "merged"]
+                "short-frame", "camera-lost", "merged", "rejected"]
 TEMPLATE_LOST = 5
 SHORT_FRAME = 6
 CAMERA_LOST = 7

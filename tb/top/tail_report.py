@@ -24,7 +24,7 @@ from compare_stream import read_camera_log  # noqa: E402
 
 CAP_REACHED = 2
 STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
-                "short-frame", "camera-lost", "merged"]
+                "short-frame", "camera-lost", "merged", "rejected"]
 
 
 class ReportError(Exception):
