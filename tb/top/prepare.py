@@ -103,6 +103,29 @@ def main(argv):
     if not scene_lines:
         raise ScenarioError("no [scene] section")
 
+    # A scene file named by an include line takes its place. A setting that
+    # the scenario gives itself (frames, for example) replaces the included
+    # one, while objects, events and writes add up.
+    def scene_key(text):
+        return text.partition("=")[0].strip()
+
+    own = {scene_key(line) for _, line in scene_lines} - {"include", "object", "event", "write"}
+    expanded = []
+    for line_number, line in scene_lines:
+        if scene_key(line) != "include":
+            expanded.append((line_number, line))
+            continue
+        try:
+            with open(line.partition("=")[2].strip()) as handle:
+                included = handle.read().splitlines()
+        except OSError as error:
+            raise ScenarioError(f"line {line_number}: {error}") from None
+        for text in included:
+            text = text.split("#", 1)[0].strip()
+            if text and scene_key(text) not in own:
+                expanded.append((line_number, text))
+    scene_lines = expanded
+
     # ------------------------------------------------------------------------
     # Scene: events and writes that the model applies too
     # ------------------------------------------------------------------------
@@ -160,6 +183,7 @@ def main(argv):
     late = []
     faults = []
     limit_ms = None
+    digest = ""
     for line_number, line in bench:
         tokens = line.split()
         head = tokens[0]
@@ -227,6 +251,10 @@ def main(argv):
                            float(item["for_us"])))
         elif head == "compare":
             compare_extra.extend(tokens[1:])
+        elif head == "digest":
+            digest = item["file"]
+            if not os.path.isfile(digest):
+                raise ScenarioError(f"line {line_number}: no digest file {digest}")
         elif head == "worst_case":
             tail_options += [f"--cap-frame {int(item['frame'])}", f"--tracks {int(item.get('tracks', 192))}",
                              f"--cap {int(item.get('cap', 10))}"]
@@ -395,6 +423,10 @@ def main(argv):
 
     with open(os.path.join(out_dir, "tail.args"), "w") as handle:
         handle.write(" ".join(tail_options) + "\n")
+
+    # word count and digest that the device stream must have exactly
+    with open(os.path.join(out_dir, "digest.args"), "w") as handle:
+        handle.write(digest + "\n")
 
     # comparator options
     if compare_extra == ["skip"]:

@@ -253,4 +253,11 @@ python3 $checker --expected "$run/model.bin" --actual "$run/capture.bin" \
     $(cat "$run/compare.args") | tee "$run/compare.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "stream comparison failed"
 [ $tail_status -eq 0 ] || fail "tail report failed (see $run/tail.txt)"
+
+# the stream of a scenario with a digest must match it word for word
+digest=$(tr -d ' \n' < "$run/digest.args")
+if [ -n "$digest" ]; then
+    python3 tools/stream_digest.py check --digest "$digest" --stream "$run/capture.bin" | tee "$run/digest.log"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || fail "device stream differs from $digest"
+fi
 echo "run.sh: scenario $scenario passed"
