@@ -186,7 +186,11 @@ bool load_dumped(const Options& options, int camera, std::vector<Track>& tracks)
       t.config.cap = static_cast<int>(number(f, "cap", -1));
       t.config.epsilon = static_cast<int>(number(f, "epsilon", -1));
       t.config.min_trace = static_cast<uint32_t>(number(f, "min_trace", -1));
-      t.config.reject = static_cast<int>(number(f, "reject", t.config.reject));
+      t.config.reject = static_cast<int>(number(f, "reject", -1));
+      if (t.config.reject < 0) {
+        fail("track line without reject: %s", line.c_str());
+        return false;
+      }
       t.dumped = true;
       t.kind = "model";
       tracks.push_back(t);
