@@ -114,7 +114,7 @@ fi
 # negative check: a directed track that does not show the outcome it names
 cat > "$OUT/intent_case.txt" <<'EOF'
 draw picture=flat frame=both shape=fill value=128
-draw picture=flat frame=previous shape=spot x=320 y=240 sigma=2 value=228
+draw picture=flat frame=both shape=spot x=320 y=240 sigma=2 value=228
 directed name=not-covered picture=flat p=320,240 q=320,240 reject=24 expect=rejected base=converged
 EOF
 "$OUT/obj/Vlk_engine" --case "$OUT/intent_case.txt" --vectors "$OUT/vectors" --listing "$OUT/model.txt" \
