@@ -4,13 +4,14 @@
 # Draw, plant and check deliberate faults
 # ============================================================================
 """Usage:
-  plant_bugs.py draw --table T --count N --files F... [--seed S]
+  plant_bugs.py draw --table T --count N --files F... [--seed S] [--since REV]
   plant_bugs.py check --table T --suite SUITE [--work DIR] [--jobs N]
 
 draw appends N new rows to the table. Each row names a line by its text and
 the occurrence of that text in its file, and a fault from the fixed operator
 list below. Rows are never rewritten by this tool, so a row keeps its fault
-when the line moves.
+when the line moves. With --since, only lines added to the files after
+revision REV (git diff REV) are drawn, so a new block can be drawn from.
 
 check copies the tree once per active row, plants the fault, runs the row's
 catching tests from SUITE in the copy and fails unless every planted fault
@@ -103,12 +104,29 @@ def mutate_line(text, path, operator, token):
     return text[:hit.start()] + new + text[hit.end():]
 
 
+def added_lines(path, revision):
+    """Numbers, from 1, of the lines of path added since revision."""
+    diff = subprocess.run(["git", "diff", "--unified=0", revision, "--", path], stdout=subprocess.PIPE,
+                          stderr=subprocess.PIPE, text=True)
+    if diff.returncode != 0:
+        sys.exit(f"plant_bugs.py: git diff {revision} failed: {diff.stderr.strip()}")
+    numbers = set()
+    for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout, re.MULTILINE):
+        first, count = int(hunk.group(1)), int(hunk.group(2) or 1)
+        numbers.update(range(first, first + count))
+    return numbers
+
+
 def draw(args):
     rows = read_table(args.table)
     rng = random.Random(args.seed if args.seed is not None else len(rows) + 1)
     pool = []
     for path in args.files:
-        pool.extend((path, c) for c in candidates(path))
+        found = candidates(path)
+        if args.since:
+            added = added_lines(path, args.since)
+            found = [c for c in found if locate(path, c[0], c[1])[1] + 1 in added]
+        pool.extend((path, c) for c in found)
     if not pool:
         sys.exit("plant_bugs.py: no candidate lines")
     taken = {(r["file"], r["line"], r["occurrence"], r["operator"], r["token"]) for r in rows}
@@ -199,6 +217,7 @@ def main():
     d.add_argument("--files", nargs="+", required=True)
     d.add_argument("--seed", type=int)
     d.add_argument("--catch")
+    d.add_argument("--since")
     c = sub.add_parser("check")
     c.add_argument("--table", required=True)
     c.add_argument("--suite", required=True)
