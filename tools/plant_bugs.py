@@ -5,7 +5,7 @@
 # ============================================================================
 """Usage:
   plant_bugs.py draw --table T --count N --files F... [--seed S] [--since REV]
-  plant_bugs.py check --table T --suite SUITE [--work DIR] [--jobs N]
+  plant_bugs.py check --table T --suite SUITE [--work DIR] [--jobs N] [--rows ID,...]
 
 draw appends N new rows to the table. Each row names a line by its text and
 the occurrence of that text in its file, and a fault from the fixed operator
@@ -16,7 +16,8 @@ revision REV (git diff REV) are drawn, so a new block can be drawn from.
 check copies the tree once per active row, plants the fault, runs the row's
 catching tests from SUITE in the copy and fails unless every planted fault
 makes at least one of them fail. A row whose line cannot be found fails the
-check, because the table must then be corrected by hand.
+check, because the table must then be corrected by hand. --rows plants only
+the rows named, after the checks of the whole table.
 """
 import argparse
 import csv
@@ -167,6 +168,12 @@ def check(args):
     if not any(r["file"].endswith(".lpf") or r["file"].startswith("flow/") for r in rows):
         print("plant_bugs.py: no active row plants a fault in constraints or flow settings")
         return 1
+    if args.rows:
+        wanted = set(args.rows.split(","))
+        rows = [r for r in rows if r["id"] in wanted]
+        if len(rows) != len(wanted):
+            print(f"plant_bugs.py: rows {args.rows} are not all active rows of the table")
+            return 1
     root = os.getcwd()
     failures = 0
     for row in rows:
@@ -223,6 +230,7 @@ def main():
     c.add_argument("--suite", required=True)
     c.add_argument("--work", default="build/mutants")
     c.add_argument("--jobs", type=int, default=2)
+    c.add_argument("--rows")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else check(args)
 

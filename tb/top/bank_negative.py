@@ -5,12 +5,13 @@
 # ============================================================================
 """Usage: bank_negative.py RUNDIR PV_MODEL --register NAME --frame N
 
-Checks that a passed scenario would fail if a setting written in the tail of
-frame N - 1 had reached that frame's remaining tracks. The model is run again
+Checks that a passed scenario would fail if a setting written during frame
+N - 1, in its tail for example, had reached the tracks of that frame that
+ended after the write. The model is run again
 with the scene write of NAME moved from frame N to frame N - 1. Every device
 record of frame N - 1 whose engine result came after the write is given the
 status of that run, and the comparison of the scenario must then fail. At
-least one record must change, or the scenario does not exercise the tail."""
+least one record must change, or the scenario does not exercise the write."""
 
 import argparse
 import os
@@ -36,17 +37,18 @@ def moved_scene(text, name, frame):
     return pattern.sub(rf"write = frame={frame - 1} register={name} \1", text)
 
 
-def write_time(run, address, triggers):
-    """Nominal bench time of the register write, ns."""
+def write_time(run, address, trigger, triggers):
+    """Nominal bench time of the register write sent after the trigger, ns."""
     times = []
     with open(os.path.join(run, "ft601.cfg")) as handle:
         for line in handle:
             parts = line.split()
-            if len(parts) == 5 and parts[0] == "cmd" and int(parts[3], 16) == 0x57000000 | address:
-                trigger, at_us = int(parts[1]), float(parts[2])
-                times.append((triggers[trigger] if trigger >= 0 else 0.0) + at_us * 1000.0)
+            if len(parts) == 5 and parts[0] == "cmd" and int(parts[1]) == trigger and \
+                    int(parts[3], 16) == 0x57000000 | address:
+                times.append(triggers[trigger] + float(parts[2]) * 1000.0)
     if len(times) != 1:
-        raise NegativeError(f"ft601.cfg holds {len(times)} writes of 0x{address:03X}, expected one")
+        raise NegativeError(f"ft601.cfg holds {len(times)} writes of 0x{address:03X} after trigger {trigger}, "
+                            "expected one")
     return times[0]
 
 
@@ -75,16 +77,16 @@ def main(argv):
         if model.returncode != 0:
             raise NegativeError(f"pv_model failed: {model.stdout.strip()}")
 
-        # tail results of frame N - 1 after the write
+        # results of frame N - 1 after the write
         triggers = compare_stream.read_bench_log(os.path.join(run, "bench.log"))[0]
-        written = write_time(run, REGISTERS[args.register], triggers)
-        tail = set()
+        written = write_time(run, REGISTERS[args.register], args.frame - 1, triggers)
+        late = set()
         with open(os.path.join(run, "engine.log")) as handle:
             for line in handle:
                 parts = line.split()
                 if parts and parts[0] == "result" and int(parts[3]) == args.frame - 1 and float(parts[1]) > written:
-                    tail.add((int(parts[2]), int(parts[4])))
-        if not tail:
+                    late.add((int(parts[2]), int(parts[4])))
+        if not late:
             raise NegativeError(f"no engine result of frame {args.frame - 1} after the write")
 
         # device records of those tracks with the early setting's status
@@ -98,14 +100,14 @@ def main(argv):
             if packet["type"] != compare_stream.RECORD or packet["frame"] != args.frame - 1:
                 continue
             key = (packet["camera"], packet["cell"])
-            if key in tail and key in early and early[key] != packet["status"]:
+            if key in late and key in early and early[key] != packet["status"]:
                 at = packet["first"]
                 words[at] = words[at] & ~0xF00 | early[key] << 8
                 changed += 1
-        print(f"bank_negative: {len(tail)} tracks of frame {args.frame - 1} ended after the write of "
+        print(f"bank_negative: {len(late)} tracks of frame {args.frame - 1} ended after the write of "
               f"{args.register}, {changed} device records take the early setting's status")
         if not changed:
-            raise NegativeError("no tail record changes status, so the scenario does not exercise the tail")
+            raise NegativeError("no record changes status, so the scenario does not exercise the write")
         edited = os.path.join(work, "capture.bin")
         with open(edited, "wb") as handle:
             handle.write(struct.pack(f"<{len(words)}I", *words))
@@ -125,9 +127,9 @@ def main(argv):
             handle.write(result.stdout)
         print("\n".join(result.stdout.splitlines()[-6:]))
         if result.returncode == 0:
-            print("FAIL negative: the comparison passes with the setting applied to the tail")
+            print("FAIL negative: the comparison passes with the setting applied one frame early")
             return 1
-        print("PASS negative: the comparison fails with the setting applied to the tail")
+        print("PASS negative: the comparison fails with the setting applied one frame early")
         return 0
     except (NegativeError, compare_stream.StreamError, OSError, ValueError, IndexError) as error:
         print(f"bank_negative: {error}")
