@@ -264,16 +264,46 @@ void test_rejection() {
       if (r.status == kRejected) seen.push_back(reject);
     }
     for (int reject : rejected_at) ok = ok && std::find(seen.begin(), seen.end(), reject) != seen.end();
-    for (int reject : {0, 1, 24, 255})
+    for (int reject : {0, 1, kDefaultLkReject, 255})
       if (std::find(rejected_at.begin(), rejected_at.end(), reject) == rejected_at.end())
         ok = ok && std::find(seen.begin(), seen.end(), reject) == seen.end();
     check(ok, name);
   };
-  sweep(after, kConverged, {1, 3}, "clean shift rejected below its ratio only, never at 0, 24 or 255");
-  sweep(build_pyramid(occluded(shifted, 295, 236, 9, 512), kHeight, false), kConverged, {1, 24},
-        "flat occluder on a quarter of the window rejected at 24, kept at 255");
-  sweep(build_pyramid(occluded(shifted, 300, 236, 9, 200), kHeight, false), kCapReached, {1, 24, 255},
+  sweep(after, kConverged, {1, 3}, "clean shift rejected below its ratio only, never at 0, the default or 255");
+  sweep(build_pyramid(occluded(shifted, 295, 236, 9, 512), kHeight, false), kConverged, {1, kDefaultLkReject},
+        "flat occluder on a quarter of the window rejected at the default, kept at 255");
+  sweep(build_pyramid(occluded(shifted, 300, 236, 9, 200), kHeight, false), kCapReached, {1, kDefaultLkReject, 255},
         "dark flat occluder at the cap rejected at 255");
+
+  // Bias-free sum at LK_CAP 1 under a brightness offset takes m from level 1
+  check(window_mean(112) == 0 && window_mean(113) == 1 && window_mean(-113) == -1 && window_mean(338) == 2 &&
+            window_mean(-337) == -1,
+        "window mean rounds to nearest");
+  Frame brighter = shifted;
+  for (uint16_t& p : brighter.pixels) p = static_cast<uint16_t>(std::min(1023, p + 8));
+  Pyramid brighter_pyramid = build_pyramid(brighter, kHeight, false);
+  LkConfig single;
+  single.cap = 1;
+  single.reject = 12;
+  LkTrace offset_trace;
+  LkResult offset_result =
+      lk_fixed_track(before, brighter_pyramid, 300 << 8, 240 << 8, 300 << 8, 240 << 8, single, &offset_trace);
+  int64_t level1_mean = window_mean(offset_trace.level[1].iterations.back().sum);
+  int64_t centred = 0;
+  for (int i = 1; i <= 15; ++i) {
+    for (int j = 1; j <= 15; ++j) {
+      int sample = bilinear_sample(brighter_pyramid.level[0], offset_trace.level[0].iterations[0].qx + 256 * (j - 8),
+                                   offset_trace.level[0].iterations[0].qy + 256 * (i - 8));
+      centred += std::abs(offset_trace.level[0].templ[i][j] - sample - level1_mean);
+    }
+  }
+  check(offset_result.status == kRejected && offset_trace.level[0].iterations.size() == 1 && level1_mean < -20 &&
+            offset_trace.bias_free_sum == centred && 3 * offset_trace.bias_free_sum < offset_trace.residual_sum,
+        "bias-free sum at LK_CAP 1 takes the mean of the last level-1 iteration");
+  single.bias_free = true;
+  check(lk_fixed_track(before, brighter_pyramid, 300 << 8, 240 << 8, 300 << 8, 240 << 8, single, nullptr).status ==
+            kCapReached,
+        "bias-free form keeps the offset track that the plain form rejects");
 
   // Out-of-patch keeps its status whatever the residual
   LkConfig strict;
@@ -315,7 +345,7 @@ void test_rejection() {
   RegisterFile registers;
   std::string error;
   uint32_t address = 0;
-  check(registers.read(0x004) == 0x00010001 && registers.read(0x038) == 24 && registers.config().lk_reject == 24,
+  check(registers.read(0x004) == 0x00010001 && registers.read(0x038) == 17 && registers.config().lk_reject == 17,
         "VERSION 1.1 and LK_REJECT reset value");
   registers.write(0x038, 0x1FF, error);
   check(registers.read(0x038) == 0xFF && registers.config().lk_reject == 255, "LK_REJECT keeps bits 7:0");
