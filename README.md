@@ -34,8 +34,9 @@ database, a Verilator lint of the whole image (simulation and SYNTHESIS
 branches), the model's self-tests, the designers' smoke tests, the bus slice
 test, the bit-exact unit tests of the pyramid builder, Harris detector, LK
 engine and track manager against the model, the top-level testbench
-self-test, the ci_short scenario against the model, the fault-flag
-checker's self-test and the fault_smoke scenario, whole-design
+self-test, the ci_short and occlusion_short scenarios against the model,
+the fault-flag checker's self-test and the fault_smoke scenario, the
+self-test of the stream digest check, whole-design
 synthesis with synth_ecp5, packing with nextpnr-ecp5 for the LFE5U-85F
 CABGA554, the crossing-bound checker on its own test design, the check of
 the constant-driver pass, the hold check of nextpnr (a planted hold
