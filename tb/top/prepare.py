@@ -429,6 +429,8 @@ def main(argv):
         handle.write(digest + "\n")
 
     # comparator options
+    if compare_extra == ["skip"] and digest:
+        raise ScenarioError("a scenario with a digest cannot skip the comparison")
     if compare_extra == ["skip"]:
         with open(os.path.join(out_dir, "compare.args"), "w") as handle:
             handle.write("skip\n")
