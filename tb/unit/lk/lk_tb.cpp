@@ -988,7 +988,7 @@ int main(int argc, char** argv) {
       intent.texture = number(f, "texture", -1);
       intent.residual = number(f, "residual", -1);
       intent.outside = number(f, "outside", 0) != 0;
-      if ((f.count("expect") && intent.status < 0) || (f.count("base") && intent.base < 0) || !f.count("expect"))
+      if (intent.status < 0 || (f.count("base") && intent.base < 0))
         fail("directed line without a known expected status: %s", line.c_str());
       intents.push_back(intent);
       continue;
