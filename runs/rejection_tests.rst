@@ -53,30 +53,30 @@ before the engine is compared bit exact. The phase takes 63,000 cycles and
 0.4 s of the 6.7 s bench. The cases are listed in the following table with
 the model's sums of level 0.
 
-=======================  =========  ===========  ============  =======  =========  ======
-Case                     LK_REJECT  Status       Test off      R        A          64 R/A
-=======================  =========  ===========  ============  =======  =========  ======
-flat occluder            24         rejected     converged     392,672  60,288     416.85
-flat occluder            reset      rejected     converged     392,672  60,288     416.85
-flat occluder            0          converged    converged     392,672  60,288     416.85
-flat occluder            255        rejected     converged     392,672  60,288     416.85
-followed object          1, 24      converged    converged     863      255,296    0.22
-followed object, frac.   1, 255     converged    converged     804      185,814    0.28
-covered, cap             24         rejected     cap reached   195,856  197,824    63.36
-covered, cap             0          cap reached  cap reached   195,856  197,824    63.36
-covered, converged       24         rejected     converged     137,802  183,840    47.97
-covered                  36         rejected     cap reached   104,044  181,584    36.67
-covered                  37         cap reached  cap reached   104,044  181,584    36.67
-largest sums             1, 31      rejected     cap reached   918,000  1,836,000  32.00
-largest sums             32, 33     cap reached  cap reached   918,000  1,836,000  32.00
-largest sums             37 to 255  cap reached  cap reached   918,000  1,836,000  32.00
-largest sums, eps 255    31         rejected     converged     918,000  1,836,000  32.00
-outside the image        1          out-of-patch out-of-patch  71,239   140,492    32.45
-=======================  =========  ===========  ============  =======  =========  ======
+======================  =========  ============  ============  =======  =========  ======
+Case                    LK_REJECT  Status        Test off      R        A          64 R/A
+======================  =========  ============  ============  =======  =========  ======
+flat occluder           24         rejected      converged     392,672  60,288     416.85
+flat occluder           reset      rejected      converged     392,672  60,288     416.85
+flat occluder           0          converged     converged     392,672  60,288     416.85
+flat occluder           255        rejected      converged     392,672  60,288     416.85
+followed object         1, 24      converged     converged     863      255,296    0.22
+followed object, frac.  1, 255     converged     converged     804      185,814    0.28
+covered, cap            24         rejected      cap reached   195,856  197,824    63.36
+covered, cap            0          cap reached   cap reached   195,856  197,824    63.36
+covered, converged      24         rejected      converged     137,802  183,840    47.97
+covered                 36         rejected      cap reached   104,044  181,584    36.67
+covered                 37         cap reached   cap reached   104,044  181,584    36.67
+largest sums            1, 31      rejected      cap reached   918,000  1,836,000  32.00
+largest sums            32, 33     cap reached   cap reached   918,000  1,836,000  32.00
+largest sums            37 to 255  cap reached   cap reached   918,000  1,836,000  32.00
+largest sums, eps 255   31         rejected      converged     918,000  1,836,000  32.00
+outside the image       1          out-of-patch  out-of-patch  71,239   140,492    32.45
+======================  =========  ============  ============  =======  =========  ======
 
 The largest sums come from a checkerboard of 2-pixel blocks from 0 to 255,
 inverted in the current frame, with equal coarse levels so that level 0
-starts at the prediction. Every |d| is 4,080 and every |gx| + |gy| is 8,160,
+starts at the prediction. Every ``|d|`` is 4,080 and every ``|gx| + |gy|`` is 8,160,
 so R and A reach the largest values of the specification and 64 R equals
 32 A exactly. LK_REJECT 32 therefore tests the strict comparison, and 37,
 74 and 147 give products that wrap below 64 R in 26, 27 and 28 bits. The
@@ -110,12 +110,12 @@ gives the device records the statuses that the model reaches with a write
 applied one frame early, and the comparison must then fail, as it did in
 both cases below.
 
-==========================  =====================  ================  ==========
-Write moved                 Tracks after the write  Records changed   Mismatches
-==========================  =====================  ================  ==========
-LK_REJECT 1 into frame 1    92                     73                219
-LK_REJECT 255 into frame 2  699                    390               780
-==========================  =====================  ================  ==========
+==========================  ======================  ===============  ==========
+Write moved                 Tracks after the write  Records changed  Mismatches
+==========================  ======================  ===============  ==========
+LK_REJECT 1 into frame 1    92                      73               219
+LK_REJECT 255 into frame 2  699                     390              780
+==========================  ======================  ===============  ==========
 
 5. Planted Fault
 ================
