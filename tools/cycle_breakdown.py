@@ -10,8 +10,8 @@ preparation, template pass, exposed search fetch, setup wait, iterations and
 level end, and per patch row request the cycles by where it waited. Every line
 of the log must parse, every request's classes must add up to its length,
 every track's classes to its span, and the log must end with its end line.
-With --cap N every track of the frame must end cap-reached after N iterations
-on each level. Usage: cycle_breakdown.py RUNDIR [--frame F] [--cap N]
+With --cap N every track of the frame must end after N iterations on each
+level, cap-reached or rejected after the cap. Usage: cycle_breakdown.py RUNDIR [--frame F] [--cap N]
 [--log FILE]."""
 
 import argparse
@@ -138,7 +138,7 @@ def main():
     if args.cap is not None:
         for track in framed:
             counts = [track["levels"][level]["iterations"] for level in (2, 1, 0)]
-            if counts != [args.cap] * 3 or track["status"] != 2:
+            if counts != [args.cap] * 3 or track["status"] not in (2, 9):
                 failures.append(f"camera {track['engine']} cell {track['cell']}: iterations "
                                 f"{counts}, status {track['status']}")
 
@@ -147,7 +147,7 @@ def main():
           f"({len(tracks)} tracks and {len(requests)} row requests in the log)")
     if args.cap is not None:
         print(f"cycle_breakdown: {len(framed)} tracks of frame {args.frame}, "
-              f"{len(framed) - len(failures)} cap-reached at {args.cap} iterations on every level")
+              f"{len(framed) - len(failures)} at {args.cap} iterations on every level")
     print()
     print("Lane cycles per tail track (mean, min, max)")
     print(f"  {'part':<28}{'mean':>9}{'min':>7}{'max':>7}{'budget':>8}")

@@ -109,6 +109,14 @@ folder=$(broken below_cap)
 sed -i '0,/^track/s/ 1 10 3 289 0 0 2470 3 / 1 9 3 289 0 0 2470 3 /' "$folder/cycles.log"
 check "track below the cap" fail "$folder" --cap 10
 
+folder=$(broken rejected)
+sed -i '0,/^track/s/^\(track [^ ]* [^ ]* [^ ]* 1 [0-9]*\) 2 /\1 9 /' "$folder/cycles.log"
+check "track rejected after the cap" pass "$folder" --cap 10
+
+folder=$(broken converged)
+sed -i '0,/^track/s/^\(track [^ ]* [^ ]* [^ ]* 1 [0-9]*\) 2 /\1 1 /' "$folder/cycles.log"
+check "track converged at the cap" fail "$folder" --cap 10
+
 folder=$(broken no_camera)
 rm "$folder/cam2.log"
 check "missing camera log" fail "$folder" --cap 10

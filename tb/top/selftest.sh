@@ -78,6 +78,10 @@ cp "$tail_dir/engine_full.log" "$tail_dir/engine.log"
 tail_case "every track at the cap" pass
 sed 's/^result 1500.0 2 1 150 2 10$/result 1500.0 2 1 150 1 4/' "$tail_dir/engine_full.log" > "$tail_dir/engine.log"
 tail_case "one converged track" fail
+sed 's/^result 1500.0 2 1 150 2 10$/result 1500.0 2 1 150 9 10/' "$tail_dir/engine_full.log" > "$tail_dir/engine.log"
+tail_case "one track rejected after the cap" pass
+sed 's/^result 1500.0 2 1 150 2 10$/result 1500.0 2 1 150 9 6/' "$tail_dir/engine_full.log" > "$tail_dir/engine.log"
+tail_case "one track rejected before the cap" fail
 grep -v '^dispatch 500.0 3 1 17$' "$tail_dir/engine_full.log" > "$tail_dir/engine.log"
 tail_case "one track missing" fail
 { cat "$tail_dir/engine_full.log"; echo "dispatch 1.0 x"; } > "$tail_dir/engine.log"

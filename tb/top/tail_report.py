@@ -6,8 +6,8 @@
 """Reads engine.log and camN.log of a top-level run and prints, per camera and
 frame, the tracks taken by the engine and the times of the last dispatch and
 the last engine result after the frame's last row. With --cap-frame F, every
-engine of frame F must take --tracks tracks and return each one cap-reached
-with --cap level-0 iterations. With --overlap F:A:B:CAMERAS, each listed
+engine of frame F must take --tracks tracks and return each one after --cap
+level-0 iterations, cap-reached or rejected after the cap. With --overlap F:A:B:CAMERAS, each listed
 camera must dispatch a track of frame F from grid rows A to B after its frame
 F + 1 has started, by more than --overlap-us. With --busy F:K:US:CAMERAS, each
 listed camera must return a track of frame F later than US after trigger K.
@@ -23,6 +23,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from compare_stream import read_camera_log  # noqa: E402
 
 CAP_REACHED = 2
+REJECTED = 9
 STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
                 "short-frame", "camera-lost", "merged", "rejected"]
 
@@ -121,7 +122,7 @@ def main(argv):
             taken = dispatches.get(key, [])
             done = results.get(key, [])
             below = [cell for _, cell, status, iterations in done
-                     if status != CAP_REACHED or iterations != args.cap]
+                     if status not in (CAP_REACHED, REJECTED) or iterations != args.cap]
             if len(taken) != args.tracks or len(done) != args.tracks:
                 failures.append(f"cam={camera} frame={args.cap_frame}: {len(taken)} tracks taken and "
                                 f"{len(done)} results, {args.tracks} expected")
