@@ -33,6 +33,13 @@ top config_tail            17       630 s    pass    353 rejected records in fra
 top ci_short_reject_off    17       708 s    pass    22,897 words, equal to release 1.0
 top registers              17       669 s    pass    27 register reads as expected
 top ci_short               17       685 s    pass    3,218 records, 4 rejected
+top worst_case_tail        17       484 s    pass    all 768 frame-1 tracks rejected after the
+                                                     cap, last record 1.339 ms after the row
+top tail_template          17       454 s    fail    model without cap-reached tracks
+                                                     (section 6)
+top tail_template          17, 0    417 s    pass    with LK_REJECT 0, 15 tail tracks per
+                                                     camera after frame 2 started
+tb/top/cycles.sh           17       381 s    pass    10,373.9 cycles per tail track
 top occlusion_short        24       490 s    pass    the same, with the bench build of 126 s
 top config_tail            24       755 s    pass    the same
 top ci_short_reject_off    24       868 s    pass    the same
@@ -139,6 +146,22 @@ and converged in the device, with every other field equal, and the second
 one's prediction then ends out-of-patch in frame 3 on the device only.
 registers read 0x18 at reset where 0x11 was expected. The cause is the RTL's
 reset constant, and commit e7d8407 sets it to 17, after which both pass.
+
+At the reset value 17 the contrast step of worst_case_tail and
+tail_template leaves every frame-1 track, which runs every level to the
+cap, with a residual that the test rejects, so all 768 end rejected in the
+model and in the device alike. The tail report and the cycle breakdown
+required status cap-reached for the worst case, and tail_template required
+192 cap-reached records per camera in the model, so it failed with its four
+--require lines while the streams matched. A track rejected after the cap
+costs the same cycles, so both tools now count status 9 with the cap's
+iterations as at the cap, with self-test cases on either side.
+tail_template, which checks template reads rather than the rejection, now
+writes LK_REJECT 0. The cycle probe gives 10,373.9 cycles per tail track at
+the cap and 9,968.1 for those that end before frame 2 writes, against 10,381
+and 9,968 for release 1.0 (specification, section 6.7), so the rejection
+adds no cycle, and the last record of worst_case_tail leaves 1.339 ms after
+the last row as in release 1.0.
 
 7. CI Time
 ==========
