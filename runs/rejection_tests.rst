@@ -18,8 +18,10 @@ LK_REJECT to 17, and the model of commit 5626b26 (source hash
 a270e1ba48740cf4). The earlier runs used the RTL of commit e7535ea and the
 model of commit 3abbf6f (bb57f41458a65391), both with the reset value 24.
 The wall time is that of the whole run.sh command, with the bench already
-built unless the row says otherwise. The results are listed in the
-following table.
+built unless the row says otherwise. In the Reset column, 24, 17 marks the
+RTL at 24 run against the model at 17, and 17, 0 a scenario that writes
+LK_REJECT 0 before its first frame. The results are listed in the following
+table.
 
 =========================  =======  =======  ======  =========================================
 Test                       Reset    Wall     Result  Main figure
