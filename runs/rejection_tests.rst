@@ -42,12 +42,24 @@ top tail_template          17       454 s    fail    model without cap-reached t
 top tail_template          17, 0    417 s    pass    with LK_REJECT 0, 15 tail tracks per
                                                      camera after frame 2 started
 tb/top/cycles.sh           17       381 s    pass    10,373.9 cycles per tail track
+top lost_camera            17       989 s    pass    5,409 records, 13 rejected
+top fast_vertical          17       781 s    pass    5,250 records, 79 rejected
+top short_frame_template   17       694 s    pass    3,575 records, 1 rejected
+top fault_flags            17       592 s    pass    0 mismatches of the fault checker
+top fault_mask_drop        17       500 s    pass    0 mismatches of the fault checker
+top reset_each             17       726 s    pass    3,374 records, 5 rejected
+top imu_time               17       236 s    pass    1,573 records, 86 IMU samples
+top reset_alone            17       349 s    fail    332 mismatches, as in release 1.0 (known
+                                                     issue of the capture reset)
 top occlusion_short        24       490 s    pass    the same, with the bench build of 126 s
 top config_tail            24       755 s    pass    the same
 top ci_short_reject_off    24       868 s    pass    the same
 top registers              24       730 s    pass    26 register reads, before the read of
                                                      the reset value was added
 top ci_short               24       804 s    pass    3,220 records, 2 rejected
+top occlusion              24       3.1 h    pass    90 frames, 69,421 records, 1,209
+                                                     rejected, last record 0.658 ms after
+                                                     the row
 top ci_short               24, 17   755 s    fail    5 mismatches (section 6)
 top registers              24, 17   684 s    fail    LK_REJECT read 0x18 at reset (section 6)
 =========================  =======  =======  ======  =========================================
@@ -193,7 +205,8 @@ CI on the default six jobs was not run.
 8. Not Run
 ==========
 
-The full occlusion scene (90 frames) takes about three hours in the bench
-and was started on the RTL of commit e7535ea with the model of commit
-3abbf6f, both at the reset value 24. Its result is not in this record. The
+The full occlusion scene ran only on the RTL of commit e7535ea with the
+model of commit 3abbf6f, both at the reset value 24, and took 3.1 hours on
+one core. It was not repeated at the reset value 17. clock_drift, full_rate,
+coverage, four_state and gate_smoke were not run with the rejection. The
 engine bench ran seeds 1 to 3 only, and the top-level scenarios seed 1.
