@@ -204,6 +204,8 @@ expect fail converged_as_lost     $m --actual "$work/converged_lost.bin"
 r="--expected $work/rejected_model.bin"
 expect pass rejected_same         $r --actual "$work/rejected_model.bin"
 expect fail rejected_kept         $r --actual "$work/rejected_kept.bin"
+expect pass rejected_required     $r --actual "$work/rejected_model.bin" --require 2:1:rejected:1
+expect fail rejected_not_in_model $m --actual "$work/same.bin" --require 2:1:rejected:1
 expect fail status_undefined      $r --actual "$work/status_undefined.bin"
 
 echo "$passed passed, $failed failed"

@@ -15,15 +15,15 @@ REGISTERS = {
     "TRIG_PERIOD": 0x010, "TRIG_WIDTH": 0x014, "EXPOSURE_OFFSET": 0x018,
     "TIME_US": 0x01C, "HARRIS_THRESHOLD": 0x020, "LK_CAP": 0x024,
     "LK_EPSILON": 0x028, "LK_MIN_TRACE": 0x02C, "IMU_CONFIG": 0x030,
-    "CMD_ERRORS": 0x034, "CAM0_FRAMES": 0x040, "CAM1_FRAMES": 0x044,
+    "CMD_ERRORS": 0x034, "LK_REJECT": 0x038, "CAM0_FRAMES": 0x040, "CAM1_FRAMES": 0x044,
     "CAM2_FRAMES": 0x048, "CAM3_FRAMES": 0x04C,
 }
 
 # Reset values of the interface specification, section 2; None is not predictable
 DEFAULTS = {
-    0x000: 0x5056494F, 0x004: 0x00010000, 0x008: 0x1F, 0x00C: None,
+    0x000: 0x5056494F, 0x004: 0x00010001, 0x008: 0x1F, 0x00C: None,
     0x010: 11111, 0x014: 100, 0x018: 0, 0x01C: None, 0x020: 0x100000,
-    0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0,
+    0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0, 0x038: 17,
     0x040: None, 0x044: None, 0x048: None, 0x04C: None,
 }
 
@@ -68,6 +68,8 @@ def stored(address, value):
         return min(max(value, 1), 10)
     if address in (0x008, 0x014, 0x018, 0x020, 0x02C, 0x030):
         return value
+    if address == 0x038:
+        return value & 0xFF
     if address == 0x028:
         # the width of LK_EPSILON is not specified; only its low byte is predictable
         return value & 0xFF
@@ -100,6 +102,29 @@ def main(argv):
             raise ScenarioError(f"line {line_number}: text outside [scene] or [bench]")
     if not scene_lines:
         raise ScenarioError("no [scene] section")
+
+    # A scene file named by an include line takes its place. A setting that
+    # the scenario gives itself (frames, for example) replaces the included
+    # one, while objects, events and writes add up.
+    def scene_key(text):
+        return text.partition("=")[0].strip()
+
+    own = {scene_key(line) for _, line in scene_lines} - {"include", "object", "event", "write"}
+    expanded = []
+    for line_number, line in scene_lines:
+        if scene_key(line) != "include":
+            expanded.append((line_number, line))
+            continue
+        try:
+            with open(line.partition("=")[2].strip()) as handle:
+                included = handle.read().splitlines()
+        except OSError as error:
+            raise ScenarioError(f"line {line_number}: {error}") from None
+        for text in included:
+            text = text.split("#", 1)[0].strip()
+            if text and scene_key(text) not in own:
+                expanded.append((line_number, text))
+    scene_lines = expanded
 
     # ------------------------------------------------------------------------
     # Scene: events and writes that the model applies too
@@ -158,6 +183,7 @@ def main(argv):
     late = []
     faults = []
     limit_ms = None
+    digest = ""
     for line_number, line in bench:
         tokens = line.split()
         head = tokens[0]
@@ -225,6 +251,10 @@ def main(argv):
                            float(item["for_us"])))
         elif head == "compare":
             compare_extra.extend(tokens[1:])
+        elif head == "digest":
+            digest = item["file"]
+            if not os.path.isfile(digest):
+                raise ScenarioError(f"line {line_number}: no digest file {digest}")
         elif head == "worst_case":
             tail_options += [f"--cap-frame {int(item['frame'])}", f"--tracks {int(item.get('tracks', 192))}",
                              f"--cap {int(item.get('cap', 10))}"]
@@ -406,7 +436,13 @@ def main(argv):
     with open(os.path.join(out_dir, "tail.args"), "w") as handle:
         handle.write(" ".join(tail_options) + "\n")
 
+    # word count and digest that the device stream must have exactly
+    with open(os.path.join(out_dir, "digest.args"), "w") as handle:
+        handle.write(digest + "\n")
+
     # comparator options
+    if compare_extra == ["skip"] and digest:
+        raise ScenarioError("a scenario with a digest cannot skip the comparison")
     if compare_extra == ["skip"]:
         with open(os.path.join(out_dir, "compare.args"), "w") as handle:
             handle.write("skip\n")
