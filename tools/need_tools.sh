@@ -6,9 +6,11 @@
 # Usage: tools/need_tools.sh ci|release
 set -uo pipefail
 
-# command and the Debian package that provides it
+# command and the Debian package that provides it; sby and yices-smt2 (the
+# fetch proof of the LK unit test) have no Debian package, so a missing one
+# fails by name
 tools="make:make g++:g++ python3:python3 yosys:yosys nextpnr-ecp5:nextpnr-ecp5
-       ecppack:fpga-trellis verilator:verilator iverilog:iverilog"
+       ecppack:fpga-trellis verilator:verilator iverilog:iverilog sby: yices-smt2:"
 case "${1:-ci}" in
   ci)      ;;
   release) tools="$tools rumur:rumur" ;;
@@ -21,7 +23,7 @@ missing() {
   done
 }
 
-packages=$(missing | sed 's/.*://' | sort -u | tr '\n' ' ')
+packages=$(missing | sed 's/.*://' | grep -v '^$' | sort -u | tr '\n' ' ')
 if [ -n "$packages" ]; then
   echo "need_tools: installing $packages"
   export DEBIAN_FRONTEND=noninteractive
