@@ -40,10 +40,7 @@ module sdram_io (
     // nextpnr places them in the I/O tiles. Inferred registers would be
     // merged by Yosys wherever their inputs match (the 32 tristate bits) and
     // could then no longer be packed. The tristate register holds the pad's
-    // T (high is high-Z), so no inverter separates it from the pad. The read
-    // capture registers have no reset: the controller takes io_dq_in only in
-    // its read slots, and a reset net to 32 input tiles per channel was a
-    // timed recovery path of clk_core with nothing to protect.
+    // T (high is high-Z), so no inverter separates it from the pad.
     wire        reset = ~rst_n;
 
     wire [36:0] set_d = {{32{~io_dq_oe}}, io_cke, io_ras_n, io_cas_n, io_we_n, io_dqm};
@@ -75,7 +72,7 @@ module sdram_io (
             OFS1P3DX flop (.SCLK(clk_core), .SP(1'b1), .CD(reset), .D(clr_d[i]), .Q(clr_q[i]));
         end
         for (i = 0; i < 32; i = i + 1) begin : dq_pad
-            IFS1P3DX flop (.SCLK(clk_core), .SP(1'b1), .CD(1'b0), .D(dq_pad_in[i]), .Q(dq_in_q[i]));
+            IFS1P3DX flop (.SCLK(clk_core), .SP(1'b1), .CD(reset), .D(dq_pad_in[i]), .Q(dq_in_q[i]));
             BB pad (.I(dq_out[i]), .T(dq_t[i]), .O(dq_pad_in[i]), .B(sd_dq[i]));
         end
 `else
@@ -94,14 +91,13 @@ module sdram_io (
             if (reset) begin
                 set_r <= {37{1'b1}};
                 clr_r <= 46'd0;
+                in_r  <= 32'd0;
             end else begin
                 set_r <= set_d;
                 clr_r <= clr_d;
+                in_r  <= dq_pad_in;
             end
         end
-
-        always @(posedge clk_core)
-            in_r <= dq_pad_in;
 
         assign set_q   = set_r;
         assign clr_q   = clr_r;
