@@ -328,7 +328,11 @@ only with a singular tensor) and raised the cases below.
        outcomes converged, cap reached and rejected.
      - occlusion scene with its layer map and the rejection report of
        pv_accuracy (make -C model rejection); model self-test of a correct
-       track on a textured occluder, which must count as good and be kept
+       track on a textured occluder, which must count as good and be kept;
+       in the RTL the LK unit test's directed cases of a flat occluder
+       (rejected) and a textured occluder followed correctly (kept), and the
+       occlusion scene bit exact at the top level (occlusion_short in CI,
+       occlusion in the release set)
    * - 25
      - With the exposure step inside the occlusion scene about 74 tracks per
        frame are being covered, and a window with 60 of 225 samples newly

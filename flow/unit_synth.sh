@@ -11,14 +11,20 @@ out=${1:-build/unit_synth}
 mkdir -p "$out"
 files=$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ')
 
-# options of flow/synth.sh, with lk_engine kept as its own module
+# options and steps of flow/synth.sh, with lk_engine kept as its own module;
+# the memory channel's modules are flattened after synthesis as there
 export TMPDIR=/tmp
+export YOSYS_MAX_THREADS=1
 yosys -q -l "$out/synth.log" -p "
   read_verilog -DSYNTHESIS $files
   hierarchy -top pipers_vio_top
   setattr -mod -set keep_hierarchy 1 lk_engine
   scratchpad -set abc9.nomfs 1
   synth_ecp5 -nowidelut -cmp2softlogic -top pipers_vio_top
+  setattr -mod -unset keep_hierarchy *mem_arbiter* *sdram_ctrl*
+  flatten
+  hierarchy -top pipers_vio_top
+  opt_clean
   tee -q -o $out/stat.txt stat
 "
 if grep -q "failed: return code" "$out/synth.log"; then

@@ -86,3 +86,32 @@ decision (7.72 ns), the result slices between the engines and the track
 manager (7.40 to 7.62 ns, whose ready comes from the manager's result
 choice) and the read side of camera 2's pyramid FIFO (7.70 ns). A margin of
 3% (129 MHz, 7.75 ns) needs every one of them pipelined.
+
+3. Run A: Release 1.0 With the Rejection
+========================================
+
+``make pnr`` with the new flow/pnr.sh was run on commit e6927d9, which is
+release 1.0 with the rejection in the engines and before the timing work on
+the memory channels, the engines and the track manager. Synthesis gave
+58,153 LUT4-equivalents and 51,091 flip-flops. clk_core reached 110.71,
+122.49, 118.88 and 120.22 MHz on seeds 1 to 4, so no seed met 125 MHz.
+
+The census of each seed (tolerance 1.1 ns, as in section 2) named the
+following paths; the census files were kept in the build folder only.
+
+- Channel A's arbiter head enables from apply_start, the worst late path
+  (slack -1.03 ns), and channel B's on other seeds.
+- Channel B's controller decision of the next write (nxt_write).
+- The track manager's configuration start (go_cfg) and its state decode.
+- On seed 2, the reset (LSR) of channel B's SDRAM read-capture registers
+  in the I/O tiles from the replicated core reset, with a route of 4.26 ns.
+
+These paths were then worked on as follows: the arbiter's frame markers are
+decided a cycle before they leave the FIFO head and the controllers' port
+outcomes and pick put their late terms last (runs/mem_ooc.rst, section 9),
+the track manager's event decode and start are pipelined (track units
+record, section 9), the engine's level constants, solve update and sampler
+difference are retimed (Lucas-Kanade Engine, Out-of-Context Runs,
+section 9), and the read-capture registers of the SDRAM pads lost their
+reset, which protected nothing because the controller takes the captured
+data only in its read slots.

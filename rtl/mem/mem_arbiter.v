@@ -1036,7 +1036,8 @@ module mem_arbiter #(
     end
 
 `ifndef SYNTHESIS
-    // grant fields against the port's own fields in the grant cycle
+    // grant fields against the port's own fields in the grant cycle, armed
+    // after a reset like the marker checks
     wire [1:0]  live_level = port_level[read_port];
     wire [8:0]  live_row   = port_row[read_port];
     wire [9:0]  live_base  = (live_level == 2'd0) ? 10'd0 :
@@ -1045,7 +1046,7 @@ module mem_arbiter #(
                                port_word[read_port], port_count[read_port]};
 
     always @(posedge clk) begin
-        if (read_go &&
+        if (marker_armed && read_go &&
             ({read_bank, read_buffer, read_line, read_word, read_count} !== live_fields ||
              port_state[read_port] != PORT_PENDING)) begin
             $display("%m: ERROR read of port %0d granted with stale fields", read_port);
