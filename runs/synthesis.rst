@@ -231,3 +231,33 @@ The flattened synthesis of ``flow/synth.sh`` on the sources of commit
 e7535ea gave 58,170 LUT4-equivalents and 51,095 flip-flops (56,508 and 50,094
 at release 1.0), and ``flow/pack.sh`` packed 65,733 TRELLIS_COMB (78% of the
 device, 76% at release 1.0) and 50,752 TRELLIS_FF (49,751).
+
+8. Engine Growth at the Release 1.1 Candidate
+=============================================
+
+The engines were then retimed for their out-of-context margin (Lucas-Kanade
+Engine, Out-of-Context Runs, section 9), and the memory channel's modules
+are now kept through synth_ecp5 and flattened after it (memory channel
+record, section 9). ``flow/unit_synth.sh`` takes the same steps as
+``flow/synth.sh`` since then: mem_arbiter and sdram_ctrl are flattened after
+synthesis and lk_engine stays kept. This changes the image figure against
+sections 6 and 7, not that of the engine, which abc9 maps on its own in
+every one of these runs. ``make unit-synth`` on the sources of commit
+df260ce gave the following figures.
+
+===========================  ==============  ==============  ======  ==========
+Figure                       Release 1.0     df260ce         Growth  Bar
+===========================  ==============  ==============  ======  ==========
+Engine LUT4-equivalents      7,348           7,878           +7.2%   8,082
+Engine flip-flops            5,642           5,913           +4.8%   6,206
+Engine DP16KD                12              12              0       12
+Engine MULT18X18D            18              18              0       18
+Image LUT4-equivalents       56,657          59,049          +4.2%
+Image flip-flops             50,171          51,664          +3.0%
+Image DP16KD / MULT18X18D    152 / 102       152 / 100       0 / -2
+===========================  ==============  ==============  ======  ==========
+
+An engine holds 5,634 LUT4, 1,036 CCU2C and 86 TRELLIS_DPR16X4. Against
+section 7 the retiming adds 133 LUT4-equivalents and 48 flip-flops per
+engine. The track manager no longer uses its two MULT18X18D for the cell of
+a prediction (track units record, section 9), so the image holds 100.
