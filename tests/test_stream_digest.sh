@@ -36,12 +36,43 @@ import sys
 
 work = sys.argv[1]
 generator = random.Random(5)
-words = [generator.getrandbits(32) for _ in range(5000)]
+
+
+def packet(kind, camera, length):
+    head = (0xA << 28) | (kind << 24) | (length << 16) | (camera << 14) | generator.getrandbits(8)
+    return [head] + [generator.getrandbits(32) for _ in range(length)]
+
+
+# headers (1, 4 words) and records (2, 6 words) of four cameras, IMU samples
+# (3, count 8 in 3 words), register reads (4, 1 word) and a void notice (5)
+packets = []
+for number in range(800):
+    choice = number % 10
+    if choice < 7:
+        packets.append(packet(2, generator.randrange(4), 6))
+    elif choice == 7:
+        packets.append(packet(1, generator.randrange(4), 4))
+    elif choice == 8:
+        packets.append([(0xA << 28) | (3 << 24) | (3 << 16) | (number & 0xFF) << 8 | 8,
+                        generator.getrandbits(32), generator.getrandbits(32), generator.getrandbits(32)])
+    else:
+        packets.append([(0xA << 28) | (4 << 24) | (1 << 16) | 0x38, generator.getrandbits(32)])
+packets[400] = packets[400] + [(0xA << 28) | (5 << 24) | 2]
+# two records of different cameras next to each other, and two of one camera
+cross = next(i for i in range(100, 800) if packets[i][0] >> 24 == 0xA2 and packets[i + 1][0] >> 24 == 0xA2
+             and (packets[i][0] >> 14) & 3 != (packets[i + 1][0] >> 14) & 3)
+same = next(i for i in range(100, 800) if packets[i][0] >> 24 == 0xA2 and packets[i + 1][0] >> 24 == 0xA2
+            and (packets[i][0] >> 14) & 3 == (packets[i + 1][0] >> 14) & 3)
+words = [word for one in packets for word in one]
 
 
 def write(name, values):
     with open(os.path.join(work, name), "wb") as handle:
         handle.write(struct.pack(f"<{len(values)}I", *values))
+
+
+def flat(order):
+    return [word for one in order for word in one]
 
 
 write("stream.bin", words)
@@ -55,6 +86,16 @@ write("short.bin", words[:-1])
 write("longer.bin", words + [0])
 with open(os.path.join(work, "odd.bin"), "wb") as handle:
     handle.write(struct.pack(f"<{len(words)}I", *words) + b"\0")
+order = list(packets)
+order[cross], order[cross + 1] = order[cross + 1], order[cross]
+write("cameras_swapped.bin", flat(order))
+order = list(packets)
+order[same], order[same + 1] = order[same + 1], order[same]
+write("camera_reordered.bin", flat(order))
+order = list(packets)
+order[400] = order[400][:-1]
+order[409] = order[409] + packets[400][-1:]
+write("void_moved.bin", flat(order))
 PY
 
 d="$work/stream.digest"
@@ -74,6 +115,21 @@ grep -v '^sha256' "$d" > "$work/no_sha.digest"
 expect fail digest_no_sha   check --digest "$work/no_sha.digest" --stream "$work/stream.bin"
 { cat "$d"; echo "extra line"; } > "$work/extra.digest"
 expect fail digest_unparsed check --digest "$work/extra.digest" --stream "$work/stream.bin"
+
+# per-source check: sources interleaved otherwise pass, a change inside a
+# source fails, and a digest without source lines cannot be checked
+expect pass sources_same      check --sources --digest "$d" --stream "$work/stream.bin"
+expect fail cameras_whole     check --digest "$d" --stream "$work/cameras_swapped.bin"
+expect pass cameras_swapped   check --sources --digest "$d" --stream "$work/cameras_swapped.bin"
+expect fail camera_reordered  check --sources --digest "$d" --stream "$work/camera_reordered.bin"
+expect fail sources_one_word  check --sources --digest "$d" --stream "$work/one_word.bin"
+expect fail sources_swapped   check --sources --digest "$d" --stream "$work/swapped.bin"
+expect fail void_moved        check --sources --digest "$d" --stream "$work/void_moved.bin"
+grep -v '^source' "$d" > "$work/no_sources.digest"
+expect pass whole_no_sources  check --digest "$work/no_sources.digest" --stream "$work/stream.bin"
+expect fail no_sources        check --sources --digest "$work/no_sources.digest" --stream "$work/stream.bin"
+grep -v '^source imu' "$d" > "$work/imu_missing.digest"
+expect fail source_missing    check --sources --digest "$work/imu_missing.digest" --stream "$work/stream.bin"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

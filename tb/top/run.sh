@@ -256,10 +256,19 @@ python3 $checker --expected "$run/model.bin" --actual "$run/capture.bin" \
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "stream comparison failed"
 [ $tail_status -eq 0 ] || fail "tail report failed (see $run/tail.txt)"
 
-# the stream of a scenario with a digest must match it word for word
+# the stream of a scenario with a digest must match it word for word; when
+# it does not, each source's packets are compared as well, to tell a change
+# of content from a change in the order in which the sources interleave
 digest=$(tr -d ' \n' < "$run/digest.args")
 if [ -n "$digest" ]; then
     python3 tools/stream_digest.py check --digest "$digest" --stream "$run/capture.bin" | tee "$run/digest.log"
-    [ "${PIPESTATUS[0]}" -eq 0 ] || fail "device stream differs from $digest"
+    if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+        python3 tools/stream_digest.py check --sources --digest "$digest" --stream "$run/capture.bin" \
+            | tee "$run/digest_sources.log"
+        if [ "${PIPESTATUS[0]}" -eq 0 ]; then
+            fail "device stream differs from $digest; every source equals its reference, so only the interleaving differs"
+        fi
+        fail "device stream differs from $digest, also within a source"
+    fi
 fi
 echo "run.sh: scenario $scenario passed"
