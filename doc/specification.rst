@@ -496,7 +496,9 @@ the cycle of the outside-image check. The budget and the tail above
 therefore hold with the rejection. worst_case_tail on the RTL with the
 rejection at its reset value (commit e6927d9, every track rejected after
 LK_CAP iterations on its noisy frames) gave a last record 1.333 to 1.339 ms
-after the last row.
+after the last row, and so did the release 1.1 run on commit df260ce, after
+the timing work on the engines, the memory channels and the track manager,
+with random seeds 1 and 2.
 
 The two lanes of an engine share one level setup and one update solve. A
 solve enters its pipeline one cycle after its grant. Its x and y halves share

@@ -115,3 +115,47 @@ difference are retimed (Lucas-Kanade Engine, Out-of-Context Runs,
 section 9), and the read-capture registers of the SDRAM pads lost their
 reset, which protected nothing because the controller takes the captured
 data only in its read slots.
+
+4. Run B: the Release 1.1 Candidate From Two Checkouts
+======================================================
+
+The release run of commit df260ce (runs/release_1_1.rst) placed and routed
+the four seeds with ``make pnr``, and a second clean checkout of the same
+commit at another path ran ``make pnr`` and ``make bitstream`` with
+LANG=C.UTF-8, where the release run had no LANG. Both synthesized the
+netlist of MD5 e08edbd233c9719562fcbc3944de410c (58,915 LUT4-equivalents,
+51,632 flip-flops) and printed the same summary, line for line. The
+following table gives clk_core in MHz beside runs A and the release 1.0
+runs.
+
+==========================  ========  ========  ========  ========  ===========
+Run                         Seed 1    Seed 2    Seed 3    Seed 4    Verdict
+==========================  ========  ========  ========  ========  ===========
+release run, ed129e2        122.77    130.48    125.49    126.57    closed
+clean rerun, 801dd83        121.20    131.65    127.81    124.58    NOT closed
+run A, e6927d9              110.71    122.49    118.88    120.22    NOT closed
+run B, df260ce, checkout 1  135.67    133.42    137.68    133.32    closed
+run B, df260ce, checkout 2  135.67    133.42    137.68    133.32    closed
+==========================  ========  ========  ========  ========  ===========
+
+The packed checksum was 0xfcd6dbca on every seed, the placed checksums
+0x648ac422, 0x3be737e5, 0x35891ed9 and 0xd63f4a89 and the routed checksums
+0xdc97e34a, 0x77454a5f, 0x5ae384db and 0x32ea1d2a on seeds 1 to 4, in both
+checkouts. ecppack wrote the same bitstream from seed 4 in both (1,724,606
+bytes, MD5 231f8862f25da6010240de54882178ee). Every seed met every clock
+with no hold violation reported, so the 3% margin on clk_core (128.75 MHz)
+holds on all four seeds and the design seed stays seed 4.
+
+The census of seed 4 (tolerance 1.1 ns; largest difference from nextpnr
+1.043 ns at an update-solve product register) finds no late register input
+on any clock. The worst clk_core path is 7.501 ns, into the track
+manager's row write flag. The critical paths that nextpnr reported on the
+other seeds start at an engine's level-0 prefetch beat (seed 1) and at the
+output of an engine's gradient multiplier (seeds 2 and 3), where the route
+from the DSP block to the accumulator's carry chain takes 2.5 to 2.6 ns.
+
+The run tried one change that did not build. The read-capture registers of
+the SDRAM data pads were given no reset, to take the reset route of run A's
+seed 2 off clk_core, but the input and output registers of a bidirectional
+pad share the IOLOGIC's LSR, and nextpnr refused to pack them ("conflicting
+LSR signals"). The change was reverted before the run above.
