@@ -44,9 +44,10 @@ violation that nextpnr must report), the tests of the place-and-route report,
 the timing census and the I/O register check, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone of commit 4b1b67e with an
-empty HOME took 16 minutes on the default 6 parallel jobs (27 passed, 0
-failed); the commits after it change documents and records only.
+`N passed, N failed`. A run on a clean clone of commit 106f7ad with an
+empty HOME took 9 minutes on the default 6 parallel jobs (29 passed, 0
+failed), beside a simulation of the release run on the same machine; the
+commits after it change documents and records only.
 
 Other targets, run outside CI:
 
@@ -63,7 +64,7 @@ Other targets, run outside CI:
 | `make bitstream` | bitstream of the design seed |
 | `make coverage` | line coverage of the RTL over top-level scenarios, at least 90% |
 | `make gate` | smoke scenario on the synthesized netlist with the Yosys ECP5 cell models and the four-state Icarus run (about 85 minutes) |
-| `make release` | the full-size set of tests/full.txt: synthesis, place and route of four seeds with the verdict, crossings, I/O registers, bitstream, Murphi models, accuracy, rejection, every top-level scenario, the full-rate run, coverage, the netlist smoke test and the four-state run (about 85 minutes on this machine) |
+| `make release` | the full-size set of tests/full.txt: synthesis, place and route of four seeds with the verdict, crossings, I/O registers, bitstream, Murphi models, accuracy, rejection, every top-level scenario, the full-rate run, coverage, the netlist smoke test and the four-state run (about 2 hours on this machine, most of it the 90 frames of the occlusion scene) |
 | `make -C model accuracy` | full-size accuracy run of the model (about 2.5 minutes) |
 | `make -C model rejection` | LK_REJECT table and rejection bars of the model at the reset value (about 6 minutes) |
 | `tb/top/run.sh NAME` | one top-level scenario of tests/cases/top_NAME.txt |
@@ -74,36 +75,72 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 ## Status
 
-Every figure below comes from the release run: `make release` on a clean
-checkout of commit ed129e2 (runs/release.rst), unless another run is named.
-The RTL of ed129e2 is that of the current commit; later commits change the
-testbench, the documents and the records only. Every Verilator bench starts
-its registers from random values (seed 1).
+Every figure below comes from the release 1.1 run: `make release` on a clean
+checkout of commit df260ce with an empty HOME (runs/release_1_1.rst),
+unless another run is named. Its place-and-route lines were repeated from a
+second clean checkout with another locale and gave the same figures,
+checksums and bitstream. The RTL of df260ce is that of the current commit;
+later commits change the testbench tools, the documents and the records
+only. Every Verilator bench starts its registers from random values (seed
+1; seed 2 as well where the table says so).
 
 | Item | Target | State |
 |---|---|---|
-| Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen) |
-| Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.84% over 4 cameras x 90 frames x 3 scenes (runs/accuracy.rst); 97.78% with rejection at LK_REJECT 17 (runs/rejection.rst) |
-| Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 (0.08% to 0.12%, step frame 3 of 512); bad records: missed, 62.9% (known issue 20, runs/rejection.rst) |
+| Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen); the LPF equals that of release 1.0 byte for byte |
+| Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.78% over 4 cameras x 90 frames x 3 scenes at LK_REJECT 17, final positions of rejected records included (97.84% without the rejection, runs/accuracy.rst) |
+| Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 (0.124%, 0.086% and 0.083% on the three scenes, 3 of 512 or 0.586% on the step frame); bad records: missed, 795 of 1,263 or 62.9% (known issue 20, runs/rejection.rst) |
+| Rejection, RTL | bit exact at unit and top level; LK_REJECT banked; with LK_REJECT 0 the ci_short stream of release 1.0 word for word | unit: met (23 directed tracks, runs/rejection_tests.rst); top level: occlusion scene bit exact (90 frames, 69,175 records, 1,720 rejected), config_tail and both bank negatives pass; ci_short with LK_REJECT 0: missed, two records of different cameras leave in the other order, while each camera's packets, the IMU samples and the register reads equal release 1.0's (known issue 20) |
+| Engine growth | at most a tenth more LUT4-equivalents and flip-flops than release 1.0, no added DP16KD or MULT18X18D | met: 7,878 LUT4-equivalents (+7.2%), 5,913 flip-flops (+4.8%), 12 DP16KD and 18 MULT18X18D per engine (runs/synthesis.rst, section 8) |
+| Out of context | about a third over the clock (167 MHz for clk_core) | met by the LK engine (171.41 to 176.15 MHz, seeds 1 to 4), the memory channel (180.1 and 174.7) and the track manager (167.73 and 175.50) (known issue 3) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,152 records); fault_flags and fault_mask_drop pass with their stated exceptions; reset_alone failed with 332 differences and passes with the cut rows and the mask replacement (four frames, 3,353 records, top-level scenario record, section 9; known issue 15) |
-| Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); 10,381 in the full system (known issue 6) |
-| Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap |
-| LUTs | about 48,300 | open: 56,508 LUT4-equivalents after synthesis, 63,847 TRELLIS_COMB packed (76%) (known issue 1) |
-| EBR, MULT18 | 139, 104 | 152 EBR (over), 102 MULT18 (met) |
+| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers, reset_alone, occlusion and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,128 records); ci_short, reset_each, lost_camera, worst_case_tail and clock_drift also with random seed 2; fault_flags and fault_mask_drop pass with their stated exceptions |
+| Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); missed in the full system: 10,373.9 (9,634 to 11,223) with tb/top/cycles.sh on the RTL of df260ce, as on e7d8407 before the timing work (known issue 6) |
+| Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap, seeds 1 and 2 |
+| LUTs | about 48,300 | open: 58,915 LUT4-equivalents after synthesis, 66,488 TRELLIS_COMB packed (79%) (known issue 1) |
+| EBR, MULT18 | 139, 104 | 152 EBR (over), 100 MULT18 (met) |
 | Place and route | every seed routed | met: all four seeds routed |
-| clk_core | 125 MHz on the design seed and one other | open: the release run met it at 126.57 MHz on seed 4 (design seed), 130.48 and 125.49 on seeds 2 and 3 with seed 1 at 122.77, but a rerun from a clean checkout gave 121.20, 131.65, 127.81 and 124.58, so the design seed fails (known issue 2) |
-| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 74.1 to 82.4, 139.2 to 158.2, 152.2 to 191.4 MHz |
+| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met on all four seeds: 135.67, 133.42, 137.68 and 133.32 MHz on seeds 1 to 4, so 6.7% above the target on the design seed 4; the same from two clean checkouts |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 78.7 to 82.6, 140.0 to 159.1, 146.3 to 190.8 MHz |
 | Hold | no violation | none reported on any seed, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
-| Crossing delay bound | one destination period | met on seed 4: 395 nets, worst slack 5.30 ns |
+| Crossing delay bound | one destination period | met on seed 4: 395 nets, worst slack 4.94 ns |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 |
-| Line coverage | 90% | met: 97.61% of 3,973 RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail, per unit and with every uncovered line in runs/coverage.rst |
-| Four-state run | no unknown control output after reset | met with `make four-state` on a clean clone of 4b1b67e (Icarus, 1.31 ms in 591 s); it failed inside the release run on a bench line that Icarus refused, corrected in db32001 (known issue 10) |
-| Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames, 1,580 records and 12 headers bit exact (bench built in 924 s, 25.83 ms simulated in 3,411 s) |
-| Full-rate run | 30 frames per camera at 90 fps | met: 30 frames per camera, 124 headers and 24,074 records bit exact, 150 to 189 tracks per camera and frame (mean 171), last result 0.319 to 0.597 ms after the last row (median 0.468), last record at most 0.598 ms (runs/full_rate.rst) |
+| Line coverage | 90% | met: 97.55% of 4,155 RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
+| Four-state run | no unknown control output after reset | met inside the release 1.1 run (Icarus, 1.31 ms in 213 s) |
+| Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames, 1,580 records and 12 headers bit exact (bench built in 596 s, 25.83 ms simulated in 1,953 s) |
+| Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,021 records bit exact, 150 to 189 tracks per camera and frame (mean 171), last record at most 0.588 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
-| Bitstream | packs | met: ecppack wrote 1,690,337 bytes from seed 4; not loaded into a device |
+| Bitstream | packs | met: ecppack wrote 1,724,606 bytes from seed 4, the same file (MD5 231f8862...) from both checkouts; not loaded into a device |
+
+## Release 1.1
+
+Release 1.1 is the design of commit df260ce. It adds the residual-based
+rejection of tracks (status 9, register LK_REJECT at 0x038 with reset value
+17, specification section 6.8) and changes against release 1.0 as follows:
+
+- clk_core closes on all four seeds with 6.7% margin on the design seed,
+  after the memory channels' frame markers, port outcomes and slot pick,
+  the track manager's event decode and start, and the engines' level
+  constants, solve update and sampler difference were pipelined or
+  retimed, and the memory channel's modules were mapped apart.
+- The flow is reproducible: flow/pnr.sh runs nextpnr on fixed file names
+  in a fixed environment, synthesis runs on one thread, and every seed
+  report gives the netlist hash and the packed, placed and routed
+  checksums. Two clean checkouts gave the same figures and bitstream.
+- A camera that loses its frame rejoins with an empty table: the masks of
+  that frame are sent again, empty, and reset_alone passes bit exact. The
+  capture release after a PCLK stop takes 16 edges, as the specification
+  states.
+- LATE_MASK is raised only when a frame completes a grid row that the
+  detector dropped for want of its mask (interface, section 4.2).
+- make release checks for every tool it uses, rumur included, and runs the
+  rejection scenes of the model, the occlusion scene at the top level and
+  five scenarios with a second random seed.
+
+The record format and the meaning of every release 1.0 status and field are
+unchanged. The release set passed except for the known misses of the model's
+occlusion bar and of ci_short with LK_REJECT 0 (known issue 20). No
+bitstream has been loaded into a device.
 
 ## Release 1.0
 
@@ -111,9 +148,7 @@ Release 1.0 is the design of commit ed129e2. Its release run closed clk_core
 on the design seed and two other seeds and met every other clock and hold,
 and the full-size set passed except for the listed misses: reset_alone
 (known issue 15) and four_state, whose bench line was corrected in db32001
-and then passed. The image is built from committed files with `make
-release`, which writes the bitstream of seed 4 to build/pipers_vio.bit. Its
-margin on clk_core is thin, and no bitstream has been loaded into a device.
+and then passed (runs/release.rst).
 
 The closure of release 1.0 does not reproduce. The release set run again
 from a clean checkout of 801dd83 (RTL of ed129e2) synthesized the same
@@ -124,59 +159,45 @@ environment and file names (known issue 2).
 
 ## Known issues
 
-1. **Area.** The design needs 56,508 LUT4-equivalents after synthesis and
-   63,847 TRELLIS_COMB after packing (76% of the device) in the release run,
-   against the requirement's estimate of about 48,300 (runs/synthesis.rst
-   for the split by unit). The four LK engines hold about 32,800 packed
-   cells against 16,000 estimated; the retiming of runs U and V added about
-   1,800 cells. EBR is 152 against 139: 12 per engine (template store 38
-   bits wide) and 13 in the track manager (tables of 1,536 entries x 102
-   bits). With router1 every seed routes at this fill, so area is no longer
-   what limits routing.
+1. **Area.** The design needs 58,915 LUT4-equivalents after synthesis and
+   66,488 TRELLIS_COMB after packing (79% of the device) in the release 1.1
+   run, against the requirement's estimate of about 48,300 (runs/synthesis.rst
+   for the split by unit; 56,508 and 63,847 at release 1.0). Each LK engine
+   holds 7,878 LUT4-equivalents against about 4,000 estimated; the rejection
+   added 397 of them and the engine's timing work 133. EBR is 152 against
+   139: 12 per engine (template store 38 bits wide) and 13 in the track
+   manager (tables of 1,536 entries x 102 bits). With router1 every seed
+   routes at this fill.
 
-2. **clk_core margin and a closure that did not reproduce.** The release
-   run closed clk_core at 126.57, 130.48 and 125.49 MHz on seeds 4, 2 and 3,
-   1.3% above the target on the design seed, and seed 1 missed at 122.77
-   MHz. The release set was run again from a clean checkout of 801dd83 (the
-   RTL of ed129e2) and gave the same netlist (MD5 9472bb69...) and the same
-   packed and placed checksums on every seed, but clk_core reached 121.20,
-   131.65, 127.81 and 124.58 MHz on seeds 1 to 4, so the design seed failed
-   and make pnr reported "NOT closed". Release 1.0 therefore does not close
-   when it is rebuilt. A four-seed run of the same commit on this machine
-   gave exactly the rerun's figures. The cause is the router: nextpnr 0.11.1
-   routes one placement differently when the caller's locale (LANG) or only
-   the lengths of its file arguments change, while its thread count changes
-   nothing. The seed-4 placement of the release run, routed again with other
-   file names, reached 124.72 MHz with one thread and with three, against
-   126.57 and 124.58 in the two release runs (runs/pnr_sixth.rst).
-   flow/pnr.sh now runs nextpnr in the seed folder on fixed file names with a
-   fixed environment, and every seed report gives the netlist hash and the
-   packed, placed and routed checksums. The paths left on the head run are
-   the arbiters' head enables from the frame start and the slot marker, the
-   track manager's event decode and its result acceptance, at 7 to 12
-   levels. Three earlier attempts missed (runs/pnr_fourth.rst, best 123.7
-   MHz), and runs X and Y reached 118.8 to 122.5 and 116.9 to 120.0 MHz
-   (runs/pnr_fifth.rst).
-   The SDRAM controllers' slot decision and channel B's arbiter frame start
-   (8 to 10 levels on the release seeds) are now pipelined and the
-   channel's modules are mapped apart from the rest of the image
-   (runs/mem_ooc.rst, section 9). On commit f4cfa59 (without the rejection
-   and the track manager change), placed with one nextpnr thread per seed,
-   clk_core reached 128.83, 127.76, 125.50 and 120.82 MHz on seeds 4, 2, 3
-   and 1.
+2. **clk_core margin and reproducibility.** Release 1.1 closes clk_core on
+   all four seeds (133.32 MHz on the design seed, 6.7% above the target;
+   133.42 to 137.68 on the others), and a second clean checkout with another
+   locale reproduced every figure, checksum and the bitstream
+   (runs/pnr_sixth.rst, section 4). Release 1.0 had closed at 126.57 MHz on
+   the design seed, and a rerun from a clean checkout of 801dd83 (its RTL)
+   routed the same placement to 124.58 MHz and failed: nextpnr 0.11.1 routes
+   one placement differently when the caller's locale (LANG) or only the
+   lengths of its file arguments change, while its thread count changes
+   nothing. flow/pnr.sh therefore runs nextpnr in the seed folder on fixed
+   file names with a fixed environment, and every seed report gives the
+   netlist hash and the packed, placed and routed checksums. The routing
+   still depends on the nextpnr binary, whose MD5 each seed records, and one
+   release 1.0 placement routed under other names spread by 1.7% (124.47 to
+   126.57 MHz), which the 6.7% margin covers. The worst clk_core paths of
+   release 1.1 are the track manager's row write (seed 4, 7.50 ns), an
+   engine's level-0 prefetch (seed 1) and the product of an engine's
+   gradient multiplier into its accumulator (seeds 2 and 3), whose DSP
+   output route takes about 2.5 ns.
 
-3. **Out-of-context margins.** Each unit should leave a third of margin over
-   its clock (167 MHz for clk_core). The LK engine with the rejection meets
-   its margin at 171.41, 173.07, 175.07 and 176.15 MHz on seeds 1 to 4
-   (Lucas-Kanade Engine, Out-of-Context Runs, section 9), against 161.16,
-   158.13, 163.96 and 147.08 MHz before. The memory channel reaches 180.1
-   and 174.7 MHz on seeds 1 and 2 with the image's synthesis options
-   (flow/ooc.sh), against 163.4 and 173.2 MHz for release 1.0
-   (runs/mem_ooc.rst, section 9). The track manager, at 144.26 and 162.18
-   MHz on the RTL of the release, reaches 167.73 and 175.50 MHz with its
-   event decode pipelined and the mask replacement of a camera loss (track
-   units record, section 9). Harris, the pyramid builder and the periphery
-   meet theirs.
+3. **Out-of-context margins.** Each unit leaves a third of margin over its
+   clock (167 MHz for clk_core). The LK engine with the rejection reaches
+   171.41, 173.07, 175.07 and 176.15 MHz on seeds 1 to 4 (Lucas-Kanade
+   Engine, Out-of-Context Runs, section 9), the memory channel 180.1 and
+   174.7 MHz on seeds 1 and 2 with the image's synthesis options
+   (runs/mem_ooc.rst, section 9) and the track manager 167.73 and 175.50 MHz
+   (track units record, section 9). The track manager and the memory
+   channel were run on two seeds only. Harris, the pyramid builder and the
+   periphery meet theirs.
 
 4. **Fast motion.** A new track is predicted at its detection point, and the
    level-2 search patch leaves 4 level-2 pixels of margin, so a new track
@@ -192,7 +213,7 @@ environment and file names (known issue 2).
    6.6); it was not traced at signal level. The comparison accepts exactly
    this substitution with every other field equal, and a negative case
    checks that a moved position is still rejected. lost_camera is not in CI
-   (11 minutes); in the release run it passes with the same single
+   (11 minutes); in the release 1.1 run it passes with the same single
    substitution.
 
 6. **Cycles per track in the full system.** In worst_case_tail a track at
@@ -218,8 +239,11 @@ environment and file names (known issue 2).
    the arbiter's port state) would overlap the fixed row latency (an
    estimated 1,400 cycles per track, tail about 1.17 ms). The probe shows
    every one of the 768 frame-1 tracks of the RTL at 10 iterations on all
-   three levels. The scene (one spot per cell and a contrast step) is made
-   to reach the worst case and is not natural texture.
+   three levels. On the RTL of release 1.1 (df260ce) the same probe gives
+   10,373.9 cycles per tail track (9,634 to 11,223), the late search fetch
+   1,560.7 cycles on level 1 and 1,169.2 on level 0, and a last record
+   1.339 ms after the last row. The scene (one spot per cell and a contrast
+   step) is made to reach the worst case and is not natural texture.
 
 7. **FT601 pads.** The bus is registered in the IOLOGIC of every pin with a
    DELAYG of DEL_VALUE 40 on the inputs, as the budget needs, and nextpnr
@@ -237,9 +261,10 @@ environment and file names (known issue 2).
    every one of 377 crossing nets was within its bound, worst slack 6.38 ns,
    and on run V seed 3 the same 377 nets, worst slack 6.42 ns (the crossing
    list taken from the netlist of 6021f8c, whose crossings equal those of
-   b4a9047). On the design seed of the release run 395 nets were within
-   their bounds, worst slack 5.30 ns (the fault-flag crossing into the
-   core); its other seeds were not checked. The lock bits of the
+   b4a9047). On the design seed of the release 1.0 run 395 nets were within
+   their bounds, worst slack 5.30 ns, and on that of the release 1.1 run
+   the same 395 nets, worst slack 4.94 ns (the fault-flag crossing into the
+   core in both); the other seeds were not checked. The lock bits of the
    PLLs are not timed by nextpnr, so their bound is not checked, and paths
    to output pads are I/O timing, which is not analysed.
 
@@ -250,14 +275,15 @@ environment and file names (known issue 2).
     occurs in the model's runs; it is covered by error injection in the LK
     unit test and by the overwrite cases of mem_protocol.
 
-10. **Release runs.** The release run covers one random seed of the
-    initial values. The full-rate scene fills 150 to 189 (mean 171) tracks per
-    camera and frame, not 192. The netlist smoke test runs two frames and
-    the bench checks named in the small weaknesses below do not run on the
-    netlist. four_state failed in the release run on ed129e2, because
-    Icarus refused a testbench line added with the fault scenarios, and
-    passed on a clean clone of 4b1b67e, the first testbench change after
-    ed129e2 being that line (db32001).
+10. **Release runs.** The release run covers random seed 1 of the initial
+    values for every scenario and seed 2 for ci_short, reset_each,
+    lost_camera, worst_case_tail and clock_drift only; the seed-2 runs gave
+    the same streams and tails as seed 1. The full-rate scene fills 150 to
+    189 (mean 171) tracks per camera and frame, not 192. The netlist smoke
+    test runs two frames and the bench checks named in the small weaknesses
+    below do not run on the netlist. four_state passed inside the release
+    1.1 run; in the release 1.0 run it failed on a bench line that Icarus
+    refused (corrected in db32001).
 
 11. **Flow facts.** Trellis cannot set drive strength on 1.8 V pins, so those
     outputs keep the default drive, and the BANK VCCIO lines of the LPF are
@@ -287,13 +313,20 @@ environment and file names (known issue 2).
     161 TRELLIS_COMB per channel. Out of context one channel routed at
     170.3 and 160.7 MHz on seeds 1 and 2, against 170.7 and 177.2 MHz
     without it, with the late path in the existing controller-to-port-
-    outcome logic in both. The release run placed and routed the image with
-    the check, and channel B's arbiter frame start is among the paths left
-    on its closed seeds.
+    outcome logic in both. The release 1.0 run placed and routed the image
+    with the check, and channel B's arbiter frame start was among the paths
+    left on its closed seeds; release 1.1 decides the frame markers a cycle
+    ahead, and the channel reaches 180.1 and 174.7 MHz out of context
+    (known issue 3).
 
-13. **Planted faults.** Five rows are drawn; row 1 was shown equivalent (a
-    reset value overwritten before use) and stays listed. Four faults are
-    checked in CI and each is caught.
+13. **Planted faults.** Seven rows are drawn, rows 6 and 7 from the lines
+    that the rejection added to the LK lane. Two rows are equivalent and
+    stay listed: row 1 (a reset value overwritten before use) and row 6,
+    whose count of the eight multiply steps reaches zero after eight steps
+    whether it counts down or up once the engine's timing work read
+    LK_REJECT from a shift register (the planted-fault check reported it not
+    caught in CI). Five faults are checked in CI and each is caught; row 7
+    makes the rejection compare non-strict and fails the LK unit test.
 
 14. **Random initial values.** Every Verilator bench starts its registers
     and memories from random values with a fixed, printed seed, so a register
@@ -317,8 +350,8 @@ environment and file names (known issue 2).
     frame with an empty table. The masks of that frame sent before the loss
     are sent again, empty (section 7.4). The scenario reset_alone, which
     forces each camera's capture reset for 5 us in mid-row while PCLK runs,
-    is bit exact with the model over four frames (332 differences in the
-    release run). The model cannot know where a reset cuts a row, because
+    is bit exact with the model over four frames in the release 1.1 run (332
+    differences in the release 1.0 run). The model cannot know where a reset cuts a row, because
     that depends on the pixels in flight in the crossing, so the scene gives
     each cut column as a short_line event, and the bench fails unless the
     capture logic cuts there. The columns were read from the capture logic
@@ -342,9 +375,11 @@ environment and file names (known issue 2).
     arrival at the product registers of the engines' update solve differs
     from nextpnr's by up to 1.04 ns, where every router2 run agreed to
     0.0000 ns. make census therefore fails at its default tolerance on these
-    runs; the records of runs T1, U, V, X, Y and the release run used a
-    tolerance of 1.5 ns (largest difference 0.99 ns in the release run). The
-    difference was not traced, and none of those endpoints is late.
+    runs; the records of runs T1, U, V, X, Y and the release 1.0 run used a
+    tolerance of 1.5 ns (largest difference 0.99 ns in the release run), and
+    those of the sixth place and route 1.1 ns (1.043 ns on the design seed
+    of release 1.1). The difference was not traced, and none of those
+    endpoints is late.
 
 18. **Fault flags.** LATE_MASK is raised only when a frame completes a grid
     row that the detector dropped because both candidate sets were waiting
@@ -393,5 +428,21 @@ environment and file names (known issue 2).
     bad records that remain lie on object boundaries, where both trackers
     settle on the same wrong minimum and 36% of them match their template
     as well as correct tracks do. make -C model rejection fails on this bar
-    and stands in tests/known_misses.txt. The rule has not been run in the
-    RTL against the model here.
+    and stands in tests/known_misses.txt. The RTL follows the model bit
+    exact in the LK unit test (23 directed tracks, among them the flat and
+    the textured occluder, LK_REJECT 0 and 255, the largest R and A, the cap
+    and a final position outside the image) and in the occlusion scenes at
+    the top level (runs/rejection_tests.rst).
+
+    With LK_REJECT 0, ci_short should give release 1.0's stream word for
+    word. It did on commit e6927d9, the rejection alone, but not after the
+    timing work of release 1.1: the stream has the same 22,897 words, and
+    two adjacent records of cameras 1 and 2 leave in the other order, since
+    the track manager's pipelined event decode and its added wait states
+    move engine results by a few cycles. Every camera's headers and records,
+    the IMU samples and the register reads equal release 1.0's word for word
+    (tools/stream_digest.py check --sources, which run.sh prints when a
+    digest differs). Meeting the word-for-word form would mean undoing the
+    manager's pipelining, on which the clk_core closure rests, so the
+    scenario stays failing in tests/known_misses.txt (runs/release_1_1.rst,
+    section 4).
