@@ -302,7 +302,7 @@ open stand in the README's known issues.
 
 The residual-based rejection of release 1.1 was reviewed in the same way
 before it was built, from the requirements, the change to the plan and the
-release 1.0 specification and interface. The reviewer found the hardware
+release 1.0 specification and interface. The review found the hardware
 budgets sound (R within 20 bits, A within 21, the product within 29, A = 0
 only with a singular tensor) and raised the cases below.
 
