@@ -245,9 +245,9 @@ here, and the specification takes them over.
 Every counterexample found by a negative run becomes a directed test
 description in tests/cases, listed in the following table.
 
-==============================  ==============================================  ==============================
+==============================  ==============================================  =================================
 Run                             Counterexample                                  Directed test
-==============================  ==============================================  ==============================
+==============================  ==============================================  =================================
 message_early_template          frame 0 opens, a frame-1 track reads its        protocol_early_template.txt
                                 template of frame 0 row 0 before the arbiter
                                 takes the frame-0 start, and is refused
@@ -264,16 +264,16 @@ pipeline_no_void_sample         the same with the write granted in the cycle    
                                 in which the check samples the buffer state
 pipeline_no_void_compare        the same with the write granted in the compare  protocol_overwrite_boundary.txt
                                 cycle of the check
-pipeline_close_early            frame 0 closes while row 0 is still staged, and protocol_close_commit.txt
-                                a template read of row 0 checked before its
-                                grant is refused
+pipeline_close_early            frame 0 closes while row 0 is still staged,     protocol_close_commit.txt
+                                and a template read of row 0 checked before
+                                its grant is refused
 pipeline_no_row_order           frame 0 loses row 0 and delivers row 1, whose   protocol_short_delivery.txt
                                 grant sets the count to 2, and a template read
                                 of row 0 returns an unwritten row
 pipeline_close_by_entry         frame 0 announces 2 rows and commits none,      protocol_short_delivery.txt
                                 frame 2 opens buffer 0, and a template read of
                                 frame 0 row 1 returns an unwritten row
-==============================  ==============================================  ==============================
+==============================  ==============================================  =================================
 
 7. Limits
 =========

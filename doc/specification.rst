@@ -133,11 +133,11 @@ arithmetic shifts towards minus infinity.
 Step        Definition                                                    Range
 ==========  ============================================================  =====================
 Smoothing   G = (sum of [1 2 1]x[1 2 1] weighted I over 3x3 + 8) >> 4     0 .. 1023
-Gradients   Ix = G(x+1, y) - G(x-1, y), Iy = G(x, y+1) - G(x, y-1)       -1023 .. 1023
+Gradients   Ix = G(x+1, y) - G(x-1, y), Iy = G(x, y+1) - G(x, y-1)        -1023 .. 1023
 Products    pxx = (Ix*Ix) >> 4, pyy = (Iy*Iy) >> 4, pxy = (Ix*Iy) >> 4    pxy signed 17 bits
-Window      Sxx, Syy, Sxy = sums of pxx, pyy, pxy over the 7x7 window      Sxx < 2^22
-Scaling     a = Sxx >> 5, b = Syy >> 5, c = Sxy >> 5                        a, b < 2^17
-Response    R = a*b - c*c - ((a + b)*(a + b) >> 4)                          signed 40 bits
+Window      Sxx, Syy, Sxy = sums of pxx, pyy, pxy over the 7x7 window     Sxx < 2^22
+Scaling     a = Sxx >> 5, b = Syy >> 5, c = Sxy >> 5                      a, b < 2^17
+Response    R = a*b - c*c - ((a + b)*(a + b) >> 4)                        signed 40 bits
 ==========  ============================================================  =====================
 
 R is defined for 5 <= x <= 634 and 5 <= y <= 474, where every input of the
@@ -208,15 +208,15 @@ camera is written to buffer N mod 2. Image row r of every level is stored in
 SDRAM bank r mod 4 so that consecutive patch rows overlap their activates.
 Each image row occupies the start of its own SDRAM row.
 
-============  ======================================================
+============  ==========================================================
 Field         Value
-============  ======================================================
+============  ==========================================================
 Bank          r mod 4
 SDRAM row     2048 * camera_in_channel + 1024 * buffer + base + (r >> 2)
 Base          level 0: 0, level 1: 128, level 2: 192
 Column        word index in the image row (4 pixels per word)
 Byte order    pixel 4w + k in bits 8k + 7 .. 8k of word w
-============  ======================================================
+============  ==========================================================
 
 A level-0 row is 160 words, a level-1 row 80 and a level-2 row 40.
 
@@ -376,12 +376,12 @@ otherwise the track ends with status out-of-patch. Then:
    q = q + eta
 
 sat18 and sat16 saturate to signed 18 and 16 bits. Positions wrap at 20 bits.
-The level converges when |eta_x| <= LK_EPSILON and |eta_y| <= LK_EPSILON after
+The level converges when ``|eta_x|`` <= LK_EPSILON and ``|eta_y|`` <= LK_EPSILON after
 the update. A level stops when it converges or after LK_CAP iterations, and
 the window check is then applied once more to its final estimate, so a level
 never ends outside its search patch. The final position is the level-0
 estimate, and a final position whose integer part lies outside the image ends
-the track out-of-patch. The residual is the sum of |d| over the window of the
+the track out-of-patch. The residual is the sum of ``|d|`` over the window of the
 last completed level-0 iteration, shifted right by 4 and saturated to 16 bits,
 and 0 when no level-0 iteration completed. The iteration count is the number
 of completed level-0 iterations.
@@ -513,7 +513,7 @@ waits for it.
 -------------
 
 A track whose final patch no longer matches its template is rejected. The
-test uses two sums of level 0. R is the sum of |d| over the window of the
+test uses two sums of level 0. R is the sum of ``|d|`` over the window of the
 last completed level-0 iteration, before the shift and saturation of the
 residual field (section 6.5). A is the texture of the level-0 template,
 
@@ -542,7 +542,7 @@ the wrong tracks that remain follow an occluding edge and still match their
 template.
 
 The operands need no saturation. Interpolated intensities lie in 0 to 4,080
-(255 in Q8.4), so |d|, |gx| and |gy| are at most 4,080. The following table
+(255 in Q8.4), so ``|d|``, ``|gx|`` and ``|gy|`` are at most 4,080. The following table
 gives the ranges over the 225 window positions.
 
 =============  ==========================  =====
@@ -676,9 +676,9 @@ edge. No port accepts a transfer while the logic behind it is in reset.
 
 The effect of a reset of one domain alone is given in the following table.
 
-========  ====================================================================
+========  =====================================================================
 Domain    Effect of its reset alone
-========  ====================================================================
+========  =====================================================================
 pclk[n]   the camera is lost (section 2.4); nothing else changes
 pix       registers return to their defaults, TIME_US and trigger numbering
           restart, every open frame is closed SHORT, every detector and pyramid
@@ -689,7 +689,7 @@ core      track tables, commit state and the SDRAM controllers restart (the
           and processing resumes at the first trigger after release
 usb       the bridge restarts, the packer drops and counts track records and
           headers, IMU samples and register read data are dropped
-========  ====================================================================
+========  =====================================================================
 
 A loss of lock of PLL0_UL resets pix, core and mem_ph together. A loss of lock
 of PLL0_LR resets the usb domain. A stopped usb clock is detected by the usb

@@ -21,7 +21,7 @@ Run    Design and flow                                            TRELLIS_COMB
 =====  =========================================================  ============
 X      commit 57b841b: run W with a kept copy of the mask offer   63,373 (76%)
        flags for the crossings
-Y      commit e81a7df: X with the result flags registered in     63,419 (76%)
+Y      commit e81a7df: X with the result flags registered in      63,419 (76%)
        front of the idle decision and a decision copy of
        cur_last in the SDRAM controller
 =====  =========================================================  ============

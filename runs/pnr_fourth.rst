@@ -16,9 +16,9 @@ side by side, and analysed with tools/timing_census.py on an SDF written from
 the routed netlist. The census lists every late register input; its arrivals
 agreed with nextpnr's detailed net timings to 0.0000 ns on every router2 run.
 
-=====  =======================================================  ============
-Run    Design and flow                                          TRELLIS_COMB
-=====  =======================================================  ============
+=====  ========================================================  ============
+Run    Design and flow                                           TRELLIS_COMB
+=====  ========================================================  ============
 T      head of the third run record, commit ed4348a (registered  61,877 (74%)
        FIFO head word), router2, no floorplan
 T1     the placements of run T, routed again with router1        61,877 (74%)
@@ -26,13 +26,13 @@ U      commit d79d014: engines, arbiter and track manager        63,471 (76%)
        retimed, own reset stage per pyramid FIFO side; the
        block RAM and multiplier floorplan and router1 of commit
        f51bae8
-V      commit b4a9047: U with the SDRAM controller's bank         63,439 (76%)
+V      commit b4a9047: U with the SDRAM controller's bank        63,439 (76%)
        selections registered, the mask crossings' acceptance
        registered in the track manager and the event state
        taken from the decoded kind flags
-W      commit 6021f8c: V with a second register behind the      63,408 (76%)
+W      commit 6021f8c: V with a second register behind the       63,408 (76%)
        mask acceptance
-=====  =======================================================  ============
+=====  ========================================================  ============
 
 2. Baseline, Run T
 ==================
@@ -132,8 +132,9 @@ Clock       Target  Seed 1  Seed 2  Seed 3  Seed 4
 clk_core    125     118.6   123.7   119.9   120.0
 clk_pix     50      83.5    81.2    83.5    85.8
 clk_usb     100     144.9   150.3   144.9   147.8
-cam0..3     40      163.1 to 206.7 on every seed
 ==========  ======  ======  ======  ======  ======
+
+The camera clocks (target 40 MHz) reached 163.1 to 206.7 MHz on every seed.
 
 The census counts 4, 4, 2 and 1 late clk_core inputs on seeds 1 to 4,
 against 893 in run T. The late paths that remain are given below.
@@ -187,8 +188,9 @@ Clock       Target  Seed 1  Seed 2  Seed 3  Seed 4
 clk_core    125     114.6   105.3   118.9   109.9
 clk_pix     50      88.7    90.1    87.2    89.1
 clk_usb     100     147.5   154.0   149.1   158.8
-cam0..3     40      142.7 to 195.8 on every seed
 ==========  ======  ======  ======  ======  ======
+
+The camera clocks (target 40 MHz) reached 142.7 to 195.8 MHz on every seed.
 
 The placer's clk_core estimates were 95.5, 84.9 and 89.2 MHz on seeds 1 to
 3, against 94.9 to 97.2 in run U, and the routed figures fell with them. On

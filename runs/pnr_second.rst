@@ -55,14 +55,14 @@ The static placer and its annealing refinement took 20 to 35 minutes per
 seed. nextpnr's estimates after placement are given below in MHz. These are
 estimates before routing, not routed figures.
 
-=====  ============  ===========  ===========  ===========  ==========
-Run    Seed          clk_core     clk_pix      clk_usb      Wirelength
-=====  ============  ===========  ===========  ===========  ==========
-A      1 to 4        54.2 - 78.7  56.5 - 77.4  78.7 - 113.7 560k - 597k
-B      1 to 8        57.1 - 86.8  53.0 - 73.4  120.6 - 152.5 565k - 618k
-V1     1, 2          80.0, 81.7   70.4, 52.7   120.0, 142.1 548k, 592k
-V2     1, 2          69.9, 56.5   69.9, 76.7   90.0, 104.4  583k, 565k
-=====  ============  ===========  ===========  ===========  ==========
+=====  ============  ===========  ===========  =============  ===========
+Run    Seed          clk_core     clk_pix      clk_usb        Wirelength
+=====  ============  ===========  ===========  =============  ===========
+A      1 to 4        54.2 - 78.7  56.5 - 77.4  78.7 - 113.7   560k - 597k
+B      1 to 8        57.1 - 86.8  53.0 - 73.4  120.6 - 152.5  565k - 618k
+V1     1, 2          80.0, 81.7   70.4, 52.7   120.0, 142.1   548k, 592k
+V2     1, 2          69.9, 56.5   69.9, 76.7   90.0, 104.4    583k, 565k
+=====  ============  ===========  ===========  =============  ===========
 
 Against the targets (core 125, pix 50, usb 100 MHz) the pixel clock passes
 on every seed, the usb clock on every seed of B, where the FT601 registers

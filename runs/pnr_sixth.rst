@@ -71,15 +71,15 @@ because its agreement with nextpnr at the engines' update-solve registers
 is off by up to 1.04 ns, README known issue on census agreement) lists the
 late register inputs below.
 
-====  =====  ============================================  =====  ======  ======
-Seed  Count  Endpoint < start                              Slack  Levels  Route
-====  =====  ============================================  =====  ======  ======
-1     24     channel B arbiter head enables                -0.251  7      80%
+====  =====  ============================================  ======  ======  ======
+Seed  Count  Endpoint < start                              Slack   Levels  Route
+====  =====  ============================================  ======  ======  ======
+1     24     channel B arbiter head enables                -0.251  7       80%
              < apply_start (fan-out 36)
-1     1      track manager d_found < ev_data_q             -0.075  12     66%
-4     2      channel A arbiter head enables                -0.027  8      77%
+1     1      track manager d_found < ev_data_q             -0.075  12      66%
+4     2      channel A arbiter head enables                -0.027  8       77%
              < slot_marker
-====  =====  ============================================  =====  ======  ======
+====  =====  ============================================  ======  ======  ======
 
 The other paths above 7.3 ns (137 MHz) were channel A's controller turn
 decision (7.72 ns), the result slices between the engines and the track

@@ -87,17 +87,17 @@ two records (3 of 512) at a cost of 2.2 points of bad records rejected on
 the occlusion scene. The figures of the bars at 17, from the third run of the
 target, are given in the following table.
 
-=================================  ====================  =========  =======
-Bar                                Figure                Target     Result
-=================================  ====================  =========  =======
-Bad rejected, occlusion            795 of 1,263, 62.9%   >= 90%     missed
-Good rejected, translation         55 of 44,297, 0.12%   <= 1%      met
-Good rejected, rotation            52 of 60,161, 0.09%   <= 1%      met
-Good rejected, zoom                49 of 59,313, 0.08%   <= 1%      met
-Good rejected, step frame          3 of 512, 0.59%       <= 1%      met
-Accuracy, float-converged tracks   164,402 of 168,136    >= 95%     met
+=================================  =====================  =========  =======
+Bar                                Figure                 Target     Result
+=================================  =====================  =========  =======
+Bad rejected, occlusion            795 of 1,263, 62.9%    >= 90%     missed
+Good rejected, translation         55 of 44,297, 0.12%    <= 1%      met
+Good rejected, rotation            52 of 60,161, 0.09%    <= 1%      met
+Good rejected, zoom                49 of 59,313, 0.08%    <= 1%      met
+Good rejected, step frame          3 of 512, 0.59%        <= 1%      met
+Accuracy, float-converged tracks   164,402 of 168,136     >= 95%     met
                                    within 0.1 px, 97.78%
-=================================  ====================  =========  =======
+=================================  =====================  =========  =======
 
 The lines of the third run that decide the verdict read::
 

@@ -19,13 +19,13 @@ distributed RAM cell as its LUTs.
 
 The following table gives the runs in order.
 
-=====  ==========================================  ============  =====  ======
-Run    Design state                                TRELLIS_COMB  EBR    MULT18
-=====  ==========================================  ============  =====  ======
-1      first integration, engine in progress        85,410 (102%)  148    86
-2      memory channel and track manager reworked    74,641 (89%)   149    86
+=====  ==========================================  =============  =====  ======
+Run    Design state                                TRELLIS_COMB   EBR    MULT18
+=====  ==========================================  =============  =====  ======
+1      first integration, engine in progress       85,410 (102%)  148    86
+2      memory channel and track manager reworked   74,641 (89%)   149    86
 3      engine finished, commit 29f1a9d             see below      152    86
-=====  ==========================================  ============  =====  ======
+=====  ==========================================  =============  =====  ======
 
 Run 1 did not fit the device. The cause was area in three units, which the
 out-of-context runs of each unit then located (runs of the LK engine, the
@@ -41,15 +41,15 @@ The out-of-context figures of each unit, from their run records, are given in
 the following table against the architecture's estimates.
 
 ========================  ======  ==================  =================  ======
-Unit                      Copies  LUT, each            Estimate, each     EBR
+Unit                      Copies  LUT, each           Estimate, each     EBR
 ========================  ======  ==================  =================  ======
-harris_detector           4       3,465                4,500              15
-pyramid_builder           4       709                  900                3
-lk_engine                 4       11,099               4,000              12
-track_manager             1       4,265                3,000 (with        13
-                                                       scheduler)
-track_packer              1       601                  2,000 (host side)  1
-memory channel            2       1,752                1,250              2
+harris_detector           4       3,465               4,500              15
+pyramid_builder           4       709                 900                3
+lk_engine                 4       11,099              4,000              12
+track_manager             1       4,265               3,000 (with        13
+                                                      scheduler)
+track_packer              1       601                 2,000 (host side)  1
+memory channel            2       1,752               1,250              2
 ========================  ======  ==================  =================  ======
 
 The four engines hold about 44,000 of the design's LUTs. Their operand
@@ -117,17 +117,17 @@ since commit 2bd0cf4 gives the routed constant pins local drivers after
 synth_ecp5 (tools/localize_constants.py). Flip-flops with a reset are those
 whose LSR input is connected, asynchronous and synchronous together.
 
-=====  ==============================================  ======  ======  ======  ============
-Run    Design state                                    LUT4    FF      FF with TRELLIS_COMB
-                                                       equiv.          reset   packed
-=====  ==============================================  ======  ======  ======  ============
-7      LK engine and core side without data path       58,492  48,524  19,561  66,444 (79%)
+=====  ==============================================  ======  ======  =======  ============
+Run    Design state                                    LUT4    FF      FF with  TRELLIS_COMB
+                                                       equiv.          reset    packed
+=====  ==============================================  ======  ======  =======  ============
+7      LK engine and core side without data path       58,492  48,524  19,561   66,444 (79%)
        resets, commit 220ca4c
-8      all data path resets off, commit fbb989a        58,373  48,520  13,681  66,338 (79%)
-9      run 7 with -cmp2softlogic                       57,581  48,522  --      65,021 (77%)
-10     solve shared by x and y, -cmp2softlogic,        54,365  46,734  13,695  61,603 (73%)
+8      all data path resets off, commit fbb989a        58,373  48,520  13,681   66,338 (79%)
+9      run 7 with -cmp2softlogic                       57,581  48,522  --       65,021 (77%)
+10     solve shared by x and y, -cmp2softlogic,        54,365  46,734  13,695   61,603 (73%)
        commit cd751f7
-=====  ==============================================  ======  ======  ======  ============
+=====  ==============================================  ======  ======  =======  ============
 
 Before the reset work 33,184 flip-flops carried the reset of their domain;
 run 8 leaves 11,608 on asynchronous and 2,073 on synchronous resets, and the

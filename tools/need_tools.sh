@@ -30,6 +30,13 @@ if [ -n "$packages" ]; then
   apt-get update -q && apt-get install -y -q $packages
 fi
 
+# the document check reads every .rst with docutils, from PyPI when missing
+if ! python3 -c "import docutils" 2> /dev/null; then
+  echo "need_tools: installing the Python module docutils"
+  python3 -m pip install -q docutils
+fi
+python3 -c "import docutils" 2> /dev/null || { echo "need_tools: the Python module docutils is missing" >&2; exit 1; }
+
 still=$(missing | sed 's/:.*//' | tr '\n' ' ')
 if [ -n "$still" ]; then
   echo "need_tools: missing after installation: $still" >&2

@@ -30,7 +30,7 @@ The test command, run by CI on a clean checkout:
     make ci
 
 It runs tests/suite.txt: the LPF check against the Trellis package
-database, a Verilator lint of the whole image (simulation and SYNTHESIS
+database, a docutils parse of every document with warnings as errors, a Verilator lint of the whole image (simulation and SYNTHESIS
 branches), the model's self-tests, the designers' smoke tests, the bus slice
 test, the bit-exact unit tests of the pyramid builder, Harris detector, LK
 engine and track manager against the model, the top-level testbench
