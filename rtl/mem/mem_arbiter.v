@@ -283,8 +283,9 @@ module mem_arbiter #(
 
 `ifndef SYNTHESIS
     // marker decisions against the state of the cycle they are taken in, and
-    // the last-word flag against its count, armed after a reset because
-    // registers may start from random values
+    // the last-word flag against its count. marker_armed arms every
+    // simulation check of this module after a reset, because registers may
+    // start from random values.
     reg marker_armed;
     reg marker_reset_seen;
 
@@ -1061,21 +1062,6 @@ module mem_arbiter #(
     reg         s3_epoch;
     reg  [1:0]  s3_slot;
     reg         s3_dirty;
-    reg         outcome_armed;
-    reg         outcome_reset_seen;
-
-    initial begin
-        outcome_armed      = 1'b0;
-        outcome_reset_seen = 1'b0;
-    end
-
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            outcome_armed      <= 1'b0;
-            outcome_reset_seen <= 1'b1;
-        end else begin
-            outcome_armed <= outcome_reset_seen;
-        end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -1092,7 +1078,7 @@ module mem_arbiter #(
 
     always @(posedge clk) begin : outcome_check
         integer q;
-        if (outcome_armed) begin
+        if (marker_armed) begin
             if ((grant_pick & (grant_pick - 8'd1)) != 8'd0) begin
                 $display("%m: ERROR grant pick is not one-hot");
                 $stop;
