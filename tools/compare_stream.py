@@ -36,21 +36,27 @@ def read_words(path):
     return list(struct.unpack(f"<{len(data) // 4}I", data))
 
 
-def parse(words, name):
-    """List of packets; each a dict with the word index of its first and last word."""
-    packets = []
+def frames(words, name):
+    """Packet framing: (first word index, its description, type, payload length,
+    16-bit field) of each packet in turn, after the sync and length checks."""
     at = 0
     while at < len(words):
         head = words[at]
         where = f"{name}: word {at} (0x{head:08X})"
         if head >> 28 != 0xA:
             raise StreamError(f"{where}: bad sync")
-        kind = (head >> 24) & 0xF
         length = (head >> 16) & 0xFF
-        field = head & 0xFFFF
         if at + 1 + length > len(words):
             raise StreamError(f"{where}: packet truncated, {length} payload words announced, "
                               f"{len(words) - at - 1} left")
+        yield at, where, (head >> 24) & 0xF, length, head & 0xFFFF
+        at += 1 + length
+
+
+def parse(words, name):
+    """List of packets; each a dict with the word index of its first and last word."""
+    packets = []
+    for at, where, kind, length, field in frames(words, name):
         payload = words[at + 1:at + 1 + length]
         packet = {"type": kind, "first": at, "last": at + length, "words": words[at:at + 1 + length]}
         if kind == HEADER:
@@ -98,12 +104,10 @@ def parse(words, name):
             if not packets or packets[-1]["type"] != field or packets[-1].get("void"):
                 raise StreamError(f"{where}: void notice does not follow a packet of type {field}")
             packets[-1]["void"] = True
-            at += 1
             continue
         else:
             raise StreamError(f"{where}: unknown packet type {kind}")
         packets.append(packet)
-        at += 1 + length
     return [packet for packet in packets if not packet.get("void")]
 
 

@@ -25,7 +25,7 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from compare_stream import HEADER, RECORD, IMU, REGISTER, VOID  # noqa: E402
+from compare_stream import HEADER, RECORD, IMU, REGISTER, VOID, StreamError, frames  # noqa: E402
 
 SOURCES = ["camera0", "camera1", "camera2", "camera3", "imu", "register"]
 
@@ -76,17 +76,9 @@ def split_sources(data, name):
     words = struct.unpack(f"<{len(data) // 4}I", data)
     parts = {source: [] for source in SOURCES}
     last = None
-    at = 0
-    while at < len(words):
-        head = words[at]
-        kind = (head >> 24) & 0xF
-        length = (head >> 16) & 0xFF
-        if head >> 28 != 0xA:
-            raise DigestError(f"{name}: word {at} (0x{head:08X}): bad sync")
-        if at + 1 + length > len(words):
-            raise DigestError(f"{name}: word {at} (0x{head:08X}): packet truncated")
+    for at, where, kind, length, field in frames(words, name):
         if kind in (HEADER, RECORD):
-            source = f"camera{(head & 0xFFFF) >> 14}"
+            source = f"camera{field >> 14}"
         elif kind == IMU:
             source = "imu"
         elif kind == REGISTER:
@@ -94,10 +86,9 @@ def split_sources(data, name):
         elif kind == VOID and last is not None:
             source = last
         else:
-            raise DigestError(f"{name}: word {at} (0x{head:08X}): packet of no source")
+            raise DigestError(f"{where}: packet of no source")
         parts[source].extend(words[at:at + 1 + length])
         last = source
-        at += 1 + length
     return {source: struct.pack(f"<{len(part)}I", *part) for source, part in parts.items()}
 
 
@@ -178,7 +169,7 @@ def main(argv):
     args = parser.parse_args(argv[1:])
     try:
         return write(args) if args.command == "write" else check(args)
-    except (DigestError, OSError, struct.error) as error:
+    except (DigestError, StreamError, OSError, struct.error) as error:
         print(f"stream_digest: {error}")
         print("FAIL")
         return 1
