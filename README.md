@@ -78,9 +78,10 @@ Every figure below comes from the release 1.1 run: `make release` on a clean
 checkout of commit df260ce with an empty HOME (runs/release_1_1.rst),
 unless another run is named. Its place-and-route lines were repeated from a
 second clean checkout with another locale and gave the same figures,
-checksums and bitstream. The RTL and the image's build of df260ce are
-those of the current commit; later commits change test tools, the per-unit
-synthesis script, documents and records only. Every Verilator bench starts its registers from random values (seed
+checksums and bitstream. The synthesized logic and the image's build of
+df260ce are those of the current commit; later commits change test tools,
+the per-unit synthesis script, a simulation-only check of mem_arbiter,
+documents and records only. Every Verilator bench starts its registers from random values (seed
 1; seed 2 as well where the table says so).
 
 | Item | Target | State |
