@@ -63,7 +63,7 @@ unmapped address returns 0. Values are given in hexadecimal unless marked.
 Address  Name                Access  Reset         Content
 =======  ==================  ======  ============  ==============================
 0x000    ID                  RO      5056494F      "PVIO"
-0x004    VERSION             RO      00010001      major 1, minor 1
+0x004    VERSION             RO      00010002      major 1, minor 2
 0x008    CONTROL             RW      0000001F      [3:0] trigger enable per
                                                    camera, [4] IMU enable
 0x00C    STATUS              RO      --            [3:0] camera lost, [4] PLL0_UL
@@ -82,6 +82,8 @@ Address  Name                Access  Reset         Content
 0x034    CMD_ERRORS          RO      0             malformed command words
 0x038    LK_REJECT           RW      17 (dec)      [7:0] rejection ratio, Q2.6,
                                                    0 disables
+0x03C    PREDICTOR           RW      00000001      [0] new detections predicted
+                                                   with the camera's motion
 0x040    CAM0_FRAMES         RO      0             frames with rows, camera 0
 0x044    CAM1_FRAMES         RO      0             likewise camera 1
 0x048    CAM2_FRAMES         RO      0             likewise camera 2
@@ -97,6 +99,10 @@ compared zero-extended with the signed response. LK_REJECT stores bits 7:0
 of the written word and is the largest accepted ratio of the level-0 residual
 to the template's texture, in units of 1/64 (specification, section 6.8).
 Its reset value is the one chosen in the specification, section 6.8.
+PREDICTOR stores bit 0 of the written word. When it is set, a new detection
+is predicted with the motion of the camera's tracks in the previous frame
+(specification, section 7.7), and when it is cleared, at its own position as
+in release 1.1.
 
 A register write and a read of the same address never meet, because the
 register port executes one command at a time in arrival order. A register

@@ -112,9 +112,11 @@ The loss is carried by a CAM_LOST event that names the frame A that was open.
 Tracks of frame A that have all their rows may still finish normally,
 depending on when the loss is seen, and the others end camera-lost. Every
 track that frame A carries forward (a converged or cap-reached track, or a
-new detection of frame A) ends camera-lost in frame A + 1 at its prediction,
-with its cell (255 outside the image) and its incremented age, and no merge
-is made. A camera lost before trigger A (zero rows) ends every track of frame
+new detection of frame A) ends camera-lost in frame A + 1 and no merge is
+made. A track ends at its prediction, with its cell (255 outside the image)
+and its incremented age. A new detection ends at its own position and cell
+with age 0, whatever its prediction (section 7.7), because the loss may be
+seen after the detection was placed. A camera lost before trigger A (zero rows) ends every track of frame
 A camera-lost at its prediction. It rejoins
 with an empty track table, so its first tracks are new detections, and every
 reserved-cell mask of frame A + 1 is empty (section 7.4). The other three
@@ -606,7 +608,8 @@ Only a track that ends frame N converged or at the cap is predicted. Every
 other status ends the track, rejected included. A track that ends frame N
 converged or at the cap, at position p, is predicted
 to p + clamp(p - P, -48 px, +48 px), with each component clamped alone. A new
-detection at d is predicted to d with age 0 and P = d. A prediction whose
+detection at d is predicted to d + v with age 0 and P = d, where v is the
+camera's motion of section 7.7 (zero with the predictor off). A prediction whose
 integer part falls outside the image ends the track with status out-of-patch
 in frame N + 1. A track that is predicted keeps its id and gains one in age.
 
@@ -627,11 +630,21 @@ and no event flags.
 -------------------------
 
 The reserved-cell mask of grid row g of frame N + 1 holds the cells of grid row
-g that frame N + 1's table occupies. It is final once every frame-N track
-dispatched from grid rows up to min(g + 3, 11) has finished and the frame-N
-detector has reported grid row g. The manager then sends it to the detector of
-its camera. With the 48-pixel clamp and the patch reach no later track can
-land in grid row g, so the masks are exact, not a timing race.
+g that frame N + 1's table occupies. It is final once every frame-N track has
+finished, the camera's motion m(N) has been formed (section 7.7) and the
+frame-N detector has reported grid row min(g + 2, 11). The manager then sends
+it to the detector of its camera. A frame-N track lands at most three grid
+rows from its frame-N cell, and a frame-N detection at most two grid rows
+from its own, because 48 px is less than two grid rows. No later track or
+detection can therefore land in grid row g, so the masks are exact, not a
+timing race.
+
+Waiting for the whole of frame N costs no detection in a frame that meets the
+deadline. The detector of frame N + 1 needs the mask of grid row 0 once 47
+rows of that frame have arrived, 1.48 ms after the last row of frame N, and
+takes it without a drop or a flag until grid row 1 is complete at row 87,
+2.37 ms after that row. The tail of frame N ends within 2 ms, and within
+1.34 ms in worst_case_tail.
 
 A CAM_LOST event that names frame A empties the table of frame A + 1
 (section 2.4), but masks of frame A + 1 may have been sent before the event.
@@ -656,11 +669,69 @@ order, which is free.
 7.6 Configuration banking
 -------------------------
 
-HARRIS_THRESHOLD, LK_CAP, LK_EPSILON, LK_MIN_TRACE, LK_REJECT and
+HARRIS_THRESHOLD, LK_CAP, LK_EPSILON, LK_MIN_TRACE, LK_REJECT, PREDICTOR and
 EXPOSURE_OFFSET are sampled at every trigger and travel with the trigger
 event, so a write that arrives before trigger N takes effect for frame N, and
 a frame's tail keeps the values of its own frame. A write during the tail of
-frame N therefore applies from the tracks of frame N + 1 on.
+frame N therefore applies from the tracks of frame N + 1 on. The PREDICTOR
+bit of a new detection's own frame decides its prediction.
+
+7.7 Motion-aided prediction of new detections
+---------------------------------------------
+
+A new detection has no motion of its own, so it is predicted with the motion
+that the camera's tracks have just shown. The manager sums, per component,
+the clamped motion clamp(p - P, -48 px, +48 px) of every frame-N track that
+ends converged or at the cap, the same value that predicts the track itself
+(section 7.3), and counts those tracks. A track counts when its own
+prediction then leaves the image or loses a merge. A rejected track and every
+other status do not count. The motion of frame N is
+
+    m(N) = (S_x / n, S_y / n)
+
+with each quotient rounded toward zero. Every new detection of frame N + 1
+whose frame has PREDICTOR set is predicted to d + m(N). The widths follow
+from the clamp and the 192 cells, as the following table gives.
+
+==========  ==================================  ==========================
+Quantity    Largest magnitude                   Format
+==========  ==================================  ==========================
+motion c    12,288 (48 px)                      Q.8, 15-bit signed
+S_x, S_y    192 x 12,288 = 2,359,296            23-bit signed
+n           192                                 8-bit unsigned
+m(N)        12,288                              Q.8, 15-bit signed
+==========  ==================================  ==========================
+
+Because every summed motion lies within the clamp, so does the mean, and
+d + m(N) needs no further clamp. It reaches at most two grid rows from the
+detection's own, which the mask rule of section 7.4 waits for.
+
+m(N) is 0 in the cases below. In each of them the camera has no final motion
+to offer, or the statuses of the frame's tracks depend on when a loss was
+seen.
+
+- n = 0, among them a frame without rows and a camera lost before trigger N.
+- Frame N was closed by a camera loss.
+- Frame N precedes the first trigger after a core reset or after the trigger
+  numbering restarts (section 8).
+
+A detection of frame N + 1 is reported only after the mask of its grid row,
+and that mask waits for every frame-N track and for m(N) (section 7.4), so
+the motion that a detection uses is final in every schedule. The RTL checks
+this at every detection with a simulation assertion.
+
+The detection's record of frame N + 1 is unchanged by the prediction (its
+position d, its own cell and its strength). Its table entry holds P = d,
+Q = d + m(N), age 0 and its own cell as the frame-N + 1 cell, and it claims
+the cell of Q. Merges follow section 7.3, so a detection that meets a track
+always loses, and of two detections the one with the lower cell of its own
+keeps the cell. A detection whose Q falls outside the image ends
+out-of-patch in frame N + 2 with cell 255 and age 0. A new detection of a
+frame closed by a camera loss ends camera-lost at its own position and cell
+(section 2.4).
+
+With PREDICTOR cleared every detection of that frame is predicted to d, and
+the records are those of release 1.1.
 
 8. Resets
 =========

@@ -192,7 +192,8 @@ Kind  Name         Payload
 ====  ===========  ============================================================
 1     TRIG         [63:32] trigger number, [31:0] exposure timestamp
 2     TRIG_CFG     [63:32] LK_MIN_TRACE, [31:28] LK_CAP, [27:20] LK_EPSILON,
-                   [19:12] LK_REJECT, [3:0] LOST_NOW per camera
+                   [19:12] LK_REJECT, [4] PREDICTOR, [3:0] LOST_NOW per
+                   camera
 3     TRIG_EVENTS  [63:48] event frame (trigger number - 1, low 16 bits),
                    [31:0] event flags of that frame, camera n in [8n+7:8n]
 4     DETECTION    [65:50] frame, [49:42] cell, [41:32] x, [31:23] y,
