@@ -236,8 +236,15 @@ environment and file names (known issue 2).
    the refine ports priority over the prefetch ports in the read grant would
    bring level 1 to the level-0 row time (an estimated 400 cycles per
    track). Keeping two row requests in flight per refine port (lk_fetch and
-   the arbiter's port state) would overlap the fixed row latency (an
-   estimated 1,400 cycles per track, tail about 1.17 ms). The probe shows
+   the arbiter's port state) would overlap the fixed row latency, but not
+   enough to meet the budget. A row takes 33 to 36 cycles alone and 46 in
+   the tail, so 25 rows take at least 35 + 24 x 17.5 = 455 cycles with two
+   requests in flight, and about 800 cycles when the four lanes of a channel
+   fetch the same level together, against the 289-cycle template pass that
+   hides them. A track would then take about 8,600 to 9,500 cycles, and the
+   tail would fall from 1.34 ms to about 1.2 ms against a deadline that is
+   already met (design review, row 29). The change is not made, and the
+   budget of 8,277 cycles stays open for this cause. The probe shows
    every one of the 768 frame-1 tracks of the RTL at 10 iterations on all
    three levels. On the RTL of release 1.1 (df260ce) the same probe gives
    10,373.9 cycles per tail track (9,634 to 11,223), the late search fetch
