@@ -14,11 +14,51 @@ namespace pv {
 // Prediction and merge
 // ----------------------------------------------------------------------------
 
+namespace {
+
+int64_t clamped_motion(int32_t position, int32_t previous) {
+  return std::clamp<int64_t>(int64_t{position} - previous, -kVelocityClamp, kVelocityClamp);
+}
+
+bool carried_forward(int status) { return status == kConverged || status == kCapReached; }
+
+}  // namespace
+
 void predict(int32_t x, int32_t y, int32_t prev_x, int32_t prev_y, int64_t& pred_x, int64_t& pred_y) {
-  int64_t vx = std::clamp<int64_t>(int64_t{x} - prev_x, -kVelocityClamp, kVelocityClamp);
-  int64_t vy = std::clamp<int64_t>(int64_t{y} - prev_y, -kVelocityClamp, kVelocityClamp);
-  pred_x = x + vx;
-  pred_y = y + vy;
+  pred_x = x + clamped_motion(x, prev_x);
+  pred_y = y + clamped_motion(y, prev_y);
+}
+
+// ----------------------------------------------------------------------------
+// Camera motion
+// ----------------------------------------------------------------------------
+
+int32_t motion_quotient(int64_t sum, int count) { return count ? static_cast<int32_t>(sum / count) : 0; }
+
+void sum_row_motions(const TrackEntry table[kCells], const LkResult results[kCells], RowMotion rows[kGridRows]) {
+  for (int g = 0; g < kGridRows; ++g) rows[g] = RowMotion();
+  for (int cell = 0; cell < kCells; ++cell) {
+    const TrackEntry& e = table[cell];
+    if (!e.valid || !carried_forward(results[cell].status)) continue;
+    RowMotion& row = rows[cell / kGridColumns];
+    row.sum_x += clamped_motion(results[cell].x, e.prev_x);
+    row.sum_y += clamped_motion(results[cell].y, e.prev_y);
+    ++row.count;
+  }
+}
+
+FrameMotion camera_motion(const RowMotion rows[kGridRows], int first, int last, bool lost) {
+  FrameMotion motion;
+  motion.lost = lost;
+  if (lost) return motion;
+  for (int g = std::max(0, first); g <= last && g < kGridRows; ++g) {
+    motion.sum_x += rows[g].sum_x;
+    motion.sum_y += rows[g].sum_y;
+    motion.count += rows[g].count;
+  }
+  motion.x = motion_quotient(motion.sum_x, motion.count);
+  motion.y = motion_quotient(motion.sum_y, motion.count);
+  return motion;
 }
 
 bool inside_image(int64_t x, int64_t y) {
@@ -76,6 +116,9 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
     }
     for (TrackEntry& e : table_) e = TrackEntry();
     previous_ = Pyramid();
+    motion_ = FrameMotion();
+    motion_.lost = true;
+    if (observer) observer->on_motion(camera_, frame_number, motion_);
     return;
   }
 
@@ -110,6 +153,29 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
     records.push_back(r);
   }
 
+  // Camera motion of the frame
+  FrameMotion before = motion_;
+  RowMotion rows[kGridRows];
+  sum_row_motions(table_, results, rows);
+  motion_ = camera_motion(rows, 0, kGridRows - 1, input.closed_by_loss);
+  if (observer) observer->on_motion(camera_, frame_number, motion_);
+
+  // Motion given to a new detection of grid row g. Detections of a frame
+  // closed by loss keep v = 0 because the statuses of that frame's tracks
+  // depend on when the loss is seen.
+  auto detection_motion = [&](int g, int32_t& vx, int32_t& vy) {
+    vx = vy = 0;
+    if (!config.predictor || input.closed_by_loss || config.predictor_candidate == Predictor::kOff) return;
+    vx = before.x;
+    vy = before.y;
+    if (config.predictor_candidate == Predictor::kMean) return;
+    int first = config.predictor_candidate == Predictor::kBand ? g - 5 : 0;
+    FrameMotion local = camera_motion(rows, first, g - 3, false);
+    if (!local.count) return;
+    vx = local.x;
+    vy = local.y;
+  };
+
   // Detection in the unreserved cells
   uint16_t masks[kGridRows] = {};
   for (int cell = 0; cell < kCells; ++cell)
@@ -127,12 +193,16 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
     r.y = d.y * 256;
     r.residual = d.strength;
     records.push_back(r);
+    int32_t vx = 0, vy = 0;
+    detection_motion(d.cell / kGridColumns, vx, vy);
     TrackEntry e;
     e.valid = true;
     e.id = next_id_;
     e.age = 0;
-    e.prev_x = e.pred_x = d.x * 256;
-    e.prev_y = e.pred_y = d.y * 256;
+    e.prev_x = d.x * 256;
+    e.prev_y = d.y * 256;
+    e.pred_x = e.prev_x + vx;
+    e.pred_y = e.prev_y + vy;
     e.prev_cell = d.cell;
     fresh.push_back(e);
     next_id_ = (next_id_ + 1) & 0xFFFF;
@@ -145,7 +215,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
     for (int cell = 0; cell < kCells; ++cell) {
       const TrackEntry& e = table_[cell];
       const LkResult& result = results[cell];
-      if (!e.valid || (result.status != kConverged && result.status != kCapReached)) continue;
+      if (!e.valid || !carried_forward(result.status)) continue;
       int64_t pred_x = 0, pred_y = 0;
       predict(result.x, result.y, e.prev_x, e.prev_y, pred_x, pred_y);
       Record r;
@@ -164,8 +234,8 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
       r.cell = e.prev_cell;
       r.id = e.id;
       r.age = e.age;
-      r.x = e.pred_x;
-      r.y = e.pred_y;
+      r.x = e.prev_x;
+      r.y = e.prev_y;
       carried_.push_back(r);
     }
   } else {
@@ -173,7 +243,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
     for (int cell = 0; cell < kCells; ++cell) {
       const TrackEntry& e = table_[cell];
       const LkResult& result = results[cell];
-      if (!e.valid || (result.status != kConverged && result.status != kCapReached)) continue;
+      if (!e.valid || !carried_forward(result.status)) continue;
       int64_t pred_x = 0, pred_y = 0;
       predict(result.x, result.y, e.prev_x, e.prev_y, pred_x, pred_y);
       int age = std::min(255, e.age + 1);
@@ -199,7 +269,20 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
       moved.prev_cell = cell;
       claims.emplace_back(cell_of(static_cast<int>(pred_x >> 8), static_cast<int>(pred_y >> 8)), moved);
     }
-    for (const TrackEntry& e : fresh) claims.emplace_back(e.prev_cell, e);
+    for (const TrackEntry& e : fresh) {
+      if (!inside_image(e.pred_x, e.pred_y)) {
+        Record r;
+        r.status = kOutOfPatch;
+        r.cell = kNoCell;
+        r.id = e.id;
+        r.age = 0;
+        r.x = e.pred_x;
+        r.y = e.pred_y;
+        carried_.push_back(r);
+        continue;
+      }
+      claims.emplace_back(cell_of(e.pred_x >> 8, e.pred_y >> 8), e);
+    }
 
     for (const auto& claim : claims) {
       int cell = claim.first;
@@ -234,7 +317,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
 RegisterFile::RegisterFile() {
   std::fill(values_, values_ + 32, 0u);
   values_[0x000 / 4] = 0x5056494F;
-  values_[0x004 / 4] = 0x00010001;
+  values_[0x004 / 4] = 0x00010002;
   values_[0x008 / 4] = 0x1F;
   values_[0x010 / 4] = 11111;
   values_[0x014 / 4] = 100;
@@ -244,6 +327,7 @@ RegisterFile::RegisterFile() {
   values_[0x02C / 4] = 256;
   values_[0x030 / 4] = 0x00020C22;
   values_[0x038 / 4] = kDefaultLkReject;
+  values_[0x03C / 4] = 1;
 }
 
 bool RegisterFile::write(uint32_t address, uint32_t value, std::string& /*error*/) {
@@ -261,6 +345,9 @@ bool RegisterFile::write(uint32_t address, uint32_t value, std::string& /*error*
     case 0x028:
     case 0x038:
       value &= 0xFF;
+      break;
+    case 0x03C:
+      value &= 1;
       break;
     case 0x014:
     case 0x018:
@@ -287,6 +374,7 @@ FrameConfig RegisterFile::config() const {
   config.lk_epsilon = static_cast<int>(values_[0x028 / 4]);
   config.lk_min_trace = values_[0x02C / 4];
   config.lk_reject = static_cast<int>(values_[0x038 / 4]);
+  config.predictor = values_[0x03C / 4] & 1;
   config.exposure_offset = values_[0x018 / 4];
   config.trig_period = values_[0x010 / 4];
   config.trigger_enable = values_[0x008 / 4] & 0xF;
@@ -354,6 +442,7 @@ bool SystemModel::trigger(int frame_number, const Frame* const frames[kCameras],
   }
   FrameConfig config = registers_.config();
   config.bias_free = bias_free_;
+  config.predictor_candidate = predictor_;
   if (frame_number > 0) trigger_time_ += next_period_;
   next_period_ = config.trig_period;
   uint32_t timestamp = trigger_time_ + config.exposure_offset;

@@ -52,6 +52,7 @@ const RegisterEntry kRegisters[] = {
     {"EXPOSURE_OFFSET", 0x018}, {"TIME_US", 0x01C},   {"HARRIS_THRESHOLD", 0x020},
     {"LK_CAP", 0x024},       {"LK_EPSILON", 0x028},   {"LK_MIN_TRACE", 0x02C},
     {"IMU_CONFIG", 0x030},   {"CMD_ERRORS", 0x034},   {"LK_REJECT", 0x038},
+    {"PREDICTOR", 0x03C},
     {"CAM0_FRAMES", 0x040},  {"CAM1_FRAMES", 0x044},  {"CAM2_FRAMES", 0x048},
     {"CAM3_FRAMES", 0x04C},
 };

@@ -1,6 +1,6 @@
 // ============================================================================
 // status.cpp
-// Status names
+// Status and predictor names
 // ============================================================================
 #include "pv/status.hpp"
 
@@ -23,6 +23,20 @@ int status_from_name(const char* name) {
   for (int i = 0; i <= kLastStatus; ++i)
     if (std::strcmp(name, kStatusNames[i]) == 0) return i;
   return -1;
+}
+
+static const char* const kPredictorNames[] = {"mean", "off", "rows", "band"};
+
+const char* predictor_name(Predictor predictor) { return kPredictorNames[static_cast<int>(predictor)]; }
+
+bool predictor_from_name(const char* name, Predictor& predictor) {
+  for (int i = 0; i < 4; ++i) {
+    if (std::strcmp(name, kPredictorNames[i]) == 0) {
+      predictor = static_cast<Predictor>(i);
+      return true;
+    }
+  }
+  return false;
 }
 
 }  // namespace pv

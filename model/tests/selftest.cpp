@@ -345,8 +345,7 @@ void test_rejection() {
   RegisterFile registers;
   std::string error;
   uint32_t address = 0;
-  check(registers.read(0x004) == 0x00010001 && registers.read(0x038) == 17 && registers.config().lk_reject == 17,
-        "VERSION 1.1 and LK_REJECT reset value");
+  check(registers.read(0x038) == 17 && registers.config().lk_reject == 17, "LK_REJECT reset value");
   registers.write(0x038, 0x1FF, error);
   check(registers.read(0x038) == 0xFF && registers.config().lk_reject == 255, "LK_REJECT keeps bits 7:0");
   check(register_address("LK_REJECT", address) && address == 0x038 && std::string(register_name(0x038)) == "LK_REJECT",
@@ -355,17 +354,19 @@ void test_rejection() {
             std::string(status_name(10)) == "invalid",
         "status name rejected");
 
-  // With LK_REJECT 0 the stream is that of release 1.0. The hash was taken
-  // from the model of release 1.0 on this scene without the write.
+  // With LK_REJECT 0 and PREDICTOR 0 the stream is that of release 1.0. The
+  // hash was taken from the model of release 1.0 on this scene without the
+  // writes.
   Scene scene;
   check(parse_scene("size = 640x480\nframes = 4\nnoise = 1.0\n"
                     "camera0 = seed=501 motion=translation vx=2.5 vy=-1.25\n"
                     "camera1 = seed=602 motion=translation vx=-3.0 vy=2.0\n"
                     "camera2 = seed=703 motion=rotation rotation=0.8\n"
                     "camera3 = seed=804 motion=zoom zoom=1.01\n"
-                    "write = frame=0 register=LK_REJECT value=0\n",
+                    "write = frame=0 register=LK_REJECT value=0\n"
+                    "write = frame=0 register=PREDICTOR value=0\n",
                     scene, error),
-        "scene with an LK_REJECT write parses");
+        "scene with LK_REJECT and PREDICTOR writes parses");
   Texture textures[kCameras];
   for (int c = 0; c < kCameras; ++c) textures[c].build(scene.camera[c].seed);
   SystemModel system(scene);
@@ -381,7 +382,41 @@ void test_rejection() {
     ran = system.trigger(frame, pointers, nullptr, packets, error);
   }
   check(ran && packets.size() == 3153 && stream_hash(packets) == 0x8057c3a03cd7e9d1ull,
-        "stream at LK_REJECT 0 equals the release 1.0 stream");
+        "stream at LK_REJECT 0 and PREDICTOR 0 equals the release 1.0 stream");
+
+  // With PREDICTOR 0 the stream is that of release 1.1, with a fast camera
+  // and a camera loss. The hash was taken from the model of release 1.1 on
+  // this scene without the write.
+  const char* fast =
+      "size = 640x480\nframes = 4\nnoise = 1.0\n"
+      "camera0 = seed=501 motion=translation vx=2.5 vy=-1.25\n"
+      "camera1 = seed=602 motion=translation vx=-3.0 vy=2.0\n"
+      "camera2 = seed=703 motion=rotation rotation=0.8\n"
+      "camera3 = seed=804 motion=translation vx=1.0 vy=24.0\n"
+      "event = lost camera=1 frame=2 rows=200 until=3\n";
+  uint64_t hashes[2] = {0, 0};
+  size_t sizes[2] = {0, 0};
+  for (int predictor = 0; predictor < 2; ++predictor) {
+    check(parse_scene(std::string(fast) + "write = frame=0 register=PREDICTOR value=" + std::to_string(predictor) + "\n",
+                      scene, error),
+          "scene with a fast camera and a loss parses");
+    SystemModel model(scene);
+    packets.clear();
+    ran = true;
+    for (int frame = 0; frame < scene.frames && ran; ++frame) {
+      Frame frames[kCameras];
+      const Frame* pointers[kCameras];
+      for (int c = 0; c < kCameras; ++c) {
+        frames[c] = render_frame(scene, textures[c], c, frame);
+        pointers[c] = &frames[c];
+      }
+      ran = model.trigger(frame, pointers, nullptr, packets, error);
+    }
+    hashes[predictor] = ran ? stream_hash(packets) : 0;
+    sizes[predictor] = packets.size();
+  }
+  check(sizes[0] == 3155 && hashes[0] == 0xe0c0cb6139c44bfdull, "stream at PREDICTOR 0 equals the release 1.1 stream");
+  check(hashes[1] != hashes[0], "stream at PREDICTOR 1 differs from release 1.1 on the fast camera");
 }
 
 void test_manager() {
@@ -651,6 +686,242 @@ void test_objects() {
   check(covered >= 1 && covered_bad_rejected >= 1, "a covered background track is bad and rejected");
 }
 
+// ----------------------------------------------------------------------------
+// Prediction of new detections
+// ----------------------------------------------------------------------------
+
+// Table of `count` tracks, each moved by (dx, dy) in 1/256 px, with status
+void motion_table(TrackEntry table[kCells], LkResult results[kCells], int count, int32_t dx, int32_t dy,
+                  int status) {
+  for (int cell = 0; cell < kCells; ++cell) {
+    table[cell] = TrackEntry();
+    results[cell] = LkResult();
+    if (cell >= count) continue;
+    table[cell].valid = true;
+    table[cell].prev_x = 320 << 8;
+    table[cell].prev_y = 240 << 8;
+    results[cell].status = status;
+    results[cell].x = (320 << 8) + dx;
+    results[cell].y = (240 << 8) + dy;
+  }
+}
+
+FrameMotion table_motion(const TrackEntry table[kCells], const LkResult results[kCells], bool lost) {
+  RowMotion rows[kGridRows];
+  sum_row_motions(table, results, rows);
+  return camera_motion(rows, 0, kGridRows - 1, lost);
+}
+
+void test_motion_arithmetic() {
+  TrackEntry table[kCells];
+  LkResult results[kCells];
+
+  motion_table(table, results, 2, -3, 3, kConverged);
+  results[1].x -= 1;
+  results[1].y += 1;
+  FrameMotion m = table_motion(table, results, false);
+  check(m.sum_x == -7 && m.sum_y == 7 && m.count == 2 && m.x == -3 && m.y == 3,
+        "motion quotient rounds toward zero on a negative sum");
+
+  motion_table(table, results, 5, 900, -900, kRejected);
+  results[1].status = kOutOfPatch;
+  results[2].status = kSingular;
+  results[3].status = kShortFrame;
+  m = table_motion(table, results, false);
+  check(m.count == 0 && m.sum_x == 0 && m.x == 0 && m.y == 0 && motion_quotient(0, 0) == 0,
+        "motion of a frame without a converged or cap-reached track is 0");
+
+  motion_table(table, results, 1, 20000, -5, kCapReached);
+  results[1] = results[0];
+  results[1].status = kRejected;
+  table[1] = table[0];
+  m = table_motion(table, results, false);
+  check(m.count == 1 && m.x == kVelocityClamp && m.y == -5, "count 1 gives the clamped motion itself");
+
+  motion_table(table, results, kCells, 0, 0, kConverged);
+  int64_t expected_x = 0, expected_y = 0;
+  for (int cell = 0; cell < kCells; ++cell) {
+    results[cell].x += cell * 37 - 4000;
+    results[cell].y -= cell * 11;
+    expected_x += cell * 37 - 4000;
+    expected_y -= cell * 11;
+  }
+  m = table_motion(table, results, false);
+  check(m.count == 192 && m.sum_x == expected_x && m.x == static_cast<int32_t>(expected_x / 192) &&
+            m.y == static_cast<int32_t>(expected_y / 192) && m.x == -466 && m.y == -1050,
+        "count 192 divides the sum of every cell");
+
+  motion_table(table, results, kCells, -70 * 256, 70 * 256, kConverged);
+  m = table_motion(table, results, false);
+  check(m.sum_x == -2359296 && m.sum_y == 2359296 && m.x == -kVelocityClamp && m.y == kVelocityClamp,
+        "largest sum magnitude, 192 clamped motions of 48 px");
+
+  m = table_motion(table, results, true);
+  check(m.lost && m.count == 0 && m.sum_x == 0 && m.x == 0 && m.y == 0, "motion of a frame closed by loss is 0");
+}
+
+// Gaussian spots on a flat frame, alternately bright and dark
+struct Spot {
+  int x, y;
+  int first_frame;
+};
+
+Frame spot_frame(const std::vector<Spot>& spots, int frame, int step_x, int step_y) {
+  Frame out = constant_frame(512);
+  int k = 0;
+  for (const Spot& spot : spots) {
+    double sign = k++ % 2 ? -1.0 : 1.0;
+    if (frame < spot.first_frame) continue;
+    int cx = spot.x + step_x * (frame - spot.first_frame);
+    int cy = spot.y + step_y * (frame - spot.first_frame);
+    for (int y = std::max(0, cy - 12); y <= std::min(kHeight - 1, cy + 12); ++y) {
+      for (int x = std::max(0, cx - 12); x <= std::min(kWidth - 1, cx + 12); ++x) {
+        double r2 = (x - cx) * (x - cx) + (y - cy) * (y - cy);
+        uint16_t& p = out.pixels[static_cast<size_t>(y) * kWidth + x];
+        p = static_cast<uint16_t>(std::lround(p + sign * 400 * std::exp(-r2 / (2 * 2.5 * 2.5))));
+      }
+    }
+  }
+  return out;
+}
+
+const Record* find_record(const std::vector<Record>& records, int status, uint32_t id) {
+  for (const Record& r : records)
+    if (r.status == status && r.id == id) return &r;
+  return nullptr;
+}
+
+const Record* new_record_at(const std::vector<Record>& records, int x, int y) {
+  for (const Record& r : records)
+    if (r.status == kNew && r.x == x * 256 && r.y == y * 256) return &r;
+  return nullptr;
+}
+
+void test_prediction() {
+  // Fourteen tracks from frame 0 move by (10, -5) px a frame. Five spots
+  // appear in frame 2: a merging pair (A in cell 32, B in cell 33), C whose
+  // prediction leaves the image, D predicted into the cell of an older
+  // track, and E predicted into the next cell.
+  const int step_x = 10, step_y = -5;
+  std::vector<Spot> spots;
+  for (int g : {5, 9})
+    for (int k = 1; k <= 13; k += 2) spots.push_back({40 * k + 8, 40 * g + 30, 0});
+  const Spot a = {34, 100, 2}, b = {44, 112, 2}, c = {631, 300, 2}, d = {195, 225, 2}, e = {395, 421, 2};
+  for (const Spot& spot : {a, b, c, d, e}) spots.push_back(spot);
+  Frame frames[4];
+  for (int n = 0; n < 4; ++n) frames[n] = spot_frame(spots, n, step_x, step_y);
+
+  auto run = [&](bool predictor, bool cut, FrameMotion& m1, FrameMotion& m2, std::vector<Record> records[4],
+                 TrackEntry table[kCells]) {
+    CameraManager manager(0);
+    FrameConfig config;
+    config.harris_threshold = 0x40000;
+    config.predictor = predictor;
+    for (int n = 0; n < 4; ++n) {
+      CameraFrame input;
+      input.frame = &frames[n];
+      input.rows = kHeight;
+      if (cut && n == 2) {
+        input.rows = 300;
+        input.closed_by_loss = true;
+      }
+      if (cut && n == 3) {
+        input.rows = 0;
+        input.closed_by_loss = true;
+        input.lost_at_trigger = true;
+      }
+      manager.process(static_cast<uint32_t>(n), input, config, 0, nullptr, records[n]);
+      if (n == 1) m1 = manager.motion();
+      if (n == 2) {
+        m2 = manager.motion();
+        std::copy(manager.table(), manager.table() + kCells, table);
+      }
+    }
+  };
+
+  FrameMotion m1, m2;
+  std::vector<Record> records[4];
+  TrackEntry table[kCells];
+  run(true, false, m1, m2, records, table);
+  check(m1.count == 14 && std::abs(m1.x - step_x * 256) < 13 && std::abs(m1.y - step_y * 256) < 13,
+        "spot tracks give a camera motion of (10, -5) px");
+  const Record* ra = new_record_at(records[2], a.x, a.y);
+  const Record* rb = new_record_at(records[2], b.x, b.y);
+  const Record* rc = new_record_at(records[2], c.x, c.y);
+  const Record* rd = new_record_at(records[2], d.x, d.y);
+  const Record* re = new_record_at(records[2], e.x, e.y);
+  check(ra && rb && rc && rd && re && ra->cell == 32 && rb->cell == 33 && rd->cell == 84 && re->cell == 169,
+        "new records of frame 2 at their detection cells");
+  if (!(ra && rb && rc && rd && re)) return;
+
+  const TrackEntry& te = table[170];
+  check(te.valid && te.id == re->id && te.age == 0 && te.prev_cell == 169 && te.prev_x == e.x * 256 &&
+            te.prev_y == e.y * 256 && te.pred_x == e.x * 256 + m1.x && te.pred_y == e.y * 256 + m1.y,
+        "new detection predicted to d + m(N - 1) in the cell of its prediction");
+  check(!table[169].valid, "new detection leaves its own cell free");
+
+  const Record* out = find_record(records[3], kOutOfPatch, rc->id);
+  check(out && out->cell == kNoCell && out->age == 0 && out->x == c.x * 256 + m1.x && out->y == c.y * 256 + m1.y &&
+            out->iterations == 0 && out->residual == 0 && out->frame == 3,
+        "prediction outside the image ends out-of-patch with cell 255 and age 0");
+
+  const Record* merged = find_record(records[3], kMerged, rb->id);
+  check(table[33].valid && table[33].id == ra->id && merged && merged->cell == 33 && merged->age == 0 &&
+            merged->x == b.x * 256 + m1.x && merged->y == b.y * 256 + m1.y,
+        "two new predictions in one cell, the lower detection cell keeps it");
+
+  const Record* lost_merge = find_record(records[3], kMerged, rd->id);
+  check(table[85].valid && table[85].age == 2 && table[85].id != rd->id && lost_merge && lost_merge->cell == 85 &&
+            lost_merge->age == 0 && lost_merge->x == d.x * 256 + m1.x && lost_merge->y == d.y * 256 + m1.y,
+        "new detection loses its predicted cell to an older track");
+
+  // Predictor bit 0 predicts every detection to d
+  std::vector<Record> plain[4];
+  TrackEntry plain_table[kCells];
+  FrameMotion p1, p2;
+  run(false, false, p1, p2, plain, plain_table);
+  const Record* refined = find_record(plain[3], kOutOfPatch, rc->id);
+  check(p1.x == m1.x && plain_table[169].valid && plain_table[169].pred_x == e.x * 256 &&
+            plain_table[169].pred_y == e.y * 256 && (!refined || refined->cell == 127),
+        "predictor bit 0 predicts a new detection to d");
+
+  // Frame 2 cut by a loss after 300 rows
+  std::vector<Record> cut[4];
+  TrackEntry cut_table[kCells];
+  FrameMotion c1, c2;
+  run(true, true, c1, c2, cut, cut_table);
+  bool at_detection = true;
+  int lost_new = 0;
+  for (const Spot& spot : {a, b, d}) {
+    const Record* fresh = new_record_at(cut[2], spot.x, spot.y);
+    const Record* lost = fresh ? find_record(cut[3], kCameraLost, fresh->id) : nullptr;
+    at_detection = at_detection && lost && lost->cell == fresh->cell && lost->x == spot.x * 256 &&
+                   lost->y == spot.y * 256 && lost->age == 0;
+    lost_new += lost != nullptr;
+  }
+  check(c1.x != 0 && c2.lost && c2.count == 0 && c2.x == 0 && at_detection && lost_new == 3 &&
+            !new_record_at(cut[2], c.x, c.y),
+        "detections of a frame cut by a loss end camera-lost at d in their own cells, with m = 0");
+}
+
+void test_predictor_register() {
+  RegisterFile registers;
+  std::string error;
+  uint32_t address = 0;
+  check(registers.read(0x004) == 0x00010002 && registers.read(0x03C) == 1 && registers.config().predictor,
+        "VERSION 1.2 and PREDICTOR reset value 1");
+  registers.write(0x03C, 0xFFFFFFFE, error);
+  check(registers.read(0x03C) == 0 && !registers.config().predictor, "PREDICTOR stores bit 0 only");
+  registers.write(0x03C, 3, error);
+  check(registers.read(0x03C) == 1 && registers.config().predictor, "PREDICTOR write of 3 reads 1");
+  check(register_address("PREDICTOR", address) && address == 0x03C && std::string(register_name(0x03C)) == "PREDICTOR",
+        "PREDICTOR register name");
+  Predictor predictor = Predictor::kMean;
+  check(predictor_from_name("band", predictor) && predictor == Predictor::kBand &&
+            std::string(predictor_name(Predictor::kRows)) == "rows" && !predictor_from_name("median", predictor),
+        "predictor candidate names");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -665,6 +936,9 @@ int main(int argc, char** argv) {
   test_stream(build);
   test_scene();
   test_objects();
+  test_motion_arithmetic();
+  test_prediction();
+  test_predictor_register();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -35,6 +35,7 @@ struct Options {
   int reject = -1;
   bool sweep = false;
   bool bias_free = false;
+  Predictor predictor = Predictor::kMean;
   bool rejection = false;
   double bar = 0.95;
   double bad_bar = 0.90;
@@ -192,6 +193,7 @@ bool run_scene(SceneRun& run, const Options& options) {
 
   SystemModel model(scene);
   model.set_bias_free(options.bias_free);
+  model.set_predictor(options.predictor);
   Collector collector;
   collector.scene = run.name;
   collector.bias_free = options.bias_free;
@@ -322,7 +324,7 @@ void usage() {
   std::fprintf(stderr,
                "usage: pv_accuracy FRAMEDIR... [--frames N] [--threshold V] [--reject V] [--bar FRACTION]\n"
                "                   [--rejection] [--bad-bar FRACTION] [--good-bar FRACTION] [--sweep]\n"
-               "                   [--records FILE] [--bias-free] [-j THREADS]\n");
+               "                   [--records FILE] [--bias-free] [--predictor mean|off|rows|band] [-j THREADS]\n");
 }
 
 }  // namespace
@@ -359,6 +361,11 @@ int main(int argc, char** argv) {
       options.sweep = true;
     } else if (arg == "--bias-free") {
       options.bias_free = true;
+    } else if (arg == "--predictor" && more) {
+      if (!predictor_from_name(argv[++i], options.predictor)) {
+        std::fprintf(stderr, "pv_accuracy: --predictor takes mean, off, rows or band\n");
+        return 2;
+      }
     } else if (arg == "-h" || arg == "--help") {
       usage();
       return 0;
@@ -399,7 +406,8 @@ int main(int argc, char** argv) {
     return 1;
   }
 
-  std::printf("\nScenes (rejection residual %s)\n", options.bias_free ? "bias-free, a model option" : "as built");
+  std::printf("\nScenes (rejection residual %s, predictor %s)\n", options.bias_free ? "bias-free, a model option" : "as built",
+              predictor_name(options.predictor));
   std::printf("  %-16s %-10s %6s %10s\n", "scene", "kind", "frames", "LK_REJECT");
   for (const SceneRun& run : runs) {
     std::string reject = run.reject < 0 ? std::string("written") : std::to_string(run.reject);

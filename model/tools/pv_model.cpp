@@ -25,6 +25,7 @@ void usage() {
                "  --out PREFIX         writes PREFIX.bin and PREFIX.txt (default FRAMEDIR/model)\n"
                "  --frames N           process the first N frames only\n"
                "  --threshold V        HARRIS_THRESHOLD reset value for this run\n"
+               "  --predictor P        mean (built, follows PREDICTOR), off, rows or band\n"
                "  --dump DIR           write unit vectors into DIR\n"
                "  --dump-frames A:B    frames dumped (default all)\n"
                "  --dump-pyramid       pyramid levels, one hex file per camera, frame and level\n"
@@ -188,6 +189,7 @@ int main(int argc, char** argv) {
   std::string frame_dir, scene_path, out_prefix;
   int frame_limit = -1;
   long long threshold = -1;
+  Predictor predictor = Predictor::kMean;
   Dumper dumper;
   bool dumping = false;
   for (int i = 1; i < argc; ++i) {
@@ -207,6 +209,11 @@ int main(int argc, char** argv) {
       frame_limit = std::atoi(value().c_str());
     } else if (arg == "--threshold") {
       threshold = std::strtoll(value().c_str(), nullptr, 0);
+    } else if (arg == "--predictor") {
+      if (!predictor_from_name(value().c_str(), predictor)) {
+        usage();
+        return 2;
+      }
     } else if (arg == "--dump") {
       dumper.dir = value();
       dumping = true;
@@ -271,6 +278,7 @@ int main(int argc, char** argv) {
   if (dumping) mkdir(dumper.dir.c_str(), 0777);
 
   SystemModel model(scene);
+  model.set_predictor(predictor);
   std::vector<Packet> packets;
   std::vector<uint32_t> words;
   FILE* listing = std::fopen((out_prefix + ".txt").c_str(), "w");

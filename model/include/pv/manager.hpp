@@ -29,6 +29,27 @@ struct TrackEntry {
   int prev_cell = 0;
 };
 
+// Camera motion m(N) of one frame: sums and count of the clamped motions of
+// the tracks that ended converged or cap reached, and their quotients. Every
+// field is 0 for a frame closed by camera loss or lost at its trigger.
+struct FrameMotion {
+  int64_t sum_x = 0, sum_y = 0;
+  int count = 0;
+  int32_t x = 0, y = 0;
+  bool lost = false;
+};
+
+// Sums of one grid row, from the tracks of that row's frame-N cells
+struct RowMotion {
+  int64_t sum_x = 0, sum_y = 0;
+  int count = 0;
+};
+
+int32_t motion_quotient(int64_t sum, int count);
+void sum_row_motions(const TrackEntry table[kCells], const LkResult results[kCells], RowMotion rows[kGridRows]);
+// Motion over grid rows first to last; a lost frame gives zeros
+FrameMotion camera_motion(const RowMotion rows[kGridRows], int first, int last, bool lost);
+
 // Hooks for unit vectors; every method is optional
 class TrackObserver {
  public:
@@ -37,6 +58,7 @@ class TrackObserver {
   virtual void on_harris(int, uint32_t, const HarrisResult&, const uint16_t*, uint32_t, int) {}
   virtual void on_track(int, uint32_t, int, const TrackEntry&, const LkConfig&, const Pyramid&,
                         const Pyramid&, const LkTrace&, const LkResult&) {}
+  virtual void on_motion(int, uint32_t, const FrameMotion&) {}
 };
 
 struct CameraFrame {
@@ -53,6 +75,7 @@ class CameraManager {
   void process(uint32_t frame_number, const CameraFrame& input, const FrameConfig& config,
                uint32_t timestamp, TrackObserver* observer, std::vector<Record>& records);
   const TrackEntry* table() const { return table_; }
+  const FrameMotion& motion() const { return motion_; }
 
  private:
   int camera_;
@@ -60,6 +83,7 @@ class CameraManager {
   std::vector<Record> carried_;
   Pyramid previous_;
   uint32_t next_id_ = 0;
+  FrameMotion motion_;
 };
 
 // Merge of two claims on one cell: true when `a` keeps the cell
@@ -90,6 +114,9 @@ class SystemModel {
   // Bias-free residual in the rejection test, a model option only
   void set_bias_free(bool enabled) { bias_free_ = enabled; }
 
+  // Prediction rule of new detections, a model option only
+  void set_predictor(Predictor predictor) { predictor_ = predictor; }
+
  private:
   CameraFrame camera_input(int camera, int frame_number, const Frame* frame, Frame& edited) const;
 
@@ -100,6 +127,7 @@ class SystemModel {
   uint32_t next_period_ = 0;
   uint8_t last_flags_[kCameras] = {0, 0, 0, 0};
   bool bias_free_ = false;
+  Predictor predictor_ = Predictor::kMean;
 };
 
 void sort_records(std::vector<Record>& records);

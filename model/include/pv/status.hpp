@@ -27,6 +27,13 @@ constexpr int kDefaultLkReject = 17;
 const char* status_name(int status);
 int status_from_name(const char* name);
 
+// Prediction of new detections. Mean is the built rule; rows and band are
+// model options for comparison, and off gives release 1.1.
+enum class Predictor { kMean, kOff, kRows, kBand };
+
+const char* predictor_name(Predictor predictor);
+bool predictor_from_name(const char* name, Predictor& predictor);
+
 // Values of the configuration bank of one frame
 struct FrameConfig {
   uint32_t harris_threshold = 0;
@@ -35,6 +42,8 @@ struct FrameConfig {
   uint32_t lk_min_trace = 256;
   int lk_reject = kDefaultLkReject;
   bool bias_free = false;
+  bool predictor = true;
+  Predictor predictor_candidate = Predictor::kMean;
   uint32_t exposure_offset = 0;
   uint32_t trig_period = 11111;
   uint32_t trigger_enable = 0xF;
