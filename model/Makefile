@@ -87,7 +87,26 @@ rejection: $(TOOLS) $(REJECTION_RUNS:%=%/scene.txt)
 	$(BUILD)/pv_accuracy $(REJECTION_RUNS) --rejection -j 4 > $(REJECTION_DIR)/bars.txt; \
 	  status=$$?; sed -n '/^Summary/,$$p' $(REJECTION_DIR)/bars.txt; exit $$status
 
+# Full-size comparison of the prediction candidates, outside CI
+PREDICTION_SCENES := translation rotation zoom head_turn exposure_step occlusion
+PREDICTION_DIR := $(BUILD)/prediction
+PREDICTION_RUNS := $(PREDICTION_SCENES:%=$(PREDICTION_DIR)/%)
+PREDICTION_TABLE := ../runs/prediction_table.txt
+
+$(PREDICTION_DIR)/%/scene.txt: ../tests/cases/%.scene $(BUILD)/pv_scene
+	mkdir -p $(dir $@)
+	$(BUILD)/pv_scene $< $(dir $@) -j 5
+
+prediction: $(TOOLS) $(PREDICTION_RUNS:%=%/scene.txt)
+	# The bars must fail once on an impossible bar before they count
+	if $(BUILD)/pv_accuracy $(PREDICTION_RUNS) --compare mean --frames 4 --bar 1.01 -j 5 \
+	  > $(PREDICTION_DIR)/negative.txt; then echo "impossible bar passed"; exit 1; fi
+	grep -q '^translation camera 0 within 0.1 px .*MISSED$$' <(sed 's/^  //' $(PREDICTION_DIR)/negative.txt)
+
+	$(BUILD)/pv_accuracy $(PREDICTION_RUNS) --compare off,mean,rows,band --table $(PREDICTION_TABLE) -j 5 \
+	  > $(PREDICTION_DIR)/report.txt; status=$$?; sed -n '/^6\. /,$$p' $(PREDICTION_DIR)/report.txt; exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all test accuracy rejection clean
+.PHONY: all test accuracy rejection prediction clean

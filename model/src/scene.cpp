@@ -120,6 +120,7 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
       {"rotation", {"rotation", "cx", "cy"}},
       {"zoom", {"zoom", "cx", "cy"}},
       {"mixed", {"vx", "vy", "vx_amp", "vy_amp", "period", "rotation", "zoom", "cx", "cy"}},
+      {"turn", {"speed", "direction", "rotation", "rest", "turn", "cx", "cy"}},
   };
   std::string type = fields.count("motion") ? fields["motion"] : "translation";
   auto allowed = kAllowed.find(type);
@@ -189,6 +190,15 @@ bool parse_camera(const std::string& value, CameraScene& camera, bool& noise_set
     if (key == "zoom") m.zoom = number;
     if (key == "cx") m.cx = number;
     if (key == "cy") m.cy = number;
+    if (key == "speed") m.speed = number;
+    if (key == "direction") m.direction = number;
+    if (key == "rest" || key == "turn") {
+      if (number < (key == "rest" ? 0 : 1) || number != std::floor(number)) {
+        error = key + " must be a whole number of frames";
+        return false;
+      }
+      (key == "rest" ? m.rest : m.turn) = static_cast<int>(number);
+    }
   }
   if (camera.step_frame < 0 && fields.count("step_contrast")) {
     error = "step_contrast needs step_frame";
@@ -462,12 +472,49 @@ bool load_scene(const std::string& path, Scene& scene, std::string& error) {
 // Camera motion
 // ----------------------------------------------------------------------------
 
+double turn_profile(const Motion& motion, int i) {
+  int back = 2 * motion.rest + motion.turn;
+  double sign = 1.0;
+  int k = i - motion.rest;
+  if (i >= back) {
+    sign = -1.0;
+    k = i - back;
+  }
+  if (k < 0 || k >= motion.turn) return 0.0;
+  double s = std::sin(M_PI * k / motion.turn);
+  return sign * s * s;
+}
+
 Affine camera_transform(const Scene& scene, int camera, int frame) {
   const CameraScene& cam = scene.camera[camera];
   const Motion& m = cam.motion;
   Random offset_random(cam.seed * 7919 + 17);
   double origin_x = offset_random.uniform(0, Texture::kPeriod);
   double origin_y = offset_random.uniform(0, Texture::kPeriod);
+
+  // A head turn moves the image by speed x profile along its direction and
+  // rotates it about (cx, cy). The step is taken through the map of the
+  // later frame, so the image motion keeps its direction while it rotates.
+  if (m.type == "turn") {
+    double angle = 0, shift_x = 0, shift_y = 0;
+    double ux = std::cos(m.direction * M_PI / 180.0);
+    double uy = std::sin(m.direction * M_PI / 180.0);
+    for (int i = 0; i < frame; ++i) {
+      double profile = turn_profile(m, i);
+      angle -= profile * m.rotation * M_PI / 180.0;
+      double step = profile * m.speed;
+      shift_x += step * (std::cos(angle) * ux - std::sin(angle) * uy);
+      shift_y += step * (std::sin(angle) * ux + std::cos(angle) * uy);
+    }
+    Affine map;
+    map.a11 = std::cos(angle);
+    map.a12 = -std::sin(angle);
+    map.a21 = std::sin(angle);
+    map.a22 = std::cos(angle);
+    map.bx = origin_x + m.cx - shift_x - (map.a11 * m.cx + map.a12 * m.cy);
+    map.by = origin_y + m.cy - shift_y - (map.a21 * m.cx + map.a22 * m.cy);
+    return map;
+  }
 
   // Content moves by v(i) between frames i and i + 1
   double shift_x = 0, shift_y = 0;

@@ -904,6 +904,41 @@ void test_prediction() {
         "detections of a frame cut by a loss end camera-lost at d in their own cells, with m = 0");
 }
 
+void test_head_turn() {
+  Scene scene;
+  std::string error;
+  bool ok = parse_scene("size = 640x480\nframes = 90\n"
+                        "camera0 = seed=1 motion=turn speed=40 direction=225\n"
+                        "camera1 = seed=2 motion=turn speed=40 direction=100 rotation=2\n"
+                        "camera2 = seed=3\ncamera3 = seed=4\n",
+                        scene, error);
+  check(ok && scene.camera[1].motion.type == "turn" && scene.camera[1].motion.rest == 10 &&
+            scene.camera[1].motion.turn == 30,
+        "head turn scene parses with rest 10 and turn 30");
+  const Motion& m = scene.camera[0].motion;
+  check(turn_profile(m, 9) == 0 && turn_profile(m, 10) == 0 && std::fabs(turn_profile(m, 25) - 1) < 1e-12 &&
+            std::fabs(turn_profile(m, 65) + 1) < 1e-12 && turn_profile(m, 40) == 0 && turn_profile(m, 80) == 0 &&
+            std::fabs(turn_profile(m, 15) - 0.25) < 1e-12,
+        "head turn profile rests, peaks at frame 25 and turns back at frame 65");
+
+  // The image centre moves by the peak speed along the direction, also on
+  // the rotating camera
+  double x = 0, y = 0;
+  map_point(camera_transform(scene, 0, 25), camera_transform(scene, 0, 26), 319.5, 239.5, x, y);
+  bool straight = std::fabs(x - 319.5 + 40 * std::sqrt(0.5)) < 1e-9 && std::fabs(y - 239.5 + 40 * std::sqrt(0.5)) < 1e-9;
+  map_point(camera_transform(scene, 1, 25), camera_transform(scene, 1, 26), 319.5, 239.5, x, y);
+  double dx = x - 319.5, dy = y - 239.5;
+  bool rotating = std::fabs(dx - 40 * std::cos(100 * M_PI / 180)) < 1e-9 && std::fabs(dy - 40 * std::sin(100 * M_PI / 180)) < 1e-9;
+  double cx = 0, cy = 0;
+  map_point(camera_transform(scene, 1, 25), camera_transform(scene, 1, 26), 319.5 + 100, 239.5, cx, cy);
+  double turned = std::atan2(cy - dy - 239.5, cx - dx - 319.5) * 180 / M_PI;
+  check(straight && rotating && std::fabs(std::fabs(turned) - 2) < 1e-9, "head turn moves 40 px along its direction and rotates 2 degrees");
+  check(!parse_scene("size = 640x480\ncamera0 = seed=1 motion=turn turn=0\ncamera1 = seed=2\ncamera2 = seed=3\n"
+                     "camera3 = seed=4\n",
+                     scene, error),
+        "scene rejected: turn of zero frames");
+}
+
 void test_predictor_register() {
   RegisterFile registers;
   std::string error;
@@ -939,6 +974,7 @@ int main(int argc, char** argv) {
   test_motion_arithmetic();
   test_prediction();
   test_predictor_register();
+  test_head_turn();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -4,6 +4,7 @@
 // ============================================================================
 #include <algorithm>
 #include <array>
+#include <atomic>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -37,6 +38,8 @@ struct Options {
   bool bias_free = false;
   Predictor predictor = Predictor::kMean;
   bool rejection = false;
+  std::vector<Predictor> compare;
+  std::string table;
   double bar = 0.95;
   double bad_bar = 0.90;
   double good_bar = 0.01;
@@ -73,6 +76,9 @@ struct Evaluated {
 struct SceneRun {
   std::string dir;
   std::string name;
+  Predictor predictor = Predictor::kMean;
+  int lost_camera = -1;
+  int rejoin_frame = -1;
   SceneKind kind = kAccuracyScene;
   int frames = 0;
   int reject = 0;
@@ -169,6 +175,11 @@ bool run_scene(SceneRun& run, const Options& options) {
     any_gain = any_gain || camera.gain_frame >= 0;
   }
   run.kind = any_objects ? kOcclusionScene : (any_gain ? kExposureScene : kAccuracyScene);
+  for (const SceneEvent& event : scene.events) {
+    if (event.kind != "lost") continue;
+    run.lost_camera = event.camera;
+    run.rejoin_frame = event.until;
+  }
   if (any_objects && !read_motions(run.dir + "/layers.txt", true, layers, error)) return false;
 
   if (options.threshold >= 0) {
@@ -193,7 +204,7 @@ bool run_scene(SceneRun& run, const Options& options) {
 
   SystemModel model(scene);
   model.set_bias_free(options.bias_free);
-  model.set_predictor(options.predictor);
+  model.set_predictor(run.predictor);
   Collector collector;
   collector.scene = run.name;
   collector.bias_free = options.bias_free;
@@ -320,11 +331,268 @@ bool judged(const SceneRun& run, const Evaluated& item) {
   return counted(item) && (run.kind != kExposureScene || item.step_frame);
 }
 
+// ----------------------------------------------------------------------------
+// Comparison of prediction candidates
+// ----------------------------------------------------------------------------
+
+struct Count {
+  long part = 0, whole = 0;
+  void add(bool hit) {
+    ++whole;
+    part += hit;
+  }
+  double value() const { return share(part, whole); }
+};
+
+// Age-0 track, a new detection in its first refinement, that ends converged
+// or at the cap within 0.5 px of the truth
+bool fresh_hit(const Evaluated& item) {
+  return (item.status == kConverged || item.status == kCapReached) && item.has_truth &&
+         std::hypot(item.fixed_x - item.true_x, item.fixed_y - item.true_y) <= kGoodToTruth;
+}
+
+struct RunFigures {
+  Count within[kCameras];
+  Count fresh[kCameras];
+  std::map<uint32_t, Count> fresh_by_frame[kCameras];
+  Count good_rejected;
+  Count bad_rejected;
+};
+
+RunFigures run_figures(const SceneRun& run) {
+  RunFigures f;
+  for (const Evaluated& item : run.items) {
+    if (engine_outcome(item.status) && item.reference.converged)
+      f.within[item.camera].add(refined(item.status) && item.error <= kGoodToFloat);
+    if (item.age == 0) {
+      f.fresh[item.camera].add(fresh_hit(item));
+      f.fresh_by_frame[item.camera][item.frame].add(fresh_hit(item));
+    }
+    if (!judged(run, item)) continue;
+    if (item.verdict == kGood) f.good_rejected.add(item.status == kRejected);
+    if (item.verdict == kBad) f.bad_rejected.add(item.status == kRejected);
+  }
+  return f;
+}
+
+// First frame after the rejoin from which the lost camera's age-0 share is
+// at least the lowest share of the other cameras, in that frame and in the
+// two after it; -1 when it never is
+int recovery_frame(const SceneRun& run, const RunFigures& f) {
+  auto level = [&](uint32_t frame, bool& known) {
+    double lowest = 2.0;
+    known = true;
+    for (int c = 0; c < kCameras; ++c) {
+      if (c == run.lost_camera) continue;
+      auto it = f.fresh_by_frame[c].find(frame);
+      if (it == f.fresh_by_frame[c].end() || !it->second.whole) {
+        known = false;
+        continue;
+      }
+      lowest = std::min(lowest, it->second.value());
+    }
+    return lowest;
+  };
+  for (int frame = run.rejoin_frame + 1; frame + 2 < run.frames; ++frame) {
+    bool held = true;
+    for (int k = 0; k < 3 && held; ++k) {
+      bool known = false;
+      double lowest = level(static_cast<uint32_t>(frame + k), known);
+      auto it = f.fresh_by_frame[run.lost_camera].find(static_cast<uint32_t>(frame + k));
+      double own = it == f.fresh_by_frame[run.lost_camera].end() ? 0.0 : it->second.value();
+      held = known && own >= lowest;
+    }
+    if (held) return frame;
+  }
+  return -1;
+}
+
+std::string percent(const Count& c) {
+  char text[32];
+  std::snprintf(text, sizeof text, "%.2f%%", 100 * c.value());
+  return text;
+}
+
+int compare_report(const std::vector<SceneRun>& runs, const Options& options) {
+  std::vector<std::string> scenes;
+  std::map<std::pair<std::string, int>, const SceneRun*> by_key;
+  std::map<const SceneRun*, RunFigures> figures;
+  for (const SceneRun& run : runs) {
+    if (std::find(scenes.begin(), scenes.end(), run.name) == scenes.end()) scenes.push_back(run.name);
+    by_key[{run.name, static_cast<int>(run.predictor)}] = &run;
+    figures[&run] = run_figures(run);
+  }
+  const std::vector<Predictor>& candidates = options.compare;
+  auto find = [&](const std::string& scene, Predictor p) { return by_key.at({scene, static_cast<int>(p)}); };
+
+  std::string out;
+  auto line = [&out](const char* format, auto... values) {
+    char text[512];
+    std::snprintf(text, sizeof text, format, values...);
+    out += text;
+  };
+  auto heading = [&](const char* first, const char* second) {
+    line("  %-14s %-10s", first, second);
+    for (Predictor p : candidates) line(" %22s", predictor_name(p));
+    line("\n");
+  };
+  auto cell = [&](const Count& c) { line(" %9s %12s", percent(c).c_str(), (std::to_string(c.part) + "/" + std::to_string(c.whole)).c_str()); };
+
+  line("Prediction candidates against the bars\n");
+  line("Generated by make -C model prediction (pv_accuracy --compare); not edited by hand.\n");
+  line("Model source hash %s, LK_REJECT %d, every frame of every scene.\n", PV_SOURCE_HASH, kDefaultLkReject);
+  line("Candidates: mean is the built rule (PREDICTOR 1), off is release 1.1, rows and band are\n"
+       "measured only.\n\n");
+
+  line("1. Float-converged tracks within 0.1 px of the floating-point tracker (bar 95%% per camera)\n\n");
+  heading("scene", "camera");
+  for (const std::string& scene : scenes) {
+    if (find(scene, candidates[0])->kind != kAccuracyScene) continue;
+    for (int c = 0; c < kCameras; ++c) {
+      line("  %-14s %-10d", scene.c_str(), c);
+      for (Predictor p : candidates) cell(figures[find(scene, p)].within[c]);
+      line("\n");
+    }
+  }
+
+  line("\n2. Age-0 tracks ending converged or at the cap within 0.5 px of the truth\n\n");
+  heading("scene", "camera");
+  for (const std::string& scene : scenes) {
+    for (int c = 0; c < kCameras; ++c) {
+      line("  %-14s %-10d", scene.c_str(), c);
+      for (Predictor p : candidates) cell(figures[find(scene, p)].fresh[c]);
+      line("\n");
+    }
+  }
+
+  line("\n3. Rejection at LK_REJECT %d (good records of the accuracy scenes and of the step frame\n"
+       "   rejected, bar at most 1%%; bad records of the occlusion scene rejected, reported)\n\n",
+       kDefaultLkReject);
+  heading("scene", "figure");
+  for (const std::string& scene : scenes) {
+    SceneKind kind = find(scene, candidates[0])->kind;
+    line("  %-14s %-10s", scene.c_str(), kind == kOcclusionScene ? "bad-rej" : (kind == kExposureScene ? "step-good" : "good-rej"));
+    for (Predictor p : candidates) {
+      const RunFigures& f = figures[find(scene, p)];
+      cell(kind == kOcclusionScene ? f.bad_rejected : f.good_rejected);
+    }
+    line("\n");
+  }
+
+  line("\n4. Overall accuracy, float-converged tracks within 0.1 px (bar 95%%)\n\n");
+  heading("scenes", "");
+  std::map<int, Count> overall, three;
+  for (Predictor p : candidates) {
+    for (const std::string& scene : scenes) {
+      const SceneRun* run = find(scene, p);
+      if (run->kind != kAccuracyScene) continue;
+      for (int c = 0; c < kCameras; ++c) {
+        const Count& w = figures[run].within[c];
+        overall[static_cast<int>(p)].part += w.part;
+        overall[static_cast<int>(p)].whole += w.whole;
+        if (run->lost_camera >= 0) continue;
+        three[static_cast<int>(p)].part += w.part;
+        three[static_cast<int>(p)].whole += w.whole;
+      }
+    }
+  }
+  line("  %-14s %-10s", "accuracy", "all");
+  for (Predictor p : candidates) cell(overall[static_cast<int>(p)]);
+  line("\n  %-14s %-10s", "without loss", "all");
+  for (Predictor p : candidates) cell(three[static_cast<int>(p)]);
+  line("\n");
+
+  for (const std::string& scene : scenes) {
+    const SceneRun* first = find(scene, candidates[0]);
+    if (first->lost_camera < 0 || first->kind != kAccuracyScene) continue;
+    line("\n5. Recovery of camera %d of %s after its rejoin in frame %d\n\n", first->lost_camera, scene.c_str(),
+         first->rejoin_frame);
+    line("   Age-0 share per frame and camera; the camera has recovered at the first frame after the\n"
+         "   rejoin from which its share is at least the lowest of the other cameras in that frame\n"
+         "   and the two after it.\n\n");
+    for (Predictor p : candidates) {
+      const SceneRun* run = find(scene, p);
+      const RunFigures& f = figures[run];
+      int frame = recovery_frame(*run, f);
+      line("  %-5s frame", predictor_name(p));
+      for (int c = 0; c < kCameras; ++c) line("  %11s %d", "camera", c);
+      line("\n");
+      for (int n = run->rejoin_frame - 4; n <= run->rejoin_frame + 16 && n < run->frames; ++n) {
+        line("  %-5s %5d", "", n);
+        for (int c = 0; c < kCameras; ++c) {
+          auto it = f.fresh_by_frame[c].find(static_cast<uint32_t>(n));
+          if (it == f.fresh_by_frame[c].end()) {
+            line("  %13s", "-");
+          } else {
+            line("  %6.1f%% %5ld", 100 * it->second.value(), it->second.whole);
+          }
+        }
+        line("\n");
+      }
+      if (frame < 0)
+        line("  %-5s not recovered\n\n", predictor_name(p));
+      else
+        line("  %-5s recovered at frame %d, %d frames after the rejoin\n\n", predictor_name(p), frame,
+             frame - run->rejoin_frame);
+    }
+  }
+
+  // Bars of the built candidate
+  bool failed = false;
+  line("\n6. Bars of the built candidate (mean)\n\n");
+  auto judge = [&](const std::string& name, bool met, const std::string& figure) {
+    line("  %-44s %-26s %s\n", name.c_str(), figure.c_str(), met ? "met" : "MISSED");
+    failed = failed || !met;
+  };
+  bool have_mean = std::find(candidates.begin(), candidates.end(), Predictor::kMean) != candidates.end();
+  int kinds[3] = {0, 0, 0};
+  if (!have_mean) {
+    line("  mean not among the candidates\n");
+    failed = true;
+  }
+  for (const std::string& scene : scenes) {
+    if (!have_mean) break;
+    const SceneRun* run = find(scene, Predictor::kMean);
+    const RunFigures& f = figures[run];
+    ++kinds[run->kind];
+    if (run->kind == kAccuracyScene) {
+      for (int c = 0; c < kCameras; ++c)
+        judge(scene + " camera " + std::to_string(c) + " within 0.1 px",
+              f.within[c].whole > 0 && f.within[c].value() >= options.bar, percent(f.within[c]));
+    }
+    if (run->kind != kOcclusionScene)
+      judge(scene + (run->kind == kExposureScene ? " step frame" : "") + " good rejected",
+            f.good_rejected.whole > 0 && f.good_rejected.value() <= options.good_bar, percent(f.good_rejected));
+    else
+      line("  %-44s %-26s %s\n", (scene + " bad rejected").c_str(), percent(f.bad_rejected).c_str(), "reported");
+  }
+  if (have_mean)
+    judge("overall accuracy", overall[static_cast<int>(Predictor::kMean)].value() >= options.bar,
+          percent(overall[static_cast<int>(Predictor::kMean)]));
+  for (int kind = 0; kind < 3; ++kind) {
+    if (kinds[kind] || !have_mean) continue;
+    line("  no %s scene given\n", kind_name(static_cast<SceneKind>(kind)));
+    failed = true;
+  }
+
+  std::fputs(out.c_str(), stdout);
+  if (!options.table.empty()) {
+    FILE* file = std::fopen(options.table.c_str(), "w");
+    if (!file || std::fputs(out.c_str(), file) < 0 || std::fclose(file) != 0) {
+      std::fprintf(stderr, "pv_accuracy: cannot write %s\n", options.table.c_str());
+      return 1;
+    }
+  }
+  std::printf(failed ? "FAIL: the built candidate misses a bar\n" : "PASS\n");
+  return failed ? 1 : 0;
+}
+
 void usage() {
   std::fprintf(stderr,
                "usage: pv_accuracy FRAMEDIR... [--frames N] [--threshold V] [--reject V] [--bar FRACTION]\n"
                "                   [--rejection] [--bad-bar FRACTION] [--good-bar FRACTION] [--sweep]\n"
-               "                   [--records FILE] [--bias-free] [--predictor mean|off|rows|band] [-j THREADS]\n");
+               "                   [--records FILE] [--bias-free] [--predictor mean|off|rows|band] [-j THREADS]\n"
+               "                   [--compare CANDIDATE,... [--table FILE]]\n");
 }
 
 }  // namespace
@@ -361,6 +629,23 @@ int main(int argc, char** argv) {
       options.sweep = true;
     } else if (arg == "--bias-free") {
       options.bias_free = true;
+    } else if (arg == "--compare" && more) {
+      std::string list = argv[++i];
+      size_t at = 0;
+      while (at <= list.size()) {
+        size_t comma = list.find(',', at);
+        std::string name = list.substr(at, comma == std::string::npos ? std::string::npos : comma - at);
+        Predictor predictor = Predictor::kMean;
+        if (!predictor_from_name(name.c_str(), predictor)) {
+          std::fprintf(stderr, "pv_accuracy: unknown predictor '%s'\n", name.c_str());
+          return 2;
+        }
+        options.compare.push_back(predictor);
+        if (comma == std::string::npos) break;
+        at = comma + 1;
+      }
+    } else if (arg == "--table" && more) {
+      options.table = argv[++i];
     } else if (arg == "--predictor" && more) {
       if (!predictor_from_name(argv[++i], options.predictor)) {
         std::fprintf(stderr, "pv_accuracy: --predictor takes mean, off, rows or band\n");
@@ -389,17 +674,38 @@ int main(int argc, char** argv) {
   }
 
   std::printf("pv_accuracy %s\n", PV_SOURCE_HASH);
-  for (size_t first = 0; first < runs.size(); first += options.threads) {
-    std::vector<std::thread> workers;
-    for (size_t k = first; k < runs.size() && k < first + options.threads; ++k)
-      workers.emplace_back([&runs, &options, k]() { run_scene(runs[k], options); });
-    for (std::thread& worker : workers) worker.join();
+  if (!options.compare.empty()) {
+    std::vector<SceneRun> scenes;
+    scenes.swap(runs);
+    for (Predictor predictor : options.compare) {
+      for (SceneRun run : scenes) {
+        run.predictor = predictor;
+        runs.push_back(run);
+      }
+    }
+  } else {
+    for (SceneRun& run : runs) run.predictor = options.predictor;
   }
+  std::atomic<size_t> next_run{0};
+  std::vector<std::thread> workers;
+  for (int t = 0; t < options.threads; ++t) {
+    workers.emplace_back([&runs, &options, &next_run]() {
+      for (size_t k = next_run++; k < runs.size(); k = next_run++) run_scene(runs[k], options);
+    });
+  }
+  for (std::thread& worker : workers) worker.join();
   for (const SceneRun& run : runs) {
     if (!run.error.empty()) {
       std::fprintf(stderr, "pv_accuracy: %s\n", run.error.c_str());
       return 1;
     }
+  }
+  if (!options.compare.empty()) {
+    if (options.reject >= 0 || options.sweep) {
+      std::fprintf(stderr, "pv_accuracy: --compare runs at the LK_REJECT reset value\n");
+      return 2;
+    }
+    return compare_report(runs, options);
   }
   if (!options.records.empty() && !write_records(options.records, runs)) {
     std::fprintf(stderr, "pv_accuracy: cannot write %s\n", options.records.c_str());

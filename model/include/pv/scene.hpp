@@ -21,7 +21,17 @@ struct Motion {
   double zoom = 1.0;
   double cx = (kWidth - 1) / 2.0;
   double cy = (kHeight - 1) / 2.0;
+
+  // Head turn: rest, turn, rest, turn back, rest
+  double speed = 0;
+  double direction = 0;
+  int rest = 10;
+  int turn = 30;
 };
+
+// Share of the peak speed and rotation rate between frames i and i + 1 of
+// a head turn, signed by the direction of the turn
+double turn_profile(const Motion& motion, int i);
 
 // Opaque object in front of a camera's background, translating in image
 // coordinates. It wraps to the far side once fully outside the image.
