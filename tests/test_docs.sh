@@ -12,7 +12,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 if ! python3 -c "import docutils" 2> /dev/null; then
-    echo "test_docs: the Python module docutils is missing"
+    echo "test_docs: the Python module docutils is missing for $(command -v python3)"
     echo "0 passed, 1 failed"
     exit 1
 fi

@@ -23,23 +23,30 @@ missing() {
   done
 }
 
+# The document check imports docutils with the python3 first on PATH, and so
+# does this check. Debian refuses pip into its own interpreter, so the module
+# comes from python3-docutils. That package serves /usr/bin/python3 only, and
+# another python3 ahead of it on PATH (pyenv, a venv) must bring its own.
+has_docutils() {
+  python3 -c "import docutils" 2> /dev/null
+}
+
 packages=$(missing | sed 's/.*://' | grep -v '^$' | sort -u | tr '\n' ' ')
+has_docutils || packages="${packages}python3-docutils "
 if [ -n "$packages" ]; then
   echo "need_tools: installing $packages"
   export DEBIAN_FRONTEND=noninteractive
   apt-get update -q && apt-get install -y -q $packages
 fi
 
-# the document check reads every .rst with docutils, from PyPI when missing
-if ! python3 -c "import docutils" 2> /dev/null; then
-  echo "need_tools: installing the Python module docutils"
-  python3 -m pip install -q docutils
-fi
-python3 -c "import docutils" 2> /dev/null || { echo "need_tools: the Python module docutils is missing" >&2; exit 1; }
-
+hash -r
 still=$(missing | sed 's/:.*//' | tr '\n' ' ')
 if [ -n "$still" ]; then
   echo "need_tools: missing after installation: $still" >&2
+  exit 1
+fi
+if ! has_docutils; then
+  echo "need_tools: the Python module docutils is missing for $(command -v python3)" >&2
   exit 1
 fi
 echo "need_tools: every tool of the ${1:-ci} set is present"
