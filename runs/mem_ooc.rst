@@ -554,3 +554,47 @@ and not placed in the image.
   the top-level testbench (tb/top/cycles.sh) was not run again.
 - The crash of Yosys with worker threads was not traced further. Synthesis
   with one thread ran through twice on this netlist.
+
+10. Four Seeds of the Release 1.1 Channel
+=========================================
+
+The channel of commit 3d62b19, whose memory RTL is that of release 1.1 with a
+simulation-only change in mem_arbiter, was placed and routed out of context
+on seeds 1 to 4 side by side, one nextpnr thread each, with
+
+::
+
+   flow/ooc.sh mem_ooc_top 167 "1 2 3 4" OUT tb/unit/mem_smoke/mem_ooc_top.v
+
+The synthesized wrapper holds 1,852 LUT4-equivalents, 1,685 flip-flops and 2
+DP16KD (netlist MD5 3e47d269195bb514c8697b60df67b313), the figures of f4cfa59
+in section 9.2. The bar is a third of margin over clk_core, 167 MHz at 125
+MHz. The achieved frequencies after routing are given in the following table.
+
+====  ==========  ======  ============================================
+Seed  Fmax, MHz   Bar     Critical path
+====  ==========  ======  ============================================
+1     180.12      met     staging EBR output (4.26 ns) through one LUT
+                          to the write data register in sdram_ctrl
+2     174.67      met     acc_ready through access_free, the write
+                          grant and slot_event into s3_fresh (6 levels,
+                          4.25 ns routing)
+3     180.12      met     as seed 1, from the other stage's EBR
+4     179.34      met     as seed 2 (6 levels, 4.10 ns routing)
+====  ==========  ======  ============================================
+
+::
+
+   seed1: Info: Max frequency for clock 'clk': 180.12 MHz (PASS at 167.00 MHz)
+   seed2: Info: Max frequency for clock 'clk': 174.67 MHz (PASS at 167.00 MHz)
+   seed3: Info: Max frequency for clock 'clk': 180.12 MHz (PASS at 167.00 MHz)
+   seed4: Info: Max frequency for clock 'clk': 179.34 MHz (PASS at 167.00 MHz)
+
+Every seed meets 167 MHz, the worst (seed 2) by 4.6%. Seeds 1 and 2 repeat
+the figures of section 9.2 to the last digit. The two paths left are those
+named there. The EBR path takes 5.55 ns on both seeds where it is critical,
+4.26 ns of it the block's clock to output, while the other depends on
+placement.
+
+The run covers the pad-free wrapper only, as in section 9.4. The image was
+not placed again for this record.
