@@ -34,7 +34,7 @@ model:
 # ----------------------------------------------------------------------------
 
 synth:
-	$(PYTHON) tools/stage.py synth --in-list flow/rtl.f --in flow/synth.sh tools/synth_summary.py tools/localize_constants.py \
+	$(PYTHON) tools/stage.py synth --in-list flow/rtl.f --in flow/synth.sh tools/synth_summary.py tools/localize_constants.py tools/netlist_hash.py \
 	  --out $(BUILD)/synth/pipers_vio.json -- flow/synth.sh $(BUILD)/synth
 
 pack: synth
@@ -52,7 +52,7 @@ unit-synth:
 PNR_JSON      ?= $(BUILD)/synth/pipers_vio.json
 PNR_LPF       ?= constraints/pipers_vio.lpf
 PNR_FLOORPLAN ?= flow/floorplan.py
-pnr_run = $(PYTHON) tools/stage.py $(1) --in $(PNR_JSON) $(PNR_LPF) flow/pnr.sh flow/dump_placement.py tools/route_constraints.py $(PNR_FLOORPLAN) \
+pnr_run = $(PYTHON) tools/stage.py $(1) --in $(PNR_JSON) $(PNR_LPF) flow/pnr.sh flow/dump_placement.py tools/route_constraints.py tools/netlist_hash.py $(PNR_FLOORPLAN) \
 	  --out $(foreach s,$(SEEDS),$(BUILD)/$(1)/seed$(s)/exit_status) -- \
 	  env PNR_MODE=$(2) PNR_LPF=$(PNR_LPF) PNR_FLOORPLAN=$(PNR_FLOORPLAN) \
 	  bash -c 'for s in $(SEEDS); do flow/pnr.sh $$s $(PNR_JSON) $(BUILD)/$(1) & done; wait'

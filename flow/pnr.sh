@@ -41,9 +41,12 @@ if [ -n "$floorplan" ] && [ ! -f "$floorplan" ]; then
   exit 1
 fi
 
-# inputs of the run, so that two runs can be told apart
+# inputs of the run, so that two runs can be told apart. The raw netlist
+# MD5 and nextpnr's checksums change with the src attributes (Yosys install
+# path, RTL line numbers), so the netlist is also hashed without them.
 {
   echo "$(md5sum < "$json" | cut -d' ' -f1) netlist"
+  echo "$(python3 tools/netlist_hash.py "$json") stripped"
   echo "$(md5sum < "$lpf" | cut -d' ' -f1) lpf"
   [ -n "$floorplan" ] && echo "$(md5sum < "$floorplan" | cut -d' ' -f1) floorplan"
   echo "$(md5sum < "$(command -v nextpnr-ecp5)" | cut -d' ' -f1) nextpnr-ecp5"

@@ -41,3 +41,10 @@ python3 tools/localize_constants.py "$out/pipers_vio_yosys.json" "$out/pipers_vi
   | tee "$out/constants.txt"
 
 python3 tools/synth_summary.py "$out/stat.txt" | tee "$out/summary.txt"
+
+# netlist hashes, raw and without source locations
+stripped=$(python3 tools/netlist_hash.py "$out/pipers_vio.json")
+{
+  echo "$(md5sum < "$out/pipers_vio.json" | cut -d' ' -f1) netlist"
+  echo "$stripped stripped"
+} | tee "$out/netlist_hash.txt"

@@ -33,7 +33,10 @@ place_route() {
         --report "$folder/report.json" --detailed-timing-report --write "$folder/routed.json" \
         --log "$folder/pnr.log"
     echo "$*" > "$folder/command"
-    echo "$(md5sum < "$netlist" | cut -d' ' -f1) netlist" > "$folder/inputs"
+    {
+        echo "$(md5sum < "$netlist" | cut -d' ' -f1) netlist"
+        echo "$(python3 "$root/tools/netlist_hash.py" "$netlist") stripped"
+    } > "$folder/inputs"
     nextpnr-ecp5 --version > "$folder/nextpnr_version" 2>&1
     "$@" > "$work/$name.out" 2>&1
     echo $? > "$folder/exit_status"

@@ -102,7 +102,7 @@ hold_violation() {
 seeds closed
 run closed --hold-evidence "$evidence"; run_status=$?
 expect closed 0 "^verdict: closed on seed4 and another seed" \
-    "^  seed4: netlist 9472bb69414bf5ec3c04267d94e7758e, 0x25489902, 0x27259e8d, 0x5d2e81a7$" "^  seed4: exit 0, hold 0, meets every clock" \
+    "^  seed4: netlist 9472bb69414bf5ec3c04267d94e7758e, 0x25489902, 0x27259e8d, 0x5d2e81a7$" "^      stripped a3801b74c2a1a8e0434458552d851347$"     "^  seed4: exit 0, hold 0, meets every clock" \
     "^  clk_core  *125.00  *127.31  *127.31  *127.31  *127.31$" "^  clk_mem_ph  *125.00  *no paths" \
     "^  clk_ref  *25.00  *not timed" "^  TRELLIS_COMB  *61603  *61603  *61603  *61603  *83640$" \
     "^  MULT18X18D  *102 "
@@ -243,6 +243,16 @@ seeds two_netlists
 edit "$work/two_netlists/seed1/inputs" "s/^9472bb69/0000bb69/"
 run two_netlists --hold-evidence "$evidence"; run_status=$?
 expect two_netlists 1 "not read: seeds ran different netlists" "^  seed1: netlist 0000bb69" "^verdict: NOT closed"
+
+seeds no_stripped_hash
+edit "$work/no_stripped_hash/seed4/inputs" "/ stripped$/d"
+run no_stripped_hash --hold-evidence "$evidence"; run_status=$?
+expect no_stripped_hash 1 "not read: no stripped netlist hash in inputs" "^      stripped -$" "^verdict: NOT closed"
+
+seeds two_stripped
+edit "$work/two_stripped/seed2/inputs" "s/^a380/0000/"
+run two_stripped --hold-evidence "$evidence"; run_status=$?
+expect two_stripped 1 "not read: seeds ran different netlists" "^      stripped 00001b74c2a1a8e0434458552d851347$" "^verdict: NOT closed"
 
 seeds unconstrained
 edit "$work/unconstrained/seed4/pnr.log" "/^Info: constraining clock net 'clk_pix'/d"

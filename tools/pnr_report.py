@@ -7,9 +7,9 @@
                      [--hold-evidence FILE] [--out FILE] SEED_DIR...
 
 Reads report.json, pnr.log, place.log, inputs, exit_status, command and
-nextpnr_version of every seed folder, prints utilization, the netlist hash and
-nextpnr's checksums, achieved frequency against target of every clock, hold
-violations and the verdict. The exit status is 0 in
+nextpnr_version of every seed folder, prints utilization, the netlist hashes
+(raw, and without source locations) and nextpnr's checksums, achieved
+frequency against target of every clock, hold violations and the verdict. The exit status is 0 in
 release mode only when the design seed and one other seed meet every clock
 with no hold violation, and in census mode when every seed folder was read.
 """
@@ -174,15 +174,17 @@ def read_seed(folder, mode):
 
 def read_identity(seed, route_log):
     """Netlist hash and nextpnr's checksums after packing, placement and routing"""
-    seed["netlist"], seed["checksums"] = None, {}
+    seed["netlist"], seed["stripped"], seed["checksums"] = None, None, {}
     inputs = read_text(seed, "inputs")
     if inputs is not None:
         for line in inputs.splitlines():
             fields = line.split()
-            if len(fields) == 2 and fields[1] == "netlist":
-                seed["netlist"] = fields[0]
+            if len(fields) == 2 and fields[1] in ("netlist", "stripped"):
+                seed[fields[1]] = fields[0]
         if seed["netlist"] is None:
             seed["problems"].append("no netlist hash in inputs")
+        if seed["stripped"] is None:
+            seed["problems"].append("no stripped netlist hash in inputs")
     # a run that placed and routed in one process has no place.log
     if os.path.isfile(os.path.join(seed["folder"], "place.log")):
         place_log, source = read_text(seed, "place.log"), "place.log"
@@ -306,11 +308,15 @@ def main():
     lines.append("")
     lines.append("Netlist and checksums (packed, placed, routed)")
     hashes = {s["netlist"] for s in seeds if s["netlist"]}
+    stripped = {s["stripped"] for s in seeds if s["stripped"]}
     for s in seeds:
         sums = s["checksums"]
         lines.append(f"  {s['name']}: netlist {s['netlist'] or '-'}, "
                      + ", ".join(sums.get(stage, "-") for stage in ("packed", "placed", "routed")))
-    if len(hashes) > 1:
+        lines.append(f"      stripped {s['stripped'] or '-'}")
+    lines.append("  The raw hash and the checksums change with the src attributes (RTL line")
+    lines.append("  numbers, Yosys install path); the stripped hash leaves them and the creator out.")
+    if len(hashes) > 1 or len(stripped) > 1:
         for s in seeds:
             s["problems"].append("seeds ran different netlists")
 
