@@ -28,19 +28,27 @@ def main():
     if len(blocks) < 3:
         sys.exit("synth_summary.py: no module statistics found")
     sections = list(zip(blocks[1::2], blocks[2::2]))
+
+    # Yosys may list a kept module ahead of the top, whose name then heads
+    # the design hierarchy
+    top = sections[0][0]
+    first = re.search(r"^\s+\d+\s+(\S+)\s*$", sections[-1][1], flags=re.M)
+    if sections[-1][0] == "design hierarchy" and first:
+        top = first.group(1)
+
     if module is None:
         # A design with kept submodules ends with the totals of its hierarchy.
         name, body = sections[-1]
         if name == "design hierarchy":
-            name = sections[0][0] + " (with its hierarchy)"
+            name = top + " (with its hierarchy)"
     else:
         found = [body for name, body in sections if name == module]
         if len(found) != 1:
             sys.exit(f"synth_summary.py: module {module} found {len(found)} times")
         name, body = module, found[0]
-        uses = re.search(rf"^\s+(\d+)\s+{re.escape(module)}\s*$", sections[0][1], flags=re.M)
+        uses = re.search(rf"^\s+(\d+)\s+{re.escape(module)}\s*$", dict(sections).get(top, ""), flags=re.M)
         if not uses:
-            sys.exit(f"synth_summary.py: module {module} is not instanced in {sections[0][0]}")
+            sys.exit(f"synth_summary.py: module {module} is not instanced in {top}")
         name = f"{module} ({uses.group(1)} instances, each)"
     cells = {}
     for line in body.splitlines():
