@@ -408,3 +408,49 @@ d2b7121 was synthesized and packed with flow/synth.sh and flow/pack.sh
 packing, against 56,508, 102 and 63,847 in the release run), and the
 floorplan bound its 152 block RAMs and 100 multipliers. It was not placed
 and routed, so the effect on the release flow's seed 1 is not known.
+
+10. Four Seeds of the Release 1.1 Manager
+=========================================
+
+The manager of commit 3d62b19, whose RTL is that of release 1.1, was run out
+of context on seeds 1 to 4 side by side, one nextpnr thread each, with
+``flow/ooc.sh track_manager 167 "1 2 3 4" OUT``. Its size is taken from the
+per-unit synthesis of the whole image with the manager kept as its own
+module (``flow/unit_synth.sh OUT track_manager``), which gave the same counts
+as the synthesis of the manager alone. The figures are given in the
+following table against the bar of 167 MHz, a third over clk_core.
+
+===========================  ====================
+Figure                       3d62b19
+===========================  ====================
+LUT4 equivalents             4,107
+TRELLIS_FF                   3,789
+EBR (DP16KD)                 13
+MULT18X18D                   0
+Fmax core, seed 1 (MHz)      172.12
+Fmax core, seed 2 (MHz)      169.03
+Fmax core, seed 3 (MHz)      171.85
+Fmax core, seed 4 (MHz)      not placed
+Fmax core, seed 5 (MHz)      169.64
+===========================  ====================
+
+::
+
+   seed1: Info: Max frequency for clock 'clk_core': 172.12 MHz (PASS at 167.00 MHz)
+   seed2: Info: Max frequency for clock 'clk_core': 169.03 MHz (PASS at 167.00 MHz)
+   seed3: Info: Max frequency for clock 'clk_core': 171.85 MHz (PASS at 167.00 MHz)
+   seed4: no routed timing result in build/ooc_track/main/seed4.log
+   seed5: Info: Max frequency for clock 'clk_core': 169.64 MHz (PASS at 167.00 MHz)
+
+Seeds 1 to 3 meet 167 MHz, the worst (seed 2) by 1.2%. The critical paths
+run into the row write's busy flag (row_wbusy_q, seed 1), from a register of
+the state decode into the result valid chain (seed 2, 7 levels) and into
+final_now (seed 3), each with about 4.3 ns of its 5.8 to 5.9 ns in routing. On seed 4
+the static placer did not converge: block RAM overlap stayed at 23.1% (3 of
+the 13 DP16KD) from its first iterations through 52,818 overlap reports in
+50 minutes, where seed 5 took 92 seconds with its synthesis, and the run
+was stopped. Seed 5 was run in its place with the same command and met the
+bar.
+
+The manager with the motion-aided predictor of the specification (section
+7.7) is not yet in the main line and was not run.
