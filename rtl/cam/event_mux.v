@@ -16,6 +16,7 @@ module event_mux #(
     input  wire [3:0]   lk_cap,
     input  wire [7:0]   lk_epsilon,
     input  wire [7:0]   lk_reject,
+    input  wire         predictor,
 
     input  wire [3:0]   cam_lost,
     input  wire [3:0]   trig_done,
@@ -136,6 +137,7 @@ module event_mux #(
     reg  [3:0]  group_cap;
     reg  [7:0]  group_epsilon;
     reg  [7:0]  group_reject;
+    reg         group_predictor;
     reg  [3:0]  group_lost;
     reg  [31:0] group_flags;
 
@@ -243,6 +245,7 @@ module event_mux #(
             group_cap       <= lk_cap;
             group_epsilon   <= lk_epsilon;
             group_reject    <= lk_reject;
+            group_predictor <= predictor;
             group_lost      <= cam_lost;
         end
         for (j = 0; j < 4; j = j + 1)
@@ -259,7 +262,7 @@ module event_mux #(
             if (group_step != 2'd0) begin
                 if (group_step == 2'd1)
                     evt_wr_data <= {K_TRIG_CFG, 4'd0, group_min_trace, group_cap,
-                                    group_epsilon, group_reject, 8'd0, group_lost};
+                                    group_epsilon, group_reject, 7'd0, group_predictor, group_lost};
                 else
                     evt_wr_data <= {K_TRIG_EVENTS, 4'd0, group_number[15:0] - 16'd1,
                                     16'd0, group_flags};

@@ -36,6 +36,7 @@ module reg_bus #(
     output reg  [7:0]   lk_epsilon,
     output reg  [31:0]  lk_min_trace,
     output reg  [7:0]   lk_reject,
+    output reg          predictor,
     output reg  [31:0]  imu_config,
 
     input  wire         clk_usb,
@@ -131,7 +132,7 @@ module reg_bus #(
     always @(*) begin
         case (cmd_address)
             16'h0000: read_value = 32'h5056494F;
-            16'h0004: read_value = 32'h00010001;
+            16'h0004: read_value = 32'h00010002;
             16'h0008: read_value = {27'd0, control};
             16'h000C: read_value = {26'd0, usb_pll_seen, pll_seen, cam_lost};
             16'h0010: read_value = trig_period;
@@ -145,6 +146,7 @@ module reg_bus #(
             16'h0030: read_value = imu_config;
             16'h0034: read_value = cmd_errors;
             16'h0038: read_value = {24'd0, lk_reject};
+            16'h003C: read_value = {31'd0, predictor};
             16'h0040: read_value = frames[31:0];
             16'h0044: read_value = frames[63:32];
             16'h0048: read_value = frames[95:64];
@@ -185,6 +187,7 @@ module reg_bus #(
             lk_epsilon       <= 8'd3;
             lk_min_trace     <= 32'd256;
             lk_reject        <= LK_REJECT_RESET;
+            predictor        <= 1'b1;
             imu_config       <= 32'h00020C22;
             cmd_errors       <= 32'd0;
             frames           <= 128'd0;
@@ -214,6 +217,7 @@ module reg_bus #(
                     16'h002C: lk_min_trace    <= cmd_data;
                     16'h0030: imu_config      <= cmd_data;
                     16'h0038: lk_reject       <= cmd_data[7:0];
+                    16'h003C: predictor       <= cmd_data[0];
                     default: ;
                 endcase
             end

@@ -18,6 +18,7 @@ module timebase #(
     input  wire [7:0]  lk_epsilon_reg,
     input  wire [31:0] lk_min_trace_reg,
     input  wire [7:0]  lk_reject_reg,
+    input  wire        predictor_reg,
 
     output reg  [31:0] time_us,
     output reg         trigger,
@@ -28,6 +29,7 @@ module timebase #(
     output reg  [7:0]  lk_epsilon,
     output reg  [31:0] lk_min_trace,
     output reg  [7:0]  lk_reject,
+    output reg         predictor,
     output reg  [3:0]  cam_trig,
     output reg         imu_fsync
 );
@@ -68,6 +70,7 @@ module timebase #(
             lk_epsilon       <= 8'd3;
             lk_min_trace     <= 32'd256;
             lk_reject        <= LK_REJECT_RESET;
+            predictor        <= 1'b1;
             cam_trig         <= 4'd0;
             imu_fsync        <= 1'b0;
         end else begin
@@ -88,6 +91,7 @@ module timebase #(
                 lk_epsilon       <= lk_epsilon_reg;
                 lk_min_trace     <= lk_min_trace_reg;
                 lk_reject        <= lk_reject_reg;
+                predictor        <= predictor_reg;
                 width_left       <= trig_width;
             end else if (tick && width_left != 32'd0) begin
                 width_left <= width_left - 32'd1;

@@ -186,6 +186,7 @@ module pipers_vio_top (
     wire [7:0]  lk_epsilon_reg;
     wire [31:0] lk_min_trace_reg;
     wire [7:0]  lk_reject_reg;
+    wire        predictor_reg;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] imu_config;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -226,6 +227,7 @@ module pipers_vio_top (
         .lk_epsilon       (lk_epsilon_reg),
         .lk_min_trace     (lk_min_trace_reg),
         .lk_reject        (lk_reject_reg),
+        .predictor        (predictor_reg),
         .imu_config       (imu_config),
         .clk_usb          (clk_usb),
         .rst_usb_n        (rst_usb_n),
@@ -243,6 +245,7 @@ module pipers_vio_top (
     wire [7:0]  lk_epsilon;
     wire [31:0] lk_min_trace;
     wire [7:0]  lk_reject;
+    wire        predictor;
     wire [3:0]  cam_trig;
 
     timebase #(.LK_REJECT_RESET(LK_REJECT_RESET)) u_timebase (
@@ -257,6 +260,7 @@ module pipers_vio_top (
         .lk_epsilon_reg       (lk_epsilon_reg),
         .lk_min_trace_reg     (lk_min_trace_reg),
         .lk_reject_reg        (lk_reject_reg),
+        .predictor_reg        (predictor_reg),
         .time_us              (time_us),
         .trigger              (trigger),
         .trigger_number       (trigger_number),
@@ -266,6 +270,7 @@ module pipers_vio_top (
         .lk_epsilon           (lk_epsilon),
         .lk_min_trace         (lk_min_trace),
         .lk_reject            (lk_reject),
+        .predictor            (predictor),
         .cam_trig             (cam_trig),
         .imu_fsync            (imu_fsync)
     );
@@ -494,6 +499,7 @@ module pipers_vio_top (
         .lk_cap           (lk_cap),
         .lk_epsilon       (lk_epsilon),
         .lk_reject        (lk_reject),
+        .predictor        (predictor),
         .cam_lost         (cam_lost),
         .trig_done        (trig_done),
         .prev_flags       (prev_flags),
