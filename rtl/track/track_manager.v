@@ -9,13 +9,11 @@
 // own frame and cell. Each table row has an occupied bit per cell, cleared at
 // dispatch, and an in-flight bit per cell, set at dispatch and cleared once
 // the result and its prediction are done. A write into the buffer shared by
-// frames D and D + 2 only reaches grid rows whose frame-D tracks have
-// finished:
-//   - a result of frame D + 1 in grid row h exists only once row h of frame
-//     D + 1 dispatches, which waits for its mask, so frame-D rows up to h + 3
-//     have finished, and the clamp keeps its prediction within three rows;
-//   - a detection of frame D + 1 in grid row g follows the mask of that row,
-//     which waits for the same frame-D rows up to g + 3.
+// frames D and D + 2 comes from a result or a detection of frame D + 1, and
+// each of those follows a mask of frame D + 1 (a result through the dispatch
+// of its row). Every mask of frame D + 1 waits until all frame-D tracks have
+// finished and the camera motion of frame D has been formed, so the write
+// finds no frame-D entry or in-flight bit left in the buffer.
 // A prediction that reaches a cell the dispatcher has already passed in the
 // frame being dispatched cannot be refined any more, so it ends merged.
 
@@ -174,6 +172,10 @@ module track_manager #(
     localparam [5:0] S_DSP_U     = 6'd57;
     localparam [5:0] S_MSK_U     = 6'd58;
     localparam [5:0] S_INS_X     = 6'd59;
+    localparam [5:0] S_DET_SUM   = 6'd60;
+    localparam [5:0] S_DET_COPY  = 6'd61;
+    localparam [5:0] S_DET_DIV   = 6'd62;
+    localparam [5:0] S_DET_CELL  = 6'd63;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -262,6 +264,7 @@ module track_manager #(
     reg [3:0]   hist_cap       [0:3];
     reg [7:0]   hist_epsilon   [0:3];
     reg [7:0]   hist_reject    [0:3];
+    reg         hist_predictor [0:3];
     reg [3:0]   hist_lost_now  [0:3];
     reg [3:0]   hist_cut_before[0:3];
 
@@ -273,6 +276,7 @@ module track_manager #(
     reg [3:0]   tr_cap;
     reg [7:0]   tr_epsilon;
     reg [7:0]   tr_reject;
+    reg         tr_predictor;
     reg [3:0]   tr_lost_now;
     reg [15:0]  tr_event_frame;
     reg [31:0]  tr_event_flags;
@@ -411,6 +415,21 @@ module track_manager #(
     reg [7:0]   d_reject;
     reg [1:0]   rr_res;
     reg [1:0]   rr_disp;
+
+    // camera motion sums, one frame per camera at a time
+    reg         r_count;
+    reg [22:0]  motion_sum_x [0:3];
+    reg [22:0]  motion_sum_y [0:3];
+    reg [7:0]   motion_count [0:3];
+    reg         motion_add;
+    reg [3:0]   motion_due;
+    reg [3:0]   motion_ready;
+
+    // Quotients by {camera, frame parity}, and the motion that the
+    // detections of each camera and frame took by {camera, frame[1:0]}, x in
+    // [29:15] and y in [14:0]. Both are small distributed RAMs.
+    reg [29:0]  motion_mem [0:7];
+    reg [29:0]  taken_mem  [0:15];
 
     // ------------------------------------------------------------------------
     // Table memory
@@ -560,6 +579,11 @@ module track_manager #(
     wire [DEFER_LOG2:0] defer_count = defer_wptr - defer_rptr;
     wire                defer_full  = defer_count == DEFER_SIZE[DEFER_LOG2:0];
     reg                 defer_direct;
+    reg                 defer_convert;
+    reg                 defer_age0;
+    reg [29:0]          defer_taken;
+    reg [20:0]          defer_lost_x;
+    reg [20:0]          defer_lost_y;
     reg                 defer_hist_cut;
     reg                 defer_full_q;
     reg [95:0]          defer_rdata;
@@ -683,6 +707,9 @@ module track_manager #(
     reg        ev_same;
     reg        ev_row_later;
     reg        ev_row_advance;
+    reg [29:0] ev_motion;
+    reg        ev_motion_on;
+    reg [29:0] ev_taken;
 
     wire [3:0]  ev_kind_q  = ev_data_q[71:68];
     wire [1:0]  ev_cam_q   = ev_data_q[67:66];
@@ -707,6 +734,13 @@ module track_manager #(
         ev_is_flag     <= ev_kind_q == EV_TRIG_EVENTS;
         ev_is_lost     <= ev_kind_q == EV_CAM_LOST;
         ev_last_row    <= ev_row_q >= 4'd11;
+
+        // A detection takes the motion of its camera's previous frame when
+        // its own frame has the predictor on and the previous frame was not
+        // closed by a loss.
+        ev_motion      <= motion_mem[{ev_cam_q, !ev_frame_q[0]}];
+        ev_motion_on   <= hist_predictor[ev_frame_q[1:0]] && !hist_cut_before[ev_frame_q[1:0]][ev_cam_q];
+        ev_taken       <= ev_motion_on ? ev_motion : 30'd0;
 
         ev_id_next     <= ev_id + 16'd1;
         ev_lead        <= ev_frame_q - ev_det_frame;
@@ -746,6 +780,10 @@ module track_manager #(
     wire [3:0]  q_col          = fifth(q_div_x);
     wire [3:0]  q_row          = fifth({1'b0, q_div_y});
 
+    // cell of a detection taken back from its prediction
+    wire [3:0]  lost_col       = fifth(defer_lost_x[17:11]);
+    wire [3:0]  lost_row       = fifth({1'b0, defer_lost_y[16:11]});
+
     // age of a predicted track
     wire [7:0]  next_age = (t_age == 8'd255) ? 8'd255 : t_age + 8'd1;
 
@@ -781,15 +819,12 @@ module track_manager #(
     // ------------------------------------------------------------------------
 
     reg [11:0]  busy_prev   [0:3];
-    reg [11:0]  upto        [0:3];
-    reg [3:0]   mask_last   [0:3];
     reg [15:0]  det_ahead   [0:3];
     reg [3:0]   det_row_copy    [0:3];
     reg [3:0]   mask_row_copy   [0:3];
     reg [3:0]   ready_now;
     reg [3:0]   final_now;
     integer     ci;
-    integer     ri;
     integer     cd;
     integer     c;
     integer     cl;
@@ -804,7 +839,6 @@ module track_manager #(
     reg [3:0]   same_frame;
     reg [3:0]   det_ok;
     reg [3:0]   at_trigger;
-    reg [3:0]   mask_last_q [0:3];
     reg [15:0]  det_frame_copy  [0:3];
     reg [15:0]  mask_frame_copy [0:3];
     reg [3:0]   det_later;
@@ -819,23 +853,24 @@ module track_manager #(
             det_row_copy[cf]    <= det_row[cf];
             mask_row_copy[cf]   <= mask_row[cf];
             det_ahead[cf]       <= det_frame_copy[cf] - mask_frame_copy[cf];
-            det_later[cf]       <= det_row_copy[cf] > mask_row_copy[cf];
+            det_later[cf]       <= {1'b0, det_row_copy[cf]} > {1'b0, mask_row_copy[cf]} + 5'd2;
             det_ok[cf]          <= !det_ahead[cf][15] || (&det_ahead[cf] && det_later[cf]);
-            at_trigger[cf]  <= disp_frame[cf] == trig_next;
-            mask_last_q[cf] <= mask_last[cf];
+            at_trigger[cf]      <= disp_frame[cf] == trig_next;
+
+            // frame before the mask frame dispatched and finished
+            motion_due[cf]      <= started && same_frame[cf] && busy_prev[cf] == 12'd0 &&
+                                   !mask_cool[cf] && !mask_cool2[cf] && !mask_cool3[cf] && !mask_cool4[cf];
         end
     end
 
+    // A mask of frame N + 1 is final once the motion of frame N has been
+    // formed, which waits for every frame-N track, and the frame-N detector
+    // has reported grid row min(g + 2, 11), since a detection reaches two
+    // grid rows up or down.
     always @(*) begin
         for (ci = 0; ci < 4; ci = ci + 1) begin
-            mask_last[ci]   = (mask_row[ci] >= 4'd8) ? 4'd11 : mask_row[ci] + 4'd3;
-            busy_prev[ci]   = busy[{ci[1:0], !mask_frame[ci][0]}];
-            for (ri = 0; ri < 12; ri = ri + 1)
-                upto[ci][ri] = ri <= mask_last_q[ci];
-            final_now[ci] = started &&
-                (same_frame[ci] || (disp_ptr[ci][7:4] > mask_last_q[ci])) &&
-                det_ok[ci] &&
-                ((busy_prev[ci] & upto[ci]) == 12'd0);
+            busy_prev[ci] = busy[{ci[1:0], !mask_frame[ci][0]}];
+            final_now[ci] = started && det_ok[ci] && motion_ready[ci];
         end
     end
 
@@ -940,6 +975,144 @@ module track_manager #(
     end
 
     // ------------------------------------------------------------------------
+    // Camera motion
+    // ------------------------------------------------------------------------
+
+    // One set of sums per camera is enough. A track of frame N + 1 is
+    // dispatched only after a mask of frame N + 1, which waits for the
+    // quotient of frame N, and the divider takes and clears the sums of
+    // frame N when it starts.
+    localparam [1:0] DIV_IDLE  = 2'd0;
+    localparam [1:0] DIV_SIGN  = 2'd1;
+    localparam [1:0] DIV_RUN   = 2'd2;
+    localparam [1:0] DIV_STORE = 2'd3;
+
+    reg [1:0]   div_phase;
+    reg [1:0]   div_cam;
+    reg         div_parity;
+    reg [4:0]   div_left;
+    reg [7:0]   div_count;
+    reg         div_neg_x;
+    reg         div_neg_y;
+    reg [22:0]  div_num_x;
+    reg [22:0]  div_num_y;
+    reg [7:0]   div_rem_x;
+    reg [7:0]   div_rem_y;
+    reg [1:0]   motion_pick;
+    reg         motion_start;
+    integer     cm;
+
+    wire        motion_restart = (state == S_TRIG) && trig_restart;
+    // motion_due is a cycle old, so it is ignored while the first cool-down
+    // stage of a new mask frame or of a restart is up
+    wire [3:0]  motion_wait    = motion_due & ~motion_ready & ~mask_cool;
+
+    // Restoring division of the magnitudes, one quotient bit a cycle. A
+    // trial that is not negative is below the count, so its bit 8 is zero.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]  trial_x    = {1'b0, div_rem_x, div_num_x[21]} - {2'd0, div_count};
+    wire [9:0]  trial_y    = {1'b0, div_rem_y, div_num_y[21]} - {2'd0, div_count};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [14:0] quotient_x = (div_count == 8'd0) ? 15'd0 : div_neg_x ? -div_num_x[14:0] : div_num_x[14:0];
+    wire [14:0] quotient_y = (div_count == 8'd0) ? 15'd0 : div_neg_y ? -div_num_y[14:0] : div_num_y[14:0];
+
+    always @(*) begin
+        motion_pick = 2'd0;
+        for (cm = 3; cm >= 0; cm = cm - 1)
+            if (motion_wait[cm])
+                motion_pick = cm[1:0];
+        motion_start = div_phase == DIV_IDLE && motion_wait != 4'd0;
+    end
+
+    // The divider is stopped by a restart, which also clears the sums, and
+    // the quotient of the frame before the restart is then formed from zero.
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            div_phase    <= DIV_IDLE;
+            motion_ready <= 4'd0;
+            motion_add   <= 1'b0;
+            for (cm = 0; cm < 4; cm = cm + 1) begin
+                motion_sum_x[cm] <= 23'd0;
+                motion_sum_y[cm] <= 23'd0;
+                motion_count[cm] <= 8'd0;
+            end
+        end else begin
+            motion_add  <= (state == S_RES_SUM) && r_count;
+
+            // clamped motion of a converged or cap-reached result
+            if (motion_add) begin
+                motion_sum_x[cam] <= motion_sum_x[cam] + {{2{c_x_q[20]}}, c_x_q};
+                motion_sum_y[cam] <= motion_sum_y[cam] + {{2{c_y_q[20]}}, c_y_q};
+                motion_count[cam] <= motion_count[cam] + 8'd1;
+            end
+
+            case (div_phase)
+            DIV_IDLE:
+                if (motion_start) begin
+                    div_cam                   <= motion_pick;
+                    div_parity                <= !mask_frame[motion_pick][0];
+                    div_count                 <= motion_count[motion_pick];
+                    div_num_x                 <= motion_sum_x[motion_pick];
+                    div_num_y                 <= motion_sum_y[motion_pick];
+                    motion_sum_x[motion_pick] <= 23'd0;
+                    motion_sum_y[motion_pick] <= 23'd0;
+                    motion_count[motion_pick] <= 8'd0;
+                    div_phase                 <= DIV_SIGN;
+                end
+
+            DIV_SIGN: begin
+                div_neg_x <= div_num_x[22];
+                div_neg_y <= div_num_y[22];
+                div_num_x <= div_num_x[22] ? -div_num_x : div_num_x;
+                div_num_y <= div_num_y[22] ? -div_num_y : div_num_y;
+                div_rem_x <= 8'd0;
+                div_rem_y <= 8'd0;
+                div_left  <= 5'd21;
+                div_phase <= DIV_RUN;
+            end
+
+            DIV_RUN: begin
+                div_rem_x <= trial_x[9] ? {div_rem_x[6:0], div_num_x[21]} : trial_x[7:0];
+                div_rem_y <= trial_y[9] ? {div_rem_y[6:0], div_num_y[21]} : trial_y[7:0];
+                div_num_x <= {1'b0, div_num_x[20:0], !trial_x[9]};
+                div_num_y <= {1'b0, div_num_y[20:0], !trial_y[9]};
+                div_left  <= div_left - 5'd1;
+                if (div_left == 5'd0)
+                    div_phase <= DIV_STORE;
+            end
+
+            default: begin
+                motion_ready[div_cam] <= 1'b1;
+                div_phase             <= DIV_IDLE;
+            end
+            endcase
+
+            // the mask of grid row 11 moves the mask frame on
+            for (cm = 0; cm < 4; cm = cm + 1)
+                if (mx_taken_q[cm] && mx_current[cm] && mask_row[cm] == 4'd11)
+                    motion_ready[cm] <= 1'b0;
+
+            if (motion_restart) begin
+                div_phase    <= DIV_IDLE;
+                motion_ready <= 4'd0;
+                for (cm = 0; cm < 4; cm = cm + 1) begin
+                    motion_sum_x[cm] <= 23'd0;
+                    motion_sum_y[cm] <= 23'd0;
+                    motion_count[cm] <= 8'd0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk_core)
+        if (div_phase == DIV_STORE)
+            motion_mem[{div_cam, div_parity}] <= {quotient_x, quotient_y};
+
+    always @(posedge clk_core)
+        if (go_det)
+            taken_mem[{ev_cam_q, ev_frame_q[1:0]}] <= ev_taken;
+
+    // ------------------------------------------------------------------------
     // Main sequence
     // ------------------------------------------------------------------------
 
@@ -985,6 +1158,7 @@ module track_manager #(
             dsp_load         <= 4'd0;
             trig_restart     <= 1'b0;
             defer_direct     <= 1'b0;
+            defer_convert    <= 1'b0;
             defer_full_q     <= 1'b0;
             fin_pending      <= 1'b0;
             for (c = 0; c < 4; c = c + 1) begin
@@ -1067,16 +1241,17 @@ module track_manager #(
 
             // Wide loads, each enabled by one flip-flop set the cycle
             // before. defer_direct and res_emit are true for one cycle only.
-            defer_direct <= 1'b0;
-            dsp_load     <= 4'd0;
-            res_emit     <= state == S_RES_DIV;
+            defer_direct  <= 1'b0;
+            defer_convert <= 1'b0;
+            dsp_load      <= 4'd0;
+            res_emit      <= state == S_RES_DIV;
 
             for (c = 0; c < 4; c = c + 1)
                 if (dsp_load[c])
                     trk_valid_r[c] <= 1'b1;
 
             if (go_det) begin
-                emit_return        <= S_INS_A;
+                emit_return        <= S_DET_SUM;
                 id_counter[ev_cam_q] <= ev_id_next;
             end
 
@@ -1245,6 +1420,14 @@ module track_manager #(
             end
 
             // ----------------------------------------------------------------
+            // Prediction of a new detection to d + v
+            // ----------------------------------------------------------------
+            S_DET_SUM:  state <= S_DET_COPY;
+            S_DET_COPY: state <= S_DET_DIV;
+            S_DET_DIV:  state <= S_DET_CELL;
+            S_DET_CELL: state <= S_INS_A;
+
+            // ----------------------------------------------------------------
             // Insertion into the table of ins_frame, with merge
             // ----------------------------------------------------------------
             S_INS_A: state <= ins_inside ? S_INS_W : S_DEFER;
@@ -1287,6 +1470,7 @@ module track_manager #(
             end
 
             S_DEFER_GO: begin
+                defer_convert <= defer_direct && defer_cut && defer_age0;
                 if (defer_direct) begin
                     // header already out, no need to wait
                     emit_return  <= S_DONE;
@@ -1314,7 +1498,7 @@ module track_manager #(
                     case (emit_return)
                     S_HDR_NEXT: state <= S_HDR_NEXT;
                     S_RES_NEXT: state <= S_RES_NEXT;
-                    S_INS_A:    state <= S_INS_A;
+                    S_DET_SUM:  state <= S_DET_SUM;
                     default:    state <= S_DONE;
                     endcase
                 end
@@ -1418,6 +1602,9 @@ module track_manager #(
         q_div_x <= q_ix[9:3];
         q_div_y <= q_iy[8:3];
 
+        // motion taken by the detections of the held-back record's previous frame
+        defer_taken <= taken_mem[{cam, defer_frame[1:0] - 2'd1}];
+
         if (res_emit) begin
             e_kind       <= ITEM_RECORD;
             e_frame      <= r_frame;
@@ -1483,8 +1670,8 @@ module track_manager #(
             ins_prev_cell <= ev_data_q[49:42];
             ins_px        <= {2'd0, ev_data_q[41:32], 8'd0};
             ins_py        <= {3'd0, ev_data_q[31:23], 8'd0};
-            ins_dx        <= 15'd0;
-            ins_dy        <= 15'd0;
+            ins_dx        <= ev_taken[29:15];
+            ins_dy        <= ev_taken[14:0];
             ins_inside    <= 1'b1;
         end
 
@@ -1498,6 +1685,7 @@ module track_manager #(
             tr_cap       <= ev_data_q[31:28];
             tr_epsilon   <= ev_data_q[27:20];
             tr_reject    <= ev_data_q[19:12];
+            tr_predictor <= ev_data_q[4];
             tr_lost_now  <= ev_data_q[3:0];
         end
         if (go_flag) begin
@@ -1520,6 +1708,7 @@ module track_manager #(
             hist_cap[tr_number[1:0]]        <= tr_cap;
             hist_epsilon[tr_number[1:0]]    <= tr_epsilon;
             hist_reject[tr_number[1:0]]     <= tr_reject;
+            hist_predictor[tr_number[1:0]]  <= tr_predictor;
             hist_lost_now[tr_number[1:0]]   <= tr_lost_now;
             hist_cut_before[tr_number[1:0]] <= {tr_event_flags[24], tr_event_flags[16],
                                                 tr_event_flags[8], tr_event_flags[0]};
@@ -1545,6 +1734,7 @@ module track_manager #(
         // velocity registered here, clamped over the next two states
         S_RES_C: begin
             r_hit      <= row_flight[r_cell[3:0]];
+            r_count    <= row_flight[r_cell[3:0]] && (r_status == ST_CONVERGED || r_status == ST_CAP);
             velocity_x <= p_x - {t_px[19], t_px};
             velocity_y <= p_y - {t_py[19], t_py};
         end
@@ -1569,7 +1759,7 @@ module track_manager #(
             q_dy <= c_y_q[14:0];
         end
 
-        S_RES_DIV: begin
+        S_RES_DIV, S_DET_DIV: begin
             q_col_q <= q_col;
             q_row_q <= q_row;
         end
@@ -1590,6 +1780,17 @@ module track_manager #(
             ins_dx        <= q_dx;
             ins_dy        <= q_dy;
             ins_inside    <= q_inside;
+        end
+
+        // detection prediction, cell of d + v
+        S_DET_SUM: begin
+            q_ix <= ins_qx[20:8];
+            q_iy <= ins_qy[20:8];
+        end
+
+        S_DET_CELL: begin
+            ins_cell   <= {q_row_q, q_col_q};
+            ins_inside <= q_in_x && q_in_y;
         end
 
         // insertion
@@ -1632,12 +1833,26 @@ module track_manager #(
         end
 
         // deferred records
-        S_DEFER:
+        S_DEFER: begin
             defer_hist_cut <= defer_cuts[cam];
+            defer_age0     <= defer_entry[49:42] == 8'd0;
+        end
 
-        S_DEFER_GO:
+        // An age-0 record of a frame after a cut frame is a detection of
+        // the cut frame, so it ends at d = Q - v in the cell of d.
+        S_DEFER_GO: begin
             if (!defer_direct && defer_full_q)
                 e_kind <= ITEM_DROP;
+            defer_lost_x <= defer_entry[41:21] - {{6{defer_taken[29]}}, defer_taken[29:15]};
+            defer_lost_y <= defer_entry[20:0] - {{6{defer_taken[14]}}, defer_taken[14:0]};
+        end
+
+        S_EMIT_PREP:
+            if (defer_convert) begin
+                e_cell <= {lost_row, lost_col};
+                e_x    <= defer_lost_x;
+                e_y    <= defer_lost_y;
+            end
 
         S_EMIT_LOAD: begin
             e_frame32 <= {emit_wrap ? trig_high_less : trig_number[31:16], e_frame};
@@ -1762,7 +1977,6 @@ module track_manager #(
     // checked where it is used against the same decision taken from the
     // live registers, so a lag that is not covered stops the simulation.
     reg [15:0]  check_ahead;
-    reg [3:0]   check_last;
     reg         check_det_ok;
     reg         check_final;
     reg         check_ready;
@@ -1774,9 +1988,27 @@ module track_manager #(
     reg [31:0]  check_row;
     reg         check_on;
 
+    // Motion bookkeeping kept from dispatches and finished results alone:
+    // tracks in flight by {camera, frame[1:0]}, and by {camera, frame
+    // parity} the frame whose quotient is stored and whether a result of
+    // that frame was counted after its division started.
+    integer     check_flight       [0:15];
+    reg [15:0]  check_motion_frame [0:7];
+    reg [7:0]   check_motion_late;
+    reg [15:0]  check_div_frame;
+    integer     cc;
+
+    wire [15:0] check_previous = ev_frame_q - 16'd1;
+    wire [15:0] check_finished = mask_frame[motion_pick] - 16'd1;
+
     // Checks start in the cycle after reset, because a simulator may hold
     // the reset from time 0 without the edge that loads the registers.
-    initial check_on = 1'b0;
+    initial begin
+        check_on          = 1'b0;
+        check_motion_late = 8'd0;
+        for (cc = 0; cc < 16; cc = cc + 1)
+            check_flight[cc] = 0;
+    end
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n)
@@ -1788,12 +2020,11 @@ module track_manager #(
     // readiness of the current camera from the live counters
     always @(*) begin
         check_ahead  = det_frame[cam] - mask_frame[cam];
-        check_last   = (mask_row[cam] >= 4'd8) ? 4'd11 : mask_row[cam] + 4'd3;
-        check_det_ok = !check_ahead[15] || (&check_ahead && det_row[cam] > mask_row[cam]);
-        check_final  = started &&
-            (mask_frame[cam] == disp_frame[cam] || disp_ptr[cam][7:4] > check_last) &&
-            check_det_ok &&
-            (busy[{cam, !mask_frame[cam][0]}] & ((12'd2 << check_last) - 12'd1)) == 12'd0;
+        check_det_ok = !check_ahead[15] ||
+                       (&check_ahead && {1'b0, det_row[cam]} > {1'b0, mask_row[cam]} + 5'd2);
+        check_final  = started && mask_frame[cam] == disp_frame[cam] &&
+            busy[{cam, !mask_frame[cam][0]}] == 12'd0 && check_det_ok && motion_ready[cam] &&
+            check_motion_frame[{cam, !mask_frame[cam][0]}] === mask_frame[cam] - 16'd1;
         check_ready  = started && !trk_valid_r[cam] &&
             (mask_frame[cam] != disp_frame[cam] || mask_row[cam] > disp_ptr[cam][7:4]) &&
             disp_frame[cam] != trig_next;
@@ -1813,7 +2044,61 @@ module track_manager #(
         check_row     = row_live[row_addr[6:4]][row_addr[3:0]] ? row_ram[row_addr] : 32'd0;
     end
 
+    // motion bookkeeping
+    always @(posedge clk_core) begin
+        if (motion_restart) begin
+            for (cc = 0; cc < 16; cc = cc + 1)
+                check_flight[cc] <= 0;
+        end else begin
+            for (cc = 0; cc < 4; cc = cc + 1)
+                if (dsp_load[cc])
+                    check_flight[{cc[1:0], d_frame[1:0]}] <= check_flight[{cc[1:0], d_frame[1:0]}] + 1;
+            if (state == S_FIN_C)
+                check_flight[{cam, r_frame[1:0]}] <= check_flight[{cam, r_frame[1:0]}] - 1;
+        end
+
+        if (motion_start)
+            check_div_frame <= check_finished;
+        if (div_phase == DIV_STORE) begin
+            check_motion_frame[{div_cam, div_parity}] <= check_div_frame;
+            check_motion_late[{div_cam, div_parity}]  <= 1'b0;
+        end
+        if (motion_add && (check_motion_frame[{cam, r_frame[0]}] == r_frame ||
+                           (div_phase != DIV_IDLE && div_cam == cam && check_div_frame == r_frame)))
+            check_motion_late[{cam, r_frame[0]}] <= 1'b1;
+    end
+
     always @(posedge clk_core) if (check_on === 1'b1) begin
+        // The motion that a detection takes must be the quotient of its
+        // camera's previous frame, formed once every track of that frame
+        // had finished, with no result of that frame counted later.
+        if (state == S_IDLE && go_det &&
+            (check_motion_frame[{ev_cam_q, check_previous[0]}] !== check_previous ||
+             check_motion_late[{ev_cam_q, check_previous[0]}] !== 1'b0 ||
+             check_flight[{ev_cam_q, check_previous[1:0]}] != 0 ||
+             !serial_gt(disp_frame[ev_cam_q], check_previous)))
+            $fatal(1, "track_manager: detection of camera %0d frame %0d takes motion that is not the final motion of frame %0d",
+                   ev_cam_q, ev_frame_q, check_previous);
+
+        if (motion_start &&
+            (check_flight[{motion_pick, check_finished[1:0]}] != 0 ||
+             !serial_gt(disp_frame[motion_pick], check_finished)))
+            $fatal(1, "track_manager: motion of camera %0d frame %0d formed before its tracks finished",
+                   motion_pick, check_finished);
+
+        if (motion_add && motion_start && motion_pick == cam)
+            $fatal(1, "track_manager: result of camera %0d counted while the divider takes its sums", cam);
+
+        if (state == S_IDLE && go_det &&
+            ev_taken !== ((hist_predictor[ev_frame_q[1:0]] && !hist_cut_before[ev_frame_q[1:0]][ev_cam_q]) ?
+                          motion_mem[{ev_cam_q, !ev_frame_q[0]}] : 30'd0))
+            $fatal(1, "track_manager: motion of a detection differs from the live motion");
+
+        if (state == S_EMIT_PREP && defer_convert &&
+            (defer_taken !== taken_mem[{cam, defer_frame[1:0] - 2'd1}] || defer_lost_x[7:0] != 8'd0 ||
+             defer_lost_y[7:0] != 8'd0 || defer_lost_x[20:18] != 3'd0 || defer_lost_y[20:17] != 4'd0))
+            $fatal(1, "track_manager: record of a detection of a cut frame not taken back to a pixel");
+
         if (go_event && ev_data_q !== ev_rd_data)
             $fatal(1, "track_manager: event copy differs from the FIFO head");
 
