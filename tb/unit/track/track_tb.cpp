@@ -64,7 +64,7 @@ void fail(const char* format, ...) {
 struct Trigger {
   bool seen = false;
   uint32_t time = 0;
-  int cap = 0, epsilon = 0, reject = 0;
+  int cap = 0, epsilon = 0, reject = 0, predictor = 0;
   uint32_t min_trace = 0, lost_now = 0, event_frame = 0, flags = 0;
 };
 
@@ -165,7 +165,8 @@ bool load_model(const std::string& path, Model& model) {
     } else if (kind == "trigger") {
       int n;
       Trigger t;
-      in >> n >> t.time >> t.cap >> t.epsilon >> t.min_trace >> t.lost_now >> t.event_frame >> t.flags >> t.reject;
+      in >> n >> t.time >> t.cap >> t.epsilon >> t.min_trace >> t.lost_now >> t.event_frame >> t.flags >> t.reject >>
+          t.predictor;
       ok = in && n >= 0 && n < model.frames;
       if (ok) {
         t.seen = true;
@@ -554,6 +555,7 @@ void Bench::plan() {
     cfg.set(28, 4, t.cap);
     cfg.set(20, 8, t.epsilon);
     cfg.set(12, 8, t.reject);
+    cfg.set(4, 1, t.predictor);
     cfg.set(0, 4, t.lost_now);
     Entry events = make_entry(3, 0);
     events.set(48, 16, t.event_frame & 0xFFFF);

@@ -174,8 +174,8 @@ int main(int argc, char** argv) {
       time = h.timestamp;
       event_frame = h.event_frame;
     }
-    std::fprintf(out, "trigger %d %u %d %d %u %u %u %u %d\n", n, time, config.lk_cap, config.lk_epsilon,
-                 config.lk_min_trace, lost_now, event_frame, flags, config.lk_reject);
+    std::fprintf(out, "trigger %d %u %d %d %u %u %u %u %d %d\n", n, time, config.lk_cap, config.lk_epsilon,
+                 config.lk_min_trace, lost_now, event_frame, flags, config.lk_reject, config.predictor ? 1 : 0);
 
     for (int c = 0; c < kCameras; ++c) {
       FrameInput input = frame_input(scene, c, n);
