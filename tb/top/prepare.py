@@ -15,15 +15,15 @@ REGISTERS = {
     "TRIG_PERIOD": 0x010, "TRIG_WIDTH": 0x014, "EXPOSURE_OFFSET": 0x018,
     "TIME_US": 0x01C, "HARRIS_THRESHOLD": 0x020, "LK_CAP": 0x024,
     "LK_EPSILON": 0x028, "LK_MIN_TRACE": 0x02C, "IMU_CONFIG": 0x030,
-    "CMD_ERRORS": 0x034, "LK_REJECT": 0x038, "CAM0_FRAMES": 0x040, "CAM1_FRAMES": 0x044,
-    "CAM2_FRAMES": 0x048, "CAM3_FRAMES": 0x04C,
+    "CMD_ERRORS": 0x034, "LK_REJECT": 0x038, "PREDICTOR": 0x03C, "CAM0_FRAMES": 0x040,
+    "CAM1_FRAMES": 0x044, "CAM2_FRAMES": 0x048, "CAM3_FRAMES": 0x04C,
 }
 
 # Reset values of the interface specification, section 2; None is not predictable
 DEFAULTS = {
-    0x000: 0x5056494F, 0x004: 0x00010001, 0x008: 0x1F, 0x00C: None,
+    0x000: 0x5056494F, 0x004: 0x00010002, 0x008: 0x1F, 0x00C: None,
     0x010: 11111, 0x014: 100, 0x018: 0, 0x01C: None, 0x020: 0x100000,
-    0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0, 0x038: 17,
+    0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0, 0x038: 17, 0x03C: 1,
     0x040: None, 0x044: None, 0x048: None, 0x04C: None,
 }
 
@@ -70,6 +70,8 @@ def stored(address, value):
         return value
     if address == 0x038:
         return value & 0xFF
+    if address == 0x03C:
+        return value & 1
     if address == 0x028:
         # the width of LK_EPSILON is not specified; only its low byte is predictable
         return value & 0xFF
