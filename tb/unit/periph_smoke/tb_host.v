@@ -436,7 +436,7 @@ module tb_host;
         if (replies != 1) fail("first read answered more than once");
 
         // reset values
-        check_read(16'h0004, 32'h00010001);
+        check_read(16'h0004, 32'h00010002);
         check_read(16'h0008, 32'h0000001F);
         check_read(16'h000C, 32'h00000034);
         check_read(16'h0010, 32'd11111);
@@ -538,7 +538,7 @@ module tb_host;
         #300 rst_usb_n = 1'b1;
         #3000;
         seen = replies;
-        check_read(16'h0004, 32'h00010001);
+        check_read(16'h0004, 32'h00010002);
         check_read(16'h0034, 32'd0);
 
         if (ft601.errors != 0) fail("FT601 protocol");
