@@ -421,6 +421,9 @@ module track_manager #(
     reg [22:0]  motion_sum_x [0:3];
     reg [22:0]  motion_sum_y [0:3];
     reg [7:0]   motion_count [0:3];
+    reg [22:0]  motion_sel_x;
+    reg [22:0]  motion_sel_y;
+    reg [7:0]   motion_sel_count;
     reg         motion_add;
     reg [3:0]   motion_due;
     reg [3:0]   motion_ready;
@@ -707,8 +710,6 @@ module track_manager #(
     reg        ev_same;
     reg        ev_row_later;
     reg        ev_row_advance;
-    reg [29:0] ev_motion;
-    reg        ev_motion_on;
     reg [29:0] ev_taken;
 
     wire [3:0]  ev_kind_q  = ev_data_q[71:68];
@@ -738,9 +739,8 @@ module track_manager #(
         // A detection takes the motion of its camera's previous frame when
         // its own frame has the predictor on and the previous frame was not
         // closed by a loss.
-        ev_motion      <= motion_mem[{ev_cam_q, !ev_frame_q[0]}];
-        ev_motion_on   <= hist_predictor[ev_frame_q[1:0]] && !hist_cut_before[ev_frame_q[1:0]][ev_cam_q];
-        ev_taken       <= ev_motion_on ? ev_motion : 30'd0;
+        ev_taken       <= (hist_predictor[ev_frame_q[1:0]] && !hist_cut_before[ev_frame_q[1:0]][ev_cam_q]) ?
+                          motion_mem[{ev_cam_q, !ev_frame_q[0]}] : 30'd0;
 
         ev_id_next     <= ev_id + 16'd1;
         ev_lead        <= ev_frame_q - ev_det_frame;
@@ -982,12 +982,13 @@ module track_manager #(
     // dispatched only after a mask of frame N + 1, which waits for the
     // quotient of frame N, and the divider takes and clears the sums of
     // frame N when it starts.
-    localparam [1:0] DIV_IDLE  = 2'd0;
-    localparam [1:0] DIV_SIGN  = 2'd1;
-    localparam [1:0] DIV_RUN   = 2'd2;
-    localparam [1:0] DIV_STORE = 2'd3;
+    localparam [2:0] DIV_IDLE  = 3'd0;
+    localparam [2:0] DIV_TAKE  = 3'd1;
+    localparam [2:0] DIV_SIGN  = 3'd2;
+    localparam [2:0] DIV_RUN   = 3'd3;
+    localparam [2:0] DIV_STORE = 3'd4;
 
-    reg [1:0]   div_phase;
+    reg [2:0]   div_phase;
     reg [1:0]   div_cam;
     reg         div_parity;
     reg [4:0]   div_left;
@@ -1037,28 +1038,34 @@ module track_manager #(
                 motion_count[cm] <= 8'd0;
             end
         end else begin
-            motion_add  <= (state == S_RES_SUM) && r_count;
+            motion_add <= (state == S_RES_COPY) && r_count;
 
-            // clamped motion of a converged or cap-reached result
+            // Clamped motion of a converged or cap-reached result, added to
+            // the camera's sums as copied a cycle before.
             if (motion_add) begin
-                motion_sum_x[cam] <= motion_sum_x[cam] + {{2{c_x_q[20]}}, c_x_q};
-                motion_sum_y[cam] <= motion_sum_y[cam] + {{2{c_y_q[20]}}, c_y_q};
-                motion_count[cam] <= motion_count[cam] + 8'd1;
+                motion_sum_x[cam] <= motion_sel_x + {{2{c_x_q[20]}}, c_x_q};
+                motion_sum_y[cam] <= motion_sel_y + {{2{c_y_q[20]}}, c_y_q};
+                motion_count[cam] <= motion_sel_count + 8'd1;
             end
 
             case (div_phase)
+            // the camera is registered before its sums are selected
             DIV_IDLE:
                 if (motion_start) begin
-                    div_cam                   <= motion_pick;
-                    div_parity                <= !mask_frame[motion_pick][0];
-                    div_count                 <= motion_count[motion_pick];
-                    div_num_x                 <= motion_sum_x[motion_pick];
-                    div_num_y                 <= motion_sum_y[motion_pick];
-                    motion_sum_x[motion_pick] <= 23'd0;
-                    motion_sum_y[motion_pick] <= 23'd0;
-                    motion_count[motion_pick] <= 8'd0;
-                    div_phase                 <= DIV_SIGN;
+                    div_cam   <= motion_pick;
+                    div_phase <= DIV_TAKE;
                 end
+
+            DIV_TAKE: begin
+                div_parity            <= !mask_frame[div_cam][0];
+                div_count             <= motion_count[div_cam];
+                div_num_x             <= motion_sum_x[div_cam];
+                div_num_y             <= motion_sum_y[div_cam];
+                motion_sum_x[div_cam] <= 23'd0;
+                motion_sum_y[div_cam] <= 23'd0;
+                motion_count[div_cam] <= 8'd0;
+                div_phase             <= DIV_SIGN;
+            end
 
             DIV_SIGN: begin
                 div_neg_x <= div_num_x[22];
@@ -1102,6 +1109,12 @@ module track_manager #(
                 end
             end
         end
+    end
+
+    always @(posedge clk_core) begin
+        motion_sel_x     <= motion_sum_x[cam];
+        motion_sel_y     <= motion_sum_y[cam];
+        motion_sel_count <= motion_count[cam];
     end
 
     always @(posedge clk_core)
@@ -2086,7 +2099,11 @@ module track_manager #(
             $fatal(1, "track_manager: motion of camera %0d frame %0d formed before its tracks finished",
                    motion_pick, check_finished);
 
-        if (motion_add && motion_start && motion_pick == cam)
+        if (motion_add && {motion_sel_x, motion_sel_y, motion_sel_count} !==
+                          {motion_sum_x[cam], motion_sum_y[cam], motion_count[cam]})
+            $fatal(1, "track_manager: copy of the motion sums differs from the live sums");
+
+        if (motion_add && div_phase == DIV_TAKE && div_cam == cam)
             $fatal(1, "track_manager: result of camera %0d counted while the divider takes its sums", cam);
 
         if (state == S_IDLE && go_det &&
