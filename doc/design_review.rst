@@ -364,3 +364,80 @@ only with a singular tensor) and raised the cases below.
      - model self-test at LK_CAP = 1 with a brightness offset; the bias-free
        form is a model option measured in the rejection run and is not built
        in the RTL
+
+6. Review of the Prediction Change
+==================================
+
+The motion-aided prediction of new detections of release 1.2 was reviewed in
+the same way before it was built, from the requirements, the change to the
+plan, the specification's sections on the engine and the track manager, and
+the records of fast motion and of the cycles per track. The review found the
+reach of d + v (grid rows g - 2 to g + 2), the mask deadlines, the order-free
+merge rule, the width of the motion sums and the engine's start from Q sound,
+and raised the cases below.
+
+.. list-table:: Cases of the review of the prediction change
+   :header-rows: 1
+   :widths: 4 40 9 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - A local mean around the detection makes every detection wait. A band
+       reaching grid row g + 1 needs tracks whose level-2 patches reach row
+       40g + 130, while the detection is reported at row 40g + 47, about
+       2.4 ms earlier, with up to 48 detections per camera arriving in
+       between on an event path that has no ready and no store.
+     - serious
+     - The motion is the camera's mean over the previous frame, final
+       before any detection of the frame is reported, because the masks of
+       a frame wait for every track of the previous frame and for its mean
+       (specification, sections 7.4 and 7.7). A simulation assertion checks
+       at every detection that the motion it uses is final.
+     - worst_case_tail with the predictor on (every track at the cap, grid
+       rows full), the assertion active and the stream bit exact; the track
+       unit test with the assertion active in every case
+   * - 29
+     - Two row requests in flight cannot meet 8,277 cycles per track. The 25
+       rows of a level take at least 35 + 24 x 17.5 = 455 cycles alone and
+       about 800 cycles when the four lanes of a channel fetch one level
+       together, against the 289-cycle template pass, so a track stays at
+       8,600 to 9,500 cycles.
+     - serious
+     - The fetch change is not made. The 2 ms tail is met at 1.34 ms, and
+       the per-track budget stays a known issue with this derivation.
+     - README, known issue 6
+   * - 30
+     - "Predictor off equals release 1.1 per source" cannot hold once timing
+       moves, because the records of one camera leave in completion order,
+       which shifts with any cycle moved in the manager or the fetch.
+     - serious
+     - With the predictor off the RTL equals the model in its release 1.1
+       mode, and each camera's records sorted by frame and track id equal
+       those of release 1.1. The order within a camera is not compared.
+     - ci_short_predictor_off (CI and release set), checked against the
+       sorted per-camera digest of release 1.1's ci_short stream
+   * - 31
+     - Camera loss makes v depend on timing. A track of a frame cut by a
+       loss can end camera-lost in the RTL and converged in the model,
+       depending on when the loss is seen, so a detection's v and its
+       camera-lost record in frame A + 1 would differ between the two.
+     - serious
+     - A frame closed by a loss gives a motion of 0, so no track whose
+       status depends on timing enters v, and a new detection of that frame
+       ends camera-lost at its own position and cell.
+     - lost_camera and reset_alone with the predictor on, bit exact; track
+       unit cases lost_camera, lost_rejoin and lost_motion
+   * - 32
+     - No recovery during a sustained turn. After a rejoin or a core reset
+       at 40 px per frame every detection starts with v = 0, none converges
+       beyond the 16 to 19 px reach, and v stays 0 until the motion slows.
+     - minor
+     - The head-turn scene loses one camera for two frames at the peak of a
+       turn, and the frames it needs to recover are reported. The lasting
+       limit is listed.
+     - make -C model prediction (recovery five frames after the rejoin,
+       New-Detection Predictor Run, section 4); README known issues

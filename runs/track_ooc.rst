@@ -453,4 +453,47 @@ was stopped. Seed 5 was run in its place with the same command and met the
 bar.
 
 The manager with the motion-aided predictor of the specification (section
-7.7) is not yet in the main line and was not run.
+7.7) is given in section 11.
+
+11. Manager With the New-Detection Predictor
+============================================
+
+The manager of commit c4a3f0d adds the camera motion sums, the serial
+divider and the prediction of new detections. It was run with
+``flow/ooc.sh track_manager 167 "1 2 3 4 5" OUT`` on seeds 1 to 5. The
+following table gives its size and clock beside those of 3d62b19.
+
+===========================  ====================  ====================
+Figure                       3d62b19               c4a3f0d
+===========================  ====================  ====================
+LUT4 equivalents             4,107                 5,170
+TRELLIS_FF                   3,789                 4,251
+TRELLIS_DPR16X4              26                    42
+EBR (DP16KD)                 13                    13
+MULT18X18D                   0                     0
+Fmax core, seed 1 (MHz)      172.12                167.50
+Fmax core, seed 2 (MHz)      169.03                158.93
+Fmax core, seed 3 (MHz)      171.85                156.30
+Fmax core, seed 4 (MHz)      not placed            not placed
+Fmax core, seed 5 (MHz)      169.64                171.70
+===========================  ====================  ====================
+
+Seeds 1 and 5 meet 167 MHz, and seeds 2 and 3 miss it by 4.8% and 6.4%. No
+late path runs through the new logic. The critical path of seed 1 and seed 5
+is the row write's busy flag again (row_wbusy_q, 5.8 to 6.0 ns with about
+4.4 ns of routing), that of seed 2 runs from the state register through the
+camera select into the enable of the detector row counters (det_row, 6.29 ns,
+5.0 ns routing), and that of seed 3 is the division by five that gives the
+grid column of a prediction (q_div_x to q_col_q, six LUT levels, 6.40 ns).
+Detections now pass through that cell computation as well, as a second
+source of q_ix, while the path from q_div_x to q_col_q is the one of
+3d62b19. On seed 4 the static placer stopped converging
+as on 3d62b19, with block RAM overlap at 23.1% through 42,430 overlap
+reports in 49 minutes, and the run was stopped.
+
+The same manager placed and routed in the whole image closes clk_core on
+all four seeds (Seventh Place and Route, section 2), and its row write is
+again the worst path of the design seed. The out-of-context bar is missed
+on two of four seeds and stays listed in the known issues. The two paths
+that miss it were not retimed, because any edit of the RTL reopens the
+closure of the image.
