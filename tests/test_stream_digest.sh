@@ -96,6 +96,32 @@ order = list(packets)
 order[400] = order[400][:-1]
 order[409] = order[409] + packets[400][-1:]
 write("void_moved.bin", flat(order))
+
+# one camera's records in another order: the first record of camera 2 moved
+# behind its last, and one record of camera 1 changed in its x word, its
+# frame or its track id, dropped, or given to camera 3
+camera2 = [i for i in range(len(packets)) if packets[i][0] >> 24 == 0xA2 and (packets[i][0] >> 14) & 3 == 2]
+order = list(packets)
+order.insert(camera2[-1] + 1, order.pop(camera2[0]))
+write("camera_order.bin", flat(order))
+record = next(i for i in range(300, 800) if packets[i][0] >> 24 == 0xA2 and (packets[i][0] >> 14) & 3 == 1)
+for name, index, change in [("record_x", 3, 1), ("record_frame", 1, 1 << 20), ("record_id", 2, 1 << 16)]:
+    order = [list(one) for one in packets]
+    order[record][index] ^= change
+    write(f"{name}.bin", flat(order))
+order = list(packets)
+del order[record]
+write("record_missing.bin", flat(order))
+order = list(packets)
+order.insert(record, packets[record])
+write("record_added.bin", flat(order))
+order = [list(one) for one in packets]
+order[record][0] |= 3 << 14
+write("record_camera.bin", flat(order))
+header = next(i for i in range(300, 800) if packets[i][0] >> 24 == 0xA1)
+order = [list(one) for one in packets]
+order[header][2] += 1
+write("header_time.bin", flat(order))
 PY
 
 d="$work/stream.digest"
@@ -130,6 +156,29 @@ expect pass whole_no_sources  check --digest "$work/no_sources.digest" --stream 
 expect fail no_sources        check --sources --digest "$work/no_sources.digest" --stream "$work/stream.bin"
 grep -v '^source imu' "$d" > "$work/imu_missing.digest"
 expect fail source_missing    check --sources --digest "$work/imu_missing.digest" --stream "$work/stream.bin"
+
+# per-camera sorted check: any order of a camera's records and any
+# interleaving pass, a changed, moved, missing or added record or a changed
+# header fails
+expect pass sorted_same       check --sorted --digest "$d" --stream "$work/stream.bin"
+expect fail order_whole       check --digest "$d" --stream "$work/camera_order.bin"
+expect fail order_sources     check --sources --digest "$d" --stream "$work/camera_order.bin"
+expect pass order_sorted      check --sorted --digest "$d" --stream "$work/camera_order.bin"
+expect pass sorted_reordered  check --sorted --digest "$d" --stream "$work/camera_reordered.bin"
+expect pass sorted_cameras    check --sorted --digest "$d" --stream "$work/cameras_swapped.bin"
+expect pass sorted_void       check --sorted --digest "$d" --stream "$work/void_moved.bin"
+expect fail sorted_record_x   check --sorted --digest "$d" --stream "$work/record_x.bin"
+expect fail sorted_frame      check --sorted --digest "$d" --stream "$work/record_frame.bin"
+expect fail sorted_id         check --sorted --digest "$d" --stream "$work/record_id.bin"
+expect fail sorted_missing    check --sorted --digest "$d" --stream "$work/record_missing.bin"
+expect fail sorted_camera     check --sorted --digest "$d" --stream "$work/record_camera.bin"
+expect fail sorted_header     check --sorted --digest "$d" --stream "$work/header_time.bin"
+expect fail sorted_added      check --sorted --digest "$d" --stream "$work/record_added.bin"
+grep -v '^sorted' "$d" > "$work/no_sorted.digest"
+expect fail no_sorted         check --sorted --digest "$work/no_sorted.digest" --stream "$work/stream.bin"
+grep -v '^sorted camera3' "$d" > "$work/camera3_missing.digest"
+expect fail sorted_missing_line check --sorted --digest "$work/camera3_missing.digest" --stream "$work/stream.bin"
+expect fail sorted_and_sources check --sorted --sources --digest "$d" --stream "$work/stream.bin"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -7,15 +7,20 @@
   stream_digest.py write --stream CAPTURE.bin --out FILE --title TEXT --source TEXT
   stream_digest.py check --digest FILE --stream CAPTURE.bin [--reference CAPTURE.bin]
   stream_digest.py check --sources --digest FILE --stream CAPTURE.bin
+  stream_digest.py check --sorted --digest FILE --stream CAPTURE.bin
 
 write records the word count and SHA-256 of a device stream in a generated
 file, and the same of each source's packets in stream order: the headers and
 records of each camera, the IMU samples and the register reads, each with the
-void notice that follows it. check fails unless the stream has exactly the
-word count and digest of the whole stream. With --reference, the stream that
-the digest was written from, check also names the first word that differs.
-check --sources compares each source's packets instead of the whole stream,
-so it passes on a stream whose sources interleave in another order."""
+void notice that follows it. It also records each camera's headers and
+records sorted by frame, headers first, then by track id, without void
+notices. check fails unless the stream has exactly the word count and digest
+of the whole stream. With --reference, the stream that the digest was
+written from, check also names the first word that differs. check --sources
+compares each source's packets instead of the whole stream, so it passes on
+a stream whose sources interleave in another order. check --sorted compares
+each camera's sorted packets, so it also passes when the records of one
+camera leave in another order."""
 
 import argparse
 import hashlib
@@ -28,6 +33,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from compare_stream import HEADER, RECORD, IMU, REGISTER, VOID, StreamError, frames  # noqa: E402
 
 SOURCES = ["camera0", "camera1", "camera2", "camera3", "imu", "register"]
+CAMERAS = SOURCES[:4]
 
 
 class DigestError(Exception):
@@ -47,6 +53,7 @@ def read_stream(path):
 def read_digest(path):
     values = {}
     sources = {}
+    ordered = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
@@ -58,6 +65,11 @@ def read_digest(path):
                     raise DigestError(f"{path} line {number}: malformed source line: {text}")
                 sources[parts[1]] = (int(parts[2]), parts[3])
                 continue
+            if len(parts) == 4 and parts[0] == "sorted" and parts[1] in CAMERAS and parts[1] not in ordered:
+                if not parts[2].isdigit() or len(parts[3]) != 64:
+                    raise DigestError(f"{path} line {number}: malformed sorted line: {text}")
+                ordered[parts[1]] = (int(parts[2]), parts[3])
+                continue
             if len(parts) != 2 or parts[0] not in ("words", "sha256") or parts[0] in values:
                 raise DigestError(f"{path} line {number}: not understood: {text}")
             values[parts[0]] = parts[1]
@@ -68,7 +80,10 @@ def read_digest(path):
     if sources and set(sources) != set(SOURCES):
         raise DigestError(f"{path}: source lines for {', '.join(sorted(sources))} only, "
                           f"not for every one of {', '.join(SOURCES)}")
-    return int(values["words"]), values["sha256"], sources
+    if ordered and set(ordered) != set(CAMERAS):
+        raise DigestError(f"{path}: sorted lines for {', '.join(sorted(ordered))} only, "
+                          f"not for every one of {', '.join(CAMERAS)}")
+    return int(values["words"]), values["sha256"], sources, ordered
 
 
 def split_sources(data, name):
@@ -92,6 +107,27 @@ def split_sources(data, name):
     return {source: struct.pack(f"<{len(part)}I", *part) for source, part in parts.items()}
 
 
+def sort_cameras(data, name):
+    """Words of each camera's headers and records, sorted by frame, header
+    first, then track id and the words themselves; void notices left out."""
+    words = struct.unpack(f"<{len(data) // 4}I", data)
+    packets = {camera: [] for camera in CAMERAS}
+    for at, where, kind, length, field in frames(words, name):
+        if kind not in (HEADER, RECORD):
+            continue
+        if length < 2:
+            raise DigestError(f"{where}: camera packet of {length} payload words")
+        packet = words[at:at + 1 + length]
+        frame = packet[1]
+        track = packet[2] >> 16 if kind == RECORD else -1
+        packets[f"camera{field >> 14}"].append(((frame, kind, track, packet), packet))
+    parts = {}
+    for camera, items in packets.items():
+        flat = [word for _, packet in sorted(items) for word in packet]
+        parts[camera] = struct.pack(f"<{len(flat)}I", *flat)
+    return parts
+
+
 def write(args):
     data = read_stream(args.stream)
     name = os.path.basename(args.out)
@@ -103,22 +139,29 @@ def write(args):
         handle.write(f"words {len(data) // 4}\nsha256 {hashlib.sha256(data).hexdigest()}\n")
         for source, part in split_sources(data, args.stream).items():
             handle.write(f"source {source} {len(part) // 4} {hashlib.sha256(part).hexdigest()}\n")
+        for camera, part in sort_cameras(data, args.stream).items():
+            handle.write(f"sorted {camera} {len(part) // 4} {hashlib.sha256(part).hexdigest()}\n")
     print(f"stream_digest: {len(data) // 4} words written to {args.out}")
     return 0
 
 
-def check_sources(args):
-    _, _, sources = read_digest(args.digest)
-    if not sources:
-        raise DigestError(f"{args.digest}: no source lines to check against")
-    data = read_stream(args.stream)
+def check_parts(args):
+    _, _, sources, ordered = read_digest(args.digest)
+    if args.sorted:
+        reference, kind = ordered, "sorted"
+        parts = sort_cameras(read_stream(args.stream), args.stream)
+    else:
+        reference, kind = sources, "source"
+        parts = split_sources(read_stream(args.stream), args.stream)
+    if not reference:
+        raise DigestError(f"{args.digest}: no {kind} lines to check against")
     failures = 0
-    for source, part in split_sources(data, args.stream).items():
-        words, digest = sources[source]
+    for source, part in parts.items():
+        words, digest = reference[source]
         got = hashlib.sha256(part).hexdigest()
         same = len(part) // 4 == words and got == digest
         failures += not same
-        print(f"stream_digest: {source:<9} {len(part) // 4:>6} words, reference {words:>6}, "
+        print(f"stream_digest: {kind} {source:<9} {len(part) // 4:>6} words, reference {words:>6}, "
               f"{'equal' if same else 'DIFFERENT'}")
     if failures:
         print("FAIL")
@@ -128,9 +171,9 @@ def check_sources(args):
 
 
 def check(args):
-    if args.sources:
-        return check_sources(args)
-    words, digest, _ = read_digest(args.digest)
+    if args.sources or args.sorted:
+        return check_parts(args)
+    words, digest, _, _ = read_digest(args.digest)
     data = read_stream(args.stream)
     got = hashlib.sha256(data).hexdigest()
     count = len(data) // 4
@@ -166,7 +209,10 @@ def main(argv):
     c.add_argument("--stream", required=True)
     c.add_argument("--reference")
     c.add_argument("--sources", action="store_true")
+    c.add_argument("--sorted", action="store_true")
     args = parser.parse_args(argv[1:])
+    if args.command == "check" and args.sources and args.sorted:
+        parser.error("--sources and --sorted exclude each other")
     try:
         return write(args) if args.command == "write" else check(args)
     except (DigestError, StreamError, OSError, struct.error) as error:
