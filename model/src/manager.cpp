@@ -138,6 +138,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
     if (!e.valid) continue;
     LkTrace trace;
     results[cell] = lk_fixed_track(previous_, current, e.prev_x, e.prev_y, e.pred_x, e.pred_y, lk, &trace);
+    if (observer) observer->adjust_result(camera_, frame_number, cell, e, results[cell]);
     const LkResult& result = results[cell];
     if (observer) observer->on_track(camera_, frame_number, cell, e, lk, previous_, current, trace, result);
     Record r;

@@ -59,6 +59,9 @@ class TrackObserver {
   virtual void on_track(int, uint32_t, int, const TrackEntry&, const LkConfig&, const Pyramid&,
                         const Pyramid&, const LkTrace&, const LkResult&) {}
   virtual void on_motion(int, uint32_t, const FrameMotion&) {}
+  // Called after each refinement, before anything reads the result. Unit
+  // vectors use it to give the manager engine results that no scene yields.
+  virtual void adjust_result(int, uint32_t, int, const TrackEntry&, LkResult&) {}
 };
 
 struct CameraFrame {
