@@ -15,7 +15,7 @@ REGISTERS = {
     "TRIG_PERIOD": 0x010, "TRIG_WIDTH": 0x014, "EXPOSURE_OFFSET": 0x018,
     "TIME_US": 0x01C, "HARRIS_THRESHOLD": 0x020, "LK_CAP": 0x024,
     "LK_EPSILON": 0x028, "LK_MIN_TRACE": 0x02C, "IMU_CONFIG": 0x030,
-    "CMD_ERRORS": 0x034, "LK_REJECT": 0x038, "CAM0_FRAMES": 0x040, "CAM1_FRAMES": 0x044,
+    "CMD_ERRORS": 0x034, "LK_REJECT": 0x038, "PREDICTOR": 0x03C, "CAM0_FRAMES": 0x040, "CAM1_FRAMES": 0x044,
     "CAM2_FRAMES": 0x048, "CAM3_FRAMES": 0x04C,
 }
 
@@ -23,7 +23,7 @@ REGISTERS = {
 DEFAULTS = {
     0x000: 0x5056494F, 0x004: 0x00010001, 0x008: 0x1F, 0x00C: None,
     0x010: 11111, 0x014: 100, 0x018: 0, 0x01C: None, 0x020: 0x100000,
-    0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0, 0x038: 17,
+    0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0, 0x038: 17, 0x03C: 1,
     0x040: None, 0x044: None, 0x048: None, 0x04C: None,
 }
 
@@ -70,6 +70,8 @@ def stored(address, value):
         return value
     if address == 0x038:
         return value & 0xFF
+    if address == 0x03C:
+        return value & 1
     if address == 0x028:
         # the width of LK_EPSILON is not specified; only its low byte is predictable
         return value & 0xFF
@@ -184,6 +186,7 @@ def main(argv):
     faults = []
     limit_ms = None
     digest = ""
+    digest_mode = "whole"
     for line_number, line in bench:
         tokens = line.split()
         head = tokens[0]
@@ -255,6 +258,9 @@ def main(argv):
             digest = item["file"]
             if not os.path.isfile(digest):
                 raise ScenarioError(f"line {line_number}: no digest file {digest}")
+            digest_mode = item.get("mode", "whole")
+            if digest_mode not in ("whole", "sorted") or set(item) - {"file", "mode"}:
+                raise ScenarioError(f"line {line_number}: a digest line takes file= and mode=whole|sorted")
         elif head == "worst_case":
             tail_options += [f"--cap-frame {int(item['frame'])}", f"--tracks {int(item.get('tracks', 192))}",
                              f"--cap {int(item.get('cap', 10))}"]
@@ -439,6 +445,8 @@ def main(argv):
     # word count and digest that the device stream must have exactly
     with open(os.path.join(out_dir, "digest.args"), "w") as handle:
         handle.write(digest + "\n")
+    with open(os.path.join(out_dir, "digest_mode.args"), "w") as handle:
+        handle.write(digest_mode + "\n")
 
     # comparator options
     if compare_extra == ["skip"] and digest:

@@ -260,7 +260,12 @@ python3 $checker --expected "$run/model.bin" --actual "$run/capture.bin" \
 # it does not, each source's packets are compared as well, to tell a change
 # of content from a change in the order in which the sources interleave
 digest=$(tr -d ' \n' < "$run/digest.args")
-if [ -n "$digest" ]; then
+digest_mode=$(tr -d ' \n' < "$run/digest_mode.args")
+if [ -n "$digest" ] && [ "$digest_mode" = sorted ]; then
+    python3 tools/stream_digest.py check --sorted --digest "$digest" --stream "$run/capture.bin" \
+        | tee "$run/digest.log"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || fail "records of a camera, sorted by frame and track id, differ from $digest"
+elif [ -n "$digest" ]; then
     python3 tools/stream_digest.py check --digest "$digest" --stream "$run/capture.bin" | tee "$run/digest.log"
     if [ "${PIPESTATUS[0]}" -ne 0 ]; then
         python3 tools/stream_digest.py check --sources --digest "$digest" --stream "$run/capture.bin" \
