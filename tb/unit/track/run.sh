@@ -42,11 +42,42 @@ render() {
     [ -f "$ROOT/tests/cases/$name.scene" ] || die "missing tests/cases/$name.scene"
     "$MODEL/pv_scene" "$ROOT/tests/cases/$name.scene" "$SCENES/$name" -j 3 "$@" > "$OUT/$name.render.log" 2>&1 ||
         die "pv_scene $name failed"
-    "$OUT/track_vectors" "$SCENES/$name" "$OUT/$name.vec" || die "track_vectors $name failed"
+}
+
+# vectors NAME SCENE [track_vectors options]: the model's run of a rendered
+# scene, failing unless it meets every case named by --require
+vectors() {
+    name=$1
+    scene=$2
+    shift 2
+    "$OUT/track_vectors" "$SCENES/$scene" "$OUT/$name.vec" "$@" > "$OUT/$name.vectors.log" 2>&1 ||
+        { cat "$OUT/$name.vectors.log"; die "track_vectors $name failed"; }
+    grep '^track_vectors: cases' "$OUT/$name.vectors.log" | sed "s/^track_vectors: cases/$name:/"
 }
 render ci_short
 render translation --frames 10
 render lost_camera
+render spot_grid
+vectors ci_short ci_short --require detection_merge --require toward_zero --require idle_row
+vectors translation translation --require detection_merge --require left_image --require moved_cell
+vectors lost_camera lost_camera
+
+# Engine results that no scene yields: full tables at the 48 px clamp in
+# both directions, a single contributing track, grid rows with none
+vectors extremes spot_grid --adjust extremes --require count_full --require sum_extreme --require clamp \
+    --require count_one --require idle_row --require left_image --require moved_cell
+
+# the camera lost in frame 3 after a frame of large motion, so its
+# detections would have landed in other cells
+vectors lost_motion lost_camera --adjust lost_motion --require lost_moved
+
+# PREDICTOR cleared for frames 3, 6 and 7, so neighbouring frames differ
+{ cat "$ROOT/tests/cases/translation.scene"
+  printf 'write = frame=%d register=PREDICTOR value=%d\n' 3 0 4 1 6 0 8 1
+} > "$OUT/predictor_bank.scene"
+"$MODEL/pv_scene" "$OUT/predictor_bank.scene" "$SCENES/predictor_bank" -j 3 --frames 10 \
+    > "$OUT/predictor_bank.render.log" 2>&1 || die "pv_scene predictor_bank failed"
+vectors predictor_bank predictor_bank --require bank_own
 
 # the same camera lost before a trigger instead of inside a frame
 sed 's/^event = lost camera=2 frame=3 rows=200 until=5$/event = lost camera=2 frame=3 rows=0 until=5/' \
@@ -55,7 +86,7 @@ grep -q "^event = lost camera=2 frame=3 rows=0 until=5$" "$OUT/lost_at_trigger.s
     die "lost_camera.scene no longer holds the loss of camera 2 in frame 3"
 "$MODEL/pv_scene" "$OUT/lost_at_trigger.scene" "$SCENES/lost_at_trigger" -j 3 --frames 6 \
     > "$OUT/lost_at_trigger.render.log" 2>&1 || die "pv_scene lost_at_trigger failed"
-"$OUT/track_vectors" "$SCENES/lost_at_trigger" "$OUT/lost_at_trigger.vec" || die "track_vectors lost_at_trigger failed"
+vectors lost_at_trigger lost_at_trigger
 
 # the same camera back at the next frame, so the masks of that frame
 # already sent must be replaced
@@ -65,7 +96,7 @@ grep -q "^event = lost camera=2 frame=3 rows=440 until=4$" "$OUT/lost_rejoin.sce
     die "lost_camera.scene no longer holds the loss of camera 2 in frame 3"
 "$MODEL/pv_scene" "$OUT/lost_rejoin.scene" "$SCENES/lost_rejoin" -j 3 --frames 6 \
     > "$OUT/lost_rejoin.render.log" 2>&1 || die "pv_scene lost_rejoin failed"
-"$OUT/track_vectors" "$SCENES/lost_rejoin" "$OUT/lost_rejoin.vec" || die "track_vectors lost_rejoin failed"
+vectors lost_rejoin lost_rejoin
 
 # cases, every register starting from a random value
 SEED=${SEED:-11}
@@ -94,6 +125,10 @@ run_case translation_busy --vectors "$OUT/translation.vec" --seed 6 --period 800
 run_case stall            --vectors "$OUT/ci_short.vec" --seed 4 --stall 1:2
 run_case faults           --vectors "$OUT/translation.vec" --seed 7 --faults 40
 run_case faults_stall     --vectors "$OUT/ci_short.vec" --seed 8 --faults 20 --stall 1:2
+run_case extremes         --vectors "$OUT/extremes.vec" --seed 12
+run_case extremes_busy    --vectors "$OUT/extremes.vec" --seed 13 --period 80000
+run_case lost_motion      --vectors "$OUT/lost_motion.vec" --seed 14
+run_case predictor_bank   --vectors "$OUT/predictor_bank.vec" --seed 15 --period 80000 --late-bank 10
 
 # a spoiled LK result must be caught
 if "$OUT/obj/track_tb" --name spoiled --vectors "$OUT/ci_short.vec" --seed 5 --spoil $RANDOM_START \

@@ -64,7 +64,7 @@ void fail(const char* format, ...) {
 struct Trigger {
   bool seen = false;
   uint32_t time = 0;
-  int cap = 0, epsilon = 0, reject = 0;
+  int cap = 0, epsilon = 0, reject = 0, predictor = 0;
   uint32_t min_trace = 0, lost_now = 0, event_frame = 0, flags = 0;
 };
 
@@ -165,8 +165,9 @@ bool load_model(const std::string& path, Model& model) {
     } else if (kind == "trigger") {
       int n;
       Trigger t;
-      in >> n >> t.time >> t.cap >> t.epsilon >> t.min_trace >> t.lost_now >> t.event_frame >> t.flags >> t.reject;
-      ok = in && n >= 0 && n < model.frames;
+      in >> n >> t.time >> t.cap >> t.epsilon >> t.min_trace >> t.lost_now >> t.event_frame >> t.flags >> t.reject >>
+          t.predictor;
+      ok = in && n >= 0 && n < model.frames && (t.predictor == 0 || t.predictor == 1);
       if (ok) {
         t.seen = true;
         model.triggers[n] = t;
@@ -326,6 +327,7 @@ struct Options {
   int stall_until = -1;
   bool spoil = false;
   int faults = 0;
+  long late_bank = 0;
 };
 
 bool parse_options(int argc, char** argv, Options& o) {
@@ -346,6 +348,8 @@ bool parse_options(int argc, char** argv, Options& o) {
       o.spoil = true;
     else if (arg == "--faults")
       o.faults = std::atoi(value().c_str());
+    else if (arg == "--late-bank")
+      o.late_bank = std::atol(value().c_str());
     else if (arg == "--print")
       g_print_limit = std::atoi(value().c_str());
     else if (arg.rfind("+verilator", 0) == 0)
@@ -357,7 +361,7 @@ bool parse_options(int argc, char** argv, Options& o) {
   }
   if (o.vectors.empty()) {
     std::printf("usage: track_tb --vectors FILE [--name N] [--seed S] [--period CYCLES] [--stall A:B] [--spoil] "
-                "[--faults N]\n");
+                "[--faults N] [--late-bank N]\n");
     return false;
   }
   return true;
@@ -488,6 +492,7 @@ class Bench {
   long tails_ = 0;
   long mask_waits_ = 0;
   long late_reports_ = 0;
+  long late_bank_ = 0;
   long dispatches_ = 0;
 
   // fault pulses: planned per cycle, and applied in order
@@ -554,6 +559,7 @@ void Bench::plan() {
     cfg.set(28, 4, t.cap);
     cfg.set(20, 8, t.epsilon);
     cfg.set(12, 8, t.reject);
+    cfg.set(4, 1, t.predictor);
     cfg.set(0, 4, t.lost_now);
     Entry events = make_entry(3, 0);
     events.set(48, 16, t.event_frame & 0xFFFF);
@@ -624,6 +630,10 @@ void Bench::detector_poll() {
           e.set(23, 9, w.y);
           e.set(0, 16, w.strength);
           fifo_.push_back(e);
+          // the bank of the next trigger, already taken, holds the other predictor bit
+          if (n + 1 < frames_ && now_ >= trigger_time(n + 1) &&
+              m_.triggers[n + 1].predictor != m_.triggers[n].predictor)
+            ++late_bank_;
         }
       }
       if (now_ >= trigger_time(n + 1)) ++late_reports_;
@@ -951,6 +961,10 @@ int Bench::run() {
   std::printf("%s: %ld results after the next trigger, %ld grid rows waited for their mask, "
               "%ld grid rows reported after the next trigger\n",
               o_.name.c_str(), tails_, mask_waits_, late_reports_);
+  std::printf("%s: %ld detections reported after a trigger whose predictor bit differs from their frame's\n",
+              o_.name.c_str(), late_bank_);
+  if (late_bank_ < o_.late_bank)
+    fail("%ld detections reported under the other predictor bit, %ld required", late_bank_, o_.late_bank);
   std::printf("%s: %ld passed, %ld failed\n", o_.name.c_str(), g_passed, g_failed);
   return g_failed ? 1 : 0;
 }
