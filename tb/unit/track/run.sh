@@ -4,12 +4,14 @@
 # Track manager and packer against the model
 # ============================================================================
 # Usage: run.sh [BUILD_DIR]. Exits non-zero on any mismatch or missing input.
-# SEED sets the seed of the random register start.
+# SEED sets the seed of the random register start, MANAGER a copy of
+# track_manager.v to test instead, CASES the names of the cases to run and
+# MODEL_BUILD a model build folder to share.
 set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${1:-$ROOT/build/tracktest}
-MODEL=$OUT/model
+MODEL=${MODEL_BUILD:-$OUT/model}
 SCENES=$OUT/scenes
 mkdir -p "$OUT" "$SCENES"
 
@@ -25,7 +27,7 @@ make -C "$ROOT/model" BUILD="$MODEL" -j3 > "$OUT/model_build.log" 2>&1 ||
 g++ -std=c++17 -O2 -Wall -Wextra -I"$ROOT/model/include" "$HERE/track_vectors.cpp" "$MODEL/libpv.a" \
     -pthread -o "$OUT/track_vectors" || die "track_vectors build failed"
 
-RTL="$ROOT/rtl/track/track_manager.v $ROOT/rtl/track/track_packer.v $ROOT/rtl/common/async_fifo.v"
+RTL="${MANAGER:-$ROOT/rtl/track/track_manager.v} $ROOT/rtl/track/track_packer.v $ROOT/rtl/common/async_fifo.v"
 for file in $RTL; do
     [ -f "$file" ] || die "missing $file"
 done
@@ -104,9 +106,15 @@ RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$SEED"
 echo "random start seed $SEED"
 passed=0
 failed=0
+ran=
+selected() {
+    [ -z "${CASES:-}" ] || echo " $CASES " | grep -q " $1 "
+}
 run_case() {
     name=$1
     shift
+    selected "$name" || return 0
+    ran="$ran $name"
     if "$OUT/obj/track_tb" --name "$name" "$@" $RANDOM_START > "$OUT/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $name: $(tail -n 1 "$OUT/$name.log")"
@@ -131,17 +139,24 @@ run_case lost_motion      --vectors "$OUT/lost_motion.vec" --seed 14
 run_case predictor_bank   --vectors "$OUT/predictor_bank.vec" --seed 15 --period 80000 --late-bank 10
 
 # a spoiled LK result must be caught
-if "$OUT/obj/track_tb" --name spoiled --vectors "$OUT/ci_short.vec" --seed 5 --spoil $RANDOM_START \
-    > "$OUT/spoiled.log" 2>&1; then
-    failed=$((failed + 1))
-    echo "FAIL spoiled: a result with x changed by 1 was accepted"
-elif grep -q "^MISMATCH record" "$OUT/spoiled.log"; then
-    passed=$((passed + 1))
-    echo "PASS spoiled: rejected ($(grep -m 1 '^spoiled' "$OUT/spoiled.log"))"
-else
-    failed=$((failed + 1))
-    echo "FAIL spoiled: failed without a record mismatch, see $OUT/spoiled.log"
+if selected spoiled; then
+    ran="$ran spoiled"
+    if "$OUT/obj/track_tb" --name spoiled --vectors "$OUT/ci_short.vec" --seed 5 --spoil $RANDOM_START \
+        > "$OUT/spoiled.log" 2>&1; then
+        failed=$((failed + 1))
+        echo "FAIL spoiled: a result with x changed by 1 was accepted"
+    elif grep -q "^MISMATCH record" "$OUT/spoiled.log"; then
+        passed=$((passed + 1))
+        echo "PASS spoiled: rejected ($(grep -m 1 '^spoiled' "$OUT/spoiled.log"))"
+    else
+        failed=$((failed + 1))
+        echo "FAIL spoiled: failed without a record mismatch, see $OUT/spoiled.log"
+    fi
 fi
+
+for name in ${CASES:-}; do
+    echo " $ran " | grep -q " $name " || { failed=$((failed + 1)); echo "FAIL $name: no such case"; }
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
