@@ -72,19 +72,19 @@ EOF
 
 # count of 7 bits, so 192 tracks divide by 64
 mutant count_7bit "extremes" <<EOF
-div_count                 <= motion_count[motion_pick];${T}div_count                 <= {1'b0, motion_count[motion_pick][6:0]};
+div_count             <= motion_count[div_cam];${T}div_count             <= {1'b0, motion_count[div_cam][6:0]};
 EOF
 
 # sums of 22 bits, which 192 clamped motions overflow
 mutant sum_22bit "extremes" <<EOF
-div_num_x                 <= motion_sum_x[motion_pick];${T}div_num_x                 <= {motion_sum_x[motion_pick][21], motion_sum_x[motion_pick][21:0]};
-div_num_y                 <= motion_sum_y[motion_pick];${T}div_num_y                 <= {motion_sum_y[motion_pick][21], motion_sum_y[motion_pick][21:0]};
+div_num_x             <= motion_sum_x[div_cam];${T}div_num_x             <= {motion_sum_x[div_cam][21], motion_sum_x[div_cam][21:0]};
+div_num_y             <= motion_sum_y[div_cam];${T}div_num_y             <= {motion_sum_y[div_cam][21], motion_sum_y[div_cam][21:0]};
 EOF
 
 # motion summed without the 48 px clamp
 mutant unclamped "extremes" <<EOF
-motion_sum_x[cam] <= motion_sum_x[cam] + {{2{c_x_q[20]}}, c_x_q};${T}motion_sum_x[cam] <= motion_sum_x[cam] + {{2{velocity_x[20]}}, velocity_x};
-motion_sum_y[cam] <= motion_sum_y[cam] + {{2{c_y_q[20]}}, c_y_q};${T}motion_sum_y[cam] <= motion_sum_y[cam] + {{2{velocity_y[20]}}, velocity_y};
+motion_sum_x[cam] <= motion_sel_x + {{2{c_x_q[20]}}, c_x_q};${T}motion_sum_x[cam] <= motion_sel_x + {{2{velocity_x[20]}}, velocity_x};
+motion_sum_y[cam] <= motion_sel_y + {{2{c_y_q[20]}}, c_y_q};${T}motion_sum_y[cam] <= motion_sel_y + {{2{velocity_y[20]}}, velocity_y};
 EOF
 
 # a prediction outside the image inserted at a cell
@@ -101,14 +101,14 @@ EOF
 # assertion so that the bench and not the assertion must see it
 bank="hist_predictor[ev_frame_q[1:0] - 2'd1]"
 mutant previous_bank "predictor_bank" <<EOF
-        ev_motion_on   <= hist_predictor[ev_frame_q[1:0]] &&$T        ev_motion_on   <= $bank &&
+        ev_taken       <= (hist_predictor[ev_frame_q[1:0]] &&$T        ev_taken       <= ($bank &&
             ev_taken !== ((hist_predictor[ev_frame_q[1:0]] &&$T            ev_taken !== (($bank &&
 EOF
 
 # the predictor bit of the last trigger taken, which is that of the next
 # frame for a detection reported after the next trigger
 mutant current_bank "predictor_bank" <<EOF
-        ev_motion_on   <= hist_predictor[ev_frame_q[1:0]] &&$T        ev_motion_on   <= tr_predictor &&
+        ev_taken       <= (hist_predictor[ev_frame_q[1:0]] &&$T        ev_taken       <= (tr_predictor &&
             ev_taken !== ((hist_predictor[ev_frame_q[1:0]] &&$T            ev_taken !== ((tr_predictor &&
 EOF
 

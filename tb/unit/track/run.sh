@@ -136,7 +136,9 @@ run_case faults_stall     --vectors "$OUT/ci_short.vec" --seed 8 --faults 20 --s
 run_case extremes         --vectors "$OUT/extremes.vec" --seed 12
 run_case extremes_busy    --vectors "$OUT/extremes.vec" --seed 13 --period 80000
 run_case lost_motion      --vectors "$OUT/lost_motion.vec" --seed 14
-run_case predictor_bank   --vectors "$OUT/predictor_bank.vec" --seed 15 --period 80000 --late-bank 10
+# every detection of frames 3 and 5 reported after the next trigger, whose bank has the other bit
+run_case predictor_bank   --vectors "$OUT/predictor_bank.vec" --seed 15 --period 80000 \
+    --late-detections 3,5 --late-bank 100
 
 # a spoiled LK result must be caught
 if selected spoiled; then

@@ -328,6 +328,7 @@ struct Options {
   bool spoil = false;
   int faults = 0;
   long late_bank = 0;
+  std::set<int> late_frames;
 };
 
 bool parse_options(int argc, char** argv, Options& o) {
@@ -350,6 +351,11 @@ bool parse_options(int argc, char** argv, Options& o) {
       o.faults = std::atoi(value().c_str());
     else if (arg == "--late-bank")
       o.late_bank = std::atol(value().c_str());
+    else if (arg == "--late-detections") {
+      std::istringstream list(value());
+      std::string item;
+      while (std::getline(list, item, ',')) o.late_frames.insert(std::atoi(item.c_str()));
+    }
     else if (arg == "--print")
       g_print_limit = std::atoi(value().c_str());
     else if (arg.rfind("+verilator", 0) == 0)
@@ -361,7 +367,7 @@ bool parse_options(int argc, char** argv, Options& o) {
   }
   if (o.vectors.empty()) {
     std::printf("usage: track_tb --vectors FILE [--name N] [--seed S] [--period CYCLES] [--stall A:B] [--spoil] "
-                "[--faults N] [--late-bank N]\n");
+                "[--faults N] [--late-bank N] [--late-detections F,...]\n");
     return false;
   }
   return true;
@@ -493,6 +499,7 @@ class Bench {
   long mask_waits_ = 0;
   long late_reports_ = 0;
   long late_bank_ = 0;
+  std::set<std::pair<int, int>> held_;
   long dispatches_ = 0;
 
   // fault pulses: planned per cycle, and applied in order
@@ -780,6 +787,16 @@ void Bench::accept_track(int c) {
   else
     delay = o_.period / 4 + rand_below(static_cast<uint32_t>(o_.period / 4));
   job.done = std::max(now_, earliest) + delay;
+
+  // One result per camera of the frame before a listed frame is held past
+  // the trigger after that frame, so every mask of the listed frame waits
+  // and its detections are reported under the next frame's bank.
+  if (found != tracks_.end() && o_.late_frames.count(frame_low + 1) && frame_low + 2 <= frames_ &&
+      held_.insert({c, frame_low}).second) {
+    job.done = std::max(job.done, trigger_time(frame_low + 2) + 2000);
+    std::printf("%s: result cam=%d frame=%d cell=%d held to cycle %ld\n", o_.name.c_str(), c, frame_low, cell,
+                job.done);
+  }
   engines_[c].lanes.push_back(job);
 }
 
