@@ -105,8 +105,10 @@ def detection_records(args, work, words):
         raise NegativeError(f"no new detection of frame {detected} in the device stream")
     followed = changed = 0
     for packet in packets:
+        if packet["type"] != compare_stream.RECORD or packet["frame"] != detected + 1:
+            continue
         key = (packet["camera"], packet["id"])
-        if packet["type"] != compare_stream.RECORD or packet["frame"] != detected + 1 or key not in new:
+        if key not in new:
             continue
         followed += 1
         if key in other and list(other[key]) != list(packet["words"]):
@@ -173,10 +175,11 @@ def main(argv):
         with open(os.path.join(work, "compare.log"), "w") as handle:
             handle.write(result.stdout)
         print("\n".join(result.stdout.splitlines()[-6:]))
+        applied = "one frame late" if args.late else "one frame early"
         if result.returncode == 0:
-            print("FAIL negative: the comparison passes with the setting applied one frame early")
+            print(f"FAIL negative: the comparison passes with the setting applied {applied}")
             return 1
-        print("PASS negative: the comparison fails with the setting applied one frame early")
+        print(f"PASS negative: the comparison fails with the setting applied {applied}")
         return 0
     except (NegativeError, compare_stream.StreamError, OSError, ValueError, IndexError) as error:
         print(f"bank_negative: {error}")
