@@ -186,6 +186,7 @@ def main(argv):
     faults = []
     limit_ms = None
     digest = ""
+    digest_mode = "whole"
     for line_number, line in bench:
         tokens = line.split()
         head = tokens[0]
@@ -257,6 +258,9 @@ def main(argv):
             digest = item["file"]
             if not os.path.isfile(digest):
                 raise ScenarioError(f"line {line_number}: no digest file {digest}")
+            digest_mode = item.get("mode", "whole")
+            if digest_mode not in ("whole", "sorted") or set(item) - {"file", "mode"}:
+                raise ScenarioError(f"line {line_number}: a digest line takes file= and mode=whole|sorted")
         elif head == "worst_case":
             tail_options += [f"--cap-frame {int(item['frame'])}", f"--tracks {int(item.get('tracks', 192))}",
                              f"--cap {int(item.get('cap', 10))}"]
@@ -441,6 +445,8 @@ def main(argv):
     # word count and digest that the device stream must have exactly
     with open(os.path.join(out_dir, "digest.args"), "w") as handle:
         handle.write(digest + "\n")
+    with open(os.path.join(out_dir, "digest_mode.args"), "w") as handle:
+        handle.write(digest_mode + "\n")
 
     # comparator options
     if compare_extra == ["skip"] and digest:

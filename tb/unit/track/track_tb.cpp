@@ -167,7 +167,7 @@ bool load_model(const std::string& path, Model& model) {
       Trigger t;
       in >> n >> t.time >> t.cap >> t.epsilon >> t.min_trace >> t.lost_now >> t.event_frame >> t.flags >> t.reject >>
           t.predictor;
-      ok = in && n >= 0 && n < model.frames;
+      ok = in && n >= 0 && n < model.frames && (t.predictor == 0 || t.predictor == 1);
       if (ok) {
         t.seen = true;
         model.triggers[n] = t;
@@ -327,6 +327,8 @@ struct Options {
   int stall_until = -1;
   bool spoil = false;
   int faults = 0;
+  long late_bank = 0;
+  std::set<int> late_frames;
 };
 
 bool parse_options(int argc, char** argv, Options& o) {
@@ -347,6 +349,13 @@ bool parse_options(int argc, char** argv, Options& o) {
       o.spoil = true;
     else if (arg == "--faults")
       o.faults = std::atoi(value().c_str());
+    else if (arg == "--late-bank")
+      o.late_bank = std::atol(value().c_str());
+    else if (arg == "--late-detections") {
+      std::istringstream list(value());
+      std::string item;
+      while (std::getline(list, item, ',')) o.late_frames.insert(std::atoi(item.c_str()));
+    }
     else if (arg == "--print")
       g_print_limit = std::atoi(value().c_str());
     else if (arg.rfind("+verilator", 0) == 0)
@@ -358,7 +367,7 @@ bool parse_options(int argc, char** argv, Options& o) {
   }
   if (o.vectors.empty()) {
     std::printf("usage: track_tb --vectors FILE [--name N] [--seed S] [--period CYCLES] [--stall A:B] [--spoil] "
-                "[--faults N]\n");
+                "[--faults N] [--late-bank N] [--late-detections F,...]\n");
     return false;
   }
   return true;
@@ -489,6 +498,8 @@ class Bench {
   long tails_ = 0;
   long mask_waits_ = 0;
   long late_reports_ = 0;
+  long late_bank_ = 0;
+  std::set<std::pair<int, int>> held_;
   long dispatches_ = 0;
 
   // fault pulses: planned per cycle, and applied in order
@@ -626,6 +637,10 @@ void Bench::detector_poll() {
           e.set(23, 9, w.y);
           e.set(0, 16, w.strength);
           fifo_.push_back(e);
+          // the bank of the next trigger, already taken, holds the other predictor bit
+          if (n + 1 < frames_ && now_ >= trigger_time(n + 1) &&
+              m_.triggers[n + 1].predictor != m_.triggers[n].predictor)
+            ++late_bank_;
         }
       }
       if (now_ >= trigger_time(n + 1)) ++late_reports_;
@@ -772,6 +787,16 @@ void Bench::accept_track(int c) {
   else
     delay = o_.period / 4 + rand_below(static_cast<uint32_t>(o_.period / 4));
   job.done = std::max(now_, earliest) + delay;
+
+  // One result per camera of the frame before a listed frame is held past
+  // the trigger after that frame, so every mask of the listed frame waits
+  // and its detections are reported under the next frame's bank.
+  if (found != tracks_.end() && o_.late_frames.count(frame_low + 1) && frame_low + 2 <= frames_ &&
+      held_.insert({c, frame_low}).second) {
+    job.done = std::max(job.done, trigger_time(frame_low + 2) + 2000);
+    std::printf("%s: result cam=%d frame=%d cell=%d held to cycle %ld\n", o_.name.c_str(), c, frame_low, cell,
+                job.done);
+  }
   engines_[c].lanes.push_back(job);
 }
 
@@ -953,6 +978,10 @@ int Bench::run() {
   std::printf("%s: %ld results after the next trigger, %ld grid rows waited for their mask, "
               "%ld grid rows reported after the next trigger\n",
               o_.name.c_str(), tails_, mask_waits_, late_reports_);
+  std::printf("%s: %ld detections reported after a trigger whose predictor bit differs from their frame's\n",
+              o_.name.c_str(), late_bank_);
+  if (late_bank_ < o_.late_bank)
+    fail("%ld detections reported under the other predictor bit, %ld required", late_bank_, o_.late_bank);
   std::printf("%s: %ld passed, %ld failed\n", o_.name.c_str(), g_passed, g_failed);
   return g_failed ? 1 : 0;
 }
