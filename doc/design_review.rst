@@ -398,8 +398,11 @@ and raised the cases below.
        (specification, sections 7.4 and 7.7). A simulation assertion checks
        at every detection that the motion it uses is final.
      - worst_case_tail with the predictor on (every track at the cap, grid
-       rows full), the assertion active and the stream bit exact; the track
-       unit test with the assertion active in every case
+       rows full), the assertion active and the stream bit exact, a last
+       record 1.339 ms after the last row; its frame-1 tracks are all
+       rejected, so the motion is zero there, and head_turn_short (CI) and
+       head_turn (release set) carry a nonzero motion with the assertion
+       active; the track unit test with the assertion active in every case
    * - 29
      - Two row requests in flight cannot meet 8,277 cycles per track. The 25
        rows of a level take at least 35 + 24 x 17.5 = 455 cycles alone and

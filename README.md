@@ -34,14 +34,17 @@ database, a docutils parse of every document with warnings as errors, a Verilato
 branches), the model's self-tests, the designers' smoke tests, the bus slice
 test, the bit-exact unit tests of the pyramid builder, Harris detector, LK
 engine and track manager against the model, the top-level testbench
-self-test, the ci_short and occlusion_short scenarios against the model,
+self-test, the ci_short, occlusion_short and head_turn_short scenarios
+against the model,
 the fault-flag checker's self-test and the fault_smoke scenario, the
 self-test of the stream digest check, whole-design
 synthesis with synth_ecp5, packing with nextpnr-ecp5 for the LFE5U-85F
 CABGA554, the crossing-bound checker on its own test design, the check of
 the constant-driver pass, the hold check of nextpnr (a planted hold
 violation that nextpnr must report), the tests of the place-and-route report,
-the timing census and the I/O register check, and the planted-fault check. The Verilator benches
+the timing census and the I/O register check, the self-tests of the
+docutils installation of tools/need_tools.sh and of the netlist hash
+without source locations, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
 `N passed, N failed`. A run on a clean clone of commit ee715de with an
@@ -66,6 +69,7 @@ Other targets, run outside CI:
 | `make release` | the full-size set of tests/full.txt: synthesis, place and route of four seeds with the verdict, crossings, I/O registers, bitstream, Murphi models, accuracy, rejection, every top-level scenario, the full-rate run, coverage, the netlist smoke test and the four-state run (about 2 hours on this machine, most of it the 90 frames of the occlusion scene) |
 | `make -C model accuracy` | full-size accuracy run of the model (about 2.5 minutes) |
 | `make -C model rejection` | LK_REJECT table and rejection bars of the model at the reset value (about 6 minutes) |
+| `make -C model prediction` | the new-detection prediction rules of the model on the accuracy, head-turn, exposure-step and occlusion scenes, their table in runs/ and the bars of the built rule (about 2 minutes) |
 | `tb/top/run.sh NAME` | one top-level scenario of tests/cases/top_NAME.txt |
 
 build/ may be a link to a cache folder. Stages are rerun when the content of
@@ -74,43 +78,59 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 ## Status
 
-Every figure below comes from the release 1.1 run: `make release` on a clean
-checkout of commit df260ce with an empty HOME (runs/release_1_1.rst),
-unless another run is named. Its place-and-route lines were repeated from a
-second clean checkout with another locale and gave the same figures,
-checksums and bitstream. The synthesized logic and the image's build of
-df260ce are those of the current commit; later commits change test tools,
-the per-unit synthesis script, a simulation-only check of mem_arbiter,
-documents and records only. Every Verilator bench starts its registers from random values (seed
-1; seed 2 as well where the table says so).
+The RTL of the current commit is that of c4a3f0d, release 1.1 with the
+motion-aided prediction of new detections (specification, section 7.7).
+Figures come from the runs named in each row: the seventh place and route
+(`make pnr` on a clean clone of c4a3f0d with an empty HOME,
+runs/pnr_seventh.rst), the model's prediction run (`make -C model
+prediction` on aa0b256, runs/prediction.rst), the tests of the predictor
+named below, and, for the rows that the predictor does not touch, the
+release 1.1 run (`make release` on a clean checkout of df260ce,
+runs/release_1_1.rst). The release 1.2 set has not been run to its end
+(known issue 21). Every Verilator bench starts its registers from random
+values (seed 1; seed 2 as well where the table says so).
 
 | Item | Target | State |
 |---|---|---|
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen); the LPF equals that of release 1.0 byte for byte |
-| Model accuracy | 95% of float-converged tracks within 0.1 px | met: 97.78% over 4 cameras x 90 frames x 3 scenes at LK_REJECT 17, final positions of rejected records included (97.84% without the rejection, runs/accuracy.rst) |
-| Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 (0.124%, 0.086% and 0.083% on the three scenes, 3 of 512 or 0.586% on the step frame); bad records: missed, 795 of 1,263 or 62.9% (known issue 20, runs/rejection.rst) |
+| Model accuracy | 95% of float-converged tracks within 0.1 px | met: 99.89% over 4 cameras x 90 frames x 3 scenes with the predictor on, 99.81% with the head-turn scene as a fourth, at LK_REJECT 17 with the final positions of rejected records included (runs/prediction.rst; 97.78% in release 1.1) |
+| Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 with the predictor on (0.11%, 0.09% and 0.08% on the three scenes, 0.03% on the head turn, 3 of 599 on the step frame); bad records: missed, 61.95% (62.9% in release 1.1) (known issue 20, runs/prediction.rst) |
 | Rejection, RTL | bit exact at unit and top level; LK_REJECT banked; with LK_REJECT 0 the ci_short stream of release 1.0 word for word | unit: met (23 directed tracks, runs/rejection_tests.rst); top level: occlusion scene bit exact (90 frames, 69,175 records, 1,720 rejected), config_tail and both bank negatives pass; ci_short with LK_REJECT 0: missed, two records of different cameras leave in the other order, while each camera's packets, the IMU samples and the register reads equal release 1.0's (known issue 20) |
+| Prediction of new detections, model | on every camera of the three accuracy scenes and the head-turn scene, 95% of float-converged tracks within 0.1 px; age-0 share and recovery reported | met: lowest camera 98.44% (head turn, the camera lost at the peak), the fast vertical camera of the translation scene 99.11% (43.91% in release 1.1); age-0 tracks within 0.5 px of the truth 75.8% to 99.7% per head-turn camera (33.8% to 40.1% in release 1.1); the lost camera back five frames after its rejoin (runs/prediction.rst) |
+| Prediction of new detections, RTL | bit exact at unit and top level; PREDICTOR banked; with PREDICTOR 0 each camera's records of ci_short sorted by frame and track id equal release 1.1's | unit: met, 13 vector cases bit exact with the predictor on from random initial values, four of them new (full tables at the 48 px clamp with S = +-2,359,296 and count 192, predictions leaving the image, merges of two new predictions, a camera lost after large motion, the bit toggled with detections reported under the next trigger), and ten broken manager copies fail (release set); top level: head_turn_short (CI), ci_short, lost_camera and worst_case_tail bit exact with the predictor on, ci_short_predictor_off equal to release 1.1 per camera; the simulation assertion that every detection's motion is final was active in each and fails on a manager with the release 1.1 mask rule |
 | Engine growth | at most a tenth more LUT4-equivalents and flip-flops than release 1.0, no added DP16KD or MULT18X18D | met: 7,878 LUT4-equivalents (+7.2%), 5,913 flip-flops (+4.8%), 12 DP16KD and 18 MULT18X18D per engine (runs/synthesis.rst, section 8) |
-| Out of context | about a third over the clock (167 MHz for clk_core) | met by the LK engine (171.41 to 176.15 MHz, seeds 1 to 4), the memory channel (180.1 and 174.7) and the track manager (167.73 and 175.50) (known issue 3) |
+| Out of context | about a third over the clock (167 MHz for clk_core) | met by the LK engine (171.41 to 176.15 MHz, seeds 1 to 4) and the memory channel (174.67 to 180.12 MHz, seeds 1 to 4); the track manager with the predictor: missed on two seeds, 167.50, 158.93 and 156.30 MHz on seeds 1 to 3, 171.70 on seed 5, seed 4 not placed (known issue 3) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
 | Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers, reset_alone, occlusion and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,128 records); ci_short, reset_each, lost_camera, worst_case_tail and clock_drift also with random seed 2; fault_flags and fault_mask_drop pass with their stated exceptions |
 | Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); missed in the full system: 10,373.9 (9,634 to 11,223) with tb/top/cycles.sh on the RTL of df260ce, as on e7d8407 before the timing work (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap, seeds 1 and 2 |
-| LUTs | about 48,300 | open: 58,915 LUT4-equivalents after synthesis, 66,488 TRELLIS_COMB packed (79%) (known issue 1) |
+| LUTs | about 48,300 | open: 60,171 LUT4-equivalents after synthesis, 67,814 TRELLIS_COMB packed (81%), seventh place and route (known issue 1) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 100 MULT18 (met) |
 | Place and route | every seed routed | met: all four seeds routed |
-| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met on all four seeds: 135.67, 133.42, 137.68 and 133.32 MHz on seeds 1 to 4, so 6.7% above the target on the design seed 4; the same from two clean checkouts |
-| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 78.7 to 82.6, 140.0 to 159.1, 146.3 to 190.8 MHz |
-| Hold | no violation | none reported on any seed, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
-| Crossing delay bound | one destination period | met on seed 4: 395 nets, worst slack 4.94 ns |
-| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 |
+| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met on all four seeds with the predictor: 131.84, 131.06, 130.62 and 130.12 MHz on seeds 1 to 4, 4.1% above the target on the design seed 4 (seventh place and route; 133.32 MHz on the design seed of release 1.1) |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 79.3 to 87.1, 140.4 to 155.6, 157.3 to 208.1 MHz (seventh place and route) |
+| Hold | no violation | none reported on any seed of the seventh place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
+| Crossing delay bound | one destination period | met on seed 4 of the seventh place and route: 395 nets, worst slack 5.302 ns |
+| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the seventh place and route |
 | Line coverage | 90% | met: 97.55% of 4,155 RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
 | Four-state run | no unknown control output after reset | met inside the release 1.1 run (Icarus, 1.31 ms in 213 s) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames, 1,580 records and 12 headers bit exact (bench built in 596 s, 25.83 ms simulated in 1,953 s) |
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,021 records bit exact, 150 to 189 tracks per camera and frame (mean 171), last record at most 0.588 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
-| Bitstream | packs | met: ecppack wrote 1,724,606 bytes from seed 4, the same file (MD5 231f8862...) from both checkouts; not loaded into a device |
+| Bitstream | packs | met: ecppack wrote 1,741,784 bytes from seed 4 of the seventh place and route (MD5 dde11ff7...); not loaded into a device |
+
+## Changes since release 1.1
+
+The current commit adds to release 1.1 the motion-aided prediction of new
+detections. A new detection is predicted to its position plus the mean
+clamped motion of the camera's converged and cap-reached tracks of the
+previous frame, and the masks of a frame wait for that mean (specification,
+sections 7.4 and 7.7). Register PREDICTOR at 0x03C (reset 1) turns it off
+per frame, and VERSION reads 0x00010002. The record format and the meaning
+of every status are unchanged. tools/need_tools.sh installs docutils from
+the Debian package, and every synthesis and seed report gives a netlist
+hash without source locations (known issue 2).
 
 ## Release 1.1
 
@@ -159,10 +179,15 @@ environment and file names (known issue 2).
 
 ## Known issues
 
-1. **Area.** The design needs 58,915 LUT4-equivalents after synthesis and
-   66,488 TRELLIS_COMB after packing (79% of the device) in the release 1.1
-   run, against the requirement's estimate of about 48,300 (runs/synthesis.rst
-   for the split by unit; 56,508 and 63,847 at release 1.0). Each LK engine
+1. **Area.** The design needs 60,171 LUT4-equivalents after synthesis and
+   67,814 TRELLIS_COMB after packing (81% of the device) with the
+   new-detection predictor (Seventh Place and Route, commit c4a3f0d),
+   against the requirement's estimate of about 48,300 (runs/synthesis.rst
+   for the split by unit; 56,508 and 63,847 at release 1.0, 58,915 and
+   66,488 at release 1.1). The predictor grew the track manager from 4,107
+   to 5,170 LUT4-equivalents and from 3,789 to 4,251 flip-flops, most of it
+   the four cameras' motion sums in flip-flops with their clear, add and
+   select logic (runs/track_ooc.rst, section 11). Each LK engine
    holds 7,878 LUT4-equivalents against about 4,000 estimated; the rejection
    added 397 of them and the engine's timing work 133. EBR is 152 against
    139: 12 per engine (template store 38 bits wide) and 13 in the track
@@ -180,7 +205,22 @@ environment and file names (known issue 2).
    lengths of its file arguments change, while its thread count changes
    nothing. flow/pnr.sh therefore runs nextpnr in the seed folder on fixed
    file names with a fixed environment, and every seed report gives the
-   netlist hash and the packed, placed and routed checksums. The routing
+   netlist hash and the packed, placed and routed checksums. The raw netlist
+   MD5 and nextpnr's checksums follow the src attributes, which hold RTL line
+   numbers and the Yosys install path, and not the host. The release set of
+   3d62b19 run on another machine gave the clk_core figures of release 1.1
+   (135.67, 133.42, 137.68 and 133.32 MHz on seeds 1 to 4) and the same
+   bitstream (MD5 231f8862...), but the netlist MD5 d9591ad9... and the
+   packed checksum 0x174c1b4e instead of release 1.1's e08edbd2... and
+   0xfcd6dbca, only because a simulation-only edit of mem_arbiter between
+   df260ce and 3d62b19 moved its source lines. This machine gives d9591ad9...
+   for 3d62b19 from any checkout path, HOME, USER, host name, TMPDIR or
+   locale, and its seed 4 reproduced the other machine's checksums
+   (0x174c1b4e, 0x2a714ae0, 0x0429fcaf), 133.32 MHz and the bitstream. Every
+   synthesis and seed report therefore also gives a hash of the netlist
+   without source locations or creator (tools/netlist_hash.py, de519d66...
+   for both commits, runs/run_identity.rst). Raw hashes and checksums compare
+   only between runs of one commit with one Yosys installation. The routing
    still depends on the nextpnr binary, whose MD5 each seed records, and one
    release 1.0 placement routed under other names spread by 1.7% (124.47 to
    126.57 MHz), which the 6.7% margin covers. The worst clk_core paths of
@@ -192,18 +232,35 @@ environment and file names (known issue 2).
 3. **Out-of-context margins.** Each unit leaves a third of margin over its
    clock (167 MHz for clk_core). The LK engine with the rejection reaches
    171.41, 173.07, 175.07 and 176.15 MHz on seeds 1 to 4 (Lucas-Kanade
-   Engine, Out-of-Context Runs, section 9), the memory channel 180.1 and
-   174.7 MHz on seeds 1 and 2 with the image's synthesis options
-   (runs/mem_ooc.rst, section 9) and the track manager 167.73 and 175.50 MHz
-   (track units record, section 9). The track manager and the memory
-   channel were run on two seeds only. Harris, the pyramid builder and the
-   periphery meet theirs.
+   Engine, Out-of-Context Runs, section 9) and the memory channel 180.12,
+   174.67, 180.12 and 179.34 MHz on seeds 1 to 4 (runs/mem_ooc.rst, section
+   10). The track manager with the new-detection predictor (c4a3f0d) misses
+   the bar on two seeds: 167.50, 158.93 and 156.30 MHz on seeds 1 to 3 and
+   171.70 MHz on seed 5, while on seed 4 the static placer did not converge
+   (block RAM overlap stuck at 23.1% for 49 minutes, as for the manager of
+   3d62b19, which reached 172.12, 169.03, 171.85 and, on seed 5, 169.64 MHz).
+   The late paths of seeds 2 and 3 are the state register through the
+   camera select into the detector row counters and the division by five of
+   a prediction's grid column, both older than the predictor (track units
+   record, section 11). They were not retimed, because the image closes with
+   3% margin on every seed and a change of the logic reopens that closure.
+   Harris, the pyramid builder and the periphery meet theirs.
 
-4. **Fast motion.** A new track is predicted at its detection point, and the
-   level-2 search patch leaves 4 level-2 pixels of margin, so a new track
-   follows at most about 16 to 20 px of motion per frame. The fast vertical
-   camera of the translation scene (20 to 40 px per frame) reaches 53.3%
-   within 0.1 px, although the overall figure is 97.84%.
+4. **Fast motion.** The level-2 search patch leaves 4 level-2 pixels of
+   margin, so a track follows at most about 16 to 19 px of motion per frame
+   beyond its prediction. A new detection is predicted with the camera's
+   mean motion of the previous frame (specification, section 7.7), and the
+   fast vertical camera of the translation scene (20 to 40 px per frame)
+   rose from 43.91% to 99.11% within 0.1 px (runs/prediction.rst). A camera
+   that rejoins, or a core that restarts, in the middle of a turn predicts
+   its first detections with no motion. In the head-turn scene the camera
+   lost for two frames at the peak needed five frames after its rejoin to
+   bring its new tracks back to the level of the other cameras, and under a
+   sustained 40 px per frame none of its new tracks would converge and the
+   motion would stay zero until the turn slows (design review, row 32).
+   The motion is one mean per camera, so it does not follow rotation; at 2
+   degrees per frame the head-turn scene still met 95% on every camera, and
+   larger rotations were not measured.
 
 5. **Timing-dependent template-lost.** In the lost_camera scenario one
    track of a frame with no rows (camera 3, frame 4, cell 12) ended
@@ -426,7 +483,9 @@ environment and file names (known issue 2).
 
 20. **Rejection of occluded tracks.** At the reset value LK_REJECT 17 the
     model rejects 795 of the 1,263 bad records of the occlusion scene
-    (62.9%) against the 90% target, while it keeps the good-record bars.
+    (62.9%) against the 90% target, while it keeps the good-record bars. With
+    the new-detection predictor on (its reset value) the figure is 61.95%
+    (New-Detection Predictor Run, section 2).
     No value meets both: the bad-record bar needs 7 or below, where 55.5%
     of the good records of the exposure step are rejected. Three attempts
     missed it (runs/rejection.rst): the residual as built reaches 65.1% at
