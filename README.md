@@ -78,17 +78,13 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 ## Status
 
-The RTL of the current commit is that of c4a3f0d, release 1.1 with the
-motion-aided prediction of new detections (specification, section 7.7).
-Figures come from the runs named in each row: the seventh place and route
-(`make pnr` on a clean clone of c4a3f0d with an empty HOME,
-runs/pnr_seventh.rst), the model's prediction run (`make -C model
-prediction` on aa0b256, runs/prediction.rst), the tests of the predictor
-named below, and, for the rows that the predictor does not touch, the
-release 1.1 run (`make release` on a clean checkout of df260ce,
-runs/release_1_1.rst). The release 1.2 set has not been run to its end
-(known issue 21). Every Verilator bench starts its registers from random
-values (seed 1; seed 2 as well where the table says so).
+Every figure below comes from the release 1.2 run: `make release` on a clean
+checkout of commit 055f08d with an empty HOME (runs/release_1_2.rst),
+unless another run is named. Its place and route repeats that of a second
+clean clone of c4a3f0d, the same RTL, byte for byte (runs/pnr_seventh.rst).
+The commits after 055f08d change test inputs, comments, documents and
+records only, and no RTL file. Every Verilator bench starts its registers
+from random values (seed 1; seed 2 as well where the table says so).
 
 | Item | Target | State |
 |---|---|---|
@@ -102,27 +98,28 @@ values (seed 1; seed 2 as well where the table says so).
 | Out of context | about a third over the clock (167 MHz for clk_core) | met by the LK engine (171.41 to 176.15 MHz, seeds 1 to 4) and the memory channel (174.67 to 180.12 MHz, seeds 1 to 4); the track manager with the predictor: missed on two seeds, 167.50, 158.93 and 156.30 MHz on seeds 1 to 3, 171.70 on seed 5, seed 4 not placed (known issue 3) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
-| Top level against the model | bit exact on full-size runs | met for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers, reset_alone, occlusion and clock_drift (24 frames at 100 ppm slow, fast and drifting, 19,128 records); ci_short, reset_each, lost_camera, worst_case_tail and clock_drift also with random seed 2; fault_flags and fault_mask_drop pass with their stated exceptions |
+| Top level against the model | bit exact on full-size runs | met with the predictor on for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers, reset_alone, occlusion (90 frames, 69,329 records), head_turn (36 frames, 30,578 records) and clock_drift; ci_short, reset_each, lost_camera, worst_case_tail, clock_drift and head_turn also with random seed 2; fault_flags and fault_mask_drop pass with their stated exceptions |
 | Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); missed in the full system: 10,373.9 (9,634 to 11,223) with tb/top/cycles.sh on the RTL of df260ce, as on e7d8407 before the timing work (known issue 6) |
-| Last track after the last row | 2 ms | met: 1.339 ms in worst_case_tail, every track at the cap, seeds 1 and 2 |
+| Last track after the last row | 2 ms | met: 1.333 ms in worst_case_tail, every track at the cap, seeds 1 and 2 |
 | LUTs | about 48,300 | open: 60,171 LUT4-equivalents after synthesis, 67,814 TRELLIS_COMB packed (81%), seventh place and route (known issue 1) |
 | EBR, MULT18 | 139, 104 | 152 EBR (over), 100 MULT18 (met) |
 | Place and route | every seed routed | met: all four seeds routed |
-| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met on all four seeds with the predictor: 131.84, 131.06, 130.62 and 130.12 MHz on seeds 1 to 4, 4.1% above the target on the design seed 4 (seventh place and route; 133.32 MHz on the design seed of release 1.1) |
+| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met on all four seeds with the predictor: 131.84, 131.06, 130.62 and 130.12 MHz on seeds 1 to 4, 4.1% above the target on the design seed 4 (the same in the seventh place and route; 133.32 MHz on the design seed of release 1.1) |
 | clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 79.3 to 87.1, 140.4 to 155.6, 157.3 to 208.1 MHz (seventh place and route) |
 | Hold | no violation | none reported on any seed of the seventh place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
 | Crossing delay bound | one destination period | met on seed 4 of the seventh place and route: 395 nets, worst slack 5.302 ns |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the seventh place and route |
-| Line coverage | 90% | met: 97.55% of 4,155 RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
-| Four-state run | no unknown control output after reset | met inside the release 1.1 run (Icarus, 1.31 ms in 213 s) |
-| Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames, 1,580 records and 12 headers bit exact (bench built in 596 s, 25.83 ms simulated in 1,953 s) |
-| Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,021 records bit exact, 150 to 189 tracks per camera and frame (mean 171), last record at most 0.588 ms after the last row |
+| Line coverage | 90% | met: 97.55% of the RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
+| Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus) |
+| Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact |
+| Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
 | Bitstream | packs | met: ecppack wrote 1,741,784 bytes from seed 4 of the seventh place and route (MD5 dde11ff7...); not loaded into a device |
 
-## Changes since release 1.1
+## Release 1.2
 
-The current commit adds to release 1.1 the motion-aided prediction of new
+Release 1.2 is the design of commit 055f08d (RTL of c4a3f0d). It adds to
+release 1.1 the motion-aided prediction of new
 detections. A new detection is predicted to its position plus the mean
 clamped motion of the camera's converged and cap-reached tracks of the
 previous frame, and the masks of a frame wait for that mean (specification,
@@ -130,7 +127,11 @@ sections 7.4 and 7.7). Register PREDICTOR at 0x03C (reset 1) turns it off
 per frame, and VERSION reads 0x00010002. The record format and the meaning
 of every status are unchanged. tools/need_tools.sh installs docutils from
 the Debian package, and every synthesis and seed report gives a netlist
-hash without source locations (known issue 2).
+hash without source locations (known issue 2). clk_core closes on all four
+seeds with the 3% margin (4.1% on the design seed), and the release set
+passed with the known misses of the model's occlusion bar and of ci_short
+with LK_REJECT 0 (known issue 20). No bitstream has been loaded into a
+device.
 
 ## Release 1.1
 
