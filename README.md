@@ -47,8 +47,8 @@ docutils installation of tools/need_tools.sh and of the netlist hash
 without source locations, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone of commit ee715de with an
-empty HOME took 10 minutes on the default 6 parallel jobs (30 passed, 0
+`N passed, N failed`. A run on a clean clone of commit 69e2b32 with an
+empty HOME took 13 minutes on the default 6 parallel jobs (33 passed, 0
 failed); the commits after it change documents and records only.
 
 Other targets, run outside CI:
