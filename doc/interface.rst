@@ -63,7 +63,7 @@ unmapped address returns 0. Values are given in hexadecimal unless marked.
 Address  Name                Access  Reset         Content
 =======  ==================  ======  ============  ==============================
 0x000    ID                  RO      5056494F      "PVIO"
-0x004    VERSION             RO      00010002      major 1, minor 2
+0x004    VERSION             RO      00010003      major 1, minor 3
 0x008    CONTROL             RW      0000001F      [3:0] trigger enable per
                                                    camera, [4] IMU enable
 0x00C    STATUS              RO      --            [3:0] camera lost, [4] PLL0_UL
@@ -88,6 +88,9 @@ Address  Name                Access  Reset         Content
 0x044    CAM1_FRAMES         RO      0             likewise camera 1
 0x048    CAM2_FRAMES         RO      0             likewise camera 2
 0x04C    CAM3_FRAMES         RO      0             likewise camera 3
+0x050    IMAGE_CONTROL       RW      00000000      [3:0] image stream camera
+                                                   mask, [15:8] decimation K,
+                                                   [16] ONE_SHOT
 =======  ==================  ======  ============  ==============================
 
 A write of 0 to LK_CAP stores 1 and a write above 10 stores 10, because the
@@ -103,6 +106,16 @@ PREDICTOR stores bit 0 of the written word. When it is set, a new detection
 is predicted with the motion of the camera's tracks in the previous frame
 (specification, section 7.7), and when it is cleared, at its own position as
 in release 1.1.
+
+IMAGE_CONTROL selects the frames whose rows are sent as image rows (section
+4.8). It stores bits 3 to 0, 15 to 8 and 16 of the written word. It is banked
+at the trigger like the tracking settings, so a frame is selected whole or not
+at all. With ONE_SHOT clear, frame N of camera c is selected when bit c of the
+mask is set and N mod (K + 1) = 0. With ONE_SHOT set, frame N of every camera
+in the mask is selected whatever K is, and the trigger that banks the
+register clears ONE_SHOT and the mask, so no later frame is selected until
+the host writes the register again. A read after that trigger returns the
+cleared fields and the stored K.
 
 A register write and a read of the same address never meet, because the
 register port executes one command at a time in arrival order. A register
@@ -134,17 +147,29 @@ word. Commands are executed in arrival order, one at a time.
 ---------------
 
 Every packet starts with a packet word. The FT601 sends bits 7 to 0 of a word
-first. Packets never interleave on the bus. The two sources, the core stream
-(headers and track records) and the pix stream (IMU samples and register read
-data), are served packet by packet in turn, so the order between the two
-sources is free and the order within each source is kept.
+first. Packets never interleave on the bus. The bridge has six sources: the
+core stream (headers and track records), the pix stream (IMU samples and
+register read data) and the image FIFOs of cameras 0 to 3 (statistics and
+image rows). At every packet boundary it serves them in the order below.
+
+1. Host command words, while usb_rxf_n is low.
+2. The core stream.
+3. The pix stream.
+4. The image FIFOs in turn, starting after the one served last, only while the
+   core and pix streams are empty, and only a FIFO that holds a whole packet.
+
+The order within each source is kept, and the order between sources is free.
+A header or track record therefore waits behind at most one packet of an image
+FIFO (216 words), and a register command is taken within one row packet. A
+host that meets a packet type it does not know skips the packet by its
+length.
 
 =======  =============================================================
 Bits     Field
 =======  =============================================================
 31:28    sync, always 0xA
 27:24    type: 1 header, 2 track record, 3 IMU sample, 4 register read,
-         5 void notice
+         5 void notice, 6 statistics, 7 image row
 23:16    payload length in words
 15:0     type-specific field
 =======  =============================================================
@@ -275,6 +300,68 @@ packet field repeat the type of the void packet, and bits 15 to 4 are 0. The
 host discards that packet: a register read that is voided must be sent again,
 and a voided header or track record is lost like a dropped one.
 
+4.7 Statistics (type 6, 67 payload words)
+-----------------------------------------
+
+Every frame number that a camera opens and closes gives exactly one statistics
+packet, frames with zero rows included. The counts are taken over the pixels
+of the rows that the capture delivered, padding pixels of short lines
+included (specification, section 2.3). The bin of a pixel is bits 9 to 4 of
+its value.
+
+========  ========  =========================================================
+Word      Bits      Field
+========  ========  =========================================================
+packet    15:14     camera
+packet    9:0       rows delivered, 0 .. 480
+P0        31:0      frame number
+P1        31:24     statistics packets of this camera dropped since the
+                    previous statistics packet that left, saturating
+P1        23:16     event flags of the frame, as in the header (section 4.2)
+P1        9:0       image rows of the frame dropped (section 4.8)
+P2        18:0      pixels equal to 1023
+P3 + b    18:0      pixels in bin b, b = 0 .. 63
+========  ========  =========================================================
+
+Unused bits are 0. The statistics packet is written into the camera's image
+FIFO behind every image row of its frame, so it closes the frame for the
+host. It is written only when its 68 words fit, otherwise it is dropped and
+counted in P1 bits 31 to 24 of the next statistics packet of the camera that
+leaves.
+
+4.8 Image row (type 7, 215 payload words)
+-----------------------------------------
+
+Every row of a selected frame (section 2, IMAGE_CONTROL) is sent as one image
+row packet, unless it is dropped. Pixel i of the row is packed into word
+P1 + i / 3 at bits 10 (i mod 3) + 9 to 10 (i mod 3).
+
+========  ========  =========================================================
+Word      Bits      Field
+========  ========  =========================================================
+packet    15:14     camera
+packet    8:0       row, 0 .. 479
+P0        31:0      frame number
+P1 + k    29:0      pixels 3k, 3k + 1 and 3k + 2, k = 0 .. 213; P214 holds
+                    pixel 639 in bits 9 to 0
+========  ========  =========================================================
+
+Unused bits are 0. Rows of one camera leave in row order, followed by the
+statistics packet of their frame. A row is admitted into its camera's image
+FIFO at its first pixel only when all of the following hold, and is otherwise
+dropped and counted in P1 bits 9 to 0 of its frame's statistics packet.
+
+- The selection of the frame is settled, which it is 40 pix cycles after the
+  trigger that opened the frame (specification, section 9.2).
+- No statistics packet of the camera is being written.
+- The FIFO has room for the 216 words of the row and the 68 words of one
+  statistics packet, as seen from the pix side.
+- The crossing of the FIFO is out of reset.
+
+A row that is dropped does not stop later rows of the frame from being sent
+when they fit. The statistics packet always finds room behind the last row
+admitted, because that row was admitted with room for it.
+
 5. Flow Control
 ===============
 
@@ -289,6 +376,47 @@ completes the packet with zero payload words, so the host keeps its framing,
 and then sends a void notice (section 4.6). The padding continues even if the
 source is out of reset again before it ends, and no new packet is started
 until the notice has left.
+
+The image FIFOs cross from pix to usb, and each holds 1,024 words. The bridge
+starts a packet of an image FIFO only when the whole packet is in the FIFO,
+so an image packet never waits for pixels on the bus. When the host stops
+reading, the image FIFOs fill and rows are dropped and counted, while the
+tracking streams back up as described above. A writer that sees its crossing
+go into reset after the packet word of a packet has been written cuts the
+packet: it writes no further word of it and starts again with its next row or
+statistics packet. A cut row is counted as a dropped row of its frame and a
+cut statistics packet as a dropped statistics packet. The words of a cut
+packet that were written are lost with the FIFO contents, so no partial packet
+and no packet without its packet word reaches the host.
+
+5.1 Resets of the image path
+----------------------------
+
+What the host sees after a reset of one domain alone is listed in the
+following table. The reset of a capture domain does not reach the image
+path.
+
+===========  ================================================================
+Reset        What the host sees
+===========  ================================================================
+pix          The packets in the image FIFOs are lost without a count. An image
+             packet already on the bus is completed with zero payload words
+             and followed by a void notice. The frame numbers restart at 0
+             with the triggers (specification, section 2.2), and the first
+             image packet of a camera after the reset is the statistics
+             packet of frame 0, or a row of frame 0 if that frame is
+             selected. IMAGE_CONTROL returns to its reset value.
+usb          The packets in the image FIFOs and the packet being written are
+             lost. The cut packet is counted, the others are not. The first
+             image packet of a camera after the reset is its next row
+             admitted or its next statistics packet, whichever the writer
+             starts first. The statistics packet of a frame that lost rows
+             in the reset counts only the rows that were cut or not
+             admitted.
+capture     The camera is marked lost (specification, section 2.4). Its open
+             frame is closed with the LOST flag, and every frame while it is
+             lost gives a statistics packet with zero rows.
+===========  ================================================================
 
 6. Ordering at Shared Resources
 ===============================
@@ -325,8 +453,15 @@ a register write and trigger N              a write that reaches the register
                                             N + 1
 a register write and a read of the same     executed one at a time in arrival
 address                                     order (section 2)
-core stream and pix stream packets          order between the two sources
-                                            free, order within each kept
-                                            (section 4.1)
+packets of the core stream, the pix stream  order between the sources free,
+and the four image FIFOs                    order within each kept, served
+                                            by the priority of section 4.1
+image rows and the statistics packet of     in row order, then the
+one camera                                  statistics packet (section 4.7)
+a write of IMAGE_CONTROL and trigger N      as for every banked register;
+                                            a ONE_SHOT banked at trigger N
+                                            is cleared by it, and a write
+                                            in that cycle or later takes
+                                            effect for frame N + 1
 ==========================================  ===================================
 

@@ -231,3 +231,78 @@ close_flags        8      event flags of the close entry
 start_frame        32     last frame started, camera k in [16k+15:16k]
 start_valid        2      camera k has started a frame since reset
 =================  =====  ===================================================
+
+11. Statistics and Image Path (pix to usb, per camera)
+======================================================
+
+Each camera has a frame_stats unit and an image_writer on its pixel stream
+(section 2), and an image_fifo that carries the writer's packets to the
+bridge. image_select in the timebase gives the selection of every frame.
+
+11.1 Frame selection (pix, shared)
+----------------------------------
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+select_settled     1      the selection of select_frame is known
+select_frame       16     frame of the selection, low 16 bits
+select_mask        4      bit c: frame select_frame of camera c is sent
+=================  =====  ===================================================
+
+At trigger N, select_settled falls, and at most 40 pix cycles later it rises
+with select_frame = N and stays high until the next trigger. The remainder
+N mod (K + 1) is formed serially from the banked K and the 32-bit trigger
+number.
+
+11.2 Statistics readout (frame_stats to image_writer)
+-----------------------------------------------------
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+st_valid           1      one cycle, the frame has closed and its summary is
+                          valid
+st_frame           16     frame number, low 16 bits
+st_rows            10     rows delivered
+st_flags           8      event flags of the frame (px_flags)
+st_full            19     pixels equal to 1023
+count_valid        1      one count present
+count_data         19     count of the next bin, bins 0 to 63 in order
+count_last         1      bin 63
+=================  =====  ===================================================
+
+The summary follows px_eof within two cycles. The 64 counts follow st_valid
+at most one per cycle, in cycles in which no pixel needs the read port of the
+count memory, and the last leaves within 64 cycles plus the number of pixels
+of the next frame delivered meanwhile. There is no back-pressure. The count
+memory has two banks of 64 entries, one counting while the other is read, and
+the bank of a frame is taken at its px_sof.
+
+11.3 Image FIFO (image_writer to image_fifo to host_bridge)
+-----------------------------------------------------------
+
+The write side takes the packet words of section 4.7 and 4.8 of the interface
+in 36-bit entries, bit 32 marking the last word of a packet, as the host
+streams do (section 9).
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+wr_en              1      write one entry (pix)
+wr_data            36     entry
+wr_level           11     entries held, as seen by the write side
+wr_up              1      the write side is out of reset
+rd_en              1      read one entry (usb)
+rd_data            36     head entry, first word fall-through
+rd_empty           1      no entry
+rd_whole           1      at least one whole packet is held
+rd_up              1      the read side is out of reset
+=================  =====  ===================================================
+
+The write side counts the packets whose last word it has written, and the
+count crosses to usb in Gray code. The read side counts the last words read,
+and rd_whole is high while the two counts differ. A packet is counted in the
+cycle after its last word is written, so rd_whole never rises before the
+packet's words are visible to the read side. Both counts restart with the
+joint reset of the FIFO.
