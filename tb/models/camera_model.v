@@ -60,6 +60,10 @@ module camera_model #(
     integer ev_a     [0:MAX_EVENTS-1];
     integer ev_b     [0:MAX_EVENTS-1];
     integer ev_c     [0:MAX_EVENTS-1];
+    integer mark_count = 0;
+    integer mark_frame  [0:MAX_EVENTS-1];
+    integer mark_row    [0:MAX_EVENTS-1];
+    integer mark_column [0:MAX_EVENTS-1];
     integer cfg;
     integer log_file;
     integer status;
@@ -96,6 +100,14 @@ module camera_model #(
                     drift = value_r;
                 end else if (keyword == "trig_delay") begin
                     status = $fscanf(cfg, "%d", trig_delay);
+                end else if (keyword == "mark") begin
+                    status = $fscanf(cfg, "%d %d %d", value_f, value_a, value_b);
+                    if (mark_count < MAX_EVENTS) begin
+                        mark_frame[mark_count] = value_f;
+                        mark_row[mark_count] = value_a;
+                        mark_column[mark_count] = value_b;
+                        mark_count = mark_count + 1;
+                    end
                 end else if (keyword == "event") begin
                     status = $fscanf(cfg, "%d %s %d %d %d", value_f, kind_name, value_a, value_b, value_c);
                     if (event_count < MAX_EVENTS) begin
@@ -213,6 +225,44 @@ module camera_model #(
         aborted = restart_abort;
         clock_stopped = 1'b0;
     end
+
+    // ------------------------------------------------------------------------
+    // Row log
+    // ------------------------------------------------------------------------
+
+    // Each row is logged with its pixel count and the CRC-32 (that of zlib)
+    // of its first 640 pixels as little-endian 16-bit words, with the last
+    // of them, so that a short line can be padded and a long one cut as the
+    // capture does. A mark logs the same at a given column of one row, where
+    // a capture reset cuts it.
+    reg [31:0] row_crc;
+    reg [9:0]  row_last;
+    integer    row_pixels;
+
+    function [31:0] crc_pixel(input [31:0] crc, input [9:0] pixel);
+        integer b;
+        reg [15:0] data;
+        begin
+            data = {6'd0, pixel};
+            crc_pixel = crc;
+            for (b = 0; b < 16; b = b + 1)
+                crc_pixel = (crc_pixel[0] ^ data[b]) ? (crc_pixel >> 1) ^ 32'hEDB88320 : crc_pixel >> 1;
+        end
+    endfunction
+
+    task log_pixel(input [9:0] pixel);
+        integer m;
+        begin
+            if (row_pixels < WIDTH) begin
+                row_crc = crc_pixel(row_crc, pixel);
+                row_last = pixel;
+            end
+            row_pixels = row_pixels + 1;
+            for (m = 0; m < mark_count; m = m + 1)
+                if (mark_frame[m] == frame && mark_row[m] == line && mark_column[m] == row_pixels)
+                    $fwrite(log_file, "mark %0d %0d %0d %08h %0d\n", frame, line, row_pixels, ~row_crc, row_last);
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Sensor sequencing, launched on the falling edge
@@ -362,12 +412,17 @@ module camera_model #(
                           (line == short_row) ? short_length : WIDTH;
             if (line < frame_rows + extra_rows) begin
                 next_fv = 1'b1;
+                if (column == LV_START) begin
+                    row_crc = 32'hFFFFFFFF;
+                    row_pixels = 0;
+                end
                 if (column >= LV_START && column < LV_START + line_length) begin
                     next_lv = 1'b1;
                     if (line < HEIGHT && column < LV_START + WIDTH)
                         read_pixel;
                     else
                         next_d = (line * 7 + column) & 10'h3FF;
+                    log_pixel(next_d);
                 end else if (line < HEIGHT && column == LV_START + line_length) begin
                     // pixels cut off by a short line are skipped in the file
                     for (k = line_length; k < WIDTH; k = k + 1)
@@ -376,6 +431,7 @@ module camera_model #(
                 if (column == LV_START + line_length - 1) begin
                     rows_out = rows_out + 1;
                     last_row_time = $realtime;
+                    $fwrite(log_file, "row %0d %0d %0d %08h %0d\n", frame, line, row_pixels, ~row_crc, row_last);
                 end
             end else if (untriggered && line >= HEIGHT + extra_rows + 5 && line < HEIGHT + extra_rows + 8) begin
                 // a frame start that no trigger asked for

@@ -18,6 +18,13 @@ module ft601_host (
     input  wire        trigger,
     input  wire        pix_in_reset,
     input  wire        usb_in_reset,
+    input  wire [7:0]  resets_started,
+    input  wire        mark_armed,
+    input  wire [3:0]  mark_type,
+    input  wire [2:0]  mark_camera,
+    input  wire [15:0] mark_after,
+    output reg         mark_hit,
+    output reg         framing_lost,
     output reg  [31:0] errors,
     output reg  [31:0] words_in,
     output reg  [31:0] words_out
@@ -48,6 +55,12 @@ module ft601_host (
     real    cmd_at    [0:MAX_ITEMS-1];
     reg [31:0] cmd_word [0:MAX_ITEMS-1];
     reg [3:0]  cmd_be   [0:MAX_ITEMS-1];
+    reg        cmd_read [0:MAX_ITEMS-1];
+    real    cmd_take  [0:MAX_ITEMS-1];
+    real    cmd_reply [0:MAX_ITEMS-1];
+    integer cmd_reset [0:MAX_ITEMS-1];
+    integer value_r, value_x;
+    real    value_t, value_l;
 
     integer stall_count = 0;
     integer stall_trig  [0:63];
@@ -61,6 +74,7 @@ module ft601_host (
 
     integer capture;
     integer times;
+    integer host_log;
     integer messages = 0;
 
     task fail(input [8*96:1] text);
@@ -98,11 +112,16 @@ module ft601_host (
                 end else if (keyword == "seed") begin
                     status = $fscanf(cfg, "%d", seed);
                 end else if (keyword == "cmd") begin
-                    status = $fscanf(cfg, "%d %f %h %h", value_k, value_o, value_w, value_b);
+                    status = $fscanf(cfg, "%d %f %h %h %d %f %f %d", value_k, value_o, value_w, value_b, value_r,
+                                     value_t, value_l, value_x);
+                    cmd_reset[cmd_count] = value_x;
                     cmd_trig[cmd_count] = value_k;
                     cmd_at[cmd_count] = value_o;
                     cmd_word[cmd_count] = value_w;
                     cmd_be[cmd_count] = value_b;
+                    cmd_read[cmd_count] = value_r != 0;
+                    cmd_take[cmd_count] = value_t;
+                    cmd_reply[cmd_count] = value_l;
                     cmd_count = cmd_count + 1;
                 end else if (keyword == "stall") begin
                     status = $fscanf(cfg, "%d %f %f", value_k, value_o, value_d);
@@ -127,6 +146,8 @@ module ft601_host (
         capture = $fopen(path, "wb");
         $sformat(path, "%0s/capture_times.txt", bench_dir);
         times = $fopen(path, "w");
+        $sformat(path, "%0s/host.log", bench_dir);
+        host_log = $fopen(path, "w");
     end
 
     // ------------------------------------------------------------------------
@@ -198,6 +219,8 @@ module ft601_host (
 
     reg [31:0] queue_word [0:QUEUE-1];
     reg [3:0]  queue_be   [0:QUEUE-1];
+    integer    queue_item [0:QUEUE-1];
+    real       queue_time [0:QUEUE-1];
     integer    queue_head = 0;
     integer    queue_tail = 0;
     integer    cmd_index;
@@ -206,11 +229,16 @@ module ft601_host (
         #1;
         for (cmd_index = 0; cmd_index < cmd_count; cmd_index = cmd_index + 1) begin
             wait_until(cmd_trig[cmd_index], cmd_at[cmd_index]);
+            // a command tied to a reset is queued as that reset is asserted
+            if (cmd_reset[cmd_index] >= 0)
+                wait (resets_started > cmd_reset[cmd_index]);
             if (queue_tail - queue_head >= QUEUE) begin
                 fail("host command queue overflow");
             end else begin
                 queue_word[queue_tail % QUEUE] = cmd_word[cmd_index];
                 queue_be[queue_tail % QUEUE] = cmd_be[cmd_index];
+                queue_item[queue_tail % QUEUE] = cmd_index;
+                queue_time[queue_tail % QUEUE] = $realtime;
                 queue_tail = queue_tail + 1;
             end
         end
@@ -284,9 +312,11 @@ module ft601_host (
                 fail("device word unknown");
             $fwrite(capture, "%c%c%c%c", word[7:0], word[15:8], word[23:16], word[31:24]);
             $fwrite(times, "%0.1f\n", $realtime);
+            frame_word(word);
             words_out = words_out + 1;
         end
         if (took_read) begin
+            took_command(queue_head % QUEUE);
             queue_head = queue_head + 1;
             words_in = words_in + 1;
         end
@@ -315,6 +345,218 @@ module ft601_host (
         drive_be = queue_be[queue_head % QUEUE];
     end
 
+
+    // ------------------------------------------------------------------------
+    // Packet framing
+    // ------------------------------------------------------------------------
+
+    // Every device word is framed as it arrives. The run fails at the first
+    // word whose sync field, type or length breaks the framing, and framing
+    // stops there, since the words after it cannot be placed.
+    integer    remain = 0;
+    integer    packet_length = 0;
+    reg [3:0]  packet_type = 4'd0;
+    reg [1:0]  packet_camera = 2'd0;
+    reg [15:0] packet_field = 16'd0;
+    reg        previous_void = 1'b0;
+    reg        reset_in_packet = 1'b0;
+    integer    reset_payload = 0;
+    integer    wanted;
+    integer    type_count [0:7];
+    integer    type_index;
+    integer    mark_left = -1;
+    reg [8*96:1] framing_text;
+
+    initial begin
+        framing_lost = 1'b0;
+        mark_hit = 1'b0;
+        for (type_index = 0; type_index < 8; type_index = type_index + 1)
+            type_count[type_index] = 0;
+    end
+
+    function integer payload_length(input [31:0] head);
+        begin
+            case (head[27:24])
+                4'd1: payload_length = 4;
+                4'd2: payload_length = 6;
+                4'd3: payload_length = (head[7:0] >= 1 && head[7:0] <= 16) ? 1 + (head[7:0] + 3) / 4 : -1;
+                4'd4: payload_length = 1;
+                4'd5: payload_length = 0;
+                4'd6: payload_length = 67;
+                4'd7: payload_length = 215;
+                default: payload_length = -1;
+            endcase
+        end
+    endfunction
+
+    task framing_error(input [31:0] head, input [8*80:1] cause);
+        begin
+            $sformat(framing_text, "word %0d (%08h): %0s", words_out, head, cause);
+            fail(framing_text);
+            $fwrite(host_log, "framing lost at word %0d %08h %0.1f\n", words_out, head, $realtime);
+            framing_lost = 1'b1;
+        end
+    endtask
+
+    task frame_word(input [31:0] head);
+        begin
+            if (framing_lost) begin
+            end else if (reset_in_packet && remain > 0) begin
+                // the bridge restarts with a usb reset, so the packet on the bus is cut
+                $sformat(framing_text, "type %0d packet cut by a usb reset after %0d of %0d payload words",
+                         packet_type, reset_payload, packet_length);
+                framing_error(head, framing_text);
+            end else if (remain > 0) begin
+                remain = remain - 1;
+                if (mark_left > 0) begin
+                    mark_left = mark_left - 1;
+                    if (mark_left == 0)
+                        mark_hit = 1'b1;
+                end
+                if (remain == 0)
+                    packet_done;
+            end else if (head[31:28] != 4'hA) begin
+                framing_error(head, "bad sync");
+            end else if (payload_length(head) < 0) begin
+                framing_error(head, "unknown type or IMU byte count");
+            end else if (head[23:16] != payload_length(head)) begin
+                $sformat(framing_text, "type %0d with %0d payload words, not %0d", head[27:24], head[23:16],
+                         payload_length(head));
+                framing_error(head, framing_text);
+            end else if (head[27:24] == 4'd5 && (head[15:4] != 12'd0 || head[3:0] != packet_type || previous_void ||
+                                                 words_out == 0)) begin
+                framing_error(head, "void notice not after a packet of its type");
+            end else begin
+                packet_type = head[27:24];
+                packet_camera = head[15:14];
+                packet_field = head[15:0];
+                packet_length = head[23:16];
+                previous_void = head[27:24] == 4'd5;
+                remain = packet_length;
+                type_count[packet_type] = type_count[packet_type] + 1;
+                if (mark_armed && !mark_hit && mark_left < 0 && packet_type == mark_type &&
+                    (mark_camera > 3 || mark_camera == packet_camera)) begin
+                    if (mark_after >= packet_length && mark_after > 0)
+                        fail("stream mark beyond the end of its packet");
+                    mark_left = mark_after;
+                    mark_hit = mark_after == 0;
+                    $fwrite(host_log, "mark type %0d camera %0d word %0d after %0d %0.1f\n", packet_type,
+                            packet_camera, words_out, mark_after, $realtime);
+                end
+                if (remain == 0)
+                    packet_done;
+            end
+            reset_in_packet = 1'b0;
+        end
+    endtask
+
+    always @(mark_armed) begin
+        if (!mark_armed) begin
+            mark_hit = 1'b0;
+            mark_left = -1;
+        end
+    end
+
+    // A usb reset while a packet is partly received is judged at the next
+    // word; an FT601 reset restarts the framing.
+    always @(posedge usb_in_reset) begin
+        if (reset_n && remain > 0) begin
+            reset_in_packet = 1'b1;
+            reset_payload = packet_length - remain;
+            $fwrite(host_log, "usb reset in a type %0d packet after %0d of %0d payload words %0.1f\n",
+                    packet_type, reset_payload, packet_length, $realtime);
+        end
+    end
+
+    always @(negedge reset_n) begin
+        remain = 0;
+        previous_void = 1'b0;
+        reset_in_packet = 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Register read latency
+    // ------------------------------------------------------------------------
+
+    // A read command word is timed from the moment it is queued and from the
+    // moment the device takes it; its reply is the next register read packet
+    // of the same address. A reset of the pix or usb domain with a timed
+    // read outstanding fails the run, because the reply may then be dropped
+    // or the command sent again. Untimed reads outstanding at a reset can
+    // still meet a reply, which is then not timed.
+    localparam MAX_READS = 64;
+
+    integer    read_count = 0;
+    integer    read_done = 0;
+    reg [15:0] read_address [0:MAX_READS-1];
+    real       read_queued  [0:MAX_READS-1];
+    real       read_taken   [0:MAX_READS-1];
+    real       read_limit   [0:MAX_READS-1];
+    reg        read_open    [0:MAX_READS-1];
+    reg        read_timed   [0:MAX_READS-1];
+    integer    read_index;
+    integer    item;
+    reg [8*96:1] read_text;
+
+    task took_command(input integer slot);
+        begin
+            item = queue_item[slot];
+            if (cmd_read[item]) begin
+                if (cmd_take[item] > 0.0 && $realtime - queue_time[slot] > cmd_take[item] * 1000.0) begin
+                    $sformat(read_text, "read of %03h taken %0.3f us after it was queued, limit %0.3f us",
+                             queue_word[slot][15:0], ($realtime - queue_time[slot]) / 1000.0, cmd_take[item]);
+                    fail(read_text);
+                end
+                if (read_count >= MAX_READS) begin
+                    fail("too many register reads to time");
+                end else begin
+                    read_address[read_count] = queue_word[slot][15:0];
+                    read_queued[read_count] = queue_time[slot];
+                    read_taken[read_count] = $realtime;
+                    read_limit[read_count] = cmd_reply[item];
+                    read_open[read_count] = 1'b1;
+                    read_timed[read_count] = 1'b1;
+                    read_count = read_count + 1;
+                end
+            end
+        end
+    endtask
+
+    task packet_done;
+        begin
+            if (packet_type == 4'd4) begin
+                read_index = 0;
+                while (read_index < read_count &&
+                       !(read_open[read_index] && read_address[read_index] == packet_field))
+                    read_index = read_index + 1;
+                if (read_index < read_count) begin
+                    read_open[read_index] = 1'b0;
+                    read_done = read_done + 1;
+                    $fwrite(host_log, "read %03h queued %0.1f taken %0.1f reply %0.1f timed %0d\n",
+                            read_address[read_index], read_queued[read_index], read_taken[read_index], $realtime,
+                            read_timed[read_index]);
+                    if (read_timed[read_index] && read_limit[read_index] > 0.0 &&
+                        $realtime - read_taken[read_index] > read_limit[read_index] * 1000.0) begin
+                        $sformat(read_text, "reply to the read of %03h %0.3f us after the command was taken, limit %0.3f us",
+                                 read_address[read_index], ($realtime - read_taken[read_index]) / 1000.0,
+                                 read_limit[read_index]);
+                        fail(read_text);
+                    end
+                end
+            end
+        end
+    endtask
+
+    always @(posedge usb_in_reset or posedge pix_in_reset) begin
+        for (read_index = 0; read_index < read_count; read_index = read_index + 1) begin
+            if (read_open[read_index] && read_timed[read_index]) begin
+                if (read_limit[read_index] > 0.0)
+                    fail("a reset met a timed register read");
+                read_timed[read_index] = 1'b0;
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
@@ -327,8 +569,14 @@ module ft601_host (
             end
             $fflush(capture);
             $fflush(times);
+            if (remain > 0 && !framing_lost)
+                $display("ft601: run ended inside a type %0d packet, %0d payload words to come", packet_type, remain);
             $display("ft601: %0d words to the host, %0d words from the host, %0d errors", words_out, words_in,
                      errors);
+            $display("ft601: packets by type 1 to 7: %0d %0d %0d %0d %0d %0d %0d, %0d register replies timed",
+                     type_count[1], type_count[2], type_count[3], type_count[4], type_count[5], type_count[6],
+                     type_count[7], read_done);
+            $fflush(host_log);
         end
     endtask
 

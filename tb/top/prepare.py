@@ -16,16 +16,18 @@ REGISTERS = {
     "TIME_US": 0x01C, "HARRIS_THRESHOLD": 0x020, "LK_CAP": 0x024,
     "LK_EPSILON": 0x028, "LK_MIN_TRACE": 0x02C, "IMU_CONFIG": 0x030,
     "CMD_ERRORS": 0x034, "LK_REJECT": 0x038, "PREDICTOR": 0x03C, "CAM0_FRAMES": 0x040,
-    "CAM1_FRAMES": 0x044, "CAM2_FRAMES": 0x048, "CAM3_FRAMES": 0x04C,
+    "CAM1_FRAMES": 0x044, "CAM2_FRAMES": 0x048, "CAM3_FRAMES": 0x04C, "IMAGE_CONTROL": 0x050,
 }
 
 # Reset values of the interface specification, section 2; None is not predictable
 DEFAULTS = {
-    0x000: 0x5056494F, 0x004: 0x00010002, 0x008: 0x1F, 0x00C: None,
+    0x000: 0x5056494F, 0x004: 0x00010003, 0x008: 0x1F, 0x00C: None,
     0x010: 11111, 0x014: 100, 0x018: 0, 0x01C: None, 0x020: 0x100000,
     0x024: 10, 0x028: 3, 0x02C: 256, 0x030: 0x00020C22, 0x034: 0, 0x038: 17, 0x03C: 1,
-    0x040: None, 0x044: None, 0x048: None, 0x04C: None,
+    0x040: None, 0x044: None, 0x048: None, 0x04C: None, 0x050: 0,
 }
+
+ONE_SHOT = 0x10000
 
 TRIGGER_US = 1000.0
 PERIOD_US = 11111.0
@@ -72,6 +74,8 @@ def stored(address, value):
         return value & 0xFF
     if address == 0x03C:
         return value & 1
+    if address == 0x050:
+        return value & 0x1FF0F
     if address == 0x028:
         # the width of LK_EPSILON is not specified; only its low byte is predictable
         return value & 0xFF
@@ -181,6 +185,7 @@ def main(argv):
     resets = []
     lost_restart = {}
     compare_extra = []
+    rows_options = []
     tail_options = []
     late = []
     faults = []
@@ -230,6 +235,9 @@ def main(argv):
                     entry["value"] = number(item["value"])
                 elif "expect" in item:
                     entry["expect"] = number(item["expect"])
+            if head == "read":
+                entry["reply_us"] = float(item.get("within_us", 0.0))
+                entry["take_us"] = float(item.get("take_within_us", 0.0))
             commands.append(entry)
         elif head == "stall":
             stalls.append((int(item.get("trigger", -1)), float(item["at_us"]), float(item["for_us"])))
@@ -240,7 +248,34 @@ def main(argv):
                 raise ScenarioError(f"line {line_number}: unknown reset kind '{item['kind']}'")
             if item["kind"].startswith("pclk"):
                 capture_resets.add(int(item["kind"][4:]))
-            resets.append((item["kind"], int(item.get("trigger", -1)), float(item["at_us"]), float(item["for_us"])))
+            # a reset placed in the device stream, armed at its time
+            mark = (0, 0, 4, 0)
+            if "on_type" in item or "on_write" in item:
+                if ("on_type" in item) == ("on_write" in item):
+                    raise ScenarioError(f"line {line_number}: a reset takes on_type= or on_write=, not both")
+                side = 0 if "on_type" in item else 1
+                kind = int(item["on_type"] if side == 0 else item["on_write"])
+                camera = int(item.get("camera", 4))
+                if kind not in range(1, 8) or camera not in range(0, 5) or (side == 1 and kind not in (6, 7)) \
+                        or (side == 1 and camera > 3):
+                    raise ScenarioError(f"line {line_number}: on_type is a packet type, on_write 6 or 7 with "
+                                        f"a camera")
+                mark = (kind, side, camera, int(item.get("after_words", 0)))
+            elif "at_us" not in item:
+                raise ScenarioError(f"line {line_number}: a reset needs at_us=")
+            resets.append((item["kind"], int(item.get("trigger", -1)), float(item.get("at_us", 0.0)),
+                           float(item["for_us"])) + mark)
+            # a read queued as the reset is asserted waits for its release
+            if "read" in item:
+                commands.append({"kind": "read", "trigger": int(item.get("trigger", -1)),
+                                 "at_us": float(item.get("at_us", 0.0)), "line": line_number,
+                                 "address": register(item["read"], line_number), "reply_us": 0.0,
+                                 "take_us": 0.0, "reset": len(resets) - 1})
+        elif head == "image":
+            if item.get("drops") not in ("none", "some") or set(item) - {"drops", "frames"}:
+                raise ScenarioError(f"line {line_number}: an image line takes drops=none|some and frames=A:B")
+            first, _, last = item.get("frames", f"0:{frames - 1}").partition(":")
+            rows_options.append(f"--drops {item['drops']}:{int(first)}:{int(last)}")
         elif head == "late":
             late.append((int(item["camera"]), int(item["frame"]), float(item["us"])))
         elif head == "lost":
@@ -357,11 +392,15 @@ def main(argv):
             for late_camera, frame, delay_us in late:
                 if late_camera == camera:
                     handle.write(f"event {frame} late {int(round(delay_us * 36.0))} 0 0\n")
+            for cut_camera, frame, row, column in cuts:
+                if cut_camera == camera:
+                    handle.write(f"mark {frame} {row} {column}\n")
 
     # host, with the expected register reads
     shadow = dict(DEFAULTS)
-    reset_times = sorted((TRIGGER_US + PERIOD_US * t if t >= 0 else 0.0) + at for kind, t, at, _ in resets
+    reset_times = sorted((TRIGGER_US + PERIOD_US * t if t >= 0 else 0.0) + at for kind, t, at, *_ in resets
                          if kind in ("pix", "board"))
+    trigger_next = 0
     expected_reads = []
     command_errors = 0
     imu_off = []
@@ -375,11 +414,16 @@ def main(argv):
                 reset_times.pop(0)
                 shadow = dict(DEFAULTS)
                 command_errors = 0
+            # the trigger that banks a set ONE_SHOT clears it with the mask
+            while TRIGGER_US + PERIOD_US * trigger_next <= when:
+                if shadow[0x050] & ONE_SHOT:
+                    shadow[0x050] &= ~(ONE_SHOT | 0xF)
+                trigger_next += 1
             trigger, at_us = entry["trigger"], entry["at_us"]
             if entry["kind"] == "write":
                 address = entry["address"]
-                handle.write(f"cmd {trigger} {at_us} {0x57000000 | address:08x} f\n")
-                handle.write(f"cmd {trigger} {at_us} {entry['value'] & 0xFFFFFFFF:08x} f\n")
+                handle.write(f"cmd {trigger} {at_us} {0x57000000 | address:08x} f 0 0 0 -1\n")
+                handle.write(f"cmd {trigger} {at_us} {entry['value'] & 0xFFFFFFFF:08x} f 0 0 0 -1\n")
                 if address in shadow:
                     value = stored(address, entry["value"])
                     if value != "ignored":
@@ -393,7 +437,8 @@ def main(argv):
                     imu_enabled = enabled
             elif entry["kind"] == "read":
                 address = entry["address"]
-                handle.write(f"cmd {trigger} {at_us} {0x52000000 | address:08x} f\n")
+                handle.write(f"cmd {trigger} {at_us} {0x52000000 | address:08x} f 1 {entry['take_us']} "
+                             f"{entry['reply_us']} {entry.get('reset', -1)}\n")
                 if "expect" in entry:
                     expected, mask = entry["expect"], 0xFFFFFFFF
                 elif address == 0x034:
@@ -408,7 +453,7 @@ def main(argv):
                     expected, mask = 0, 0xFFFFFFFF
                 expected_reads.append(f"0x{address:03X} 0x{expected:08X} 0x{mask:08X}")
             else:
-                handle.write(f"cmd {trigger} {at_us} {entry['word']:08x} {entry['be']:x}\n")
+                handle.write(f"cmd {trigger} {at_us} {entry['word']:08x} {entry['be']:x} 0 0 0 -1\n")
                 command_errors += 1
         for trigger, at_us, for_us in stalls:
             handle.write(f"stall {trigger} {at_us} {for_us}\n")
@@ -428,8 +473,8 @@ def main(argv):
         if limit_ms is None:
             limit_ms = (TRIGGER_US + PERIOD_US * (frames + 1) + end_offset_us) / 1000.0 * 1.2 + 5.0
         handle.write(f"limit_ms {limit_ms}\n")
-        for kind, trigger, at_us, for_us in resets:
-            handle.write(f"reset {kind} {trigger} {at_us} {for_us}\n")
+        for kind, trigger, at_us, for_us, mark, side, camera, after in resets:
+            handle.write(f"reset {kind} {trigger} {at_us} {for_us} {mark} {side} {camera} {after}\n")
         for camera, frame, row, column in cuts:
             handle.write(f"cut {camera} {frame} {row} {column}\n")
         for kind, camera, trigger, at_us, for_us in faults:
@@ -438,6 +483,12 @@ def main(argv):
     # forced faults are checked by tb/top/fault_check.py in place of the plain comparison
     with open(os.path.join(out_dir, "fault.args"), "w") as handle:
         handle.write(" ".join(f"--fault {kind}:{camera}" for kind, camera, _, _, _ in faults) + "\n")
+
+    # image rows are expected once any write selects a camera
+    selecting = any(address == 0x050 and value & 0xF for _, address, value, _ in writes) or \
+        any(entry["kind"] == "write" and entry["address"] == 0x050 and entry["value"] & 0xF for entry in commands)
+    with open(os.path.join(out_dir, "rows.args"), "w") as handle:
+        handle.write(" ".join((["--expect-rows"] if selecting else []) + rows_options) + "\n")
 
     with open(os.path.join(out_dir, "tail.args"), "w") as handle:
         handle.write(" ".join(tail_options) + "\n")

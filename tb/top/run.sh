@@ -256,6 +256,17 @@ python3 $checker --expected "$run/model.bin" --actual "$run/capture.bin" \
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "stream comparison failed"
 [ $tail_status -eq 0 ] || fail "tail report failed (see $run/tail.txt)"
 
+# ----------------------------------------------------------------------------
+# Image rows against the pixels that the cameras sent
+# ----------------------------------------------------------------------------
+
+python3 tb/top/check_rows.py --capture "$run/capture.bin" --times "$run/capture_times.txt" \
+    --bench-log "$run/bench.log" \
+    --camera-log "0:$run/cam0.log" --camera-log "1:$run/cam1.log" \
+    --camera-log "2:$run/cam2.log" --camera-log "3:$run/cam3.log" \
+    $(cat "$run/rows.args") | tee "$run/rows.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || fail "image rows differ from the rows the cameras sent"
+
 # the stream of a scenario with a digest must match it word for word; when
 # it does not, each source's packets are compared as well, to tell a change
 # of content from a change in the order in which the sources interleave

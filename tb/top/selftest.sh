@@ -47,6 +47,23 @@ check 2 "8 x tREFI"
 check 3 "command before the 100 us power-up wait"
 check 4 "device word with a byte enable cleared"
 check 5 "SCLK above 10 MHz"
+check 6 "type 1 with 5 payload words, not 4"
+check 7 "after the command was taken, limit 10.000 us"
+
+# a usb reset two words into the first header, after which the stand-in
+# resumes the packet where a restarted bridge would start a new one
+cp "$run/bench.cfg" "$run/bench_clean.cfg"
+echo "reset usb -1 0 1.0 1 0 4 2" >> "$run/bench.cfg"
+"$binary" "+tb_dir=$run" "+standin_stream=$run/model.bin" > "$run/usb_cut.log" 2>&1
+if grep -q '^result FAIL' "$run/summary.txt" && grep -q "type 1 packet cut by a usb reset after 2 of 4" "$run/usb_cut.log" &&
+   grep -q "^mark host type 1 camera 4 after 2" "$run/bench.log"; then
+    echo "ok    usb reset placed in a header, cut packet caught"
+    passed=$((passed + 1))
+else
+    echo "FAIL  usb reset placed in a header, cut packet not caught"
+    failed=$((failed + 1))
+fi
+mv "$run/bench_clean.cfg" "$run/bench.cfg"
 
 # tail report on written logs
 tail_dir=$build/tail_check
@@ -86,6 +103,13 @@ grep -v '^dispatch 500.0 3 1 17$' "$tail_dir/engine_full.log" > "$tail_dir/engin
 tail_case "one track missing" fail
 { cat "$tail_dir/engine_full.log"; echo "dispatch 1.0 x"; } > "$tail_dir/engine.log"
 tail_case "a malformed line" fail
+
+# image row check on written streams
+if python3 tb/top/rows_selftest.py "$build/rows_check"; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
 
 # cycle breakdown on written logs
 if BUILD="$build" tb/top/cycles_selftest.sh; then

@@ -190,7 +190,8 @@ module standin_top (
 
     integer fault = 0;
 
-    // planted faults for the self-test of the bench: 4 byte enable, 5 SCLK too fast
+    // planted faults for the self-test of the bench: 4 byte enable, 5 SCLK too fast,
+    // 6 header length, 7 register reply held back by 40 us
     initial if (!$value$plusargs("standin_fault=%d", fault)) fault = 0;
 
     assign usb_reset_n  = rst_pix_n;
@@ -332,7 +333,8 @@ module standin_top (
             header_at = header_at + stream[header_at][23:16] + 1;
         while (header_at < stream_words && stream[header_at][27:24] == 4'd1 &&
                stream[header_at + 1] == triggers_seen) begin
-            for (j = 0; j < 5; j = j + 1)
+            push(fault == 6 ? {stream[header_at][31:24], 8'd5, stream[header_at][15:0]} : stream[header_at]);
+            for (j = 1; j < 5; j = j + 1)
                 push(stream[header_at + j]);
             header_at = header_at + 5;
         end
@@ -418,6 +420,7 @@ module standin_top (
     reg [31:0] command = 32'd0;
     reg [31:0] word;
     reg [15:0] address;
+    real       hold_until = 0.0;
 
     assign usb_data = usb_oe_n ? tx_queue[tx_head % 262144] : 32'bz;
     assign usb_be   = usb_oe_n ? (fault == 4 ? 4'h7 : 4'hF) : 4'bz;
@@ -441,6 +444,8 @@ module standin_top (
                     default: ;
                 endcase
             end else if (op[31:24] == 8'h52 && op[23:16] == 8'd0) begin
+                if (fault == 7)
+                    hold_until = $realtime + 40000.0;
                 push({4'hA, 4'd4, 8'd1, address});
                 push((address == 16'h01C) ? time_us : (address < 16'h80 && address[1:0] == 2'b00) ?
                      registers[address >> 2] : 32'd0);
@@ -483,7 +488,7 @@ module standin_top (
                 usb_oe_n <= 1'b1;
                 reading <= 1'b0;
             end else if (!reading) begin
-                usb_wr_n <= !(!usb_txe_n && tx_head < tx_tail);
+                usb_wr_n <= !(!usb_txe_n && tx_head < tx_tail && $realtime >= hold_until);
             end
         end
     end

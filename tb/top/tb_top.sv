@@ -55,6 +55,12 @@ module tb_top;
 
     wire [31:0] sda_errors, sdb_errors, usb_errors, imu_errors;
     wire [31:0] usb_words_in, usb_words_out;
+    wire        usb_mark_hit, usb_framing_lost;
+    reg  [7:0]  resets_started = 8'd0;
+    reg         usb_mark_armed = 1'b0;
+    reg  [3:0]  usb_mark_type = 4'd0;
+    reg  [2:0]  usb_mark_camera = 3'd4;
+    reg  [15:0] usb_mark_after = 16'd0;
 
     // 25 MHz reference, exact
     always #20 clk_ref = ~clk_ref;
@@ -198,6 +204,13 @@ module tb_top;
         .trigger      (any_trigger),
         .pix_in_reset (!rst_pix_n),
         .usb_in_reset (!rst_usb_n),
+        .resets_started (resets_started),
+        .mark_armed   (usb_mark_armed),
+        .mark_type    (usb_mark_type),
+        .mark_camera  (usb_mark_camera),
+        .mark_after   (usb_mark_after),
+        .mark_hit     (usb_mark_hit),
+        .framing_lost (usb_framing_lost),
         .errors       (usb_errors),
         .words_in     (usb_words_in),
         .words_out    (usb_words_out)
@@ -230,7 +243,11 @@ module tb_top;
     integer reset_trig  [0:MAX_RESETS-1];
     real    reset_at    [0:MAX_RESETS-1];
     real    reset_len   [0:MAX_RESETS-1];
-    integer cfg, status, value_k, value_c, value_r, value_l;
+    integer reset_mark  [0:MAX_RESETS-1];
+    integer reset_side  [0:MAX_RESETS-1];
+    integer reset_camera [0:MAX_RESETS-1];
+    integer reset_after [0:MAX_RESETS-1];
+    integer cfg, status, value_k, value_c, value_r, value_l, value_m, value_s;
     real    value_o, value_d;
     integer cut_count = 0;
     integer cut_camera [0:MAX_RESETS-1];
@@ -281,7 +298,12 @@ module tb_top;
                 status = $fscanf(cfg, "%f", value_o);
                 release_us = value_o;
             end else if (keyword == "reset") begin
-                status = $fscanf(cfg, "%s %d %f %f", kind_name, value_k, value_o, value_d);
+                status = $fscanf(cfg, "%s %d %f %f %d %d %d %d", kind_name, value_k, value_o, value_d, value_m,
+                                 value_s, value_c, value_l);
+                reset_mark[reset_count] = value_m;
+                reset_side[reset_count] = value_s;
+                reset_camera[reset_count] = value_c;
+                reset_after[reset_count] = value_l;
                 reset_kind[reset_count] = (kind_name == "board") ? 0 : (kind_name == "pix") ? 1 :
                                           (kind_name == "core") ? 2 : (kind_name == "usb") ? 3 :
                                           (kind_name == "pclk0") ? 4 : (kind_name == "pclk1") ? 5 :
@@ -373,6 +395,10 @@ module tb_top;
         $fwrite(log_file, "release board %0.3f\n", $realtime);
         for (reset_index = 0; reset_index < reset_count; reset_index = reset_index + 1) begin
             wait_until(reset_trig[reset_index], reset_at[reset_index]);
+            if (reset_mark[reset_index] > 0)
+                wait_mark(reset_mark[reset_index], reset_side[reset_index], reset_camera[reset_index],
+                          reset_after[reset_index]);
+            resets_started = resets_started + 8'd1;
             case (reset_kind[reset_index])
                 0: begin
                     $fwrite(log_file, "assert board %0.3f\n", $realtime);
@@ -416,6 +442,32 @@ module tb_top;
             endcase
         end
     end
+
+    // A reset placed in the device stream waits, from its time, for the
+    // packet word of a packet of the given type (and camera, 4 for any)
+    // plus the given number of words, as the host receives them (side 0) or
+    // as the camera's image writer writes them into its FIFO (side 1).
+    task wait_mark(input integer kind, input integer side, input integer camera, input integer after);
+        begin
+            if (side == 0) begin
+                usb_mark_type = kind;
+                usb_mark_camera = camera;
+                usb_mark_after = after;
+                usb_mark_armed = 1'b1;
+                wait (usb_mark_hit);
+                usb_mark_armed = 1'b0;
+                $fwrite(log_file, "mark host type %0d camera %0d after %0d %0.3f\n", kind, camera, after, $realtime);
+            end else begin
+                writer_mark(kind, camera, after);
+            end
+        end
+    endtask
+
+    task writer_mark(input integer kind, input integer camera, input integer after);
+        begin
+            fail("writer marks need the image path of the RTL");
+        end
+    endtask
 
     // Capture domain of one camera held in reset alone, released just after
     // a PCLK edge. With +plant=capture the first reset of camera 0 also
@@ -796,6 +848,8 @@ module tb_top;
                 if (!cut_seen[cut_index])
                     fail("a cut row of the scene that the capture logic did not cut");
 `endif
+            if (resets_started < reset_count)
+                fail("a reset of the scenario was never asserted");
             camera[0].model.report;
             camera[1].model.report;
             camera[2].model.report;
@@ -833,6 +887,12 @@ module tb_top;
     initial begin
         #1;
         wait_until(end_trigger, end_offset_us);
+        finish_run;
+    end
+
+    // framing lost at the host ends the run, since no later word can be placed
+    always @(posedge usb_framing_lost) begin
+        #1000;
         finish_run;
     end
 
