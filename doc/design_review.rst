@@ -444,3 +444,93 @@ and raised the cases below.
        limit is listed.
      - make -C model prediction (recovery five frames after the rejoin,
        New-Detection Predictor Run, section 4); README known issues
+
+7. Review of the Statistics and Image Stream
+============================================
+
+The exposure statistics and image stream of release 1.3 were reviewed in the
+same way before they were built, from the requirements, the change to the
+plan, the interface, units and specification documents of release 1.2 and
+the host bridge. The 19-bit counts, the 216-word row packet within the 8-bit
+length field, the link shares of one and two cameras, the device fill, the
+pix and usb margins, the padding of cut rows, the banking of whole frames at
+the trigger and the forwarding distances of the histogram update were found
+sound. The review raised the cases below.
+
+.. list-table:: Cases of the review of the statistics and image stream
+   :header-rows: 1
+   :widths: 4 40 9 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - A row packet written as its pixels arrive holds the bus for the whole
+       row. The bridge serves one source until a packet's last word, so a
+       row admitted at its first pixel keeps the link for about 15.7 us of
+       every 22.22 us line. With two cameras streaming one track record
+       leaves per line, and the last record of worst_case_tail leaves about
+       2.4 ms after the last row.
+     - blocker
+     - The bridge starts an image packet only when the whole packet is in
+       its FIFO, from a count of complete packets crossed to usb, because a
+       Gray pointer cannot advance by a whole packet at once.
+     - image path unit test (a row written at pixel rate, no packet held
+       behind it); worst_case_tail_image (four cameras streaming, last
+       record within 2 ms)
+   * - 34
+     - Round-robin service lets four streaming cameras starve track records
+       and register commands. A round of core, pix and four rows lasts 19.4
+       to 25.9 us, so the core stream gets one record per round, the last
+       record of worst_case_tail leaves 2.2 to 2.7 ms after the last row,
+       and register commands wait for the vertical blanking.
+     - serious
+     - Fixed priority at packet boundaries: host command words while
+       usb_rxf_n is low, the core stream, the pix stream, and the image
+       FIFOs in turn only when both streams are empty (interface, section
+       4.1). The tail is derived for every value of IMAGE_CONTROL
+       (specification, section 9.5).
+     - image path unit test (priority order); worst_case_tail_image;
+       image_register (a read during four-camera streaming answered within
+       a row time)
+   * - 35
+     - A statistics packet can overtake its frame's rows. With a host pause
+       of 10 us across the end of row 479, a statistics packet in the pix
+       stream and row 479 in the image FIFO can leave in either order, so a
+       host that closes a frame on its statistics packet finds a row
+       missing.
+     - serious
+     - The statistics packet is written into the camera's own image FIFO
+       behind the frame's last row, and a row is admitted only if its 216
+       words and one statistics packet fit.
+     - image_pause (a pause across the end of a frame with two cameras
+       streaming, rows and statistics in order per camera); image path unit
+       test (admission at 284 and 283 free words)
+   * - 36
+     - A usb reset shorter than the rest of a row leaves a packet without
+       its packet word. A 2 us reset 5 us into a row clears both pointers,
+       and the writer then puts the remaining 130 words into the empty
+       FIFO, so the bridge takes a pixel word as a packet word. The reset
+       scenarios of release 1.2 last 20 and 30 us, longer than any row, and
+       would pass on such a writer.
+     - serious
+     - A writer that sees its crossing go into reset after a packet's first
+       word cuts that packet, counts it and starts again at its next row or
+       statistics packet (interface, section 5).
+     - image_resets (usb resets of about 2 us inside a row packet and
+       0.5 us inside a statistics packet, every packet word's sync field
+       and length checked); image path unit test (cut rule)
+   * - 37
+     - The link budget understates three cameras and does not size the FIFO
+       against a host pause. Three cameras need 648 words per line, 87.5%
+       of the link, and a FIFO of one DP16KD holds the row being written and
+       a waiting row with only 80 words, about 8 us of host pause, to spare.
+     - minor
+     - Up to three cameras at every frame drop no row. Each image FIFO is
+       two DP16KD (1,024 words, 61 us of pause at one camera's rate), and
+       the specification states the host pause as an assumed figure
+       (sections 9.3 and 9.4).
+     - image_three (three cameras at every frame, no row dropped);
+       image_pause (pauses within and beyond the figure)

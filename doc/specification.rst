@@ -18,7 +18,8 @@ and 1 on channel A and cameras 2 and 3 on channel B. Four Lucas-Kanade engines,
 one per camera, fetch template and search patches from SDRAM and refine every
 track. The track manager keeps the track tables, predicts positions, reserves
 grid cells and schedules the engines. The host bridge sends frame headers,
-track records, inertial samples and register read data over a 32-bit
+track records, inertial samples, register read data, per-frame exposure
+statistics of every camera and the raw rows of selected frames over a 32-bit
 synchronous USB FIFO and takes register commands from it.
 
 The units and their clocks are listed in the following table.
@@ -34,6 +35,9 @@ track_manager          1       core                  tables, prediction, merge, 
 mem_arbiter            1       core                  commit state, patch reads, pyramid writes
 sdram_ctrl             2       core, mem_ph          one per channel
 track_packer           1       core                  headers and track records
+frame_stats            4       pix                   64-bin histogram, full-scale count
+image_writer           4       pix                   row and statistics packets, admission
+image_fifo             4       pix, usb              image FIFO, complete-packet count
 host_bridge            1       usb                   FT601 245 synchronous FIFO master
 reg_bus                1       pix                   register file
 imu_port, timebase     1       pix                   SPI master, microsecond time, triggers
@@ -759,9 +763,120 @@ core      track tables, commit state and the SDRAM controllers restart (the
           SDRAM is initialized again), pending tracks are lost without records,
           and processing resumes at the first trigger after release
 usb       the bridge restarts, the packer drops and counts track records and
-          headers, IMU samples and register read data are dropped
+          headers, IMU samples and register read data are dropped, the image
+          FIFOs are emptied and the packet being written is cut (section 9.6)
 ========  =====================================================================
 
 A loss of lock of PLL0_UL resets pix, core and mem_ph together. A loss of lock
 of PLL0_LR resets the usb domain. A stopped usb clock is detected by the usb
 clock monitor and resets the usb domain.
+
+9. Exposure Statistics and Image Stream
+=======================================
+
+9.1 Statistics
+--------------
+
+Every camera's frame_stats unit counts, in the pix domain behind the capture,
+a 64-bin histogram of the pixels that the capture delivers (bin = pixel bits
+9 to 4) and the number of pixels equal to 1023. The padding pixels of a short
+line are counted as delivered, and pixels beyond 640 in a long line are not,
+because they are never delivered. A count reaches 640 x 480 = 307,200 at
+most, so it is 19 bits wide. The counts live in one DP16KD with two banks of
+64 entries, and the bank of a frame is taken at its px_sof, so that frame N is
+read out while frame N + 1 counts. A bin is updated by a read, an increment
+and a write, and the update forwards a count that is still on its way to the
+memory to the next pixel of the same bin, so a flat image counts exactly. Each
+bin and bank has a valid bit in flip-flops, cleared at the bank's px_sof,
+which makes the first hit of a bin start from 0 and needs no clearing pass.
+
+The statistics packet of a frame (interface, section 4.7) is formed after its
+px_eof. Its rows and event flags are those of the frame close, which the
+header of the next frame also carries, and the model forms every statistics
+packet from the frames it delivers, so a statistics packet equals the
+model's in every field except the two drop counts, which depend on the host.
+
+9.2 Frame selection
+-------------------
+
+IMAGE_CONTROL is banked at the trigger with the tracking settings. The
+selection of frame N needs N mod (K + 1), which is formed by a 32-step serial
+remainder from the banked K and the trigger number, so it is settled 40 pix
+cycles (0.8 us) after trigger N. The sensor starts the first row of a frame
+no earlier than 1 us after its trigger, which is an assumed figure of the
+sensor (the testbench's sensor starts FV 64 PCLK, 1.8 us, after the trigger).
+A row that starts before the selection of its frame is settled is not sent,
+and it is counted as dropped when the frame turns out to be selected.
+
+9.3 Link budget
+---------------
+
+The bridge writes one word every three usb cycles, because the next word is
+presented only once the TXE_N sampled with the previous one is known, so the
+link carries 100 MHz / 3 = 33.3 Mwords/s. The following table gives the
+demand of each source. A row packet is 216 words, a line is 800 PCLK at
+36 MHz (22.22 us) of which 640 PCLK (17.8 us) are active, and a frame has
+480 active lines of 495.
+
+==========================================  ==================  =========
+Source                                      Mwords/s            Share
+==========================================  ==================  =========
+tracks, 4 cameras x 192 records x 7 words   0.49                1.5%
+and 4 headers x 5 words, 90 fps
+statistics, 4 cameras x 68 words, 90 fps    0.02                0.1%
+image, one camera at every frame,           9.33                28.0%
+216 x 480 x 90
+image, three cameras, during active lines   648 / 22.22 us      87.5%
+                                            = 29.2
+image, four cameras, during active lines    864 / 22.22 us      117%
+                                            = 38.9
+==========================================  ==================  =========
+
+Up to three cameras at every frame therefore fit the link while the host reads
+at the link rate. The rows of three cameras become whole near the end of the
+active part of a line, and the bridge needs 3 x 216 x 3 = 1,944 usb cycles
+(19.4 us) to send them, less than a line, so at the first pixel of the next
+row at most one waiting row (216 words) is in each image FIFO, which leaves
+far more than the 284 words that admission needs, and no row is dropped. Four
+cameras need 117% of the link during active lines and 112% over a frame, so
+rows are dropped and counted.
+
+9.4 Image FIFO depth and host pause
+-----------------------------------
+
+Each image FIFO holds 1,024 words, the row being written and a waiting row
+with 592 words to spare, which is 592 / 9.72 = 61 us at the rate of one
+camera (216 words per 22.22 us). The specification assumes that the host
+reads at the link rate with pauses of at most 50 us, at least 0.4 ms apart.
+This is an assumed figure of the host. Under it no row is dropped with up to
+three cameras at every frame, for the following reason. A row is admitted
+while at most 1,024 - 284 = 740 words are held. With three cameras a FIFO
+holds at most 216 words at the first pixel of a row, so a pause may add 524
+words, 54 us at one camera's rate, before a row is dropped. After a pause of
+50 us the three FIFOs hold 3 x 486 = 1,458 words more than usual, which the
+link drains at its spare rate during active lines, (33.3 - 29.2) Mwords/s,
+in 0.35 ms. A pause beyond the figure drops rows, which are counted in the
+statistics packets of their frames.
+
+9.5 Track tail
+--------------
+
+The bridge serves the core stream before the pix stream and the image FIFOs
+at every packet boundary (interface, section 4.1), and it starts an image
+packet only when the whole packet is in its FIFO. A header or track record
+therefore waits at most for one image packet already on the bus, 216 x 3 =
+648 usb cycles (6.5 us), and a register command for one more. The tail of
+section 6.7 grows by at most 6.5 us for every value of IMAGE_CONTROL, four
+cameras at every frame included, so the last record of a frame still leaves
+within 2 ms of the frame's last row.
+
+9.6 Resets
+----------
+
+The image FIFOs have a joint reset of pix and usb each, so a pix reset alone
+and a usb reset alone empty them from both sides. A reset can be far shorter
+than a row packet. The writer therefore cuts a packet whose crossing goes into
+reset after the packet word has been written, counts it and starts again with
+its next row or statistics packet, so no partial packet and no packet without
+its packet word reaches the host. What the host sees after each reset is given
+in the interface specification, section 5.1.
