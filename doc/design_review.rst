@@ -421,7 +421,7 @@ and raised the cases below.
      - With the predictor off the RTL equals the model in its release 1.1
        mode, and each camera's records sorted by frame and track id equal
        those of release 1.1. The order within a camera is not compared.
-     - ci_short_predictor_off (CI and release set), checked against the
+     - ci_short_predictor_off (release set), checked against the
        sorted per-camera digest of release 1.1's ci_short stream
    * - 31
      - Camera loss makes v depend on timing. A track of a frame cut by a

@@ -8,9 +8,11 @@
 SUITE holds one test a line: NAME TIMEOUT_SECONDS COMMAND. Lines may depend
 on earlier ones with 'after=NAME[,NAME]' placed before the command. A test
 passes only when its command exits 0 within its time-out. A test named in
-tests/known_misses.txt still runs; its failure is printed as a known miss and
-not counted as a new failure, and its passing is printed so the list can be
-trimmed.
+tests/known_misses.txt still runs. Its failure is printed as a known miss and
+not counted as a new failure only when its log holds the listed cause and no
+other line that starts with "FAIL: ", so a listed test that fails for another
+reason fails the suite. Its passing is printed so the list can be trimmed.
+A line of the list reads NAME | CAUSE | REASON.
 """
 import argparse
 import concurrent.futures
@@ -46,12 +48,30 @@ def load_misses(path):
     misses = {}
     if os.path.exists(path):
         with open(path) as handle:
-            for line in handle:
+            for number, line in enumerate(handle, 1):
                 line = line.strip()
-                if line and not line.startswith("#"):
-                    name, _, reason = line.partition(" ")
-                    misses[name] = reason.strip()
+                if not line or line.startswith("#"):
+                    continue
+                fields = [field.strip() for field in line.split(" | ")]
+                if len(fields) != 3 or not all(fields):
+                    sys.exit(f"{path}:{number}: cannot parse: {line}")
+                name, cause, reason = fields
+                misses[name] = {"cause": cause, "reason": reason}
     return misses
+
+
+def failed_as_listed(log_path, cause):
+    """The log names the listed cause and no other failure line."""
+    if not log_path or not os.path.exists(log_path):
+        return False, "no log"
+    with open(log_path, errors="replace") as log:
+        lines = [line.rstrip("\n") for line in log]
+    if not any(cause in line for line in lines):
+        return False, f"the log lacks the listed cause '{cause}'"
+    others = [line for line in lines if line.startswith("FAIL: ") and cause not in line]
+    if others:
+        return False, f"another failure: {others[0]}"
+    return True, ""
 
 
 def run_one(test, logs):
@@ -121,11 +141,14 @@ def main():
             continue
         if name not in printed:
             print(f"FAIL  {name:<28}     0.0 s  {status}")
-        if name in misses:
+        listed, why = failed_as_listed(log_path, misses[name]["cause"]) if name in misses else (False, "")
+        if listed:
             known += 1
-            print(f"known miss: {name}: {misses[name]}")
+            print(f"known miss: {name}: {misses[name]['reason']}")
         else:
             failed += 1
+            if name in misses:
+                print(f"listed miss {name} failed for another cause: {why}")
         if log_path:
             with open(log_path, errors="replace") as log:
                 tail = log.readlines()[-25:]

@@ -384,14 +384,17 @@ environment and file names (known issue 2).
     ahead, and the channel reaches 180.1 and 174.7 MHz out of context
     (known issue 3).
 
-13. **Planted faults.** Seven rows are drawn, rows 6 and 7 from the lines
-    that the rejection added to the LK lane. Two rows are equivalent and
+13. **Planted faults.** Eight rows are drawn, rows 6 and 7 from the lines
+    that the rejection added to the LK lane and row 8 from the lines that
+    the new-detection predictor added to the track manager. Two rows are equivalent and
     stay listed: row 1 (a reset value overwritten before use) and row 6,
     whose count of the eight multiply steps reaches zero after eight steps
     whether it counts down or up once the engine's timing work read
     LK_REJECT from a shift register (the planted-fault check reported it not
-    caught in CI). Five faults are checked in CI and each is caught; row 7
-    makes the rejection compare non-strict and fails the LK unit test.
+    caught in CI). Six faults are checked in CI and each is caught; row 7
+    makes the rejection compare non-strict and fails the LK unit test, and
+    row 8 inverts the test for the last grid row of a mask and fails the
+    track unit test.
 
 14. **Random initial values.** Every Verilator bench starts its registers
     and memories from random values with a fixed, printed seed, so a register
