@@ -38,6 +38,10 @@ module reg_bus #(
     output reg  [7:0]   lk_reject,
     output reg          predictor,
     output reg  [31:0]  imu_config,
+    output reg  [3:0]   image_mask,
+    output reg  [7:0]   image_decimation,
+    output reg          image_one_shot,
+    input  wire         image_one_shot_clear,
 
     input  wire         clk_usb,
     input  wire         rst_usb_n,
@@ -132,7 +136,7 @@ module reg_bus #(
     always @(*) begin
         case (cmd_address)
             16'h0000: read_value = 32'h5056494F;
-            16'h0004: read_value = 32'h00010002;
+            16'h0004: read_value = 32'h00010003;
             16'h0008: read_value = {27'd0, control};
             16'h000C: read_value = {26'd0, usb_pll_seen, pll_seen, cam_lost};
             16'h0010: read_value = trig_period;
@@ -151,6 +155,7 @@ module reg_bus #(
             16'h0044: read_value = frames[63:32];
             16'h0048: read_value = frames[95:64];
             16'h004C: read_value = frames[127:96];
+            16'h0050: read_value = {15'd0, image_one_shot, image_decimation, 4'd0, image_mask};
             default:  read_value = 32'd0;
         endcase
     end
@@ -189,6 +194,9 @@ module reg_bus #(
             lk_reject        <= LK_REJECT_RESET;
             predictor        <= 1'b1;
             imu_config       <= 32'h00020C22;
+            image_mask       <= 4'd0;
+            image_decimation <= 8'd0;
+            image_one_shot   <= 1'b0;
             cmd_errors       <= 32'd0;
             frames           <= 128'd0;
             words_left       <= 3'd0;
@@ -201,6 +209,14 @@ module reg_bus #(
                 for (n = 0; n < 4; n = n + 1)
                     if (cam_frame_done[n])
                         frames[32*n +: 32] <= frames[32*n +: 32] + 32'd1;
+            end
+
+            // The trigger that banks a set ONE_SHOT clears it with the mask.
+            // A write in the same cycle comes later in this block and wins,
+            // because the trigger has banked the old value.
+            if (image_one_shot_clear) begin
+                image_mask     <= 4'd0;
+                image_one_shot <= 1'b0;
             end
 
             // register writes
@@ -218,6 +234,11 @@ module reg_bus #(
                     16'h0030: imu_config      <= cmd_data;
                     16'h0038: lk_reject       <= cmd_data[7:0];
                     16'h003C: predictor       <= cmd_data[0];
+                    16'h0050: begin
+                        image_mask       <= cmd_data[3:0];
+                        image_decimation <= cmd_data[15:8];
+                        image_one_shot   <= cmd_data[16];
+                    end
                     default: ;
                 endcase
             end

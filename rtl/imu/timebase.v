@@ -19,6 +19,10 @@ module timebase #(
     input  wire [31:0] lk_min_trace_reg,
     input  wire [7:0]  lk_reject_reg,
     input  wire        predictor_reg,
+    input  wire [3:0]  image_mask_reg,
+    input  wire [7:0]  image_decimation_reg,
+    input  wire        image_one_shot_reg,
+    output wire        image_one_shot_clear,
 
     output reg  [31:0] time_us,
     output reg         trigger,
@@ -31,7 +35,11 @@ module timebase #(
     output reg  [7:0]  lk_reject,
     output reg         predictor,
     output reg  [3:0]  cam_trig,
-    output reg         imu_fsync
+    output reg         imu_fsync,
+
+    output reg         select_settled,
+    output reg  [15:0] select_frame,
+    output reg  [3:0]  select_mask
 );
 
     localparam [31:0] FIRST_TRIGGER = 32'd1000;
@@ -101,6 +109,55 @@ module timebase #(
             cam_trig  <= (fire ? (trig_width != 32'd0) : (width_left != 32'd0 && !(tick && width_left == 32'd1)))
                          ? trig_enable : 4'd0;
             imu_fsync <= fire ? (trig_width != 32'd0) : (width_left != 32'd0 && !(tick && width_left == 32'd1));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Image frame selection
+    // ------------------------------------------------------------------------
+
+    reg  [3:0]  image_mask;
+    reg         image_one_shot;
+    reg  [8:0]  divisor;
+    reg  [31:0] dividend;
+    reg  [7:0]  remainder;
+    reg  [5:0]  steps;
+
+    assign image_one_shot_clear = fire & image_one_shot_reg;
+
+    // restoring remainder, one dividend bit a cycle from the top
+    wire [8:0] shifted = {remainder, dividend[31]};
+    wire       fits    = (shifted >= divisor);
+    wire [8:0] reduced = fits ? shifted - divisor : shifted;
+
+    always @(posedge clk_pix or negedge rst_pix_n) begin
+        if (!rst_pix_n) begin
+            image_mask     <= 4'd0;
+            image_one_shot <= 1'b0;
+            divisor        <= 9'd1;
+            dividend       <= 32'd0;
+            remainder      <= 8'd0;
+            steps          <= 6'd0;
+            select_settled <= 1'b0;
+            select_frame   <= 16'd0;
+            select_mask    <= 4'd0;
+        end else if (fire) begin
+            image_mask     <= image_mask_reg;
+            image_one_shot <= image_one_shot_reg;
+            divisor        <= {1'b0, image_decimation_reg} + 9'd1;
+            dividend       <= trigger_count;
+            remainder      <= 8'd0;
+            steps          <= 6'd32;
+            select_settled <= 1'b0;
+        end else if (steps != 6'd0) begin
+            dividend  <= {dividend[30:0], 1'b0};
+            remainder <= reduced[7:0];
+            steps     <= steps - 6'd1;
+            if (steps == 6'd1) begin
+                select_settled <= 1'b1;
+                select_frame   <= trigger_number[15:0];
+                select_mask    <= image_mask & {4{image_one_shot || reduced == 9'd0}};
+            end
         end
     end
 
