@@ -36,6 +36,14 @@ module host_bridge (
     input  wire        ps_rd_empty,
     input  wire        ps_up,
 
+    output wire [3:0]   img_rd_en,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [143:0] img_rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [3:0]   img_rd_empty,
+    input  wire [3:0]   img_rd_whole,
+    input  wire [3:0]   img_up,
+
     output wire        cmd_valid,
     input  wire        cmd_ready,
     output wire [1:0]  cmd_kind,
@@ -153,16 +161,22 @@ module host_bridge (
     /* verilator lint_off UNUSEDSIGNAL */
     wire        rx_full;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [35:0] rx_head;
+    wire [34:0] rx_head;
     wire        rx_push;
     wire        rx_pop;
 
-    event_buffer #(.WIDTH(36), .DEPTH_LOG2(3)) host_words (
+    // Each word is decoded on its way in and kept with its flags, so the
+    // parser starts from the buffer's output and not from a decode of it.
+    wire        in_whole = (be_in == 4'hF);
+    wire        in_write = (data_in[31:24] == 8'h57) && (data_in[23:16] == 8'h00);
+    wire        in_read  = (data_in[31:24] == 8'h52) && (data_in[23:16] == 8'h00);
+
+    event_buffer #(.WIDTH(35), .DEPTH_LOG2(3)) host_words (
         .clk       (clk_usb),
         .rst_n     (rst_usb_n),
         .flush     (1'b0),
         .push      (rx_push),
-        .push_data ({be_in, data_in}),
+        .push_data ({in_whole, in_write, in_read, data_in}),
         .pop       (rx_pop),
         .pop_data  (rx_head),
         .empty     (rx_empty),
@@ -173,10 +187,10 @@ module host_bridge (
     reg  [15:0] write_address;
     reg  [15:0] errors;
 
-    wire [31:0] word       = rx_head[31:0];
-    wire        whole      = (rx_head[35:32] == 4'hF);
-    wire        is_write   = (word[31:24] == 8'h57) && (word[23:16] == 8'h00);
-    wire        is_read    = (word[31:24] == 8'h52) && (word[23:16] == 8'h00);
+    wire [31:0] word     = rx_head[31:0];
+    wire        whole    = rx_head[34];
+    wire        is_write = rx_head[33];
+    wire        is_read  = rx_head[32];
 
     // errors are reported before the next command, to keep arrival order
     assign rx_pop = !rx_empty && !cmd_pending && (errors == 16'd0);
@@ -248,16 +262,20 @@ module host_bridge (
     localparam M_TURN  = 3'd4;
     localparam M_WRITE = 3'd5;
 
+    // sources, the image FIFO of camera c is 4 + c
+    localparam [2:0] S_CORE = 3'd0;
+    localparam [2:0] S_PIX  = 3'd1;
+
     reg  [2:0]  mode;
     reg  [1:0]  settle;
     reg         read_sent_1;
     reg         read_sent_2;
     reg  [3:0]  rx_count;
-    reg         prefer_read;
 
     // packet state survives a switch to reading
     reg         in_packet;
-    reg         from_pix;
+    reg  [2:0]  source;
+    reg  [1:0]  last_image;
     reg         word_held;
     reg         word_last;
     reg  [7:0]  remain;
@@ -273,22 +291,68 @@ module host_bridge (
     wire       read_want = !rxf_n_in && cmd_up && read_room;
     assign     rx_push   = read_sent_2 && !rxf_n_in;
 
-    // writes, with the TXE_N sampled at the edge of each word
-    wire       accepted    = write_sent_2 && !txe_n_in;
-    wire       packet_open = in_packet && !(accepted && word_last);
-    wire       pick_pix    = !ps_rd_empty && (!from_pix || cs_rd_empty);
-    wire       sel_pix     = packet_open ? from_pix : pick_pix;
-    wire       sel_empty   = sel_pix ? ps_rd_empty : cs_rd_empty;
-    wire       sel_up      = sel_pix ? ps_up : cs_up;
-    wire [32:0] sel_head   = sel_pix ? ps_rd_data[32:0] : cs_rd_data[32:0];
-    wire       quiet       = !write_sent_1 && !write_sent_2;
-    wire       take_word   = (mode == M_WRITE) && (!word_held || accepted) && !sel_empty && sel_up &&
-                             !void_due;
-    wire       present     = (mode == M_WRITE) && word_held && quiet && !txe_n_in;
-    wire       write_want  = !txe_n_in && (word_held || void_due || !sel_empty);
+    // source signals by number
+    wire [7:0]   source_empty = {img_rd_empty, 2'b11, ps_rd_empty, cs_rd_empty};
+    wire [7:0]   source_up    = {img_up, 2'b00, ps_up, cs_up};
+    wire [263:0] source_head  = {img_rd_data[108 +: 33], img_rd_data[72 +: 33],
+                                 img_rd_data[36 +: 33], img_rd_data[0 +: 33],
+                                 66'd0, ps_rd_data[32:0], cs_rd_data[32:0]};
 
-    assign cs_rd_en = take_word && !sel_pix;
-    assign ps_rd_en = take_word && sel_pix;
+    // An image FIFO is served only with a whole packet in it, from the one
+    // after the FIFO served last.
+    wire [3:0] image_ready = img_rd_whole & img_up;
+    wire [7:0] image_twice = {image_ready, image_ready};
+    wire [1:0] image_first = last_image + 2'd1;
+    wire [3:0] image_order = image_twice[{1'b0, image_first} +: 4];
+    reg  [1:0] image_skip;
+
+    always @(*) begin
+        casez (image_order)
+            4'b???1: image_skip = 2'd0;
+            4'b??10: image_skip = 2'd1;
+            4'b?100: image_skip = 2'd2;
+            default: image_skip = 2'd3;
+        endcase
+    end
+
+    wire [1:0] image_next = image_first + image_skip;
+    wire [2:0] pick_next  = !cs_rd_empty ? S_CORE :
+                            !ps_rd_empty ? S_PIX  : {1'b1, image_next};
+
+    // The next packet's source is picked a cycle ahead and checked against
+    // the present flags when its first word is taken, to keep the pick out
+    // of the read enables. A source that higher ones have overtaken in that
+    // cycle waits one cycle for the next pick.
+    reg  [2:0] pick;
+
+    always @(posedge clk_usb or negedge rst_usb_n) begin
+        if (!rst_usb_n)
+            pick <= S_CORE;
+        else
+            pick <= pick_next;
+    end
+
+    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && img_rd_whole[pick[1:0]]) :
+                                (pick == S_CORE || cs_rd_empty);
+
+    // writes, with the TXE_N sampled at the edge of each word
+    wire        accepted   = write_sent_2 && !txe_n_in;
+    wire        continuing = in_packet && !(word_held && word_last);
+    wire [2:0]  sel        = continuing ? source : pick;
+    wire        sel_ready  = !source_empty[sel] && source_up[sel] && (continuing || pick_first);
+    wire [32:0] sel_head   = source_head[33*sel +: 33];
+    wire        quiet      = !write_sent_1 && !write_sent_2;
+
+    // Host words go first at a packet boundary, so a packet is started only
+    // while the host has nothing to send or the command buffer is full.
+    wire        take_word  = (mode == M_WRITE) && (!word_held || accepted) && sel_ready && !void_due &&
+                             (continuing || !read_want);
+    wire        present    = (mode == M_WRITE) && word_held && quiet && !txe_n_in;
+    wire        write_want = !txe_n_in && (word_held || void_due || sel_ready);
+
+    assign cs_rd_en  = take_word && (sel == S_CORE);
+    assign ps_rd_en  = take_word && (sel == S_PIX);
+    assign img_rd_en = {4{take_word && sel[2]}} & (4'd1 << sel[1:0]);
 
     always @(*) begin
         rd_n     = !((mode == M_READ) && read_want);
@@ -303,9 +367,9 @@ module host_bridge (
             read_sent_1  <= 1'b0;
             read_sent_2  <= 1'b0;
             rx_count     <= 4'd0;
-            prefer_read  <= 1'b1;
             in_packet    <= 1'b0;
-            from_pix     <= 1'b0;
+            source       <= S_CORE;
+            last_image   <= 2'd3;
             word_held    <= 1'b0;
             word_last    <= 1'b0;
             remain       <= 8'd0;
@@ -333,7 +397,7 @@ module host_bridge (
             // the source's FIFO. The bridge completes the packet with zero
             // payload words, even if the source is up again meanwhile, so
             // the host keeps its framing, and then sends a void notice.
-            if (in_packet && !word_held && (void_due || !(from_pix ? ps_up : cs_up))) begin
+            if (in_packet && !word_held && (void_due || !source_up[source])) begin
                 if (remain == 8'd0) begin
                     in_packet <= 1'b0;
                 end else begin
@@ -359,23 +423,24 @@ module host_bridge (
                 word_held <= 1'b1;
                 word_last <= sel_head[32];
                 held      <= sel_head[31:0];
-                remain    <= packet_open ? remain - 8'd1 : sel_head[23:16];
-                if (!packet_open)
+                remain    <= continuing ? remain - 8'd1 : sel_head[23:16];
+                if (!continuing)
                     packet_type <= sel_head[27:24];
-                from_pix  <= sel_pix;
+                if (!continuing && sel[2])
+                    last_image <= sel[1:0];
+                source    <= sel;
                 in_packet <= 1'b1;
             end
 
             case (mode)
+                // a packet in progress is finished before the host is read
                 M_IDLE: begin
-                    if (read_want && (prefer_read || !write_want)) begin
-                        oe_n        <= 1'b0;
-                        mode        <= M_OPEN;
-                        prefer_read <= 1'b0;
+                    if (read_want && !(in_packet && write_want)) begin
+                        oe_n <= 1'b0;
+                        mode <= M_OPEN;
                     end else if (write_want) begin
-                        drive       <= 1'b1;
-                        mode        <= M_WRITE;
-                        prefer_read <= 1'b1;
+                        drive <= 1'b1;
+                        mode  <= M_WRITE;
                     end
                 end
 
@@ -403,7 +468,7 @@ module host_bridge (
                 // previous one is known, so a refused word is simply repeated.
                 M_WRITE: begin
                     if (quiet && !present && !take_word &&
-                        ((!word_held && (!packet_open || read_want)) || (txe_n_in && read_want))) begin
+                        ((!word_held && (!continuing || read_want)) || (txe_n_in && read_want))) begin
                         drive <= 1'b0;
                         mode  <= M_TURN;
                     end

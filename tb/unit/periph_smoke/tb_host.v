@@ -64,6 +64,9 @@ module tb_host;
     wire [7:0]  lk_epsilon;
     wire        ps_rd_en, ps_rd_empty, cs_rd_en, cs_rd_empty;
     wire [35:0] ps_rd_data, cs_rd_data;
+    wire [3:0]  image_mask;
+    wire [7:0]  image_decimation;
+    wire        image_one_shot, image_one_shot_clear;
 
     reg_bus regs (
         .clk_pix          (clk_pix),
@@ -91,6 +94,10 @@ module tb_host;
         .lk_epsilon       (lk_epsilon),
         .lk_min_trace     (lk_min_trace),
         .imu_config       (imu_config),
+        .image_mask       (image_mask),
+        .image_decimation (image_decimation),
+        .image_one_shot   (image_one_shot),
+        .image_one_shot_clear (image_one_shot_clear),
         .clk_usb          (clk_usb),
         .rst_usb_n        (rst_usb_n),
         .ps_rd_en         (ps_rd_en),
@@ -110,6 +117,10 @@ module tb_host;
         .lk_cap_reg           (lk_cap),
         .lk_epsilon_reg       (lk_epsilon),
         .lk_min_trace_reg     (lk_min_trace),
+        .image_mask_reg       (image_mask),
+        .image_decimation_reg (image_decimation),
+        .image_one_shot_reg   (image_one_shot),
+        .image_one_shot_clear (image_one_shot_clear),
         .time_us              (time_us),
         .trigger              (),
         .trigger_number       (),
@@ -119,7 +130,10 @@ module tb_host;
         .lk_epsilon           (),
         .lk_min_trace         (),
         .cam_trig             (),
-        .imu_fsync            ()
+        .imu_fsync            (),
+        .select_settled       (),
+        .select_frame         (),
+        .select_mask          ()
     );
 
     imu_port imu (
@@ -202,6 +216,11 @@ module tb_host;
         .ps_rd_data     (ps_rd_data),
         .ps_rd_empty    (ps_rd_empty),
         .ps_up          (regs.usb_side_n),
+        .img_rd_en      (),
+        .img_rd_data    (144'd0),
+        .img_rd_empty   (4'hF),
+        .img_rd_whole   (4'h0),
+        .img_up         (4'h0),
         .cmd_valid      (cmd_valid),
         .cmd_ready      (cmd_ready),
         .cmd_kind       (cmd_kind),
@@ -436,7 +455,7 @@ module tb_host;
         if (replies != 1) fail("first read answered more than once");
 
         // reset values
-        check_read(16'h0004, 32'h00010002);
+        check_read(16'h0004, 32'h00010003);
         check_read(16'h0008, 32'h0000001F);
         check_read(16'h000C, 32'h00000034);
         check_read(16'h0010, 32'd11111);
@@ -449,6 +468,7 @@ module tb_host;
         check_read(16'h0030, 32'h00020C22);
         check_read(16'h0034, 32'd0);
         check_read(16'h0040, 32'd0);
+        check_read(16'h0050, 32'd0);
 
         // writes, clamps, read-only and unmapped addresses
         host_write(16'h0024, 32'd0);
@@ -467,6 +487,10 @@ module tb_host;
         check_read(16'h0002, 32'd0);
         host_write(16'h0018, 32'hCAFEF00D);
         check_read(16'h0018, 32'hCAFEF00D);
+        host_write(16'h0050, 32'hFFFFFFFF);
+        check_read(16'h0050, 32'h0001FF0F);
+        host_write(16'h0050, 32'h00000000);
+        check_read(16'h0050, 32'd0);
 
         // malformed words: bad opcode, partial enables, nonzero middle byte,
         // and a write whose data word lost an enable
@@ -515,7 +539,7 @@ module tb_host;
         // pix reset alone in the middle of read traffic
         for (n = 0; n < 8; n = n + 1)
             host_read(16'h0024);
-        #600 rst_pix_n = 1'b0;
+        #620 rst_pix_n = 1'b0;
         #400 rst_pix_n = 1'b1;
         #20000;
         // the reset must have cut a reply after its packet word, or this
@@ -538,7 +562,7 @@ module tb_host;
         #300 rst_usb_n = 1'b1;
         #3000;
         seen = replies;
-        check_read(16'h0004, 32'h00010002);
+        check_read(16'h0004, 32'h00010003);
         check_read(16'h0034, 32'd0);
 
         if (ft601.errors != 0) fail("FT601 protocol");
