@@ -3,7 +3,7 @@
 # ooc.sh
 # Out-of-context synthesis and timing of one unit
 # ============================================================================
-# Usage: flow/ooc.sh TOP FREQ_MHZ "SEEDS" [OUT [FILE...]]
+# Usage: [OOC_PADS=fabric] flow/ooc.sh TOP FREQ_MHZ "SEEDS" [OUT [FILE...]]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,11 +17,25 @@ mkdir -p "$out"
 # image sources, then any wrapper that holds the top
 files="$(grep -v '^\s*#' flow/rtl.f | grep -v '^\s*$' | tr '\n' ' ') $*"
 
+# An out-of-context netlist has no I/O cells, so the pads of usb_io and
+# their delay elements cannot be placed. With OOC_PADS=fabric usb_io alone is
+# read without SYNTHESIS, which Yosys otherwise defines itself, so it keeps
+# its pad registers as fabric flip-flops and its tristates become plain logic.
+pads=
+tristates=
+if [ "${OOC_PADS:-}" = fabric ]; then
+  files=$(echo " $files " | sed 's# rtl/host/usb_io.v # #')
+  pads="read_verilog -nosynthesis rtl/host/usb_io.v"
+  tristates="proc; tribuf -formal"
+fi
+
 # synthesis, same options as the image
 export TMPDIR=/tmp
 yosys -q -l "$out/synth.log" -p "
   read_verilog -DSYNTHESIS $files
+  $pads
   hierarchy -top $top
+  $tristates
   scratchpad -set abc9.nomfs 1
   synth_ecp5 -nowidelut -cmp2softlogic -top $top
   setattr -mod -unset keep_hierarchy *mem_arbiter* *sdram_ctrl*
