@@ -19,6 +19,9 @@ rtl/harris/harris_square_rom.v
 rtl/host/host_bridge.v
 rtl/host/reg_bus.v
 rtl/host/usb_io.v
+rtl/image/frame_stats.v
+rtl/image/image_fifo.v
+rtl/image/image_writer.v
 rtl/imu/imu_port.v
 rtl/imu/timebase.v
 rtl/lk/lk_engine.v
