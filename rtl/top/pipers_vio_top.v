@@ -110,16 +110,16 @@ module pipers_vio_top (
     // core: engines 0 to 3 with their lane ports, track manager, channels A
     // and B, event FIFO read side with the close merge, packer write side
     // pix: cameras 0 to 3, registers, timebase, IMU and bridge board outputs,
-    // event FIFO write side
+    // event FIFO write side, statistics and image writers of cameras 0 to 3
     wire [8:0] core_branch_n;
-    wire [5:0] pix_branch_n;
+    wire [9:0] pix_branch_n;
 
     genvar b;
     generate
         for (b = 0; b < 9; b = b + 1) begin : g_core_reset
             reset_stage u_stage (.clk(clk_core), .rst_in_n(rst_core_n), .rst_out_n(core_branch_n[b]));
         end
-        for (b = 0; b < 6; b = b + 1) begin : g_pix_reset
+        for (b = 0; b < 10; b = b + 1) begin : g_pix_reset
             reset_stage u_stage (.clk(clk_pix), .rst_in_n(rst_pix_n), .rst_out_n(pix_branch_n[b]));
         end
     endgenerate
@@ -190,6 +190,10 @@ module pipers_vio_top (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] imu_config;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]  image_mask_reg;
+    wire [7:0]  image_decimation_reg;
+    wire        image_one_shot_reg;
+    wire        image_one_shot_clear;
 
     wire        ps_rd_en;
     wire [35:0] ps_rd_data;
@@ -229,6 +233,10 @@ module pipers_vio_top (
         .lk_reject        (lk_reject_reg),
         .predictor        (predictor_reg),
         .imu_config       (imu_config),
+        .image_mask       (image_mask_reg),
+        .image_decimation (image_decimation_reg),
+        .image_one_shot   (image_one_shot_reg),
+        .image_one_shot_clear (image_one_shot_clear),
         .clk_usb          (clk_usb),
         .rst_usb_n        (rst_usb_n),
         .ps_rd_en         (ps_rd_en),
@@ -247,6 +255,9 @@ module pipers_vio_top (
     wire [7:0]  lk_reject;
     wire        predictor;
     wire [3:0]  cam_trig;
+    wire        select_settled;
+    wire [15:0] select_frame;
+    wire [3:0]  select_mask;
 
     timebase #(.LK_REJECT_RESET(LK_REJECT_RESET)) u_timebase (
         .clk_pix              (clk_pix),
@@ -261,6 +272,10 @@ module pipers_vio_top (
         .lk_min_trace_reg     (lk_min_trace_reg),
         .lk_reject_reg        (lk_reject_reg),
         .predictor_reg        (predictor_reg),
+        .image_mask_reg       (image_mask_reg),
+        .image_decimation_reg (image_decimation_reg),
+        .image_one_shot_reg   (image_one_shot_reg),
+        .image_one_shot_clear (image_one_shot_clear),
         .time_us              (time_us),
         .trigger              (trigger),
         .trigger_number       (trigger_number),
@@ -272,7 +287,10 @@ module pipers_vio_top (
         .lk_reject            (lk_reject),
         .predictor            (predictor),
         .cam_trig             (cam_trig),
-        .imu_fsync            (imu_fsync)
+        .imu_fsync            (imu_fsync),
+        .select_settled       (select_settled),
+        .select_frame         (select_frame),
+        .select_mask          (select_mask)
     );
 
     assign cam0_trig = cam_trig[0];
@@ -342,6 +360,13 @@ module pipers_vio_top (
     wire [63:0] mx_frame;
     wire [15:0] mx_row;
     wire [63:0] mx_bits;
+
+    // image FIFOs, usb side
+    wire [3:0]   img_rd_en;
+    wire [143:0] img_rd_data;
+    wire [3:0]   img_rd_empty;
+    wire [3:0]   img_rd_whole;
+    wire [3:0]   img_up;
 
     genvar n;
     generate
@@ -478,6 +503,106 @@ module pipers_vio_top (
                 .rd_empty (pyr_rd_empty[n])
             );
             /* verilator lint_on PINCONNECTEMPTY */
+
+            // exposure statistics
+            wire        st_valid;
+            wire [15:0] st_frame;
+            wire [9:0]  st_rows;
+            wire [7:0]  st_flags;
+            wire [18:0] st_full;
+            wire        count_valid;
+            wire [18:0] count_data;
+            wire        count_last;
+
+            frame_stats u_stats (
+                .clk_pix     (clk_pix),
+                .rst_pix_n   (pix_branch_n[6 + n]),
+                .px_valid    (px_valid),
+                .px_data     (px_data),
+                .px_sof      (px_sof),
+                .px_eof      (px_eof),
+                .px_frame    (px_frame),
+                .px_rows     (px_rows),
+                .px_flags    (px_flags),
+                .st_valid    (st_valid),
+                .st_frame    (st_frame),
+                .st_rows     (st_rows),
+                .st_flags    (st_flags),
+                .st_full     (st_full),
+                .count_valid (count_valid),
+                .count_data  (count_data),
+                .count_last  (count_last)
+            );
+
+            // image rows and statistics packets
+            wire        image_wr_en;
+            wire [35:0] image_wr_data;
+            wire [10:0] image_wr_level;
+            wire        image_wr_up;
+
+            image_writer #(.CAMERA(n)) u_writer (
+                .clk_pix        (clk_pix),
+                .rst_pix_n      (pix_branch_n[6 + n]),
+                .px_valid       (px_valid),
+                .px_data        (px_data),
+                .px_col         (px_col),
+                .px_row         (px_row),
+                .px_frame       (px_frame),
+                .px_sof         (px_sof),
+                .px_eof         (px_eof),
+                .trigger_number (trigger_number),
+                .select_settled (select_settled),
+                .select_frame   (select_frame),
+                .select_this    (select_mask[n]),
+                .st_valid       (st_valid),
+                .st_frame       (st_frame),
+                .st_rows        (st_rows),
+                .st_flags       (st_flags),
+                .st_full        (st_full),
+                .count_valid    (count_valid),
+                .count_data     (count_data),
+                .count_last     (count_last),
+                .wr_en          (image_wr_en),
+                .wr_data        (image_wr_data),
+                .wr_level       (image_wr_level),
+                .wr_up          (image_wr_up)
+            );
+
+            // Each image FIFO has a joint reset of its own, so a stopped
+            // usb clock or a pix reset empties it from both sides, and each
+            // side takes it through a reset stage as the pyramid FIFOs do.
+            wire image_pix_n;
+            wire image_usb_n;
+            wire image_fifo_pix_n;
+            wire image_fifo_usb_n;
+
+            joint_reset #(.STAGES(3)) u_image_reset (
+                .clk_a     (clk_pix),
+                .rst_a_n   (rst_pix_n),
+                .clk_b     (clk_usb),
+                .rst_b_n   (rst_usb_n),
+                .joint_a_n (image_pix_n),
+                .joint_b_n (image_usb_n)
+            );
+
+            reset_stage u_image_pix_reset (.clk(clk_pix), .rst_in_n(image_pix_n), .rst_out_n(image_fifo_pix_n));
+            reset_stage u_image_usb_reset (.clk(clk_usb), .rst_in_n(image_usb_n), .rst_out_n(image_fifo_usb_n));
+
+            image_fifo u_image_fifo (
+                .wr_clk   (clk_pix),
+                .wr_rst_n (image_fifo_pix_n),
+                .wr_en    (image_wr_en),
+                .wr_data  (image_wr_data),
+                .wr_level (image_wr_level),
+                .wr_up    (image_wr_up),
+                .rd_clk   (clk_usb),
+                .rd_rst_n (image_fifo_usb_n),
+                .rd_en    (img_rd_en[n]),
+                .rd_data  (img_rd_data[36*n +: 36]),
+                .rd_empty (img_rd_empty[n]),
+                .rd_whole (img_rd_whole[n]),
+                .rd_up    (img_up[n])
+            );
         end
     endgenerate
 
@@ -1041,6 +1166,11 @@ module pipers_vio_top (
         .ps_rd_data     (ps_rd_data),
         .ps_rd_empty    (ps_rd_empty),
         .ps_up          (ps_up),
+        .img_rd_en      (img_rd_en),
+        .img_rd_data    (img_rd_data),
+        .img_rd_empty   (img_rd_empty),
+        .img_rd_whole   (img_rd_whole),
+        .img_up         (img_up),
         .cmd_valid      (cmd_valid),
         .cmd_ready      (cmd_ready),
         .cmd_kind       (cmd_kind),
