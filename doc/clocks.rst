@@ -22,12 +22,13 @@ Clock       Frequency   Source                                Used by
 pclk[n]     36 MHz      camN_pclk on PCLKT pin, constrained   capture write side of camera n
             nominal     40 MHz
 clk_pix     50 MHz      PLL0_UL CLKOS3 (VCO / 15)             capture read side, detectors, pyramids, IMU,
-                                                              timebase, registers, clock monitors
+                                                              timebase, registers, clock monitors,
+                                                              statistics, image writers
 clk_core    125 MHz     PLL0_UL CLKOP (VCO / 6)               LK engines, track manager, SDRAM
                                                               controllers, arbiter
 clk_mem_ph  125 MHz     PLL0_UL CLKOS (VCO / 6), 5.50 ns      ODDRX1F of sda_clk and sdb_clk only
                         after clk_core
-clk_usb     100 MHz     usb_clk through PLL0_LR CLKOP         host bridge
+clk_usb     100 MHz     usb_clk through PLL0_LR CLKOP         host bridge, read sides of the image FIFOs
 ==========  ==========  ====================================  ============================================
 
 Clocks of one PLL are crossed as asynchronous clocks. clk_mem_ph clocks no
@@ -170,7 +171,9 @@ side is released no earlier than four cycles of its own clock after the later
 of the two domain resets is released. The two sides of each pyramid FIFO
 take the joint reset through one more reset stage of their own clock, so that
 no single reset net spans the eight FIFO sides, and leave reset one cycle
-later. The fault flag crossing takes the joint reset of the pyramid FIFOs
+later. Each of the four image FIFOs has a joint reset of its own, from the pix
+and usb domain resets, and takes it through a reset stage on each side in the
+same way. The fault flag crossing takes the joint reset of the pyramid FIFOs
 and mask crossings through one reset stage of its own on each side in the
 same way.
 
@@ -260,6 +263,10 @@ core to usb: frame headers, track    async FIFO in the       2 flops on Gray    
 records                              packer                  pointers each way                    8 ns
 pix to usb: IMU samples, register    async FIFO              2 flops on Gray     pix, usb         10 ns,
 read data                                                    pointers each way                    20 ns
+pix to usb: image rows and           async FIFO per camera   2 flops on Gray     pix, usb         10 ns,
+statistics packets                   (1024 entries)          pointers each way                    20 ns
+pix to usb: complete packets of      Gray count per camera   2 flops on the      pix, usb         10 ns
+each image FIFO                                              count
 usb to pix: register commands        toggle handshake with   2 flops on each     usb, pix         20 ns,
                                      held data               toggle                               10 ns
 pix to core: configuration           inside the trigger      as above            pix, core        as above
@@ -274,6 +281,8 @@ pclk[n] capture reset to pix         reset state of the      sync_bit           
                                      capture domain
 usb divided bit to pix               monitor bit             sync_bit            pix              20 ns
 usb clock alive to usb               reset term              usb release chain   --               --
+release of each joint reset, both    release chain of the    sync_bit each way   both sides       --
+sides, image FIFOs included          other side
 ===================================  ======================  ==================  ===============  =========
 
 The bound is the routed delay that the flow must check on every path of the
@@ -293,8 +302,9 @@ asynchronous by design and carry no bound.
 The bound is checked by ``make crossings`` (tools/check_crossings.py) on the
 design seed. It finds the crossing registers by instance in the synthesized
 netlist: the first flip-flop after the boundary in every async_fifo,
-toggle_xfer and sync_bit, and the registers named held or held_* in every
-toggle_xfer and in every instance that owns a sync_bit (mask_xfer). nextpnr
+toggle_xfer and sync_bit and in the complete-packet count of every
+image_fifo, and the registers named held or held_* in every toggle_xfer and
+in every instance that owns a sync_bit (mask_xfer). nextpnr
 reports no delay per net, so the figure checked is the arrival time at the
 destination register from the launching clock edge in the detailed timing
 report, which includes the clock-to-output of the launching flip-flop and any
@@ -320,6 +330,15 @@ reset the pending bits and both toggles are cleared, so events of that time
 are lost. The flags already in the packer are cleared only by the core
 domain reset, which also clears the crossing, so a pix reset alone keeps
 them.
+
+Each image FIFO (image_fifo) carries a count of complete packets beside its
+pointers. The write side advances it one cycle after the last word of a
+packet is taken, and it crosses to usb in Gray code through two flip-flops
+like a pointer, so the bridge starts an image packet only while it differs
+from the count of last words read (interface, section 5). The count only
+steps by one and wraps at 11 bits, and it restarts only with the joint reset
+of its FIFO, together with the read side's count, so it is not a restarting
+counter in the sense of the rule above.
 
 6. Reset of One Domain
 ======================

@@ -143,6 +143,21 @@ fi
 expect_fault new_lane_missing "$work/new_lane.txt" "$routed" "$report" \
     "gen_lane\[2\].u_fifo wr_gray_meta\[0\]: cell gen_lane\[2\].u_fifo.wr_gray_meta_TRELLIS_FF_Q not found"
 
+# the complete-packet count of an image FIFO, shown by giving the second
+# lane the module name and count register of image_fifo
+edit_json "$netlist" "$work/image_count.json" "
+top = data['modules']['crossings_top']
+top['cells']['gen_lane[1].u_fifo']['attributes']['module_hdlname'] = 'image_fifo'
+entry = top['netnames'].pop('gen_lane[1].u_fifo.wr_gray_meta')
+entry['attributes']['hdlname'] = 'gen_lane[1].u_fifo wr_packets_meta'
+top['netnames']['gen_lane[1].u_fifo.wr_packets_meta'] = entry"
+python3 "$checker" list "$work/image_count.json" --out "$work/image_count.txt" > "$work/image_count.out" 2>&1
+if [ "$(grep -c '^gen_lane\[1\].u_fifo  *image_fifo  *capture  *wr_packets_meta\[[0-4]\] ' "$work/image_count.txt")" -eq 5 ]; then
+    pass image_count_listed
+else
+    fail image_count_listed "the five bits of the image FIFO's packet count are not in the derived list"
+fi
+
 # capture register gone from the routed design
 edit_json "$routed" "$work/no_register.json" "del data['modules']['top']['cells']['u_cmd.ack_meta_TRELLIS_FF_Q']"
 expect_fault no_register "$list" "$work/no_register.json" "$report" "u_cmd ack_meta: cell .* not found"

@@ -22,9 +22,10 @@ from collections import defaultdict
 # crossing nets are recognised as follows.
 #
 # Capture: the first flip-flop after the clock boundary (wr_gray_meta and
-# rd_gray_meta of async_fifo, request_meta and ack_meta of toggle_xfer,
-# chain[0] of sync_bit). The crossing net is the net into its data input, and
-# its delay is nextpnr's arrival at that input from the other clock.
+# rd_gray_meta of async_fifo, wr_packets_meta of the complete-packet count in
+# image_fifo, request_meta and ack_meta of toggle_xfer, chain[0] of
+# sync_bit). The crossing net is the net into its data input, and its delay
+# is nextpnr's arrival at that input from the other clock.
 #
 # Held: a register named held or held_* in a toggle_xfer, or in an instance
 # that owns a sync_bit (mask_xfer). The crossing nets are its fan-out through
@@ -40,6 +41,7 @@ from collections import defaultdict
 # register input other than an asynchronous reset is bounded as well.
 CAPTURE_REGISTERS = {
     "async_fifo": ["wr_gray_meta", "rd_gray_meta"],
+    "image_fifo": ["wr_packets_meta"],
     "toggle_xfer": ["request_meta", "ack_meta"],
     "sync_bit": ["chain[0]"],
 }
