@@ -413,7 +413,7 @@ usb          The packets in the image FIFOs and the packet being written are
              starts first. The statistics packet of a frame that lost rows
              in the reset counts only the rows that were cut or not
              admitted.
-capture     The camera is marked lost (specification, section 2.4). Its open
+capture      The camera is marked lost (specification, section 2.4). Its open
              frame is closed with the LOST flag, and every frame while it is
              lost gives a statistics packet with zero rows.
 ===========  ================================================================
