@@ -261,6 +261,9 @@ def main(argv):
                     raise ScenarioError(f"line {line_number}: on_type is a packet type, on_write 6 or 7 with "
                                         f"a camera")
                 mark = (kind, side, camera, int(item.get("after_words", 0)))
+                if side == 1 and mark[3] < 1:
+                    raise ScenarioError(f"line {line_number}: on_write needs after_words of at least 1, "
+                                        f"so that the frame of the packet is known")
             elif "at_us" not in item:
                 raise ScenarioError(f"line {line_number}: a reset needs at_us=")
             resets.append((item["kind"], int(item.get("trigger", -1)), float(item.get("at_us", 0.0)),

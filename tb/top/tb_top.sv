@@ -463,11 +463,67 @@ module tb_top;
         end
     endtask
 
+    reg     writer_armed = 1'b0;
+    reg     writer_hit = 1'b0;
+    integer writer_kind = 0;
+    integer writer_camera = 0;
+    integer writer_after = 0;
+
     task writer_mark(input integer kind, input integer camera, input integer after);
         begin
+`ifdef STANDIN
             fail("writer marks need the image path of the RTL");
+`elsif GATE
+            fail("writer marks need the image path of the RTL");
+`else
+            writer_kind = kind;
+            writer_camera = camera;
+            writer_after = after;
+            writer_hit = 1'b0;
+            writer_armed = 1'b1;
+            wait (writer_hit);
+            writer_armed = 1'b0;
+`endif
         end
     endtask
+
+    // Words that each image writer puts into its FIFO, sampled at the pix
+    // edge that takes them. An armed mark counts the words after the packet
+    // word of the next packet of its type and logs the packet it cuts.
+`ifndef STANDIN
+`ifndef GATE
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : writer_watch
+            integer  words = -1;
+            reg [8:0] row;
+            reg [31:0] frame;
+
+            always @(posedge clk_pix) begin
+                if (rst_pix_n === 1'b1 && dut.g_camera[c].image_wr_en === 1'b1) begin
+                    if (words >= 0)
+                        words = words + 1;
+                    if (words == 1)
+                        frame = dut.g_camera[c].image_wr_data[31:0];
+                    if (words < 0 && writer_armed && !writer_hit && writer_camera == c &&
+                        dut.g_camera[c].image_wr_data[27:24] == writer_kind) begin
+                        words = 0;
+                        row = dut.g_camera[c].image_wr_data[8:0];
+                    end
+                    if (words >= 0 && words == writer_after) begin
+                        $fwrite(log_file, "writer_cut camera %0d type %0d frame %0d row %0d at %0.3f\n", c,
+                                writer_kind, frame, writer_kind == 7 ? row : 0, $realtime);
+                        writer_hit = 1'b1;
+                        words = -1;
+                    end else if (words >= 0 && dut.g_camera[c].image_wr_data[32]) begin
+                        fail("writer mark beyond the end of its packet");
+                        words = -1;
+                    end
+                end
+            end
+        end
+    endgenerate
+`endif
+`endif
 
     // Capture domain of one camera held in reset alone, released just after
     // a PCLK edge. With +plant=capture the first reset of camera 0 also
