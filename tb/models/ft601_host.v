@@ -389,6 +389,22 @@ module ft601_host (
         end
     endfunction
 
+    // Statistics counts are 19 bits, and pixel words carry three pixels in
+    // bits 29 to 0 (one in the last), so a word of another packet inside
+    // them shows at once.
+    function payload_fits(input [3:0] kind, input integer index, input [31:0] payload);
+        begin
+            if (kind == 4'd6 && index >= 3)
+                payload_fits = payload[31:19] == 13'd0;
+            else if (kind == 4'd7 && index >= 2 && index < 215)
+                payload_fits = payload[31:30] == 2'd0;
+            else if (kind == 4'd7 && index == 215)
+                payload_fits = payload[31:10] == 22'd0;
+            else
+                payload_fits = 1'b1;
+        end
+    endfunction
+
     task framing_error(input [31:0] head, input [8*80:1] cause);
         begin
             $sformat(framing_text, "word %0d (%08h): %0s", words_out, head, cause);
@@ -405,6 +421,10 @@ module ft601_host (
                 // the bridge restarts with a usb reset, so the packet on the bus is cut
                 $sformat(framing_text, "type %0d packet cut by a usb reset after %0d of %0d payload words",
                          packet_type, reset_payload, packet_length);
+                framing_error(head, framing_text);
+            end else if (remain > 0 && !payload_fits(packet_type, packet_length - remain + 1, head)) begin
+                $sformat(framing_text, "payload word %0d of a type %0d packet has unused bits set",
+                         packet_length - remain + 1, packet_type);
                 framing_error(head, framing_text);
             end else if (remain > 0) begin
                 remain = remain - 1;
@@ -458,20 +478,21 @@ module ft601_host (
     end
 
     // A usb reset while a packet is partly received is judged at the next
-    // word; an FT601 reset restarts the framing.
-    always @(posedge usb_in_reset) begin
-        if (reset_n && remain > 0) begin
+    // word. An FT601 reset alone (a pix reset) only holds the bus, and the
+    // bridge completes its packet afterwards, while an FT601 reset together
+    // with a usb reset (a board reset) flushes both ends and restarts the
+    // framing.
+    always @(posedge usb_in_reset or negedge reset_n) begin
+        if (!reset_n && usb_in_reset) begin
+            remain = 0;
+            previous_void = 1'b0;
+            reset_in_packet = 1'b0;
+        end else if (usb_in_reset && remain > 0) begin
             reset_in_packet = 1'b1;
             reset_payload = packet_length - remain;
             $fwrite(host_log, "usb reset in a type %0d packet after %0d of %0d payload words %0.1f\n",
                     packet_type, reset_payload, packet_length, $realtime);
         end
-    end
-
-    always @(negedge reset_n) begin
-        remain = 0;
-        previous_void = 1'b0;
-        reset_in_packet = 1'b0;
     end
 
     // ------------------------------------------------------------------------

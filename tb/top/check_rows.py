@@ -257,10 +257,10 @@ def main(argv):
                     mismatches.append(f"cam={camera} frame={frame}: statistics packet cut in the writer, but "
                                       f"received")
                 later = sorted(value for key, value in statistics.items()
-                               if key[1] == camera and (key[0], key[2]) > (start, frame))
+                               if key[0] == start and key[1] == camera and key[2] > frame)
                 if not later:
                     mismatches.append(f"cam={camera} frame={frame}: statistics packet cut in the writer, no later "
-                                      f"statistics packet to count it")
+                                      f"statistics packet before a pix or board reset to count it")
                 elif later[0][1][1] >> 24 < 1:
                     mismatches.append(f"cam={camera} frame={frame}: statistics packet cut in the writer, the next "
                                       f"one counts none dropped")

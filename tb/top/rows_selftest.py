@@ -85,12 +85,12 @@ class Case:
 
 
 def clean_case(**changes):
-    """Rows of cameras 0 and 1 in frames 0 and 1, a short line, a long line,
+    """Rows of cameras 0 and 1 in frames 0 to 2, a short line, a long line,
     a row cut by a capture reset, a padded row voided, a usb reset that cut
     a row and a statistics packet in the writer, and frame 0 again after a
     pix reset, which is camera frame 3."""
     case = Case()
-    for frame in (0, 1, 3):
+    for frame in (0, 1, 2, 3):
         for camera in (0, 1):
             for row in range(4):
                 count = WIDTH
@@ -129,8 +129,8 @@ def clean_case(**changes):
                     case.send(voided)
                     case.send([0xA5000007])
             dropped = changes.get("count", 1) if (camera, frame) == (0, 1) else 0
-            stats_dropped = changes.get("stats_count", 1) if (camera, frame) == (1, 3) else 0
-            if (camera, frame) != (1, 1):
+            stats_dropped = changes.get("stats_count", 1) if (camera, frame) == (1, 1) else 0
+            if (camera, frame) != (1, 0):
                 case.send(statistics_packet(camera, frame if frame < 3 else 0, 4, dropped, stats_dropped))
         for camera in (2, 3):
             case.send(statistics_packet(camera, frame if frame < 3 else 0, 0))
@@ -141,7 +141,7 @@ def clean_case(**changes):
         case.words[first:first + 216], case.words[third:third + 216] = \
             case.words[third:third + 216], case.words[first:first + 216]
     case.bench.append("writer_cut camera 0 type 7 frame 1 row 2 at 14000000.0")
-    case.bench.append("writer_cut camera 1 type 6 frame 1 row 0 at 15000000.0")
+    case.bench.append("writer_cut camera 1 type 6 frame 0 row 0 at 11000000.0")
     if changes.get("cut_received"):
         case.bench.append("writer_cut camera 0 type 7 frame 1 row 1 at 14000000.0")
     if changes.get("no_reset"):
@@ -208,10 +208,10 @@ def main(argv):
               f"{'pass' if outcome else 'fail'}")
         passed, failed = passed + good, failed + (not good)
     # drop bounds on the clean stream, which drops row 2 of camera 0 frame 1
-    # and the statistics packet of camera 1 frame 1
+    # and the statistics packet of camera 1 frame 0
     folder = os.path.join(work, "clean_stream")
     for extra, expected in ((("--drops", "some:1:1"), True), (("--drops", "some:0:0"), False),
-                            (("--drops", "none:0:0"), True), (("--drops", "none:1:1"), False)):
+                            (("--drops", "none:2:2"), True), (("--drops", "none:0:0"), False), (("--drops", "none:1:1"), False)):
         outcome = run(folder, extra)
         good = outcome == expected
         print(f"{'ok  ' if good else 'FAIL'}  rows: {' '.join(extra)} gives {'pass' if outcome else 'fail'}")

@@ -49,6 +49,7 @@ check 4 "device word with a byte enable cleared"
 check 5 "SCLK above 10 MHz"
 check 6 "type 1 with 5 payload words, not 4"
 check 7 "after the command was taken, limit 10.000 us"
+check 8 "payload word 51 of a type 7 packet has unused bits set"
 
 # a usb reset two words into the first header, after which the stand-in
 # resumes the packet where a restarted bridge would start a new one

@@ -191,7 +191,8 @@ module standin_top (
     integer fault = 0;
 
     // planted faults for the self-test of the bench: 4 byte enable, 5 SCLK too fast,
-    // 6 header length, 7 register reply held back by 40 us
+    // 6 header length, 7 register reply held back by 40 us, 8 a record word
+    // inside an image row
     initial if (!$value$plusargs("standin_fault=%d", fault)) fault = 0;
 
     assign usb_reset_n  = rst_pix_n;
@@ -336,6 +337,12 @@ module standin_top (
             push(fault == 6 ? {stream[header_at][31:24], 8'd5, stream[header_at][15:0]} : stream[header_at]);
             for (j = 1; j < 5; j = j + 1)
                 push(stream[header_at + j]);
+            if (fault == 8 && header_at == 0) begin
+                push(32'hA7D7_0000);
+                push(32'd0);
+                for (j = 1; j <= 214; j = j + 1)
+                    push(j == 50 ? 32'hA206_0000 : 32'd0);
+            end
             header_at = header_at + 5;
         end
         triggers_seen = triggers_seen + 1;
