@@ -318,7 +318,7 @@ void CameraManager::process(uint32_t frame_number, const CameraFrame& input, con
 RegisterFile::RegisterFile() {
   std::fill(values_, values_ + 32, 0u);
   values_[0x000 / 4] = 0x5056494F;
-  values_[0x004 / 4] = 0x00010002;
+  values_[0x004 / 4] = 0x00010003;
   values_[0x008 / 4] = 0x1F;
   values_[0x010 / 4] = 11111;
   values_[0x014 / 4] = 100;
@@ -350,6 +350,9 @@ bool RegisterFile::write(uint32_t address, uint32_t value, std::string& /*error*
     case 0x03C:
       value &= 1;
       break;
+    case 0x050:
+      value &= kImageControlBits;
+      break;
     case 0x014:
     case 0x018:
     case 0x020:
@@ -379,6 +382,14 @@ FrameConfig RegisterFile::config() const {
   config.exposure_offset = values_[0x018 / 4];
   config.trig_period = values_[0x010 / 4];
   config.trigger_enable = values_[0x008 / 4] & 0xF;
+  config.image_control = values_[0x050 / 4];
+  return config;
+}
+
+FrameConfig RegisterFile::bank() {
+  FrameConfig config = this->config();
+  uint32_t& image_control = values_[0x050 / 4];
+  if (image_control & kImageOneShot) image_control &= ~(kImageOneShot | kImageMask);
   return config;
 }
 
@@ -441,7 +452,7 @@ bool SystemModel::trigger(int frame_number, const Frame* const frames[kCameras],
     if (write.frame != frame_number) continue;
     if (!registers_.write(write.address, write.value, error)) return false;
   }
-  FrameConfig config = registers_.config();
+  FrameConfig config = registers_.bank();
   config.bias_free = bias_free_;
   config.predictor_candidate = predictor_;
   if (frame_number > 0) trigger_time_ += next_period_;
@@ -485,6 +496,33 @@ bool SystemModel::trigger(int frame_number, const Frame* const frames[kCameras],
       packets.push_back(packet);
     }
     last_flags_[c] = inputs[c].flags;
+  }
+
+  // Image rows of a selected frame, then the frame's statistics
+  for (int c = 0; c < kCameras; ++c) {
+    const CameraFrame& input = inputs[c];
+    uint32_t frame = static_cast<uint32_t>(frame_number);
+    if (input.rows > 0 && image_selected(config.image_control, c, frame)) {
+      for (int y = 0; y < input.rows; ++y) {
+        Packet packet;
+        packet.type = kPacketImageRow;
+        packet.image.camera = c;
+        packet.image.row = y;
+        packet.image.frame = frame;
+        auto first = input.frame->pixels.begin() + static_cast<std::ptrdiff_t>(y) * input.frame->width;
+        packet.image.pixels.assign(first, first + kWidth);
+        packets.push_back(std::move(packet));
+      }
+    }
+    Packet packet;
+    packet.type = kPacketStatistics;
+    Statistics& s = packet.statistics;
+    s.camera = c;
+    s.frame = frame;
+    s.rows = input.rows;
+    s.event_flags = input.flags;
+    if (input.rows > 0) s.counts = frame_statistics(*input.frame, input.rows);
+    packets.push_back(packet);
   }
   return true;
 }

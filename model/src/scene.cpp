@@ -54,7 +54,7 @@ const RegisterEntry kRegisters[] = {
     {"IMU_CONFIG", 0x030},   {"CMD_ERRORS", 0x034},   {"LK_REJECT", 0x038},
     {"PREDICTOR", 0x03C},
     {"CAM0_FRAMES", 0x040},  {"CAM1_FRAMES", 0x044},  {"CAM2_FRAMES", 0x048},
-    {"CAM3_FRAMES", 0x04C},
+    {"CAM3_FRAMES", 0x04C},  {"IMAGE_CONTROL", 0x050},
 };
 
 std::string trim(const std::string& text) {

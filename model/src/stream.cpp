@@ -19,6 +19,15 @@ uint32_t packet_word(int type, int length, uint32_t field) {
 
 uint32_t saturate(uint32_t value, uint32_t limit) { return value > limit ? limit : value; }
 
+uint32_t crc32(const std::vector<uint8_t>& bytes) {
+  uint32_t crc = 0xFFFFFFFF;
+  for (uint8_t byte : bytes) {
+    crc ^= byte;
+    for (int k = 0; k < 8; ++k) crc = (crc >> 1) ^ (0xEDB88320u & (0u - (crc & 1)));
+  }
+  return ~crc;
+}
+
 }  // namespace
 
 void pack_header(const Header& h, std::vector<uint32_t>& words) {
@@ -42,6 +51,64 @@ void pack_record(const Record& r, std::vector<uint32_t>& words) {
   words.push_back(static_cast<uint32_t>(r.y));
   words.push_back(static_cast<uint32_t>(r.residual & 0xFFFF) << 16);
   words.push_back(r.timestamp);
+}
+
+void pack_statistics(const Statistics& s, std::vector<uint32_t>& words) {
+  words.push_back(packet_word(kPacketStatistics, kStatisticsLength,
+                              (static_cast<uint32_t>(s.camera) << 14) | (static_cast<uint32_t>(s.rows) & 0x3FF)));
+  words.push_back(s.frame);
+  words.push_back((saturate(s.statistics_dropped, 0xFF) << 24) | (static_cast<uint32_t>(s.event_flags) << 16) |
+                  saturate(s.rows_dropped, 0x3FF));
+  words.push_back(s.counts.full & 0x7FFFF);
+  for (int b = 0; b < kBins; ++b) words.push_back(s.counts.bins[b] & 0x7FFFF);
+}
+
+void pack_image_row(const ImageRow& r, std::vector<uint32_t>& words) {
+  words.push_back(packet_word(kPacketImageRow, kImageRowLength,
+                              (static_cast<uint32_t>(r.camera) << 14) | (static_cast<uint32_t>(r.row) & 0x1FF)));
+  words.push_back(r.frame);
+  for (int k = 0; k < kImageRowWords; ++k) {
+    uint32_t word = 0;
+    for (int i = 3 * k; i < 3 * k + 3 && i < kWidth; ++i) {
+      uint32_t pixel = i < static_cast<int>(r.pixels.size()) ? r.pixels[i] & 0x3FF : 0;
+      word |= pixel << (10 * (i % 3));
+    }
+    words.push_back(word);
+  }
+}
+
+void pack_packet(const Packet& packet, std::vector<uint32_t>& words) {
+  switch (packet.type) {
+    case kPacketHeader:
+      pack_header(packet.header, words);
+      break;
+    case kPacketRecord:
+      pack_record(packet.record, words);
+      break;
+    case kPacketImu: {
+      size_t count = packet.imu.bytes.size();
+      words.push_back(packet_word(kPacketImu, static_cast<int>(1 + (count + 3) / 4),
+                                  (static_cast<uint32_t>(packet.imu.sequence & 0xFF) << 8) | (count & 0xFF)));
+      words.push_back(packet.imu.time);
+      for (size_t i = 0; i < count; i += 4) {
+        uint32_t word = 0;
+        for (size_t k = i; k < i + 4 && k < count; ++k)
+          word |= static_cast<uint32_t>(packet.imu.bytes[k]) << (8 * (k % 4));
+        words.push_back(word);
+      }
+      break;
+    }
+    case kPacketRegister:
+      words.push_back(packet_word(kPacketRegister, 1, packet.reg.address));
+      words.push_back(packet.reg.data);
+      break;
+    case kPacketStatistics:
+      pack_statistics(packet.statistics, words);
+      break;
+    case kPacketImageRow:
+      pack_image_row(packet.image, words);
+      break;
+  }
 }
 
 std::vector<uint8_t> words_to_bytes(const std::vector<uint32_t>& words) {
@@ -125,6 +192,35 @@ bool decode_stream(const std::vector<uint8_t>& bytes, std::vector<Packet>& packe
       if (length != 1) return fail("register read length is not 1");
       packet.reg.address = field;
       packet.reg.data = p[0];
+    } else if (type == kPacketStatistics) {
+      if (length != kStatisticsLength) return fail("statistics length is not 67");
+      if ((field & 0x3C00) || (p[1] & 0xFC00)) return fail("statistics unused bits set");
+      for (int k = 2; k < kStatisticsLength; ++k)
+        if (p[k] & 0xFFF80000) return fail("statistics count above 19 bits");
+      Statistics& s = packet.statistics;
+      s.camera = field >> 14;
+      s.rows = field & 0x3FF;
+      s.frame = p[0];
+      s.statistics_dropped = p[1] >> 24;
+      s.event_flags = static_cast<uint8_t>(p[1] >> 16);
+      s.rows_dropped = p[1] & 0x3FF;
+      s.counts.full = p[2];
+      for (int b = 0; b < kBins; ++b) s.counts.bins[b] = p[3 + b];
+      if (s.rows > kHeight) return fail("statistics rows above 480");
+      if (s.event_flags & 0x80) return fail("undefined event flag");
+    } else if (type == kPacketImageRow) {
+      if (length != kImageRowLength) return fail("image row length is not 215");
+      if (field & 0x3E00) return fail("image row unused bits set");
+      if (p[kImageRowLength - 1] & 0xFFFFFC00) return fail("image row unused bits set");
+      for (int k = 1; k < kImageRowLength; ++k)
+        if (p[k] & 0xC0000000) return fail("image row unused bits set");
+      ImageRow& r = packet.image;
+      r.camera = field >> 14;
+      r.row = field & 0x1FF;
+      r.frame = p[0];
+      if (r.row >= kHeight) return fail("image row above 479");
+      r.pixels.resize(kWidth);
+      for (int i = 0; i < kWidth; ++i) r.pixels[i] = (p[1 + i / 3] >> (10 * (i % 3))) & 0x3FF;
     } else {
       return fail("unknown packet type");
     }
@@ -159,6 +255,24 @@ std::string format_packet(const Packet& packet) {
     }
     std::snprintf(text, sizeof text, "imu seq=%d time=%u bytes=%zu data=%s", packet.imu.sequence,
                   packet.imu.time, packet.imu.bytes.size(), data.c_str());
+  } else if (packet.type == kPacketStatistics) {
+    const Statistics& s = packet.statistics;
+    std::snprintf(text, sizeof text,
+                  "statistics cam=%d frame=%u rows=%d event_flags=0x%02X statistics_dropped=%u "
+                  "rows_dropped=%u full=%u bins=",
+                  s.camera, s.frame, s.rows, s.event_flags, s.statistics_dropped, s.rows_dropped, s.counts.full);
+    std::string line = text;
+    for (int b = 0; b < kBins; ++b) line += (b ? "," : "") + std::to_string(s.counts.bins[b]);
+    return line;
+  } else if (packet.type == kPacketImageRow) {
+    const ImageRow& r = packet.image;
+    std::vector<uint32_t> words;
+    pack_image_row(r, words);
+    words.erase(words.begin());
+    uint64_t sum = 0;
+    for (uint16_t pixel : r.pixels) sum += pixel;
+    std::snprintf(text, sizeof text, "image cam=%d frame=%u row=%d sum=%llu crc32=0x%08X", r.camera, r.frame,
+                  r.row, static_cast<unsigned long long>(sum), crc32(words_to_bytes(words)));
   } else {
     std::snprintf(text, sizeof text, "register address=0x%03X data=0x%08X", packet.reg.address,
                   packet.reg.data);

@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <algorithm>
 #include <cstdlib>
+#include <map>
 #include <set>
 #include <string>
 #include <vector>
@@ -17,6 +18,7 @@
 #include "pv/manager.hpp"
 #include "pv/pyramid.hpp"
 #include "pv/scene.hpp"
+#include "pv/statistics.hpp"
 #include "pv/stream.hpp"
 
 using namespace pv;
@@ -76,12 +78,17 @@ Frame occluded(Frame frame, int x0, int y0, int size, uint16_t value) {
   return frame;
 }
 
+// Headers and track records only, the whole stream of releases 1.0 to 1.2
+std::vector<Packet> tracking_packets(const std::vector<Packet>& packets) {
+  std::vector<Packet> kept;
+  for (const Packet& packet : packets)
+    if (packet.type == kPacketHeader || packet.type == kPacketRecord) kept.push_back(packet);
+  return kept;
+}
+
 uint64_t stream_hash(const std::vector<Packet>& packets) {
   std::vector<uint32_t> words;
-  for (const Packet& packet : packets) {
-    if (packet.type == kPacketHeader) pack_header(packet.header, words);
-    else pack_record(packet.record, words);
-  }
+  for (const Packet& packet : tracking_packets(packets)) pack_packet(packet, words);
   uint64_t hash = 14695981039346656037ull;
   for (uint8_t byte : words_to_bytes(words)) {
     hash ^= byte;
@@ -381,7 +388,7 @@ void test_rejection() {
     }
     ran = system.trigger(frame, pointers, nullptr, packets, error);
   }
-  check(ran && packets.size() == 3153 && stream_hash(packets) == 0x8057c3a03cd7e9d1ull,
+  check(ran && tracking_packets(packets).size() == 3153 && stream_hash(packets) == 0x8057c3a03cd7e9d1ull,
         "stream at LK_REJECT 0 and PREDICTOR 0 equals the release 1.0 stream");
 
   // With PREDICTOR 0 the stream is that of release 1.1, with a fast camera
@@ -413,7 +420,7 @@ void test_rejection() {
       ran = model.trigger(frame, pointers, nullptr, packets, error);
     }
     hashes[predictor] = ran ? stream_hash(packets) : 0;
-    sizes[predictor] = packets.size();
+    sizes[predictor] = tracking_packets(packets).size();
   }
   check(sizes[0] == 3155 && hashes[0] == 0xe0c0cb6139c44bfdull, "stream at PREDICTOR 0 equals the release 1.1 stream");
   check(hashes[1] != hashes[0], "stream at PREDICTOR 1 differs from release 1.1 on the fast camera");
@@ -943,8 +950,7 @@ void test_predictor_register() {
   RegisterFile registers;
   std::string error;
   uint32_t address = 0;
-  check(registers.read(0x004) == 0x00010002 && registers.read(0x03C) == 1 && registers.config().predictor,
-        "VERSION 1.2 and PREDICTOR reset value 1");
+  check(registers.read(0x03C) == 1 && registers.config().predictor, "PREDICTOR reset value 1");
   registers.write(0x03C, 0xFFFFFFFE, error);
   check(registers.read(0x03C) == 0 && !registers.config().predictor, "PREDICTOR stores bit 0 only");
   registers.write(0x03C, 3, error);
@@ -955,6 +961,343 @@ void test_predictor_register() {
   check(predictor_from_name("band", predictor) && predictor == Predictor::kBand &&
             std::string(predictor_name(Predictor::kRows)) == "rows" && !predictor_from_name("median", predictor),
         "predictor candidate names");
+}
+
+
+// ----------------------------------------------------------------------------
+// Exposure statistics and image stream
+// ----------------------------------------------------------------------------
+
+Frame pattern_frame(uint16_t (*value)(int x, int y)) {
+  Frame frame = make_frame(kWidth, kHeight);
+  for (int y = 0; y < kHeight; ++y)
+    for (int x = 0; x < kWidth; ++x) frame.pixels[static_cast<size_t>(y) * kWidth + x] = value(x, y);
+  return frame;
+}
+
+// Bins listed as (bin, count), every other bin 0
+bool only_bins(const FrameStatistics& s, const std::vector<std::pair<int, uint32_t>>& expected) {
+  uint32_t wanted[kBins] = {};
+  for (const auto& item : expected) wanted[item.first] = item.second;
+  return std::equal(s.bins, s.bins + kBins, wanted);
+}
+
+void test_statistics() {
+  FrameStatistics s = frame_statistics(constant_frame(512), kHeight);
+  check(only_bins(s, {{32, 307200}}) && s.full == 0, "flat 512 fills bin 32");
+  s = frame_statistics(constant_frame(1023), kHeight);
+  check(only_bins(s, {{63, 307200}}) && s.full == 307200, "flat 1023 fills bin 63 and the full-scale count");
+  s = frame_statistics(constant_frame(0), kHeight);
+  check(only_bins(s, {{0, 307200}}) && s.full == 0, "flat 0 fills bin 0");
+
+  // Neighbours on either side of a bin edge
+  s = frame_statistics(pattern_frame([](int x, int y) -> uint16_t { return (x + y) % 2 ? 16 : 15; }), kHeight);
+  check(only_bins(s, {{0, 153600}, {1, 153600}}) && s.full == 0, "checkerboard of 15 and 16 splits bins 0 and 1");
+  s = frame_statistics(pattern_frame([](int x, int) -> uint16_t { return x % 2 ? 1023 : 1022; }), kHeight);
+  check(only_bins(s, {{63, 307200}}) && s.full == 153600, "columns of 1022 and 1023 count 1023 only as full scale");
+  s = frame_statistics(pattern_frame([](int x, int) -> uint16_t { return x % 2 ? 0x3F0 : 0x20F; }), kHeight);
+  check(only_bins(s, {{32, 153600}, {63, 153600}}) && s.full == 0, "bin is pixel bits 9 to 4");
+
+  // Rows past the delivered count are never counted
+  Frame split = pattern_frame([](int, int y) -> uint16_t { return y < 300 ? 512 : 700; });
+  s = frame_statistics(split, 300);
+  check(only_bins(s, {{32, 192000}}) && s.full == 0, "short frame of 300 rows counts 192,000 pixels");
+  s = frame_statistics(split, 1);
+  check(only_bins(s, {{32, 640}}), "one row counts 640 pixels");
+  s = frame_statistics(constant_frame(1023), 0);
+  check(only_bins(s, {}) && s.full == 0, "zero rows count nothing");
+
+  // Every delivered pixel lies in exactly one bin
+  Frame blobs = blob_frame(3, 4);
+  s = frame_statistics(blobs, 417);
+  uint64_t total = 0;
+  for (uint32_t count : s.bins) total += count;
+  check(total == 417u * 640 && s.full <= s.bins[63], "bins of a textured frame add up to its pixels");
+}
+
+void test_image_packets(const std::string& build) {
+  Statistics s;
+  s.camera = 3;
+  s.rows = 480;
+  s.frame = 0xDEADBEEF;
+  s.statistics_dropped = 300;
+  s.event_flags = 0x7F;
+  s.rows_dropped = 479;
+  s.counts.full = 307200;
+  for (int b = 0; b < kBins; ++b) s.counts.bins[b] = (b * 8209u + 11) & 0x7FFFF;
+  ImageRow r;
+  r.camera = 2;
+  r.row = 479;
+  r.frame = 77;
+  for (int i = 0; i < kWidth; ++i) r.pixels.push_back(static_cast<uint16_t>((i * 37 + 5) % 1024));
+  r.pixels[639] = 1023;
+
+  std::vector<uint32_t> words;
+  pack_statistics(s, words);
+  check(words.size() == 68 && words[0] == 0xA643C1E0u && words[1] == 0xDEADBEEFu && words[2] == 0xFF7F01DFu &&
+            words[3] == 307200 && words[4] == 11 && words[67] == ((63 * 8209u + 11) & 0x7FFFF),
+        "statistics words");
+  pack_image_row(r, words);
+  uint32_t first = 5 | (42u << 10) | (79u << 20);
+  check(words.size() == 284 && words[68] == 0xA7D781DFu && words[69] == 77 && words[70] == first &&
+            words[283] == 1023,
+        "image row words, three pixels a word and pixel 639 alone");
+
+  std::vector<uint8_t> bytes = words_to_bytes(words);
+  std::vector<Packet> packets;
+  std::string error;
+  bool ok = decode_stream(bytes, packets, error);
+  const Statistics& ds = packets.size() == 2 ? packets[0].statistics : s;
+  check(ok && packets.size() == 2 && packets[0].type == kPacketStatistics && ds.camera == 3 && ds.rows == 480 &&
+            ds.frame == s.frame && ds.statistics_dropped == 255 && ds.event_flags == 0x7F && ds.rows_dropped == 479 &&
+            ds.counts.full == 307200 && std::equal(ds.counts.bins, ds.counts.bins + kBins, s.counts.bins),
+        "statistics round trip, the dropped count saturating at 255");
+  check(ok && packets.size() == 2 && packets[1].type == kPacketImageRow && packets[1].image.camera == 2 &&
+            packets[1].image.row == 479 && packets[1].image.frame == 77 && packets[1].image.pixels == r.pixels,
+        "image row round trip");
+  std::string listed = packets.size() == 2 ? format_packet(packets[1]) : "";
+  check(listed == "image cam=2 frame=77 row=479 sum=326111 crc32=0x6DB8FCA4",
+        "image row listed with the CRC-32 of its payload");
+  listed = packets.size() == 2 ? format_packet(packets[0]) : "";
+  check(listed.find("statistics cam=3 frame=3735928559 rows=480 event_flags=0x7F statistics_dropped=255 "
+                    "rows_dropped=479 full=307200 bins=11,8220,") == 0 &&
+            std::count(listed.begin(), listed.end(), ',') == kBins - 1,
+        "statistics listed with its 64 counts");
+
+  // Lengths and unused bits of both types
+  auto rejected = [&](size_t word, uint32_t flip, const char* what) {
+    std::vector<uint32_t> bad = words;
+    bad[word] ^= flip;
+    std::vector<Packet> out;
+    std::string message;
+    bool failed_decode = !decode_stream(words_to_bytes(bad), out, message);
+    check(failed_decode && message.find(what) != std::string::npos,
+          std::string("decoder reports ") + what + " (word " + std::to_string(word) + ")");
+  };
+  rejected(68, 0x00080000, "packet runs past");
+  rejected(0, 0x00000400, "statistics unused bits");
+  rejected(0, 0x000003E0 ^ 0x000001E1, "statistics rows above 480");
+  rejected(2, 0x00000400, "statistics unused bits");
+  rejected(2, 0x00800000, "undefined event flag");
+  rejected(40, 0x00080000, "statistics count above 19 bits");
+  rejected(68, 0x00000200, "image row unused bits");
+  rejected(68, 0x000001DF ^ 0x000001E0, "image row above 479");
+  rejected(70, 0x40000000, "image row unused bits");
+  rejected(283, 0x00000400, "image row unused bits");
+  std::vector<uint32_t> shorter(words.begin(), words.begin() + 67);
+  shorter[0] -= 1u << 16;
+  packets.clear();
+  check(!decode_stream(words_to_bytes(shorter), packets, error) && error.find("statistics length") != std::string::npos,
+        "statistics of 66 payload words is reported");
+  shorter.assign(words.begin() + 68, words.end() - 1);
+  shorter[0] -= 1u << 16;
+  packets.clear();
+  check(!decode_stream(words_to_bytes(shorter), packets, error) && error.find("image row length") != std::string::npos,
+        "image row of 214 payload words is reported");
+
+  // Every type through pack_packet
+  Packet imu;
+  imu.type = kPacketImu;
+  imu.imu.sequence = 200;
+  imu.imu.time = 123456;
+  imu.imu.bytes = {0x11, 0x22, 0x33, 0x44, 0x55};
+  Packet reply;
+  reply.type = kPacketRegister;
+  reply.reg.address = 0x050;
+  reply.reg.data = 0x00010503;
+  std::vector<uint32_t> mixed;
+  pack_packet(imu, mixed);
+  pack_packet(reply, mixed);
+  packets.clear();
+  check(mixed.size() == 6 && mixed[0] == 0xA303C805u && mixed[2] == 0x44332211u && mixed[3] == 0x55 &&
+            decode_stream(words_to_bytes(mixed), packets, error) && packets.size() == 2 &&
+            packets[0].imu.bytes == imu.imu.bytes && packets[1].reg.address == 0x050 &&
+            packets[1].reg.data == 0x00010503,
+        "pack_packet of an IMU sample and a register read");
+
+  // The decoder tool on both types
+  std::string path = build + "/selftest_image.bin";
+  FILE* file = std::fopen(path.c_str(), "wb");
+  if (file) {
+    std::fwrite(bytes.data(), 1, bytes.size(), file);
+    std::fclose(file);
+  }
+  std::string command = build + "/pv_decode " + path + " -o " + build + "/selftest_image.txt > /dev/null 2>&1";
+  check(file && std::system(command.c_str()) == 0, "pv_decode accepts statistics and image rows");
+  std::vector<uint32_t> bad = words;
+  bad[200] |= 0x80000000;
+  std::vector<uint8_t> bad_bytes = words_to_bytes(bad);
+  file = std::fopen(path.c_str(), "wb");
+  if (file) {
+    std::fwrite(bad_bytes.data(), 1, bad_bytes.size(), file);
+    std::fclose(file);
+  }
+  command = build + "/pv_decode " + path + " > /dev/null 2>&1";
+  int status = std::system(command.c_str());
+  check(file && status != 0 && status != -1, "pv_decode exits non-zero on an image row with an unused bit set");
+}
+
+void test_image_control() {
+  RegisterFile registers;
+  std::string error;
+  uint32_t address = 0;
+  check(registers.read(0x004) == 0x00010003 && registers.read(0x050) == 0, "VERSION 1.3 and IMAGE_CONTROL reset 0");
+  check(register_address("IMAGE_CONTROL", address) && address == 0x050 &&
+            std::string(register_name(0x050)) == "IMAGE_CONTROL",
+        "IMAGE_CONTROL register name");
+  registers.write(0x050, 0xFFFFFFFF, error);
+  check(registers.read(0x050) == 0x0001FF0F, "IMAGE_CONTROL stores bits 3 to 0, 15 to 8 and 16");
+  FrameConfig banked = registers.bank();
+  FrameConfig next = registers.bank();
+  check(banked.image_control == 0x0001FF0F && registers.read(0x050) == 0x0000FF00 && next.image_control == 0x0000FF00,
+        "ONE_SHOT banked once, then cleared with the mask, K kept");
+  registers.write(0x050, 0x00000205, error);
+  registers.bank();
+  check(registers.read(0x050) == 0x00000205 && registers.bank().image_control == 0x00000205,
+        "IMAGE_CONTROL without ONE_SHOT stays banked");
+
+  check(image_selected(0x1, 0, 0) && image_selected(0x1, 0, 1) && !image_selected(0x1, 1, 0),
+        "K = 0 selects every frame of the masked cameras");
+  check(image_selected(0x104, 2, 4) && !image_selected(0x104, 2, 5) && image_selected(0x104, 2, 0xFFFFFFFE),
+        "K = 1 selects even frames");
+  check(image_selected(0x208, 3, 6) && !image_selected(0x208, 3, 7) && !image_selected(0x208, 3, 8) &&
+            !image_selected(0x208, 3, 0x10000) && image_selected(0x208, 3, 0x10002) &&
+            image_selected(0xFF08, 3, 0xFFFFFF00) && !image_selected(0xFF08, 3, 0xFFFFFFFF),
+        "K = 2 and K = 255 on 32-bit frame numbers");
+  check(image_selected(0x10503, 1, 7) && !image_selected(0x10503, 2, 7), "ONE_SHOT selects any frame of the mask");
+}
+
+// Frame of trigger N, different in every frame, row and column
+uint16_t ramp(int x, int y, int n) { return static_cast<uint16_t>((x + 3 * y + 101 * n) & 0x3FF); }
+
+void test_image_stream() {
+  // Selection over thirteen frames: K = 0 for camera 0, K = 1 for cameras
+  // 1 and 2 from frame 2, K = 2 for camera 3 from frame 5, and a ONE_SHOT
+  // of cameras 0 and 1 at frame 7 with K = 5 behind it
+  Scene scene;
+  std::string error;
+  check(parse_scene("size = 640x480\nframes = 13\ncamera0 = seed=1\ncamera1 = seed=2\ncamera2 = seed=3\n"
+                    "camera3 = seed=4\n"
+                    "write = frame=0 register=IMAGE_CONTROL value=0x001\n"
+                    "write = frame=2 register=IMAGE_CONTROL value=0x106\n"
+                    "write = frame=5 register=IMAGE_CONTROL value=0x208\n"
+                    "write = frame=7 register=IMAGE_CONTROL value=0x10503\n"
+                    "write = frame=9 register=CONTROL value=0x1D\n"
+                    "event = short camera=1 frame=4 rows=100\n"
+                    "event = no_frame camera=2 frame=4\n"
+                    "event = short_line camera=0 frame=1 row=5 length=10\n"
+                    "event = short_line camera=1 frame=3 row=10 length=100\n"
+                    "event = lost camera=3 frame=8 rows=0 until=10\n",
+                    scene, error),
+        "image stream scene parses");
+  SystemModel model(scene);
+  std::vector<Packet> packets;
+  bool ran = true;
+  Frame frames[13];
+  for (int n = 0; n < 13 && ran; ++n) {
+    frames[n] = make_frame(kWidth, kHeight);
+    for (int y = 0; y < kHeight; ++y)
+      for (int x = 0; x < kWidth; ++x) frames[n].pixels[static_cast<size_t>(y) * kWidth + x] = ramp(x, y, n);
+    if (n == 3) {
+      for (int x = 99; x < kWidth; ++x) frames[n].pixels[10 * kWidth + x] = x == 99 ? 1023 : 0;
+    }
+    const Frame* pointers[kCameras] = {&frames[n], &frames[n], &frames[n], &frames[n]};
+    ran = model.trigger(n, pointers, nullptr, packets, error);
+  }
+
+  // Per camera: rows in order, then the statistics packet, once per frame
+  const std::set<int> selected[kCameras] = {{0, 1, 7}, {2, 4, 7}, {2, 4}, {6}};
+  bool ordered = true, once = true, rows_right = true, pixels_right = true, none_else = true;
+  std::map<std::pair<int, int>, Statistics> statistics;
+  for (int c = 0; c < kCameras; ++c) {
+    int expected_frame = 0, next_row = 0;
+    for (const Packet& packet : packets) {
+      if (packet.type == kPacketImageRow && packet.image.camera == c) {
+        const ImageRow& r = packet.image;
+        ordered = ordered && static_cast<int>(r.frame) == expected_frame && r.row == next_row++;
+        none_else = none_else && selected[c].count(static_cast<int>(r.frame));
+        bool padded = c == 0 && r.frame == 1 && r.row == 5;
+        for (int x = 0; x < kWidth && r.frame < 13; ++x)
+          pixels_right = pixels_right && r.pixels[x] == frames[r.frame].at(padded && x > 9 ? 9 : x, r.row);
+      } else if (packet.type == kPacketStatistics && packet.statistics.camera == c) {
+        const Statistics& s = packet.statistics;
+        once = once && static_cast<int>(s.frame) == expected_frame;
+        int rows = selected[c].count(expected_frame) ? s.rows : 0;
+        rows_right = rows_right && next_row == rows;
+        statistics[{c, static_cast<int>(s.frame)}] = s;
+        ++expected_frame;
+        next_row = 0;
+      }
+    }
+    once = once && expected_frame == 13;
+  }
+  check(ran && ordered && once, "rows of every camera in order, then one statistics packet per frame");
+  check(rows_right && none_else, "rows of the selected frames only, every delivered row");
+  check(pixels_right, "image rows carry the delivered pixels, short-line padding included");
+
+  // Delivered rows and flags of the statistics
+  auto stat = [&](int c, int n) { return statistics.count({c, n}) ? statistics[{c, n}] : Statistics(); };
+  check(stat(1, 4).rows == 100 && stat(1, 4).event_flags == kFlagShort && stat(2, 4).rows == 0 &&
+            stat(2, 4).event_flags == kFlagNoFrame && only_bins(stat(2, 4).counts, {}) && stat(2, 4).counts.full == 0,
+        "statistics of a short and of a NO_FRAME frame");
+  check(stat(3, 8).rows == 0 && stat(3, 9).rows == 0 && stat(3, 9).event_flags == kFlagLost &&
+            only_bins(stat(3, 8).counts, {}) && stat(3, 10).rows == 480 && stat(1, 9).rows == 0 &&
+            stat(1, 9).event_flags == kFlagNoFrame && only_bins(stat(1, 9).counts, {}),
+        "zero-row statistics of a lost camera and of a disabled trigger");
+  bool counted = true, undropped = true;
+  for (const auto& item : statistics) {
+    const Statistics& s = item.second;
+    FrameStatistics direct = frame_statistics(frames[s.frame], s.rows);
+    bool padded = (item.first.first == 0 && s.frame == 1) || (item.first.first == 1 && s.frame == 3);
+    if (!padded)
+      counted = counted && std::equal(s.counts.bins, s.counts.bins + kBins, direct.bins) && s.counts.full == direct.full;
+    undropped = undropped && s.statistics_dropped == 0 && s.rows_dropped == 0;
+  }
+  check(counted && undropped, "statistics of every unpadded frame equal frame_statistics, drop counts 0");
+
+  // Row 10 of frame 3 ends in 1023 at column 99 and 0 beyond; camera 1
+  // pads it from column 100 with 1023, the others deliver the zeros
+  FrameStatistics plain = stat(0, 3).counts;
+  FrameStatistics padded = stat(1, 3).counts;
+  bool moved = padded.full == plain.full + 540 && padded.bins[63] == plain.bins[63] + 540 &&
+               padded.bins[0] == plain.bins[0] - 540;
+  for (int b = 1; b < 63; ++b) moved = moved && padded.bins[b] == plain.bins[b];
+  check(moved, "short-line padding counted as delivered");
+}
+
+void test_tracking_unchanged() {
+  // Every camera streamed: headers and records stay those of release 1.0
+  Scene scene;
+  std::string error;
+  check(parse_scene("size = 640x480\nframes = 4\nnoise = 1.0\n"
+                    "camera0 = seed=501 motion=translation vx=2.5 vy=-1.25\n"
+                    "camera1 = seed=602 motion=translation vx=-3.0 vy=2.0\n"
+                    "camera2 = seed=703 motion=rotation rotation=0.8\n"
+                    "camera3 = seed=804 motion=zoom zoom=1.01\n"
+                    "write = frame=0 register=LK_REJECT value=0\n"
+                    "write = frame=0 register=PREDICTOR value=0\n"
+                    "write = frame=0 register=IMAGE_CONTROL value=0xF\n",
+                    scene, error),
+        "streaming scene parses");
+  Texture textures[kCameras];
+  for (int c = 0; c < kCameras; ++c) textures[c].build(scene.camera[c].seed);
+  SystemModel system(scene);
+  std::vector<Packet> packets;
+  bool ran = true;
+  for (int frame = 0; frame < scene.frames && ran; ++frame) {
+    Frame frames[kCameras];
+    const Frame* pointers[kCameras];
+    for (int c = 0; c < kCameras; ++c) {
+      frames[c] = render_frame(scene, textures[c], c, frame);
+      pointers[c] = &frames[c];
+    }
+    ran = system.trigger(frame, pointers, nullptr, packets, error);
+  }
+  size_t rows =
+      std::count_if(packets.begin(), packets.end(), [](const Packet& p) { return p.type == kPacketImageRow; });
+  check(ran && rows == 4 * 4 * 480 && tracking_packets(packets).size() == 3153 &&
+            stream_hash(packets) == 0x8057c3a03cd7e9d1ull,
+        "headers and records with every camera streamed equal the release 1.0 stream");
 }
 
 }  // namespace
@@ -975,6 +1318,11 @@ int main(int argc, char** argv) {
   test_prediction();
   test_predictor_register();
   test_head_turn();
+  test_statistics();
+  test_image_packets(build);
+  test_image_control();
+  test_image_stream();
+  test_tracking_unchanged();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -287,6 +287,7 @@ int main(int argc, char** argv) {
     return 1;
   }
   std::map<int, long> counts;
+  long statistics = 0, image_rows = 0;
   for (int n = 0; n < frames; ++n) {
     Frame images[kCameras];
     const Frame* pointers[kCameras];
@@ -306,11 +307,10 @@ int main(int argc, char** argv) {
       return 1;
     }
     for (const Packet& packet : packets) {
-      if (packet.type == kPacketHeader) pack_header(packet.header, words);
-      if (packet.type == kPacketRecord) {
-        pack_record(packet.record, words);
-        ++counts[packet.record.status];
-      }
+      pack_packet(packet, words);
+      if (packet.type == kPacketRecord) ++counts[packet.record.status];
+      if (packet.type == kPacketStatistics) ++statistics;
+      if (packet.type == kPacketImageRow) ++image_rows;
       std::fprintf(listing, "%s\n", format_packet(packet).c_str());
     }
   }
@@ -326,5 +326,6 @@ int main(int argc, char** argv) {
 
   std::printf("pv_model %s: %d frames, %zu words\n", PV_SOURCE_HASH, frames, words.size());
   for (const auto& count : counts) std::printf("  %-14s %ld\n", status_name(count.first), count.second);
+  std::printf("  %-14s %ld\n  %-14s %ld\n", "statistics", statistics, "image rows", image_rows);
   return 0;
 }

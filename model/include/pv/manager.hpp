@@ -12,6 +12,7 @@
 #include "pv/image.hpp"
 #include "pv/lk_fixed.hpp"
 #include "pv/scene.hpp"
+#include "pv/statistics.hpp"
 #include "pv/status.hpp"
 #include "pv/stream.hpp"
 
@@ -101,6 +102,10 @@ class RegisterFile {
   bool write(uint32_t address, uint32_t value, std::string& error);
   uint32_t read(uint32_t address) const;
   FrameConfig config() const;
+
+  // Banks the registers for a trigger; a banked ONE_SHOT clears itself and
+  // the camera mask
+  FrameConfig bank();
 
  private:
   uint32_t values_[32];

@@ -47,6 +47,7 @@ struct FrameConfig {
   uint32_t exposure_offset = 0;
   uint32_t trig_period = 11111;
   uint32_t trigger_enable = 0xF;
+  uint32_t image_control = 0;
 };
 
 }  // namespace pv

@@ -8,6 +8,8 @@
 #include <string>
 #include <vector>
 
+#include "pv/statistics.hpp"
+
 namespace pv {
 
 enum EventFlag : uint8_t {
@@ -27,9 +29,19 @@ enum FaultFlag : uint8_t {
   kFaultLateMask = 0x04,
 };
 
-enum PacketType { kPacketHeader = 1, kPacketRecord = 2, kPacketImu = 3, kPacketRegister = 4 };
+enum PacketType {
+  kPacketHeader = 1,
+  kPacketRecord = 2,
+  kPacketImu = 3,
+  kPacketRegister = 4,
+  kPacketStatistics = 6,
+  kPacketImageRow = 7,
+};
 
 constexpr int kNoCell = 255;
+constexpr int kStatisticsLength = 3 + kBins;
+constexpr int kImageRowWords = (kWidth + 2) / 3;
+constexpr int kImageRowLength = 1 + kImageRowWords;
 
 struct Header {
   int camera = 0;
@@ -67,22 +79,47 @@ struct RegisterRead {
   uint32_t data = 0;
 };
 
+// The drop counters depend on the device's timing and are 0 in the model
+struct Statistics {
+  int camera = 0;
+  int rows = 0;
+  uint32_t frame = 0;
+  uint32_t statistics_dropped = 0;
+  uint8_t event_flags = 0;
+  uint32_t rows_dropped = 0;
+  FrameStatistics counts;
+};
+
+struct ImageRow {
+  int camera = 0;
+  int row = 0;
+  uint32_t frame = 0;
+  std::vector<uint16_t> pixels;
+};
+
 struct Packet {
   int type = 0;
   Header header;
   Record record;
   ImuSample imu;
   RegisterRead reg;
+  Statistics statistics;
+  ImageRow image;
 };
 
 void pack_header(const Header& header, std::vector<uint32_t>& words);
 void pack_record(const Record& record, std::vector<uint32_t>& words);
+void pack_statistics(const Statistics& statistics, std::vector<uint32_t>& words);
+void pack_image_row(const ImageRow& row, std::vector<uint32_t>& words);
+void pack_packet(const Packet& packet, std::vector<uint32_t>& words);
 std::vector<uint8_t> words_to_bytes(const std::vector<uint32_t>& words);
 
 // Stops at the first malformed packet and names it in `error`
 bool decode_stream(const std::vector<uint8_t>& bytes, std::vector<Packet>& packets,
                    std::string& error);
 
+// One line per packet; an image row is listed with the CRC-32 of its payload
+// bytes in stream order instead of its pixels
 std::string format_packet(const Packet& packet);
 
 }  // namespace pv
