@@ -6,11 +6,15 @@
 """usage: compare_stream.py --expected MODEL.bin --actual CAPTURE.bin [options]"""
 
 import argparse
+import bisect
 import os
 import struct
 import sys
 
-HEADER, RECORD, IMU, REGISTER, VOID = 1, 2, 3, 4, 5
+HEADER, RECORD, IMU, REGISTER, VOID, STATISTICS, IMAGE_ROW = 1, 2, 3, 4, 5, 6, 7
+STATISTICS_LENGTH = 67
+IMAGE_ROW_LENGTH = 215
+ROWS = 480
 STATUS_NAMES = ["new", "converged", "cap-reached", "out-of-patch", "singular", "template-lost",
                 "short-frame", "camera-lost", "merged", "rejected"]
 TEMPLATE_LOST = 5
@@ -97,6 +101,26 @@ def parse(words, name):
             if length != 1:
                 raise StreamError(f"{where}: register read length {length}, not 1")
             packet.update(address=field, data=payload[0])
+        elif kind == STATISTICS:
+            if length != STATISTICS_LENGTH:
+                raise StreamError(f"{where}: statistics length {length}, not {STATISTICS_LENGTH}")
+            if field & 0x3C00 or payload[1] & 0xFC00 or any(word & 0xFFF80000 for word in payload[2:]):
+                raise StreamError(f"{where}: statistics has unused bits set")
+            if (payload[1] >> 16) & 0x80:
+                raise StreamError(f"{where}: undefined event flag")
+            if field & 0x3FF > ROWS:
+                raise StreamError(f"{where}: statistics of {field & 0x3FF} rows")
+            packet.update(camera=field >> 14, rows=field & 0x3FF, frame=payload[0],
+                          statistics_dropped=payload[1] >> 24, event_flags=(payload[1] >> 16) & 0xFF,
+                          rows_dropped=payload[1] & 0x3FF, full=payload[2], bins=payload[3:])
+        elif kind == IMAGE_ROW:
+            if length != IMAGE_ROW_LENGTH:
+                raise StreamError(f"{where}: image row length {length}, not {IMAGE_ROW_LENGTH}")
+            if field & 0x3E00 or payload[-1] & 0xFFFFFC00 or any(word & 0xC0000000 for word in payload[1:]):
+                raise StreamError(f"{where}: image row has unused bits set")
+            if field & 0x1FF >= ROWS:
+                raise StreamError(f"{where}: image row {field & 0x1FF}")
+            packet.update(camera=field >> 14, row=field & 0x1FF, frame=payload[0])
         elif kind == VOID:
             # the bridge sends the notice right after the packet it padded
             if length != 0 or field & 0xFFF0:
@@ -187,6 +211,12 @@ def describe(packet):
                 f"status={STATUS_NAMES[packet['status']]} id={packet['id']} age={packet['age']} "
                 f"iter={packet['iterations']} x={packet['x']} y={packet['y']} residual={packet['residual']} "
                 f"time={packet['timestamp']}")
+    if packet["type"] == STATISTICS:
+        return (f"statistics cam={packet['camera']} frame={packet['frame']} rows={packet['rows']} "
+                f"flags=0x{packet['event_flags']:02X} full={packet['full']} "
+                f"dropped={packet['statistics_dropped']}/{packet['rows_dropped']}")
+    if packet["type"] == IMAGE_ROW:
+        return f"image row cam={packet['camera']} frame={packet['frame']} row={packet['row']}"
     return str(packet)
 
 
@@ -299,6 +329,183 @@ def compare_order(result, actual):
             seen.add((packet["camera"], packet["frame"]))
         elif packet["type"] == RECORD and (packet["camera"], packet["frame"]) not in seen:
             result.mismatch(f"record before its header: {describe(packet)}")
+
+
+# ----------------------------------------------------------------------------
+# Statistics and image rows
+# ----------------------------------------------------------------------------
+
+def image_key(packet):
+    """Place of an image packet in its camera's order: a frame's rows, then its statistics."""
+    if packet["type"] == IMAGE_ROW:
+        return (packet["frame"], 0, packet["row"])
+    return (packet["frame"], 1, 0)
+
+
+class LossWindows:
+    """Frames and capture times in which image packets may be lost without a count."""
+
+    def __init__(self, frames, times):
+        self.frames = list(frames)
+        self.times = list(times)
+
+    def __bool__(self):
+        return bool(self.frames or self.times)
+
+    def excuses(self, frame, before, after):
+        """A packet of `frame` that would have been captured between `before` and `after` (ns)."""
+        if any(frame in window for window in self.frames):
+            return True
+        return any(start <= after and end >= before for start, end in self.times)
+
+
+def statistics_difference(model, device):
+    names = [name for name in ("rows", "event_flags", "full") if model[name] != device[name]]
+    bins = [str(b) for b in range(len(model["bins"])) if model["bins"][b] != device["bins"][b]]
+    if bins:
+        names.append("bins " + ", ".join(bins[:8]) + (" ..." if len(bins) > 8 else ""))
+
+    # P1 bits 31 to 24 and 9 to 0 count drops, which depend on the timing
+    def masked(words):
+        return [words[0], words[1], words[2] & 0x00FFFC00] + words[3:]
+    if not names and masked(model["words"]) != masked(device["words"]):
+        names.append("words")
+    return names
+
+
+def compare_camera_image(result, camera, want, got, frames, times, loss, strict):
+    counts = {"statistics": 0, "rows": 0, "dropped": 0, "lost": 0}
+
+    # rows of a frame in row order, then its statistics packet
+    current, closed, last_row = None, False, -1
+    for packet in got:
+        frame = packet["frame"]
+        if current is not None and frame < current:
+            result.mismatch(f"{describe(packet)} after packets of frame {current}")
+        elif packet["type"] == IMAGE_ROW:
+            if current is None or frame > current:
+                current, closed, last_row = frame, False, packet["row"]
+            elif closed:
+                result.mismatch(f"{describe(packet)} after the statistics packet of its frame")
+            elif packet["row"] <= last_row:
+                result.mismatch(f"{describe(packet)} after row {last_row} of its frame")
+            else:
+                last_row = packet["row"]
+        elif current is not None and frame == current and closed:
+            result.mismatch(f"second {describe(packet)}")
+        else:
+            current, closed = frame, True
+
+    # a lost packet lies between its received neighbours in that order
+    placed = sorted(got, key=image_key)
+    keys = [image_key(packet) for packet in placed]
+
+    def excused(key):
+        if not loss:
+            return False
+        index = bisect.bisect_left(keys, key)
+        before = times[placed[index - 1]["last"]] if index > 0 and times else float("-inf")
+        after = times[placed[index]["first"]] if index < len(placed) and times else float("inf")
+        return loss.excuses(key[0], before, after)
+
+    model_rows, model_statistics, device_rows, device_statistics = {}, {}, {}, {}
+    for packet in want:
+        if packet["type"] == IMAGE_ROW:
+            model_rows.setdefault(packet["frame"], {})[packet["row"]] = packet
+        else:
+            model_statistics[packet["frame"]] = packet
+    for packet in got:
+        if packet["type"] == IMAGE_ROW:
+            device_rows.setdefault(packet["frame"], []).append(packet)
+        else:
+            device_statistics.setdefault(packet["frame"], packet)
+
+    for frame in sorted(frames):
+        model = model_statistics.get(frame)
+        device = device_statistics.get(frame)
+        if model is None:
+            for packet in ([device] if device else []) + device_rows.get(frame, []):
+                result.mismatch(f"extra {describe(packet)}")
+            continue
+        if device is not None:
+            counts["statistics"] += 1
+            counts["dropped"] += device["rows_dropped"]
+            different = statistics_difference(model, device)
+            if different:
+                result.mismatch(f"statistics differ in {', '.join(different)}: model {describe(model)} / "
+                                f"device {describe(device)}")
+
+        # every received row bit exact, the others counted
+        wanted = model_rows.get(frame, {})
+        received = set()
+        for packet in device_rows.get(frame, []):
+            reference = wanted.get(packet["row"])
+            if reference is None:
+                reason = (f"the model delivers {len(wanted)} rows" if wanted
+                          else "the model does not select the frame")
+                result.mismatch(f"{describe(packet)}: {reason}")
+                continue
+            counts["rows"] += 1
+            if packet["row"] in received:
+                continue
+            received.add(packet["row"])
+            if packet["words"] != reference["words"]:
+                changed = [i for i, (a, b) in enumerate(zip(reference["words"], packet["words"])) if a != b]
+                first = changed[0]
+                result.mismatch(f"{describe(packet)} differs in {len(changed)} words, first payload word "
+                                f"{first - 1}: model 0x{reference['words'][first]:08X} / "
+                                f"device 0x{packet['words'][first]:08X}")
+        missing = [row for row in sorted(wanted) if row not in received]
+        free = sum(1 for row in missing if excused((frame, 0, row)))
+        where = f"cam={camera} frame={frame}"
+        if device is None:
+            if len(missing) > free:
+                result.mismatch(f"{where}: {len(missing)} image rows missing and the frame's statistics packet "
+                                f"too, so the rows are not counted")
+            counts["lost"] += len(missing)
+            continue
+        counted = device["rows_dropped"]
+        low, high = (0, 0) if strict else (len(missing) - free, len(missing))
+        if not low <= counted <= high or len(missing) - free > high:
+            result.mismatch(f"{where}: {len(missing)} image rows missing"
+                            f"{f' ({free} in a loss window)' if free else ''}, {counted} counted as dropped"
+                            f"{' with --no-image-drops' if strict else ''}")
+        counts["lost"] += max(0, len(missing) - counted)
+
+    # a statistics packet missing is counted by the camera's next one
+    previous = -1
+    for packet in got:
+        if packet["type"] != STATISTICS or packet["frame"] <= previous:
+            continue
+        gap = range(previous + 1, packet["frame"])
+        free = sum(1 for frame in gap if excused((frame, 1, 0)))
+        counted = packet["statistics_dropped"]
+        low, high = (0, 0) if strict else (min(255, len(gap) - free), min(255, len(gap)))
+        if not low <= counted <= high or len(gap) - free > high:
+            result.mismatch(f"{describe(packet)}: {len(gap)} statistics packets missing before it"
+                            f"{f' ({free} in a loss window)' if free else ''}, {counted} counted"
+                            f"{' with --no-image-drops' if strict else ''}")
+        counts["lost"] += max(0, len(gap) - counted)
+        previous = packet["frame"]
+    for frame in sorted(frames):
+        if frame <= previous or frame not in model_statistics:
+            continue
+        if excused((frame, 1, 0)):
+            counts["lost"] += 1
+        else:
+            result.mismatch(f"cam={camera} frame={frame}: statistics packet missing, and no later statistics "
+                            f"packet counts it")
+    return counts
+
+
+def compare_image(result, expected, actual, frames, times, loss, strict):
+    summary = {}
+    for camera in range(4):
+        want = [p for p in expected if p["type"] in (STATISTICS, IMAGE_ROW) and p["camera"] == camera
+                and p["frame"] in frames]
+        got = [p for p in actual if p["type"] in (STATISTICS, IMAGE_ROW) and p["camera"] == camera]
+        summary[camera] = compare_camera_image(result, camera, want, got, frames, times, loss, strict)
+    return summary
 
 
 def check_deadline(result, expected, actual, frames, times, camera_logs, deadline_ms):
@@ -522,8 +729,16 @@ def main(argv):
     parser.add_argument("--lost", type=lost_spec, action="append", default=[],
                         help="CAMERA:FRAME:UNTIL, camera lost in FRAME and back at UNTIL")
     parser.add_argument("--allow-drops", action="store_true", help="records may be dropped and counted")
-    parser.add_argument("--stop-at-reset", help="comma-separated reset kinds (board, pix, core, usb); headers "
-                        "and records captured after the first such reset are not compared")
+    parser.add_argument("--no-image-drops", action="store_true", help="no image row or statistics packet may be "
+                        "dropped, counted or not, outside the loss windows")
+    parser.add_argument("--image-loss-frames", type=frame_range, action="append", default=[],
+                        help="A:B, image packets of frames A to B may be lost without a count")
+    parser.add_argument("--image-loss-time", action="append", default=[],
+                        help="K1:US1:K2:US2, image packets that would have been captured from US1 after trigger "
+                        "K1 to US2 after trigger K2 may be lost without a count; K = -1 counts from the start of "
+                        "the run and needs the form --image-loss-time=-1:...")
+    parser.add_argument("--stop-at-reset", help="comma-separated reset kinds (board, pix, core, usb); headers, "
+                        "records, statistics and image rows captured after the first such reset are not compared")
     parser.add_argument("--require", type=required_spec, action="append", default=[],
                         help="CAMERA:FRAME:STATUS:COUNT, the model must have at least COUNT such records")
     parser.add_argument("--forbid", type=forbidden_spec, action="append", default=[],
@@ -576,6 +791,20 @@ def main(argv):
         compare_headers(result, expected, compared, frames, args.allow_drops)
         compare_records(result, expected, compared, frames, args.lost, args.allow_drops)
         compare_order(result, actual)
+
+        windows = []
+        if args.image_loss_time:
+            if not times or not args.bench_log:
+                raise StreamError("--image-loss-time needs --times and --bench-log")
+            triggers = read_bench_log(args.bench_log)[0]
+            for item in args.image_loss_time:
+                k1, at1, k2, at2 = item.split(":")
+                windows.append(tuple(triggers[int(k)] + float(at) * 1000.0 if int(k) >= 0 else float(at) * 1000.0
+                                     for k, at in ((k1, at1), (k2, at2))))
+            if len(times) < max(p["last"] for p in actual) + 1:
+                raise StreamError("capture time log is shorter than the stream")
+        loss = LossWindows(args.image_loss_frames, windows)
+        images = compare_image(result, expected, compared, frames, times, loss, args.no_image_drops)
         if args.allow_drops:
             counted = sum(p["records_dropped"] for p in actual if p["type"] == HEADER)
             result.notes.append(f"{result.dropped} model records missing, {counted} counted as dropped")
@@ -610,14 +839,20 @@ def main(argv):
             check_reads(result, actual, args.reads)
         if args.require or args.forbid:
             check_statuses(result, expected, actual, args.require, args.forbid)
-    except (StreamError, OSError, ValueError, KeyError) as error:
+    except (StreamError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"compare_stream: {error}")
         print("FAIL")
         return 1
 
-    counts = {kind: sum(1 for p in actual if p["type"] == kind) for kind in (HEADER, RECORD, IMU, REGISTER)}
+    counts = {kind: sum(1 for p in actual if p["type"] == kind)
+              for kind in (HEADER, RECORD, IMU, REGISTER, STATISTICS, IMAGE_ROW)}
     print(f"compare_stream: device stream {counts[HEADER]} headers, {counts[RECORD]} records, {counts[IMU]} IMU "
-          f"samples, {counts[REGISTER]} register reads; frames {min(frames)} to {max(frames)} compared")
+          f"samples, {counts[REGISTER]} register reads, {counts[STATISTICS]} statistics, {counts[IMAGE_ROW]} "
+          f"image rows; frames {min(frames)} to {max(frames)} compared")
+    for camera, item in images.items():
+        lost = f", {item['lost']} lost without a count" if loss else ""
+        print(f"compare_stream: cam={camera} statistics {item['statistics']} compared, image rows "
+              f"{item['rows']} received, {item['dropped']} dropped{lost}")
     return print_result("compare_stream", result, args.limit)
 
 
