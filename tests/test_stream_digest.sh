@@ -121,7 +121,49 @@ write("record_camera.bin", flat(order))
 header = next(i for i in range(300, 800) if packets[i][0] >> 24 == 0xA1)
 order = [list(one) for one in packets]
 order[header][2] += 1
-write("header_time.bin", flat(order))
+write("header_time.bin", flat(order))# the same stream with statistics (6, 67 words) and image rows (7, 215 words)
+# of every camera, a void notice after one of them; an old digest has no
+# image source lines
+def image(kind, camera):
+    length = 67 if kind == 6 else 215
+    head = (0xA << 28) | (kind << 24) | (length << 16) | (camera << 14) | generator.getrandbits(9)
+    return [head] + [generator.getrandbits(19) for _ in range(length)]
+
+
+streamed = []
+for number, one in enumerate(packets):
+    streamed.append(one)
+    if number % 9 == 4:
+        streamed.append(image(7 if number % 2 else 6, number % 4))
+image_at = [i for i, one in enumerate(streamed) if one[0] >> 24 in (0xA6, 0xA7)]
+voided = image_at[20]
+streamed[voided] = streamed[voided] + [(0xA << 28) | (5 << 24) | (streamed[voided][0] >> 24 & 0xF)]
+write("streamed.bin", flat(streamed))
+order = [list(one) for one in streamed]
+order[image_at[3]][5] ^= 1
+write("streamed_image_word.bin", flat(order))
+order = [list(one) for one in streamed]
+order[image_at[4]] = [order[image_at[4]][0] - (1 << 16)] + order[image_at[4]][1:-1]
+write("streamed_image_length.bin", flat(order))
+order = list(streamed)
+order.insert(image_at[3] - 1, order.pop(image_at[2]))
+write("streamed_image_moved.bin", flat(order))
+record_at = next(i for i in range(300, len(streamed)) if streamed[i][0] >> 24 == 0xA2)
+order = [list(one) for one in streamed]
+order[record_at][4] ^= 1 << 3
+write("streamed_record.bin", flat(order))
+first, second = next((i, j) for i in range(300, len(streamed)) for j in range(i + 1, len(streamed))
+                     if streamed[i][0] >> 24 == 0xA2 and streamed[j][0] >> 24 == 0xA2
+                     and (streamed[i][0] >> 14) & 3 == (streamed[j][0] >> 14) & 3)
+order = list(streamed)
+order[first], order[second] = order[second], order[first]
+write("streamed_camera_order.bin", flat(order))
+order = [one for one in streamed if one[0] >> 24 != 0xA3]
+write("streamed_no_imu.bin", flat(order))
+order = [list(one) for one in streamed]
+head = next(i for i in range(300, len(streamed)) if streamed[i][0] >> 24 == 0xA1)
+order[head][2] += 1
+write("streamed_header.bin", flat(order))
 PY
 
 d="$work/stream.digest"
@@ -179,6 +221,42 @@ expect fail no_sorted         check --sorted --digest "$work/no_sorted.digest" -
 grep -v '^sorted camera3' "$d" > "$work/camera3_missing.digest"
 expect fail sorted_missing_line check --sorted --digest "$work/camera3_missing.digest" --stream "$work/stream.bin"
 expect fail sorted_and_sources check --sorted --sources --digest "$d" --stream "$work/stream.bin"
+
+# a stream with statistics and image rows: its own digest holds image source
+# lines, and against an older digest of types 1 to 5 only the headers and
+# records of each camera are compared, in stream order or sorted
+n="$work/streamed.digest"
+o="$work/old.digest"
+grep -v '^source image' "$d" > "$o"
+expect pass write_streamed      write --stream "$work/streamed.bin" --out "$n" --title "Streamed" --source "a test"
+grep -q '^source image3 ' "$n" && echo "ok    image_source_lines" && passed=$((passed + 1)) \
+    || { echo "FAIL  image_source_lines"; failed=$((failed + 1)); }
+expect pass streamed_same       check --digest "$n" --stream "$work/streamed.bin"
+expect pass streamed_sources    check --sources --digest "$n" --stream "$work/streamed.bin"
+expect fail streamed_image_word check --sources --digest "$n" --stream "$work/streamed_image_word.bin"
+expect pass streamed_image_moved check --sources --digest "$n" --stream "$work/streamed_image_moved.bin"
+expect fail streamed_image_length check --sources --digest "$n" --stream "$work/streamed_image_length.bin"
+expect fail write_image_length  write --stream "$work/streamed_image_length.bin" --out "$work/bad.digest" \
+                                --title "Bad" --source "a test"
+expect pass old_format_read     check --sources --digest "$o" --stream "$work/stream.bin"
+expect fail old_whole           check --digest "$o" --stream "$work/streamed.bin"
+expect fail old_sources         check --sources --digest "$o" --stream "$work/streamed.bin"
+expect pass old_tracking        check --tracking --digest "$o" --stream "$work/streamed.bin"
+expect pass old_tracking_sorted check --tracking --sorted --digest "$o" --stream "$work/streamed.bin"
+expect pass old_sorted          check --sorted --digest "$o" --stream "$work/streamed.bin"
+expect pass old_tracking_image  check --tracking --digest "$o" --stream "$work/streamed_image_word.bin"
+expect pass old_tracking_no_imu check --tracking --digest "$o" --stream "$work/streamed_no_imu.bin"
+expect fail old_tracking_record check --tracking --digest "$o" --stream "$work/streamed_record.bin"
+expect fail old_tracking_header check --tracking --digest "$o" --stream "$work/streamed_header.bin"
+expect fail old_tracking_order  check --tracking --digest "$o" --stream "$work/streamed_camera_order.bin"
+expect pass old_sorted_order    check --tracking --sorted --digest "$o" --stream "$work/streamed_camera_order.bin"
+expect fail old_sorted_record   check --tracking --sorted --digest "$o" --stream "$work/streamed_record.bin"
+expect fail old_tracking_length check --tracking --digest "$o" --stream "$work/streamed_image_length.bin"
+grep -v '^source image3' "$n" > "$work/image3_missing.digest"
+expect fail image_line_missing  check --sources --digest "$work/image3_missing.digest" --stream "$work/streamed.bin"
+expect fail tracking_and_sources check --tracking --sources --digest "$o" --stream "$work/streamed.bin"
+expect fail reference_parts     check --tracking --digest "$o" --stream "$work/streamed.bin" \
+                                --reference "$work/stream.bin"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

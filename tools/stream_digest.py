@@ -8,19 +8,24 @@
   stream_digest.py check --digest FILE --stream CAPTURE.bin [--reference CAPTURE.bin]
   stream_digest.py check --sources --digest FILE --stream CAPTURE.bin
   stream_digest.py check --sorted --digest FILE --stream CAPTURE.bin
+  stream_digest.py check --tracking [--sorted] --digest FILE --stream CAPTURE.bin
 
 write records the word count and SHA-256 of a device stream in a generated
 file, and the same of each source's packets in stream order: the headers and
-records of each camera, the IMU samples and the register reads, each with the
-void notice that follows it. It also records each camera's headers and
-records sorted by frame, headers first, then by track id, without void
-notices. check fails unless the stream has exactly the word count and digest
-of the whole stream. With --reference, the stream that the digest was
-written from, check also names the first word that differs. check --sources
-compares each source's packets instead of the whole stream, so it passes on
-a stream whose sources interleave in another order. check --sorted compares
-each camera's sorted packets, so it also passes when the records of one
-camera leave in another order."""
+records of each camera, the IMU samples, the register reads and the
+statistics and image rows of each camera, each with the void notice that
+follows it. It also records each camera's headers and records sorted by
+frame, headers first, then by track id, without void notices. check fails
+unless the stream has exactly the word count and digest of the whole stream.
+With --reference, the stream that the digest was written from, check also
+names the first word that differs. check --sources compares each source's
+packets instead of the whole stream, so it passes on a stream whose sources
+interleave in another order. check --sorted compares each camera's sorted
+packets, so it also passes when the records of one camera leave in another
+order. check --tracking compares each camera's headers and records in stream
+order alone, so a stream with statistics and image rows can be checked
+against a digest written before they existed; with --sorted it is the
+sorted check."""
 
 import argparse
 import hashlib
@@ -30,10 +35,15 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from compare_stream import HEADER, RECORD, IMU, REGISTER, VOID, StreamError, frames  # noqa: E402
+from compare_stream import (HEADER, RECORD, IMU, REGISTER, VOID, STATISTICS, IMAGE_ROW,  # noqa: E402
+                            STATISTICS_LENGTH, IMAGE_ROW_LENGTH, StreamError, frames)
 
 SOURCES = ["camera0", "camera1", "camera2", "camera3", "imu", "register"]
 CAMERAS = SOURCES[:4]
+
+# Digests written before the image stream have no image source lines
+IMAGES = ["image0", "image1", "image2", "image3"]
+IMAGE_LENGTHS = {STATISTICS: STATISTICS_LENGTH, IMAGE_ROW: IMAGE_ROW_LENGTH}
 
 
 class DigestError(Exception):
@@ -60,7 +70,7 @@ def read_digest(path):
             if not text or text.startswith("#"):
                 continue
             parts = text.split()
-            if len(parts) == 4 and parts[0] == "source" and parts[1] in SOURCES and parts[1] not in sources:
+            if len(parts) == 4 and parts[0] == "source" and parts[1] in SOURCES + IMAGES and parts[1] not in sources:
                 if not parts[2].isdigit() or len(parts[3]) != 64:
                     raise DigestError(f"{path} line {number}: malformed source line: {text}")
                 sources[parts[1]] = (int(parts[2]), parts[3])
@@ -77,9 +87,9 @@ def read_digest(path):
         raise DigestError(f"{path}: needs one words line and one sha256 line")
     if not values["words"].isdigit() or len(values["sha256"]) != 64:
         raise DigestError(f"{path}: malformed words or sha256 value")
-    if sources and set(sources) != set(SOURCES):
-        raise DigestError(f"{path}: source lines for {', '.join(sorted(sources))} only, "
-                          f"not for every one of {', '.join(SOURCES)}")
+    if sources and set(sources) not in (set(SOURCES), set(SOURCES + IMAGES)):
+        raise DigestError(f"{path}: source lines for {', '.join(sorted(sources))}, "
+                          f"not for every one of {', '.join(SOURCES)}, with or without {', '.join(IMAGES)}")
     if ordered and set(ordered) != set(CAMERAS):
         raise DigestError(f"{path}: sorted lines for {', '.join(sorted(ordered))} only, "
                           f"not for every one of {', '.join(CAMERAS)}")
@@ -89,11 +99,16 @@ def read_digest(path):
 def split_sources(data, name):
     """Words of each source in stream order, a void notice with the packet before it."""
     words = struct.unpack(f"<{len(data) // 4}I", data)
-    parts = {source: [] for source in SOURCES}
+    parts = {source: [] for source in SOURCES + IMAGES}
     last = None
     for at, where, kind, length, field in frames(words, name):
         if kind in (HEADER, RECORD):
             source = f"camera{field >> 14}"
+        elif kind in IMAGE_LENGTHS:
+            if length != IMAGE_LENGTHS[kind]:
+                raise DigestError(f"{where}: packet of type {kind} with {length} payload words, "
+                                  f"not {IMAGE_LENGTHS[kind]}")
+            source = f"image{field >> 14}"
         elif kind == IMU:
             source = "imu"
         elif kind == REGISTER:
@@ -153,10 +168,18 @@ def check_parts(args):
     else:
         reference, kind = sources, "source"
         parts = split_sources(read_stream(args.stream), args.stream)
+        if args.tracking:
+            parts = {camera: parts[camera] for camera in CAMERAS}
     if not reference:
         raise DigestError(f"{args.digest}: no {kind} lines to check against")
     failures = 0
     for source, part in parts.items():
+        if source not in reference:
+            # image packets that a digest from before the image stream cannot hold
+            failures += len(part) > 0
+            if part:
+                print(f"stream_digest: {kind} {source:<9} {len(part) // 4:>6} words, no reference line, DIFFERENT")
+            continue
         words, digest = reference[source]
         got = hashlib.sha256(part).hexdigest()
         same = len(part) // 4 == words and got == digest
@@ -171,7 +194,7 @@ def check_parts(args):
 
 
 def check(args):
-    if args.sources or args.sorted:
+    if args.sources or args.sorted or args.tracking:
         return check_parts(args)
     words, digest, _, _ = read_digest(args.digest)
     data = read_stream(args.stream)
@@ -210,9 +233,12 @@ def main(argv):
     c.add_argument("--reference")
     c.add_argument("--sources", action="store_true")
     c.add_argument("--sorted", action="store_true")
+    c.add_argument("--tracking", action="store_true", help="headers and records of each camera only")
     args = parser.parse_args(argv[1:])
-    if args.command == "check" and args.sources and args.sorted:
-        parser.error("--sources and --sorted exclude each other")
+    if args.command == "check" and args.sources and (args.sorted or args.tracking):
+        parser.error("--sources excludes --sorted and --tracking")
+    if args.command == "check" and args.reference and (args.sources or args.sorted or args.tracking):
+        parser.error("--reference goes with the whole-stream check only")
     try:
         return write(args) if args.command == "write" else check(args)
     except (DigestError, StreamError, OSError, struct.error) as error:
