@@ -257,21 +257,27 @@ python3 $checker --expected "$run/model.bin" --actual "$run/capture.bin" \
 [ $tail_status -eq 0 ] || fail "tail report failed (see $run/tail.txt)"
 
 # the stream of a scenario with a digest must match it word for word; when
-# it does not, each source's packets are compared as well, to tell a change
-# of content from a change in the order in which the sources interleave
+# it does not, each source's packets and then each camera's sorted records
+# are compared as well, to tell a change of content from a change of order
 digest=$(tr -d ' \n' < "$run/digest.args")
 digest_mode=$(tr -d ' \n' < "$run/digest_mode.args")
 if [ -n "$digest" ] && [ "$digest_mode" = sorted ]; then
-    python3 tools/stream_digest.py check --sorted --digest "$digest" --stream "$run/capture.bin" \
-        | tee "$run/digest.log"
-    [ "${PIPESTATUS[0]}" -eq 0 ] || fail "records of a camera, sorted by frame and track id, differ from $digest"
+    if ! python3 tools/stream_digest.py check --sorted --digest "$digest" --stream "$run/capture.bin" \
+            | tee "$run/digest.log"; then
+        fail "records of a camera, sorted by frame and track id, differ from $digest"
+    fi
 elif [ -n "$digest" ]; then
-    python3 tools/stream_digest.py check --digest "$digest" --stream "$run/capture.bin" | tee "$run/digest.log"
-    if [ "${PIPESTATUS[0]}" -ne 0 ]; then
-        python3 tools/stream_digest.py check --sources --digest "$digest" --stream "$run/capture.bin" \
-            | tee "$run/digest_sources.log"
-        if [ "${PIPESTATUS[0]}" -eq 0 ]; then
+    # pipefail is set, so each check is tested inside an if, where a failure
+    # does not end the script before the message
+    if ! python3 tools/stream_digest.py check --digest "$digest" --stream "$run/capture.bin" \
+            | tee "$run/digest.log"; then
+        if python3 tools/stream_digest.py check --sources --digest "$digest" --stream "$run/capture.bin" \
+                | tee "$run/digest_sources.log"; then
             fail "device stream differs from $digest; every source equals its reference, so only the interleaving differs"
+        fi
+        if python3 tools/stream_digest.py check --sorted --digest "$digest" --stream "$run/capture.bin" \
+                | tee "$run/digest_sorted.log"; then
+            fail "device stream differs from $digest; each camera's records sorted by frame and track id equal the reference, so only their order within a camera differs"
         fi
         fail "device stream differs from $digest, also within a source"
     fi

@@ -506,13 +506,16 @@ environment and file names (known issue 2).
 
     With LK_REJECT 0, ci_short should give release 1.0's stream word for
     word. It did on commit e6927d9, the rejection alone, but not after the
-    timing work of release 1.1: the stream has the same 22,897 words, and
-    two adjacent records of cameras 1 and 2 leave in the other order, since
-    the track manager's pipelined event decode and its added wait states
-    move engine results by a few cycles. Every camera's headers and records,
-    the IMU samples and the register reads equal release 1.0's word for word
-    (tools/stream_digest.py check --sources, which run.sh prints when a
-    digest differs). Meeting the word-for-word form would mean undoing the
-    manager's pipelining, on which the clk_core closure rests, so the
-    scenario stays failing in tests/known_misses.txt (runs/release_1_1.rst,
-    section 4).
+    timing work of release 1.1, since the track manager's pipelined event
+    decode and its added wait states move engine results by a few cycles.
+    Since release 1.2 the scenario also writes PREDICTOR 0, because the
+    predictor at its reset value changed the stream (22,967 words against
+    22,897 in the release 1.2 run). On commit 3924147 the stream has the same
+    22,897 words, and the records of cameras 2 and 3 leave in another order
+    within the camera, while each camera's headers and records sorted by
+    frame and track id, the IMU samples and the register reads equal release
+    1.0's (tools/stream_digest.py check --sources and --sorted, which run.sh
+    runs when a digest differs). Meeting the word-for-word form would mean
+    undoing the manager's pipelining, on which the clk_core closure rests,
+    so the scenario stays in tests/known_misses.txt, where it counts as a
+    known miss only when it fails for this cause.
