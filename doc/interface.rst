@@ -393,8 +393,8 @@ and no packet without its packet word reaches the host.
 ----------------------------
 
 What the host sees after a reset of one domain alone is listed in the
-following table. The reset of a capture domain does not reach the image
-path.
+following table. A reset of a capture domain reaches the image path only
+through the frames that the capture closes.
 
 ===========  ================================================================
 Reset        What the host sees
@@ -413,7 +413,7 @@ usb          The packets in the image FIFOs and the packet being written are
              starts first. The statistics packet of a frame that lost rows
              in the reset counts only the rows that were cut or not
              admitted.
-capture     The camera is marked lost (specification, section 2.4). Its open
+capture      The camera is marked lost (specification, section 2.4). Its open
              frame is closed with the LOST flag, and every frame while it is
              lost gives a statistics packet with zero rows.
 ===========  ================================================================
