@@ -310,9 +310,8 @@ module ft601_host (
                 fail("device word with a byte enable cleared");
             if (^word === 1'bx)
                 fail("device word unknown");
-            $fwrite(capture, "%c%c%c%c", word[7:0], word[15:8], word[23:16], word[31:24]);
-            $fwrite(times, "%0.1f\n", $realtime);
             frame_word(word);
+            keep_word(word);
             words_out = words_out + 1;
         end
         if (took_read) begin
@@ -388,6 +387,34 @@ module ft601_host (
             endcase
         end
     endfunction
+
+    // The words of a packet are written to the capture once it is whole, or
+    // as they come once the framing is lost.
+    reg [31:0] held_word [0:255];
+    real       held_time [0:255];
+    integer    held_count = 0;
+    integer    held_index;
+
+    task flush_words;
+        begin
+            for (held_index = 0; held_index < held_count; held_index = held_index + 1) begin
+                $fwrite(capture, "%c%c%c%c", held_word[held_index][7:0], held_word[held_index][15:8],
+                        held_word[held_index][23:16], held_word[held_index][31:24]);
+                $fwrite(times, "%0.1f\n", held_time[held_index]);
+            end
+            held_count = 0;
+        end
+    endtask
+
+    task keep_word(input [31:0] value);
+        begin
+            held_word[held_count] = value;
+            held_time[held_count] = $realtime;
+            held_count = held_count + 1;
+            if (framing_lost || remain == 0 || held_count > 255)
+                flush_words;
+        end
+    endtask
 
     // Statistics counts are 19 bits, and pixel words carry three pixels in
     // bits 29 to 0 (one in the last), so a word of another packet inside
@@ -478,12 +505,17 @@ module ft601_host (
     end
 
     // A usb reset while a packet is partly received is judged at the next
-    // word. An FT601 reset alone (a pix reset) only holds the bus, and the
-    // bridge completes its packet afterwards, while an FT601 reset together
-    // with a usb reset (a board reset) flushes both ends and restarts the
-    // framing.
+    // word. An FT601 reset together with a usb reset, which a pix or board
+    // reset gives, resets both ends of the bus, so the framing restarts and
+    // a packet that it cut is left out of the capture, as a host discards
+    // a packet cut by a device reset.
     always @(posedge usb_in_reset or negedge reset_n) begin
         if (!reset_n && usb_in_reset) begin
+            if (remain > 0 && !framing_lost)
+                $fwrite(host_log, "device reset in a type %0d packet after %0d of %0d payload words, left out %0.1f\n",
+                        packet_type, packet_length - remain, packet_length, $realtime);
+            if (!framing_lost)
+                held_count = 0;
             remain = 0;
             previous_void = 1'b0;
             reset_in_packet = 1'b0;
@@ -588,10 +620,11 @@ module ft601_host (
                 $display("ft601: %0d host words never read", queue_tail - queue_head);
                 fail("host words left unread");
             end
-            $fflush(capture);
-            $fflush(times);
             if (remain > 0 && !framing_lost)
                 $display("ft601: run ended inside a type %0d packet, %0d payload words to come", packet_type, remain);
+            flush_words;
+            $fflush(capture);
+            $fflush(times);
             $display("ft601: %0d words to the host, %0d words from the host, %0d errors", words_out, words_in,
                      errors);
             $display("ft601: packets by type 1 to 7: %0d %0d %0d %0d %0d %0d %0d, %0d register replies timed",
