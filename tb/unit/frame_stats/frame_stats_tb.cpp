@@ -24,9 +24,9 @@ constexpr int kBins = 64;
 constexpr int kWidth = pv::kWidth;
 constexpr int kHeight = pv::kHeight;
 
-// The first frame opens this long after a reset. The design opens its first
-// frame 1000 us after the pix reset, so this is far inside that.
-constexpr int kSettle = 200;
+// The first frame opens this long after a reset, except in the first_cycle
+// case. The design opens its first frame 1000 us after the pix reset.
+int g_settle = 200;
 
 // ----------------------------------------------------------------------------
 // Checks and reporting
@@ -102,7 +102,7 @@ class Stimulus {
       for (int x = 0; x < kWidth; ++x) {
         if (sent == plan.reset_at) {
           idle(3 + static_cast<int>(random_() % 20), true);
-          idle(kSettle);
+          idle(g_settle);
           return;
         }
         Input px;
@@ -129,7 +129,7 @@ class Stimulus {
     if (plan.reset_after_eof >= 0) {
       idle(plan.reset_after_eof);
       idle(4, true);
-      idle(kSettle - 1);
+      idle(g_settle - 1);
     }
   }
 
@@ -344,6 +344,25 @@ bool build_case(const std::string& name, std::mt19937& random, Case& c) {
       p->padded_tail = 1 + static_cast<int>(random() % 639);
       p->flags = 0x10;
     }
+  } else if (name == "first_cycle") {
+    // sof in the first cycle after the power-up reset, after a reset in
+    // mid-row and after one in a readout
+    g_settle = 0;
+    FramePlan* p = next(30, Spacing::kBurst);
+    fill_random(p->frame, random);
+    p->lead = 1;
+    p->first = 1;
+    p->reset_at = 17 * kWidth + 99;
+    p = next(20, Spacing::kGaps);
+    fill_random(p->frame, random);
+    p->lead = 1;
+    p->first = 1;
+    p->reset_after_eof = 10;
+    p = next(20, Spacing::kBurst);
+    fill_flat(p->frame, 1023);
+    p->lead = 1;
+    p->first = 1;
+    fill_alternation(next(20, Spacing::kGaps)->frame, random);
   } else if (name == "reset") {
     // a frame cut by a pix reset in mid-row, one caught in its readout, and
     // then frames that must count from zero
@@ -380,12 +399,14 @@ class Bench {
   Bench(const Case& c, const Stimulus& s) : case_(c), stimulus_(s), dut_(new Vframe_stats) {}
 
   int run() {
-    // reset from the random start
-    apply(Input{}, true);
+    // reset from the random start, asserted asynchronously
+    apply(Input{}, false);
     dut_->clk_pix = 0;
     dut_->eval();
+    apply(Input{}, true);
+    dut_->eval();
     for (int i = 0; i < 8; ++i) step(Input{}, true);
-    for (int i = 0; i < kSettle; ++i) step(Input{}, false);
+    for (int i = 0; i < g_settle; ++i) step(Input{}, false);
 
     for (const Input& in : stimulus_.cycles) step(in, in.reset);
     for (int i = 0; i < 200 + 3 * kWidth; ++i) step(Input{}, false);

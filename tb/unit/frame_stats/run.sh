@@ -10,8 +10,8 @@ set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${1:-$ROOT/build/unittest/frame_stats}
-MODEL=${MODEL_BUILD:-$ROOT/build/unittest/model}
-mkdir -p "$OUT" "$MODEL"
+MODEL=${MODEL:-$ROOT/build/unittest/model}
+mkdir -p "$OUT" "$ROOT/build/unittest"
 
 die() {
     echo "frame_stats test: $*"
@@ -20,7 +20,7 @@ die() {
 }
 
 # model and simulator
-flock "$MODEL/.lock" make -s -C "$ROOT/model" BUILD="$MODEL" -j 3 "$MODEL/libpv.a" > "$OUT/model_build.log" 2>&1 ||
+flock "$ROOT/build/unittest/.model.lock" make -s -C "$ROOT/model" BUILD="$MODEL" -j 3 "$MODEL/libpv.a" > "$OUT/model_build.log" 2>&1 ||
     die "model build failed, see $OUT/model_build.log"
 RTL=${STATS:-$ROOT/rtl/image/frame_stats.v}
 [ -f "$RTL" ] || die "missing $RTL"
@@ -63,6 +63,7 @@ run_case zero_rows    --seed 5
 run_case cut_short    --seed 6
 run_case lost_at_trigger --seed 8
 run_case reset        --seed 7
+run_case first_cycle  --seed 9
 
 for name in ${CASES:-}; do
     echo " $ran " | grep -q " $name " || { failed=$((failed + 1)); echo "FAIL $name: no such case"; }

@@ -225,7 +225,9 @@ struct RowStart {
   long cycle = 0;
   long last_pixel = -1;
   bool settled = false, selected = false, stats_writing = false;
+  bool stats_pending = false;  // a closed frame's statistics packet not yet written
   int level_low = 0, level_high = 0;  // wr_level range around the first pixel
+  long written_at_start = 0;          // words of the camera written before it
   bool up_all = true, up_any = false;
   bool decided = false, recorded = false;
   bool admitted = false, cut = false;
@@ -248,7 +250,6 @@ struct WriterPacket {
   bool stats = false;
   int row = -1;
   uint32_t frame = 0;
-  bool cut = false;
 };
 
 // a packet as the bridge took it from a source
@@ -418,7 +419,6 @@ class Bench {
   long now_ = 0, next_pix_ = 0, next_usb_ = 0, usb_half_ = 5000;
   long pix_cycle_ = 0, usb_cycle_ = 0;
   long pix_reset_at_ = -1, pix_reset_end_ = -1, usb_reset_at_ = -1, usb_reset_end_ = -1;
-  int pix_resets_ = 0;
   bool post_reset_pending_ = false;
 
   // triggers and selection
@@ -505,18 +505,14 @@ class Bench {
   std::deque<bool> rxf_history_;
   bool command_due_ = false;
   bool started_ = false;
-  long host_reads_ = 0;
 
   // commands
-  std::vector<uint32_t> command_words_;  // as the bridge read them
   bool data_next_ = false;
   uint16_t write_address_ = 0;
   bool repeat_allowed_ = false;
   std::deque<Command> commands_;
   Command last_command_;
   bool last_command_valid_ = false;
-  long executed_ = 0;
-  int read_replies_due_ = 0;
   std::deque<uint16_t> reply_addresses_;
 
   friend int main(int, char**);
@@ -645,13 +641,14 @@ WriterFrame* Bench::frame_of(int c, uint32_t number16) {
 // Admission of a row at its first pixel (interface, section 4.8): the
 // selection is settled, no statistics packet is being written, 216 + 68
 // words fit as seen from the pix side and the crossing is out of reset.
-// Levels and wr_up are taken two cycles either side of the first pixel; a
-// row whose inputs change inside that window may go either way.
+// Levels and wr_up are taken from two cycles before the first pixel to one
+// after, the level less the row's own words; a row whose inputs change
+// inside that window may go either way.
 void Bench::decide_row(int c, RowStart& r) {
   WriterFrame* f = frame_of(c, r.frame);
   if (!f) return;
   bool selected = f->selection_known ? f->selected : false;
-  bool must_drop = false, may_admit = true;
+  bool must_drop = false;
   if (!r.settled) {
     must_drop = true;
   } else if (!selected) {
@@ -661,8 +658,7 @@ void Bench::decide_row(int c, RowStart& r) {
     if (free_high < kRowWords + kStatsWords) must_drop = true;
     if (!r.up_any) must_drop = true;
     if (r.stats_writing) must_drop = true;
-    may_admit = !must_drop;
-    bool sure = free_low >= kRowWords + kStatsWords && r.up_all;
+    bool sure = free_low >= kRowWords + kStatsWords && r.up_all && !r.stats_pending;
     if (!must_drop && sure) {
       if (!r.admitted)
         fail("camera %d frame %u row %d: dropped with %d words free and the crossing up", c, f->number, r.row,
@@ -674,7 +670,6 @@ void Bench::decide_row(int c, RowStart& r) {
          "writing %d)",
          c, f->number, r.row, r.settled, selected, kFifoWords - r.level_high, kFifoWords - r.level_low, r.up_any,
          r.up_all, r.stats_writing);
-  (void)may_admit;
   ++g_checks;
 }
 
@@ -769,6 +764,7 @@ void Bench::watch_writer(int c) {
   bool wr_en = (top_->wr_en >> c) & 1;
   uint64_t word = wide(top_->wr_data, 36 * c, 36);
   bool up_now = up(c);
+  long written_before = written_words_[c];
 
   // level and up history, newest last
   level_history_[c].push_back(level(c));
@@ -781,7 +777,6 @@ void Bench::watch_writer(int c) {
     stored_[c].clear();
     read_index_[c] = 0;
     if (open_[c]) {
-      open_packet_[c].cut = true;
       WriterPacket& p = open_packet_[c];
       if (p.stats) {
         ++stats_missed_[c];
@@ -828,9 +823,10 @@ void Bench::watch_writer(int c) {
     r.cycle = pix_cycle_;
     r.settled = settled_ && select_frame_ == in.frame;
     r.selected = r.settled && ((select_mask_ >> c) & 1);
-    r.stats_writing = false;
+    r.stats_writing = open_[c] && open_packet_[c].stats;
     for (auto& fr : frames_[c])
-      if (fr.stats_started && !fr.stats_done && open_[c] && open_packet_[c].stats) r.stats_writing = true;
+      if (&fr != current && fr.eof >= 0 && !fr.stats_done) r.stats_pending = true;
+    r.written_at_start = written_before;
     current->starts.push_back(r);
   }
   if (in.valid && in.col == kWidth - 1 && current && !current->starts.empty())
@@ -844,8 +840,8 @@ void Bench::watch_writer(int c) {
     for (auto& s : fr.starts) {
       if (s.recorded) continue;
       long age = pix_cycle_ - s.cycle;
-      if (age <= 2) {
-        int lv = level_history_[c].back();
+      if (age <= 1) {
+        int lv = level_history_[c].back() - static_cast<int>(written_before - s.written_at_start);
         bool u = up_history_[c].back();
         if (age == 0) {
           // the two cycles before the first pixel
@@ -1175,7 +1171,6 @@ void Bench::pix_rise() {
                got.address, got.data, want.kind, want.address, want.data);
       } else {
         commands_.pop_front();
-        ++executed_;
         if (got.kind == 2) reply_addresses_.push_back(got.address);
       }
     }
@@ -1227,11 +1222,9 @@ void Bench::usb_rise() {
   if (rxf_history_.size() > 4) rxf_history_.pop_front();
   if (took_read) {
     command_due_ = false;
-    ++host_reads_;
     if (core_head_since_ >= 0) ++core_head_reads_;
     HostWord hw = host_queue_.front();
     host_queue_.pop_front();
-    command_words_.push_back(hw.word);
     // one command word at a time: read, or write with its data word next
     if (data_next_) {
       commands_.push_back({1, write_address_, hw.word});
@@ -1354,7 +1347,6 @@ void Bench::assert_pix_reset() {
   note("pix reset asserted");
   top_->rst_pix_n = 0;
   top_->eval();
-  ++pix_resets_;
   repeat_allowed_ = true;
   for (int c = 0; c < kCameras; ++c) {
     driver_[c] = Driver();
@@ -1404,13 +1396,17 @@ void Bench::assert_usb_reset() {
 // ----------------------------------------------------------------------------
 
 int Bench::run() {
-  // power-up reset of both domains from the random start
-  top_->rst_pix_n = 0;
-  top_->rst_usb_n = 0;
+  // power-up reset of both domains from the random start, asserted
+  // asynchronously
+  top_->rst_pix_n = 1;
+  top_->rst_usb_n = 1;
   top_->clk_pix = 0;
   top_->clk_usb = 0;
   top_->usb_txe_n = 1;
   top_->usb_rxf_n = 1;
+  top_->eval();
+  top_->rst_pix_n = 0;
+  top_->rst_usb_n = 0;
   top_->eval();
   pix_reset_end_ = 400000;
   usb_reset_end_ = 300000;
@@ -1554,6 +1550,13 @@ bool build_case(const std::string& name, Bench& b, std::vector<Final>& finals) {
         state->log_at = bench.host_log().size();
         bench.start_host();
       }
+    });
+    // register reads while the image packets stream, so host words meet
+    // packet boundaries
+    b.usb_hooks.push_back([state](Bench& bench) {
+      if (state->released && !bench.host_stopped() && bench.host_words_waiting() == 0 &&
+          bench.random_() % 400 == 0)
+        bench.send_read(0x0010);
     });
     b.end_cycle = 12000;
     finals.push_back([state](Bench& bench) {

@@ -133,15 +133,34 @@ module image_path_top (
                 .wr_up          (wr_up[c])
             );
 
+            // joint reset of the crossing and a reset stage on each side, as
+            // at the top level
+            wire joint_pix_n;
+            wire joint_usb_n;
+            wire fifo_pix_n;
+            wire fifo_usb_n;
+
+            joint_reset #(.STAGES(3)) crossing_reset (
+                .clk_a     (clk_pix),
+                .rst_a_n   (rst_pix_n),
+                .clk_b     (clk_usb),
+                .rst_b_n   (rst_usb_n),
+                .joint_a_n (joint_pix_n),
+                .joint_b_n (joint_usb_n)
+            );
+
+            reset_stage pix_stage (.clk(clk_pix), .rst_in_n(joint_pix_n), .rst_out_n(fifo_pix_n));
+            reset_stage usb_stage (.clk(clk_usb), .rst_in_n(joint_usb_n), .rst_out_n(fifo_usb_n));
+
             image_fifo fifo (
                 .wr_clk    (clk_pix),
-                .wr_rst_n  (rst_pix_n),
+                .wr_rst_n  (fifo_pix_n),
                 .wr_en     (wr_en[c]),
                 .wr_data   (wr_data[36*c +: 36]),
                 .wr_level  (wr_level[11*c +: 11]),
                 .wr_up     (wr_up[c]),
                 .rd_clk    (clk_usb),
-                .rd_rst_n  (rst_usb_n),
+                .rd_rst_n  (fifo_usb_n),
                 .rd_en     (img_rd_en[c]),
                 .rd_data   (img_rd_data[36*c +: 36]),
                 .rd_empty  (img_rd_empty[c]),

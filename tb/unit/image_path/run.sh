@@ -11,8 +11,8 @@ set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${1:-$ROOT/build/unittest/image_path}
-MODEL=${MODEL_BUILD:-$ROOT/build/unittest/model}
-mkdir -p "$OUT" "$MODEL"
+MODEL=${MODEL:-$ROOT/build/unittest/model}
+mkdir -p "$OUT" "$ROOT/build/unittest"
 
 die() {
     echo "image_path test: $*"
@@ -21,12 +21,13 @@ die() {
 }
 
 # model and simulator
-flock "$MODEL/.lock" make -s -C "$ROOT/model" BUILD="$MODEL" -j 3 "$MODEL/libpv.a" > "$OUT/model_build.log" 2>&1 ||
+flock "$ROOT/build/unittest/.model.lock" make -s -C "$ROOT/model" BUILD="$MODEL" -j 3 "$MODEL/libpv.a" > "$OUT/model_build.log" 2>&1 ||
     die "model build failed, see $OUT/model_build.log"
 RTL="${STATS:-$ROOT/rtl/image/frame_stats.v} ${WRITER:-$ROOT/rtl/image/image_writer.v}
      ${FIFO:-$ROOT/rtl/image/image_fifo.v} ${BRIDGE:-$ROOT/rtl/host/host_bridge.v} $ROOT/rtl/host/usb_io.v
      $ROOT/rtl/cam/event_buffer.v $ROOT/rtl/common/async_fifo.v $ROOT/rtl/common/joint_reset.v
-     $ROOT/rtl/common/reset_sync.v $ROOT/rtl/common/sync_bit.v $ROOT/rtl/common/toggle_xfer.v"
+     $ROOT/rtl/common/reset_sync.v $ROOT/rtl/common/reset_stage.v $ROOT/rtl/common/sync_bit.v
+     $ROOT/rtl/common/toggle_xfer.v"
 for file in $RTL; do
     [ -f "$file" ] || die "missing $file"
 done

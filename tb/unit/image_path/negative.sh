@@ -1,0 +1,102 @@
+#!/bin/sh
+# ============================================================================
+# negative.sh
+# Broken writer and bridge copies against the image path cases
+# ============================================================================
+# Usage: negative.sh [BUILD_DIR]. Each copy must fail every case named for
+# it with a mismatch of the bench. A copy whose edit no longer applies to
+# its source file fails the script.
+set -u
+HERE=$(cd "$(dirname "$0")" && pwd)
+ROOT=$(cd "$HERE/../../.." && pwd)
+OUT=${1:-$ROOT/build/unittest/image_path_negative}
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+# mutant NAME UNIT CASES: UNIT is writer or bridge, edits from stdin, one
+# "old<TAB>new" a line, each old text found exactly once
+mutant() {
+    name=$1
+    unit=$2
+    cases=$3
+    case $unit in
+        writer) source=$ROOT/rtl/image/image_writer.v ;;
+        bridge) source=$ROOT/rtl/host/host_bridge.v ;;
+    esac
+    if ! python3 -c '
+import sys
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+for line in sys.stdin.read().splitlines():
+    old, new = line.split("\t")
+    if text.count(old) != 1:
+        sys.exit(f"{old!r} found {text.count(old)} times")
+    text = text.replace(old, new)
+open(target, "w").write(text)
+' "$source" "$OUT/$name.v" > "$OUT/$name.edit.log" 2>&1; then
+        failed=$((failed + 1))
+        echo "FAIL $name: edit does not apply ($(tail -n 1 "$OUT/$name.edit.log"))"
+        return
+    fi
+    if [ "$unit" = writer ]; then
+        WRITER="$OUT/$name.v" CASES="$cases" "$HERE/run.sh" "$OUT/$name" > "$OUT/$name.log" 2>&1
+    else
+        BRIDGE="$OUT/$name.v" CASES="$cases" "$HERE/run.sh" "$OUT/$name" > "$OUT/$name.log" 2>&1
+    fi
+    for case in $cases; do
+        if grep -q "^PASS $case:" "$OUT/$name.log"; then
+            failed=$((failed + 1))
+            echo "FAIL $name: $case passed"
+        elif grep -q "^MISMATCH" "$OUT/$name/$case.log" 2>/dev/null; then
+            passed=$((passed + 1))
+            echo "PASS $name: $case failed ($(grep -m 1 '^MISMATCH' "$OUT/$name/$case.log" | cut -c1-110))"
+        else
+            failed=$((failed + 1))
+            echo "FAIL $name: $case failed without a mismatch, see $OUT/$name.log"
+        fi
+    done
+}
+
+T=$(printf '\t')
+
+# a row admitted with 283 words free
+mutant admit_283 writer "admission" <<EOF
+    localparam [10:0] ROW_LEVEL   = 11'd740;$T    localparam [10:0] ROW_LEVEL   = 11'd741;
+EOF
+
+# no cut of a row: its words after the reset follow without a packet word
+mutant no_row_cut writer "usb_reset_row" <<EOF
+    wire row_cut    = ~wr_up & (row_open | (out_valid & ~out_stats));$T    wire row_cut    = 1'b0;
+EOF
+
+# no cut of a statistics packet
+mutant no_stats_cut writer "usb_reset_stats" <<EOF
+    wire stats_cut  = ~wr_up & ((seq_busy & seq_write) | (out_valid & out_stats));$T    wire stats_cut  = 1'b0;
+EOF
+
+# rows before the settled selection not counted in a selected frame
+mutant early_rows_uncounted writer "selection" <<EOF
+    wire [9:0]  record_dropped = rows_dropped + ((select_known & select_set) ? rows_early : 10'd0);$T    wire [9:0]  record_dropped = rows_dropped;
+EOF
+
+# an image FIFO served ahead of the core and pix streams
+mutant image_first bridge "priority four_cameras" <<EOF
+    wire [2:0] pick_next  = !cs_rd_empty ? S_CORE :$T    wire [2:0] pick_next  = |image_ready ? {1'b1, image_next} : !cs_rd_empty ? S_CORE :
+                            !ps_rd_empty ? S_PIX  : {1'b1, image_next};$T                            !ps_rd_empty ? S_PIX  : 3'd0;
+    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && img_rd_whole[pick[1:0]]) :$T    wire pick_first = pick[2] ? img_rd_whole[pick[1:0]] :
+EOF
+
+# an image packet started before it is whole in its FIFO
+mutant partial_packet bridge "row_rate" <<EOF
+    wire [3:0] image_ready = img_rd_whole & img_up;$T    wire [3:0] image_ready = ~img_rd_empty & img_up;
+    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && img_rd_whole[pick[1:0]]) :$T    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && !img_rd_empty[pick[1:0]]) :
+EOF
+
+# a packet started at a boundary while host words wait
+mutant commands_late bridge "priority" <<EOF
+                             (continuing || !read_want);$T                             1'b1;
+EOF
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
