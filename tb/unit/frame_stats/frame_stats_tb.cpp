@@ -16,6 +16,7 @@
 
 #include "Vframe_stats.h"
 #include "pv/image.hpp"
+#include "pv/statistics.hpp"
 #include "verilated.h"
 
 namespace {
@@ -225,22 +226,14 @@ struct Expected {
   std::array<uint32_t, kBins> counts{};
 };
 
-// bin = bits 9 to 4 over the delivered rows, plus the pixels at 1023
-void statistics_of(const pv::Frame& frame, int rows, Expected& e) {
-  for (int y = 0; y < rows; ++y)
-    for (int x = 0; x < frame.width; ++x) {
-      uint16_t p = frame.at(x, y);
-      ++e.counts[(p >> 4) & 63];
-      if (p == 1023) ++e.full;
-    }
-}
-
 Expected expect(const FramePlan& plan) {
   Expected e;
   e.number = plan.number;
   e.rows = plan.rows;
   e.flags = plan.flags;
-  statistics_of(plan.frame, plan.rows, e);
+  pv::FrameStatistics model = pv::frame_statistics(plan.frame, plan.rows);
+  e.full = model.full;
+  for (int b = 0; b < kBins; ++b) e.counts[b] = model.bins[b];
   return e;
 }
 

@@ -18,6 +18,7 @@
 
 #include "Vimage_path_top.h"
 #include "pv/image.hpp"
+#include "pv/statistics.hpp"
 #include "verilated.h"
 
 namespace {
@@ -152,19 +153,16 @@ struct Statistics {
   std::array<uint32_t, kBins> counts{};
 };
 
-// bin = bits 9 to 4 over the delivered rows, plus the pixels at 1023
+// the model's statistics of the rows the driver delivered
 Statistics statistics_of(int camera, uint32_t frame, int rows) {
   pv::Frame image = pv::make_frame(pv::kWidth, pv::kHeight);
   image.rows = rows;
   for (int y = 0; y < rows; ++y)
     for (int x = 0; x < kWidth; ++x) image.pixels[static_cast<size_t>(y) * kWidth + x] = pixel(camera, frame, y, x);
+  pv::FrameStatistics model = pv::frame_statistics(image, rows);
   Statistics s;
-  for (int y = 0; y < rows; ++y)
-    for (int x = 0; x < kWidth; ++x) {
-      uint16_t p = image.at(x, y);
-      ++s.counts[(p >> 4) & 63];
-      if (p == 1023) ++s.full;
-    }
+  s.full = model.full;
+  for (int b = 0; b < kBins; ++b) s.counts[b] = model.bins[b];
   return s;
 }
 
