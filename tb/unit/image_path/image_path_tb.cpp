@@ -302,6 +302,7 @@ class Bench {
   int void_notices() const { return void_notices_; }
   const WriterPacket* writing(int c) const { return open_[c] ? &open_packet_[c] : nullptr; }
   int host_packets(Source s) const { return host_count_[static_cast<int>(s)]; }
+  int late_stats() const { return late_stats_; }
   const std::vector<std::pair<Source, long>>& host_log() const { return host_log_; }
 
   void stop_host(bool at_boundary) {
@@ -440,6 +441,9 @@ class Bench {
     bool in_row = false;
     long next_pixel = 0;
   } driver_[kCameras];
+  CameraFrame waiting_[kCameras];
+  uint32_t waiting_number_[kCameras] = {};
+  long waiting_since_[kCameras] = {};
   struct PixelInput {
     bool valid = false, sof = false, eof = false;
     uint16_t data = 0, col = 0, row = 0, rows = 0;
@@ -457,6 +461,7 @@ class Bench {
   std::deque<bool> up_history_[kCameras];
   int stats_missed_[kCameras] = {};
   long written_words_[kCameras] = {};
+  int late_stats_ = 0;
 
   // image FIFO contents as written, packets in order, since the last reset
   struct Stored {
@@ -543,7 +548,14 @@ void Bench::drive_triggers() {
     for (int c = 0; c < kCameras; ++c) {
       if (!t.camera[c].present) continue;
       Driver& d = driver_[c];
-      if (d.active) fail("bench: camera %d frame %u still open at trigger %u", c, d.number, t.number);
+      if (d.active) {
+        // the open frame closes first, and this one opens in the cycle after
+        if (waiting_[c].present) fail("bench: camera %d has two frames waiting", c);
+        waiting_[c] = t.camera[c];
+        waiting_number_[c] = t.number;
+        waiting_since_[c] = pix_cycle_;
+        continue;
+      }
       d = Driver();
       d.active = true;
       d.plan = t.camera[c];
@@ -592,6 +604,14 @@ void Bench::drive_pixels() {
           in.rows = static_cast<uint16_t>(d.plan.rows);
           in.flags = d.plan.flags;
           d.active = false;
+          if (waiting_[c].present) {
+            d = Driver();
+            d.active = true;
+            d.plan = waiting_[c];
+            d.number = waiting_number_[c];
+            d.sof_at = std::max(waiting_since_[c] + d.plan.sof_delay, pix_cycle_ + 2);
+            waiting_[c] = CameraFrame();
+          }
         }
       }
     }
@@ -718,6 +738,7 @@ void Bench::writer_word(int c, uint64_t word) {
         fail("camera %d: statistics packet with no frame closed", c);
       } else {
         f->stats_started = true;
+        if (f->number != trigger_number_) ++late_stats_;
         p.frame = f->number;
         int dropped = 0;
         if (!f->selection_known) fail("camera %d frame %u: closed with its selection never settled", c, f->number);
@@ -819,8 +840,9 @@ void Bench::watch_writer(int c) {
     r.frame = current->number;
     r.row = in.row;
     r.cycle = pix_cycle_;
-    r.settled = settled_ && select_frame_ == in.frame;
-    r.selected = r.settled && ((select_mask_ >> c) & 1);
+    bool match = settled_ && select_frame_ == in.frame;
+    r.settled = match || current->selection_known;
+    r.selected = match ? ((select_mask_ >> c) & 1) : (current->selection_known && current->selected);
     r.stats_writing = open_[c] && open_packet_[c].stats;
     for (auto& fr : frames_[c])
       if (&fr != current && fr.eof >= 0 && !fr.stats_done) r.stats_pending = true;
@@ -1348,6 +1370,7 @@ void Bench::assert_pix_reset() {
   repeat_allowed_ = true;
   for (int c = 0; c < kCameras; ++c) {
     driver_[c] = Driver();
+    waiting_[c] = CameraFrame();
     frames_[c].clear();
     open_[c] = false;
     stats_missed_[c] = 0;
@@ -1671,6 +1694,37 @@ bool build_case(const std::string& name, Bench& b, std::vector<Final>& finals) {
       expect_true(state->max_level == kFifoWords, "the statistics packet fills the FIFO to 1024 words");
       int64_t p1 = stats_p1(bench, 0, 9);
       expect_true(p1 >= 0 && (p1 & 0x3FF) == 2, "statistics packet counts rows 4 and 6");
+    });
+    return true;
+  }
+
+  if (name == "frame_wrap") {
+    // Frame numbers across a wrap of their low half. Each trigger comes
+    // during the last row of the frame before, so that frame closes after
+    // the next trigger and its statistics packet must carry its own 32-bit
+    // number. The selected frame 0x20000 of camera 3 has no rows.
+    uint32_t first = 0x1FFFE;
+    long start = 200;
+    for (int n = 0; n < 4; ++n) {
+      Trigger t = trigger_at(start, first + static_cast<uint32_t>(n), 0xF);
+      for (int c = 0; c < kCameras; ++c) {
+        t.camera[c] = frame_with(3, b.random_);
+        t.camera[c].sof_delay = 2 + 9 * c;
+        t.camera[c].first_row = 200;
+      }
+      if (n == 2) t.camera[3].rows = 0;
+      b.triggers.push_back(t);
+      start += 2 + 200 + 2 * kRowPeriod + 500 + (n == 0 ? 0 : 40);
+    }
+    b.end_cycle = start + 3 * kRowPeriod + 4000;
+    finals.push_back([first](Bench& bench) {
+      std::printf("statistics packets written after the next trigger: %d\n", bench.late_stats());
+      expect_true(bench.late_stats() >= 9, "statistics packets of frames closed after the next trigger");
+      for (int c = 0; c < kCameras; ++c)
+        for (uint32_t n = first; n < first + 4; ++n) {
+          int64_t p1 = stats_p1(bench, c, n);
+          expect_true(p1 >= 0 && (p1 & 0x3FF) == 0, "a statistics packet of every frame, no row dropped");
+        }
     });
     return true;
   }

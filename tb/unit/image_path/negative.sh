@@ -80,6 +80,12 @@ mutant early_rows_uncounted writer "selection" <<EOF
     wire [9:0]  record_dropped = rows_dropped + ((select_known & select_set) ? rows_early : 10'd0);$T    wire [9:0]  record_dropped = rows_dropped;
 EOF
 
+# the high half of the frame number from the present trigger number, wrong
+# for a frame that closes after the next trigger across a wrap
+mutant frame_high_now writer "frame_wrap" <<EOF
+        frame_high <= trigger_number[31:16] - {15'd0, frame_pick > trigger_number[15:0]};$T        frame_high <= trigger_number[31:16];
+EOF
+
 # an image FIFO served ahead of the core and pix streams
 mutant image_first bridge "priority four_cameras" <<EOF
     wire [2:0] pick_next  = !cs_rd_empty ? S_CORE :$T    wire [2:0] pick_next  = |image_ready ? {1'b1, image_next} : !cs_rd_empty ? S_CORE :

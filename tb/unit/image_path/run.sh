@@ -42,7 +42,7 @@ verilator --cc --exe --build -j 3 -Wno-fatal --top-module image_path_top \
 SEED=${SEED:-5}
 RANDOM_START="+verilator+rand+reset+2 +verilator+seed+$SEED"
 echo "random start seed $SEED"
-ALL="row_rate priority full_fifo admission selection usb_reset_row usb_reset_stats pix_reset three_cameras
+ALL="row_rate priority full_fifo admission selection frame_wrap usb_reset_row usb_reset_stats pix_reset three_cameras
      four_cameras"
 for name in ${CASES:-}; do
     echo " $(echo $ALL) " | grep -q " $name " || die "no such case: $name"
