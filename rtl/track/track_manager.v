@@ -112,70 +112,71 @@ module track_manager #(
 
     localparam signed [20:0] CLAMP = 21'sd12288;
 
-    localparam [5:0] S_IDLE      = 6'd0;
-    localparam [5:0] S_GAP       = 6'd1;
-    localparam [5:0] S_RES_A     = 6'd2;
-    localparam [5:0] S_RES_W     = 6'd3;
-    localparam [5:0] S_RES_B     = 6'd4;
-    localparam [5:0] S_RES_C     = 6'd5;
-    localparam [5:0] S_RES_PRED  = 6'd6;
-    localparam [5:0] S_RES_CELL  = 6'd7;
-    localparam [5:0] S_RES_NEXT  = 6'd8;
-    localparam [5:0] S_TRIG      = 6'd9;
-    localparam [5:0] S_HDR       = 6'd10;
-    localparam [5:0] S_HDR_NEXT  = 6'd11;
-    localparam [5:0] S_INS_A     = 6'd12;
-    localparam [5:0] S_INS_W     = 6'd13;
-    localparam [5:0] S_INS_B     = 6'd14;
-    localparam [5:0] S_INS_C     = 6'd15;
-    localparam [5:0] S_INS_D     = 6'd16;
-    localparam [5:0] S_INS_E     = 6'd17;
-    localparam [5:0] S_DEFER     = 6'd18;
-    localparam [5:0] S_EMIT_PREP = 6'd19;
-    localparam [5:0] S_EMIT      = 6'd20;
-    localparam [5:0] S_DONE      = 6'd21;
-    localparam [5:0] S_FIN_A     = 6'd22;
-    localparam [5:0] S_FIN_W     = 6'd23;
-    localparam [5:0] S_FIN_B     = 6'd24;
-    localparam [5:0] S_FIN_C     = 6'd25;
-    localparam [5:0] S_DSP_A     = 6'd26;
-    localparam [5:0] S_DSP_B     = 6'd27;
-    localparam [5:0] S_DSP_W     = 6'd28;
-    localparam [5:0] S_DSP_C     = 6'd29;
-    localparam [5:0] S_DSP_D     = 6'd30;
-    localparam [5:0] S_DSP_E     = 6'd31;
-    localparam [5:0] S_DSP_F     = 6'd32;
-    localparam [5:0] S_DSP_G     = 6'd33;
-    localparam [5:0] S_DSP_H     = 6'd34;
-    localparam [5:0] S_MSK_A     = 6'd35;
-    localparam [5:0] S_MSK_W     = 6'd36;
-    localparam [5:0] S_MSK_B     = 6'd37;
-    localparam [5:0] S_MSK_C     = 6'd38;
-    localparam [5:0] S_RES_SUM   = 6'd39;
-    localparam [5:0] S_RES_DIV   = 6'd40;
-    localparam [5:0] S_GAP2      = 6'd41;
-    localparam [5:0] S_GAP3      = 6'd42;
-    localparam [5:0] S_DEFER_GO  = 6'd43;
-    localparam [5:0] S_EMIT_LOAD = 6'd44;
-    localparam [5:0] S_DSP_I     = 6'd45;
-    localparam [5:0] S_RES_V     = 6'd46;
-    localparam [5:0] S_INS_V     = 6'd47;
-    localparam [5:0] S_FIN_V     = 6'd48;
-    localparam [5:0] S_DSP_V     = 6'd49;
-    localparam [5:0] S_MSK_V     = 6'd50;
-    localparam [5:0] S_DSP_J     = 6'd51;
-    localparam [5:0] S_RES_COPY  = 6'd52;
-    localparam [5:0] S_RES_CLAMP = 6'd53;
-    localparam [5:0] S_RES_U     = 6'd54;
-    localparam [5:0] S_INS_U     = 6'd55;
-    localparam [5:0] S_FIN_U     = 6'd56;
-    localparam [5:0] S_DSP_U     = 6'd57;
-    localparam [5:0] S_MSK_U     = 6'd58;
-    localparam [5:0] S_INS_X     = 6'd59;
-    localparam [5:0] S_DET_SUM   = 6'd60;
-    localparam [5:0] S_DET_COPY  = 6'd61;
-    localparam [5:0] S_DET_DIV   = 6'd62;
-    localparam [5:0] S_DET_CELL  = 6'd63;
+    localparam [6:0] S_IDLE      = 7'd0;
+    localparam [6:0] S_GAP       = 7'd1;
+    localparam [6:0] S_RES_A     = 7'd2;
+    localparam [6:0] S_RES_W     = 7'd3;
+    localparam [6:0] S_RES_B     = 7'd4;
+    localparam [6:0] S_RES_C     = 7'd5;
+    localparam [6:0] S_RES_PRED  = 7'd6;
+    localparam [6:0] S_RES_CELL  = 7'd7;
+    localparam [6:0] S_RES_NEXT  = 7'd8;
+    localparam [6:0] S_TRIG      = 7'd9;
+    localparam [6:0] S_HDR       = 7'd10;
+    localparam [6:0] S_HDR_NEXT  = 7'd11;
+    localparam [6:0] S_INS_A     = 7'd12;
+    localparam [6:0] S_INS_W     = 7'd13;
+    localparam [6:0] S_INS_B     = 7'd14;
+    localparam [6:0] S_INS_C     = 7'd15;
+    localparam [6:0] S_INS_D     = 7'd16;
+    localparam [6:0] S_INS_E     = 7'd17;
+    localparam [6:0] S_DEFER     = 7'd18;
+    localparam [6:0] S_EMIT_PREP = 7'd19;
+    localparam [6:0] S_EMIT      = 7'd20;
+    localparam [6:0] S_DONE      = 7'd21;
+    localparam [6:0] S_FIN_A     = 7'd22;
+    localparam [6:0] S_FIN_W     = 7'd23;
+    localparam [6:0] S_FIN_B     = 7'd24;
+    localparam [6:0] S_FIN_C     = 7'd25;
+    localparam [6:0] S_DSP_A     = 7'd26;
+    localparam [6:0] S_DSP_B     = 7'd27;
+    localparam [6:0] S_DSP_W     = 7'd28;
+    localparam [6:0] S_DSP_C     = 7'd29;
+    localparam [6:0] S_DSP_D     = 7'd30;
+    localparam [6:0] S_DSP_E     = 7'd31;
+    localparam [6:0] S_DSP_F     = 7'd32;
+    localparam [6:0] S_DSP_G     = 7'd33;
+    localparam [6:0] S_DSP_H     = 7'd34;
+    localparam [6:0] S_MSK_A     = 7'd35;
+    localparam [6:0] S_MSK_W     = 7'd36;
+    localparam [6:0] S_MSK_B     = 7'd37;
+    localparam [6:0] S_MSK_C     = 7'd38;
+    localparam [6:0] S_RES_SUM   = 7'd39;
+    localparam [6:0] S_RES_DIV   = 7'd40;
+    localparam [6:0] S_GAP2      = 7'd41;
+    localparam [6:0] S_GAP3      = 7'd42;
+    localparam [6:0] S_DEFER_GO  = 7'd43;
+    localparam [6:0] S_EMIT_LOAD = 7'd44;
+    localparam [6:0] S_DSP_I     = 7'd45;
+    localparam [6:0] S_RES_V     = 7'd46;
+    localparam [6:0] S_INS_V     = 7'd47;
+    localparam [6:0] S_FIN_V     = 7'd48;
+    localparam [6:0] S_DSP_V     = 7'd49;
+    localparam [6:0] S_MSK_V     = 7'd50;
+    localparam [6:0] S_DSP_J     = 7'd51;
+    localparam [6:0] S_RES_COPY  = 7'd52;
+    localparam [6:0] S_RES_CLAMP = 7'd53;
+    localparam [6:0] S_RES_U     = 7'd54;
+    localparam [6:0] S_INS_U     = 7'd55;
+    localparam [6:0] S_FIN_U     = 7'd56;
+    localparam [6:0] S_DSP_U     = 7'd57;
+    localparam [6:0] S_MSK_U     = 7'd58;
+    localparam [6:0] S_INS_X     = 7'd59;
+    localparam [6:0] S_DET_SUM   = 7'd60;
+    localparam [6:0] S_DET_COPY  = 7'd61;
+    localparam [6:0] S_DET_DIV   = 7'd62;
+    localparam [6:0] S_DET_CELL  = 7'd63;
+    localparam [6:0] S_FIN_X     = 7'd64;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -230,6 +231,28 @@ module track_manager #(
         end
     endfunction
 
+    // v >= 5i for i from 1 to 15 in bit i - 1, so v / 5 is the count of
+    // set bits and fifth_count turns it into binary in two LUT levels
+    function [14:0] fifth_steps;
+        input [6:0] v;
+        integer i;
+        begin
+            for (i = 1; i < 16; i = i + 1)
+                fifth_steps[i - 1] = {25'd0, v} >= 5 * i;
+        end
+    endfunction
+
+    function [3:0] fifth_count;
+        input [14:0] steps;
+        begin
+            fifth_count[3] = steps[7];
+            fifth_count[2] = (steps[3] && !steps[7]) || steps[11];
+            fifth_count[1] = (steps[1] && !steps[3]) || (steps[5] && !steps[7]) ||
+                             (steps[9] && !steps[11]) || steps[13];
+            fifth_count[0] = ^steps;
+        end
+    endfunction
+
     function [3:0] first_set16;
         input [15:0] bits;
         integer i;
@@ -247,8 +270,8 @@ module track_manager #(
 
     // one-hot keeps the state decode off the wide load enables
     (* fsm_encoding = "one-hot" *)
-    reg [5:0]   state;
-    reg [5:0]   emit_return;
+    reg [6:0]   state;
+    reg [6:0]   emit_return;
     reg [1:0]   cam;
 
     // trigger history, indexed by frame[1:0]
@@ -346,8 +369,8 @@ module track_manager #(
     reg [12:0]  q_ix;
     reg [12:0]  q_iy;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg [6:0]   q_div_x;
-    reg [5:0]   q_div_y;
+    reg [14:0]  q_step_x;
+    reg [14:0]  q_step_y;
     reg [20:0]  velocity_x;
     reg [20:0]  velocity_y;
     reg         over_x_q;
@@ -521,6 +544,7 @@ module track_manager #(
     reg [7:0]   row_wbank_q;
     reg [11:0]  row_wgrid_q;
     reg         row_wbusy_q;
+    reg         row_busy_next;
 
     reg [11:0]  row_live_bank;
     wire [31:0] row_read      = row_q;
@@ -550,11 +574,14 @@ module track_manager #(
     // cycles after its address is set, so no sequence sees a stale row. A
     // row that is not live reads as zero by the RAM output reset. The live
     // lookup is a 96-way select, so it takes the two cycles before the read.
+    // The busy flag of the written row is formed in the state before the
+    // write (row_busy_next), because the cell decode and the 16-bit test
+    // behind the write mux were too slow.
     always @(posedge clk_core) begin
         row_waddr_q   <= row_addr;
         row_wdata_q   <= row_wdata;
         row_wgrid_q   <= 12'd1 << row_addr[3:0];
-        row_wbusy_q   <= row_wdata[31:16] != 16'd0;
+        row_wbusy_q   <= row_busy_next;
         row_live_bank <= row_live[row_addr[6:4]];
         row_dead      <= !row_live_bank[row_addr[3:0]];
         if (row_we_q)
@@ -687,10 +714,10 @@ module track_manager #(
     // it. The decode runs in three stages behind the copy, each registered
     // every cycle: the camera's detector progress and track id, frame plus
     // one and the kind flags, then the frame lead, the row compare and the
-    // next id, then the row advance. An entry is taken only once its copy
-    // is three cycles old (ev_age), so every stage has seen it. The copy
-    // equals the head whenever go_event is set, because nothing pops the
-    // FIFO before.
+    // next id, then the row advance as one flag per camera. An entry is
+    // taken only once its copy is three cycles old (ev_age), so every stage
+    // has seen it. The copy equals the head whenever go_event is set,
+    // because nothing pops the FIFO before.
     reg [71:0] ev_data_q;
     reg [1:0]  ev_age;
     reg [15:0] ev_det_frame;
@@ -700,6 +727,7 @@ module track_manager #(
     reg [15:0] ev_id_next;
     reg        ev_keep;
     reg        ev_is_det;
+    reg        ev_is_row;
     reg        ev_is_trig;
     reg        ev_is_cfg;
     reg        ev_is_flag;
@@ -709,13 +737,16 @@ module track_manager #(
     reg [15:0] ev_lead;
     reg        ev_same;
     reg        ev_row_later;
-    reg        ev_row_advance;
+    reg [3:0]  ev_row_step;
     reg [29:0] ev_taken;
 
     wire [3:0]  ev_kind_q  = ev_data_q[71:68];
     wire [1:0]  ev_cam_q   = ev_data_q[67:66];
     wire [15:0] ev_frame_q = ev_data_q[65:50];
     wire [3:0]  ev_row_q   = ev_data_q[3:0];
+
+    wire        ev_row_advance = ev_last_row ? (!ev_lead[15] && ev_lead != 16'h7fff) :
+                                 ((!ev_lead[15] && !ev_same) || (ev_same && ev_row_later));
 
     // A row advance of the last grid row moves the detector to the next
     // frame: serial_gt(frame + 1, detector frame) is a lead from 0 to
@@ -730,6 +761,7 @@ module track_manager #(
         ev_id          <= id_counter[ev_cam_q];
         ev_keep        <= started && serial_ge(ev_frame_q, start_frame);
         ev_is_det      <= ev_kind_q == EV_DETECTION;
+        ev_is_row      <= ev_kind_q == EV_ROW_DONE;
         ev_is_trig     <= ev_kind_q == EV_TRIG;
         ev_is_cfg      <= ev_kind_q == EV_TRIG_CFG;
         ev_is_flag     <= ev_kind_q == EV_TRIG_EVENTS;
@@ -748,10 +780,8 @@ module track_manager #(
         ev_row_later   <= ev_row_q >= ev_det_row;
         ev_mask_next   <= mask_frame[ev_cam_q] == ev_frame_next;
 
-        if (ev_last_row)
-            ev_row_advance <= !ev_lead[15] && ev_lead != 16'h7fff;
-        else
-            ev_row_advance <= (!ev_lead[15] && !ev_same) || (ev_same && ev_row_later);
+        // one flag per camera, so each detector counter loads on a single gate
+        ev_row_step    <= (ev_is_row && started && ev_row_advance) ? (4'd1 << ev_cam_q) : 4'd0;
     end
 
     // ------------------------------------------------------------------------
@@ -777,8 +807,8 @@ module track_manager #(
     wire [20:0] q_sum_x        = p_x + c_x_q;
     wire [20:0] q_sum_y        = p_y + c_y_q;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0]  q_col          = fifth(q_div_x);
-    wire [3:0]  q_row          = fifth({1'b0, q_div_y});
+    wire [3:0]  q_col          = fifth_count(q_step_x);
+    wire [3:0]  q_row          = fifth_count(q_step_y);
 
     // cell of a detection taken back from its prediction
     wire [3:0]  lost_col       = fifth(defer_lost_x[17:11]);
@@ -1268,6 +1298,13 @@ module track_manager #(
                 id_counter[ev_cam_q] <= ev_id_next;
             end
 
+            // detector progress, taken in the idle state with the event
+            for (c = 0; c < 4; c = c + 1)
+                if (go_event && ev_row_step[c]) begin
+                    det_frame[c] <= ev_last_row ? ev_frame_next : ev_frame_q;
+                    det_row[c]   <= ev_last_row ? 4'd0 : ev_row_q + 4'd1;
+                end
+
             case (state)
 
             // ----------------------------------------------------------------
@@ -1300,17 +1337,6 @@ module track_manager #(
                     if (go_trig)
                         tr_have <= 1'b1;
                     case (ev_kind_q)
-                    EV_ROW_DONE: begin
-                        if (started && ev_row_advance) begin
-                            if (ev_last_row) begin
-                                det_frame[ev_cam_q] <= ev_frame_next;
-                                det_row[ev_cam_q]   <= 4'd0;
-                            end else begin
-                                det_frame[ev_cam_q] <= ev_frame_q;
-                                det_row[ev_cam_q]   <= ev_row_q + 4'd1;
-                            end
-                        end
-                    end
                     EV_CAM_LOST: begin
                         // the frame after the named one carries no track on
                         cut_valid[ev_cam_q] <= started;
@@ -1530,7 +1556,8 @@ module track_manager #(
             S_FIN_W: state <= S_FIN_V;
             S_FIN_V: state <= S_FIN_U;
             S_FIN_U: state <= S_FIN_B;
-            S_FIN_B: state <= S_FIN_C;
+            S_FIN_B: state <= S_FIN_X;
+            S_FIN_X: state <= S_FIN_C;
             S_FIN_C: state <= S_GAP;
 
             // ----------------------------------------------------------------
@@ -1611,9 +1638,10 @@ module track_manager #(
         emit_wrap <= e_frame > trig_number[15:0];
         emit_hit  <= hist_number[e_frame[1:0]][15:0] == e_frame;
 
-        // The divider inputs are copied every cycle and read in S_RES_DIV.
-        q_div_x <= q_ix[9:3];
-        q_div_y <= q_iy[8:3];
+        // The compares of the division by five are taken every cycle and
+        // counted in S_RES_DIV, so the division spans two cycles.
+        q_step_x <= fifth_steps(q_ix[9:3]);
+        q_step_y <= fifth_steps({1'b0, q_iy[8:3]});
 
         // motion taken by the detections of the held-back record's previous frame
         defer_taken <= taken_mem[{cam, defer_frame[1:0] - 2'd1}];
@@ -1825,8 +1853,10 @@ module track_manager #(
 
         // the cell test is registered, because the row write and the
         // next state both depend on it
-        S_INS_X:
-            ins_free <= ins_window && !ins_late && !row_occ[ins_cell[3:0]];
+        S_INS_X: begin
+            ins_free      <= ins_window && !ins_late && !row_occ[ins_cell[3:0]];
+            row_busy_next <= row_flight != 16'd0;
+        end
 
         S_INS_C: begin
             table_waddr <= table_raddr;
@@ -1880,6 +1910,9 @@ module track_manager #(
             row_flight <= row_read[31:16];
         end
 
+        S_FIN_X:
+            row_busy_next <= (row_flight & ~(16'd1 << r_cell[3:0])) != 16'd0;
+
         // dispatch
         S_DSP_A: begin
             d_frame <= disp_frame[cam];
@@ -1899,8 +1932,9 @@ module track_manager #(
         end
 
         S_DSP_D: begin
-            d_found <= (row_occ & (16'hffff << d_ptr[3:0])) != 16'd0;
-            d_cell  <= {d_ptr[7:4], first_set16(row_occ & (16'hffff << d_ptr[3:0]))};
+            d_found       <= (row_occ & (16'hffff << d_ptr[3:0])) != 16'd0;
+            d_cell        <= {d_ptr[7:4], first_set16(row_occ & (16'hffff << d_ptr[3:0]))};
+            row_busy_next <= row_flight != 16'd0 || !d_kill;
         end
 
         S_DSP_E:
@@ -2121,8 +2155,11 @@ module track_manager #(
 
         if (state == S_IDLE && go_event &&
             (ev_frame_next !== ev_frame_q + 16'd1 || ev_last_row !== (ev_row_q >= 4'd11) ||
-             ev_row_advance !== check_advance))
+             ev_row_step !== ((ev_kind_q == EV_ROW_DONE && started && check_advance) ? 4'd1 << ev_cam_q : 4'd0)))
             $fatal(1, "track_manager: event decode differs from the live compare");
+
+        if (go_event && state != S_IDLE)
+            $fatal(1, "track_manager: event taken outside the idle state");
 
         if (state == S_IDLE && go_event &&
             go_det !== (ev_kind_q == EV_DETECTION && started && serial_ge(ev_frame_q, start_frame)))
@@ -2148,6 +2185,9 @@ module track_manager #(
             (emit_wrap !== (e_frame > trig_number[15:0]) ||
              emit_hit !== (hist_number[e_frame[1:0]][15:0] == e_frame)))
             $fatal(1, "track_manager: emit frame compare differs from the live compare");
+
+        if (row_we && row_busy_next !== (row_wdata[31:16] != 16'd0))
+            $fatal(1, "track_manager: busy flag of the row write differs from the written row");
 
         if ((state == S_RES_B || state == S_INS_B || state == S_FIN_B || state == S_DSP_C ||
              state == S_MSK_B) && row_read !== check_row)
