@@ -177,6 +177,7 @@ module track_manager #(
     localparam [6:0] S_DET_DIV   = 7'd62;
     localparam [6:0] S_DET_CELL  = 7'd63;
     localparam [6:0] S_FIN_X     = 7'd64;
+    localparam [6:0] S_DSP_K     = 7'd65;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -219,20 +220,9 @@ module track_manager #(
         end
     endfunction
 
-    // v / 5 for v < 80, so (x >> 3) / 5 is the cell of x
-    function [3:0] fifth;
-        input [6:0] v;
-        integer i;
-        begin
-            fifth = 4'd0;
-            for (i = 1; i < 16; i = i + 1)
-                if ({25'd0, v} >= 5 * i)
-                    fifth = i[3:0];
-        end
-    endfunction
-
-    // v >= 5i for i from 1 to 15 in bit i - 1, so v / 5 is the count of
-    // set bits and fifth_count turns it into binary in two LUT levels
+    // v / 5 for v < 80, so (x >> 3) / 5 is the cell of x. The compares
+    // v >= 5i are registered before they are counted, because the division
+    // in one cycle took six LUT levels.
     function [14:0] fifth_steps;
         input [6:0] v;
         integer i;
@@ -364,6 +354,7 @@ module track_manager #(
     reg [3:0]   r_iterations;
     reg         r_hit;
     reg         fin_pending;
+    reg [15:0]  fin_keep;
     // bits 2 to 0 never change the cell
     /* verilator lint_off UNUSEDSIGNAL */
     reg [12:0]  q_ix;
@@ -426,6 +417,8 @@ module track_manager #(
     reg [15:0]  d_frame;
     reg [7:0]   d_ptr;
     reg [7:0]   d_cell;
+    reg [15:0]  d_mask;
+    reg [15:0]  d_avail;
     reg         d_found;
     reg         d_kill;
     reg [19:0]  d_prev_x;
@@ -811,8 +804,11 @@ module track_manager #(
     wire [3:0]  q_row          = fifth_count(q_step_y);
 
     // cell of a detection taken back from its prediction
-    wire [3:0]  lost_col       = fifth(defer_lost_x[17:11]);
-    wire [3:0]  lost_row       = fifth({1'b0, defer_lost_y[16:11]});
+    reg  [14:0] lost_step_x;
+    reg  [14:0] lost_step_y;
+    reg         lost_load;
+    wire [3:0]  lost_col       = fifth_count(lost_step_x);
+    wire [3:0]  lost_row       = fifth_count(lost_step_y);
 
     // age of a predicted track
     wire [7:0]  next_age = (t_age == 8'd255) ? 8'd255 : t_age + 8'd1;
@@ -1202,6 +1198,7 @@ module track_manager #(
             trig_restart     <= 1'b0;
             defer_direct     <= 1'b0;
             defer_convert    <= 1'b0;
+            lost_load        <= 1'b0;
             defer_full_q     <= 1'b0;
             fin_pending      <= 1'b0;
             for (c = 0; c < 4; c = c + 1) begin
@@ -1286,6 +1283,7 @@ module track_manager #(
             // before. defer_direct and res_emit are true for one cycle only.
             defer_direct  <= 1'b0;
             defer_convert <= 1'b0;
+            lost_load     <= defer_convert;
             dsp_load      <= 4'd0;
             res_emit      <= state == S_RES_DIV;
 
@@ -1568,7 +1566,8 @@ module track_manager #(
             S_DSP_W: state <= S_DSP_V;
             S_DSP_V: state <= S_DSP_U;
             S_DSP_U: state <= S_DSP_C;
-            S_DSP_C: state <= S_DSP_D;
+            S_DSP_C: state <= S_DSP_K;
+            S_DSP_K: state <= S_DSP_D;
             S_DSP_D: state <= S_DSP_E;
 
             S_DSP_E: begin
@@ -1642,6 +1641,10 @@ module track_manager #(
         // counted in S_RES_DIV, so the division spans two cycles.
         q_step_x <= fifth_steps(q_ix[9:3]);
         q_step_y <= fifth_steps({1'b0, q_iy[8:3]});
+
+        // the same for a held-back detection, counted in S_EMIT_LOAD
+        lost_step_x <= fifth_steps(defer_lost_x[17:11]);
+        lost_step_y <= fifth_steps({1'b0, defer_lost_y[16:11]});
 
         // motion taken by the detections of the held-back record's previous frame
         defer_taken <= taken_mem[{cam, defer_frame[1:0] - 2'd1}];
@@ -1892,26 +1895,31 @@ module track_manager #(
 
         S_EMIT_PREP:
             if (defer_convert) begin
-                e_cell <= {lost_row, lost_col};
-                e_x    <= defer_lost_x;
-                e_y    <= defer_lost_y;
+                e_x <= defer_lost_x;
+                e_y <= defer_lost_y;
             end
 
         S_EMIT_LOAD: begin
             e_frame32 <= {emit_wrap ? trig_high_less : trig_number[31:16], e_frame};
             e_time    <= emit_hit ? hist_time[e_frame[1:0]] : 32'd0;
+            if (lost_load)
+                e_cell <= {lost_row, lost_col};
         end
 
-        S_FIN_A:
+        S_FIN_A: begin
             row_addr <= {cam, r_frame[0], r_cell[7:4]};
+            fin_keep <= ~(16'd1 << r_cell[3:0]);
+        end
 
         S_FIN_B: begin
             row_occ    <= row_read[15:0];
             row_flight <= row_read[31:16];
         end
 
+        // fin_keep is a register of its own, so synthesis does not merge
+        // the flag into the cell decode of the row write
         S_FIN_X:
-            row_busy_next <= (row_flight & ~(16'd1 << r_cell[3:0])) != 16'd0;
+            row_busy_next <= (row_flight & fin_keep) != 16'd0;
 
         // dispatch
         S_DSP_A: begin
@@ -1921,8 +1929,10 @@ module track_manager #(
 
         // Tracks of a frame lost at its trigger, and of the frame after a
         // frame cut by a loss, end camera-lost at their prediction.
-        S_DSP_B:
+        S_DSP_B: begin
             row_addr <= {cam, d_frame[0], d_ptr[7:4]};
+            d_mask   <= 16'hffff << d_ptr[3:0];
+        end
 
         S_DSP_C: begin
             row_occ    <= row_read[15:0];
@@ -1931,9 +1941,13 @@ module track_manager #(
                           (cut_disp[cam] && hist_cut_before[d_frame[1:0]][cam]);
         end
 
+        // cells from the pointer on, registered before the search
+        S_DSP_K:
+            d_avail <= row_occ & d_mask;
+
         S_DSP_D: begin
-            d_found       <= (row_occ & (16'hffff << d_ptr[3:0])) != 16'd0;
-            d_cell        <= {d_ptr[7:4], first_set16(row_occ & (16'hffff << d_ptr[3:0]))};
+            d_found       <= d_avail != 16'd0;
+            d_cell        <= {d_ptr[7:4], first_set16(d_avail)};
             row_busy_next <= row_flight != 16'd0 || !d_kill;
         end
 
@@ -2046,6 +2060,11 @@ module track_manager #(
     integer     cc;
 
     wire [15:0] check_previous = ev_frame_q - 16'd1;
+    wire [6:0]  check_q_col    = q_ix[9:3] / 7'd5;
+    wire [6:0]  check_q_row    = {1'b0, q_iy[8:3]} / 7'd5;
+    wire [6:0]  check_lost_col = defer_lost_x[17:11] / 7'd5;
+    wire [6:0]  check_lost_row = {1'b0, defer_lost_y[16:11]} / 7'd5;
+    wire [15:0] check_avail    = row_occ & (16'hffff << d_ptr[3:0]);
     wire [15:0] check_finished = mask_frame[motion_pick] - 16'd1;
 
     // Checks start in the cycle after reset, because a simulator may hold
@@ -2185,6 +2204,18 @@ module track_manager #(
             (emit_wrap !== (e_frame > trig_number[15:0]) ||
              emit_hit !== (hist_number[e_frame[1:0]][15:0] == e_frame)))
             $fatal(1, "track_manager: emit frame compare differs from the live compare");
+
+        if ((state == S_RES_CELL || state == S_DET_CELL) && q_in_x && q_in_y &&
+            {3'd0, q_row_q, 3'd0, q_col_q} !== {check_q_row, check_q_col})
+            $fatal(1, "track_manager: cell of a prediction differs from the division by 40");
+
+        if (state == S_EMIT_LOAD && lost_load &&
+            {3'd0, lost_row, 3'd0, lost_col} !== {check_lost_row, check_lost_col})
+            $fatal(1, "track_manager: cell of a held-back detection differs from the division by 40");
+
+        if (state == S_DSP_E && (d_found !== (check_avail != 16'd0) ||
+                                 (d_found && d_cell[3:0] !== first_set16(check_avail))))
+            $fatal(1, "track_manager: next occupied cell differs from the live search");
 
         if (row_we && row_busy_next !== (row_wdata[31:16] != 16'd0))
             $fatal(1, "track_manager: busy flag of the row write differs from the written row");
