@@ -497,3 +497,166 @@ again the worst path of the design seed. The out-of-context bar is missed
 on two of four seeds and stays listed in the known issues. The two paths
 that miss it were not retimed, because any edit of the RTL reopens the
 closure of the image.
+
+12. Retimed Manager
+===================
+
+The three late paths of section 11 were each cut by one register stage, and
+the paths that the next run showed were cut in the same way (commits
+e346131 and 2d214fa). Every value that is now taken from a register one
+cycle or more ahead is checked in simulation against the live value, as in
+section 9. The changes are listed in the following table.
+
+======================================  =====================================================
+Late path                               Change
+======================================  =====================================================
+State through the camera select into    The third event decode stage registers the row
+the detector row enables (det_row)      advance as one flag per camera (ev_row_step), so a
+                                        counter loads on go_event and its own flag.
+Division by five into q_col_q           The compares v >= 5i (i from 1 to 15) are registered
+                                        every cycle (q_step_x, q_step_y) and counted in
+                                        S_RES_DIV and S_DET_DIV, two LUT levels each.
+Row write into its busy flag            The flag is formed in the state before the write
+(row_wbusy_q)                           (row_busy_next). The finished-result sequence gains
+                                        S_FIN_X for it.
+Held-back detection's cell into         The same split as for a prediction (lost_step_x,
+e_cell (run a, seed 1)                  lost_step_y), counted in S_EMIT_LOAD.
+Dispatch search into d_cell             The occupancy from the pointer on is registered in a
+(run a, seed 2)                         state of its own (S_DSP_K).
+Cell decode of the row write into       The finished row's flag reads its own mask register
+row_busy_next (run a, seed 4)           (fin_keep, set in S_FIN_A). Synthesis had merged the
+                                        flag with the cell decode of the write.
+======================================  =====================================================
+
+A finished result and a dispatch each take one cycle more, against about
+8,300 engine cycles per track. The other stages replace copies that were
+already there. The stages cost 166 LUT4 equivalents and 98 flip-flops.
+
+Each netlist was run with ``flow/ooc.sh track_manager 167 "1 2 3 4" OUT``,
+OUT being build/ooc/base, build/ooc/a and build/ooc/b, and a seed whose
+placer had not finished after 20 minutes was stopped. The manager of
+c4a3f0d, unchanged up to 5666de9, gave the figures of section 11 again, and
+run b repeated with OUT set to build/ooc_track/retimed gave the same four
+figures. The sizes come from the synthesis summary of ooc.sh, as given in
+the following table.
+
+===========================  ====================  ====================  ====================
+Figure                       c4a3f0d               Run a (e346131)       Run b (2d214fa)
+===========================  ====================  ====================  ====================
+LUT4 equivalents             5,170                 5,279                 5,336
+TRELLIS_FF                   4,251                 4,272                 4,349
+DP16KD                       13                    13                    13
+TRELLIS_DPR16X4              42                    42                    42
+Fmax core, seed 1 (MHz)      167.50                147.41                171.23
+Fmax core, seed 2 (MHz)      158.93                157.46                180.12
+Fmax core, seed 3 (MHz)      156.30                not placed            170.68
+Fmax core, seed 4 (MHz)      not placed            165.32                167.59
+===========================  ====================  ====================  ====================
+
+Run b meets 167 MHz on all four seeds. Its worst paths are given below
+beside those of c4a3f0d.
+
+=====  ================================================  ================================================
+Seed   c4a3f0d                                           Run b
+=====  ================================================  ================================================
+1      row write into row_wbusy_q, 5.97 ns               table_bank0 output into bank_q0, 5.84 ns
+       (4.49 ns routing)                                 (4.10 ns clock to output, 1.74 ns routing)
+2      go_res through the state decode and camera        trigger restart (motion_restart) into a
+       select into a det_row enable, 6.29 ns             camera's motion sum, 5.55 ns (4.62 ns
+       (5.00 ns routing)                                 routing)
+3      q_div_x to q_col_q, six LUT levels, 6.40 ns       defer_mem output into defer_head, 5.86 ns
+                                                         (4.26 ns clock to output, 1.60 ns routing)
+4      not placed                                        table_bank1 output into bank_q1, 5.97 ns
+                                                         (4.26 ns clock to output, 1.70 ns routing)
+=====  ================================================  ================================================
+
+::
+
+   seed1: Info: Max frequency for clock 'clk_core': 171.23 MHz (PASS at 167.00 MHz)
+   seed2: Info: Max frequency for clock 'clk_core': 180.12 MHz (PASS at 167.00 MHz)
+   seed3: Info: Max frequency for clock 'clk_core': 170.68 MHz (PASS at 167.00 MHz)
+   seed4: Info: Max frequency for clock 'clk_core': 167.59 MHz (PASS at 167.00 MHz)
+   seed4: Info: 4.26 ns logic, 1.70 ns routing
+
+Three of the four worst paths run from a block RAM output straight into its
+fabric register, so no logic is left to cut. Seed 4 clears the bar by
+0.02 ns on such a path, and its margin rests on placement (section 8).
+
+Run a removed the three paths of section 11, but it missed the bar on every
+placed seed. Its worst paths were the held-back detection's cell
+(defer_lost_x through the division into e_cell, eight LUT levels, 6.78 ns,
+seed 1), the dispatch search (d_ptr through the pointer mask and the
+first-set search into d_cell, 6.35 ns, seed 2) and the busy flag, which
+synthesis had built from the cell decode of the row write (ins_cell into
+row_busy_next, 6.05 ns, seed 4).
+
+The track unit test (tb/unit/track/run.sh) passed its 14 cases on both
+commits. On run b, tb/unit/track/negative.sh applied all ten broken copies
+and each failed every case named for it (12 passed, 0 failed). Each new
+simulation check was seen to stop a broken copy of the manager: the cell of
+a prediction and of a held-back detection against a division by 40, the
+next occupied cell, the busy flag of a row write, the row advance flags and
+an event taken outside the idle state. A copy without the pointer mask of
+the dispatch search passed ci_short and lost_motion, because a dispatched
+cell's occupied bit is cleared and an insertion behind the pointer is never
+written. The top-level scenarios were not run, and the image was not
+synthesized, placed or routed with this RTL.
+
+12.1 Static Placer Stall
+------------------------
+
+Seed 4 of c4a3f0d was stopped after 20 minutes at iteration 17,586 of the
+static placer. Block RAM overlap had stayed at 23.1% in every report from
+iteration 418 on, while the density penalty rose to 17,132. Seed 3 of run a
+stopped in the same way at iteration 17,485, with 23.1% from iteration 439
+on.
+
+The static placer of nextpnr legalises the block RAMs only once their
+overlap falls below 15%, and its loop has no iteration limit. This was read
+in the upstream source (common/place/placer_static.cc at commit 0c236460),
+not in the tree of the installed 0.11.1, whose reports behave alike.
+Overlap is counted per tile and a DP16KD covers two tiles, so with 13
+blocks each pair stacked on the same tiles counts 2 of 26 (7.7%), and two
+such pairs already hold the placer. An out-of-context run has no fixed
+cell, and every cell starts within about a tile of the device centre.
+
+Seed 4 of c4a3f0d was run again with ``--static-dump-density`` and followed
+the same course, writing the block RAM density of every tile. Up to
+iteration 100 all 13 blocks sat on the same two tiles (X 63 and 64, Y 47).
+At iteration 300 nine of them formed three stacks of three. From iteration
+418 three pairs stayed stacked, each next to the third block of its former
+stack, and each pair moved as one across the device (from X 76, Y 47 at
+iteration 420 to X 87, Y 41 at iteration 1,260, for instance), while the
+penalty passed 1,000 at iteration 1,454. Seed 3 of run a showed the same
+picture in its own dump, two stacks of three and a stacked pair at
+iteration 300, then three pairs moving as one from iteration 500 to 1,500.
+
+The table accounts for nine blocks in three groups that are nearly alike.
+The same slice of the three banks shares 55 nets (36 of write data, both
+addresses and the clock, 49 for the 30-bit slice), against 19 or 20 for any
+other pair of table blocks. Two stacked blocks with the same connections
+see the same wirelength and density forces, which would explain why a pair
+never splits. The dump gives tile counts only, so the blocks of each stack
+were not identified.
+
+Two settings remove the stall, as the following table shows. In the first a
+pre-place script in the run folder bound the 13 blocks to the manager's
+sites of the image floorplan (rows 70, 46 and 82, X 51 to 66, nearest X 58)
+before the static placer ran. The second used the HeAP placer.
+
+=====================================  ====================  ====================
+Run (MHz)                              c4a3f0d, seed 4       2d214fa, seeds 1 to 4
+=====================================  ====================  ====================
+Static, blocks bound as in the image   166.31                181.26, 179.82,
+                                                             173.61, 179.50
+HeAP                                   169.20                not run
+=====================================  ====================  ====================
+
+With the blocks bound, the worst paths of 2d214fa are logic paths from
+d_cell and motion_due (5.51 to 5.76 ns). The image is not affected by the
+stall, because flow/floorplan.py binds every block RAM before its static
+placer runs. flow/ooc.sh was left unchanged, so its seed 4 still depends
+on the netlist. Run b placed on all four seeds, but run a stalled on
+seed 3. The tables need nine blocks (section 4), so a smaller RAM count
+was not an option. Binding the manager's blocks in the out-of-context flow,
+as the image does, remains open.
