@@ -252,6 +252,14 @@ expect fail old_tracking_order  check --tracking --digest "$o" --stream "$work/s
 expect pass old_sorted_order    check --tracking --sorted --digest "$o" --stream "$work/streamed_camera_order.bin"
 expect fail old_sorted_record   check --tracking --sorted --digest "$o" --stream "$work/streamed_record.bin"
 expect fail old_tracking_length check --tracking --digest "$o" --stream "$work/streamed_image_length.bin"
+# without the image packets and their void notices, the stream must equal
+# the older stream word for word and per source
+expect pass without_image_whole check --without-image --digest "$d" --stream "$work/streamed.bin"
+expect pass without_image_sources check --without-image --sources --digest "$o" --stream "$work/streamed.bin"
+expect fail without_image_record check --without-image --digest "$d" --stream "$work/streamed_record.bin"
+expect fail without_image_order check --without-image --digest "$d" --stream "$work/streamed_camera_order.bin"
+expect fail without_image_no_imu check --without-image --sources --digest "$o" --stream "$work/streamed_no_imu.bin"
+expect fail image_kept_whole    check --digest "$d" --stream "$work/streamed.bin"
 grep -v '^source image3' "$n" > "$work/image3_missing.digest"
 expect fail image_line_missing  check --sources --digest "$work/image3_missing.digest" --stream "$work/streamed.bin"
 expect fail tracking_and_sources check --tracking --sources --digest "$o" --stream "$work/streamed.bin"

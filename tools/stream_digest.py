@@ -9,6 +9,7 @@
   stream_digest.py check --sources --digest FILE --stream CAPTURE.bin
   stream_digest.py check --sorted --digest FILE --stream CAPTURE.bin
   stream_digest.py check --tracking [--sorted] --digest FILE --stream CAPTURE.bin
+  stream_digest.py check --without-image [--sources] --digest FILE --stream CAPTURE.bin
 
 write records the word count and SHA-256 of a device stream in a generated
 file, and the same of each source's packets in stream order: the headers and
@@ -25,7 +26,10 @@ packets, so it also passes when the records of one camera leave in another
 order. check --tracking compares each camera's headers and records in stream
 order alone, so a stream with statistics and image rows can be checked
 against a digest written before they existed; with --sorted it is the
-sorted check."""
+sorted check. check --without-image drops the statistics and image rows, with
+the void notices that follow them, from the stream before the whole-stream
+or source check, so the other sources' words and their interleaving can be
+held against a digest written before the image stream existed."""
 
 import argparse
 import hashlib
@@ -143,6 +147,20 @@ def sort_cameras(data, name):
     return parts
 
 
+def strip_image(data, name):
+    """The stream without statistics and image rows and their void notices."""
+    words = struct.unpack(f"<{len(data) // 4}I", data)
+    kept = []
+    image_last = False
+    for at, where, kind, length, field in frames(words, name):
+        if kind in IMAGE_LENGTHS or (kind == VOID and image_last):
+            image_last = True
+            continue
+        image_last = False
+        kept.extend(words[at:at + 1 + length])
+    return struct.pack(f"<{len(kept)}I", *kept)
+
+
 def write(args):
     data = read_stream(args.stream)
     name = os.path.basename(args.out)
@@ -170,6 +188,8 @@ def check_parts(args):
         parts = split_sources(read_stream(args.stream), args.stream)
         if args.tracking:
             parts = {camera: parts[camera] for camera in CAMERAS}
+        elif args.without_image:
+            parts = {source: part for source, part in parts.items() if source in SOURCES}
     if not reference:
         raise DigestError(f"{args.digest}: no {kind} lines to check against")
     failures = 0
@@ -198,6 +218,8 @@ def check(args):
         return check_parts(args)
     words, digest, _, _ = read_digest(args.digest)
     data = read_stream(args.stream)
+    if args.without_image:
+        data = strip_image(data, args.stream)
     got = hashlib.sha256(data).hexdigest()
     count = len(data) // 4
     print(f"stream_digest: {args.stream}: {count} words, sha256 {got}")
@@ -234,6 +256,7 @@ def main(argv):
     c.add_argument("--sources", action="store_true")
     c.add_argument("--sorted", action="store_true")
     c.add_argument("--tracking", action="store_true", help="headers and records of each camera only")
+    c.add_argument("--without-image", action="store_true", help="statistics and image rows left out")
     args = parser.parse_args(argv[1:])
     if args.command == "check" and args.sources and (args.sorted or args.tracking):
         parser.error("--sources excludes --sorted and --tracking")

@@ -278,12 +278,15 @@ if [ -n "$digest" ] && [ "$digest_mode" = sorted ]; then
         fail "records of a camera, sorted by frame and track id, differ from $digest"
     fi
 elif [ -n "$digest" ]; then
-    # pipefail is set, so each check is tested inside an if, where a failure
-    # does not end the script before the message
-    if ! python3 tools/stream_digest.py check --digest "$digest" --stream "$run/capture.bin" \
+    # Each check is tested inside an if, because pipefail would otherwise end
+    # the script before its message. A digest from before the image stream is
+    # held against the stream without its statistics and image rows.
+    image_option=
+    grep -q '^source image' "$digest" || image_option=--without-image
+    if ! python3 tools/stream_digest.py check $image_option --digest "$digest" --stream "$run/capture.bin" \
             | tee "$run/digest.log"; then
-        if python3 tools/stream_digest.py check --sources --digest "$digest" --stream "$run/capture.bin" \
-                | tee "$run/digest_sources.log"; then
+        if python3 tools/stream_digest.py check $image_option --sources --digest "$digest" \
+                --stream "$run/capture.bin" | tee "$run/digest_sources.log"; then
             fail "device stream differs from $digest; every source equals its reference, so only the interleaving differs"
         fi
         if python3 tools/stream_digest.py check --sorted --digest "$digest" --stream "$run/capture.bin" \
