@@ -274,8 +274,12 @@ count_last         1      bin 63
 
 The summary follows px_eof within two cycles. The 64 counts follow st_valid
 at most one per cycle, in cycles in which no pixel needs the read port of the
-count memory, and the last leaves within 64 cycles plus the number of pixels
-of the next frame delivered meanwhile. There is no back-pressure. The count
+count memory, and in frame order. The last count of a frame leaves within 64
+cycles plus the number of pixels delivered meanwhile, counted from st_valid
+or, when the counts of the frame before are still leaving, from the last of
+them. That happens when a frame with rows is followed within 64 cycles by a
+frame without rows, as at a camera loss next to a trigger. There is no
+back-pressure. The count
 memory has two banks of 64 entries, one counting while the other is read, and
 the bank of a frame is taken at its px_sof.
 

@@ -317,7 +317,8 @@ module standin_top (
         end
     end
 
-    // Headers leave at their trigger, records 11.4 ms after it
+    // Headers leave at their trigger, records, statistics and image rows
+    // 11.4 ms after it
     integer header_at = 0;
     integer record_at = 0;
     integer record_frame = 0;
@@ -347,7 +348,8 @@ module standin_top (
         while (record_at < stream_words && (stream[record_at][27:24] == 4'd1 ||
                stream[record_at + 1] == record_frame)) begin
             length = stream[record_at][23:16];
-            if (stream[record_at][27:24] == 4'd2)
+            if (stream[record_at][27:24] == 4'd2 || stream[record_at][27:24] == 4'd6 ||
+                stream[record_at][27:24] == 4'd7)
                 for (j = 0; j <= length; j = j + 1)
                     push(stream[record_at + j]);
             record_at = record_at + length + 1;
