@@ -26,7 +26,10 @@ module image_writer #(
     input  wire        px_eof,
 
     // trigger number and frame selection
+    // Bits 14 to 0 of the trigger number are not needed (frame number below).
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] trigger_number,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire        select_settled,
     input  wire [15:0] select_frame,
     input  wire        select_this,
@@ -39,7 +42,7 @@ module image_writer #(
     input  wire [18:0] st_full,
     input  wire        count_valid,
     input  wire [18:0] count_data,
-    // The packet ends on its 68th word, so count_last is only checked in
+    // The packet ends on its 68th word, so count_last is checked only in
     // simulation.
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        count_last,
@@ -104,66 +107,58 @@ module image_writer #(
     end
 
     // ------------------------------------------------------------------------
-    // Row admission and drop counts
+    // Row admission and drop count
     // ------------------------------------------------------------------------
 
+    // Rows that arrive before the selection is known are counted with the
+    // dropped rows, and the count is kept only if the frame turns out
+    // selected, because no row of an unselected frame is ever counted.
     reg         row_open;
     reg  [1:0]  closing;
     reg         seq_busy;
     reg  [9:0]  rows_dropped;
-    reg  [9:0]  rows_early;
 
     wire stats_busy = (closing != 2'd0) | seq_busy;
     wire row_first  = px_valid & (px_col == 10'd0);
     wire row_admit  = row_first & known_now & selected_now & ~stats_busy & wr_up & row_room;
-    wire row_drop   = row_first & known_now & selected_now & ~row_admit;
-    wire row_early  = row_first & ~known_now;
+    wire row_drop   = row_first & ~row_admit & (selected_now | ~known_now);
 
     // a row is cut when the FIFO leaves the running state before its last
     // word is written
     wire row_cut    = ~wr_up & (row_open | (out_valid & ~out_stats));
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
-        if (!rst_pix_n) begin
+        if (!rst_pix_n)
             rows_dropped <= 10'd0;
-            rows_early   <= 10'd0;
-        end else if (px_sof) begin
+        else if (px_sof)
             rows_dropped <= 10'd0;
-            rows_early   <= 10'd0;
-        end else begin
+        else
             rows_dropped <= rows_dropped + {9'd0, row_drop} + {9'd0, row_cut};
-            if (row_early)
-                rows_early <= rows_early + 10'd1;
-        end
     end
 
     // ------------------------------------------------------------------------
-    // Frame close records
+    // Summaries and counts from frame_stats
     // ------------------------------------------------------------------------
 
-    // The record of a frame is taken one cycle after its px_eof, so that a
-    // cut of the row's last word, seen in that cycle at the latest, is in it.
+    // The drop count of a frame is taken one cycle after its px_eof, so that
+    // a cut of the last row's last word, seen in that cycle at the latest, is
+    // in it. It waits beside the summary, which comes one cycle later.
     reg         close_pending;
-    reg  [9:0]  record_mem [0:3];
-    reg  [1:0]  record_write;
-    reg  [1:0]  record_read;
-    reg  [2:0]  record_fill;
-
-    wire [9:0]  record_dropped = rows_dropped + ((select_known & select_set) ? rows_early : 10'd0);
+    reg  [9:0]  drops_held;
     wire        seq_end;
+
+    wire [9:0]  drops_now   = (select_known & select_set) ? rows_dropped : 10'd0;
+    wire [9:0]  frame_drops = close_pending ? drops_now : drops_held;
 
     always @(posedge clk_pix) begin
         if (close_pending)
-            record_mem[record_write] <= record_dropped;
+            drops_held <= drops_now;
     end
 
     always @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
             close_pending <= 1'b0;
             closing       <= 2'd0;
-            record_write  <= 2'd0;
-            record_read   <= 2'd0;
-            record_fill   <= 3'd0;
         end else begin
             close_pending <= px_eof;
             case ({px_eof, seq_end})
@@ -171,19 +166,10 @@ module image_writer #(
                 2'b01:   closing <= (closing == 2'd0) ? closing : closing - 2'd1;
                 default: ;
             endcase
-            if (close_pending)
-                record_write <= record_write + 2'd1;
-            if (seq_end)
-                record_read <= record_read + 2'd1;
-            record_fill <= record_fill + {2'd0, close_pending} - {2'd0, seq_end};
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Summaries and counts from frame_stats
-    // ------------------------------------------------------------------------
-
-    reg  [52:0] summary_mem [0:3];
+    reg  [62:0] summary_mem [0:3];
     reg  [1:0]  summary_write;
     reg  [1:0]  summary_read;
     reg  [2:0]  summary_fill;
@@ -193,17 +179,17 @@ module image_writer #(
     reg  [4:0]  count_fill;
     wire        count_pop;
 
-    wire [52:0] summary     = summary_mem[summary_read];
-    wire [15:0] head_frame  = summary[52:37];
-    wire [9:0]  head_rows   = summary[36:27];
-    wire [7:0]  head_flags  = summary[26:19];
-    wire [18:0] head_full   = summary[18:0];
-    wire [9:0]  head_drops  = record_mem[record_read];
+    wire [62:0] summary     = summary_mem[summary_read];
+    wire [15:0] head_frame  = summary[62:47];
+    wire [9:0]  head_rows   = summary[46:37];
+    wire [7:0]  head_flags  = summary[36:29];
+    wire [18:0] head_full   = summary[28:10];
+    wire [9:0]  head_drops  = summary[9:0];
     wire [18:0] head_count  = count_mem[count_read];
 
     always @(posedge clk_pix) begin
         if (st_valid)
-            summary_mem[summary_write] <= {st_frame, st_rows, st_flags, st_full};
+            summary_mem[summary_write] <= {st_frame, st_rows, st_flags, st_full, frame_drops};
         if (count_valid)
             count_mem[count_write] <= count_data;
     end
@@ -236,14 +222,16 @@ module image_writer #(
 
     // The 32-bit number is the latest trigger number whose low half is the
     // frame's, taken from the open frame for rows and from the summary at
-    // the head for a statistics packet.
+    // the head for a statistics packet. A frame is at most a few triggers
+    // old, so the high half is one less only when the low half of the
+    // trigger number has wrapped past the frame's, which the top bits show.
     wire [15:0] frame_pick = stats_busy ? head_frame : px_frame;
     reg  [15:0] frame_low;
     reg  [15:0] frame_high;
 
     always @(posedge clk_pix) begin
         frame_low  <= frame_pick;
-        frame_high <= trigger_number[31:16] - {15'd0, frame_pick > trigger_number[15:0]};
+        frame_high <= trigger_number[31:16] - {15'd0, frame_pick[15] & ~trigger_number[15]};
     end
 
     // ------------------------------------------------------------------------
@@ -256,7 +244,7 @@ module image_writer #(
     reg  [6:0]  seq_index;
     reg  [7:0]  stats_drops;
 
-    wire seq_start  = ~seq_busy & ~row_open & (summary_fill != 3'd0) & (record_fill != 3'd0);
+    wire seq_start  = ~seq_busy & ~row_open & (summary_fill != 3'd0);
     wire seq_admit  = seq_start & wr_up & stats_room;
     wire seq_step   = seq_busy & ((seq_index[6:2] == 5'd0) | (count_fill != 5'd0));
     wire stats_cut  = ~wr_up & ((seq_busy & seq_write) | (out_valid & out_stats));
@@ -293,18 +281,6 @@ module image_writer #(
         end
     end
 
-    reg [31:0] stats_word;
-
-    always @(*) begin
-        case (seq_index)
-            7'd0:    stats_word = {4'hA, 4'h6, 8'd67, CAMERA_ID, 4'd0, head_rows};
-            7'd1:    stats_word = {frame_high, frame_low};
-            7'd2:    stats_word = {stats_drops, head_flags, 6'd0, head_drops};
-            7'd3:    stats_word = {13'd0, head_full};
-            default: stats_word = {13'd0, head_count};
-        endcase
-    end
-
     // ------------------------------------------------------------------------
     // Row words
     // ------------------------------------------------------------------------
@@ -319,19 +295,6 @@ module image_writer #(
     wire       row_end    = row_pixel & (px_col == LAST_COLUMN);
     wire       row_packed = row_pixel & (phase == 2'd2);
     wire       row_emit   = (row_admit | row_frame_word | row_end | row_packed) & ~row_cut;
-
-    reg [31:0] row_word;
-
-    always @(*) begin
-        if (row_admit)
-            row_word = {4'hA, 4'h7, 8'd215, CAMERA_ID, 5'd0, px_row};
-        else if (row_frame_word)
-            row_word = {frame_high, frame_low};
-        else if (row_end)
-            row_word = {22'd0, px_data};
-        else
-            row_word = {2'd0, px_data, row_pack};
-    end
 
     always @(posedge clk_pix) begin
         if (row_pixel && phase == 2'd0)
@@ -362,15 +325,28 @@ module image_writer #(
     // Output register load
     // ------------------------------------------------------------------------
 
+    // one field per word format, picked by one-hot selects
+    wire        use_stats  = seq_busy & seq_write;
+    wire        sel_head   = use_stats ? (seq_index == 7'd0) : row_admit;
+    wire        sel_frame  = use_stats ? (seq_index == 7'd1) : row_frame_word;
+    wire        sel_info   = use_stats & (seq_index == 7'd2);
+    wire        sel_data   = use_stats & (seq_index[6:2] != 5'd0 || seq_index == 7'd3);
+    wire        sel_pixels = ~use_stats & ~row_admit & ~row_frame_word;
+    wire [31:0] head_word  = use_stats ? {4'hA, 4'h6, 8'd67, CAMERA_ID, 4'd0, head_rows} :
+                                         {4'hA, 4'h7, 8'd215, CAMERA_ID, 5'd0, px_row};
+    wire [18:0] data_word  = (seq_index == 7'd3) ? head_full : head_count;
+    wire [29:0] pixel_word = row_end ? {20'd0, px_data} : {px_data, row_pack};
+    wire [31:0] next_word  = ({32{sel_head}}   & head_word) |
+                             ({32{sel_frame}}  & {frame_high, frame_low}) |
+                             ({32{sel_info}}   & {stats_drops, head_flags, 6'd0, head_drops}) |
+                             ({32{sel_data}}   & {13'd0, data_word}) |
+                             ({32{sel_pixels}} & {2'd0, pixel_word});
+
     always @(posedge clk_pix) begin
-        if (stats_emit) begin
-            out_word  <= stats_word;
-            out_last  <= seq_end;
-            out_stats <= 1'b1;
-        end else if (row_emit) begin
-            out_word  <= row_word;
-            out_last  <= row_end;
-            out_stats <= 1'b0;
+        if (stats_emit | row_emit) begin
+            out_word  <= next_word;
+            out_last  <= stats_emit ? seq_end : row_end;
+            out_stats <= stats_emit;
         end
     end
 
@@ -412,9 +388,12 @@ module image_writer #(
             $stop;
         end
         if (check_armed && ((count_valid && count_fill == 5'd16 && !count_pop) ||
-                            (st_valid && summary_fill == 3'd4) ||
-                            (close_pending && record_fill == 3'd4))) begin
+                            (st_valid && summary_fill == 3'd4))) begin
             $display("%m: ERROR statistics queue overflow");
+            $stop;
+        end
+        if (check_armed && st_valid && closing == 2'd0) begin
+            $display("%m: ERROR summary without a closed frame");
             $stop;
         end
         if (check_armed && count_valid && (count_last != (counts_seen == 6'd63))) begin
