@@ -3,10 +3,10 @@
 // Per-frame pixel histogram and full-scale count
 // ============================================================================
 
-// The counts of a bin are valid only where the bin's hit bit is set, so the
+// A stored count is used only where the bin's hit bit is set, so the count
 // memory may start with any content and is never cleared. The hit bits of
-// the counting frame are cleared at its px_sof and copied at its px_eof into
-// a shift register that the readout steps through bin by bin.
+// the counting frame are cleared at its px_sof and copied, when its readout
+// starts, into a shift register that the readout steps through bin by bin.
 
 module frame_stats (
     input  wire        clk_pix,
@@ -101,8 +101,9 @@ module frame_stats (
     // Readout sequence
     // ------------------------------------------------------------------------
 
-    // A frame that closes while another is read waits in a queue of two. Its
-    // hit bits are taken when its readout starts.
+    // A frame that closes while another is read waits in a queue of two, and
+    // its hit bits are copied only when its readout starts. The summary
+    // leaves in any case two cycles after px_eof.
     reg         reading;
     reg         read_bank;
     reg  [5:0]  read_bin;
