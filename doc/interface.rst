@@ -393,8 +393,8 @@ and no packet without its packet word reaches the host.
 ----------------------------
 
 What the host sees after a reset of one domain alone is listed in the
-following table. The reset of a capture domain does not reach the image
-path.
+following table. A reset of a capture domain reaches the image path only
+through the frames that the capture closes.
 
 ===========  ================================================================
 Reset        What the host sees
