@@ -281,7 +281,7 @@ pclk[n] capture reset to pix         reset state of the      sync_bit           
                                      capture domain
 usb divided bit to pix               monitor bit             sync_bit            pix              20 ns
 usb clock alive to usb               reset term              usb release chain   --               --
-release of each joint reset, both    release chain of the    sync_bit each way   both sides       --
+release of each joint reset, both    release chain of the    sync_bit each way   its crossing's   --
 sides, image FIFOs included          other side
 ===================================  ======================  ==================  ===============  =========
 
