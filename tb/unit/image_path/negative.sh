@@ -77,13 +77,13 @@ EOF
 
 # rows before the settled selection not counted in a selected frame
 mutant early_rows_uncounted writer "selection" <<EOF
-    wire [9:0]  record_dropped = rows_dropped + ((select_known & select_set) ? rows_early : 10'd0);$T    wire [9:0]  record_dropped = rows_dropped;
+    wire row_drop   = row_first & ~row_admit & (selected_now | ~known_now);$T    wire row_drop   = row_first & ~row_admit & selected_now & known_now;
 EOF
 
 # the high half of the frame number from the present trigger number, wrong
 # for a frame that closes after the next trigger across a wrap
 mutant frame_high_now writer "frame_wrap" <<EOF
-        frame_high <= trigger_number[31:16] - {15'd0, frame_pick > trigger_number[15:0]};$T        frame_high <= trigger_number[31:16];
+        frame_high <= trigger_number[31:16] - {15'd0, frame_pick[15] & ~trigger_number[15]};$T        frame_high <= trigger_number[31:16];
 EOF
 
 # an image FIFO served ahead of the core and pix streams
