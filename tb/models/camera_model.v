@@ -250,20 +250,6 @@ module camera_model #(
         end
     endfunction
 
-    task log_pixel(input [9:0] pixel);
-        integer m;
-        begin
-            if (row_pixels < WIDTH) begin
-                row_crc = crc_pixel(row_crc, pixel);
-                row_last = pixel;
-            end
-            row_pixels = row_pixels + 1;
-            for (m = 0; m < mark_count; m = m + 1)
-                if (mark_frame[m] == frame && mark_row[m] == line && mark_column[m] == row_pixels)
-                    $fwrite(log_file, "mark %0d %0d %0d %08h %0d\n", frame, line, row_pixels, ~row_crc, row_last);
-        end
-    endtask
-
     // ------------------------------------------------------------------------
     // Sensor sequencing, launched on the falling edge
     // ------------------------------------------------------------------------
@@ -293,6 +279,20 @@ module camera_model #(
     reg [9:0] next_d;
     real    start_time;
     real    last_row_time;
+
+    task log_pixel(input [9:0] pixel);
+        integer m;
+        begin
+            if (row_pixels < WIDTH) begin
+                row_crc = crc_pixel(row_crc, pixel);
+                row_last = pixel;
+            end
+            row_pixels = row_pixels + 1;
+            for (m = 0; m < mark_count; m = m + 1)
+                if (mark_frame[m] == frame && mark_row[m] == line && mark_column[m] == row_pixels)
+                    $fwrite(log_file, "mark %0d %0d %0d %08h %0d\n", frame, line, row_pixels, ~row_crc, row_last);
+        end
+    endtask
 
     task open_frame;
         begin
