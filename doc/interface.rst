@@ -317,13 +317,17 @@ packet    9:0       rows delivered, 0 .. 480
 P0        31:0      frame number
 P1        31:24     statistics packets of this camera dropped since the
                     previous statistics packet that left, saturating
-P1        23:16     event flags of the frame, as in the header (section 4.2)
+P1        23:16     event flags of the frame known at its close, as in the
+                    header (section 4.2) but without LONG_FRAME and
+                    UNTRIGGERED
 P1        9:0       image rows of the frame dropped (section 4.8)
 P2        18:0      pixels equal to 1023
 P3 + b    18:0      pixels in bin b, b = 0 .. 63
 ========  ========  =========================================================
 
-Unused bits are 0. The statistics packet is written into the camera's image
+Unused bits are 0. LONG_FRAME and UNTRIGGERED are seen only after the frame
+has closed, so they are reported in the next header of the camera alone. The
+statistics packet is written into the camera's image
 FIFO behind every image row of its frame, so it closes the frame for the
 host. It is written only when its 68 words fit, otherwise it is dropped and
 counted in P1 bits 31 to 24 of the next statistics packet of the camera that

@@ -792,7 +792,9 @@ which makes the first hit of a bin start from 0 and needs no clearing pass.
 
 The statistics packet of a frame (interface, section 4.7) is formed after its
 px_eof. Its rows and event flags are those of the frame close, which the
-header of the next frame also carries, and the model forms every statistics
+header of the next frame also carries, except LONG_FRAME and UNTRIGGERED,
+which are seen after the close (section 2.3) and reach the header alone. The
+model forms every statistics
 packet from the frames it delivers, so a statistics packet equals the
 model's in every field except the two drop counts, which depend on the host.
 

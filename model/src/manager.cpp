@@ -520,7 +520,9 @@ bool SystemModel::trigger(int frame_number, const Frame* const frames[kCameras],
     s.camera = c;
     s.frame = frame;
     s.rows = input.rows;
-    s.event_flags = input.flags;
+    // LONG_FRAME and UNTRIGGERED are seen only after the close, so they
+    // reach the next header but not the statistics packet
+    s.event_flags = input.flags & static_cast<uint8_t>(~(kFlagLongFrame | kFlagUntriggered));
     if (input.rows > 0) s.counts = frame_statistics(*input.frame, input.rows);
     packets.push_back(packet);
   }

@@ -482,6 +482,29 @@ void test_manager() {
     else others += packet.header.event_flags != 0;
   }
   check(ran && flagged == 1 && others == 0, "disabled trigger gives a NO_FRAME frame for its camera only");
+
+  // Flags seen after the close reach the next header but not the statistics
+  Scene late_scene;
+  check(parse_scene("size = 640x480\nframes = 2\ncamera0 = seed=1\ncamera1 = seed=2\ncamera2 = seed=3\n"
+                    "camera3 = seed=4\nevent = long_frame camera=0 frame=0\n"
+                    "event = untriggered camera=1 frame=0\nevent = long_line camera=2 frame=0\n",
+                    late_scene, error),
+        "scene with late flags parses");
+  SystemModel late_system(late_scene);
+  packets.clear();
+  ran = late_system.trigger(0, frames, nullptr, packets, error) &&
+        late_system.trigger(1, frames, nullptr, packets, error);
+  uint8_t header_flags[kCameras] = {0, 0, 0, 0}, statistics_flags[kCameras] = {0, 0, 0, 0};
+  for (const Packet& packet : packets) {
+    if (packet.type == kPacketHeader && packet.header.frame == 1)
+      header_flags[packet.header.camera] = packet.header.event_flags;
+    if (packet.type == kPacketStatistics && packet.statistics.frame == 0)
+      statistics_flags[packet.statistics.camera] = packet.statistics.event_flags;
+  }
+  check(ran && header_flags[0] == kFlagLongFrame && header_flags[1] == kFlagUntriggered &&
+            header_flags[2] == kFlagLongLine && statistics_flags[0] == 0 && statistics_flags[1] == 0 &&
+            statistics_flags[2] == kFlagLongLine,
+        "LONG_FRAME and UNTRIGGERED in the next header only, LONG_LINE in both");
 }
 
 void test_stream(const std::string& build) {
