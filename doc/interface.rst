@@ -403,9 +403,11 @@ through the frames that the capture closes.
 ===========  ================================================================
 Reset        What the host sees
 ===========  ================================================================
-pix          The packets in the image FIFOs are lost without a count. An image
-             packet already on the bus is completed with zero payload words
-             and followed by a void notice. The frame numbers restart at 0
+pix          The usb domain is held in reset with the pix domain, whose
+             clock monitor watches usb_clk, and usb_reset_n resets the
+             FT601, so both ends of the bus restart and the host starts its
+             framing again. The packets in the image FIFOs and a packet cut on
+             the bus are lost without a count. The frame numbers restart at 0
              with the triggers (specification, section 2.2), and the first
              image packet of a camera after the reset is the statistics
              packet of frame 0, or a row of frame 0 if that frame is
@@ -416,7 +418,10 @@ usb          The packets in the image FIFOs and the packet being written are
              admitted or its next statistics packet, whichever the writer
              starts first. The statistics packet of a frame that lost rows
              in the reset counts only the rows that were cut or not
-             admitted.
+             admitted. A packet that is on the bus when the reset asserts
+             is left short at the host, because the FT601 is not reset with
+             the usb domain alone, and the host loses its framing until it
+             finds the next packet word.
 capture      The camera is marked lost (specification, section 2.4). Its open
              frame is closed with the LOST flag, and every frame while it is
              lost gives a statistics packet with zero rows.

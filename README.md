@@ -4,8 +4,10 @@ FPGA image of a headset tracking module on an LFE5U-85F-8 in CABGA554. Four
 640x480 cameras at 90 fps are captured, Harris corners are detected with grid
 masking, three-level pyramids are written to two SDR SDRAM channels, and four
 pyramidal Lucas-Kanade engines refine every track. Frame headers, track
-records, inertial samples and register read data leave over a 32-bit
-FT601-style USB FIFO, which also carries the register commands in.
+records, inertial samples, register read data, a 64-bin exposure histogram
+of every frame of every camera and the raw rows of selected frames leave
+over a 32-bit FT601-style USB FIFO, which also carries the register commands
+in.
 
 ## Documents
 
@@ -33,11 +35,14 @@ It runs tests/suite.txt: the LPF check against the Trellis package
 database, a docutils parse of every document with warnings as errors, a Verilator lint of the whole image (simulation and SYNTHESIS
 branches), the model's self-tests, the designers' smoke tests, the bus slice
 test, the bit-exact unit tests of the pyramid builder, Harris detector, LK
-engine and track manager against the model, the top-level testbench
-self-test, the ci_short, occlusion_short and head_turn_short scenarios
-against the model,
+engine and track manager against the model, the bit-exact unit test of the
+frame statistics against the model and the unit test of the image path with
+the host bridge, each with its broken copies, the top-level testbench
+self-test, the ci_short, image_short, occlusion_short and head_turn_short
+scenarios against the model,
 the fault-flag checker's self-test and the fault_smoke scenario, the
-self-test of the stream digest check, whole-design
+self-tests of the stream digest check and of the known-miss rule of
+tools/run_tests.py, whole-design
 synthesis with synth_ecp5, packing with nextpnr-ecp5 for the LFE5U-85F
 CABGA554, the crossing-bound checker on its own test design, the check of
 the constant-driver pass, the hold check of nextpnr (a planted hold
@@ -78,16 +83,24 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 
 ## Status
 
-Every figure below comes from the release 1.2 run: `make release` on a clean
-checkout of commit 055f08d with an empty HOME (runs/release_1_2.rst),
-unless another run is named. Its place and route repeats that of a second
-clean clone of c4a3f0d, the same RTL, byte for byte (runs/pnr_seventh.rst).
-The commits after 055f08d change test inputs, comments, documents and
-records only, and no RTL file. Every Verilator bench starts its registers
-from random values (seed 1; seed 2 as well where the table says so).
+Main holds release 1.2 with the exposure statistics and image stream of
+release 1.3 added and the track manager retimed. Release 1.3 has not been
+run as a release set yet. The rows marked 1.3 below come from runs on the
+RTL of commit 437cf51 (the same RTL as main's head ef61f75 and later
+commits, which change tests, the model's statistics flags and documents),
+each naming its run. The other rows come from the release 1.2 run, `make
+release` on a clean checkout of commit 055f08d with an empty HOME
+(runs/release_1_2.rst), and were not repeated on the new RTL unless the row
+says so. Every Verilator bench starts its registers from random values
+(seed 1; seed 2 as well where the table says so).
 
 | Item | Target | State |
 |---|---|---|
+| 1.3 Statistics, RTL | every statistics packet bit exact against the model at unit and top level | met: frame_stats unit test, 9 cases bit exact against the model from random initial values on seeds 1 to 4 and 7 (flat, bins 1 to 5 pixels apart, random, back-to-back frames, zero rows, a frame cut short, loss at a trigger, resets), 4 broken copies caught; at the top level every statistics packet of ci_short, image_short, image_lost, image_three, image_four, image_pause, image_resets, image_register, worst_case_tail_image, full_rate_image, lost_camera (seeds 1 and 2), registers, reset_each, reset_alone, head_turn_short, occlusion_short, fault_smoke and ci_short_predictor_off equals the model's but for the two drop counts (commits a1ccd26 and ef61f75) |
+| 1.3 Image stream, RTL | every row of a selected frame received exactly or counted as dropped; rows compared with the pixels the cameras sent | met in every image scenario above: image_short 2,220 rows, image_three 43,200 rows over 30 frames with ten 50 us host pauses and no row dropped, image_four 1,647 rows dropped and counted, image_pause no drop at 50 us and 9 rows counted at 150 us, a 10 us pause across a frame end with rows and statistics in order, image_resets (row and statistics packet cut in the writer and counted, capture and pix resets, a command in the first cycle after each release), full_rate_image about 750 rows per camera dropped and counted under 2% host stalls; image path unit test, 11 cases on seeds 1 to 5 and 9 broken copies caught; a usb reset with a packet on the bus is missed (image_usb_cut, known issue 21) |
+| 1.3 Tracking with the image stream off | headers and records of ci_short equal release 1.2's | met: each camera's headers and records equal release 1.2's in stream order and sorted by frame and track id (tools/stream_digest.py check --tracking on the CI run of a clean clone of cd7ba8a); the whole stream without statistics differs only in the interleaving of the sources |
+| 1.3 Track tail with four cameras streaming | last record within 2 ms | met: 1.341 ms in worst_case_tail_image, every track at the cap (commit a1ccd26; 1.333 ms without the image stream in release 1.2) |
+| 1.3 Register access while streaming | a command taken within a row packet | met in image_register: taken at most 6.31 us after it reached the FT601, reply at most 7.24 us (commit a1ccd26) |
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen); the LPF equals that of release 1.0 byte for byte |
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 99.89% over 4 cameras x 90 frames x 3 scenes with the predictor on, 99.81% with the head-turn scene as a fourth, at LK_REJECT 17 with the final positions of rejected records included (runs/prediction.rst; 97.78% in release 1.1) |
 | Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 with the predictor on (0.11%, 0.09% and 0.08% on the three scenes, 0.03% on the head turn, 3 of 599 on the step frame); bad records: missed, 61.95% (62.9% in release 1.1) (known issue 20, runs/prediction.rst) |
@@ -95,14 +108,14 @@ from random values (seed 1; seed 2 as well where the table says so).
 | Prediction of new detections, model | on every camera of the three accuracy scenes and the head-turn scene, 95% of float-converged tracks within 0.1 px; age-0 share and recovery reported | met: lowest camera 98.44% (head turn, the camera lost at the peak), the fast vertical camera of the translation scene 99.11% (43.91% in release 1.1); age-0 tracks within 0.5 px of the truth 75.8% to 99.7% per head-turn camera (33.8% to 40.1% in release 1.1); the lost camera back five frames after its rejoin (runs/prediction.rst) |
 | Prediction of new detections, RTL | bit exact at unit and top level; PREDICTOR banked; with PREDICTOR 0 each camera's records of ci_short sorted by frame and track id equal release 1.1's | unit: met, 13 vector cases bit exact with the predictor on from random initial values, four of them new (full tables at the 48 px clamp with S = +-2,359,296 and count 192, predictions leaving the image, merges of two new predictions, a camera lost after large motion, the bit toggled with detections reported under the next trigger), and ten broken manager copies fail (release set); top level: head_turn_short (CI), ci_short, lost_camera and worst_case_tail bit exact with the predictor on, ci_short_predictor_off equal to release 1.1 per camera; the simulation assertion that every detection's motion is final was active in each and fails on a manager with the release 1.1 mask rule |
 | Engine growth | at most a tenth more LUT4-equivalents and flip-flops than release 1.0, no added DP16KD or MULT18X18D | met: 7,878 LUT4-equivalents (+7.2%), 5,913 flip-flops (+4.8%), 12 DP16KD and 18 MULT18X18D per engine (runs/synthesis.rst, section 8) |
-| Out of context | about a third over the clock (167 MHz for clk_core) | met by the LK engine (171.41 to 176.15 MHz, seeds 1 to 4) and the memory channel (174.67 to 180.12 MHz, seeds 1 to 4); the track manager with the predictor: missed on two seeds, 167.50, 158.93 and 156.30 MHz on seeds 1 to 3, 171.70 on seed 5, seed 4 not placed (known issue 3) |
+| Out of context | about a third over the clock (167 MHz clk_core, 67 MHz clk_pix, 133 MHz clk_usb) | met by the LK engine (171.41 to 176.15 MHz, seeds 1 to 4), the memory channel (174.67 to 180.12 MHz) and, 1.3, the retimed track manager (171.23, 180.12, 170.68 and 167.59 MHz on seeds 1 to 4, commit 2d214fa; 156.30 MHz at worst in release 1.2), frame_stats, image_writer, image_fifo, host_bridge, the register bus and the timebase (known issue 3) |
 | Protocol models | ownership, data, order, deadlock | met: both Murphi models pass (the pipeline model with the held read outcome and liveness), nine negative variants fail as required |
 | Unit bit-exactness | RTL equals the model | met for pyramid, Harris, LK engine and track manager, from random initial values |
 | Top level against the model | bit exact on full-size runs | met with the predictor on for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers, reset_alone, occlusion (90 frames, 69,329 records), head_turn (36 frames, 30,578 records) and clock_drift; ci_short, reset_each, lost_camera, worst_case_tail, clock_drift and head_turn also with random seed 2; fault_flags and fault_mask_drop pass with their stated exceptions |
 | Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); missed in the full system: 10,373.9 (9,634 to 11,223) with tb/top/cycles.sh on the RTL of df260ce, as on e7d8407 before the timing work (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.333 ms in worst_case_tail, every track at the cap, seeds 1 and 2 |
-| LUTs | about 48,300 | open: 60,171 LUT4-equivalents after synthesis, 67,814 TRELLIS_COMB packed (81%), seventh place and route (known issue 1) |
-| EBR, MULT18 | 139, 104 | 152 EBR (over), 100 MULT18 (met) |
+| LUTs | about 48,300 | open, 1.3: 64,337 LUT4-equivalents after synthesis, 72,661 TRELLIS_COMB packed (86.9%) on the RTL of 437cf51 (60,171 and 81% in release 1.2; known issue 1) |
+| EBR, MULT18 | 139, 104 | 1.3: 164 EBR (over), 100 MULT18 (met) |
 | Place and route | every seed routed | met: all four seeds routed |
 | clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met on all four seeds with the predictor: 131.84, 131.06, 130.62 and 130.12 MHz on seeds 1 to 4, 4.1% above the target on the design seed 4 (the same in the seventh place and route; 133.32 MHz on the design seed of release 1.1) |
 | clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 79.3 to 87.1, 140.4 to 155.6, 157.3 to 208.1 MHz (seventh place and route) |
@@ -110,7 +123,7 @@ from random values (seed 1; seed 2 as well where the table says so).
 | Crossing delay bound | one destination period | met on seed 4 of the seventh place and route: 395 nets, worst slack 5.302 ns |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the seventh place and route |
 | Line coverage | 90% | met: 97.55% of the RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
-| Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus) |
+| Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus); 1.3: met with every camera streaming its first rows (commit 70f5f9f, 1.31 ms in Icarus) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact |
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
@@ -180,20 +193,25 @@ environment and file names (known issue 2).
 
 ## Known issues
 
-1. **Area.** The design needs 60,171 LUT4-equivalents after synthesis and
-   67,814 TRELLIS_COMB after packing (81% of the device) with the
-   new-detection predictor (Seventh Place and Route, commit c4a3f0d),
-   against the requirement's estimate of about 48,300 (runs/synthesis.rst
-   for the split by unit; 56,508 and 63,847 at release 1.0, 58,915 and
-   66,488 at release 1.1). The predictor grew the track manager from 4,107
-   to 5,170 LUT4-equivalents and from 3,789 to 4,251 flip-flops, most of it
-   the four cameras' motion sums in flip-flops with their clear, add and
-   select logic (runs/track_ooc.rst, section 11). Each LK engine
-   holds 7,878 LUT4-equivalents against about 4,000 estimated; the rejection
-   added 397 of them and the engine's timing work 133. EBR is 152 against
-   139: 12 per engine (template store 38 bits wide) and 13 in the track
-   manager (tables of 1,536 entries x 102 bits). With router1 every seed
-   routes at this fill.
+1. **Area.** The design needs 64,337 LUT4-equivalents, 54,831 flip-flops and
+   164 DP16KD after synthesis with the statistics and image stream (RTL of
+   437cf51), and 72,661 TRELLIS_COMB after packing (86.9% of the device),
+   against the requirement's estimate of about 48,300 LUTs and 139 EBR
+   (60,171 LUT4-equivalents, 67,814 TRELLIS_COMB (81%) and 152 DP16KD at
+   release 1.2; runs/synthesis.rst for the split by unit up to release 1.2).
+   The statistics and image path add about 4,200 LUT4-equivalents against
+   about 1,500 estimated. Each camera's path holds 952 of them (frame_stats
+   369, of which about 200 are the hit bits that replace a clearing pass of
+   the count memory, image_writer 418, image_fifo 169) and the bridge,
+   register bus and timebase about 350 (runs/image_ooc.rst,
+   runs/image_ooc_bridge.rst). The twelve added DP16KD are as estimated. The
+   predictor grew the track manager from 4,107 to 5,170 LUT4-equivalents in
+   release 1.2, and its retiming to 5,336 (runs/track_ooc.rst, section 12).
+   Each LK engine holds 7,878 LUT4-equivalents against about 4,000
+   estimated; the rejection added 397 of them and the engine's timing work
+   133. Of the 164 DP16KD, each engine holds 12 (template store 38 bits
+   wide), the track manager 13 (tables of 1,536 entries x 102 bits) and each
+   camera's statistics and image FIFO 3.
 
 2. **clk_core margin and reproducibility.** Release 1.1 closes clk_core on
    all four seeds (133.32 MHz on the design seed, 6.7% above the target;
@@ -231,21 +249,30 @@ environment and file names (known issue 2).
    output route takes about 2.5 ns.
 
 3. **Out-of-context margins.** Each unit leaves a third of margin over its
-   clock (167 MHz for clk_core). The LK engine with the rejection reaches
-   171.41, 173.07, 175.07 and 176.15 MHz on seeds 1 to 4 (Lucas-Kanade
-   Engine, Out-of-Context Runs, section 9) and the memory channel 180.12,
-   174.67, 180.12 and 179.34 MHz on seeds 1 to 4 (runs/mem_ooc.rst, section
-   10). The track manager with the new-detection predictor (c4a3f0d) misses
-   the bar on two seeds: 167.50, 158.93 and 156.30 MHz on seeds 1 to 3 and
-   171.70 MHz on seed 5, while on seed 4 the static placer did not converge
-   (block RAM overlap stuck at 23.1% for 49 minutes, as for the manager of
-   3d62b19, which reached 172.12, 169.03, 171.85 and, on seed 5, 169.64 MHz).
-   The late paths of seeds 2 and 3 are the state register through the
-   camera select into the detector row counters and the division by five of
-   a prediction's grid column, both older than the predictor (track units
-   record, section 11). They were not retimed, because the image closes with
-   3% margin on every seed and a change of the logic reopens that closure.
-   Harris, the pyramid builder and the periphery meet theirs.
+   clock (167 MHz for clk_core, 67 MHz for clk_pix, 133 MHz for clk_usb). The
+   LK engine with the rejection reaches 171.41, 173.07, 175.07 and 176.15 MHz
+   on seeds 1 to 4 (Lucas-Kanade Engine, Out-of-Context Runs, section 9) and
+   the memory channel 180.12, 174.67, 180.12 and 179.34 MHz (runs/mem_ooc.rst,
+   section 10). The track manager, retimed on its three late paths (the
+   detector row counters' enable, the division by five of a prediction's
+   grid column and the row write's busy flag) and on the three that followed,
+   reaches 171.23, 180.12, 170.68 and 167.59 MHz on seeds 1 to 4 (commit
+   2d214fa, runs/track_ooc.rst, section 12; 167.50, 158.93, 156.30 and not
+   placed in release 1.2). Seed 4 passes by 0.02 ns on a path from a block
+   RAM output into its register, with no logic left to cut. The static
+   placer's stall on that seed (block RAM overlap stuck at 23.1%) comes from
+   stacked pairs of table RAMs that never bring the overlap below the 15%
+   at which the placer legalises block RAMs, with no iteration limit; it
+   moved to seed 3 on an intermediate netlist. Binding the RAMs before
+   placement, as the image floorplan does, removes it (173.61 to 181.26 MHz
+   on seeds 1 to 4), but flow/ooc.sh does not bind them, so another netlist
+   can stall again. frame_stats reaches 126.65 to 129.12 MHz, image_writer
+   155.28 to 171.79 MHz, image_fifo 189.72 to 197.16 MHz on its usb side,
+   host_bridge 145.75 to 152.72 MHz, the register bus 154.46 to 162.18 MHz
+   and the timebase 129.18 to 140.27 MHz on seeds 1 to 4 (runs/image_ooc.rst,
+   runs/image_ooc_bridge.rst); host_bridge was run without its I/O cells
+   (OOC_PADS=fabric), so its pin timing is not covered there. Harris, the
+   pyramid builder and the periphery meet theirs.
 
 4. **Fast motion.** The level-2 search patch leaves 4 level-2 pixels of
    margin, so a track follows at most about 16 to 19 px of motion per frame
@@ -518,4 +545,46 @@ environment and file names (known issue 2).
     runs when a digest differs). Meeting the word-for-word form would mean
     undoing the manager's pipelining, on which the clk_core closure rests,
     so the scenario stays in tests/known_misses.txt, where it counts as a
-    known miss only when it fails for this cause.
+    known miss only when it fails for this cause. Since the statistics
+    packets were added, the word-for-word check is made on the stream
+    without statistics and image rows (tools/stream_digest.py check
+    --without-image), and the figures above were taken before them.
+
+21. **usb reset with a packet on the bus.** A reset of the usb domain alone
+    (usb clock stopped, loss of lock of PLL0_LR) restarts the bridge but not
+    the FT601, so a packet on the bus is left short at the host and the
+    host loses its framing until it finds the next packet word
+    (interface, section 5.1). Before the image stream the bus was idle most
+    of the time. With cameras streaming it is busy most of the time, and
+    image_usb_cut (release set) cuts a statistics packet after 30 of its 67
+    payload words on commit a1ccd26. The scenario stays failing in
+    tests/known_misses.txt. Pulsing usb_reset_n at every reset of the usb
+    domain would make the FT601 and the host restart their framing, as at a
+    pix reset, but the FT601's shortest reset pulse is not in the
+    interface timing budgets and the change was not made. image_resets
+    places its usb resets where no packet is on the bus, so the cut rule of
+    the image writer is tested apart from this case.
+
+22. **Statistics and image stream limits.** The selection of a frame is
+    settled 32 pix cycles after its trigger, and the specification assumes
+    that a sensor starts the first row at least 1 us after the trigger
+    (specification, section 9.2). A row that starts while the statistics
+    packet of the frame before is being written is dropped and counted. The
+    32-bit frame number of an image packet is formed from the present
+    trigger number and is exact for frames less than 32,768 triggers old.
+    The saturation of the dropped-statistics count at 255 and drop counts
+    near 480 rows are not tested. The two-bin frame of image_short is a
+    flat grey at the edge of bins 31 and 32 with 1 LSB of noise, so its
+    pixels change bin at random (about 314 times a row) rather than at every
+    pixel; strict alternation at every forwarding distance is covered by
+    the frame_stats unit test and the model's self-test. The host read
+    pause of 50 us is an assumed figure of the host (specification, section
+    9.4).
+
+23. **Planted fault of the image path.** Row 9 of tests/planted_faults.tsv
+    was drawn by tools/plant_bugs.py from the new lines of image_writer and
+    frame_stats, and the draw fell on the pixel packing of a row
+    (image_writer, the second pixel of a word), not on the histogram
+    forwarding or the admission rule. The image path unit test catches it.
+    The forwarding and admission faults are among the broken copies of the
+    unit tests' negative scripts instead (no_forwarding, admit_283).
