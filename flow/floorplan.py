@@ -53,6 +53,15 @@ groups += [
     ("register bus", r"u_reg_bus\.", "DP16KD", 112, [(82, 96, 124), (70, 96, 124)]),
 ]
 
+# The count memory of each camera's statistics takes a site of row 22
+# ahead of its detector. Its read-modify-write logic then stays with the
+# camera, and the detector moves one more line RAM, with little logic of its
+# own, to row 46.
+for camera, (left, right, pins) in camera_strips.items():
+    prefix = r"g_camera\[%d\]\.u_stats\." % camera
+    groups.append(("camera %d stats" % camera, prefix, "DP16KD", pins,
+                   [(22, left, right), (46, left, right), (46, left - 12, right + 12)]))
+
 for camera, (left, right, pins) in camera_strips.items():
     prefix = r"g_camera\[%d\]\.u_harris\." % camera
     groups += [
@@ -69,6 +78,16 @@ for camera, (left, right, centre) in {0: (2, 26, 8), 1: (2, 26, 8), 2: (96, 124,
     rows = (70, 82, 46) if camera < 2 else (46, 70, 82)
     groups.append(("camera %d pyramid" % camera, prefix, "DP16KD", centre,
                    [(row, left, right) for row in rows]))
+
+# Image FIFOs
+# The usb side of each image FIFO feeds the host bridge, which sits with the
+# track packer by the FT601 pins at the lower right, so the FIFOs take row 82
+# left of the packer. Their order follows the cameras' pin order, so that
+# the pix write nets do not cross.
+for camera, centre in {1: 90, 0: 94, 3: 99, 2: 104}.items():
+    prefix = r"g_camera\[%d\]\.u_image_fifo\." % camera
+    groups.append(("camera %d image FIFO" % camera, prefix, "DP16KD", centre,
+                   [(82, 84, 106), (70, 84, 106)]))
 
 
 def natural_key(name):
