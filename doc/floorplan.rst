@@ -16,7 +16,10 @@ sit on the left beside memory channel A, engines 2 and 3 on the right beside
 memory channel B, and the track manager between the two pairs. The pyramid
 builders and pyramid FIFOs are kept at the edge of the channel that they feed,
 cameras 0 and 1 on the left and cameras 2 and 3 on the right. The host bridge
-and track packer stay at the lower right, next to the USB pins.
+and track packer stay at the lower right, next to the USB pins. Each camera's
+statistics count memory sits with its detector in the camera strip, and the
+four image FIFOs sit in the bottom RAM row beside the track packer, where the
+bridge reads them.
 
 The plan is applied by binding every block RAM (DP16KD) and multiplier
 (MULT18X18D) of the design to a chosen site before placement. No logic cell is
@@ -40,12 +43,13 @@ DP16KD      22, 46,     52     every second or third column from X 4 to
 ==========  ==========  =====  ===========================================
 
 The RAM-heavy units and the multiplier-heavy units compete for the same rows.
-The cameras need 80 block RAMs but row 22, the only RAM row above the
+The cameras need 92 block RAMs but row 22, the only RAM row above the
 multiplier row at Y 34, holds 52. The engines need 72 multipliers, which rows
 34 and 58 together hold with 30% spare, so the engines take those two rows
-and row 10 is left to the detectors. Of the 28 camera RAMs that row 22 cannot
-hold, the 16 pyramid and pyramid FIFO RAMs go to the channel edges and 12
-detector line RAMs go to row 46 below their camera.
+and row 10 is left to the detectors. Of the 40 camera RAMs that row 22 cannot
+hold, the 16 pyramid and pyramid FIFO RAMs go to the channel edges, the 8
+image FIFO RAMs go to row 82 by the USB pins and 16 detector line RAMs go to
+row 46 below their camera.
 
 3. Regions
 ==========
@@ -70,9 +74,11 @@ channel A              2-26       4        46, 70               --
 channel B              96-124     120      46, 22, 70           --
 track packer           96-124     112      82, 70               --
 register bus           96-124     112      82, 70               --
+camera n stats         camera     pins     22, then 46          --
 camera n detector      camera     pins     22, then 46          10
 camera 0, 1 pyramid    2-26       8        70, 82, 46           --
 camera 2, 3 pyramid    96-124     118      46, 70, 82           --
+camera n image FIFO    84-106     90-104   82, 70               --
 =====================  =========  =======  ===================  ===============
 
 The camera strips are X 2-32 (camera 1), 33-63 (camera 0), 64-94 (camera 3)
@@ -86,12 +92,35 @@ level setup use the multipliers of row 34, lane 1 and the update solve those
 of row 58, and the sampler banks and patch stores of each lane sit in the RAM
 row between or below its multipliers.
 
+The statistics count memory (frame_stats) takes a row 22 site ahead of its
+detector. Its read-modify-write loop is the longest pix path of the unit
+(7.7 to 7.9 ns out of context), and its logic is drawn to the block. In row
+22 that logic stays in the camera strip beside the capture block that feeds
+it. In row 46 it would sit among the engines' lane 0 blocks, in the clk_core
+region between the multiplier rows at Y 34 and Y 58. The detector gives up
+one line RAM per camera to row 46 in return, which carries only one line of
+data in and out and draws little logic with it.
+
+The image FIFOs take row 82 between X 84 and 106, left of the register bus
+and the track packer, in camera pin order (nearest X 90 for camera 1, 94 for
+camera 0, 99 for camera 3 and 104 for camera 2), so the write nets of the
+four cameras do not cross. In the seventh place and route this stretch of
+row 82 held no block RAM, and the host bridge and track packer sat below
+engine 3 next to the FT601 pins of banks 3 and 4. The usb read side feeds
+the bridge's source multiplexer, whose pick and ready test are its longest
+path (6.6 to 6.9 ns of the 10 ns usb period out of context), and the block's
+clock to output into the read register takes 4.3 ns more of its own. A FIFO
+in its camera strip would add a route across the device to those usb paths.
+The pix write side runs at 50 MHz, so the writer's route down from the
+camera strip fits its 20 ns period, and the image writer, which has no
+block RAM, is placed by the placer between its camera and its FIFO.
+
 4. Resources and Margin
 =======================
 
 The cells of each group, the sites of its pools and the margin left, as
-flow/floorplan.py printed them for the netlist of run V (fourth place and
-route record), are given in the following table. A group takes its sites
+flow/floorplan.py printed them for the netlist of the eighth place and route
+(164 block RAMs), are given in the following table. A group takes its sites
 nearest first to its column, and the rows it ends up in are listed.
 
 ====================  ==========  =====  =====  ======  ===================
@@ -101,30 +130,35 @@ engine n lane 0       MULT18X18D  8      22-24  14-16   Y34
 engine n lane 1       MULT18X18D  10     14-16  4-6     Y58
 engine n lane 0       DP16KD      6      20-24  14-18   Y46
 engine n lane 1       DP16KD      6      20-24  14-18   Y70
-track manager         MULT18X18D  2      12     10      Y58
-track manager         DP16KD      13     21     8       Y46 (6), Y70 (7)
-event multiplexer     DP16KD      2      12     10      Y46
+event multiplexer     DP16KD      2      20     18      Y82
+track manager         DP16KD      13     19     6       Y46 (6), Y70 (7)
 channel A             DP16KD      2      10     8       Y46
 channel B             DP16KD      2      23     21      Y46
 track packer          DP16KD      4      18     14      Y82
 register bus          DP16KD      1      14     13      Y82
 camera n capture      DP16KD      1      12-14  11-13   Y22
-camera 1 detector     DP16KD      15     17     2       Y22 (12), Y46 (3)
-camera 0 detector     DP16KD      15     19     4       Y22 (13), Y46 (2)
-camera 3 detector     DP16KD      15     21     6       Y22 (12), Y46 (3)
-camera 2 detector     DP16KD      15     17     2       Y22 (11), Y46 (4)
+camera n stats        DP16KD      1      17-24  16-23   Y22
+camera 1 detector     DP16KD      15     16     1       Y22 (11), Y46 (4)
+camera 0 detector     DP16KD      15     19     4       Y22 (12), Y46 (3)
+camera 3 detector     DP16KD      15     21     6       Y22 (11), Y46 (4)
+camera 2 detector     DP16KD      15     16     1       Y22 (10), Y46 (5)
 camera n detector     MULT18X18D  7      12-14  5-7     Y10
 camera n pyramid      DP16KD      4      9-16   5-12    Y70, Y82
+camera 1 image FIFO   DP16KD      2      13     11      Y82
+camera 0 image FIFO   DP16KD      2      11     9       Y82
+camera 3 image FIFO   DP16KD      2      9      7       Y82
+camera 2 image FIFO   DP16KD      2      7      5       Y82
 ====================  ==========  =====  =====  ======  ===================
 
 The engines are bound by the multipliers of their lane 1 in row 58, so a
 new multiplier in a lane leaves four spare sites on the left. The track
 manager has used no multiplier since it takes the cell of a prediction from
 a table (track units record, section 9), so its multiplier group is gone from
-flow/floorplan.py. The detectors
-of cameras 1 and 2 are bound by the RAM sites of rows 22 and 46. The track
-manager's tables sit in rows 46 and 70 on both sides of multiplier row 58,
-next to the engines that it feeds.
+flow/floorplan.py. The detectors of cameras 1 and 2 are bound by the RAM
+sites of rows 22 and 46, with one site to spare each. The track manager's
+tables sit in rows 46 and 70 on both sides of multiplier row 58, next to the
+engines that it feeds. Row 22 is now full, and row 82 keeps 32 of its 52
+sites free.
 
 5. Flow
 =======
