@@ -216,6 +216,13 @@ toggle handshake and acknowledged by a toggle back: a 2-bit kind (1 write,
 Malformed words are counted on the usb side and sent as kind 3 in arrival
 order.
 
+The bridge reads the head word of a source (core stream, pix stream or image
+FIFO) into its output register and asserts that source's rd_en from a
+flip-flop in the next cycle. It takes its next word three usb cycles later at
+the earliest, when every source's flags and head already show the read. The
+next packet's source is picked from the flags of the cycle before its first
+word is taken, so a source that has just become ready waits one cycle more.
+
 10. Frame Progress (core domain, per channel)
 =============================================
 

@@ -319,27 +319,34 @@ module host_bridge (
     wire [2:0] pick_next  = !cs_rd_empty ? S_CORE :
                             !ps_rd_empty ? S_PIX  : {1'b1, image_next};
 
-    // The next packet's source is picked a cycle ahead and checked against
-    // the present flags when its first word is taken, to keep the pick out
-    // of the read enables. A source that higher ones have overtaken in that
-    // cycle waits one cycle for the next pick.
+    // The next packet's source is picked a cycle ahead, together with a flag
+    // that the pick found its source ready, so that neither the pick nor the
+    // whole-packet compare lies on the path into the registers that a taken
+    // word loads. The flags are at most one cycle old when the first word is
+    // taken, which only delays a source that has just become ready. A source
+    // loses its packet only by a pop, which has shown in its flags before the
+    // pick used by the next take is made, or by a reset, which clears its up
+    // and empty flags that the take reads directly.
     reg  [2:0] pick;
+    reg        pick_first;
 
     always @(posedge clk_usb or negedge rst_usb_n) begin
-        if (!rst_usb_n)
-            pick <= S_CORE;
-        else
-            pick <= pick_next;
+        if (!rst_usb_n) begin
+            pick       <= S_CORE;
+            pick_first <= 1'b1;
+        end else begin
+            pick       <= pick_next;
+            pick_first <= !cs_rd_empty || !ps_rd_empty || img_rd_whole[image_next];
+        end
     end
-
-    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && img_rd_whole[pick[1:0]]) :
-                                (pick == S_CORE || cs_rd_empty);
 
     // writes, with the TXE_N sampled at the edge of each word
     wire        accepted   = write_sent_2 && !txe_n_in;
     wire        continuing = in_packet && !(word_held && word_last);
     wire [2:0]  sel        = continuing ? source : pick;
-    wire        sel_ready  = !source_empty[sel] && source_up[sel] && (continuing || pick_first);
+    wire        held_ready = !source_empty[source] && source_up[source];
+    wire        pick_ready = !source_empty[pick] && source_up[pick] && pick_first;
+    wire        sel_ready  = continuing ? held_ready : pick_ready;
     wire [32:0] sel_head   = source_head[33*sel +: 33];
     wire        quiet      = !write_sent_1 && !write_sent_2;
 
@@ -350,9 +357,18 @@ module host_bridge (
     wire        present    = (mode == M_WRITE) && word_held && quiet && !txe_n_in;
     wire        write_want = !txe_n_in && (word_held || void_due || sel_ready);
 
-    assign cs_rd_en  = take_word && (sel == S_CORE);
-    assign ps_rd_en  = take_word && (sel == S_PIX);
-    assign img_rd_en = {4{take_word && sel[2]}} & (4'd1 << sel[1:0]);
+    // The sources are popped from flip-flops a cycle after the take, so the
+    // take stops at held and does not run on into the FIFOs' output stages.
+    // The next take comes three cycles later at the earliest (the word is
+    // presented, then TXE_N is sampled twice), and a popped source shows its
+    // new flags and head from the second cycle on.
+    reg         cs_pop;
+    reg         ps_pop;
+    reg  [3:0]  img_pop;
+
+    assign cs_rd_en  = cs_pop;
+    assign ps_rd_en  = ps_pop;
+    assign img_rd_en = img_pop;
 
     always @(*) begin
         rd_n     = !((mode == M_READ) && read_want);
@@ -380,7 +396,13 @@ module host_bridge (
             write_sent_2 <= 1'b0;
             drive        <= 1'b0;
             oe_n         <= 1'b1;
+            cs_pop       <= 1'b0;
+            ps_pop       <= 1'b0;
+            img_pop      <= 4'd0;
         end else begin
+            cs_pop       <= take_word && (sel == S_CORE);
+            ps_pop       <= take_word && (sel == S_PIX);
+            img_pop      <= {4{take_word && sel[2]}} & (4'd1 << sel[1:0]);
             read_sent_1  <= !rd_n;
             read_sent_2  <= read_sent_1;
             write_sent_1 <= present;

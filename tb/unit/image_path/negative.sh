@@ -90,13 +90,12 @@ EOF
 mutant image_first bridge "priority four_cameras" <<EOF
     wire [2:0] pick_next  = !cs_rd_empty ? S_CORE :$T    wire [2:0] pick_next  = |image_ready ? {1'b1, image_next} : !cs_rd_empty ? S_CORE :
                             !ps_rd_empty ? S_PIX  : {1'b1, image_next};$T                            !ps_rd_empty ? S_PIX  : 3'd0;
-    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && img_rd_whole[pick[1:0]]) :$T    wire pick_first = pick[2] ? img_rd_whole[pick[1:0]] :
 EOF
 
 # an image packet started before it is whole in its FIFO
 mutant partial_packet bridge "row_rate" <<EOF
     wire [3:0] image_ready = img_rd_whole & img_up;$T    wire [3:0] image_ready = ~img_rd_empty & img_up;
-    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && img_rd_whole[pick[1:0]]) :$T    wire pick_first = pick[2] ? (cs_rd_empty && ps_rd_empty && !img_rd_empty[pick[1:0]]) :
+            pick_first <= !cs_rd_empty || !ps_rd_empty || img_rd_whole[image_next];$T            pick_first <= !cs_rd_empty || !ps_rd_empty || !img_rd_empty[image_next];
 EOF
 
 # a packet started at a boundary while host words wait
