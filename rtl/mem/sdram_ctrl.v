@@ -683,8 +683,17 @@ module sdram_ctrl #(
     reg  [1:0]  c2_ba;
     reg         c2_oe;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Stage 2 and the pad registers take the reset through a stage of their
+    // own, which the placer puts by the pins. The channel's reset branch sits
+    // near the centre of the device, and its route to these registers took
+    // 5.3 ns. They leave reset one cycle after the rest of the controller,
+    // while stage 1 still holds NOP in the power-up wait.
+    wire io_rst_n;
+
+    reset_stage u_io_reset (.clk(clk), .rst_in_n(rst_n), .rst_out_n(io_rst_n));
+
+    always @(posedge clk or negedge io_rst_n) begin
+        if (!io_rst_n) begin
             c2_cmd    <= CMD_NOP;
             c2_a      <= 12'd0;
             c2_ba     <= 2'd0;

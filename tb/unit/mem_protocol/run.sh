@@ -54,6 +54,7 @@ build() {
         "$ROOT/rtl/mem/stage_ram.v" \
         "$arbiter" \
         "$ROOT/rtl/mem/sdram_ctrl.v" \
+        "$ROOT/rtl/common/reset_stage.v" \
         "$ROOT/rtl/mem/sdram_io.v" \
         "$ROOT/rtl/mem/mem_channel.v" \
         "$ROOT/tb/models/ecp5_stubs.v" \

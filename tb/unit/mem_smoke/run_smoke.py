@@ -22,6 +22,7 @@ SOURCES = [
     "rtl/mem/stage_ram.v",
     "rtl/mem/mem_arbiter.v",
     "rtl/mem/sdram_ctrl.v",
+    "rtl/common/reset_stage.v",
     "rtl/mem/sdram_io.v",
     "rtl/mem/mem_channel.v",
     "tb/models/ecp5_stubs.v",
