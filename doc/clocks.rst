@@ -141,8 +141,9 @@ mem_ph      no reset                               --      --
 The pix and core resets reach their units through reset stages (reset_stage),
 one flip-flop each, so that no single reset net spans the device. Stage 2 and
 the pad registers of each SDRAM controller take the core reset through one
-more stage of their own, which is placed by the memory pins, and leave reset
-one cycle after the rest of the controller, during its power-up wait.
+more stage of their own, which shortens the reset route to the pads, and
+leave reset one cycle after the rest of the controller, during its power-up
+wait.
 
 A reset of a capture domain from any source marks its camera lost, as the
 specification requires for a reset of that domain alone. The loss of camera n

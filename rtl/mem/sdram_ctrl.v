@@ -684,10 +684,10 @@ module sdram_ctrl #(
     reg         c2_oe;
 
     // Stage 2 and the pad registers take the reset through a stage of their
-    // own, which the placer puts by the pins. The channel's reset branch sits
-    // near the centre of the device, and its route to these registers took
-    // 5.3 ns. They leave reset one cycle after the rest of the controller,
-    // while stage 1 still holds NOP in the power-up wait.
+    // own. From the channel's reset branch, which the placer had put near the
+    // centre of the device, the route to them took 5.3 ns. They leave reset
+    // one cycle after the rest of the controller, while stage 1 still holds
+    // NOP in the power-up wait.
     wire io_rst_n;
 
     reset_stage u_io_reset (.clk(clk), .rst_in_n(rst_n), .rst_out_n(io_rst_n));
