@@ -104,16 +104,17 @@ data in and out and draws little logic with it.
 The image FIFOs take row 82 between X 84 and 106, left of the register bus
 and the track packer, in camera pin order (nearest X 90 for camera 1, 94 for
 camera 0, 99 for camera 3 and 104 for camera 2), so the write nets of the
-four cameras do not cross. In the seventh place and route this stretch of
-row 82 held no block RAM, and the host bridge and track packer sat below
-engine 3 next to the FT601 pins of banks 3 and 4. The usb read side feeds
-the bridge's source multiplexer, whose pick and ready test are its longest
-path (6.6 to 6.9 ns of the 10 ns usb period out of context), and the block's
-clock to output into the read register takes 4.3 ns more of its own. A FIFO
-in its camera strip would add a route across the device to those usb paths.
-The pix write side runs at 50 MHz, so the writer's route down from the
-camera strip fits its 20 ns period, and the image writer, which has no
-block RAM, is placed by the placer between its camera and its FIFO.
+four cameras do not cross. This stretch of row 82 holds no other block RAM,
+and the track packer's RAMs and the FT601 pins of banks 3 and 4 lie to its
+right. The usb read side feeds the bridge's source multiplexer, whose pick
+and ready test are its longest path (6.6 to 6.9 ns of the 10 ns usb period
+out of context), and the block's clock to output into the read register
+takes 4.3 ns on its own. A FIFO in its camera strip would add a route across
+the device to those usb paths, while the pix write side has a 20 ns period.
+In the eighth place and route (seed 4) the placer put most of the host
+bridge at X 95 to 119 and Y 83 to 92, next to the FIFOs. The image writers,
+which have no block RAM, went to the lower rows (Y 81 to 85 at the median)
+with the capture and pyramid logic that share their pixel stream.
 
 4. Resources and Margin
 =======================
@@ -192,9 +193,11 @@ With the floorplan every seed of runs U and V routed (fourth place and
 route record). On the netlist of run U the placer's wire length fell from
 555,106 and 584,495 without the floorplan to 490,102 to 494,068 with it, and
 clk_core rose from 102.9 to 118.6 MHz on seed 1 and from 119.4 to 119.9 MHz
-on seed 3. The placement of run U seed 2, the best seed (123.7 MHz on
-clk_core), is drawn below, one colour per top-level instance: the cameras
-across the top, engines 0 and 1 on the left, engine 2 in the centre and
-engine 3 on the right, and the track manager at the bottom centre.
+on seed 3. With the statistics and image stream, the eighth place and route
+closed on seeds 1, 2 and 4. The placement of its design seed 4 is drawn
+below, one colour per top-level instance: the cameras across the top,
+engines 0 and 1 on the left, engine 2 in the centre and engine 3 on the
+right, the track manager at the bottom centre and the host bridge at the
+lower right.
 
 .. image:: ../runs/placement.png

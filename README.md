@@ -84,7 +84,11 @@ unless another run is named. Its place and route repeats that of a second
 clean clone of c4a3f0d, the same RTL, byte for byte (runs/pnr_seventh.rst).
 The commits after 055f08d change test inputs, comments, documents and
 records only, and no RTL file. Every Verilator bench starts its registers
-from random values (seed 1; seed 2 as well where the table says so).
+from random values (seed 1; seed 2 as well where the table says so). The
+rows that name the eighth place and route (runs/pnr_eighth.rst) come from
+the RTL with the statistics and image stream (commit 460c61d), placed and
+routed in a worktree and not from a clean checkout; the release set has not
+run on that RTL.
 
 | Item | Target | State |
 |---|---|---|
@@ -101,20 +105,20 @@ from random values (seed 1; seed 2 as well where the table says so).
 | Top level against the model | bit exact on full-size runs | met with the predictor on for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers, reset_alone, occlusion (90 frames, 69,329 records), head_turn (36 frames, 30,578 records) and clock_drift; ci_short, reset_each, lost_camera, worst_case_tail, clock_drift and head_turn also with random seed 2; fault_flags and fault_mask_drop pass with their stated exceptions |
 | Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); missed in the full system: 10,373.9 (9,634 to 11,223) with tb/top/cycles.sh on the RTL of df260ce, as on e7d8407 before the timing work (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.333 ms in worst_case_tail, every track at the cap, seeds 1 and 2 |
-| LUTs | about 48,300 | open: 60,171 LUT4-equivalents after synthesis, 67,814 TRELLIS_COMB packed (81%), seventh place and route (known issue 1) |
-| EBR, MULT18 | 139, 104 | 152 EBR (over), 100 MULT18 (met) |
-| Place and route | every seed routed | met: all four seeds routed |
-| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met on all four seeds with the predictor: 131.84, 131.06, 130.62 and 130.12 MHz on seeds 1 to 4, 4.1% above the target on the design seed 4 (the same in the seventh place and route; 133.32 MHz on the design seed of release 1.1) |
-| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 79.3 to 87.1, 140.4 to 155.6, 157.3 to 208.1 MHz (seventh place and route) |
-| Hold | no violation | none reported on any seed of the seventh place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
-| Crossing delay bound | one destination period | met on seed 4 of the seventh place and route: 395 nets, worst slack 5.302 ns |
-| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the seventh place and route |
+| LUTs | about 48,300 | open: 64,281 LUT4-equivalents after synthesis, 72,610 TRELLIS_COMB packed (86.8%), eighth place and route with the statistics and image stream (known issue 1) |
+| EBR, MULT18 | 139, 104 | 164 EBR (over), 100 MULT18 (met), eighth place and route |
+| Place and route | every seed routed | met: all four seeds routed (eighth place and route) |
+| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met with the statistics and image stream: 137.36, 131.51 and 129.32 MHz on seeds 1, 2 and 4, 3.5% above the target on the design seed 4; seed 3 misses at 124.91 MHz (eighth place and route; 130.12 MHz on the design seed of the seventh) |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 80.5 to 85.7, 122.4 to 129.1, 142.4 to 200.3 MHz (eighth place and route) |
+| Hold | no violation | none reported on any seed of the eighth place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
+| Crossing delay bound | one destination period | met on seed 4 of the eighth place and route: 527 nets, the image FIFOs' pointers and packet counts included, worst slack 2.455 ns |
+| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the eighth place and route |
 | Line coverage | 90% | met: 97.55% of the RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
 | Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact |
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
-| Bitstream | packs | met: ecppack wrote 1,741,784 bytes from seed 4 of the seventh place and route (MD5 dde11ff7...); not loaded into a device |
+| Bitstream | packs | met: ecppack wrote 1,838,406 bytes from seed 4 of the eighth place and route (MD5 bdb607c8...); not loaded into a device |
 
 ## Release 1.2
 
@@ -180,18 +184,21 @@ environment and file names (known issue 2).
 
 ## Known issues
 
-1. **Area.** The design needs 60,171 LUT4-equivalents after synthesis and
-   67,814 TRELLIS_COMB after packing (81% of the device) with the
-   new-detection predictor (Seventh Place and Route, commit c4a3f0d),
+1. **Area.** The design needs 64,281 LUT4-equivalents after synthesis and
+   72,610 TRELLIS_COMB after packing (86.8% of the device) with the
+   statistics and image stream (Eighth Place and Route, commit 460c61d),
    against the requirement's estimate of about 48,300 (runs/synthesis.rst
    for the split by unit; 56,508 and 63,847 at release 1.0, 58,915 and
-   66,488 at release 1.1). The predictor grew the track manager from 4,107
+   66,488 at release 1.1, 60,171 and 67,814 with the new-detection
+   predictor). The image path of each camera takes about 950
+   LUT4-equivalents and 3 DP16KD (Image Path Units, Out-of-Context Runs),
+   so EBR is 164. The predictor grew the track manager from 4,107
    to 5,170 LUT4-equivalents and from 3,789 to 4,251 flip-flops, most of it
    the four cameras' motion sums in flip-flops with their clear, add and
    select logic (runs/track_ooc.rst, section 11). Each LK engine
    holds 7,878 LUT4-equivalents against about 4,000 estimated; the rejection
-   added 397 of them and the engine's timing work 133. EBR is 152 against
-   139: 12 per engine (template store 38 bits wide) and 13 in the track
+   added 397 of them and the engine's timing work 133. Without the image
+   path EBR is 152 against 139: 12 per engine (template store 38 bits wide) and 13 in the track
    manager (tables of 1,536 entries x 102 bits). With router1 every seed
    routes at this fill.
 
@@ -228,7 +235,15 @@ environment and file names (known issue 2).
    release 1.1 are the track manager's row write (seed 4, 7.50 ns), an
    engine's level-0 prefetch (seed 1) and the product of an engine's
    gradient multiplier into its accumulator (seeds 2 and 3), whose DSP
-   output route takes about 2.5 ns.
+   output route takes about 2.5 ns. With the statistics and image stream
+   (Eighth Place and Route, 86.8% of TRELLIS_COMB) the design seed keeps
+   3.5% (129.32 MHz), 0.44% over the 3% bar, and seed 3 misses the target
+   at 124.91 MHz. The worst path of the design seed is a core reset branch
+   into engine 3's level setup (7.73 ns, 6.87 ns of it routing), because
+   the placer puts the reset stages of the engines away from the engines;
+   that of seed 3 runs inside engine 0's update solve. Such a product path
+   reached 3.31 ns of routing in the first run of that record. This margin
+   is not yet confirmed from a clean checkout.
 
 3. **Out-of-context margins.** Each unit leaves a third of margin over its
    clock (167 MHz for clk_core). The LK engine with the rejection reaches
@@ -329,7 +344,11 @@ environment and file names (known issue 2).
    b4a9047). On the design seed of the release 1.0 run 395 nets were within
    their bounds, worst slack 5.30 ns, and on that of the release 1.1 run
    the same 395 nets, worst slack 4.94 ns (the fault-flag crossing into the
-   core in both); the other seeds were not checked. The lock bits of the
+   core in both); the other seeds were not checked. With the statistics
+   and image stream the design seed of the eighth place and route has 527
+   nets within their bounds, the pointers and packet counts of the image
+   FIFOs among them (worst 7.70 ns of slack), and the worst slack is
+   2.455 ns on the fault-flag crossing into the core. The lock bits of the
    PLLs are not timed by nextpnr, so their bound is not checked, and paths
    to output pads are I/O timing, which is not analysed.
 
@@ -446,7 +465,7 @@ environment and file names (known issue 2).
     runs; the records of runs T1, U, V, X, Y and the release 1.0 run used a
     tolerance of 1.5 ns (largest difference 0.99 ns in the release run), and
     those of the sixth place and route 1.1 ns (1.043 ns on the design seed
-    of release 1.1). The difference was not traced, and none of those
+    of release 1.1), as did the eighth (1.043 ns on its design seed). The difference was not traced, and none of those
     endpoints is late.
 
 18. **Fault flags.** LATE_MASK is raised only when a frame completes a grid
