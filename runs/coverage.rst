@@ -214,3 +214,38 @@ into the RTL bench and are not counted, while the ifndef SYNTHESIS checks
 of sdram_ctrl, mem_arbiter and track_manager are compiled and counted. Only
 seed 1 of the random initial values was run, and no unit bench was run with
 coverage.
+
+5. Coverage With the Statistics and Image Stream
+================================================
+
+The coverage line was run again on the RTL of commit 928a509, which holds
+the statistics and image path, the bridge with six sources and the retimed
+track manager, in a worktree and not from a clean checkout, with
+``BUILD=build/verif/coverage JOBS=7 tb/top/coverage.sh ci_short reset_each
+lost_camera fast_vertical worst_case_tail image_short image_resets``. Every
+scenario passed and was compared bit for bit with the model, statistics
+included (wall times 392 to 923 s, seven in parallel). An earlier run of the
+same line on main was discarded, because two of its scenarios were built
+before a bridge change and the annotation read the changed sources.
+
+The figures of the new and changed files are given in the following table.
+
+==========================  =======  =====  =======  =======
+File                        Covered  Lines  Percent  Partial
+==========================  =======  =====  =======  =======
+rtl/image/frame_stats.v     104      127    81.9%    2
+rtl/image/image_writer.v    134      134    100.0%   5
+rtl/image/image_fifo.v      26       26     100.0%   0
+rtl/host/host_bridge.v      142      164    86.6%    6
+rtl/host/reg_bus.v          72       92     78.3%    4
+total                       4,526    4,646  97.42%   54
+==========================  =======  =====  =======  =======
+
+The 23 uncovered lines of frame_stats are the readout queue, which holds a
+frame that closes while the counts of the frame before are still being read.
+That happens only when a frame with rows is followed within 64 cycles by a
+frame without rows, which no top-level scenario does, and the frame_stats
+unit test (case lost_at_trigger) drives it. The uncovered lines of
+host_bridge are the counting of malformed command words, which the
+registers scenario and no coverage scenario sends. Those of reg_bus are
+register reads and writes that only the registers scenario makes.

@@ -90,9 +90,16 @@ eighth place and route (runs/pnr_eighth.rst) come from runs on the new RTL,
 each naming its commit. The final RTL is that of commit 460c61d, whose
 bridge reads its sources one cycle later and whose SDRAM pad registers take
 the core reset through a stage of their own, for timing. Runs named on
-commits a1ccd26, ef61f75 and cd7ba8a used the RTL before those two changes;
-ci_short, image_short, the unit tests and the scenarios named with 6ed2a8b
-were repeated on the final RTL. The place and route ran in a worktree, not
+commits a1ccd26, ef61f75 and cd7ba8a used the RTL before those two changes.
+On the RTL of 928a509 (the final RTL) the unit tests, ci_short,
+image_short, image_lost, image_three_short, image_four, image_pause,
+image_resets, image_register, worst_case_tail_image, reset_each,
+lost_camera, reset_alone, registers, config_tail, head_turn_short,
+occlusion_short, fault_smoke, tail_template, short_frame_template,
+fast_vertical, imu_time, fault_flags, fault_mask_drop and
+ci_short_predictor_off were run again in a worktree and passed,
+image_usb_cut and ci_short_reject_off failed for their listed causes, and
+the coverage line was run again. The place and route ran in a worktree, not
 from a clean checkout. The other rows come from the release 1.2 run, `make
 release` on a clean checkout of commit 055f08d with an empty HOME
 (runs/release_1_2.rst), and were not repeated on the new RTL unless the row
@@ -104,8 +111,8 @@ says so. Every Verilator bench starts its registers from random values
 | 1.3 Statistics, RTL | every statistics packet bit exact against the model at unit and top level | met: frame_stats unit test, 9 cases bit exact against the model from random initial values on seeds 1 to 4 and 7 (flat, bins 1 to 5 pixels apart, random, back-to-back frames, zero rows, a frame cut short, loss at a trigger, resets), 4 broken copies caught; at the top level every statistics packet of ci_short, image_short, image_lost, image_three, image_four, image_pause, image_resets, image_register, worst_case_tail_image, full_rate_image, lost_camera (seeds 1 and 2), registers, reset_each, reset_alone, head_turn_short, occlusion_short, fault_smoke and ci_short_predictor_off equals the model's but for the two drop counts (commits a1ccd26 and ef61f75) |
 | 1.3 Image stream, RTL | every row of a selected frame received exactly or counted as dropped; rows compared with the pixels the cameras sent | met in every image scenario above: image_short 2,220 rows, image_three 43,200 rows over 30 frames with ten 50 us host pauses and no row dropped, image_four 1,647 rows dropped and counted, image_pause no drop at 50 us and 9 rows counted at 150 us, a 10 us pause across a frame end with rows and statistics in order, image_resets (row and statistics packet cut in the writer and counted, capture and pix resets, a command in the first cycle after each release), full_rate_image about 750 rows per camera dropped and counted under 2% host stalls; image path unit test, 11 cases on seeds 1 to 5 and 9 broken copies caught; a usb reset with a packet on the bus is missed (image_usb_cut, known issue 21) |
 | 1.3 Tracking with the image stream off | headers and records of ci_short equal release 1.2's | met: each camera's headers and records equal release 1.2's in stream order and sorted by frame and track id (tools/stream_digest.py check --tracking on the CI run of a clean clone of cd7ba8a); the whole stream without statistics differs only in the interleaving of the sources |
-| 1.3 Track tail with four cameras streaming | last record within 2 ms | met: 1.341 ms in worst_case_tail_image, every track at the cap (commit a1ccd26; 1.333 ms without the image stream in release 1.2) |
-| 1.3 Register access while streaming | a command taken within a row packet | met in image_register: taken at most 6.31 us after it reached the FT601, reply at most 7.24 us (commit a1ccd26) |
+| 1.3 Track tail with four cameras streaming | last record within 2 ms | met: 1.341 ms in worst_case_tail_image, every track at the cap (commits a1ccd26 and 928a509; 1.333 ms without the image stream in release 1.2) |
+| 1.3 Register access while streaming | a command taken within a row packet | met in image_register: taken at most 6.32 us after it reached the FT601, reply at most 7.24 us after it was taken (commits a1ccd26 and 928a509) |
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen); the LPF equals that of release 1.0 byte for byte |
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 99.89% over 4 cameras x 90 frames x 3 scenes with the predictor on, 99.81% with the head-turn scene as a fourth, at LK_REJECT 17 with the final positions of rejected records included (runs/prediction.rst; 97.78% in release 1.1) |
 | Rejection, model | at least 90% of the bad records of the occlusion scene rejected; at most 1% of the good records on each accuracy scene and on the exposure step | good records: met at LK_REJECT 17 with the predictor on (0.11%, 0.09% and 0.08% on the three scenes, 0.03% on the head turn, 3 of 599 on the step frame); bad records: missed, 61.95% (62.9% in release 1.1) (known issue 20, runs/prediction.rst) |
@@ -127,7 +134,7 @@ says so. Every Verilator bench starts its registers from random values
 | Hold | no violation | none reported on any seed of the eighth place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
 | Crossing delay bound | one destination period | met on seed 4 of the eighth place and route: 527 nets, the image FIFOs' pointers and packet counts included, worst slack 2.455 ns |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the eighth place and route |
-| Line coverage | 90% | met: 97.55% of the RTL lines over ci_short, reset_each, lost_camera, fast_vertical and worst_case_tail |
+| Line coverage | 90% | met, 1.3: 97.42% of the 4,646 RTL lines over ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, image_short and image_resets on the RTL of 928a509 (frame_stats 81.9%, image_writer and image_fifo 100%, host_bridge 86.6%; runs/coverage.rst, section 5); 97.55% in release 1.2 |
 | Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus); 1.3: met with every camera streaming its first rows (commit 70f5f9f, 1.31 ms in Icarus) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact |
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
