@@ -52,8 +52,8 @@ docutils installation of tools/need_tools.sh and of the netlist hash
 without source locations, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone of commit 69e2b32 with an
-empty HOME took 13 minutes on the default 6 parallel jobs (33 passed, 0
+`N passed, N failed`. A run on a clean clone of commit 1c7c91c with an
+empty HOME took 13 minutes on the default 6 parallel jobs (39 passed, 0
 failed); the commits after it change documents and records only.
 
 Other targets, run outside CI:
@@ -140,6 +140,22 @@ says so. Every Verilator bench starts its registers from random values
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
 | Bitstream | packs | met: ecppack wrote 1,838,406 bytes from seed 4 of the eighth place and route (MD5 bdb607c8...); not loaded into a device |
+
+## Since release 1.2
+
+Main adds the exposure statistics and image stream planned for release 1.3
+(specification, section 9; interface, sections 4.7, 4.8 and 5.1). Every
+frame of every camera gives a statistics packet (type 6) with a 64-bin
+histogram and the full-scale count, and register IMAGE_CONTROL at 0x050
+selects cameras, a decimation and a one-shot whose rows leave as image row
+packets (type 7). VERSION reads 0x00010003. The bridge serves host command
+words first, then the core and pix streams, and the image FIFOs only with a
+whole packet and when both streams are empty. With IMAGE_CONTROL at its
+reset value the headers and track records equal release 1.2's. The track
+manager was retimed to a third of margin out of context on four seeds, and
+tests/known_misses.txt now names the cause for which each listed test may
+fail. Release 1.3 itself, its release set from a clean checkout and a
+second clean place and route, has not been run.
 
 ## Release 1.2
 
