@@ -96,8 +96,10 @@ image_short, image_lost, image_three_short, image_four, image_pause,
 image_resets, image_register, worst_case_tail_image, reset_each,
 lost_camera, reset_alone, registers, config_tail, head_turn_short,
 occlusion_short, fault_smoke, tail_template, short_frame_template,
-fast_vertical, imu_time, fault_flags, fault_mask_drop and
-ci_short_predictor_off were run again in a worktree and passed,
+fast_vertical, imu_time, fault_flags, fault_mask_drop,
+ci_short_predictor_off, clock_drift, head_turn (36 frames) and full_rate
+(30 frames, 24,046 records, last record at most 0.599 ms after the last
+row, 120 statistics packets) were run again in a worktree and passed,
 image_usb_cut and ci_short_reject_off failed for their listed causes, and
 the coverage line was run again. The place and route ran in a worktree, not
 from a clean checkout. The other rows come from the release 1.2 run, `make
