@@ -14,42 +14,14 @@ mkdir -p "$OUT"
 passed=0
 failed=0
 
-# mutant NAME CASES: edits from stdin, one "old<TAB>new" a line, each old
-# text found exactly once
-mutant() {
-    name=$1
-    cases=$2
-    if ! python3 -c '
-import sys
-source, target = sys.argv[1], sys.argv[2]
-text = open(source).read()
-for line in sys.stdin.read().splitlines():
-    old, new = line.split("\t")
-    if text.count(old) != 1:
-        sys.exit(f"{old!r} found {text.count(old)} times")
-    text = text.replace(old, new)
-open(target, "w").write(text)
-' "$ROOT/rtl/image/frame_stats.v" "$OUT/$name.v" > "$OUT/$name.edit.log" 2>&1; then
-        failed=$((failed + 1))
-        echo "FAIL $name: edit does not apply ($(tail -n 1 "$OUT/$name.edit.log"))"
-        return
-    fi
-    STATS="$OUT/$name.v" CASES="$cases" "$HERE/run.sh" "$OUT/$name" > "$OUT/$name.log" 2>&1
-    for case in $cases; do
-        if grep -q "^PASS $case:" "$OUT/$name.log"; then
-            failed=$((failed + 1))
-            echo "FAIL $name: $case passed"
-        elif grep -q "^MISMATCH" "$OUT/$name/$case.log" 2>/dev/null; then
-            passed=$((passed + 1))
-            echo "PASS $name: $case failed ($(grep -m 1 '^MISMATCH' "$OUT/$name/$case.log" | cut -c1-100))"
-        else
-            failed=$((failed + 1))
-            echo "FAIL $name: $case failed without a mismatch, see $OUT/$name.log"
-        fi
-    done
-}
+. "$HERE/../negative_lib.sh"
 
-T=$(printf '\t')
+# mutant NAME CASES: a copy of frame_stats with the edits on stdin
+mutant() {
+    edit_copy "$ROOT/rtl/image/frame_stats.v" "$1" || return
+    STATS="$OUT/$1.v" CASES="$2" "$HERE/run.sh" "$OUT/$1" > "$OUT/$1.log" 2>&1
+    judge "$1" "$2" 100
+}
 
 # a pixel right behind one of the same bin reads the memory, which does not
 # hold that count yet

@@ -14,51 +14,19 @@ mkdir -p "$OUT"
 passed=0
 failed=0
 
-# mutant NAME UNIT CASES: UNIT is writer or bridge, edits from stdin, one
-# "old<TAB>new" a line, each old text found exactly once
-mutant() {
-    name=$1
-    unit=$2
-    cases=$3
-    case $unit in
-        writer) source=$ROOT/rtl/image/image_writer.v ;;
-        bridge) source=$ROOT/rtl/host/host_bridge.v ;;
-    esac
-    if ! python3 -c '
-import sys
-source, target = sys.argv[1], sys.argv[2]
-text = open(source).read()
-for line in sys.stdin.read().splitlines():
-    old, new = line.split("\t")
-    if text.count(old) != 1:
-        sys.exit(f"{old!r} found {text.count(old)} times")
-    text = text.replace(old, new)
-open(target, "w").write(text)
-' "$source" "$OUT/$name.v" > "$OUT/$name.edit.log" 2>&1; then
-        failed=$((failed + 1))
-        echo "FAIL $name: edit does not apply ($(tail -n 1 "$OUT/$name.edit.log"))"
-        return
-    fi
-    if [ "$unit" = writer ]; then
-        WRITER="$OUT/$name.v" CASES="$cases" "$HERE/run.sh" "$OUT/$name" > "$OUT/$name.log" 2>&1
-    else
-        BRIDGE="$OUT/$name.v" CASES="$cases" "$HERE/run.sh" "$OUT/$name" > "$OUT/$name.log" 2>&1
-    fi
-    for case in $cases; do
-        if grep -q "^PASS $case:" "$OUT/$name.log"; then
-            failed=$((failed + 1))
-            echo "FAIL $name: $case passed"
-        elif grep -q "^MISMATCH" "$OUT/$name/$case.log" 2>/dev/null; then
-            passed=$((passed + 1))
-            echo "PASS $name: $case failed ($(grep -m 1 '^MISMATCH' "$OUT/$name/$case.log" | cut -c1-110))"
-        else
-            failed=$((failed + 1))
-            echo "FAIL $name: $case failed without a mismatch, see $OUT/$name.log"
-        fi
-    done
-}
+. "$HERE/../negative_lib.sh"
 
-T=$(printf '\t')
+# mutant NAME UNIT CASES: a copy of the writer or the bridge (UNIT) with the
+# edits on stdin
+mutant() {
+    case $2 in
+        writer) edit_copy "$ROOT/rtl/image/image_writer.v" "$1" || return
+                WRITER="$OUT/$1.v" CASES="$3" "$HERE/run.sh" "$OUT/$1" > "$OUT/$1.log" 2>&1 ;;
+        bridge) edit_copy "$ROOT/rtl/host/host_bridge.v" "$1" || return
+                BRIDGE="$OUT/$1.v" CASES="$3" "$HERE/run.sh" "$OUT/$1" > "$OUT/$1.log" 2>&1 ;;
+    esac
+    judge "$1" "$3" 110
+}
 
 # a row admitted with 283 words free
 mutant admit_283 writer "admission" <<EOF

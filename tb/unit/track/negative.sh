@@ -14,43 +14,15 @@ mkdir -p "$OUT"
 passed=0
 failed=0
 
-# mutant NAME CASES: edits from stdin, one "old<TAB>new" a line, each old
-# text found exactly once
-mutant() {
-    name=$1
-    cases=$2
-    if ! python3 -c '
-import sys
-source, target = sys.argv[1], sys.argv[2]
-text = open(source).read()
-for line in sys.stdin.read().splitlines():
-    old, new = line.split("\t")
-    if text.count(old) != 1:
-        sys.exit(f"{old!r} found {text.count(old)} times")
-    text = text.replace(old, new)
-open(target, "w").write(text)
-' "$ROOT/rtl/track/track_manager.v" "$OUT/$name.v" > "$OUT/$name.edit.log" 2>&1; then
-        failed=$((failed + 1))
-        echo "FAIL $name: edit does not apply ($(tail -n 1 "$OUT/$name.edit.log"))"
-        return
-    fi
-    MANAGER="$OUT/$name.v" CASES="$cases" MODEL_BUILD="$OUT/model" "$HERE/run.sh" "$OUT/$name" \
-        > "$OUT/$name.log" 2>&1
-    for case in $cases; do
-        if grep -q "^PASS $case:" "$OUT/$name.log"; then
-            failed=$((failed + 1))
-            echo "FAIL $name: $case passed"
-        elif grep -q "^MISMATCH" "$OUT/$name/$case.log" 2>/dev/null; then
-            passed=$((passed + 1))
-            echo "PASS $name: $case failed ($(grep -m 1 '^MISMATCH' "$OUT/$name/$case.log" | cut -c1-110))"
-        else
-            failed=$((failed + 1))
-            echo "FAIL $name: $case failed without a mismatch, see $OUT/$name.log"
-        fi
-    done
-}
+. "$HERE/../negative_lib.sh"
 
-T=$(printf '\t')
+# mutant NAME CASES: a copy of the track manager with the edits on stdin
+mutant() {
+    edit_copy "$ROOT/rtl/track/track_manager.v" "$1" || return
+    MANAGER="$OUT/$1.v" CASES="$2" MODEL_BUILD="$OUT/model" "$HERE/run.sh" "$OUT/$1" \
+        > "$OUT/$1.log" 2>&1
+    judge "$1" "$2" 110
+}
 
 # new detections predicted to d
 mutant motion_zero "ci_short extremes" <<EOF
