@@ -489,7 +489,10 @@ module cam_capture (
     // Sequencer steps
     // ------------------------------------------------------------------------
 
-    // close the open frame, padding a cut line first
+    // Close the open frame. A line cut after its first pixel is a short
+    // line. Below 640 pixels its row is padded first; a row that already
+    // holds 640 pixels (the rest of a long line being dropped) is whole and
+    // is ended as at the end of a line.
     task close_open_frame;
         input then_open;
         begin
@@ -497,10 +500,16 @@ module cam_capture (
             if (state == S_ACTIVE && col != 10'd0) begin
                 frame_flags[F_SHORT_LINE]  <= 1'b1;
                 window_flags[F_SHORT_LINE] <= 1'b1;
-                pad_closing                <= 1'b1;
-                pad_fv_fell                <= 1'b0;
-                state                      <= S_PAD;
+            end
+            if (state == S_ACTIVE && col != 10'd0 && col != LINE_PIXELS) begin
+                pad_closing <= 1'b1;
+                pad_fv_fell <= 1'b0;
+                state       <= S_PAD;
             end else begin
+                if (state == S_ACTIVE && col == LINE_PIXELS) begin
+                    col <= 10'd0;
+                    row <= row_next;
+                end
                 state <= S_CLOSE;
             end
         end
