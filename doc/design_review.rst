@@ -576,3 +576,33 @@ the laid-out image, which was placed and routed again.
        output other than the first stage of a sync_bit.
      - make crossings on the design seed; the crossing check's own test
        (a lock bit registered outside a sync_bit is rejected)
+
+9. Fault in the Capture of a Complete Row
+=========================================
+
+One fault was found in the capture of the release 1.3 RTL, against
+specification sections 2.3 and 2.4 and interface section 4.2. The fix
+changes the laid-out image, which was placed and routed again.
+
+.. list-table:: Fault in the capture of a complete row
+   :header-rows: 1
+   :widths: 4 40 9 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - A trigger or a loss closes a frame while its current row already
+       holds 640 pixels and LV is still high (the tail of a long line).
+       The capture pads the row from column 640, the column count wraps,
+       and 1,024 padding pixels leave: the row is sent twice, the
+       histogram counts 1,024 pixels too many, the detector sees an extra
+       row and the next trigger is taken about 20.5 us late.
+     - serious
+     - A close that finds 640 pixels in the row ends the row as at the end
+       of a line, with SHORT_LINE and no padding.
+     - capture_cut (a trigger and a capture-domain reset each closing a
+       frame at about the 670th pixel of a long line)
+

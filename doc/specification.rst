@@ -94,8 +94,9 @@ A frame start that is not preceded by an unused trigger is dropped whole and
 flagged UNTRIGGERED. Pixels beyond 640 in a line are dropped and flag
 LONG_LINE. A line shorter than 640 pixels is padded to 640 by repeating its
 last pixel and flags SHORT_LINE. A row that the close of its frame cuts after
-its first pixel is padded in the same way, at one pixel per pix cycle, and
-flags SHORT_LINE. Every frame therefore delivers whole rows, from 0 to 480
+its first pixel flags SHORT_LINE as well. With fewer than 640 pixels it is
+padded in the same way, at one pixel per pix cycle, and with 640 pixels (the
+tail of a long line) it is delivered as it stands. Every frame therefore delivers whole rows, from 0 to 480
 of them, and every frame number is opened and closed exactly once for every
 camera, whether the camera is running or not.
 
