@@ -256,7 +256,7 @@ bool parse_event(const std::string& value, SceneEvent& event, std::string& error
   if ((event.kind == "short" && (event.rows < 0 || event.rows >= kHeight)) ||
       (event.kind == "lost" && (event.rows < 0 || event.rows >= kHeight || event.until <= event.frame)) ||
       (event.kind == "short_line" &&
-       (event.row < 0 || event.row >= kHeight || event.length < 1 || event.length >= kWidth))) {
+       (event.row < 0 || event.row >= kHeight || event.length < 1 || event.length > kWidth))) {
     error = "event " + event.kind + " has a field out of range";
     return false;
   }

@@ -630,6 +630,17 @@ void test_scene() {
     std::string text = std::string("size = 640x480\n") + line + "\ncamera1 = seed=2\ncamera2 = seed=3\ncamera3 = seed=4\n";
     check(!parse_scene(text, scene, error), std::string("scene rejected: ") + line);
   }
+
+  // short_line lengths
+  const std::string cameras =
+      "size = 640x480\ncamera0 = seed=1\ncamera1 = seed=2\ncamera2 = seed=3\ncamera3 = seed=4\n";
+  check(parse_scene(cameras + "event = short_line camera=0 frame=0 row=5 length=640\n", scene, error),
+        "short_line of 640 pixels parses");
+  for (const char* length : {"0", "641"}) {
+    Scene rejected;
+    std::string text = cameras + "event = short_line camera=0 frame=0 row=5 length=" + length + "\n";
+    check(!parse_scene(text, rejected, error), std::string("short_line rejected: length ") + length);
+  }
 }
 
 void test_objects() {
