@@ -444,16 +444,19 @@ module camera_model #(
                 close_frame;
             check_stop;
 
+            // a trigger while busy is skipped, logged with the line and pixel launched at this edge
+            if (trig_count > seen_trigs && wait_clocks < 0) begin
+                $fwrite(log_file, "busy %0d %0.3f line %0d pixel %0d\n", trig_count - 1, $realtime, line,
+                        column - LV_START + 1);
+                seen_trigs = trig_count;
+            end
+
             column = column + 1;
             if (column == LINE_CLOCKS) begin
                 column = 0;
                 line = line + 1;
                 if (line == FRAME_LINES || (line >= frame_rows + extra_rows && frame_rows < HEIGHT))
                     active = 1'b0;
-            end
-            if (trig_count > seen_trigs && wait_clocks < 0) begin
-                $fwrite(log_file, "busy %0d %0.3f\n", trig_count - 1, $realtime);
-                seen_trigs = trig_count;
             end
         end
 

@@ -188,6 +188,7 @@ def main(argv):
     rows_options = []
     tail_options = []
     late = []
+    long_lines = {}
     faults = []
     limit_ms = None
     digest = ""
@@ -290,6 +291,17 @@ def main(argv):
             rows_options.append(f"--drops {item['drops']}:{int(first)}:{int(last)}")
         elif head == "late":
             late.append((int(item["camera"]), int(item["frame"]), float(item["us"])))
+        elif head == "long_line":
+            if set(item) != {"camera", "frame", "row", "extra"}:
+                raise ScenarioError(f"line {line_number}: a long_line takes camera=, frame=, row= and extra=")
+            key = (int(item["camera"]), int(item["frame"]))
+            row, extra = int(item["row"]), int(item["extra"])
+            if key in long_lines:
+                raise ScenarioError(f"line {line_number}: one long line per camera and frame")
+            # LV must fall inside the line of 800 PCLK, which starts 80 PCLK before its first pixel
+            if not 0 <= row < 480 or not 1 <= extra <= 80:
+                raise ScenarioError(f"line {line_number}: long_line row is 0 to 479 and extra 1 to 80")
+            long_lines[key] = [row, extra, line_number, False]
         elif head == "lost":
             lost_restart[int(item["camera"])] = (float(item["restart_us"]), item.get("mode", "resume"))
         elif head == "fault":
@@ -348,9 +360,10 @@ def main(argv):
         handle.write(f"{frames}\n")
 
     # cameras
-    # The last row of a frame cut by a capture reset is padded by the capture
-    # logic, while the sensor sends it whole. A short_line event on that row
-    # tells the model where the reset cuts it, and the bench checks the cut.
+    # The last row of a frame cut by a capture reset ends at the cut in the
+    # capture logic, padded if it holds fewer than 640 pixels, while the
+    # sensor sends it whole. A short_line event on that row tells the model
+    # where the reset cuts it, and the bench checks the cut.
     cut_rows = {}
     cuts = []
     for event in events:
@@ -366,10 +379,21 @@ def main(argv):
             camera_events[camera].append(f"event {frame} short {int(event['rows'])} 0 0")
         elif kind == "long_frame":
             camera_events[camera].append(f"event {frame} long_frame 4 0 0")
+        elif kind == "long_line" and (camera, frame) in long_lines:
+            placed = long_lines[(camera, frame)]
+            placed[3] = True
+            camera_events[camera].append(f"event {frame} long_line {placed[0]} {placed[1]} 0")
         elif kind == "long_line":
             camera_events[camera].append(f"event {frame} long_line 7 12 0")
+        elif kind == "short_line" and int(event["length"]) == 640 and \
+                long_lines.get((camera, frame), [None])[0] != int(event["row"]):
+            raise ScenarioError(f"short_line of 640 pixels in row {event['row']} of camera {camera} frame {frame} "
+                                f"needs a bench long_line on that row")
         elif kind == "short_line" and cut_rows.get((camera, frame)) == int(event["row"]):
             cuts.append((camera, frame, int(event["row"]), int(event["length"])))
+        elif kind == "short_line" and int(event["length"]) == 640:
+            # a long line that a trigger cuts after its 640th pixel goes to the model alone
+            pass
         elif kind == "short_line":
             camera_events[camera].append(f"event {frame} short_line {int(event['row'])} {int(event['length'])} 0")
         elif kind == "no_frame":
@@ -394,6 +418,9 @@ def main(argv):
             lost.append(f"{camera}:{frame}:{until}")
         else:
             raise ScenarioError(f"scene event '{kind}' has no camera fault")
+    for (camera, frame), (row, extra, line_number, used) in sorted(long_lines.items()):
+        if not used:
+            raise ScenarioError(f"line {line_number}: no scene long_line event of camera {camera} frame {frame}")
     for camera in range(4):
         with open(os.path.join(out_dir, f"cam{camera}.cfg"), "w") as handle:
             handle.write(f"frames_dir {frame_dir}\nframes {frames}\n")
