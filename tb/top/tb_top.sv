@@ -710,20 +710,27 @@ module tb_top;
         end
     endgenerate
 
-    // Rows cut by a capture reset. Padding that starts on a loss must start
-    // at the frame, row and column of a cut line of bench.cfg, which the
-    // model pads in the same place, and the end of the run checks that
-    // every cut line was met. State 3 is S_PAD of cam_capture.
+    // Rows cut by the close of a frame. A loss that closes an active frame
+    // whose row holds at least one pixel must close it at the frame, row and
+    // column of a cut line of bench.cfg, which the model pads or keeps in the
+    // same place, and the end of the run checks that every cut line was met.
+    // A trigger that closes a row in progress is logged on its own line, and
+    // the capture must take that trigger within 650 pix cycles (interface,
+    // section 4.2). States 2 and 5 are S_ACTIVE and S_OPEN of cam_capture.
     generate
         for (c = 0; c < 4; c = c + 1) begin : cut_check
-            reg      in_pad = 1'b0;
             reg      matched;
+            reg      timing = 1'b0;
             integer  k_cut;
+            integer  since_trigger = 0;
             reg [8*96:1] cut_text;
 
             always @(posedge clk_pix) begin
-                if (rst_pix_n === 1'b1 && dut.g_camera[c].u_capture.state == 3'd3 && !in_pad &&
-                    dut.g_camera[c].u_capture.pad_closing && dut.g_camera[c].u_capture.frame_flags[0]) begin
+                since_trigger = dut.g_camera[c].u_capture.trigger ? 0 : since_trigger + 1;
+
+                // loss close
+                if (rst_pix_n === 1'b1 && dut.g_camera[c].u_capture.state == 3'd2 &&
+                    dut.g_camera[c].u_capture.col != 10'd0 && dut.g_camera[c].u_capture.lose_pending) begin
                     matched = 1'b0;
                     for (k_cut = 0; k_cut < cut_count && k_cut < MAX_RESETS; k_cut = k_cut + 1)
                         if (cut_camera[k_cut] == c && cut_frame[k_cut] == dut.g_camera[c].u_capture.frame_number &&
@@ -741,8 +748,29 @@ module tb_top;
                                  dut.g_camera[c].u_capture.col);
                         fail(cut_text);
                     end
+
+                // trigger close
+                end else if (rst_pix_n === 1'b1 && dut.g_camera[c].u_capture.state == 3'd2 &&
+                             dut.g_camera[c].u_capture.col != 10'd0 && dut.g_camera[c].u_capture.trig_pending) begin
+                    $fwrite(log_file, "trigger_cut camera %0d frame %0d row %0d column %0d %0.3f\n", c,
+                            dut.g_camera[c].u_capture.frame_number, dut.g_camera[c].u_capture.row,
+                            dut.g_camera[c].u_capture.col, $realtime);
+                    timing = 1'b1;
                 end
-                in_pad = dut.g_camera[c].u_capture.state == 3'd3;
+
+                // take of that trigger
+                if (timing && dut.g_camera[c].u_capture.state == 3'd5) begin
+                    timing = 1'b0;
+                    $fwrite(log_file, "trigger_take camera %0d frame %0d after %0d pix cycles %0.3f\n", c,
+                            dut.g_camera[c].u_capture.pending_frame, since_trigger, $realtime);
+                    if (since_trigger > 650) begin
+                        $sformat(cut_text, "camera %0d took trigger %0d %0d pix cycles after it, beyond 650", c,
+                                 dut.g_camera[c].u_capture.pending_frame, since_trigger);
+                        fail(cut_text);
+                    end
+                end
+                if (rst_pix_n !== 1'b1)
+                    timing = 1'b0;
             end
         end
     endgenerate
