@@ -38,7 +38,7 @@ test, the bit-exact unit tests of the pyramid builder, Harris detector, LK
 engine and track manager against the model, the bit-exact unit test of the
 frame statistics against the model and the unit test of the image path with
 the host bridge, each with its broken copies, the top-level testbench
-self-test, the ci_short, image_short, occlusion_short and head_turn_short
+self-test, the ci_short, image_short, capture_cut, occlusion_short and head_turn_short
 scenarios against the model,
 the fault-flag checker's self-test and the fault_smoke scenario, the
 self-tests of the stream digest check and of the known-miss rule of
