@@ -142,3 +142,43 @@ loose = [name for kind in cells for name in cells[kind] if name not in bound]
 if loose:
     raise RuntimeError("floorplan: %d cells in no group, first %s" % (len(loose), loose[0]))
 print("floorplan: %d block RAMs and %d multipliers bound" % (len(cells["DP16KD"]), len(cells["MULT18X18D"])))
+
+# Core reset stages
+# A stage register has two clk_core legs: the release of the domain reset
+# from its chain near X 76, Y 88 into the stage, and the stage output
+# through the unit's LSR inverter to every flip-flop of the unit. The placer
+# leaves the register anywhere along the domain reset, up to 181 tiles from
+# the far flip-flops. Each stage is bound on the way from the chain to its
+# unit's inverter, where the two legs are about equally long.
+core_stages = {
+    0: (24, 64),     # engine 0
+    1: (45, 53),     # engine 1
+    2: (87, 45),     # engine 2
+    3: (118, 66),    # engine 3
+    4: (44, 87),     # track manager
+    5: (34, 52),     # channel A
+    6: (100, 46),    # channel B
+    7: (72, 91),     # event FIFO read side and close merge
+    8: (62, 82),     # track packer
+}
+
+registers = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+        location = ctx.getBelLocation(bel)
+        registers.setdefault((location.x, location.y), []).append(bel)
+
+stages = {}
+for name, cell in ctx.cells:
+    match = re.match(r"g_core_reset\[(\d+)\]\.u_stage\.", name)
+    if match and str(cell.type) == "TRELLIS_FF":
+        stages.setdefault(int(match.group(1)), []).append(name)
+
+for branch, (x, y) in sorted(core_stages.items()):
+    stage = stages.get(branch, [])
+    if len(stage) != 1:
+        raise RuntimeError("floorplan: core reset stage %d has %d registers" % (branch, len(stage)))
+    free = [site for site in registers if registers[site]]
+    site = min(free, key=lambda site: (abs(site[0] - x) + abs(site[1] - y), site))
+    ctx.bindBel(registers[site].pop(0), ctx.cells[stage[0]], STRENGTH_USER)
+    print("floorplan: core reset stage %d at X %d, Y %d" % (branch, site[0], site[1]))

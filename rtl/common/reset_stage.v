@@ -5,9 +5,9 @@
 
 // The domain resets reach tens of thousands of flip-flops, and one net of
 // that size is routed across the whole device in the fabric. Each unit takes
-// its reset from a stage of its own, which the placer puts next to the unit.
-// Assertion stays asynchronous and release follows one clock later. The keep
-// attribute stops Yosys from merging the stages of a domain back into one.
+// its reset from a stage of its own, bound by the floorplan in the core
+// domain. Assertion stays asynchronous and release follows one clock later.
+// The keep attribute stops Yosys from merging the stages of a domain.
 
 (* keep_hierarchy *)
 module reset_stage (

@@ -634,22 +634,17 @@ environment and file names (known issue 2).
     The forwarding and admission faults are among the broken copies of the
     unit tests' negative scripts instead (no_forwarding, admit_283).
 
-23. **Row complete when its frame closes.** When a trigger or a loss closes
-    a frame while the current row has all 640 pixels but LV has not yet
-    fallen, cam_capture enters its padding step with the column count at
-    640. The count wraps, so 1,024 padding pixels leave with columns 640 to
-    1,023 and then 0 to 639, SHORT_LINE is raised and the trigger is taken
-    about 20.5 us late. A throwaway simulation of the capture with a trigger
-    during a long line showed it. The window is about one PCLK per line for
-    a line of 640 pixels and the whole excess of a longer line. The
-    specification (sections 2.3 and 2.4) and interface section 4.2, which
-    bound the padding to 13 us, describe the intended behaviour, and no
-    scenario places a trigger or a loss in that window. The RTL is not
-    changed. In a related corner a trigger that comes during a short loss
-    but is taken after it, because the capture first pads a cut row, opens
-    the frame at which the camera rejoins, while the header still carries
-    the loss sampled at the trigger. What the track manager does with such
-    a frame was not simulated.
+23. **Trigger during a short loss.** A trigger that comes during a short
+    loss but is taken after it, because the capture first pads a cut row,
+    opens the frame at which the camera rejoins, while the header still
+    carries the loss sampled at the trigger. What the track manager does
+    with such a frame was not simulated. The bench times the take of a
+    trigger (650 pix cycles, interface section 4.2) only when the trigger
+    closes a row in progress. A trigger that arrives while a short line is
+    being padded is not timed, and the time at which the headers reach the
+    host is not checked against the bound. The sensor model skips a trigger
+    that arrives while it is busy, so capture_cut cannot show frame N + 1
+    starting a few microseconds after the trigger that closes frame N.
 
 24. **FT601 reset figures.** The FT601 reset pulse of 10.24 us is checked
     against an assumed tRST of 10 us (interface timing budgets, section 3),
