@@ -22,8 +22,9 @@ four image FIFOs sit in the bottom RAM row beside the track packer, where the
 bridge reads them.
 
 The plan is applied by binding every block RAM (DP16KD) and multiplier
-(MULT18X18D) of the design to a chosen site before placement. No logic cell is
-constrained. The placer treats the bound cells as fixed, so the logic of each
+(MULT18X18D) of the design to a chosen site before placement, and the nine
+core reset stage registers to chosen tiles (section 5). No other logic cell
+is constrained. The placer treats the bound cells as fixed, so the logic of each
 unit is drawn towards its own RAMs and multipliers.
 
 2. Device Columns and Rows
@@ -161,7 +162,44 @@ tables sit in rows 46 and 70 on both sides of multiplier row 58, next to the
 engines that it feeds. Row 22 is now full, and row 82 keeps 32 of its 52
 sites free.
 
-5. Flow
+5. Core Reset Stages
+====================
+
+Each unit of the core domain takes its reset from a reset stage, one
+register that the domain reset clears and that releases one clock later. The
+release is timed twice in clk_core: from the core release chain of
+clock_reset (placed near X 76, Y 88 on every seed) into the stage, and from
+the stage through the unit's LSR inverter to every flip-flop of the unit.
+The placer puts the inverter among the unit's flip-flops but leaves the
+stage register anywhere along the domain reset. In the first run of the
+tenth place and route the track packer's stage lay 181 tiles of routing from
+its farthest flip-flop, and seed 1 failed clk_core at 110.95 MHz.
+
+Each stage register is therefore bound on the way from the release chain to
+its unit's inverter, where the two legs are about equally long, at the
+nearest tile with a free flip-flop to the position given in the following
+table.
+
+======  =============================================  ==========
+Stage   Unit                                           Tile
+======  =============================================  ==========
+0       engine 0                                       X 24, Y 64
+1       engine 1                                       X 45, Y 53
+2       engine 2                                       X 87, Y 45
+3       engine 3                                       X 118, Y 66
+4       track manager                                  X 44, Y 87
+5       channel A                                      X 34, Y 52
+6       channel B                                      X 100, Y 46
+7       event FIFO read side and close merge           X 72, Y 91
+8       track packer                                   X 62, Y 82
+======  =============================================  ==========
+
+The positions come from the inverter positions of that first run, which
+differed by a few tiles between seeds. A floorplan change that moves a unit
+must move its stage as well. The pix reset stages are left to the placer,
+because clk_pix keeps about 70% of margin.
+
+6. Flow
 =======
 
 flow/floorplan.py runs as the pre-place script of nextpnr-ecp5
@@ -171,9 +209,11 @@ user strength and prints one line per unit with its cells, the sites of its
 pools and the rows used. It stops the run with an error when a unit has no
 cells, when its pools hold fewer sites than it has cells, or when any block
 RAM or multiplier of the netlist belongs to no unit, so a netlist change that
-adds or renames a RAM is caught before placement.
+adds or renames a RAM is caught before placement. It then binds each core
+reset stage, prints its tile, and stops when a stage does not have exactly
+one register.
 
-6. Placer Behaviour
+7. Placer Behaviour
 ===================
 
 With the static placer, cells bound before placement are fixed points of the
@@ -186,7 +226,7 @@ legalisation, which searches random sites around the solved position and
 rejects every site outside the region, so a region far from where the solve
 put its cells takes very long to legalise.
 
-7. Result
+8. Result
 =========
 
 With the floorplan every seed of runs U and V routed (fourth place and
@@ -194,7 +234,10 @@ route record). On the netlist of run U the placer's wire length fell from
 555,106 and 584,495 without the floorplan to 490,102 to 494,068 with it, and
 clk_core rose from 102.9 to 118.6 MHz on seed 1 and from 119.4 to 119.9 MHz
 on seed 3. With the statistics and image stream, the eighth place and route
-closed on seeds 1, 2 and 4. The placement of its design seed 4 is drawn
+closed on seeds 1, 2 and 4. With the core reset stages bound, the longest
+reset leg of the tenth place and route fell from 116 to 181 tiles per seed
+to 77 to 85, and every seed closed clk_core with the 3% margin
+(runs/pnr_tenth.rst). The placement of its design seed 4 is drawn
 below, one colour per top-level instance: the cameras across the top,
 engines 0 and 1 on the left, engine 2 in the centre and engine 3 on the
 right, the track manager at the bottom centre and the host bridge at the

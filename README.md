@@ -85,22 +85,24 @@ nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13 and rumur 2025.02.02.
 ## Status
 
 Main holds release 1.2 with the exposure statistics and image stream of
-release 1.3 added, the track manager retimed, and two faults of the reset
-paths mended: every usb domain reset now also resets the FT601, and led[0]
-reads the synchronized lock bits. Release 1.3 has not been run as a release
-set. The final RTL is that of commit 2c89433, placed and routed in the ninth
-place and route (runs/pnr_ninth.rst), whose figures a clean checkout
-reproduced (section 4 of that record). On that RTL the unit tests of the
-bridge and the image path, ci_short, image_short, usb_write_cut,
-image_usb_cut, image_resets, reset_each, reset_alone, registers,
-image_register, lost_camera, image_lost, fault_smoke, head_turn_short,
-worst_case_tail_image, four_state and gate_smoke (on its netlist) were run
-in a worktree and passed, and the coverage line was run again. The rows marked 1.3 that name commits a1ccd26,
-ef61f75, cd7ba8a or 928a509 come from the RTL before these two changes, and
-the other rows from the release 1.2 run, `make release` on a clean checkout
-of commit 055f08d with an empty HOME (runs/release_1_2.rst), unless the row
-says otherwise. Every Verilator bench starts its registers from random
-values (seed 1; seed 2 as well where the table says so).
+release 1.3 added, the track manager retimed, two faults of the reset paths
+mended (every usb domain reset now also resets the FT601, and led[0] reads
+the synchronized lock bits) and one fault of the capture mended (a frame
+closed after its row's 640th pixel no longer pads the row again). Release
+1.3 has not been run as a release set. The final RTL is that of commit
+56e02cd, placed and routed in the tenth place and route with the core reset
+stages bound by the floorplan of commit f3d007a (runs/pnr_tenth.rst). On
+that RTL capture_cut, image_resets, reset_alone, image_lost, lost_camera,
+reset_each, image_short, worst_case_tail_image, short_frame_template and
+image_usb_cut were run and passed, and so did the bench self-test and the
+model's self-test. The rows that name the ninth place and route or commit
+2c89433 come from the RTL before the capture fix, the rows marked 1.3 that
+name commits a1ccd26, ef61f75, cd7ba8a or 928a509 from the RTL before the
+reset path changes, and the other rows from the release 1.2 run, `make
+release` on a clean checkout of commit 055f08d with an empty HOME
+(runs/release_1_2.rst), unless the row says otherwise. Every Verilator bench
+starts its registers from random values (seed 1; seed 2 as well where the
+table says so).
 
 | Item | Target | State |
 |---|---|---|
@@ -109,6 +111,7 @@ values (seed 1; seed 2 as well where the table says so).
 | 1.3 Tracking with the image stream off | headers and records of ci_short equal release 1.2's | met: each camera's headers and records equal release 1.2's in stream order and sorted by frame and track id (tools/stream_digest.py check --tracking on the CI run of a clean clone of cd7ba8a); the whole stream without statistics differs only in the interleaving of the sources |
 | 1.3 Track tail with four cameras streaming | last record within 2 ms | met: 1.341 ms in worst_case_tail_image, every track at the cap (commits a1ccd26, 928a509 and 2c89433; 1.333 ms without the image stream in release 1.2) |
 | usb reset alone | every packet reaches the host whole or the host sees both ends restart; a write's data word never acts as a command | met on 2c89433: usb_write_cut (usb clock stopped 3 us between a write's command word and a data word that is a valid read, and one that is a valid write, command word; the FT601 reset drops both data words, no reply nobody asked for, the registers read back unchanged, usb resets of 15.43 and 15.44 us) fails on the RTL before the change with a read reply of ID that no read asked for; image_usb_cut and image_resets pass with the FT601 reset checked to last at least the assumed tRST and to end 5.12 us before the usb release |
+| Frame closed after a row's 640th pixel | the row delivered once as its first 640 pixels with SHORT_LINE, the trigger taken at once (specification, section 2.3; interface, section 4.2) | met on 56e02cd: capture_cut (in CI) closes frame 0 of camera 0 by a trigger and of camera 1 by a capture reset at pixel 670 of a 700-pixel row; rows, flags, histograms and records equal the model's, and the trigger is taken after 3 pix cycles. On the capture of aad9ec0 it fails: the trigger is taken after 1,027 pix cycles, the row arrives twice, one histogram bin is off, and 15 and 14 records of a grid row that the frames do not have appear |
 | 1.3 Register access while streaming | a command taken within a row packet | met in image_register: taken at most 6.32 us after it reached the FT601, reply at most 7.24 us after it was taken (commits a1ccd26 and 928a509) |
 | Pinout and LPF | every port placed per the bank plan | met, checked against the package database (frozen); the LPF equals that of release 1.0 byte for byte |
 | Model accuracy | 95% of float-converged tracks within 0.1 px | met: 99.89% over 4 cameras x 90 frames x 3 scenes with the predictor on, 99.81% with the head-turn scene as a fourth, at LK_REJECT 17 with the final positions of rejected records included (runs/prediction.rst; 97.78% in release 1.1) |
@@ -123,20 +126,20 @@ values (seed 1; seed 2 as well where the table says so).
 | Top level against the model | bit exact on full-size runs | met with the predictor on for ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, tail_template, short_frame_template, config_tail, imu_time, registers, reset_alone, occlusion (90 frames, 69,329 records), head_turn (36 frames, 30,578 records) and clock_drift; ci_short, reset_each, lost_camera, worst_case_tail, clock_drift and head_turn also with random seed 2; fault_flags and fault_mask_drop pass with their stated exceptions |
 | Cycles per track at the cap | 8,277 | met on the engine benches (8,211 to 8,276); missed in the full system: 10,373.9 (9,634 to 11,223) with tb/top/cycles.sh on the RTL of df260ce, as on e7d8407 before the timing work (known issue 6) |
 | Last track after the last row | 2 ms | met: 1.333 ms in worst_case_tail, every track at the cap, seeds 1 and 2 |
-| LUTs | about 48,300 | open: 64,364 LUT4-equivalents after synthesis, 72,703 TRELLIS_COMB packed (86.9%), ninth place and route (known issue 1) |
-| EBR, MULT18 | 139, 104 | 164 EBR (over), 100 MULT18 (met), ninth place and route |
-| Place and route | every seed routed | met: all four seeds routed (ninth place and route) |
-| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met: 135.56, 128.32, 132.54 and 129.17 MHz on seeds 1 to 4, 3.3% above the target on the design seed 4, seed 2 below the margin (ninth place and route, commit 2c89433; 129.32 MHz on the design seed of the eighth) |
-| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 81.6 to 84.7, 115.1 to 124.2, 118.4 to 202.5 MHz (ninth place and route) |
-| Hold | no violation | none reported on any seed of the ninth place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
-| Crossing delay bound | one destination period | met on seed 4 of the ninth place and route: 527 nets, worst slack 3.341 ns; every register that a PLL lock output reaches is the first stage of a sync_bit or takes it as an asynchronous reset (the list fails at led[0] on the RTL before 2c89433) |
-| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the ninth place and route |
+| LUTs | about 48,300 | open: 64,487 LUT4-equivalents after synthesis, 72,825 TRELLIS_COMB packed (87.1%), tenth place and route (known issue 1) |
+| EBR, MULT18 | 139, 104 | 164 EBR (over), 100 MULT18 (met), tenth place and route |
+| Place and route | every seed routed | met: all four seeds routed (tenth place and route) |
+| clk_core | 125 MHz on the design seed and one other; 3% margin (128.75 MHz) on the design seed and three of four | met: 141.46, 138.72, 135.34 and 129.08 MHz on seeds 1 to 4, every seed above the margin, 3.26% above the target on the design seed 4 (tenth place and route, RTL of 56e02cd with the core reset stages bound by the floorplan of f3d007a; 129.17 MHz on the design seed of the ninth) |
+| clk_pix, clk_usb, camera clocks | 50, 100, 40 MHz | met on every seed: 85.1 to 87.0, 119.4 to 125.2, 155.4 to 200.0 MHz (tenth place and route) |
+| Hold | no violation | none reported on any seed of the tenth place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
+| Crossing delay bound | one destination period | met on seed 4 of the tenth place and route: 527 nets, worst slack 4.656 ns; every register that a PLL lock output reaches is the first stage of a sync_bit or takes it as an asynchronous reset (the list fails at led[0] on the RTL before 2c89433) |
+| I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the tenth place and route |
 | Line coverage | 90% | met: 97.48% of the 4,679 RTL lines over ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, image_short, image_resets and usb_write_cut on the RTL of 2c89433, usb_restart 100% (runs/coverage.rst, section 6); 97.42% on 928a509 and 97.55% in release 1.2 |
 | Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus); 1.3: met with every camera streaming its first rows (commits 70f5f9f and 2c89433, 1.31 ms in Icarus) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact; repeated on the netlist of 2c89433 (fc720744...) in a worktree; the netlist bench cannot place usb resets |
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
-| Bitstream | packs | met: ecppack wrote 1,836,656 bytes from seed 4 of the ninth place and route (MD5 debcb931...); not loaded into a device |
+| Bitstream | packs | met: ecppack wrote 1,840,770 bytes from seed 4 of the tenth place and route (MD5 5a10fee1...); not loaded into a device |
 
 ## Since release 1.2
 
@@ -228,10 +231,10 @@ environment and file names (known issue 2).
 
 ## Known issues
 
-1. **Area.** The design needs 64,364 LUT4-equivalents and 164 DP16KD after
-   synthesis with the statistics and image stream and the FT601 reset, and
-   72,703 TRELLIS_COMB after packing (86.9% of the device) (Ninth Place and
-   Route, commit 2c89433), against the requirement's estimate of about 48,300 LUTs and
+1. **Area.** The design needs 64,487 LUT4-equivalents and 164 DP16KD after
+   synthesis with the statistics and image stream, the FT601 reset and the
+   capture fix, and 72,825 TRELLIS_COMB after packing (87.1% of the device)
+   (Tenth Place and Route, commit 56e02cd), against the requirement's estimate of about 48,300 LUTs and
    139 EBR (runs/synthesis.rst for the split by unit up to release 1.2;
    56,508 and 63,847 at release 1.0, 58,915 and 66,488 at release 1.1,
    60,171 and 67,814 with the new-detection predictor). The statistics and
@@ -295,7 +298,14 @@ environment and file names (known issue 2).
    2c89433) every seed meets the target (135.56, 128.32, 132.54 and
    129.17 MHz), the design seed keeps 3.3% and seed 2 misses the 3% bar by
    0.43 MHz. The worst path of the design seed is again a core reset branch,
-   into engine 0's level setup (7.74 ns, 6.88 ns of it routing).
+   into engine 0's level setup (7.74 ns, 6.88 ns of it routing). With the
+   capture fix (Tenth Place and Route, commit 56e02cd) the first run left
+   the track packer's reset stage 181 tiles of routing from its far
+   flip-flops and failed seed 1 at 110.95 MHz. The floorplan now binds the
+   nine core reset stages between the core release chain and their units
+   (commit f3d007a), and every seed keeps the 3% bar (141.46, 138.72, 135.34
+   and 129.08 MHz), the design seed by 0.33 MHz. Its worst path is now in
+   channel A's arbiter (7.75 ns, 3.51 ns on its first net).
 
 3. **Out-of-context margins.** Each unit leaves a third of margin over its
    clock (167 MHz for clk_core, 67 MHz for clk_pix, 133 MHz for clk_usb). The
@@ -411,7 +421,7 @@ environment and file names (known issue 2).
    FIFOs among them (worst 7.70 ns of slack), and the worst slack is
    2.455 ns on the fault-flag crossing into the core. On the design seed of
    the ninth place and route the same 527 nets are within their bounds,
-   worst slack 3.341 ns. The lock bits of the
+   worst slack 3.341 ns, and on that of the tenth, worst slack 4.656 ns. The lock bits of the
    PLLs are not timed by nextpnr, so their bound is not checked, and paths
    to output pads are I/O timing, which is not analysed. The crossing list
    checks instead which registers the lock outputs reach (clock and reset
@@ -533,8 +543,9 @@ environment and file names (known issue 2).
     runs; the records of runs T1, U, V, X, Y and the release 1.0 run used a
     tolerance of 1.5 ns (largest difference 0.99 ns in the release run), and
     those of the sixth place and route 1.1 ns (1.043 ns on the design seed
-    of release 1.1), as did the eighth (1.043 ns on its design seed). The difference was not traced, and none of those
-    endpoints is late.
+    of release 1.1), as did the eighth (1.043 ns on its design seed). The
+    tenth needed 1.2 ns (1.120 ns at a register of engine 1's level setup).
+    The difference was not traced, and none of those endpoints is late.
 
 18. **Fault flags.** LATE_MASK is raised only when a frame completes a grid
     row that the detector dropped because both candidate sets were waiting
