@@ -275,3 +275,26 @@ Every line of usb_restart is reached, the return from an open bus to a new
 FT601 reset included, through the usb resets of reset_each, image_resets and
 usb_write_cut. The uncovered lines of host_bridge and reg_bus are those of
 section 5.
+
+7. Coverage With the Capture Fix
+================================
+
+The coverage line was run again on the RTL of commit 56e02cd, whose capture
+ends a row of 640 pixels at the close of its frame instead of padding it,
+from the main checkout with capture_cut added to the list and three
+scenarios at a time (``JOBS=3``). Every scenario passed and was compared
+with the model (wall times 318 to 881 s). The figures are given in the
+following table.
+
+==========================  =======  =====  =======  =======
+File                        Covered  Lines  Percent  Partial
+==========================  =======  =====  =======  =======
+rtl/cam/cam_capture.v       228      238    95.8%    3
+total                       4,567    4,683  97.52%   53
+==========================  =======  =====  =======  =======
+
+The new branch that ends a complete row at a close is reached by the
+trigger and the capture reset of capture_cut. The uncovered lines of
+cam_capture are the end of the padding of a short line in row 479 or after
+FV has fallen with LV, and a line end of a full-length line with FV falling
+in the same sample before row 480, which no scenario places.

@@ -111,7 +111,18 @@ io-registers`` finds the 145 timed SDRAM and FT601 pins registered in their
 IOLOGIC. ``make bitstream`` wrote 1,840,770 bytes (MD5 5a10fee1...). The
 placement of seed 4 is drawn in runs/placement.png.
 
-5. Not Run or Not Checked
+5. Clean Checkout
+=================
+
+A clean clone of commit f3d007a at another path ran ``make pnr``, ``make
+crossings``, ``make io-registers`` and ``make bitstream`` under ``env -i``
+with an empty HOME and no LANG. It synthesized the same netlist (MD5
+6358824b...), wrote a place and route summary equal line for line to that
+of the main checkout, checksums included, gave the same crossing and I/O
+register results, and the same bitstream (1,840,770 bytes, MD5
+5a10fee1e54987515ed4f969c03636a0).
+
+6. Not Run or Not Checked
 =========================
 
 - The crossing bounds and I/O registers were checked on seed 4 only.

@@ -91,7 +91,8 @@ the synchronized lock bits) and one fault of the capture mended (a frame
 closed after its row's 640th pixel no longer pads the row again). Release
 1.3 has not been run as a release set. The final RTL is that of commit
 56e02cd, placed and routed in the tenth place and route with the core reset
-stages bound by the floorplan of commit f3d007a (runs/pnr_tenth.rst). On
+stages bound by the floorplan of commit f3d007a (runs/pnr_tenth.rst),
+whose figures a clean checkout reproduced (section 5 of that record). On
 that RTL capture_cut, image_resets, reset_alone, image_lost, lost_camera,
 reset_each, image_short, worst_case_tail_image, short_frame_template and
 image_usb_cut were run and passed, and so did the bench self-test and the
@@ -134,7 +135,7 @@ table says so).
 | Hold | no violation | none reported on any seed of the tenth place and route, with the hold analysis shown to report a planted violation (tests/test_hold_check.sh); global clock skew not analysed |
 | Crossing delay bound | one destination period | met on seed 4 of the tenth place and route: 527 nets, worst slack 4.656 ns; every register that a PLL lock output reaches is the first stage of a sync_bit or takes it as an asynchronous reset (the list fails at led[0] on the RTL before 2c89433) |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the tenth place and route |
-| Line coverage | 90% | met: 97.48% of the 4,679 RTL lines over ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, image_short, image_resets and usb_write_cut on the RTL of 2c89433, usb_restart 100% (runs/coverage.rst, section 6); 97.42% on 928a509 and 97.55% in release 1.2 |
+| Line coverage | 90% | met: 97.52% of the 4,683 RTL lines over ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, image_short, image_resets, usb_write_cut and capture_cut on the RTL of 56e02cd, the new branch of cam_capture reached (runs/coverage.rst, section 7); 97.48% on 2c89433 and 97.55% in release 1.2 |
 | Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus); 1.3: met with every camera streaming its first rows (commits 70f5f9f and 2c89433, 1.31 ms in Icarus) |
 | Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact; repeated on the netlist of 2c89433 (fc720744...) in a worktree; the netlist bench cannot place usb resets |
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
