@@ -52,9 +52,9 @@ docutils installation of tools/need_tools.sh and of the netlist hash
 without source locations, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone of commit 801a3fa with an
-empty HOME took 16 minutes on the default 6 parallel jobs (39 passed, 0
-failed), beside other runs on the machine; the commits after it change
+`N passed, N failed`. A run on a clean clone of commit 7474d81 with an
+empty HOME took 15 minutes on the default 6 parallel jobs (40 passed, 0
+failed), beside other runs on the machine. The commits after it change
 documents and records only.
 
 Other targets, run outside CI:
@@ -95,8 +95,8 @@ stages bound by the floorplan of commit f3d007a (runs/pnr_tenth.rst),
 whose figures a clean checkout reproduced (section 5 of that record). On
 that RTL capture_cut, image_resets, reset_alone, image_lost, lost_camera,
 reset_each, image_short, worst_case_tail_image, short_frame_template and
-image_usb_cut were run and passed, and so did the bench self-test and the
-model's self-test. The rows that name the ninth place and route or commit
+image_usb_cut were run and passed, and so did the bench self-test, the
+model's self-test, gate_smoke on its netlist and four_state. The rows that name the ninth place and route or commit
 2c89433 come from the RTL before the capture fix, the rows marked 1.3 that
 name commits a1ccd26, ef61f75, cd7ba8a or 928a509 from the RTL before the
 reset path changes, and the other rows from the release 1.2 run, `make
@@ -136,8 +136,8 @@ table says so).
 | Crossing delay bound | one destination period | met on seed 4 of the tenth place and route: 527 nets, worst slack 4.656 ns; every register that a PLL lock output reaches is the first stage of a sync_bit or takes it as an asynchronous reset (the list fails at led[0] on the RTL before 2c89433) |
 | I/O registers | every timed SDRAM and FT601 pin in its IOLOGIC | met: 145 pins on seed 4 of the tenth place and route |
 | Line coverage | 90% | met: 97.52% of the 4,683 RTL lines over ci_short, reset_each, lost_camera, fast_vertical, worst_case_tail, image_short, image_resets, usb_write_cut and capture_cut on the RTL of 56e02cd, the new branch of cam_capture reached (runs/coverage.rst, section 7); 97.48% on 2c89433 and 97.55% in release 1.2 |
-| Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus); 1.3: met with every camera streaming its first rows (commits 70f5f9f and 2c89433, 1.31 ms in Icarus) |
-| Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact; repeated on the netlist of 2c89433 (fc720744...) in a worktree; the netlist bench cannot place usb resets |
+| Four-state run | no unknown control output after reset | met inside the release 1.2 run (Icarus); 1.3: met with every camera streaming its first rows (commits 70f5f9f, 2c89433 and 56e02cd, 1.31 ms in Icarus) |
+| Netlist smoke | smoke scenario on the synthesized netlist | met: gate_smoke on the synthesized netlist with the Yosys ECP5 cell models, two full-size frames bit exact; repeated on the netlist of 2c89433 (fc720744...) in a worktree and on that of 56e02cd (6358824b...) in the main checkout, last record at most 0.580 ms after the last row; the netlist bench cannot place usb resets |
 | Full-rate run | 30 frames per camera at 90 fps | met: 124 headers and 24,046 records bit exact, last record at most 0.599 ms after the last row |
 | Header fault flags | detection drop, pyramid overflow, late mask reach the host | met: fault_flags, fault_mask_drop and fault_negative (a bench that forces nothing, packers whose flags never clear or never set and detectors that flag a late mask dropping nothing or never flag a dropped grid row must fail); a late mask that drops nothing leaves no flag (known issue 18) |
 | Bitstream | packs | met: ecppack wrote 1,840,770 bytes from seed 4 of the tenth place and route (MD5 5a10fee1...); not loaded into a device |
