@@ -165,8 +165,11 @@ supported), the SDRAM command timings that the controller assumes, the
 stored width of every register, the bound from a trigger to its headers,
 the address byte of an IMU burst, which of LOST, NO_FRAME and SHORT a frame
 carries, the padding of a cut row, the rejoin after a loss and the row drops
-at 40 MHz PCLK. Release 1.3 itself, its release set from a clean checkout,
-has not been run.
+at 40 MHz PCLK. A frame that a trigger or a loss closes after its row's
+640th pixel now ends that row as it stands, where the capture had padded it
+again through 1,024 pixels and taken the trigger about 20 us late, and the
+floorplan binds the core reset stages. Release 1.3 itself, its release set
+from a clean checkout, has not been run.
 
 ## Release 1.2
 
