@@ -386,7 +386,7 @@ def main(argv):
         elif kind == "long_line":
             camera_events[camera].append(f"event {frame} long_line 7 12 0")
         elif kind == "short_line" and int(event["length"]) == 640 and \
-                long_lines.get((camera, frame), [None])[0] != int(event["row"]):
+                ((camera, frame) not in long_lines or long_lines[(camera, frame)][0] != int(event["row"])):
             raise ScenarioError(f"short_line of 640 pixels in row {event['row']} of camera {camera} frame {frame} "
                                 f"needs a bench long_line on that row")
         elif kind == "short_line" and cut_rows.get((camera, frame)) == int(event["row"]):

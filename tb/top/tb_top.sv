@@ -725,12 +725,14 @@ module tb_top;
             integer  since_trigger = 0;
             reg [8*96:1] cut_text;
 
+            wire row_open = rst_pix_n === 1'b1 && dut.g_camera[c].u_capture.state == 3'd2 &&
+                            dut.g_camera[c].u_capture.col != 10'd0;
+
             always @(posedge clk_pix) begin
                 since_trigger = dut.g_camera[c].u_capture.trigger ? 0 : since_trigger + 1;
 
                 // loss close
-                if (rst_pix_n === 1'b1 && dut.g_camera[c].u_capture.state == 3'd2 &&
-                    dut.g_camera[c].u_capture.col != 10'd0 && dut.g_camera[c].u_capture.lose_pending) begin
+                if (row_open && dut.g_camera[c].u_capture.lose_pending) begin
                     matched = 1'b0;
                     for (k_cut = 0; k_cut < cut_count && k_cut < MAX_RESETS; k_cut = k_cut + 1)
                         if (cut_camera[k_cut] == c && cut_frame[k_cut] == dut.g_camera[c].u_capture.frame_number &&
@@ -750,8 +752,7 @@ module tb_top;
                     end
 
                 // trigger close
-                end else if (rst_pix_n === 1'b1 && dut.g_camera[c].u_capture.state == 3'd2 &&
-                             dut.g_camera[c].u_capture.col != 10'd0 && dut.g_camera[c].u_capture.trig_pending) begin
+                end else if (row_open && dut.g_camera[c].u_capture.trig_pending) begin
                     $fwrite(log_file, "trigger_cut camera %0d frame %0d row %0d column %0d %0.3f\n", c,
                             dut.g_camera[c].u_capture.frame_number, dut.g_camera[c].u_capture.row,
                             dut.g_camera[c].u_capture.col, $realtime);
