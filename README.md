@@ -52,7 +52,7 @@ docutils installation of tools/need_tools.sh and of the netlist hash
 without source locations, and the planted-fault check. The Verilator benches
 start every register from random values with a fixed seed that each prints
 (TB_SEED for the top level, SEED for the units). It ends with
-`N passed, N failed`. A run on a clean clone of commit 7474d81 with an
+`N passed, N failed`. A run on a clean clone of commit 6963f78 with an
 empty HOME took 15 minutes on the default 6 parallel jobs (40 passed, 0
 failed), beside other runs on the machine. The commits after it change
 documents and records only.
